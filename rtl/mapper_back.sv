@@ -62,7 +62,9 @@ module mapper_back
   input  logic [7:0]  fr_addr,
   input  logic        fr_buf,
   output logic [63:0] fr_data,
-  input  logic [6:0]  desc_index,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [6:0]  desc_index,     // always n & 127 in frame n
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0] desc_data,
   output logic [6:0]  bsum,
 
@@ -230,7 +232,7 @@ module mapper_back
   logic [6:0]  post_mem  [N];     // {holdover request, kind of slot 1, kind of slot 0, writes}
   logic [2:0]  sweep_mem [N];     // {holdover acknowledge, reads}
   logic [N-1:0] post_ok;
-  logic [N-1:0] fresh;
+  logic [7:0]  fresh_count;       // services visited since the reset, in index order
 
   // A post is registered, its flags are looked up over two cycles, its
   // records are read with the second and written in the cycle after. The sweep
@@ -247,7 +249,7 @@ module mapper_back
   logic [31:0] pa_ts;
   logic [3:0]  pa_frame;
   logic [7:0]  pa_ok_group;
-  logic [7:0]  pa_fresh_group;
+  logic        pa_fresh;
   logic        pa_ok_set;          // post_ok of pa_index was set while the groups were read
   logic        pq_valid;
   logic [1:0]  pq_kind;
@@ -293,9 +295,9 @@ module mapper_back
     pa_frame  <= pr_frame;
     for (int g = 0; g < 8; g++) begin
       pa_ok_group[g]    <= post_ok[{3'(g), pr_index[3:0]}];
-      pa_fresh_group[g] <= fresh[{3'(g), pr_index[3:0]}];
     end
     pa_ok_set <= (post_release || post_hold) && pq_index == pr_index;
+    pa_fresh  <= {1'b0, pr_index} >= fresh_count;
     pq_kind  <= pa_kind;
     pq_index <= pa_index;
     pq_ts    <= pa_ts;
@@ -303,7 +305,7 @@ module mapper_back
     // a post to the same service one cycle earlier is still being written
     pq_rec   <= (pq_valid && pq_index == pa_index) ? post_new
               : ((pa_ok_group[pa_index[6:4]] || pa_ok_set) ? post_mem[pa_index] : 7'd0);
-    pq_sweep <= pa_fresh_group[pa_index[6:4]] ? 3'd0 : sweep_mem[pa_index];
+    pq_sweep <= pa_fresh ? 3'd0 : sweep_mem[pa_index];
   end
 
   assign post_rec     = pq_rec;
@@ -363,7 +365,7 @@ module mapper_back
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) rpos_fresh <= 1'b1;
-    else     rpos_fresh <= fresh[rpos_addr];
+    else     rpos_fresh <= {1'b0, rpos_addr} >= fresh_count;
   end
 
   assign rpos_data = rpos_fresh ? 32'd0 : rpos_q;
@@ -375,14 +377,14 @@ module mapper_back
   logic [8:0] floor_mem [N];
 
   // DESCRIPTORS
-  // Written by the sweep for the frame it packs and read for the frame that
-  // is sent in the current core frame.
-  logic [15:0] desc_mem [2*N];
+  // The framer sends the descriptor of service n & 127 in frame n, so the
+  // sweep keeps only that one for each frame parity.
+  logic [15:0] desc_kept [2];
   logic [15:0] desc_q;
   logic [1:0]  desc_ready;
   logic        desc_parity;
 
-  always_ff @(posedge clk) desc_q <= desc_mem[{core_frame[0], desc_index}];
+  always_ff @(posedge clk) desc_q <= desc_kept[core_frame[0]];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) desc_parity <= 1'b0;
@@ -536,7 +538,7 @@ module mapper_back
   end
 
   logic [6:0] look_q;
-  logic [7:0] look_fresh;
+  logic       look_fresh;
   logic [7:0] look_post_ok;
   logic [7:0] look_epoch_ok;
   logic       look_post_set;
@@ -548,7 +550,7 @@ module mapper_back
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       look_q         <= '0;
-      look_fresh     <= '1;
+      look_fresh     <= 1'b1;
       look_post_ok   <= '0;
       look_epoch_ok  <= '0;
       look_post_set  <= 1'b0;
@@ -559,13 +561,13 @@ module mapper_back
     end else begin
       look_q <= look_index;
       for (int g = 0; g < 8; g++) begin
-        look_fresh[g]    <= fresh[{3'(g), look_index[3:0]}];
         look_post_ok[g]  <= post_ok[{3'(g), look_index[3:0]}];
         look_epoch_ok[g] <= epoch_ok[{3'(g), look_index[3:0]}];
       end
+      look_fresh     <= {1'b0, look_index} >= fresh_count;
       look_post_set  <= (post_release || post_hold) && pq_index == look_index;
       look_epoch_set <= epoch_we && epoch_index == look_index;
-      pre_fresh    <= look_fresh[look_q[6:4]];
+      pre_fresh    <= look_fresh;
       pre_post_ok  <= look_post_ok[look_q[6:4]] || look_post_set ||
                       ((post_release || post_hold) && pq_index == look_q);
       pre_epoch_ok <= look_epoch_ok[look_q[6:4]] || look_epoch_set || (epoch_we && epoch_index == look_q);
@@ -961,7 +963,7 @@ module mapper_back
   logic [3:0]  v2_ok;
   logic [3:0]  v2_present;
   logic [255:0] v2_window;
-  logic [135:0] v2_bytes;
+  logic [119:0] v2_bytes;
   logic [3:0]  v2_epoch_now;
   logic [287:0] v2_ring_now;
   logic [15:0]  v2_ring_epochs_now;
@@ -1001,7 +1003,7 @@ module mapper_back
 
   always_comb begin
     v2_bytes = '0;
-    for (int t = 0; t < 17; t++) begin
+    for (int t = 0; t < 15; t++) begin
       for (int o = 0; o < 8; o++) begin
         if (v2_offset == 3'(o)) v2_bytes[8*t +: 8] = v2_window[8*(t+o) +: 8];
       end
@@ -1029,7 +1031,7 @@ module mapper_back
   logic [2:0]  v3_offset;
   logic [3:0]  v3_ok;
   logic [3:0]  v3_present;
-  logic [135:0] v3_bytes;
+  logic [119:0] v3_bytes;
   logic [1:0]  v3_code;
   logic [4:0]  v3_count;
   logic [1:0]  v3_reads_new;
@@ -1149,7 +1151,7 @@ module mapper_back
   logic [2:0]  v4_offset;
   logic [3:0]  v4_ok;
   logic [3:0]  v4_present;
-  logic [135:0] v4_bytes;
+  logic [119:0] v4_bytes;
   logic [1:0]  v4_code;
   logic [4:0]  v4_count;
   logic [4:0]  v4_valid_bytes;
@@ -1221,8 +1223,8 @@ module mapper_back
   end
 
   // STAGE 4: commit
-  logic [16:0]  v4_replace;
-  logic [135:0] v4_out;
+  logic [14:0]  v4_replace;
+  logic [119:0] v4_out;
   logic [2:0]   v4_traced;
   logic [2:0]   v4_missed;
   logic [2:0]   v4_offset_new;
@@ -1232,9 +1234,9 @@ module mapper_back
   logic [4:0]   v4_rate;
   logic [15:0]  v4_desc;
 
-  logic [16:0] v4_counted;
+  logic [14:0] v4_counted;
   always_comb begin
-    for (int t = 0; t < 17; t++) begin
+    for (int t = 0; t < 15; t++) begin
       logic [1:0] word;
       word = 2'((t + int'(v4_offset)) / 8);
       v4_replace[t] = (5'(t) >= v4_valid_bytes) || !v4_ok[word];
@@ -1306,15 +1308,27 @@ module mapper_back
       sweep_mem[v4_index] <= {v4_ack_new, v4_reads_new};
       floor_mem[v4_index] <= v4_floor_new;
       done_mem[v4_index]  <= v4_done_new;
-      desc_mem[{sweep_n[0], v4_index}] <= v4_desc;
     end
   end
 
-  // the sweep's own records count as written once fresh is cleared
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) fresh <= '1;
-    else if (v4_valid) fresh[v4_index] <= 1'b0;
+  always_ff @(posedge clk) begin
+    if (v4_valid && v4_index == sweep_n[6:0]) desc_kept[sweep_n[0]] <= v4_desc;
   end
+
+  // The sweep's own records count as written once visited. The first sweep
+  // after a reset visits the services in index order from 0, so a count
+  // replaces a flag per service.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)                                 fresh_count <= '0;
+    else if (v4_valid && !fresh_count[7]) fresh_count <= fresh_count + 8'd1;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && v4_valid && !fresh_count[7] && v4_index != fresh_count[6:0])
+      $error("mapper_back: visit of service %0d after %0d visits since the reset", v4_index, fresh_count);
+  end
+`endif
 
   // PREFETCH
   logic [31:0] fetch_reads;
@@ -1356,7 +1370,11 @@ module mapper_back
   assign ev_frame = ev_head[15:0];
 
   // REPLACEMENT TRACE
+  // The trace serves the testbench only. The image leaves it out, so its
+  // drop counter reads 0 there.
   logic        trace_full;
+
+`ifndef SYNTHESIS
   logic        trace_empty;
   logic [57:0] trace_head;
   logic        trace_busy;
@@ -1407,10 +1425,18 @@ module mapper_back
     end
   end
 
+`else
+  assign trace_full    = 1'b0;
+  assign trc_rep_valid = 1'b0;
+  assign trc_rep_index = '0;
+  assign trc_rep_pos   = '0;
+  assign trc_rep_frame = '0;
+`endif
+
   // COUNTER EVENTS AND COUNT TRACE
   logic        v5_cnt_valid;
   logic [6:0]  v5_cnt_index;
-  logic [16:0] v5_counted;
+  logic [14:0] v5_counted;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) v5_cnt_valid <= 1'b0;
@@ -1425,11 +1451,11 @@ module mapper_back
   // replaced bytes, counted in nibbles and then summed
   logic [4:0] v5_replaced;
   always_comb begin
-    logic [2:0] nibble [5];
-    for (int q = 0; q < 4; q++)
+    logic [2:0] nibble [4];
+    for (int q = 0; q < 3; q++)
       nibble[q] = 3'(v5_counted[4*q]) + 3'(v5_counted[4*q+1]) + 3'(v5_counted[4*q+2]) + 3'(v5_counted[4*q+3]);
-    nibble[4] = 3'(v5_counted[16]);
-    v5_replaced = (5'(nibble[0]) + 5'(nibble[1])) + (5'(nibble[2]) + 5'(nibble[3])) + 5'(nibble[4]);
+    nibble[3] = 3'(v5_counted[12]) + 3'(v5_counted[13]) + 3'(v5_counted[14]);
+    v5_replaced = (5'(nibble[0]) + 5'(nibble[1])) + (5'(nibble[2]) + 5'(nibble[3]));
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -1462,7 +1488,7 @@ module mapper_back
   logic [6:0]  v5_index;
   logic [1:0]  v5_code;
   logic [4:0]  v5_count;
-  logic [135:0] v5_bytes;
+  logic [119:0] v5_bytes;
   logic        pack_finish;
   logic        pack_overrun;
   logic [7:0]  pack_words;
@@ -1485,7 +1511,7 @@ module mapper_back
     v5_index <= v4_index;
     v5_code  <= v4_code;
     v5_count <= v4_count;
-    v5_bytes <= v4_out;
+    v5_bytes <= v4_valid ? v4_out : '0;
   end
 
   mapper_pack u_pack (

@@ -376,19 +376,30 @@ module mapper_fetch
   assign arr_epoch = got_data[72:69];
 
   // RING
-  // One memory per slot, so that the sweep reads the four words of a service at once.
+  // One memory per slot, so that the sweep reads the four words of a service
+  // at once. The epochs of the four slots share one block RAM with a byte
+  // lane per slot.
+  logic [35:0] epoch_ring [GROUP_SERVICES];
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0] epoch_read;        // four bits used of each lane
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (arr_valid && arr_slot == 2'(k)) epoch_ring[arr_index][9*k +: 9] <= {5'd0, arr_epoch};
+    end
+    epoch_read <= epoch_ring[ring_index];
+  end
+
   for (genvar k = 0; k < 4; k++) begin : g_slot
-    logic [71:0] ring_mem  [GROUP_SERVICES];
-    logic [3:0]  epoch_mem [GROUP_SERVICES];
+    logic [71:0] ring_mem [GROUP_SERVICES];
 
     always_ff @(posedge clk) begin
-      if (arr_valid && arr_slot == 2'(k)) begin
-        ring_mem[arr_index]  <= arr_word;
-        epoch_mem[arr_index] <= arr_epoch;
-      end
+      if (arr_valid && arr_slot == 2'(k)) ring_mem[arr_index] <= arr_word;
       ring_words[72*k +: 72] <= ring_mem[ring_index];
-      ring_epochs[4*k +: 4]  <= epoch_mem[ring_index];
     end
+
+    assign ring_epochs[4*k +: 4] = epoch_read[9*k +: 4];
   end
 
   // COUNTERS

@@ -12,8 +12,8 @@ module mapper_pack
   input  logic         push,
   input  logic [6:0]   push_index,
   input  logic [1:0]   push_code,
-  input  logic [4:0]   push_count,
-  input  logic [135:0] push_bytes,       // byte t in bits 8t+7 to 8t
+  input  logic [4:0]   push_count,       // at most 15
+  input  logic [119:0] push_bytes,       // byte t in bits 8t+7 to 8t, zero with finish
   input  logic         finish,
   output logic         overrun,
   output logic [7:0]   packed_words,
@@ -24,19 +24,10 @@ module mapper_pack
   output logic [63:0]  fr_data
 );
 
-  function automatic logic [1:0] mod3(input logic [7:0] value);
-    logic [3:0] sum;
-    sum = 4'(value[1:0]) + 4'(value[3:2]) + 4'(value[5:4]) + 4'(value[7:6]);
-    sum = 4'(sum[1:0]) + 4'(sum[3:2]);
-    sum = 4'(sum[1:0]) + 4'(sum[3:2]);
-    return (sum[1:0] == 2'd3) ? 2'd0 : sum[1:0];
-  endfunction
-
   // PACKING STATE
   logic        buffer;
   logic [7:0]  share;
   logic [8:0]  words;         // complete words so far
-  logic [1:0]  words_mod3;
   logic [2:0]  fill;          // bytes waiting in the open word
   logic [63:0] open_word;
   logic        frame_overrun;
@@ -47,9 +38,9 @@ module mapper_pack
   logic [7:0]  region_words [2];
 
   // MERGE
-  logic [191:0] step1;
-  logic [191:0] step2;
-  logic [191:0] step4;
+  // Fill and count together stay below 23 bytes, so a push completes at most
+  // two words and the third word of the merge is the new open word.
+  logic [191:0] shifted;
   logic [191:0] merged;
   logic [4:0]   total;
   logic [1:0]   complete;
@@ -58,56 +49,43 @@ module mapper_pack
   assign total    = {2'b00, fill} + push_count;
   assign complete = total[4:3];
   assign end_byte = {words, fill} + {7'd0, push_count};
-
-  assign step1 = fill[0] ? {48'd0, push_bytes, 8'd0}  : {56'd0, push_bytes};
-  assign step2 = fill[1] ? {step1[175:0], 16'd0} : step1;
-  assign step4 = fill[2] ? {step2[159:0], 32'd0} : step2;
+  assign shifted  = {72'd0, push_bytes} << {fill, 3'b000};
 
   always_comb begin
-    merged = step4;
+    merged = shifted;
     for (int b = 0; b < 8; b++) begin
       if (3'(b) < fill) merged[8*b +: 8] = open_word[8*b +: 8];
     end
   end
 
-  function automatic logic [63:0] word_of(input logic [191:0] three, input logic [1:0] index);
-    case (index)
-      2'd0:    return three[63:0];
-      2'd1:    return three[127:64];
-      default: return three[191:128];
-    endcase
-  endfunction
-
   // BANK WRITES
-  // Consecutive words go to banks word mod 3, so the up to three words that
-  // one service completes are written in the same cycle.
-  logic [2:0]  bank_we;
-  logic [8:0]  bank_addr [3];
-  logic [63:0] bank_data [3];
+  // Even words go to bank 0 and odd words to bank 1, so the two words that
+  // one push can complete are written in the same cycle.
+  // The last word of the frame is the open word merged with zero bytes,
+  // which are idle bytes.
+  logic [1:0]  bank_we;
+  logic [7:0]  bank_addr [2];
+  logic [63:0] bank_data [2];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       bank_we <= '0;
     end else begin
-      for (int b = 0; b < 3; b++) begin
-        logic [1:0] j;
-        j = (2'(b) >= words_mod3) ? 2'(b) - words_mod3 : 2'(b) + 2'd3 - words_mod3;
-        bank_we[b] <= (push && (j < complete) && (words + {7'd0, j} < {1'b0, share})) ||
-                      (finish && (fill != 3'd0) && (words < {1'b0, share}) && (2'(b) == words_mod3));
+      for (int b = 0; b < 2; b++) begin
+        logic j;
+        j = 1'(b) ^ words[0];
+        bank_we[b] <= (push && ({1'b0, j} < complete) && (words + {8'd0, j} < {1'b0, share})) ||
+                      (finish && (fill != 3'd0) && (words < {1'b0, share}) && !j);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 3; b++) begin
-      logic [1:0] j;
-      j = (2'(b) >= words_mod3) ? 2'(b) - words_mod3 : 2'(b) + 2'd3 - words_mod3;
-      bank_addr[b] <= {buffer, words[7:0] + {6'd0, j}};
-      if (finish) begin
-        for (int t = 0; t < 8; t++) bank_data[b][8*t +: 8] <= (3'(t) < fill) ? open_word[8*t +: 8] : IDLE_BYTE;
-      end else begin
-        bank_data[b] <= word_of(merged, j);
-      end
+    for (int b = 0; b < 2; b++) begin
+      logic j;
+      j = 1'(b) ^ words[0];
+      bank_addr[b] <= {buffer, 7'((words[7:0] + {7'd0, j}) >> 1)};
+      bank_data[b] <= j ? merged[127:64] : merged[63:0];
     end
   end
 
@@ -116,7 +94,6 @@ module mapper_pack
       buffer        <= 1'b0;
       share         <= '0;
       words         <= '0;
-      words_mod3    <= '0;
       fill          <= '0;
       open_word     <= '0;
       frame_overrun <= 1'b0;
@@ -131,15 +108,13 @@ module mapper_pack
         buffer        <= start_buffer;
         share         <= start_share;
         words         <= '0;
-        words_mod3    <= '0;
         fill          <= '0;
         frame_overrun <= 1'b0;
         ready[start_buffer] <= 1'b0;
       end else if (push) begin
         words      <= words + {7'd0, complete};
-        words_mod3 <= mod3({5'd0, {1'b0, words_mod3} + {1'b0, complete}});
         fill       <= total[2:0];
-        open_word  <= word_of(merged, complete);
+        open_word  <= (complete == 2'd0) ? merged[63:0] : (complete == 2'd1) ? merged[127:64] : merged[191:128];
         jc_acc     <= {push_code, jc_acc[63:2]};
         if (end_byte > {1'b0, share, 3'b000}) frame_overrun <= 1'b1;
       end else if (finish) begin
@@ -156,22 +131,27 @@ module mapper_pack
     end
   end
 
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && push && push_count > 5'd15) $error("mapper_pack: push of %0d bytes", push_count);
+    if (!rst && finish && push_bytes != '0) $error("mapper_pack: bytes with the finish");
+  end
+`endif
+
   // REGION MEMORIES
-  logic [191:0] bank_q;
-  logic [63:0] jc_mem   [8];
-  logic [7:0]  read_segment;
-  logic [1:0]  read_bank;
+  logic [127:0] bank_q;
+  logic [63:0]  jc_mem   [8];
+  logic [7:0]   read_segment;
 
   assign read_segment = fr_addr - 8'd4;
-  assign read_bank    = mod3(read_segment);
 
-  for (genvar b = 0; b < 3; b++) begin : g_bank
-    logic [63:0] bank_mem [512];
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic [63:0] bank_mem [256];
     logic [63:0] bank_read;
 
     always_ff @(posedge clk) begin
       if (bank_we[b]) bank_mem[bank_addr[b]] <= bank_data[b];
-      bank_read <= bank_mem[{fr_buf, read_segment}];
+      bank_read <= bank_mem[{fr_buf, read_segment[7:1]}];
     end
 
     assign bank_q[64*b +: 64] = bank_read;
@@ -187,7 +167,7 @@ module mapper_pack
   // short path two cycles after the address.
   logic        rd_jc;
   logic        rd_buf;
-  logic [1:0]  rd_bank;
+  logic        rd_bank;
   logic [7:0]  rd_segment;
   logic [1:0]  rd_word;
   logic        sel_ready;
@@ -209,7 +189,7 @@ module mapper_pack
     end else begin
       rd_jc      <= (fr_addr < 8'd4);
       rd_buf     <= fr_buf;
-      rd_bank    <= read_bank;
+      rd_bank    <= read_segment[0];
       rd_segment <= read_segment;
       rd_word    <= fr_addr[1:0];
       sel_ready  <= ready[rd_buf];
@@ -220,7 +200,7 @@ module mapper_pack
 
   always_ff @(posedge clk) begin
     sel_jc_word   <= jc_mem[{rd_buf, rd_word}];
-    sel_bank_word <= word_of(bank_q, rd_bank);
+    sel_bank_word <= rd_bank ? bank_q[127:64] : bank_q[63:0];
   end
 
   always_comb begin

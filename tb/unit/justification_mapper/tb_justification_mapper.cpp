@@ -611,7 +611,7 @@ class Bench {
     // descriptors of frame m
     int parity = m & 1;
     if (desc_known_[parity] && desc_frame_[parity] == m && !skip_desc.count(m) && cc_ >= 4 && cc_ < 4 + kServices) {
-      int i = cc_ - 4;
+      int i = m & (kServices - 1);
       d->desc_index = uint8_t(i);
       core_reads_.push_back({core_cycles_ + 1, 1, uint32_t(i), desc_[parity][i]});
     }
@@ -1461,7 +1461,7 @@ int crossing_case(const char* name, int grant_every, int fast, uint32_t fast_fno
 }
 
 int run_crossing() { return crossing_case("crossing", 4, 8, 1u << 28, 33); }
-int run_crossing_mixed() { return crossing_case("crossing_mixed", 2, 8, (16u << 28) - (1u << 20), 60); }
+int run_crossing_mixed() { return crossing_case("crossing_mixed", 2, 8, (12u << 28) + (1u << 27), 60); }
 
 // descriptors across a command boundary, with add, delete and re-rate
 int run_commands() {
