@@ -1,4 +1,4 @@
-// Header check, CID lookup and store-and-forward of the even or odd container slots.
+// Header check and store-and-forward of the even or odd container slots.
 module container_delineator
   import fgotn_pkg::*;
 #(
@@ -17,13 +17,8 @@ module container_delineator
   input  logic [53:0] frame_wait,        // wait[j] in bits 6j+5..6j
   input  logic        frame_wait_bad,
 
-  // CID TABLE
-  input  logic        cid_we,
-  input  logic [11:0] cid_addr,
-  input  logic [9:0]  cid_wdata,         // {valid, service}
-  input  logic        cid_read,
-  output logic        cid_rvalid,
-  output logic [9:0]  cid_rdata,
+  // CID LOOKUP
+  input  logic [9:0]  cid_entry,         // {valid, service}, cycle after the header
 
   // CONTAINERS
   output logic        out_valid,
@@ -61,47 +56,6 @@ module container_delineator
   assign slot = word_slot;
   assign word = word_pos;
   assign mine = word_valid && word_in_slots && (slot[0] == PARITY);
-
-  // CID TABLE
-  // The lookup port also serves register reads in cycles without a header of
-  // this parity. A write of the CID being looked up in the same cycle is
-  // forwarded, so the lookup returns the new entry.
-  (* no_rw_check *) logic [9:0] cid_table [4096];
-  logic [11:0] lookup_addr;
-  logic        lookup_head;
-  logic [9:0]  lookup_ram;
-  logic        lookup_bypass;
-  logic [9:0]  lookup_bypass_data;
-  logic [9:0]  lookup;
-  logic        read_pending;
-  logic        read_issue;
-
-  assign lookup_head = mine && (word == 4'd0);
-  assign read_issue  = (read_pending || cid_read) && !lookup_head;
-  assign lookup_addr = lookup_head ? word_data[11:0] : cid_addr;
-
-  always_ff @(posedge clk) begin
-    if (cid_we) cid_table[cid_addr] <= cid_wdata;
-    lookup_ram <= cid_table[lookup_addr];
-  end
-
-  always_ff @(posedge clk) begin
-    lookup_bypass      <= cid_we && (cid_addr == lookup_addr);
-    lookup_bypass_data <= cid_wdata;
-  end
-
-  assign lookup    = lookup_bypass ? lookup_bypass_data : lookup_ram;
-  assign cid_rdata = lookup;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      read_pending <= 1'b0;
-      cid_rvalid   <= 1'b0;
-    end else begin
-      read_pending <= (read_pending || cid_read) && !read_issue;
-      cid_rvalid   <= read_issue;
-    end
-  end
 
   // COLLECTION
   logic [63:0] buffer [16];
@@ -186,7 +140,7 @@ module container_delineator
       err_align <= 1'b0;
       err_cid   <= 1'b0;
       if (head_seen) begin
-        head_service  <= lookup[8:0];
+        head_service  <= cid_entry[8:0];
         head_wait     <= frame_wait[6*head_slot +: 6];
         head_wait_bad <= frame_wait_bad;
         head_good     <= 1'b0;
@@ -194,7 +148,7 @@ module container_delineator
         else if (head_word[15:12] == TYPE_IDLE)    ;
         else if (head_word[15:12] != TYPE_DATA)    err_type  <= 1'b1;
         else if (head_word[18:16] != 3'd0)         err_align <= 1'b1;
-        else if (!lookup[9])                       err_cid   <= 1'b1;
+        else if (!cid_entry[9])                       err_cid   <= 1'b1;
         else                                       head_good <= 1'b1;
       end
     end

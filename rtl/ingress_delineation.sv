@@ -123,15 +123,60 @@ module ingress_delineation
   assign frame_wait = wait_good ? wait_field : {SLOTS{6'(WAIT_DEFAULT)}};
   assign frame_wait_bad = !wait_good;
 
-  // CID TABLE PORT
+  // CID TABLE
+  // Port A takes the host write and the CID_DATA read, both at cid_addr.
+  // Port B takes the header lookup of either delineator, which is safe because
+  // headers of the two parities never share a cycle. A write meeting a read of
+  // the same entry is forwarded, because the DP16KD leaves that read undefined.
   logic [11:0] cid_addr;
   logic        cid_we;
   logic [9:0]  cid_wdata;
   logic        cid_read;
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire [1:0]   cid_rvalid;               // copy 1 is never read
-  wire [19:0]  cid_rdata;
-  /* verilator lint_on UNUSEDSIGNAL */
+  (* no_rw_check *) logic [9:0] cid_table [4096];
+  logic [9:0]  host_ram;
+  logic [9:0]  head_ram;
+  logic        host_bypass;
+  logic        head_bypass;
+  logic [9:0]  bypass_data;
+  logic [9:0]  cid_rdata;
+  logic [9:0]  cid_entry;
+
+  always_ff @(posedge core_clk) begin
+    if (cid_we) cid_table[cid_addr] <= cid_wdata;
+    host_ram <= cid_table[cid_addr];
+    head_ram <= cid_table[word_data[11:0]];
+  end
+
+  always_ff @(posedge core_clk) begin
+    host_bypass <= cid_we;
+    head_bypass <= cid_we && (cid_addr == word_data[11:0]);
+    bypass_data <= cid_wdata;
+  end
+
+  assign cid_rdata = host_bypass ? bypass_data : host_ram;
+  assign cid_entry = head_bypass ? bypass_data : head_ram;
+
+  // CID_DATA READ
+  // A read still waits one cycle behind an even-slot header although port A
+  // is free then. The delay is kept so that CID_DATA is acknowledged three or
+  // four cycles after the request, as with a table per delineator.
+  logic        even_head;
+  logic        read_pending;
+  logic        read_issue;
+  logic        cid_rvalid;
+
+  assign even_head  = word_valid && word_in_slots && !word_slot[0] && (word_pos == 4'd0);
+  assign read_issue = (read_pending || cid_read) && !even_head;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      read_pending <= 1'b0;
+      cid_rvalid   <= 1'b0;
+    end else begin
+      read_pending <= (read_pending || cid_read) && !read_issue;
+      cid_rvalid   <= read_issue;
+    end
+  end
 
   // DELINEATORS
   // Nets rather than variables, because each is driven by two instances.
@@ -161,12 +206,7 @@ module ingress_delineation
       .word_abort  (word_abort),
       .frame_wait  (frame_wait),
       .frame_wait_bad (frame_wait_bad),
-      .cid_we      (cid_we),
-      .cid_addr    (cid_addr),
-      .cid_wdata   (cid_wdata),
-      .cid_read    (cid_read && P == 0),
-      .cid_rvalid  (cid_rvalid[P]),
-      .cid_rdata   (cid_rdata[10*P +: 10]),
+      .cid_entry   (cid_entry),
       .out_valid   (d_valid[P]),
       .out_first   (d_first[P]),
       .out_data    (d_data[64*P +: 64]),
@@ -232,9 +272,8 @@ module ingress_delineation
   end
 
   // REGISTER PORT
-  // A CID_DATA read goes through the lookup port of copy 0 and is acknowledged
-  // three or four cycles after the request. Every other access is
-  // acknowledged in the cycle after it.
+  // A CID_DATA read is acknowledged three or four cycles after the request.
+  // Every other access is acknowledged in the cycle after it.
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
       cid_addr  <= '0;
@@ -277,9 +316,9 @@ module ingress_delineation
         end
       end
 
-      if (cid_rvalid[0]) begin
+      if (cid_rvalid) begin
         reg_ack   <= 1'b1;
-        reg_rdata <= {22'd0, cid_rdata[9:0]};
+        reg_rdata <= {22'd0, cid_rdata};
       end
     end
   end
