@@ -317,7 +317,7 @@ Unit registers
      - CID table address, incremented after each data write
    * - 0x001
      - RW
-     - CID table data: bit 9 valid, bits 8 to 0 service; a write goes to both copies
+     - CID table data: bit 9 valid, bits 8 to 0 service
    * - 0x010 to 0x013
      - RO
      - even port: HEC, type, alignment and unknown CID errors
@@ -467,7 +467,7 @@ Unit registers
      - last and longest sweep in core cycles
    * - 0x005 to 0x00E
      - RO
-     - missed fetches, words read as not valid, segment overruns, frames sent with code 0 for want of counts, events dropped, traces dropped, store reads, re-reads, dropped reads, uncorrectable reads
+     - missed fetches, words read as not valid, segment overruns, frames sent with code 0 for want of counts, events dropped, traces dropped (simulation only, 0 in the image), store reads, re-reads, dropped reads, uncorrectable reads
    * - 0x00F
      - W
      - bit 0 clears the counters
@@ -843,8 +843,8 @@ as below.
    * - command queue and result codes, ``command_processor``
      - push against processing
      - cannot meet, because pushes are refused while a batch runs
-   * - CID table, ``container_delineator``
-     - lookup against host write
+   * - CID table, ``ingress_delineation``
+     - header lookup (port B) or host read (port A) against host write
      - new entry (forwarded)
    * - store, ``store_pool``
      - read against write of the same word

@@ -128,7 +128,10 @@ Ingress path
      - frame lock, synchronized to core; low while rx is in reset
 
 ``container_delineator`` (two instances and the merge, in module
-``ingress_delineation``) delivers good containers in slot order.
+``ingress_delineation``) delivers good containers in slot order. The two
+instances share one CID table in ``ingress_delineation``. Its port B looks up
+the header of either slot parity, which never meet because one word arrives
+per cycle, and port A takes the host writes and reads.
 
 .. list-table::
    :header-rows: 1
@@ -344,7 +347,9 @@ group's 128 codes, service ``i`` in bits ``2(i&31)+1`` to ``2(i&31)`` of word
      - two cycles after the address
    * - ``desc_index``, ``desc_data``
      - 7, 16
-     - service descriptor of the group's service, one cycle later
+     - service descriptor of service ``n & 127`` of the group, one cycle
+       later; the framer always asks for that service in frame ``n``, and
+       the mapper keeps no other descriptor
    * - ``bsum``
      - 7
      - sum modulo 128 of B_cur of the group's services in force for the frame
@@ -371,6 +376,10 @@ Observation
      - ``trc_acc_valid``, ``trc_acc_index``, ``trc_acc_ts``,
        ``trc_acc_action``, ``trc_acc_fill``
      - an acceptance decision
+
+The mapper's replacement trace has a queue of its own and exists in
+simulation only. Synthesis leaves it out, because the top level does not
+connect the observation ports.
 
 Counter events
 --------------
