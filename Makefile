@@ -32,6 +32,10 @@ CELLS_BB   := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 
 SYNTH_JSON := $(BUILD)/synth/converter_top.json
 
+# Wide-LUT muxes gave more LUT4 on the mapper than plain LUT4s, so synthesis
+# runs without them.
+SYNTH_OPTIONS := -nowidelut
+
 define need_files
 @missing=""; for file in $(1); do [ -f "$$file" ] || missing="$$missing $$file"; done; \
 if [ -n "$$missing" ]; then echo "missing input:$$missing" >&2; exit 1; fi
@@ -47,7 +51,7 @@ define need_tools
 @for tool in $(1); do command -v $$tool >/dev/null || { echo "$$tool not found" >&2; exit 1; }; done
 endef
 
-.PHONY: test lint lint-shared model synth pack pnr seeds bit placement ooc release \
+.PHONY: test lint lint-shared model synth pack pnr seeds bit placement ooc release FORCE \
         release-model release-sim io-trial clean
 
 test:
@@ -85,12 +89,33 @@ model:
 # SYNTHESIS
 synth: $(SYNTH_JSON)
 
-$(SYNTH_JSON): $(RTL_LIST) $(RTL)
+# CONTENT STAMPS
+# A stamp changes only when the content of its inputs or the command changes,
+# so a fresh checkout does not rerun synthesis or place and route on dates.
+STAMPS := $(BUILD)/stamps
+
+define stamp
+@mkdir -p $(@D)
+@{ echo '$(2)'; sha256sum $(1); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/synth.sha: FORCE
+	$(call need_files,$(RTL_LIST) $(RTL))
+	$(call stamp,$(RTL_LIST) $(RTL),$(SYNTH_OPTIONS) $(shell yosys -V 2>/dev/null))
+
+$(STAMPS)/lpf.sha: FORCE
+	$(call need_files,$(LPF))
+	$(call stamp,$(LPF),$(DEVICE) $(PLACER) $(shell nextpnr-ecp5 --version 2>&1 | head -n 1))
+
+FORCE:
+
+$(SYNTH_JSON): $(STAMPS)/synth.sha
 	$(call need_tools,yosys)
 	$(call need_files,$(CELLS_BB))
 	mkdir -p $(@D)
 	yosys -q -l $(BUILD)/synth/yosys.log \
-	  -p "read_slang -v $(CELLS_BB) $(RTL) --top converter_top; synth_ecp5 -top converter_top -json $@"
+	  -p "read_slang -v $(CELLS_BB) $(RTL) --top converter_top; synth_ecp5 $(SYNTH_OPTIONS) -top converter_top -json $@"
 
 # PACKING
 # Reads the netlist of make synth and never starts a synthesis of its own.
@@ -109,7 +134,7 @@ pnr: pnr-seed-$(SEED)
 pnr-seed-%: $(BUILD)/pnr/seed%/timing.txt
 	@cat $<
 
-$(BUILD)/pnr/seed%/timing.txt: $(SYNTH_JSON) $(LPF)
+$(BUILD)/pnr/seed%/timing.txt: $(SYNTH_JSON) $(STAMPS)/lpf.sha
 	$(call need_tools,nextpnr-ecp5)
 	mkdir -p $(@D)
 	status=0; \
