@@ -849,7 +849,8 @@ as below.
    * - store, ``store_pool``
      - read against write of the same word
      - new word (forwarded)
-   * - service table, ``arrival_timestamper``
+   * - service table, ``arrival_timestamper`` (three block RAMs, with the
+       epoch and run lengths in distributed RAM on the same addresses)
      - read against walk write-back
      - new entry (forwarded)
    * - loop state, ``loop_engine``

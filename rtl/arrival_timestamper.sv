@@ -95,16 +95,20 @@ module arrival_timestamper
   localparam logic [2:0] CNT_HOLDOVER = 3'd6;
 
   // SERVICE ENTRY FIELDS
-  localparam int F_STATE    = 0;     // 2
-  localparam int F_EPOCH    = 2;     // 4
-  localparam int F_PROFILE  = 6;     // 3
-  localparam int F_RUN      = 9;     // 2, stale run length
-  localparam int F_ORUN     = 11;    // 2, overflow run length
+  // Every TS and A_s is a multiple of 8, so the entry keeps bits 31 to 3 of
+  // each. Bits below LOCAL_BITS are held in distributed RAM, which leaves
+  // 108 bits for three block RAMs in 512 x 36 mode.
+  localparam int F_EPOCH    = 0;     // 4
+  localparam int F_RUN      = 4;     // 2, stale run length
+  localparam int F_ORUN     = 6;     // 2, overflow run length
+  localparam int F_STATE    = 8;     // 2
+  localparam int F_PROFILE  = 10;    // 3
   localparam int F_LAST     = 13;    // 16, frame of the last acceptance
-  localparam int F_END      = 29;    // 32, A_s
-  localparam int F_STALE_TS = 61;    // 32, TS of the last stale container
-  localparam int F_OVER_TS  = 93;    // 32, TS of the last overflow container
-  localparam int ENTRY_BITS = 125;
+  localparam int F_END      = 29;    // 29, A_s
+  localparam int F_STALE_TS = 58;    // 29, TS of the last stale container
+  localparam int F_OVER_TS  = 87;    // 29, TS of the last overflow container
+  localparam int ENTRY_BITS = 116;
+  localparam int LOCAL_BITS = 8;
 
   // A gap of more than 64 containers re-centers (lap aliasing).
   localparam logic [31:0] GAP_MAX = 32'd7680;
@@ -124,14 +128,15 @@ module arrival_timestamper
   localparam logic [9:0] ADDR_IDLE_DROPS  = 10'h020;
   localparam logic [9:0] ADDR_HOLD_DROPS  = 10'h021;
 
-  function automatic logic [9:0] delay_entry(input int w);
-    if (w >= WAIT_MAX) return 10'd0;
-    return 10'(((WAIT_MAX - w) * 128 + 3) / 6);
+  // DLY plus POST_DELAY as whole frames and the cycles left over
+  function automatic logic [10:0] delay_entry(input int w);
+    int cycles;
+    cycles = (w >= WAIT_MAX) ? POST_DELAY : ((WAIT_MAX - w) * 128 + 3) / 6 + POST_DELAY;
+    return {3'(cycles / FRAME_CORE), 8'(cycles % FRAME_CORE)};
   endfunction
 
   // A core reset leaves the table RAM as it was. Entries not written since
-  // then read as cleared, and every provisioned service as acquiring. The
-  // select is decoded ahead so that each bit takes one LUT after the RAM.
+  // then read as cleared, and every provisioned service as acquiring.
   function automatic logic [ENTRY_BITS-1:0] restore(input logic [ENTRY_BITS-1:0] entry,
                                                     input logic [ENTRY_BITS-1:0] other,
                                                     input logic take_entry,
@@ -174,7 +179,8 @@ module arrival_timestamper
   // SERVICE TABLE
   // Forwarding and the walk's hold-off resolve every read that meets a write
   // of the same entry, so synthesis adds no collision logic.
-  (* no_rw_check *) logic [ENTRY_BITS-1:0] table_ram [GROUP_SERVICES];
+  (* no_rw_check *) logic [ENTRY_BITS-1:LOCAL_BITS] table_ram [GROUP_SERVICES];
+  (* ram_style = "distributed" *) logic [LOCAL_BITS-1:0] local_ram [GROUP_SERVICES];
   logic [6:0]            table_raddr;
   logic [ENTRY_BITS-1:0] table_rdata;
   logic                  table_we;
@@ -185,13 +191,29 @@ module arrival_timestamper
   // Block RAM holds zeros after configuration, which is every service idle.
   // The table is configuration and keeps its contents through a core reset.
   initial begin
-    for (int i = 0; i < GROUP_SERVICES; i++) table_ram[i] = '0;
+    for (int i = 0; i < GROUP_SERVICES; i++) begin
+      table_ram[i] = '0;
+      local_ram[i] = '0;
+    end
   end
 
+  // The distributed RAM registers its read address instead of its data,
+  // because the address multiplexer leaves too little of the cycle for the
+  // read. Only reads that meet a write of the same entry see a difference,
+  // and those are forwarded.
+  logic [ENTRY_BITS-1:LOCAL_BITS] block_rdata;
+  logic [6:0]                     local_raddr;
+
   always_ff @(posedge core_clk) begin
-    if (table_we) table_ram[table_waddr] <= table_wdata;
-    table_rdata <= table_ram[table_raddr];
+    if (table_we) begin
+      table_ram[table_waddr] <= table_wdata[ENTRY_BITS-1:LOCAL_BITS];
+      local_ram[table_waddr] <= table_wdata[LOCAL_BITS-1:0];
+    end
+    block_rdata <= table_ram[table_raddr];
+    local_raddr <= table_raddr;
   end
+
+  assign table_rdata = {block_rdata, local_ram[local_raddr]};
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
@@ -250,78 +272,85 @@ module arrival_timestamper
   end
 
   // Stage 1: release delay less the mapper's visit offset, table and R_s read
-  logic [9:0]         delay;
+  logic [10:0]        delay;
   logic [31:0]        s1_ts;
-  logic signed [11:0] s1_base;
+  logic [2:0]         s1_frames;
+  logic signed [8:0]  s1_rest;
 
-  always_comb begin
-    delay = '0;
-    for (int w = 0; w < 64; w++)
-      if (s0_wait == 6'(w)) delay = delay_entry(w);
+  // Written as a table so that synthesis maps each bit as one function of
+  // six inputs, not as a chain of compares.
+  logic [10:0] delay_table [64];
+
+  initial begin
+    for (int w = 0; w < 64; w++) delay_table[w] = delay_entry(w);
   end
+
+  assign delay = delay_table[s0_wait];
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
-      s1_ts   <= '0;
-      s1_base <= '0;
+      s1_ts     <= '0;
+      s1_frames <= '0;
+      s1_rest   <= '0;
     end else if (head[0]) begin
-      s1_ts   <= s0_ts;
-      s1_base <= 12'(delay) - 12'(head_index[0]) + 12'(POST_DELAY);
+      s1_ts     <= s0_ts;
+      s1_frames <= delay[10:8];
+      s1_rest   <= 9'(delay[7:0]) - 9'(head_index[0]);
     end
   end
 
   assign rpos_addr = head_index[1];
 
-  // A walk step that writes this entry in the cycle of the read is forwarded,
-  // because the RAM does not define a read of a word written in the same cycle.
+  // Header, snapshot and walk reads share one restore after the RAM
   logic                  forward;
   logic [ENTRY_BITS-1:0] forward_entry;
   logic                  take_ram;
   logic                  take_cleared;
+  logic [ENTRY_BITS-1:0] read_entry;
   logic                  walk_we;
   logic [6:0]            walk_waddr;
   logic [ENTRY_BITS-1:0] walk_wdata;
 
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
-      forward       <= 1'b0;
-      forward_entry <= '0;
-      take_ram      <= 1'b0;
-      take_cleared  <= 1'b0;
-    end else begin
-      forward       <= head[1] && walk_we && (walk_waddr == head_index[1]);
-      forward_entry <= walk_wdata;
-      take_ram      <= !(walk_we && (walk_waddr == head_index[1])) && !fresh[head_index[1]];
-      take_cleared  <= !(walk_we && (walk_waddr == head_index[1])) && fresh[head_index[1]];
-    end
-  end
+  assign read_entry = restore(table_rdata, forward_entry, take_ram, forward, take_cleared);
 
-  // Stage 2: entry and R_s registered
+  // Stage 2: entry and R_s registered, TS + 120 and TS - 120
   logic [31:0]           s2_ts;
-  logic signed [11:0]    s2_base;
+  logic [2:0]            s2_frames;
+  logic signed [8:0]     s2_rest;
   logic [ENTRY_BITS-1:0] s3_entry;
   logic [31:0]           s3_read_pos;
   logic [31:0]           s3_ts;
-  logic signed [11:0]    s3_base;
+  logic [31:0]           s3_end;
+  logic [28:0]           s3_prev;        // bits 31 to 3 of TS - 120
+  logic [2:0]            s3_frames;
+  logic signed [8:0]     s3_rest;
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
       s2_ts       <= '0;
-      s2_base     <= '0;
+      s2_frames   <= '0;
+      s2_rest     <= '0;
       s3_entry    <= '0;
       s3_read_pos <= '0;
       s3_ts       <= '0;
-      s3_base     <= '0;
+      s3_end      <= '0;
+      s3_prev     <= '0;
+      s3_frames   <= '0;
+      s3_rest     <= '0;
     end else begin
       if (head[1]) begin
-        s2_ts   <= s1_ts;
-        s2_base <= s1_base;
+        s2_ts     <= s1_ts;
+        s2_frames <= s1_frames;
+        s2_rest   <= s1_rest;
       end
       if (head[2]) begin
-        s3_entry    <= restore(table_rdata, forward_entry, take_ram, forward, take_cleared);
+        s3_entry    <= read_entry;
         s3_read_pos <= rpos_data;
         s3_ts       <= s2_ts;
-        s3_base     <= s2_base;
+        s3_end      <= s2_ts + 32'(CONTAINER_BYTES);
+        s3_prev     <= s2_ts[31:3] - 29'(CONTAINER_BYTES / 8);
+        s3_frames   <= s2_frames;
+        s3_rest     <= s2_rest;
       end
     end
   end
@@ -329,56 +358,64 @@ module arrival_timestamper
   // Stage 3: differences
   logic [ENTRY_BITS-1:0] s4_entry;
   logic [31:0]           s4_ts;
-  logic signed [11:0]    s4_base;
+  logic [28:0]           s4_end;
+  logic [2:0]            s4_frames;
+  logic signed [8:0]     s4_rest;
   logic [31:0]           s4_fill;        // f = TS + 120 - R_s
   logic [31:0]           s4_ahead;       // d = TS - A_s
-  logic [31:0]           s4_stale_step;  // TS - TS of the last stale container
-  logic [31:0]           s4_over_step;   // TS - TS of the last overflow container
+  logic                  s4_stale_next;  // TS is 120 on from the last stale TS
+  logic                  s4_over_next;   // TS is 120 on from the last overflow TS
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
       s4_entry      <= '0;
       s4_ts         <= '0;
-      s4_base       <= '0;
+      s4_end        <= '0;
+      s4_frames     <= '0;
+      s4_rest       <= '0;
       s4_fill       <= '0;
       s4_ahead      <= '0;
-      s4_stale_step <= '0;
-      s4_over_step  <= '0;
+      s4_stale_next <= 1'b0;
+      s4_over_next  <= 1'b0;
     end else if (head[3]) begin
       s4_entry      <= s3_entry;
       s4_ts         <= s3_ts;
-      s4_base       <= s3_base;
-      s4_fill       <= s3_ts + 32'(CONTAINER_BYTES) - s3_read_pos;
-      s4_ahead      <= s3_ts - s3_entry[F_END +: 32];
-      s4_stale_step <= s3_ts - s3_entry[F_STALE_TS +: 32];
-      s4_over_step  <= s3_ts - s3_entry[F_OVER_TS +: 32];
+      s4_end        <= s3_end[31:3];
+      s4_frames     <= s3_frames;
+      s4_rest       <= s3_rest;
+      s4_fill       <= s3_end - s3_read_pos;
+      s4_ahead      <= {s3_ts[31:3] - s3_entry[F_END +: 29], s3_ts[2:0]};
+      s4_stale_next <= (s3_prev == s3_entry[F_STALE_TS +: 29]);
+      s4_over_next  <= (s3_prev == s3_entry[F_OVER_TS +: 29]);
     end
   end
 
   // Stage 4: conditions of the acceptance table and the release frame
   // floor(d / 120) is floor((d / 8) / 15), and (x * 2185) >> 15 equals
-  // floor(x / 15) for every x below 4681. An accepted d is at most 7680.
-  logic [11:0] ahead_words;
+  // floor(x / 15) for every x below 4681. The count is used only for d of
+  // 7680 or less, so ten bits of d / 8 are enough.
+  logic [9:0]  ahead_words;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [22:0] ahead_scaled;             // quotient in bits 22 to 15
+  logic [21:0] ahead_scaled;             // quotient in bits 21 to 15
   /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0]  lost;
 
-  assign ahead_words  = s4_ahead[14:3];
-  assign ahead_scaled = (23'(ahead_words) << 11) + (23'(ahead_words) << 7)
-                      + (23'(ahead_words) << 3) + 23'(ahead_words);
+  assign ahead_words  = s4_ahead[12:3];
+  assign ahead_scaled = (22'(ahead_words) << 11) + (22'(ahead_words) << 7)
+                      + (22'(ahead_words) << 3) + 22'(ahead_words);
 
-  assign lost = ahead_scaled[22:15];
+  assign lost = {1'b0, ahead_scaled[21:15]};
 
   // The release falls at the mapper's first visit at or after the post plus
-  // the delay. With x = c + DLY - i that is ceil(x / 200) frames on.
-  logic signed [11:0] until_visit;
-  logic [2:0]         frames_late;
+  // the delay. With x = c + DLY - i that is ceil(x / 200) frames on. The
+  // whole frames of DLY + 3 are added as they are, and the rest, less i and
+  // plus c, lies between -127 and 454.
+  logic signed [9:0] until_visit;
+  logic [2:0]        frames_late;
 
-  assign until_visit = s4_base + 12'(frame_cycle);
-  assign frames_late = 3'(until_visit >= 12'sd1) + 3'(until_visit >= 12'sd201)
-                     + 3'(until_visit >= 12'sd401) + 3'(until_visit >= 12'sd601)
-                     + 3'(until_visit >= 12'sd801) + 3'(until_visit >= 12'sd1001);
+  assign until_visit = {s4_rest[8], s4_rest} + {2'b00, frame_cycle};
+  assign frames_late = s4_frames + 3'(until_visit >= 10'sd1) + 3'(until_visit >= 10'sd201)
+                     + 3'(until_visit >= 10'sd401);
 
   // The same with DLY = 0, for a release without a sample
   logic signed [11:0] until_now;
@@ -389,6 +426,7 @@ module arrival_timestamper
 
   logic [ENTRY_BITS-1:0] s5_entry;
   logic [31:0]           s5_ts;
+  logic [28:0]           s5_end;
   logic [15:0]           s5_frame;
   logic [2:0]            s5_late;
   logic [1:0]            s5_late_now;
@@ -407,6 +445,7 @@ module arrival_timestamper
     if (core_rst) begin
       s5_entry           <= '0;
       s5_ts              <= '0;
+      s5_end             <= '0;
       s5_frame           <= '0;
       s5_late            <= '0;
       s5_late_now        <= '0;
@@ -423,6 +462,7 @@ module arrival_timestamper
     end else if (head[4]) begin
       s5_entry           <= s4_entry;
       s5_ts              <= s4_ts;
+      s5_end             <= s4_end;
       s5_frame           <= core_frame;
       s5_late            <= frames_late;
       s5_late_now        <= frames_now;
@@ -433,8 +473,8 @@ module arrival_timestamper
       s5_overflow        <= s4_fill > 32'd256;
       s5_shallow         <= s4_fill < 32'(CONTAINER_BYTES);
       s5_far             <= s4_ahead > GAP_MAX;
-      s5_stale_continues <= (s4_entry[F_RUN +: 2] != 2'd0) && (s4_stale_step == 32'(CONTAINER_BYTES));
-      s5_over_continues  <= (s4_entry[F_ORUN +: 2] != 2'd0) && (s4_over_step == 32'(CONTAINER_BYTES));
+      s5_stale_continues <= (s4_entry[F_RUN +: 2] != 2'd0) && s4_stale_next;
+      s5_over_continues  <= (s4_entry[F_ORUN +: 2] != 2'd0) && s4_over_next;
       s5_lost            <= (s4_ahead[31] || s4_ahead > GAP_MAX) ? 8'd0 : lost;
     end
   end
@@ -478,7 +518,7 @@ module arrival_timestamper
         if (s5_stale) begin
           next_entry[F_RUN +: 2]       = !s5_stale_continues ? 2'd1
                                        : (stale_run == 2'd3) ? 2'd3 : stale_run + 2'd1;
-          next_entry[F_STALE_TS +: 32] = s5_ts;
+          next_entry[F_STALE_TS +: 29] = s5_ts[31:3];
         end else begin
           next_entry[F_RUN +: 2]       = 2'd0;
         end
@@ -486,10 +526,10 @@ module arrival_timestamper
       ACT_OVERFLOW: begin
         next_entry[F_ORUN +: 2]     = !s5_over_continues ? 2'd1
                                     : (over_run == 2'd3) ? 2'd3 : over_run + 2'd1;
-        next_entry[F_OVER_TS +: 32] = s5_ts;
+        next_entry[F_OVER_TS +: 29] = s5_ts[31:3];
       end
       ACT_ACCEPT, ACT_RECENTER: begin
-        next_entry[F_END +: 32]  = s5_ts + 32'(CONTAINER_BYTES);
+        next_entry[F_END +: 29]  = s5_end;
         next_entry[F_RUN +: 2]   = 2'd0;
         next_entry[F_ORUN +: 2]  = 2'd0;
         next_entry[F_LAST +: 16] = s5_frame;
@@ -584,7 +624,7 @@ module arrival_timestamper
   logic        write_open;
   logic [6:0]  write_index;
   logic [3:0]  write_epoch;
-  logic [31:0] write_pos;
+  logic [9:0]  write_pos;                // position bits 12 to 3
   logic [3:0]  write_count;
 
   always_ff @(posedge core_clk or posedge core_rst) begin
@@ -605,13 +645,13 @@ module arrival_timestamper
         write_open  <= s6_write;
         write_index <= s6_index;
         write_epoch <= s6_entry[F_EPOCH +: 4];
-        write_pos   <= s6_ts;
+        write_pos   <= s6_ts[12:3];
         write_count <= '0;
       end else if (beat_valid[6] && write_open) begin
         stw_en      <= 1'b1;
-        stw_addr    <= {GROUP_ID, write_index, write_pos[7:3]};
-        stw_data    <= {write_epoch, write_pos[12:8], beat_data[6]};
-        write_pos   <= write_pos + 32'd8;
+        stw_addr    <= {GROUP_ID, write_index, write_pos[4:0]};
+        stw_data    <= {write_epoch, write_pos[9:5], beat_data[6]};
+        write_pos   <= write_pos + 10'd1;
         write_count <= write_count + 4'd1;
         write_open  <= (write_count != 4'd14);
       end
@@ -660,6 +700,7 @@ module arrival_timestamper
   logic        walk_busy;
   logic        walk_request;
   logic [6:0]  walk_index;
+  logic [GROUP_SERVICES-1:0] walk_select;   // walk_index one-hot
   logic        walk_issue;
   logic        walk_same;
   logic        lock_lost;
@@ -674,7 +715,6 @@ module arrival_timestamper
   logic [6:0]            snap_index_q;
   logic [ENTRY_BITS-1:0] snap_entry;
   logic                  snap_cmd;
-  logic                  snap_fresh;
 
 
   always_comb begin
@@ -685,11 +725,16 @@ module arrival_timestamper
 
   assign walk_issue = walk_busy && !head[1] && !head[3] && !head[4] && !walk_same && !snap_issue;
 
+  // A pass ends with the index back at 0, so a new pass needs no load and
+  // the one-hot copy only rotates. The flags of the stepped service are then
+  // an AND-OR over the copy, which takes about half the LUTs of a 128:1
+  // multiplexer.
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
       walk_busy     <= 1'b0;
       walk_request  <= 1'b0;
       walk_index    <= '0;
+      walk_select   <= GROUP_SERVICES'(1);
       lock_lost     <= 1'b0;
       pass_holdover <= 1'b0;
     end else begin
@@ -698,11 +743,11 @@ module arrival_timestamper
       if (!walk_busy && walk_request && !core_tick && !lock_fall && !tick_fall) begin
         walk_busy     <= 1'b1;
         walk_request  <= 1'b0;
-        walk_index    <= '0;
         pass_holdover <= lock_lost;
         lock_lost     <= 1'b0;
       end else if (walk_issue) begin
-        walk_index <= walk_index + 7'd1;
+        walk_index  <= walk_index + 7'd1;
+        walk_select <= {walk_select[GROUP_SERVICES-2:0], walk_select[GROUP_SERVICES-1]};
         if (walk_index == 7'd127) walk_busy <= 1'b0;
       end
     end
@@ -714,11 +759,45 @@ module arrival_timestamper
     else                 table_raddr = walk_index;
   end
 
+  // The restore select of every read is decoded a cycle ahead, so that each
+  // bit takes one LUT after the RAM. A walk step that writes the entry a
+  // header reads in the same cycle is forwarded, because the RAM does not
+  // define that read. Header and snapshot reads never share a cycle, so they
+  // share one lookup of the fresh flags.
+  logic head_meets_walk;
+  logic head_or_snap_fresh;
+
+  assign head_meets_walk    = walk_we && (walk_waddr == head_index[1]);
+  assign head_or_snap_fresh = fresh[head[1] ? head_index[1] : snap_index_q];
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      forward       <= 1'b0;
+      forward_entry <= '0;
+      take_ram      <= 1'b0;
+      take_cleared  <= 1'b0;
+    end else begin
+      forward_entry <= walk_wdata;
+      if (head[1]) begin
+        forward      <= head_meets_walk;
+        take_ram     <= !head_meets_walk && !head_or_snap_fresh;
+        take_cleared <= !head_meets_walk && head_or_snap_fresh;
+      end else if (snap_issue) begin
+        forward      <= 1'b0;
+        take_ram     <= !head_or_snap_fresh;
+        take_cleared <= head_or_snap_fresh;
+      end else begin
+        forward      <= 1'b0;
+        take_ram     <= !(|(fresh & walk_select));
+        take_cleared <= |(fresh & walk_select);
+      end
+    end
+  end
+
   // W1: RAM data registered
   logic                  w1_valid;
   logic [6:0]            w1_index;
   logic                  w1_cmd;
-  logic                  w1_fresh;
   logic                  w2_valid;
   logic [6:0]            w2_index;
   logic                  w2_cmd;
@@ -730,7 +809,6 @@ module arrival_timestamper
       w1_valid    <= 1'b0;
       w1_index    <= '0;
       w1_cmd      <= 1'b0;
-      w1_fresh    <= 1'b0;
       w2_valid    <= 1'b0;
       w2_index    <= '0;
       w2_cmd      <= 1'b0;
@@ -739,12 +817,11 @@ module arrival_timestamper
     end else begin
       w1_valid    <= walk_issue;
       w1_index    <= walk_index;
-      w1_cmd      <= cmd_pending[walk_index];
-      w1_fresh    <= fresh[walk_index];
+      w1_cmd      <= |(cmd_pending & walk_select);
       w2_valid    <= w1_valid;
       w2_index    <= w1_index;
       w2_cmd      <= w1_cmd;
-      w2_entry    <= restore(table_rdata, forward_entry, !w1_fresh, 1'b0, w1_fresh);
+      w2_entry    <= read_entry;
       w2_cmd_data <= cmd_rdata;
     end
   end
@@ -806,7 +883,7 @@ module arrival_timestamper
           walk_wdata[F_RUN +: 2]     = 2'd0;
           walk_wdata[F_ORUN +: 2]    = 2'd0;
           walk_wdata[F_LAST +: 16]   = w3_frame;
-          walk_wdata[F_END +: 32]    = 32'd0;
+          walk_wdata[F_END +: 29]    = 29'd0;
           w_epoch                    = 1'b1;
         end
         CMD_DELETE: begin
@@ -973,7 +1050,6 @@ module arrival_timestamper
       snap_index_q <= '0;
       snap_entry   <= '0;
       snap_cmd     <= 1'b0;
-      snap_fresh   <= 1'b0;
       reg_ack      <= 1'b0;
       reg_rdata    <= '0;
     end else begin
@@ -981,10 +1057,9 @@ module arrival_timestamper
       if (snap_issue) begin
         snap_pending <= 1'b0;
         snap_cmd     <= cmd_pending[snap_index_q];
-        snap_fresh   <= fresh[snap_index_q];
       end
       if (snap_wait) begin
-        snap_entry <= restore(table_rdata, forward_entry, !snap_fresh, 1'b0, snap_fresh);
+        snap_entry <= read_entry;
         snap_ready <= 1'b1;
       end
 
@@ -1006,10 +1081,10 @@ module arrival_timestamper
                                             snap_entry[F_ORUN +: 2],
                                             snap_entry[F_RUN +: 2], snap_entry[F_EPOCH +: 4],
                                             2'd0, snap_entry[F_STATE +: 2]};
-            ADDR_SNAP_END:    reg_rdata <= snap_entry[F_END +: 32];
-            ADDR_SNAP_STALE:  reg_rdata <= snap_entry[F_STALE_TS +: 32];
+            ADDR_SNAP_END:    reg_rdata <= {snap_entry[F_END +: 29], 3'd0};
+            ADDR_SNAP_STALE:  reg_rdata <= {snap_entry[F_STALE_TS +: 29], 3'd0};
             ADDR_SNAP_LAST:   reg_rdata <= {16'd0, snap_entry[F_LAST +: 16]};
-            ADDR_SNAP_OVER:   reg_rdata <= snap_entry[F_OVER_TS +: 32];
+            ADDR_SNAP_OVER:   reg_rdata <= {snap_entry[F_OVER_TS +: 29], 3'd0};
             ADDR_IDLE_DROPS:  reg_rdata <= idle_drops;
             ADDR_HOLD_DROPS:  reg_rdata <= hold_drops;
             default:          reg_rdata <= '0;

@@ -35,6 +35,11 @@ commits do not differ in the store pool's files. Run 6 was made on 7e9bd74
 and runs 1 to 5 on the commits between 4f166c4 and 50aec54, each plus the
 unit files of the time.
 
+Run 10 covers the timestamper alone (`make ooc UNITS=arrival_timestamper`,
+with `OOC` pointing into the build tree) on 98b0f69 plus the uncommitted
+`rtl/arrival_timestamper.sv`. Its baseline is the same two commands run by
+hand on the `rtl/arrival_timestamper.sv` of 98b0f69, seeds 1 to 4.
+
 Run 9 covers the store pool alone (`make ooc UNITS=store_pool`, with
 `OOC` pointing into the build tree) on a0d416b plus the uncommitted
 `rtl/store_pool.sv`. The same target on a0d416b itself, whose store pool
@@ -54,6 +59,8 @@ placer given in the table.
 | 6 | posts at acceptance, new table rows, store clear after reset | 138.22, 133.42, 144.76, 142.67 | 141.70, 143.78, 133.74, 142.31 | 106.55, 115.61, 127.62, 110.19 |
 | 8 | wait-bad flag, hold drops, four-cycle store read with registered outputs | 141.70, 141.98, 137.89, 136.72 | 145.69, 139.98, 139.78, 137.74 | 143.74, 151.42, 145.60, 143.25 |
 | 9 | store in 72 RAMs of 2048 x 9, unselected banks cleared by the RAM output reset | | | 126.23, 132.87, 129.65, 127.78 |
+| 10 (baseline) | timestamper of 98b0f69 | | 139.76, 137.14, 151.26, 141.88 | |
+| 10 | service table in three block RAMs and a distributed RAM, fewer LUTs | | 143.70, 139.41, 141.40, 149.28 | |
 
 Figures are the final nextpnr frequencies of seeds 1 to 4 unless fewer are
 given. The store pool of run 8 with the default placer (same netlist, seeds
@@ -96,15 +103,19 @@ nextpnr at seed 1:
 | `ingress_delineation` | 8 | 1269 | 1342 | 6 | 0 | 32 | 1815 |
 | `arrival_timestamper` (one group) | 6 | 2450 | 2861 | 5 | 0 | 8 | 3084 |
 | `arrival_timestamper` (one group) | 8 | 2505 | 2919 | 5 | 0 | 8 | 3237 |
+| `arrival_timestamper` (one group) | 10 (baseline) | 2501 | 2919 | 5 | 0 | 8 | 3233 |
+| `arrival_timestamper` (one group) | 10 | 2161 | 3027 | 4 | 0 | 24 | 2877 |
 | `store_pool` | 6 | 951 | 554 | 81 | 0 | 0 | 1043 |
 | `store_pool` | 8 | 1229 | 704 | 81 | 0 | 0 | 1321 |
 | `store_pool` | 9 | 1339 | 712 | 72 | 0 | 0 | 1431 |
 
-The ingress side takes 6 + 4 x 5 + 72 = 98 DP16KD: two copies of the
-4096 x 10 CID table in 4096 x 4 mode (3 each), the 128 x 125 service table
-(4 in 512 x 36) and the 128 x 21 command table (1) of each timestamper, and
-eight banks of nine DP16KD in 2048 x 9 mode for the 16384 x 81 store (81 in
-16384 x 1 mode up to run 8).
+The ingress side takes 3 + 4 x 4 + 72 = 91 DP16KD: the 4096 x 10 CID table
+in 4096 x 4 mode (3, shared by both delineators since 06763a6, two copies of
+3 before), the 108 block RAM bits of
+the 116-bit service table (3 in 512 x 36, 4 for 125 bits up to run 10) and
+the 128 x 21 command table (1) of each timestamper, and eight banks of nine
+DP16KD in 2048 x 9 mode for the 16384 x 81 store (81 in 16384 x 1 mode up to
+run 8).
 
 ## Cause and fix by run
 
@@ -225,6 +236,67 @@ options did worse (9g). A fifth read cycle meets the target with margin
 (9h), but that trial does not forward a write met in the added cycle and
 was run for timing only.
 
+Run 10. The service entry was 125 bits wide, which takes four DP16KD in
+512 x 36 mode. Every TS that reaches the timestamper is a multiple of 8, so
+A_s and the TS of both runs are stored as bits 31 to 3, which gives 116
+bits. The epoch and the two run lengths (8 bits) moved to a 128 x 8
+distributed RAM next to the block RAM, which now holds 108 bits in three
+DP16KD. With its data registered like the block RAM, the distributed RAM
+made the read-address multiplexer, the LUT RAM and its 8:1 read multiplexer
+one path, which failed at seed 3 of a trial (131.13 MHz):
+
+```
+Info:    routing  1.09  5.04 Net table_raddr[3] (42,8) -> (46,7)
+Info:                          Sink local_ram.0.0$DPRAM_COMB0.A
+Info:      setup  0.00  7.63 Source table_rdata_TRELLIS_FF_Q.M
+Info: 1.92 ns logic, 5.71 ns routing
+```
+
+The distributed RAM now registers its read address. The two forms differ
+only for a read that meets a write of the same entry, and such a read is
+either forwarded or held off. The combinational cells were cut where logic was repeated or
+wider than its use:
+
+- One restore after the RAM serves the header, walk and snapshot reads.
+  Its select is decoded a cycle ahead for whichever read is issued.
+- Both run tests compare the stored TS with TS - 120, computed once per
+  header, instead of two 32-bit subtractions. TS + 120 is also computed once,
+  for the fill and for A_s.
+- The delay table gives the whole frames of DLY + 3 and the cycles left
+  over, so the release frame needs three 10-bit compares instead of six
+  12-bit ones. The table is written as an array, because the loop of
+  compares it replaced was mapped into nine LUT levels, and that was the
+  critical path of the next trial (133.69 MHz at seed 3).
+- Header and snapshot reads share one lookup of the fresh flags. The walk
+  looks up the fresh and pending flags through a one-hot copy of its index
+  (128 flip-flops), because an AND-OR takes about half the LUTs of a 128:1
+  multiplexer.
+- The store write position keeps bits 12 to 3 and the lost count divides a
+  10-bit word count.
+
+The critical path of run 10 at seed 2 (7.17 ns, 2.61 ns logic) is the
+release-frame sum in the condition stage:
+
+```
+Info:   clk-to-q  0.40  0.40 Source frames_now_LUT4_Z_D_CCU2C_S1_A1_CCU2C_S1_B0_CCU2C_A1_A0_LUT4_Z_C_LUT4_B_Z_TRELLIS_FF_Q_2.Q
+Info:      setup  0.00  7.17 Source frames_late_TRELLIS_FF_DI.DI
+Info: 2.61 ns logic, 4.57 ns routing
+```
+
+| Netlist | LUT4 | CCU2C | PFUMX | L6MUX21 | TRELLIS_DPR16X4 | TRELLIS_FF | DP16KD | TRELLIS_COMB |
+| --- | ---: | ---: | ---: | ---: | ---: | ---: | ---: | ---: |
+| 98b0f69 | 2501 | 278 | 208 | 6 | 8 | 2919 | 5 | 3233 |
+| run 10 | 2161 | 233 | 259 | 30 | 24 | 3027 | 4 | 2877 |
+
+Cell counts are from the Yosys statistics and TRELLIS_COMB from nextpnr at
+seed 1 (the same at every seed). The testbench passes on both versions
+(47 passed, 0 failed), and `make fault` passes, so the testbench still
+fails on each of its three planted faults. The outputs of both versions were also compared in every
+cycle in a lock-step Verilator simulation of random traffic with commands,
+snapshots, timeouts, lock loss, stopped ticks and core resets (58 million
+cycles over 14 seeds, all identical). That harness is kept in the build
+tree only.
+
 ## Not checked
 
 Out of context, nextpnr does not time the paths from the input ports or to
@@ -234,3 +306,9 @@ all four seeds (126 to 133 MHz), so `make ooc` fails on it. Up to run 8 it
 met the target with the static placer only (120 to 131 MHz with the
 default placer). The trials 7a to 7d and 9a to 9h were synthesized from
 working copies that were not kept.
+
+The timestamper of run 10 relies on every TS being a multiple of 8, which
+the delineator guarantees. A TS with any of bits 2 to 0 set would now be
+stored without them. Its read of an entry that meets a write is the same in
+simulation for both RAM forms, and the argument that no such read is used
+was not checked on hardware.
