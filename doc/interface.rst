@@ -722,8 +722,9 @@ visit for n0, and is then folded into the shadow as the value in force. The
 ctrl copy of the egress frame number comes from ``core_frame``: every change
 is carried to ctrl with its value by a ``pulse_sync``.
 
-The shadow keeps F_nom and the in-use flag of every service, in force and
-pending, in block RAM, and the shares in flops without reset, so a ctrl reset
+The shadow keeps F_nom of every service, in force and pending, in block RAM,
+with F_nom 0 for a service not in use (every admitted F_nom is at least
+2^26), and the shares in flops without reset, so a ctrl reset
 keeps them, as the other domains keep their tables. After a ctrl reset the
 pending values are folded, the group sums are rebuilt from the shadow (about
 10 us), and the processor is not ready until the frame number has advanced

@@ -97,6 +97,18 @@ module clock_monitor (
   logic [3:0] arrived;
   logic [3:0] first_seen;
 
+  logic [3:0] taken;                    // a result of a whole window
+  logic [3:0] missing;                  // no result by the check
+  logic [3:0] good;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      taken[k]   = result_pulse[k] && first_seen[k];
+      missing[k] = check_timer == 6'd1 && !arrived[k] && !result_pulse[k];
+      good[k]    = taken[k] && in_range(k, result_count[16*k +: 16]);
+    end
+  end
+
   sync_bits #(.WIDTH(1)) u_ctrl_toggle (
     .clk(ctrl_clk), .rst(ctrl_rst), .in(window_toggle), .out(ctrl_toggle)
   );
@@ -123,30 +135,26 @@ module clock_monitor (
       // the arrival flags are cleared by the check, not by the window end.
       for (int k = 0; k < 4; k++) begin
         if (result_pulse[k]) begin
-          arrived[k] <= 1'b1;
-          if (first_seen[k]) begin
-            counts[16*k +: 16] <= result_count[16*k +: 16];
-            clock_ok[k]        <= in_range(k, result_count[16*k +: 16]);
-            clock_lost[k]      <= !in_range(k, result_count[16*k +: 16]);
-            window_bad[k]      <= !in_range(k, result_count[16*k +: 16]);
-          end
+          arrived[k]    <= 1'b1;
           first_seen[k] <= 1'b1;
         end
-        if (check_timer == 6'd1) begin
-          arrived[k] <= 1'b0;
-          if (!arrived[k] && !result_pulse[k]) begin
-            counts[16*k +: 16] <= '0;
-            clock_ok[k]        <= 1'b0;
-            clock_lost[k]      <= 1'b1;
-            window_bad[k]      <= 1'b1;
-          end
+        if (check_timer == 6'd1) arrived[k] <= 1'b0;
+        if (taken[k] || missing[k]) begin
+          counts[16*k +: 16] <= taken[k] ? result_count[16*k +: 16] : 16'd0;
+          clock_ok[k]        <= good[k];
+          clock_lost[k]      <= !good[k];
+          window_bad[k]      <= !good[k];
         end
       end
     end
   end
 
+  // One subtraction per check. A count below LOW wraps far above the span,
+  // and every span is below 128.
   function automatic logic in_range(input int k, input logic [15:0] count);
-    in_range = count >= LOW[16*k +: 16] && count <= HIGH[16*k +: 16];
+    logic [15:0] above;
+    above    = count - LOW[16*k +: 16];
+    in_range = above[15:7] == '0 && above[6:0] <= 7'(HIGH[16*k +: 16] - LOW[16*k +: 16]);
   endfunction
 
   assign rx_clock_present = clock_ok[0];

@@ -79,8 +79,9 @@ module command_processor
   } state_t;
   state_t state;
 
-  function automatic logic [32:0] load_of(input logic [31:0] fnom, input logic in_use);
-    load_of = in_use ? {1'b0, fnom} + {13'd0, fnom[31:12]} : 33'd0;
+  // An idle service holds F_nom 0, so its load is 0 without a flag.
+  function automatic logic [32:0] load_of(input logic [31:0] fnom);
+    load_of = {1'b0, fnom} + {13'd0, fnom[31:12]};
   endfunction
 
   function automatic logic [32:0] larger(input logic [32:0] a, input logic [32:0] b);
@@ -119,20 +120,20 @@ module command_processor
   end
 
   // SHADOW
-  // Entry: {F_nom and in-use flag in force, F_nom and in-use flag pending,
-  // pending mark, multiframe of n0}. Block RAM keeps it over a ctrl reset,
-  // as the other domains keep their tables. The group sums hold, for every
-  // service, the larger of the load in force and the pending load.
-  (* no_rw_check *) logic [73:0] shadow_mem [SERVICES];
-  logic [73:0] shadow_q;
+  // Entry: {F_nom in force, F_nom pending, pending mark, multiframe of n0}.
+  // F_nom is written as 0 for an idle service, so the in-use flags need no
+  // bits and the entry fits two blocks of 512 x 36. Block RAM keeps it over
+  // a ctrl reset, as the other domains keep their tables. The group sums
+  // hold, for every service, the larger of the load in force and the
+  // pending load.
+  (* no_rw_check *) logic [71:0] shadow_mem [SERVICES];
+  logic [71:0] shadow_q;
   logic [8:0]  shadow_raddr;
   logic        shadow_we;
   logic [8:0]  shadow_waddr;
-  logic [73:0] shadow_wdata;
+  logic [71:0] shadow_wdata;
   logic [31:0] q_cur_fnom;
-  logic        q_cur_use;
   logic [31:0] q_next_fnom;
-  logic        q_next_use;
   logic        q_marked;
   logic [6:0]  q_tag;
 
@@ -145,7 +146,7 @@ module command_processor
     shadow_q <= shadow_mem[shadow_raddr];
   end
 
-  assign {q_cur_fnom, q_cur_use, q_next_fnom, q_next_use, q_marked, q_tag} = shadow_q;
+  assign {q_cur_fnom, q_next_fnom, q_marked, q_tag} = shadow_q;
 
   // SHARES
   // Kept over a ctrl reset like the shadow. The value at configuration is
@@ -167,11 +168,30 @@ module command_processor
     share_tag    = '0;
   end
 
+  // Per group: mark not yet expired, and the larger and the smaller of the
+  // share in force and the pending share
+  logic [3:0]  share_busy;
+  logic [31:0] share_high;
+  logic [31:0] share_low;
+  logic [7:0]  group_share;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      share_busy[g]        = share_marked[g] && still_pending(share_tag[7*g +: 7]);
+      share_high[8*g +: 8] = share_cur[8*g +: 8];
+      share_low[8*g +: 8]  = share_cur[8*g +: 8];
+      if (share_marked[g]) begin
+        if (share_cur[8*g +: 8] > share_next[8*g +: 8]) share_low[8*g +: 8]  = share_next[8*g +: 8];
+        else                                            share_high[8*g +: 8] = share_next[8*g +: 8];
+      end
+    end
+  end
+
   // A mark folds when it expires, or at a rebuild, when every command sent
   // before the reset will be in force by the time commands are taken again.
   always_ff @(posedge ctrl_clk) begin
     for (int g = 0; g < GROUPS; g++) begin
-      if (share_marked[g] && (share_fold || !still_pending(share_tag[7*g +: 7]))) begin
+      if (share_marked[g] && (share_fold || !share_busy[g])) begin
         share_cur[8*g +: 8] <= share_next[8*g +: 8];
         share_marked[g]     <= 1'b0;
       end
@@ -290,10 +310,7 @@ module command_processor
   logic [31:0] fnom;
   logic [1:0]  group;
   logic [32:0] new_load;
-  logic [32:0] cur_load;
-  logic [32:0] next_load;
   logic        marked;
-  logic        folded;
   logic [31:0] folded_fnom;
   logic        folded_use;
   logic [32:0] recorded;
@@ -310,15 +327,45 @@ module command_processor
   logic [1:0]  failed;              // sides that reset before acknowledging
   logic [7:0]  ack_timer;
 
-  assign group_sum = sums[41*group +: 41];
+  always_comb begin
+    case (group)
+      2'd0:    group_share = share_cur[7:0];
+      2'd1:    group_share = share_cur[15:8];
+      2'd2:    group_share = share_cur[23:16];
+      default: group_share = share_cur[31:24];
+    endcase
+  end
+
   assign loads     = sums;
   assign message   = {op, service, fnom, profile, batch_frame};
 
-  // The carry margin applies only to a group that keeps some load.
+  // Every F_nom in use is at least FNOM_MIN, so bits 31 to 26 tell an idle
+  // service.
+  assign folded_use = folded_fnom[31:26] != '0;
+
+  // FNOM_MIN has no bits set below 26 and FNOM_MAX none below 27
+  logic fnom_outside;
+  logic share_outside;
+
+  assign fnom_outside  = fnom[31:26] < FNOM_MIN[31:26] || fnom[31:27] > FNOM_MAX[31:27]
+                      || fnom[31:27] == FNOM_MAX[31:27] && fnom[26:0] != '0;
+  assign share_outside = service[8:2] != '0 || fnom[31:8] != '0 || fnom[7:0] > 8'(PAYLOAD_WORDS);
+
+  // The carry margin applies only to a group that keeps some load. CARRY
+  // has no bits below 30 and the limit none below 31, so the test
+  // new_sum + CARRY <= limit is made on bits 40 to 30 alone.
+  logic [10:0] margin_high;
+  logic        sum_low_zero;
+
+  assign margin_high  = new_sum[40:30] + 11'(CARRY >> 30);
+  assign sum_low_zero = new_sum[29:0] == '0;
+
   always_comb begin
     admissible = 1'b1;
     if (op != CMD_DELETE)
-      admissible = (new_sum == '0 || new_sum + CARRY <= {2'b00, share_limit, 31'd0})
+      admissible = (new_sum[40:30] == '0 && sum_low_zero
+                    || margin_high < {2'b00, share_limit, 1'b0}
+                    || margin_high == {2'b00, share_limit, 1'b0} && sum_low_zero)
                  && share_total <= 10'(PAYLOAD_WORDS);
   end
 
@@ -340,10 +387,12 @@ module command_processor
   logic [8:0]  walk1_index;
   logic        walk2_valid;
   logic [8:0]  walk2_index;
-  logic [32:0] walk2_pending;        // pending F_nom and in-use flag
+  logic [31:0] walk2_pending;        // pending F_nom
   logic [32:0] walk2_cur;
   logic [32:0] walk2_next;
   logic        walk2_fold;
+  logic [33:0] walk2_drop;           // negative while the load in force is larger
+  logic [40:0] walk2_delta;
   logic [1:0]  drain;
 
   assign walk_run = state == S_REBUILD ? !walk_index[9] : (state == S_IDLE || state == S_WAIT_POS);
@@ -354,6 +403,51 @@ module command_processor
   end
 
   assign share_fold = state == S_REBUILD;
+
+  // A rebuild adds the load of each service to its group. A scrub adds the
+  // drop, which is negative, when a fold lowers the load, and 0 otherwise.
+  assign walk2_drop = {1'b0, walk2_next} - {1'b0, walk2_cur};
+
+  always_comb begin
+    walk2_delta = '0;
+    if (state == S_REBUILD)              walk2_delta = 41'(walk2_fold ? walk2_next : walk2_cur);
+    else if (walk2_fold && walk2_drop[33]) walk2_delta = {{7{1'b1}}, walk2_drop};
+  end
+
+  // GROUP SUMS
+  // One read and one write port serve the walk and the admitted commands.
+  // The two never meet, because a batch starts only after the walk has
+  // drained, and the walk never runs in S_WAIT_ACK. The shadow write is
+  // shared the same way. sum_we repeats the admit condition of S_WAIT_ACK,
+  // so the two must change together.
+  logic        sum_we;
+  logic [1:0]  sum_group;
+  logic [40:0] sum_value;
+
+  assign sum_group = walk2_valid ? walk2_index[8:7] : group;
+  assign sum_we    = walk2_valid
+                  || state == S_WAIT_ACK && need == 2'b00 && failed == 2'b00 && op != CMD_SHARE;
+  assign sum_value = walk2_valid ? group_sum + walk2_delta : new_sum;
+
+  always_comb begin
+    case (sum_group)
+      2'd0:    group_sum = sums[40:0];
+      2'd1:    group_sum = sums[81:41];
+      2'd2:    group_sum = sums[122:82];
+      default: group_sum = sums[163:123];
+    endcase
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_sum
+    logic [40:0] sum;
+
+    always_ff @(posedge ctrl_clk or posedge ctrl_rst) begin
+      if (ctrl_rst)                          sum <= '0;
+      else if (sum_we && sum_group == 2'(g)) sum <= sum_value;
+    end
+
+    assign sums[41*g +: 41] = sum;
+  end
 
   // SEQUENCER
   always_ff @(posedge ctrl_clk or posedge ctrl_rst) begin
@@ -369,7 +463,6 @@ module command_processor
       batch_done       <= 1'b0;
       counts           <= '0;
       split            <= 1'b0;
-      sums             <= '0;
       walk_index       <= '0;
       walk1_valid      <= 1'b0;
       walk1_index      <= '0;
@@ -386,12 +479,8 @@ module command_processor
       fnom             <= '0;
       group            <= '0;
       new_load         <= '0;
-      cur_load         <= '0;
-      next_load        <= '0;
       marked           <= 1'b0;
-      folded           <= 1'b0;
       folded_fnom      <= '0;
-      folded_use       <= 1'b0;
       recorded         <= '0;
       contribution     <= '0;
       invalid          <= 1'b0;
@@ -433,23 +522,17 @@ module command_processor
       if (walk_run) walk_index <= walk_index + 1'b1;
       walk2_valid <= walk1_valid;
       walk2_index <= walk1_index;
-      walk2_pending <= shadow_q[40:8];
-      walk2_cur   <= load_of(q_cur_fnom, q_cur_use);
-      walk2_next  <= load_of(q_next_fnom, q_next_use);
+      walk2_pending <= q_next_fnom;
+      walk2_cur   <= load_of(q_cur_fnom);
+      walk2_next  <= load_of(q_next_fnom);
       walk2_fold  <= q_marked && (state == S_REBUILD || !still_pending(q_tag));
-      if (walk2_valid) begin
-        if (state == S_REBUILD) begin
-          sums[41*walk2_index[8:7] +: 41] <= sums[41*walk2_index[8:7] +: 41]
-                                           + 41'(walk2_fold ? walk2_next : walk2_cur);
-        end else if (walk2_fold && walk2_cur > walk2_next) begin
-          sums[41*walk2_index[8:7] +: 41] <= sums[41*walk2_index[8:7] +: 41]
-                                           - 41'(walk2_cur - walk2_next);
-        end
-        if (walk2_fold) begin
-          shadow_we    <= 1'b1;
-          shadow_waddr <= walk2_index;
-          shadow_wdata <= {walk2_pending, walk2_pending, 8'd0};
-        end
+      if (walk2_valid && walk2_fold) shadow_we <= 1'b1;
+      if (state == S_WAIT_ACK) begin
+        shadow_waddr <= service;
+        shadow_wdata <= {folded_fnom, (op == CMD_DELETE) ? 32'd0 : fnom, 1'b1, batch_frame[15:9]};
+      end else begin
+        shadow_waddr <= walk2_index;
+        shadow_wdata <= {walk2_pending, walk2_pending, 8'd0};
       end
 
       // Queue loading
@@ -498,19 +581,18 @@ module command_processor
         S_ENTRY: begin
           {op, service, profile, fnom} <= queue_q;
           group    <= (queue_q[45:44] == CMD_SHARE) ? queue_q[36:35] : queue_q[43:42];
-          new_load <= (queue_q[45:44] == CMD_DELETE) ? 33'd0 : load_of(queue_q[31:0], 1'b1);
+          new_load <= (queue_q[45:44] == CMD_DELETE) ? 33'd0 : load_of(queue_q[31:0]);
           state    <= S_SHADOW;
         end
 
+        // The walk registers load the same entry in this cycle, so S_LOADS
+        // takes both loads and the fold from walk2_cur, walk2_next and
+        // walk2_fold.
         S_SHADOW: begin
-          cur_load    <= load_of(q_cur_fnom, q_cur_use);
-          next_load   <= load_of(q_next_fnom, q_next_use);
           marked      <= q_marked;
-          folded      <= q_marked && !still_pending(q_tag);
           folded_fnom <= (q_marked && !still_pending(q_tag)) ? q_next_fnom : q_cur_fnom;
-          folded_use  <= (q_marked && !still_pending(q_tag)) ? q_next_use : q_cur_use;
           if (op == CMD_SHARE)
-            pend_busy <= share_marked[group] && still_pending(share_tag[7*group +: 7]);
+            pend_busy <= share_busy[group];
           else
             pend_busy <= q_marked && still_pending(q_tag);
           state <= S_LOADS;
@@ -519,21 +601,21 @@ module command_processor
         // Loads and shares are taken as the larger load and the smaller
         // share of what is in force and what is pending.
         S_LOADS: begin
-          recorded     <= marked ? larger(cur_load, next_load) : cur_load;
-          contribution <= larger(folded ? next_load : cur_load, new_load);
+          recorded     <= (marked && !walk2_drop[33]) ? walk2_next : walk2_cur;
+          contribution <= larger(walk2_fold ? walk2_next : walk2_cur, new_load);
           case (op)
-            CMD_ADD:    invalid <= folded_use || fnom < FNOM_MIN || fnom > FNOM_MAX;
+            CMD_ADD:    invalid <= folded_use || fnom_outside;
             CMD_DELETE: invalid <= !folded_use;
-            CMD_RERATE: invalid <= !folded_use || fnom < FNOM_MIN || fnom > FNOM_MAX;
-            default:    invalid <= service[8:2] != '0 || fnom > 32'(PAYLOAD_WORDS);
+            CMD_RERATE: invalid <= !folded_use || fnom_outside;
+            default:    invalid <= share_outside;
           endcase
           if (op == CMD_SHARE) begin
-            share_total <= share_others(group) + 10'(larger8(share_cur[8*group +: 8], fnom[7:0]));
-            share_limit <= smaller8(share_cur[8*group +: 8], fnom[7:0]);
+            share_total <= share_others(group)
+                         + 10'((group_share > fnom[7:0]) ? group_share : fnom[7:0]);
+            share_limit <= (group_share > fnom[7:0]) ? fnom[7:0] : group_share;
           end else begin
             share_total <= '0;
-            share_limit <= share_marked[group] ? smaller8(share_cur[8*group +: 8], share_next[8*group +: 8])
-                                               : share_cur[8*group +: 8];
+            share_limit <= share_low[8*group +: 8];
           end
           state <= S_SUM;
         end
@@ -622,23 +704,12 @@ module command_processor
                        && (!failed[0] || core_up && core_fifo_ready)
                        && frame_now[15:9] == batch_frame[15:9] - 7'd2 && frame_now[8:0] <= RETRY_LAST);
 
-  function automatic logic [7:0] larger8(input logic [7:0] a, input logic [7:0] b);
-    larger8 = (a > b) ? a : b;
-  endfunction
-
-  function automatic logic [7:0] smaller8(input logic [7:0] a, input logic [7:0] b);
-    smaller8 = (a < b) ? a : b;
-  endfunction
-
   // Sum over the other groups of the larger of the share in force and the
   // pending share, for the share-total rule of a share command.
   function automatic logic [9:0] share_others(input logic [1:0] skip);
     share_others = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      if (2'(g) != skip)
-        share_others = share_others + 10'(share_marked[g] ? larger8(share_cur[8*g +: 8], share_next[8*g +: 8])
-                                                          : share_cur[8*g +: 8]);
-    end
+    for (int g = 0; g < GROUPS; g++)
+      if (2'(g) != skip) share_others = share_others + 10'(share_high[8*g +: 8]);
   endfunction
 
   task automatic record_result(input logic [3:0] code);
@@ -663,10 +734,7 @@ module command_processor
       share_value     <= fnom[7:0];
       share_value_tag <= batch_frame[15:9];
     end else begin
-      shadow_we    <= 1'b1;
-      shadow_waddr <= service;
-      shadow_wdata <= {folded_fnom, folded_use, fnom, op != CMD_DELETE, 1'b1, batch_frame[15:9]};
-      sums[41*group +: 41] <= new_sum;
+      shadow_we <= 1'b1;
     end
   endtask
 

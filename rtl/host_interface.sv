@@ -266,7 +266,10 @@ module host_interface
   logic [31:0]  shares;
   logic [31:0]  shares_next;
   logic [3:0]   shares_pending;
+  // LOAD g shows bits 40 to 12 of each sum
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [163:0] loads;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic         batch_done;
   logic         split;
   logic [31:0]  cmd_fnom;
@@ -423,9 +426,26 @@ module host_interface
   // LOCAL READS
   logic [31:0] status_word;
   logic [31:0] local_rdata;
+  logic [16:0] share_word;
+  logic [28:0] load_word;
 
   assign status_word = {17'd0, split, cmd_busy, cmd_ready, domain_up, clock_ok, 1'b0,
                         rx_clock_present, lock_seen};
+
+  always_comb begin
+    case (local_addr[1:0])
+      2'd0:    share_word = {shares_pending[0], shares_next[7:0], shares[7:0]};
+      2'd1:    share_word = {shares_pending[1], shares_next[15:8], shares[15:8]};
+      2'd2:    share_word = {shares_pending[2], shares_next[23:16], shares[23:16]};
+      default: share_word = {shares_pending[3], shares_next[31:24], shares[31:24]};
+    endcase
+    case (local_addr[1:0])
+      2'd0:    load_word = loads[40:12];
+      2'd1:    load_word = loads[81:53];
+      2'd2:    load_word = loads[122:94];
+      default: load_word = loads[163:135];
+    endcase
+  end
 
   always_comb begin
     local_rdata = '0;
@@ -448,18 +468,17 @@ module host_interface
       A_CMD_FRAME:   local_rdata = {frame_now, batch_frame};
       A_CMD_RESETS:  local_rdata = {22'd0, counts[39:30]};
       default: begin
-        if (local_addr[9:2] == A_SHARE[9:2])
-          local_rdata = {15'd0, shares_pending[local_addr[1:0]], shares_next[8*local_addr[1:0] +: 8],
-                         shares[8*local_addr[1:0] +: 8]};
-        else if (local_addr[9:2] == A_LOAD[9:2])
-          local_rdata = {3'd0, loads[41*local_addr[1:0] + 12 +: 29]};
+        if (local_addr[9:2] == A_SHARE[9:2])     local_rdata = {15'd0, share_word};
+        else if (local_addr[9:2] == A_LOAD[9:2]) local_rdata = {3'd0, load_word};
       end
     endcase
   end
 
   // ACCESS ENGINE
   // One access at a time. A local access answers one cycle after the
-  // request, when the result memory read is also ready.
+  // request, when the result memory read is also ready. Read data is passed
+  // on whatever the status and the direction, because qspi_target shows it
+  // only for a read with status OK.
   logic       local_pending;
   logic       local_is_result;
   logic [1:0] local_status;
@@ -485,7 +504,7 @@ module host_interface
           local_pending   <= 1'b1;
           local_is_result <= local_addr[9:6] == A_RESULT[9:6];
           local_status    <= local_refuse ? STATUS_REFUSED : STATUS_OK;
-          local_held      <= (local_refuse || req_write) ? 32'd0 : local_rdata;
+          local_held      <= local_rdata;
         end else if (|to_bridge) begin
           bridge_start <= to_bridge;
         end else begin
@@ -498,8 +517,7 @@ module host_interface
       if (local_pending) begin
         resp_valid  <= 1'b1;
         resp_status <= local_status;
-        resp_rdata  <= (local_is_result && local_status == STATUS_OK && !req_write) ? cmd_result
-                                                                                  : local_held;
+        resp_rdata  <= local_is_result ? cmd_result : local_held;
       end
 
       if (|bridge_done) begin
@@ -509,7 +527,7 @@ module host_interface
         for (int k = 0; k < 4; k++) begin
           if (bridge_done[k]) begin
             resp_status <= bridge_status[2*k +: 2];
-            resp_rdata  <= req_write ? 32'd0 : bridge_rdata[32*k +: 32];
+            resp_rdata  <= bridge_rdata[32*k +: 32];
           end
         end
       end

@@ -69,7 +69,7 @@ module qspi_target #(
   logic        stale;                   // the pending response belongs to no transaction
   logic        have_resp;
   logic [1:0]  held_status;
-  logic [31:0] held_rdata;
+  logic [31:0] held_rdata;              // shown only with status OK
   logic        oe_level;
   logic [3:0]  nibble;
 
@@ -80,18 +80,22 @@ module qspi_target #(
   assign next_edge   = edge_count + 1'b1;
 
   // OUTPUT NIBBLE
-  // Chosen at a rise for the host to take at the next rise.
+  // Chosen at a rise for the host to take at the next rise. Data nibbles
+  // exist only for a read, where offset runs from 2 to 9, so its low three
+  // bits select the nibble.
   logic [7:0]  offset;
+  logic [2:0]  position;
   logic [31:0] word;
 
   always_comb begin
-    offset = next_edge - status_edge;
-    word   = (have_resp && held_status == 2'd0) ? held_rdata : 32'd0;
-    nibble = 4'h0;
+    offset   = next_edge - status_edge;
+    position = offset[2:0] - 3'd2;
+    word     = (have_resp && held_status == 2'd0) ? held_rdata : 32'd0;
+    nibble   = 4'h0;
     if (next_edge >= status_edge && next_edge <= 8'(LAST_EDGE)) begin
       if (offset == 8'd0)      nibble = STATUS_MARK;
       else if (offset == 8'd1) nibble = {2'b00, have_resp ? held_status : STATUS_TIMEOUT};
-      else if (!is_write)      nibble = word[31 - 4*(offset - 8'd2) -: 4];
+      else if (!is_write)      nibble = word[4*(7 - position) +: 4];
     end
   end
 
@@ -153,7 +157,6 @@ module qspi_target #(
           end else begin
             have_resp   <= 1'b1;
             held_status <= STATUS_REFUSED;
-            held_rdata  <= '0;
           end
         end
 
@@ -161,7 +164,6 @@ module qspi_target #(
         if (next_edge == status_edge + 8'd1 && !have_resp) begin
           have_resp   <= 1'b1;
           held_status <= STATUS_TIMEOUT;
-          held_rdata  <= '0;
           if (pending && !resp_valid) stale <= 1'b1;
         end
 

@@ -14,7 +14,7 @@ module reg_bridge
   input  logic [31:0] wdata,
   output logic        done,
   output logic [1:0]  status,
-  output logic [31:0] rdata,
+  output logic [31:0] rdata,                // valid with status OK only
   output logic        domain_up,
 
   // DOMAIN SIDE
@@ -115,7 +115,6 @@ module reg_bridge
             req_wdata <= wdata;
             req_tag   <= req_tag + 1'b1;
             timer     <= '0;
-            rdata     <= '0;
             if (!ready_seen || reset_seen) begin
               done   <= 1'b1;
               status <= STATUS_RESET;
@@ -226,7 +225,6 @@ module reg_bridge
             ack_level  <= 1'b1;
             dom_state  <= D_ACKED;
           end else if (wait_count == WATCHDOG[$bits(wait_count)-1:0]) begin
-            resp_data  <= '0;
             resp_error <= 1'b1;
             ack_level  <= 1'b1;
             dom_state  <= D_ACKED;

@@ -1,11 +1,13 @@
 # Out-of-context timing: host_interface and service_counters
 
 Both units meet their targets on three seeds each. The ctrl domain of
-`host_interface` closes at 81 to 85 MHz against 66.5 MHz (50 MHz x 1.33), and
+`host_interface` closes at 83 to 86 MHz against 66.5 MHz (50 MHz x 1.33), and
 `service_counters` at 175 to 177 MHz against 133 MHz (100 MHz x 1.33). The
-runs were made at commit 4f65a62 plus the uncommitted unit files
+`service_counters` runs were made at commit 4f65a62 plus the uncommitted
+`rtl/service_counters.sv`. The `host_interface` rows come from the area
+reduction below, run at commit 98b0f69 plus the uncommitted unit files
 (`rtl/host_interface.sv`, `qspi_target.sv`, `reg_bridge.sv`,
-`command_processor.sv`, `clock_monitor.sv`, `service_counters.sv`).
+`command_processor.sv`, `clock_monitor.sv`).
 
 ## Commands
 
@@ -46,30 +48,32 @@ Fmax in MHz from the last report of each nextpnr log:
 
 | Unit | Seed | ctrl_clk | core_clk | loop_clk | rx_sclk | tx_sclk | ref_clk |
 |---|---|---|---|---|---|---|---|
-| host_interface | 1 | 81.28 | 262.81 | 324.57 | 312.40 | 321.13 | 395.10 |
-| host_interface | 2 | 84.98 | 249.38 | 313.09 | 314.37 | 324.04 | 395.26 |
-| host_interface | 3 | 84.50 | 232.40 | 275.94 | 290.19 | 268.17 | 434.22 |
+| host_interface | 1 | 86.19 | 271.52 | 303.21 | 267.45 | 300.30 | 440.14 |
+| host_interface | 2 | 83.13 | 252.91 | 291.63 | 322.37 | 290.87 | 376.36 |
+| host_interface | 3 | 85.84 | 242.42 | 266.31 | 305.06 | 331.24 | 406.34 |
 | service_counters | 1 | | 176.65 | | | | |
 | service_counters | 2 | | 176.83 | | | | |
 | service_counters | 3 | | 174.83 | | | | |
 
 | Unit | LUT4 (yosys) | TRELLIS_COMB | TRELLIS_FF | DP16KD | MULT18X18D |
 |---|---|---|---|---|---|
-| host_interface | 4106 | 5716 | 2848 | 5 | 0 |
+| host_interface | 2568 | 3946 | 2791 | 4 | 0 |
 | service_counters | 1272 | 1874 | 1629 | 16 | 0 |
 
 ```
-Info: Max frequency for clock 'ctrl_clk': 81.28 MHz (PASS at 66.50 MHz)
+Info: Max frequency for clock 'ctrl_clk': 86.19 MHz (PASS at 66.50 MHz)
 Info: Max frequency for clock 'core_clk': 176.65 MHz (PASS at 133.00 MHz)
 Info:   clk-to-q  4.26  4.26 Source g_input[7].counter_mem.0.0.DOB6
 Info:    routing  1.40  5.66 Net g_input[7].ram_q[6] (89,46) -> (80,51)
 ```
 
-The ctrl critical path (12.3 ns) runs from the `group` register through the
-group-sum multiplexer and the two 41-bit additions that form the new sum of
-a command (`sum - recorded + contribution`). The counters' path is the block
-RAM read (4.26 ns clock to output, no output register) into the first
-pipeline register.
+The ctrl critical path (11.6 ns, 4.95 ns logic and 6.65 ns routing, seed 1)
+runs from `share_next` through the comparison of the share in force with the
+pending share and the three-term sum of the other groups into `share_total`.
+The sum update of a command (`sum - recorded + contribution`), which was
+critical before the area reduction, is no longer the worst path. The counters'
+path is the block RAM read (4.26 ns clock to output, no output register) into
+the first pipeline register.
 
 ## Changes between runs
 
@@ -136,6 +140,93 @@ Neither was built.
 - `clock_reset` was not timed out of context. It holds the PLLs, edge-clock
   primitives and about 80 LUT4 of reference-domain logic and is timed with
   the full design.
-- Both units exceed their budgets: the host port uses 4106 LUT4 and 5 DP16KD
+- Both units exceed their budgets: the host port uses 2568 LUT4 and 4 DP16KD
   against 1500 LUTs and 2 RAMs, and the counters 16 DP16KD against 8,
   because each of the eight event inputs has its own read-modify-write RAM.
+
+## Area reduction of host_interface
+
+The unit was cut with no change at its ports or in any host register. Synthesis
+of the unit alone gave 4126 LUT4 and 5 DP16KD before and gives 2556 LUT4 and
+4 DP16KD after:
+
+```
+yosys -p "read_slang $F --top host_interface; synth_ecp5 -top host_interface; stat"
+```
+
+| Run | LUT4 | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF | DP16KD |
+|---|---|---|---|---|---|
+| before, 98b0f69 | 4126 | 478 | 60 | 2863 | 5 |
+| after | 2556 | 378 | 60 | 2792 | 4 |
+
+The same command with each unit as top:
+
+| Unit | LUT4 before | LUT4 after | CCU2C before | CCU2C after |
+|---|---|---|---|---|
+| command_processor | 2624 | 1425 | 339 | 272 |
+| reg_bridge, each of four | 132 | 71 | 5 | 5 |
+| clock_monitor | 268 | 258 | 100 | 75 |
+| qspi_target | 159 | 133 | 16 | 16 |
+
+The shadow entry was 74 bits and took three blocks of 512 x 36. Every F_nom
+in use lies between 2^26 and 12.5 x 2^28, so a service is in use exactly when
+bits 31 to 26 of its F_nom are not all zero. We now write F_nom 0 for an idle
+service (a delete) and drop both in-use flags, which gives 72 bits in two
+blocks. The load of F_nom 0 is 0, so `load_of` also lost its flag input. The
+command queue stays at two blocks, because its 46-bit entry needs two blocks
+at any depth.
+
+Most of the combinational cells went into write multiplexers. The four
+41-bit group sums were written through indexed part-selects from the walk
+and from a commit, which synthesis built as 164-bit multiplexers in front of
+every flop. They now have one read multiplexer, one write value and a
+clock enable per group, because the walk and a commit never meet. The shadow
+address and data are loaded every cycle and used only with `shadow_we`. The
+entry loads in S_LOADS come from the walk registers, which hold the same
+entry in that cycle, so two 33-bit adders and their registers went away. The
+scrub adds a signed drop instead of subtracting, and one comparison serves
+the larger and the smaller of the pending and in-force values. Constant
+compares (F_nom range, share limit, carry margin, clock ranges) are made on
+the bits that matter.
+
+Read data for an access that ends with an error or is a write no longer
+gets zeroed in the bridges and the access engine, because `qspi_target`
+already shows data only for a read with status OK. The LOAD and SHARE reads
+use a plain case instead of a computed part-select.
+
+The ctrl domain was timed again by the commands at the top of this note
+(`build/host_diet/ooc`), with the results in the tables above. ctrl_clk
+went from 81.28, 84.98 and 84.50 MHz to 86.19, 83.13 and 85.84 MHz on seeds
+1 to 3, and every other clock passes on every seed. Pack reports 3946
+TRELLIS_COMB against 5716 before:
+
+```
+Info: 	              DP16KD:       4/    208     1%
+Info: 	          TRELLIS_FF:    2791/  83640     3%
+Info: 	        TRELLIS_COMB:    3946/  83640     4%
+Info: Max frequency for clock 'ctrl_clk': 83.13 MHz (PASS at 66.50 MHz)
+```
+
+Checks on the final files (the side-by-side testbenches and the proof are
+kept under `build/host_diet` and are not committed):
+
+- `tb/unit/host/run.sh verilator`: 330 passed, 0 failed, before and after.
+  `tb/unit/host/run.sh icarus` after: 330 passed, 0 failed.
+- `verilator --lint-only -Wall syn/lint.vlt` on the unit files: clean.
+- Old and new `command_processor` side by side under random commands,
+  resets and frame jumps, every output compared each cycle: four seeds of
+  5,000,000 cycles, no mismatch. A planted fault (in-use test on bits 31 to
+  27) gave mismatches within 205 us.
+- Old and new `host_interface` side by side under random QSPI traffic,
+  clock drift and stops and domain resets, pins and outputs compared every
+  2.5 ns: four seeds of 3 ms, no mismatch. A planted fault in the data
+  nibble select gave mismatches on the IO pins within 140 us.
+- `python3 scripts/mutants.py run M019 M020 M021 M022 M023`: every row still
+  matches its line, M019 is caught and M020 to M023 survive, as listed.
+- The rewritten compares were proven equal to the old expressions with
+  `sat -prove` in Yosys, and a planted fault in the F_nom bound made the
+  proof fail.
+
+Not checked: the side-by-side runs cover the random traffic above and are
+not a formal proof of the sequential design. One of the four host seeds saw
+no access that ended with status reset.
