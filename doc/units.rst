@@ -386,7 +386,9 @@ Counter events
 
 Each timestamper and each mapper reports per-service events to
 ``service_counters`` in the core domain. The counters unit accepts one event
-per cycle on every input.
+per cycle on every input. A mapper reports only replaced bytes (id 5), so its
+input holds one counter per service and counts any other id there as
+ignored, like id 7.
 
 .. list-table::
    :header-rows: 1

@@ -33,9 +33,11 @@ module service_counters
   localparam logic [9:0] A_STATUS  = 10'h002;
   localparam logic [9:0] A_IGNORED = 10'h003;
 
-  // Each input owns the partial counts of its group's 128 services, at
-  // {id, index}. A count is the sum of the timestamper's and the mapper's
-  // partials, modulo 2^32.
+  // Each timestamper input owns the partial counts of its group's 128
+  // services at {id, index}. A mapper input only counts replaced bytes, so it
+  // owns one counter per service and takes any other id as ignored. A count
+  // is the sum of the timestamper's and the mapper's partials, modulo 2^32.
+  localparam logic [2:0] ID_REPLACED = 3'd5;
 
   // HOST READ REQUEST
   logic [8:0]        read_service;
@@ -53,6 +55,8 @@ module service_counters
   logic [INPUTS-1:0] ignore_event;
 
   for (genvar k = 0; k < INPUTS; k++) begin : g_input
+    localparam bit MAPPER = (k >= 4);
+
     // FIFO
     logic [17:0]        fifo_mem [1 << FIFO_LOG2];
     logic [FIFO_LOG2:0] wr_ptr;
@@ -63,11 +67,13 @@ module service_counters
     logic [17:0]        fifo_head;
     logic               event_in;
 
-    assign event_in   = cnt_valid[k] && cnt_id[3*k +: 3] != 3'd7;
+    logic id_taken;
+    assign id_taken   = MAPPER ? cnt_id[3*k +: 3] == ID_REPLACED : cnt_id[3*k +: 3] != 3'd7;
+    assign event_in   = cnt_valid[k] && id_taken;
     assign fifo_count = wr_ptr - rd_ptr;
     assign fifo_empty = fifo_count == '0;
     assign fifo_head  = fifo_mem[rd_ptr[FIFO_LOG2-1:0]];
-    assign ignore_event[k] = cnt_valid[k] && cnt_id[3*k +: 3] == 3'd7;
+    assign ignore_event[k] = cnt_valid[k] && !id_taken;
 
     always_ff @(posedge core_clk) begin
       if (event_in)
@@ -97,7 +103,9 @@ module service_counters
     // stage 2. The two updates still in flight are forwarded, newest first.
     // That also covers a read that meets a write of the same entry, so
     // synthesis is told to add no collision logic.
-    (* no_rw_check *) logic [31:0] counter_mem [1024];
+    localparam int DEPTH = MAPPER ? 128 : 1024;
+
+    (* no_rw_check *) logic [31:0] counter_mem [DEPTH];
     logic [31:0] ram_q;
     logic [31:0] ram_q2;
     logic [9:0]  issue_addr;
@@ -113,17 +121,20 @@ module service_counters
     logic [31:0] sum;
 
     initial begin
-      for (int i = 0; i < 1024; i++) counter_mem[i] = '0;
+      for (int i = 0; i < DEPTH; i++) counter_mem[i] = '0;
     end
 
-    assign issue_addr = read_issue[k] ? {read_id, read_service[6:0]} : fifo_head[17:8];
+    logic read_none;                  // a mapper input holds no count of this id
+    assign read_none  = MAPPER && read_id != ID_REPLACED;
+    assign issue_addr = read_issue[k] ? (MAPPER ? {3'd0, read_service[6:0]} : {read_id, read_service[6:0]})
+                                      : (MAPPER ? {3'd0, fifo_head[14:8]} : fifo_head[17:8]);
     assign base = s2_near ? w1_value : s2_far ? w2_value : ram_q2;
     assign sum  = base + 32'(s2_amount);
 
     always_ff @(posedge core_clk) begin
-      ram_q  <= counter_mem[issue_addr];
+      ram_q  <= counter_mem[issue_addr[$clog2(DEPTH)-1:0]];
       ram_q2 <= ram_q;
-      if (s2_valid && !s2_read) counter_mem[s2_addr] <= sum;
+      if (s2_valid && !s2_read) counter_mem[s2_addr[$clog2(DEPTH)-1:0]] <= sum;
     end
 
     always_ff @(posedge core_clk or posedge core_rst) begin
@@ -164,7 +175,7 @@ module service_counters
 
         read_done[k] <= 1'b0;
         if (s2_valid && s2_read) begin
-          read_value[32*k +: 32] <= base;
+          read_value[32*k +: 32] <= read_none ? 32'd0 : base;
           read_done[k]           <= 1'b1;
         end
       end

@@ -251,7 +251,10 @@ module tb_host;
     logic [7:0] amount;
     for (int k = 0; k < 8; k++) begin
       service = {2'(k % 4), 7'($urandom_range(0, service_span - 1))};
-      id      = (allow_ignored && $urandom_range(0, 15) == 0) ? 3'd7 : 3'($urandom_range(0, 6));
+      // the timestampers count every id but 5, the mappers only id 5
+      id      = (allow_ignored && $urandom_range(0, 15) == 0) ? 3'd7 :
+                (k >= 4) ? 3'd5 : 3'($urandom_range(0, 5));
+      if (k < 4 && id == 3'd5) id = 3'd6;
       amount  = 8'($urandom_range(0, 255));
       cnt_valid[k]          <= events_on;
       cnt_service[9*k +: 9] <= service;
