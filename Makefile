@@ -51,7 +51,7 @@ define need_tools
 @for tool in $(1); do command -v $$tool >/dev/null || { echo "$$tool not found" >&2; exit 1; }; done
 endef
 
-.PHONY: test lint lint-shared model synth pack pnr seeds bit placement ooc release FORCE \
+.PHONY: test lint lint-shared model synth pack pnr pnr-diag seeds bit placement ooc release FORCE \
         release-model release-sim io-trial clean
 
 test:
@@ -155,8 +155,28 @@ bit: $(BUILD)/pnr/seed$(SEED)/timing.txt
 	mkdir -p $(BUILD)/bit
 	ecppack --compress $(BUILD)/pnr/seed$(SEED)/converter.config $(BUILD)/bit/converter.bit
 
-placement: $(BUILD)/pnr/seed$(SEED)/timing.txt
-	python3 scripts/placement_png.py $(BUILD)/pnr/seed$(SEED)/routed.json $(BUILD)/pnr/seed$(SEED)/placement.png
+# DIAGNOSTIC PLACE AND ROUTE
+# The netlist, seed and options of pnr with --timing-allow-fail, so that a run
+# whose timing fails still writes its placement. The placement and routing are
+# those of the sign-off run of the same seed, but its verdict is never a
+# sign-off.
+pnr-diag: $(BUILD)/pnr/diag/timing.txt
+	@cat $<
+
+$(BUILD)/pnr/diag/timing.txt: $(SYNTH_JSON) $(STAMPS)/lpf.sha
+	$(call need_tools,nextpnr-ecp5)
+	mkdir -p $(@D)
+	nextpnr-ecp5 $(DEVICE) $(PLACER) --json $(SYNTH_JSON) --lpf $(LPF) --seed $(SEED) --timing-allow-fail \
+	  --write $(@D)/routed.json --report $(@D)/report.json -q -l $(@D)/nextpnr.log
+	python3 scripts/report.py $(@D)/nextpnr.log $(addprefix --clock ,$(CLOCKS)) > $@ || true
+
+# The sign-off run writes no netlist when a clock fails, so the picture then
+# comes from the diagnostic run.
+placement:
+	status=0; $(MAKE) pnr || status=$$?; \
+	if [ $$status -eq 0 ]; then run=$(BUILD)/pnr/seed$(SEED); else $(MAKE) pnr-diag; run=$(BUILD)/pnr/diag; fi; \
+	python3 scripts/placement_png.py $$run/routed.json $$run/placement.png; \
+	echo "placement of $$run"; exit $$status
 
 # UNIT TIMING
 # Each unit testbench folder owns its out-of-context run as its ooc target.
