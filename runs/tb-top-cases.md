@@ -1,0 +1,57 @@
+# Top-level cases on the trimmed design
+
+We ran every top-level case of `tb/top` after the area cuts of the mapper,
+the delineation, the timestampers, the host interface and the counters, on
+a copy of the tree at 82b0943 (its RTL is that of 6ef0d78):
+
+```
+make -C tb/top build
+make -C tb/top r2    # and r6, r8, c4, resets, full, side by side
+```
+
+Each case drives the real top level through its pins and compares every
+egress frame with the bit-exact model by the arrival-event method.
+
+| Case | Frames simulated | Frames compared | Checks passed | Wall time |
+|---|---:|---:|---|---:|
+| r2 | 13,248 | 13,151 | 22 of 22 | 191 s |
+| r6 | 4,164 | 4,067 | 22 of 22 | 57 s |
+| r8 | 2,885 | 2,788 | 23 of 23 | 40 s |
+| c4 | 3,185 | 3,088 | 25 of 25 | 38 s |
+| full | 40,748 | 40,651 | 23 of 23 | 523 s |
+| resets | 5,600 | 5,393 | 22 of 27 | 73 s |
+
+The full case carried 512 services at 4.0000 Gb/s over 28,739 frames, with
+17,129,463 stream checks and no failure:
+
+```
+rates: 512 services, 4.0000 Gb/s carried over 28739 frames
+case full: 40748 frames in 523.1 s, 40651 egress frames compared from frame 88
+PASS full.streams: 17129463 checked, 0 failed
+23 passed, 0 failed
+```
+
+R2 added 480 equal-rate services in one frame at full load (480 admissions,
+1,996,795 stream checks), R6 sent misaligned timestamps and R8 checked the
+lane order and P/N swaps of both sides against the pin table (17 checks).
+
+## Resets case
+
+Five classes fail, from three faults of the RTL:
+
+- The mapper drops the counts of frame nb-1 when the loop reset begins in
+  the middle of its sweep, so services visited after that moment send code
+  0 one frame early (`streams`, and from the changed R_s `acceptance` and
+  `fills`).
+- Events that reach the loop engine after a loop reset, more than two loop
+  frames after their release, are still used instead of being dropped
+  (`loopframes`, three events).
+- During a core reset the framer sends a share channel of zero instead of
+  the share in force and the checksum of the base counts (`shares`, ten
+  frames).
+
+```
+FAIL streams: frame 2995 service 470: RTL code 0 count 1, model code 1 count 2, first byte difference at 1 (RTL 0x00, model 0xE3)
+FAIL loopframes: service 5 loop visit in frame 3007 used a kind 0 event of core frame 2998 that the mapper never sent
+FAIL shares: frame 3495 share channel gives 0 words for group 3, 33 in force
+```
