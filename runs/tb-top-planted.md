@@ -97,3 +97,19 @@ Commit 91bc03e connects `bsum` at the top. On that commit, with the same
 clean (`PASS plant.shares: 7306 checked, 0 failed`) and the share plant is
 caught (`FAIL shares: frame 89 share channel gives 34 words for group 1, 33
 in force`). The `planted` target itself was not run again on that commit.
+
+## Rerun on the trimmed design
+
+`make -C tb/top planted` on a copy of the tree at 82b0943 (RTL of 6ef0d78)
+took 6 minutes 24 seconds and caught all 32 plants, the three of the first
+run included, because their classes now pass on the clean runs:
+
+```
+planted share: caught, FAIL shares: frame 89 share channel gives 34 words for group 1, 33 in force
+planted action: caught, FAIL acceptance: service 140 TS 0xD9FFBF80 read R_s 0xD9FFBF1F: RTL accept, the acceptance table gives stale drop
+planted kind: caught, FAIL releases: service 300 TS 0x01FDFDF8: re-centering release of a container that was re-center
+```
+
+The clean run of the resets case still fails in other classes
+(`runs/tb-top-cases.md`), which does not touch the five reset plants,
+because each of them has a class of its own that passes on the clean run.
