@@ -121,10 +121,14 @@ module mapper_back
   // SERVICE COMMANDS
   // The command table and the two sequence bits are configuration and are not
   // cleared by a core reset. A command is pending while the bits differ.
-  logic [22:0] cmd_mem  [N];      // {op, B, n0}
-  logic        seq_mem  [N];
-  logic        done_mem [N];
+  // The block RAM word carries a copy of the sequence bit for the sweep, so
+  // that the distributed copy needs only the read at the command's service.
+  // That copy holds the bits in rows of eight.
+  logic [23:0] cmd_mem  [N];      // {sequence, op, B, n0}
+  logic [7:0]  seq_rows [16];
+  logic [7:0]  seq_row;
   logic [6:0]  cmd_q;             // {op, B} of the command
+  logic        cmd_seq_q;
 
   logic        cmd_here;
   logic [6:0]  cmd_slot;
@@ -132,31 +136,40 @@ module mapper_back
   assign cmd_slot = cmd_service[6:0];
 
   initial begin
-    for (int s = 0; s < N; s++) begin
-      cmd_mem[s]  = '0;
-      seq_mem[s]  = 1'b0;
-      done_mem[s] = 1'b0;
-    end
+    for (int s = 0; s < N; s++) cmd_mem[s] = '0;
+    for (int r = 0; r < 16; r++) seq_rows[r] = '0;
   end
+
+  assign seq_row = seq_rows[cmd_slot[6:3]];
 
   always_ff @(posedge clk) begin
     if (cmd_here) begin
-      cmd_mem[cmd_slot] <= {cmd_op, base_of(cmd_fnom), cmd_frame};
-      seq_mem[cmd_slot] <= !seq_mem[cmd_slot];
+      cmd_mem[cmd_slot]       <= {!seq_row[cmd_slot[2:0]], cmd_op, base_of(cmd_fnom), cmd_frame};
+      seq_rows[cmd_slot[6:3]] <= seq_row ^ (8'd1 << cmd_slot[2:0]);
     end
   end
 
   // EPOCH COPY
+  // The flags that tell a record written since the reset are kept in rows of
+  // eight in distributed RAM, with a valid bit per row that the reset clears.
+  // A flag is set by writing its row back with the bit added.
   logic [3:0]  epoch_mem [N];
-  logic [N-1:0] epoch_ok;
+  logic [7:0]  epoch_rows [16];
+  logic [15:0] epoch_row_ok;
+  logic [7:0]  epoch_row;
+
+  assign epoch_row = epoch_row_ok[epoch_index[6:3]] ? epoch_rows[epoch_index[6:3]] : 8'd0;
 
   always_ff @(posedge clk) begin
-    if (epoch_we && !rst) epoch_mem[epoch_index] <= epoch_value;
+    if (epoch_we && !rst) begin
+      epoch_mem[epoch_index]       <= epoch_value;
+      epoch_rows[epoch_index[6:3]] <= epoch_row | (8'd1 << epoch_index[2:0]);
+    end
   end
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) epoch_ok <= '0;
-    else if (epoch_we) epoch_ok[epoch_index] <= 1'b1;
+    if (rst)           epoch_row_ok <= '0;
+    else if (epoch_we) epoch_row_ok[epoch_index[6:3]] <= 1'b1;
   end
 
   // COUNT TABLE
@@ -191,9 +204,12 @@ module mapper_back
 
   // A frame's counts are used only when all 128 of them arrived, since a frame
   // whose counts came in part is sent as a frame without counts. A count the
-  // front could not fix (code 0 without the valid flag) does not arrive.
+  // front could not fix (code 0 without the valid flag) does not arrive. A
+  // loop reset retires the frames still arriving and keeps a complete one,
+  // which is frame nb-1 of the reset, with the generation of its entries.
   logic [15:0] arrived_frame [2];
   logic [7:0]  arrived_number [2];
+  logic [2:0]  arrived_gen [2];
   logic [1:0]  arrived_ok;
   logic        count_arrived;
   assign count_arrived = count_data[1] || count_data[8:7] != 2'd0;
@@ -205,12 +221,16 @@ module mapper_back
       arrived_frame[1]  <= '0;
       arrived_number[0] <= '0;
       arrived_number[1] <= '0;
+      arrived_gen[0]    <= '0;
+      arrived_gen[1]    <= '0;
     end else if (loop_down) begin
-      arrived_ok <= '0;
+      for (int p = 0; p < 2; p++)
+        if (arrived_number[p] != 8'd128) arrived_ok[p] <= 1'b0;
     end else if (count_valid) begin
       if (!arrived_ok[count_data[16]] || arrived_frame[count_data[16]] != count_data[31:16]) begin
         arrived_ok[count_data[16]]     <= 1'b1;
         arrived_frame[count_data[16]]  <= count_data[31:16];
+        arrived_gen[count_data[16]]    <= count_gen;
         arrived_number[count_data[16]] <= {7'd0, count_arrived};
       end else begin
         arrived_number[count_data[16]] <= arrived_number[count_data[16]] + {7'd0, count_arrived};
@@ -231,7 +251,9 @@ module mapper_back
   logic [35:0] pend_q;
   logic [6:0]  post_mem  [N];     // {holdover request, kind of slot 1, kind of slot 0, writes}
   logic [2:0]  sweep_mem [N];     // {holdover acknowledge, reads}
-  logic [N-1:0] post_ok;
+  logic [7:0]  post_rows [16];     // written flags, as for the epochs
+  logic [15:0] post_row_ok;
+  logic [7:0]  post_row;
   logic [7:0]  fresh_count;       // services visited since the reset, in index order
 
   // A post is registered, its flags are looked up over two cycles, its
@@ -248,9 +270,9 @@ module mapper_back
   logic [6:0]  pa_index;
   logic [31:0] pa_ts;
   logic [3:0]  pa_frame;
-  logic [7:0]  pa_ok_group;
+  logic        pa_ok_flag;
   logic        pa_fresh;
-  logic        pa_ok_set;          // post_ok of pa_index was set while the groups were read
+  logic        pa_ok_set;          // the flag of pa_index was set while it was read
   logic        pq_valid;
   logic [1:0]  pq_kind;
   logic [6:0]  pq_index;
@@ -293,9 +315,7 @@ module mapper_back
     pa_index  <= pr_index;
     pa_ts     <= pr_ts;
     pa_frame  <= pr_frame;
-    for (int g = 0; g < 8; g++) begin
-      pa_ok_group[g]    <= post_ok[{3'(g), pr_index[3:0]}];
-    end
+    pa_ok_flag <= post_row_ok[pr_index[6:3]] && post_rows[pr_index[6:3]][pr_index[2:0]];
     pa_ok_set <= (post_release || post_hold) && pq_index == pr_index;
     pa_fresh  <= {1'b0, pr_index} >= fresh_count;
     pq_kind  <= pa_kind;
@@ -304,7 +324,7 @@ module mapper_back
     pq_frame <= pa_frame;
     // a post to the same service one cycle earlier is still being written
     pq_rec   <= (pq_valid && pq_index == pa_index) ? post_new
-              : ((pa_ok_group[pa_index[6:4]] || pa_ok_set) ? post_mem[pa_index] : 7'd0);
+              : ((pa_ok_flag || pa_ok_set) ? post_mem[pa_index] : 7'd0);
     pq_sweep <= pa_fresh ? 3'd0 : sweep_mem[pa_index];
   end
 
@@ -336,14 +356,19 @@ module mapper_back
     end
   end
 
+  assign post_row = post_row_ok[pq_index[6:3]] ? post_rows[pq_index[6:3]] : 8'd0;
+
   always_ff @(posedge clk) begin
     if (post_release) pend_mem[{post_slot, pq_index}] <= {pq_ts, pq_frame};
-    if (post_release || post_hold) post_mem[pq_index] <= post_new;
+    if (post_release || post_hold) begin
+      post_mem[pq_index]       <= post_new;
+      post_rows[pq_index[6:3]] <= post_row | (8'd1 << pq_index[2:0]);
+    end
   end
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) post_ok <= '0;
-    else if (post_release || post_hold) post_ok[pq_index] <= 1'b1;
+    if (rst)                            post_row_ok <= '0;
+    else if (post_release || post_hold) post_row_ok[pq_index[6:3]] <= 1'b1;
   end
 
   // POSITIONS
@@ -374,7 +399,13 @@ module mapper_back
   // Distance from W down to the start of the newest re-centering container,
   // saturated at 511. Words below it were written in an older epoch and can
   // never become valid, so they are not read again.
-  logic [8:0] floor_mem [N];
+  // It shares a table with the done bit of the command sequence, since both
+  // are written at the visit and read at stage P0.
+  logic [9:0] visit_mem [N];      // {done, floor}
+
+  initial begin
+    for (int s = 0; s < N; s++) visit_mem[s] = '0;
+  end
 
   // DESCRIPTORS
   // The framer sends the descriptor of service n & 127 in frame n, so the
@@ -401,7 +432,6 @@ module mapper_back
   logic [15:0] sweep_cycles;
   logic [15:0] sweep_last;
   logic [15:0] sweep_max;
-  logic [31:0] late_ticks;
   logic        sweep_finish;
   logic        share_due;
 
@@ -436,16 +466,12 @@ module mapper_back
       sweep_cycles <= '0;
       sweep_last   <= '0;
       sweep_max    <= '0;
-      late_ticks   <= '0;
       pack_start   <= 1'b0;
       pack_buffer  <= 1'b0;
       pack_share   <= '0;
     end else begin
       pack_start <= 1'b0;
-      if (clear_counters) begin
-        late_ticks <= '0;
-        sweep_max  <= '0;
-      end
+      if (clear_counters) sweep_max <= '0;
       sweep_wait  <= sweep_busy;
       sweep_wait2 <= sweep_busy && sweep_wait;
       sweep_go    <= sweep_busy && sweep_wait2;
@@ -464,7 +490,6 @@ module mapper_back
         pack_buffer  <= ~core_frame[0];
         pack_share   <= share_due ? share_next : share_cur;
       end else if (sweep_busy) begin
-        if (core_tick && !clear_counters) late_ticks <= late_ticks + 1'b1;
         sweep_cycles <= sweep_cycles + 1'b1;
         if (sweep_go && !sweep_next[7]) sweep_next <= sweep_next + 8'd1;
         if (sweep_finish) begin
@@ -498,7 +523,6 @@ module mapper_back
   logic        v0_head;
   logic [6:0]  v0_post;
   logic [2:0]  v0_sweep;
-  logic        v0_seq;
   logic        v0_done;
   logic [3:0]  v0_epoch;
   logic        v0_fresh;
@@ -514,21 +538,24 @@ module mapper_back
     end
   end
 
-  // The three flags of an index are looked up over the two cycles before its
-  // stage P0, first in eight groups of 16 and then among the groups. A flag
-  // set meanwhile is taken at once. fresh only changes at the visit, which is
-  // several stages behind.
+  // The three flags of an index are read in the first of the two cycles
+  // before its stage P0 and registered in the second. A flag set meanwhile is
+  // taken at once. fresh only changes at the visit, which is several stages
+  // behind.
   // completeness of the packed frame's counts, taken when its first record is read
-  logic sweep_counts;
-  logic sweep_fallback;
+  logic       sweep_counts;
+  logic       sweep_fallback;
+  logic [2:0] sweep_gen;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       sweep_counts   <= 1'b0;
       sweep_fallback <= 1'b0;
+      sweep_gen      <= '0;
     end else begin
       sweep_fallback <= 1'b0;
       if (p0_valid && p0_index == 7'd0) begin
+        sweep_gen      <= arrived_gen[sweep_n[0]];
         sweep_counts   <= arrived_ok[sweep_n[0]] && arrived_frame[sweep_n[0]] == sweep_n &&
                           arrived_number[sweep_n[0]] == 8'd128;
         sweep_fallback <= !(arrived_ok[sweep_n[0]] && arrived_frame[sweep_n[0]] == sweep_n &&
@@ -539,8 +566,8 @@ module mapper_back
 
   logic [6:0] look_q;
   logic       look_fresh;
-  logic [7:0] look_post_ok;
-  logic [7:0] look_epoch_ok;
+  logic       look_post_ok;
+  logic       look_epoch_ok;
   logic       look_post_set;
   logic       look_epoch_set;
   logic       pre_fresh;
@@ -560,17 +587,15 @@ module mapper_back
       pre_epoch_ok   <= 1'b0;
     end else begin
       look_q <= look_index;
-      for (int g = 0; g < 8; g++) begin
-        look_post_ok[g]  <= post_ok[{3'(g), look_index[3:0]}];
-        look_epoch_ok[g] <= epoch_ok[{3'(g), look_index[3:0]}];
-      end
+      look_post_ok   <= post_row_ok[look_index[6:3]] && post_rows[look_index[6:3]][look_index[2:0]];
+      look_epoch_ok  <= epoch_row_ok[look_index[6:3]] && epoch_rows[look_index[6:3]][look_index[2:0]];
       look_fresh     <= {1'b0, look_index} >= fresh_count;
       look_post_set  <= (post_release || post_hold) && pq_index == look_index;
       look_epoch_set <= epoch_we && epoch_index == look_index;
       pre_fresh    <= look_fresh;
-      pre_post_ok  <= look_post_ok[look_q[6:4]] || look_post_set ||
+      pre_post_ok  <= look_post_ok || look_post_set ||
                       ((post_release || post_hold) && pq_index == look_q);
-      pre_epoch_ok <= look_epoch_ok[look_q[6:4]] || look_epoch_set || (epoch_we && epoch_index == look_q);
+      pre_epoch_ok <= look_epoch_ok || look_epoch_set || (epoch_we && epoch_index == look_q);
     end
   end
 
@@ -579,10 +604,9 @@ module mapper_back
     v0_head  <= !pre_fresh && sweep_mem[p0_index][0];
     v0_post  <= pre_post_ok ? post_mem[p0_index] : 7'd0;
     v0_sweep <= pre_fresh ? 3'd0 : sweep_mem[p0_index];
-    v0_seq   <= seq_mem[p0_index];
-    v0_done  <= done_mem[p0_index];
+    v0_done  <= visit_mem[p0_index][9];
     v0_fresh <= pre_fresh;
-    v0_floor <= floor_mem[p0_index];
+    v0_floor <= visit_mem[p0_index][8:0];
     if (epoch_we && epoch_index == p0_index) v0_epoch <= epoch_value;
     else                                     v0_epoch <= pre_epoch_ok ? epoch_mem[p0_index] : 4'd0;
   end
@@ -592,8 +616,8 @@ module mapper_back
   logic [71:0] pos_bq;
   logic        cmd_before_q;      // n0 lies after the packed frame
   logic [6:0]  cmd_ahead_q;       // (n0 - n - 1) >> 9
-  logic [22:0] cmd_bq;
-  logic [22:0] cmd_r;
+  logic [23:0] cmd_bq;
+  logic [23:0] cmd_r;
   logic [27:0] count_bq;
   logic [35:0] pend_bq;
 
@@ -606,6 +630,7 @@ module mapper_back
     pos_q    <= pos_bq;
     // the command is read a stage early, so its frame is compared from a register
     cmd_q        <= cmd_r[22:16];
+    cmd_seq_q    <= cmd_r[23];
     cmd_before_q <= 1'(16'(sweep_n - cmd_r[15:0]) >> 15);
     cmd_ahead_q  <= 7'(16'(cmd_r[15:0] + ~sweep_n) >> 9);
     count_q  <= count_bq;
@@ -625,11 +650,9 @@ module mapper_back
   logic [6:0]  va_index;
   logic [6:0]  va_post;
   logic [2:0]  va_sweep;
-  logic        va_seq;
   logic        va_done;
   logic [3:0]  va_epoch;
   logic        va_fresh;
-  logic        va_count_ok;
   logic [8:0]  va_floor;
 
   logic        v1_valid;
@@ -637,11 +660,9 @@ module mapper_back
   logic [6:0]  v1_index;
   logic [6:0]  v1_post;
   logic [2:0]  v1_sweep;
-  logic        v1_seq;
   logic        v1_done;
   logic [3:0]  v1_epoch;
   logic        v1_fresh;
-  logic        v1_count_ok;
   logic [8:0]  v1_floor;
   logic [3:0]   va_epoch_now;
   logic [287:0] ring_q;
@@ -650,12 +671,12 @@ module mapper_back
   logic [1:0]  arr_d_slot;
   logic [71:0] arr_d_word;
   logic [3:0]  arr_d_epoch;
-  logic        hit_a;             // the arrival of stage 0 was for the service now in stage a
-  logic        hit_dd;            // and now in stage 1
-  logic        hit_d;             // the arrival of stage a was for the service now in stage 1
+  logic        hit_d;             // the arrival of stage 1 was for the service now in stage 2
+  logic        hit_dd;            // and now in stage 3
   logic [1:0]  arr_dd_slot;
-  logic [71:0] arr_dd_word;
-  logic [3:0]  arr_dd_epoch;
+  logic [63:0] arr_dd_word;       // its tags are checked a stage earlier
+  logic        arr_dd_ok;
+  logic        arr_dd_present;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -663,17 +684,15 @@ module mapper_back
       va_last     <= 1'b0;
       v1_valid    <= 1'b0;
       v1_last     <= 1'b0;
-      hit_a        <= 1'b0;
-      hit_dd       <= 1'b0;
       hit_d        <= 1'b0;
+      hit_dd       <= 1'b0;
     end else begin
       va_valid    <= v0_valid;
       va_last     <= v0_last;
       v1_valid    <= va_valid;
       v1_last     <= va_last;
-      hit_a        <= arr_valid && arr_index == v0_index;
-      hit_dd       <= hit_a;
-      hit_d        <= arr_valid && arr_index == va_index;
+      hit_d        <= arr_valid && arr_index == v1_index;
+      hit_dd       <= hit_d;
     end
   end
 
@@ -681,19 +700,15 @@ module mapper_back
     va_index    <= v0_index;
     va_post     <= v0_post;
     va_sweep    <= v0_sweep;
-    va_seq      <= v0_seq;
     va_done     <= v0_done;
     va_epoch    <= (epoch_we && epoch_index == v0_index) ? epoch_value : v0_epoch;
     va_fresh    <= v0_fresh;
-    va_count_ok <= !loop_down;
     va_floor    <= v0_floor;
     v1_index    <= va_index;
     v1_post     <= va_post;
     v1_sweep    <= va_sweep;
-    v1_seq      <= va_seq;
     v1_done     <= va_done;
     v1_fresh    <= va_fresh;
-    v1_count_ok <= va_count_ok;
     v1_floor    <= va_floor;
     v1_epoch    <= va_epoch_now;
     ring_q        <= ring_words;
@@ -702,8 +717,7 @@ module mapper_back
     arr_d_word  <= arr_word;
     arr_d_epoch <= arr_epoch;
     arr_dd_slot  <= arr_d_slot;
-    arr_dd_word  <= arr_d_word;
-    arr_dd_epoch <= arr_d_epoch;
+    arr_dd_word  <= arr_d_word[63:0];
   end
 
   // STAGE 1: command, release and count decisions
@@ -750,7 +764,7 @@ module mapper_back
 
   assign cmd_op_q    = cmd_q[6:5];
   assign cmd_b_q     = cmd_q[4:0];
-  assign v1_cmd_pend = (v1_seq != v1_done);
+  assign v1_cmd_pend = (cmd_seq_q != v1_done);
   logic        v1_before;
   assign v1_before   = cmd_before_q;
   assign v1_cmd_due  = v1_cmd_pend && !v1_before;
@@ -784,7 +798,7 @@ module mapper_back
   assign v1_pend_left = v1_live && (v1_pending - {1'b0, v1_due_if} != 2'd0);
   assign v1_ts        = pend_q[35:4];
 
-  assign v1_entry_ok = v1_count_ok && sweep_counts && (count_q[27:25] == count_gen) &&
+  assign v1_entry_ok = sweep_counts && (count_q[27:25] == sweep_gen) &&
                        (count_q[24:9] == sweep_n) && count_q[1];
 
   // the count with and without the command, chosen once the command's frame is compared
@@ -817,38 +831,9 @@ module mapper_back
     if (epoch_we && epoch_index == va_index) va_epoch_now = epoch_value;
   end
 
-  // Ring snapshot with the words that arrived after the read. A word that
-  // arrives in stage 2 itself is not seen, so the fetch deadline is the
-  // cycle before the ring check.
-  logic [287:0] v1_ring;
-  logic [15:0]  v1_ring_epochs;
   logic [3:0]   v1_epoch_now;
-  // The words are put in window order first, word k holding slot (R/8 + k) & 3,
-  // and the arrivals replace them afterwards, the newest last.
-  logic hit_now;
-  assign hit_now = arr_valid && arr_index == v1_index;
 
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      logic [1:0] slot;
-      slot = v1_r_stored[4:3] + 2'(k);
-      case (slot)
-        2'd0:    begin v1_ring[72*k +: 72] = ring_q[71:0];    v1_ring_epochs[4*k +: 4] = ring_epochs_q[3:0];   end
-        2'd1:    begin v1_ring[72*k +: 72] = ring_q[143:72];  v1_ring_epochs[4*k +: 4] = ring_epochs_q[7:4];   end
-        2'd2:    begin v1_ring[72*k +: 72] = ring_q[215:144]; v1_ring_epochs[4*k +: 4] = ring_epochs_q[11:8];  end
-        default: begin v1_ring[72*k +: 72] = ring_q[287:216]; v1_ring_epochs[4*k +: 4] = ring_epochs_q[15:12]; end
-      endcase
-      if (hit_now && arr_slot == slot) begin
-        v1_ring[72*k +: 72]      = arr_word;
-        v1_ring_epochs[4*k +: 4] = arr_epoch;
-      end else if (hit_d && arr_d_slot == slot) begin
-        v1_ring[72*k +: 72]      = arr_d_word;
-        v1_ring_epochs[4*k +: 4] = arr_d_epoch;
-      end else if (hit_dd && arr_dd_slot == slot) begin
-        v1_ring[72*k +: 72]      = arr_dd_word;
-        v1_ring_epochs[4*k +: 4] = arr_dd_epoch;
-      end
-    end
     v1_epoch_now = v1_epoch;
     if (epoch_we && epoch_index == v1_index) v1_epoch_now = epoch_value;
   end
@@ -880,8 +865,7 @@ module mapper_back
   logic        v2_ack_new;
   logic        v2_pend_left;
   logic        v2_done_new;
-  logic [287:0] v2_ring;          // word k of the window at 72k, slot (R/8 + k) & 3
-  logic [15:0]  v2_ring_epochs;
+  logic [1:0]  v2_turn;           // R/8 & 3 as stored, the slot of window word 0
   logic [3:0]  v2_epoch;
   logic [8:0]  v2_floor;
 
@@ -920,9 +904,8 @@ module mapper_back
     v2_reads_new   <= v1_reads_new;
     v2_ack_new     <= v1_ack_new;
     v2_pend_left   <= v1_pend_left;
-    v2_done_new    <= v1_cmd_due ? v1_seq : v1_done;
-    v2_ring        <= v1_ring;
-    v2_ring_epochs <= v1_ring_epochs;
+    v2_done_new    <= v1_cmd_due ? cmd_seq_q : v1_done;
+    v2_turn        <= v1_r_stored[4:3];
     v2_epoch       <= v1_epoch_now;
     v2_floor       <= (v1_fresh || v1_add) ? 9'd0 : v1_floor;
   end
@@ -952,7 +935,7 @@ module mapper_back
     end
   end
 
-  // STAGE 2: release positions, ring check, byte select
+  // STAGE 2: release positions and the check of a late ring word
   logic [31:0] v2_rp;
   logic [31:0] v2_wn;
   logic [31:0] v2_fill;
@@ -960,13 +943,6 @@ module mapper_back
   logic        v2_discard;
   logic [9:0]  v2_base;
   logic [2:0]  v2_offset;
-  logic [3:0]  v2_ok;
-  logic [3:0]  v2_present;
-  logic [255:0] v2_window;
-  logic [119:0] v2_bytes;
-  logic [3:0]  v2_epoch_now;
-  logic [287:0] v2_ring_now;
-  logic [15:0]  v2_ring_epochs_now;
 
   assign v2_rp      = v2_recenter ? v2_ts_center : v2_r;
   assign v2_wn      = v2_due ? v2_ts_end : v2_w;
@@ -976,38 +952,31 @@ module mapper_back
   assign v2_room_full = v2_wn - v2_rp;
   assign v2_st_new  = v2_recenter ? ST_ACTIVE : v2_hold ? ST_HOLDOVER : v2_st;
   assign v2_discard = v2_clear || v2_recenter || v2_fresh;
-  // The ring is checked against the stored R. A re-centering visit discards
-  // the ring, and its word boundaries are taken from the new R in stage 3.
   assign v2_base    = v2_r[12:3];
   assign v2_offset  = v2_r[2:0];
 
-  assign v2_ring_now        = v2_ring;
-  assign v2_ring_epochs_now = v2_ring_epochs;
-  assign v2_epoch_now       = v2_epoch;
+  // The ring is read in stage 1 and holds every word that arrived before.
+  // The word that arrives in stage 1 itself is checked here against the word
+  // number of its slot and replaces the ring word in stage 3. A word that
+  // arrives in stage 2 is not seen, so the fetch deadline is the cycle before.
+  // {present, valid} of a ring word for its slot, with the tags {lap, word} of the word
+  function automatic logic [1:0] ring_check(input logic [7:0] tags, input logic [3:0] epoch,
+                                            input logic [9:0] base, input logic [1:0] slot,
+                                            input logic [3:0] current);
+    logic [7:0] word;           // word number bits 9 to 2
+    logic       tag_ok;
+    word   = 8'((base + {8'd0, slot - base[1:0]}) >> 2);
+    tag_ok = tags[2:0] == word[2:0];
+    return {tag_ok && ((tags[7:3] == word[7:3]) || (tags[7:3] == ~word[7:3])),
+            tag_ok && (tags[7:3] == word[7:3]) && (epoch == current)};
+  endfunction
 
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      logic [7:0]  word;          // word number bits 9 to 2
-      logic [71:0] held;
-      logic [3:0]  epoch;
-      word  = 8'((v2_base + 10'(k)) >> 2);
-      held  = v2_ring_now[72*k +: 72];
-      epoch = v2_ring_epochs_now[4*k +: 4];
-      v2_present[k] = !v2_discard && (held[66:64] == word[2:0]) &&
-                      ((held[71:67] == word[7:3]) || (held[71:67] == ~word[7:3]));
-      v2_ok[k]      = !v2_discard && (held[66:64] == word[2:0]) && (held[71:67] == word[7:3]) &&
-                      (epoch == v2_epoch_now);
-      v2_window[64*k +: 64] = held[63:0];
-    end
-  end
+  logic [1:0] v2_arrival_check;
+  assign v2_arrival_check = ring_check(arr_d_word[71:64], arr_d_epoch, v2_base, arr_d_slot, v2_epoch);
 
-  always_comb begin
-    v2_bytes = '0;
-    for (int t = 0; t < 15; t++) begin
-      for (int o = 0; o < 8; o++) begin
-        if (v2_offset == 3'(o)) v2_bytes[8*t +: 8] = v2_window[8*(t+o) +: 8];
-      end
-    end
+  always_ff @(posedge clk) begin
+    arr_dd_present <= v2_arrival_check[1];
+    arr_dd_ok      <= v2_arrival_check[0];
   end
 
   logic        v3_valid;
@@ -1029,9 +998,9 @@ module mapper_back
   logic        v3_discard;
   logic [9:0]  v3_base;
   logic [2:0]  v3_offset;
-  logic [3:0]  v3_ok;
-  logic [3:0]  v3_present;
-  logic [119:0] v3_bytes;
+  logic [1:0]  v3_turn;
+  logic [3:0]  v3_epoch;
+  logic [2:0]  v3_ring_offset;    // R & 7 as stored
   logic [1:0]  v3_code;
   logic [4:0]  v3_count;
   logic [1:0]  v3_reads_new;
@@ -1069,9 +1038,9 @@ module mapper_back
     v3_discard   <= v2_discard;
     v3_base      <= v2_base;
     v3_offset    <= v2_rp[2:0];
-    v3_ok        <= v2_ok;
-    v3_present   <= v2_present;
-    v3_bytes     <= v2_bytes;
+    v3_turn        <= v2_turn;
+    v3_epoch       <= v2_epoch;
+    v3_ring_offset <= v2_offset;
     v3_code      <= v2_code;
     v3_count     <= v2_count;
     v3_reads_new <= v2_reads_new;
@@ -1082,8 +1051,48 @@ module mapper_back
                     v2_due      ? floor_after(v2_floor, v2_w_zero ? v2_ts_end : v2_release_gap) : v2_floor;
   end
 
-  // STAGE 3: phase error, positions after the count
-  logic [31:0] v3_error;
+  // STAGE 3: ring check, window, phase error and positions after the count
+  // The slots are checked in ring order against the stored R. A re-centering
+  // visit discards the ring, and its word boundaries are taken from the new R
+  // below. The window is put in window order, word k holding slot
+  // (R/8 + k) & 3, and the late word replaces its word.
+  logic [3:0]   v3_slot_ok;
+  logic [3:0]   v3_slot_present;
+  logic [255:0] v3_ring_data;
+  logic [255:0] v3_half;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [255:0] v3_turned;          // bytes 22 to 31 never reach the 15 bytes
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [175:0] v3_window;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic [1:0] check;
+      check = ring_check(ring_q[72*k + 64 +: 8], ring_epochs_q[4*k +: 4], v3_base, 2'(k), v3_epoch);
+      if (hit_dd && arr_dd_slot == 2'(k)) check = {arr_dd_present, arr_dd_ok};
+      v3_slot_present[k] = !v3_discard && check[1];
+      v3_slot_ok[k]      = !v3_discard && check[0];
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) v3_ring_data[64*k +: 64] = ring_q[72*k +: 64];
+  end
+
+  assign v3_half   = v3_turn[1] ? {v3_ring_data[127:0], v3_ring_data[255:128]} : v3_ring_data;
+  assign v3_turned = v3_turn[0] ? {v3_half[63:0], v3_half[255:64]} : v3_half;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      logic [1:0] slot;
+      slot = v3_turn + 2'(k);
+      if (k < 2) v3_window[64*k +: 64] = (hit_dd && arr_dd_slot == slot) ? arr_dd_word : v3_turned[64*k +: 64];
+      else       v3_window[128 +: 48]  = (hit_dd && arr_dd_slot == slot) ? arr_dd_word[47:0] : v3_turned[128 +: 48];
+    end
+  end
+
+  // phase error and positions
+  logic [15:0] v3_error;
   logic [4:0]  v3_valid_bytes;
   logic        v3_dry;
   logic [5:0]  v3_ahead;        // W - R after the count, clamped to 0..63
@@ -1096,10 +1105,10 @@ module mapper_back
   logic signed [32:0] v3_error_wide;
   assign v3_error_wide = $signed({v3_fill[31], v3_fill}) - $signed({25'd0, setpoint});
   always_comb begin
-    if (!v3_sample)                                               v3_error = 32'd0;
-    else if (v3_error_wide[32:15] == '0 || v3_error_wide[32:15] == '1) v3_error = v3_error_wide[31:0];
-    else if (v3_error_wide[32])                                   v3_error = 32'hFFFF_8000;
-    else                                                          v3_error = 32'd32767;
+    if (!v3_sample)                                               v3_error = 16'd0;
+    else if (v3_error_wide[32:15] == '0 || v3_error_wide[32:15] == '1) v3_error = v3_error_wide[15:0];
+    else if (v3_error_wide[32])                                   v3_error = 16'h8000;
+    else                                                          v3_error = 16'h7FFF;
   end
 
   // W - R is never negative while the positions are consistent. The clamp to
@@ -1116,7 +1125,9 @@ module mapper_back
   assign v3_left         = {1'b0, v3_room_c} - {6'd0, v3_count};
 
   // distance from the floor up to the start of the ring window, (W - R) + (R & 7) - floor
-  logic [11:0] v3_above_floor;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0] v3_above_floor;    // compared in whole words only
+  /* verilator lint_on UNUSEDSIGNAL */
   assign v3_above_floor = {2'd0, v3_room_c} + {9'd0, v3_offset} - {3'd0, v3_floor};
 
   always_comb begin
@@ -1133,6 +1144,39 @@ module mapper_back
     else                                                   v3_ahead = v3_left[5:0];
   end
 
+  // Byte and word masks for the commit. Small comparisons are written as
+  // tables, so that they map to LUTs rather than to carry chains.
+  function automatic logic [14:0] below_mask(input logic [4:0] value);
+    logic [14:0] mask;
+    mask = '0;
+    for (int v = 1; v < 32; v++) if (value == 5'(v)) mask = 15'((32'd1 << ((v > 15) ? 15 : v)) - 32'd1);
+    return mask;
+  endfunction
+
+  // bit j set when the value is at least 8j + 9
+  function automatic logic [2:0] word_ends(input logic [5:0] value);
+    logic [2:0] ends;
+    ends = '0;
+    for (int v = 0; v < 64; v++) if (value == 6'(v)) ends = {v >= 25, v >= 17, v >= 9};
+    return ends;
+  endfunction
+
+  logic [14:0] v3_valid_mask;
+  logic [14:0] v3_count_mask;
+  logic [1:0]  v3_count_end;      // word 1 + j holds a byte of the count
+  logic [2:0]  v3_room_end;       // word 1 + j starts below W
+  logic [3:0]  v3_floor_words;    // word k lies below the floor, before the sign
+
+  assign v3_valid_mask = below_mask(v3_valid_bytes);
+  assign v3_count_mask = below_mask(v3_count);
+  assign v3_count_end  = 2'(word_ends({1'b0, v3_count} + {3'd0, v3_offset}));
+  assign v3_room_end   = word_ends({1'b0, v3_room_c[4:0]} + {3'd0, v3_offset});
+  assign v3_floor_words = {v3_above_floor[10:5] != '0,
+                           v3_above_floor[10:5] != '0 || v3_above_floor[4:3] == 2'd3,
+                           v3_above_floor[10:4] != '0,
+                           v3_above_floor[10:3] != '0};
+
+
   logic        v4_valid;
   logic        v4_last;
   logic [6:0]  v4_index;
@@ -1145,16 +1189,19 @@ module mapper_back
   logic [31:0] v4_w_final;
   logic        v4_event;
   logic [1:0]  v4_event_kind;
-  logic [31:0] v4_error;
+  logic [15:0] v4_error;
   logic        v4_discard;
   logic [1:0]  v4_base;           // first slot of the ring window
+  logic [1:0]  v4_turn;
+  logic [3:0]  v4_slot_ok;
+  logic [3:0]  v4_slot_present;
+  logic [175:0] v4_window;
+  logic [2:0]  v4_ring_offset;
   logic [2:0]  v4_offset;
-  logic [3:0]  v4_ok;
-  logic [3:0]  v4_present;
-  logic [119:0] v4_bytes;
+  logic [14:0] v4_valid_mask;
+  logic [14:0] v4_count_mask;
   logic [1:0]  v4_code;
   logic [4:0]  v4_count;
-  logic [4:0]  v4_valid_bytes;
   logic [5:0]  v4_ahead;
   logic [8:0]  v4_floor_new;
   logic [2:0]  v4_sent;           // word k has a byte in the count
@@ -1192,27 +1239,21 @@ module mapper_back
     v4_error       <= v3_error;
     v4_discard     <= v3_discard;
     v4_base        <= v3_base[1:0];
-    v4_offset      <= v3_offset;
-    v4_ok          <= v3_ok;
-    v4_present     <= v3_present;
-    v4_bytes       <= v3_bytes;
+    v4_turn         <= v3_turn;
+    v4_slot_ok      <= v3_slot_ok;
+    v4_slot_present <= v3_slot_present;
+    v4_window       <= v3_window;
+    v4_ring_offset  <= v3_ring_offset;
+    v4_offset       <= v3_offset;
+    v4_valid_mask   <= v3_valid_mask;
+    v4_count_mask   <= v3_count_mask;
     v4_code        <= v3_code;
     v4_count       <= v3_count;
-    v4_valid_bytes <= v3_valid_bytes;
     v4_ahead       <= v3_ahead;
-    for (int k = 0; k < 3; k++) begin
-      logic [5:0] first;
-      first = (k == 0) ? 6'd0 : 6'(8 * k) - {3'd0, v3_offset};
-      v4_sent[k]       <= first < {1'b0, v3_count};
-      v4_sent_below[k] <= !v3_room_neg && (!v3_room_small || first < {1'b0, v3_room_c[4:0]});
-    end
-    for (int k = 0; k < 4; k++) begin
-      logic [5:0]  first;
-      first = 6'(8 * k) - {3'd0, v3_offset};
-      v4_below[k]   <= !v3_above_floor[11] && (v3_above_floor[10:0] >= 11'(8 * k + 8));
-      v4_below_w[k] <= !v3_room_neg && (v3_room_c != 10'd0) &&
-                       (k == 0 || !v3_room_small || first < {1'b0, v3_room_c[4:0]});
-    end
+    v4_sent        <= {v3_count_end[1:0], v3_count != 5'd0};
+    v4_sent_below  <= {3{!v3_room_neg}} & (~{3{v3_room_small}} | {v3_room_end[1:0], v3_room_c[4:0] != 5'd0});
+    v4_below       <= {4{!v3_above_floor[11]}} & v3_floor_words;
+    v4_below_w     <= {4{!v3_room_neg && (v3_room_c != 10'd0)}} & (~{4{v3_room_small}} | {v3_room_end, 1'b1});
     v4_shift       <= 3'(v3_rn[12:3] - v3_base);
     v4_floor_new   <= v3_floor_new;
     v4_span        <= v3_span;
@@ -1223,7 +1264,6 @@ module mapper_back
   end
 
   // STAGE 4: commit
-  logic [14:0]  v4_replace;
   logic [119:0] v4_out;
   logic [2:0]   v4_traced;
   logic [2:0]   v4_missed;
@@ -1234,16 +1274,37 @@ module mapper_back
   logic [4:0]   v4_rate;
   logic [15:0]  v4_desc;
 
-  logic [14:0] v4_counted;
+  logic [3:0]   v4_ok;            // window order
+  logic [3:0]   v4_present;
+  logic [143:0] v4_shift4;
+  logic [127:0] v4_shift2;
+  logic [119:0] v4_bytes;
+  logic [14:0]  v4_replace;       // byte t is sent as the replacement byte
+  logic [14:0]  v4_counted;       // and lies within the count
+
   always_comb begin
-    for (int t = 0; t < 15; t++) begin
-      logic [1:0] word;
-      word = 2'((t + int'(v4_offset)) / 8);
-      v4_replace[t] = (5'(t) >= v4_valid_bytes) || !v4_ok[word];
-      v4_out[8*t +: 8] = v4_replace[t] ? REPLACE_BYTE : v4_bytes[8*t +: 8];
-      v4_counted[t] = v4_replace[t] && (5'(t) < v4_count);
+    for (int k = 0; k < 4; k++) begin
+      v4_ok[k]      = v4_slot_ok[2'(v4_turn + 2'(k))];
+      v4_present[k] = v4_slot_present[2'(v4_turn + 2'(k))];
     end
   end
+
+  // byte select as a shifter by 4, 2 and 1 bytes
+  assign v4_shift4 = v4_ring_offset[2] ? v4_window[32 +: 144] : v4_window[0 +: 144];
+  assign v4_shift2 = v4_ring_offset[1] ? v4_shift4[16 +: 128] : v4_shift4[0 +: 128];
+  assign v4_bytes  = v4_ring_offset[0] ? v4_shift2[8 +: 120] : v4_shift2[0 +: 120];
+
+  always_comb begin
+    for (int t = 0; t < 15; t++) begin
+      logic ok;
+      ok = v4_ok[0];
+      for (int o = 0; o < 8; o++) if (v4_offset == 3'(o)) ok = v4_ok[(t + o) / 8];
+      v4_replace[t] = !v4_valid_mask[t] || !ok;
+      v4_out[8*t +: 8] = v4_replace[t] ? REPLACE_BYTE : v4_bytes[8*t +: 8];
+    end
+  end
+
+  assign v4_counted = v4_replace & v4_count_mask;
 
 
 
@@ -1306,8 +1367,7 @@ module mapper_back
       pos_mem[v4_index]   <= {1'b0, v4_st, v4_b, v4_w_final, v4_rn};
       rpos_mem[v4_index]  <= v4_rn;
       sweep_mem[v4_index] <= {v4_ack_new, v4_reads_new};
-      floor_mem[v4_index] <= v4_floor_new;
-      done_mem[v4_index]  <= v4_done_new;
+      visit_mem[v4_index] <= {v4_done_new, v4_floor_new};
     end
   end
 
@@ -1331,14 +1391,11 @@ module mapper_back
 `endif
 
   // PREFETCH
-  logic [31:0] fetch_reads;
-  logic [31:0] fetch_rereads;
-  logic [31:0] fetch_drops;
-  logic [31:0] fetch_errors;
+  logic [3:0]  fetch_counted;
 
   mapper_fetch #(.GROUP(GROUP)) u_fetch (
     .clk(clk), .rst(rst),
-    .ring_index(v0_index), .ring_words(ring_words), .ring_epochs(ring_epochs),
+    .ring_index(v1_index), .ring_words(ring_words), .ring_epochs(ring_epochs),
     .arr_valid(arr_valid), .arr_index(arr_index), .arr_slot(arr_slot),
     .arr_word(arr_word), .arr_epoch(arr_epoch),
     .cm_valid(v4_valid), .cm_index(v4_index), .cm_discard(v4_discard),
@@ -1347,26 +1404,25 @@ module mapper_back
     .post_valid(post_release), .post_index(pq_index),
     .str_req(str_req), .str_gnt(str_gnt), .str_addr(str_addr),
     .str_valid(str_valid), .str_data(str_data), .str_bad(str_bad),
-    .clear_counters(clear_counters),
-    .read_count(fetch_reads), .reread_count(fetch_rereads),
-    .drop_count(fetch_drops), .error_count(fetch_errors)
+    .counted(fetch_counted)
   );
 
   // EVENTS
+  // The error is saturated to 16 bits, so the queue holds it without the sign extension.
   logic        ev_full;
   logic        ev_empty;
-  logic [56:0] ev_head;
+  logic [40:0] ev_head;
 
-  mapper_fifo #(.WIDTH(57), .DEPTH_LOG2(5)) u_events (
+  mapper_fifo #(.WIDTH(41), .DEPTH_LOG2(5)) u_events (
     .clk(clk), .rst(rst),
     .push(v4_valid && v4_event), .push_data({v4_event_kind, v4_index, v4_error, sweep_m}),
     .full(ev_full), .pop(ev_ready), .head(ev_head), .empty(ev_empty)
   );
 
   assign ev_valid = !ev_empty && !rst;
-  assign ev_kind  = ev_head[56:55];
-  assign ev_index = ev_head[54:48];
-  assign ev_error = ev_head[47:16];
+  assign ev_kind  = ev_head[40:39];
+  assign ev_index = ev_head[38:32];
+  assign ev_error = {{16{ev_head[31]}}, ev_head[31:16]};
   assign ev_frame = ev_head[15:0];
 
   // REPLACEMENT TRACE
@@ -1571,44 +1627,88 @@ module mapper_back
   end
 
   // COUNTERS
-  logic [31:0] miss_count;
-  logic [31:0] invalid_count;
-  logic [31:0] overrun_count;
-  logic [31:0] fallback_count;
-  logic [31:0] ev_drop_count;
+  // The trace drop counter stays apart, because it counts in simulation only.
   logic [31:0] trace_drop_count;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)                                               trace_drop_count <= '0;
+    else if (clear_counters)                               trace_drop_count <= '0;
+    else if (v4_valid && v4_traced != 3'd0 && trace_full) trace_drop_count <= trace_drop_count + 1'b1;
+  end
+
+  // The other counters share a distributed RAM and one adder. Each keeps a
+  // pending count beside the RAM, and in every cycle one counter in turn adds
+  // its pending count into its RAM word. A counter steps by at most 3 per
+  // cycle and its turn comes every 10 cycles, so no pending count exceeds 30.
+  // A counter reads as its RAM word plus its pending count, and as its
+  // pending count alone after a clear.
+  localparam int COUNTERS = 10;
 
   function automatic logic [1:0] ones3(input logic [2:0] value);
     return 2'(value[0]) + 2'(value[1]) + 2'(value[2]);
   endfunction
 
+  logic [1:0]          count_step [COUNTERS];
+  logic [31:0]         counter_mem [COUNTERS];
+  logic [4:0]          counter_pend [COUNTERS];
+  logic [COUNTERS-1:0] counter_zero;       // the RAM word counts as 0
+  logic [3:0]          counter_turn;
+  logic [31:0]         counter_sum;
+
+  assign count_step[0] = v4_valid ? ones3(v4_missed) : 2'd0;                 // 0x005
+  assign count_step[1] = v4_valid ? ones3(v4_traced) : 2'd0;                 // 0x006
+  assign count_step[2] = 2'(sweep_finish && pack_overrun);                   // 0x007
+  assign count_step[3] = 2'(sweep_fallback);                                 // 0x008
+  assign count_step[4] = 2'(v4_valid && v4_event && ev_full);                // 0x009
+  assign count_step[5] = 2'(fetch_counted[0]);                               // 0x00B
+  assign count_step[6] = 2'(fetch_counted[1]);                               // 0x00C
+  assign count_step[7] = 2'(fetch_counted[2]);                               // 0x00D
+  assign count_step[8] = 2'(fetch_counted[3]);                               // 0x00E
+  assign count_step[9] = 2'(sweep_busy && core_tick);                        // 0x010
+
+  assign counter_sum = (counter_zero[counter_turn] ? 32'd0 : counter_mem[counter_turn]) +
+                       {27'd0, counter_pend[counter_turn]};
+
+  always_ff @(posedge clk) counter_mem[counter_turn] <= counter_sum;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      miss_count       <= '0;
-      invalid_count    <= '0;
-      overrun_count    <= '0;
-      fallback_count   <= '0;
-      ev_drop_count    <= '0;
-      trace_drop_count <= '0;
-    end else if (clear_counters) begin
-      miss_count       <= '0;
-      invalid_count    <= '0;
-      overrun_count    <= '0;
-      fallback_count   <= '0;
-      ev_drop_count    <= '0;
-      trace_drop_count <= '0;
+      counter_turn <= '0;
+      counter_zero <= '1;
+      for (int k = 0; k < COUNTERS; k++) counter_pend[k] <= '0;
     end else begin
-      if (v4_valid) begin
-        miss_count    <= miss_count + {30'd0, ones3(v4_missed)};
-        invalid_count <= invalid_count + {30'd0, ones3(v4_traced)};
-
-        if (v4_event && ev_full) ev_drop_count <= ev_drop_count + 1'b1;
-        if (v4_traced != 3'd0 && trace_full) trace_drop_count <= trace_drop_count + 1'b1;
+      counter_turn <= (counter_turn == 4'(COUNTERS - 1)) ? 4'd0 : counter_turn + 4'd1;
+      if (clear_counters) begin
+        counter_zero <= '1;
+        for (int k = 0; k < COUNTERS; k++) counter_pend[k] <= '0;
+      end else begin
+        counter_zero[counter_turn] <= 1'b0;
+        for (int k = 0; k < COUNTERS; k++)
+          counter_pend[k] <= ((4'(k) == counter_turn) ? 5'd0 : counter_pend[k]) + {3'd0, count_step[k]};
       end
-      if (sweep_finish && pack_overrun) overrun_count <= overrun_count + 1'b1;
-      if (sweep_fallback) fallback_count <= fallback_count + 1'b1;
     end
   end
+
+  logic [3:0]  counter_read;
+  logic [31:0] counter_value;
+
+  always_comb begin
+    case (reg_addr[4:0])
+      5'h05:   counter_read = 4'd0;
+      5'h06:   counter_read = 4'd1;
+      5'h07:   counter_read = 4'd2;
+      5'h08:   counter_read = 4'd3;
+      5'h09:   counter_read = 4'd4;
+      5'h0B:   counter_read = 4'd5;
+      5'h0C:   counter_read = 4'd6;
+      5'h0D:   counter_read = 4'd7;
+      5'h0E:   counter_read = 4'd8;
+      default: counter_read = 4'd9;
+    endcase
+  end
+
+  assign counter_value = (counter_zero[counter_read] ? 32'd0 : counter_mem[counter_read]) +
+                         {27'd0, counter_pend[counter_read]};
 
   // REGISTERS
   assign clear_counters = reg_req && reg_we && (reg_addr == 10'h00F) && reg_wdata[0];
@@ -1626,17 +1726,9 @@ module mapper_back
           10'h002: reg_rdata <= {15'd0, share_pend, share_next, share_cur};
           10'h003: reg_rdata <= {16'd0, share_frame};
           10'h004: reg_rdata <= {sweep_max, sweep_last};
-          10'h005: reg_rdata <= miss_count;
-          10'h006: reg_rdata <= invalid_count;
-          10'h007: reg_rdata <= overrun_count;
-          10'h008: reg_rdata <= fallback_count;
-          10'h009: reg_rdata <= ev_drop_count;
           10'h00A: reg_rdata <= trace_drop_count;
-          10'h00B: reg_rdata <= fetch_reads;
-          10'h00C: reg_rdata <= fetch_rereads;
-          10'h00D: reg_rdata <= fetch_drops;
-          10'h00E: reg_rdata <= fetch_errors;
-          10'h010: reg_rdata <= late_ticks;
+          10'h005, 10'h006, 10'h007, 10'h008, 10'h009, 10'h00B, 10'h00C, 10'h00D, 10'h00E, 10'h010:
+                   reg_rdata <= counter_value;
           default: reg_rdata <= '0;
         endcase
       end

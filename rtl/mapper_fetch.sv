@@ -42,11 +42,7 @@ module mapper_fetch
   input  logic [72:0]  str_data,
   input  logic         str_bad,
 
-  input  logic         clear_counters,
-  output logic [31:0]  read_count,
-  output logic [31:0]  reread_count,
-  output logic [31:0]  drop_count,
-  output logic [31:0]  error_count
+  output logic [3:0]   counted          // {store error, queue drop, re-read, read}, a cycle late
 );
 
   localparam logic [1:0] GROUP_ID = 2'(GROUP);
@@ -158,35 +154,61 @@ module mapper_fetch
   // posts wait while the sweep commits
   assign post_pop = !post_empty && !cmy_valid;
 
+  // The queues hold the words to skip and the limit, both 0 to 4, in five
+  // bits, and the retry queue leaves out its constant fields. This keeps each
+  // queue word within three distributed RAM cells.
+  function automatic logic [4:0] pair_code(input logic [2:0] skip, input logic [2:0] limit);
+    if (skip[2] && limit[2]) return 5'b11000;
+    if (skip[2])             return {3'b100, limit[1:0]};
+    if (limit[2])            return {3'b101, skip[1:0]};
+    return {1'b0, skip[1:0], limit[1:0]};
+  endfunction
+
+  function automatic logic [14:0] pair_entry(input logic [11:0] word);
+    logic [4:0] code;
+    code = word[4:0];
+    if (!code[4])      return {1'b0, word[11:5], 1'b0, code[3:2], 2'b00, code[1:0]};
+    else if (code[3])  return {1'b0, word[11:5], 3'd4, 4'd4};
+    else if (!code[2]) return {1'b0, word[11:5], 3'd4, 2'b00, code[1:0]};
+    else               return {1'b0, word[11:5], 1'b0, code[1:0], 4'd4};
+  endfunction
+
   logic        urgent_full, normal_full, retry_full;
   logic        urgent_empty, normal_empty, retry_empty;
+  logic [11:0] urgent_word, normal_word;
+  logic [10:0] retry_word;
   logic [14:0] urgent_head, normal_head, retry_head;
   logic        urgent_pop, normal_pop, retry_pop;
   logic        normal_push, retry_push;
-  logic [14:0] normal_data, retry_data;
+  logic [11:0] normal_data;
+  logic [10:0] retry_data;
 
   assign normal_push = cm_push_normal || post_pop;
-  assign normal_data = cmy_valid ? {1'b0, cmy_index, cmy_skip, 1'b0, cmy_limit} : {1'b0, post_head, 3'd0, 4'd4};
+  assign normal_data = cmy_valid ? {cmy_index, pair_code(cmy_skip, cmy_limit)} : {post_head, pair_code(3'd0, 3'd4)};
   assign retry_push  = cm_push_retry || post_pop;
-  assign retry_data  = cmy_valid ? {1'b1, cmy_index, 3'd0, cmy_retry} : {1'b1, post_head, 3'd0, 4'hF};
+  assign retry_data  = cmy_valid ? {cmy_index, cmy_retry} : {post_head, 4'hF};
 
-  mapper_fifo #(.WIDTH(15), .DEPTH_LOG2(6)) u_urgent (
+  mapper_fifo #(.WIDTH(12), .DEPTH_LOG2(6)) u_urgent (
     .clk(clk), .rst(rst),
-    .push(cm_push_urgent), .push_data({1'b0, cmy_index, cmy_skip, 1'b0, cmy_urgent_limit}), .full(urgent_full),
-    .pop(urgent_pop), .head(urgent_head), .empty(urgent_empty)
+    .push(cm_push_urgent), .push_data({cmy_index, pair_code(cmy_skip, cmy_urgent_limit)}), .full(urgent_full),
+    .pop(urgent_pop), .head(urgent_word), .empty(urgent_empty)
   );
 
-  mapper_fifo #(.WIDTH(15), .DEPTH_LOG2(7)) u_normal (
+  mapper_fifo #(.WIDTH(12), .DEPTH_LOG2(7)) u_normal (
     .clk(clk), .rst(rst),
     .push(normal_push), .push_data(normal_data), .full(normal_full),
-    .pop(normal_pop), .head(normal_head), .empty(normal_empty)
+    .pop(normal_pop), .head(normal_word), .empty(normal_empty)
   );
 
-  mapper_fifo #(.WIDTH(15), .DEPTH_LOG2(5)) u_retry (
+  mapper_fifo #(.WIDTH(11), .DEPTH_LOG2(5)) u_retry (
     .clk(clk), .rst(rst),
     .push(retry_push), .push_data(retry_data), .full(retry_full),
-    .pop(retry_pop), .head(retry_head), .empty(retry_empty)
+    .pop(retry_pop), .head(retry_word), .empty(retry_empty)
   );
+
+  assign urgent_head = pair_entry(urgent_word);
+  assign normal_head = pair_entry(normal_word);
+  assign retry_head  = {1'b1, retry_word[10:4], 3'd0, retry_word[3:0]};
 
   // ENGINE
   // Stage one holds the next queue entry. Stage two reads the service's ring
@@ -402,8 +424,8 @@ module mapper_fetch
     assign ring_epochs[4*k +: 4] = epoch_read[9*k +: 4];
   end
 
-  // COUNTERS
-  // The counted events are registered first, so the counters lag by a cycle.
+  // COUNTED EVENTS
+  // The events are registered before they reach the counters.
   logic counted_read;
   logic counted_reread;
   logic counted_drop;
@@ -415,28 +437,15 @@ module mapper_fetch
       counted_reread <= 1'b0;
       counted_drop   <= 1'b0;
       counted_error  <= 1'b0;
-      read_count     <= '0;
-      reread_count   <= '0;
-      drop_count     <= '0;
-      error_count    <= '0;
     end else begin
       counted_read   <= two_issue && !two_retry;
       counted_reread <= two_issue && two_retry;
       counted_drop   <= (cm_push_urgent && urgent_full) || (normal_push && normal_full) ||
                         (retry_push && retry_full) || (post_valid && post_full);
       counted_error  <= fly_valid[LATENCY-1] && str_bad;
-      if (clear_counters) begin
-        read_count   <= '0;
-        reread_count <= '0;
-        drop_count   <= '0;
-        error_count  <= '0;
-      end else begin
-        if (counted_read)   read_count   <= read_count + 1'b1;
-        if (counted_reread) reread_count <= reread_count + 1'b1;
-        if (counted_drop)   drop_count   <= drop_count + 1'b1;
-        if (counted_error)  error_count  <= error_count + 1'b1;
-      end
     end
   end
+
+  assign counted = {counted_error, counted_drop, counted_reread, counted_read};
 
 endmodule

@@ -122,3 +122,146 @@ Every change was followed by the full unit testbench, which passed each time.
   the top level carries that select.
 - The mapper alone uses about 17% of the device's logic cells, so four of
   them use about two thirds. The full design has not been placed.
+
+## Area reduction of the back
+
+The four mapper backs were the largest part of a design that did not fit the
+device, so we reduced the area of `mapper_back` with its fetch, packer and
+queues. Every output port keeps its value in every cycle, and the register map
+and register values are unchanged. The block RAM count stays at 19 per back.
+
+### Equivalence
+
+We compared the new back with a copy of the previous RTL, with the modules
+renamed, in one Verilator model. Both get the same random stimulus in every
+cycle (ticks with late ticks, commands, posts of every kind, epoch writes,
+counts of each frame with gaps and stray words, store grants with stalls, bad
+words and bus noise, framer reads, register reads and counter clears, event
+back-pressure, core resets and loop resets at random cycles), and every output
+bit is compared every cycle. The count input is driven directly, so the front
+is not involved. Coverage counters taken from the previous RTL fail the run
+when a case was never reached (re-center, sample, holdover, add, delete,
+re-rate, announce, store read error, re-read, queue drop, floor skip, late
+ring words caught in each stage and in each window word, segment and arbiter
+overrun, fallback, event drop, late tick, clear, core reset during the sweep,
+loop reset, share change).
+
+```
+build/map_diet/run.sh /work/main/rtl 10000 1 2 3 4 5 6
+```
+
+| Run | Cycles per seed | Mismatching outputs | Coverage |
+|---|---|---|---|
+| new RTL, seeds 1 to 6, 10000 frames | 1.98 M | 0 | all 35 reached |
+| new RTL, seed 1, 3 frames | 600 | 0 | 28 not reached, FAIL |
+| late word not applied to window word 1, seeds 1 to 4, 10000 frames | 1.98 M | 47, 15, 5, 16, FAIL | |
+| row valid bit ignored in the post flags, seeds 1 and 2, 3000 frames | 0.59 M | 3.15 M and 3.29 M, FAIL | |
+
+The first of the two planted faults passed on both seeds of a 3000-frame run
+before we added posts just ahead of the sweep and a coverage counter per
+window word. After that it failed seed 1 of a 3000-frame run with one
+mismatch, and every seed at 10000 frames:
+
+```
+cycle 290356 frame 2470: fr_data ref d073a152ded86945 new d073ef52ded86945
+```
+
+### Area
+
+Area is taken from a wrapper that leaves the trace outputs open, as the top
+level does, with the committed front in both netlists:
+
+```
+yosys -p "read_slang <rtl files> mapper_area.sv --top mapper_area; synth_ecp5 -top mapper_area -nowidelut; stat"
+yosys -p "read_slang --best-effort-hierarchy <rtl files> mapper_area.sv --top mapper_area; \
+  synth_ecp5 -top mapper_area -nowidelut -noflatten; stat"
+```
+
+LUT positions count LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4. Per back, summed
+over `mapper_back`, `mapper_fetch`, `mapper_pack` and the back's queues with
+the hierarchy kept:
+
+| Back | LUT4 | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF | DP16KD | LUT positions |
+|---|---|---|---|---|---|---|
+| before | 6703 | 565 | 273 | 4766 | 19 | 9471 |
+| after | 5089 | 415 | 255 | 3991 | 19 | 7449 |
+
+The flattened mapper with its front goes from 11063 to 8945 positions. The
+steps below were measured that way, one after the other.
+
+| Change | LUT positions |
+|---|---|
+| event queue holds the 16-bit error, sequence bit copied into the command block RAM, done bit shares the floor table, byte select as a shifter | -373 |
+| window rotation in two steps of one and two words | -84 |
+| queue words of 12 and 11 bits (skip and limit coded in five bits) | -74 |
+| ring read a stage later, two late words instead of three | -256 |
+| eight statistics counters in one distributed RAM with one adder and pending counts | -268 |
+| miss and invalid counters in the same RAM | -60 |
+| byte masks and word limits as tables instead of carry chains | -82 |
+| ring read in stage 1, one late word, slots checked in ring order, byte select in stage 4 | -444 |
+| written flags of posts and epochs in rows of eight with a valid bit per row | -424 |
+| command sequence bits in rows of eight | -53 |
+| total | -2118 |
+
+The queue change was measured together with an earlier form of the framer
+read that was undone later (see below). Its figure is that step less the 41
+positions the undo cost back.
+
+### Timing
+
+```
+SEED=1 RESYNTH=1 OUT=build/map_diet/ooc_final2 tb/unit/justification_mapper/ooc.sh
+SEED=2 OUT=build/map_diet/ooc_final2 tb/unit/justification_mapper/ooc.sh
+SEED=3 OUT=build/map_diet/ooc_final2 tb/unit/justification_mapper/ooc.sh
+```
+
+The run is on commit 95f09b9 plus the uncommitted unit files
+(`rtl/mapper_back.sv`, `rtl/mapper_fetch.sv`). `rtl/mapper_front.sv` was taken
+as it stood in the tree, with uncommitted edits of its own. Seeds 2 and 3 ran
+side by side with seed 1 on the same netlist. Later edits to the unit files
+were comments and alignment only.
+
+| Seed | loop_clk, target 107 MHz | core_clk, target 133 MHz |
+|---|---|---|
+| 1 | 119.90 MHz, pass | 140.94 MHz, pass |
+| 2 | 116.50 MHz, pass | 141.16 MHz, pass |
+| 3 | 120.02 MHz, pass | 134.73 MHz, pass |
+
+| Resource | Used | Device | Share |
+|---|---|---|---|
+| LUT4 (yosys) | 5823 | | |
+| TRELLIS_COMB (nextpnr) | 9173 | 83640 | 10% |
+| TRELLIS_FF | 4990 | 83640 | 5% |
+| TRELLIS_DPR16X4 / TRELLIS_RAMW | 267 | 10455 | 2% |
+| DP16KD | 20 | 208 | 9% |
+| MULT18X18D | 0 | 156 | 0% |
+
+Lines from the seed 3 log:
+
+```
+Info: 	              DP16KD:      20/    208     9%
+Info: 	          TRELLIS_FF:    4990/  83640     5%
+Info: 	        TRELLIS_COMB:    9173/  83640    10%
+Info: Max frequency for clock 'loop_clk': 120.02 MHz (PASS at 107.01 MHz)
+Info: Max frequency for clock 'core_clk': 134.73 MHz (PASS at 133.01 MHz)
+Info:   clk-to-q  4.26  4.26 Source u_back.u_pack.g_bank[0].bank_mem.0.0.DOB10
+Info:      setup  0.00  7.42 Source u_back.u_pack.sel_bank_word_TRELLIS_FF_Q_28.M
+```
+
+The core_clk limit on seed 3 is the framer read of the packer's region, from
+the bank block RAM through the bank select, which this change left as it was.
+
+An intermediate netlist also registered `fr_data` straight after the block RAM
+and failed core_clk on all three seeds (122.6, 129.2 and 124.9 MHz). Its
+critical path was the bank output (4.10 to 4.26 ns clock to output) through
+the bank select and the final select into `fr_data`, 7.74 to 8.16 ns. We went
+back to the original two-cycle read, which costs 41 LUT positions.
+
+### Not checked
+
+- The comparison is by simulation on random stimulus, not a formal
+  equivalence check. Late words in window words 0 and 1 are reached about
+  200 times per 10000 frames, so a fault there needs long runs to show.
+- The memories start at zero in the simulation. Runs with random initial
+  contents were not made.
+- The full design was not synthesized or placed with the smaller backs.
