@@ -131,7 +131,7 @@ module loop_engine
   (* no_rw_check *) logic [100:0] state_mem [N];   // {F_nom, profile, state, F, I}
   (* no_rw_check *) logic [34:0]  next_mem  [N];   // {F_nom, profile} of the command
   (* no_rw_check *) logic [33:0]  ev_mem    [N];   // {kind, e}
-  (* ram_style = "distributed" *) logic [17:0] due_mem [N];   // {op, n0} of the command
+  (* ram_style = "distributed" *) logic [18:0] due_mem [N];   // {set bit, op, n0} of the command
   (* ram_style = "distributed" *) logic [15:0] tag_mem [N];   // m of the event
 
   initial begin
@@ -144,13 +144,25 @@ module loop_engine
     end
   end
 
-  logic [N-1:0] ev_pending;
   logic [7:0]   written;                // write-backs since the loop reset, up to N
-  // Pending commands are kept through a loop reset, so this vector has a
-  // power-up value and no reset.
-  /* verilator lint_off PROCASSINIT */
-  logic [N-1:0] cmd_pending = '0;
-  /* verilator lint_on PROCASSINIT */
+
+  // PENDING FLAGS
+  // The flags are held in distributed RAM, eight services to a word, and a
+  // word is always rewritten whole. Each flag is the difference of two bits
+  // with one writer each, so every memory has a single write port.
+  localparam int WORDS = N / 8;
+
+  (* ram_style = "distributed" *) logic [7:0] ev_set_mem   [WORDS];   // written by the drain
+  (* ram_style = "distributed" *) logic [7:0] ev_clear_mem [WORDS];   // written by the scan
+  (* ram_style = "distributed" *) logic [7:0] done_mem     [WORDS];   // written by the write-back
+
+  initial begin
+    for (int w = 0; w < WORDS; w++) begin
+      ev_set_mem[w]   = '0;
+      ev_clear_mem[w] = '0;
+      done_mem[w]     = '0;
+    end
+  end
 
   // EVENT DRAIN
   // An event is written one cycle after it leaves the holding register. It
@@ -211,15 +223,47 @@ module loop_engine
     end
   end
 
+  // EVENT FLAGS
+  // A loop reset clears only the word flags. The first event of a word after
+  // it copies the clear word into the set word, so the stale bits of the
+  // word's other services cancel.
+  logic [WORDS-1:0] ev_word_ok;
+  logic [7:0]       set_at_scan, clear_at_scan, set_at_drain, clear_at_drain;
+  logic [7:0]       set_word, clear_word;
+  logic [7:0]       drain_bit, scan_bit;
+  logic             scan_word_ok, drain_word_ok;
+  logic             ev_at_scan, ev_at_drain;
+
+  assign set_at_scan    = ev_set_mem[scan_index[6:3]];
+  assign clear_at_scan  = ev_clear_mem[scan_index[6:3]];
+  assign set_at_drain   = ev_set_mem[ev_wr_index[6:3]];
+  assign clear_at_drain = ev_clear_mem[ev_wr_index[6:3]];
+  assign scan_word_ok   = ev_word_ok[scan_index[6:3]];
+  assign drain_word_ok  = ev_word_ok[ev_wr_index[6:3]];
+  assign ev_at_scan     = scan_word_ok && set_at_scan[scan_index[2:0]] != clear_at_scan[scan_index[2:0]];
+  assign ev_at_drain    = drain_word_ok && set_at_drain[ev_wr_index[2:0]] != clear_at_drain[ev_wr_index[2:0]];
+
+  assign drain_bit  = 8'd1 << ev_wr_index[2:0];
+  assign scan_bit   = 8'd1 << scan_index[2:0];
+  assign set_word   = ((drain_word_ok ? set_at_drain : clear_at_drain) & ~drain_bit) | (~clear_at_drain & drain_bit);
+  assign clear_word = (clear_at_scan & ~scan_bit) | (set_at_scan & scan_bit);
+
+  // The drain never writes the service that the scan clears in the same
+  // cycle, so the two words can be rewritten independently. The scan leaves
+  // a word alone until it is valid, because the drain may be copying it.
+  always_ff @(posedge loop_clk) begin
+    if (ev_wr) ev_set_mem[ev_wr_index[6:3]] <= set_word;
+    if (scan_active && scan_word_ok) ev_clear_mem[scan_index[6:3]] <= clear_word;
+  end
+
   always_ff @(posedge loop_clk or posedge loop_rst) begin
     if (loop_rst) begin
-      ev_pending    <= '0;
+      ev_word_ok    <= '0;
       overrun_hit   <= 1'b0;
       overrun_count <= '0;
     end else begin
-      if (scan_active) ev_pending[scan_index] <= 1'b0;
-      if (ev_wr) ev_pending[ev_wr_index] <= 1'b1;
-      overrun_hit <= ev_wr && ev_pending[ev_wr_index];
+      if (ev_wr) ev_word_ok[ev_wr_index[6:3]] <= 1'b1;
+      overrun_hit <= ev_wr && ev_at_drain;
       if (overrun_hit) overrun_count <= overrun_count + 32'd1;
     end
   end
@@ -230,6 +274,9 @@ module loop_engine
   logic [6:0]  cmd_wr_index;
   logic [34:0] cmd_wr_next;
   logic [17:0] cmd_wr_due;
+  logic [7:0]  done_at_cmd;
+
+  assign done_at_cmd = done_mem[cmd_wr_index[6:3]];
 
   assign cmd_take = cmd_valid && cmd_service[8:7] == 2'(GROUP) && cmd_op != CMD_SHARE;
 
@@ -249,7 +296,7 @@ module loop_engine
   always_ff @(posedge loop_clk) begin
     if (cmd_wr) begin
       next_mem[cmd_wr_index] <= cmd_wr_next;
-      due_mem[cmd_wr_index]  <= cmd_wr_due;
+      due_mem[cmd_wr_index]  <= {~done_at_cmd[cmd_wr_index[2:0]], cmd_wr_due};
     end
   end
 
@@ -258,17 +305,20 @@ module loop_engine
   logic [6:0]   read_index;
   logic         q1_valid;
   logic [6:0]   q1_index;
-  logic         q1_parity, q1_ev, q1_cmd, q1_fresh;
+  logic         q1_parity, q1_ev, q1_done, q1_fresh;
+  logic         q1_cmd;
   logic         q1_touch;
   logic         cmd_at_read;
   logic [100:0] state_rd;
   logic [34:0]  next_rd;
-  logic [17:0]  due_rd;
+  logic [18:0]  due_rd;
+  logic [7:0]   done_at_scan;
   logic [33:0]  ev_rd;
   logic [15:0]  tag_rd;
 
   assign read_index  = snap_addressed ? select : scan_index;
-  assign cmd_at_read = cmd_wr && cmd_wr_index == scan_index;
+  assign cmd_at_read  = cmd_wr && cmd_wr_index == scan_index;
+  assign done_at_scan = done_mem[scan_index[6:3]];
 
   always_ff @(posedge loop_clk) begin
     state_rd <= state_mem[read_index];
@@ -289,8 +339,8 @@ module loop_engine
   always_ff @(posedge loop_clk) begin
     q1_index  <= scan_index;
     q1_parity <= scan_parity;
-    q1_ev     <= ev_pending[scan_index];
-    q1_cmd    <= cmd_pending[scan_index] && !cmd_at_read;
+    q1_ev     <= ev_at_scan;
+    q1_done   <= done_at_scan[scan_index[2:0]];
     q1_touch  <= cmd_at_read;
     q1_fresh  <= {1'b0, scan_index} >= written;
   end
@@ -301,7 +351,8 @@ module loop_engine
 
   // A command is due from loop frame n0-3 on, so one whose visit was lost to
   // a loop reset is still applied at the next visit.
-  assign c_lag = (q1_parity ? frame_odd : frame_even) - due_rd[15:0] + 16'd3;
+  assign c_lag  = (q1_parity ? frame_odd : frame_even) - due_rd[15:0] + 16'd3;
+  assign q1_cmd = due_rd[18] != q1_done && !q1_touch;
 
   logic         q2_valid;
   logic [6:0]   q2_index;
@@ -417,14 +468,18 @@ module loop_engine
   end
 
   // PROFILE TABLE
-  logic [31:0] kp_table [PROFILES];
-  logic [31:0] ki_table [PROFILES];
+  // The register port reads its own copy of the gains, addressed as the
+  // registers are, so no copy is read at two addresses.
+  logic [31:0] kp_table  [PROFILES];
+  logic [31:0] ki_table  [PROFILES];
+  logic [31:0] gain_copy [2 * PROFILES];   // Kp at even and Ki at odd addresses
 
   initial begin
     for (int p = 0; p < PROFILES; p++) begin
       kp_table[p] = '0;
       ki_table[p] = '0;
     end
+    for (int p = 0; p < 2 * PROFILES; p++) gain_copy[p] = '0;
   end
 
   // Without a run e is zero, so the filter hands the integral through
@@ -538,11 +593,18 @@ module loop_engine
     else if (wb_valid && !written[7]) written <= written + 8'd1;
   end
 
-  // A command written after the read of its service stays pending even when
-  // the visit applied the previous one.
+  // COMMAND FLAGS
+  // A command stays pending when it is written after the read of its
+  // service, even when the visit applied the previous one. The command
+  // write in the write-back cycle is the last such case. Flags are kept
+  // through a loop reset.
+  logic [7:0] done_word;
+
+  assign done_word = done_mem[vis_index[6:3]] ^ (8'd1 << vis_index[2:0]);
+
   always_ff @(posedge loop_clk) begin
-    if (wb_valid && wb_cmd_clear) cmd_pending[vis_index] <= 1'b0;
-    if (cmd_wr) cmd_pending[cmd_wr_index] <= 1'b1;
+    if (wb_valid && wb_cmd_clear && !(cmd_wr && cmd_wr_index == vis_index))
+      done_mem[vis_index[6:3]] <= done_word;
   end
 
   // REGISTER PORT
@@ -553,8 +615,9 @@ module loop_engine
   logic         snap_read, snap_hit, snap_fresh;
   logic [100:0] snap_state;
   logic [36:0]  snap_cfg;
-  logic [63:0]  snap_filt, snap_filt_raw;
+  logic [31:0]  snap_freq, snap_integral;
   logic [31:0]  read_data;
+  logic         read_gain, read_overrun, read_select, read_freq, read_integral, read_fnom, read_state;
 
   assign select_write = req_q && we_q && addr_q == REG_SELECT;
 
@@ -572,35 +635,25 @@ module loop_engine
       snap_state <= snap_addressed ? wb_word : state_rd;
   end
 
-  assign {snap_cfg, snap_filt_raw} = snap_state;
-
-  always_comb begin
-    snap_filt = snap_filt_raw;
-    if (snap_fresh) snap_filt = {snap_cfg[36:5], 32'd0};
-  end
+  assign {snap_cfg, snap_freq, snap_integral} = snap_state;
 
   always_ff @(posedge loop_clk) begin
     if (req_q && we_q && addr_q[9:4] == '0) begin
       if (addr_q[0]) ki_table[addr_q[3:1]] <= wdata_q;
       else           kp_table[addr_q[3:1]] <= wdata_q;
+      gain_copy[addr_q[3:0]] <= wdata_q;
     end
   end
 
-  always_comb begin
-    read_data = '0;
-    if (addr_q[9:4] == '0) read_data = addr_q[0] ? ki_table[addr_q[3:1]] : kp_table[addr_q[3:1]];
-    else begin
-      case (addr_q)
-        REG_OVERRUN:  read_data = overrun_count;
-        REG_SELECT:   read_data = 32'(select);
-        REG_FREQ:     read_data = snap_filt[63:32];
-        REG_INTEGRAL: read_data = snap_filt[31:0];
-        REG_FNOM:     read_data = snap_cfg[36:5];
-        REG_STATE:    read_data = {24'd0, 1'b0, snap_cfg[4:2], 2'd0, snap_cfg[1:0]};
-        default:      read_data = '0;
-      endcase
-    end
-  end
+  // The register is decoded with the request, so the read is an AND-OR of
+  // one-hot selects. A fresh service reads F_nom as F and zero as I.
+  assign read_data = (read_gain ? gain_copy[addr_q[3:0]] : 32'd0) |
+                     (read_overrun ? overrun_count : 32'd0) |
+                     (read_select ? 32'(select) : 32'd0) |
+                     (read_freq && !snap_fresh ? snap_freq : 32'd0) |
+                     (read_integral && !snap_fresh ? snap_integral : 32'd0) |
+                     (read_fnom || (read_freq && snap_fresh) ? snap_cfg[36:5] : 32'd0) |
+                     (read_state ? {25'd0, snap_cfg[4:2], 2'd0, snap_cfg[1:0]} : 32'd0);
 
   always_ff @(posedge loop_clk or posedge loop_rst) begin
     if (loop_rst) begin
@@ -613,6 +666,13 @@ module loop_engine
       snap_read <= 1'b0;
       reg_ack   <= 1'b0;
       reg_rdata <= '0;
+      read_gain     <= 1'b0;
+      read_overrun  <= 1'b0;
+      read_select   <= 1'b0;
+      read_freq     <= 1'b0;
+      read_integral <= 1'b0;
+      read_fnom     <= 1'b0;
+      read_state    <= 1'b0;
     end else begin
       req_q     <= reg_req;
       snap_addressed <= select_write;
@@ -622,11 +682,18 @@ module loop_engine
         we_q    <= reg_we;
         addr_q  <= reg_addr;
         wdata_q <= reg_wdata;
+        read_gain     <= !reg_we && reg_addr[9:4] == '0;
+        read_overrun  <= !reg_we && reg_addr == REG_OVERRUN;
+        read_select   <= !reg_we && reg_addr == REG_SELECT;
+        read_freq     <= !reg_we && reg_addr == REG_FREQ;
+        read_integral <= !reg_we && reg_addr == REG_INTEGRAL;
+        read_fnom     <= !reg_we && reg_addr == REG_FNOM;
+        read_state    <= !reg_we && reg_addr == REG_STATE;
       end
       if (select_write) select <= wdata_q[6:0];
       if (req_q) begin
         reg_ack   <= 1'b1;
-        reg_rdata <= we_q ? 32'd0 : read_data;
+        reg_rdata <= read_data;
       end
     end
   end

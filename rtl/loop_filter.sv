@@ -73,18 +73,17 @@ module loop_filter
   logic signed [17:0] kp_lo, kp_hi, ki_lo, ki_hi, e_a;
   logic signed [31:0] integral_a;
   logic        [31:0] fnom_a;
-  logic signed [31:0] error;
+  logic               error_fits;
 
-  assign error = $signed(in_error);
+  // e saturates to -32768..32767, whose bits 17 to 15 always copy the sign
+  assign error_fits = in_error[31:15] == '0 || in_error[31:15] == '1;
 
   always_ff @(posedge clk) begin
     kp_lo <= $signed({2'b00, in_kp[15:0]});
     kp_hi <= $signed({{2{in_kp[31]}}, in_kp[31:16]});
     ki_lo <= $signed({2'b00, in_ki[15:0]});
     ki_hi <= $signed({{2{in_ki[31]}}, in_ki[31:16]});
-    if (error > 32'sd32767)       e_a <= 18'sd32767;
-    else if (error < -32'sd32768) e_a <= -18'sd32768;
-    else                          e_a <= error[17:0];
+    e_a        <= $signed({{3{in_error[31]}}, error_fits ? in_error[14:0] : {15{~in_error[31]}}});
     integral_a <= $signed(in_integral);
     fnom_a     <= in_fnom;
   end
@@ -145,44 +144,54 @@ module loop_filter
   end
 
   // CONTROL WORD
+  // The clamp is applied to the step d = v >>> GAIN_SHIFT, so F = F_nom + d
+  // is formed once, after the step is limited to +-m with m = F_nom >>
+  // CLAMP_SHIFT.
   logic signed [47:0] v_f;
   logic signed [31:0] integral_f;
   logic        [31:0] fnom_f;
-  logic        [32:0] low_f, high_f;
+  logic signed [23:0] neg_bound_f;
 
   always_ff @(posedge clk) begin
-    v_f        <= 48'(integral_e) + pk_e;
-    integral_f <= integral_e;
-    fnom_f     <= fnom_e;
-    low_f      <= {1'b0, fnom_e} - 33'(fnom_e >> CLAMP_SHIFT);
-    high_f     <= {1'b0, fnom_e} + 33'(fnom_e >> CLAMP_SHIFT);
-  end
-
-  logic signed [47:0] u_g;
-  logic signed [31:0] integral_g;
-  logic        [31:0] fnom_g;
-  logic        [32:0] low_g, high_g;
-
-  always_ff @(posedge clk) begin
-    u_g        <= $signed({16'd0, fnom_f}) + (v_f >>> GAIN_SHIFT);
-    integral_g <= integral_f;
-    fnom_g     <= fnom_f;
-    low_g      <= low_f;
-    high_g     <= high_f;
+    v_f         <= 48'(integral_e) + pk_e;
+    integral_f  <= integral_e;
+    fnom_f      <= fnom_e;
+    neg_bound_f <= -$signed({1'b0, 23'(fnom_e >> CLAMP_SHIFT)});
   end
 
   // CLAMP
-  logic               below_h, above_h;
-  logic        [32:0] u_h, low_h, high_h;
+  // A step outside 24 bits is beyond the bound whatever F_nom is, and its
+  // sign alone decides the side.
+  logic signed [47:0] step_g;
+  logic signed [23:0] bound_g;
+  logic               step_small;
+
+  assign step_g     = (v_f >>> GAIN_SHIFT);
+  assign bound_g    = $signed({1'b0, 23'(fnom_f >> CLAMP_SHIFT)});
+  assign step_small = step_g[47:23] == '0 || step_g[47:23] == '1;
+
+  logic               below_g, above_g;
+  logic signed [23:0] step_low_g, neg_bound_g;
+  logic signed [31:0] integral_g;
+  logic        [31:0] fnom_g;
+
+  always_ff @(posedge clk) begin
+    below_g     <= step_small ? $signed(step_g[23:0]) < neg_bound_f : step_g[47];
+    above_g     <= step_small ? $signed(step_g[23:0]) > bound_g : !step_g[47];
+    step_low_g  <= step_g[23:0];
+    neg_bound_g <= neg_bound_f;
+    integral_g  <= integral_f;
+    fnom_g      <= fnom_f;
+  end
+
+  logic signed [23:0] step_h;
   logic signed [31:0] integral_h;
   logic        [31:0] fnom_h;
 
   always_ff @(posedge clk) begin
-    below_h    <= u_g < $signed({15'd0, low_g});
-    above_h    <= u_g > $signed({15'd0, high_g});
-    u_h        <= u_g[32:0];
-    low_h      <= low_g;
-    high_h     <= high_g;
+    if (below_g)      step_h <= neg_bound_g;
+    else if (above_g) step_h <= $signed({1'b0, 23'(fnom_g >> CLAMP_SHIFT)});
+    else              step_h <= step_low_g;
     integral_h <= integral_g;
     fnom_h     <= fnom_g;
   end
@@ -191,11 +200,7 @@ module loop_filter
   // saturates instead of wrapping.
   logic [32:0] freq_wide;
 
-  always_comb begin
-    if (below_h)      freq_wide = low_h;
-    else if (above_h) freq_wide = high_h;
-    else              freq_wide = u_h;
-  end
+  assign freq_wide = {1'b0, fnom_h} + {{9{step_h[23]}}, step_h};
 
   always_ff @(posedge clk) begin
     out_freq     <= freq_wide[32] ? 32'hFFFF_FFFF : freq_wide[31:0];

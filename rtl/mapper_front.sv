@@ -58,7 +58,6 @@ module mapper_front
   // {active, code offset c - B + 1, P}
   logic [35:0] psum_mem [GROUP_SERVICES];
   logic [35:0] psum_q;
-  logic [GROUP_SERVICES-1:0] psum_ok;
 
   logic        e_valid;
   logic [6:0]  e_index;
@@ -67,6 +66,28 @@ module mapper_front
   always_ff @(posedge clk) begin
     if (e_valid) psum_mem[e_index] <= e_entry;
     psum_q <= psum_mem[vis_index];
+  end
+
+  // ENTRY FLAGS
+  // An entry is known once written after the loop reset. The flags are held
+  // in distributed RAM, eight entries to a word, and a reset clears only
+  // the word flags. The first write of a word after it drops the stale bits.
+  localparam int WORDS = GROUP_SERVICES / 8;
+
+  (* ram_style = "distributed" *) logic [7:0] known_mem [WORDS];
+  logic [WORDS-1:0] known_word_ok;
+  logic [7:0]       known_at_write, known_word;
+
+  initial begin
+    for (int w = 0; w < WORDS; w++) known_mem[w] = '0;
+  end
+
+  assign known_at_write = known_mem[e_index[6:3]];
+
+  assign known_word = (known_word_ok[e_index[6:3]] ? known_at_write : 8'd0) | (8'd1 << e_index[2:0]);
+
+  always_ff @(posedge clk) begin
+    if (e_valid) known_mem[e_index[6:3]] <= known_word;
   end
 
   // STAGE A: visit registered, table read in flight
@@ -103,8 +124,16 @@ module mapper_front
   logic [4:0]  b_base;
   logic        b_active;
   logic        b_add;
-  logic [35:0] b_entry;
+  logic [35:28] b_entry;             // {active, code, count}, the fraction goes to b_acc
   logic        b_known;
+  logic [28:0] b_acc;
+  logic [7:0]  known_at_read;
+  logic        a_known, a_spread;
+
+  // an add, and the first visit after a loop reset, start from the spread value
+  assign known_at_read = known_mem[a_index[6:3]];
+  assign a_known       = known_word_ok[a_index[6:3]] && known_at_read[a_index[2:0]];
+  assign a_spread      = a_add || !(a_known && psum_q[35]);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) b_valid <= 1'b0;
@@ -118,33 +147,31 @@ module mapper_front
     b_base   <= a_base;
     b_active <= a_active;
     b_add    <= a_add;
-    b_entry  <= psum_q;
-    b_known  <= psum_ok[a_index];
+    b_entry  <= psum_q[35:28];
+    b_known  <= a_known;
+    b_acc    <= a_spread ? {1'b0, bitrev7(a_index), 21'd0} : {1'b0, psum_q[27:0]};
   end
 
   // STAGE C: new sum without the deferral, old count, shares of the two frames
   logic        b_old_valid;
-  logic [27:0] b_frac;
-  logic [28:0] b_acc;
   logic [6:0]  b_scan;
   logic [6:0]  b_scan_next;
   logic [15:0] b_target;
-  logic [15:0] b_target_next;
+  logic [15:0] b_share_lag;
   logic        b_share_due;
   logic        b_share_due_next;
   logic        b_last_ok;
   logic [15:0] b_last_frame;
 
   assign b_old_valid      = b_known && b_entry[35];
-  assign b_frac           = b_entry[27:0];
-  // an add, and the first visit after a loop reset, start from the spread value
-  assign b_acc            = (b_add || !b_old_valid) ? {1'b0, bitrev7(b_index), 21'd0} : {1'b0, b_frac};
   assign b_target         = b_frame + 16'd2;
-  assign b_target_next    = b_frame + 16'd3;
   assign b_scan           = b_target[6:0];
-  assign b_scan_next      = b_target_next[6:0];
-  assign b_share_due      = share_pend && ($signed(b_target - share_frame) >= 0);
-  assign b_share_due_next = share_pend && ($signed(b_target_next - share_frame) >= 0);
+  assign b_scan_next      = b_frame[6:0] + 7'd3;
+  // The lag of the next frame is this lag plus one, whose sign flips only
+  // when bits 14 to 0 are all ones.
+  assign b_share_lag      = b_target - share_frame;
+  assign b_share_due      = share_pend && !b_share_lag[15];
+  assign b_share_due_next = share_pend && (b_share_lag[15] == &b_share_lag[14:0]);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -415,6 +442,7 @@ module mapper_front
   // the overrun of a frame is counted once, one cycle after its decision
   logic        e_overrun;
   logic [15:0] e_target;
+  logic        overrun_new;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) e_overrun <= 1'b0;
@@ -431,13 +459,12 @@ module mapper_front
   logic        overrun_frame_ok;
   logic        clear_counters;
 
+  assign overrun_new = e_overrun && (!overrun_frame_ok || overrun_frame != e_target);
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       bank_ok          <= '0;
       defer_seen       <= '0;
-      overrun_count    <= '0;
-      defer_count      <= '0;
-      range_count      <= '0;
       overrun_frame    <= '0;
       overrun_frame_ok <= 1'b0;
       for (int b = 0; b < 2; b++) begin
@@ -449,11 +476,6 @@ module mapper_front
         bank_frame[b] <= '0;
       end
     end else begin
-      if (clear_counters) begin
-        overrun_count <= '0;
-        defer_count   <= '0;
-        range_count   <= '0;
-      end
       if (p_valid) begin
         defer_seen <= d_seen + {7'd0, p_old_defer};
 
@@ -464,14 +486,10 @@ module mapper_front
         bank_upper[fill_bank] <= next_upper[d_pick];
         bank_lower[fill_bank] <= next_lower[d_pick];
         bank_over[fill_bank]  <= next_over[d_pick];
-
-        if (d_defer && !clear_counters) defer_count <= defer_count + 1'b1;
-        if (d_range_error && !clear_counters) range_count <= range_count + 1'b1;
       end
-      if (e_overrun && (!overrun_frame_ok || overrun_frame != e_target)) begin
+      if (overrun_new) begin
         overrun_frame    <= e_target;
         overrun_frame_ok <= 1'b1;
-        if (!clear_counters) overrun_count <= overrun_count + 1'b1;
       end
     end
   end
@@ -495,11 +513,11 @@ module mapper_front
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      e_valid <= 1'b0;
-      psum_ok <= '0;
+      e_valid       <= 1'b0;
+      known_word_ok <= '0;
     end else begin
       e_valid <= p_valid;
-      if (e_valid) psum_ok[e_index] <= 1'b1;
+      if (e_valid) known_word_ok[e_index[6:3]] <= 1'b1;
     end
   end
 
@@ -516,13 +534,28 @@ module mapper_front
   assign count_valid = e_valid;
   assign count_data  = e_count;
 
+  // COUNTERS
+  // The counters take a synchronous clear only, which saves a gate on every
+  // bit. A reset sets counts_zero at once, the counters clear at the next
+  // edge, and until then the register port reads them as zero.
+  logic counts_zero;
+
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      drop_count <= '0;
-    end else if (clear_counters) begin
-      drop_count <= '0;
-    end else if (e_valid && !count_ready) begin
-      drop_count <= drop_count + 1'b1;
+    if (rst) counts_zero <= 1'b1;
+    else     counts_zero <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (counts_zero || clear_counters) begin
+      overrun_count <= '0;
+      defer_count   <= '0;
+      drop_count    <= '0;
+      range_count   <= '0;
+    end else begin
+      if (overrun_new)              overrun_count <= overrun_count + 1'b1;
+      if (p_valid && d_defer)       defer_count   <= defer_count + 1'b1;
+      if (e_valid && !count_ready)  drop_count    <= drop_count + 1'b1;
+      if (p_valid && d_range_error) range_count   <= range_count + 1'b1;
     end
   end
 
@@ -534,25 +567,31 @@ module mapper_front
   assign sums_all   = bank_all[p_frame[0]];
   assign clear_counters = reg_req && reg_we && (reg_addr == 10'h00F) && reg_wdata[0];
 
+  // One-hot selects, so the read is an AND-OR. The counters read as zero
+  // until their clear after a reset.
+  logic [7:0]  reg_pick;
+  logic        counts_valid;
+  logic [31:0] reg_value;
+
+  assign counts_valid = !counts_zero;
+  assign reg_pick     = reg_addr[9:3] == '0 ? 8'd1 << reg_addr[2:0] : 8'd0;
+
+  assign reg_value = (reg_pick[0] ? {16'h4A4D, 14'd0, GROUP_ID} : 32'd0) |
+                     (reg_pick[1] ? {15'd0, share_pend, share_next, share_cur} : 32'd0) |
+                     (reg_pick[2] ? {16'd0, share_frame} : 32'd0) |
+                     (reg_pick[3] && counts_valid ? overrun_count : 32'd0) |
+                     (reg_pick[4] && counts_valid ? defer_count : 32'd0) |
+                     (reg_pick[5] && counts_valid ? drop_count : 32'd0) |
+                     (reg_pick[6] && counts_valid ? range_count : 32'd0) |
+                     (reg_pick[7] ? {4'd0, sums_total, 8'd0, sums_all} : 32'd0);
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       reg_ack   <= 1'b0;
       reg_rdata <= '0;
     end else begin
       reg_ack <= reg_req;
-      if (reg_req) begin
-        case (reg_addr)
-          10'h000: reg_rdata <= {16'h4A4D, 14'd0, GROUP_ID};
-          10'h001: reg_rdata <= {15'd0, share_pend, share_next, share_cur};
-          10'h002: reg_rdata <= {16'd0, share_frame};
-          10'h003: reg_rdata <= overrun_count;
-          10'h004: reg_rdata <= defer_count;
-          10'h005: reg_rdata <= drop_count;
-          10'h006: reg_rdata <= range_count;
-          10'h007: reg_rdata <= {4'd0, sums_total, 8'd0, sums_all};
-          default: reg_rdata <= '0;
-        endcase
-      end
+      if (reg_req) reg_rdata <= reg_value;
     end
   end
 

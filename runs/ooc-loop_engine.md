@@ -223,3 +223,74 @@ with the trace.
   covered by the Gray-coded pointers of `async_fifo`.
 - A snapshot read that pauses the scan at index 127 while a tick is held was
   not reached by the testbench, whose ticks are further apart than a scan.
+
+## Area reduction, runs 10 and 11
+
+Run 10 is the run 9 RTL again and run 11 the reduced RTL, both on 95f09b9,
+run 11 plus the uncommitted unit files (`rtl/loop_engine.sv`,
+`rtl/loop_filter.sv`). The shared files the unit reads are unchanged since
+cd2a9e6. Both runs used the Yosys and nextpnr lines of `make ooc` by hand,
+on copies of the unit files in a build folder of their own, with seeds 1, 2
+and 3 side by side. Run 10 gives exactly the figures of run 9.
+
+| Run | LUT4 | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF | DP16KD | MULT18X18D | Total LUT4s at pack | loop_clk, MHz | core_clk, MHz |
+| --- | ---: | ---: | ---: | ---: | ---: | ---: | ---: | --- | --- |
+| 10 | 1962 | 236 | 119 | 3424 | 5 | 4 | 3148 | 139.31, 144.99, 126.23 | 184.74, 200.32, 216.97 |
+| 11 | 1143 | 186 | 125 | 3016 | 5 | 4 | 2265 | 137.67, 128.21, 143.10 | 197.04, 200.00, 231.21 |
+
+The full design is synthesized with `-nowidelut` and leaves the trace ports
+open, so we also count the unit that way (`synth_ecp5 -nowidelut`, the trace
+ports open in a wrapper). LUT positions are LUT4 + 2 CCU2C + 6
+TRELLIS_DPR16X4.
+
+| RTL | LUT4 | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF | LUT positions | with the trace ports |
+| --- | ---: | ---: | ---: | ---: | ---: | ---: |
+| run 10 | 1843 | 236 | 83 | 3277 | 2813 | 3137 |
+| run 11 | 1018 | 185 | 89 | 2869 | 1922 | 2257 |
+
+The changes, with the LUT positions each saved in the wrapper count of the
+intermediate builds:
+
+- The event and command pending flags were 128-bit vectors with an indexed
+  set, an indexed clear and 128-to-1 reads. Each flag is now the difference
+  of two bits that have one writer each, kept in distributed RAM eight
+  services to a word and rewritten a word at a time. For events the drain
+  owns the set words and the scan the clear words. A loop reset clears 16
+  word flags, and the first event of a word after it copies the clear word
+  into the set word. For commands the set bit is a spare bit of `due_mem`
+  and the done bit is toggled by the write-back that applies the command
+  (670 together).
+- The register port reads a 16-entry copy of the gains addressed as the
+  registers are, instead of a second copy of each 8-entry table and a
+  32-bit select (71).
+- The clamp works on the step `v >>> GAIN_SHIFT` against plus and minus
+  `F_nom >> CLAMP_SHIFT`. A step outside 24 bits is decided by its sign, so
+  both compares are 24 bits wide, and `F = F_nom + step` is formed once
+  after the clamp. The two 33-bit bound adders and the 48-bit sum before the
+  compares are gone (97).
+- The register read is decoded into one-hot selects with the request and
+  formed as an AND-OR, and the saturation of e tests bits 31 to 15 instead
+  of two 32-bit compares (38).
+- Word updates written as masks rather than indexed assignments (17).
+
+The sign of a large step is taken from bit 47 of the whole shifted word, so
+the planted fault of `make fault` (the shift made logical) still changes the
+result and is still caught.
+
+The stage count and the visit latency are unchanged. Every output of the
+run 11 RTL was compared with the run 10 RTL in every cycle on random
+stimulus, and the unit testbench passes on seeds 1 to 8.
+
+The loop_clk path is the event drain of run 9 at every seed, from
+`scan_index` through `fifo_pop` into the FIFO read side (seed 2):
+
+```
+Info:   clk-to-q  0.40  0.40 Source scan_index_TRELLIS_FF_Q_5.Q
+Info:    routing  1.56  5.06 Net fifo_pop (37,12) -> (61,12)
+Info:      setup  0.00  7.80 Source u_event_fifo.rd_ready_LUT4_Z_B_TRELLIS_FF_Q.M
+Info: 2.54 ns logic, 5.26 ns routing
+Info: Max frequency for clock 'loop_clk': 128.21 MHz (PASS at 107.01 MHz)
+```
+
+Not checked in these runs: seeds 4 and 5, and the full design with the
+reduced unit placed.
