@@ -495,7 +495,8 @@ Unit registers
      - segment overruns, deferrals, counts dropped, counts out of range
    * - 0x007
      - RO
-     - wanted total and deferrable count of the last frame
+     - wanted total and deferrable count of the frame being summed, as far
+       as it has been summed
    * - 0x00F
      - W
      - bit 0 clears the counters

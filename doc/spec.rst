@@ -299,8 +299,8 @@ A multiframe is 512 frames and starts when ``n & 511`` is 0.
    * - 14 to 13
      - zero
    * - 15
-     - frame not valid: the JC block and payload carry nothing and every
-       service skips this frame
+     - frame not valid: the share channel is 0, the JC block and payload
+       carry nothing and every service skips this frame
 
 .. list-table:: Share channel
    :header-rows: 1

@@ -249,11 +249,17 @@ Decoded Decoder::decode(const EgressFrame& frame) {
                                 frame.n, s, b_cur, base[s])});
   if (pending) base_next[s] = b_next;
 
-  // Share channel of group n & 3
+  // Share channel of group n & 3. A frame that is not valid may come from
+  // the tx side on an underrun, which knows no share, so its channel is 0 and
+  // carries nothing.
   int g = int(frame.n & 3);
   int words = frame.share_channel & 0xFF;
   int checksum = (frame.share_channel >> 8) & 0x7F;
-  if (frame.share_channel & 0x8000) {
+  if (out.not_valid) {
+    if (frame.share_channel != 0)
+      out.faults.push_back({"shares", format("frame %lld is not valid and its share channel is 0x%04llx", frame.n,
+                                             frame.share_channel)});
+  } else if (frame.share_channel & 0x8000) {
     share_next[g] = words;
   } else {
     if (share[g] >= 0 && share[g] != words)
@@ -270,7 +276,7 @@ Decoded Decoder::decode(const EgressFrame& frame) {
   // Group checksum of the base counts in force for this frame
   int sum = 0;
   for (int i = 0; i < 128; ++i) sum += base[g * 128 + i];
-  if ((sum & 0x7F) != checksum)
+  if (!out.not_valid && (sum & 0x7F) != checksum)
     out.faults.push_back({"shares", format("frame %lld share channel checksum %lld, the base counts in force of group "
                                            "%lld add up to %lld", frame.n, checksum, g, sum & 0x7F)});
 
