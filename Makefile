@@ -95,9 +95,8 @@ synth: $(SYNTH_JSON)
 STAMPS := $(BUILD)/stamps
 
 define stamp
-@mkdir -p $(@D)
-@{ echo '$(2)'; sha256sum $(1); } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@mkdir -p $(@D); new=$@.$$$$.new; { echo '$(2)'; sha256sum $(1); } > $$new; \
+if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 $(STAMPS)/synth.sha: FORCE
