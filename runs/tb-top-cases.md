@@ -55,3 +55,42 @@ FAIL streams: frame 2995 service 470: RTL code 0 count 1, model code 1 count 2, 
 FAIL loopframes: service 5 loop visit in frame 3007 used a kind 0 event of core frame 2998 that the mapper never sent
 FAIL shares: frame 3495 share channel gives 0 words for group 3, 33 in force
 ```
+
+## After the mapper, loop engine and front cuts
+
+The same commands on a copy of the tree whose RTL is that of 48866f7 (the
+mapper back, loop engine and front cuts, the kept counts of frame nb-1 and
+the share channel of a frame that is not valid):
+
+| Case | Frames compared | Checks passed | Wall time |
+|---|---:|---|---:|
+| short | 5,851 | 24 of 24 | 79 s |
+| r2 | 13,151 | 22 of 22 | 188 s |
+| full | 40,651 | 23 of 23 | 541 s |
+| resets | 5,393 | 23 of 27 | 83 s |
+
+The full case again carried 512 services at 4.0000 Gb/s over 28,739 frames.
+In the resets case the code 0 of frame nb-1 and the share channel during the
+core reset are gone. The events used after the loop reset remain (three
+events), and the loop states they change make later counts differ from the
+model (`streams` 368, `acceptance` 35 and `fills` 23 failed checks):
+
+```
+FAIL loopframes: service 5 loop visit in frame 3007 used a kind 0 event of core frame 2998 that the mapper never sent
+FAIL streams: frame 3100 service 5: RTL code 2 count 11, model code 1 count 10, first byte difference at 10 (RTL 0xC8, model 0x00)
+```
+
+A trial of the engine rule that drops an event older than two loop frames,
+in a copy of the tree with the engine of 95f09b9, brought the case to 24 of
+27: `loopframes` and `fills` passed, and 11 `streams` and 6 `acceptance`
+failures were left around the core reset. Two faults of the core reset
+cause them. Frame nb-1 loses the bytes of the services packed late in it,
+because the reset clears the mapper while the framer still reads that
+frame's region, and frame ne+82, the first valid frame after the store
+clear, is sent without counts, because counts that arrive while the mapper
+is held for the store clear are lost:
+
+```
+FAIL streams: frame 3494 service 133: RTL code 1 count 3, model code 1 count 3, first byte difference at 0 (RTL 0x00, model 0x6E)
+FAIL streams: frame 3590 service 5: RTL code 0 count 9, model code 1 count 10, first byte difference at 9 (RTL 0x00, model 0xFF)
+```
