@@ -197,13 +197,15 @@ exists and has passed at the commit given in the README.
      - moderate
      - A tx reset puts every service into holdover, and four overflows in a row re-center. The frame count resumes where it stopped.
      - Top-level reset case for tx.
-     - top-level resets case fails on the loop reset (D8)
+     - tx reset plant of the resets case caught and its class passed on
+       48866f7; the case as a whole fails (D8, D11)
    * - D8
      - During a loop reset, sending base counts only can exceed a share that was admitted at F_nom, cutting bytes at the segment end.
      - moderate
      - While no counts arrive, the mapper sends B - 1 for every non-idle service, and the state after the reset is stated.
      - Top-level reset case for loop.
-     - fails: code 0 one frame early, events kept
+     - fails on 48866f7: events released during the loop reset are used
+       after it; the code 0 of frame nb-1 is fixed
    * - D9
      - When the forwarded clock stops, rx_locked freezes high, so services reach holdover one by one at their own timeouts.
      - moderate
@@ -221,7 +223,8 @@ exists and has passed at the commit given in the README.
      - moderate
      - Events for domain resets, setpoint changes, arrival frames and releases without a sample.
      - Top-level reset cases compared with the model.
-     - model tests passed; top-level resets case fails (D8)
+     - model tests passed; top-level resets case fails (D8, and frames nb-1
+       and ne+82 of a core reset)
    * - D12
      - A request caught by a stopping clock is carried out when the clock returns, and its acknowledge is taken for the next access.
      - minor

@@ -536,7 +536,10 @@ The loop engine visits each of its 128 services once per loop frame, in index
 order. A visit updates the filter only when an event has arrived since the
 last visit. Each service holds one pending event, and a newer event of any
 kind replaces an older one, which is counted as overrun. Newer means later in
-the order in which the events left the mapper. A sample runs the filter in
+the order in which the events left the mapper. An event released in core
+frame m is used by a visit of loop frame m, m+1 or m+2 only; at a later
+visit (``L - m`` above 2, modulo 2^16) it is dropped, which happens to the
+events that wait in the mapper during a loop reset. A sample runs the filter in
 every state but idle. In holdover F stays held only because no samples
 arrive. Because e is saturated to 16 bits before the
 products, each product needs only a 32 x 17 multiplier and gives the same

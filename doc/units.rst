@@ -283,7 +283,8 @@ asynchronous FIFO inside ``loop_engine``.
      - e, already saturated
    * - ``ev_frame``
      - 16
-     - release frame m, for the trace
+     - release frame m; the loop engine drops an event whose visit comes
+       more than two loop frames after m
 
 Loop engine to mapper front (loop domain)
 -----------------------------------------

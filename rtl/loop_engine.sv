@@ -122,7 +122,7 @@ module loop_engine
 
   // STATE MEMORIES
   // Each write port has its own block RAM memory, filled to whole 36-bit
-  // words. Op and n0 of the command and the trace tag of the event would
+  // words. Op and n0 of the command and the release frame of the event would
   // each add a block RAM, so they are kept in distributed RAM.
   // A read that meets a write of the same entry is never used: the scan is
   // far from its own write-back, the event drain and the command check keep
@@ -345,14 +345,22 @@ module loop_engine
     q1_fresh  <= {1'b0, scan_index} >= written;
   end
 
-  // COMMAND
+  // COMMAND AND EVENT AGE
   // The block RAM outputs go straight to the q2 registers.
+  logic [15:0] q1_frame;
   logic [15:0] c_lag;
+  logic [15:0] e_lag;
+
+  assign q1_frame = q1_parity ? frame_odd : frame_even;
 
   // A command is due from loop frame n0-3 on, so one whose visit was lost to
   // a loop reset is still applied at the next visit.
-  assign c_lag  = (q1_parity ? frame_odd : frame_even) - due_rd[15:0] + 16'd3;
+  assign c_lag  = q1_frame - due_rd[15:0] + 16'd3;
   assign q1_cmd = due_rd[18] != q1_done && !q1_touch;
+
+  // An event of release frame m is used up to loop frame m+2. An older one,
+  // such as one held in the mapper through a loop reset, is dropped.
+  assign e_lag  = q1_frame - tag_rd;
 
   logic         q2_valid;
   logic [6:0]   q2_index;
@@ -371,7 +379,7 @@ module loop_engine
   always_ff @(posedge loop_clk) begin
     q2_index  <= q1_index;
     q2_parity <= q1_parity;
-    q2_ev     <= q1_ev;
+    q2_ev     <= q1_ev && e_lag[15:2] == '0 && e_lag[1:0] != 2'd3;
     q2_due    <= q1_cmd && $signed(c_lag) >= 0;
     q2_fresh  <= q1_fresh;
     q2_touch  <= q1_touch || (cmd_wr && cmd_wr_index == q1_index);

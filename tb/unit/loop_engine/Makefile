@@ -6,7 +6,7 @@ SEED  ?= 1
 SEEDS ?= 1 2 3 4 5 6 7 8
 JOBS  ?= 4
 
-.PHONY: all lint sim seeds fault synth ooc clean
+.PHONY: all lint sim seeds fault fault_age synth ooc clean
 
 OOC       := $(BUILD)/ooc
 PNR_SEEDS ?= 1 2 3
@@ -51,6 +51,21 @@ fault:
 	  echo "planted fault not detected"; exit 1; fi
 	grep -m 5 ERROR $(BUILD)/fault/sim.log; grep "passed," $(BUILD)/fault/sim.log
 
+# Planted fault: the age test of the event removed, so an event older than
+# two loop frames is used.
+fault_age:
+	mkdir -p $(BUILD)/fault_age/rtl
+	cp $(RTL) $(BUILD)/fault_age/rtl/
+	sed -i "s/q1_ev && e_lag\[15:2\] == '0 && e_lag\[1:0\] != 2'd3;/q1_ev;/" $(BUILD)/fault_age/rtl/loop_engine.sv
+	! diff -q $(ROOT)/rtl/loop_engine.sv $(BUILD)/fault_age/rtl/loop_engine.sv > /dev/null || \
+	  { echo "fault not planted"; exit 1; }
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -j $(JOBS) \
+	  --Mdir $(BUILD)/fault_age/sim --top-module tb_loop_engine \
+	  $(addprefix $(BUILD)/fault_age/rtl/,$(notdir $(RTL))) tb_loop_engine.sv
+	if $(BUILD)/fault_age/sim/Vtb_loop_engine +seed=$(SEED) +verilator+quiet > $(BUILD)/fault_age/sim.log 2>&1; then \
+	  echo "planted fault not detected"; exit 1; fi
+	grep -m 5 ERROR $(BUILD)/fault_age/sim.log; grep "passed," $(BUILD)/fault_age/sim.log
+
 synth: $(OOC)/loop_engine.json
 
 $(OOC)/loop_engine.json: $(RTL)
@@ -74,4 +89,4 @@ ooc: $(OOC)/loop_engine.json
 	done
 
 clean:
-	rm -rf $(BUILD)/sim $(BUILD)/fault $(OOC)
+	rm -rf $(BUILD)/sim $(BUILD)/fault $(BUILD)/fault_age $(OOC)

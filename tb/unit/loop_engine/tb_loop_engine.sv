@@ -12,6 +12,10 @@ module tb_loop_engine;
   // used by that visit. It covers the FIFO crossing and a full FIFO ahead.
   localparam longint SETTLE = 48 * LOOP_PERIOD;
 
+  // Longest wait of an event at the port, from ev_valid to the handshake,
+  // for which the release frame chosen by the sender still holds.
+  localparam longint PORT_WAIT = 24 * LOOP_PERIOD;
+
   // CLOCKS
   logic core_clk = 1'b0;
   logic loop_clk = 1'b0;
@@ -203,12 +207,14 @@ module tb_loop_engine;
   int       cover_cmd_late = 0;
 
   typedef struct {
-    int          tag;
+    logic [15:0] frame;         // release frame m
     logic [1:0]  kind;
     logic [31:0] error;
     longint      sent;
     bit          may_lose;
     bit          in_pipeline;   // handshaked while its service's visit was in flight
+    bit          stale;         // sent older than two loop frames at every visit that can take it
+    bit          unsure;        // may have been taken by an earlier visit without a trace
   } event_t;
 
   event_t inflight [N][$];
@@ -218,6 +224,8 @@ module tb_loop_engine;
   int     cover_in_pipeline = 0, cover_in_pipeline_next = 0, cover_late = 0;
   int     cover_close_same = 0, cover_close_next = 0;
   int     cover_snap_in_scan = 0, cover_snap_at_write = 0;
+  int     events_stale = 0, stale_used = 0, ambiguous_visits = 0;
+  int     cover_age [3] = '{0, 0, 0};   // used events by L - m
   longint snap_time = 0;            // edge of the last snapshot read
 
   longint s0_time [N];
@@ -225,7 +233,7 @@ module tb_loop_engine;
   bit     trace_pending [N];
   logic [1:0]  trace_kind [N];
   logic [31:0] trace_error [N];
-  logic [15:0] trace_tag [N];
+  logic [15:0] trace_release [N];
   logic [15:0] trace_frame [N];
 
   // VISIT SEQUENCE
@@ -233,7 +241,8 @@ module tb_loop_engine;
   int          seq_index;
   logic [15:0] seq_frame;
   logic [15:0] last_tick_frame;
-  logic [15:0] scan_tick_frame;
+  logic [15:0] scan_tick_frame = '0;
+  longint      scan_start_time = 0;
   int          visits = 0;
   longint      last_tick_time = 0;
   longint      most_read_to_write = 0;   // loop cycles
@@ -242,29 +251,70 @@ module tb_loop_engine;
   event        frame_done;
 
   // REFERENCE VISIT
-  task automatic consume_event(input int i, input logic [15:0] tag, output event_t used, output bit found);
+  function automatic logic [15:0] age(input logic [15:0] frame, input logic [15:0] tag_frame);
+    return frame - tag_frame;
+  endfunction
+
+  function automatic bit settled(input int i, input int k);
+    return inflight[i][k].sent <= s0_time[i] - SETTLE;
+  endfunction
+
+  // The trace names no single event, so it is matched by kind, e and m. Of
+  // several equal events that reached the read, the oldest one at or after
+  // the newest settled event is taken, and the others may be gone.
+  task automatic consume_event(input int i, input logic [15:0] frame, input logic [1:0] kind,
+                               input logic [31:0] error, input logic [15:0] tag_frame,
+                               output event_t used, output bit found);
     int pos = -1;
+    int last_match = -1;
+    int newest_settled = -1;
     found = 1'b0;
     for (int k = 0; k < inflight[i].size(); k++) begin
-      if (inflight[i][k].tag == int'(tag)) pos = k;
+      if (settled(i, k) && !inflight[i][k].unsure) newest_settled = k;
     end
-    check(pos >= 0, $sformatf("service %0d consumed an event (tag %0d) that was never sent", i, tag));
-    if (pos < 0) return;
+    for (int k = 0; k < inflight[i].size(); k++) begin
+      if (inflight[i][k].kind == kind && inflight[i][k].error == error && inflight[i][k].frame == tag_frame &&
+          inflight[i][k].sent < s0_time[i]) begin
+        if (pos < 0 && k >= newest_settled) pos = k;
+        last_match = k;
+      end
+    end
+    if (pos < 0) pos = last_match;
+    if (pos < 0) begin
+      for (int k = 0; k < inflight[i].size(); k++) begin
+        if (inflight[i][k].kind == kind && inflight[i][k].error == error && inflight[i][k].frame == tag_frame)
+          pos = k;
+      end
+      check(1'b0, pos >= 0 ? $sformatf("service %0d used an event sent after its read", i) :
+                  $sformatf("service %0d used a kind %0d event (e %0d) of frame %0d that was never sent",
+                            i, kind, int'(error), tag_frame));
+      return;
+    end
+    checks++;
     found = 1'b1;
     used = inflight[i][pos];
-    if (used.sent < s0_time[i]) checks++;
-    else check(1'b0, $sformatf("service %0d used an event sent after its read", i));
+    if (age(frame, tag_frame) <= 2) begin
+      checks++;
+      cover_age[age(frame, tag_frame)]++;
+    end else begin
+      stale_used++;
+      check(1'b0, $sformatf("service %0d visit in loop frame %0d used a kind %0d event of frame %0d",
+                            i, frame, kind, tag_frame));
+    end
+    check(!used.stale || age(frame, tag_frame) > 2,
+          $sformatf("service %0d: event of frame %0d sent as stale was taken in loop frame %0d", i, tag_frame, frame));
     for (int k = 0; k < pos; k++) begin
-      if (inflight[i][k].may_lose) ambiguous_overrun++;
+      if (inflight[i][k].may_lose || inflight[i][k].unsure) ambiguous_overrun++;
       else begin
         expected_overrun++;
         events_dropped++;
       end
     end
     for (int k = pos + 1; k < inflight[i].size(); k++) begin
-      if (inflight[i][k].sent > s0_time[i] - SETTLE) checks++;
-      else check(1'b0, $sformatf("service %0d used tag %0d while a newer settled event (tag %0d) was pending",
-                                 i, tag, inflight[i][k].tag));
+      if (!settled(i, k) || inflight[i][k].unsure) checks++;
+      else check(1'b0, $sformatf("service %0d used an event of frame %0d while a newer settled one (frame %0d) was pending",
+                                 i, tag_frame, inflight[i][k].frame));
+      if (k <= last_match) inflight[i][k].unsure = 1'b1;
     end
     if (s0_time[i] - used.sent > longint'(FRAME_LOOP + 2) * LOOP_PERIOD) cover_late++;
     if (used.in_pipeline) cover_in_pipeline_next++;
@@ -272,16 +322,43 @@ module tb_loop_engine;
     for (int k = 0; k <= pos; k++) void'(inflight[i].pop_front());
   endtask
 
-  task automatic no_event(input int i);
-    while (inflight[i].size() > 0 && inflight[i][0].sent <= s0_time[i] - SETTLE) begin
-      if (inflight[i][0].may_lose) events_lost++;
-      else check(1'b0, $sformatf("service %0d: settled event tag %0d not used by its visit",
-                                 i, inflight[i][0].tag));
-      void'(inflight[i].pop_front());
+  // Without a trace, the newest settled event must be older than two loop
+  // frames, unless a stale event that reached the read after it may have
+  // replaced it. A stale event that reached the read unsettled may be gone.
+  task automatic no_event(input int i, input logic [15:0] frame);
+    int  newest = -1;
+    bit  replaced = 1'b0;
+    for (int k = 0; k < inflight[i].size(); k++) begin
+      if (settled(i, k)) newest = k;
+      else if (inflight[i][k].sent < s0_time[i] && age(frame, inflight[i][k].frame) > 2) replaced = 1'b1;
     end
+    for (int k = 0; k < newest; k++) begin
+      if (inflight[i][k].may_lose || inflight[i][k].unsure) ambiguous_overrun++;
+      else begin
+        expected_overrun++;
+        events_dropped++;
+      end
+    end
+    if (newest >= 0) begin
+      event_t last = inflight[i][newest];
+      if (last.may_lose) events_lost++;
+      else if (last.unsure || replaced) begin
+        ambiguous_visits++;
+        ambiguous_overrun++;
+      end else if (age(frame, last.frame) > 2) begin
+        events_stale++;
+        check(last.stale, $sformatf("service %0d: event of frame %0d reached its visit in loop frame %0d",
+                                    i, last.frame, frame));
+      end else begin
+        check(1'b0, $sformatf("service %0d: settled event of frame %0d not used by its visit in loop frame %0d",
+                              i, last.frame, frame));
+      end
+    end
+    for (int k = 0; k <= newest; k++) void'(inflight[i].pop_front());
     for (int k = 0; k < inflight[i].size(); k++) begin
       if (s0_time[i] - inflight[i][k].sent < 10 * LOOP_PERIOD && inflight[i][k].sent < s0_time[i])
         cover_close_next++;
+      if (inflight[i][k].sent < s0_time[i] && age(frame, inflight[i][k].frame) > 2) inflight[i][k].unsure = 1'b1;
     end
   endtask
 
@@ -339,8 +416,8 @@ module tb_loop_engine;
       trace_pending[i] = 1'b0;
       if (trace_frame[i] == frame) checks++;
       else check(1'b0, $sformatf("service %0d trace loop frame %0d, visit frame %0d", i, trace_frame[i], frame));
-      consume_event(i, trace_tag[i], used, found);
-      if (found) begin
+      consume_event(i, frame, trace_kind[i], trace_error[i], trace_release[i], used, found);
+      if (found && age(frame, trace_release[i]) <= 2) begin
         events_used++;
         if (trace_kind[i] == used.kind && trace_error[i] == used.error) checks++;
         else check(1'b0, $sformatf("service %0d trace kind/error %0d/%0d, sent %0d/%0d",
@@ -360,7 +437,7 @@ module tb_loop_engine;
         end
       end
     end else begin
-      no_event(i);
+      no_event(i, frame);
     end
 
     // outputs
@@ -394,7 +471,10 @@ module tb_loop_engine;
         cmd_seen[i] = cmd_entry[i];
         if (cmd_port_take && cmd_port_index == 7'(i)) cmd_seen[i].valid = 1'b0;
         cmd_written[i] = 1'b0;
-        if (i == 0) scan_tick_frame = last_tick_frame;
+        if (i == 0) begin
+          scan_tick_frame = last_tick_frame;
+          scan_start_time = $time;
+        end
       end
 
       if (trc_valid) begin
@@ -403,7 +483,7 @@ module tb_loop_engine;
         trace_pending[i] = 1'b1;
         trace_kind[i]    = trc_kind;
         trace_error[i]   = trc_error;
-        trace_tag[i]     = trc_rel_frame;
+        trace_release[i] = trc_rel_frame;
         trace_frame[i]   = trc_loop_frame;
       end
 
@@ -462,7 +542,10 @@ module tb_loop_engine;
   end
 
   // CORE-DOMAIN MONITOR
-  bit ev_taken = 1'b0;
+  bit     ev_taken = 1'b0;
+  bit     ev_stale = 1'b0;   // set by the sender with ev_frame
+  bit     ev_given = 1'b0;
+  longint ev_shown = 0;
 
   always @(posedge core_clk) begin : core_monitor
     event_t ev;
@@ -471,11 +554,16 @@ module tb_loop_engine;
     ev_taken = 1'b0;
     if (ev_valid && ev_ready) begin
       i = int'(ev_index);
-      ev.tag         = int'(ev_frame);
+      ev.frame       = ev_frame;
       ev.kind        = ev_kind;
       ev.error       = ev_error;
       ev.sent        = $time;
       ev.may_lose    = 1'b0;
+      ev.stale       = ev_stale;
+      ev.unsure      = 1'b0;
+      if (!ev_given)
+        check($time - ev_shown <= PORT_WAIT, $sformatf("event waited %0d loop cycles at the port",
+                                                       ($time - ev_shown) / LOOP_PERIOD));
       ev.in_pipeline = outstanding[i] && s0_time[i] < $time;
       if (ev.in_pipeline) cover_in_pipeline++;
       inflight[i].push_back(ev);
@@ -485,38 +573,88 @@ module tb_loop_engine;
   end
 
   // EVENT SENDER
+  // The release frame m is the loop frame of the scan in progress or one or
+  // two frames before it, as the mapper sends it. It is chosen from the
+  // visits that can take the event (the first read of its service that the
+  // event may miss up to the first it surely reaches) so that m is at most
+  // two frames older than each of them. An edge event is exactly two frames
+  // older than the last of them. A stale event is sent only when it settles
+  // before the next read of its service, so that a visit without a trace
+  // is never ambiguous, and it is older than two frames at that visit.
+  localparam int TAG_FRESH = 0;
+  localparam int TAG_EDGE  = 1;
+  localparam int TAG_STALE = 2;
+  localparam int TAG_GIVEN = 3;
+
   typedef struct {
     logic [1:0]  kind;
     logic [6:0]  index;
     logic [31:0] error;
+    int          tag_class;
+    logic [15:0] frame;   // m of a given tag
+    bit          stale;   // a given tag is stale
   } send_t;
 
   send_t       send_queue [$];
-  logic [15:0] next_tag = 16'd1;
   int          send_gap = 0;      // idle core cycles between events
+
+  task automatic release_frame(input int i, input int tag_class, output logic [15:0] frame, output bit stale);
+    longint limit = $time + PORT_WAIT + SETTLE;
+    int     first = s0_time[i] >= scan_start_time ? 1 : 0;
+    int     last  = first;
+    int     low;
+    while (scan_start_time + (longint'(last) * (FRAME_LOOP - 1) + i) * LOOP_PERIOD < limit) last++;
+    low   = last - 2 > -2 ? last - 2 : -2;
+    stale = 1'b0;
+    if (tag_class == TAG_STALE && last == first) begin
+      frame = scan_tick_frame + 16'(first - 3) - (rnd_below(2) == 0 ? 16'(rnd_below(4)) : 16'(rnd_below(65532)));
+      stale = 1'b1;
+    end else if (tag_class == TAG_EDGE && last <= 2) begin
+      frame = scan_tick_frame + 16'(last - 2);
+    end else if (low <= 0) begin
+      frame = scan_tick_frame + 16'(low + int'(rnd_below(1 - low)));
+    end else begin
+      frame = scan_tick_frame;   // no scan for two frames, checked at the visit
+    end
+  endtask
 
   initial begin : sender
     send_t s;
+    logic [15:0] frame;
+    bit stale;
     forever begin
       @(negedge core_clk);
       if (ev_valid && ev_taken) ev_valid = 1'b0;
       if (!ev_valid && send_queue.size() > 0 && (send_gap == 0 || rnd_below(send_gap + 1) == 0)) begin
         s = send_queue.pop_front();
+        if (s.tag_class == TAG_GIVEN) begin
+          frame = s.frame;
+          stale = s.stale;
+        end else begin
+          release_frame(int'(s.index), s.tag_class, frame, stale);
+        end
         ev_valid = 1'b1;
         ev_kind  = s.kind;
         ev_index = s.index;
         ev_error = s.error;
-        ev_frame = next_tag;
-        next_tag = next_tag + 16'd1;
+        ev_frame = frame;
+        ev_stale = stale;
+        ev_given = s.tag_class == TAG_GIVEN;
+        ev_shown = $time;
       end
     end
   end
 
-  task automatic push_event(input logic [1:0] kind, input int index, input logic [31:0] error);
+  task automatic push_event(input logic [1:0] kind, input int index, input logic [31:0] error,
+                            input int tag_class = TAG_FRESH, input logic [15:0] frame = '0,
+                            input bit stale = 1'b0);
     send_t s;
-    s.kind  = kind;
-    s.index = 7'(index);
-    s.error = error;
+    s.kind      = kind;
+    s.index     = 7'(index);
+    s.error     = error;
+    s.tag_class = tag_class;
+    s.frame     = frame;
+    s.stale     = stale;
     send_queue.push_back(s);
   endtask
 
@@ -996,6 +1134,82 @@ module tb_loop_engine;
     phase_end();
   endtask
 
+  // Events older than two loop frames, first in normal traffic and then as
+  // the mapper sends them after a loop reset, released during the reset and
+  // held at the port until it ends.
+  task automatic phase_stale_events();
+    int stale = events_stale, edge_used = cover_age[2], ambiguous = ambiguous_visits;
+    int held = 0;
+    logic [15:0] reset_frame;
+    phase_begin("events older than two frames");
+    send_gap = 2;
+    for (int f = 0; f < 60; f++) begin
+      int count = 40 + int'(rnd_below(120));
+      for (int k = 0; k < count; k++)
+        push_event(random_kind(), int'(rnd_below(N)), random_error(), int'(rnd_below(3)));
+      if (rnd_below(6) == 0) check_snapshot(int'(rnd_below(N)));
+      wait_frames(1);
+    end
+    quiet_check();
+    check(events_stale - stale > 500, $sformatf("%0d stale events dropped in traffic", events_stale - stale));
+    check(cover_age[2] - edge_used > 500, $sformatf("%0d events used two frames late", cover_age[2] - edge_used));
+
+    send_gap = 0;
+    for (int round = 0; round < 4; round++) begin
+      int first = 16 * round;
+      stale = events_stale;
+      edge_used = cover_age[2];
+      for (int i = 0; i < N; i++) push_event(EV_SAMPLE, i, 32'(int'(rnd_below(401)) - 200));
+      wait_frames(2);
+      quiet_check();
+      wait_read(20 + 20 * round);
+      @(negedge loop_clk);
+      loop_rst = 1'b1;
+      clear_reference_on_loop_reset();
+      reset_frame = current_frame();
+
+      // Frames R and R+1 of the reset give stale events, R+2 the oldest that
+      // is still stale at the first scan (R+5), and R+3 events that are
+      // exactly two frames old there.
+      for (int i = first; i < first + 24; i++) begin
+        push_event(i % 3 == 0 ? EV_HOLDOVER : i % 3 == 1 ? EV_RECENTER : EV_SAMPLE, i,
+                   i % 2 == 0 ? 32'sd30000 : -32'sd30000, TAG_GIVEN, reset_frame, 1'b1);
+        held++;
+      end
+      while (current_frame() != reset_frame + 16'd1) @(negedge loop_clk);
+      for (int i = first + 24; i < first + 40; i++) begin
+        push_event(EV_SAMPLE, i, 32'sd20000, TAG_GIVEN, reset_frame + 16'd1, 1'b1);
+        held++;
+      end
+      while (current_frame() != reset_frame + 16'd2) @(negedge loop_clk);
+      for (int i = first + 40; i < first + 52; i++) begin
+        push_event(EV_HOLDOVER, i, 32'sd0, TAG_GIVEN, reset_frame + 16'd2, 1'b1);
+        held++;
+      end
+      while (current_frame() != reset_frame + 16'd3) @(negedge loop_clk);
+      for (int i = first + 52; i < first + 60; i++)
+        push_event(EV_SAMPLE, i, 32'sd7, TAG_GIVEN, reset_frame + 16'd3, 1'b0);
+      push_event(EV_SAMPLE, first + 1, -32'sd9, TAG_GIVEN, reset_frame + 16'd3, 1'b0);
+      while (current_frame() != reset_frame + 16'd4) @(negedge loop_clk);
+      repeat (2) @(negedge loop_clk);
+      check(ev_valid && !ev_ready, "held events not waiting at the port");
+      loop_rst = 1'b0;
+
+      wait_frames(2);
+      check(scan_tick_frame == reset_frame + 16'd6, $sformatf("first scans after the reset in frame %0d, expected %0d",
+                                                              scan_tick_frame - 16'd1, reset_frame + 16'd5));
+      for (int i = first; i < first + 60; i += 3) check_snapshot(i);
+      quiet_check();
+      check(events_stale - stale == 51, $sformatf("%0d held stale events dropped, 51 expected", events_stale - stale));
+      check(cover_age[2] - edge_used == 9, $sformatf("%0d held events two frames old used, 9 expected",
+                                                     cover_age[2] - edge_used));
+    end
+    check(stale_used == 0, $sformatf("%0d stale events used", stale_used));
+    check(ambiguous_visits - ambiguous < 50, $sformatf("%0d visits without a trace were ambiguous",
+                                                       ambiguous_visits - ambiguous));
+    phase_end();
+  endtask
+
   // MAIN
   initial begin
     int unsigned seed;
@@ -1033,6 +1247,7 @@ module tb_loop_engine;
     phase_random(1500);
     phase_loop_reset();
     phase_core_reset();
+    phase_stale_events();
     phase_random(300);
 
     $display("visits %0d, events sent %0d, used %0d, overrun %0d, lost in resets %0d",
@@ -1050,6 +1265,8 @@ module tb_loop_engine;
              most_read_to_write, latest_write);
     $display("snapshot reads during a scan %0d, at a write-back of the selected service %0d",
              cover_snap_in_scan, cover_snap_at_write);
+    $display("events used at L - m of 0, 1, 2: %0d, %0d, %0d, stale events dropped %0d, ambiguous visits %0d",
+             cover_age[0], cover_age[1], cover_age[2], events_stale, ambiguous_visits);
     $display("%0d passed, %0d failed", phases_passed, phases_failed);
     if (phases_failed != 0) $fatal(1, "loop_engine testbench failed");
     $finish;

@@ -294,3 +294,42 @@ Info: Max frequency for clock 'loop_clk': 128.21 MHz (PASS at 107.01 MHz)
 
 Not checked in these runs: seeds 4 and 5, and the full design with the
 reduced unit placed.
+
+## Event age test, run 12
+
+The visit now drops a pending event whose release frame m is more than two
+loop frames older than the visit frame L, so `q2_ev` also needs
+`L - m <= 2` (16 bits, modulo 2^16). The difference is formed at q1 from the
+visit frame that the command lag already uses and the registered output of
+`tag_mem`. The compare is written as a test of the upper 14 bits for zero and
+of the lower two against 3. In an intermediate build this gave 8 CCU2C
+fewer and 5 LUT4 more than `<= 2`, or 11 LUT positions fewer.
+
+Both runs were made on e0c8c5a with `make ooc BUILD=build/ev_drop`, seeds 1,
+2 and 3 side by side. Run 12 is plus the uncommitted `rtl/loop_engine.sv`.
+The reference is the run 11 RTL on the same commit, put through the same
+Yosys and nextpnr lines by hand from a copy of the unit files, and it gives
+the figures of run 11 again.
+
+| Run | LUT4 | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF | DP16KD | MULT18X18D | Total LUT4s at pack | loop_clk, MHz | core_clk, MHz |
+| --- | ---: | ---: | ---: | ---: | ---: | ---: | ---: | --- | --- |
+| 11 on e0c8c5a | 1143 | 186 | 125 | 3016 | 5 | 4 | 2265 | 137.67, 128.21, 143.10 | 197.04, 200.00, 231.21 |
+| 12 | 1170 | 193 | 125 | 3016 | 5 | 4 | 2306 | 143.93, 138.14, 145.29 | 201.37, 182.42, 199.92 |
+
+Every seed passes both clocks. The loop_clk path of every seed is still the
+event drain, from `snap_addressed` or `scan_index` through `fifo_pop`
+(seed 2):
+
+```
+Info:   clk-to-q  0.40  0.40 Source snap_addressed_TRELLIS_FF_Q.Q
+Info:      setup  0.00  7.24 Source held_zero_LUT4_C_Z_TRELLIS_FF_Q_2.M
+Info: 2.54 ns logic, 4.70 ns routing
+Info: Max frequency for clock 'loop_clk': 138.14 MHz (PASS at 107.01 MHz)
+```
+
+The tag memory is no longer used by the trace alone, so the full design
+keeps it with the trace ports open. The wrapper count of run 11 (tag memory
+removed) therefore no longer applies to this RTL and was not redone.
+
+Not checked: seeds 4 and 5, the `-nowidelut` wrapper count, and the full
+design.

@@ -94,3 +94,19 @@ is held for the store clear are lost:
 FAIL streams: frame 3494 service 133: RTL code 1 count 3, model code 1 count 3, first byte difference at 0 (RTL 0x00, model 0x6E)
 FAIL streams: frame 3590 service 5: RTL code 0 count 9, model code 1 count 10, first byte difference at 9 (RTL 0x00, model 0xFF)
 ```
+
+## With the event age rule of the loop engine
+
+The loop engine now drops an event whose visit comes more than two loop
+frames after its release frame. The same commands on a copy of the working
+tree with that change (the commit that adds this section):
+
+| Case | Frames compared | Checks passed | Wall time |
+|---|---:|---|---:|
+| short | 5,851 | 24 of 24 | 88 s |
+| full | 40,651 | 23 of 23 | 605 s |
+| resets | 5,393 | 25 of 27 | 87 s |
+
+`loopframes` and `fills` pass in the resets case. The 11 `streams` and 6
+`acceptance` failures left come from the two faults of the core reset
+described above (frames nb-1 and ne+82).
