@@ -156,9 +156,9 @@ bit: $(BUILD)/pnr/seed$(SEED)/timing.txt
 
 # DIAGNOSTIC PLACE AND ROUTE
 # The netlist, seed and options of pnr with --timing-allow-fail, so that a run
-# whose timing fails still writes its placement. The placement and routing are
-# those of the sign-off run of the same seed, but its verdict is never a
-# sign-off.
+# whose timing fails still writes its placement. The static placer does not
+# repeat a placement exactly from run to run, so this is a run of its own,
+# and its verdict is never a sign-off.
 pnr-diag: $(BUILD)/pnr/diag/timing.txt
 	@cat $<
 
