@@ -312,3 +312,28 @@ the delineator guarantees. A TS with any of bits 2 to 0 set would now be
 stored without them. Its read of an entry that meets a write is the same in
 simulation for both RAM forms, and the argument that no such read is used
 was not checked on hardware.
+
+## Shared CID table
+
+Both delineators look up one CID table through port B of its block RAM,
+and port A takes the host writes and reads (06763a6). `ingress_delineation`
+alone, `synth_ecp5`, then nextpnr-ecp5 `--out-of-context --freq 133` on seeds
+1 to 3, before and after:
+
+| Seed | Fmax before (MHz) | Fmax after (MHz) |
+|---|---|---|
+| 1 | 141.70 | 136.84 |
+| 2 | 141.98 | 142.53 |
+| 3 | 137.89 | 140.35 |
+
+| Resource | Before | After |
+|---|---|---|
+| LUT4 | 1269 | 1217 |
+| TRELLIS_FF | 1342 | 1342 |
+| TRELLIS_DPR16X4 | 32 | 32 |
+| DP16KD | 6 | 3 |
+| TRELLIS_COMB at pack | 1815 | 1763 |
+
+The worst path of seed 1, 7.31 ns, runs through the odd delineator's HEC
+compare into `err_hec` and does not touch the table. The timing run used
+`--timing-allow-fail` to collect every seed's figure, as a diagnostic.

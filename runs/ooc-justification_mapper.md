@@ -265,3 +265,26 @@ back to the original two-cycle read, which costs 41 LUT positions.
 - The memories start at zero in the simulation. Runs with random initial
   contents were not made.
 - The full design was not synthesized or placed with the smaller backs.
+
+## Front after its area cut
+
+The loop-domain front was cut from 1,498 to 1,127 LUT positions
+(`synth_ecp5 -nowidelut` of `mapper_front` alone; entry flags in
+distributed RAM words of 8, counters cleared synchronously, one subtract
+for both share-due tests). It was timed with `tb/unit/justification_mapper/ooc.sh`
+on 95f09b9 plus the uncommitted `rtl/mapper_front.sv`, with the committed
+back of that commit, seeds 1 to 5:
+
+| Seed | loop_clk before, after (MHz) | core_clk before, after (MHz) |
+|---|---|---|
+| 1 | 116.71, 110.08 | 139.35, 127.68 (missed) |
+| 2 | 118.58, 113.56 | 137.23, 134.17 |
+| 3 | 113.39, 118.40 | 138.52, 134.75 |
+| 4 | 119.19, 118.20 | 136.48, 135.10 |
+| 5 | 122.65, 110.72 | 131.13 (missed), 135.83 |
+
+Seeds 2 and 3 pass both clocks. The core_clk miss of seed 1 is a path in
+the back (`v2_r` to `v3_room_c`), which the front does not touch, and the
+baseline misses core_clk on seed 5 as well. The loop_clk path
+(`fill_bank` to `e_count`) was already there before the cut, and its margin
+is thin at 110 MHz.
