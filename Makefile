@@ -156,9 +156,10 @@ bit: $(BUILD)/pnr/seed$(SEED)/timing.txt
 
 # DIAGNOSTIC PLACE AND ROUTE
 # The netlist, seed and options of pnr with --timing-allow-fail, so that a run
-# whose timing fails still writes its placement. The static placer does not
-# repeat a placement exactly from run to run, so this is a run of its own,
-# and its verdict is never a sign-off.
+# whose timing fails still writes its placement. The same seed gave the same
+# placement in two runs started together and a different one in two runs
+# started a minute apart, so this is a run of its own, and its verdict is
+# never a sign-off.
 pnr-diag: $(BUILD)/pnr/diag/timing.txt
 	@cat $<
 

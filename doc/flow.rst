@@ -50,7 +50,9 @@ Targets
    * - ``model``
      - ``make -C model``
    * - ``synth``
-     - ``synth_ecp5 -top converter_top``, JSON in ``build/flow/synth/``
+     - ``synth_ecp5 -nowidelut -top converter_top``, JSON in
+       ``build/flow/synth/``; without wide-LUT muxes the mapper took 4% fewer
+       LUT4 and the whole design about the same
    * - ``pack``
      - ``nextpnr-ecp5 --pack-only`` with the LPF on the netlist of
        ``synth``, and a utilisation table that fails when a resource exceeds
@@ -63,8 +65,13 @@ Targets
      - ``SEEDS`` (the committed seed and three others) side by side, then a
        summary that passes when the committed seed and at least one other
        meet every clock
+   * - ``pnr-diag``
+     - the ``pnr`` command with ``--timing-allow-fail`` into
+       ``build/flow/pnr/diag/``, a diagnostic run that writes its netlist when
+       a clock fails and is never a sign-off
    * - ``bit``, ``placement``
-     - ecppack of the committed seed, and its placement picture
+     - ecppack of the committed seed, and the placement picture of that seed
+       or, when its timing fails, of the diagnostic run
    * - ``ooc``
      - the ``ooc`` target of every ``tb/unit/*/Makefile``
    * - ``release``
@@ -78,6 +85,18 @@ Targets
 A target that calls the Makefile of another area first checks that the called
 target has a recipe, since an empty phony target would pass without doing
 anything.
+
+Synthesis and place and route rerun when the content of their inputs
+changes, not their dates. A stamp under ``build/flow/stamps/`` holds the
+SHA-256 of the RTL list and files, or of the LPF, with the options and the
+tool version, and is rewritten only when that text changes, so a new
+checkout with a cached ``build/`` reuses the netlist.
+
+``scripts/area_by_unit.py`` lists the LUT positions, flip-flops, block RAMs
+and multipliers of each instance of the synthesized netlist
+(``runs/synth-fit.md``). A LUT position is a LUT4, one of the two LUTs of a
+CCU2C or one of the six that a TRELLIS_DPR16X4 takes, which is how nextpnr
+counts Total LUT4s at pack.
 
 Options by stage
 ----------------

@@ -98,71 +98,86 @@ Unit timing out of context (target x 1.33):
 
 What is not met:
 
-- The whole design does not fit the device yet. Synthesis needs 236 DP16KD
-  against 208 with the former 81-RAM store and 65,108 LUT4 plus 6,811 carry
-  cells and 1,819 distributed RAM cells (`make synth` in a clean clone of
-  d57b789 through `.ci/run`); the 72-RAM store of e1336f9 takes nine of those
-  away (227 in a synthesis of the same tree with it, on 91bc03e; the first
-  run is in `runs/synth-first.md`),
-  so `make pack` stops and no place and route of the whole design exists.
-- The top-level cases other than short have not been rerun since the
-  power-up fix, and the resets case found two faults of the loop reset.
+- No routed result of the whole design exists. The netlist of 41895e4 packs
+  and places, but the router does not finish: with router1 the four
+  sign-off seeds of 48866f7 still had 283,000 to 320,000 of 328,600 arcs to
+  route after about 3,400 s, and router2 stopped converging near 9,000
+  overused wires (`runs/pnr-first.md`). The placer's estimates are far from
+  the targets: core_clk 61 MHz against 100, loop_clk 78 against 80,
+  rx_sclk 93 and tx_sclk 78 against 150 (seed 1 of 48866f7). No clock of
+  the full die is known to close, hold included.
+- The top-level resets case fails 2 of 27 classes on 41895e4, from two
+  faults of the core reset (`runs/tb-top-cases.md`).
 
 ## Known issues
 
-1. The design does not fit: 227 block RAMs against 208 and about 95% of the
-   combinational cells at pack. The mapper is the largest unit, with 22 block
-   RAMs and about 14,000 logic cells each, against a plan of 3 RAMs and 2,500
-   LUT4. The loop engines
-   were brought from 12 to 5 block RAMs each; the counters need 16 for one
-   event per cycle on every input with any counter id.
-2. No place and route of the whole design has run, so no clock of the full
-   die is known to close, hold included, and no seed sweep exists.
-3. The top-level resets case fails: during a loop reset the mapper sends
-   code 0 from one frame earlier than the specification's reset frames, and
-   events released during a loop reset are used after it instead of being
-   dropped.
-4. The largest line framer wait at full load was 39 slots against the
+1. The whole design does not route (see Status). At 82% of the LUT
+   positions, 99.5% of the block RAMs and 60% of the flip-flops the router
+   meets more congestion than it resolves, and the placer's estimates miss
+   core_clk, loop_clk, rx_sclk and tx_sclk. The mappers take half of the
+   LUT positions (33,297 of 67,170 on 48866f7), against a plan of about
+   10,000 for all four, because each keeps a four-word ring per service
+   with its bypass, eight ring block RAMs and a 128-visit sweep pipeline.
+   A smaller mapper (fewer ring words, no statistics in distributed RAM) is
+   the next step, and a routed run with timing per clock, hold included,
+   has to follow it.
+2. The top-level resets case fails 2 of 27 classes. A core reset clears the
+   mapper while the framer still reads frame nb-1, so the services packed
+   late in that frame send idle bytes; and counts that arrive while the
+   mapper is held for the store clear are lost, so frame ne+82, the first
+   valid one, is sent without counts.
+3. The largest line framer wait at full load was 39 slots against the
    assumed 40. Services at standard rates that start together, for example
    after a restart of the line framer, realign about once a second and wait
    far beyond 40 slots (15,521 bytes of underflow in the aligned-grid case,
    which applies no bar).
-5. The store pool in 72 block RAMs misses the 133 MHz out-of-context aim
+4. The store pool in 72 block RAMs misses the 133 MHz out-of-context aim
    (126 to 133 MHz), because the bank select follows the RAM's clock-to-out
    in one cycle; a fifth read cycle reached 144 to 151 MHz in a timing trial.
    The egress side met 200 MHz on one seed of three, limited by the flag
-   path of the dual-clock FIFO; its real clock of 150 MHz is met.
-6. After 16 re-centers of one service without a write to a word, an old word
+   path of the dual-clock FIFO; its real clock of 150 MHz is met. The
+   trimmed mapper front missed core_clk on one seed of five out of context
+   (127.7 MHz), in a path of the back.
+5. A cut of the LVDS receive side (4,036 to 3,314 LUT positions, same
+   outputs) missed the rx_sclk aim of 200 MHz (161.9 to 199.7 MHz), limited
+   by the write loop of the dual-clock FIFO and a path of the lane aligner,
+   and was left out.
+6. The area cuts were checked by lock-step comparisons against the former
+   RTL on random traffic. Those harnesses were build products and are not
+   in the repository, and they are simulation, not a proof of equivalence.
+7. After 16 re-centers of one service without a write to a word, an old word
    can pass the epoch and lap test. A lost run of more than 64 containers
    re-centers to avoid the same aliasing on the lap field.
-7. After a loop reset the integral restarts from 0, and services below
+8. After a loop reset the integral restarts from 0, and services below
    2.1 Mb/s were still up to 95 ppm off at the end of the faults case, with
    their fill inside the band.
-8. The host cannot reach a domain in its first cycle after a reset through
+9. The host cannot reach a domain in its first cycle after a reset through
    QSPI; the earliest access measured is 592 to 1,110 of the domain's
    cycles after release (17,250 for core because of the store clear).
-9. Line coverage of the testbench has not been measured, the smoke test has
-   not been run on the synthesized netlist, and the host testbench did not
-   finish under Icarus within 8 minutes.
-10. The I/O timing budgets of both LVDS buses and the 300 MHz edge-clock side
+10. Line coverage of the testbench has not been measured, the smoke test has
+    not been run on the synthesized netlist, and the host testbench did not
+    finish under Icarus within 8 minutes.
+11. The I/O timing budgets of both LVDS buses and the 300 MHz edge-clock side
     of the gearboxes are not analysed by nextpnr and not yet written. The bit
     order of IDDRX2F and ODDRX2F follows the primitives' documentation and
     has not been confirmed on hardware.
-11. A command delivered to one domain whose other domain stays in reset past
+12. A command delivered to one domain whose other domain stays in reset past
     the resend deadline can remain on one side only.
-12. A host counter read can wait while both inputs of its counter group carry
+13. A host counter read can wait while both inputs of its counter group carry
     an event every cycle.
-13. The statistics runs contain no store bit errors and no re-rate or share
+14. The statistics runs contain no store bit errors and no re-rate or share
     command under traffic, and the driver's timing inside a frame is its own
     assumption rather than the RTL's.
-14. Four planted faults survive the host testbench and are listed as
+15. Four planted faults survive the host testbench and are listed as
     surviving in `tests/mutants/table.csv`: the QSPI status window (M020), the
     reset value of the bridge's unit select (M021), the reset of the shadow
-    write address (M022) and the clock monitor's upper limit (M023).
-15. The top-level cases r2, r6, r8, c4 and full have not been rerun since the
-    power-up fix of the timestamper. The short case passes on e1336f9's tree.
+    write address (M022, now harmless because the address is loaded every
+    cycle) and the clock monitor's upper limit (M023).
 16. The top-level testbench has no case yet for a share moved between groups
     with a re-rate under traffic, for two core resets in a row, or for a
     delete and re-add through the pins.
 17. `.ci/run` took 42 minutes in a clean clone of d57b789 (synthesis 14,
     planted faults 18), against an aim of 20.
+18. An event that reaches the loop engine after a newer pending one still
+    replaces it even when it is old and then dropped, so the service loses
+    both; old events dropped at their visit are not counted.
