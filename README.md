@@ -101,11 +101,11 @@ What is not met:
 - No routed result of the whole design exists. The netlist of 41895e4 packs
   and places, but the router does not finish: with router1 the four
   sign-off seeds of 48866f7 still had 283,000 to 320,000 of 328,600 arcs to
-  route after about 3,400 s, and router2 stopped converging near 9,000
-  overused wires (`runs/pnr-first.md`). The placer's estimates are far from
-  the targets: core_clk 61 MHz against 100, loop_clk 78 against 80,
-  rx_sclk 93 and tx_sclk 78 against 150 (seed 1 of 48866f7). No clock of
-  the full die is known to close, hold included.
+  route after about 3,400 s, and router2's overuse turned back up after
+  8,694 wires on 48866f7 and 22,478 on 41895e4 (`runs/pnr-first.md`). The placer's estimates are far from
+  the targets: core_clk 62.3 MHz against 100, loop_clk 67.5 against 80,
+  rx_sclk 99.7 and tx_sclk 116.7 against 150 (seed 1 of 41895e4). No clock
+  of the full die is known to close, hold included.
 - The top-level resets case fails 2 of 27 classes on 41895e4, from two
   faults of the core reset (`runs/tb-top-cases.md`).
 
@@ -176,8 +176,8 @@ What is not met:
 16. The top-level testbench has no case yet for a share moved between groups
     with a re-rate under traffic, for two core resets in a row, or for a
     delete and re-add through the pins.
-17. `.ci/run` took 42 minutes in a clean clone of d57b789 (synthesis 14,
-    planted faults 18), against an aim of 20.
+17. `.ci/run` took 35 minutes in a clean clone of 5b6c4e3, with all 16
+    stages passed (synthesis 9.5, planted faults 17), against an aim of 20.
 18. An event that reaches the loop engine after a newer pending one still
     replaces it even when it is old and then dropped, so the service loses
     both; old events dropped at their visit are not counted.
