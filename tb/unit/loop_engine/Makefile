@@ -36,35 +36,29 @@ seeds: $(BUILD)/sim/Vtb_loop_engine
 	for s in $(SEEDS); do $(BUILD)/sim/Vtb_loop_engine +seed=$$s +verilator+quiet > $(BUILD)/sim/seed$$s.log 2>&1 \
 	  || { tail -3 $(BUILD)/sim/seed$$s.log; exit 1; }; echo "seed $$s: $$(grep 'passed,' $(BUILD)/sim/seed$$s.log)"; done
 
-# Planted fault: the control word shift made logical. The target passes only
-# when the testbench fails on the faulty copy.
-fault:
-	mkdir -p $(BUILD)/fault/rtl
-	cp $(RTL) $(BUILD)/fault/rtl/
-	sed -i 's/(v_f >>> GAIN_SHIFT)/(v_f >> GAIN_SHIFT)/' $(BUILD)/fault/rtl/loop_filter.sv
-	! diff -q $(ROOT)/rtl/loop_filter.sv $(BUILD)/fault/rtl/loop_filter.sv > /dev/null || \
-	  { echo "fault not planted"; exit 1; }
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -j $(JOBS) \
-	  --Mdir $(BUILD)/fault/sim --top-module tb_loop_engine \
-	  $(addprefix $(BUILD)/fault/rtl/,$(notdir $(RTL))) tb_loop_engine.sv
-	if $(BUILD)/fault/sim/Vtb_loop_engine +seed=$(SEED) +verilator+quiet > $(BUILD)/fault/sim.log 2>&1; then \
-	  echo "planted fault not detected"; exit 1; fi
-	grep -m 5 ERROR $(BUILD)/fault/sim.log; grep "passed," $(BUILD)/fault/sim.log
+# PLANTED FAULTS
+# Each target plants one fault in a copy of the RTL and passes only when the
+# testbench fails on that copy.
+define plant_fault
+mkdir -p $(BUILD)/$(1)/rtl
+cp $(RTL) $(BUILD)/$(1)/rtl/
+sed -i $(3) $(BUILD)/$(1)/rtl/$(2)
+! diff -q $(ROOT)/rtl/$(2) $(BUILD)/$(1)/rtl/$(2) > /dev/null || { echo "fault not planted"; exit 1; }
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -j $(JOBS) \
+  --Mdir $(BUILD)/$(1)/sim --top-module tb_loop_engine \
+  $(addprefix $(BUILD)/$(1)/rtl/,$(notdir $(RTL))) tb_loop_engine.sv
+if $(BUILD)/$(1)/sim/Vtb_loop_engine +seed=$(SEED) +verilator+quiet > $(BUILD)/$(1)/sim.log 2>&1; then \
+  echo "planted fault not detected"; exit 1; fi
+grep -m 5 ERROR $(BUILD)/$(1)/sim.log; grep "passed," $(BUILD)/$(1)/sim.log
+endef
 
-# Planted fault: the age test of the event removed, so an event older than
-# two loop frames is used.
+# the control word shift made logical
+fault:
+	$(call plant_fault,fault,loop_filter.sv,'s/(v_f >>> GAIN_SHIFT)/(v_f >> GAIN_SHIFT)/')
+
+# the age test of the event removed, so an event older than two loop frames is used
 fault_age:
-	mkdir -p $(BUILD)/fault_age/rtl
-	cp $(RTL) $(BUILD)/fault_age/rtl/
-	sed -i "s/q1_ev && e_lag\[15:2\] == '0 && e_lag\[1:0\] != 2'd3;/q1_ev;/" $(BUILD)/fault_age/rtl/loop_engine.sv
-	! diff -q $(ROOT)/rtl/loop_engine.sv $(BUILD)/fault_age/rtl/loop_engine.sv > /dev/null || \
-	  { echo "fault not planted"; exit 1; }
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -j $(JOBS) \
-	  --Mdir $(BUILD)/fault_age/sim --top-module tb_loop_engine \
-	  $(addprefix $(BUILD)/fault_age/rtl/,$(notdir $(RTL))) tb_loop_engine.sv
-	if $(BUILD)/fault_age/sim/Vtb_loop_engine +seed=$(SEED) +verilator+quiet > $(BUILD)/fault_age/sim.log 2>&1; then \
-	  echo "planted fault not detected"; exit 1; fi
-	grep -m 5 ERROR $(BUILD)/fault_age/sim.log; grep "passed," $(BUILD)/fault_age/sim.log
+	$(call plant_fault,fault_age,loop_engine.sv,"s/q1_ev && e_lag\[15:2\] == '0 && e_lag\[1:0\] != 2'd3;/q1_ev;/")
 
 synth: $(OOC)/loop_engine.json
 
