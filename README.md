@@ -67,14 +67,14 @@ What is built and passes:
   framer, host interface, clocks and counters, dual-clock FIFO.
 - Top-level testbench through the pins with the line framer model, the
   fgOTN receiver and the arrival-event comparison against the model
-  (`runs/tb-top-cases.md`, on the RTL of 48866f7 and, for short, full and
-  resets, of 41895e4). The full case carries 512 services at 4.0000 Gb/s
-  over 28,739 frames, 40,651 egress frames compared and 17,129,463 stream
-  checks, 23 of 23 passed. The short case (24 of 24) and the review cases
-  r2 (480 services added in one frame at full load), r6 (misaligned
+  (`runs/tb-top-cases.md`). The full case carries 512 services at
+  4.0000 Gb/s over 28,739 frames, 40,651 egress frames compared and
+  17,129,463 stream checks, 23 of 23 passed, and the short case passes 24
+  of 24, both on the RTL of 41895e4. The review cases pass: r2 (480
+  services added in one frame at full load) on 48866f7, and r6 (misaligned
   timestamp), r8 (lane order and swaps on both sides) and c4 (a stopped
-  ingress clock) pass. Every one of the 32 planted faults of the testbench
-  is caught (`runs/tb-top-planted.md`).
+  ingress clock) on 6ef0d78. Every one of the 32 planted faults of the
+  testbench is caught on 6ef0d78 (`runs/tb-top-planted.md`).
 - The whole design fits the device: 68,944 of 83,640 LUT positions (82.4%),
   72,291 TRELLIS_COMB (86.4%), 49,952 flip-flops, 207 of 208 DP16KD and 16
   MULT18X18D at pack (`make synth pack` on 41895e4; the cuts that got it
@@ -89,7 +89,7 @@ Unit timing out of context (target x 1.33):
 | loop engine, with the event age rule | loop, 107 MHz | 138 to 145 MHz | `runs/ooc-loop_engine.md` |
 | store pool, 72 block RAMs | core, 133 MHz | 126 to 133 MHz (static placer), missed | `runs/ooc-ingress.md` |
 | mapper, trimmed back | loop 107, core 133 MHz | 117 to 120, 135 to 141 MHz | `runs/ooc-justification_mapper.md` |
-| mapper, trimmed front | loop 107, core 133 MHz | 110 to 118, 128 to 136 MHz (core missed on one seed of five) | `runs/ooc-loop_engine.md` |
+| mapper, trimmed front | loop 107, core 133 MHz | 110 to 118, 128 to 136 MHz (core missed on one seed of five) | `runs/ooc-justification_mapper.md` |
 | delineation (shared CID table), timestamper | core, 133 MHz | 137 to 149 MHz | `runs/ooc-ingress.md` |
 | lvds_rx | rx_sclk, 200 MHz | 199 to 216 MHz | `runs/ooc-lvds.md` |
 | egress framer, lvds_tx | tx_sclk, 200 MHz | 184 to 214 MHz | `runs/ooc-lvds.md` |
