@@ -47,8 +47,8 @@ exists and has passed at the commit given in the README.
        urgent first, with early reads retried.
      - Top-level case: 480 equal-rate services added for one frame at full
        load, no fetch missed, every stream equal to the model.
-     - passed (top-level r2 on 6ef0d78, 480 admissions, every stream equal
-       to the model)
+     - passed (top-level r2 on 6ef0d78 and 41895e4, 480 admissions, every
+       stream equal to the model)
    * - R3
      - 128 services at 2.0625 bytes per frame sum to exactly a 264-byte share
        and were admitted. At +100 ppm they need 264.026 bytes per frame, so
@@ -89,7 +89,7 @@ exists and has passed at the commit given in the README.
        counted as an alignment error.
      - Top-level case with a misaligned timestamp, dropped and counted, no
        other stream disturbed.
-     - passed (top-level r6 on 6ef0d78)
+     - passed (top-level r6 on 6ef0d78 and 41895e4)
    * - R7
      - The held frequency included the last proportional term, so holdover
        ran biased by the final phase error.
@@ -107,7 +107,8 @@ exists and has passed at the commit given in the README.
        from the pin table, and the receiver checks the egress markers.
      - Pin check against the package data. Top-level testbench with the
        board order and swaps on both sides.
-     - passed (pin check, top-level r8 on 6ef0d78 with the pin table check)
+     - passed (pin check, top-level r8 on 6ef0d78 and 41895e4 with the pin
+       table check)
    * - C1
      - 80 services at 50 Mb/s have clocks up to 200 ppm apart, so their
        phases drift through each other within 0.1 s and bursts beyond the
@@ -155,7 +156,7 @@ exists and has passed at the commit given in the README.
      - Host unit testbench: a read of a stopped domain ends with a timeout
        status and the next access works. Top-level case with the ingress
        clock stopped.
-     - passed (host unit test, top-level c4 on 6ef0d78)
+     - passed (host unit test, top-level c4 on 6ef0d78 and 41895e4)
    * - D1
      - Two core resets in a row leave every page with words of epoch 1. When the source has moved on by about 68 containers, the laps match as well, so the 44 bytes before a re-centered container go out as valid payload.
      - serious

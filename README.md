@@ -70,11 +70,11 @@ What is built and passes:
   (`runs/tb-top-cases.md`). The full case carries 512 services at
   4.0000 Gb/s over 28,739 frames, 40,651 egress frames compared and
   17,129,463 stream checks, 23 of 23 passed, and the short case passes 24
-  of 24, both on the RTL of 41895e4. The review cases pass: r2 (480
-  services added in one frame at full load) on 48866f7, and r6 (misaligned
-  timestamp), r8 (lane order and swaps on both sides) and c4 (a stopped
-  ingress clock) on 6ef0d78. Every one of the 32 planted faults of the
-  testbench is caught on 6ef0d78 (`runs/tb-top-planted.md`).
+  of 24, both on the RTL of 41895e4. The review cases r2 (480 services
+  added in one frame at full load), r6 (misaligned timestamp), r8 (lane
+  order and swaps on both sides) and c4 (a stopped ingress clock) pass on
+  the same RTL. Every one of the 32 planted faults of the testbench is
+  caught on 6ef0d78 (`runs/tb-top-planted.md`).
 - The whole design fits the device: 68,944 of 83,640 LUT positions (82.4%),
   72,291 TRELLIS_COMB (86.4%), 49,952 flip-flops, 207 of 208 DP16KD and 16
   MULT18X18D at pack (`make synth pack` on 41895e4; the cuts that got it

@@ -99,11 +99,16 @@ FAIL streams: frame 3590 service 5: RTL code 0 count 9, model code 1 count 10, f
 
 The loop engine now drops an event whose visit comes more than two loop
 frames after its release frame. The same commands on a copy of the working
-tree with that change (the commit that adds this section):
+tree with that change (its RTL is that of 41895e4; r2, r6, r8 and c4 were
+run on the same copy afterwards):
 
 | Case | Frames compared | Checks passed | Wall time |
 |---|---:|---|---:|
 | short | 5,851 | 24 of 24 | 88 s |
+| r2 | 13,151 | 22 of 22 | 142 s |
+| r6 | 4,067 | 22 of 22 | 50 s |
+| r8 | 2,788 | 23 of 23 | 32 s |
+| c4 | 3,088 | 25 of 25 | 36 s |
 | full | 40,651 | 23 of 23 | 605 s |
 | resets | 5,393 | 25 of 27 | 87 s |
 
