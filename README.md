@@ -100,8 +100,8 @@ What is not met:
 
 - No routed result of the whole design exists. The netlist of 41895e4 packs
   and places, but the router does not finish: with router1 the four
-  sign-off seeds of 48866f7 still had 283,000 to 320,000 of 328,600 arcs to
-  route after about 3,400 s, and router2's overuse turned back up after
+  sign-off seeds of 48866f7 still had 268,000 to 320,000 of 328,600 arcs to
+  route after about 5,500 s, and router2's overuse turned back up after
   8,694 wires on 48866f7 and 22,478 on 41895e4 (`runs/pnr-first.md`). The placer's estimates are far from
   the targets: core_clk 62.3 MHz against 100, loop_clk 67.5 against 80,
   rx_sclk 99.7 and tx_sclk 116.7 against 150 (seed 1 of 41895e4). No clock

@@ -11,8 +11,8 @@ routing miss stays open in the README.
 
 | Netlist | Command | Router | Result |
 |---|---|---|---|
-| 48866f7 | `make seeds` (seeds 1 to 4, sign-off, no allow-fail) | router1 | stopped after about 3,400 s of routing, 283,355 to 319,959 of 328,600 arcs left |
-| 48866f7 | `make pnr-diag` (seed 1, `--timing-allow-fail`) | router1 | stopped after 3,386 s of routing, 189,166 arcs left |
+| 48866f7 | `make seeds` (seeds 1 to 4, sign-off, no allow-fail) | router1 | stopped after 5,414 to 5,627 s of routing, 268,029 to 319,322 of 328,600 arcs left |
+| 48866f7 | `make pnr-diag` (seed 1, `--timing-allow-fail`) | router1 | stopped after 5,569 s of routing, 134,322 arcs left |
 | 48866f7 | the `pnr-diag` command with `--router router2` | router2 | overuse fell from 99,647 to 8,694 wires by iteration 15 and rose again to 12,707 by iteration 21; stopped |
 | 41895e4 | the `pnr-diag` command with `--router router2`, seeds 1 and 2 | router2 | overuse fell to 22,478 wires by iteration 9 and rose to 32,705 by iteration 15; stopped |
 | 41895e4 | the `pnr-diag` command with `--no-route`, seeds 1 and 2 | none | placed, picture and estimates below |
@@ -108,7 +108,11 @@ then ripped up about half of what it routed in every batch of 1,000:
 Info:     IterCnt |  w/ripup   wo/ripup |  w/r  wo/r |      arcs| batch(sec) total(sec)|
 Info:       1000 |      590        409 |  590   409 |    328561|      19.22      19.22|
 Info:     100000 |    33387      66612 |  488   512 |    299319|      51.77    3480.24|
+Info:     110000 |    39108      70891 |  559   441 |    299631|     151.15    5588.65|
 ```
+
+That is seed 1 of the sign-off sweep; in its last 2,100 s it routed no arc
+net.
 
 Router2 went from 104,675 overused wires to 22,478 in nine iterations on
 41895e4 and then rose in every iteration (32,705 at iteration 15), and on
