@@ -111,8 +111,8 @@ Info:     100000 |    33387      66612 |  488   512 |    299319|      51.77    3
 Info:     110000 |    39108      70891 |  559   441 |    299631|     151.15    5588.65|
 ```
 
-That is seed 1 of the sign-off sweep; in its last 2,100 s it routed no arc
-net.
+That is seed 1 of the sign-off sweep; over its last 2,100 s the number of
+arcs left did not fall.
 
 Router2 went from 104,675 overused wires to 22,478 in nine iterations on
 41895e4 and then rose in every iteration (32,705 at iteration 15), and on
