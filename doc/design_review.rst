@@ -205,8 +205,8 @@ exists and has passed at the commit given in the README.
      - moderate
      - While no counts arrive, the mapper sends B - 1 for every non-idle service, and the state after the reset is stated.
      - Top-level reset case for loop.
-     - fails on 48866f7: events released during the loop reset are used
-       after it; the code 0 of frame nb-1 is fixed
+     - passed: the loopframes, streams and fills checks of the loop reset
+       in the resets case (41895e4)
    * - D9
      - When the forwarded clock stops, rx_locked freezes high, so services reach holdover one by one at their own timeouts.
      - moderate
@@ -224,8 +224,8 @@ exists and has passed at the commit given in the README.
      - moderate
      - Events for domain resets, setpoint changes, arrival frames and releases without a sample.
      - Top-level reset cases compared with the model.
-     - model tests passed; top-level resets case fails (D8, and frames nb-1
-       and ne+82 of a core reset)
+     - model tests passed; top-level resets case fails (frame nb-1 of a
+       core reset, frames ne to ne+2 of a tx reset)
    * - D12
      - A request caught by a stopping clock is carried out when the clock returns, and its acknowledge is taken for the next access.
      - minor

@@ -207,7 +207,9 @@ The four timestampers never write at once because the container stream is
 sequential. The top ORs their write ports. While ``store_ready`` is low the
 top holds the delineation, the timestampers, the mapper backs and the
 counters in reset, so no core port takes a transfer before the store is
-clear. The framer is not held, so it keeps its shares and sends frames with
+clear. The count intake of each mapper back is reset by the core reset
+alone, so that the counts of the first frames after the store clear, which
+the loop domain sends meanwhile, are kept. The framer is not held, so it keeps its shares and sends frames with
 the frame-not-valid flag. The read port grants one mapper per
 cycle in rotating priority, and a mapper holds its request until granted.
 

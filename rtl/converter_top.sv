@@ -396,7 +396,8 @@ module converter_top
 
     justification_mapper #(.GROUP(g)) u_map (
       .core_clk      (core_clk),
-      .core_rst      (core_hold),
+      .core_rst      (core_rst),
+      .core_hold     (core_hold),
       .loop_clk      (loop_clk),
       .loop_rst      (loop_rst),
       .loop_tick     (loop_tick),

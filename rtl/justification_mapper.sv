@@ -9,6 +9,7 @@ module justification_mapper
   /* verilator lint_off SYNCASYNCNET */
   input  logic        core_clk,
   input  logic        core_rst,
+  input  logic        core_hold,      // store clear after a core reset, counts still taken
   input  logic        loop_clk,
   input  logic        loop_rst,
   /* verilator lint_on SYNCASYNCNET */
@@ -160,8 +161,14 @@ module justification_mapper
   );
 
   // BACK
+  // The back's reset also gates its inputs, like the ports' resets.
+  /* verilator lint_off SYNCASYNCNET */
+  logic back_rst;
+  /* verilator lint_on SYNCASYNCNET */
+  assign back_rst = core_rst | core_hold;
+
   mapper_back #(.GROUP(GROUP)) u_back (
-    .clk(core_clk), .rst(core_rst),
+    .clk(core_clk), .rst(back_rst), .count_rst(core_rst),
     .core_tick(core_tick), .core_frame(core_frame),
     .cmd_valid(cmd_c_valid), .cmd_op(cmd_c_op), .cmd_service(cmd_c_service),
     .cmd_fnom(cmd_c_fnom), .cmd_frame(cmd_c_frame), .setpoint(setpoint),

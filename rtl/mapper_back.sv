@@ -6,6 +6,7 @@ module mapper_back
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        count_rst,      // the count intake is not held for the store clear
 
   input  logic        core_tick,
   input  logic [15:0] core_frame,
@@ -185,14 +186,17 @@ module mapper_back
   logic        loop_down_seen = 1'b1;
   /* verilator lint_on PROCASSINIT */
 
-  assign count_ready = !rst;
+  // The counts of the frames sent after a core reset arrive while the rest
+  // of the back is held for the store clear, so the intake runs on the core
+  // reset alone.
+  assign count_ready = !count_rst;
 
   always_ff @(posedge clk) begin
-    if (count_valid && !rst) count_mem[{count_data[16], count_data[15:9]}] <= {count_gen, count_data[31:16], count_data[8:0]};
+    if (count_valid && !count_rst) count_mem[{count_data[16], count_data[15:9]}] <= {count_gen, count_data[31:16], count_data[8:0]};
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (count_rst) begin
       if (!gen_moved) count_gen <= count_gen + 3'd1;
       gen_moved <= 1'b1;
     end else begin
@@ -214,8 +218,8 @@ module mapper_back
   logic        count_arrived;
   assign count_arrived = count_data[1] || count_data[8:7] != 2'd0;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge count_rst) begin
+    if (count_rst) begin
       arrived_ok        <= '0;
       arrived_frame[0]  <= '0;
       arrived_frame[1]  <= '0;

@@ -106,8 +106,8 @@ What is not met:
   the targets: core_clk 62.3 MHz against 100, loop_clk 67.5 against 80,
   rx_sclk 99.7 and tx_sclk 116.7 against 150 (seed 1 of 41895e4). No clock
   of the full die is known to close, hold included.
-- The top-level resets case fails 2 of 27 classes on 41895e4, from two
-  faults of the core reset (`runs/tb-top-cases.md`).
+- The top-level resets case fails 2 of 27 classes, from a fault of the
+  core reset and one of the tx reset (`runs/tb-top-cases.md`).
 
 ## Known issues
 
@@ -123,9 +123,9 @@ What is not met:
    has to follow it.
 2. The top-level resets case fails 2 of 27 classes. A core reset clears the
    mapper while the framer still reads frame nb-1, so the services packed
-   late in that frame send idle bytes; and counts that arrive while the
-   mapper is held for the store clear are lost, so frame ne+82, the first
-   valid one, is sent without counts.
+   late in that frame send idle bytes. After a tx reset the receiver misses
+   frames ne to ne+2 (4395 to 4397 in the case), and one container of that
+   time meets an acceptance the testbench cannot place.
 3. The largest line framer wait at full load was 39 slots against the
    assumed 40. Services at standard rates that start together, for example
    after a restart of the line framer, realign about once a second and wait

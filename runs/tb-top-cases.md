@@ -115,3 +115,31 @@ run on the same copy afterwards):
 `loopframes` and `fills` pass in the resets case. The 11 `streams` and 6
 `acceptance` failures left come from the two faults of the core reset
 described above (frames nb-1 and ne+82).
+
+## With the count intake kept through the store clear
+
+The count intake of each mapper back is now reset by the core reset alone,
+so the counts of the first frames after the store clear are kept. The same
+commands on a copy of the working tree with that change (the commit that
+adds this section):
+
+| Case | Frames compared | Checks passed | Wall time |
+|---|---:|---|---:|
+| short | 5,851 | 24 of 24 | about 80 s |
+| c4 | 3,088 | 25 of 25 | about 40 s |
+| full | 40,651 | 23 of 23 | 406 s |
+| resets | 5,393 | 25 of 27 | about 90 s |
+
+Frame ne+82 of the core reset is sent with its counts, and the acceptance
+failures after it are gone. Left are frame nb-1 of the core reset and three
+frames after the tx reset that the receiver did not get, with one
+acceptance the testbench cannot place:
+
+```
+FAIL streams: frame 3494 service 133: RTL code 1 count 3, model code 1 count 3, first byte difference at 0 (RTL 0x00, model 0x6E)
+FAIL acceptance: service 5 TS 0x7A355760 read R_s 0x7A3556EF: RTL unknown, the acceptance table gives re-center
+FAIL streams: egress frame 4395 was not received
+```
+
+The tx-reset failures were there in the earlier runs as well, past the ten
+lines the testbench prints of a class.
