@@ -205,8 +205,8 @@ exists and has passed at the commit given in the README.
      - moderate
      - While no counts arrive, the mapper sends B - 1 for every non-idle service, and the state after the reset is stated.
      - Top-level reset case for loop.
-     - passed: the loopframes, streams and fills checks of the loop reset
-       in the resets case (41895e4)
+     - passed for the loop reset in the resets case (41895e4): loopframes
+       and fills pass and no stream check fails around the loop reset
    * - D9
      - When the forwarded clock stops, rx_locked freezes high, so services reach holdover one by one at their own timeouts.
      - moderate
