@@ -5,7 +5,10 @@ These are the buses between the units of ``converter_top``. Widths and
 behaviour are fixed here so that every unit can be written and tested alone.
 Every signal is active high unless its name ends in ``_n``. Every reset is
 active high, asserted asynchronously and released synchronously in the
-domain it belongs to. Constants are in ``rtl/fgotn_pkg.sv``.
+domain it belongs to. The five domain resets of ``clock_reset`` and the
+core hold of the top level each leave their synchronizer through a DCCA onto
+a global line, because each reaches between 600 and 14,000 flops. Constants
+are in ``rtl/fgotn_pkg.sv``.
 
 Conventions
 -----------
@@ -207,8 +210,9 @@ The four timestampers never write at once because the container stream is
 sequential. The top ORs their write ports. While ``store_ready`` is low the
 top holds the delineation, the timestampers, the mapper backs and the
 counters in reset, so no core port takes a transfer before the store is
-clear. The count intake of each mapper back is reset by the core reset
-alone, so that the counts of the first frames after the store clear, which
+clear. The hold is asserted with the core reset and stays until the store is
+clear, so it is the whole reset of the mapper back. The count intake of each
+mapper back is reset by the core reset alone, so that the counts of the first frames after the store clear, which
 the loop domain sends meanwhile, are kept. The framer is not held, so it keeps its shares and sends frames with
 the frame-not-valid flag. The read port grants one mapper per
 cycle in rotating priority, and a mapper holds its request until granted.

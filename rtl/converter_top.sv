@@ -57,14 +57,19 @@ module converter_top
   // The store clears itself after a core reset. Until it is done the core
   // units that move traffic stay in reset, so no word written before the
   // reset can be read back as valid.
+  // The hold covers the core reset itself and reaches most core flops, so it
+  // runs on a global line like the domain resets.
   logic store_ready;
+  logic core_hold_q;
   logic core_hold;
 
   reset_sync u_core_hold (
     .clk     (core_clk),
     .rst_in  (core_rst | ~store_ready),
-    .rst_out (core_hold)
+    .rst_out (core_hold_q)
   );
+
+  DCCA u_core_hold_buf (.CLKI(core_hold_q), .CE(1'b1), .CLKO(core_hold));
 
   // FRAME TICKS
   logic        tx_frame_start;

@@ -9,7 +9,7 @@ module justification_mapper
   /* verilator lint_off SYNCASYNCNET */
   input  logic        core_clk,
   input  logic        core_rst,
-  input  logic        core_hold,      // store clear after a core reset, counts still taken
+  input  logic        core_hold,      // asserted with core_rst and through the store clear after it
   input  logic        loop_clk,
   input  logic        loop_rst,
   /* verilator lint_on SYNCASYNCNET */
@@ -161,11 +161,13 @@ module justification_mapper
   );
 
   // BACK
-  // The back's reset also gates its inputs, like the ports' resets.
+  // The back's reset also gates its inputs, like the ports' resets. The hold
+  // already contains the core reset, and a gate here would take the back off
+  // the global reset line.
   /* verilator lint_off SYNCASYNCNET */
   logic back_rst;
   /* verilator lint_on SYNCASYNCNET */
-  assign back_rst = core_rst | core_hold;
+  assign back_rst = core_hold;
 
   mapper_back #(.GROUP(GROUP)) u_back (
     .clk(core_clk), .rst(back_rst), .count_rst(core_rst),

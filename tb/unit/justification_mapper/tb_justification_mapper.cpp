@@ -367,7 +367,7 @@ class Bench {
 
   void reset_inputs() {
     auto* d = dut_.get();
-    d->core_clk = 0; d->loop_clk = 0; d->core_rst = 1; d->loop_rst = 1;
+    d->core_clk = 0; d->loop_clk = 0; d->core_rst = 1; d->core_hold = 1; d->loop_rst = 1;
     d->loop_tick = 0; d->loop_frame = 0; d->vis_valid = 0; d->vis_index = 0; d->vis_frame = 0;
     d->vis_freq = 0; d->vis_base = 0; d->vis_active = 0; d->vis_add = 0;
     d->cmd_l_valid = 0; d->cmd_l_op = 0; d->cmd_l_service = 0; d->cmd_l_fnom = 0; d->cmd_l_profile = 0; d->cmd_l_frame = 0;
@@ -445,6 +445,7 @@ class Bench {
       if (core_rst_left_ == 0) { core_rst_ = false; first_after = true; }
     }
     d->core_rst = core_rst_;
+    d->core_hold = core_rst_;   // no store clear behind the mapper here
 
     collect_core_outputs(ticked);
 
