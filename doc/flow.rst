@@ -41,7 +41,8 @@ Targets
    * - Target
      - Does
    * - ``test``
-     - every stage of ``syn/stages.txt`` in order, with a time per stage
+     - every stage of ``syn/stages.txt``, in three lanes side by side, with a
+       time per stage
    * - ``lint``
      - Verilator ``--lint-only -Wall``, Icarus ``-g2012`` and ``read_slang``
        with ``hierarchy -check`` on the whole list, top ``converter_top``
@@ -159,8 +160,11 @@ resources white.
 Stages of make test
 -------------------
 
-``scripts/stages.py`` runs the stages of ``syn/stages.txt`` in order and
-prints each stage's name, command, result and time, then a summary. A stage
+``scripts/stages.py`` runs the stages of ``syn/stages.txt`` and prints each
+stage's name, command, output, result and time, then a summary. Each stage
+belongs to a lane. The lanes run side by side and the stages of one lane run
+in their order, so packing follows synthesis. A stage writes its output to
+``build/stages/`` and the runner prints it whole when the stage ends. A stage
 runs when all its inputs exist. A stage with a missing input fails unless
 ``syn/stages_pending.txt`` names it, and then it prints a NOT BUILT YET line on
 every run. A pending stage whose inputs have appeared runs anyway. A stage
@@ -169,9 +173,10 @@ fails. The
 ``unit/*`` line expands to every folder under ``tb/unit/``, so a testbench is
 picked up as soon as its folder exists and fails until it has a Makefile.
 
-The order is: pins check, shared lint, whole-design lint, model build, model
-unit tests, short model statistics, unit testbenches, top-level testbench,
-synthesis, packing and the planted faults.
+The checks lane holds the pins check, shared lint, whole-design lint, model
+build, model unit tests, short model statistics, unit testbenches and the
+top-level testbench. The flow lane holds synthesis and packing, and the faults
+lane the planted faults.
 
 Planted faults
 --------------

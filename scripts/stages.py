@@ -5,7 +5,9 @@ import os
 import signal
 import subprocess
 import sys
+import threading
 import time
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -13,6 +15,7 @@ STAGES = "syn/stages.txt"
 STAGE_TIMEOUT = 1800
 PENDING = "syn/stages_pending.txt"
 MISSES = "syn/stages_misses.txt"
+LOGS = "build/stages"
 
 
 class StageError(Exception):
@@ -45,18 +48,18 @@ def list_inputs(root, item):
 def load(root):
     stages = []
     for number, text in records(root / STAGES):
-        fields = text.split(None, 2)
-        if len(fields) != 3:
-            raise StageError(f"{STAGES}:{number}: needs a name, inputs and a command")
-        name, inputs, command = fields
+        fields = text.split(None, 3)
+        if len(fields) != 4:
+            raise StageError(f"{STAGES}:{number}: needs a name, a lane, inputs and a command")
+        name, lane, inputs, command = fields
         inputs = inputs.split(",")
         if "*" not in name:
-            stages.append({"name": name, "inputs": inputs, "command": command})
+            stages.append({"name": name, "lane": lane, "inputs": inputs, "command": command})
             continue
         prefix = inputs[0].split("*", 1)[0]
         for folder in sorted(glob.glob(f"{root}/{prefix}*/")):
             value = Path(folder).name
-            stages.append({"name": name.replace("*", value),
+            stages.append({"name": name.replace("*", value), "lane": lane,
                            "inputs": [i.replace("*", value) for i in inputs],
                            "command": command.replace("*", value)})
     names = [s["name"] for s in stages]
@@ -101,9 +104,13 @@ def find(root, name):
     raise StageError(f"no stage '{name}' in {STAGES}")
 
 
-def run_command(root, command, quiet=False, timeout=None):
-    output = subprocess.DEVNULL if quiet else None
-    process = subprocess.Popen(["bash", "-c", command], cwd=root, stdout=output, stderr=output,
+def run_command(root, command, quiet=False, timeout=None, log=None):
+    if log is not None:
+        output = log
+    else:
+        output = subprocess.DEVNULL if quiet else None
+    process = subprocess.Popen(["bash", "-c", command], cwd=root, stdout=output,
+                               stderr=subprocess.STDOUT if log is not None else output,
                                start_new_session=True)
     try:
         return process.wait(timeout=timeout)
@@ -112,6 +119,52 @@ def run_command(root, command, quiet=False, timeout=None):
         os.killpg(process.pid, signal.SIGKILL)
         process.wait()
         return None
+
+
+def run_stage(root, stage, index, count, pending, misses, lock):
+    name = stage["name"]
+    missing = missing_inputs(root, stage)
+    if missing:
+        with lock:
+            if name in pending:
+                print(f"--- [{index}/{count}] {name}: NOT BUILT YET, {pending[name]} "
+                      f"(missing {', '.join(missing[:6])}{' ...' if len(missing) > 6 else ''})", flush=True)
+                return (name, "pending", 0.0)
+            print(f"--- [{index}/{count}] {name}: FAILED, missing input {', '.join(missing)}", flush=True)
+            return (name, "FAILED", 0.0)
+    log_path = root / LOGS / (name.replace("/", "-") + ".log")
+    log_path.parent.mkdir(parents=True, exist_ok=True)
+    with lock:
+        if name in pending:
+            print(f"--- {name} is listed in {PENDING} but its inputs exist, so it runs", flush=True)
+        print(f"=== [{index}/{count}] {name} starts: {stage['command']}", flush=True)
+    begin = time.monotonic()
+    with open(log_path, "w") as log:
+        code = run_command(root, stage["command"], timeout=STAGE_TIMEOUT, log=log)
+    spent = time.monotonic() - begin
+    verdict = "passed" if code == 0 else "FAILED"
+    # The log is printed whole when the stage ends, so that lanes running side
+    # by side do not interleave their lines.
+    with lock:
+        print(f"=== [{index}/{count}] {name} output:", flush=True)
+        sys.stdout.write(log_path.read_text(errors="replace"))
+        if code is None:
+            print(f"=== {name} timed out after {STAGE_TIMEOUT} s", flush=True)
+        # A listed miss that fails is reported as a miss, never as a pass. One
+        # that passes fails the run, so that the list is kept true.
+        if name in misses:
+            if code == 0:
+                print(f"=== {name} is listed in {MISSES} but passed: take it off the list", flush=True)
+                verdict = "FAILED"
+            else:
+                print(f"=== {name} MISSED, listed in {MISSES}: {misses[name]}", flush=True)
+                verdict = "MISSED"
+        print(f"=== {name} {verdict} in {spent:.1f} s", flush=True)
+    return (name, verdict, spent)
+
+
+def run_lane(root, lane, count, pending, misses, lock):
+    return [run_stage(root, stage, index, count, pending, misses, lock) for index, stage in lane]
 
 
 def run(root):
@@ -128,38 +181,18 @@ def run(root):
         print(f"--- {MISSES} names '{name}', which is not a stage now", flush=True)
         results.append((name, "FAILED", 0.0))
 
+    # Lanes run side by side and the stages of one lane in their order.
+    lanes = {}
     for index, stage in enumerate(stages, start=1):
-        name = stage["name"]
-        missing = missing_inputs(root, stage)
-        if missing:
-            if name in pending:
-                print(f"--- [{index}/{len(stages)}] {name}: NOT BUILT YET, {pending[name]} "
-                      f"(missing {', '.join(missing[:6])}{' ...' if len(missing) > 6 else ''})", flush=True)
-                results.append((name, "pending", 0.0))
-            else:
-                print(f"--- [{index}/{len(stages)}] {name}: FAILED, missing input {', '.join(missing)}", flush=True)
-                results.append((name, "FAILED", 0.0))
-            continue
-        if name in pending:
-            print(f"--- {name} is listed in {PENDING} but its inputs exist, so it runs", flush=True)
-        print(f"=== [{index}/{len(stages)}] {name}: {stage['command']}", flush=True)
-        begin = time.monotonic()
-        code = run_command(root, stage["command"], timeout=STAGE_TIMEOUT)
-        spent = time.monotonic() - begin
-        verdict = "passed" if code == 0 else "FAILED"
-        if code is None:
-            print(f"=== {name} timed out after {STAGE_TIMEOUT} s", flush=True)
-        # A listed miss that fails is reported as a miss, never as a pass. One
-        # that passes fails the run, so that the list is kept true.
-        if name in misses:
-            if code == 0:
-                print(f"=== {name} is listed in {MISSES} but passed: take it off the list", flush=True)
-                verdict = "FAILED"
-            else:
-                print(f"=== {name} MISSED, listed in {MISSES}: {misses[name]}", flush=True)
-                verdict = "MISSED"
-        print(f"=== {name} {verdict} in {spent:.1f} s", flush=True)
-        results.append((name, verdict, spent))
+        lanes.setdefault(stage["lane"], []).append((index, stage))
+    lock = threading.Lock()
+    with ThreadPoolExecutor(max_workers=len(lanes)) as pool:
+        jobs = [pool.submit(run_lane, root, lane, len(stages), pending, misses, lock) for lane in lanes.values()]
+        by_name = {}
+        for job in jobs:
+            for result in job.result():
+                by_name[result[0]] = result
+    results.extend(by_name[stage["name"]] for stage in stages)
 
     total = time.monotonic() - start_all
     print()
@@ -187,7 +220,7 @@ def main():
             for stage in load(ROOT):
                 missing = missing_inputs(ROOT, stage)
                 state = "ready" if not missing else ("pending" if stage["name"] in pending else "MISSING")
-                print(f"{stage['name']:<24}{state:<9}{stage['command']}")
+                print(f"{stage['name']:<30}{stage['lane']:<8}{state:<9}{stage['command']}")
             return 0
         return run(ROOT)
     except StageError as err:

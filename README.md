@@ -28,13 +28,14 @@ make test
 ```
 
 `.ci/run` installs what is missing and runs this command with an empty HOME.
-It runs, in order: the pin check, lint of the shared primitives and of the
-whole design (Verilator, Icarus, Yosys read_slang), the model build, the
-model's unit tests, the short statistics run, every unit testbench under
-`tb/unit/`, the short top-level testbench, synthesis of the whole design,
-packing for the device, and the planted faults of `tests/mutants/table.csv`.
-A stage listed in `syn/stages_misses.txt` still runs and is reported as a
-miss.
+It runs three lanes side by side. The checks lane runs the pin check, lint of
+the shared primitives and of the whole design (Verilator, Icarus, Yosys
+read_slang), the model build, the model's unit tests, the short statistics
+run, every unit testbench under `tb/unit/` and the short top-level
+testbench. The flow lane runs synthesis of the whole design and packing for
+the device, and the faults lane the planted faults of
+`tests/mutants/table.csv`. A stage listed in `syn/stages_misses.txt` still
+runs and is reported as a miss.
 
 Full-size runs are outside CI: `make -C model stats-full` (statistics),
 `make -C tb/top release` (every top-level case), `make pnr`, `make seeds` and
