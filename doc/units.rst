@@ -5,9 +5,10 @@ These are the buses between the units of ``converter_top``. Widths and
 behaviour are fixed here so that every unit can be written and tested alone.
 Every signal is active high unless its name ends in ``_n``. Every reset is
 active high, asserted asynchronously and released synchronously in the
-domain it belongs to. The five domain resets of ``clock_reset`` and the
-core hold of the top level each leave their synchronizer through a DCCA onto
-a global line, because each reaches between 600 and 14,000 flops. Constants
+domain it belongs to. The five domain resets of ``clock_reset``, the core
+hold of the top level and the framer's read reset each leave their
+synchronizer through a DCCA onto a global line, because each reaches between
+600 and 14,000 flops. Constants
 are in ``rtl/fgotn_pkg.sv``.
 
 Conventions
@@ -212,9 +213,10 @@ top holds the delineation, the timestampers, the mapper backs and the
 counters in reset, so no core port takes a transfer before the store is
 clear. The hold is asserted with the core reset and stays until the store is
 clear, so it is the whole reset of the mapper back. The count intake of each
-mapper back is reset by the core reset alone, so that the counts of the first frames after the store clear, which
-the loop domain sends meanwhile, are kept. The framer is not held, so it keeps its shares and sends frames with
-the frame-not-valid flag. The read port grants one mapper per
+mapper back is reset by the read reset alone (see Mapper to framer), so
+that the counts of the first frames after the store clear, which the loop
+domain sends meanwhile, are kept. The framer is not held, so it keeps its
+shares and sends frames with the frame-not-valid flag. The read port grants one mapper per
 cycle in rotating priority, and a mapper holds its request until granted.
 
 Timestamper to mapper
@@ -361,6 +363,30 @@ group's 128 codes, service ``i`` in bits ``2(i&31)+1`` to ``2(i&31)`` of word
      - 7
      - sum modulo 128 of B_cur of the group's services in force for the frame
        in region ``fr_buf``
+   * - ``read_rst``
+     - 1
+     - framer output, the core reset of every mapper (``core_rst`` port)
+
+The frame that the framer reads when a core reset comes was packed before
+the reset, so it is sent whole. The framer therefore holds off its own read
+side and the mappers' read side until that frame has left. ``read_rst``
+asserts when a core reset is pending and the last word of the frame was
+written to the tx FIFO 64 core cycles before, which leaves tx the time to
+take the 32 words of the FIFO out at one word per 4/3 core cycles. It
+asserts at once while tx is in reset, and it is released three core cycles
+after the core reset. A core reset that ends before the frame has left is
+still followed by a read reset of at least three cycles.
+
+Under ``read_rst`` are the framer's issue, header and queue logic, the write
+side of the tx FIFO, and in each mapper the region flags, the region read
+registers, the descriptor and checksum holders and the count intake. The
+framer's counters and register port stay on the core reset. During the wait
+the mapper backs are held and write nothing that the framer reads, and no
+frame starts because the core tick is held low by the core reset.
+
+While tx is in reset the framer also drops the frame it is building and
+empties its queue, because the tx FIFO is flushed on both sides and a cut
+frame must not reach tx after the reset.
 
 Observation
 -----------

@@ -278,6 +278,10 @@ module converter_top
   );
 
   // ENGINE GROUPS
+  // The mappers take the framer's read reset as their core reset, so their
+  // region reads and count intake follow a core reset only once the frame
+  // in flight has left. Their backs are held from the core reset on.
+  logic                 read_rst;
   logic [GROUPS*8-1:0]  fr_addr;
   logic [GROUPS-1:0]    fr_buf;
   logic [GROUPS*64-1:0] fr_data;
@@ -401,7 +405,7 @@ module converter_top
 
     justification_mapper #(.GROUP(g)) u_map (
       .core_clk      (core_clk),
-      .core_rst      (core_rst),
+      .core_rst      (read_rst),
       .core_hold     (core_hold),
       .loop_clk      (loop_clk),
       .loop_rst      (loop_rst),
@@ -521,6 +525,7 @@ module converter_top
   egress_framer u_framer (
     .core_clk      (core_clk),
     .core_rst      (core_rst),
+    .read_rst      (read_rst),
     .core_tick     (core_tick),
     .core_frame    (core_frame),
     .fr_addr       (fr_addr),

@@ -5,6 +5,7 @@ module egress_framer #(
 ) (
   input  logic         core_clk,
   input  logic         core_rst,
+  output logic         read_rst,         // core_rst, held off until the frame in flight has left
   input  logic         core_tick,
   input  logic [15:0]  core_frame,
 
@@ -49,6 +50,7 @@ module egress_framer #(
   localparam int QUEUE_DEPTH = 1 << QUEUE_LOG2;
   localparam logic [7:0] SHARE_DEFAULT = 8'(PAYLOAD_WORDS / GROUPS);
   localparam int JC_FIRST_WORD = 2;
+  localparam int TAIL_CYCLES = 64;       // core cycles for tx to empty the FIFO after its last write
 
   typedef enum logic [2:0] {
     K_MARKER  = 3'd0,
@@ -63,8 +65,16 @@ module egress_framer #(
   logic        building;
   logic [7:0]  issue_word;
   logic        abort;
+  logic        tx_down;
 
   assign abort = core_tick && building;
+
+  // A tx reset flushes the FIFO on both sides, so the cut frame and every
+  // word still queued here are dropped as well. Otherwise they would reach
+  // tx after the reset and push the first frame behind its start.
+  sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_tx_down (
+    .clk(core_clk), .rst(tx_rst | read_rst), .in(1'b0), .out(tx_down)
+  );
 
   // FRAME VALIDITY
   // Frame n is packed during core frame n-1, so it carries mapper data only
@@ -73,8 +83,8 @@ module egress_framer #(
   logic ready_since_tick;
   logic frame_valid;
 
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
+  always_ff @(posedge core_clk or posedge read_rst) begin
+    if (read_rst) begin
       ready_since_tick <= 1'b0;
       frame_valid      <= 1'b0;
     end else begin
@@ -135,8 +145,8 @@ module egress_framer #(
   logic [9:0] segment_last [GROUPS];
   logic [9:0] segment_base [GROUPS];
 
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
+  always_ff @(posedge core_clk or posedge read_rst) begin
+    if (read_rst) begin
       for (int g = 0; g < GROUPS; g++) begin
         segment_last[g] <= '0;
         segment_base[g] <= '0;
@@ -212,24 +222,21 @@ module egress_framer #(
   assign issue = building && !core_tick &&
                  ({2'b0, queue_count} + {4'b0, in_flight} < 6'(QUEUE_DEPTH));
 
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
-      frame          <= '0;
-      building       <= 1'b0;
-      issue_word     <= '0;
-      stage_valid    <= '0;
-      fr_addr        <= '0;
-      frames_built   <= '0;
-      frames_aborted <= '0;
-      late_commands  <= '0;
-      idle_frames    <= '0;
-      underruns      <= '0;
+  always_ff @(posedge core_clk or posedge read_rst) begin
+    if (read_rst) begin
+      frame       <= '0;
+      building    <= 1'b0;
+      issue_word  <= '0;
+      stage_valid <= '0;
+      fr_addr     <= '0;
       for (int s = 0; s < 3; s++) begin
         stage_kind[s]  <= K_IDLE;
         stage_group[s] <= '0;
       end
     end else begin
-      if (core_tick) begin
+      if (tx_down) begin
+        building <= 1'b0;
+      end else if (core_tick) begin
         frame      <= core_frame;
         building   <= 1'b1;
         issue_word <= '0;
@@ -238,7 +245,7 @@ module egress_framer #(
         if (issue_word == 8'(FRAME_WORDS - 1)) building <= 1'b0;
       end
 
-      stage_valid    <= {stage_valid[1:0], issue} & {3{!abort}};
+      stage_valid    <= {stage_valid[1:0], issue} & {3{!abort && !tx_down}};
       stage_kind[0]  <= issue_kind;
       stage_group[0] <= issue_group;
       for (int s = 1; s < 3; s++) begin
@@ -246,7 +253,64 @@ module egress_framer #(
         stage_group[s] <= stage_group[s-1];
       end
       if (issue) fr_addr <= {4{issue_addr}};
+    end
+  end
 
+  // READ RESET
+  // The frame in flight when a core reset comes was packed before it, so it
+  // is sent whole. The read side (issue, header, queue, the core side of the
+  // FIFO and the mappers' region reads) takes read_rst, which waits until
+  // the last word has been written to the FIFO and tx has had the time to
+  // take it out. This is safe because nothing writes the region being read
+  // meanwhile (the mapper backs are held, and they pack the other buffer)
+  // and no frame starts (the tick is held with the core reset). A tx reset,
+  // which also comes with any loss of PLL A, asserts it at once, and a core
+  // reset that ends within the drain still leaves a read reset behind it.
+  logic       read_pending;
+  logic       read_seen;
+  logic       read_busy;
+  logic [6:0] tail_count;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst)       read_pending <= 1'b1;
+    else if (read_seen) read_pending <= 1'b0;
+  end
+
+  always_ff @(posedge core_clk or posedge read_rst) begin
+    if (read_rst) read_seen <= 1'b1;
+    else          read_seen <= 1'b0;
+  end
+
+  logic read_rst_q;
+
+  reset_sync u_read_rst (
+    .clk(core_clk), .rst_in(read_pending & (~read_busy | tx_rst)), .rst_out(read_rst_q)
+  );
+
+  // The read reset reaches the four mappers as their core reset, so it runs
+  // on a global line like the domain resets.
+  DCCA u_read_rst_buf (.CLKI(read_rst_q), .CE(1'b1), .CLKO(read_rst));
+
+  always_ff @(posedge core_clk or posedge read_rst) begin
+    if (read_rst) begin
+      tail_count <= '0;
+      read_busy  <= 1'b0;
+    end else begin
+      if (building || stage_valid != '0 || queue_count != '0) tail_count <= 7'(TAIL_CYCLES);
+      else if (tail_count != '0)                              tail_count <= tail_count - 7'd1;
+      read_busy <= building || stage_valid != '0 || queue_count != '0 || tail_count != '0;
+    end
+  end
+
+  // COUNTERS
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      frames_built   <= '0;
+      frames_aborted <= '0;
+      late_commands  <= '0;
+      idle_frames    <= '0;
+      underruns      <= '0;
+    end else begin
       if (clear_counters) begin
         frames_built   <= '0;
         frames_aborted <= '0;
@@ -291,8 +355,8 @@ module egress_framer #(
                              announce_distance <= 16'(MULTIFRAME);
   assign group_bsum        = bsum[7*header_group +: 7];
 
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
+  always_ff @(posedge core_clk or posedge read_rst) begin
+    if (read_rst) begin
       share_channel   <= '0;
       descriptor      <= '0;
       header_crc      <= '0;
@@ -335,8 +399,12 @@ module egress_framer #(
     if (stage_valid[2]) queue[queue_write] <= {stage_kind[2] == K_MARKER, frame[1:0], stage_word};
   end
 
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
+  always_ff @(posedge core_clk or posedge read_rst) begin
+    if (read_rst) begin
+      queue_write <= '0;
+      queue_read  <= '0;
+      queue_count <= '0;
+    end else if (tx_down) begin
       queue_write <= '0;
       queue_read  <= '0;
       queue_count <= '0;
@@ -354,14 +422,14 @@ module egress_framer #(
   logic        core_running;
 
   async_fifo #(.WIDTH(67), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) u_fifo (
-    .wr_clk(core_clk), .wr_rst(core_rst),
+    .wr_clk(core_clk), .wr_rst(read_rst),
     .wr_valid(queue_count != 4'd0), .wr_ready(fifo_ready), .wr_data(queue[queue_read]),
     .rd_clk(tx_clk), .rd_rst(tx_rst),
     .rd_valid(tx_valid), .rd_ready(tx_ready), .rd_data(tx_data)
   );
 
   sync_bits #(.WIDTH(1)) u_core_running (
-    .clk(tx_clk), .rst(tx_rst | core_rst), .in(1'b1), .out(core_running)
+    .clk(tx_clk), .rst(tx_rst | read_rst), .in(1'b1), .out(core_running)
   );
 
   logic idle_frame_tx;

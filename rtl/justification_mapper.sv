@@ -8,7 +8,7 @@ module justification_mapper
   // while the logic behind it is in reset.
   /* verilator lint_off SYNCASYNCNET */
   input  logic        core_clk,
-  input  logic        core_rst,
+  input  logic        core_rst,       // also the reset of the framer's region reads
   input  logic        core_hold,      // asserted with core_rst and through the store clear after it
   input  logic        loop_clk,
   input  logic        loop_rst,
@@ -170,7 +170,7 @@ module justification_mapper
   assign back_rst = core_hold;
 
   mapper_back #(.GROUP(GROUP)) u_back (
-    .clk(core_clk), .rst(back_rst), .count_rst(core_rst),
+    .clk(core_clk), .rst(back_rst), .count_rst(core_rst), .read_rst(core_rst),
     .core_tick(core_tick), .core_frame(core_frame),
     .cmd_valid(cmd_c_valid), .cmd_op(cmd_c_op), .cmd_service(cmd_c_service),
     .cmd_fnom(cmd_c_fnom), .cmd_frame(cmd_c_frame), .setpoint(setpoint),

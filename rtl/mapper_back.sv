@@ -7,6 +7,7 @@ module mapper_back
   input  logic        clk,
   input  logic        rst,
   input  logic        count_rst,      // the count intake is not held for the store clear
+  input  logic        read_rst,       // the framer's reads, kept up to the end of the frame in flight
 
   input  logic        core_tick,
   input  logic [15:0] core_frame,
@@ -421,9 +422,9 @@ module mapper_back
 
   always_ff @(posedge clk) desc_q <= desc_kept[core_frame[0]];
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) desc_parity <= 1'b0;
-    else     desc_parity <= core_frame[0];
+  always_ff @(posedge clk or posedge read_rst) begin
+    if (read_rst) desc_parity <= 1'b0;
+    else          desc_parity <= core_frame[0];
   end
 
   assign desc_data = desc_ready[desc_parity] ? desc_q : 16'd0;
@@ -1575,7 +1576,7 @@ module mapper_back
   end
 
   mapper_pack u_pack (
-    .clk(clk), .rst(rst),
+    .clk(clk), .rst(rst), .read_rst(read_rst),
     .start(pack_start), .start_buffer(pack_buffer), .start_share(pack_share),
     .push(v5_push), .push_index(v5_index), .push_code(v5_code), .push_count(v5_count),
     .push_bytes(v5_bytes), .finish(pack_finish),
@@ -1589,16 +1590,29 @@ module mapper_back
   logic [6:0] bsum_frame [2];
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      bsum_acc      <= '0;
+    if (rst)              bsum_acc <= '0;
+    else if (pack_start)  bsum_acc <= '0;
+    else if (v4_valid)    bsum_acc <= bsum_acc + {2'd0, v4_b};
+  end
+
+  // The sums and flags of packed frames are read state, like the regions.
+  always_ff @(posedge clk or posedge read_rst) begin
+    if (read_rst) begin
       bsum_frame[0] <= '0;
       bsum_frame[1] <= '0;
       bsum          <= '0;
     end else begin
-      if (pack_start)    bsum_acc <= '0;
-      else if (v4_valid) bsum_acc <= bsum_acc + {2'd0, v4_b};
-      if (sweep_finish)  bsum_frame[sweep_n[0]] <= bsum_acc;
+      if (sweep_finish) bsum_frame[sweep_n[0]] <= bsum_acc;
       bsum <= desc_ready[fr_buf] ? bsum_frame[fr_buf] : 7'd0;
+    end
+  end
+
+  always_ff @(posedge clk or posedge read_rst) begin
+    if (read_rst) begin
+      desc_ready <= '0;
+    end else begin
+      if (pack_start)   desc_ready[pack_buffer] <= 1'b0;
+      if (sweep_finish) desc_ready[sweep_n[0]]  <= 1'b1;
     end
   end
 
@@ -1608,7 +1622,6 @@ module mapper_back
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      desc_ready      <= '0;
       arbiter_overrun <= 1'b0;
       trc_ovr_valid   <= 1'b0;
       trc_ovr_frame   <= '0;
@@ -1616,13 +1629,11 @@ module mapper_back
     end else begin
       trc_ovr_valid <= 1'b0;
       if (pack_start) begin
-        desc_ready[pack_buffer] <= 1'b0;
-        arbiter_overrun         <= 1'b0;
+        arbiter_overrun <= 1'b0;
       end else if (v1_valid && v1_entry_ok && count_q[0]) begin
         arbiter_overrun <= 1'b1;
       end
       if (sweep_finish) begin
-        desc_ready[sweep_n[0]] <= 1'b1;
         trc_ovr_valid <= 1'b1;
         trc_ovr_frame <= sweep_n;
         trc_ovr_flag  <= pack_overrun || arbiter_overrun;

@@ -4,6 +4,7 @@ module mapper_pack
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         read_rst,         // region flags and reads, kept to the end of the frame in flight
 
   // packing of one frame
   input  logic         start,
@@ -50,6 +51,12 @@ module mapper_pack
   assign complete = total[4:3];
   assign end_byte = {words, fill} + {7'd0, push_count};
   assign shifted  = {72'd0, push_bytes} << {fill, 3'b000};
+
+  // Words of the region at the finish, the open word included
+  logic [7:0] region_end;
+
+  assign region_end = (fill != 3'd0 && words < {1'b0, share}) ? words[7:0] + 8'd1 :
+                      (words < {1'b0, share})                 ? words[7:0] : share;
 
   always_comb begin
     merged = shifted;
@@ -98,9 +105,6 @@ module mapper_pack
       open_word     <= '0;
       frame_overrun <= 1'b0;
       jc_acc        <= '0;
-      ready         <= '0;
-      region_words[0] <= '0;
-      region_words[1] <= '0;
       overrun       <= 1'b0;
       packed_words  <= '0;
     end else begin
@@ -110,7 +114,6 @@ module mapper_pack
         words         <= '0;
         fill          <= '0;
         frame_overrun <= 1'b0;
-        ready[start_buffer] <= 1'b0;
       end else if (push) begin
         words      <= words + {7'd0, complete};
         fill       <= total[2:0];
@@ -118,16 +121,25 @@ module mapper_pack
         jc_acc     <= {push_code, jc_acc[63:2]};
         if (end_byte > {1'b0, share, 3'b000}) frame_overrun <= 1'b1;
       end else if (finish) begin
-        ready[buffer] <= 1'b1;
-        if (fill != 3'd0 && words < {1'b0, share}) begin
-          region_words[buffer] <= words[7:0] + 8'd1;
-          packed_words         <= words[7:0] + 8'd1;
-        end else begin
-          region_words[buffer] <= (words < {1'b0, share}) ? words[7:0] : share;
-          packed_words         <= (words < {1'b0, share}) ? words[7:0] : share;
-        end
-        overrun <= frame_overrun;
+        packed_words <= region_end;
+        overrun      <= frame_overrun;
       end
+    end
+  end
+
+  // REGION FLAGS
+  // The packer only writes the flags of the buffer it packs, which the
+  // framer does not read in that frame.
+  always_ff @(posedge clk or posedge read_rst) begin
+    if (read_rst) begin
+      ready           <= '0;
+      region_words[0] <= '0;
+      region_words[1] <= '0;
+    end else if (start) begin
+      ready[start_buffer] <= 1'b0;
+    end else if (finish && !push) begin
+      ready[buffer]        <= 1'b1;
+      region_words[buffer] <= region_end;
     end
   end
 
@@ -176,8 +188,8 @@ module mapper_pack
   logic [63:0] sel_jc_word;
   logic [63:0] sel_bank_word;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge read_rst) begin
+    if (read_rst) begin
       rd_jc      <= 1'b0;
       rd_buf     <= 1'b0;
       rd_bank    <= '0;

@@ -66,6 +66,9 @@ module tx_frame_pacer #(
   // next cycle is decoded a cycle ahead, so the current cycle only chooses
   // between that decode and the frame start. Word 0 is always sent on the
   // word_start cycle itself.
+  // Before the first frame after a reset no slot frame is known, so the
+  // start that may wait at the head is taken from the first tx_frame_start.
+  // Without it the first frame after a tx reset would be dropped as stale.
   logic        running;
   logic [8:0]  position;
   logic        pos_first;
@@ -101,7 +104,8 @@ module tx_frame_pacer #(
       else if (position < 9'(2 * PAYLOAD_FIRST_WORD - 1)) pos_kind <= W_JC;
       else                                                pos_kind <= W_ZERO;
       slot_frame    <= cur_frame;
-      slot_tag_next <= cur_frame[1:0] + 2'd1;
+      if (tx_frame_start && !running)  slot_tag_next <= tx_frame[1:0];
+      else if (running || word_start)  slot_tag_next <= cur_frame[1:0] + 2'd1;
     end
   end
 
