@@ -5,10 +5,11 @@ These are the buses between the units of ``converter_top``. Widths and
 behaviour are fixed here so that every unit can be written and tested alone.
 Every signal is active high unless its name ends in ``_n``. Every reset is
 active high, asserted asynchronously and released synchronously in the
-domain it belongs to. The five domain resets of ``clock_reset``, the core
-hold of the top level and the framer's read reset each leave their
-synchronizer through a DCCA onto a global line, because each reaches between
-600 and 14,000 flops. Constants
+domain it belongs to. The core hold of the top level (about 14,000 flops)
+and the loop reset (about 2,200 flops in the four loop engines and mapper
+fronts) leave their synchronizers through a DCCA onto a global line. nextpnr
+gives a global that drives logic only lines 0 to 7 and the six clocks take
+lines 0 to 5, so the other resets stay on general routing. Constants
 are in ``rtl/fgotn_pkg.sv``.
 
 Conventions

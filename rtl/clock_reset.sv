@@ -300,31 +300,28 @@ module clock_reset (
 
   // DOMAIN RESETS
   // Software requests are ctrl-domain flops and enter the synchronizers as
-  // asynchronous assertions. Every domain reset is driven onto a global line,
-  // because each reaches hundreds to thousands of flops across the die and
-  // would otherwise take a large share of the general routing.
-  logic ctrl_rst_q, core_rst_q, loop_rst_q, tx_rst_q, rx_rst_q;
+  // asynchronous assertions. The loop reset reaches the four loop engines and
+  // mapper fronts across the die, so it is driven onto a global line. Only
+  // two global lines are left for logic beside the six clocks, and the core
+  // hold takes the other.
+  logic loop_rst_q;
 
   reset_sync u_ctrl_rst (
-    .clk(ctrl_clk), .rst_in(ref_rst | ~pll_a_lock | ctrl_hold), .rst_out(ctrl_rst_q)
+    .clk(ctrl_clk), .rst_in(ref_rst | ~pll_a_lock | ctrl_hold), .rst_out(ctrl_rst)
   );
   reset_sync u_core_rst (
-    .clk(core_clk), .rst_in(ref_rst | ~pll_a_lock | soft_rst_core), .rst_out(core_rst_q)
+    .clk(core_clk), .rst_in(ref_rst | ~pll_a_lock | soft_rst_core), .rst_out(core_rst)
   );
   reset_sync u_loop_rst (
     .clk(loop_clk), .rst_in(ref_rst | ~pll_b_lock | soft_rst_loop), .rst_out(loop_rst_q)
   );
   reset_sync u_tx_rst (
-    .clk(tx_sclk), .rst_in(ref_rst | ~tx_ready | soft_rst_tx), .rst_out(tx_rst_q)
+    .clk(tx_sclk), .rst_in(ref_rst | ~tx_ready | soft_rst_tx), .rst_out(tx_rst)
   );
   reset_sync u_rx_rst (
-    .clk(rx_sclk), .rst_in(ref_rst | ~rx_ready | soft_rst_rx), .rst_out(rx_rst_q)
+    .clk(rx_sclk), .rst_in(ref_rst | ~rx_ready | soft_rst_rx), .rst_out(rx_rst)
   );
 
-  DCCA u_ctrl_rst_buf (.CLKI(ctrl_rst_q), .CE(1'b1), .CLKO(ctrl_rst));
-  DCCA u_core_rst_buf (.CLKI(core_rst_q), .CE(1'b1), .CLKO(core_rst));
   DCCA u_loop_rst_buf (.CLKI(loop_rst_q), .CE(1'b1), .CLKO(loop_rst));
-  DCCA u_tx_rst_buf   (.CLKI(tx_rst_q),   .CE(1'b1), .CLKO(tx_rst));
-  DCCA u_rx_rst_buf   (.CLKI(rx_rst_q),   .CE(1'b1), .CLKO(rx_rst));
 
 endmodule

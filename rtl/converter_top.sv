@@ -57,8 +57,8 @@ module converter_top
   // The store clears itself after a core reset. Until it is done the core
   // units that move traffic stay in reset, so no word written before the
   // reset can be read back as valid.
-  // The hold covers the core reset itself and reaches most core flops, so it
-  // runs on a global line like the domain resets.
+  // The hold covers the core reset itself and reaches 14,000 core flops, so
+  // it runs on a global line.
   logic store_ready;
   logic core_hold_q;
   logic core_hold;

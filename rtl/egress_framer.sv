@@ -281,15 +281,9 @@ module egress_framer #(
     else          read_seen <= 1'b0;
   end
 
-  logic read_rst_q;
-
   reset_sync u_read_rst (
-    .clk(core_clk), .rst_in(read_pending & (~read_busy | tx_rst)), .rst_out(read_rst_q)
+    .clk(core_clk), .rst_in(read_pending & (~read_busy | tx_rst)), .rst_out(read_rst)
   );
-
-  // The read reset reaches the four mappers as their core reset, so it runs
-  // on a global line like the domain resets.
-  DCCA u_read_rst_buf (.CLKI(read_rst_q), .CE(1'b1), .CLKO(read_rst));
 
   always_ff @(posedge core_clk or posedge read_rst) begin
     if (read_rst) begin

@@ -11,7 +11,7 @@ COMMON="$RTL_DIR/fgotn_pkg.sv $RTL_DIR/pin_map_pkg.sv $RTL_DIR/sync_bits.sv $RTL
 RX_RTL="$COMMON $RTL_DIR/rx_lane_align.sv $RTL_DIR/rx_frame_align.sv $RTL_DIR/lvds_rx.sv"
 TX_RTL="$COMMON $RTL_DIR/frame_timer.sv $RTL_DIR/tx_header_crc.sv $RTL_DIR/tx_frame_pacer.sv \
   $RTL_DIR/egress_framer.sv $RTL_DIR/tx_lane_serializer.sv $RTL_DIR/lvds_tx.sv"
-MODELS="$ROOT/sim/ecp5/IDDRX2F.v $ROOT/sim/ecp5/ODDRX2F.v $ROOT/sim/ecp5/ECLKSYNCB.v $ROOT/sim/ecp5/DCCA.v \
+MODELS="$ROOT/sim/ecp5/IDDRX2F.v $ROOT/sim/ecp5/ODDRX2F.v $ROOT/sim/ecp5/ECLKSYNCB.v \
   $ROOT/sim/ecp5/CLKDIVF.v $ROOT/sim/ecp5/EHXPLLL.v"
 
 passed=0
