@@ -637,11 +637,26 @@ module rx_frame_align #(
     endcase
   end
 
+  // The lanes span the whole left edge, so the request and the read value
+  // each take a register before they meet the lane logic. The bridge holds
+  // the address and the data until the acknowledge, which comes one cycle
+  // later than it would without the stage.
+  logic        req_q;
+  logic [31:0] read_q;
+
   always_ff @(posedge rx_clk or posedge rx_rst) begin
-    if (rx_rst) realign_request <= 1'b0;
-    else        realign_request <= reg_req && reg_we && (reg_addr == REG_CONTROL) && reg_wdata[0];
+    if (rx_rst) begin
+      req_q           <= 1'b0;
+      realign_request <= 1'b0;
+      clear_counters  <= 1'b0;
+    end else begin
+      req_q           <= reg_req;
+      realign_request <= reg_req && reg_we && (reg_addr == REG_CONTROL) && reg_wdata[0];
+      clear_counters  <= reg_req && reg_we && (reg_addr == REG_CONTROL) && reg_wdata[1];
+    end
   end
-  assign clear_counters  = reg_req && reg_we && (reg_addr == REG_CONTROL) && reg_wdata[1];
+
+  always_ff @(posedge rx_clk) read_q <= read_value;
 
   always_ff @(posedge rx_clk or posedge rx_rst) begin
     if (rx_rst) begin
@@ -649,9 +664,9 @@ module rx_frame_align #(
       reg_rdata <= '0;
       scratch   <= '0;
     end else begin
-      reg_ack <= reg_req;
-      if (reg_req) reg_rdata <= reg_we ? 32'h0 : read_value;
-      if (reg_req && reg_we && reg_addr == REG_SCRATCH) scratch <= reg_wdata;
+      reg_ack <= req_q;
+      if (req_q) reg_rdata <= reg_we ? 32'h0 : read_q;
+      if (req_q && reg_we && reg_addr == REG_SCRATCH) scratch <= reg_wdata;
     end
   end
 
