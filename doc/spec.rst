@@ -435,6 +435,10 @@ core frame, whichever the read meets) and computes ``d = TS - A_s`` and
    * - idle
      - any
      - drop, unknown CID counter
+   * - acquiring, holdover or active
+     - rx_locked is low, or the last core frame tick is 255 or more core
+       cycles old (the tick stops while tx is in reset)
+     - drop, held counter; every service is in holdover then
    * - acquiring or holdover
      - any
      - re-center
