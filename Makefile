@@ -136,6 +136,7 @@ pnr-seed-%: $(BUILD)/pnr/seed%/timing.txt
 $(BUILD)/pnr/seed%/timing.txt: $(SYNTH_JSON) $(STAMPS)/lpf.sha
 	$(call need_tools,nextpnr-ecp5)
 	mkdir -p $(@D)
+	rm -f $(@D)/routed.json $(@D)/converter.config
 	status=0; \
 	nextpnr-ecp5 $(DEVICE) $(PLACER) --json $(SYNTH_JSON) --lpf $(LPF) --seed $* \
 	  --write $(@D)/routed.json --textcfg $(@D)/converter.config \
@@ -170,12 +171,13 @@ $(BUILD)/pnr/diag/timing.txt: $(SYNTH_JSON) $(STAMPS)/lpf.sha
 	  --write $(@D)/routed.json --report $(@D)/report.json -q -l $(@D)/nextpnr.log
 	python3 scripts/report.py $(@D)/nextpnr.log $(addprefix --clock ,$(CLOCKS)) > $@ || true
 
-# The sign-off run writes no netlist when a clock fails, so the picture then
-# comes from the diagnostic run.
+# The sign-off run writes its routed netlist even when a clock fails, so the
+# picture comes from it whenever routing finished.
 placement:
 	status=0; $(MAKE) pnr || status=$$?; \
-	if [ $$status -eq 0 ]; then run=$(BUILD)/pnr/seed$(SEED); else $(MAKE) pnr-diag; run=$(BUILD)/pnr/diag; fi; \
-	python3 scripts/placement_png.py $$run/routed.json $$run/placement.png; \
+	run=$(BUILD)/pnr/seed$(SEED); \
+	[ -f $$run/routed.json ] || { echo "placement: $$run has no routed netlist" >&2; exit 1; }; \
+	python3 scripts/placement_png.py --units $$run/routed.json $$run/placement.png; \
 	echo "placement of $$run"; exit $$status
 
 # UNIT TIMING

@@ -198,8 +198,9 @@ exists and has passed at the commit given in the README.
      - moderate
      - A tx reset puts every service into holdover, and four overflows in a row re-center. The frame count resumes where it stopped.
      - Top-level reset case for tx.
-     - tx reset plant of the resets case caught and its class passed on
-       48866f7; the case as a whole fails (D8, D11)
+     - tx reset plant of the resets case caught on b66b9f6 and its class
+       passed on fc69a34; frame ne now leaves on time, and the case as a
+       whole fails 2 of 27 classes (README known issue 2)
    * - D8
      - During a loop reset, sending base counts only can exceed a share that was admitted at F_nom, cutting bytes at the segment end.
      - moderate

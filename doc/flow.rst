@@ -71,8 +71,8 @@ Targets
        ``build/flow/pnr/diag/``, a diagnostic run that writes its netlist when
        a clock fails and is never a sign-off
    * - ``bit``, ``placement``
-     - ecppack of the committed seed, and the placement picture of that seed
-       or, when its timing fails, of the diagnostic run
+     - ecppack of the committed seed, and the placement picture of that
+       seed, which nextpnr writes also when a clock fails
    * - ``ooc``
      - the ``ooc`` target of every ``tb/unit/*/Makefile``
    * - ``release``
@@ -155,7 +155,12 @@ both LVDS buses is therefore a budget in the documents, not a tool result.
 
 ``scripts/placement_png.py`` draws the placement from a routed JSON at four
 pixels per tile: logic blue, EBR orange, DSP red, I/O green and clock
-resources white.
+resources white. With ``--units`` (the form ``placement`` uses) each logic
+tile takes the colour of the unit with most cells in it.
+
+Only global lines 0 to 7 of the device can drive logic in nextpnr, and the
+six clocks take lines 0 to 5. The core hold and the loop reset take lines 6
+and 7 through their DCCAs, and every other reset is on general routing.
 
 Stages of make test
 -------------------

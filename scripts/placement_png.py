@@ -29,6 +29,23 @@ KINDS = {
 }
 # drawn last so that the rare blocks stay visible over logic in the same tile
 ORDER = ["logic", "io", "clock", "dsp", "ebr"]
+
+# UNITS
+# With --units a logic tile takes the colour of the unit with most cells in it.
+UNITS = [
+    (re.compile(r"g_group\[0\]\.u_map\."), (40, 90, 230)),
+    (re.compile(r"g_group\[1\]\.u_map\."), (60, 190, 230)),
+    (re.compile(r"g_group\[2\]\.u_map\."), (150, 80, 230)),
+    (re.compile(r"g_group\[3\]\.u_map\."), (30, 140, 140)),
+    (re.compile(r"g_group\[\d\]\.u_ts\."), (120, 200, 60)),
+    (re.compile(r"g_group\[\d\]\.u_loop\."), (240, 120, 170)),
+    (re.compile(r"u_store\."), (200, 200, 90)),
+    (re.compile(r"u_delineation\."), (150, 110, 60)),
+    (re.compile(r"u_lvds_rx\."), (255, 90, 40)),
+    (re.compile(r"u_framer\.|u_lvds_tx\."), (250, 220, 200)),
+    (re.compile(r"u_host\.|u_counters\."), (140, 140, 140)),
+]
+OTHER = (90, 90, 90)
 BEL = re.compile(r"X(\d+)/Y(\d+)/")
 
 
@@ -50,8 +67,16 @@ def load_cells(path):
     return tops[0].get("cells", {})
 
 
-def tiles(cells):
+def unit_of(name):
+    for index, (pattern, _) in enumerate(UNITS):
+        if pattern.match(name):
+            return index
+    return len(UNITS)
+
+
+def tiles(cells, units=False):
     used = {kind: set() for kind in ORDER}
+    votes = {}
     unplaced = 0
     for name, cell in cells.items():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
@@ -62,18 +87,26 @@ def tiles(cells):
         if match is None:
             fail(f"cell {name}: cannot parse BEL '{bel}'")
         kind = KINDS.get(cell.get("type"), "logic")
-        used[kind].add((int(match.group(1)), int(match.group(2))))
+        tile = (int(match.group(1)), int(match.group(2)))
+        used[kind].add(tile)
+        if units and kind == "logic":
+            count = votes.setdefault(tile, [0] * (len(UNITS) + 1))
+            count[unit_of(name)] += 1
     if unplaced:
         fail(f"{unplaced} cells have no BEL, the JSON is not placed")
-    return used
+    colour_of = {}
+    for tile, count in votes.items():
+        best = max(range(len(count)), key=lambda i: count[i])
+        colour_of[tile] = UNITS[best][1] if best < len(UNITS) else OTHER
+    return used, colour_of
 
 
-def render(used):
+def render(used, colour_of):
     width, height = COLUMNS * SCALE, ROWS * SCALE
     pixels = [[BACKGROUND] * width for _ in range(height)]
     for kind in ORDER:
-        colour = COLOURS[kind]
         for x, y in used[kind]:
+            colour = colour_of.get((x, y), COLOURS[kind]) if kind == "logic" else COLOURS[kind]
             for dy in range(SCALE - 1):
                 row = pixels[y * SCALE + dy]
                 for dx in range(SCALE - 1):
@@ -100,10 +133,11 @@ def main():
     parser = argparse.ArgumentParser(description="Placement picture from a routed nextpnr JSON.")
     parser.add_argument("json")
     parser.add_argument("png")
+    parser.add_argument("--units", action="store_true", help="colour logic tiles by the unit with most cells")
     args = parser.parse_args()
 
-    used = tiles(load_cells(args.json))
-    write_png(args.png, *render(used))
+    used, colour_of = tiles(load_cells(args.json), args.units)
+    write_png(args.png, *render(used, colour_of))
     counts = ", ".join(f"{kind} {len(used[kind])}" for kind in ORDER)
     print(f"placement_png: wrote {args.png}, tiles used: {counts}")
 

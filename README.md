@@ -71,15 +71,18 @@ What is built and passes:
   (`runs/tb-top-cases.md`). The full case carries 512 services at
   4.0000 Gb/s over 28,739 frames, 40,651 egress frames compared and
   17,129,463 stream checks, 23 of 23 passed, and the short case passes 24
-  of 24, both on the RTL of 41895e4. The review cases r2 (480 services
-  added in one frame at full load), r6 (misaligned timestamp), r8 (lane
-  order and swaps on both sides) and c4 (a stopped ingress clock) pass on
-  the same RTL. Every one of the 32 planted faults of the testbench is
-  caught on 6ef0d78 (`runs/tb-top-planted.md`).
-- The whole design fits the device: 68,944 of 83,640 LUT positions (82.4%),
-  72,291 TRELLIS_COMB (86.4%), 49,952 flip-flops, 207 of 208 DP16KD and 16
-  MULT18X18D at pack (`make synth pack` on 41895e4; the cuts that got it
-  there are in `runs/synth-fit.md`, with 48866f7 at 67,170 LUT positions).
+  of 24, on the RTL of fc69a34. The review cases r2 (480 services added in
+  one frame at full load), r6 (misaligned timestamp), r8 (lane order and
+  swaps on both sides) and c4 (a stopped ingress clock) pass on the same
+  RTL. Every one of the 32 planted faults of the testbench is caught on
+  b66b9f6 (`make -C tb/top planted`).
+- The whole design fits the device: 68,979 of 83,640 LUT positions (82.5%),
+  72,334 TRELLIS_COMB (86.5%), 50,004 flip-flops, 207 of 208 DP16KD and 16
+  MULT18X18D at pack (`make synth pack` on fc69a34; the cuts that got it
+  there are in `runs/synth-fit.md`).
+- The whole design places and routes with the committed LPF on two of four
+  seeds of `make seeds` on 03884ec, and ecppack writes a bitstream from the
+  routed configuration (`runs/pnr-routed.md`, timing below).
 - An I/O trial with the real gearing and PLL primitives on the frozen pins
   routes, meets every clock and packs (`make io-trial`, `runs/io-trial.md`).
 
@@ -99,34 +102,39 @@ Unit timing out of context (target x 1.33):
 
 What is not met:
 
-- No routed result of the whole design exists. The netlist of 41895e4 packs
-  and places, but the router does not finish: with router1 the four
-  sign-off seeds of 48866f7 still had 268,000 to 320,000 of 328,600 arcs to
-  route after about 5,500 s, and router2's overuse turned back up after
-  8,694 wires on 48866f7 and 22,478 on 41895e4 (`runs/pnr-first.md`). The placer's estimates are far from
-  the targets: core_clk 62.3 MHz against 100, loop_clk 67.5 against 80,
-  rx_sclk 99.7 and tx_sclk 116.7 against 150 (seed 1 of 41895e4). No clock
-  of the full die is known to close, hold included.
-- The top-level resets case fails 2 of 27 classes, from a fault of the
-  core reset and one of the tx reset (`runs/tb-top-cases.md`).
+- Timing of the whole die. The netlist of 03884ec routes on two of four
+  seeds of `make seeds` (`runs/pnr-routed.md`). core_clk reaches 83.0 and
+  73.7 MHz against 100 and rx_sclk 111.2 and 137.0 MHz against 150, on
+  seeds 3 and 2. loop_clk (88.6 and 75.5 against 80) and tx_sclk (153.9 and
+  137.9 against 150) meet on seed 3 only. ctrl_clk and ref_clk meet on both,
+  and nextpnr reports no hold violation. The netlist of fc69a34, which adds
+  a register stage to the receive side's register port and changes the reset
+  lines, has not been routed to the end (see that record).
+- The top-level resets case fails 2 of 27 classes (`runs/tb-top-cases.md`,
+  known issue 2).
 
 ## Known issues
 
-1. The whole design does not route (see Status). At 82% of the LUT
-   positions, 99.5% of the block RAMs and 60% of the flip-flops the router
-   meets more congestion than it resolves, and the placer's estimates miss
-   core_clk, loop_clk, rx_sclk and tx_sclk. The mappers take half of the
-   LUT positions (33,297 of 67,170 on 48866f7), against a plan of about
-   10,000 for all four, because each keeps a four-word ring per service
-   with its bypass, eight ring block RAMs and a 128-visit sweep pipeline.
-   A smaller mapper (fewer ring words, no statistics in distributed RAM) is
-   the next step, and a routed run with timing per clock, hold included,
-   has to follow it.
-2. The top-level resets case fails 2 of 27 classes. A core reset clears the
-   mapper while the framer still reads frame nb-1, so the services packed
-   late in that frame send idle bytes. After a tx reset the receiver misses
-   frames ne to ne+2 (4395 to 4397 in the case), and one container of that
-   time meets an acceptance the testbench cannot place.
+1. core_clk misses 100 MHz on the full die (83.0 MHz at best) in the issue
+   engine of the mapper's prefetch, whose 12 to 15 LUT levels meet the
+   spread of each mapper over the die. The mappers take half of the LUT
+   positions and 80 of the 207 block RAMs, so each is placed in two or three
+   patches. A pipeline stage between the sweep's commit and the issue engine,
+   or fewer RAMs per mapper, is the next step. rx_sclk missed in the
+   register port of the receive side, which fc69a34 registers, and loop_clk
+   and tx_sclk miss on one seed of two, from the loop tick's route to the
+   four loop engines and the pacer's frame tag logic across the right edge.
+   The die is at 82.5% of the LUT positions and 99.5% of the block RAMs,
+   and only two of four seeds finished routing.
+2. The top-level resets case fails 2 of 27 classes. After a tx reset the
+   far end sees zeros on the lanes for about 24 us, and the receiver model
+   needs markers in three frames in a row before it takes a frame, so it
+   misses frames ne to ne+2 (4395 to 4397), which the RTL sends on time.
+   Whether the far end must take frame ne is not stated by the
+   specification. One container meets the timestampers' drop while every
+   service is held (the frame tick stopped), which the register map documents
+   and the acceptance table of the specification does not have, so the
+   testbench cannot place it.
 3. The largest line framer wait at full load was 39 slots against the
    assumed 40. Services at standard rates that start together, for example
    after a restart of the line framer, realign about once a second and wait
@@ -177,8 +185,21 @@ What is not met:
 16. The top-level testbench has no case yet for a share moved between groups
     with a re-rate under traffic, for two core resets in a row, or for a
     delete and re-add through the pins.
-17. `.ci/run` took 35 minutes in a clean clone of 5b6c4e3, with all 16
-    stages passed (synthesis 9.5, planted faults 17), against an aim of 20.
+17. The read reset of the framer asserts through a loop of asynchronous
+    resets (`read_busy` is cleared by `read_rst`, which waits for
+    `read_busy`), which Yosys reports as a logic loop. It settles in one
+    state by construction, and no timing arc of nextpnr runs through it, but
+    it is not a plain reset tree.
 18. An event that reaches the loop engine after a newer pending one still
     replaces it even when it is old and then dropped, so the service loses
     both; old events dropped at their visit are not counted.
+19. nextpnr gives a global line that drives logic only lines 0 to 7, and the
+    six clocks take lines 0 to 5, so only two resets can be global. The
+    core hold and the loop reset are. Every other reset (up to 2,391 flops)
+    is on general routing.
+20. The static placer gives different placements for the same seed when
+    started at different times, so a run of `make seeds` may not reproduce
+    the routed seeds of `runs/pnr-routed.md`. Seeds 1 and 4 of 03884ec were
+    still routing with about 90,000 arcs left after 5,500 s.
+21. A register stage on the loop tick in each group would remove 4.8 ns of
+    the loop_clk path, but Yosys merges the four identical stages into one.

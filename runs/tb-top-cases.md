@@ -143,3 +143,42 @@ FAIL streams: egress frame 4395 was not received
 
 The tx-reset failures were there in the earlier runs as well, past the ten
 lines the testbench prints of a class.
+
+## With the frame in flight kept at a core reset
+
+The framer now holds its read side and the mappers' region reads until the
+frame in flight has left (b66b9f6), drops the cut frame at a tx reset, and
+the pacer takes its frame tag from the first frame start after a tx reset.
+6838059 moves the global reset lines and fc69a34 adds a register stage to
+the receive side's register port. Each case ran on the simulator built from
+a copy of the tree with these changes (`make -C tb/top build`, then
+`build/tb-top/obj/tb_top +verilator+rand+reset+2 --case <case>`):
+
+| Case | Frames compared | RTL of 6838059 | RTL of fc69a34 | Wall time |
+|---|---:|---|---|---:|
+| short | 5,851 | 24 of 24 | 24 of 24 | 87 s |
+| full | 40,651 | 23 of 23 | 23 of 23 | 616 s |
+| r2 | 13,151 | 22 of 22 | 22 of 22 | 209 s |
+| r6 | 4,067 | 22 of 22 | 22 of 22 | 57 s |
+| r8 | 2,788 | 23 of 23 | 23 of 23 | 44 s |
+| c4 | 3,088 | 25 of 25 | 25 of 25 | 43 s |
+| resets | 5,393 | 25 of 27 | 25 of 27 | 80 s |
+
+Frame nb-1 of the core reset is now sent whole. Frame ne of the tx reset
+(4395) leaves the pacer on time and equal to the model, which a temporary
+probe that fed the pacer's words straight to the comparison showed, but the
+receiver is still realigning then:
+
+```
+FAIL streams: egress frame 4395 was not received
+FAIL streams: egress frame 4396 was not received
+FAIL streams: egress frame 4397 was not received
+FAIL acceptance: service 5 TS 0x7A355760 read R_s 0x7A3556EF: RTL unknown, the acceptance table gives re-center
+```
+
+The lanes carry zeros for about 24 us during the tx reset, and the
+receiver model takes a frame only after markers in three frames in a row,
+so 4398 is the first frame it can take. The acceptance failure is a
+container dropped by the timestamper while the frame tick was stopped,
+which the acceptance table of the specification does not list. Both stay
+in the README's known issues.

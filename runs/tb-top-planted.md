@@ -113,3 +113,16 @@ planted kind: caught, FAIL releases: service 300 TS 0x01FDFDF8: re-centering rel
 The clean run of the resets case still fails in other classes
 (`runs/tb-top-cases.md`), which does not touch the five reset plants,
 because each of them has a class of its own that passes on the clean run.
+
+## Rerun with the frame in flight kept at a core reset
+
+`make -C tb/top planted` in the working tree with the changes of b66b9f6
+caught all 32 plants again. The five reset plants, whose classes the
+change touches, are among them:
+```
+planted reset-rx: caught, FAIL reset-rx: ingress frame lock held through an rx reset
+planted reset-ctrl: caught, FAIL reset-ctrl: after the ctrl reset scratch reads 0x00000000, setpoint 164, soft reset 0x0, status 0
+planted reset-loop: caught, FAIL reset-loop: egress frame 3000 during the loop reset: descriptor 0x0000, JC byte 0 0x55, first payload byte 0x7B
+planted reset-core: caught, FAIL reset-core: egress frame 3500 during the core reset: descriptor 0x8000, JC byte 0 0x55, first payload byte 0x00
+planted reset-tx: caught, FAIL reset-tx: tx reset: 0 of 6000 sampled lane words not zero
+```
