@@ -200,7 +200,7 @@ exists and has passed at the commit given in the README.
      - Top-level reset case for tx.
      - tx reset plant of the resets case caught on b66b9f6 and its class
        passed on fc69a34; frame ne now leaves on time, and the case as a
-       whole fails 2 of 27 classes (README known issue 2)
+       whole fails 1 of 27 classes (README known issue 2)
    * - D8
      - During a loop reset, sending base counts only can exceed a share that was admitted at F_nom, cutting bytes at the segment end.
      - moderate

@@ -14,9 +14,11 @@ using fgotn::State;
 
 namespace {
 
+constexpr int kHeldDrop = 5;   // the model's table has no row for it
+
 const char* action_name(int action) {
-  static const char* kNames[] = {"accept", "re-center", "idle drop", "stale drop", "overflow drop"};
-  return action >= 0 && action < 5 ? kNames[action] : "unknown";
+  static const char* kNames[] = {"accept", "re-center", "idle drop", "stale drop", "overflow drop", "held drop"};
+  return action >= 0 && action < 6 ? kNames[action] : "unknown";
 }
 
 fgotn::Config model_config(fgotn::Config config) {
@@ -45,6 +47,15 @@ void Tracker::suspend(const std::string& why) {
 void Tracker::core_cycle(uint32_t frame, bool tick, bool rx_locked, long double now_ps) {
   now_ps_ = now_ps;
   core_cycle_ = tick ? 0 : core_cycle_ + 1;
+
+  // Lock and cycle count registers of the timestamper
+  bool core_reset = (resets_ >> 1) & 1;
+  tick_count_ = core_reset ? 0 : tick ? 1 : std::min(tick_count_ + 1, 255);
+  CoreEdge& edge = core_edges_[core_edge_count_++ & 7];
+  edge.at = ((frame & 0xFFFFu) << 16) | uint32_t(core_cycle_ & 0xFF);
+  edge.locked = !core_reset && rx_locked;
+  edge.tick_count = tick_count_;
+
   // The core's frame copy means nothing in a core reset and until its first tick
   if ((resets_ >> 1) & 1) return;
   if (core_wait_tick_ && !tick) return;
@@ -116,6 +127,7 @@ void Tracker::loop_cycle(uint32_t frame, bool tick) {
 void Tracker::resets(int mask) {
   int rising = mask & ~resets_, falling = resets_ & ~mask;
   resets_ = mask;
+  if ((rising | falling) & 2) hold_end_unseen_ = true;
   if (!armed_ || suspended_) return;
   if (rising & 2) {
     // Every non-idle service goes to acquiring with epoch 0, the counters
@@ -250,31 +262,78 @@ void Tracker::acc(int group, int index, uint32_t ts, int action, int32_t fill, u
     pending.erase(pending.begin());
   }
 
+  // Held condition at the decision
+  // The decision register samples the lock and the cycle count as they
+  // stood four core edges before the trace is seen. Verilator may call the
+  // trace of an edge before or after the record of the same edge.
+  uint64_t newest = core_edge_count_ - 1;
+  uint64_t trace_edge = core_edges_[newest & 7].at == at ? newest : newest + 1;
+  bool placed = core_edge_count_ >= 8 &&
+                (trace_edge == newest || cycle_of(at) == 0 || cycle_of(at) == ((core_cycle_ + 1) & 0xFF));
+  if (!placed) {
+    checks_.fail("acceptance", strf("service %d TS 0x%08X: trace at core frame %lld cycle %d matches no core cycle "
+                                    "of the testbench", s, ts, (long long)frame, cycle));
+    return;
+  }
+  const CoreEdge& seen = core_edges_[(trace_edge - 4) & 7];
+  bool held = !seen.locked || seen.tick_count == 255;
+
+  // The core hold after a reset also clears the cycle count, and its end is
+  // not seen. It ended before the first trace after the reset, so the count
+  // is known from 255 edges after that trace. Until then a stopped tick
+  // allows either action.
+  if (hold_end_unseen_) {
+    hold_end_unseen_ = false;
+    count_known_from_ = trace_edge + 255;
+  }
+  bool unsure = seen.locked && seen.tick_count == 255 && trace_edge - 4 < count_known_from_;
+
   uint32_t read = ts + uint32_t(fgotn::kContainerBytes) - uint32_t(fill);
+  auto decide = [&](fgotn::Acceptance& a, bool hold, uint32_t& lost_bytes) {
+    return hold && a.state != State::Idle ? kHeldDrop : int(fgotn::accept(a, ts, read, lost_bytes));
+  };
   uint32_t lost = 0;
   fgotn::Acceptance trial = mi.a;
-  Action expected = fgotn::accept(trial, ts, read, lost);
-  if (int(expected) != action && !pending.empty() && pending.front().n0 - 2 <= frame) {
+  int expected = decide(trial, held, lost);
+  if (expected != action && unsure) {
     fgotn::Acceptance other = mi.a;
-    int profile = mi.profile;
-    apply(other, profile, pending.front());
     uint32_t other_lost = 0;
-    Action alternative = fgotn::accept(other, ts, read, other_lost);
-    if (int(alternative) == action) {
+    int alternative = decide(other, !held, other_lost);
+    if (alternative == action) {
       expected = alternative;
       trial = other;
       lost = other_lost;
-      mi.profile = profile;
-      pending.erase(pending.begin());
     }
   }
-  if (plant_.is("action") && !plant_.fired && expected == Action::Accept) {
-    plant_.fired = true;
-    expected = Action::DropStale;
+  if (expected != action && !pending.empty() && pending.front().n0 - 2 <= frame) {
+    for (bool hold : {held, !held}) {
+      if (hold != held && !unsure) continue;
+      fgotn::Acceptance other = mi.a;
+      int profile = mi.profile;
+      apply(other, profile, pending.front());
+      uint32_t other_lost = 0;
+      int alternative = decide(other, hold, other_lost);
+      if (alternative == action) {
+        expected = alternative;
+        trial = other;
+        lost = other_lost;
+        mi.profile = profile;
+        pending.erase(pending.begin());
+        break;
+      }
+    }
   }
-  if (checks_.ok("acceptance", int(expected) == action,
-                 strf("service %d TS 0x%08X read R_s 0x%08X: RTL %s, the acceptance table gives %s", s, ts, read,
-                      action_name(action), action_name(int(expected))))) {
+  if (plant_.is("action") && !plant_.fired && expected == int(Action::Accept)) {
+    plant_.fired = true;
+    expected = int(Action::DropStale);
+  }
+  std::string why;
+  if (action == kHeldDrop || expected == kHeldDrop)
+    why = strf(" (rx_locked %s, last core tick %d%s cycles old%s)", seen.locked ? "high" : "low", seen.tick_count,
+               seen.tick_count == 255 ? " or more" : "", unsure ? ", core hold end not known" : "");
+  if (checks_.ok("acceptance", expected == action,
+                 strf("service %d TS 0x%08X read R_s 0x%08X: RTL %s, the acceptance table gives %s%s", s, ts, read,
+                      action_name(action), action_name(expected), why.c_str()))) {
     mi.a = trial;
   } else if (action == int(Action::Accept) || action == int(Action::Recenter)) {
     mi.a.state = State::Active;
@@ -290,6 +349,7 @@ void Tracker::acc(int group, int index, uint32_t ts, int action, int32_t fill, u
     case Action::DropIdle: ++count.idle; break;
     case Action::DropStale: ++count.stale; break;
     case Action::DropOverflow: ++count.overflow; break;
+    case Action(kHeldDrop): ++held_drops_; break;
   }
   if (action != int(Action::Accept) && action != int(Action::Recenter)) return;
 
@@ -997,6 +1057,7 @@ void Tracker::check_header(int64_t n, const EgressFrame& f) {
 
 // END OF RUN
 void Tracker::finish() {
+  std::printf("note: %llu containers dropped while every service was held\n", (unsigned long long)held_drops_);
   if (suspended_) return;
   fill_sent();
   long double settled = now_ps_ - 40.0e6L;

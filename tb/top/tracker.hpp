@@ -205,6 +205,19 @@ class Tracker {
   int64_t lock_losses_ = 0;
   long double now_ps_ = 0;
 
+  // Timestamper lock and cycle count, per core edge
+  struct CoreEdge {
+    uint32_t at = 0;          // {frame, cycle} as the traces carry it
+    bool locked = false;
+    int tick_count = 0;
+  };
+  std::array<CoreEdge, 8> core_edges_{};
+  uint64_t core_edge_count_ = 0;
+  int tick_count_ = 0;                    // 1 after a tick, stops at 255
+  bool hold_end_unseen_ = true;           // no trace since the last core reset
+  uint64_t count_known_from_ = 0;         // first core edge whose cycle count is known
+  uint64_t held_drops_ = 0;
+
   // Arrival side
   size_t sent_cursor_ = 0;
   std::array<std::deque<Sent>, 512> sent_{};

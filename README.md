@@ -110,7 +110,7 @@ What is not met:
   and nextpnr reports no hold violation. The netlist of fc69a34, which adds
   a register stage to the receive side's register port and changes the reset
   lines, has not been routed to the end (see that record).
-- The top-level resets case fails 2 of 27 classes (`runs/tb-top-cases.md`,
+- The top-level resets case fails 1 of 27 classes (`runs/tb-top-cases.md`,
   known issue 2).
 
 ## Known issues
@@ -126,15 +126,15 @@ What is not met:
    four loop engines and the pacer's frame tag logic across the right edge.
    The die is at 82.5% of the LUT positions and 99.5% of the block RAMs,
    and only two of four seeds finished routing.
-2. The top-level resets case fails 2 of 27 classes. After a tx reset the
+2. The top-level resets case fails 1 of 27 classes. After a tx reset the
    far end sees zeros on the lanes for about 24 us, and the receiver model
    needs markers in three frames in a row before it takes a frame, so it
    misses frames ne to ne+2 (4395 to 4397), which the RTL sends on time.
    Whether the far end must take frame ne is not stated by the
-   specification. One container meets the timestampers' drop while every
-   service is held (the frame tick stopped), which the register map documents
-   and the acceptance table of the specification does not have, so the
-   testbench cannot place it.
+   specification. The held drop of the timestampers occurs once in the
+   cases (during the tx reset), so the acceptance check's handling of a
+   container near a change of rx_locked or of the tick, or inside the 255
+   cycles after a core hold, has not run, and register 0x021 is not checked.
 3. The largest line framer wait at full load was 39 slots against the
    assumed 40. Services at standard rates that start together, for example
    after a restart of the line framer, realign about once a second and wait

@@ -178,7 +178,27 @@ FAIL acceptance: service 5 TS 0x7A355760 read R_s 0x7A3556EF: RTL unknown, the a
 
 The lanes carry zeros for about 24 us during the tx reset, and the
 receiver model takes a frame only after markers in three frames in a row,
-so 4398 is the first frame it can take. The acceptance failure is a
-container dropped by the timestamper while the frame tick was stopped,
-which the acceptance table of the specification does not list. Both stay
-in the README's known issues.
+so 4398 is the first frame it can take. That stays in the README's known
+issues. The acceptance failure was a container dropped by the timestamper
+while the frame tick was stopped, which the acceptance table of the
+specification did not list. With the row added (4f6a3f6) and the
+testbench's acceptance check taught it, the resets case passes 26 of 27
+on the RTL of fc69a34:
+
+```
+PASS resets.acceptance: 1688 checked, 0 failed
+FAIL resets.streams: 42782 checked, 3 failed
+note: 1 containers dropped while every service was held
+26 passed, 1 failed
+```
+
+Short 24 of 24, c4 25 of 25, r8 23 of 23 and full 23 of 23 pass with the
+new check, and `make -C tb/top planted` still catches all 32 plants. Two
+temporary plants in the check (an RTL held drop presented where none
+applies, and the held condition forced true) each failed the acceptance
+class:
+
+```
+FAIL acceptance: service 333 TS 0x18926850 read R_s 0x189267E9: RTL held drop, the acceptance table gives accept (rx_locked high, last core tick 2 cycles old)
+FAIL acceptance: service 333 TS 0x18926850 read R_s 0x189267E9: RTL accept, the acceptance table gives held drop (rx_locked high, last core tick 2 cycles old)
+```
