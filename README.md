@@ -80,9 +80,10 @@ What is built and passes:
   72,334 TRELLIS_COMB (86.5%), 50,004 flip-flops, 207 of 208 DP16KD and 16
   MULT18X18D at pack (`make synth pack` on fc69a34; the cuts that got it
   there are in `runs/synth-fit.md`).
-- The whole design places and routes with the committed LPF on two of four
-  seeds of `make seeds` on 03884ec, and ecppack writes a bitstream from the
-  routed configuration (`runs/pnr-routed.md`, timing below).
+- The whole design places and routes with the committed LPF (all four
+  seeds of `make seeds` on 03884ec, seeds 2 and 3 on fc69a34), and ecppack
+  writes a bitstream from the routed configuration (`runs/pnr-routed.md`,
+  `runs/pnr-fc69a34.md`, timing below).
 - An I/O trial with the real gearing and PLL primitives on the frozen pins
   routes, meets every clock and packs (`make io-trial`, `runs/io-trial.md`).
 
@@ -102,30 +103,33 @@ Unit timing out of context (target x 1.33):
 
 What is not met:
 
-- Timing of the whole die. The netlist of 03884ec routes on two of four
-  seeds of `make seeds` (`runs/pnr-routed.md`). core_clk reaches 83.0 and
-  73.7 MHz against 100 and rx_sclk 111.2 and 137.0 MHz against 150, on
-  seeds 3 and 2. loop_clk (88.6 and 75.5 against 80) and tx_sclk (153.9 and
-  137.9 against 150) meet on seed 3 only. ctrl_clk and ref_clk meet on both,
-  and nextpnr reports no hold violation. The netlist of fc69a34, which adds
-  a register stage to the receive side's register port and changes the reset
-  lines, has not been routed to the end (see that record).
+- Timing of the whole die. On the RTL of this commit (fc69a34's netlist)
+  two of four seeds of `make seeds` route, and core_clk reaches 79.8 and
+  80.9 MHz against 100, loop_clk 79.6 and 75.8 against 80, rx_sclk 133.8
+  and 139.4 against 150 and tx_sclk 107.6 and 122.6 against 150, on seeds 2
+  and 3 (`runs/pnr-fc69a34.md`). ctrl_clk and ref_clk meet, and nextpnr
+  reports no hold violation. On the earlier netlist of 03884ec all four
+  seeds route, loop_clk meets on three and tx_sclk on two, and core_clk
+  (83.0 MHz at best) and rx_sclk (137.0 MHz at best) miss on all four
+  (`runs/pnr-routed.md`).
 - The top-level resets case fails 1 of 27 classes (`runs/tb-top-cases.md`,
   known issue 2).
 
 ## Known issues
 
-1. core_clk misses 100 MHz on the full die (83.0 MHz at best) in the issue
-   engine of the mapper's prefetch, whose 12 to 15 LUT levels meet the
-   spread of each mapper over the die. The mappers take half of the LUT
-   positions and 80 of the 207 block RAMs, so each is placed in two or three
-   patches. A pipeline stage between the sweep's commit and the issue engine,
-   or fewer RAMs per mapper, is the next step. rx_sclk missed in the
-   register port of the receive side, which fc69a34 registers, and loop_clk
-   and tx_sclk miss on one seed of two, from the loop tick's route to the
-   four loop engines and the pacer's frame tag logic across the right edge.
-   The die is at 82.5% of the LUT positions and 99.5% of the block RAMs,
-   and only two of four seeds finished routing.
+1. No clock of the data path closes on the full die. core_clk (80.9 MHz at
+   best on fc69a34) misses in the issue engine of the mapper's prefetch,
+   whose 12 to 15 LUT levels meet the spread of each mapper over the die, or
+   in the core register read across the mappers. The mappers take half of
+   the LUT positions and 80 of the 207 block RAMs, so each is placed in two
+   or three patches. A pipeline stage between the sweep's commit and the
+   issue engine, fewer RAMs per mapper and a registered read multiplexer are
+   the next steps. loop_clk misses by the route of the loop tick to the four
+   loop engines (0.06 ns on one seed), rx_sclk by the bridge address through
+   the receive side's read multiplexer, and tx_sclk by the tx reset, which
+   is not on a global line, across the die. The die is at 82.5% of the LUT
+   positions and 99.5% of the block RAMs, and two of four seeds of
+   fc69a34 did not finish routing in 5,500 s.
 2. The top-level resets case fails 1 of 27 classes. After a tx reset the
    far end sees zeros on the lanes for about 24 us, and the receiver model
    needs markers in three frames in a row before it takes a frame, so it
@@ -197,9 +201,10 @@ What is not met:
     six clocks take lines 0 to 5, so only two resets can be global. The
     core hold and the loop reset are. Every other reset (up to 2,391 flops)
     is on general routing.
-20. The static placer gives different placements for the same seed when
-    started at different times, so a run of `make seeds` may not reproduce
-    the routed seeds of `runs/pnr-routed.md`. Seeds 1 and 4 of 03884ec were
-    still routing with about 90,000 arcs left after 5,500 s.
+20. The router's time varies with the seed by a factor of three or more
+    (3,416 to 10,803 s on 03884ec), and seeds 1 and 4 of fc69a34 still had
+    about 200,000 arcs left when stopped after 5,600 to 5,800 s. Two runs
+    of one seed once placed differently, so a rerun of `make seeds` may not
+    reproduce the routed seeds of the records.
 21. A register stage on the loop tick in each group would remove 4.8 ns of
     the loop_clk path, but Yosys merges the four identical stages into one.
