@@ -23,6 +23,8 @@ route, and four clocks miss on both.
 
 Seeds 1 and 4 spent up to several minutes on one batch of 1,000 arcs for over
 an hour, as the seeds of 41895e4 did, and were stopped to close this record.
+`ecppack --compress` turns the configuration of seed 3 into a bitstream
+(1.9 MB, not kept).
 
 ## Utilization
 
