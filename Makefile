@@ -9,8 +9,11 @@ LPF    := constraints/converter.lpf
 
 # SEEDS
 # SEED is the committed seed of the product. The sweep runs three more beside it.
-SEED  := 1
-SEEDS := $(SEED) 2 3 4
+# Seed 3 routed on both netlists that were swept (03884ec and fc69a34), in
+# 3,416 and 5,473 s of router1, while seed 1 took 10,803 s on the first and
+# did not finish on the second.
+SEED  := 3
+SEEDS := $(SEED) 1 2 4
 
 # The static placer finished sooner and used less wire than the default on
 # designs of this size, so it is the placer of every full run.
