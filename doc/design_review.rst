@@ -71,7 +71,8 @@ exists and has passed at the commit given in the README.
        multiframe boundary, with a sum of at most 132 words.
      - Top-level case: a share moves between groups and a service is
        re-rated under traffic, every other stream equal to the model.
-     - open, top-level case not built
+     - passed (top-level move, 28 of 28 classes on 294c2c3 and on a0cdf57,
+       ``runs/tb-top-cases.md``)
    * - R5
      - In holdover R_s advances while the write position is frozen. After
        2^31 bytes (344 s at 50 Mb/s) the modular fill changes sign, old
