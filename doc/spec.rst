@@ -169,7 +169,10 @@ frame) and the marker starts with four ones, the 16-bit pattern
 ``0x00, 0xF0|k`` matches at exactly one bit offset. An inverted lane shows
 ``0xFF, 0x0F & ~k``, which is how polarity is found. A lane is aligned after
 its marker is seen at the same offset in three frames in a row, 1200 bit times
-apart, and is lost after three frames in a row without it.
+apart, and is lost after three frames in a row without it. After an rx reset
+the byte ahead of the first marker was sent during the reset, so the bits held
+from the reset count as the idle byte of either polarity, and a marker that
+arrives with the first data after the release is taken in that frame.
 
 Wait word
 ~~~~~~~~~

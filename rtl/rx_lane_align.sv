@@ -33,14 +33,32 @@ module rx_lane_align #(
   // j = 0 ends on the newest bit. Matches are registered together with the
   // stream, and everything after works on that registered copy.
   logic [14:0] history;
+  logic [14:0] history_ones;         // reset bits read as ones
+  logic        gear_cleared;         // gearbox word is still its reset value
   logic [18:0] stream;
+  logic [18:0] stream_ones;
   logic [18:0] stream_held;
 
-  assign stream = {history, bits};
+  assign stream      = {history, bits};
+  assign stream_ones = {history_ones, bits};
 
+  // The idle byte ahead of the first marker after a reset was sent while
+  // the lane was in reset, so the history stands in for it. Zeros serve a
+  // straight pair and ones an inverted pair, so the inverted match reads a
+  // copy that resets to ones. The copy skips the first word after the
+  // reset, which is the zero word of the gearbox's output register, because
+  // those zeros and the first one of a marker match inverted on a straight
+  // pair.
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) history <= '0;
-    else     history <= stream[14:0];
+    if (rst) begin
+      history      <= '0;
+      history_ones <= '1;
+      gear_cleared <= 1'b1;
+    end else begin
+      history      <= stream[14:0];
+      gear_cleared <= 1'b0;
+      if (!gear_cleared) history_ones <= stream_ones[14:0];
+    end
   end
 
   // MARKER MATCH
@@ -50,20 +68,22 @@ module rx_lane_align #(
 
   for (genvar j = 0; j < 4; j++) begin : g_window
     logic [15:0] window;
+    logic [15:0] window_ones;
     logic        normal;
     logic        invert;
     logic [2:0]  k;
 
-    assign window = stream[j +: 16];
+    assign window      = stream[j +: 16];
+    assign window_ones = stream_ones[j +: 16];
 
     if (FRAME_LANE) begin : g_frame
       assign normal = (window == 16'h00FF);
-      assign invert = (window == 16'hFF00);
+      assign invert = (window_ones == 16'hFF00);
       assign k      = 3'd0;
     end else begin : g_data
       assign normal = (window[15:8] == 8'h00) && (window[7:3] == 5'b11110);
-      assign invert = (window[15:8] == 8'hFF) && (window[7:3] == 5'b00001);
-      assign k      = invert ? ~window[2:0] : window[2:0];
+      assign invert = (window_ones[15:8] == 8'hFF) && (window_ones[7:3] == 5'b00001);
+      assign k      = invert ? ~window_ones[2:0] : window[2:0];
     end
 
     always_ff @(posedge clk or posedge rst) begin

@@ -77,8 +77,9 @@ What is built and passes:
   The full case (512 services, 4.0000 Gb/s) last passed on the RTL of the
   reset leaves and of the tagless store, each run apart, and was not rerun
   on 294c2c3.
-- First-cycle accesses after a lone reset of loop, tx, ctrl and core pass
-  (`make -C tb/first_cycle`, `runs/tb-first-cycle.md`).
+- First-cycle accesses after a lone reset of rx, core, loop, tx and ctrl
+  pass, and after an rx reset every ingress pair takes the marker of the
+  first frame (`make -C tb/first_cycle`, `runs/tb-first-cycle.md`).
 - Four-state run under Icarus after reset (`runs/fourstate.md`, in CI).
 - Planted faults: the CI table (`tests/mutants/table.csv`) fails on any
   surviving fault not argued equivalent; the testbench plants of
@@ -95,7 +96,7 @@ Unit timing out of context (target x 1.33):
 | store pool, 64 block RAMs, five read cycles | core, 133 MHz | 151.2 to 154.5 MHz | `runs/ooc-ingress.md` |
 | timestamper | core, 133 MHz | 137.6 and 138.0, 132.94 on seed 3 (missed) | `runs/ooc-ingress.md` |
 | mapper, registered issue path | loop 107, core 133 MHz | 117.5 to 118.2, 135.0 to 136.2 MHz | `runs/ooc-justification_mapper.md` |
-| rx_frame_align | rx, 200 MHz | 200.5 to 209.1 MHz | `runs/ooc-lvds.md` |
+| rx_frame_align | rx, 200 MHz | 205.9 to 214.5 MHz | `runs/tb-first-cycle.md` |
 | egress framer, lvds_tx | tx_sclk, 200 MHz | 201.5, 227.8, 197.6 (missed on seed 3) | `runs/ooc-lvds.md` |
 | host interface | ctrl, 67 MHz | 83 to 86 MHz | `runs/ooc-host.md` |
 
@@ -114,8 +115,8 @@ What is not met:
   fc69a34: core_clk 80.9 MHz against 100, loop_clk 79.6 against 80,
   rx_sclk 139.4 against 150 and tx_sclk 122.6 against 150, ctrl_clk and
   ref_clk met, no hold violation (`runs/pnr-fc69a34.md`).
-- The top-level cases held (23/29), heldhold (20/30) and split (17/24) fail,
-  and the first-cycle rx run fails (known issues 2, 3 and 4).
+- The top-level cases held (23/29), heldhold (20/30) and split (17/24) fail
+  (known issues 2 and 3).
 
 ## Known issues
 
@@ -140,14 +141,17 @@ What is not met:
    host's (60 of 60), but the testbench model does not take the command
    processor's cancel of a command left on one side past the resend
    deadline, so its streams diverge from the RTL's.
-4. After a lone rx reset the two inverted ingress pairs find the marker of
-   the first frame one or two frames late, because the aligner's history
-   resets to the idle byte of a straight pair (`runs/tb-first-cycle.md`). It
-   is a listed miss of CI.
-5. With random start values other than those of seed 1, the `mapper_pack`
-   assertion "push of 17 bytes" trips about 1.3 us after the power-up
-   clear in the first-cycle bench. All-zero start values do not trip it, and
-   its cause is open.
+4. After an rx reset the lane aligner takes the first gearbox word as the
+   zero word of the IDDRX2F output register and skips it for the inverted
+   match. This holds for the simulation model, which gives one such word. If
+   the primitive gave more zero words after its reset, a straight pair whose
+   marker came with the first data would match inverted and align one frame
+   late (`runs/tb-first-cycle.md`). It has not been checked on hardware.
+5. In the first-cycle bench the `mapper_pack` assertion trips 1.0 to 1.3 us
+   after the power-up clear with the random start values of the default
+   seed ("push of 17 bytes") and of seed 4 ("push of 16 bytes"), and the run
+   stops. Seeds 1, 2, 3, 5, 6, 7 and 8 and all-zero start values do not trip
+   it (`runs/tb-first-cycle.md`). Its cause is open.
 6. With the floorplan, two of four seeds on 88382bd and three of four on
    294c2c3 hung in strict legalisation (`runs/pnr-floorplan.md`,
    `runs/pnr-reset-leaves.md`). The regions leave too little room at 85% of

@@ -124,3 +124,131 @@ gated by the host hold (04f70bb):
 | ctrl | pass |
 
 The rx line stays a listed miss of CI (`syn/stages_misses.txt`).
+
+## Inverted pairs after an rx reset
+
+We ran everything below on the working tree of base (0eebcec) plus this
+change. The base figures come from the same commands on a clean checkout of
+base.
+
+The marker search of `rx_lane_align` compares a 16-bit window that starts
+with the idle byte ahead of the marker. After an rx reset that byte was sent
+during the reset, so the aligner's history must stand in for it. The history
+reset to zeros, which is the idle byte of a straight pair only. The gearbox
+adds one more zero word, because the IDDRX2F output register is reset with
+the lane, so the first word the aligner takes after the release is zeros and
+the first marker bits arrive in the word after it.
+
+The fix keeps a second copy of the history for the inverted match
+(`history_ones`). It resets to ones and does not take the first word after
+the release. The normal match still reads the zero history, and after four
+words the two copies hold the same bits. The RTL still learns the polarity
+from the markers alone, as `doc/pins.rst` requires, and `lvds_rx.sv` is
+unchanged. `doc/spec.rst` now states that the bits held from the reset count
+as the idle byte of either polarity.
+
+The skip of the first word is needed. In a scratch copy where `history_ones`
+also took that word, every straight data pair went late, because the four
+gearbox zeros and the first one of its marker form the inverted pattern
+behind the ones of the reset:
+
+```
+FAIL rx: outcome, lanes: every pair aligned at the marker of the third frame (pairs late 011111111)
+```
+
+The scratch copy was run with
+`make -C tb/first_cycle RTL_ROOT=<copy> BUILD=<copy>/build rx`.
+
+### Commands
+
+```
+make -C tb/first_cycle
+make -C tb/first_cycle planted
+JOBS=3 make -C tb/unit/lvds
+make lint
+make -C tb/top build JOBS=3
+build/tb-top/obj/tb_top +verilator+rand+reset+2 --case short      # also resets and r8
+make -C tb/top fourstate
+JOBS=3 python3 scripts/mutants.py run M015 --workers 1
+taskset -c 0-2 env SEEDS="1 2 3" UNITS=rx tb/unit/lvds/ooc/run_ooc.sh
+python3 scripts/stages.py list
+build/first_cycle/obj/tb_first_cycle +verilator+rand+reset+2 +verilator+seed+<n> +domain=<domain>
+```
+
+`tb/unit/lvds/Makefile` has no `ooc` target, so `make ooc` would report that
+folder as failed. We ran its script directly with three seeds, pinned to
+three cores.
+
+### Results
+
+| Check | base | base plus this change |
+|---|---|---|
+| first-cycle rx | fail, pairs 2 and 5 aligned in frames 4.018 and 3.019 | pass, every pair aligned in frame 2.019 |
+| rx_locked in core after the rx release | frame 7.048 | frame 5.053 |
+| first-cycle core, loop, tx, ctrl | pass | pass |
+| first-cycle planted | rx, core, tx, ctrl caught, loop missed | rx, core, tx, ctrl caught, loop missed |
+| `tb/unit/lvds` | not run | 126 passed, 0 failed |
+| `make lint` | not run | passes |
+| top-level short, resets, r8 | not run | 27/27, 29/29, 26/26 |
+| four-state run | not run | passed, 833077 samples, 0 with X or Z |
+| mutant M015 (`found` tied low) | not run | caught by unit/lvds |
+| rx_clk out of context, seeds 1 / 2 / 3 (MHz) | 209.07 / 200.48 / 201.69 | 207.73 / 205.93 / 214.45 |
+| rx core_clk out of context, seeds 1 / 2 / 3 (MHz) | not read | 311.43 / 296.12 / 313.87 |
+| rx_frame_align LUT4 / TRELLIS_FF / TRELLIS_DPR16X4 | 2757 / 2756 / 72 | 2751 / 2892 / 72 |
+
+```
+base:   FAIL rx: outcome, lanes: every pair aligned at the marker of the third frame (pairs late 000100100)
+change: PASS rx: outcome, lanes: every pair aligned at the marker of the third frame (pairs late 000000000)
+change: rx.seed1: Info: Max frequency for clock   'rx_clk': 207.73 MHz (PASS at 200.00 MHz)
+change: rx.seed2: Info: Max frequency for clock   'rx_clk': 205.93 MHz (PASS at 200.00 MHz)
+change: rx.seed3: Info: Max frequency for clock   'rx_clk': 214.45 MHz (PASS at 200.00 MHz)
+```
+
+The base timing matches the figures of `runs/ooc-lvds.md` on every seed. The
+flip-flop count rises by 136, which is the 15 bits of the copy in each of the
+nine lanes plus one, so the nine first-word flags appear to have been merged.
+The worst rx path is still the deskew ring read (`write_ptr` through the read
+pointer to the ring output, 1.96 ns logic and 2.85 ns routing on seed 1), not
+the marker match. The lanes of the first-cycle rx run also lock two frames
+sooner, because the inverted pairs no longer hold the frame lock back.
+
+With the run passing, first-cycle is off `syn/stages_misses.txt`, and
+`python3 scripts/stages.py list` still reads the stage lists. The `list`
+command does not read the misses file, so that file was read once through
+the script's own `load_misses`, which returned no entries.
+
+### Random start values
+
+`mapper_pack` files were not changed. We ran the rx domain with each start
+value below on base and on the change, and every domain on the change with
+seeds 2, 3 and 5. The assertion fires during the 12 frames of traffic after
+power-up, before any domain is reset, so the domain does not matter (the
+default start values on core and seed 4 on ctrl trip at the same time and
+place as on rx). Each
+trip stops the run without a verdict line, which the Makefile counts as a
+failure.
+
+| Start values | Result on base and on the change |
+|---|---|
+| no `+verilator+seed` (default, the same on repeated runs) | "push of 17 bytes" in `g_group[1]` at 177.477 us, run stops |
+| seed 4 | "push of 16 bytes" in `g_group[2]` at 177.237 us, run stops |
+| seeds 1, 2, 3, 5, 6, 7, 8 | no trip |
+| `+verilator+rand+reset+0` | no trip (change only) |
+
+Seed 6 no longer trips on base, where the earlier record saw 18 bytes. The
+bench keeps seed 1.
+
+### Not checked
+
+- The planted loop run is not caught on base either. The bench forces
+  `dut.loop_rst`, but loop engine 0 takes its reset from its group's own
+  leaf (`g_group[0].u_loop_rst`), so the access is acknowledged after 2
+  cycles and only the arrival check fails. The bench was left as it is.
+- The IDDRX2F model gives exactly one zero word after its reset. If the
+  primitive gave more, the straight pairs would match inverted once after a
+  reset, as in the scratch copy above. This has not been checked on
+  hardware.
+- The full `make test`, synthesis and place and route of the whole die and
+  the other top-level cases were not run. The comment above the history in
+  `rx_lane_align.sv` was reworded after the timing, top-level and four-state
+  runs. The first-cycle, unit and lint runs were repeated on the final file.
