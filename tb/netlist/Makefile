@@ -55,7 +55,7 @@ build: $(RTL_SIM) $(NET_SIM)
 # flattened hierarchical names tripled the size of the C++ model and its
 # compile time. The nets that tb_top.sv reads keep their names.
 KEEP_NETS := u_host.io_oe ctrl_rst tx_rst loop_rst core_rst rx_rst rx_locked pll_a_lock pll_b_lock \
-  core_clk loop_clk core_frame core_tick loop_frame
+  core_clk loop_clk core_frame core_tick loop_frame_copy
 
 # A netlist whose stamp does not match the RTL in the tree is refused.
 netlist: $(NETLIST)

@@ -14,6 +14,7 @@ module tb_top (
   input  logic       host_io_oe,
   output logic [3:0] host_io_in,
   input  logic       host_reset_n,
+  input  logic [7:0] monitor_mode,   // not used, the smoke case forces no monitor count
   output logic       host_irq_n,
   output logic       target_io_oe,
   output logic [4:0] domain_rst,     // {ctrl, tx, loop, core, rx}
@@ -72,15 +73,20 @@ module tb_top (
   always @(posedge tx_clk or negedge tx_clk) tb_egress(int'(tx_data), int'(tx_frame));
 
   // FRAME COUNTERS
-  // loop_tick was removed by synthesis. It is high in the first cycle that
-  // shows a new loop_frame, so it is rebuilt from the change of the number.
+  // loop_tick and loop_frame have no load in the netlist and were removed.
+  // Group 0's copy of the frame number changes in the same cycle as
+  // loop_frame, and loop_tick is high in the first cycle that shows a new
+  // number, so both are rebuilt from that copy.
+  logic [15:0] loop_frame;
   logic [15:0] loop_frame_last = 16'd0;
+
+  assign loop_frame = dut.loop_frame_copy[15:0];
 
   always @(posedge dut.core_clk) tb_core_cycle(int'(dut.core_frame), int'(dut.core_tick), int'(dut.rx_locked));
 
   always @(posedge dut.loop_clk) begin
-    tb_loop_cycle(int'(dut.loop_frame), int'(dut.loop_frame != loop_frame_last && !dut.loop_rst));
-    loop_frame_last <= dut.loop_frame;
+    tb_loop_cycle(int'(loop_frame), int'(loop_frame != loop_frame_last && !dut.loop_rst));
+    loop_frame_last <= loop_frame;
   end
 
 endmodule

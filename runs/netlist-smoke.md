@@ -165,3 +165,28 @@ from other RTL than the tree holds, run make synth`) and a missing JSON
   not a CI stage.
 - The DP16KD model covers the modes of today's netlist only. A new mode
   stops the run with `$fatal` rather than simulating it.
+
+## Run on 54e84d6
+
+The netlist of 54e84d6 (`make synth`, then `make -C tb/netlist -j2`,
+16 min 37 s of wall time on two cores). Two changes to the netlist
+wrapper were needed first. Synthesis now removes `loop_frame`, which has
+no load since the units take the group copies, so the wrapper keeps
+`loop_frame_copy` and rebuilds the loop tick from group 0's copy, which
+changes in the same cycle. The wrapper also takes the `monitor_mode` input
+that `tb/top/tb_top.sv` gained for the clock monitor case, and leaves it
+unused.
+
+```
+RTL run of smoke: exit status 0
+16 passed, 0 failed
+netlist run of smoke: exit status 1, classes taken: resets registers admission receiver lanes header host time
+egress: 1920000 tx_clk edges equal from 100.0 to 1700.0 frames (1600 frames)
+egress: the two runs agree on every edge from 6.2 frames on
+qspi: 39200 sck edges equal, 33946 of them driven by the target
+compare_pins: passed
+netlist smoke smoke: passed
+```
+
+As before, `descriptors`, `commands` and `arrivals` fail on the netlist for
+want of the traces and are not taken.
