@@ -194,7 +194,10 @@ Wait word
 A slot lasts 16 words, 2/150*16 us = 213.3 ns. The wait of a container is the
 time from the moment it was complete and ready in the line framer to the
 start of its slot. When the CRC-8 fails, every container of that frame takes
-the wait ``WAIT_DEFAULT`` = 8 and the frame is counted.
+the wait ``WAIT_DEFAULT`` = 8 and the frame is counted. A wait word that the
+converter does not receive is treated in the same way but not counted. This
+happens to the frame in which the core hold (the core reset and the store
+clear after it) ends, or frame lock returns, after word 1 of that frame.
 
 Container
 ~~~~~~~~~
@@ -497,9 +500,9 @@ Release
 
 The mapper visits index i of its group in every core frame, no earlier than
 core cycle i after the frame tick. A container of index i that is posted to
-the mapper in core frame ``m_arr`` at core cycle ``c`` (0 to 199 from the
-frame tick) with wait ``w`` is released at the first visit at or after
-``c + DLY[min(w, DMAX)]``, in core frame
+the mapper in core frame ``m_arr`` at core cycle ``c`` with wait ``w`` is
+released at the first visit at or after ``c + DLY[min(w, DMAX)]``, in core
+frame
 
 ``m_rel = m_arr + max(0, ceil((c + DLY[min(w, DMAX)] - i) / 200))``
 
@@ -509,13 +512,24 @@ another is pending forces the pending one to be released at the next visit,
 and a holdover cancels a pending release of a normal container (its W_s is
 still set).
 
+The cycle c is the timestamper's count of core cycles since the last frame
+tick, 0 in the cycle of the tick. It runs 0 to 199 while the tick is regular.
+When the tick comes late or stops (tx reset), c counts on past 199, m_arr
+stays the frame of the last tick, and the formula is applied with that c as
+it is. The count stops at 255, where the acceptance table drops every
+container as held, so an accepted container has c of 254 or less. The count
+has no reset and keeps its value through a core reset and the store clear
+that follows. A core hold that ends while the tick is stopped therefore finds
+the count at 255, and its containers are held drops until the next tick.
+
 Between the read of R_s at arrival and the release, R_s is updated at most
 five times, because the release visit handles the release before its own
 update.
 
-When the wait word of the container's frame failed its CRC, the wait is not
-known. A normal container is then released at once (``DLY = 0``) without a
-phase sample, which can never underflow, and only W_s moves. A re-centering
+When the wait word of the container's frame failed its CRC or was not
+received (see Wait word), the wait is not known. A normal container is then
+released at once (``DLY = 0``) without a phase sample, which can never
+underflow, and only W_s moves. A re-centering
 container of such a frame takes the wait ``WAIT_DEFAULT``, because it must
 still set R_s.
 
@@ -1179,9 +1193,16 @@ its acknowledge and is not up again by position 500 of the multiframe that
 took the command, the processor reports the reset status and cancels the
 command on both sides with a command that restores the configuration in
 force. A side in reset receives the cancel once it is up, and no other
-command is sent before it has. Service configuration (F_nom, B, profile, state and
-pending commands) is kept through a reset of any single domain, so the core
-and loop tables always agree.
+command is sent before it has. The cancel is a delete for an add, a re-rate
+to the F_nom and profile in force for a delete or a re-rate, and the share in
+force for a share. It carries the n0 of the cancelled command while that
+command is still pending, and then takes its place on a side that holds it,
+so the command never takes effect. Once n0 has passed, the cancel carries the
+first frame of the current multiframe and takes effect at once.
+
+Service configuration (F_nom, B, profile, state and pending commands) is kept
+through a reset of any single domain, so the core and loop tables always
+agree.
 
 Admission
 ~~~~~~~~~
@@ -1269,17 +1290,23 @@ it from two events, the frame ``nb`` of its begin and ``ne`` of its end.
        carry the frame-not-valid flag, and releases of core frames nb-1 to
        ne+80 are dropped.
    * - tx
-     - Frames nb to ne-1 are not sent. Every non-idle service enters holdover
-       at loop frame ne-1, the first after the tick resumes. The far end keeps
-       its lane alignment through the zeros on the lanes and takes frame ne as
+     - Frames nb to ne-1 are not sent. The frame tick stops, so 255 core
+       cycles after the last tick the timestamper puts every active service
+       into holdover, as for a loss of frame lock, and posts a holdover entry
+       for each. The mapper passes the entries on at its first visits after
+       the tick resumes, and the loop engine takes them at loop frame ne+1.
+       These entries are recorded events (see Verification method), and no
+       other holdover follows from the reset itself. The far end keeps its
+       lane alignment through the zeros on the lanes and takes frame ne as
        soon as its lane markers and header CRC check, so no frame after ne-1
        is lost.
    * - rx
      - rx_locked is low from core frame nb-1, and every non-idle service
        enters holdover at loop frame nb.
 
-The holdover of an rx or tx reset is newer than every release before it and
-older than every release after it.
+The holdover of an rx reset is newer than every release before it and older
+than every release after it. The holdover entries of a tx reset are ordered
+with the releases as they leave the mapper, like every other event.
 
 Clock monitors and counters
 ---------------------------
@@ -1292,6 +1319,10 @@ containers, lost containers, stale or duplicate drops, overflow drops,
 re-centers, replaced bytes and holdovers. Per-port counters: HEC errors, type
 errors, alignment errors, unknown CIDs, wait-word CRC errors. Store
 counters: corrected and uncorrectable words.
+
+A core reset keeps the per-service counters, except for the few events still
+queued in the counter unit at the reset. It clears the per-port counters and
+each group's counts of idle and held drops.
 
 A host read of a per-service counter is complete 6 core cycles after its
 select write reaches the counter unit. The read takes the next pipeline slot

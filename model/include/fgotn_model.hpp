@@ -240,6 +240,7 @@ class Converter {
   uint32_t freq(int service) const;         // F after loop visit frame()-3
   int32_t integral(int service) const;
   uint32_t base(int service) const;
+  uint32_t nominal(int service) const;      // F_nom in force
   uint8_t epoch(int service) const;         // count of re-centers, adds and deletes modulo 16
   uint32_t invalid_low(int service) const;  // W_s - L_s after the last step, 511 for the floor
   uint32_t invalid_high(int service) const; // W_s - H_s, saturated at 511

@@ -142,10 +142,19 @@ void Converter::Impl::post(const Event& e) {
     case EventKind::Add:
     case EventKind::Delete:
     case EventKind::Rerate:
-    case EventKind::Share:
+    case EventKind::Share: {
       if (frame <= current) throw std::invalid_argument("command posted after its frame was stepped");
-      commands[frame].push_back(e);
+      // A service or a group has one pending command, so a second one for
+      // the same frame replaces the first, as a cancel does.
+      std::vector<Event>& list = commands[frame];
+      bool share = e.kind == EventKind::Share;
+      auto same = std::find_if(list.begin(), list.end(), [&](const Event& c) {
+        return (c.kind == EventKind::Share) == share && c.service == e.service;
+      });
+      if (same != list.end()) *same = e;
+      else list.push_back(e);
       break;
+    }
     case EventKind::Sample:
     case EventKind::Recenter: {
       int64_t m = expand(e.release);
@@ -177,9 +186,10 @@ void Converter::Impl::post(const Event& e) {
   }
 }
 
-// An rx reset puts every service into holdover at loop frame n_b, a tx reset
-// at loop frame n_e - 1, the first after the frame tick resumes. Releases of
-// the core frame before that loop frame and later are newer than the holdover.
+// An rx reset puts every service into holdover at loop frame n_b, and
+// releases of core frame n_b-1 and later are newer than the holdover. A tx
+// reset adds no holdover here. The timestamper's own entries for the stopped
+// tick reach the model as holdover records.
 void Converter::Impl::post_reset(const Event& e, int64_t frame) {
   if (unsigned(e.domain) > 3) throw std::invalid_argument("reset of an unknown domain");
   if (frame <= current) throw std::invalid_argument("reset posted after its frame was stepped");
@@ -194,7 +204,6 @@ void Converter::Impl::post_reset(const Event& e, int64_t frame) {
     if (!open) throw std::invalid_argument("reset ends without a begin");
     if (frame <= spans.back().begin) throw std::invalid_argument("reset ends at or before its begin");
     spans.back().end = frame;
-    if (e.domain == Domain::Tx) reset_holdovers[frame - 1] = frame - 1;
   }
 }
 
@@ -279,7 +288,7 @@ void Converter::Impl::loop_visit(int64_t n, bool visit) {
 }
 
 // One pending event per service: the newest of any kind is used. The holdover
-// of an rx or tx reset is newer than every release before its core frame.
+// of an rx reset is newer than every release before its core frame.
 void Converter::Impl::loop_events(int64_t frame) {
   std::vector<std::pair<int, LoopItem>>& list = loop_items[frame];
   std::stable_sort(list.begin(), list.end(), [](const auto& a, const auto& b) {
@@ -606,6 +615,7 @@ uint32_t Converter::write_pos(int service) const { return impl_->at(service).wri
 uint32_t Converter::freq(int service) const { return impl_->at(service).loop.freq; }
 int32_t Converter::integral(int service) const { return impl_->at(service).loop.integral; }
 uint32_t Converter::base(int service) const { return impl_->at(service).base; }
+uint32_t Converter::nominal(int service) const { return impl_->at(service).fnom; }
 uint8_t Converter::epoch(int service) const { return impl_->at(service).epoch; }
 uint32_t Converter::invalid_low(int service) const { return impl_->at(service).low; }
 uint32_t Converter::invalid_high(int service) const { return impl_->at(service).high; }

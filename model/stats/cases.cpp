@@ -2228,6 +2228,13 @@ CaseResult run_model_checks() {
   };
   post(reset(100, Domain::Tx, true));
   post(reset(103, Domain::Tx, false));
+  for (int s : {0, 200}) {
+    Event holdover;
+    holdover.frame = 104;   // the timestamper's entries reach the loop at n_e + 1
+    holdover.kind = EventKind::Holdover;
+    holdover.service = s;
+    post(holdover);
+  }
   post(recenter(0, 150, 0x1000));
   post(recenter(200, 150, 0x2000));
   post(reset(200, Domain::Rx, true));
@@ -2265,11 +2272,11 @@ CaseResult run_model_checks() {
     c.step();
     bool quiet = n >= 100 && n < 103;
     tx_wrong += c.frame() != n || c.frame_sent() == quiet || quiet != c.subslots().empty();
-    if (n == 104 || n == 105)
+    if (n == 106 || n == 107)
       tx_detail += format(" %d/%d", int(c.state(0)), int(c.state(200)));
-    if (n == 105) tx_wrong += c.state(0) != State::Holdover || c.state(200) != State::Holdover ||
+    if (n == 107) tx_wrong += c.state(0) != State::Holdover || c.state(200) != State::Holdover ||
                               c.freq(0) != holdover_freq(config.services[0].fnom, 0);
-    if (n == 104) tx_wrong += c.state(0) == State::Holdover;
+    if (n == 106) tx_wrong += c.state(0) == State::Holdover || c.state(200) == State::Holdover;
     if (n == 202 || n == 203) rx_detail += format(" %d/%d", int(c.state(0)), int(c.state(200)));
     if (n == 202) rx_wrong += c.state(0) != State::Active;
     if (n == 203) rx_wrong += c.state(0) != State::Holdover || c.state(200) != State::Active;
@@ -2281,8 +2288,9 @@ CaseResult run_model_checks() {
     sum_wrong += c.checksum(0) != (sum & 127) || c.checksum(1) != (base_count(config.services[1].fnom) & 127) ||
                  c.checksum(2) != 0;
   }
-  add_check(result, "tx reset: frames n_b to n_e - 1 not sent, holdover at loop frame n_e - 1", tx_wrong == 0,
-            format("%d wrong, states after steps 104 and 105 (1 active, 2 holdover):%s", tx_wrong, tx_detail.c_str()));
+  add_check(result, "tx reset: frames n_b to n_e - 1 not sent, holdover only from its records (loop frame n_e + 1)",
+            tx_wrong == 0,
+            format("%d wrong, states after steps 106 and 107 (1 active, 2 holdover):%s", tx_wrong, tx_detail.c_str()));
   add_check(result, "rx reset: holdover at loop frame n_b, newer than a sample of m = n_b - 2 only",
             rx_wrong == 0, format("%d wrong, states after steps 202 and 203:%s", rx_wrong, rx_detail.c_str()));
   add_check(result, "setpoint in force for the mapper visit of its frame", fill_wrong == 0,

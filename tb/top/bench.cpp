@@ -238,9 +238,9 @@ extern "C" void tb_loop_cycle(int frame, int tick) {
   if (bench && bench->tracker) bench->tracker->loop_cycle(uint32_t(frame), tick);
 }
 
-extern "C" void tb_acc(int group, int index, int ts, int action, int fill, int rel_m, int at) {
+extern "C" void tb_acc(int group, int index, int ts, int action, int fill, int rel_m, int wait_bad, int at) {
   if (bench && bench->tracker)
-    bench->tracker->acc(group, index, uint32_t(ts), action, fill, uint32_t(rel_m), uint32_t(at));
+    bench->tracker->acc(group, index, uint32_t(ts), action, fill, uint32_t(rel_m), wait_bad != 0, uint32_t(at));
 }
 
 extern "C" void tb_post(int group, int kind, int index, int ts, int frame, int at) {

@@ -1258,7 +1258,7 @@ void Runner::run() {
     std::printf("frame %.0f, model frame %lld, %lld frames compared, %.1f s\n", double(b_.now) / kFrame,
                 (long long)b_.tracker->model_frame(), (long long)b_.tracker->compared_frames(), b_.wall_seconds());
   }
-  // The specification does not say what a core reset does to the counters
+  // Counters at the end of the run, unless the case leaves them out
   if (!b_.timed_out() && !c_.expect.count("nocounters")) counters(false);
   b_.tracker->finish();
 

@@ -31,7 +31,8 @@ module tb_top (
   import "DPI-C" function void tb_core_cycle(input int frame, input int tick, input int locked);
   import "DPI-C" function void tb_loop_cycle(input int frame, input int tick);
   import "DPI-C" function void tb_acc(input int group, input int index, input int ts,
-                                      input int action, input int fill, input int rel_m, input int at);
+                                      input int action, input int fill, input int rel_m,
+                                      input int wait_bad, input int at);
   import "DPI-C" function void tb_post(input int group, input int kind, input int index,
                                        input int ts, input int frame, input int at);
   import "DPI-C" function void tb_release(input int group, input int kind, input int index,
@@ -119,12 +120,16 @@ module tb_top (
   always @(posedge tx_clk or negedge tx_clk) tb_egress(int'(tx_data), int'(tx_frame));
 
   // FRAME COUNTERS
-  // The cycle of the core frame counts from 0 in the cycle of the tick. Every
-  // core-domain trace carries {frame, cycle} of the cycle that it saw.
-  logic [7:0]  core_count = 8'd0;
+  // The cycle of the core frame counts from 0 in the cycle of the tick and
+  // stops at 255, as the timestamper's count does while the tick is stopped.
+  // Every core-domain trace carries {frame, cycle} of the cycle that it saw.
+  logic [7:0]  core_count = 8'hFF;
   logic [31:0] core_at;
 
-  always @(posedge dut.core_clk) core_count <= dut.core_tick ? 8'd1 : core_count + 8'd1;
+  always @(posedge dut.core_clk)
+    if (dut.core_tick)            core_count <= 8'd1;
+    else if (core_count != 8'hFF) core_count <= core_count + 8'd1;
+
   assign core_at = {dut.core_frame, 8'd0, dut.core_tick ? 8'd0 : core_count};
 
   always @(posedge dut.core_clk) tb_core_cycle(int'(dut.core_frame), int'(dut.core_tick), int'(dut.rx_locked));
@@ -156,13 +161,17 @@ module tb_top (
 
   // UNIT TRACES
   // Each block samples its signals at the clock edge, before the edge
-  // updates them, so every cycle is seen once.
+  // updates them, so every cycle is seen once. The wait flag of a header has
+  // left the timestamper's last stage when its trace is out, so it is kept
+  // here for one cycle.
 `define TB_GROUP_TRACE(G) \
+  logic wait_bad_``G = 1'b0; \
   always @(posedge dut.core_clk) begin \
+    wait_bad_``G <= dut.g_group[G].u_ts.head_wait_bad[6]; \
     if (dut.g_group[G].u_ts.trc_acc_valid) \
       tb_acc(G, int'(dut.g_group[G].u_ts.trc_acc_index), int'(dut.g_group[G].u_ts.trc_acc_ts), \
              int'(dut.g_group[G].u_ts.trc_acc_action), int'(dut.g_group[G].u_ts.trc_acc_fill), \
-             int'(dut.g_group[G].u_ts.trc_rel_m), int'(core_at)); \
+             int'(dut.g_group[G].u_ts.trc_rel_m), int'(wait_bad_``G), int'(core_at)); \
     if (dut.g_group[G].rel_valid) \
       tb_post(G, int'(dut.g_group[G].rel_kind), int'(dut.g_group[G].rel_index), \
               int'(dut.g_group[G].rel_ts), int'(dut.g_group[G].rel_frame), int'(core_at)); \

@@ -54,11 +54,12 @@ void Tracker::suspend(const std::string& why) {
 // CLOCK DOMAINS
 void Tracker::core_cycle(uint32_t frame, bool tick, bool rx_locked, long double now_ps) {
   now_ps_ = now_ps;
-  core_cycle_ = tick ? 0 : core_cycle_ + 1;
+  core_cycle_ = tick ? 0 : std::min(core_cycle_ + 1, 255);
 
-  // Lock and cycle count registers of the timestamper
+  // Lock and cycle count registers of the timestamper. The cycle count has
+  // no reset and keeps the age of the last tick through a core hold.
   bool core_reset = (resets_ >> 1) & 1;
-  tick_count_ = core_reset ? 0 : tick ? 1 : std::min(tick_count_ + 1, 255);
+  tick_count_ = tick ? 1 : std::min(tick_count_ + 1, 255);
   const CoreEdge& previous = core_edges_[(core_edge_count_ - 1) & 7];
   CoreEdge& edge = core_edges_[core_edge_count_ & 7];
   edge.at = ((frame & 0xFFFFu) << 16) | uint32_t(core_cycle_ & 0xFF);
@@ -141,17 +142,18 @@ void Tracker::resets(int mask) {
   int rising = mask & ~resets_, falling = resets_ & ~mask;
   resets_ = mask;
   if ((rising | falling) & 2) hold_end_unseen_ = true;
+  if (falling & 2) wait_frame_open_ = true;
   if (!armed_ || suspended_) return;
   if (rising & 2) {
-    // Every non-idle service goes to acquiring with epoch 0, the counters
-    // clear, and containers are lost until the store clear has ended
+    // Every non-idle service goes to acquiring with epoch 0, the register
+    // counters clear, and containers are lost until the store clear has
+    // ended. The per-service counters keep their values.
     post_reset(fgotn::Domain::Core, true, core_now_ + 1);
     core_reset_begins_.insert(core_now_ + 1);
     for (int s = 0; s < 512; ++s) {
       if (mirror_[s].a.state != State::Idle) mirror_[s].a.state = State::Acquiring;
       accepted_[s].clear();
-      recenters_[s].clear();
-      counts[s] = Counts{};
+      counts[s].idle = 0;
     }
     port_hec = port_type = port_align = port_cid = port_wait = {};
     held_count = {};
@@ -219,7 +221,8 @@ bool Tracker::in_outage(long double ps) const {
   return false;
 }
 
-void Tracker::acc(int group, int index, uint32_t ts, int action, int32_t fill, uint32_t rel_m, uint32_t at) {
+void Tracker::acc(int group, int index, uint32_t ts, int action, int32_t fill, uint32_t rel_m, bool wait_bad,
+                  uint32_t at) {
   int s = group * 128 + index;
   int64_t frame = frame_of(at);
   int cycle = cycle_of(at);
@@ -258,7 +261,31 @@ void Tracker::acc(int group, int index, uint32_t ts, int action, int32_t fill, u
     return;
   }
   checks_.pass("arrivals");
-  uint32_t wait = match.wait_crc_bad ? uint32_t(fgotn::kWaitDefault) : match.wait;
+
+  // Wait word of the container's ingress frame. The frame in which the core
+  // hold ends lost its wait word when that came before the end, which the
+  // testbench cannot place to the cycle, so the timestamper's flag decides
+  // for that one frame, the same for all its containers.
+  if (wait_frame_open_) {
+    wait_frame_open_ = false;
+    wait_frame_ = match.frame;
+    wait_frame_lost_ = -1;
+  }
+  if (plant_.is("waitflag") && !plant_.fired && match.frame != wait_frame_) {
+    plant_.fired = true;
+    wait_bad = !wait_bad;
+  }
+  bool wait_lost = match.wait_crc_bad;
+  if (match.frame == wait_frame_ && !match.wait_crc_bad) {
+    if (wait_frame_lost_ < 0) wait_frame_lost_ = wait_bad;
+    wait_lost = wait_frame_lost_ != 0;
+  }
+  checks_.ok("arrivals", wait_bad == wait_lost,
+             strf("service %d TS 0x%08X of ingress frame %lld: the timestamper has its wait word %s, the line "
+                  "framer's wait word was %s", s, ts, (long long)match.frame, wait_bad ? "lost" : "good",
+                  match.wait_crc_bad ? "corrupted" : match.frame == wait_frame_ ? "good, in the frame of a core hold "
+                  "end" : "good"));
+  uint32_t wait = wait_lost ? uint32_t(fgotn::kWaitDefault) : match.wait;
 
   // Commands in force at this acceptance, either side of n0 while ambiguous
   Mirror& mi = mirror_[s];
@@ -286,7 +313,7 @@ void Tracker::acc(int group, int index, uint32_t ts, int action, int32_t fill, u
   uint64_t newest = core_edge_count_ - 1;
   uint64_t trace_edge = core_edges_[newest & 7].at == at ? newest : newest + 1;
   bool placed = core_edge_count_ >= 8 &&
-                (trace_edge == newest || cycle_of(at) == 0 || cycle_of(at) == ((core_cycle_ + 1) & 0xFF));
+                (trace_edge == newest || cycle_of(at) == 0 || cycle_of(at) == std::min(core_cycle_ + 1, 255));
   if (!placed) {
     checks_.fail("acceptance", strf("service %d TS 0x%08X: trace at core frame %lld cycle %d matches no core cycle "
                                     "of the testbench", s, ts, (long long)frame, cycle));
@@ -295,15 +322,13 @@ void Tracker::acc(int group, int index, uint32_t ts, int action, int32_t fill, u
   const CoreEdge& seen = core_edges_[(trace_edge - 4) & 7];
   bool held = !seen.locked || seen.tick_count == 255;
 
-  // The core hold after a reset also clears the cycle count, and its end is
-  // not seen. It ended before the first trace after the reset, so the count
-  // is known from 255 edges after that trace. Until then a stopped tick
-  // allows either action.
+  // Containers decided with the tick stopped within 255 edges of the first
+  // trace after a core hold, for the coverage of a case
   if (hold_end_unseen_) {
     hold_end_unseen_ = false;
-    count_known_from_ = trace_edge + 255;
+    after_hold_until_ = trace_edge + 255;
   }
-  bool unsure = seen.locked && seen.tick_count == 255 && trace_edge - 4 < count_known_from_;
+  bool after_hold = seen.locked && seen.tick_count == 255 && trace_edge - 4 < after_hold_until_;
 
   uint32_t read = ts + uint32_t(fgotn::kContainerBytes) - uint32_t(fill);
   auto decide = [&](fgotn::Acceptance& a, bool hold, uint32_t& lost_bytes) {
@@ -312,32 +337,18 @@ void Tracker::acc(int group, int index, uint32_t ts, int action, int32_t fill, u
   uint32_t lost = 0;
   fgotn::Acceptance trial = mi.a;
   int expected = decide(trial, held, lost);
-  if (expected != action && unsure) {
+  if (expected != action && !pending.empty() && pending.front().n0 - 2 <= frame) {
     fgotn::Acceptance other = mi.a;
+    int profile = mi.profile;
+    apply(other, profile, pending.front());
     uint32_t other_lost = 0;
-    int alternative = decide(other, !held, other_lost);
+    int alternative = decide(other, held, other_lost);
     if (alternative == action) {
       expected = alternative;
       trial = other;
       lost = other_lost;
-    }
-  }
-  if (expected != action && !pending.empty() && pending.front().n0 - 2 <= frame) {
-    for (bool hold : {held, !held}) {
-      if (hold != held && !unsure) continue;
-      fgotn::Acceptance other = mi.a;
-      int profile = mi.profile;
-      apply(other, profile, pending.front());
-      uint32_t other_lost = 0;
-      int alternative = decide(other, hold, other_lost);
-      if (alternative == action) {
-        expected = alternative;
-        trial = other;
-        lost = other_lost;
-        mi.profile = profile;
-        pending.erase(pending.begin());
-        break;
-      }
+      mi.profile = profile;
+      pending.erase(pending.begin());
     }
   }
   if (plant_.is("action") && !plant_.fired && expected == int(Action::Accept)) {
@@ -368,12 +379,12 @@ void Tracker::acc(int group, int index, uint32_t ts, int action, int32_t fill, u
     uint64_t to_hold = sampled > hold_change_edge_ ? sampled - hold_change_edge_ : hold_change_edge_ - sampled;
     if (lock_change_edge_ > 0 && to_lock <= 16) ++rules["near-lock"];
     if (hold_change_edge_ > 0 && to_hold <= 16) ++rules["near-tick"];
-    if (unsure) ++rules["after-hold"];
+    if (after_hold) ++rules["after-hold"];
   }
   std::string why;
   if (action == kHeldDrop || expected == kHeldDrop)
     why = strf(" (rx_locked %s, last core tick %d%s cycles old%s)", seen.locked ? "high" : "low", seen.tick_count,
-               seen.tick_count == 255 ? " or more" : "", unsure ? ", core hold end not known" : "");
+               seen.tick_count == 255 ? " or more" : "", after_hold ? ", after a core hold" : "");
   if (checks_.ok("acceptance", expected == action,
                  strf("service %d TS 0x%08X read R_s 0x%08X: RTL %s, the acceptance table gives %s%s", s, ts, read,
                       action_name(action), action_name(expected), why.c_str()))) {
@@ -408,12 +419,13 @@ void Tracker::acc(int group, int index, uint32_t ts, int action, int32_t fill, u
     if (recenters_[s].size() > 8) recenters_[s].pop_front();
   }
   // Due at the first visit of index i at or after c + DLY, for an arrival a
-  // few cycles before the trace. The wait is unknown, and DLY 0, when the
-  // wait word of its frame failed.
+  // few cycles before the trace. When the wait word of its frame was lost, a
+  // normal container has DLY 0 and a re-centering one takes WAIT_DEFAULT.
   int64_t planned = extend(rel_m, frame + 2);
   uint32_t wait_used = wait + (plant_.is("wait") && !plant_.fired ? 12u : 0u);
   if (wait_used != wait) plant_.fired = true;
-  int64_t delay = match.wait_crc_bad ? 0 : int64_t(fgotn::release_delay(wait_used));
+  bool at_once = wait_lost && action == int(Action::Accept);
+  int64_t delay = at_once ? 0 : int64_t(fgotn::release_delay(wait_used));
   bool due_ok = false;
   for (int back = 0; back <= 24 && !due_ok; ++back) {
     int64_t arrival = frame;
@@ -425,9 +437,9 @@ void Tracker::acc(int group, int index, uint32_t ts, int action, int32_t fill, u
   }
   checks_.ok("releaseframes", due_ok,
              strf("service %d TS 0x%08X with wait %u%s traced in core frame %lld cycle %d: release planned for "
-                  "frame %lld", s, ts, wait, match.wait_crc_bad ? " (wait word lost)" : "", (long long)frame, cycle,
+                  "frame %lld", s, ts, wait, wait_lost ? " (wait word lost)" : "", (long long)frame, cycle,
                   (long long)planned));
-  accepted_[s].push_back({ts, action, frame, cycle, wait, !match.wait_crc_bad, planned});
+  accepted_[s].push_back({ts, action, frame, cycle, wait, !wait_lost, planned});
 }
 
 // Posts from the timestamper to the mapper: releases with their due frame,
@@ -472,11 +484,12 @@ void Tracker::post(int group, int kind, int index, uint32_t ts, uint32_t rel_fra
     for (Recenter& r : recenters_[s])
       if (r.accepted == a->frame && r.posted == INT64_MAX) r.posted = frame;
 
-  // A container whose wait word was lost is released at once without a
-  // sample, and only its W_s moves
-  checks_.ok("releases", (kind == 3) == !a->wait_known,
-             strf("service %d TS 0x%08X: release kind %d for a container whose wait word %s", s, ts, kind,
-                  a->wait_known ? "was good" : "was lost"));
+  // A normal container whose wait word was lost is released at once without
+  // a sample, and only its W_s moves
+  bool no_sample = !a->wait_known && a->action == int(Action::Accept);
+  checks_.ok("releases", (kind == 3) == no_sample,
+             strf("service %d TS 0x%08X: release kind %d for a %s container whose wait word %s", s, ts, kind,
+                  action_name(a->action), a->wait_known ? "was good" : "was lost"));
   if (kind != 3) return;
   a->no_sample = true;
   Event e;
@@ -550,6 +563,19 @@ void Tracker::release(int group, int kind, int index, int32_t error, uint32_t fr
       found = it;
       break;
     }
+
+  // A newer post forces the pending release out at the service's next visit,
+  // which falls in the frame of that post or the one after
+  if (found == queue.end())
+    for (auto it = queue.begin(); it != queue.end() && found == queue.end(); ++it) {
+      if (it->posted < 0 || it->no_sample || it->posted_m <= r.m) continue;
+      for (auto newer = std::next(it); newer != queue.end(); ++newer)
+        if (newer->posted >= 0 && (newer->posted == r.m || newer->posted + 1 == r.m)) {
+          found = it;
+          found->posted_m = r.m;
+          break;
+        }
+    }
   if (found == queue.end()) {
     checks_.fail("releases", strf("service %d released in core frame %lld with no container posted for it", s,
                                   (long long)r.m));
@@ -577,6 +603,9 @@ void Tracker::visit(int group, int kind, int index, int32_t error, uint32_t rel_
   int s = group * 128 + index;
   int64_t loop = extend(loop_frame, loop_now_);
   int64_t m = extend(rel_frame, loop);
+  if (s == debug_service_)
+    std::printf("debug: loop %lld service %d visit kind %d of core frame %lld, e = %d\n", (long long)loop, s, kind,
+                (long long)m, error);
   std::deque<Released>& list = unused_[s];
   size_t at = 0;
   for (; at < list.size(); ++at)
@@ -699,6 +728,7 @@ void Tracker::command(int side, int op, int service, uint32_t fnom, int profile,
   if (r && r->withdrawn)
     checks_.fail("commands", strf("command op %d service %d reached the core although the port did not admit it",
                                   op, service));
+  if (!r && cancel(op, service, fnom, profile, n0)) return;
   if (!r) {
     checks_.fail("commands", strf("command op %d service %d from frame %lld was never requested", op, service,
                                   (long long)n0));
@@ -748,14 +778,98 @@ void Tracker::command(int side, int op, int service, uint32_t fnom, int profile,
   match_sides();
 }
 
+// Cancel of a command left on one side past the resend deadline, which the
+// core side receives as a command that nobody requested
+bool Tracker::cancel(int op, int service, uint32_t fnom, int profile, int64_t n0) {
+  int target = op == 3 ? (service & 3) : service;
+  Request* q = nullptr;
+  for (Request& r : requests_)
+    if (r.traced && (r.op == 3) == (op == 3) && r.service == target) q = &r;
+  if (!q) return false;
+  int cancel_op = q->op == 0 ? 1 : q->op == 3 ? 3 : 2;
+  if (op != cancel_op) return false;
+
+  // A side that resets or does not acknowledge is sent the cancel again
+  if (q->cancelled) {
+    auto due = in_force_.find(n0);
+    if (due == in_force_.end()) return false;
+    for (const Request& r : due->second)
+      if (r.restores && r.op == op && r.service == target) {
+        checks_.pass("commands");
+        std::printf("note: cancel op %d service %d for frame %lld arrived again\n", op, service, (long long)n0);
+        return true;
+      }
+    return false;
+  }
+
+  int64_t n0_of = q->n0 + (plant_.is("cancel") && !plant_.fired ? 512 : 0);
+  if (n0_of != q->n0) plant_.fired = true;
+  bool ahead = q->n0 > core_now_ + 1;
+  int64_t multiframe = (core_now_ >> 9) << 9;
+  bool frame_ok = n0 == n0_of || (!ahead && (n0 == multiframe || n0 == multiframe - 512 || n0 == multiframe + 512));
+  bool fields = true;
+  if (op == 2) fields = fnom == model_.nominal(target) && profile == mirror_[target].profile;
+  if (op == 3) fields = fnom == model_.share(target);
+  std::printf("note: command op %d service %d for frame %lld cancelled by op %d for frame %lld\n", q->op, q->service,
+              (long long)q->n0, op, (long long)n0);
+  checks_.ok("commands", frame_ok && fields,
+             strf("cancel op %d service %d F_nom 0x%08X profile %d for frame %lld of the command op %d for frame "
+                  "%lld, which restores F_nom 0x%08X profile %d (share %u)", op, service, fnom, profile,
+                  (long long)n0, q->op, (long long)q->n0, model_.nominal(target), mirror_[target].profile,
+                  model_.share(target & 3)));
+  q->cancelled = true;
+
+  Request c = *q;
+  c.op = op;
+  c.fnom = fnom;
+  c.profile = profile;
+  c.n0 = n0;
+  c.restores = true;
+  Event e;
+  e.frame = uint32_t(n0);
+  e.service = target;
+  e.fnom = fnom;
+  e.profile = profile;
+  e.kind = op == 1 ? EventKind::Delete : op == 2 ? EventKind::Rerate : EventKind::Share;
+  try {
+    model_.post(e);
+    checks_.pass("model");
+  } catch (const std::exception& what) {
+    checks_.fail("model", strf("cancel op %d service %d for frame %lld: %s", op, service, (long long)n0,
+                               what.what()));
+  }
+
+  // The cancel takes the place of the command where it has the same n0
+  std::vector<Request>& due = in_force_[n0];
+  auto same = std::find_if(due.begin(), due.end(), [&](const Request& r) {
+    return !r.restores && (r.op == 3) == (op == 3) && r.service == target;
+  });
+  if (same != due.end()) *same = c;
+  else due.push_back(c);
+  if (op != 3) {
+    std::vector<PendingCommand>& pending = mirror_commands_[target];
+    auto entry = std::find_if(pending.begin(), pending.end(), [&](const PendingCommand& p) { return p.n0 == n0; });
+    if (entry != pending.end()) *entry = {n0, op, profile};
+    else pending.push_back({n0, op, profile});
+  }
+
+  // The side that missed the command never shows it
+  for (Request& r : core_side_)
+    if (!r.restores && r.op == q->op && r.service == target && r.n0 == q->n0) r.cancelled = true;
+  core_side_.push_back(c);
+  match_sides();
+  return true;
+}
+
 // The loop side gets the same message as the core side, in the same order
 void Tracker::match_sides() {
   while (!core_side_.empty() && !loop_side_.empty()) {
     Request c = core_side_.front();
     Request l = loop_side_.front();
     core_side_.pop_front();
-    loop_side_.pop_front();
     int service = c.op == 3 ? int(l.service & 3) : l.service;
+    if (c.cancelled && (l.op != c.op || service != c.service || l.n0 != c.n0)) continue;
+    loop_side_.pop_front();
     checks_.ok("commands", l.op == c.op && service == c.service && l.fnom == c.fnom && l.n0 == c.n0 &&
                                (c.op == 1 || c.op == 3 || l.profile == c.profile),
                strf("loop side command op %d service %d frame %lld differs from the core side op %d service %d "
@@ -767,8 +881,9 @@ void Tracker::withdraw(size_t id) {
   Request& r = requests_.at(id);
   r.withdrawn = true;
   if (r.traced)
-    checks_.fail("commands", strf("command op %d service %d reached the core although the port did not admit it",
-                                  r.op, r.service));
+    checks_.ok("commands", r.cancelled,
+               strf("command op %d service %d reached the core although the port did not admit it, and was not "
+                    "cancelled", r.op, r.service));
 }
 
 // STORE
@@ -917,9 +1032,11 @@ void Tracker::step(int64_t n) {
     }
   }
 
-  // A posted release of core frame n-1 that sent no event was cancelled, which
-  // only a holdover or a loop reset may do; it reaches the model as a release
-  // without a sample
+  // A posted release of core frame n-1 that sent no event was cancelled by a
+  // holdover, and reaches the model as a release without a sample, or made
+  // while a loop reset dropped its event. A re-centering release still moves
+  // R_s then, so it reaches the model as a re-center in a loop frame that
+  // makes no visit.
   for (int s = 0; s < 512; ++s) {
     std::deque<Accepted>& queue = accepted_[s];
     for (auto it = queue.begin(); it != queue.end();) {
@@ -928,14 +1045,17 @@ void Tracker::step(int64_t n) {
         continue;
       }
       bool held = holdover_frame[s] >= it->frame && it->action == int(Action::Accept);
-      // The event of a release in the frames of a loop reset is dropped
-      for (const auto& [first, last] : loop_drops_) held = held || (it->posted_m + 2 >= first && it->posted_m <= last);
-      checks_.ok("releases", held,
+      int64_t dropped_in = -1;
+      for (const auto& [first, last] : loop_drops_)
+        if (it->posted_m + 2 >= first && it->posted_m <= last) dropped_in = std::min(it->posted_m + 2, last);
+      checks_.ok("releases", held || dropped_in >= 0,
                  strf("service %d TS 0x%08X posted for core frame %lld sent no sample without a holdover", s, it->ts,
                       (long long)it->posted_m));
+      bool recenter = it->action == int(Action::Recenter) && dropped_in >= 0;
       Event e;
-      e.frame = uint32_t(it->posted_m);
-      e.kind = EventKind::Release;
+      e.frame = uint32_t(recenter ? dropped_in : it->posted_m);
+      e.kind = recenter ? EventKind::Recenter : EventKind::Release;
+      e.release = uint32_t(it->posted_m);
       e.service = s;
       e.ts = it->ts;
       e.arrival = uint32_t(it->frame);
@@ -948,19 +1068,24 @@ void Tracker::step(int64_t n) {
       }
       Released r;
       r.service = s;
-      r.kind = 3;
+      r.kind = recenter ? 1 : 3;
       r.ts = it->ts;
       r.m = it->posted_m;
       r.accepted_frame = it->frame;
       posted_[r.m].push_back(r);
+      if (recenter)
+        for (Recenter& x : recenters_[s])
+          if (x.accepted == it->frame && x.released == INT64_MAX) x.released = r.m;
       it = queue.erase(it);
     }
   }
 
-  // A core reset clears the page mirror and the replaced-byte count, and
-  // every page starts from W_s = 0 with the floor at 0
+  // A core reset clears the page mirror and drops the pending re-centers, and
+  // every page starts from W_s = 0 with the floor at 0. The replaced words of
+  // the frames before are checked by then.
   if (core_reset_begins_.count(n))
     for (int s = 0; s < 512; ++s) {
+      recenters_[s].clear();
       origin_[s].recentered = false;
       window_checked[s] = 0;
       for (PageWord& w : page_[s]) w.written = false;
@@ -968,7 +1093,6 @@ void Tracker::step(int64_t n) {
       low_[s] = kFar;
       high_[s] = 0;
       fresh_[s] = true;
-      replaced_base_[s] = model_.replaced_bytes(s);
     }
 
   // Page mirror: commands, then the releases of core frame n-1 in post order
@@ -1298,6 +1422,7 @@ void Tracker::check_header(int64_t n, const EgressFrame& f) {
   for (auto it = in_force_.upper_bound(n); it != in_force_.end() && it->first - 512 <= n; ++it)
     for (const Request& r : it->second)
       if (r.op != 3 && r.service == s) announced = &r;
+  if (announced && announced->restores) announced = nullptr;
   if (announced) {
     int next = announced->op == 1 ? 0 : int(fgotn::base_count(announced->fnom));
     checks_.ok("descriptors", pending && b_next == next,
@@ -1321,6 +1446,7 @@ void Tracker::check_header(int64_t n, const EgressFrame& f) {
   for (auto it = in_force_.upper_bound(n); it != in_force_.end() && it->first - 512 <= n; ++it)
     for (const Request& r : it->second)
       if (r.op == 3 && r.service == g) share = &r;
+  if (share && share->restores) share = nullptr;
   if (share)
     checks_.ok("shares", share_pending && words == int(share->fnom),
                strf("frame %lld share channel of group %d: pending %d words %d, change to %u is due at frame %lld",
@@ -1398,10 +1524,14 @@ void Tracker::finish() {
                     i.reported ? "reported" : "did not report"));
   }
 
-  for (const Request& r : requests_)
+  for (const Request& r : requests_) {
     if (!r.traced && !r.withdrawn && r.commit_last < core_now_ - 8)
       checks_.fail("commands", strf("command op %d service %d committed in frame %lld never reached the core",
                                     r.op, r.service, (long long)r.commit_last));
+    if (r.cancelled && !r.withdrawn)
+      checks_.fail("commands", strf("command op %d service %d for frame %lld was cancelled although the port "
+                                    "admitted it", r.op, r.service, (long long)r.n0));
+  }
   if (!core_side_.empty() || !loop_side_.empty())
     checks_.fail("commands", strf("%zu core side and %zu loop side commands have no partner", core_side_.size(),
                                   loop_side_.size()));

@@ -34,6 +34,8 @@ struct Request {
   bool traced = false;
   bool withdrawn = false;
   int64_t n0 = -1;
+  bool cancelled = false;     // the command processor sent its cancel
+  bool restores = false;      // this is a cancel, which changes nothing at n0
 };
 
 // Follows the RTL's arrival-side decisions, posts them to the model, steps
@@ -45,7 +47,7 @@ class Tracker {
   // OBSERVATIONS
   void core_cycle(uint32_t frame, bool tick, bool rx_locked, long double now_ps);
   void loop_cycle(uint32_t frame, bool tick);
-  void acc(int group, int index, uint32_t ts, int action, int32_t fill, uint32_t rel_m, uint32_t at);
+  void acc(int group, int index, uint32_t ts, int action, int32_t fill, uint32_t rel_m, bool wait_bad, uint32_t at);
   void post(int group, int kind, int index, uint32_t ts, uint32_t rel_frame, uint32_t at);
   void release(int group, int kind, int index, int32_t error, uint32_t frame, uint32_t at);
   void visit(int group, int kind, int index, int32_t error, uint32_t rel_frame, uint32_t loop_frame);
@@ -132,7 +134,7 @@ class Tracker {
   };
   std::array<Counts, 512> counts{};
   std::array<uint64_t, 2> port_hec{}, port_type{}, port_align{}, port_cid{}, port_wait{};
-  uint64_t replaced_bytes(int s) const { return model_.replaced_bytes(s) - replaced_base_[s]; }
+  uint64_t replaced_bytes(int s) const { return model_.replaced_bytes(s); }
   int64_t replaced_changed(int s) const { return replaced_changed_[s]; }
   std::array<int64_t, 512> holdover_frame{};      // last holdover entry, core frame
   std::array<uint64_t, 4> held_count{};                // held drops per group, since the last core reset
@@ -202,6 +204,7 @@ class Tracker {
   void match_sides();
   void post_release(Released& r);
   void post_holdover(int s, int64_t frame);
+  bool cancel(int op, int service, uint32_t fnom, int profile, int64_t n0);
   int64_t frame_of(uint32_t at) const { return extend(at >> 16, core_now_); }
   static int cycle_of(uint32_t at) { return int(at & 0xFF); }
   void fill_sent();
@@ -230,7 +233,6 @@ class Tracker {
   int64_t tx_reset_end_ = INT64_MIN / 2;
   std::vector<std::pair<int64_t, int64_t>> loop_drops_;   // loop frames without visits
   std::set<int64_t> core_reset_begins_;
-  std::array<uint64_t, 512> replaced_base_{};
   long double core_reset_ps_ = 0;
   void post_reset(fgotn::Domain domain, bool begin, int64_t n);
   bool no_replace_ = false;
@@ -252,9 +254,12 @@ class Tracker {
   };
   std::array<CoreEdge, 8> core_edges_{};
   uint64_t core_edge_count_ = 0;
-  int tick_count_ = 0;                    // 1 after a tick, stops at 255
+  int tick_count_ = 255;                  // 1 after a tick, stops at 255, no reset
   bool hold_end_unseen_ = true;           // no trace since the last core reset
-  uint64_t count_known_from_ = 0;         // first core edge whose cycle count is known
+  uint64_t after_hold_until_ = 0;         // core edges up to this one are counted as after a core hold
+  bool wait_frame_open_ = false;          // the next container's ingress frame may have lost its wait word
+  int64_t wait_frame_ = -1;               // that ingress frame
+  int wait_frame_lost_ = -1;              // its wait word as the timestamper had it, -1 before its first container
   uint64_t held_drops_ = 0;
   uint64_t lock_change_edge_ = 0;          // core edge of the last change of rx_locked
   uint64_t hold_change_edge_ = 0;          // core edge at which the cycle count last reached or left 255

@@ -1269,6 +1269,41 @@ void test_converter_resets() {
           std::string(state_name(converter.state(70))) + " epoch " + dec(converter.epoch(70)) + " W " +
               hex(converter.write_pos(70), 8));
   }
+
+  // TX RESET
+  // The reset records add no holdover; the timestamper's entries come as
+  // holdover records, here at loop frame n_e+1.
+  {
+    Converter converter(reset_config());
+    settle(converter);
+    converter.post(make_reset(60, Domain::Tx, true));
+    converter.post(make_reset(70, Domain::Tx, false));
+    while (converter.frame() < 73) converter.step();
+    check(converter.state(70) == State::Active && converter.state(200) == State::Active,
+          "tx reset: no holdover from the reset records up to frame 73", "active and active",
+          std::string(state_name(converter.state(70))) + " and " + state_name(converter.state(200)));
+    converter.post(make_event(71, EventKind::Holdover, 70));
+    converter.step();
+    check(converter.state(70) == State::Holdover && converter.state(200) == State::Active,
+          "tx reset: holdover record of service 70 at loop frame 71", "holdover and active",
+          std::string(state_name(converter.state(70))) + " and " + state_name(converter.state(200)));
+  }
+}
+
+void test_converter_cancel() {
+  // A second command for a service and frame replaces the first
+  Converter converter(reset_config());
+  Event add = make_event(512, EventKind::Add, 300);
+  add.fnom = 0x34CCCCCD;
+  add.profile = 1;
+  add.seed = 0x3030;
+  converter.post(add);
+  converter.post(make_event(512, EventKind::Delete, 300));
+  for (int n = 0; n <= 513; ++n) converter.step();
+  check(converter.state(300) == State::Idle && converter.epoch(300) == 1 && converter.base(300) == 0,
+        "cancel: delete posted for the frame of an add", "idle epoch 1 B 0",
+        std::string(state_name(converter.state(300))) + " epoch " + dec(converter.epoch(300)) + " B " +
+            udec(converter.base(300)));
 }
 
 }  // namespace
@@ -1309,6 +1344,7 @@ int main(int argc, char** argv) {
   test_converter_direct(root);
   test_converter_post(root);
   test_converter_resets();
+  test_converter_cancel();
   expect_eq("converter scenarios run", 8, static_cast<int64_t>(vectors.scenarios.size()));
 
   std::printf("%d passed, %d failed\n", passed, failed);

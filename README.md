@@ -74,9 +74,13 @@ What is built and passes:
   accept 28/28 (duplicate, stale, out-of-window and a lost run of more than
   64 containers), secded 25/25, clocks 28/28, epochs 25/25 (20 re-centers
   of one service), resets 29/29, c4 28/28, r2 25/25, r6 25/25 and r8 26/26.
-  The full case (512 services, 4.0000 Gb/s) last passed on the RTL of the
-  reset leaves and of the tagless store, each run apart, and was not rerun
-  on 294c2c3.
+  On a0cdf57 with the testbench and model fixes for the tx holdover, the
+  timestamper's cycle count, the lost wait word, forced releases, the
+  counters and the command cancels, held 29/29, heldhold 30/30 and split
+  24/24 pass, and every case above passed again with the same counts
+  (section "Held, heldhold and split passing" of `runs/tb-top-cases.md`).
+  The model's unit tests then pass 25963 of 25963, and the full case (512
+  services, 4.0000 Gb/s) passes 26/26 on the same build.
 - First-cycle accesses after a lone reset of rx, core, loop, tx and ctrl
   pass, and after an rx reset every ingress pair takes the marker of the
   first frame (`make -C tb/first_cycle`, `runs/tb-first-cycle.md`).
@@ -115,8 +119,6 @@ What is not met:
   fc69a34: core_clk 80.9 MHz against 100, loop_clk 79.6 against 80,
   rx_sclk 139.4 against 150 and tx_sclk 122.6 against 150, ctrl_clk and
   ref_clk met, no hold violation (`runs/pnr-fc69a34.md`).
-- The top-level cases held (23/29), heldhold (20/30) and split (17/24) fail
-  (known issues 2 and 3).
 
 ## Known issues
 
@@ -129,18 +131,18 @@ What is not met:
    partly sent word, one packer bank behind a write queue, the position copy
    in distributed RAM) has not been built. Review rows M1, M2, M3 and M9 of
    `doc/design_review.rst` stay open.
-2. The held case fails 6 of 29 classes and the heldhold case 10 of 30
-   (`runs/tb-top-cases.md`). The timestamper's cycle count now starts at 255
-   without a reset. In the held case the testbench model still holds over
-   the tx side at frame ne-1 and does not saturate its own cycle count as
-   the RTL does. The failures of heldhold have not been analysed. The
-   specification does not yet say what the release count does past 199, how
-   the tx row's "ne-1" reads, or which wait applies to a wait word during
-   the core hold.
-3. The split case fails 7 of 24 classes. Every service table agrees with the
-   host's (60 of 60), but the testbench model does not take the command
-   processor's cancel of a command left on one side past the resend
-   deadline, so its streams diverge from the RTL's.
+2. The held and heldhold cases pass. For the ingress frame in which the
+   core hold ends, the testbench takes the timestamper's flag of a lost wait
+   word, because it cannot place the end of the hold against word 1 to the
+   cycle. It applies that rule only after a core hold, although the
+   specification gives it for a return of frame lock too. The counter check
+   does not allow for events still queued in the counter unit at a core
+   reset, and the cases with a core reset other than heldhold do not read the
+   counters.
+3. The split case passes with the command processor's cancels taken into
+   the model. Only the cancel of an add whose n0 is still ahead occurs in a
+   case. A cancel sent after n0 has passed cannot be followed by the model,
+   because the command was in force on one side for part of a multiframe.
 4. After an rx reset the lane aligner takes the first gearbox word as the
    zero word of the IDDRX2F output register and skips it for the inverted
    match. This holds for the simulation model, which gives one such word. If

@@ -39,6 +39,11 @@ An event must be posted before the step that first uses it, otherwise
 | release without a sample (release frame m) | m + 1 |
 | holdover (loop frame L) | L + 3 |
 
+A service or a group has one pending command. A command posted for the
+frame of one already posted for the same service (or the same group's
+share) replaces it, which is how the cancel of the command processor
+reaches the model.
+
 Every release writes its container into the model's store (the seed, by
 position) before the mapper visit. A release without a sample writes its
 container and sets W_s, and sends nothing to the loop. `releases()` lists it
@@ -98,23 +103,21 @@ and the RTL must follow the rules below for the streams to match.
 |---|---|---|---|
 | loop | loop frame n_b-2 is the first that the reset reaches | loop frame n_e-3 is the first that starts with the reset released | F = F_nom, I = 0 and acc = bitrev7(i) * 2^21 after the visit of loop frame n_b-3. Loop frames n_b-2 to n_e-4 make no visit and their events are dropped. The visit of n_e-3 runs the filter and the modulator but fixes no count. Frames n_b to n_e-1 have code 0 and C = B-1 for every non-idle service (code 1 and no byte where B = 0), frame n_e has the loop's counts again. |
 | core | core frame n_b-1 is the first that the reset reaches | core frame n_e-1 is the first whose tick finds the reset released | Every non-idle service goes to acquiring with epoch 0 and R_s = W_s = 0, and every store word becomes not valid. The store clear starts at the tick of core frame n_e-1 and lasts 16384 cycles, into core frame n_e+80, so the mapper visits again from core frame n_e+81. Frames n_b to n_e+81 carry the frame-not-valid flag and have no records, and releases of core frames n_b-1 to n_e+80 are dropped. Frame n_e+82 is the first valid one. |
-| tx | first frame not sent | first frame sent after the reset | Frames n_b to n_e-1 are stepped as usual, because the core had packed them, but produce no records. Every non-idle service enters holdover at loop frame n_e-1, the first after the frame tick resumes. Frame numbers go on without a gap. |
+| tx | first frame not sent | first frame sent after the reset | Frames n_b to n_e-1 are stepped as usual, because the core had packed them, but produce no records. The reset records add no holdover. The timestamper's holdover entries for the stopped frame tick are posted as holdover records (loop frame n_e+1 in the RTL). Frame numbers go on without a gap. |
 | rx | rx_locked is low from the start of core frame n_b-1 | end of the reset | Every non-idle service enters holdover at loop frame n_b. |
 
-The holdover of an rx or tx reset is newer than the releases up to core
-frame n_b-2 (rx) or n_e-2 (tx) and older than any later release, so a later
-re-center wins in the same loop frame. A holdover record posted for the same
+The holdover of an rx reset is newer than the releases up to core frame
+n_b-2 and older than any later release, so a later re-center wins in the
+same loop frame. A holdover record posted for the same
 services in addition does no harm as long as the loop takes it in the same
 or a later frame without a sample in between.
 
-Three points of these rules ask something of the RTL. The mapper must treat
+Two points of these rules ask something of the RTL. The mapper must treat
 a frame whose counts came only in part (the loop reset reached the sweep) as
 a frame without counts, and the first loop visit after a loop reset must not
 send counts. The store clear must start at a frame tick, or the mapper must
 wait for the tick of core frame n_e+81, because a clear started at the
-release would end one frame earlier or later depending on the cycle. The
-timestamper must enter the tx-reset holdover so that the loop takes it in
-the first frame after the tick resumes.
+release would end one frame earlier or later depending on the cycle.
 
 ## Choices where the specification is open
 

@@ -127,9 +127,9 @@ The rx line stays a listed miss of CI (`syn/stages_misses.txt`).
 
 ## Inverted pairs after an rx reset
 
-We ran everything below on the working tree of base (0eebcec) plus this
-change. The base figures come from the same commands on a clean checkout of
-base.
+We ran everything below on the working tree of a0cdf57 plus this
+change. The a0cdf57 figures come from the same commands on a clean checkout of
+a0cdf57.
 
 The marker search of `rx_lane_align` compares a 16-bit window that starts
 with the idle byte ahead of the marker. After an rx reset that byte was sent
@@ -181,7 +181,7 @@ three cores.
 
 ### Results
 
-| Check | base | base plus this change |
+| Check | a0cdf57 | with the change |
 |---|---|---|
 | first-cycle rx | fail, pairs 2 and 5 aligned in frames 4.018 and 3.019 | pass, every pair aligned in frame 2.019 |
 | rx_locked in core after the rx release | frame 7.048 | frame 5.053 |
@@ -197,14 +197,14 @@ three cores.
 | rx_frame_align LUT4 / TRELLIS_FF / TRELLIS_DPR16X4 | 2757 / 2756 / 72 | 2751 / 2892 / 72 |
 
 ```
-base:   FAIL rx: outcome, lanes: every pair aligned at the marker of the third frame (pairs late 000100100)
+a0cdf57: FAIL rx: outcome, lanes: every pair aligned at the marker of the third frame (pairs late 000100100)
 change: PASS rx: outcome, lanes: every pair aligned at the marker of the third frame (pairs late 000000000)
 change: rx.seed1: Info: Max frequency for clock   'rx_clk': 207.73 MHz (PASS at 200.00 MHz)
 change: rx.seed2: Info: Max frequency for clock   'rx_clk': 205.93 MHz (PASS at 200.00 MHz)
 change: rx.seed3: Info: Max frequency for clock   'rx_clk': 214.45 MHz (PASS at 200.00 MHz)
 ```
 
-The base timing matches the figures of `runs/ooc-lvds.md` on every seed. The
+The a0cdf57 timing matches the figures of `runs/ooc-lvds.md` on every seed. The
 flip-flop count rises by 136, which is the 15 bits of the copy in each of the
 nine lanes plus one, so the nine first-word flags appear to have been merged.
 The worst rx path is still the deskew ring read (`write_ptr` through the read
@@ -220,7 +220,7 @@ the script's own `load_misses`, which returned no entries.
 ### Random start values
 
 `mapper_pack` files were not changed. We ran the rx domain with each start
-value below on base and on the change, and every domain on the change with
+value below on a0cdf57 and on the change, and every domain on the change with
 seeds 2, 3 and 5. The assertion fires during the 12 frames of traffic after
 power-up, before any domain is reset, so the domain does not matter (the
 default start values on core and seed 4 on ctrl trip at the same time and
@@ -228,19 +228,19 @@ place as on rx). Each
 trip stops the run without a verdict line, which the Makefile counts as a
 failure.
 
-| Start values | Result on base and on the change |
+| Start values | Result on a0cdf57 and on the change |
 |---|---|
 | no `+verilator+seed` (default, the same on repeated runs) | "push of 17 bytes" in `g_group[1]` at 177.477 us, run stops |
 | seed 4 | "push of 16 bytes" in `g_group[2]` at 177.237 us, run stops |
 | seeds 1, 2, 3, 5, 6, 7, 8 | no trip |
 | `+verilator+rand+reset+0` | no trip (change only) |
 
-Seed 6 no longer trips on base, where the earlier record saw 18 bytes. The
+Seed 6 no longer trips on a0cdf57, where the earlier record saw 18 bytes. The
 bench keeps seed 1.
 
 ### Not checked
 
-- The planted loop run is not caught on base either. The bench forces
+- The planted loop run is not caught on a0cdf57 either. The bench forces
   `dut.loop_rst`, but loop engine 0 takes its reset from its group's own
   leaf (`g_group[0].u_loop_rst`), so the access is acknowledged after 2
   cycles and only the arrival check fails. The bench was left as it is.

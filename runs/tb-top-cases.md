@@ -572,6 +572,179 @@ count as the RTL does. For split, it does not take the command processor's
 cancels. The failures of heldhold (replaced words, release frames, old words
 while a re-centering release is pending, counters) have not been analysed.
 
+## Held, heldhold and split passing
+
+All three cases now pass. The RTL is unchanged. The faults were in the
+model and the testbench, and the specification did not yet state the rules
+they had to follow. Every figure below is from the working tree of a0cdf57 plus
+this change, built once and run from the repository root, three cases side
+by side:
+
+```
+make -C tb/top build JOBS=3
+build/tb-top/obj/tb_top +verilator+rand+reset+2 --case <name>
+make -C tests/model test
+make -C model stats-short
+```
+
+### held
+
+The two causes named in the held-case section above are fixed as the trial
+there showed. The model no longer puts every service into holdover at loop
+frame ne-1 of a tx reset. The timestamper's own holdover entries for the
+stopped tick are recorded events and reach the loop engine at ne+1 (in
+heldhold service 137 was posted in core frame 2949, passed on by the mapper
+in core frame 2950 = ne and taken at loop frame 2951). The testbench's cycle
+count in `tb_top.sv` and `tracker.cpp` now stops at 255 as the timestamper's
+does, instead of wrapping at 256.
+
+The specification now says that c counts on past 199 while the tick is late
+or stopped, that the release formula takes that c as it is, that the count
+stops at 255 (held drop) and that it keeps its value through a core hold. The
+tx row of "Reset frames" now describes the timestamper's entries at ne+1
+instead of a holdover at ne-1.
+
+### heldhold
+
+Five causes, all in the testbench:
+
+- The cycle count of the tracker was cleared by the core reset, while the
+  timestamper's has no reset. Because of that the tracker also allowed
+  either action for 255 core cycles after a core hold. It now follows the
+  timestamper's count exactly, and that allowance is gone. The `after-hold`
+  rule now counts held drops decided with the tick stopped in the 255 cycles
+  after the first trace that follows a core hold.
+- The ingress frame in which the core hold ends may lose its wait word
+  (`ingress_delineation.sv` flags its slots as a CRC failure without
+  counting it). Three re-centers in core frame 2949 were planned with
+  WAIT_DEFAULT, and the tracker expected wait 0. The specification now
+  states the rule (Wait word, Release). The testbench cannot place the
+  hold's end against word 1 to the cycle, so for that one frame it takes the
+  timestamper's wait flag (now traced with each decision), which must be the
+  same for all containers of the frame. For every other frame the flag must
+  match the line framer's CRC. A re-centering container of such a frame is
+  released with WAIT_DEFAULT and a sample. The tracker had expected DLY 0 and
+  no sample for it as well.
+- Service 137 took a re-center at 2949.195 (due 2955) and a newer one at
+  2950.18. The newer post forced the older release out at the next visit,
+  in 2951. The tracker matched releases by the planned frame only, so it
+  refused that release and later took the release of 2955 for the older
+  container. A release at the frame of a newer post or the one after is now
+  matched to the pending container.
+- The pending re-centers were dropped when the core reset rose. The replaced
+  words of frames 2853 and 2854 are checked at the model step, which runs
+  two frames behind, so services 9 and 18 lost the pending re-center that
+  made their words not valid. The drop now happens at the model step of
+  frame nb.
+- The per-service counters keep their values through a core reset in the
+  RTL, as `doc/interface.rst` already stated. The tracker cleared them. It
+  now keeps them and clears only the group and port counters, which the RTL
+  clears. The specification says so under Clock monitors and counters.
+
+```
+FAIL releaseframes: service 390 TS 0xFFF7C068 with wait 0 traced in core frame 2949 cycle 59: release planned for frame 2953
+FAIL releases: service 137 released in core frame 2951 with no container posted for it
+FAIL replaces: service 9 word of position 0xEB248A57 replaced in frame 2853, W_s 0xEB248A88, invalid range 511 to 511 bytes below W_s, written by a container accepted in core frame 2792
+FAIL counters: service 0 accepted counter reads 47 status 0, the traces give 24 to 26
+```
+
+### split
+
+The command processor cancels the add of service 413 (batch 3) and of 473
+(batch 4) with a delete for the same n0. The tracker now takes a core-side
+command that nobody requested as the cancel of the last traced command of
+that service. It checks the op, F_nom and profile against the configuration
+in force and n0 against the rule that the specification now states, then
+posts the cancel to the model in place of the command. In the model a second
+command for the same service and frame replaces the first. A command that
+the port did not admit but that reached the core must now be followed by its
+cancel, and an admitted command must never be cancelled.
+
+```
+note: command op 0 service 413 for frame 10240 cancelled by op 1 for frame 10240
+note: command op 0 service 473 for frame 13824 cancelled by op 1 for frame 13824
+```
+
+With the cancels taken, split passed 20 of 24. The rest came from the loop
+reset of 500 frames that the record above had noted. The services of batch 1
+(B = 1) send code 0 with no bytes during the reset, so their fill grows. The
+fourth overflow re-centers them (service 283 at 6224.93, due 6229), and the
+mapper sets R_s, but the event to the loop engine is dropped by the loop
+reset. The tracker posted such a release as a release without a sample,
+which leaves R_s alone, so the model's R_s fell 491 bytes behind. A
+re-centering release whose event a loop reset dropped now reaches the model
+as a re-center in a loop frame without a visit.
+
+### Results
+
+| Case | Classes on a0cdf57 | Failing on a0cdf57 | Classes now | Frames compared | Wall time |
+|---|---|---|---|---:|---:|
+| held | 23 of 29 | streams, acceptance, releaseframes, oldwords, fills, sources | 29 of 29 | 5,643 | 51 s |
+| heldhold | 20 of 30 | replaces, streams, acceptance, releaseframes, releases, oldwords, fills, loopframes, sources, counters | 30 of 30 | 3,761 | 36 s |
+| split | 17 of 24 | streams, descriptors, shares, acceptance, commands, fills, sources | 24 of 24 | 15,500 | 141 s |
+| short | | | 27 of 27 | 5,880 | 53 s |
+| admit | | | 26 of 26 | 4,080 | 37 s |
+| move | | | 28 of 28 | 13,080 | 122 s |
+| readd | | | 25 of 25 | 5,448 | 50 s |
+| d1 | | | 25 of 25 | 4,213 | 43 s |
+| accept | | | 28 of 28 | 5,525 | 54 s |
+| secded | | | 25 of 25 | 4,062 | 40 s |
+| clocks | | | 28 of 28 | 3,217 | 30 s |
+| epochs | | | 25 of 25 | 3,817 | 43 s |
+| resets | | | 29 of 29 | 5,396 | 52 s |
+| c4 | | | 28 of 28 | 3,117 | 31 s |
+| r2 | | | 25 of 25 | 13,180 | 118 s |
+| r6 | | | 25 of 25 | 4,125 | 39 s |
+| r8 | | | 26 of 26 | 2,817 | 25 s |
+
+After the commit the simulator was built again from the committed tree and
+held (29 of 29), heldhold (30 of 30) and split (24 of 24) ran again with the
+same results. The full case, which has no result on 294c2c3, ran on that
+build as well, with split and heldhold beside it (391 s):
+
+```
+rates: 512 services, 4.0000 Gb/s carried over 28768 frames
+case full: 40776 frames in 390.6 s, 40680 egress frames compared from frame 88
+PASS full.streams: 17144456 checked, 0 failed
+26 passed, 0 failed
+```
+
+The rule counts of held and heldhold are unchanged (`near-lock 3 near-tick
+2` and `after-hold 2 near-tick 2`, 675 and 152 held drops). The model's unit
+tests pass 25963 of 25963 and the short statistics run 98 of 98.
+
+New checks seen failing once:
+
+- `--plant waitflag` inverts the traced wait flag of one container outside
+  the frame of a hold's end (heldhold, 29 of 30):
+  `FAIL arrivals: service 142 TS 0xEF3BAC40 of ingress frame 935: the timestamper has its wait word lost, the line framer's wait word was good`
+- `--plant cancel` moves the expected n0 of the first cancel by one
+  multiframe (split, 23 of 24):
+  `FAIL commands: cancel op 1 service 413 F_nom 0x00000000 profile 0 for frame 10240 of the command op 0 for frame 10240, which restores F_nom 0x00000000 profile 0 (share 33)`
+- With the former model rules put back for a moment (the tx holdover at
+  ne-1 and commands of one frame applied one after the other), the new unit
+  tests failed 3 checks, for example
+  `FAIL cancel: delete posted for the frame of an add: expected idle epoch 1 B 0, got idle epoch 2 B 0`,
+  and the statistics check of the tx reset failed (`2/2 2/2`, holdover one
+  step early).
+
+Not run or not covered:
+
+- The planted faults of `make -C tb/top planted` and the full statistics
+  runs. The two new plants are not in the Makefile's table.
+- The cancel of a delete, a re-rate or a share, and a cancel sent after n0
+  has passed, occur in no case. The model cannot follow the latter, because
+  the command was in force on one side for part of a multiframe. A loop side
+  cancel carrying a later n0 than the core side's would fail `commands`.
+- The lost wait word after a return of frame lock is stated in the
+  specification from the RTL, but the testbench applies the rule only after
+  a core hold, and no case showed it after an rx reset.
+- The counter bound does not allow for the events still queued in the
+  counter unit at a core reset. heldhold passed without it, and the other
+  cases with a core reset do not read the counters (`expect nocounters`).
+  The check of the wait CRC counter does not follow its clear at a core
+  reset either.
+
 ## Full and move on a0cdf57
 
 The RTL of a0cdf57 is that of 294c2c3.
