@@ -12,6 +12,7 @@
 `define CORE_RST       dut.core_rst
 `define CORE_HOLD      dut.delineation_hold   // every hold leaf releases in the same cycle
 `define LOOP_RST       dut.loop_rst
+`define LOOP_UNIT_RST  dut.g_group[0].loop_rst   // leaf of loop_engine 0, released with LOOP_RST
 `define TX_RST         dut.tx_rst
 `define CTRL_RST       dut.ctrl_rst
 `define PLL_LOCKS      {dut.pll_b_lock, dut.pll_a_lock}
@@ -538,7 +539,7 @@ module tb_first_cycle;
       begin
         @(negedge `LOOP_RST);
         release_time = $realtime;
-        `HOLD_RESET(`LOOP_RST, `LOOP_CLK, 1)
+        `HOLD_RESET(`LOOP_UNIT_RST, `LOOP_CLK, 1)
         `FIRST_ACCESS(loop, loop_cycle, 1'b1, 6'h14, 10'h00E, pattern, acks, latency, rdata, arrival)
       end
     join

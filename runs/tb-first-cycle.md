@@ -252,3 +252,19 @@ bench keeps seed 1.
   the other top-level cases were not run. The comment above the history in
   `rx_lane_align.sv` was reworded after the timing, top-level and four-state
   runs. The first-cycle, unit and lint runs were repeated on the final file.
+
+## Loop plant on the group leaf
+
+Since each group took its own loop reset leaf, the loop plant forced a leaf
+that loop engine 0 no longer reads, so the plant went uncaught. The bench
+now holds `g_group[0].loop_rst`, which releases in the same cycle as
+`loop_rst`, for the plant. On e0f809c plus this change, seed 1:
+
+```
+make -C tb/first_cycle build
+build/first_cycle/obj/tb_first_cycle +verilator+rand+reset+2 +verilator+seed+1 +domain=loop +plant
+FAIL loop: outcome, loop register bus (loop_engine 0 Kp of profile 7 write): 0 acknowledge(s) in 16 cycles, first after 0 cycle(s); exactly one after 1 to 4 expected
+FAIL loop: outcome, loop_engine 0 Kp of profile 7 reads 0x00000000 status 0, 0x0003a5f1 written in the first cycle
+build/first_cycle/obj/tb_first_cycle +verilator+rand+reset+2 +verilator+seed+1 +domain=loop
+first_cycle loop: 8 checks, 0 failed
+```
