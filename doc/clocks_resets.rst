@@ -177,6 +177,11 @@ the core reset. It waits until the frame in flight has been written to the
 tx FIFO and tx has had 64 core cycles to take it out, and it asserts at once
 when tx is in reset as well. The framer's read side, the core side of the tx
 FIFO and the mappers' region reads and count intake take it.
+Each mapper's packer write queue takes the AND of its back's hold and its
+read reset, so that a core reset lets the drain finish the frame that the
+framer still reads and a tx reset alone does not stop it. Both inputs are
+core-domain leaves released on a core clock edge, so the AND is released
+on an edge as well (``doc/spec.rst``, Resets of the mapper).
 
 Local resets
 ~~~~~~~~~~~~

@@ -8,7 +8,9 @@ second round of cases on the same plan followed (rows C1 to C4). The fixes
 changed the architecture, so the specification as changed was reviewed again
 in the same way by a reviewer who had only the requirements and the
 specification (rows D1 to D15). The mapper structure written for its area redesign was
-reviewed in the same way (rows M1 to M12). The table keeps each fault, its fix and the
+reviewed in the same way (rows M1 to M12). Rows M13 to M16 are faults found
+while its position copy and packer bank were changed, and rows M17 to M19
+were found when the changed specification was reviewed. The table keeps each fault, its fix and the
 test or run that covers it. The status column says whether that test or run
 exists and has passed at the commit given in the README.
 
@@ -267,24 +269,24 @@ exists and has passed at the commit given in the README.
        3) against a limit of 176, so each mapper may have 14 at most, and
        the mapper's own budget is 8.
      - serious
-     - Not fixed. The specification now derives each memory's cost and the
-       bound of the chosen structure (17), and names the changes that would
-       reach 14: two ring banks with the partly sent word in the position
-       word (net 2), one packer bank behind a write queue (2) and the
-       position copy in distributed RAM (1), together about 800 LUT
-       positions more.
-     - Out-of-context synthesis of the mapper: 19 DP16KD
-       (``runs/ooc-justification_mapper.md``).
+     - Partly fixed. The read position copy is in distributed RAM and one
+       packer bank sits behind a write queue of 64 words, so the mapper
+       takes 16 and the die 183. The two-bank ring that would have given
+       the last 2 was rejected (M15), so 14 is not reached.
+     - Out-of-context synthesis of the mapper: 16 DP16KD on dc4327c
+       (``runs/mapper-ram.md``).
      - open
    * - M2
      - No LUT figure was given. The die limit of 70% leaves about 5,700 LUT
        positions per mapper, and the budget is 5,000.
      - serious
      - Not fixed. The specification now gives the measured LUT positions of
-       each part. The mapper takes 9,134 out of context, 307 more than
-       before this change, mostly for the ring generations and the
-       registered head entry.
-     - ``scripts/area_by_unit.py`` on the out-of-context netlist.
+       each part. The mapper took 9,134 out of context, 307 more than
+       before the tagless store word, mostly for the ring generations and
+       the registered head entry. The position copy and the packer queue
+       add 953 more (10,087 on dc4327c).
+     - ``scripts/area_by_unit.py`` on the out-of-context netlist
+       (``runs/mapper-ram.md``).
      - open
    * - M3
      - The bound of 17 DP16KD rests on reading three ring words per visit.
@@ -393,4 +395,90 @@ exists and has passed at the commit given in the README.
        reason given in the core row of the reset table now points to the
        positions instead of the store clear.
      - none
+     - specification fixed
+   * - M13
+     - With one packer bank the drain writes up to 63 queued words after
+       the last push, 3 cycles past the next tick at worst. A queue reset by
+       the hold would let a core reset in those cycles drop the last words
+       of the frame in flight, which the framer still sends whole.
+     - serious
+     - The queue is reset only while the hold and the read reset are both
+       asserted. The read reset comes after the frame in flight has been
+       read, and a read reset alone (tx reset) does not stop the drain.
+     - Top-level resets case and mapper unit test (resets); no test resets
+       the core while the drain runs.
+     - passed (top-level resets 29 of 29 and unit test on dc4327c), failing
+       case not built
+   * - M14
+     - A drain that took the new buffer at a start would write the last
+       words of the frame before into the buffer being packed.
+     - moderate
+     - The drain keeps its own buffer and word number and changes buffer
+       only after the last word queued before the start. The packer flags
+       in simulation a start while words still enter the queue and a framer
+       read of a word not yet written.
+     - Both checks were seen to fail on scratch copies; no test makes a
+       start with a non-empty queue.
+     - fixed, failing case not built
+   * - M15
+     - The two-bank ring takes window word 0 from a copy in the position
+       word. After a discard the copy is empty, and the word's ring slot
+       lies in the bank of window word 2. With S of 120 or less a visit
+       after a re-center can need valid bytes of words 0 and 2, so one of
+       them would be sent as replacement bytes.
+     - serious
+     - Rejected. The two-bank ring is not built and the mapper stays at 16
+       DP16KD. The specification weighs a ring of three banks of word
+       numbers modulo 3 instead, not built.
+     - none
+     - open
+   * - M16
+     - The specification estimated 380 LUT positions each for the position
+       copy and the packer queue, leaving out their read selects.
+     - minor
+     - The specification gives the measured cost, 548 and 523 positions.
+     - Out-of-context synthesis (``runs/mapper-ram.md``).
+     - specification fixed
+   * - M17
+     - The reset rules contradicted each other: the hold reset "every queue
+       pointer" and the packer's queue write count, while the packer queue
+       was said to reset only on the hold and the read reset together. With
+       share 132, the first 68 services idle and the rest near 12.5 bytes,
+       about 30 words still wait in the queue after the finish. A hold that
+       cleared the queue would leave those region words of the frame that
+       the framer reads next with the words of two frames before.
+     - serious
+     - The hold list names the fetch and event queue pointers only. The
+       packer queue's pointers, its write count and the drain state reset
+       on the hold and the read reset together, and the frame in flight is
+       the last frame whose finish came before the hold. The RTL already
+       reset the pointers that way. Its write count took the hold, which
+       could drop the last words in the cycle after the finish, and now
+       takes the queue's reset.
+     - Mapper unit test hold_drain: the hold alone at cycle 146 of a frame,
+       after the finish, and the region of the next frame compared word by
+       word. With the queue reset by the hold, 29 region words of that
+       frame are wrong (frame words 69 on). The cycle right after the
+       finish has no test.
+     - passed (unit test, 121 of 121; top-level short, r2, r6, r8, c4,
+       resets, epochs and d1)
+   * - M18
+     - The queue depth took at least k - 1 drained words after k pushes,
+       which is false when the first push completes no word. Counts 7, then
+       15 for 69 pushes leave 63 words waiting, not 62.
+     - minor
+     - The specification counts from the push that completes the first
+       word: ``floor((15m + 7) / 8)`` words against ``m - 1`` drained, a
+       peak of 63, so the 64 places leave one to spare.
+     - A search over burst patterns with the queue's timing gives 63
+       (``runs/mapper-ram.md``).
+     - specification fixed
+   * - M19
+     - The LUT figures mixed two syntheses: 9,134 + 548 + 523 is not the
+       10,087 given, and the bank select was counted on one side only.
+     - minor
+     - The specification names the ``-nowidelut`` steps (8,945, 9,493,
+       10,016) and the ``ooc.sh`` totals (9,134, 10,087) apart, and gives
+       the queue's cost net of the bank select in both tables.
+     - Out-of-context synthesis (``runs/mapper-ram.md``).
      - specification fixed

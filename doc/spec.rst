@@ -870,7 +870,8 @@ below is written by exactly one unit.
      - ``R_s``
      - 32 x 128
      - sweep commit, timestamper
-     - 1 DP16KD
+     - distributed, read registered (548 LUT positions with
+       ``-nowidelut``)
    * - ring, four slots
      - read word tag, data
      - 72 x 128 each
@@ -902,11 +903,17 @@ below is written by exactly one unit.
      - 41 x 32
      - sweep commit, loop engine
      - distributed
-   * - packer banks
-     - region words, even and odd
-     - 64 x 256 each
-     - packer, framer
-     - 4 DP16KD
+   * - packer write queue
+     - completed region words, two halves of even and odd places
+     - 64 x 32 each
+     - packer merge, queue drain
+     - distributed (523 LUT positions with ``-nowidelut``, net of the
+       former bank select)
+   * - packer bank
+     - region words of both buffers
+     - 64 x 512
+     - queue drain, framer
+     - 2 DP16KD
    * - pending sums (front)
      - active, code offset, P
      - 36 x 128
@@ -934,26 +941,62 @@ frame). Only words that the next visit may need at the service's largest
 count (``B + 2`` bytes) are urgent.
 
 The packing region of one group must hold the largest share, 132 words,
-and its four JC words, twice (double-buffered). A push of up to 15 bytes
-into an open word of up to 7 bytes completes up to two words, so the packer
-writes two words per cycle, the even and the odd bank. Each bank of
-256 x 64 bits takes two DP16KD for its width. One bank of two DP16KD would
-do with a write queue in front of it, but the queue must hold about 64
-words when the first half of the group sends 15 bytes each (about 380 LUT
-positions of distributed RAM), so we keep two banks.
+and its four JC words, twice (double-buffered). One bank of 512 x 64 bits
+holds both buffers, addressed by the buffer and the word number, and takes
+two DP16KD for its width. A push of up to 15 bytes into an open word of up
+to 7 bytes completes up to two words, but the bank takes one word per
+cycle, so the completed words wait in a write queue. The queue is a FIFO of
+64 words in two halves, even and odd places, so that the two words of one
+push are written in the same cycle. The drain writes the oldest word into
+the bank in every cycle in which the queue holds one, at the next word
+number of its own buffer. At a start the drain keeps the buffer and word
+number of the frame before until it has written that frame's last queued
+word, and then goes on at word 0 of the new buffer.
+
+The depth follows from the sweep. It pushes once per cycle for 128 cycles,
+and the drain writes one word per cycle from the cycle after the first word
+is queued. The pushes before that word leave at most 7 bytes in the open
+word, so after the m pushes that start with it at most
+``floor((15m + 7) / 8)`` words are complete, and never more than the share,
+while ``m - 1`` words have left. The difference peaks at 63 words at
+m = 70 (132 words against 69), so 64 places are enough with one to spare.
+The bound rests on the share of at most 132 words (the sum of the four
+shares). The packer flags a push into a full queue in simulation.
+
+The region's ready flag and word count are set at the finish, as with two
+banks, so the JC words and the count are ready as before. The words of the
+bank can be later. The last push comes 138 cycles after the tick and the
+last word is queued two cycles later, and at most 63 words wait then, so
+the drain has written every word of the frame 203 cycles after the tick at
+the latest. The framer presents region word w of that buffer in the next
+frame no earlier than 220 + w cycles after the same tick (payload words
+start at frame word 18, one word is issued per cycle at most, and the
+address is registered once), so a word is written at least 17 cycles before
+it is read. The packer flags in simulation a framer read of a word that
+the drain has not yet written.
+
+The margin rests on ticks 200 cycles apart. A tx reset restarts the frame
+timer, so the first tick after it can come early, even while the sweep is
+running. The framer then reads the buffer that is being packed, which
+reads as not ready until the finish. With two banks every word was written
+one cycle after the finish, but with the queue the words that the framer
+reads in the rest of that frame may still be waiting, so they can be
+older words.
 
 Cost against the budget
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The memories above take 19 DP16KD per mapper. The budget is 8, and the die
-limit of 176 allows 14, because the other units take 119 (store 64, loop
-engines 20, timestampers 16, counters 12, host 4, delineation 3) and four
-mappers at 19 make the die 195.
+The memories above take 16 DP16KD per mapper: ring 8, position table 2,
+packer bank 2, and one each for the command, count, pending release and
+pending sum tables. The budget is 8, and the die limit of 176 allows 14,
+because the other units take 119 (store 64, loop engines 20, timestampers
+16, counters 12, host 4, delineation 3). Four mappers at 16 make the die 183,
+so the mapper still misses the die limit by 2 DP16KD.
 
 With one visit per cycle and one writer per table, the structure needs at
-least 17: ring 6 (three words of 64 bits read per visit), packer 4, position
-table 2, and one each for the command, count, pending release, position
-copy and pending sum tables. Each of the following choices was weighed.
+least 14: ring 6 (three words of 64 bits read per visit), packer 2,
+position table 2, and one each for the command, count, pending release and
+pending sum tables. Each of the following choices was weighed.
 
 .. list-table::
    :header-rows: 1
@@ -967,20 +1010,34 @@ copy and pending sum tables. Each of the following choices was weighed.
      - +2
      - 0
      - yes, R2
+   * - position copy for the timestamper in distributed RAM
+     - -1
+     - +548 (64 cells and the 8:1 read select of 32 bits)
+     - yes
+   * - one packer bank behind a write queue of 64 words
+     - -2
+     - +523 (64 cells and the 4:1 read select of 64 bits, net of the
+       bank select)
+     - yes
    * - partly sent word kept in the position word, ring as two banks of
        even and odd word numbers
      - -2 (ring 4, position 4)
      - about -300 (no four-word rotation)
-     - no: a word read early in the visit that packs its first bytes
-       could not be read again for the rest
-   * - one packer bank behind a write queue of 64 words
-     - -2
-     - about +380
-     - no
-   * - position copy for the timestamper in distributed RAM
+     - no (below)
+   * - ring as three banks of word numbers modulo 3, two words of each
+       service per bank
+     - -2 (ring 6)
+     - about +650 (generations of 12 places per service with their read
+       selects, ``R_s / 8`` modulo 3)
+     - no: not built (below)
+   * - command table in distributed RAM
      - -1
-     - about +380
-     - no
+     - +408 (back)
+     - no (below)
+   * - pending sums (front) in distributed RAM
+     - -1
+     - +608 (front)
+     - no (below)
    * - position copy served from the position table in a free cycle
      - -1
      - small
@@ -999,12 +1056,40 @@ copy and pending sum tables. Each of the following choices was weighed.
      - 0 on the die
      - no (below)
 
-The three choices not taken that save DP16KD would bring the mapper to 14
-at about 460 LUT positions more.
+The two-bank ring reads two words per visit and takes window word 0 from a
+copy in the position word, written by the commit of the visit before. That
+copy is empty after a discard, and after a read of the word that was early
+or uncorrectable only the word's ring slot holds it. The slot lies in the
+bank of window word 2, so such a visit can read word 0 or word 2 but not
+both. With S of 120 or less, word 0 after a re-center lies wholly at or
+above TS and is valid at the next visit, and a service that sends 10 bytes
+or more from an offset of 7 reaches word 2 in the same visit. One of the two
+words would then be sent as replacement bytes where the model sends data.
+S is any value of 0 to 255 (register SETPOINT), so the case is not excluded.
 
-The mapper takes 9,134 LUT positions out of context
-(``scripts/area_by_unit.py`` on the netlist of ``ooc.sh``), against a
-budget of 5,000 and a die share of about 5,700. Synthesis names a cell
+The two tables in distributed RAM would reach 14 at once. With both, the
+``-nowidelut`` synthesis of the mapper gives 14 DP16KD and 11,007 LUT
+positions against 10,004 (``runs/mapper-ram.md``). Four mappers would add
+about 4,000 LUT positions to a die that already takes 75,675 of 83,640 at
+synthesis, so we keep the tables in block RAM.
+
+The three-bank ring keeps three reads per visit without a copy. Word
+``w`` is placed in bank ``w mod 3`` at place ``w mod 4`` of the service, so
+the tag keeps its 8 bits and reach of 8 KB, and the three words of a window
+always lie in three banks. Because 1024 words are not a multiple of 3, the
+bank follows from the whole word number ``R_s / 8``, so the commit and the
+fetch carry it modulo 3. The generations grow from four to twelve places per
+service. Window word 3 shares the bank of word 0 and is not read, so a word
+of the window that was read early is read again only once it is among the
+first three, one visit later than with four slots.
+
+The two figures taken are steps of the ``-nowidelut`` synthesis of
+``runs/mapper-ram.md``, in which the mapper went from 8,945 to 9,493 and
+then 10,016 LUT positions. With the synthesis of ``ooc.sh``, which the
+earlier records use, the mapper takes 10,087 LUT positions out of context
+on dc4327c against 9,134 before (``scripts/area_by_unit.py``), against a
+budget of 5,000 and a die share of about 5,700. The split below is that
+of the 9,134. Synthesis names a cell
 after the net it drives, so the split between the back and its sub-units
 below is approximate.
 
@@ -1039,7 +1124,7 @@ State that is kept twice
 Every field has one owner. The sweep commit writes ``R_s`` into the position
 table, into the read position copy for the timestamper and, as the ring's
 base word, into the fetch's ring counts in the same visit, because each copy
-serves a reader in another cycle and a block RAM has one read port. The
+serves a reader in another cycle and each memory has one read port. The
 front and the back each keep the share and its pending change, because the
 share command reaches both domains and each applies it at its own frame.
 The front's copy is the owner of the share that the arbiter fits the counts
@@ -1100,6 +1185,9 @@ that arrives while its service is in V1 replaces its window word in V3; a
 word that arrives in V2 is not seen, so the fetch deadline is the cycle
 before.
 
+The push of stage V5 never waits. The packer queues the words that a push
+completes and drains them into its bank behind the sweep (see Memories).
+
 Fetch
 ~~~~~
 
@@ -1142,22 +1230,34 @@ Only state that must start known is reset:
 - the back, on the core hold: sweep control and the valid bit of every
   pipeline stage, the post path valid bits, the post flag row valid bits, the
   count of services visited since the reset, the statistics counters'
-  pending counts and turn, every queue pointer, the fetch's commit, stage
-  and flight valid bits, the packer's write enables and the results it
-  hands to the back (overrun, packed words), the valid bits of the counter
-  events and traces, and the register acknowledge;
+  pending counts and turn, the pointers of the fetch queues and of the
+  event queue, the fetch's commit, stage and flight valid bits, the results
+  that the packer hands to the back (overrun, packed words), the valid bits
+  of the counter events and traces, and the register acknowledge;
 - the count intake, on the core reset alone: the arrived flags, frames and
   numbers (the count generation keeps its value on purpose);
 - the read side, on the read reset: region flags and words, the framer read
   controls, the descriptor and checksum holders;
+- the packer's write queue, on the hold and the read reset together: its
+  write and read pointers, the count of words entering it, and the drain's
+  word number, write enable and pending buffer change. Pushes stop with
+  the hold, because the stage valid bits take it. A core reset asserts the
+  hold at once and the read reset only after the framer has read the frame
+  in flight, which is the last frame whose finish came before the hold, so
+  the drain still writes the last words of that frame. A read reset alone
+  (a tx reset) drops no word of the frame being packed;
 - the front, on the loop reset: its own control and valid bits.
 
 Table contents, pipeline payload (the sweep's frame numbers and indices,
 the packer's open word and frame state, which every frame's start loads,
-register read data and event payloads), ring words and packer banks take no
-reset.
+register read data and event payloads), ring words, the words of the
+packer queue and the packer bank take no reset.
 A service reads as fresh (R_s = W_s = 0, acquiring when configured) until its
 first visit after the reset, which the count of visited services tells.
+The commit's writes of the position, position copy and sweep tables are
+gated with the hold as well, because a fresh service keeps the state and B
+of its position word as configuration, and a commit valid that has not yet
+seen a reset edge must not write it.
 
 Service commands
 ----------------

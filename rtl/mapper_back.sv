@@ -368,6 +368,7 @@ module mapper_back
   localparam logic [8:0] FAR = 9'd511;
 
   logic [70:0] pos_mem  [N];
+  (* ram_style = "distributed" *)
   logic [31:0] rpos_mem [N];
   /* verilator lint_off UNUSEDSIGNAL */
   logic [70:0] pos_q;
@@ -1377,8 +1378,12 @@ module mapper_back
 
   assign v4_desc = {3'd0, v4_announce, v4_st, v4_b_next, v4_b};
 
+  // The write is gated with the hold as well. Before the first edge of the
+  // hold v4_valid has no defined value, and a commit taken at that edge
+  // would leave a random state and B, which a fresh service keeps as its
+  // configuration.
   always_ff @(posedge clk) begin
-    if (v4_valid) begin
+    if (v4_valid && !rst) begin
       pos_mem[v4_index]   <= {v4_gen, v4_done_new, v4_lo_new, v4_hi_new, v4_st, v4_b, v4_dist, v4_rn};
       rpos_mem[v4_index]  <= v4_rn;
       sweep_mem[v4_index] <= {v4_ack_new, v4_reads_new};

@@ -37,6 +37,9 @@ module mapper_pack
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]  ready;
   logic [7:0]  region_words [2];
+  logic        bank_we;
+  logic [8:0]  bank_addr;
+  logic [63:0] bank_data;
 
   // MERGE
   // Fill and count together stay below 23 bytes, so a push completes at most
@@ -65,35 +68,36 @@ module mapper_pack
     end
   end
 
-  // BANK WRITES
-  // Even words go to bank 0 and odd words to bank 1, so the two words that
-  // one push can complete are written in the same cycle.
-  // The last word of the frame is the open word merged with zero bytes,
-  // which are idle bytes.
-  logic [1:0]  bank_we;
-  logic [7:0]  bank_addr [2];
-  logic [63:0] bank_data [2];
+  // QUEUE WRITES
+  // A push completes up to two words, which enter the write queue in the
+  // next cycle. The last word of the frame is the open word merged with
+  // zero bytes, which are idle bytes. The count takes the queue's reset, so
+  // that a hold right after the finish still queues the last words. Pushes
+  // stop with the hold anyway, because their valid bits take it.
+  /* verilator lint_off SYNCASYNCNET */
+  logic        queue_rst;
+  /* verilator lint_on SYNCASYNCNET */
+  logic [1:0]  queue_count;
+  logic [63:0] queue_data [2];
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      bank_we <= '0;
+  assign queue_rst = rst && read_rst;
+
+  always_ff @(posedge clk or posedge queue_rst) begin
+    if (queue_rst) begin
+      queue_count <= '0;
     end else begin
-      for (int b = 0; b < 2; b++) begin
-        logic j;
-        j = 1'(b) ^ words[0];
-        bank_we[b] <= (push && ({1'b0, j} < complete) && (words + {8'd0, j} < {1'b0, share})) ||
-                      (finish && (fill != 3'd0) && (words < {1'b0, share}) && !j);
-      end
+      logic first;
+      logic second;
+      first  = (push && complete != 2'd0 && words < {1'b0, share}) ||
+               (finish && fill != 3'd0 && words < {1'b0, share});
+      second = push && complete == 2'd2 && words + 9'd1 < {1'b0, share};
+      queue_count <= {1'b0, first} + {1'b0, second};
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      logic j;
-      j = 1'(b) ^ words[0];
-      bank_addr[b] <= {buffer, 7'((words[7:0] + {7'd0, j}) >> 1)};
-      bank_data[b] <= j ? merged[127:64] : merged[63:0];
-    end
+    queue_data[0] <= merged[63:0];
+    queue_data[1] <= merged[127:64];
   end
 
   // Every frame's packing starts with `start`, so only the results read by
@@ -147,23 +151,104 @@ module mapper_pack
   end
 `endif
 
-  // REGION MEMORIES
-  logic [127:0] bank_q;
-  logic [63:0]  jc_mem   [8];
-  logic [7:0]   read_segment;
+  // WRITE QUEUE
+  // The bank takes one word per cycle. The queue keeps the words in order in
+  // two halves of even and odd places, so that both words of a push are
+  // written at once, and the drain writes the oldest word into the bank at
+  // the next word number of its buffer. After a start the drain keeps the
+  // buffer of the frame before until that frame's last word has left.
+  // The queue is reset only when the hold and the read reset are both
+  // asserted. A core reset thus lets the drain finish the last frame packed
+  // before it, which the framer still reads, and a read reset alone does
+  // not drop the words of the frame being packed.
+  logic [6:0]  write_place;
+  logic [6:0]  read_place;
+  logic        drain_go;
+  logic [8:0]  drain_addr;           // {buffer, word} of the oldest word
+  logic        switch_pend;
+  logic        switch_buffer;
+  logic [6:0]  switch_place;         // place after the last word of the frame before
+  logic        switch_now;
+  logic [8:0]  take_addr;
+  logic [63:0] queue_head;
+  logic [7:0]  read_segment;
 
   assign read_segment = fr_addr - 8'd4;
+  assign drain_go     = write_place != read_place;
+  assign switch_now   = switch_pend && read_place == switch_place;
+  assign take_addr    = switch_now ? {switch_buffer, 8'd0} : drain_addr;
 
-  for (genvar b = 0; b < 2; b++) begin : g_bank
-    logic [63:0] bank_mem [256];
-    logic [63:0] bank_read;
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    (* ram_style = "distributed" *)
+    logic [63:0] queue_mem [32];
+    logic        which;
+
+    assign which = 1'(h) ^ write_place[0];
 
     always_ff @(posedge clk) begin
-      if (bank_we[b]) bank_mem[bank_addr[b]] <= bank_data[b];
-      bank_read <= bank_mem[{fr_buf, read_segment[7:1]}];
+      if ({1'b0, which} < queue_count)
+        queue_mem[write_place[5:1] + {4'd0, write_place[0] && h == 0}] <= queue_data[which];
     end
+  end
 
-    assign bank_q[64*b +: 64] = bank_read;
+  assign queue_head = read_place[0] ? g_half[1].queue_mem[read_place[5:1]]
+                                    : g_half[0].queue_mem[read_place[5:1]];
+
+  always_ff @(posedge clk or posedge queue_rst) begin
+    if (queue_rst) begin
+      write_place <= '0;
+      read_place  <= '0;
+      switch_pend <= 1'b0;
+      drain_addr  <= '0;
+      bank_we     <= 1'b0;
+    end else begin
+      write_place <= write_place + {5'd0, queue_count};
+      bank_we     <= drain_go;
+      if (drain_go) read_place <= read_place + 7'd1;
+      if (start && drain_go) begin
+        switch_pend <= 1'b1;
+        drain_addr  <= {drain_addr[8], drain_addr[7:0] + 8'd1};
+      end else if (start) begin
+        drain_addr  <= {start_buffer, 8'd0};
+      end else if (switch_now) begin
+        switch_pend <= 1'b0;
+        drain_addr  <= {switch_buffer, 7'd0, drain_go};
+      end else if (drain_go) begin
+        drain_addr  <= {drain_addr[8], drain_addr[7:0] + 8'd1};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      switch_buffer <= start_buffer;
+      switch_place  <= write_place;
+    end
+    bank_addr <= take_addr;
+    bank_data <= queue_head;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!queue_rst && 7'(write_place - read_place) + {5'd0, queue_count} > 7'd64)
+      $error("mapper_pack: write queue overrun");
+    if (!queue_rst && start && queue_count != 2'd0)
+      $error("mapper_pack: start with words entering the queue");
+    if (!read_rst && ready[fr_buf] && fr_addr >= 8'd4 && read_segment < region_words[fr_buf] &&
+        ((bank_we && bank_addr == {fr_buf, read_segment}) ||
+         (drain_go && take_addr[8] == fr_buf && read_segment >= take_addr[7:0])))
+      $error("mapper_pack: framer read of region word %0d before its write", read_segment);
+  end
+`endif
+
+  // REGION MEMORIES
+  logic [63:0] bank_mem [512];
+  logic [63:0] bank_read;
+  logic [63:0] jc_mem   [8];
+
+  always_ff @(posedge clk) begin
+    if (bank_we) bank_mem[bank_addr] <= bank_data;
+    bank_read <= bank_mem[{fr_buf, read_segment}];
   end
 
   always_ff @(posedge clk) begin
@@ -176,7 +261,6 @@ module mapper_pack
   // short path two cycles after the address.
   logic        rd_jc;
   logic        rd_buf;
-  logic        rd_bank;
   logic [7:0]  rd_segment;
   logic [1:0]  rd_word;
   logic        sel_ready;
@@ -189,7 +273,6 @@ module mapper_pack
     if (read_rst) begin
       rd_jc      <= 1'b0;
       rd_buf     <= 1'b0;
-      rd_bank    <= '0;
       rd_segment <= '0;
       rd_word    <= '0;
       sel_ready  <= 1'b0;
@@ -198,7 +281,6 @@ module mapper_pack
     end else begin
       rd_jc      <= (fr_addr < 8'd4);
       rd_buf     <= fr_buf;
-      rd_bank    <= read_segment[0];
       rd_segment <= read_segment;
       rd_word    <= fr_addr[1:0];
       sel_ready  <= ready[rd_buf];
@@ -209,7 +291,7 @@ module mapper_pack
 
   always_ff @(posedge clk) begin
     sel_jc_word   <= jc_mem[{rd_buf, rd_word}];
-    sel_bank_word <= rd_bank ? bank_q[127:64] : bank_q[63:0];
+    sel_bank_word <= bank_read;
   end
 
   always_comb begin

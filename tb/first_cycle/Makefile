@@ -15,7 +15,7 @@ BENCH      := $(HERE)/tb_first_cycle.sv
 SIM        := $(BUILD)/obj/tb_first_cycle
 DOMAINS    := rx core loop tx ctrl
 
-# Seed 1, because the default seed trips the mapper_pack assertion at power-up.
+# Seed of the recorded runs (runs/tb-first-cycle.md).
 SEED := 1
 RUN_FLAGS := +verilator+rand+reset+2 +verilator+seed+$(SEED)
 

@@ -241,6 +241,13 @@ class Bench {
 
   // resets
   void core_reset_at(uint16_t frame, int cycle, int length) { core_reset_plan_ = {frame, cycle, length}; }
+  // The hold alone, as at the top level before the read reset follows the
+  // frame in flight.
+  void core_hold_at(uint16_t frame, int cycle, int length) {
+    core_reset_plan_ = {frame, cycle, length};
+    hold_only_plan_ = true;
+  }
+  size_t region_words(uint16_t n) const { return regions_[n & 1023].known ? regions_[n & 1023].seg.size() : 0; }
   void loop_reset_at(uint16_t frame, int cycle, int length) { loop_reset_plan_ = {frame, cycle, length}; }
 
   uint32_t last_reg_c[1024] = {};
@@ -285,6 +292,9 @@ class Bench {
   std::tuple<uint16_t, int, int> core_reset_plan_{0, -1, 0};
   std::tuple<uint16_t, int, int> loop_reset_plan_{0, -1, 0};
   bool core_rst_ = true;
+  bool hold_only_plan_ = false;
+  bool hold_only_ = false;
+  bool released_hold_only_ = false;
   bool loop_rst_ = true;
   int core_rst_left_ = 0;
   int loop_rst_left_ = 0;
@@ -440,6 +450,7 @@ class Bench {
         cc_ == std::get<1>(core_reset_plan_) && !core_rst_) {
       core_rst_ = true;
       core_rst_left_ = std::get<2>(core_reset_plan_);
+      hold_only_ = hold_only_plan_;
       apply_core_reset();
       std::get<1>(core_reset_plan_) = -1;
     }
@@ -447,9 +458,14 @@ class Bench {
     bool first_after = false;
     if (core_rst_ && core_rst_left_ > 0) {
       core_rst_left_--;
-      if (core_rst_left_ == 0) { core_rst_ = false; first_after = true; }
+      if (core_rst_left_ == 0) {
+        core_rst_ = false;
+        first_after = true;
+        released_hold_only_ = hold_only_;
+        hold_only_ = false;
+      }
     }
-    d->core_rst = core_rst_;
+    d->core_rst = core_rst_ && !hold_only_;
     d->core_hold = core_rst_;   // no store clear behind the mapper here
 
     collect_core_outputs(ticked);
@@ -594,11 +610,14 @@ class Bench {
       uint32_t probe = 5;
       d->rpos_addr = probe;
       core_reads_.push_back({core_cycles_ + 1, 0, probe, 0xFFFFFFFFu});
-      d->desc_index = uint8_t(probe);
-      core_reads_.push_back({core_cycles_ + 1, 1, probe, 0x10000u});
-      d->fr_addr = 2;
-      d->fr_buf = uint8_t(m & 1);
-      core_reads_.push_back({core_cycles_ + 2, 2, (uint32_t(uint16_t(m)) << 8) | 2u, 1});
+      // The read side keeps its state through the hold alone.
+      if (!released_hold_only_) {
+        d->desc_index = uint8_t(probe);
+        core_reads_.push_back({core_cycles_ + 1, 1, probe, 0x10000u});
+        d->fr_addr = 2;
+        d->fr_buf = uint8_t(m & 1);
+        core_reads_.push_back({core_cycles_ + 2, 2, (uint32_t(uint16_t(m)) << 8) | 2u, 1});
+      }
       d->reg_c_req = 1;
       d->reg_c_we = 0;
       d->reg_c_addr = 0;
@@ -1538,6 +1557,29 @@ int run_resets() {
   return 0;
 }
 
+// A hold after the finish, with the packer queue still draining the
+// frame that the framer reads next
+int run_hold_drain() {
+  Bench b("hold_drain", 81);
+  b.queue_command({kShare, 0, 132, uint16_t(b.first_frame + 6)});
+  for (int i = 68; i < 128; i++) {
+    uint32_t fnom = (12u << 28) + (1u << 27) + (uint32_t(i) << 12);
+    b.cfg[i].fnom = fnom;
+    b.cfg[i].seed = 0x8000u + uint32_t(i);
+    b.cfg[i].delay = 1;
+    b.queue_command({kAdd, i, fnom, uint16_t(b.first_frame + 12)});
+    b.ts_[i].st = kAcquiring;
+  }
+  uint16_t m = uint16_t(b.first_frame + 60);
+  b.core_hold_at(m, 146, 9);
+  b.run_until(uint16_t(m + 1));
+  printf("  hold_drain: region of frame %u holds %zu words\n", unsigned(m + 1), b.region_words(uint16_t(m + 1)));
+  b.expect("drain_load", b.region_words(uint16_t(m + 1)) >= 90, "frame %u region of %zu words", unsigned(m + 1),
+           b.region_words(uint16_t(m + 1)));
+  b.finish();
+  return 0;
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -1549,7 +1591,7 @@ int main(int argc, char** argv) {
     {"basic", run_basic},       {"deferral", run_deferral}, {"overrun", run_overrun},
     {"lifecycle", run_lifecycle}, {"crossing", run_crossing}, {"crossing_mixed", run_crossing_mixed},
     {"commands", run_commands},
-    {"resets", run_resets},
+    {"resets", run_resets},     {"hold_drain", run_hold_drain},
   };
   for (auto& t : tests) {
     if (!only.empty() && only != t.name) continue;

@@ -66,7 +66,9 @@ What is built and passes:
   unit tests, written from the specification, pass 25960 of 25960
   (`make -C tests/model test` on 3fa686c).
 - Every RTL unit at full size with its own self-checking testbench. The
-  mapper's passes 108 of 108 with the store word without tags.
+  mapper's passes 121 of 121 with the store word without tags, the
+  packer write queue and its test of a hold after the finish
+  (`runs/mapper-ram.md`).
 - Top-level cases through the pins against the model, on the RTL of 294c2c3
   (`make -C tb/top build`, then `build/tb-top/obj/tb_top
   +verilator+rand+reset+2 --case <name>`, `runs/tb-top-cases.md`): short
@@ -100,6 +102,7 @@ Unit timing out of context (target x 1.33):
 | store pool, 64 block RAMs, five read cycles | core, 133 MHz | 151.2 to 154.5 MHz | `runs/ooc-ingress.md` |
 | timestamper | core, 133 MHz | 137.6 and 138.0, 132.94 on seed 3 (missed) | `runs/ooc-ingress.md` |
 | mapper, registered issue path | loop 107, core 133 MHz | 117.5 to 118.2, 135.0 to 136.2 MHz | `runs/ooc-justification_mapper.md` |
+| mapper, one packer bank, position copy in distributed RAM | loop 107, core 133 MHz | 116.95 and 117.19, 135.28 and 133.19 MHz (two seeds, 61cc461) | `runs/mapper-ram.md` |
 | rx_frame_align | rx, 200 MHz | 205.9 to 214.5 MHz | `runs/tb-first-cycle.md` |
 | egress framer, lvds_tx | tx_sclk, 200 MHz | 201.5, 227.8, 197.6 (missed on seed 3) | `runs/ooc-lvds.md` |
 | host interface | ctrl, 67 MHz | 83 to 86 MHz | `runs/ooc-host.md` |
@@ -108,10 +111,14 @@ What is not met:
 
 - Area. The die packs at 71,397 of 83,640 LUT positions (85%) and 195 of
   208 DP16KD on 294c2c3, against 70% and 176 (`runs/pnr-reset-leaves.md`,
-  run C). Each mapper takes 19 DP16KD and about 8,700 LUT positions against
-  its budget of 8 and 5,000. `doc/spec.rst` (Mapper structure, Cost against
-  the budget) derives the memories and names the choices that would reach
-  14 DP16KD.
+  run C). Each mapper there took 19 DP16KD. With the position copy in
+  distributed RAM and one packer bank behind a write queue it takes 16
+  DP16KD and 10,087 LUT positions out of context, against its budget of 8
+  and 5,000 and a die share of 14 (`runs/mapper-ram.md`, dc4327c). `make
+  synth` on b46c42d gives 183 DP16KD and 75,675 LUT positions for the die
+  (not placed). `doc/spec.rst` (Mapper structure, Cost against the budget)
+  derives the memories and why the two-bank ring that would reach 14 was
+  rejected.
 - Timing of the whole die. No run of the current RTL has routed. On 294c2c3
   three of four seeds hung in strict legalisation with the floorplan, and
   the fourth was stopped at 314,629 arcs left after 8,197 s of router1
@@ -126,11 +133,13 @@ What is not met:
    against 70% and 176 on 294c2c3) and no clock of the data path has closed
    on it. The mappers take 34,677 LUT positions and 76 DP16KD, the
    timestampers 10,625 and 16, the loop engines 9,617 and 20
-   (`scripts/area_by_unit.py`, `runs/pnr-reset-leaves.md`). The mapper
-   restructure that the specification names (two ring banks with the
-   partly sent word, one packer bank behind a write queue, the position copy
-   in distributed RAM) has not been built. Review rows M1, M2, M3 and M9 of
-   `doc/design_review.rst` stay open.
+   (`scripts/area_by_unit.py`, `runs/pnr-reset-leaves.md`). The position
+   copy and the packer bank have since moved, which brings each mapper to
+   16 DP16KD at 953 more LUT positions out of context
+   (`runs/mapper-ram.md`), so four mappers would make the die 183 DP16KD.
+   The two ring banks with the partly sent word were rejected (review row
+   M15). Review rows M1, M2, M3, M9 and M15 of `doc/design_review.rst` stay
+   open.
 2. The held and heldhold cases pass. For the ingress frame in which the
    core hold ends, the testbench takes the timestamper's flag of a lost wait
    word, because it cannot place the end of the hold against word 1 to the
@@ -149,11 +158,14 @@ What is not met:
    the primitive gave more zero words after its reset, a straight pair whose
    marker came with the first data would match inverted and align one frame
    late (`runs/tb-first-cycle.md`). It has not been checked on hardware.
-5. In the first-cycle bench the `mapper_pack` assertion trips 1.0 to 1.3 us
-   after the power-up clear with the random start values of the default
-   seed ("push of 17 bytes") and of seed 4 ("push of 16 bytes"), and the run
-   stops. Seeds 1, 2, 3, 5, 6, 7 and 8 and all-zero start values do not trip
-   it (`runs/tb-first-cycle.md`). Its cause is open.
+5. Closed. The `mapper_pack` assertion "push of 17 bytes" in the
+   first-cycle bench came from the first clock edge after power-up, where
+   the sweep's commit valid had no value yet and wrote a random state and B
+   into one position word per group. A fresh service keeps state and B as
+   configuration, so that service was packed as acquiring with B = 18. The
+   commit's writes are now gated with the hold, and the core run passes
+   with the default seed and seeds 2, 3 and 6 (`runs/mapper-ram.md`). The
+   bench still runs seed 1, the seed of `runs/tb-first-cycle.md`.
 6. With the floorplan, two of four seeds on 88382bd and three of four on
    294c2c3 hung in strict legalisation (`runs/pnr-floorplan.md`,
    `runs/pnr-reset-leaves.md`). The regions leave too little room at 85% of

@@ -94,11 +94,10 @@ reset. The plant for ctrl is therefore six cycles.
 ## Not covered
 
 - The runs use `+verilator+seed+1`. With the default seed and with seed 6
-  the random start values trip the `mapper_pack` assertion "push of 17
+  the random start values tripped the `mapper_pack` assertion "push of 17
   bytes" (18 with seed 6) at 177.5 us, about 1.3 us after the power-up
-  clear, and the run stops. All-zero start values (`+verilator+rand+reset+0`)
-  do not. Start values were added to the back's count table and to the CID
-  table in a scratch copy, and the assertion remained, so its cause is open.
+  clear, and the run stopped. The cause and its fix are in
+  `runs/mapper-ram.md` (power-up write of the position table).
 - The FIFO ports between domains (rx-to-core words, events, counts, tx
   words) and the command messages were not driven in a first cycle. Only
   their absence during the store clear is checked (containers, store
