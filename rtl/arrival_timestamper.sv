@@ -191,7 +191,6 @@ module arrival_timestamper
   logic                  table_we;
   logic [6:0]            table_waddr;
   logic [ENTRY_BITS-1:0] table_wdata;
-  logic [GROUP_SERVICES-1:0] fresh;
 
   // Block RAM holds zeros after configuration, which is every service idle.
   // The table is configuration and keeps its contents through a core reset.
@@ -220,12 +219,53 @@ module arrival_timestamper
 
   assign table_rdata = {block_rdata, local_ram[local_raddr]};
 
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
-      fresh <= '1;
-    end else if (table_we) begin
-      fresh[table_waddr] <= 1'b0;
+  // WRITTEN FLAGS
+  // An entry is fresh until its first write after a core reset. The flags
+  // are kept in distributed RAM, eight services to a word, and the reset
+  // clears only the word flags. The first write of a word after the reset
+  // clears the word's other bits.
+  // Each reader has its own copy of the flags. With one memory, synthesis
+  // merged the header, snapshot and walk lookups behind the read-address
+  // multiplexer, which missed core_clk.
+  localparam int FLAG_WORDS = GROUP_SERVICES / 8;
+
+  (* ram_style = "distributed" *) logic [7:0] written_mem  [FLAG_WORDS];   // read by the write
+  (* ram_style = "distributed" *) logic [7:0] written_head [FLAG_WORDS];
+  (* ram_style = "distributed" *) logic [7:0] written_snap [FLAG_WORDS];
+  (* ram_style = "distributed" *) logic [7:0] written_walk [FLAG_WORDS];
+  logic [FLAG_WORDS-1:0] written_ok;
+  logic [7:0]            written_at_write;
+  logic [7:0]            written_word;
+
+  initial begin
+    for (int w = 0; w < FLAG_WORDS; w++) begin
+      written_mem[w]  = '0;
+      written_head[w] = '0;
+      written_snap[w] = '0;
+      written_walk[w] = '0;
     end
+  end
+
+  function automatic logic entry_fresh(input logic [7:0] word, input logic word_ok, input logic [2:0] bit_index);
+    return !(word_ok && word[bit_index]);
+  endfunction
+
+  assign written_at_write = written_ok[table_waddr[6:3]] ? written_mem[table_waddr[6:3]] : 8'd0;
+
+  assign written_word = written_at_write | (8'd1 << table_waddr[2:0]);
+
+  always_ff @(posedge core_clk) begin
+    if (table_we) begin
+      written_mem[table_waddr[6:3]]  <= written_word;
+      written_head[table_waddr[6:3]] <= written_word;
+      written_snap[table_waddr[6:3]] <= written_word;
+      written_walk[table_waddr[6:3]] <= written_word;
+    end
+  end
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst)      written_ok                     <= '0;
+    else if (table_we) written_ok[table_waddr[6:3]] <= 1'b1;
   end
 
   // CONTAINER PIPELINE
@@ -242,20 +282,19 @@ module arrival_timestamper
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
-      for (int k = 0; k < 7; k++) begin
-        head[k]          <= 1'b0;
-        head_index[k]    <= '0;
-        head_wait_bad[k] <= 1'b0;
-      end
+      for (int k = 0; k < 7; k++) head[k] <= 1'b0;
     end else begin
-      head[0]          <= in_head;
-      head_index[0]    <= ct_service[6:0];
-      head_wait_bad[0] <= ct_wait_bad;
-      for (int k = 1; k < 7; k++) begin
-        head[k]          <= head[k-1];
-        head_index[k]    <= head_index[k-1];
-        head_wait_bad[k] <= head_wait_bad[k-1];
-      end
+      head[0] <= in_head;
+      for (int k = 1; k < 7; k++) head[k] <= head[k-1];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    head_index[0]    <= ct_service[6:0];
+    head_wait_bad[0] <= ct_wait_bad;
+    for (int k = 1; k < 7; k++) begin
+      head_index[k]    <= head_index[k-1];
+      head_wait_bad[k] <= head_wait_bad[k-1];
     end
   end
 
@@ -266,11 +305,8 @@ module arrival_timestamper
   logic [31:0] s0_ts;
   logic [5:0]  s0_wait;
 
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
-      s0_ts   <= '0;
-      s0_wait <= '0;
-    end else if (in_head) begin
+  always_ff @(posedge core_clk) begin
+    if (in_head) begin
       s0_ts   <= ct_ts;
       s0_wait <= ct_wait_bad ? 6'(WAIT_DEFAULT) : ct_wait;
     end
@@ -292,12 +328,8 @@ module arrival_timestamper
 
   assign delay = delay_table[s0_wait];
 
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
-      s1_ts     <= '0;
-      s1_frames <= '0;
-      s1_rest   <= '0;
-    end else if (head[0]) begin
+  always_ff @(posedge core_clk) begin
+    if (head[0]) begin
       s1_ts     <= s0_ts;
       s1_frames <= delay[10:8];
       s1_rest   <= 9'(delay[7:0]) - 9'(head_index[0]);
@@ -330,33 +362,20 @@ module arrival_timestamper
   logic [2:0]            s3_frames;
   logic signed [8:0]     s3_rest;
 
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
-      s2_ts       <= '0;
-      s2_frames   <= '0;
-      s2_rest     <= '0;
-      s3_entry    <= '0;
-      s3_read_pos <= '0;
-      s3_ts       <= '0;
-      s3_end      <= '0;
-      s3_prev     <= '0;
-      s3_frames   <= '0;
-      s3_rest     <= '0;
-    end else begin
-      if (head[1]) begin
-        s2_ts     <= s1_ts;
-        s2_frames <= s1_frames;
-        s2_rest   <= s1_rest;
-      end
-      if (head[2]) begin
-        s3_entry    <= read_entry;
-        s3_read_pos <= rpos_data;
-        s3_ts       <= s2_ts;
-        s3_end      <= s2_ts + 32'(CONTAINER_BYTES);
-        s3_prev     <= s2_ts[31:3] - 29'(CONTAINER_BYTES / 8);
-        s3_frames   <= s2_frames;
-        s3_rest     <= s2_rest;
-      end
+  always_ff @(posedge core_clk) begin
+    if (head[1]) begin
+      s2_ts     <= s1_ts;
+      s2_frames <= s1_frames;
+      s2_rest   <= s1_rest;
+    end
+    if (head[2]) begin
+      s3_entry    <= read_entry;
+      s3_read_pos <= rpos_data;
+      s3_ts       <= s2_ts;
+      s3_end      <= s2_ts + 32'(CONTAINER_BYTES);
+      s3_prev     <= s2_ts[31:3] - 29'(CONTAINER_BYTES / 8);
+      s3_frames   <= s2_frames;
+      s3_rest     <= s2_rest;
     end
   end
 
@@ -371,18 +390,8 @@ module arrival_timestamper
   logic                  s4_stale_next;  // TS is 120 on from the last stale TS
   logic                  s4_over_next;   // TS is 120 on from the last overflow TS
 
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
-      s4_entry      <= '0;
-      s4_ts         <= '0;
-      s4_end        <= '0;
-      s4_frames     <= '0;
-      s4_rest       <= '0;
-      s4_fill       <= '0;
-      s4_ahead      <= '0;
-      s4_stale_next <= 1'b0;
-      s4_over_next  <= 1'b0;
-    end else if (head[3]) begin
+  always_ff @(posedge core_clk) begin
+    if (head[3]) begin
       s4_entry      <= s3_entry;
       s4_ts         <= s3_ts;
       s4_end        <= s3_end[31:3];
@@ -446,25 +455,8 @@ module arrival_timestamper
   logic                  s5_over_continues;
   logic [7:0]            s5_lost;
 
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
-      s5_entry           <= '0;
-      s5_ts              <= '0;
-      s5_end             <= '0;
-      s5_frame           <= '0;
-      s5_late            <= '0;
-      s5_late_now        <= '0;
-      s5_hold            <= 1'b0;
-      s5_fill            <= '0;
-      s5_stale           <= 1'b0;
-      s5_duplicate       <= 1'b0;
-      s5_overflow        <= 1'b0;
-      s5_shallow         <= 1'b0;
-      s5_far             <= 1'b0;
-      s5_stale_continues <= 1'b0;
-      s5_over_continues  <= 1'b0;
-      s5_lost            <= '0;
-    end else if (head[4]) begin
+  always_ff @(posedge core_clk) begin
+    if (head[4]) begin
       s5_entry           <= s4_entry;
       s5_ts              <= s4_ts;
       s5_end             <= s4_end;
@@ -559,18 +551,8 @@ module arrival_timestamper
   logic                  s6_no_sample;
   logic                  s6_write;
 
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
-      s6_index       <= '0;
-      s6_action      <= '0;
-      s6_ts          <= '0;
-      s6_fill        <= '0;
-      s6_release     <= '0;
-      s6_entry       <= '0;
-      s6_lost        <= '0;
-      s6_release_now <= '0;
-      s6_no_sample   <= 1'b0;
-    end else if (head[5]) begin
+  always_ff @(posedge core_clk) begin
+    if (head[5]) begin
       s6_index       <= head_index[5];
       s6_action      <= action;
       s6_ts          <= s5_ts;
@@ -590,15 +572,13 @@ module arrival_timestamper
   logic [7:0] s7_lost;
 
   always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
-      s7_lost_valid <= 1'b0;
-      s7_index      <= '0;
-      s7_lost       <= '0;
-    end else begin
-      s7_lost_valid <= head[6] && (s6_lost != 8'd0);
-      s7_index      <= s6_index;
-      s7_lost       <= s6_lost;
-    end
+    if (core_rst) s7_lost_valid <= 1'b0;
+    else          s7_lost_valid <= head[6] && (s6_lost != 8'd0);
+  end
+
+  always_ff @(posedge core_clk) begin
+    s7_index <= s6_index;
+    s7_lost  <= s6_lost;
   end
 
   // BEAT PIPELINE
@@ -611,46 +591,56 @@ module arrival_timestamper
       for (int k = 0; k < 7; k++) begin
         beat_valid[k] <= 1'b0;
         beat_first[k] <= 1'b0;
-        beat_data[k]  <= '0;
       end
     end else begin
       beat_valid[0] <= ct_valid;
       beat_first[0] <= ct_valid && ct_first;
-      beat_data[0]  <= ct_data;
       for (int k = 1; k < 7; k++) begin
         beat_valid[k] <= beat_valid[k-1];
         beat_first[k] <= beat_first[k-1];
-        beat_data[k]  <= beat_data[k-1];
       end
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    beat_data[0] <= ct_data;
+    for (int k = 1; k < 7; k++) beat_data[k] <= beat_data[k-1];
   end
 
   // STORE WRITE
   // The top ORs the write ports of the four groups, so address and data are
   // zero in every cycle without a write.
   logic        write_open;
+  logic        write_beat;
   logic [6:0]  write_index;
   logic [9:0]  write_pos;                // position bits 12 to 3
   logic [3:0]  write_count;
+
+  assign write_beat = beat_valid[6] && !beat_first[6] && write_open;
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
       write_open <= 1'b0;
       stw_en     <= 1'b0;
-      stw_addr   <= '0;
-      stw_data   <= '0;
     end else begin
-      stw_en   <= 1'b0;
+      stw_en <= write_beat;
+      if (beat_valid[6] && beat_first[6]) write_open <= s6_write;
+      else if (write_beat)                write_open <= (write_count != 4'd14);
+    end
+  end
+
+  // Address and data are cleared by the synchronous reset of their flip-flops
+  // rather than by core_rst. A group reset during a write leaves them set for
+  // one cycle with stw_en low, and no other group writes in that cycle,
+  // because the next beat of the stream is either the same container's or a
+  // header.
+  always_ff @(posedge core_clk) begin
+    if (write_beat) begin
+      stw_addr <= {GROUP_ID, write_index, write_pos[4:0]};
+      stw_data <= beat_data[6];
+    end else begin
       stw_addr <= '0;
       stw_data <= '0;
-      if (beat_valid[6] && beat_first[6]) begin
-        write_open <= s6_write;
-      end else if (beat_valid[6] && write_open) begin
-        stw_en     <= 1'b1;
-        stw_addr   <= {GROUP_ID, write_index, write_pos[4:0]};
-        stw_data   <= beat_data[6];
-        write_open <= (write_count != 4'd14);
-      end
     end
   end
 
@@ -669,7 +659,6 @@ module arrival_timestamper
   // COMMAND TABLE
   (* no_rw_check *) logic [20:0] cmd_ram [GROUP_SERVICES];   // {op, profile, frame}
   logic [20:0]               cmd_rdata;
-  logic [GROUP_SERVICES-1:0] cmd_pending;
   logic                      cmd_in;
   logic [6:0]                cmd_in_index;
   logic [20:0]               cmd_in_data;
@@ -708,9 +697,10 @@ module arrival_timestamper
   logic        walk_busy;
   logic        walk_request;
   logic [6:0]  walk_index;
-  logic [GROUP_SERVICES-1:0] walk_select;   // walk_index one-hot
   logic        walk_issue;
   logic        walk_same;
+  logic        walk_cmd;                // command pending for walk_index
+  logic        snap_pending_cmd;
   logic        lock_lost;
   logic        pass_holdover;
   logic [15:0] timeout [PROFILES];
@@ -733,16 +723,12 @@ module arrival_timestamper
 
   assign walk_issue = walk_busy && !head[1] && !head[3] && !head[4] && !walk_same && !snap_issue;
 
-  // A pass ends with the index back at 0, so a new pass needs no load and
-  // the one-hot copy only rotates. The flags of the stepped service are then
-  // an AND-OR over the copy, which takes about half the LUTs of a 128:1
-  // multiplexer.
+  // A pass ends with the index back at 0, so a new pass needs no load.
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
       walk_busy     <= 1'b0;
       walk_request  <= 1'b0;
       walk_index    <= '0;
-      walk_select   <= GROUP_SERVICES'(1);
       lock_lost     <= 1'b0;
       pass_holdover <= 1'b0;
     end else begin
@@ -755,7 +741,6 @@ module arrival_timestamper
         lock_lost     <= 1'b0;
       end else if (walk_issue) begin
         walk_index  <= walk_index + 7'd1;
-        walk_select <= {walk_select[GROUP_SERVICES-2:0], walk_select[GROUP_SERVICES-1]};
         if (walk_index == 7'd127) walk_busy <= 1'b0;
       end
     end
@@ -770,34 +755,40 @@ module arrival_timestamper
   // The restore select of every read is decoded a cycle ahead, so that each
   // bit takes one LUT after the RAM. A walk step that writes the entry a
   // header reads in the same cycle is forwarded, because the RAM does not
-  // define that read. Header and snapshot reads never share a cycle, so they
-  // share one lookup of the fresh flags.
+  // define that read. Each source looks up the fresh flags in its own copy
+  // with its own index register.
   logic head_meets_walk;
-  logic head_or_snap_fresh;
+  logic head_fresh;
+  logic snap_fresh;
+  logic walk_fresh;
 
-  assign head_meets_walk    = walk_we && (walk_waddr == head_index[1]);
-  assign head_or_snap_fresh = fresh[head[1] ? head_index[1] : snap_index_q];
+  assign head_meets_walk = walk_we && (walk_waddr == head_index[1]);
+  assign head_fresh = entry_fresh(written_head[head_index[1][6:3]], written_ok[head_index[1][6:3]], head_index[1][2:0]);
+  assign snap_fresh = entry_fresh(written_snap[snap_index_q[6:3]], written_ok[snap_index_q[6:3]], snap_index_q[2:0]);
+  assign walk_fresh = entry_fresh(written_walk[walk_index[6:3]], written_ok[walk_index[6:3]], walk_index[2:0]);
+
+  always_ff @(posedge core_clk) begin
+    forward_entry <= walk_wdata;
+  end
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
       forward       <= 1'b0;
-      forward_entry <= '0;
       take_ram      <= 1'b0;
       take_cleared  <= 1'b0;
     end else begin
-      forward_entry <= walk_wdata;
       if (head[1]) begin
         forward      <= head_meets_walk;
-        take_ram     <= !head_meets_walk && !head_or_snap_fresh;
-        take_cleared <= !head_meets_walk && head_or_snap_fresh;
+        take_ram     <= !head_meets_walk && !head_fresh;
+        take_cleared <= !head_meets_walk && head_fresh;
       end else if (snap_issue) begin
         forward      <= 1'b0;
-        take_ram     <= !head_or_snap_fresh;
-        take_cleared <= head_or_snap_fresh;
+        take_ram     <= !snap_fresh;
+        take_cleared <= snap_fresh;
       end else begin
         forward      <= 1'b0;
-        take_ram     <= !(|(fresh & walk_select));
-        take_cleared <= |(fresh & walk_select);
+        take_ram     <= !walk_fresh;
+        take_cleared <= walk_fresh;
       end
     end
   end
@@ -814,24 +805,21 @@ module arrival_timestamper
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
-      w1_valid    <= 1'b0;
-      w1_index    <= '0;
-      w1_cmd      <= 1'b0;
-      w2_valid    <= 1'b0;
-      w2_index    <= '0;
-      w2_cmd      <= 1'b0;
-      w2_entry    <= '0;
-      w2_cmd_data <= '0;
+      w1_valid <= 1'b0;
+      w2_valid <= 1'b0;
     end else begin
-      w1_valid    <= walk_issue;
-      w1_index    <= walk_index;
-      w1_cmd      <= |(cmd_pending & walk_select);
-      w2_valid    <= w1_valid;
-      w2_index    <= w1_index;
-      w2_cmd      <= w1_cmd;
-      w2_entry    <= read_entry;
-      w2_cmd_data <= cmd_rdata;
+      w1_valid <= walk_issue;
+      w2_valid <= w1_valid;
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    w1_index    <= walk_index;
+    w1_cmd      <= walk_cmd;
+    w2_index    <= w1_index;
+    w2_cmd      <= w1_cmd;
+    w2_entry    <= read_entry;
+    w2_cmd_data <= cmd_rdata;
   end
 
   // W2: conditions
@@ -846,28 +834,20 @@ module arrival_timestamper
   logic [15:0]           w3_frame;
 
   always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
-      w3_valid       <= 1'b0;
-      w3_index       <= '0;
-      w3_entry       <= '0;
-      w3_cmd_op      <= '0;
-      w3_cmd_profile <= '0;
-      w3_cmd_due     <= 1'b0;
-      w3_timed_out   <= 1'b0;
-      w3_hold_all    <= 1'b0;
-      w3_frame       <= '0;
-    end else begin
-      w3_valid       <= w2_valid;
-      w3_index       <= w2_index;
-      w3_entry       <= w2_entry;
-      w3_cmd_op      <= w2_cmd_data[20:19];
-      w3_cmd_profile <= w2_cmd_data[18:16];
-      w3_cmd_due     <= w2_cmd && ($signed(core_frame + 16'd1 - w2_cmd_data[15:0]) >= 0);
-      w3_timed_out   <= (timeout[w2_entry[F_PROFILE +: 3]] != 16'd0)
-                     && (16'(core_frame - w2_entry[F_LAST +: 16]) >= timeout[w2_entry[F_PROFILE +: 3]]);
-      w3_hold_all    <= pass_holdover || !locked_q || tick_lost;
-      w3_frame       <= core_frame;
-    end
+    if (core_rst) w3_valid <= 1'b0;
+    else          w3_valid <= w2_valid;
+  end
+
+  always_ff @(posedge core_clk) begin
+    w3_index       <= w2_index;
+    w3_entry       <= w2_entry;
+    w3_cmd_op      <= w2_cmd_data[20:19];
+    w3_cmd_profile <= w2_cmd_data[18:16];
+    w3_cmd_due     <= w2_cmd && ($signed(core_frame + 16'd1 - w2_cmd_data[15:0]) >= 0);
+    w3_timed_out   <= (timeout[w2_entry[F_PROFILE +: 3]] != 16'd0)
+                   && (16'(core_frame - w2_entry[F_LAST +: 16]) >= timeout[w2_entry[F_PROFILE +: 3]]);
+    w3_hold_all    <= pass_holdover || !locked_q || tick_lost;
+    w3_frame       <= core_frame;
   end
 
   // W3: visit of one service, written back in the same cycle
@@ -915,14 +895,42 @@ module arrival_timestamper
   assign walk_we    = w3_valid;
   assign walk_waddr = w3_index;
 
-  // Pending commands are service configuration and survive a core reset.
-  // The walk is idle while the reset is asserted.
-  always @(posedge core_clk) begin
-    if (w3_valid && w_clear_cmd) cmd_pending[w3_index]      <= 1'b0;
-    if (cmd_set)                 cmd_pending[cmd_set_index] <= 1'b1;
+  // PENDING COMMANDS
+  // A command is pending while its bit differs between two distributed RAMs
+  // of eight services to a word, one written by the capture and one by the
+  // walk, so each has a single write port. Pending commands are service
+  // configuration and survive a core reset. A capture and a clear of the
+  // same service in one cycle leave the command pending, so the clear is
+  // dropped then.
+  (* ram_style = "distributed" *) logic [7:0] cmd_set_mem  [FLAG_WORDS];
+  (* ram_style = "distributed" *) logic [7:0] cmd_done_mem [FLAG_WORDS];
+  logic [7:0] set_at_capture, done_at_capture, set_at_clear, done_at_clear;
+  logic [7:0] capture_bit, clear_bit;
+  logic       cmd_clear;
+
+  initial begin
+    for (int w = 0; w < FLAG_WORDS; w++) begin
+      cmd_set_mem[w]  = '0;
+      cmd_done_mem[w] = '0;
+    end
   end
 
-  initial cmd_pending = '0;
+  assign set_at_capture  = cmd_set_mem[cmd_set_index[6:3]];
+  assign done_at_capture = cmd_done_mem[cmd_set_index[6:3]];
+  assign set_at_clear    = cmd_set_mem[w3_index[6:3]];
+  assign done_at_clear   = cmd_done_mem[w3_index[6:3]];
+  assign capture_bit     = 8'd1 << cmd_set_index[2:0];
+  assign clear_bit       = 8'd1 << w3_index[2:0];
+  assign cmd_clear       = w3_valid && w_clear_cmd && !(cmd_set && cmd_set_index == w3_index);
+
+  always_ff @(posedge core_clk) begin
+    if (cmd_set)   cmd_set_mem[cmd_set_index[6:3]] <= (set_at_capture & ~capture_bit) | (~done_at_capture & capture_bit);
+    if (cmd_clear) cmd_done_mem[w3_index[6:3]]     <= (done_at_clear & ~clear_bit) | (set_at_clear & clear_bit);
+  end
+
+  assign walk_cmd = cmd_set_mem[walk_index[6:3]][walk_index[2:0]] != cmd_done_mem[walk_index[6:3]][walk_index[2:0]];
+  assign snap_pending_cmd = cmd_set_mem[snap_index_q[6:3]][snap_index_q[2:0]]
+                         != cmd_done_mem[snap_index_q[6:3]][snap_index_q[2:0]];
 
   // A snapshot read waits for a cycle without a write of its entry.
   assign snap_issue = snap_pending && !head[1] && !(w3_valid && w3_index == snap_index_q)
@@ -939,90 +947,81 @@ module arrival_timestamper
   // Every accepted or re-centering container is posted at its decision with
   // its release frame, and the mapper holds it until then. The walk is held
   // off the two output cycles of a container, so the sources never meet.
+  logic rel_sample, rel_holdover, epoch_recenter, epoch_walk, cnt_decision, cnt_holdover;
+
+  assign rel_sample     = s6_write;
+  assign rel_holdover   = !s6_write && w3_valid && w_holdover;
+  assign epoch_recenter = head[6] && s6_action == ACT_RECENTER;
+  assign epoch_walk     = !epoch_recenter && w3_valid && w_epoch;
+  assign cnt_decision   = head[6] && s6_action != ACT_IDLE && s6_action != ACT_HOLD;
+  assign cnt_holdover   = !cnt_decision && !s7_lost_valid && w3_valid && w_holdover;
+
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
-      rel_valid   <= 1'b0;
-      rel_kind    <= '0;
-      rel_index   <= '0;
-      rel_ts      <= '0;
-      rel_frame   <= '0;
-      epoch_we    <= 1'b0;
-      epoch_index <= '0;
-      epoch_value <= '0;
-      cnt_valid   <= 1'b0;
-      cnt_service <= '0;
-      cnt_id      <= '0;
-      cnt_amount  <= '0;
-    end else begin
       rel_valid <= 1'b0;
-      if (s6_write) begin
-        rel_valid <= 1'b1;
-        rel_kind  <= (s6_action == ACT_RECENTER) ? EV_RECENTER
-                   : s6_no_sample                  ? REL_NO_SAMPLE : EV_SAMPLE;
-        rel_index <= s6_index;
-        rel_ts    <= s6_ts;
-        rel_frame <= s6_no_sample ? s6_release_now : s6_release;
-      end else if (w3_valid && w_holdover) begin
-        rel_valid <= 1'b1;
-        rel_kind  <= EV_HOLDOVER;
-        rel_index <= w3_index;
-        rel_ts    <= '0;
-        rel_frame <= w3_frame;
-      end
+      epoch_we  <= 1'b0;
+      cnt_valid <= 1'b0;
+    end else begin
+      rel_valid <= rel_sample || rel_holdover;
+      epoch_we  <= epoch_recenter || epoch_walk;
+      cnt_valid <= cnt_decision || s7_lost_valid || cnt_holdover;
+    end
+  end
 
-      epoch_we <= 1'b0;
-      if (head[6] && s6_action == ACT_RECENTER) begin
-        epoch_we    <= 1'b1;
-        epoch_index <= s6_index;
-        epoch_value <= s6_entry[F_EPOCH +: 4];
-      end else if (w3_valid && w_epoch) begin
-        epoch_we    <= 1'b1;
-        epoch_index <= w3_index;
-        epoch_value <= walk_wdata[F_EPOCH +: 4];
-      end
+  always_ff @(posedge core_clk) begin
+    if (rel_sample) begin
+      rel_kind  <= (s6_action == ACT_RECENTER) ? EV_RECENTER
+                 : s6_no_sample                  ? REL_NO_SAMPLE : EV_SAMPLE;
+      rel_index <= s6_index;
+      rel_ts    <= s6_ts;
+      rel_frame <= s6_no_sample ? s6_release_now : s6_release;
+    end else if (rel_holdover) begin
+      rel_kind  <= EV_HOLDOVER;
+      rel_index <= w3_index;
+      rel_ts    <= '0;
+      rel_frame <= w3_frame;
+    end
 
-      cnt_valid  <= 1'b0;
-      cnt_amount <= 8'd1;
-      if (head[6] && s6_action != ACT_IDLE && s6_action != ACT_HOLD) begin
-        cnt_valid   <= 1'b1;
-        cnt_service <= {GROUP_ID, s6_index};
-        case (s6_action)
-          ACT_ACCEPT:   cnt_id <= CNT_ACCEPTED;
-          ACT_RECENTER: cnt_id <= CNT_RECENTER;
-          ACT_STALE:    cnt_id <= CNT_STALE;
-          default:      cnt_id <= CNT_OVERFLOW;
-        endcase
-      end else if (s7_lost_valid) begin
-        cnt_valid   <= 1'b1;
-        cnt_service <= {GROUP_ID, s7_index};
-        cnt_id      <= CNT_LOST;
-        cnt_amount  <= s7_lost;
-      end else if (w3_valid && w_holdover) begin
-        cnt_valid   <= 1'b1;
-        cnt_service <= {GROUP_ID, w3_index};
-        cnt_id      <= CNT_HOLDOVER;
-      end
+    if (epoch_recenter) begin
+      epoch_index <= s6_index;
+      epoch_value <= s6_entry[F_EPOCH +: 4];
+    end else if (epoch_walk) begin
+      epoch_index <= w3_index;
+      epoch_value <= walk_wdata[F_EPOCH +: 4];
+    end
+
+    cnt_amount <= 8'd1;
+    if (cnt_decision) begin
+      cnt_service <= {GROUP_ID, s6_index};
+      case (s6_action)
+        ACT_ACCEPT:   cnt_id <= CNT_ACCEPTED;
+        ACT_RECENTER: cnt_id <= CNT_RECENTER;
+        ACT_STALE:    cnt_id <= CNT_STALE;
+        default:      cnt_id <= CNT_OVERFLOW;
+      endcase
+    end else if (s7_lost_valid) begin
+      cnt_service <= {GROUP_ID, s7_index};
+      cnt_id      <= CNT_LOST;
+      cnt_amount  <= s7_lost;
+    end else if (cnt_holdover) begin
+      cnt_service <= {GROUP_ID, w3_index};
+      cnt_id      <= CNT_HOLDOVER;
     end
   end
 
   // TRACE
   always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
-      trc_acc_valid  <= 1'b0;
-      trc_acc_index  <= '0;
-      trc_acc_ts     <= '0;
-      trc_acc_action <= '0;
-      trc_acc_fill   <= '0;
-      trc_rel_m      <= '0;
-    end else begin
-      trc_acc_valid <= head[6];
-      if (head[6]) begin
-        trc_acc_index  <= s6_index;
-        trc_acc_ts     <= s6_ts;
-        trc_acc_action <= s6_action;
-        trc_acc_fill   <= s6_fill;
-        trc_rel_m      <= s6_no_sample ? s6_release_now : s6_release;
-      end
+    if (core_rst) trc_acc_valid <= 1'b0;
+    else          trc_acc_valid <= head[6];
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (head[6]) begin
+      trc_acc_index  <= s6_index;
+      trc_acc_ts     <= s6_ts;
+      trc_acc_action <= s6_action;
+      trc_acc_fill   <= s6_fill;
+      trc_rel_m      <= s6_no_sample ? s6_release_now : s6_release;
     end
   end
 
@@ -1064,7 +1063,7 @@ module arrival_timestamper
       snap_wait <= snap_issue;
       if (snap_issue) begin
         snap_pending <= 1'b0;
-        snap_cmd     <= cmd_pending[snap_index_q];
+        snap_cmd     <= snap_pending_cmd;
       end
       if (snap_wait) begin
         snap_entry <= read_entry;

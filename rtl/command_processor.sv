@@ -389,10 +389,11 @@ module command_processor
   assign repairing   = repair_need != 2'b00;
   assign repair_push = repair_need & ~repair_sent & {loop_up && loop_fifo_ready, core_up && core_fifo_ready};
 
-  assign core_message = repair_push[0] ? {repair_entry[45:35], repair_entry[31:0], repair_entry[34:32], repair_tag}
-                                       : message;
-  assign loop_message = repair_push[1] ? {repair_entry[45:35], repair_entry[31:0], repair_entry[34:32], repair_tag}
-                                       : message;
+  // While a cancel is owed no other command is sent, so both FIFOs take the
+  // cancel then and the message otherwise.
+  assign core_message = repairing ? {repair_entry[45:35], repair_entry[31:0], repair_entry[34:32], repair_tag}
+                                  : message;
+  assign loop_message = core_message;
 
   // Every F_nom in use is at least FNOM_MIN, so bits 31 to 26 tell an idle
   // service.

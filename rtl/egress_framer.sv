@@ -4,7 +4,9 @@ module egress_framer #(
   parameter int FIFO_DEPTH_LOG2 = 5
 ) (
   input  logic         core_clk,
-  input  logic         core_rst,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic         core_rst,         // also clears the counters synchronously
+  /* verilator lint_on SYNCASYNCNET */
   output logic         read_rst_root,    // core_rst, held off until the frame in flight has left
   output logic         read_rst_req,     // its asynchronous request, for the leaves in the mappers' groups
   input  logic         core_tick,
@@ -297,27 +299,22 @@ module egress_framer #(
   reset_leaf u_read_leaf (.clk(core_clk), .rst_in(read_rst_req), .root(read_rst_root), .rst_out(read_rst));
 
   // COUNTERS
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
+  // The core reset clears the counters synchronously, together with the
+  // register clear, so both take the flip-flops' reset input and not a LUT
+  // behind each adder. core_clk runs while core_rst is asserted.
+  always_ff @(posedge core_clk) begin
+    if (core_rst || clear_counters) begin
       frames_built   <= '0;
       frames_aborted <= '0;
       late_commands  <= '0;
       idle_frames    <= '0;
       underruns      <= '0;
     end else begin
-      if (clear_counters) begin
-        frames_built   <= '0;
-        frames_aborted <= '0;
-        late_commands  <= '0;
-        idle_frames    <= '0;
-        underruns      <= '0;
-      end else begin
-        if (issue && issue_word == 8'(FRAME_WORDS - 1)) frames_built <= frames_built + 1'b1;
-        if (abort)           frames_aborted <= frames_aborted + 1'b1;
-        if (late_command)    late_commands <= late_commands + 1'b1;
-        if (idle_frame_core && !tx_down) idle_frames <= idle_frames + 1'b1;
-        if (underrun_core && !tx_down)   underruns <= underruns + 1'b1;
-      end
+      if (issue && issue_word == 8'(FRAME_WORDS - 1)) frames_built <= frames_built + 1'b1;
+      if (abort)           frames_aborted <= frames_aborted + 1'b1;
+      if (late_command)    late_commands <= late_commands + 1'b1;
+      if (idle_frame_core && !tx_down) idle_frames <= idle_frames + 1'b1;
+      if (underrun_core && !tx_down)   underruns <= underruns + 1'b1;
     end
   end
 

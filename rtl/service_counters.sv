@@ -140,56 +140,56 @@ module service_counters
 
     always_ff @(posedge core_clk or posedge core_rst) begin
       if (core_rst) begin
-        s1_valid  <= 1'b0;
-        s1_read   <= 1'b0;
-        s1_addr   <= '0;
-        s1_amount <= '0;
-        s2_valid  <= 1'b0;
-        s2_read   <= 1'b0;
-        s2_addr   <= '0;
-        s2_amount <= '0;
-        s2_near   <= 1'b0;
-        s2_far    <= 1'b0;
-        w1_valid  <= 1'b0;
-        w1_addr   <= '0;
-        w1_value  <= '0;
-        w2_value  <= '0;
-        read_value[32*k +: 32] <= '0;
+        s1_valid     <= 1'b0;
+        s1_read      <= 1'b0;
+        s2_valid     <= 1'b0;
+        s2_read      <= 1'b0;
+        w1_valid     <= 1'b0;
         read_done[k] <= 1'b0;
       end else begin
-        s1_valid  <= fifo_pop || read_issue[k];
-        s1_read   <= read_issue[k];
-        s1_addr   <= issue_addr;
-        s1_amount <= read_issue[k] ? 8'd0 : fifo_head[7:0];
-
-        s2_valid  <= s1_valid;
-        s2_read   <= s1_read;
-        s2_addr   <= s1_addr;
-        s2_amount <= s1_amount;
-        s2_near   <= s2_valid && !s2_read && s2_addr == s1_addr;
-        s2_far    <= w1_valid && w1_addr == s1_addr;
-
-        w1_valid <= s2_valid && !s2_read;
-        w1_addr  <= s2_addr;
-        w1_value <= sum;
-        w2_value <= w1_value;
-
-        read_done[k] <= 1'b0;
-        if (s2_valid && s2_read) begin
-          read_value[32*k +: 32] <= read_none ? 32'd0 : base;
-          read_done[k]           <= 1'b1;
-        end
+        s1_valid     <= fifo_pop || read_issue[k];
+        s1_read      <= read_issue[k];
+        s2_valid     <= s1_valid;
+        s2_read      <= s1_read;
+        w1_valid     <= s2_valid && !s2_read;
+        read_done[k] <= s2_valid && s2_read;
       end
+    end
+
+    always_ff @(posedge core_clk) begin
+      s1_addr   <= issue_addr;
+      s1_amount <= read_issue[k] ? 8'd0 : fifo_head[7:0];
+
+      s2_addr   <= s1_addr;
+      s2_amount <= s1_amount;
+      s2_near   <= s2_valid && !s2_read && s2_addr == s1_addr;
+      s2_far    <= w1_valid && w1_addr == s1_addr;
+
+      w1_addr  <= s2_addr;
+      w1_value <= sum;
+      w2_value <= w1_value;
+    end
+
+    // Every partial is cleared when a read starts, and only the two inputs
+    // of the read's group load theirs, so the result is an OR of the
+    // partials. A mapper input that holds no count of the id keeps 0.
+    always_ff @(posedge core_clk) begin
+      if (reg_req && reg_we && reg_addr == A_SELECT && !read_busy) read_value[32*k +: 32] <= '0;
+      else if (s2_valid && s2_read && !read_none)               read_value[32*k +: 32] <= base;
     end
   end
 
   // READ RESULT
-  logic [1:0] read_group;
-
-  assign read_group  = read_service[8:7];
-  assign partial_ts  = read_value[32*read_group +: 32];
-  assign partial_map = read_value[32*{1'b1, read_group} +: 32];
   assign read_busy   = |read_left;
+
+  always_comb begin
+    partial_ts  = '0;
+    partial_map = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      partial_ts  |= read_value[32*g +: 32];
+      partial_map |= read_value[32*(GROUPS + g) +: 32];
+    end
+  end
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
