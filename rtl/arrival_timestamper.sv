@@ -438,6 +438,17 @@ module arrival_timestamper
   assign until_now  = 12'(frame_cycle) + 12'(POST_DELAY) - 12'(head_index[4]);
   assign frames_now = 2'(until_now >= 12'sd1) + 2'(until_now >= 12'sd201);
 
+  // Each compare with a constant is a zero test of the bits above the
+  // constant and a narrow compare below them, which takes fewer cells than a
+  // 32-bit carry chain.
+  logic fill_over;                       // f > 256
+  logic fill_shallow;                    // f < 120
+  logic ahead_far;                       // d > GAP_MAX
+
+  assign fill_over    = s4_fill[31:9] != '0 || s4_fill[8:0] > 9'd256;
+  assign fill_shallow = s4_fill[31:7] == '0 && s4_fill[6:0] < 7'(CONTAINER_BYTES);
+  assign ahead_far    = s4_ahead[31:13] != '0 || s4_ahead[12:0] > GAP_MAX[12:0];
+
   logic [ENTRY_BITS-1:0] s5_entry;
   logic [31:0]           s5_ts;
   logic [28:0]           s5_end;
@@ -467,12 +478,12 @@ module arrival_timestamper
       s5_fill            <= s4_fill;
       s5_stale           <= s4_fill[31] || (s4_fill == 32'd0);
       s5_duplicate       <= s4_ahead[31];
-      s5_overflow        <= s4_fill > 32'd256;
-      s5_shallow         <= s4_fill < 32'(CONTAINER_BYTES);
-      s5_far             <= s4_ahead > GAP_MAX;
+      s5_overflow        <= fill_over;
+      s5_shallow         <= fill_shallow;
+      s5_far             <= ahead_far;
       s5_stale_continues <= (s4_entry[F_RUN +: 2] != 2'd0) && s4_stale_next;
       s5_over_continues  <= (s4_entry[F_ORUN +: 2] != 2'd0) && s4_over_next;
-      s5_lost            <= (s4_ahead[31] || s4_ahead > GAP_MAX) ? 8'd0 : lost;
+      s5_lost            <= (s4_ahead[31] || ahead_far) ? 8'd0 : lost;
     end
   end
 
@@ -630,10 +641,10 @@ module arrival_timestamper
   end
 
   // Address and data are cleared by the synchronous reset of their flip-flops
-  // rather than by core_rst. A group reset during a write leaves them set for
-  // one cycle with stw_en low, and no other group writes in that cycle,
-  // because the next beat of the stream is either the same container's or a
-  // header.
+  // rather than by core_rst. A core reset during a write leaves them set for
+  // one cycle with stw_en low. No other group writes in that cycle, because
+  // the same reset holds every group, and the next beat of the stream is
+  // either the same container's or a header.
   always_ff @(posedge core_clk) begin
     if (write_beat) begin
       stw_addr <= {GROUP_ID, write_index, write_pos[4:0]};
@@ -932,9 +943,27 @@ module arrival_timestamper
   assign snap_pending_cmd = cmd_set_mem[snap_index_q[6:3]][snap_index_q[2:0]]
                          != cmd_done_mem[snap_index_q[6:3]][snap_index_q[2:0]];
 
-  // A snapshot read waits for a cycle without a write of its entry.
-  assign snap_issue = snap_pending && !head[1] && !(w3_valid && w3_index == snap_index_q)
-                    && !(head[6] && s6_index == snap_index_q);
+  // A snapshot read waits for a cycle without a write of its entry. Both
+  // write hits are compared a cycle ahead, against the index that
+  // snap_index_q takes at the same edge, which keeps the compares off the
+  // path from the snapshot issue to the table read address.
+  logic [6:0] snap_index_next;
+  logic       snap_meets_walk;           // w3_valid && w3_index == snap_index_q
+  logic       snap_meets_head;           // head[6] && s6_index == snap_index_q
+
+  assign snap_index_next = (reg_req && reg_we && reg_addr == ADDR_SNAP_INDEX) ? reg_wdata[6:0] : snap_index_q;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      snap_meets_walk <= 1'b0;
+      snap_meets_head <= 1'b0;
+    end else begin
+      snap_meets_walk <= w2_valid && w2_index == snap_index_next;
+      snap_meets_head <= head[5] && head_index[5] == snap_index_next;
+    end
+  end
+
+  assign snap_issue = snap_pending && !head[1] && !snap_meets_walk && !snap_meets_head;
 
   // TABLE WRITE
   always_comb begin

@@ -3,8 +3,8 @@
 We measured every unit that this work may change (timestamper, loop engine,
 counters, framer, command processor and host interface) alone, found where
 its LUT positions go, and cut the timestamper, the counters, the framer and
-the command processor. The die total falls from 71,397 to 68,338 LUT
-positions (85.4% to 81.7% of 83,640), with the DP16KD count unchanged
+the command processor. The die total falls from 71,397 to 68,043 LUT
+positions (85.4% to 81.4% of 83,640), with the DP16KD count unchanged
 at 195. The mappers, `rx_lane_align.sv` and `lvds_rx.sv` were not touched.
 Every top-level case that was run passes bit-exact against the model.
 
@@ -23,6 +23,11 @@ Every top-level case that was run passes bit-exact against the model.
   Control, valid flags, the walk state, the register-visible snapshot and
   the drop counters keep it. The store write address and data are cleared by
   the flip-flops' synchronous reset instead of the LUT in front of them.
+- Timestamper. The compares of the fill and of the gap with constants are a
+  zero test of the upper bits and a narrow compare, instead of a 32-bit carry
+  chain each. The two write hits that hold off a snapshot read are
+  registered a cycle ahead, against the index that `snap_index_q` takes at
+  the same edge (see the timing section).
 - Counters. A read clears every partial, only the two inputs of the read's
   group load theirs, and the result is an OR of the partials. The zero
   multiplexer of the mapper inputs and both 4:1 selects go away. Pipeline
@@ -91,13 +96,13 @@ lines of the Yosys log and from trial syntheses.
 ## Before and after, out of context
 
 Base is the `base` tag (8bfc124). The after rows are on the working tree of
-base plus this change (e456e2b). LUT4, CCU2C and DPR16X4 make up the
+base plus this change (bd0f1dd). LUT4, CCU2C and DPR16X4 make up the
 LUT positions.
 
 | Unit | Run | LUT positions | LUT4 | CCU2C | DPR16X4 | FF | FF with reset | DP16KD |
 |---|---|---:|---:|---:|---:|---:|---:|---:|
 | arrival_timestamper (one group) | base | 2746 | 2136 | 233 | 24 | 2867 | 2666 | 4 |
-| arrival_timestamper (one group) | after | 2041 | 1285 | 234 | 48 | 2510 | 430 | 4 |
+| arrival_timestamper (one group) | after | 1974 | 1292 | 197 | 48 | 2512 | 432 | 4 |
 | service_counters | base | 2285 | 1389 | 232 | 72 | 1641 | 1385 | 12 |
 | service_counters | after | 2024 | 1128 | 232 | 72 | 1641 | 589 | 12 |
 | egress_framer | base | 2243 | 1477 | 230 | 51 | 1047 | 564 | 0 |
@@ -114,42 +119,43 @@ synchronous reset, so its reset count stays.
 ## Whole die
 
 `make BUILD=build/area/top-base synth` on base and
-`make BUILD=build/area/top-new synth` on e456e2b, then
+`make BUILD=build/area/top-final synth` on bd0f1dd, then
 `python3 scripts/area_by_unit.py <netlist> --depth 1`:
 
 | Instance | LUT positions, base | LUT positions, after | FF, base | FF, after | DP16KD |
 |---|---:|---:|---:|---:|---:|
-| g_group[*] (mappers, timestampers, loop engines) | 55,049 | 53,329 | 41,381 | 39,034 | 112 |
-| u_host | 4,164 | 4,146 | 2,851 | 2,857 | 4 |
-| u_lvds_rx | 4,079 | 4,085 | 2,766 | 2,766 | 0 |
-| u_framer | 2,487 | 2,469 | 1,056 | 1,062 | 0 |
-| u_counters | 2,234 | 1,944 | 1,588 | 1,580 | 12 |
-| u_store | 1,380 | 793 | 1,137 | 752 | 64 |
-| u_delineation | 1,379 | 896 | 1,358 | 1,057 | 3 |
-| u_lvds_tx | 268 | 253 | 258 | 257 | 0 |
-| top level | 219 | 300 | 138 | 188 | 0 |
-| u_clock_reset | 97 | 82 | 64 | 54 | 0 |
+| g_group[*] (mappers, timestampers, loop engines) | 55,049 | 52,995 | 41,381 | 39,018 | 112 |
+| u_host | 4,164 | 4,158 | 2,851 | 2,848 | 4 |
+| u_lvds_rx | 4,079 | 4,085 | 2,766 | 2,765 | 0 |
+| u_framer | 2,487 | 2,398 | 1,056 | 1,054 | 0 |
+| u_counters | 2,234 | 1,948 | 1,588 | 1,587 | 12 |
+| u_store | 1,380 | 798 | 1,137 | 752 | 64 |
+| u_delineation | 1,379 | 933 | 1,358 | 1,061 | 3 |
+| u_lvds_tx | 268 | 254 | 258 | 257 | 0 |
+| top level | 219 | 339 | 138 | 206 | 0 |
+| u_clock_reset | 97 | 94 | 64 | 67 | 0 |
 | others | 41 | 41 | 131 | 131 | 0 |
-| total | 71,397 | 68,338 | 52,728 | 49,738 | 195 |
+| total | 71,397 | 68,043 | 52,728 | 49,746 | 195 |
 
-`make BUILD=build/area/top-base pack` and `make BUILD=build/area/top-new
+`make BUILD=build/area/top-base pack` and `make BUILD=build/area/top-final
 pack` (nextpnr `--pack-only`) agree with the script's totals:
 
 | Resource | Base | After | Device |
 |---|---:|---:|---:|
-| LUT4 positions | 71,397 (85.4%) | 68,338 (81.7%) | 83,640 |
-| TRELLIS_COMB | 75,044 (89.7%) | 71,985 (86.1%) | 83,640 |
-| TRELLIS_FF | 52,728 | 49,738 | 83,640 |
+| LUT4 positions | 71,397 (85.4%) | 68,043 (81.4%) | 83,640 |
+| TRELLIS_COMB | 75,044 (89.7%) | 71,642 (85.7%) | 83,640 |
+| TRELLIS_FF | 52,728 | 49,746 | 83,640 |
 | RAM LUTs | 8,364 (80%) | 8,748 (83%) | 10,455 |
 | DP16KD | 195 | 195 | 208 |
 
-The base figures are those of `runs/pnr-reset-leaves.md`. The flags moved
+The base figures are those of `runs/pnr-reset-leaves.md`. The same flow on
+e456e2b, before the narrowed compares, gave 68,338. The flags moved
 into distributed RAM take 384 more of the 10,455 positions that can hold
 RAM, so 1,707 remain for the mapper restructure, which also plans a
 distributed RAM.
 
 The instance split of the flattened netlist moves between instances. The
-store and the delineation lose 1,070 positions together without a change
+store and the delineation lose 1,028 positions together without a change
 of their RTL, because the head and beat pipelines of the four timestampers
 register the same stream and, without a reset, merge across the groups,
 and because the LUTs are named after the nets they drive. The total is the
@@ -164,7 +170,7 @@ their netlists differ from those of the area tables.
 
 | Unit, clock (target) | Command | Base | After |
 |---|---|---|---|
-| timestamper, core (133) | `make -C tb/unit/ingress ooc UNITS=arrival_timestamper PNR_SEEDS="1 2" OOC=...` | 148.15, 146.35 | 143.12, 144.15 |
+| timestamper, core (133) | `make -C tb/unit/ingress ooc UNITS=arrival_timestamper PNR_SEEDS="1 2" OOC=...` | 148.15, 146.35 | 141.14, 137.46 |
 | counters, core (133) | Yosys and nextpnr `--freq 133 --placer static` of `runs/ooc-host.md` | 145.39, 149.52 | 156.62, 160.57 |
 | egress fabric, tx_sclk (200) | `OUT=... SEEDS="1 2" UNITS=egress tb/unit/lvds/ooc/run_ooc.sh` | 195.16, 199.16 (both missed) | 201.29, 203.50 |
 | egress fabric, core (133) | the same | 154.39, 142.11 | 143.78, 143.74 |
@@ -172,7 +178,7 @@ their netlists differ from those of the area tables.
 
 The other clocks of the host and egress runs pass at both seeds. The counter
 runs are on 1cd5480, the egress runs on f37c8c7, the host runs on e456e2b
-and the timestamper runs on 85e80b1, whose timestamper is that of e456e2b.
+and the timestamper runs on bd0f1dd.
 `clocks_host.py` was written from `runs/ooc-host.md` into the build tree.
 
 The first timestamper change (d5a2b78) missed core_clk at 131.20 and 128.60
@@ -193,14 +199,34 @@ Looking the flags up with each source's own index register did not help
 of the flags per reader (85e80b1, 52 positions more) reached 143.12 and
 144.15 MHz.
 
+The narrowed compares alone then missed core_clk at seed 2 (145.41 and
+129.38 MHz), on the path from the snapshot issue through the table
+read-address multiplexer to the block RAM address, with 6.12 ns of routing:
+
+```
+Info:      logic  0.18  4.61 Source snap_issue_LUT4_Z.F
+Info:    routing  1.47  6.08 Net reg_we_LUT4_B_Z[2] (25,8) -> (30,21)
+Info:      logic  0.19  6.27 Source table_raddr_PFUMX_Z_4_BLUT_LUT4_Z.OFX
+Info:    routing  1.28  7.55 Net table_raddr[5] (30,21) -> (44,22)
+Info:      setup  0.17  7.73 Source table_ram.0.2.ADB10
+Info: 1.61 ns logic, 6.12 ns routing
+```
+
+With the two write hits of the snapshot registered a cycle ahead (bd0f1dd),
+the unit reaches 141.14 and 137.46 MHz. The critical path at both seeds
+starts at the table RAM output (4.10 ns clock to output) and ends in a
+register behind the restore select (`s3_entry` at seed 1), 7.09 and 7.28 ns
+in all.
+
 ## Tests
 
 Each commit was checked with its unit testbench, `make lint`, the eight
 top-level cases below and the four-state run before it was made, except that
 the host testbench, which also holds two counter instances, was first run
-after f37c8c7, on that tree with the command processor change (see below). The cases and the four-state run of 85e80b1,
-1f4d306 and f37c8c7 ran on one tree holding all three, and those of 1cd5480
-and e456e2b on another.
+after f37c8c7, on that tree with the command processor change (see below).
+The cases and the four-state run of 85e80b1, 1f4d306 and f37c8c7 ran on one
+tree holding all three, those of 1cd5480 and e456e2b on another, and those
+of bd0f1dd on its own.
 
 ```
 make -C tb/unit/ingress test JOBS=2        # 47 passed, 0 failed
@@ -213,7 +239,7 @@ build/tb-top/obj/tb_top +verilator+rand+reset+2 --case <name>   # three side by 
 make -C tb/top fourstate                   # fourstate: passed
 ```
 
-| Case | base | e456e2b |
+| Case | base | bd0f1dd |
 |---|---|---|
 | short | 27/27 | 27/27 |
 | r2 | 25/25 | 25/25 |
@@ -224,17 +250,25 @@ make -C tb/top fourstate                   # fourstate: passed
 | secded | 25/25 | 25/25 |
 | epochs | 25/25 | 25/25 |
 
-The cases also passed on d5a2b78 alone.
+The eight cases also passed on d5a2b78 alone and on e456e2b. The cases
+admit (26/26), move (28/28), readd (25/25), d1 (25/25), accept (28/28) and
+r6 (25/25) passed on e456e2b and on bd0f1dd.
+`make -C tb/unit/ingress fault JOBS=1` catches its three planted faults on
+e456e2b (46, 46 and 45 of 47 passed). Its first fault moved the overflow
+limit in `s4_fill > 32'd256`, which bd0f1dd no longer has, so it now moves
+the limit of the narrowed compare `s4_fill[8:0] > 9'd256` to 255. On
+490f119, whose RTL differs from bd0f1dd by one comment, it catches all
+three (46, 46 and 45 of 47 passed), and
+`python3 scripts/mutants.py run --workers 1 M028 M029 M030 M040`, the rows
+of `tests/mutants/table.csv` in the changed files, catches all four. Also
+`python3 scripts/mutants.py verify` finds every row of
+`tests/mutants/table.csv` on bd0f1dd.
 
 ## What failed, and what was not done
 
-- A third timestamper change wrote the compares of the fill and of the gap
-  with constants as a zero test of the upper bits and a narrow compare (68
-  positions less per group). It passed the ingress testbench, `make lint` and
-  the eight cases, but missed core_clk at seed 2 (145.41 and 129.38 MHz), on
-  a path from the snapshot issue through the table read-address multiplexer
-  to the block RAM address with 6.12 ns of routing. It is not committed, and
-  its four-state run was stopped.
+- The narrowed compares alone missed core_clk at seed 2, as above, and were
+  committed only with the registered snapshot hits. The timestamper now has
+  less margin than on base (137.46 against 146.35 MHz at seed 2).
 - The counter change first failed the host testbench (351 passed, 2
   failed): with the select decoded in a separate continuous assignment, the
   directly driven counter instance missed every select and read 0. The
@@ -250,10 +284,9 @@ The cases also passed on d5a2b78 alone.
 - The command processor, the host interface, the delineation and the store
   keep their resets. The command processor writes control and payload in one
   process, and we did not split it.
-- Not run: the cases full, r6, admit, move, readd, d1, accept, held,
-  heldhold and split, the planted faults (`make -C tb/top planted`), the
-  faults lane of CI, the first-cycle bench, coverage, and place and route of
-  the whole die. The timestamper and counter unit faults (`make fault`) were
-  not run either.
+- Not run: the cases full, held, heldhold and split, the planted faults of
+  the top-level testbench (`make -C tb/top planted`), the other 33 rows of
+  the mutant table, the first-cycle bench, coverage, and place and route of
+  the whole die.
 - The store write hold after a core reset rests on the argument above, not
   on a check of its own. No assertion watches the OR of the four ports.
