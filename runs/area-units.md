@@ -95,8 +95,10 @@ lines of the Yosys log and from trial syntheses.
 
 ## Before and after, out of context
 
-Base is the `base` tag (8bfc124). The after rows are on the working tree of
-base plus this change (bd0f1dd). LUT4, CCU2C and DPR16X4 make up the
+Base is a0cdf57. The after rows are on the working tree of a0cdf57 plus
+this change at its step bd0f1dd. The steps were merged into this repository
+as 3d3e2e1 and ed860f2, which apply the change up to 08c9323, so the step hashes
+of this record are not in its history. LUT4, CCU2C and DPR16X4 make up the
 LUT positions.
 
 | Unit | Run | LUT positions | LUT4 | CCU2C | DPR16X4 | FF | FF with reset | DP16KD |

@@ -9,9 +9,11 @@ named, the partly sent word kept in the position word with the ring in two
 banks, was not built. Writing its structure out showed a visit that needs
 three ring words (Cost against the budget), so the target of 14 is not met.
 
-The base is the tag `base` (8bfc124). Every figure below is on the working
-tree of base plus this change, at the commit named in its table, with no
-uncommitted unit files:
+The base is a0cdf57. Every figure below is on the working tree of a0cdf57
+plus this change, at the step named in its table, with no uncommitted unit
+files. The steps were merged into this repository as one commit, 0e9cf0a,
+which applies the change up to 725e18a, so the step hashes of this record are not
+in its history:
 
 | Commit | Change |
 |---|---|
@@ -65,7 +67,7 @@ python3 scripts/area_by_unit.py justification_mapper.json --top justification_ma
 
 | Netlist | LUT positions | LUT4 | CCU2C | DPR16X4 | TRELLIS_FF | DP16KD |
 |---|---:|---:|---:|---:|---:|---:|
-| base, 8bfc124 | 8,945 | 5,839 | 665 | 296 | 4,961 | 19 |
+| a0cdf57 | 8,945 | 5,839 | 665 | 296 | 4,961 | 19 |
 | position copy, e4b80e5 | 9,493 | 6,003 | 665 | 360 | 4,991 | 18 |
 | packer bank, dc4327c | 10,016 | 6,120 | 676 | 424 | 4,945 | 16 |
 | 61cc461 | 10,004 | 6,108 | 676 | 424 | 4,945 | 16 |
@@ -75,7 +77,7 @@ The same with the yosys command of `tb/unit/justification_mapper/ooc.sh`
 
 | Netlist | LUT positions | LUT4 | CCU2C | DPR16X4 | TRELLIS_FF | DP16KD |
 |---|---:|---:|---:|---:|---:|---:|
-| base, 8bfc124 | 9,134 | 6,028 | 665 | 296 | 4,961 | 19 |
+| a0cdf57 | 9,134 | 6,028 | 665 | 296 | 4,961 | 19 |
 | dc4327c | 10,087 | 6,191 | 676 | 424 | 4,945 | 16 |
 | 61cc461 | 10,204 | 6,308 | 676 | 424 | 4,945 | 16 |
 
