@@ -15,9 +15,17 @@ LPF    := constraints/converter.lpf
 SEED  := 3
 SEEDS := $(SEED) 1 2 4
 
-# The static placer finished sooner and used less wire than the default on
-# designs of this size, so it is the placer of every full run.
-PLACER := --placer static
+# The static placer finished sooner and used less wire than HeAP at 45,000 to
+# 69,000 LUT4, but at 85% of the LUT positions its strict legalisation made no
+# progress on any seed, with or without the floorplan, while HeAP placed every
+# seed (runs/pnr-placers.md). HeAP is therefore the placer of every full run.
+PLACER := --placer heap
+
+# The pre-place script holds the block RAMs and multipliers of each unit in
+# its region. With either placer it fails at today's fill (the static placer
+# never leaves legalisation, HeAP stops on a cell it cannot legalise), so it
+# is passed only on request: make FLOORPLAN="--pre-place syn/floorplan.py" pnr
+FLOORPLAN :=
 
 # CLOCKS
 # Targets that every full-design run must report, name=MHz.
@@ -108,7 +116,7 @@ $(STAMPS)/synth.sha: FORCE
 
 $(STAMPS)/lpf.sha: FORCE
 	$(call need_files,$(LPF) syn/floorplan.py)
-	$(call stamp,$(LPF) syn/floorplan.py,$(DEVICE) $(PLACER) $(shell nextpnr-ecp5 --version 2>&1 | head -n 1))
+	$(call stamp,$(LPF) syn/floorplan.py,$(DEVICE) $(PLACER) $(FLOORPLAN) $(shell nextpnr-ecp5 --version 2>&1 | head -n 1))
 
 FORCE:
 
@@ -141,7 +149,7 @@ $(BUILD)/pnr/seed%/timing.txt: $(SYNTH_JSON) $(STAMPS)/lpf.sha
 	mkdir -p $(@D)
 	rm -f $(@D)/routed.json $(@D)/converter.config
 	status=0; \
-	nextpnr-ecp5 $(DEVICE) $(PLACER) --json $(SYNTH_JSON) --lpf $(LPF) --pre-place syn/floorplan.py --seed $* \
+	nextpnr-ecp5 $(DEVICE) $(PLACER) --json $(SYNTH_JSON) --lpf $(LPF) $(FLOORPLAN) --seed $* \
 	  --write $(@D)/routed.json --textcfg $(@D)/converter.config \
 	  --report $(@D)/report.json -q -l $(@D)/nextpnr.log || status=$$?; \
 	python3 scripts/report.py $(@D)/nextpnr.log $(addprefix --clock ,$(CLOCKS)) > $@ || status=1; \
@@ -170,7 +178,7 @@ pnr-diag: $(BUILD)/pnr/diag/timing.txt
 $(BUILD)/pnr/diag/timing.txt: $(SYNTH_JSON) $(STAMPS)/lpf.sha
 	$(call need_tools,nextpnr-ecp5)
 	mkdir -p $(@D)
-	nextpnr-ecp5 $(DEVICE) $(PLACER) --json $(SYNTH_JSON) --lpf $(LPF) --pre-place syn/floorplan.py --seed $(SEED) --timing-allow-fail \
+	nextpnr-ecp5 $(DEVICE) $(PLACER) --json $(SYNTH_JSON) --lpf $(LPF) $(FLOORPLAN) --seed $(SEED) --timing-allow-fail \
 	  --write $(@D)/routed.json --report $(@D)/report.json -q -l $(@D)/nextpnr.log
 	python3 scripts/report.py $(@D)/nextpnr.log $(addprefix --clock ,$(CLOCKS)) > $@ || true
 

@@ -8,8 +8,11 @@ region by the cell's hierarchical name prefix (for example
 ``g_group[2].u_loop.``), checks that the regions hold their units, and
 constrains the cells to their regions. The longest matching prefix decides,
 and a cell that matches no prefix stays free. ``make pnr``, ``make seeds`` and
-``make pnr-diag`` run the script with ``--pre-place``, and the place and route
-stamp includes it, so a change of the floorplan reruns place and route.
+``make pnr-diag`` run the script with ``--pre-place`` when ``FLOORPLAN`` names
+it (``make FLOORPLAN="--pre-place syn/floorplan.py" pnr``), and the place
+and route stamp includes it, so a change of the floorplan reruns place and
+route. The flow leaves it out today, because at 86% of the LUT positions
+neither placer legalises the die with it (``runs/pnr-placers.md``).
 
 The aim is to keep each engine group in one patch of the die, to put the
 receive and transmit sides next to their pins, and to shorten the nets that

@@ -59,8 +59,9 @@ Targets
        ``synth``, and a utilisation table that fails when a resource exceeds
        the device
    * - ``pnr``
-     - place and route on the committed ``SEED`` with the floorplan of
-       ``syn/floorplan.py`` as a pre-place script, writing the routed JSON,
+     - place and route on the committed ``SEED`` with the HeAP placer and
+       router1, and with the pre-place script of ``FLOORPLAN`` when it is
+       given, writing the routed JSON,
        the Trellis configuration, the JSON report, the log and
        ``timing.txt`` into ``build/flow/pnr/seed<N>/``
    * - ``seeds``
@@ -166,9 +167,12 @@ six clocks take lines 0 to 5. No reset is on a global line. Each reset
 reaches its loads through leaves placed beside them
 (``doc/clocks_resets.rst``).
 
-The place and route stamp covers the LPF and ``syn/floorplan.py``, so a
-change of the floorplan reruns place and route. The floorplan and its
-reasons are in ``doc/floorplan.rst``.
+The place and route stamp covers the LPF, ``syn/floorplan.py``, the placer
+and ``FLOORPLAN``, so a change of the floorplan reruns place and route. The
+floorplan and its reasons are in ``doc/floorplan.rst``. At 86% of the LUT
+positions the static placer does not leave strict legalisation and HeAP
+stops on a cell that the regions leave no room for, so the flow runs HeAP
+without the floorplan until the die has room (``runs/pnr-placers.md``).
 
 Stages of make test
 -------------------
