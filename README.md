@@ -163,9 +163,9 @@ What is not met:
    the sweep's commit valid had no value yet and wrote a random state and B
    into one position word per group. A fresh service keeps state and B as
    configuration, so that service was packed as acquiring with B = 18. The
-   commit's writes are now gated with the hold, and the core run passes
-   with the default seed and seeds 2, 3 and 6 (`runs/mapper-ram.md`). The
-   bench still runs seed 1, the seed of `runs/tb-first-cycle.md`.
+   commit's writes are now gated with the hold. On 2437113 every domain
+   passes with the default seed, and rx with seed 4, without the assertion
+   (`runs/tb-first-cycle.md`). The bench's target still runs seed 1.
 6. With the floorplan, two of four seeds on 88382bd and three of four on
    294c2c3 hung in strict legalisation (`runs/pnr-floorplan.md`,
    `runs/pnr-reset-leaves.md`). The regions leave too little room at 85% of

@@ -267,3 +267,25 @@ FAIL loop: outcome, loop_engine 0 Kp of profile 7 reads 0x00000000 status 0, 0x0
 build/first_cycle/obj/tb_first_cycle +verilator+rand+reset+2 +verilator+seed+1 +domain=loop
 first_cycle loop: 8 checks, 0 failed
 ```
+
+## Every domain on 2437113
+
+The RTL of 2437113 has the aligner change, the mapper's commit writes gated
+with the hold and the unit area cuts.
+
+```
+make -C tb/first_cycle              # seed 1
+make -C tb/first_cycle planted
+build/first_cycle/obj/tb_first_cycle +verilator+rand+reset+2 +domain=<d>    # default seed
+build/first_cycle/obj/tb_first_cycle +verilator+rand+reset+2 +verilator+seed+4 +domain=rx
+```
+
+| Run | rx | core | loop | tx | ctrl |
+|---|---|---|---|---|---|
+| seed 1 | passed | passed | passed | passed | passed |
+| seed 1, planted late release | caught | caught | caught | caught | caught |
+| default seed | passed | passed | passed | passed | passed |
+| seed 4, rx | passed | | | | |
+
+No run printed the `mapper_pack` assertion ("push of"), which the default
+seed and seed 4 tripped before the commit writes were gated with the hold.
