@@ -548,6 +548,19 @@ A service enters holdover when:
 - no container has been accepted for the timeout of its profile, counted in
   frames.
 
+The timestamper's walk in core frame c puts an active service into holdover
+when ``c - c_last >= T_p``, where T_p is the timeout of the profile in force
+and a timeout of 0 is off. ``c_last`` is the core frame of the last accepted
+container, or the frame of the walk step that applied the service's latest
+add or re-rate if that is later. A re-rate is applied by the walk of core
+frame n0-1, which sets ``c_last = n0 - 1`` and the new profile, and that step
+never times the service out. Without the restart, a slow service raised to a
+profile with a short timeout would enter holdover at once. A re-rate applied
+late, after a core reset, restarts the count in the step that applies it.
+The count matters only for an active service, and a core reset makes every
+service acquiring, so after that reset the count starts again at the
+re-centering container.
+
 ``rx_locked`` in the core domain is low while the rx reset is asserted. A
 stopped ingress clock is flagged lost by the clock monitor, which asserts the
 rx reset, so every service reaches holdover within one monitor window even
@@ -607,7 +620,8 @@ With a new sample:
 
    pk   = Kp * e                     signed 64
    ik   = Ki * e                     signed 64
-   I    = sat32(I + ik)              saturate to -2^31 .. 2^31-1
+   hold = (ik > 0 and F >= F_hi) or (ik < 0 and F <= F_lo)
+   I    = hold ? I : sat32(I + ik)   saturate to -2^31 .. 2^31-1
    u    = F_nom + ((I + pk) >>> 8)   signed 64, >>> rounds towards minus infinity
    F    = min(max(u, F_lo), F_hi)
    F_lo = F_nom - (F_nom >> 9)
@@ -616,6 +630,27 @@ With a new sample:
 The clamp keeps F within about 1953 ppm of F_nom, so with
 ``B = (F_nom + 2^27) >> 28`` the integer part of F is B-1 or B and every code
 j stays in -1 to +2.
+
+The hold is a conditional integration against wind-up. The F in the hold
+test is the frequency word in force at the visit of loop frame n-3 that
+forms the count of frame n, before its filter runs. That is the F of frame
+n-1, or F_nom when the visit's own add or re-rate, or a loop reset since,
+has set it. F_lo and F_hi are those of the F_nom in force after that
+command. Both comparisons are on whole unsigned values, so F_hi is not
+wrapped to 32 bits. The test uses that F and the signs of Ki and e only, so
+it does not wait for the new u. A sample with ``ik = 0`` and the entry into
+holdover (``e = 0``) leave I unchanged in any case.
+
+We hold the integral, rather than re-center the page at a re-rate, because
+the wind-up follows any phase step that drives F to the clamp, a late
+release for example, and not only a re-rate. At low rates the clamp limits
+the slew of the phase to F_nom/512, about 0.00073 bytes per frame at
+1.5 Mb/s, so a phase step of tens of bytes keeps F at the clamp for tens of
+thousands of frames. A free integral grows meanwhile and later carries the
+fill through S by as much again. With the hold, I keeps the value it had
+when F reached the clamp, and it moves again as soon as e changes sign. A
+back-calculation term would need a third gain and product per profile. In
+steady state F stays far inside the clamp, so the hold does not act there.
 
 Settling after a loop reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1275,7 +1310,7 @@ Service commands
      - state idle, ``B = 0``, no bytes, epoch incremented
    * - re-rate s, F_nom, profile
      - F_nom, B and profile changed, ``I = 0``, ``F = F_nom``, acc kept,
-       positions kept
+       positions kept, holdover timeout restarted (see Holdover)
    * - share g, words
      - ``G_g`` changed
 

@@ -865,12 +865,14 @@ module arrival_timestamper
   logic        w_clear_cmd;
   logic        w_epoch;
   logic        w_holdover;
+  logic        w_restart;
 
   always_comb begin
     walk_wdata  = w3_entry;
     w_clear_cmd = 1'b0;
     w_epoch     = 1'b0;
     w_holdover  = 1'b0;
+    w_restart   = 1'b0;
 
     if (w3_cmd_due) begin
       w_clear_cmd = 1'b1;
@@ -892,12 +894,18 @@ module arrival_timestamper
           walk_wdata[F_ORUN +: 2]    = 2'd0;
           w_epoch                    = 1'b1;
         end
-        default: walk_wdata[F_PROFILE +: 3] = w3_cmd_profile;
+        default: begin
+          walk_wdata[F_PROFILE +: 3] = w3_cmd_profile;
+          walk_wdata[F_LAST +: 16]   = w3_frame;
+          w_restart                  = 1'b1;
+        end
       endcase
     end
 
-    // A re-rate takes its new timeout from the next visit on.
-    if (!w_epoch && w3_entry[F_STATE +: 2] == ST_ACTIVE && (w3_hold_all || w3_timed_out)) begin
+    // A re-rate restarts the timeout in the step that applies it, so the
+    // old profile's timeout no longer counts there. A slow service raised
+    // to a short timeout would otherwise enter holdover at once.
+    if (!w_epoch && w3_entry[F_STATE +: 2] == ST_ACTIVE && (w3_hold_all || (w3_timed_out && !w_restart))) begin
       walk_wdata[F_STATE +: 2] = ST_HOLDOVER;
       w_holdover               = 1'b1;
     end

@@ -541,7 +541,7 @@ module loop_engine
   logic        q4_valid;
   logic [6:0]  q4_index;
   logic        q4_touch;
-  logic [31:0] q4_kp, q4_ki, q4_error, q4_integral, q4_fnom;
+  logic [31:0] q4_kp, q4_ki, q4_error, q4_integral, q4_fnom, q4_freq;
   logic [45:0] q4_side;
 
   always_ff @(posedge loop_clk or posedge loop_rst) begin
@@ -555,6 +555,7 @@ module loop_engine
     q4_error    <= e_run && e_kind == EV_SAMPLE ? e_error : 32'd0;
     q4_integral <= q3_integral;
     q4_fnom     <= q3_fnom;
+    q4_freq     <= q3_freq;
     q4_index    <= q3_index;
     q4_touch    <= q3_touch || (cmd_wr && cmd_wr_index == q3_index);
     q4_side     <= {q3_parity, e_run, q3_add, q3_cmd_done,
@@ -586,7 +587,7 @@ module loop_engine
     .clk(loop_clk), .rst(loop_rst),
     .in_valid(q4_valid), .in_side(q4_side), .in_key(q4_index), .in_mark(q4_touch),
     .in_kp(q4_kp), .in_ki(q4_ki), .in_error(q4_error),
-    .in_integral(q4_integral), .in_fnom(q4_fnom),
+    .in_integral(q4_integral), .in_fnom(q4_fnom), .in_freq(q4_freq),
     .hit_valid(cmd_wr), .hit_key(cmd_wr_index),
     .out_valid(f_valid), .out_side(f_side), .out_key(f_index), .out_mark(f_touch),
     .out_freq(f_freq), .out_integral(f_integral), .out_fnom(f_fnom)

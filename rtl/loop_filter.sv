@@ -17,6 +17,7 @@ module loop_filter
   input  logic [31:0]     in_error,
   input  logic [31:0]     in_integral,
   input  logic [31:0]     in_fnom,
+  input  logic [31:0]     in_freq,      // F in force before the update
 
   input  logic            hit_valid,
   input  logic [KEY-1:0]  hit_key,
@@ -88,6 +89,26 @@ module loop_filter
     fnom_a     <= in_fnom;
   end
 
+  // CLAMP OF THE F IN FORCE
+  // The integral is held when F already sits at a clamp edge and Ki * e
+  // points further out. The sign of Ki * e is taken from the operands, so
+  // the hold is known one stage before the product.
+  logic        [31:0] freq_a;
+  logic        [32:0] high_a, low_a;
+  logic               push_up_a, push_down_a, hold_b;
+
+  always_ff @(posedge clk) begin
+    freq_a      <= in_freq;
+    high_a      <= {1'b0, in_fnom} + 33'(in_fnom >> CLAMP_SHIFT);
+    low_a       <= {1'b0, in_fnom} - 33'(in_fnom >> CLAMP_SHIFT);
+    push_up_a   <= in_ki != '0 && in_error != '0 && in_ki[31] == in_error[31];
+    push_down_a <= in_ki != '0 && in_error != '0 && in_ki[31] != in_error[31];
+  end
+
+  always_ff @(posedge clk) begin
+    hold_b <= (push_up_a && {1'b0, freq_a} >= high_a) || (push_down_a && {1'b0, freq_a} <= low_a);
+  end
+
   // PARTIAL PRODUCTS
   // The top bits of each product are copies of its sign.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -113,7 +134,7 @@ module loop_filter
 
   always_ff @(posedge clk) begin
     pk_c       <= {p_hi[31:0], 16'd0} + 48'($signed(p_lo[33:0]));
-    ik_c       <= {i_hi[31:0], 16'd0} + 48'($signed(i_lo[33:0]));
+    ik_c       <= hold_b ? '0 : {i_hi[31:0], 16'd0} + 48'($signed(i_lo[33:0]));
     integral_c <= integral_b;
     fnom_c     <= fnom_b;
   end

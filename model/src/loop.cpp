@@ -32,7 +32,14 @@ void loop_update(LoopState& state, uint32_t fnom, const Profile& profile, int32_
   int64_t e = saturate_error(error);
   int64_t pk = int64_t(profile.kp) * e;
   int64_t ik = int64_t(profile.ki) * e;
-  state.integral = saturate32(int64_t(state.integral) + ik);
+
+  // conditional integration at the clamp
+  int64_t margin = fnom >> 9;
+  bool at_high = int64_t(state.freq) >= int64_t(fnom) + margin;
+  bool at_low = int64_t(state.freq) <= int64_t(fnom) - margin;
+  bool hold = (at_high && ik > 0) || (at_low && ik < 0);
+  if (!hold) state.integral = saturate32(int64_t(state.integral) + ik);
+
   int64_t u = int64_t(fnom) + shift_floor(int64_t(state.integral) + pk, 8);
   state.freq = clamp_freq(u, fnom);
 }

@@ -103,15 +103,17 @@ void Tracker::core_cycle(uint32_t frame, bool tick, bool rx_locked, long double 
   for (int s = 0; s < 512; ++s) {
     Mirror& mi = mirror_[s];
     if (mi.a.state != State::Active) continue;
-    int64_t timeout = timeouts_[mi.profile];
+    int profile = mi.profile;
+    int64_t start = timeout_start(s, core_now_, profile);
+    int64_t timeout = timeouts_[profile];
     bool lock_due = lock_lost_frame_ > mi.last_accept && core_now_ - lock_lost_frame_ > 4 &&
                     holdover_frame[s] < lock_lost_frame_;
-    bool time_due = core_now_ - mi.last_accept > timeout + 3;
+    bool time_due = core_now_ - start > timeout + 3;
     if ((lock_due || time_due) && !mi.holdover_due_reported) {
       mi.holdover_due_reported = true;
-      checks_.fail("holdovers", strf("service %d active at core frame %lld without holdover, last acceptance "
-                                     "in frame %lld, timeout %lld, lock lost in frame %lld",
-                                     s, (long long)core_now_, (long long)mi.last_accept, (long long)timeout,
+      checks_.fail("holdovers", strf("service %d active at core frame %lld without holdover, timeout counted "
+                                     "from frame %lld, timeout %lld, lock lost in frame %lld",
+                                     s, (long long)core_now_, (long long)start, (long long)timeout,
                                      (long long)lock_lost_frame_));
     }
   }
@@ -303,6 +305,7 @@ void Tracker::acc(int group, int index, uint32_t ts, int action, int32_t fill, u
   };
   while (!pending.empty() && pending.front().n0 + 1 < frame) {
     apply(mi.a, mi.profile, pending.front());
+    if (pending.front().op == 2) mi.rerate_start = pending.front().n0 - 1;
     pending.erase(pending.begin());
   }
 
@@ -348,6 +351,7 @@ void Tracker::acc(int group, int index, uint32_t ts, int action, int32_t fill, u
       trial = other;
       lost = other_lost;
       mi.profile = profile;
+      if (pending.front().op == 2) mi.rerate_start = pending.front().n0 - 1;
       pending.erase(pending.begin());
     }
   }
@@ -520,19 +524,32 @@ void Tracker::disturbed(int s, int64_t frame, const char* what) {
                              (long long)frame));
 }
 
+// A re-rate in force restarts the timeout at n0 - 1 with its own profile.
+int64_t Tracker::timeout_start(int s, int64_t frame, int& profile) const {
+  int64_t start = std::max(mirror_[s].last_accept, mirror_[s].rerate_start);
+  for (const PendingCommand& c : mirror_commands_[s]) {
+    if (c.op != 2 || c.n0 - 1 > frame) continue;
+    start = std::max(start, c.n0 - 1);
+    profile = c.profile;
+  }
+  return start;
+}
+
 void Tracker::post_holdover(int s, int64_t frame) {
   Mirror& mi = mirror_[s];
   disturbed(s, frame, "holdover");
   ++counts[s].holdover;
-  int64_t timeout = timeouts_[mi.profile] + (plant_.is("timeout") && !plant_.fired ? 50 : 0);
-  if (plant_.is("timeout") && timeout != timeouts_[mi.profile]) plant_.fired = true;
+  int profile = mi.profile;
+  int64_t start = timeout_start(s, frame, profile);
+  int64_t timeout = timeouts_[profile] + (plant_.is("timeout") && !plant_.fired ? 50 : 0);
+  if (plant_.is("timeout") && timeout != timeouts_[profile]) plant_.fired = true;
   // A tx reset stops the frame tick and puts every service into holdover
   bool lock = !rx_locked_ || frame - lock_lost_frame_ <= 4 || ((resets_ >> 3) & 1) || frame - tx_reset_end_ <= 4;
-  int64_t idle = frame - mi.last_accept;
+  int64_t idle = frame - start;
   bool timed_out = idle >= timeout - 1 && idle <= timeout + 2;
   checks_.ok("holdovers", lock || timed_out,
-             strf("service %d holdover in core frame %lld: last acceptance in frame %lld, timeout %lld frames, "
-                  "frame lock %s", s, (long long)frame, (long long)mi.last_accept, (long long)timeout,
+             strf("service %d holdover in core frame %lld: timeout counted from frame %lld, timeout %lld frames, "
+                  "frame lock %s", s, (long long)frame, (long long)start, (long long)timeout,
                   rx_locked_ ? "held" : "lost"));
   if (mi.a.state != State::Idle) mi.a.state = State::Holdover;
   holdover_frame[s] = frame;

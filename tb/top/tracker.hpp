@@ -184,6 +184,7 @@ class Tracker {
     fgotn::Acceptance a;
     int profile = 0;
     int64_t last_accept = 0;
+    int64_t rerate_start = INT64_MIN;   // n0 - 1 of the last re-rate applied here
     bool holdover_due_reported = false;
   };
   struct PendingCommand {
@@ -204,6 +205,7 @@ class Tracker {
   void match_sides();
   void post_release(Released& r);
   void post_holdover(int s, int64_t frame);
+  int64_t timeout_start(int s, int64_t frame, int& profile) const;
   bool cancel(int op, int service, uint32_t fnom, int profile, int64_t n0);
   int64_t frame_of(uint32_t at) const { return extend(at >> 16, core_now_); }
   static int cycle_of(uint32_t at) { return int(at & 0xFF); }

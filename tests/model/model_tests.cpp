@@ -184,6 +184,14 @@ void test_hand_values() {
   loop_update(loop, 0x40000000, Profile{1, 0, 0}, -1);
   expect_hex("loop_update rounds -1/256 to -1", 0x3FFFFFFF, loop.freq);
 
+  LoopState wound;
+  wound.freq = 0x40000000;
+  for (int k = 0; k < 4; ++k) loop_update(wound, 0x40000000, Profile{1 << 20, 1000, 0}, 1000);
+  expect_hex("loop_update at the upper clamp", 0x40200000, wound.freq);
+  expect_eq("loop_update holds I while F is at the clamp", 1000000, wound.integral);
+  loop_update(wound, 0x40000000, Profile{1 << 20, 1000, 0}, -1000);
+  expect_eq("loop_update moves I out of the clamp", 0, wound.integral);
+
   expect_eq("admission of 128 x 2.0625 bytes in 33 words", 0,
             admissible(128 * service_load(0x21000000), 33));
   expect_eq("admission of an empty group with a share of 0", 1, admissible(0, 0));
@@ -423,16 +431,16 @@ void vector_line(Vectors& v, const std::vector<std::string>& f, int line_number)
               clamp_freq(to_s(f[1]), static_cast<uint32_t>(to_u(f[2]))));
   } else if (kind == "loop") {
     LoopState state;
-    state.freq = 0xDEADBEEF;
     state.integral = static_cast<int32_t>(to_s(f[4]));
+    state.freq = static_cast<uint32_t>(to_u(f[5]));
     Profile profile;
     profile.kp = static_cast<int32_t>(to_s(f[2]));
     profile.ki = static_cast<int32_t>(to_s(f[3]));
-    loop_update(state, static_cast<uint32_t>(to_u(f[1])), profile, static_cast<int32_t>(to_s(f[5])));
+    loop_update(state, static_cast<uint32_t>(to_u(f[1])), profile, static_cast<int32_t>(to_s(f[6])));
     const std::string name = "loop_update fnom=" + f[1] + " kp=" + f[2] + " ki=" + f[3] +
-                             " I=" + f[4] + " e=" + f[5] + at;
-    check(state.freq == to_u(f[6]) && state.integral == to_s(f[7]), name,
-          "F=" + f[6] + " I=" + f[7], "F=" + udec(state.freq) + " I=" + dec(state.integral));
+                             " I=" + f[4] + " F=" + f[5] + " e=" + f[6] + at;
+    check(state.freq == to_u(f[7]) && state.integral == to_s(f[8]), name,
+          "F=" + f[7] + " I=" + f[8], "F=" + udec(state.freq) + " I=" + dec(state.integral));
   } else if (kind == "hold") {
     expect_eq("holdover_freq(" + f[1] + ", " + f[2] + ")" + at, to_s(f[3]),
               holdover_freq(static_cast<uint32_t>(to_u(f[1])), static_cast<int32_t>(to_s(f[2]))));

@@ -101,8 +101,12 @@ def clamp_freq(u, fnom):
     return min(max(u, low), high)
 
 
-def loop_update(integral, fnom, kp, ki, error):
-    integral = sat32(integral + ki * error)
+def loop_update(integral, freq, fnom, kp, ki, error):
+    ik = ki * error
+    at_high = freq >= fnom + (fnom >> 9)
+    at_low = freq <= fnom - (fnom >> 9)
+    if not ((at_high and ik > 0) or (at_low and ik < 0)):
+        integral = sat32(integral + ik)
     u = fnom + ((integral + kp * error) >> 8)
     return clamp_freq(u, fnom), integral
 
@@ -418,7 +422,7 @@ def simulate(name, frames, config, events, out, checks):
                 error = sat_error(release.fill - setpoints[n])
             kp, ki, _ = profiles[service.profile]
             service.freq, service.integral = loop_update(
-                service.integral, service.fnom, kp, ki, error)
+                service.integral, service.freq, service.fnom, kp, ki, error)
 
         # wanted counts of frame n, then the arbiter of loop frame n-2
         counts = {}
@@ -627,9 +631,36 @@ def vectors_loop(out):
         cases.append((rng.randrange(ONE // 2, 15 * ONE), rng.randrange(-(1 << 24), 1 << 24),
                       rng.randrange(-(1 << 20), 1 << 20), rng.randrange(imin, imax + 1),
                       rng.randrange(-32768, 32768)))
-    for fnom2, kp, ki, integral, error in cases:
-        freq, integral2 = loop_update(integral, fnom2, kp, ki, error)
-        out.append(f"loop {fnom2} {kp} {ki} {integral} {error} {freq} {integral2}")
+    cases = [case[:4] + (case[0],) + case[4:] for case in cases]
+
+    # F in force at the clamp: the integral moves only out of it
+    high, low = fnom + (fnom >> 9), fnom - (fnom >> 9)
+    cases += [
+        # fnom, kp, ki, integral, F, error
+        (fnom, 0, 1000, 5000, high, 10),            # held at the upper clamp
+        (fnom, 0, 1000, 5000, high, -10),           # leaves it
+        (fnom, 0, -1000, 5000, high, -10),          # held, negative gain
+        (fnom, 0, 1000, 5000, high, 0),
+        (fnom, 0, 1000, 5000, high - 1, 10),        # one LSB inside
+        (fnom, 0, 1000, -5000, low, -10),           # held at the lower clamp
+        (fnom, 0, 1000, -5000, low, 10),
+        (fnom, 0, -1000, -5000, low, 10),
+        (fnom, 0, 1000, -5000, low + 1, -10),
+        (fnom, 1 << 20, 1000, 0, high, 32767),      # F stays at the clamp
+        (fnom, -(1 << 20), 1000, 0, high, 32767),   # pk takes F to the other side
+        (fnom, 0, 200, imax - 100, high, 1),
+        (25 << 27, 4096, 256, 0, (25 << 27) + (25 << 18), 2000),   # largest F_nom
+    ]
+    rng = random.Random(4321)
+    for _ in range(40):
+        fnom2 = rng.randrange(ONE // 2, 15 * ONE)
+        freq = rng.choice([fnom2 - (fnom2 >> 9), fnom2 + (fnom2 >> 9),
+                           rng.randrange(fnom2 - (fnom2 >> 9), fnom2 + (fnom2 >> 9) + 1)])
+        cases.append((fnom2, rng.randrange(-(1 << 24), 1 << 24), rng.randrange(-(1 << 20), 1 << 20),
+                      rng.randrange(imin, imax + 1), freq, rng.randrange(-32768, 32768)))
+    for fnom2, kp, ki, integral, freq, error in cases:
+        freq2, integral2 = loop_update(integral, freq, fnom2, kp, ki, error)
+        out.append(f"loop {fnom2} {kp} {ki} {integral} {freq} {error} {freq2} {integral2}")
 
     for fnom2, integral in [(fnom, 0), (fnom, -1), (fnom, 255), (fnom, 256), (fnom, -257),
                             (fnom, 1000), (fnom, imax), (fnom, imin), (1 << 31, -536870920),

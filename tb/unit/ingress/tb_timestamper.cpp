@@ -343,6 +343,8 @@ class Bench {
         break;
       default:
         s.profile = s.cmd_profile;
+        s.last_frame = frame;
+        s.timeout_due = false;
         break;
     }
   }
@@ -929,16 +931,19 @@ int main(int argc, char** argv) {
 
   // RE-RATE AND DELETE
   {
-    Case c("re-rate changes the timeout profile, delete makes the service idle");
+    Case c("re-rate restarts the timeout with its new profile, delete makes the service idle");
     b.reg(true, 2, 3);
     uint32_t i = 6;   // profile 6, no timeout
     b.to_phase(160);
     b.R[i] = 0xA000 + 120 - 164;
     b.container(i, 0xA000, 40);
     b.drain();
+    b.frames(5);
     b.commands.push_back({2, service_of(i), 2, uint16_t(b.frame + 2)});
     int before = b.holdover_posts;
-    b.frames(8);
+    b.frames(3);
+    c.expect(b.holdover_posts == before, "re-rated service timed out before its new timeout");
+    b.frames(5);
     c.expect(b.holdover_posts == before + 1, "re-rated service not timed out");
     b.commands.push_back({1, service_of(i), 0, uint16_t(b.frame + 2)});
     b.frames(3);

@@ -6,7 +6,7 @@ SEED  ?= 1
 SEEDS ?= 1 2 3 4 5 6 7 8
 JOBS  ?= 4
 
-.PHONY: all lint sim seeds fault fault_age synth ooc clean
+.PHONY: all lint sim seeds fault fault_age fault_windup synth ooc clean
 
 OOC       := $(BUILD)/ooc
 PNR_SEEDS ?= 1 2 3
@@ -56,6 +56,10 @@ endef
 fault:
 	$(call plant_fault,fault,loop_filter.sv,'s/(v_f >>> GAIN_SHIFT)/(v_f >> GAIN_SHIFT)/')
 
+# the integral advanced while F is at its clamp
+fault_windup:
+	$(call plant_fault,fault_windup,loop_filter.sv,"s/hold_b ? '0 : //")
+
 # the age test of the event removed, so an event older than two loop frames is used
 fault_age:
 	$(call plant_fault,fault_age,loop_engine.sv,"s/q1_ev && e_lag\[15:2\] == '0 && e_lag\[1:0\] != 2'd3;/q1_ev;/")
@@ -83,4 +87,4 @@ ooc: $(OOC)/loop_engine.json
 	done
 
 clean:
-	rm -rf $(BUILD)/sim $(BUILD)/fault $(BUILD)/fault_age $(OOC)
+	rm -rf $(BUILD)/sim $(BUILD)/fault $(BUILD)/fault_age $(BUILD)/fault_windup $(OOC)

@@ -134,6 +134,7 @@ module tb_loop_engine;
   // REFERENCE ARITHMETIC
   int cover_sat_high = 0, cover_sat_low = 0, cover_clamp_high = 0, cover_clamp_low = 0;
   int cover_freq_sat = 0, cover_runs = 0, cover_ignored = 0;
+  int cover_hold_high = 0, cover_hold_low = 0;
 
   function automatic int unsigned clamp_freq(input longint u, input int unsigned fnom);
     longint low  = longint'(fnom) - longint'(fnom >> CLAMP_SHIFT);
@@ -152,13 +153,21 @@ module tb_loop_engine;
     return int'(u);
   endfunction
 
+  // freq is the F in force on entry and the new F on return
   task automatic reference_filter(input int unsigned fnom, input int kp, input int ki, input int e,
-                                  inout int integral, output int unsigned freq);
+                                  inout int integral, inout int unsigned freq);
     longint es = e > 32767 ? 32767 : e < -32768 ? -32768 : e;
     longint pk = longint'(kp) * es;
     longint ik = longint'(ki) * es;
     longint sum = longint'(integral) + ik;
     longint u;
+    if (ik > 0 && longint'(freq) >= longint'(fnom) + longint'(fnom >> CLAMP_SHIFT)) begin
+      sum = longint'(integral);
+      cover_hold_high++;
+    end else if (ik < 0 && longint'(freq) <= longint'(fnom) - longint'(fnom >> CLAMP_SHIFT)) begin
+      sum = longint'(integral);
+      cover_hold_low++;
+    end
     if (sum > longint'(32'sh7FFF_FFFF)) begin
       sum = longint'(32'sh7FFF_FFFF);
       cover_sat_high++;
@@ -459,7 +468,7 @@ module tb_loop_engine;
         else check(1'b0, $sformatf("service %0d trace kind/error %0d/%0d, sent %0d/%0d",
                                    i, trace_kind[i], trace_error[i], used.kind, used.error));
         if (ref_state[i] != ST_IDLE && used.kind != 2'd3) begin
-          int unsigned freq;
+          int unsigned freq = ref_freq[i];
           int          integral = ref_integral[i];
           reference_filter(ref_fnom[i], ref_kp[ref_profile[i]], ref_ki[ref_profile[i]],
                            used.kind == EV_SAMPLE ? int'(used.error) : 0, integral, freq);
@@ -980,6 +989,7 @@ module tb_loop_engine;
   task automatic phase_corners();
     int sat_high = cover_sat_high, sat_low = cover_sat_low;
     int clamp_high = cover_clamp_high, clamp_low = cover_clamp_low, freq_sat = cover_freq_sat;
+    int hold_high = cover_hold_high, hold_low = cover_hold_low;
     phase_begin("arithmetic corners");
     set_profile(0, 32'sh7FFF_FFFF, 32'sh7FFF_FFFF);
     set_profile(1, 32'sh8000_0000, 32'sh8000_0000);
@@ -1010,6 +1020,7 @@ module tb_loop_engine;
     check(cover_sat_high > sat_high && cover_sat_low > sat_low, "I saturation not reached both ways");
     check(cover_clamp_high > clamp_high && cover_clamp_low > clamp_low, "clamp not reached both ways");
     check(cover_freq_sat > freq_sat, "F word saturation not reached");
+    check(cover_hold_high > hold_high && cover_hold_low > hold_low, "I not held at the clamp both ways");
     phase_end();
   endtask
 
@@ -1325,6 +1336,7 @@ module tb_loop_engine;
     $display("filter runs %0d, events ignored %0d, I saturated high %0d low %0d, clamp high %0d low %0d, F saturated %0d",
              cover_runs, cover_ignored, cover_sat_high, cover_sat_low, cover_clamp_high, cover_clamp_low,
              cover_freq_sat);
+    $display("I held at the clamp high %0d low %0d", cover_hold_high, cover_hold_low);
     $display("events handshaked while own visit in flight %0d (used at the next visit %0d), used one read late %0d",
              cover_in_pipeline, cover_in_pipeline_next, cover_late);
     $display("events handshaked within 10 cycles before the read: used there %0d, left for the next visit %0d",

@@ -98,7 +98,7 @@ Unit timing out of context (target x 1.33):
 
 | Unit | Clock, target | Fmax | Record |
 |---|---|---|---|
-| loop engine, event age taken a cycle early | loop, 107 MHz | 127.2 and 138.1 MHz (two seeds) | `runs/ooc-loop_engine.md` |
+| loop engine, integral held at the clamp | loop, 107 MHz | 127.2 and 132.3 MHz (two seeds) | `runs/ooc-loop_engine.md` |
 | store pool, 64 block RAMs, five read cycles | core, 133 MHz | 151.2 to 154.5 MHz | `runs/ooc-ingress.md` |
 | timestamper | core, 133 MHz | 137.6 and 138.0, 132.94 on seed 3 (missed) | `runs/ooc-ingress.md` |
 | mapper, registered issue path | loop 107, core 133 MHz | 117.5 to 118.2, 135.0 to 136.2 MHz | `runs/ooc-justification_mapper.md` |
@@ -178,9 +178,13 @@ What is not met:
    once a second and wait far beyond 40 slots. The aligned-grid statistics
    cases apply the per-class bars of the specification's wait table
    (`runs/stats-cases.md`).
-9. The statistics case of re-rates passes 11 of 12 bars. A re-rate from
-   50 to 1.5 Mb/s does not settle within its bound, because the integral
-   winds up to its clamp (`runs/stats-cases.md`).
+9. Closed. The statistics case of re-rates passed 11 of 12 bars, because
+   the integral wound up while F sat at its clamp after a re-rate from 50 to
+   1.5 Mb/s. The loop now holds the integral while F is at the clamp and
+   the sample would push it further in, and the case passes 12 of 12 with
+   that service back in its band 73,881 frames after n0 against its
+   allowance of 151,328 (`runs/stats-cases.md`, section "Integral held at
+   the clamp").
 10. The host reaches a domain through QSPI no earlier than 592 to 1,110 of
     the domain's cycles after its release (17,250 for core because of the
     store clear). The first-cycle bench drives each domain's port directly.
@@ -192,8 +196,11 @@ What is not met:
     32 reads met one unbroken run of events on an input (at least 50,000
     core cycles through QSPI), the bound would not hold. No case reaches it.
 13. A cancel owed by the command processor is lost when the ctrl domain is
-    reset before it is sent. The restart of the re-rate timeout after a
-    reset is not specified.
+    reset before it is sent. The restart of the holdover timeout at a
+    re-rate is now specified (`doc/spec.rst`, Holdover). The timestamper
+    did not restart it and was changed to the rule the statistics driver
+    already followed. A re-rate applied late after a core reset restarts
+    the count in the step that applies it, which no testbench case reaches.
 14. The clock monitor case forces the monitors' internal counts to reach
     the off-frequency limits in a short run; it does not run a clock off
     frequency for a whole window.

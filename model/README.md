@@ -235,9 +235,11 @@ steps by about `-(r_new - r_old) D` bytes. For zeta = 1 a phase step e0 in
 the linear loop decays as `e0 (1 - w t) exp(-w t)`, which is below 0.06 e0
 from 4/w on. This holds while the proportional term stays inside the clamp.
 A large step at a low rate drives F to the clamp, which slews the phase by at
-most `F_nom / 512` bytes per frame, and the integral winds up meanwhile. The
-50 to 1.5 Mb/s re-rate of the full case (a step of 71 bytes, 97,000 frames at
-the clamp) does not settle within 4/w.
+most `F_nom / 512` bytes per frame. The loop holds the integral while F is at
+the clamp and the sample would push it further in (spec, Loop filter), so
+the integral no longer winds up meanwhile. The 50 to 1.5 Mb/s re-rate of the
+full case (a step of 71 bytes) is back in its band 73,881 frames after n0,
+within its 151,328 (`runs/stats-cases.md`).
 
 ## Loop profiles
 
@@ -312,7 +314,8 @@ line framer and the timestamper.
   sets R_s. A second accepted container forces the pending release out at
   the next visit. Every sample is used in loop frame m+1.
 - A service enters holdover after its profile's timeout or when the ingress
-  lock is lost, and a re-rate restarts the timeout at n0. The holdover is taken in loop frame k+1 of the core frame k
+  lock is lost. A re-rate restarts the timeout with its new profile in core
+  frame n0-1, where the timestamper's walk applies it. The holdover is taken in loop frame k+1 of the core frame k
   that decides it, and it cancels a pending normal release, whose W_s is set
   at the visit of frame k by a release without a sample.
 - During a core reset and the store clear the timestamper drops every

@@ -381,3 +381,54 @@ Info: Max frequency for clock 'loop_clk': 127.16 MHz (PASS at 107.01 MHz)
 
 The count of 32 bits and its flags add about 40 flip-flops, and run 14 is
 110 LUT4 above the reference. Not checked: seeds 3 to 5 and the full design.
+
+## Integral held at the clamp, run 15
+
+The filter now holds I while the F in force is at a clamp edge and `Ki * e`
+points further out. `loop_filter` takes that F from the engine's q4 stage,
+forms F_nom plus and minus `F_nom >> 9` (33 bits) and the sign of `Ki * e`
+from the operands in its first stage, compares in the second, and zeroes
+`ik` in the third. The stage count and the visit latency are unchanged.
+
+Both runs used `make ooc PNR_SEEDS="1 2"` from `tb/unit/loop_engine`, seeds 1
+and 2 side by side. The reference is 3d3e2e1 in a worktree
+of its own, and run 15 is on the working tree of 3d3e2e1 plus this change.
+The reference gives exactly the figures of run 14.
+
+| Run | LUT4 | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF | DP16KD | MULT18X18D | Total LUT4s at pack | loop_clk, MHz | core_clk, MHz |
+| --- | ---: | ---: | ---: | ---: | ---: | ---: | ---: | --- | --- |
+| 3d3e2e1 | 1280 | 221 | 125 | 3058 | 5 | 4 | 2472 | 127.16, 138.06 | 144.74, 184.37 |
+| 15, integral held at the clamp | 1309 | 286 | 125 | 3127 | 5 | 4 | 2631 | 127.18, 132.31 | 160.95, 169.18 |
+
+Both seeds pass both clocks. The hold costs 159 LUT4 at pack, mostly the
+two 33-bit bound adders and compares (65 CCU2C), and 69 flip-flops. The
+loop_clk path of both seeds is the event drain, as before, now from
+`snap_addressed` into the FIFO read side (seed 1):
+
+```
+Info:   clk-to-q  0.40  0.40 Source snap_addressed_TRELLIS_FF_Q.Q
+Info:      setup  0.00  7.86 Source u_event_fifo.rd_ready_LUT4_Z_B_TRELLIS_FF_Q.M
+Info: 2.63 ns logic, 5.23 ns routing
+Info: Max frequency for clock 'loop_clk': 127.18 MHz (PASS at 107.01 MHz)
+```
+
+The unit testbench's reference filter takes the F in force, and the
+arithmetic corners phase now also requires the hold to be reached both ways.
+With the change `make seeds` passes 15 of 15 on seeds 1 to 8 (seed 1: I held at
+the clamp high 12,973 and low 15,606 times). `make fault_windup` plants the
+removal of the hold in a copy of `loop_filter.sv`, and the testbench fails
+on it with 4 passed and 11 failed:
+
+```
+ERROR 99209350 ps [arithmetic corners] service 4 frame 16: F 41be4438 B 4 active 1 add 0, expected 419d757d 4 1 0
+```
+
+`make fault` and `make fault_age` are still caught (3 passed, 12 failed and
+12 passed, 3 failed). Row M048 of `tests/mutants/table.csv` turns the OR of
+the two hold conditions into an AND, so the hold never acts, and
+`python3 scripts/mutants.py run M048 --workers 1` reports it caught by
+`unit/loop_engine` (15.2 s, the clean baseline passing in 12.8 s).
+
+Not checked: seeds 3 to 5, the `-nowidelut` wrapper count and the full
+design. The die already misses its LUT budget, and four engines add about
+640 LUT4 to it.

@@ -287,21 +287,99 @@ the allowance, and the integral wound up meanwhile (F_nom + I>>>8 up to
 back inside 16 bytes 151,321 frames after n0, left again (29 bytes, 179
 releases beyond 16 after the allowance) and stayed in from frame 1,208,025,
 208,601 frames after n0. It never overflowed or lost a byte. We kept the
-check as it was set and report the miss. A re-center at the re-rate, or an
-integral held while F is at the clamp, would remove it, and both are changes
-of the loop or mapper arithmetic.
+check as it was set and report the miss. The integral is now held while F
+is at the clamp, and the case passes all twelve checks (section "Integral
+held at the clamp").
 
 The first run of the case put service 384 into holdover right at its re-rate
 to 25 Mb/s and then re-centered it. The driver counted the new profile's
 timeout (157 frames) from the last container at 1.757 Mb/s, which was up to
-273 frames old. The specification does not say when the timeout restarts
-after a re-rate. The driver now restarts it at n0, and a new check requires
-no holdover. With the fix the service's fill stepped down by 38 bytes and was
+273 frames old. The driver now restarts the timeout in frame n0-1, as the
+specification and the timestamper now do (section "Integral held at the
+clamp"), and a new check requires no holdover. With the fix the service's fill stepped down by 38 bytes and was
 back in 2,913 frames, as in the cut case.
 
 The cut version (150,000 frames, steady state from 50,000, the first four
 re-rates with 50 to 34.368 Mb/s in place of 50 to 1.5) passes all twelve
 checks in about 15 s.
+
+## Integral held at the clamp
+
+The 50 to 1.5 Mb/s re-rate of `changes` missed its allowance because the
+integral wound up while F sat at the clamp. The loop now holds I when the F
+in force is at F_hi (F_lo) and `Ki * e` is positive (negative), as given
+under Loop filter in the specification, in the model and in
+`rtl/loop_filter.sv` alike. I keeps the value it had when F reached the
+clamp and starts moving again as soon as e changes sign, so the fill no
+longer overshoots S once F leaves the clamp.
+
+Both runs were `build/model/fgotn_stats changes --out DIR`, the first on
+3d3e2e1 and the second on the working tree of 3d3e2e1 plus
+this change. Figures are from their own output.
+
+| Figure | 3d3e2e1 | with the hold |
+|---|---|---|
+| checks | 11 of 12 | 12 of 12 |
+| service 167, 50 to 1.5 Mb/s: worst \|fill - S\| in the allowance | 71 | 71 |
+| service 167: back in band after | 151,321 frames, and out again | 73,881 frames |
+| service 167: frames with F at the clamp in the allowance | 128,916 | 79,636 |
+| service 167: releases beyond 16 in the allowance | 333 | 232 |
+| outside the allowances, worst \|fill - S\| | 29 bytes (service 167), 179 releases beyond 16 | 8 bytes (service 124), 0 |
+| service 384, 25 to 1.757 Mb/s: back in band after, F at the clamp | 21,936, 36,880 frames | 21,936, 24,860 frames |
+| F_nom + I>>>8 against the source, largest | 6,393.07 ppm | 318.96 ppm |
+| run time | 123.7 s | 135.3 s |
+
+```
+frame 999424: re-rate of service 167 (group 1) from 50.000 to 1.500 Mb/s; allowance to frame 1150752: worst |fill - S| 71, 232 releases beyond 16, back in band after 73881 frames, F at the clamp in 79636 frames, underflow 0 bytes, overflow 0, re-centers 0
+PASS changes: fill within 16 bytes in steady state, outside the re-rate allowances: worst 8 bytes (service 124), 0 releases beyond
+12 passed, 0 failed
+```
+
+The first step of 71 bytes is the same, because the hold does not change
+how fast the clamp slews the phase. The bound of the check was not changed.
+The store error draws differ between the two runs (49,439 single and 4,879
+double errors against 49,254 and 4,904), and every error check passes in
+both.
+
+`make -C model stats-short` passed 98 of 98 checks on 3d3e2e1 and 98 of 98 with
+the hold. The full `late-waits`, `faults` and `recenter` cases
+(`build/model/fgotn_stats CASE --out DIR`) pass the same checks as on 3d3e2e1
+(4, 17 and 7). In `late-waits` the services held beyond their limit wind up
+far less (F_nom + I>>>8 up to 1,686.79 ppm from the source against
+19,366.23) and lose fewer bytes (18,342 replaced in steady state against
+20,803).
+
+The `aligned` and `aligned-grid` cases were run in the same way on 3d3e2e1 and
+with the hold, and both pass all four checks in each. In `aligned` the
+classes from 3.60 to 13.42 Mb/s settle two to three times sooner (the
+slowest at 5.59 to 8.66 Mb/s, 20,667 frames against 55,855), the worst fill
+after the return is 7 bytes against 8, and there are 1,624 overflow drops
+against 1,614. In `aligned-grid` the replaced bytes rise from 200,899 to
+202,541, with none of the meetings over its bound.
+
+With the hold only, the remaining cases of `make -C model stats-full` were
+run one by one with `build/model/fgotn_stats CASE --out DIR` (full with
+`--ingress-ppm 100` and `-100`). They all pass: full +100 and -100 ppm 8 of
+8 each (worst fill 8 bytes, services 37 and 29), `holdover` 16 of 16 (worst
+7 in both parts) and `admission` 6 of 6. Base was not rerun for these, so
+their figures compare only with `stats-full.md` and the sections above.
+
+The model's unit tests (`make -C tests/model test`) pass 26019 of 26019
+with the hold, with 53 more loop vectors that carry the F in force and
+three direct checks of the hold. The hold was seen to fail on the former
+filter. The same tests, built against the `loop.cpp` of 3d3e2e1, ended with
+`25993 passed, 26 failed` (for example `loop_update ... F=1978116513
+e=-9470: expected F=1970404559 I=1185834205, got ... I=2147483647`), and the
+3d3e2e1 run of `changes` above is the failing run of the case's bar.
+
+The driver restarts the timeout of a re-rated service in frame n0-1 with the
+new profile. The timestamper did not: it kept the frame of the last
+acceptance and took the new profile from its next visit on, so a slow
+service raised to a short timeout could enter holdover at the re-rate. The
+specification (Holdover) now gives the driver's rule, and the timestamper
+writes the frame of the walk step that applies a re-rate as the frame of the
+last acceptance and does not time the service out in that step. The model
+itself keeps no timeout, because holdovers reach it as events.
 
 ## CI run and planted faults
 

@@ -763,3 +763,48 @@ PASS full.streams: 17144456 checked, 0 failed
 | move | 28 of 28 | 135 s |
 
 The full case carried 512 services at 4.0000 Gb/s over 28,768 frames.
+
+## Integral hold and timeout restart at a re-rate
+
+The loop filter now holds the integral while F is at its clamp, and the
+timestamper restarts the holdover timeout in the walk step that applies a
+re-rate (`doc/spec.rst`, Loop filter and Holdover). The tracker counts the
+timeout from the later of the last acceptance and n0-1 of a re-rate in
+force. The cases ran on 3d3e2e1 plus this change, three side by side at most:
+
+```
+make -C tb/top build JOBS=3
+build/tb-top/obj/tb_top +verilator+rand+reset+2 --case <name>
+```
+
+| Case | 3d3e2e1 | with the change | Run time |
+|---|---|---|---|
+| short | | 27 of 27 | 53 s |
+| move | 28 of 28 | 27 of 27 | 125 s |
+| r2 | | 25 of 25 | 124 s |
+| r8 | | 26 of 26 | 25 s |
+| resets | | 29 of 29 | 48 s |
+| clocks | | 28 of 28 | 30 s |
+| plant | | 28 of 28 | 35 s |
+
+The 3d3e2e1 column was run only for move, from a worktree of 3d3e2e1
+built the same way. Its one extra class is `holdovers`, with a single
+check: on 3d3e2e1, service 255 timed out at its re-rate from 5 to 45 Mb/s,
+because its last container at 5 Mb/s was older than the 124 frames of its
+new profile. With the restart it stays active and no holdover occurs, so
+the class has no check. The first run of move on the change failed that
+class because the tracker dropped the re-rate from its pending list at a
+dropped container and counted from the last acceptance again. The tracker
+now keeps the frame of the restart.
+
+The timestamper's unit testbench now re-rates a service five frames after
+its last container to a profile with a timeout of 3 frames, with n0 two
+frames ahead. It requires no holdover in the 3 frames after the command is
+posted and one in the 5 frames after those. `make -C tb/unit/ingress
+build` and `./run.sh` pass 47 of 47 (timestamper 21 of 21). Built against
+the `arrival_timestamper.sv` of 3d3e2e1, the timestamper bench ends with
+20 passed, 1 failed ("re-rated service timed out before its new timeout").
+
+`--case plant --plant timeout` still fails `holdovers` (service 140, timeout
+counted from frame 2309), and the clean run of plant passes it. The other
+cases and plants of `make -C tb/top release` were not run.
