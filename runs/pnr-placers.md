@@ -57,8 +57,8 @@ At placement, from the nextpnr log:
   Each iteration took about five minutes. The three runs were stopped after
   iteration 11 (seed 3), 8 (seed 1) and 7 (seed 2).
 - E, HeAP with router1, seed 3 (the same placement as router2's seed 3):
-  256,562 arcs left at 1,004 s of router1, 208,909 at 2,410 s and 213,689 at
-  2,803 s.
+  256,562 arcs left at 1,004 s of router1, 208,909 at 2,410 s, 213,689 at
+  2,803 s and 214,894 at 5,350 s, when it was stopped.
 - E, HeAP with the floorplan: the placer stopped after its first iteration
   with `ERROR: Unable to find legal placement for cell
   'g_group[0].u_loop.addr_q_TRELLIS_FF_Q_8' of type 'TRELLIS_FF' after 10001
@@ -91,7 +91,7 @@ colours of `runs/pnr-routed.md`.
 ## Cause and what follows
 
 Routing congestion stops every run. With 89 to 91% of the logic cells used,
-router1 leaves 200,000 arcs after 40 minutes and router2 does not converge,
+router1 leaves about 210,000 arcs from 40 to 90 minutes and router2 does not converge,
 while the placer estimates of core_clk (57 to 65 MHz) are as far from
 100 MHz as on the earlier netlists. Neither router nor placer is the fix.
 The die needs the LUT positions that the area target asks for.
@@ -104,6 +104,6 @@ fail with it. Router1 stays the router of the flow, as router2 diverged.
 ## Not checked
 
 - The critical paths behind the placer estimates.
-- Whether router1 on HeAP's placement would finish given more time. Run E's
-  router1 was still running when this record was written.
+- Whether router1 on HeAP's placement would finish given more time. Its
+  count of arcs left was flat from 2,400 s to 5,350 s.
 - HeAP with the floorplan on other seeds, and with the regions widened.
