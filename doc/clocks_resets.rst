@@ -261,7 +261,9 @@ the store is cleared by its own walk.
    * - ctrl
      - host registers, QSPI target, command queue state, group sums (then
        rebuilt), frame copy, bridge ctrl ends, monitor
-     - command shadow and shares (block RAM and flops without reset)
+     - command shadow and shares (block RAM and flops without reset),
+       command results, and a cancel still owed with its n0 and the sides
+       owed it
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -287,7 +289,8 @@ The frames affected are given in ``doc/spec.rst`` (Resets, Reset frames).
        the frame number resumes from where it stopped
    * - ctrl
      - no effect on traffic, but commands are not taken until the frame
-       number has advanced two multiframes
+       number has advanced two multiframes, and a cancel still owed is sent
+       once its side is up
 
 Power-up order
 ~~~~~~~~~~~~~~
@@ -329,6 +332,11 @@ Special cases of the ctrl reset
 - The command shadow and the shares are kept. The group sums are rebuilt
   from the shadow (about 10 us), and the processor is not ready until the
   frame number has advanced by two multiframes.
+- A cancel that the command processor still owes a side is kept with its n0,
+  because that side may hold the cancelled command. It is sent once the side
+  is up and the frame copy has been taken again. The ctrl reset clears
+  SOFT_RESET, so a side that the host held in reset is released by it and
+  receives the cancel as soon as it is up again.
 - A ctrl reset during a command batch can leave the entry in flight held by
   the core and loop domains but not recorded in the shadow (see
   ``doc/interface.rst``, Colliding requests).

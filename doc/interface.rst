@@ -633,7 +633,10 @@ are ignored with status OK.
 
 A write of SOFT_RESET bit 4 returns its status first. The ctrl reset follows
 when CS_N rises and the command processor has finished the batch in hand,
-and every host register then returns to its reset value.
+and every host register then returns to its reset value, except CMD_RESULT
+and SHARE g, which read state that a ctrl reset keeps. The host can thus
+still read the result of every entry of the last batch after a ctrl reset,
+while STATUS bit 14, CMD_COUNT and CMD_RESETS read 0.
 SOFT_RESET bits 0 to 3 hold their domain in reset until they are cleared.
 The setpoint reaches the core domain as a level that is taken when two
 successive samples agree.
@@ -722,7 +725,9 @@ position 500 of the multiframe that took the command, the entry is reported
 as refused because of a reset, STATUS bit 14 is set, and the processor
 cancels the command on both sides with a command that restores the
 configuration in force. A side still in reset receives the cancel once it is
-up, and no other command is sent before it has.
+up, and no other command is sent before it has. A cancel still owed at a
+ctrl reset is kept and sent after it (see ``doc/spec.rst``, Service
+commands).
 
 A command stays pending until frame n0 + 4, by which every unit has made its
 visit for n0, and is then folded into the shadow as the value in force. The
@@ -962,6 +967,10 @@ correct. Faults that the RTL still has are marked as such.
      - fault: the ctrl reset does not wait for the batch, so the entry in
        flight can be taken by core, by loop or by both, while the shadow does
        not record it and STATUS bit 14 is cleared
+   * - SOFT_RESET bit 4 (ctrl) while a cancel is still owed to a side
+     - command delivery
+     - the cancel is kept and sent to that side once it is up and the frame
+       copy has been taken again, and the entry's result 4 stays readable
    * - SOFT_RESET written while an earlier access is still outstanding
      - QSPI port
      - the write is refused and has no effect, because the port takes no

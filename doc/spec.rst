@@ -1335,6 +1335,15 @@ command is still pending, and then takes its place on a side that holds it,
 so the command never takes effect. Once n0 has passed, the cancel carries the
 first frame of the current multiframe and takes effect at once.
 
+A side in reset may hold the command, because its acknowledge can be lost
+to the reset after the side has taken it, and it keeps the command through
+a reset of ctrl. The cancel owed, its n0 and the sides that have not yet
+acknowledged it are therefore kept through a ctrl reset, as the shadow is.
+After the reset the cancel is sent to each of those sides once it is up and
+the ctrl copy of the frame number has been taken again, under the n0 rule
+above. The host's result of the entry (reset status) is kept as well, so
+both tables end equal to what the host was told.
+
 Service configuration (F_nom, B, profile, state and pending commands) is kept
 through a reset of any single domain, so the core and loop tables always
 agree.
@@ -1388,9 +1397,10 @@ synchronously, and the host can assert each one alone.
        holdover; core and loop hold their frame numbers and the egress frame
        counter resumes from where it stopped
    * - ctrl
-     - registers return to defaults; the command processor's shadow tables
-       are kept, and no admitted command is lost because delivery happens at
-       admission
+     - registers return to defaults; the command processor's shadow tables,
+       results and any cancel still owed are kept, no admitted command is
+       lost because delivery happens at admission, and an owed cancel is sent
+       after the reset
 
 Service configuration (F_nom, B, profile, shares and pending commands, and
 whether a service is idle) is kept through every reset of a single domain.

@@ -365,6 +365,11 @@ module command_processor
   // a re-rate, and the share in force for a share. A side still in reset is
   // sent the cancel once it is up. No command is sent while a cancel is
   // owed, so no later command for the service can overtake it.
+  //
+  // The cancel, its n0 and the sides still owed it take no ctrl reset, like
+  // the shadow, because a side may hold the command through that reset. The
+  // cancel then goes out again once the frame copy is back, so that its n0 is
+  // chosen against a current frame number.
   logic [45:0] cancel_entry;         // {op, service, fnom, profile}
   logic [45:0] repair_entry;
   logic [15:0] repair_frame;         // n0 of the cancelled command
@@ -374,6 +379,13 @@ module command_processor
   logic [7:0]  repair_timer;
   logic [1:0]  repair_push;
   logic        repairing;
+  logic        retry_late;           // resend deadline of the command passed
+
+  initial begin
+    repair_entry = '0;
+    repair_frame = '0;
+    repair_need  = '0;
+  end
 
   always_comb begin
     case (op)
@@ -387,7 +399,20 @@ module command_processor
   // multiframe, so it is due at once and never wraps into the future.
   assign repair_tag  = still_pending(repair_frame[15:9]) ? repair_frame : {frame_now[15:9], 9'd0};
   assign repairing   = repair_need != 2'b00;
-  assign repair_push = repair_need & ~repair_sent & {loop_up && loop_fifo_ready, core_up && core_fifo_ready};
+  assign repair_push = repair_need & ~repair_sent & {2{frame_seen}}
+                     & {loop_up && loop_fifo_ready, core_up && core_fifo_ready};
+  assign retry_late  = frame_now[15:9] != batch_frame[15:9] - 7'd2 || frame_now[8:0] > RETRY_LAST;
+
+  always_ff @(posedge ctrl_clk) begin
+    if (state == S_RETRY && retry_late) begin
+      repair_entry <= cancel_entry;
+      repair_frame <= batch_frame;
+      repair_need  <= 2'b11;
+    end else begin
+      if (repair_sent[0] && core_ack) repair_need[0] <= 1'b0;
+      if (repair_sent[1] && loop_ack) repair_need[1] <= 1'b0;
+    end
+  end
 
   // While a cancel is owed no other command is sent, so both FIFOs take the
   // cancel then and the message otherwise.
@@ -549,9 +574,6 @@ module command_processor
       ack_timer        <= '0;
       old_profile      <= '0;
       profile_we       <= 1'b0;
-      repair_entry     <= '0;
-      repair_frame     <= '0;
-      repair_need      <= '0;
       repair_sent      <= '0;
       repair_timer     <= '0;
       shadow_we        <= 1'b0;
@@ -617,14 +639,9 @@ module command_processor
       if (repair_push != 2'b00) repair_timer <= '0;
       for (int side = 0; side < 2; side++) begin
         if (repair_push[side]) repair_sent[side] <= 1'b1;
-        if (repair_sent[side]) begin
-          if (side == 0 ? core_ack : loop_ack) begin
-            repair_need[side] <= 1'b0;
-            repair_sent[side] <= 1'b0;
-          end else if (!(side == 0 ? core_up : loop_up) || repair_timer == '1) begin
-            repair_sent[side] <= 1'b0;
-          end
-        end
+        if (repair_sent[side] && ((side == 0 ? core_ack : loop_ack) || !(side == 0 ? core_up : loop_up)
+                                  || repair_timer == '1))
+          repair_sent[side] <= 1'b0;
       end
 
       case (state)
@@ -754,12 +771,9 @@ module command_processor
         // multiframe that took it, the command is cancelled on both sides,
         // the entry is reported as a reset and the possible split is flagged.
         S_RETRY: begin
-          if (frame_now[15:9] != batch_frame[15:9] - 7'd2 || frame_now[8:0] > RETRY_LAST) begin
-            split        <= 1'b1;
-            repair_entry <= cancel_entry;
-            repair_frame <= batch_frame;
-            repair_need  <= 2'b11;
-            repair_sent  <= 2'b00;
+          if (retry_late) begin
+            split       <= 1'b1;
+            repair_sent <= 2'b00;
             record_result(RESULT_RESET);
           end else if ((!failed[0] || core_up && core_fifo_ready)
                        && (!failed[1] || loop_up && loop_fifo_ready)) begin
@@ -784,13 +798,11 @@ module command_processor
   assign core_push = repair_push[0]
                    || (state == S_PUSH && !repairing && core_up && loop_up && core_fifo_ready && loop_fifo_ready)
                    || (state == S_RETRY && failed[0] && core_up && core_fifo_ready
-                       && (!failed[1] || loop_up && loop_fifo_ready)
-                       && frame_now[15:9] == batch_frame[15:9] - 7'd2 && frame_now[8:0] <= RETRY_LAST);
+                       && (!failed[1] || loop_up && loop_fifo_ready) && !retry_late);
   assign loop_push = repair_push[1]
                    || (state == S_PUSH && !repairing && core_up && loop_up && core_fifo_ready && loop_fifo_ready)
                    || (state == S_RETRY && failed[1] && loop_up && loop_fifo_ready
-                       && (!failed[0] || core_up && core_fifo_ready)
-                       && frame_now[15:9] == batch_frame[15:9] - 7'd2 && frame_now[8:0] <= RETRY_LAST);
+                       && (!failed[0] || core_up && core_fifo_ready) && !retry_late);
 
   // Sum over the other groups of the larger of the share in force and the
   // pending share, for the share-total rule of a share command.

@@ -28,7 +28,7 @@ VERILATOR_FLAGS := --cc --exe --build --timing -O2 --x-assign unique --x-initial
 
 CXX_FLAGS := -O2 -std=c++17 -I$(ROOT)/model/include -I$(HERE)
 
-CASES := short full r2 r6 r8 resets c4 admit move readd d1 accept secded clocks epochs held heldhold split
+CASES := short full r2 r6 r8 resets c4 admit move readd d1 accept secded clocks epochs held heldhold split owed
 
 .PHONY: build ci $(CASES) planted fourstate release clean
 
@@ -70,8 +70,9 @@ PLANTS := lanes:lanes crc:header byte:streams descriptor:descriptors share:share
   reset-rx:reset-rx:resets reset-ctrl:reset-ctrl:resets reset-loop:reset-loop:resets \
   reset-core:reset-core:resets reset-tx:reset-tx:resets resume:streams:resets \
   oldwords:oldwords sources:sources cmdcount:admission held:counters storecount:secded \
-  secded:secded:secded rules:rules:accept window:oldwords:d1 clocks:clocks:clocks quiet:quiet:admit
-PLANT_CASES := plant c4 r8 resets secded accept d1 clocks admit
+  secded:secded:secded rules:rules:accept window:oldwords:d1 clocks:clocks:clocks quiet:quiet:admit \
+  owed:tables:owed
+PLANT_CASES := plant c4 r8 resets secded accept d1 clocks admit owed
 
 planted: $(SIM)
 	cd $(ROOT) && for job in $(addprefix clean:,$(PLANT_CASES)) $(PLANTS); do \
@@ -109,7 +110,7 @@ fourstate: $(RTL) $(PRIMITIVES) $(HERE)/tb_fourstate.sv
 	grep -q "^fourstate: passed" $(FOURSTATE)/fourstate.log
 
 # RELEASE
-release: full r2 r6 r8 resets c4 admit move readd d1 accept secded clocks epochs held heldhold split planted fourstate
+release: full r2 r6 r8 resets c4 admit move readd d1 accept secded clocks epochs held heldhold split owed planted fourstate
 
 clean:
 	rm -rf $(BUILD)

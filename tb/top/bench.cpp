@@ -32,6 +32,7 @@ Bench::Bench(int argc, char** argv, Checks& checks_in)
   top_->host_io_oe = 0;
   top_->host_reset_n = 0;
   top_->monitor_mode = 0;
+  top_->loop_request = 0;
   rx_half_ = kBitPs;
   rx_edge_ = rx_half_;
   rx_data_ = rx_edge_ - rx_half_ / 2;
@@ -86,6 +87,8 @@ void Bench::set_monitor(int clock, int mode) {
   int shift = 2 * clock;
   top_->monitor_mode = uint8_t((top_->monitor_mode & ~(3 << shift)) | ((mode & 3) << shift));
 }
+
+void Bench::set_loop_request(bool on) { top_->loop_request = on ? 1 : 0; }
 
 void Bench::apply_pins() {
   top_->qspi_sck = pins_.sck;
@@ -265,5 +268,6 @@ extern "C" void tb_store(int write, int write_addr, int clear, int injected, int
 }
 
 extern "C" void tb_command(int side, int op, int service, int fnom, int profile, int frame) {
+  if (bench && bench->on_command) bench->on_command(side, op, service);
   if (bench && bench->tracker) bench->tracker->command(side, op, service, uint32_t(fnom), profile, uint32_t(frame));
 }

@@ -65,6 +65,8 @@ class Bench {
   int pll_locks() const;
   bool irq_asserted() const;
   void set_monitor(int clock, int mode);   // the clock monitor's view: 0 as is, 1 stopped, 2 fast, 3 slow
+  void set_loop_request(bool on);          // loop soft reset net, see tb_top.sv
+  std::function<void(int side, int op, int service)> on_command;   // every command trace, before the tracker's
   void set_ref_ppm(double ppm) { ref_half_ = uint64_t(std::llround(double(kRefHalf) / (1.0 + ppm * 1e-6))); }
 
   LineFramer framer;

@@ -203,6 +203,8 @@ class Runner {
   void counters(bool every);
   void inject(int first, int second);
   void split_batch(int first, int count, double mbps, double hold, double delay_ns);
+  bool tables_agree(int service, bool host);
+  void owed_cancel(int service, double mbps);
   void clock_monitor(const std::string& clock, const std::string& mode);
   int64_t frame_now() const { return b_.tracker->core_now(); }
 
@@ -949,26 +951,119 @@ void Runner::split_batch(int first, int count, double mbps, double hold, double 
   int64_t n0 = ((commit >> 9) + 2) << 9;
   b_.run_while([&] { return frame_now() < n0 + 512 + 16; }, 3000 * kFrame);
   int agree = 0;
-  for (size_t j = 0; j < commands.size(); ++j) {
-    int s = commands[j].service, g = s >> 7, i = s & 127;
-    bool host = codes[j] == reg::kResultAdmit;
-    b_.write(uint16_t(reg::timestamper(g) + reg::kSnapshotIndex), uint32_t(i));
-    uint32_t core_word = 0;
-    b_.run_while([&] { core_word = b_.read(uint16_t(reg::timestamper(g) + reg::kSnapshotStatus)); return !(core_word >> 31); },
-                 20 * kFrame);
-    b_.write(uint16_t(reg::loop_engine(g) + reg::kLoopSnapshot), uint32_t(i));
-    uint32_t loop_word = b_.read(uint16_t(reg::loop_engine(g) + reg::kLoopState));
-    bool core = (core_word & 3) != 0, loop = (loop_word & 3) != 0;
-    int descriptor = b_.tracker->descriptor_state[s];
-    bool stream = descriptor > 0;
-    if (plant_.is("tables") && !plant_.fired) plant_.fired = true, host = !host;
-    bool same = core == host && loop == host && stream == host && descriptor >= 0;
-    agree += same;
-    checks_.ok("tables", same,
-               strf("service %d: the host has it %s, the timestamper state %u, the loop engine state %u, the "
-                    "descriptor state %d", s, host ? "in use" : "idle", core_word & 3, loop_word & 3, descriptor));
-  }
+  for (size_t j = 0; j < commands.size(); ++j) agree += tables_agree(commands[j].service, codes[j] == reg::kResultAdmit);
   std::printf("note: %d of %d services of the split batch agree in every table\n", agree, count);
+}
+
+// The timestamper's and the loop engine's snapshots and the last descriptor
+// of one service against whether the host has it in use
+bool Runner::tables_agree(int s, bool host) {
+  int g = s >> 7, i = s & 127;
+  b_.write(uint16_t(reg::timestamper(g) + reg::kSnapshotIndex), uint32_t(i));
+  uint32_t core_word = 0;
+  b_.run_while([&] { core_word = b_.read(uint16_t(reg::timestamper(g) + reg::kSnapshotStatus)); return !(core_word >> 31); },
+               20 * kFrame);
+  b_.write(uint16_t(reg::loop_engine(g) + reg::kLoopSnapshot), uint32_t(i));
+  uint32_t loop_word = b_.read(uint16_t(reg::loop_engine(g) + reg::kLoopState));
+  bool core = (core_word & 3) != 0, loop = (loop_word & 3) != 0;
+  int descriptor = b_.tracker->descriptor_state[s];
+  bool stream = descriptor > 0;
+  if (plant_.is("tables") && !plant_.fired) plant_.fired = true, host = !host;
+  bool same = core == host && loop == host && stream == host && descriptor >= 0;
+  checks_.ok("tables", same,
+             strf("service %d: the host has it %s, the timestamper state %u, the loop engine state %u, the "
+                  "descriptor state %d", s, host ? "in use" : "idle", core_word & 3, loop_word & 3, descriptor));
+  return same;
+}
+
+// A CANCEL OWED ACROSS A CTRL RESET
+// One add is committed, and the loop domain is put into reset 20 ns after
+// the loop cycle in which it took the add. The loop engine has then written
+// the add into its table, and the acknowledge has not yet reached ctrl. The
+// loop stays in reset past position 500 of the multiframe, so the processor
+// cancels the add. Core takes its cancel at once, the loop is still owed its
+// own when the host resets ctrl, and that reset releases the loop. A
+// multiframe after n0 the host's result, both tables and the descriptors
+// must agree that the service is idle.
+void Runner::owed_cancel(int service, double mbps) {
+  Request r;
+  r.op = 0;
+  r.service = service;
+  r.fnom = fnom_of(mbps);
+  r.profile = fgotn::default_profile(r.fnom);
+  r.seed = 0x5B000u + uint32_t(service);
+
+  // The plant leaves the loop running, so no cancel is owed
+  bool planted = plant_.is("owed");
+  if (planted) plant_.fired = true;
+
+  // The loop reset follows the loop's trace of the add by 20 ns
+  bool fired = false;
+  uint64_t taken_ps = 0;
+  b_.on_command = [&](int side, int op, int s) {
+    if (side != 1 || op != 0 || s != service || fired || planted) return;
+    fired = true;
+    taken_ps = b_.now;
+    b_.at(b_.now + 20000, [&] { b_.set_loop_request(true); });
+  };
+
+  b_.run_while([&] { return !((b_.read(reg::kCmdStatus) >> 17) & 1); }, 2000 * kFrame);
+  b_.run_while([&] { return (frame_now() & 511) < 16 || (frame_now() & 511) > 300; }, 600 * kFrame);
+  b_.write(reg::kCmdFnom, r.fnom);
+  int64_t commit = frame_now();
+  Request trace = r;
+  trace.commit_first = commit;
+  trace.commit_last = commit + 8;
+  size_t id = b_.tracker->request(trace);
+  int status = b_.write(reg::kCmdPush, (1u << 31) | (uint32_t(r.profile & 7) << 12) | uint32_t(service));
+  checks_.ok("commands", status == kStatusOk, strf("push and commit of the add of service %d ends with status %d",
+                                                    service, status));
+  bool taken = b_.run_while([&] { return !((b_.domain_reset() >> 2) & 1); }, 20 * kFrame);
+  b_.on_command = nullptr;
+  uint64_t loop_reset_ps = b_.reset_start_ps[2];
+  b_.write(reg::kSoftReset, 1u << 2);
+  b_.set_loop_request(false);
+  checks_.ok("tables", fired && taken, strf("the loop %s the add of service %d and %s", fired ? "took" : "never took",
+                                            service, taken ? "was reset" : "was not reset"));
+  if (fired)
+    std::printf("note: loop reset %.1f ns after the loop took the add of service %d, commit in frame %lld\n",
+                (double(loop_reset_ps) - double(taken_ps)) * 1e-3, service, (long long)commit);
+
+  // Past the resend deadline the batch ends with the cancel still owed to the loop
+  bool done = b_.run_while([&] { return (b_.read(reg::kCmdStatus) >> 16) & 1; }, 600 * kFrame);
+  uint32_t status_word = b_.read(reg::kStatus);
+  uint32_t before = b_.read(reg::kResult) & 15;
+  std::printf("note: batch ended in frame %lld, result %u, STATUS 0x%08X\n", (long long)frame_now(), before,
+              status_word);
+  checks_.ok("tables", done && before == uint32_t(reg::kResultReset) && ((status_word >> 14) & 1),
+             strf("add of service %d with the loop in reset: batch %s, result %u, STATUS bit 14 %u; result 4 and "
+                  "bit 14 expected", service, done ? "ended" : "still busy", before, (status_word >> 14) & 1));
+
+  // The ctrl reset clears SOFT_RESET and so releases the loop
+  status = b_.write(reg::kSoftReset, (1u << 4) | (1u << 2));
+  bool pulsed = b_.run_while([&] { return !((b_.domain_reset() >> 4) & 1); }, 2 * kFrame);
+  pulsed = pulsed && b_.run_while([&] { return (b_.domain_reset() >> 4) & 1; }, 20 * kFrame);
+  bool released = b_.run_while([&] { return (b_.domain_reset() >> 2) & 1; }, 20 * kFrame);
+  uint32_t after = b_.read(reg::kResult) & 15;
+  status_word = b_.read(reg::kStatus);
+  std::printf("note: ctrl reset in frame %lld, result %u and STATUS 0x%08X after it\n", (long long)frame_now(), after,
+              status_word);
+  checks_.ok("tables", status == kStatusOk && pulsed && released && after == before,
+             strf("ctrl reset write status %d, ctrl reset %s, loop %s, result of the add %u after the reset and %u "
+                  "before", status, pulsed ? "seen" : "not seen", released ? "released" : "still in reset", after,
+                  before));
+
+  // Every table after n0, and a whole multiframe of descriptors
+  int64_t n0 = ((commit >> 9) + 2) << 9;
+  b_.run_while([&] { return frame_now() < n0 + 512 + 16; }, 3000 * kFrame);
+  bool host = after == uint32_t(reg::kResultAdmit);
+  if (host) {
+    running_.insert(service);
+    admitted_.push_back(trace);
+  } else {
+    b_.tracker->withdraw(id);
+  }
+  tables_agree(service, host);
 }
 
 // STORE ERROR INJECTION
@@ -1164,6 +1259,9 @@ void Runner::step(const Step& s) {
   } else if (kind == "split") {
     // split FIRST COUNT MBPS HOLD_FRAMES [DELAY_NS]
     split_batch(int(arg(1)), int(arg(2)), arg(3), arg(4), w.size() > 5 ? arg(5) : 0);
+  } else if (kind == "owed") {
+    // owed SERVICE MBPS
+    owed_cancel(int(arg(1)), arg(2));
   } else if (kind == "inject") {
     inject(int(arg(1)), w.size() > 2 ? int(arg(2)) : -1);
   } else if (kind == "clock") {

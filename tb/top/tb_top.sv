@@ -15,6 +15,7 @@ module tb_top (
   output logic [3:0] host_io_in,
   input  logic       host_reset_n,
   input  logic [7:0] monitor_mode,   // per clock {tx, loop, core, rx}: 0 as is, 1 no count, 2 count high, 3 low
+  input  logic       loop_request,   // sets the loop soft reset net, as a write of SOFT_RESET bit 2 would
   output logic       host_irq_n,
   output logic       target_io_oe,
   output logic [4:0] domain_rst,     // {ctrl, tx, loop, core, rx}
@@ -101,6 +102,14 @@ module tb_top (
   `TB_MONITOR(1, 4178, 4014)
   `TB_MONITOR(2, 3342, 3211)
   `TB_MONITOR(3, 6267, 6021)
+
+  // LOOP RESET AT A CHOSEN INSTANT
+  // A QSPI write cannot be placed within the few ctrl cycles between the loop
+  // taking a command and its acknowledge reaching ctrl, so the harness sets
+  // the request net itself and the host's write of SOFT_RESET then holds it.
+  always @(loop_request)
+    if (loop_request) force dut.soft_rst_loop = 1'b1;
+    else              release dut.soft_rst_loop;
 
   // STATUS
   assign target_io_oe = dut.u_host.io_oe;

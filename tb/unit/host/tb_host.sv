@@ -901,6 +901,69 @@ module tb_host;
           $sformatf("re-rate after the cancel: core %09h loop %09h", core_cfg[378], loop_cfg[378]));
   endtask
 
+  // The loop is put into reset 20 ns after the cycle in which it took the
+  // add, once the loop engine has written the add into its table and before
+  // the acknowledge reaches ctrl. The loop stays in reset past the resend
+  // deadline, core takes its cancel at once, and ctrl is reset before the
+  // loop is up. The loop must still receive its cancel.
+  bit owed_armed = 1'b0;
+
+  always @(posedge loop_clk) begin
+    if (owed_armed && cmd_l_valid && !loop_rst) begin
+      owed_armed = 1'b0;
+      #20;
+      force_loop = 1'b1;
+    end
+  end
+
+  task automatic owed_case(input logic [8:0] service, input string what);
+    int          l0;
+    int          c1;
+    int          l1;
+    logic [15:0] n0;
+    l0 = loop_msg_count;
+    owed_armed = 1'b1;
+    push(CMD_ADD, service, 3'd2, 32'h1800_0000, 1'b1, status);
+    for (int t = 0; t < 2000 && !loop_rst; t++) #100;
+    if (loop_msg_count == l0 || !loop_rst) begin
+      check(1'b0, $sformatf("%s: push status 0x%02h, loop took no command before its reset", what, status));
+      owed_armed = 1'b0;
+      force_loop = 1'b0;
+      wait_batch();
+      return;
+    end
+    n0 = loop_msgs[l0 % 1024][15:0];
+    jump_frame(n0 - 16'd1024 + 16'd502);
+    wait_batch();
+    result_of(0, code);
+    check(code == RES_RESET, $sformatf("%s: result %0d, want reset", what, code));
+    reg_read(R_STATUS, data, status);
+    check(data[14], $sformatf("%s: split reported before the ctrl reset, STATUS 0x%08h", what, data));
+
+    // The ctrl reset releases the loop, as it clears SOFT_RESET
+    c1 = core_msg_count;
+    l1 = loop_msg_count;
+    force_ctrl = 1'b1;
+    wait (ctrl_rst);
+    force_loop = 1'b0;
+    force_ctrl = 1'b0;
+    @(negedge ctrl_rst);
+    result_of(0, code);
+    check(code == RES_RESET, $sformatf("%s: result %0d after the ctrl reset, want reset", what, code));
+    #40000;
+    check(core_msg_count == c1 && loop_msg_count == l1 + 1
+          && loop_msgs[l1 % 1024] == {CMD_DELETE, service, 32'd0, 3'd0, n0},
+          $sformatf("%s: %0d messages to core and %0d to loop after the ctrl reset, one delete for frame 0x%04h to loop",
+                    what, core_msg_count - c1, loop_msg_count - l1, n0));
+    jump_frame(n0 + 16'd8);
+    #20000;
+    settle_tables(service);
+    check(core_cfg[service] == host_cfg[service] && loop_cfg[service] == host_cfg[service],
+          $sformatf("%s: core %09h loop %09h host %09h", what, core_cfg[service], loop_cfg[service],
+                    host_cfg[service]));
+    next_multiframes(2);
+  endtask
+
   task automatic test_480_adds();
     int first_core;
     int first_loop;
@@ -1233,6 +1296,9 @@ module tb_host;
     end
     $display("%0t: test_split_cancel", $realtime);
     test_split_cancel();
+    $display("%0t: owed cancel over a ctrl reset", $realtime);
+    next_multiframes(2);
+    owed_case(9'd379, "add owed its cancel over a ctrl reset");
     if (!split_only) begin
       next_multiframes(1);
       run_one(CMD_ADD, 9'd250, 3'd0, 32'h1000_0000, RES_ADMIT, "add 250 before ctrl reset");

@@ -83,6 +83,10 @@ What is built and passes:
   (section "Held, heldhold and split passing" of `runs/tb-top-cases.md`).
   The model's unit tests then pass 25963 of 25963, and the full case (512
   services, 4.0000 Gb/s) passes 26/26 on the same build.
+  With the command processor's owed cancel kept through a ctrl reset, owed
+  passes 24/24 (22/24 on the RTL before, `tables` and `commands` failing),
+  and split, c4, resets, short, admit and move pass with the counts above
+  (section "Cancel owed across a ctrl reset" of `runs/tb-top-cases.md`).
 - First-cycle accesses after a lone reset of rx, core, loop, tx and ctrl
   pass, and after an rx reset every ingress pair takes the marker of the
   first frame (`make -C tb/first_cycle`, `runs/tb-first-cycle.md`).
@@ -195,12 +199,14 @@ What is not met:
     cycles only while its input's queue of 32 displaced events has room. If
     32 reads met one unbroken run of events on an input (at least 50,000
     core cycles through QSPI), the bound would not hold. No case reaches it.
-13. A cancel owed by the command processor is lost when the ctrl domain is
-    reset before it is sent. The restart of the holdover timeout at a
-    re-rate is now specified (`doc/spec.rst`, Holdover). The timestamper
-    did not restart it and was changed to the rule the statistics driver
-    already followed. A re-rate applied late after a core reset restarts
-    the count in the step that applies it, which no testbench case reaches.
+13. A cancel still owed by the command processor is kept through a ctrl
+    reset and sent once its side is up (case owed). Only the cancel of an
+    add owed to the loop occurs in a case. The restart of the holdover
+    timeout at a re-rate is now specified (`doc/spec.rst`, Holdover). The
+    timestamper did not restart it and was changed to the rule the
+    statistics driver already followed. A re-rate applied late after a core
+    reset restarts the count in the step that applies it, which no testbench
+    case reaches.
 14. The clock monitor case forces the monitors' internal counts to reach
     the off-frequency limits in a short run; it does not run a clock off
     frequency for a whole window.

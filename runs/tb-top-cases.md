@@ -808,3 +808,137 @@ the `arrival_timestamper.sv` of 3d3e2e1, the timestamper bench ends with
 `--case plant --plant timeout` still fails `holdovers` (service 140, timeout
 counted from frame 2309), and the clean run of plant passes it. The other
 cases and plants of `make -C tb/top release` were not run.
+
+## Cancel owed across a ctrl reset
+
+The command processor cleared the cancel it still owed a side at a ctrl
+reset. A loop reset can land after the loop engine has written a command
+into its table and before the acknowledge reaches ctrl. If the loop then
+stays in reset past position 500, core takes its cancel at once and the
+loop is owed its own. A ctrl reset at that point clears SOFT_RESET and so
+releases the loop, but the cancel was gone, and from n0 the loop engine ran
+a service that core and the host had as idle.
+
+The cancel, its n0 and the sides still owed it now take no ctrl reset
+(`repair_entry`, `repair_frame` and `repair_need` are loaded in a process
+without reset and set at configuration), and the cancel is pushed only once
+the frame copy has been taken again after the reset, so that its n0 is
+chosen against a current frame number. The acknowledge flags and the resend
+timer are still reset, so every side that had not acknowledged gets the
+cancel again. The host's results are in memory without reset, so the entry
+still reads 4 after the ctrl reset, while STATUS bit 14 reads 0.
+
+The new case `owed` adds service 260 at frame 1105 beside three running
+services. The harness puts the loop into reset 20 ns after the loop cycle in
+which it took the add, by setting the loop request net (`loop_request` in
+`tb_top.sv`), and then writes SOFT_RESET bit 2 to hold it. A QSPI write
+cannot be placed inside that window, which is about two ctrl cycles wide.
+After the batch has ended with result 4 and STATUS bit 14, the host writes
+SOFT_RESET bits 4 and 2. A multiframe after n0 the timestamper, the loop
+engine and the descriptors of service 260 must all show it idle, as the host
+result says, and the streams are compared with the model throughout. A first
+version reset the loop 0.7 ns after the loop's trace of the add, before the
+loop engine's table write one loop cycle later, so the loop did not hold the
+add and 3d3e2e1 failed only `commands`.
+
+All figures below are on the working tree of 3d3e2e1 plus this change,
+built once and run from the repository root, at most three runs side by
+side. The 3d3e2e1 runs used a copy of that tree with
+`rtl/command_processor.sv` of 3d3e2e1.
+
+```
+make -C tb/top build JOBS=3
+build/tb-top/obj/tb_top +verilator+rand+reset+2 --case <name>
+build/tb-top/obj/tb_top +verilator+rand+reset+2 --case owed --plant owed
+bash tb/unit/host/run.sh verilator
+make -C tb/unit/host icarus
+make lint
+```
+
+On 3d3e2e1 the loop keeps the add and its cancel never comes:
+
+```
+note: loop reset 20.8 ns after the loop took the add of service 260, commit in frame 1105
+note: command op 0 service 260 for frame 2048 cancelled by op 1 for frame 2048
+note: batch ended in frame 1544, result 4, STATUS 0x00005BF7
+note: ctrl reset in frame 1557, result 4 and STATUS 0x00000F03 after it
+FAIL tables: service 260: the host has it idle, the timestamper state 0, the loop engine state 3, the descriptor state 0
+FAIL commands: 1 core side and 0 loop side commands have no partner
+22 passed, 2 failed
+```
+
+With the change the loop receives the delete for frame 2048 after the ctrl
+reset (the `commands` class pairs it with the core side's cancel), and the
+case passes 24 of 24. The streams passed on 3d3e2e1 as well, because the
+mapper takes B from the core side, which had the service idle. split, c4,
+resets, short, admit and move pass with the counts of the section "Held,
+heldhold and split passing".
+
+| Case | Classes on 3d3e2e1 | Classes with the change | Frames compared | Wall time |
+|---|---|---|---:|---:|
+| owed | 22 of 24, `tables` and `commands` fail | 24 of 24 | 3,103 | 32 s |
+| split | | 24 of 24 | 15,500 | 154 s |
+| c4 | | 28 of 28 | 3,117 | 28 s |
+| resets | | 29 of 29 | 5,396 | 54 s |
+| short | | 27 of 27 | 5,880 | 58 s |
+| admit | | 26 of 26 | 4,080 | 42 s |
+| move | | 28 of 28 | 13,080 | 130 s |
+
+The host unit testbench has a new case of the same kind: the loop is reset
+20 ns after it presented an add, ctrl is reset after the deadline, and the
+loop must then receive exactly one delete for n0 and both tables must equal
+the host's. On 3d3e2e1 the whole unit testbench passes 356 of 358 and fails
+exactly those two checks:
+
+```
+FAIL at 16160227 ns: add owed its cancel over a ctrl reset: 0 messages to core and 0 to loop after the ctrl reset, one delete for frame 0x8200 to loop
+FAIL at 16180437 ns: add owed its cancel over a ctrl reset: core 000000000 loop a18000000 host 000000000
+356 passed, 2 failed
+```
+
+With the change it passes 358 of 358 under Verilator and under Icarus.
+`make lint` and the four-state run (`make -C tb/top fourstate`) pass.
+
+`--plant owed` leaves the loop running, so no cancel is owed, and the case's
+own precondition checks fail as they must (23 of 24):
+
+```
+FAIL tables: the loop never took the add of service 260 and was not reset
+FAIL tables: add of service 260 with the loop in reset: batch ended, result 1, STATUS bit 14 0; result 4 and bit 14 expected
+```
+
+The check that the results read the same before and after the ctrl reset
+was not seen failing.
+
+Out of context, the host interface at ctrl_clk 67 MHz (the flow of
+`runs/ooc-host.md`, `clocks_host.py` with ctrl_clk at 67.0 instead of
+66.5, seeds 1 and 2):
+
+| RTL | Seed | ctrl_clk | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---:|---:|
+| 3d3e2e1 | 1 | 85.90 MHz | 4431 | 2881 |
+| 3d3e2e1 | 2 | 87.46 MHz | | |
+| with the change | 1 | 85.33 MHz | 4396 | 2881 |
+| with the change | 2 | 83.28 MHz | | |
+
+```
+Info: Max frequency for clock 'ctrl_clk': 85.33 MHz (PASS at 67.00 MHz)
+Info: Max frequency for clock 'ctrl_clk': 83.28 MHz (PASS at 67.00 MHz)
+```
+
+The worst ctrl path is still the share comparison into `share_total`
+(11.72 ns, 4.90 ns logic and 6.82 ns routing on seed 1), not the cancel
+push.
+
+Not run or not covered:
+
+- The other top-level cases and `make -C tb/top planted` as a whole. The
+  plant is now in its table as `owed:tables:owed`, and its two runs were
+  made by hand with the commands above.
+- Only the cancel of an add, owed to the loop, is exercised. A cancel owed
+  to core cannot arise from a core reset at the deadline, because the ctrl
+  frame copy stops during a core reset and the deadline is then taken after
+  core is up again.
+- A cancel resent after n0 has passed re-applies a re-rate cancel (I = 0 and
+  F = F_nom once more), as the resend on a missing acknowledge already did.
+  No case reaches it.
