@@ -9,8 +9,9 @@ changed the architecture, so the specification as changed was reviewed again
 in the same way by a reviewer who had only the requirements and the
 specification (rows D1 to D15). The mapper structure written for its area redesign was
 reviewed in the same way (rows M1 to M12). Rows M13 to M16 are faults found
-while its position copy and packer bank were changed, and rows M17 to M19
-were found when the changed specification was reviewed. The table keeps each fault, its fix and the
+while its position copy and packer bank were changed, rows M17 to M19
+were found when the changed specification was reviewed, and row M20 is the
+early tick that the specification had left open. The table keeps each fault, its fix and the
 test or run that covers it. The status column says whether that test or run
 exists and has passed at the commit given in the README.
 
@@ -482,3 +483,24 @@ exists and has passed at the commit given in the README.
        the queue's cost net of the bank select in both tables.
      - Out-of-context synthesis (``runs/mapper-ram.md``).
      - specification fixed
+   * - M20
+     - A tx reset restarts the frame timer, so the first tick after it can
+       come while the sweep packs the buffer that the framer then reads.
+       The region was taken as soon as the finish set its ready flag, while
+       up to 63 of its words could still wait in the packer queue. With an
+       early tick at cycle 50 of the frame and the load of hold_drain, 21
+       region words of the early frame went out with the words of two
+       frames before.
+     - serious
+     - Each buffer has a drained flag, cleared at the start and set when
+       the drain writes the frame's last word or the queue is idle after
+       the finish. A region word is taken only with both flags set. The JC
+       words and the word count keep the ready flag, so normal operation
+       is unchanged.
+     - Mapper unit test early_tick: the tick of the next frame at cycle 50
+       of the frame, the early frame read from cycle 10 and again from
+       cycle 200, each word compared with its reference or the not-ready
+       value. The simulation check of the packer follows the read to
+       ``fr_data``.
+     - passed (unit test, 136 of 136; top-level short, resets, heldhold,
+       c4, r2 and full)

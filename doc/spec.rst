@@ -1007,16 +1007,38 @@ the latest. The framer presents region word w of that buffer in the next
 frame no earlier than 220 + w cycles after the same tick (payload words
 start at frame word 18, one word is issued per cycle at most, and the
 address is registered once), so a word is written at least 17 cycles before
-it is read. The packer flags in simulation a framer read of a word that
-the drain has not yet written.
+it is read. The packer flags in simulation a region word that reaches
+``fr_data`` as valid before the drain has written it.
 
 The margin rests on ticks 200 cycles apart. A tx reset restarts the frame
 timer, so the first tick after it can come early, even while the sweep is
-running. The framer then reads the buffer that is being packed, which
-reads as not ready until the finish. With two banks every word was written
-one cycle after the finish, but with the queue the words that the framer
-reads in the rest of that frame may still be waiting, so they can be
-older words.
+running, and the framer then reads the buffer that is being packed. The
+packer decides every word at its read. Before the finish the region is not
+ready, so the JC words leave as idle codes and the region words as zero
+bytes. After the finish the JC words and the word count are final, but
+region words can still wait in the queue, and the bank holds the words of
+two frames before in their places. We therefore keep a drained flag per
+buffer next to the ready flag:
+
+- a start clears it together with the ready flag;
+- a finish sets it at once when the frame has no region word, and
+  otherwise the packer waits for the frame's last word (word number
+  ``packed_words - 1``);
+- the wait ends when the drain writes that word, or when the queue is
+  empty with no word entering and no bank write pending, because the last
+  word leaves before the finish when the last pushes complete no word;
+- it takes the read reset, like the ready flag.
+
+A region word is taken only when the ready flag and the drained flag of
+its buffer are set and the word lies below the word count. Otherwise it is
+read as zero, which the framer sends as idle bytes. The drained flag is
+sampled in the cycle of the bank read, so a word written in that same
+cycle is not taken. The JC words keep the ready flag alone. In normal
+operation the drain ends 203 cycles after the tick at the latest and the
+first region word is read 220 cycles after it, so the flag changes no word
+that is sent. After an early tick the region words read before the drain
+has ended leave as zero bytes, and no word of an older frame is sent as
+valid.
 
 Cost against the budget
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1271,7 +1293,8 @@ Only state that must start known is reset:
   of the counter events and traces, and the register acknowledge;
 - the count intake, on the core reset alone: the arrived flags, frames and
   numbers (the count generation keeps its value on purpose);
-- the read side, on the read reset: region flags and words, the framer read
+- the read side, on the read reset: region ready and drained flags, the
+  wait for the last drained word, the region word counts, the framer read
   controls, the descriptor and checksum holders;
 - the packer's write queue, on the hold and the read reset together: its
   write and read pointers, the count of words entering it, and the drain's

@@ -36,6 +36,7 @@ module mapper_pack
   logic [63:0] jc_acc;                // the oldest code leaves at bit 0
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]  ready;
+  logic [1:0]  drained;       // every region word of the frame is in the bank
   logic [7:0]  region_words [2];
   logic        bank_we;
   logic [8:0]  bank_addr;
@@ -125,22 +126,6 @@ module mapper_pack
     end else if (finish && !start && !push) begin
       packed_words <= region_end;
       overrun      <= frame_overrun;
-    end
-  end
-
-  // REGION FLAGS
-  // The packer only writes the flags of the buffer it packs, which the
-  // framer does not read in that frame.
-  always_ff @(posedge clk or posedge read_rst) begin
-    if (read_rst) begin
-      ready           <= '0;
-      region_words[0] <= '0;
-      region_words[1] <= '0;
-    end else if (start) begin
-      ready[start_buffer] <= 1'b0;
-    end else if (finish && !push) begin
-      ready[buffer]        <= 1'b1;
-      region_words[buffer] <= region_end;
     end
   end
 
@@ -234,10 +219,63 @@ module mapper_pack
       $error("mapper_pack: write queue overrun");
     if (!queue_rst && start && queue_count != 2'd0)
       $error("mapper_pack: start with words entering the queue");
-    if (!read_rst && ready[fr_buf] && fr_addr >= 8'd4 && read_segment < region_words[fr_buf] &&
-        ((bank_we && bank_addr == {fr_buf, read_segment}) ||
-         (drain_go && take_addr[8] == fr_buf && read_segment >= take_addr[7:0])))
-      $error("mapper_pack: framer read of region word %0d before its write", read_segment);
+  end
+`endif
+
+  // REGION FLAGS
+  // The packer only writes the flags of the buffer it packs, which the
+  // framer does not read in that frame unless a tx reset moved the tick.
+  // The JC words and the count are ready at the finish, but the region's
+  // words are taken only once the drain has written the last of them,
+  // because after an early tick the framer can reach words still queued.
+  logic       drain_wait;
+  logic       drain_buffer;
+  logic [7:0] drain_last;     // word number of the frame's last queued word
+  logic       queue_idle;
+  logic       last_written;
+
+  // The last word can leave before the finish when the last pushes complete
+  // no word, so an idle queue also ends the wait.
+  assign queue_idle   = !drain_go && !bank_we && queue_count == 2'd0;
+  assign last_written = drain_wait && (queue_idle || (bank_we && bank_addr == {drain_buffer, drain_last}));
+
+  always_ff @(posedge clk or posedge read_rst) begin
+    if (read_rst) begin
+      ready           <= '0;
+      drained         <= '0;
+      drain_wait      <= 1'b0;
+      region_words[0] <= '0;
+      region_words[1] <= '0;
+    end else begin
+      if (last_written) begin
+        drained[drain_buffer] <= 1'b1;
+        drain_wait            <= 1'b0;
+      end
+
+      if (start) begin
+        ready[start_buffer]   <= 1'b0;
+        drained[start_buffer] <= 1'b0;
+        if (drain_buffer == start_buffer) drain_wait <= 1'b0;
+      end else if (finish && !push) begin
+        ready[buffer]        <= 1'b1;
+        drained[buffer]      <= region_end == 8'd0;
+        drain_wait           <= region_end != 8'd0;
+        region_words[buffer] <= region_end;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish && !push && !start) begin
+      drain_buffer <= buffer;
+      drain_last   <= region_end - 8'd1;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!read_rst && finish && !push && drain_wait)
+      $error("mapper_pack: finish before the frame before has drained");
   end
 `endif
 
@@ -263,6 +301,7 @@ module mapper_pack
   logic        rd_buf;
   logic [7:0]  rd_segment;
   logic [1:0]  rd_word;
+  logic        rd_drained;
   logic        sel_ready;
   logic        sel_jc;
   logic        sel_data;
@@ -275,6 +314,7 @@ module mapper_pack
       rd_buf     <= 1'b0;
       rd_segment <= '0;
       rd_word    <= '0;
+      rd_drained <= 1'b0;
       sel_ready  <= 1'b0;
       sel_jc     <= 1'b0;
       sel_data   <= 1'b0;
@@ -283,9 +323,10 @@ module mapper_pack
       rd_buf     <= fr_buf;
       rd_segment <= read_segment;
       rd_word    <= fr_addr[1:0];
+      rd_drained <= drained[fr_buf];
       sel_ready  <= ready[rd_buf];
       sel_jc     <= rd_jc;
-      sel_data   <= rd_segment < region_words[rd_buf];
+      sel_data   <= rd_drained && rd_segment < region_words[rd_buf];
     end
   end
 
@@ -300,5 +341,26 @@ module mapper_pack
     else if (sel_data) fr_data = sel_bank_word;
     else               fr_data = 64'd0;
   end
+
+`ifndef SYNTHESIS
+  // The check follows the read to fr_data, so it sees what the framer takes
+  // and not the flags that decide it.
+  logic       unwritten;
+  logic       rd_unwritten;
+  logic       sel_unwritten;
+  logic [7:0] sel_segment;
+
+  assign unwritten = (bank_we && bank_addr == {fr_buf, read_segment}) ||
+                     ((drain_go || queue_count != 2'd0) && take_addr[8] == fr_buf &&
+                      read_segment >= take_addr[7:0]);
+
+  always_ff @(posedge clk) begin
+    rd_unwritten  <= fr_addr >= 8'd4 && unwritten;
+    sel_unwritten <= rd_unwritten;
+    sel_segment   <= rd_segment;
+    if (!read_rst && sel_ready && !sel_jc && sel_data && sel_unwritten)
+      $error("mapper_pack: framer took region word %0d before its write", sel_segment);
+  end
+`endif
 
 endmodule

@@ -249,6 +249,10 @@ class Bench {
   }
   size_t region_words(uint16_t n) const { return regions_[n & 1023].known ? regions_[n & 1023].seg.size() : 0; }
   void loop_reset_at(uint16_t frame, int cycle, int length) { loop_reset_plan_ = {frame, cycle, length}; }
+  // The tick of the next frame at the given cycle, as after a tx reset. The
+  // sweep is still busy, so the frame after it is not packed.
+  void early_tick_at(uint16_t frame, int cycle) { early_plan_ = {frame, cycle}; }
+  void check_early_tick();
 
   uint32_t last_reg_c[1024] = {};
   uint32_t last_reg_l[1024] = {};
@@ -291,6 +295,13 @@ class Bench {
   // resets
   std::tuple<uint16_t, int, int> core_reset_plan_{0, -1, 0};
   std::tuple<uint16_t, int, int> loop_reset_plan_{0, -1, 0};
+  std::tuple<uint16_t, int> early_plan_{0, -1};
+  bool early_done_ = false;
+  uint16_t early_frame_ = 0;
+  int early_sweep_cc_ = 0;      // cycle of the early frame that is cycle 145 of the frame before
+  int early_words_ = 0;
+  struct EarlyRead { int pass; int addr; uint64_t data; };
+  std::vector<EarlyRead> early_reads_;
   bool core_rst_ = true;
   bool hold_only_plan_ = false;
   bool hold_only_ = false;
@@ -471,6 +482,7 @@ class Bench {
     collect_core_outputs(ticked);
 
     if (core_frame_started_) {
+      if (early_done_ && m_cur_ == early_frame_ && cc_ == early_sweep_cc_) reference_sweep(uint16_t(m_cur_ - 1));
       if (cc_ == 145) reference_sweep(m_cur_);
       drive_core(first_after);
     }
@@ -478,7 +490,22 @@ class Bench {
     // frame tick for the next edge
     core_tick_now_ = false;
     uint64_t next_edge = now_ + 2 * kCoreHalf;
-    if (next_edge >= frame_time(next_core_tick_) + 60) {
+    if (std::get<1>(early_plan_) >= 0 && core_frame_started_ && !core_rst_ &&
+        m_cur_ == std::get<0>(early_plan_) && cc_ == std::get<1>(early_plan_)) {
+      early_frame_ = next_core_tick_;
+      early_sweep_cc_ = 145 - cc_ - 1;
+      early_words_ = 4 + share_c_cur_;
+      early_done_ = true;
+      std::get<1>(early_plan_) = -1;
+      sweep_skip_.insert(early_frame_);
+      skip_region.insert(early_frame_);
+      skip_region.insert(uint16_t(early_frame_ + 1));
+      skip_desc.insert(uint16_t(early_frame_ + 1));
+      d->core_tick = 1;
+      d->core_frame = next_core_tick_;
+      core_tick_now_ = true;
+      next_core_tick_++;
+    } else if (next_edge >= frame_time(next_core_tick_) + 60) {
       d->core_tick = 1;
       d->core_frame = next_core_tick_;
       core_tick_now_ = true;
@@ -581,6 +608,9 @@ class Bench {
         expect("base_checksum", d->bsum == want, "frame %u bsum %d expected %d", p.a, d->bsum, want);
         break;
       }
+      case 5:   // region word of the early frame; a = {pass, addr}
+        early_reads_.push_back({int(p.a >> 8), int(p.a & 255), d->fr_data});
+        break;
       case 3:   // core register
         expect(p.b ? "reset_first_cycle" : "registers", d->reg_c_ack == 1, "core register %u not acknowledged", p.a);
         if (p.b) expect("reset_first_cycle", d->reg_c_rdata == 0x4A4D0000u, "core register id %08x", d->reg_c_rdata);
@@ -624,6 +654,20 @@ class Bench {
       core_reads_.push_back({core_cycles_ + 1, 3, 0, 1});
       if (on_core) on_core(*this, m, -1);
       return;
+    }
+
+    // The early frame is read once from cycle 10 and again from cycle 200,
+    // and compared with its reference after the cut sweep has been
+    // modelled.
+    if (early_done_ && m == early_frame_) {
+      for (int pass = 0; pass < 2; pass++) {
+        int addr = cc_ - (pass ? 200 : 10);
+        if (addr >= 0 && addr < early_words_) {
+          d->fr_addr = uint8_t(addr);
+          d->fr_buf = uint8_t(m & 1);
+          core_reads_.push_back({core_cycles_ + 2, 5, uint32_t((pass << 8) | addr), 0});
+        }
+      }
     }
 
     // framer reads frame m during core frame m
@@ -1262,6 +1306,34 @@ class Bench {
   }
 };
 
+// A word of the early frame may read as not ready (idle JC, zero payload)
+// until the packer has written it, and after that only as its reference.
+void Bench::check_early_tick() {
+  const Region& r = regions_[early_frame_ & 1023];
+  expect("early_tick_reference", early_done_ && r.known && !r.idle, "frame %u has no reference region",
+         unsigned(early_frame_));
+  int shown_valid = 0, shown_idle = 0, reads[2] = {0, 0};
+  for (const EarlyRead& e : early_reads_) {
+    uint64_t want = e.addr < 4 ? r.jc[e.addr] : (e.addr - 4 < int(r.seg.size()) ? r.seg[e.addr - 4] : 0);
+    uint64_t idle = e.addr < 4 ? 0x5555555555555555ull : 0;
+    reads[e.pass]++;
+    if (e.pass == 0) {
+      if (e.data == want && want != idle) shown_valid++;
+      else if (e.data == idle) shown_idle++;
+      expect("early_tick_region", e.data == want || e.data == idle,
+             "frame %u word %d got %016llx expected %016llx or not ready", unsigned(early_frame_), e.addr,
+             (unsigned long long)e.data, (unsigned long long)want);
+    } else {
+      expect("early_tick_late_region", e.data == want, "frame %u word %d got %016llx expected %016llx",
+             unsigned(early_frame_), e.addr, (unsigned long long)e.data, (unsigned long long)want);
+    }
+  }
+  expect("early_tick_reads", reads[0] == early_words_ && reads[1] == early_words_,
+         "%d and %d reads of %d words", reads[0], reads[1], early_words_);
+  printf("  early_tick: frame %u, first read %d words as written and %d as not ready of %d\n",
+         unsigned(early_frame_), shown_valid, shown_idle, early_words_);
+}
+
 // SCENARIOS
 void configure_services(Bench& b, int count, uint32_t first_base, uint32_t span, uint16_t n0, std::mt19937& rng) {
   for (int i = 0; i < count; i++) {
@@ -1580,6 +1652,28 @@ int run_hold_drain() {
   return 0;
 }
 
+// A tx reset moves the tick of frame m + 1 to cycle 50 of frame m, while
+// the sweep still packs that frame's buffer. With the load of hold_drain
+// the framer's reads pass the drain after the finish.
+int run_early_tick() {
+  Bench b("early_tick", 91);
+  b.queue_command({kShare, 0, 132, uint16_t(b.first_frame + 6)});
+  for (int i = 68; i < 128; i++) {
+    uint32_t fnom = (12u << 28) + (1u << 27) + (uint32_t(i) << 12);
+    b.cfg[i].fnom = fnom;
+    b.cfg[i].seed = 0x8000u + uint32_t(i);
+    b.cfg[i].delay = 1;
+    b.queue_command({kAdd, i, fnom, uint16_t(b.first_frame + 12)});
+    b.ts_[i].st = kAcquiring;
+  }
+  uint16_t m = uint16_t(b.first_frame + 60);
+  b.early_tick_at(m, 50);
+  b.run_until(uint16_t(m + 5));
+  b.check_early_tick();
+  b.finish();
+  return 0;
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -1591,7 +1685,7 @@ int main(int argc, char** argv) {
     {"basic", run_basic},       {"deferral", run_deferral}, {"overrun", run_overrun},
     {"lifecycle", run_lifecycle}, {"crossing", run_crossing}, {"crossing_mixed", run_crossing_mixed},
     {"commands", run_commands},
-    {"resets", run_resets},     {"hold_drain", run_hold_drain},
+    {"resets", run_resets},     {"hold_drain", run_hold_drain}, {"early_tick", run_early_tick},
   };
   for (auto& t : tests) {
     if (!only.empty() && only != t.name) continue;

@@ -66,9 +66,9 @@ What is built and passes:
   unit tests, written from the specification, pass 25960 of 25960
   (`make -C tests/model test` on 3fa686c).
 - Every RTL unit at full size with its own self-checking testbench. The
-  mapper's passes 121 of 121 with the store word without tags, the
-  packer write queue and its test of a hold after the finish
-  (`runs/mapper-ram.md`).
+  mapper's passes 136 of 136 with the store word without tags, the
+  packer write queue, its test of a hold after the finish and its test of
+  an early tick during the sweep (`runs/mapper-ram.md`).
 - Top-level cases through the pins against the model, on the RTL of 294c2c3
   (`make -C tb/top build`, then `build/tb-top/obj/tb_top
   +verilator+rand+reset+2 --case <name>`, `runs/tb-top-cases.md`): short

@@ -353,5 +353,138 @@ resets 29/29, epochs 25/25, d1 25/25), with no `mapper_pack` message.
   covers, has no test.
 - The first tick after a tx reset can come while the sweep runs. The
   framer then reads the buffer being packed, and with the queue its words
-  after the finish can still be waiting. No test reaches it.
+  after the finish can still be waiting. This is now fixed and has the
+  unit test early_tick (Early tick after a tx reset, below).
 - The die was not synthesized or placed with the smaller mappers.
+
+## Early tick after a tx reset
+
+The base is 2437113. Every figure in this section is on
+the working tree of 2437113 plus this change, except the runs marked 2437113.
+
+A tx reset restarts the frame timer, so the first tick after it can come
+while the sweep is still packing. The back starts no sweep on that tick,
+and the framer reads the buffer that is being packed. Its ready flag was
+set at the finish, and the framer then took every region word below the
+word count, while up to 63 of them could still wait in the queue. The bank
+places of those words held the frame of two ticks before, and those words
+went out as valid.
+
+Each buffer now has a drained flag next to its ready flag
+(`rtl/mapper_pack.sv`). A start clears it, and after the finish the packer
+waits for the frame's last word. The wait ends when the drain writes that
+word, or when the queue is idle (no word queued or entering and no bank
+write pending), because the last word can leave before the finish when
+the last pushes complete no word. A region word is taken only with both
+flags set. The drained flag is sampled with the bank read, so a word
+written in that cycle is not taken. The JC words and the word count keep
+the ready flag alone. In normal operation the drain ends at most 203
+cycles after the tick and the first region word is read 220 cycles after
+it, so no word sent changes. The flags take the read reset.
+
+The simulation check of a framer read before the drain's write was moved
+to `fr_data`. It now fires when a region word is taken as valid while the
+drain had not written it at the read, and no longer looks at the flags.
+A second check flags a finish while the wait for the frame before is
+still open.
+
+The unit testbench has a new test, early_tick. It uses the load of
+hold_drain (share 132, services 68 to 127 near 12.5 bytes) and gives the
+tick of frame 161 at cycle 50 of frame 160, while the sweep packs frame
+161. The frame is read once from cycle 10 as the framer would, and every
+word must be its reference or the not-ready value (idle JC, zero payload).
+A second read from cycle 200 must match the reference exactly. The
+reference sweep of frame 160 runs 145 cycles after its own tick, and the
+regions of frames 161 and 162 are left out of the ordinary region check.
+
+```
+make -C tb/unit/justification_mapper                    # under taskset -c 0-2
+build/justification_mapper/unit/Vjustification_mapper early_tick
+make -C tb/unit/justification_mapper lint
+make lint
+make -C tb/top build JOBS=3
+build/tb-top/obj/tb_top +verilator+rand+reset+2 --case <name>
+```
+
+On 2437113 the test stops at the packer's check:
+
+```
+[489660] %Error: mapper_pack.sv:240: Assertion failed in TOP.justification_mapper.u_back.u_pack: mapper_pack: framer read of region word 74 before its write
+```
+
+With that check turned into a display in a scratch copy of the 2437113
+RTL, the testbench's own check fails:
+
+```
+    early_tick.early_tick_region: frame 161 word 77 got e65af8963a23845f expected 56f4a13f1f813193 or not ready
+  early_tick: frame 161, first read 0 words as written and 115 as not ready of 136
+  early_tick.early_tick_region       FAIL (136 compared, 21 failed)
+  early_tick.early_tick_late_region  PASS (136 compared, 0 failed)
+```
+
+| Run | 2437113 | with the change |
+|---|---|---|
+| early_tick, first read | 21 of 136 words wrong (scratch copy without the stop) | passed, 136 words not ready |
+| early_tick, second read | passed | passed |
+| mapper unit test | stops in early_tick | 136 passed, 0 failed |
+| unit lint, `make lint` | passed | passed |
+| top short | | 27/27 |
+| top resets | | 29/29 |
+| top heldhold | | 30/30 |
+| top c4 | | 28/28 |
+| top r2 | | 25/25 |
+| top full | | 26/26 (409 s, 40,680 egress frames compared) |
+
+No `mapper_pack` message appeared in any top-level log. The top-level
+cases were not run on 2437113 here.
+
+The new checks were each seen to fail once. The check on `fr_data` fired
+in a scratch copy with the drained flag left out of the region word
+select (`framer took region word 73 before its write` at 489700 ns in
+early_tick). The check of a finish with an open wait fired on the first
+version of this change, which ended the wait only on the write of the
+last word, in the test basic at 209620 ns.
+
+A scratch copy of the testbench took the early tick's cycle from the
+environment and ran early_tick on the changed RTL with the tick at cycles
+5, 20, 30, 40, 45, 55, 60, 70, 80, 100, 120, 135, 140, 143 and 146 of
+frame 160. The first-read check passed at every cycle, with 0 to 82 words
+taken as written. From cycle 70 on, the second read no longer fits in the
+shortened frame (`early_tick_reads`, for example 136 and 129 reads at
+cycle 70). From cycle 140 on, the sweep has ended at the tick, so the back
+starts a sweep that the testbench does not model, and its events,
+positions and later regions differ. Both are limits of the testbench, so
+the committed test keeps cycle 50 only.
+
+### Timing out of context
+
+`tb/unit/justification_mapper/ooc.sh` (yosys without `-nowidelut`), seeds
+1 and 2, 2437113 from a copy of its `rtl` and `tb/unit/justification_mapper`
+made with `git archive 2437113`:
+
+| Netlist | Seed | loop_clk, MHz | core_clk, MHz | TRELLIS_COMB | TRELLIS_FF | DP16KD |
+|---|---|---|---|---:|---:|---:|
+| 2437113 | 1 | 116.95 | 135.28 | 10,702 | 4,945 | 16 |
+| 2437113 | 2 | 117.19 | 133.19 | 10,702 | 4,945 | 16 |
+| this change | 1 | 122.20 | 136.99 | 10,718 | 4,958 | 16 |
+| this change | 2 | 118.61 | 138.73 | 10,718 | 4,958 | 16 |
+
+Both 2437113 seeds reproduce 61cc461 above. Both seeds of the change pass
+both clocks. The limiting core_clk paths start in the back's counters
+(seed 1, `u_back.counter_turn` to `u_back.counter_mem`) and in the count
+crossing (seed 2, `u_counts.rd_bin`), not in the packer. The change adds
+13 TRELLIS_FF and 16 TRELLIS_COMB.
+
+### Not checked
+
+- The top-level cases were not instrumented, so it is not known whether
+  any of them gives a tick during the sweep.
+- After an early tick the back starts no sweep, and the next frame is read
+  from the buffer of two frames before, whose ready and drained flags are
+  still set. That frame's region, checksum and descriptors are then those
+  of the older frame. The test leaves that frame out, and this change does
+  not alter it.
+- The `-nowidelut` synthesis, the die synthesis and placement were not
+  run.
+- The four-state run, the first-cycle bench, the planted faults and the
+  top-level cases other than the six above were not run.
