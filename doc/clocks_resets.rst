@@ -337,6 +337,7 @@ Special cases of the ctrl reset
   is up and the frame copy has been taken again. The ctrl reset clears
   SOFT_RESET, so a side that the host held in reset is released by it and
   receives the cancel as soon as it is up again.
-- A ctrl reset during a command batch can leave the entry in flight held by
-  the core and loop domains but not recorded in the shadow (see
-  ``doc/interface.rst``, Colliding requests).
+- A ctrl reset from SOFT_RESET waits until the command batch in hand is
+  done. One from the reset pin or from a loss of PLL lock during a batch can
+  leave the entry in flight held by the core and loop domains but not
+  recorded in the shadow (see ``doc/interface.rst``, Colliding requests).

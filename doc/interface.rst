@@ -964,9 +964,10 @@ correct. Faults that the RTL still has are marked as such.
      - kept, the command takes effect at n0
    * - SOFT_RESET bit 4 (ctrl) while a command batch runs
      - command delivery and shadow
-     - fault: the ctrl reset does not wait for the batch, so the entry in
-       flight can be taken by core, by loop or by both, while the shadow does
-       not record it and STATUS bit 14 is cleared
+     - the ctrl reset waits until the batch is done, so every entry of the
+       batch is in the shadow first. A ctrl reset from the reset pin or from
+       a loss of PLL lock does not wait, and the entry in flight can then be
+       taken by core, by loop or by both without the shadow recording it
    * - SOFT_RESET bit 4 (ctrl) while a cancel is still owed to a side
      - command delivery
      - the cancel is kept and sent to that side once it is up and the frame

@@ -15,6 +15,7 @@ module tb_top (
   output logic [3:0] host_io_in,
   input  logic       host_reset_n,
   input  logic [7:0] monitor_mode,   // not used, the smoke case forces no monitor count
+  input  logic       loop_request,   // not used, the smoke case resets no domain
   output logic       host_irq_n,
   output logic       target_io_oe,
   output logic [4:0] domain_rst,     // {ctrl, tx, loop, core, rx}

@@ -192,3 +192,87 @@ Each bad input was run through `scripts/coverage_table.py --root .
   open: a deskew failure, a realign request, a QSPI transaction that
   ends before its response, a bridge reset in the idle wait, a command
   retried outside its multiframe and a start slip on the egress lanes.
+
+## Run on da9adb6
+
+`make -C tb/coverage -j2` on da9adb6, 24 runs, every one with status 0
+(top-level full 685 s, r2 214 s, short 92 s, resets 87 s, r6 65 s, c4 and
+r8 44 s each, the unit benches below 52 s). The resets case now passes
+every class, so the target exits without error. Line coverage is 97.3%
+(3,889 of 3,996 lines), and 718 of 734 decision points within lines are
+reached.
+
+| File | Lines | Covered | Percent |
+|---|---:|---:|---:|
+| `rtl/fgotn_pkg.sv` | 0 | 0 | no logic |
+| `rtl/pin_map_pkg.sv` | 0 | 0 | no logic |
+| `rtl/sync_bits.sv` | 7 | 7 | 100.0 |
+| `rtl/reset_sync.sv` | 3 | 3 | 100.0 |
+| `rtl/pulse_sync.sv` | 21 | 21 | 100.0 |
+| `rtl/async_fifo.sv` | 29 | 29 | 100.0 |
+| `rtl/reset_leaf.sv` | 4 | 4 | 100.0 |
+| `rtl/async_fifo_ahead.sv` | 46 | 46 | 100.0 |
+| `rtl/secded.sv` | 44 | 43 | 97.7 |
+| `rtl/clock_reset.sv` | 68 | 68 | 100.0 |
+| `rtl/clock_monitor.sv` | 50 | 50 | 100.0 |
+| `rtl/frame_timer.sv` | 40 | 40 | 100.0 |
+| `rtl/qspi_target.sv` | 65 | 60 | 92.3 |
+| `rtl/reg_bridge.sv` | 103 | 91 | 88.3 |
+| `rtl/command_processor.sv` | 320 | 319 | 99.7 |
+| `rtl/host_interface.sv` | 116 | 111 | 95.7 |
+| `rtl/rx_lane_align.sv` | 94 | 93 | 98.9 |
+| `rtl/rx_frame_align.sv` | 284 | 265 | 93.3 |
+| `rtl/lvds_rx.sv` | 0 | 0 | no logic |
+| `rtl/container_delineator.sv` | 90 | 90 | 100.0 |
+| `rtl/ingress_delineation.sv` | 117 | 116 | 99.1 |
+| `rtl/store_pool.sv` | 123 | 122 | 99.2 |
+| `rtl/arrival_timestamper.sv` | 438 | 436 | 99.5 |
+| `rtl/loop_filter.sv` | 72 | 72 | 100.0 |
+| `rtl/loop_engine.sv` | 252 | 248 | 98.4 |
+| `rtl/mapper_fifo.sv` | 9 | 9 | 100.0 |
+| `rtl/mapper_fetch.sv` | 132 | 125 | 94.7 |
+| `rtl/mapper_pack.sv` | 135 | 129 | 95.6 |
+| `rtl/mapper_front.sv` | 227 | 227 | 100.0 |
+| `rtl/mapper_back.sv` | 650 | 638 | 98.2 |
+| `rtl/justification_mapper.sv` | 0 | 0 | no logic |
+| `rtl/service_counters.sv` | 80 | 79 | 98.8 |
+| `rtl/tx_header_crc.sv` | 17 | 2 | 11.8 |
+| `rtl/tx_frame_pacer.sv` | 111 | 111 | 100.0 |
+| `rtl/egress_framer.sv` | 159 | 153 | 96.2 |
+| `rtl/tx_lane_serializer.sv` | 66 | 58 | 87.9 |
+| `rtl/lvds_tx.sv` | 0 | 0 | no logic |
+| `rtl/converter_top.sv` | 24 | 24 | 100.0 |
+| total | 3996 | 3889 | 97.3 |
+
+Decision points within lines (ternary arms, implicit else): 718 of 734 reached.
+
+Uncovered lines on da9adb6. Most groups are those of the table above,
+moved by the changes since. The new or changed groups are marked.
+
+| File | Lines | What | Reason |
+|---|---|---|---|
+| `rtl/secded.sv` | 30 | `stored_bit`, check-bit position | early `return` in a function, not counted by Verilator |
+| `rtl/qspi_target.sv` | 140, 164-167 | stale response and frozen timeout status | no case ends a transaction before its response |
+| `rtl/reg_bridge.sv` | 123-130, 152-158, 236 | reset or expiry before the request, stale acknowledge, `default` | no case makes them, and the `default` is unreachable |
+| `rtl/command_processor.sv` | 793 | `default` of the command state machine | unreachable |
+| `rtl/host_interface.sv` | 365, 368-369, 471, 474 | refused push and clear, reads of the reset count and load registers | the harness waits for ready and reads neither |
+| `rtl/rx_lane_align.sv` | 216 | `default` of the lane state machine | unreachable |
+| `rtl/rx_frame_align.sv` | 295-298, 338-344, 448-449, 528-534, 542 | deskew restart, `default`, realign request, counter clear, deskew failure count | no skew beyond the window, no realign or clear written |
+| `rtl/ingress_delineation.sv`, `rtl/store_pool.sv`, `rtl/service_counters.sv` | 315, 295, 225 | read of an unmapped address | no case reads one |
+| `rtl/arrival_timestamper.sv` | 1122, 1134 | read of the snapshot index, unmapped address | no case reads them |
+| `rtl/loop_engine.sv` | 115-116, 127, 471 | loop tick held while a scan runs, `default` | every scan ends before the next tick; unreachable |
+| `rtl/mapper_fetch.sv` | 182-184, 191-194 | `pair_code` and `pair_entry` | early `return` in a function, not counted by Verilator |
+| `rtl/mapper_pack.sv` | 193-195, 198-200 | new: a frame start while the queue still drains the frame before, and the buffer switch after it | no case starts a frame before the queue is empty (README known issue 4) |
+| `rtl/mapper_back.sv` | 449, 1662-1663, 1708-1710 | clears of the sweep maximum, trace drop count and counter path | no case writes the clear-counters control |
+| `rtl/mapper_back.sv` | 767-769, 875, 909 | `count_of` idle and the saturations of the floor and of `move_after` (909 is new) | early `return` in a function, not counted by Verilator |
+| `rtl/mapper_back.sv` | 1362 | urgent span of four or more | not reached in any case |
+| `rtl/tx_header_crc.sv` | 11-29 | `serial_crc` and `crc_masks` | constant functions, evaluated only at elaboration |
+| `rtl/egress_framer.sv` | 314-316, 472, 474-475 | aborted and late counts and their reads, read of the frames-built count | no frame is aborted, no share command is late, no case reads them |
+| `rtl/tx_lane_serializer.sv` | 98-100, 114-116, 119, 139 | start slip, counter clear, slip count, inversion read | the egress pacing never slips, no clear written, no read |
+
+The counter clears of `egress_framer.sv` now use the flip-flops'
+synchronous reset, so its clear lines are counted with the reset and no
+longer appear. The mapper bench ran all 136 of its tests, `hold_drain`
+and `early_tick` among them. The top-level cases owed, held, heldhold,
+split and the other cases outside `CASES` of `tb/coverage/Makefile` are
+not among the coverage runs.

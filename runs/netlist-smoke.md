@@ -190,3 +190,20 @@ netlist smoke smoke: passed
 
 As before, `descriptors`, `commands` and `arrivals` fail on the netlist for
 want of the traces and are not taken.
+
+## Run on da9adb6
+
+The netlist of da9adb6 (`make synth`, then `make -C tb/netlist -j3`), which
+has the mapper memories, the unit area cuts, the loop's integral hold and
+the kept cancel. The wrapper takes the `loop_request` input that
+`tb/top/tb_top.sv` gained for the owed case and leaves it unused.
+
+```
+RTL run of smoke: exit status 0
+netlist run of smoke: exit status 1, classes taken: resets registers admission receiver lanes header host time
+egress: 1920000 tx_clk edges equal from 100.0 to 1700.0 frames (1600 frames)
+egress: the two runs agree on every edge from 6.2 frames on
+qspi: 39200 sck edges equal, 33946 of them driven by the target
+compare_pins: passed
+netlist smoke smoke: passed
+```
