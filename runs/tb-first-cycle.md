@@ -289,3 +289,6 @@ build/first_cycle/obj/tb_first_cycle +verilator+rand+reset+2 +verilator+seed+4 +
 
 No run printed the `mapper_pack` assertion ("push of"), which the default
 seed and seed 4 tripped before the commit writes were gated with the hold.
+
+On da9adb6 `make -C tb/first_cycle` passes every domain on seed 1 and
+`make -C tb/first_cycle planted` catches every plant, as on 2437113.

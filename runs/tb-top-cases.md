@@ -942,3 +942,40 @@ Not run or not covered:
 - A cancel resent after n0 has passed re-applies a re-rate cancel (I = 0 and
   F = F_nom once more), as the resend on a missing acknowledge already did.
   No case reaches it.
+
+## Every case on da9adb6
+
+da9adb6 has every change of this release: the aligner history, the
+testbench model fixes, the mapper memories, the unit area cuts, the
+integral hold with the timeout restart, the kept cancel and the drained
+flag of the packer.
+
+```
+make -C tb/top build JOBS=6
+build/tb-top/obj/tb_top +verilator+rand+reset+2 --case <name>    # four side by side
+```
+
+| Case | Classes passed | Frames compared | Wall time |
+|---|---|---:|---:|
+| short | 27 of 27 | 5880 | 61.5 s |
+| admit | 26 of 26 | 4080 | 44.9 s |
+| move | 27 of 27 | 13080 | 129.1 s |
+| readd | 25 of 25 | 5448 | 55.8 s |
+| d1 | 25 of 25 | 4213 | 42.4 s |
+| accept | 28 of 28 | 5525 | 52.1 s |
+| secded | 25 of 25 | 4062 | 39.3 s |
+| clocks | 28 of 28 | 3217 | 33.5 s |
+| epochs | 25 of 25 | 3817 | 38.8 s |
+| resets | 29 of 29 | 5396 | 55.9 s |
+| c4 | 28 of 28 | 3117 | 29.6 s |
+| r2 | 25 of 25 | 13180 | 134.6 s |
+| r6 | 25 of 25 | 4125 | 43.6 s |
+| r8 | 26 of 26 | 2817 | 29.0 s |
+| held | 29 of 29 | 5643 | 56.4 s |
+| heldhold | 30 of 30 | 3761 | 38.8 s |
+| split | 24 of 24 | 15500 | 156.3 s |
+| owed | 24 of 24 | 3103 | 29.7 s |
+| full | 26 of 26 | 40680 | 433.3 s |
+
+No case failed a class. move has 27 classes since the timeout restart at a
+re-rate, because its `holdovers` class no longer has a check.
