@@ -1629,10 +1629,8 @@ int run_resets() {
   return 0;
 }
 
-// A hold after the finish, with the packer queue still draining the
-// frame that the framer reads next
-int run_hold_drain() {
-  Bench b("hold_drain", 81);
+// Group 0 at its largest share, with services 68 to 127 running
+void load_full_share(Bench& b) {
   b.queue_command({kShare, 0, 132, uint16_t(b.first_frame + 6)});
   for (int i = 68; i < 128; i++) {
     uint32_t fnom = (12u << 28) + (1u << 27) + (uint32_t(i) << 12);
@@ -1642,6 +1640,13 @@ int run_hold_drain() {
     b.queue_command({kAdd, i, fnom, uint16_t(b.first_frame + 12)});
     b.ts_[i].st = kAcquiring;
   }
+}
+
+// A hold after the finish, with the packer queue still draining the
+// frame that the framer reads next
+int run_hold_drain() {
+  Bench b("hold_drain", 81);
+  load_full_share(b);
   uint16_t m = uint16_t(b.first_frame + 60);
   b.core_hold_at(m, 146, 9);
   b.run_until(uint16_t(m + 1));
@@ -1657,15 +1662,7 @@ int run_hold_drain() {
 // the framer's reads pass the drain after the finish.
 int run_early_tick() {
   Bench b("early_tick", 91);
-  b.queue_command({kShare, 0, 132, uint16_t(b.first_frame + 6)});
-  for (int i = 68; i < 128; i++) {
-    uint32_t fnom = (12u << 28) + (1u << 27) + (uint32_t(i) << 12);
-    b.cfg[i].fnom = fnom;
-    b.cfg[i].seed = 0x8000u + uint32_t(i);
-    b.cfg[i].delay = 1;
-    b.queue_command({kAdd, i, fnom, uint16_t(b.first_frame + 12)});
-    b.ts_[i].st = kAcquiring;
-  }
+  load_full_share(b);
   uint16_t m = uint16_t(b.first_frame + 60);
   b.early_tick_at(m, 50);
   b.run_until(uint16_t(m + 5));
