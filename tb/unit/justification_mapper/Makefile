@@ -1,5 +1,6 @@
 ROOT  := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/justification_mapper/unit
+JOBS  ?= 3
 RTL   := $(ROOT)/rtl
 SRCS  := $(RTL)/fgotn_pkg.sv $(RTL)/sync_bits.sv $(RTL)/async_fifo.sv $(RTL)/mapper_fifo.sv \
          $(RTL)/mapper_front.sv $(RTL)/mapper_fetch.sv $(RTL)/mapper_pack.sv $(RTL)/mapper_back.sv \
@@ -11,7 +12,7 @@ all: run
 
 $(BUILD)/Vjustification_mapper: $(SRCS) tb_justification_mapper.cpp
 	mkdir -p $(BUILD)
-	verilator --cc --exe --build -O2 -j 8 --Mdir $(BUILD) --top-module justification_mapper \
+	verilator --cc --exe --build -O2 -j $(JOBS) --Mdir $(BUILD) --top-module justification_mapper \
 	  -Wno-fatal -CFLAGS "-O2 -std=c++17" lint.vlt $(SRCS) tb_justification_mapper.cpp \
 	  -o Vjustification_mapper
 
