@@ -28,7 +28,6 @@ module rx_frame_align #(
   localparam int RING_LOG2 = 5;
   localparam int GOOD_FRAMES = 3;
   localparam int SETTLE = 4;         // strobes with every lane aligned before the skew is read
-  localparam logic signed [8:0] SKEW_LIMIT = 9'(SKEW_MAX);
 
   // WORD PHASE
   // Every lane delivers one byte per two gearbox words. The strobe samples
@@ -116,19 +115,16 @@ module rx_frame_align #(
     end
 
     // write_ptr only moves at a strobe, so the read address for the next
-    // strobe is ready in the cycle before it.
+    // strobe is ready in the cycle before it. The address is
+    // write_ptr - 1 - delay, written as one addition of ~delay.
     always_ff @(posedge rx_clk) begin
-      if (!strobe) read_ptr <= write_ptr - 1'b1 - delay[p];
+      if (!strobe) read_ptr <= write_ptr + ~delay[p];
     end
 
     assign {ring_marker[p], ring_byte[p]} = ring[read_ptr];
   end
 
   // SKEW MEASUREMENT
-  // Each lane's distance ahead of pair 0 in byte times, folded into
-  // -75..74. The latest data pair gets delay 0 and every other lane is read
-  // that many strobes further back. The steps below run every cycle from
-  // the last sample, and the sequencer waits until they have settled.
   typedef enum logic [2:0] {
     ACQ_WAIT  = 3'd0,
     ACQ_CALC  = 3'd1,
@@ -137,78 +133,37 @@ module rx_frame_align #(
     LOCKED    = 3'd4
   } lock_t;
 
-  localparam int CALC_STEPS = 10;
+  lock_t                 lock_state;
+  logic [5:0]            calc_step;
+  logic [LANES-1:0][7:0] snap_index;
+  logic [LANES-1:0][4:0] new_delay;
+  logic [7:0]            delay_bad;
+  logic                  new_frame_window;
+  logic [3:0]            min_lane;
+  logic                  skew_done;
+  logic [2:0]            new_pair [8];      // pair that carries logical lane k
+  logic                  frame_in_window;
+  logic [2:0]            logical_pair [8];
+  logic [7:0]            lanes_seen;
+  logic                  deskew_usable;     // skews in range and the lanes a permutation
+  logic [7:0]            lane_hit [8];      // pair p carries logical lane k
+  logic [2:0]            settle_count;
 
-  lock_t             lock_state;
-  logic [3:0]        calc_step;
-  logic [7:0]        snap_index [LANES];
-  logic signed [8:0] raw_ahead [LANES];
-  logic signed [8:0] raw_held [LANES];
-  logic [LANES-1:0]  wrap_up;
-  logic [LANES-1:0]  wrap_down;
-  logic signed [8:0] ahead [LANES];
-  logic signed [8:0] pair_min [4];
-  logic [3:0]        pair_arg [4];
-  logic signed [8:0] quad_min [2];
-  logic [3:0]        quad_arg [2];
-  logic signed [8:0] min_ahead;
-  logic [3:0]        min_lane;
-  logic signed [8:0] lane_lag [LANES];
-  logic [4:0]        new_delay [LANES];
-  logic [7:0]        delay_bad;
-  logic              new_frame_window;
-  logic [2:0]        new_pair [8];      // pair that carries logical lane k
-  logic              frame_in_window;
-  logic [2:0]        logical_pair [8];
-  logic [7:0]        lanes_seen;
-  logic              deskew_usable;     // skews in range and the lanes a permutation
-  logic [7:0]        lane_hit [8];      // pair p carries logical lane k
-  logic [2:0]        settle_count;
-
-  // The measurement runs every cycle from the last snapshot and takes no
-  // reset. The sequencer reads it only after CALC_STEPS cycles, when every
-  // stage has been rewritten from the snapshot.
   always_ff @(posedge rx_clk) begin
     if (lock_state == ACQ_WAIT && strobe) begin
       for (int p = 0; p < LANES; p++) snap_index[p] <= hold_index[p];
     end
+  end
 
-    // Distance to pair 0, folded
-    for (int p = 0; p < LANES; p++) raw_ahead[p] <= $signed({1'b0, snap_index[p]}) - $signed({1'b0, snap_index[0]});
+  rx_skew_calc #(.SKEW_MAX(SKEW_MAX)) u_skew (
+    .clk(rx_clk), .calc(lock_state == ACQ_CALC), .step(calc_step),
+    .snap_index(snap_index), .frame_aligned(frame_lane_aligned),
+    .delay(new_delay), .delay_bad(delay_bad), .frame_window(new_frame_window),
+    .latest(min_lane), .done(skew_done)
+  );
 
-    for (int p = 0; p < LANES; p++) begin
-      raw_held[p]  <= raw_ahead[p];
-      wrap_up[p]   <= (raw_ahead[p] < -9'sd75);
-      wrap_down[p] <= (raw_ahead[p] >= 9'sd75);
-    end
-    for (int p = 0; p < LANES; p++) begin
-      if (wrap_up[p])        ahead[p] <= raw_held[p] + 9'sd150;
-      else if (wrap_down[p]) ahead[p] <= raw_held[p] - 9'sd150;
-      else                   ahead[p] <= raw_held[p];
-    end
-
-    // Latest data pair
-    for (int i = 0; i < 4; i++) begin
-      pair_min[i] <= (ahead[2*i+1] < ahead[2*i]) ? ahead[2*i+1] : ahead[2*i];
-      pair_arg[i] <= (ahead[2*i+1] < ahead[2*i]) ? 4'(2*i+1) : 4'(2*i);
-    end
-    for (int i = 0; i < 2; i++) begin
-      quad_min[i] <= (pair_min[2*i+1] < pair_min[2*i]) ? pair_min[2*i+1] : pair_min[2*i];
-      quad_arg[i] <= (pair_min[2*i+1] < pair_min[2*i]) ? pair_arg[2*i+1] : pair_arg[2*i];
-    end
-    min_ahead <= (quad_min[1] < quad_min[0]) ? quad_min[1] : quad_min[0];
-    min_lane  <= (quad_min[1] < quad_min[0]) ? quad_arg[1] : quad_arg[0];
-
-    // Delays and range checks
-    for (int p = 0; p < LANES; p++) lane_lag[p] <= ahead[p] - min_ahead;
-
-    for (int p = 0; p < LANES; p++) begin
-      new_delay[p] <= lane_lag[p][4:0];
-      if (p < FRAME) delay_bad[p] <= (lane_lag[p] > SKEW_LIMIT);
-    end
-    new_frame_window <= (lane_lag[FRAME] >= 9'sd0) && (lane_lag[FRAME] <= SKEW_LIMIT) && frame_lane_aligned;
-
-    // Lane order
+  // LANE ORDER
+  always_ff @(posedge rx_clk) begin
     for (int k = 0; k < 8; k++) begin
       for (int p = 0; p < 8; p++) lane_hit[k][p] <= (lane_k[p] == 3'(k));
     end
@@ -285,8 +240,8 @@ module rx_frame_align #(
         end
 
         ACQ_CALC: begin
-          calc_step <= calc_step + 4'd1;
-          if (calc_step == 4'(CALC_STEPS - 1)) lock_state <= ACQ_APPLY;
+          calc_step <= calc_step + 6'd1;
+          if (skew_done) lock_state <= ACQ_APPLY;
         end
 
         ACQ_APPLY: begin

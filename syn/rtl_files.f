@@ -18,6 +18,7 @@ rtl/reg_bridge.sv
 rtl/command_processor.sv
 rtl/host_interface.sv
 rtl/rx_lane_align.sv
+rtl/rx_skew_calc.sv
 rtl/rx_frame_align.sv
 rtl/lvds_rx.sv
 rtl/container_delineator.sv

@@ -8,7 +8,7 @@ HERE=$ROOT/tb/unit/lvds
 mkdir -p "$BUILD"
 
 COMMON="$RTL_DIR/fgotn_pkg.sv $RTL_DIR/pin_map_pkg.sv $RTL_DIR/sync_bits.sv $RTL_DIR/reset_sync.sv $RTL_DIR/pulse_sync.sv $RTL_DIR/async_fifo.sv $RTL_DIR/async_fifo_ahead.sv $RTL_DIR/reset_leaf.sv"
-RX_RTL="$COMMON $RTL_DIR/rx_lane_align.sv $RTL_DIR/rx_frame_align.sv $RTL_DIR/lvds_rx.sv"
+RX_RTL="$COMMON $RTL_DIR/rx_lane_align.sv $RTL_DIR/rx_skew_calc.sv $RTL_DIR/rx_frame_align.sv $RTL_DIR/lvds_rx.sv"
 TX_RTL="$COMMON $RTL_DIR/frame_timer.sv $RTL_DIR/tx_header_crc.sv $RTL_DIR/tx_frame_pacer.sv \
   $RTL_DIR/egress_framer.sv $RTL_DIR/tx_lane_serializer.sv $RTL_DIR/lvds_tx.sv"
 MODELS="$ROOT/sim/ecp5/IDDRX2F.v $ROOT/sim/ecp5/ODDRX2F.v $ROOT/sim/ecp5/ECLKSYNCB.v \
@@ -98,6 +98,17 @@ else
     timeout 600 "$BUILD/tb_lvds_rx/Vtb_lvds_rx" +verilator+rand+reset+2 $args > "$log" 2>&1
     tally "$log" tb_lvds_rx
   done
+fi
+
+# The skew measurement against its reference on random indices, including
+# lanes that straddle the frame end, ties and skews past the limit.
+if ! build tb_skew_calc $RTL_DIR/rx_skew_calc.sv "$HERE/tb_skew_calc.sv"; then
+  echo "tb_skew_calc: build failed (see $BUILD/tb_skew_calc.build.log)"
+  failed=$((failed + 1))
+else
+  log=$BUILD/tb_skew_calc.log
+  timeout 300 "$BUILD/tb_skew_calc/Vtb_skew_calc" +verilator+rand+reset+2 > "$log" 2>&1
+  tally "$log" tb_skew_calc
 fi
 
 if [ -f "$HERE/tb_egress.sv" ]; then

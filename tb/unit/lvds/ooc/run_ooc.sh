@@ -11,7 +11,7 @@ mkdir -p "$OUT"
 
 COMMON="$R/fgotn_pkg.sv $R/pin_map_pkg.sv $R/sync_bits.sv $R/reset_sync.sv $R/pulse_sync.sv $R/async_fifo.sv \
   $R/async_fifo_ahead.sv"
-RX_FILES="$COMMON $R/rx_lane_align.sv $R/rx_frame_align.sv"
+RX_FILES="$COMMON $R/rx_lane_align.sv $R/rx_skew_calc.sv $R/rx_frame_align.sv"
 EGRESS_FILES="$COMMON $R/reset_leaf.sv $R/frame_timer.sv $R/tx_header_crc.sv $R/tx_frame_pacer.sv \
   $R/egress_framer.sv $R/tx_lane_serializer.sv $HERE/ooc_egress_top.sv"
 
