@@ -78,9 +78,14 @@ update in one cycle, and the lag compare with the frame flag (194.7 to
   | second pass starts at step 14, before the minimum is final | 1,158 fail |
   | a later equal distance replaces the minimum | 1,004 fail |
 
-- Top-level cases `short` 27/27, `clocks` 28/28, `resets` 29/29 and `r8`
-  26/26 (`build/tb-top/obj/tb_top +verilator+rand+reset+2 --case <case>`).
+- Every top-level case passes on 4fdfca9, the commit of this change
+  (`make -C tb/top build`, then `build/tb-top/obj/tb_top
+  +verilator+rand+reset+2 --case <case>`): full 26/26, resets 29/29, r2
+  25/25, r6 25/25, r8 26/26, c4 28/28, short 27/27, admit 26/26, move 27/27,
+  readd 25/25, d1 25/25, accept 28/28, secded 25/25, clocks 28/28, epochs
+  25/25, held 29/29, heldhold 30/30, split 24/24, owed 24/24.
 - `make -C tb/first_cycle` passes every domain. rx_locked rises in core in
   frame 5.053 after the rx release, as before.
 
-The other top-level cases were not run on this change alone.
+The planted faults of `make -C tb/top planted` and the CI fault table were
+not run on this change alone.
