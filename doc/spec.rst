@@ -955,6 +955,14 @@ below is written by exactly one unit.
      - front
      - 1 DP16KD
 
+The position table and the pending releases have no bypass for a read that
+meets a write to the same word, because such a read is never used. The
+commit writes the position of the service five stages behind stage V0, and
+a sweep starts only after the one before has finished. A post writes the
+slot that stage V0 reads only while the sweep's records show no release
+pending for the service, so the sweep does not use that slot's word.
+Simulation checks both rules at every read.
+
 ``W_s`` is kept as ``W_s - R_s`` in 9 bits, because the window bound above
 keeps it between 0 and 256. The done bit, the invalid range and the ring
 generation then fit the position word, which had no room for them with a
@@ -1207,7 +1215,9 @@ Sweep
 ~~~~~
 
 The sweep starts at the core frame tick and visits index 0 to 127, one per
-cycle. It never stalls.
+cycle. It never stalls, so every sweep takes 141 core cycles from its tick
+to its finish, and register 0x004 shows that figure for the last and the
+longest sweep once a sweep has ended.
 
 .. list-table::
    :header-rows: 1

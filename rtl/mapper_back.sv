@@ -229,6 +229,10 @@ module mapper_back
   localparam logic [1:0] KIND_RECENTER = 2'd1;
   localparam logic [1:0] KIND_QUIET    = 2'd3;    // no sample, due at once
 
+  // A post can write the slot that stage V0 reads in the same cycle only
+  // while the sweep sees no release pending there, so the read data is never
+  // used and the block RAM needs no collision bypass (checked below).
+  (* no_rw_check *)
   logic [35:0] pend_mem [2*N];    // {TS, m_rel[3:0]}
   logic [35:0] pend_q;
   logic [6:0]  post_mem  [N];     // {holdover request, kind of slot 1, kind of slot 0, writes}
@@ -367,6 +371,9 @@ module mapper_back
   // words, so that a ring word read before the discard is never taken.
   localparam logic [8:0] FAR = 9'd511;
 
+  // The commit writes five indices behind stage V0 and sweeps never overlap,
+  // so no read meets a write to its own word (checked below).
+  (* no_rw_check *)
   logic [70:0] pos_mem  [N];
   (* ram_style = "distributed" *)
   logic [31:0] rpos_mem [N];
@@ -411,9 +418,8 @@ module mapper_back
   logic [7:0]  sweep_next;
   logic [15:0] sweep_m;
   logic [15:0] sweep_n;
-  logic [15:0] sweep_cycles;
-  logic [15:0] sweep_last;
-  logic [15:0] sweep_max;
+  logic        sweep_last;        // a sweep has ended since the reset
+  logic        sweep_max;         // and since the last clear
   logic        sweep_finish;
   logic        share_due;
 
@@ -441,12 +447,12 @@ module mapper_back
       sweep_wait   <= 1'b0;
       sweep_wait2  <= 1'b0;
       sweep_go     <= 1'b0;
-      sweep_last   <= '0;
-      sweep_max    <= '0;
+      sweep_last   <= 1'b0;
+      sweep_max    <= 1'b0;
       pack_start   <= 1'b0;
     end else begin
       pack_start <= 1'b0;
-      if (clear_counters) sweep_max <= '0;
+      if (clear_counters) sweep_max <= 1'b0;
       sweep_wait  <= sweep_busy;
       sweep_wait2 <= sweep_busy && sweep_wait;
       sweep_go    <= sweep_busy && sweep_wait2;
@@ -459,8 +465,8 @@ module mapper_back
       end else if (sweep_busy) begin
         if (sweep_finish) begin
           sweep_busy <= 1'b0;
-          sweep_last <= sweep_cycles + 16'd1;
-          if (sweep_cycles + 16'd1 > sweep_max) sweep_max <= sweep_cycles + 16'd1;
+          sweep_last <= 1'b1;
+          sweep_max  <= 1'b1;
         end
       end
     end
@@ -474,14 +480,27 @@ module mapper_back
       sweep_next   <= '0;
       sweep_m      <= core_frame;
       sweep_n      <= core_frame + 16'd1;
-      sweep_cycles <= 16'd1;
       pack_buffer  <= ~core_frame[0];
       pack_share   <= share_due ? share_next : share_cur;
     end else if (sweep_busy) begin
-      sweep_cycles <= sweep_cycles + 1'b1;
       if (sweep_go && !sweep_next[7]) sweep_next <= sweep_next + 8'd1;
     end
   end
+
+  // The sweep never stalls, so every sweep lasts SWEEP_CYCLES from the tick
+  // that starts it to its finish, and the length register shows that figure.
+  localparam logic [15:0] SWEEP_CYCLES = 16'd141;
+
+`ifndef SYNTHESIS
+  logic [15:0] sweep_cycles;
+
+  always_ff @(posedge clk) begin
+    if (core_tick && !sweep_busy) sweep_cycles <= 16'd1;
+    else if (sweep_busy)          sweep_cycles <= sweep_cycles + 16'd1;
+    if (!rst && sweep_busy && sweep_finish && sweep_cycles + 16'd1 != SWEEP_CYCLES)
+      $error("mapper_back: sweep of %0d cycles", sweep_cycles + 16'd1);
+  end
+`endif
 
   always_ff @(posedge clk) begin
     if (!rst) begin
@@ -581,11 +600,17 @@ module mapper_back
   // block RAM output is slow.
   logic [70:0] pos_bq;
   logic        cmd_before_q;      // n0 lies after the packed frame
-  logic [6:0]  cmd_ahead_q;       // (n0 - n - 1) >> 9
+  logic        cmd_near_q;        // 1 <= n0 - n <= 512
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] cmd_lead;          // n - n0, bits 15 and 9 up are tested
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [23:0] cmd_bq;
   logic [23:0] cmd_r;
   logic [27:0] count_bq;
   logic [35:0] pend_bq;
+
+  // n0 - n - 1 is the complement of n - n0, so one difference gives both tests
+  assign cmd_lead = sweep_n - cmd_r[15:0];
 
   always_ff @(posedge clk) begin
     cmd_bq   <= cmd_mem[p0_index];
@@ -593,12 +618,11 @@ module mapper_back
     pos_bq   <= pos_mem[v0_index];
     count_bq <= count_mem[{sweep_n[0], v0_index}];
     pend_bq  <= pend_mem[{v0_head, v0_index}];
-    pos_q    <= pos_bq;
     // the command is read a stage early, so its frame is compared from a register
     cmd_q        <= cmd_r[22:16];
     cmd_seq_q    <= cmd_r[23];
-    cmd_before_q <= 1'(16'(sweep_n - cmd_r[15:0]) >> 15);
-    cmd_ahead_q  <= 7'(16'(cmd_r[15:0] + ~sweep_n) >> 9);
+    cmd_before_q <= cmd_lead[15];
+    cmd_near_q   <= &cmd_lead[15:9];
     count_q  <= count_bq;
     pend_q   <= pend_bq;
   end
@@ -619,6 +643,16 @@ module mapper_back
   logic [6:0]  va_post;
   logic [2:0]  va_sweep;
   logic        va_fresh;
+
+  // A fresh service starts from R = W = 0 with the floor below every position.
+  always_ff @(posedge clk) begin
+    pos_q <= pos_bq;
+    if (va_fresh) begin
+      pos_q[40:0]  <= '0;
+      pos_q[56:48] <= '0;
+      pos_q[65:57] <= FAR;
+    end
+  end
 
   logic        v1_valid;
   logic        v1_last;
@@ -703,7 +737,6 @@ module mapper_back
   logic        v1_entry_ok;
   logic [1:0]  v1_code;
   logic [4:0]  v1_count;
-  logic [6:0]  v1_ahead;
   logic        v1_announce;
   logic [4:0]  v1_b_next;
   logic        v1_late;
@@ -734,8 +767,10 @@ module mapper_back
   assign v1_clear    = v1_add || v1_delete;
   assign v1_st       = v1_add ? ST_ACQUIRING : v1_delete ? ST_IDLE : v1_st0;
   assign v1_b        = (v1_add || v1_rerate) ? cmd_b_q : v1_delete ? 5'd0 : v1_b_stored;
-  assign v1_r        = (v1_fresh || v1_add) ? 32'd0 : v1_r_stored;
-  assign v1_d        = (v1_fresh || v1_add) ? 9'd0 : pos_q[40:32];
+  // An add clears the positions in stage V2. Its fill and move are not used,
+  // because an added service has no release in that visit.
+  assign v1_r        = v1_r_stored;
+  assign v1_d        = pos_q[40:32];
 
   assign v1_pending   = v1_post[1:0] - v1_sweep[1:0];
   assign v1_head_kind = v1_sweep[0] ? v1_post[5:4] : v1_post[3:2];
@@ -782,8 +817,7 @@ module mapper_back
   assign {v1_code, v1_count} = v1_cmd_due ? v1_count_cmd : v1_count_keep;
 
   // announced while 1 <= n0 - n <= 512
-  assign v1_ahead    = cmd_ahead_q;
-  assign v1_announce = v1_cmd_pend && (v1_ahead == 7'd0);
+  assign v1_announce = v1_cmd_pend && cmd_near_q;
   assign v1_b_next   = v1_announce ? ((cmd_op_q == CMD_DELETE) ? 5'd0 : cmd_b_q) : v1_b;
 
   // A re-centering release still pending in either slot: the container may
@@ -842,8 +876,8 @@ module mapper_back
     v2_b           <= v1_b;
     v2_b_next      <= v1_b_next;
     v2_announce    <= v1_announce;
-    v2_r           <= v1_r;
-    v2_d           <= v1_d;
+    v2_r           <= v1_add ? 32'd0 : v1_r;
+    v2_d           <= v1_add ? 9'd0 : v1_d;
     v2_due         <= v1_due;
     v2_recenter    <= v1_due && v1_head_kind == KIND_RECENTER;
     v2_sample      <= v1_due && v1_head_kind == KIND_SAMPLE;
@@ -865,8 +899,8 @@ module mapper_back
     v2_turn        <= v1_r_stored[4:3];
     v2_recenter_pend <= v1_recenter_pend;
     v2_gen           <= v1_gen;
-    v2_lo          <= (v1_fresh || v1_add) ? FAR : v1_lo;
-    v2_hi          <= (v1_fresh || v1_add) ? 9'd0 : v1_hi;
+    v2_lo          <= v1_add ? FAR : v1_lo;
+    v2_hi          <= v1_add ? 9'd0 : v1_hi;
   end
 
   // distance below W after W moves up by `moved`, saturated at 511
@@ -1407,6 +1441,19 @@ module mapper_back
     if (!rst && v4_valid && !fresh_count[7] && v4_index != fresh_count[6:0])
       $error("mapper_back: visit of service %0d after %0d visits since the reset", v4_index, fresh_count);
   end
+
+  // read and write collisions of the tables without a bypass
+  logic pend_met_a;
+  logic pend_met_1;
+
+  always_ff @(posedge clk) begin
+    pend_met_a <= !rst && v0_valid && post_release && {post_slot, pq_index} == {v0_head, v0_index};
+    pend_met_1 <= pend_met_a;
+    if (!rst && v0_valid && v4_valid && v0_index == v4_index)
+      $error("mapper_back: position table read and written at service %0d", v4_index);
+    if (!rst && v1_valid && pend_met_1 && v1_pending != 2'd0)
+      $error("mapper_back: pending release of service %0d read while it was written", v1_index);
+  end
 `endif
 
   // PREFETCH
@@ -1752,7 +1799,7 @@ module mapper_back
         10'h001: reg_rdata <= {20'd0, pack_words, loop_down, desc_ready, sweep_busy};
         10'h002: reg_rdata <= {15'd0, share_pend, share_next, share_cur};
         10'h003: reg_rdata <= {16'd0, share_frame};
-        10'h004: reg_rdata <= {sweep_max, sweep_last};
+        10'h004: reg_rdata <= {sweep_max ? SWEEP_CYCLES : 16'd0, sweep_last ? SWEEP_CYCLES : 16'd0};
         10'h00A: reg_rdata <= trace_drop_count;
         10'h005, 10'h006, 10'h007, 10'h008, 10'h009, 10'h00B, 10'h00C, 10'h00D, 10'h00E, 10'h010:
                  reg_rdata <= counter_value;
