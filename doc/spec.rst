@@ -924,7 +924,7 @@ below is written by exactly one unit.
        so issued and consumed are kept twice (one copy per read address)
      - distributed (about 200 LUT positions)
    * - written end
-     - word after the newest written word
+     - newest written word (the end is the word after it)
      - 10 x 128
      - store write of the timestamper, fetch engine
      - distributed
@@ -932,7 +932,7 @@ below is written by exactly one unit.
      - urgent 64, normal 128, retry 32, posts 8, requests 2 entries
      - 12, 12, 11, 7, 22 bits
      - fetch
-     - distributed
+     - distributed, the requests in flip-flops
    * - event queue
      - kind, index, error, frame
      - 41 x 32

@@ -62,14 +62,14 @@ module mapper_fetch
   logic [13:0] base_mem    [GROUP_SERVICES];     // {generation, base word}
 
   // WRITTEN END
-  // The word after the newest store word written for each service, as
-  // position bits 12 to 3. The timestamper writes the words of a container
-  // in position order, so the newest write gives the end.
+  // The newest store word written for each service, as position bits 12 to
+  // 3, so the end is the word after it. The timestamper writes the words of
+  // a container in position order, so the newest write gives the end.
   (* ram_style = "distributed" *)
   logic [9:0] written_mem [GROUP_SERVICES];
 
   always_ff @(posedge clk) begin
-    if (wr_valid) written_mem[wr_index] <= wr_word + 10'd1;
+    if (wr_valid) written_mem[wr_index] <= wr_word;
   end
 
   // VISIT COMMIT
@@ -185,20 +185,18 @@ module mapper_fetch
     return {1'b0, skip[1:0], limit[1:0]};
   endfunction
 
-  function automatic logic [14:0] pair_entry(input logic [11:0] word);
-    logic [4:0] code;
-    code = word[4:0];
-    if (!code[4])      return {1'b0, word[11:5], 1'b0, code[3:2], 2'b00, code[1:0]};
-    else if (code[3])  return {1'b0, word[11:5], 3'd4, 4'd4};
-    else if (!code[2]) return {1'b0, word[11:5], 3'd4, 2'b00, code[1:0]};
-    else               return {1'b0, word[11:5], 1'b0, code[1:0], 4'd4};
+  // {words to skip, limit} of a pair code
+  function automatic logic [6:0] pair_fields(input logic [4:0] code);
+    if (!code[4])      return {1'b0, code[3:2], 2'b00, code[1:0]};
+    else if (code[3])  return {3'd4, 4'd4};
+    else if (!code[2]) return {3'd4, 2'b00, code[1:0]};
+    else               return {1'b0, code[1:0], 4'd4};
   endfunction
 
   logic        urgent_full, normal_full, retry_full;
   logic        urgent_empty, normal_empty, retry_empty;
   logic [11:0] urgent_word, normal_word;
   logic [10:0] retry_word;
-  logic [14:0] urgent_head, normal_head, retry_head;
   logic        urgent_pop, normal_pop, retry_pop;
   logic        normal_push, retry_push;
   logic [11:0] normal_data;
@@ -227,17 +225,13 @@ module mapper_fetch
     .pop(retry_pop), .head(retry_word), .empty(retry_empty)
   );
 
-  assign urgent_head = pair_entry(urgent_word);
-  assign normal_head = pair_entry(normal_word);
-  assign retry_head  = {1'b1, retry_word[10:4], 3'd0, retry_word[3:0]};
-
   // ENGINE
   // Stage one holds the next queue entry. Stage two reads the service's ring
   // position when it takes the entry and issues one word per cycle. An entry
   // whose service is committed meanwhile is dropped, because the commit queues
   // fresh entries for it.
   logic [1:0]  one_valid;
-  logic [14:0] one_entry [2];
+  logic [12:0] one_entry [2];      // {retry, index, pair code or slot mask}
   logic        two_valid;
   logic        two_retry;
   logic [6:0]  two_index;
@@ -322,11 +316,11 @@ module mapper_fetch
   logic        one_take;
   logic [1:0]  one_keep;
   logic        one_refill;
-  logic [14:0] one_pick;
+  logic [12:0] one_pick;
 
   for (genvar k = 0; k < 2; k++) begin : g_drop
-    assign one_drop[k] = one_valid[k] && ((cmr_valid && (cmr_index == one_entry[k][13:7])) ||
-                                          (cmy_valid && (cmy_index == one_entry[k][13:7])));
+    assign one_drop[k] = one_valid[k] && ((cmr_valid && (cmr_index == one_entry[k][11:5])) ||
+                                          (cmy_valid && (cmy_index == one_entry[k][11:5])));
   end
 
   assign one_take   = one_valid[0] && !one_drop[0] && two_done && head_ready;
@@ -336,16 +330,17 @@ module mapper_fetch
   assign urgent_pop = one_refill && !urgent_empty;
   assign normal_pop = one_refill && urgent_empty && !normal_empty;
   assign retry_pop  = one_refill && urgent_empty && normal_empty && !retry_empty;
-  assign one_pick   = urgent_pop ? urgent_head : normal_pop ? normal_head : retry_head;
+  assign one_pick   = urgent_pop ? {1'b0, urgent_word} :
+                      normal_pop ? {1'b0, normal_word} : {1'b1, retry_word[10:4], 1'b0, retry_word[3:0]};
 
   // A commit of the entry's service drops the entry, so only the issue count
   // written by stage two needs a bypass.
   always_ff @(posedge clk) begin
-    {head_gen, head_base} <= base_mem[one_entry[0][13:7]];
-    head_end      <= written_mem[one_entry[0][13:7]];
-    head_consumed <= consumed_mem[one_entry[0][13:7]];
-    head_issued   <= (two_writes && two_index == one_entry[0][13:7]) ? two_issued_next
-                                                                     : issued_mem[one_entry[0][13:7]];
+    {head_gen, head_base} <= base_mem[one_entry[0][11:5]];
+    head_end      <= written_mem[one_entry[0][11:5]];
+    head_consumed <= consumed_mem[one_entry[0][11:5]];
+    head_issued   <= (two_writes && two_index == one_entry[0][11:5]) ? two_issued_next
+                                                                     : issued_mem[one_entry[0][11:5]];
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -356,16 +351,26 @@ module mapper_fetch
   // A read is good when its word lies 1 to 32 words below the written end,
   // so that the store applies the word's write before the grant. The end is
   // taken with the entry, and a write after that only makes a read look
-  // early, which is read again.
+  // early, which is read again. Word base + k is good when the newest
+  // written word lies k to k + 31 words above the base. The compares are
+  // spelled out in bits to keep them off carry chains.
   logic [3:0] one_good_at;
-  always_comb begin
-    logic [9:0] ahead;
-    ahead = head_end - head_base;
-    for (int k = 0; k < 4; k++) one_good_at[k] = (ahead > 10'(k)) && (ahead <= 10'(k + 32));
+  logic [9:0] one_ahead;
+  logic       one_near;
+  logic       one_low;
+
+  assign one_ahead = head_end - head_base;
+  assign one_near  = one_ahead[9:6] == 4'd0;
+  assign one_low   = one_ahead[4:2] == 3'd0;
+  assign one_good_at[0] = one_near && !one_ahead[5];
+
+  for (genvar k = 1; k < 4; k++) begin : g_good
+    assign one_good_at[k] = one_near && (one_ahead[5:2] != 4'd0 || one_ahead[1:0] >= 2'(k)) &&
+                            (!one_ahead[5] || (one_low && one_ahead[1:0] < 2'(k)));
   end
 
   logic [2:0] one_issued;
-  assign one_issued = (two_writes && two_index == one_entry[0][13:7]) ? two_issued_next : head_issued;
+  assign one_issued = (two_writes && two_index == one_entry[0][11:5]) ? two_issued_next : head_issued;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -394,10 +399,9 @@ module mapper_fetch
       default: ;
     endcase
     if (one_take) begin
-      two_retry    <= one_entry[0][14];
-      two_index    <= one_entry[0][13:7];
-      two_skip     <= one_entry[0][6:4];
-      two_field    <= one_entry[0][3:0];
+      two_retry    <= one_entry[0][12];
+      two_index    <= one_entry[0][11:5];
+      {two_skip, two_field} <= one_entry[0][12] ? {3'd0, one_entry[0][3:0]} : pair_fields(one_entry[0][4:0]);
       two_base     <= head_base;
       two_gen      <= head_gen;
       two_good_at  <= one_good_at;
@@ -469,6 +473,10 @@ module mapper_fetch
   // at once. Each slot also keeps the generation of the service at the issue
   // of its read, and the sweep counts a word as present only in the
   // generation it was read for, because a discard leaves the words in place.
+  // Yosys keeps the old word of a read that meets a write of the same slot
+  // with a delayed write and a 288-bit select. The back takes that slot from
+  // arr_word, but with no_rw_check the block RAM outputs drive its ring_q
+  // directly and core_clk lost about 5 MHz out of context, so the select stays.
   for (genvar k = 0; k < 4; k++) begin : g_slot
     logic [71:0] ring_mem [GROUP_SERVICES];
 

@@ -13,26 +13,54 @@ module mapper_fifo #(
   output logic             empty
 );
 
-  logic [WIDTH-1:0]    mem [2**DEPTH_LOG2];
-  logic [DEPTH_LOG2:0] wr_ptr;
-  logic [DEPTH_LOG2:0] rd_ptr;
+  if (DEPTH_LOG2 == 1) begin : g_pair
+    // TWO REGISTERS
+    // The head is always the first register, so no read select follows it.
+    // A distributed RAM of 16 words would hold the two entries at more cost.
+    logic [WIDTH-1:0] first;
+    logic [WIDTH-1:0] second;
+    logic [1:0]       count;
+    logic             take;
+    logic             give;
 
-  assign full  = (wr_ptr[DEPTH_LOG2] != rd_ptr[DEPTH_LOG2]) &&
-                 (wr_ptr[DEPTH_LOG2-1:0] == rd_ptr[DEPTH_LOG2-1:0]);
-  assign empty = (wr_ptr == rd_ptr);
-  assign head  = mem[rd_ptr[DEPTH_LOG2-1:0]];
+    assign full  = count[1];
+    assign empty = (count == 2'd0);
+    assign head  = first;
+    assign take  = push && !full;
+    assign give  = pop && !empty;
 
-  always_ff @(posedge clk) begin
-    if (push && !full) mem[wr_ptr[DEPTH_LOG2-1:0]] <= push_data;
-  end
+    always_ff @(posedge clk) begin
+      if (give) first <= count[1] ? second : push_data;
+      else if (take && count == 2'd0) first <= push_data;
+      if (take) second <= push_data;
+    end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      wr_ptr <= '0;
-      rd_ptr <= '0;
-    end else begin
-      if (push && !full) wr_ptr <= wr_ptr + 1'b1;
-      if (pop && !empty) rd_ptr <= rd_ptr + 1'b1;
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) count <= 2'd0;
+      else     count <= count + {1'b0, take} - {1'b0, give};
+    end
+  end else begin : g_ram
+    logic [WIDTH-1:0]    mem [2**DEPTH_LOG2];
+    logic [DEPTH_LOG2:0] wr_ptr;
+    logic [DEPTH_LOG2:0] rd_ptr;
+
+    assign full  = (wr_ptr[DEPTH_LOG2] != rd_ptr[DEPTH_LOG2]) &&
+                   (wr_ptr[DEPTH_LOG2-1:0] == rd_ptr[DEPTH_LOG2-1:0]);
+    assign empty = (wr_ptr == rd_ptr);
+    assign head  = mem[rd_ptr[DEPTH_LOG2-1:0]];
+
+    always_ff @(posedge clk) begin
+      if (push && !full) mem[wr_ptr[DEPTH_LOG2-1:0]] <= push_data;
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        wr_ptr <= '0;
+        rd_ptr <= '0;
+      end else begin
+        if (push && !full) wr_ptr <= wr_ptr + 1'b1;
+        if (pop && !empty) rd_ptr <= rd_ptr + 1'b1;
+      end
     end
   end
 
