@@ -1048,6 +1048,20 @@ that is sent. After an early tick the region words read before the drain
 has ended leave as zero bytes, and no word of an older frame is sent as
 valid.
 
+The back starts no sweep on an early tick, so the frame after the early
+frame is not packed, and the framer reads it from the buffer that was
+packed two ticks before. That buffer's flags are still set. The packer
+sees the skipped sweep as a start into the same buffer as the start
+before, because the buffer follows the frame's parity, and such a start
+clears the ready flag of the other buffer as well. The start comes one
+cycle after the tick and the framer's first read two cycles after it, so
+the frame leaves as not ready (idle JC codes and zero bytes). Two skipped
+ticks in a row would keep the parity and are not detected this way. Only a
+core reset can skip more than one tick, and its read reset clears the
+flags. The back keeps its own ready flags for the checksum and the
+descriptors and applies the same rule to them, so the frame also leaves
+with a checksum of 0 and empty descriptors.
+
 Cost against the budget
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1305,7 +1319,10 @@ Only state that must start known is reset:
   numbers (the count generation keeps its value on purpose);
 - the read side, on the read reset: region ready and drained flags, the
   wait for the last drained word, the region word counts, the framer read
-  controls, the descriptor and checksum holders;
+  controls, the descriptor and checksum holders. The packer's ``fr_data``
+  register takes the flip-flops' synchronous clear for words that are not
+  taken, so it has no read reset and clears at the first clock edge of a
+  read reset, while the framer's read side is held by the same reset;
 - the packer's write queue, on the hold and the read reset together: its
   write and read pointers, the count of words entering it, and the drain's
   word number, write enable and pending buffer change. Pushes stop with

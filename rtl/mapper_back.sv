@@ -1666,12 +1666,24 @@ module mapper_back
     end
   end
 
+  // A start into the buffer of the start before means that a tick started
+  // no sweep, so the other buffer still holds the frame of two ticks before
+  // and is cleared for the frame that the framer now reads from it.
+  logic pack_buffer_last;
+
+  always_ff @(posedge clk) begin
+    if (pack_start) pack_buffer_last <= pack_buffer;
+  end
+
   always_ff @(posedge clk or posedge read_rst) begin
     if (read_rst) begin
       desc_ready <= '0;
     end else begin
-      if (pack_start)   desc_ready[pack_buffer] <= 1'b0;
-      if (sweep_finish) desc_ready[sweep_n[0]]  <= 1'b1;
+      if (pack_start) begin
+        desc_ready[pack_buffer] <= 1'b0;
+        if (pack_buffer == pack_buffer_last) desc_ready[!pack_buffer] <= 1'b0;
+      end
+      if (sweep_finish) desc_ready[sweep_n[0]] <= 1'b1;
     end
   end
 

@@ -244,8 +244,10 @@ module mapper_front
   logic [1:0]  bank_ok;
 
   // STAGE P: both outcomes of the deferral prepared
-  // Index 0 holds the values without a deferral, index 1 with one. The
-  // increments are those of the three bank limits below.
+  // Index 0 holds the values without a deferral, index 1 with one. A
+  // deferrable service has a count of at least 1, so p_less (the count less
+  // the deferrable flag) never goes below zero. The bank limits add the count
+  // or p_less, and p_low as the adder's carry in.
   logic        p_valid;
   logic [6:0]  p_index;
   logic [15:0] p_frame;
@@ -266,9 +268,8 @@ module mapper_front
   logic [1:0]  p_deferrable;
   logic [1:0]  p_code [2];
   logic [5:0]  p_total [2];
-  logic signed [6:0] p_inc_upper [2];
-  logic signed [6:0] p_inc_lower [2];
-  logic signed [6:0] p_inc_over  [2];
+  logic [5:0]  p_less  [2];
+  logic [1:0]  p_low;
   logic [1:0]  p_range_error;
 
   // first the counts and codes, then the increments
@@ -362,10 +363,9 @@ module mapper_front
       cn  = q_active[d] ? {1'b0, q_count[d]} : 6'd0;
       low = q_deferrable[d] && q_below_next;
       p_code[d]      <= q_code[d];
-      p_total[d]     <= cn;
-      p_inc_upper[d] <= $signed({1'b0, cn}) + $signed({6'd0, low});
-      p_inc_lower[d] <= $signed({1'b0, cn}) + $signed({6'd0, low}) - $signed({6'd0, q_deferrable[d]});
-      p_inc_over[d]  <= $signed({1'b0, cn}) - $signed({6'd0, q_deferrable[d]});
+      p_total[d] <= cn;
+      p_less[d]  <= cn - {5'd0, q_deferrable[d]};
+      p_low[d]   <= low;
     end
   end
 
@@ -433,9 +433,9 @@ module mapper_front
     for (int d = 0; d < 2; d++) begin
       next_total[d] = base_total + {6'd0, p_total[d]};
       next_all[d]   = base_all + {7'd0, p_deferrable[d]};
-      next_upper[d] = base_upper + 14'(p_inc_upper[d]);
-      next_lower[d] = base_lower + 14'(p_inc_lower[d]);
-      next_over[d]  = base_over + 14'(p_inc_over[d]);
+      next_upper[d] = base_upper + $signed({8'd0, p_total[d]}) + $signed({13'd0, p_low[d]});
+      next_lower[d] = base_lower + $signed({8'd0, p_less[d]}) + $signed({13'd0, p_low[d]});
+      next_over[d]  = base_over + $signed({8'd0, p_less[d]});
     end
   end
 

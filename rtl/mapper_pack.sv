@@ -29,6 +29,7 @@ module mapper_pack
   logic        buffer;
   logic [7:0]  share;
   logic [8:0]  words;         // complete words so far
+  logic [8:0]  left;          // share - words, signed
   logic [2:0]  fill;          // bytes waiting in the open word
   logic [63:0] open_word;
   logic        frame_overrun;
@@ -49,18 +50,27 @@ module mapper_pack
   logic [191:0] merged;
   logic [4:0]   total;
   logic [1:0]   complete;
-  logic [11:0]  end_byte;
+  logic         room;
+  logic         room_two;
+  logic         past_end;
 
   assign total    = {2'b00, fill} + push_count;
   assign complete = total[4:3];
-  assign end_byte = {words, fill} + {7'd0, push_count};
   assign shifted  = {72'd0, push_bytes} << {fill, 3'b000};
+
+  // The segment tests use the words left instead of comparing against the
+  // share. A push ends past the segment when total > 8 * left, which for
+  // total below 32 only a left of 3 or less can allow.
+  assign room     = !left[8] && left[7:0] != 8'd0;
+  assign room_two = !left[8] && left[7:1] != 7'd0;
+  assign past_end = left[8] ||
+                    (left[7:2] == 6'd0 && (total[4:3] > left[1:0] ||
+                                           (total[4:3] == left[1:0] && total[2:0] != 3'd0)));
 
   // Words of the region at the finish, the open word included
   logic [7:0] region_end;
 
-  assign region_end = (fill != 3'd0 && words < {1'b0, share}) ? words[7:0] + 8'd1 :
-                      (words < {1'b0, share})                 ? words[7:0] : share;
+  assign region_end = room ? words[7:0] + {7'd0, fill != 3'd0} : share;
 
   always_comb begin
     merged = shifted;
@@ -89,9 +99,8 @@ module mapper_pack
     end else begin
       logic first;
       logic second;
-      first  = (push && complete != 2'd0 && words < {1'b0, share}) ||
-               (finish && fill != 3'd0 && words < {1'b0, share});
-      second = push && complete == 2'd2 && words + 9'd1 < {1'b0, share};
+      first  = (push && complete != 2'd0 && room) || (finish && fill != 3'd0 && room);
+      second = push && complete == 2'd2 && room_two;
       queue_count <= {1'b0, first} + {1'b0, second};
     end
   end
@@ -108,14 +117,16 @@ module mapper_pack
       buffer        <= start_buffer;
       share         <= start_share;
       words         <= '0;
+      left          <= {1'b0, start_share};
       fill          <= '0;
       frame_overrun <= 1'b0;
     end else if (push) begin
       words      <= words + {7'd0, complete};
+      left       <= left - {7'd0, complete};
       fill       <= total[2:0];
       open_word  <= (complete == 2'd0) ? merged[63:0] : (complete == 2'd1) ? merged[127:64] : merged[191:128];
       jc_acc     <= {push_code, jc_acc[63:2]};
-      if (end_byte > {1'b0, share, 3'b000}) frame_overrun <= 1'b1;
+      if (past_end) frame_overrun <= 1'b1;
     end
   end
 
@@ -222,9 +233,33 @@ module mapper_pack
   end
 `endif
 
+`ifdef PACK_QUEUE_TRACE
+  // Every start prints the queue's largest backlog of the frame before, the
+  // cycle of that frame's finish and the words still queued.
+  int unsigned since_start;
+  int unsigned finish_cycle;
+  int unsigned queue_peak;
+  int unsigned queue_now;
+
+  assign queue_now = 32'(7'(write_place - read_place));
+
+  always_ff @(posedge clk) begin
+    since_start <= start ? 0 : since_start + 1;
+    if (finish && !push) finish_cycle <= since_start + 1;
+    if (start) queue_peak <= queue_now;
+    else if (queue_now > queue_peak) queue_peak <= queue_now;
+    if (start && !queue_rst)
+      $display("mapper_pack: %m start at %0t: %0d words queued, finish %0d cycles after the start before, largest backlog %0d words",
+               $time, queue_now, finish_cycle, queue_peak);
+  end
+`endif
+
   // REGION FLAGS
   // The packer only writes the flags of the buffer it packs, which the
   // framer does not read in that frame unless a tx reset moved the tick.
+  // A start into the buffer of the start before means that a tick started
+  // no sweep, so the other buffer still holds the frame of two ticks before
+  // and is cleared for the frame that the framer now reads from it.
   // The JC words and the count are ready at the finish, but the region's
   // words are taken only once the drain has written the last of them,
   // because after an early tick the framer can reach words still queued.
@@ -255,6 +290,7 @@ module mapper_pack
       if (start) begin
         ready[start_buffer]   <= 1'b0;
         drained[start_buffer] <= 1'b0;
+        if (start_buffer == buffer) ready[!start_buffer] <= 1'b0;
         if (drain_buffer == start_buffer) drain_wait <= 1'b0;
       end else if (finish && !push) begin
         ready[buffer]        <= 1'b1;
@@ -294,19 +330,23 @@ module mapper_pack
   end
 
   // READ
-  // The region words and the controls are registered in the first cycle, and
-  // the second cycle only selects among registers, so fr_data leaves from a
-  // short path two cycles after the address.
+  // The controls are registered in the first cycle, and fr_data is a
+  // register loaded in the second. A word that is not taken comes from the
+  // flip-flops' synchronous clear, the odd bits of a JC word that is not
+  // ready as well, and its even bits (the idle code 01) from the LUT.
+  // fr_data takes no read reset, because a flip-flop cannot have both
+  // resets. It clears at the first edge of a read reset instead of at
+  // once, while the framer's own read side is held by the same reset.
   logic        rd_jc;
   logic        rd_buf;
   logic [7:0]  rd_segment;
   logic [1:0]  rd_word;
   logic        rd_drained;
-  logic        sel_ready;
-  logic        sel_jc;
-  logic        sel_data;
-  logic [63:0] sel_jc_word;
-  logic [63:0] sel_bank_word;
+  logic        rd_ready;
+  logic        rd_data;
+  logic [63:0] rd_jc_word;
+  logic        clear_even;
+  logic        clear_odd;
 
   always_ff @(posedge clk or posedge read_rst) begin
     if (read_rst) begin
@@ -315,31 +355,28 @@ module mapper_pack
       rd_segment <= '0;
       rd_word    <= '0;
       rd_drained <= 1'b0;
-      sel_ready  <= 1'b0;
-      sel_jc     <= 1'b0;
-      sel_data   <= 1'b0;
     end else begin
       rd_jc      <= (fr_addr < 8'd4);
       rd_buf     <= fr_buf;
       rd_segment <= read_segment;
       rd_word    <= fr_addr[1:0];
       rd_drained <= drained[fr_buf];
-      sel_ready  <= ready[rd_buf];
-      sel_jc     <= rd_jc;
-      sel_data   <= rd_drained && rd_segment < region_words[rd_buf];
     end
   end
 
-  always_ff @(posedge clk) begin
-    sel_jc_word   <= jc_mem[{rd_buf, rd_word}];
-    sel_bank_word <= bank_read;
-  end
+  assign rd_jc_word = jc_mem[{rd_buf, rd_word}];
+  assign rd_ready   = ready[rd_buf];
+  assign rd_data    = rd_ready && rd_drained && rd_segment < region_words[rd_buf];
+  assign clear_even = !rd_jc && !rd_data;
+  assign clear_odd  = rd_jc ? !rd_ready : !rd_data;
 
-  always_comb begin
-    if (!sel_ready)    fr_data = sel_jc ? {32{2'b01}} : 64'd0;
-    else if (sel_jc)   fr_data = sel_jc_word;
-    else if (sel_data) fr_data = sel_bank_word;
-    else               fr_data = 64'd0;
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 64; b += 2) begin
+      if (clear_even) fr_data[b]   <= 1'b0;
+      else            fr_data[b]   <= rd_jc ? rd_jc_word[b] || !rd_ready : bank_read[b];
+      if (clear_odd)  fr_data[b+1] <= 1'b0;
+      else            fr_data[b+1] <= rd_jc ? rd_jc_word[b+1] : bank_read[b+1];
+    end
   end
 
 `ifndef SYNTHESIS
@@ -354,11 +391,14 @@ module mapper_pack
                      ((drain_go || queue_count != 2'd0) && take_addr[8] == fr_buf &&
                       read_segment >= take_addr[7:0]);
 
+  logic       sel_taken;
+
   always_ff @(posedge clk) begin
     rd_unwritten  <= fr_addr >= 8'd4 && unwritten;
     sel_unwritten <= rd_unwritten;
     sel_segment   <= rd_segment;
-    if (!read_rst && sel_ready && !sel_jc && sel_data && sel_unwritten)
+    sel_taken     <= !read_rst && !rd_jc && rd_data;
+    if (!read_rst && sel_taken && sel_unwritten)
       $error("mapper_pack: framer took region word %0d before its write", sel_segment);
   end
 `endif

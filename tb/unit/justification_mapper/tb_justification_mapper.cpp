@@ -1671,6 +1671,160 @@ int run_early_tick() {
   return 0;
 }
 
+// The frame after an early tick was not packed, so its buffer still holds
+// the frame of two ticks before. The framer must read it as not ready. The
+// region is read again late in that frame, after the next sweep has started,
+// because the testbench's own region and checksum reads are skipped there.
+int run_early_tick_next() {
+  Bench b("early_tick_next", 91);
+  load_full_share(b);
+  uint16_t m = uint16_t(b.first_frame + 60);
+  uint16_t next = uint16_t(m + 2);
+  b.early_tick_at(m, 50);
+  static int reads, stale, descs, stale_descs;
+  reads = 0;
+  stale = 0;
+  descs = 0;
+  stale_descs = 0;
+  b.on_core = [next](Bench& x, uint16_t frame, int c) {
+    constexpr int kFirst = 150, kWords = 48;
+    if (frame != next || c < kFirst) return;
+    auto* d = x.dut();
+    int sent = c - 2 - kFirst;
+    if (sent >= 0 && sent < kWords) {
+      uint64_t idle = sent < 4 ? 0x5555555555555555ull : 0;
+      uint64_t got = d->fr_data;
+      reads++;
+      if (got != idle) stale++;
+      x.expect("next_region", got == idle, "frame %u word %d got %016llx expected %016llx (not ready)",
+               unsigned(frame), sent, (unsigned long long)got, (unsigned long long)idle);
+    }
+    if (sent >= 0 && sent < kWords) {
+      descs++;
+      if (d->bsum != 0 || d->desc_data != 0) stale_descs++;
+      x.expect("next_descriptors", d->bsum == 0 && d->desc_data == 0,
+               "frame %u cycle %d bsum %d descriptor %04x, both 0 expected (not ready)", unsigned(frame), c,
+               int(d->bsum), unsigned(d->desc_data));
+    }
+    if (c - kFirst < kWords) {
+      d->fr_addr = uint8_t(c - kFirst);
+      d->fr_buf = uint8_t(frame & 1);
+    }
+  };
+  b.run_until(uint16_t(m + 5));
+  printf("  early_tick_next: frame %u, %d of %d words read as an older frame\n", unsigned(next), stale, reads);
+  printf("  early_tick_next: frame %u, %d of %d checksum and descriptor reads from an older frame\n",
+         unsigned(next), stale_descs, descs);
+  b.expect("next_reads", reads == 48 && b.region_words(next) == 0, "%d reads, reference region of %zu words", reads,
+           b.region_words(next));
+  b.finish();
+  return 0;
+}
+
+// The packer's worst backlog: the services below `first` idle, `first` at 7
+// bytes, the next 69 at 15 and the one after them at 14, which fills the
+// share of 132 words exactly with no deferral. The first 15-byte push
+// completes two words, and 63 words wait after the last push, so the drain
+// runs into the next frame and its start comes while the queue still holds
+// words of the frame before. Every third service and those from 120 on are
+// fed, so that the region mixes data and replacement bytes and its last
+// words change from frame to frame.
+void load_queue_peak(Bench& b, int first = 57, uint32_t last_bytes = 14) {
+  b.jitter = false;
+  b.queue_command({kShare, 0, 132, uint16_t(b.first_frame + 6)});
+  for (int i = first; i <= first + 70 && i < 128; i++) {
+    uint32_t bytes = i == first ? 7 : i == first + 70 ? last_bytes : 15;
+    if (bytes == 0) continue;
+    uint32_t fnom = bytes << 28;
+    b.cfg[i].fnom = fnom;
+    b.cfg[i].seed = 0x9000u + uint32_t(i);
+    b.cfg[i].delay = 1;
+    b.cfg[i].feed = i % 3 == 0 || i >= 120;
+    b.queue_command({kAdd, i, fnom, uint16_t(b.first_frame + 12)});
+    b.ts_[i].st = kAcquiring;
+  }
+}
+
+int run_queue_peak() {
+  Bench b("queue_peak", 101);
+  load_queue_peak(b);
+  uint16_t last = uint16_t(b.first_frame + 40);
+  b.run_until(uint16_t(last - 1));
+  b.read_core_register(0x001);
+  b.run_until(last);
+  unsigned words = (b.last_reg_c[0x001] >> 4) & 255;
+  printf("  queue_peak: the packer reports %u words for frame %u\n", words, unsigned(last));
+  b.expect("peak_load", b.reg_c_seen[0x001] && words == 132, "frame %u packed %u words", unsigned(last), words);
+  b.finish();
+  return 0;
+}
+
+// A hold alone in the cycle after the finish, under the load of
+// queue_peak moved down by one service and service 126 idle, so that the finish queues an open word
+// of two data bytes of service 125 while about 60 words still wait. The last
+// 46 words of the region of frame m + 1 (region words 86 to 131) are read
+// late in that frame and must equal those of the same run without the hold. The testbench's reference counts a hold
+// before cycle 145 as a lost sweep, so its own region check of that frame is
+// left out of the held run.
+std::vector<uint64_t> read_late_region(bool hold, uint16_t& frame) {
+  Bench b(hold ? "hold_after_finish" : "hold_after_finish_ref", 101);
+  load_queue_peak(b, 56, 0);
+  uint16_t m = uint16_t(b.first_frame + 30);
+  frame = uint16_t(m + 1);
+  static std::vector<uint64_t> words;
+  static int captured;
+  words.assign(46, 0);
+  captured = 0;
+  if (hold) {
+    b.core_hold_at(m, 139, 9);
+    b.skip_region.insert(frame);
+  }
+  uint16_t next = frame;
+  b.on_core = [next](Bench& x, uint16_t f, int c) {
+    constexpr int kFirst = 150, kFrom = 90;
+    if (f != next || c < kFirst) return;
+    auto* d = x.dut();
+    int got = c - 2 - kFirst;
+    if (got >= 0 && got < 46) {
+      words[size_t(got)] = d->fr_data;
+      captured++;
+    }
+    if (c - kFirst < 46) {
+      d->fr_addr = uint8_t(kFrom + c - kFirst);
+      d->fr_buf = uint8_t(f & 1);
+    }
+  };
+  b.run_until(uint16_t(m + 3));
+  b.expect("late_region_reads", captured == 46, "%d of 46 words read", captured);
+  // Every frame of the run without the hold packs the same number of words,
+  // which register 0x001 gives after a later sweep.
+  if (!hold) {
+    b.read_core_register(0x001);
+    b.run_until(uint16_t(m + 4));
+    b.expect("late_region_words", b.reg_c_seen[0x001] && ((b.last_reg_c[0x001] >> 4) & 255) == 131,
+             "packed %u words", (b.last_reg_c[0x001] >> 4) & 255);
+  }
+  b.finish();
+  return words;
+}
+
+int run_hold_after_finish() {
+  uint16_t frame = 0;
+  std::vector<uint64_t> want = read_late_region(false, frame);
+  std::vector<uint64_t> got = read_late_region(true, frame);
+  Bench report("hold_after_finish", 101);
+  int differ = 0;
+  for (size_t k = 0; k < want.size(); k++) {
+    if (got[k] != want[k]) differ++;
+    report.expect("late_region", got[k] == want[k], "frame %u region word %zu got %016llx expected %016llx",
+                  unsigned(frame), 86 + k, (unsigned long long)got[k], (unsigned long long)want[k]);
+  }
+  printf("  hold_after_finish: frame %u, %d of %zu late region words differ from the run without the hold\n",
+         unsigned(frame), differ, want.size());
+  report.finish();
+  return 0;
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -1683,6 +1837,8 @@ int main(int argc, char** argv) {
     {"lifecycle", run_lifecycle}, {"crossing", run_crossing}, {"crossing_mixed", run_crossing_mixed},
     {"commands", run_commands},
     {"resets", run_resets},     {"hold_drain", run_hold_drain}, {"early_tick", run_early_tick},
+    {"early_tick_next", run_early_tick_next}, {"queue_peak", run_queue_peak},
+    {"hold_after_finish", run_hold_after_finish},
   };
   for (auto& t : tests) {
     if (!only.empty() && only != t.name) continue;
