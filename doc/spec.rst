@@ -590,7 +590,9 @@ loop register 0x011. A sample runs the filter in
 every state but idle. In holdover F stays held only because no samples
 arrive. Because e is saturated to 16 bits before the
 products, each product needs only a 32 x 17 multiplier and gives the same
-result as the full 32 x 32 product.
+result as the full 32 x 32 product. The engine saturates e as it enters the
+event FIFO and keeps only those 16 bits, beside m in the event memory, so its
+trace also carries e saturated. The mapper sends e saturated already.
 
 .. list-table::
    :header-rows: 1
@@ -639,7 +641,11 @@ has set it. F_lo and F_hi are those of the F_nom in force after that
 command. Both comparisons are on whole unsigned values, so F_hi is not
 wrapped to 32 bits. The test uses that F and the signs of Ki and e only, so
 it does not wait for the new u. A sample with ``ik = 0`` and the entry into
-holdover (``e = 0``) leave I unchanged in any case.
+holdover (``e = 0``) leave I unchanged in any case. The engine stores with
+each state word whether its F sits at F_lo and at F_hi. Since F is F_nom plus
+a step clamped to ``+-(F_nom >> 9)``, F sits at F_lo exactly when the step is
+the lower bound, and at F_hi exactly when the step is the upper bound and
+``F_nom + (F_nom >> 9)`` stays below 2^32, so both flags come from the clamp.
 
 We hold the integral, rather than re-center the page at a re-rate, because
 the wind-up follows any phase step that drives F to the clamp, a late

@@ -478,7 +478,8 @@ Observation
    * - ``loop_engine``
      - ``trc_valid``, ``trc_kind``, ``trc_index``, ``trc_error``,
        ``trc_rel_frame``, ``trc_loop_frame``
-     - an event is consumed at a visit
+     - an event is consumed at a visit; ``trc_error`` is e saturated to
+       16 bits, as the filter uses it
    * - ``justification_mapper``
      - ``trc_rep_valid``, ``trc_rep_index``, ``trc_rep_pos``,
        ``trc_rep_frame``

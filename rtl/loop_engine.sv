@@ -60,15 +60,21 @@ module loop_engine
   localparam logic [9:0] REG_STATE    = 10'h024;
 
   // EVENT FIFO
-  localparam int EVENT_BITS = 2 + 7 + 32 + 16;
+  // e is saturated to 16 bits on entry, the width the filter uses and the
+  // mapper sends, so the trace gives e saturated as well.
+  localparam int EVENT_BITS = 2 + 7 + 16 + 16;
 
   logic                  fifo_valid;
   logic                  fifo_pop;
   logic [EVENT_BITS-1:0] fifo_data;
+  logic [15:0]           ev_error_sat;
+
+  assign ev_error_sat = ev_error[31:15] == '0 || ev_error[31:15] == '1 ? ev_error[15:0]
+                                                                       : {ev_error[31], {15{!ev_error[31]}}};
 
   async_fifo #(.WIDTH(EVENT_BITS), .DEPTH_LOG2(4)) u_event_fifo (
     .wr_clk(core_clk), .wr_rst(core_rst), .wr_valid(ev_valid), .wr_ready(ev_ready),
-    .wr_data({ev_kind, ev_index, ev_error, ev_frame}),
+    .wr_data({ev_kind, ev_index, ev_error_sat, ev_frame}),
     .rd_clk(loop_clk), .rd_rst(loop_rst), .rd_valid(fifo_valid), .rd_ready(fifo_pop),
     .rd_data(fifo_data)
   );
@@ -79,12 +85,14 @@ module loop_engine
   logic [6:0]  scan_index;
   logic        scan_parity;
   logic [15:0] frame_even, frame_odd;   // L of the scans in flight, by parity
+  logic [15:0] frame_scan;              // L of the latest scan
   logic        tick_held;
   logic [15:0] tick_held_frame;
   logic        scan_start;
   logic [15:0] start_frame;
   logic        snap_addressed;
   logic        scan_known;              // a scan has started since the loop reset
+  logic        scan_first;              // the running scan is the first since the loop reset
 
   // A snapshot read takes the read port of the state memory for one cycle,
   // and the scan waits for it.
@@ -100,6 +108,7 @@ module loop_engine
       scan_index  <= '0;
       scan_parity <= 1'b0;
       scan_known  <= 1'b0;
+      scan_first  <= 1'b0;
       tick_held   <= 1'b0;
     end else begin
       if (scan_active) begin
@@ -111,6 +120,7 @@ module loop_engine
         scan_index  <= '0;
         scan_parity <= ~scan_parity;
         scan_known  <= 1'b1;
+        scan_first  <= !scan_known;
         tick_held   <= 1'b0;
       end else if (loop_tick) begin
         tick_held <= 1'b1;
@@ -123,31 +133,31 @@ module loop_engine
     if (scan_start) begin
       if (scan_parity) frame_even <= start_frame;
       else             frame_odd  <= start_frame;
+      frame_scan <= start_frame;
     end
     if (!scan_start && loop_tick) tick_held_frame <= loop_frame;
   end
 
   // STATE MEMORIES
   // Each write port has its own block RAM memory, filled to whole 36-bit
-  // words. Op and n0 of the command and the release frame of the event would
-  // each add a block RAM, so they are kept in distributed RAM.
+  // words. Op and n0 of the command would add a block RAM, so they are kept
+  // in distributed RAM. The release frame of the event fits beside the
+  // saturated e.
   // A read that meets a write of the same entry is never used: the scan is
   // far from its own write-back, the event drain and the command check keep
   // clear of the read, and the snapshot takes the write-back registers.
   // Synthesis is therefore told to add no collision logic.
-  (* no_rw_check *) logic [100:0] state_mem [N];   // {F_nom, profile, state, F, I}
+  (* no_rw_check *) logic [102:0] state_mem [N];   // {edge, F_nom, profile, state, F, I}
   (* no_rw_check *) logic [34:0]  next_mem  [N];   // {F_nom, profile} of the command
-  (* no_rw_check *) logic [33:0]  ev_mem    [N];   // {kind, e}
+  (* no_rw_check *) logic [33:0]  ev_mem    [N];   // {m, kind, e}
   (* ram_style = "distributed" *) logic [18:0] due_mem [N];   // {set bit, op, n0} of the command
-  (* ram_style = "distributed" *) logic [15:0] tag_mem [N];   // m of the event
 
   initial begin
     for (int s = 0; s < N; s++) begin
-      state_mem[s] = '0;
+      state_mem[s] = {2'b11, 101'd0};
       next_mem[s]  = '0;
       due_mem[s]   = '0;
       ev_mem[s]    = '0;
-      tag_mem[s]   = '0;
     end
   end
 
@@ -178,7 +188,7 @@ module loop_engine
   logic        held_valid;
   logic [1:0]  held_kind;
   logic [6:0]  held_index;
-  logic [31:0] held_error;
+  logic [15:0] held_error;
   logic [15:0] held_frame;
   logic [6:0]  fifo_index;
   logic [6:0]  held_before;   // held_index - 1
@@ -187,7 +197,6 @@ module loop_engine
   logic        ev_wr;
   logic [6:0]  ev_wr_index;
   logic [33:0] ev_wr_data;
-  logic [15:0] ev_wr_tag;
   logic        overrun_hit;
   logic [31:0] overrun_count;
   logic        drain_old;
@@ -195,7 +204,7 @@ module loop_engine
   logic        aged_at_drain, aged_at_visit;
   logic [31:0] aged_count;
 
-  assign fifo_index = fifo_data[48 +: 7];
+  assign fifo_index = fifo_data[32 +: 7];
 
   // The test for the next read is kept short by comparing with index - 1,
   // and it holds an event for service 0 at any tick, scan or not. In the
@@ -223,8 +232,7 @@ module loop_engine
       held_zero   <= fifo_index == 7'd0;
     end
     ev_wr_index <= held_index;
-    ev_wr_data  <= {held_kind, held_error};
-    ev_wr_tag   <= held_frame;
+    ev_wr_data  <= {held_frame, held_kind, held_error};
   end
 
   // EVENT AGE AT THE DRAIN
@@ -236,13 +244,11 @@ module loop_engine
   // the holding register, and the write only picks one. Before the first
   // scan after a loop reset nothing is pending and the frames are unknown,
   // so every event is written and judged at its visit.
-  logic [15:0] frame_latest;
   logic [15:0] held_lag;                // against the frame of the scan in force next cycle
   logic        old_this, old_next;
   logic        visit_this_scan;
 
-  assign frame_latest = scan_parity ? frame_odd : frame_even;
-  assign held_lag     = (scan_start ? start_frame : frame_latest) - held_frame;
+  assign held_lag = (scan_start ? start_frame : frame_scan) - held_frame;
 
   always_ff @(posedge loop_clk) begin
     old_this <= !(held_lag[15:2] == '0 && held_lag[1:0] != 2'd3);
@@ -255,8 +261,7 @@ module loop_engine
 
   always_ff @(posedge loop_clk) begin
     if (ev_keep) begin
-      ev_mem[ev_wr_index]  <= ev_wr_data;
-      tag_mem[ev_wr_index] <= ev_wr_tag;
+      ev_mem[ev_wr_index] <= ev_wr_data;
     end
   end
 
@@ -305,7 +310,7 @@ module loop_engine
       overrun_hit   <= ev_keep && ev_at_drain;
       aged_at_drain <= ev_wr && drain_old;
       if (overrun_hit) overrun_count <= overrun_count + 32'd1;
-      aged_count <= aged_count + 32'(aged_at_drain) + 32'(aged_at_visit);
+      aged_count <= aged_count + 32'({aged_at_drain && aged_at_visit, aged_at_drain != aged_at_visit});
     end
   end
 
@@ -347,15 +352,15 @@ module loop_engine
   logic         q1_valid;
   logic [6:0]   q1_index;
   logic         q1_parity, q1_ev, q1_done, q1_fresh;
+  logic [15:0]  q1_frame;
   logic         q1_cmd;
   logic         q1_touch;
   logic         cmd_at_read;
-  logic [100:0] state_rd;
+  logic [102:0] state_rd;
   logic [34:0]  next_rd;
   logic [18:0]  due_rd;
   logic [7:0]   done_at_scan;
   logic [33:0]  ev_rd;
-  logic [15:0]  tag_rd;
 
   assign read_index  = snap_addressed ? select : scan_index;
   assign cmd_at_read  = cmd_wr && cmd_wr_index == scan_index;
@@ -366,7 +371,6 @@ module loop_engine
     next_rd  <= next_mem[scan_index];
     due_rd   <= due_mem[scan_index];
     ev_rd    <= ev_mem[scan_index];
-    tag_rd   <= tag_mem[scan_index];
   end
 
   always_ff @(posedge loop_clk or posedge loop_rst) begin
@@ -376,77 +380,84 @@ module loop_engine
 
   // A command written in the cycle of the read is not seen by this visit.
   // A visit is touched by every command for its service from the cycle of
-  // its read on, and a touched visit leaves the command pending.
+  // its read on, and a touched visit leaves the command pending. Each visit
+  // of the first scan after a loop reset comes before its service's first
+  // write-back, so it is fresh.
   always_ff @(posedge loop_clk) begin
     q1_index  <= scan_index;
     q1_parity <= scan_parity;
+    q1_frame  <= frame_scan;
     q1_ev     <= ev_at_scan;
     q1_done   <= done_at_scan[scan_index[2:0]];
     q1_touch  <= cmd_at_read;
-    q1_fresh  <= {1'b0, scan_index} >= written;
+    q1_fresh  <= scan_first;
   end
 
-  // COMMAND AND EVENT AGE
+  // COMMAND AGE
   // The block RAM outputs go straight to the q2 registers.
-  logic [15:0] q1_frame;
   logic [15:0] c_lag;
-  logic [15:0] e_lag;
-
-  assign q1_frame = q1_parity ? frame_odd : frame_even;
+  logic        c_late;
 
   // A command is due from loop frame n0-3 on, so one whose visit was lost to
-  // a loop reset is still applied at the next visit.
-  assign c_lag  = q1_frame - due_rd[15:0] + 16'd3;
+  // a loop reset is still applied at the next visit. The test is L - n0 + 3
+  // >= 0 in 16 bits, taken on L - n0 so that it needs a single carry chain.
+  assign c_lag  = q1_frame - due_rd[15:0];
+  assign c_late = c_lag[14:2] == '1 && c_lag[1:0] != 2'd0;
   assign q1_cmd = due_rd[18] != q1_done && !q1_touch;
-
-  // An event of release frame m is used up to loop frame m+2. An older one,
-  // such as one held in the mapper through a loop reset, is dropped.
-  assign e_lag  = q1_frame - tag_rd;
 
   logic         q2_valid;
   logic [6:0]   q2_index;
-  logic         q2_parity, q2_ev, q2_due, q2_fresh, q2_touch;
-  logic [100:0] q2_state;
+  logic         q2_parity, q2_pending, q2_due, q2_fresh, q2_touch;
+  logic [15:0]  q2_frame;
+  logic [102:0] q2_state;
   logic [34:0]  q2_next;
   logic [1:0]   q2_op;
-  logic [33:0]  q2_evw;
-  logic [15:0]  q2_tag;
+  logic [33:0]  q2_evw;   // {m, kind, e}
 
   always_ff @(posedge loop_clk or posedge loop_rst) begin
-    if (loop_rst) begin
-      q2_valid      <= 1'b0;
-      aged_at_visit <= 1'b0;
-    end else begin
-      q2_valid      <= q1_valid;
-      aged_at_visit <= q1_valid && q1_ev && !(e_lag[15:2] == '0 && e_lag[1:0] != 2'd3);
-    end
+    if (loop_rst) q2_valid <= 1'b0;
+    else          q2_valid <= q1_valid;
   end
 
   always_ff @(posedge loop_clk) begin
-    q2_index  <= q1_index;
-    q2_parity <= q1_parity;
-    q2_ev     <= q1_ev && e_lag[15:2] == '0 && e_lag[1:0] != 2'd3;
-    q2_due    <= q1_cmd && $signed(c_lag) >= 0;
-    q2_fresh  <= q1_fresh;
-    q2_touch  <= q1_touch || (cmd_wr && cmd_wr_index == q1_index);
-    q2_state  <= state_rd;
-    q2_next   <= next_rd;
-    q2_op     <= due_rd[17:16];
-    q2_evw    <= ev_rd;
-    q2_tag    <= tag_rd;
+    q2_index   <= q1_index;
+    q2_parity  <= q1_parity;
+    q2_frame   <= q1_frame;
+    q2_pending <= q1_ev;
+    q2_due     <= q1_cmd && c_lag[15] == c_late;
+    q2_fresh   <= q1_fresh;
+    q2_touch   <= q1_touch || (cmd_wr && cmd_wr_index == q1_index);
+    q2_state   <= state_rd;
+    q2_next    <= next_rd;
+    q2_op      <= due_rd[17:16];
+    q2_evw     <= ev_rd;
   end
+
+  // EVENT AGE
+  // An event of release frame m is used up to loop frame m+2. An older one,
+  // such as one held in the mapper through a loop reset, is dropped. m comes
+  // from the block RAM, whose output is late, so the test is made from the
+  // q2 registers. The aged count still takes it at the edge it would have
+  // taken a registered test.
+  logic [15:0] e_lag;
+  logic        q2_ev;
+
+  assign e_lag         = q2_frame - q2_evw[33:18];
+  assign q2_ev         = q2_pending && e_lag[15:2] == '0 && e_lag[1:0] != 2'd3;
+  assign aged_at_visit = q2_valid && q2_pending && !(e_lag[15:2] == '0 && e_lag[1:0] != 2'd3);
 
   logic [31:0] c_fnom;
   logic [2:0]  c_profile;
+  logic [1:0]  stored_edge;
   logic [36:0] stored_cfg;
   logic [31:0] stored_freq, stored_integral;
 
   assign {c_fnom, c_profile} = q2_next;
-  assign {stored_cfg, stored_freq, stored_integral} = q2_state;
+  assign {stored_edge, stored_cfg, stored_freq, stored_integral} = q2_state;
 
-  logic [31:0] post_fnom, post_freq;
+  logic [31:0] post_fnom;
   logic [2:0]  post_profile;
-  logic [1:0]  post_state;
+  logic [1:0]  post_state, post_edge;
   logic        post_reset, post_add;
 
   always_comb begin
@@ -471,17 +482,19 @@ module loop_engine
         default: ;
       endcase
     end
-    post_freq = post_reset ? post_fnom : stored_freq;
   end
+
+  // F = F_nom sits at both clamp edges only while F_nom >> CLAMP_SHIFT is 0
+  assign post_edge = post_reset ? {2{post_fnom[31:CLAMP_SHIFT] == '0}} : stored_edge;
 
   logic        q3_valid;
   logic [6:0]  q3_index;
-  logic        q3_parity, q3_ev, q3_add, q3_cmd_done, q3_touch;
+  logic        q3_parity, q3_ev, q3_add, q3_cmd_done, q3_touch, q3_reset;
   logic [31:0] q3_fnom, q3_freq, q3_integral;
   logic [2:0]  q3_profile;
-  logic [1:0]  q3_state;
+  logic [1:0]  q3_state, q3_edge;
+  logic [15:0] q3_frame;
   logic [33:0] q3_evw;
-  logic [15:0] q3_tag;
 
   always_ff @(posedge loop_clk or posedge loop_rst) begin
     if (loop_rst) q3_valid <= 1'b0;
@@ -491,13 +504,15 @@ module loop_engine
   always_ff @(posedge loop_clk) begin
     q3_index    <= q2_index;
     q3_parity   <= q2_parity;
+    q3_frame    <= q2_frame;
     q3_ev       <= q2_ev;
     q3_evw      <= q2_evw;
-    q3_tag      <= q2_tag;
     q3_fnom     <= post_fnom;
     q3_profile  <= post_profile;
     q3_state    <= post_state;
-    q3_freq     <= post_freq;
+    q3_freq     <= stored_freq;
+    q3_reset    <= post_reset;
+    q3_edge     <= post_edge;
     q3_integral <= post_reset ? 32'd0 : stored_integral;
     q3_add      <= post_add;
     q3_cmd_done <= q2_due;
@@ -506,11 +521,12 @@ module loop_engine
 
   // EVENT
   logic [1:0]  e_kind;
-  logic [31:0] e_error;
+  logic [15:0] e_error;
+  logic [15:0] e_tag;
   logic        e_run;
   logic [1:0]  e_state;
 
-  assign {e_kind, e_error} = q3_evw;
+  assign {e_tag, e_kind, e_error} = q3_evw;
 
   // A sample runs the filter in every state but idle and leaves the state
   // as it is. Idle services drop every event.
@@ -538,11 +554,14 @@ module loop_engine
 
   // Without a run e is zero, so the filter hands the integral through
   // unchanged and the write-back can always write the whole state word.
+  // After a reset I is zero as well, and the filter's F is then F_nom.
   logic        q4_valid;
   logic [6:0]  q4_index;
   logic        q4_touch;
-  logic [31:0] q4_kp, q4_ki, q4_error, q4_integral, q4_fnom, q4_freq;
-  logic [45:0] q4_side;
+  logic [31:0] q4_kp, q4_ki, q4_integral, q4_fnom;
+  logic [15:0] q4_error;
+  logic [1:0]  q4_edge;
+  logic [47:0] q4_side;
 
   always_ff @(posedge loop_clk or posedge loop_rst) begin
     if (loop_rst) q4_valid <= 1'b0;
@@ -552,14 +571,14 @@ module loop_engine
   always_ff @(posedge loop_clk) begin
     q4_kp       <= kp_table[q3_profile];
     q4_ki       <= ki_table[q3_profile];
-    q4_error    <= e_run && e_kind == EV_SAMPLE ? e_error : 32'd0;
+    q4_error    <= e_run && e_kind == EV_SAMPLE ? e_error : 16'd0;
     q4_integral <= q3_integral;
     q4_fnom     <= q3_fnom;
-    q4_freq     <= q3_freq;
+    q4_edge     <= q3_edge;
     q4_index    <= q3_index;
     q4_touch    <= q3_touch || (cmd_wr && cmd_wr_index == q3_index);
-    q4_side     <= {q3_parity, e_run, q3_add, q3_cmd_done,
-                    e_state, q3_profile, 5'((6'(q3_fnom[31:27]) + 6'd1) >> 1), q3_freq};
+    q4_side     <= {q3_parity, e_run || q3_reset, q3_add, q3_cmd_done, e_state, q3_profile,
+                    5'((6'(q3_fnom[31:27]) + 6'd1) >> 1), q3_edge, q3_freq};
   end
 
   // TRACE
@@ -571,36 +590,37 @@ module loop_engine
   always_ff @(posedge loop_clk) begin
     trc_kind       <= e_kind;
     trc_index      <= q3_index;
-    trc_error      <= e_error;
-    trc_rel_frame  <= q3_tag;
-    trc_loop_frame <= q3_parity ? frame_odd : frame_even;
+    trc_error      <= 32'($signed(e_error));
+    trc_rel_frame  <= e_tag;
+    trc_loop_frame <= q3_frame;
   end
 
   // FILTER
   logic        f_valid;
-  logic [45:0] f_side;
+  logic [47:0] f_side;
   logic [6:0]  f_index;
   logic        f_touch;
   logic [31:0] f_freq, f_integral, f_fnom;
+  logic [1:0]  f_edge;
 
-  loop_filter #(.SIDE(46), .KEY(7)) u_filter (
+  loop_filter #(.SIDE(48), .KEY(7)) u_filter (
     .clk(loop_clk), .rst(loop_rst),
     .in_valid(q4_valid), .in_side(q4_side), .in_key(q4_index), .in_mark(q4_touch),
     .in_kp(q4_kp), .in_ki(q4_ki), .in_error(q4_error),
-    .in_integral(q4_integral), .in_fnom(q4_fnom), .in_freq(q4_freq),
+    .in_integral(q4_integral), .in_fnom(q4_fnom), .in_edge(q4_edge),
     .hit_valid(cmd_wr), .hit_key(cmd_wr_index),
     .out_valid(f_valid), .out_side(f_side), .out_key(f_index), .out_mark(f_touch),
-    .out_freq(f_freq), .out_integral(f_integral), .out_fnom(f_fnom)
+    .out_freq(f_freq), .out_integral(f_integral), .out_fnom(f_fnom), .out_edge(f_edge)
   );
 
-  logic        f_parity, f_run, f_add, f_cmd_done;
-  logic [1:0]  f_state;
+  logic        f_parity, f_new, f_add, f_cmd_done;   // new: F and edges from the filter
+  logic [1:0]  f_state, f_edge_kept;
   logic [2:0]  f_profile;
   logic [4:0]  f_base;
   logic [31:0] f_freq_kept;
 
-  assign {f_parity, f_run, f_add, f_cmd_done,
-          f_state, f_profile, f_base, f_freq_kept} = f_side;
+  assign {f_parity, f_new, f_add, f_cmd_done, f_state, f_profile,
+          f_base, f_edge_kept, f_freq_kept} = f_side;
 
   // WRITE-BACK AND VISIT
   // The state memory is written one cycle after the visit is presented,
@@ -610,8 +630,8 @@ module loop_engine
   logic         wb_parity, wb_cmd_clear;
   logic [31:0]  wb_integral, wb_fnom;
   logic [2:0]   wb_profile;
-  logic [1:0]   wb_state;
-  logic [100:0] wb_word;
+  logic [1:0]   wb_state, wb_edge;
+  logic [102:0] wb_word;
 
   always_ff @(posedge loop_clk or posedge loop_rst) begin
     if (loop_rst) wb_valid <= 1'b0;
@@ -621,7 +641,8 @@ module loop_engine
   always_ff @(posedge loop_clk) begin
     vis_index   <= f_index;
     wb_parity   <= f_parity;
-    vis_freq    <= f_run ? f_freq : f_freq_kept;
+    vis_freq    <= f_new ? f_freq : f_freq_kept;
+    wb_edge     <= f_new ? f_edge : f_edge_kept;
     wb_integral <= f_integral;
     wb_fnom     <= f_fnom;
     wb_profile  <= f_profile;
@@ -634,7 +655,7 @@ module loop_engine
 
   assign vis_valid = wb_valid;
   assign vis_frame = wb_parity ? frame_odd : frame_even;
-  assign wb_word   = {wb_fnom, wb_profile, wb_state, vis_freq, wb_integral};
+  assign wb_word   = {wb_edge, wb_fnom, wb_profile, wb_state, vis_freq, wb_integral};
 
   always_ff @(posedge loop_clk) begin
     if (wb_valid) state_mem[vis_index] <= wb_word;
@@ -687,7 +708,7 @@ module loop_engine
       snap_fresh <= {1'b0, select} >= written && !(wb_valid && vis_index == select);
     end
     if (snap_addressed ? wb_valid && vis_index == select : snap_read && !snap_hit)
-      snap_state <= snap_addressed ? wb_word : state_rd;
+      snap_state <= snap_addressed ? wb_word[100:0] : state_rd[100:0];
   end
 
   assign {snap_cfg, snap_freq, snap_integral} = snap_state;

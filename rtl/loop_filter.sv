@@ -14,10 +14,10 @@ module loop_filter
   input  logic            in_mark,
   input  logic [31:0]     in_kp,
   input  logic [31:0]     in_ki,
-  input  logic [31:0]     in_error,
+  input  logic [15:0]     in_error,     // e, saturated
   input  logic [31:0]     in_integral,
   input  logic [31:0]     in_fnom,
-  input  logic [31:0]     in_freq,      // F in force before the update
+  input  logic [1:0]      in_edge,      // {F >= F_hi, F <= F_lo} of the F in force
 
   input  logic            hit_valid,
   input  logic [KEY-1:0]  hit_key,
@@ -28,7 +28,8 @@ module loop_filter
   output logic            out_mark,
   output logic [31:0]     out_freq,
   output logic [31:0]     out_integral,
-  output logic [31:0]     out_fnom
+  output logic [31:0]     out_fnom,
+  output logic [1:0]      out_edge
 );
 
   localparam int STAGES = 9;
@@ -74,39 +75,33 @@ module loop_filter
   logic signed [17:0] kp_lo, kp_hi, ki_lo, ki_hi, e_a;
   logic signed [31:0] integral_a;
   logic        [31:0] fnom_a;
-  logic               error_fits;
-
-  // e saturates to -32768..32767, whose bits 17 to 15 always copy the sign
-  assign error_fits = in_error[31:15] == '0 || in_error[31:15] == '1;
 
   always_ff @(posedge clk) begin
     kp_lo <= $signed({2'b00, in_kp[15:0]});
     kp_hi <= $signed({{2{in_kp[31]}}, in_kp[31:16]});
     ki_lo <= $signed({2'b00, in_ki[15:0]});
     ki_hi <= $signed({{2{in_ki[31]}}, in_ki[31:16]});
-    e_a        <= $signed({{3{in_error[31]}}, error_fits ? in_error[14:0] : {15{~in_error[31]}}});
+    e_a        <= 18'($signed(in_error));
     integral_a <= $signed(in_integral);
     fnom_a     <= in_fnom;
   end
 
   // CLAMP OF THE F IN FORCE
   // The integral is held when F already sits at a clamp edge and Ki * e
-  // points further out. The sign of Ki * e is taken from the operands, so
-  // the hold is known one stage before the product.
-  logic        [31:0] freq_a;
-  logic        [32:0] high_a, low_a;
-  logic               push_up_a, push_down_a, hold_b;
+  // points further out. The edge flags come with the state word, and the
+  // sign of Ki * e is taken from the operands, so the hold is known one
+  // stage before the product. The saturated e is zero and negative exactly
+  // when e is.
+  logic [1:0] edge_a;
+  logic       push_b, push_up_b, hold_b;
+
+  always_ff @(posedge clk) edge_a <= in_edge;
+
+  assign push_b    = (ki_lo != '0 || ki_hi != '0) && e_a != '0;
+  assign push_up_b = ki_hi[17] == e_a[17];
 
   always_ff @(posedge clk) begin
-    freq_a      <= in_freq;
-    high_a      <= {1'b0, in_fnom} + 33'(in_fnom >> CLAMP_SHIFT);
-    low_a       <= {1'b0, in_fnom} - 33'(in_fnom >> CLAMP_SHIFT);
-    push_up_a   <= in_ki != '0 && in_error != '0 && in_ki[31] == in_error[31];
-    push_down_a <= in_ki != '0 && in_error != '0 && in_ki[31] != in_error[31];
-  end
-
-  always_ff @(posedge clk) begin
-    hold_b <= (push_up_a && {1'b0, freq_a} >= high_a) || (push_down_a && {1'b0, freq_a} <= low_a);
+    hold_b <= push_b && ((push_up_b && edge_a[1]) || (!push_up_b && edge_a[0]));
   end
 
   // PARTIAL PRODUCTS
@@ -172,40 +167,45 @@ module loop_filter
   logic signed [31:0] integral_f;
   logic        [31:0] fnom_f;
   logic signed [23:0] neg_bound_f;
+  logic               flat_f;       // m = 0
 
   always_ff @(posedge clk) begin
     v_f         <= 48'(integral_e) + pk_e;
     integral_f  <= integral_e;
     fnom_f      <= fnom_e;
     neg_bound_f <= -$signed({1'b0, 23'(fnom_e >> CLAMP_SHIFT)});
+    flat_f      <= fnom_e[31:CLAMP_SHIFT] == '0;
   end
 
   // CLAMP
   // A step outside 24 bits is beyond the bound whatever F_nom is, and its
-  // sign alone decides the side.
+  // sign alone decides the side. Inside, the step and the bound on its side
+  // share the sign bit, so the low 23 bits are compared unsigned. A step
+  // equal to a bound takes the clamp branch as well, which gives the same
+  // step and marks the edge.
   logic signed [47:0] step_g;
-  logic signed [23:0] bound_g;
   logic               step_small;
 
   assign step_g     = (v_f >>> GAIN_SHIFT);
-  assign bound_g    = $signed({1'b0, 23'(fnom_f >> CLAMP_SHIFT)});
   assign step_small = step_g[47:23] == '0 || step_g[47:23] == '1;
 
-  logic               below_g, above_g;
+  logic               below_g, above_g, flat_g;
   logic signed [23:0] step_low_g, neg_bound_g;
   logic signed [31:0] integral_g;
   logic        [31:0] fnom_g;
 
   always_ff @(posedge clk) begin
-    below_g     <= step_small ? $signed(step_g[23:0]) < neg_bound_f : step_g[47];
-    above_g     <= step_small ? $signed(step_g[23:0]) > bound_g : !step_g[47];
+    below_g     <= step_g[47] && (!step_small || flat_f || step_g[22:0] <= neg_bound_f[22:0]);
+    above_g     <= !step_g[47] && (!step_small || step_g[22:0] >= fnom_f[31:CLAMP_SHIFT]);
     step_low_g  <= step_g[23:0];
     neg_bound_g <= neg_bound_f;
+    flat_g      <= flat_f;
     integral_g  <= integral_f;
     fnom_g      <= fnom_f;
   end
 
   logic signed [23:0] step_h;
+  logic               below_h, above_h, flat_h;
   logic signed [31:0] integral_h;
   logic        [31:0] fnom_h;
 
@@ -213,6 +213,9 @@ module loop_filter
     if (below_g)      step_h <= neg_bound_g;
     else if (above_g) step_h <= $signed({1'b0, 23'(fnom_g >> CLAMP_SHIFT)});
     else              step_h <= step_low_g;
+    below_h    <= below_g;
+    above_h    <= above_g;
+    flat_h     <= flat_g;
     integral_h <= integral_g;
     fnom_h     <= fnom_g;
   end
@@ -223,10 +226,13 @@ module loop_filter
 
   assign freq_wide = {1'b0, fnom_h} + {{9{step_h[23]}}, step_h};
 
+  // F sits at F_hi only at a step of m that does not carry out, and at F_lo
+  // only at a step of -m. With m = 0 both hold.
   always_ff @(posedge clk) begin
     out_freq     <= freq_wide[32] ? 32'hFFFF_FFFF : freq_wide[31:0];
     out_integral <= integral_h;
     out_fnom     <= fnom_h;
+    out_edge     <= {(above_h || flat_h) && !freq_wide[32], below_h || flat_h};
   end
 
 endmodule

@@ -6,7 +6,7 @@ SEED  ?= 1
 SEEDS ?= 1 2 3 4 5 6 7 8
 JOBS  ?= 4
 
-.PHONY: all lint sim seeds fault fault_age fault_windup synth ooc clean
+.PHONY: all lint sim seeds fault fault_age fault_windup fault_trace synth ooc clean
 
 OOC       := $(BUILD)/ooc
 PNR_SEEDS ?= 1 2 3
@@ -60,9 +60,13 @@ fault:
 fault_windup:
 	$(call plant_fault,fault_windup,loop_filter.sv,"s/hold_b ? '0 : //")
 
+# the trace's e extended with zeros instead of its sign
+fault_trace:
+	$(call plant_fault,fault_trace,loop_engine.sv,"s/trc_error      <= 32'(\$$signed(e_error));/trc_error      <= 32'(e_error);/")
+
 # the age test of the event removed, so an event older than two loop frames is used
 fault_age:
-	$(call plant_fault,fault_age,loop_engine.sv,"s/q1_ev && e_lag\[15:2\] == '0 && e_lag\[1:0\] != 2'd3;/q1_ev;/")
+	$(call plant_fault,fault_age,loop_engine.sv,"s/q2_pending \&\& e_lag\[15:2\] == '0 \&\& e_lag\[1:0\] != 2'd3;/q2_pending;/")
 
 synth: $(OOC)/loop_engine.json
 
@@ -87,4 +91,4 @@ ooc: $(OOC)/loop_engine.json
 	done
 
 clean:
-	rm -rf $(BUILD)/sim $(BUILD)/fault $(BUILD)/fault_age $(BUILD)/fault_windup $(OOC)
+	rm -rf $(BUILD)/sim $(BUILD)/fault $(BUILD)/fault_age $(BUILD)/fault_windup $(BUILD)/fault_trace $(OOC)

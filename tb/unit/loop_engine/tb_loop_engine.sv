@@ -292,6 +292,14 @@ module tb_loop_engine;
     end
   endtask
 
+  // The engine keeps e saturated to 16 bits, as the mapper sends it, so the
+  // trace gives the sent e saturated.
+  function automatic logic [31:0] traced_error(input logic [31:0] e);
+    if ($signed(e) > 32767) return 32'sd32767;
+    if ($signed(e) < -32768) return -32'sd32768;
+    return e;
+  endfunction
+
   // The trace names no single event, so it is matched by kind, e and m. Of
   // several equal events that reached the read, the oldest one at or after
   // the newest settled event is taken, and the others may be gone.
@@ -307,8 +315,8 @@ module tb_loop_engine;
       if (settled(i, k) && !inflight[i][k].unsure) newest_settled = k;
     end
     for (int k = 0; k < inflight[i].size(); k++) begin
-      if (inflight[i][k].kind == kind && inflight[i][k].error == error && inflight[i][k].frame == tag_frame &&
-          inflight[i][k].sent < s0_time[i]) begin
+      if (inflight[i][k].kind == kind && traced_error(inflight[i][k].error) == error &&
+          inflight[i][k].frame == tag_frame && inflight[i][k].sent < s0_time[i]) begin
         if (pos < 0 && k >= newest_settled) pos = k;
         last_match = k;
       end
@@ -316,7 +324,8 @@ module tb_loop_engine;
     if (pos < 0) pos = last_match;
     if (pos < 0) begin
       for (int k = 0; k < inflight[i].size(); k++) begin
-        if (inflight[i][k].kind == kind && inflight[i][k].error == error && inflight[i][k].frame == tag_frame)
+        if (inflight[i][k].kind == kind && traced_error(inflight[i][k].error) == error &&
+            inflight[i][k].frame == tag_frame)
           pos = k;
       end
       check(1'b0, pos >= 0 ? $sformatf("service %0d used an event sent after its read", i) :
@@ -464,7 +473,7 @@ module tb_loop_engine;
       consume_event(i, frame, trace_kind[i], trace_error[i], trace_release[i], used, found);
       if (found && age(frame, trace_release[i]) <= 2) begin
         events_used++;
-        if (trace_kind[i] == used.kind && trace_error[i] == used.error) checks++;
+        if (trace_kind[i] == used.kind && trace_error[i] == traced_error(used.error)) checks++;
         else check(1'b0, $sformatf("service %0d trace kind/error %0d/%0d, sent %0d/%0d",
                                    i, trace_kind[i], trace_error[i], used.kind, used.error));
         if (ref_state[i] != ST_IDLE && used.kind != 2'd3) begin
