@@ -866,8 +866,10 @@ as below.
      - new word (forwarded)
    * - service table, ``arrival_timestamper`` (three block RAMs, with the
        epoch and run lengths in distributed RAM on the same addresses)
-     - read against walk write-back
-     - new entry (forwarded)
+     - header read against walk write-back
+     - cannot meet, because the header reads its entry in stage 2 and the
+       walk waits for a header of its own service on the input or in the
+       pipeline
    * - loop state, ``loop_engine``
      - host snapshot against visit write-back
      - new entry (forwarded)

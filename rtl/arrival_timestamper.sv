@@ -110,6 +110,8 @@ module arrival_timestamper
   localparam int F_OVER_TS  = 87;    // 29, TS of the last overflow container
   localparam int ENTRY_BITS = 116;
   localparam int LOCAL_BITS = 8;
+  localparam int BLOCK_BITS = ENTRY_BITS - LOCAL_BITS;
+  localparam int LANES      = BLOCK_BITS / 9;
 
   // A gap of more than 64 containers re-centers (lap aliasing).
   localparam logic [31:0] GAP_MAX = 32'd7680;
@@ -136,19 +138,13 @@ module arrival_timestamper
     return {3'(cycles / FRAME_CORE), 8'(cycles % FRAME_CORE)};
   endfunction
 
-  // A core reset leaves the table RAM as it was. Entries not written since
-  // then read as cleared, and every provisioned service as acquiring.
-  function automatic logic [ENTRY_BITS-1:0] restore(input logic [ENTRY_BITS-1:0] entry,
-                                                    input logic [ENTRY_BITS-1:0] other,
-                                                    input logic take_entry,
-                                                    input logic take_other,
-                                                    input logic take_cleared);
-    logic [ENTRY_BITS-1:0] cleared;
-    cleared = '0;
-    cleared[F_STATE +: 2]   = (entry[F_STATE +: 2] == ST_IDLE) ? ST_IDLE : ST_ACQUIRING;
-    cleared[F_PROFILE +: 3] = entry[F_PROFILE +: 3];
-    return ({ENTRY_BITS{take_entry}} & entry) | ({ENTRY_BITS{take_other}} & other)
-         | ({ENTRY_BITS{take_cleared}} & cleared);
+  // x >= k for a constant k, built from gates. Synthesis would give each
+  // compare a carry chain of its own.
+  function automatic logic at_least(input logic [12:0] x, input logic [12:0] k);
+    logic result;
+    result = 1'b1;
+    for (int b = 0; b < 13; b++) result = k[b] ? (x[b] && result) : (x[b] || result);
+    return result;
   endfunction
 
   // FRAME CYCLE
@@ -182,15 +178,48 @@ module arrival_timestamper
   assign tick_fall   = (cycle_count == 8'hFE) && !core_tick;
 
   // SERVICE TABLE
-  // Forwarding and the walk's hold-off resolve every read that meets a write
+  // The hold-offs of the walk and the snapshot keep every read off a write
   // of the same entry, so synthesis adds no collision logic.
-  (* no_rw_check *) logic [ENTRY_BITS-1:LOCAL_BITS] table_ram [GROUP_SERVICES];
+  (* no_rw_check *) logic [BLOCK_BITS-1:0] table_ram [GROUP_SERVICES];
   (* ram_style = "distributed" *) logic [LOCAL_BITS-1:0] local_ram [GROUP_SERVICES];
   logic [6:0]            table_raddr;
   logic [ENTRY_BITS-1:0] table_rdata;
   logic                  table_we;
   logic [6:0]            table_waddr;
   logic [ENTRY_BITS-1:0] table_wdata;
+  logic [BLOCK_BITS-1:0] block_wdata;
+  logic [LANES-1:0]      lane_we;
+
+  // Bits 28 to 2 of the stale TS, the overflow TS and A_s fill three
+  // byte-enable lanes each of the block RAM word, and bits 15 to 7 of the
+  // frame of the last acceptance one more, so that a write changes them only
+  // when it updates the field or the entry is fresh. The other fields share
+  // the last two lanes and are written every time.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [BLOCK_BITS-1:0] to_block(input logic [ENTRY_BITS-1:0] entry);
+    return {entry[F_OVER_TS +: 2], entry[F_STALE_TS +: 2], entry[F_END +: 2], entry[F_LAST +: 7],
+            entry[F_PROFILE +: 3], entry[F_STATE +: 2], entry[F_LAST + 7 +: 9],
+            entry[F_END + 2 +: 27], entry[F_OVER_TS + 2 +: 27], entry[F_STALE_TS + 2 +: 27]};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic logic [ENTRY_BITS-1:0] from_block(input logic [BLOCK_BITS-1:0] word,
+                                                       input logic [LOCAL_BITS-1:0] local_bits);
+    logic [ENTRY_BITS-1:0] entry;
+    entry = '0;
+    entry[LOCAL_BITS-1:0]        = local_bits;
+    entry[F_STALE_TS + 2 +: 27]  = word[26:0];
+    entry[F_OVER_TS + 2 +: 27]   = word[53:27];
+    entry[F_END + 2 +: 27]       = word[80:54];
+    entry[F_LAST + 7 +: 9]       = word[89:81];
+    entry[F_STATE +: 2]          = word[91:90];
+    entry[F_PROFILE +: 3]        = word[94:92];
+    entry[F_LAST +: 7]           = word[101:95];
+    entry[F_END +: 2]            = word[103:102];
+    entry[F_STALE_TS +: 2]       = word[105:104];
+    entry[F_OVER_TS +: 2]        = word[107:106];
+    return entry;
+  endfunction
 
   // Block RAM holds zeros after configuration, which is every service idle.
   // The table is configuration and keeps its contents through a core reset.
@@ -203,36 +232,34 @@ module arrival_timestamper
 
   // The distributed RAM registers its read address instead of its data,
   // because the address multiplexer leaves too little of the cycle for the
-  // read. Only reads that meet a write of the same entry see a difference,
-  // and those are forwarded.
-  logic [ENTRY_BITS-1:LOCAL_BITS] block_rdata;
-  logic [6:0]                     local_raddr;
+  // read. No read meets a write of the same entry, so the two agree.
+  logic [BLOCK_BITS-1:0] block_rdata;
+  logic [6:0]            local_raddr;
 
   always_ff @(posedge core_clk) begin
     if (table_we) begin
-      table_ram[table_waddr] <= table_wdata[ENTRY_BITS-1:LOCAL_BITS];
+      for (int l = 0; l < LANES; l++)
+        if (lane_we[l]) table_ram[table_waddr][l*9 +: 9] <= block_wdata[l*9 +: 9];
       local_ram[table_waddr] <= table_wdata[LOCAL_BITS-1:0];
     end
     block_rdata <= table_ram[table_raddr];
     local_raddr <= table_raddr;
   end
 
-  assign table_rdata = {block_rdata, local_ram[local_raddr]};
+  assign table_rdata = from_block(block_rdata, local_ram[local_raddr]);
 
   // WRITTEN FLAGS
   // An entry is fresh until its first write after a core reset. The flags
   // are kept in distributed RAM, eight services to a word, and the reset
   // clears only the word flags. The first write of a word after the reset
   // clears the word's other bits.
-  // Each reader has its own copy of the flags. With one memory, synthesis
-  // merged the header, snapshot and walk lookups behind the read-address
-  // multiplexer, which missed core_clk.
+  // The write and the table read each have their own copy. The read looks
+  // its flag up with the registered read address in the data cycle, which
+  // keeps the lookup off the read-address multiplexer.
   localparam int FLAG_WORDS = GROUP_SERVICES / 8;
 
   (* ram_style = "distributed" *) logic [7:0] written_mem  [FLAG_WORDS];   // read by the write
-  (* ram_style = "distributed" *) logic [7:0] written_head [FLAG_WORDS];
-  (* ram_style = "distributed" *) logic [7:0] written_snap [FLAG_WORDS];
-  (* ram_style = "distributed" *) logic [7:0] written_walk [FLAG_WORDS];
+  (* ram_style = "distributed" *) logic [7:0] written_read [FLAG_WORDS];
   logic [FLAG_WORDS-1:0] written_ok;
   logic [7:0]            written_at_write;
   logic [7:0]            written_word;
@@ -240,9 +267,7 @@ module arrival_timestamper
   initial begin
     for (int w = 0; w < FLAG_WORDS; w++) begin
       written_mem[w]  = '0;
-      written_head[w] = '0;
-      written_snap[w] = '0;
-      written_walk[w] = '0;
+      written_read[w] = '0;
     end
   end
 
@@ -257,9 +282,7 @@ module arrival_timestamper
   always_ff @(posedge core_clk) begin
     if (table_we) begin
       written_mem[table_waddr[6:3]]  <= written_word;
-      written_head[table_waddr[6:3]] <= written_word;
-      written_snap[table_waddr[6:3]] <= written_word;
-      written_walk[table_waddr[6:3]] <= written_word;
+      written_read[table_waddr[6:3]] <= written_word;
     end
   end
 
@@ -269,10 +292,10 @@ module arrival_timestamper
   end
 
   // CONTAINER PIPELINE
-  // A header reads its entry in stage 1, meets R_s and the RAM data in
-  // stage 2 and writes the new entry from stage 6. The beats follow seven
-  // stages behind so that the decision is known when the header reaches the
-  // store write.
+  // A header reads R_s in stage 1 and its entry in stage 2, meets the RAM
+  // data in stage 3 and writes the new entry from stage 6. The beats
+  // follow seven stages behind so that the decision is known when the
+  // header reaches the store write.
   logic        in_head;
   logic        head [7];               // own-group header in stage k
   logic [6:0]  head_index [7];
@@ -312,7 +335,7 @@ module arrival_timestamper
     end
   end
 
-  // Stage 1: release delay less the mapper's visit offset, table and R_s read
+  // Stage 1: release delay less the mapper's visit offset, R_s read
   logic [10:0]        delay;
   logic [31:0]        s1_ts;
   logic [2:0]         s1_frames;
@@ -338,23 +361,31 @@ module arrival_timestamper
 
   assign rpos_addr = head_index[1];
 
-  // Header, snapshot and walk reads share one restore after the RAM
-  logic                  forward;
-  logic [ENTRY_BITS-1:0] forward_entry;
-  logic                  take_ram;
-  logic                  take_cleared;
-  logic [ENTRY_BITS-1:0] read_entry;
+  // A core reset leaves the table RAM as it was. Entries not written since
+  // then read as cleared, and every provisioned service as acquiring. The
+  // synchronous reset of the flip-flops that take a read clears every field
+  // but the state and the profile, which are kept apart for that.
+  logic                  read_fresh;
+  logic [1:0]            read_state;
   logic                  walk_we;
   logic [6:0]            walk_waddr;
   logic [ENTRY_BITS-1:0] walk_wdata;
 
-  assign read_entry = restore(table_rdata, forward_entry, take_ram, forward, take_cleared);
+  assign read_state = (read_fresh && table_rdata[F_STATE +: 2] != ST_IDLE) ? ST_ACQUIRING
+                    : table_rdata[F_STATE +: 2];
 
-  // Stage 2: entry and R_s registered, TS + 120 and TS - 120
+  function automatic logic [ENTRY_BITS-1:0] with_kept(input logic [ENTRY_BITS-1:0] entry,
+                                                      input logic [4:0] kept);
+    logic [ENTRY_BITS-1:0] result;
+    result = entry;
+    {result[F_PROFILE +: 3], result[F_STATE +: 2]} = kept;
+    return result;
+  endfunction
+
+  // Stage 2: table read, R_s registered, TS + 120 and TS - 120
   logic [31:0]           s2_ts;
   logic [2:0]            s2_frames;
   logic signed [8:0]     s2_rest;
-  logic [ENTRY_BITS-1:0] s3_entry;
   logic [31:0]           s3_read_pos;
   logic [31:0]           s3_ts;
   logic [31:0]           s3_end;
@@ -369,56 +400,58 @@ module arrival_timestamper
       s2_rest   <= s1_rest;
     end
     if (head[2]) begin
-      s3_entry    <= read_entry;
       s3_read_pos <= rpos_data;
       s3_ts       <= s2_ts;
-      s3_end      <= s2_ts + 32'(CONTAINER_BYTES);
+      s3_end      <= {s2_ts[31:3] + 29'(CONTAINER_BYTES / 8), s2_ts[2:0]};
       s3_prev     <= s2_ts[31:3] - 29'(CONTAINER_BYTES / 8);
       s3_frames   <= s2_frames;
       s3_rest     <= s2_rest;
     end
   end
 
-  // Stage 3: differences
+  // Stage 3: entry registered, fill
+  logic [ENTRY_BITS-1:0] s4_body;
+  logic [4:0]            s4_kept;        // profile and state
   logic [ENTRY_BITS-1:0] s4_entry;
+  logic                  s4_fresh;
   logic [31:0]           s4_ts;
   logic [28:0]           s4_end;
+  logic [28:0]           s4_prev;
   logic [2:0]            s4_frames;
   logic signed [8:0]     s4_rest;
   logic [31:0]           s4_fill;        // f = TS + 120 - R_s
-  logic [31:0]           s4_ahead;       // d = TS - A_s
-  logic                  s4_stale_next;  // TS is 120 on from the last stale TS
-  logic                  s4_over_next;   // TS is 120 on from the last overflow TS
 
   always_ff @(posedge core_clk) begin
     if (head[3]) begin
-      s4_entry      <= s3_entry;
+      s4_kept       <= {table_rdata[F_PROFILE +: 3], read_state};
+      s4_fresh      <= read_fresh;
       s4_ts         <= s3_ts;
       s4_end        <= s3_end[31:3];
+      s4_prev       <= s3_prev;
       s4_frames     <= s3_frames;
       s4_rest       <= s3_rest;
       s4_fill       <= s3_end - s3_read_pos;
-      s4_ahead      <= {s3_ts[31:3] - s3_entry[F_END +: 29], s3_ts[2:0]};
-      s4_stale_next <= (s3_prev == s3_entry[F_STALE_TS +: 29]);
-      s4_over_next  <= (s3_prev == s3_entry[F_OVER_TS +: 29]);
     end
   end
 
-  // Stage 4: conditions of the acceptance table and the release frame
-  // floor(d / 120) is floor((d / 8) / 15), and (x * 2185) >> 15 equals
-  // floor(x / 15) for every x below 4681. The count is used only for d of
-  // 7680 or less, so ten bits of d / 8 are enough.
-  logic [9:0]  ahead_words;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [21:0] ahead_scaled;             // quotient in bits 21 to 15
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [7:0]  lost;
+  // A reset condition of its own, so that synthesis does not share the
+  // clearing logic of w2_body and can use the flip-flops' reset for both.
+  always_ff @(posedge core_clk) begin
+    if (head[3] && read_fresh) s4_body <= '0;
+    else if (head[3])          s4_body <= table_rdata;
+  end
 
-  assign ahead_words  = s4_ahead[12:3];
-  assign ahead_scaled = (22'(ahead_words) << 11) + (22'(ahead_words) << 7)
-                      + (22'(ahead_words) << 3) + 22'(ahead_words);
+  assign s4_entry = with_kept(s4_body, s4_kept);
 
-  assign lost = {1'b0, ahead_scaled[21:15]};
+  // Stage 4: differences with the entry, conditions of the acceptance table
+  // and the release frame
+  logic [31:0] s4_ahead;                 // d = TS - A_s
+  logic        stale_next;               // TS is 120 on from the last stale TS
+  logic        over_next;                // TS is 120 on from the last overflow TS
+
+  assign s4_ahead   = {s4_ts[31:3] - s4_entry[F_END +: 29], s4_ts[2:0]};
+  assign stale_next = (s4_prev == s4_entry[F_STALE_TS +: 29]);
+  assign over_next  = (s4_prev == s4_entry[F_OVER_TS +: 29]);
 
   // The release falls at the mapper's first visit at or after the post plus
   // the delay. With x = c + DLY - i that is ceil(x / 200) frames on. The
@@ -428,15 +461,18 @@ module arrival_timestamper
   logic [2:0]        frames_late;
 
   assign until_visit = {s4_rest[8], s4_rest} + {2'b00, frame_cycle};
-  assign frames_late = s4_frames + 3'(until_visit >= 10'sd1) + 3'(until_visit >= 10'sd201)
-                     + 3'(until_visit >= 10'sd401);
+  assign frames_late = s4_frames + 3'(!until_visit[9] && at_least(13'(until_visit[8:0]), 13'd1))
+                     + 3'(!until_visit[9] && at_least(13'(until_visit[8:0]), 13'd201))
+                     + 3'(!until_visit[9] && at_least(13'(until_visit[8:0]), 13'd401));
 
-  // The same with DLY = 0, for a release without a sample
-  logic signed [11:0] until_now;
-  logic [1:0]         frames_now;
+  // The same with DLY = 0, for a release without a sample. With
+  // c - i = until_now - 3 the limits 1 and 201 become -2 and 198.
+  logic signed [9:0] cycle_less_index;   // c - i
+  logic [1:0]        frames_now;
 
-  assign until_now  = 12'(frame_cycle) + 12'(POST_DELAY) - 12'(head_index[4]);
-  assign frames_now = 2'(until_now >= 12'sd1) + 2'(until_now >= 12'sd201);
+  assign cycle_less_index = 10'(frame_cycle) - 10'(head_index[4]);
+  assign frames_now = 2'(!cycle_less_index[9] || at_least(13'(cycle_less_index[8:0]), 13'(9'(1 - POST_DELAY))))
+                    + 2'(!cycle_less_index[9] && at_least(13'(cycle_less_index[8:0]), 13'(9'(201 - POST_DELAY))));
 
   // Each compare with a constant is a zero test of the bits above the
   // constant and a narrow compare below them, which takes fewer cells than a
@@ -445,11 +481,12 @@ module arrival_timestamper
   logic fill_shallow;                    // f < 120
   logic ahead_far;                       // d > GAP_MAX
 
-  assign fill_over    = s4_fill[31:9] != '0 || s4_fill[8:0] > 9'd256;
-  assign fill_shallow = s4_fill[31:7] == '0 && s4_fill[6:0] < 7'(CONTAINER_BYTES);
-  assign ahead_far    = s4_ahead[31:13] != '0 || s4_ahead[12:0] > GAP_MAX[12:0];
+  assign fill_over    = s4_fill[31:9] != '0 || at_least(13'(s4_fill[8:0]), 13'd257);
+  assign fill_shallow = s4_fill[31:7] == '0 && !at_least(13'(s4_fill[6:0]), 13'(CONTAINER_BYTES));
+  assign ahead_far    = s4_ahead[31:13] != '0 || at_least(s4_ahead[12:0], GAP_MAX[12:0] + 13'd1);
 
   logic [ENTRY_BITS-1:0] s5_entry;
+  logic                  s5_fresh;
   logic [31:0]           s5_ts;
   logic [28:0]           s5_end;
   logic [15:0]           s5_frame;
@@ -464,11 +501,12 @@ module arrival_timestamper
   logic                  s5_far;
   logic                  s5_stale_continues;
   logic                  s5_over_continues;
-  logic [7:0]            s5_lost;
+  logic [9:0]            s5_ahead_words; // bits 12 to 3 of d
 
   always_ff @(posedge core_clk) begin
     if (head[4]) begin
       s5_entry           <= s4_entry;
+      s5_fresh           <= s4_fresh;
       s5_ts              <= s4_ts;
       s5_end             <= s4_end;
       s5_frame           <= core_frame;
@@ -481,13 +519,24 @@ module arrival_timestamper
       s5_overflow        <= fill_over;
       s5_shallow         <= fill_shallow;
       s5_far             <= ahead_far;
-      s5_stale_continues <= (s4_entry[F_RUN +: 2] != 2'd0) && s4_stale_next;
-      s5_over_continues  <= (s4_entry[F_ORUN +: 2] != 2'd0) && s4_over_next;
-      s5_lost            <= (s4_ahead[31] || ahead_far) ? 8'd0 : lost;
+      s5_stale_continues <= (s4_entry[F_RUN +: 2] != 2'd0) && stale_next;
+      s5_over_continues  <= (s4_entry[F_ORUN +: 2] != 2'd0) && over_next;
+      s5_ahead_words     <= s4_ahead[12:3];
     end
   end
 
   // Stage 5: decision
+  // floor(d / 120) is floor((d / 8) / 15). The count is used only for an
+  // accepted container, whose d is 7680 or less, so ten bits of d / 8 are
+  // enough. With x = 16a + b, floor(x / 15) = a + floor((a + b) / 15), and
+  // the same step once more on a + b leaves a compare with 15. The last sum
+  // is made in stage 6, and the count is not zero when x >= 15.
+  logic [6:0] words_folded;              // a + b
+  logic [4:0] folded_rest;               // a' + b'
+
+  assign words_folded = 7'(s5_ahead_words[9:4]) + 7'(s5_ahead_words[3:0]);
+  assign folded_rest  = 5'(words_folded[6:4]) + 5'(words_folded[3:0]);
+
   logic [1:0]            stale_run;
   logic [1:0]            over_run;
   logic [2:0]            action;
@@ -557,10 +606,16 @@ module arrival_timestamper
   logic [31:0]           s6_fill;
   logic [15:0]           s6_release;
   logic [ENTRY_BITS-1:0] s6_entry;
-  logic [7:0]            s6_lost;
-  logic [15:0]           s6_release_now;
+  logic                  s6_fresh;
+  logic                  s6_lost_due;
+  logic [5:0]            s6_lost_words;  // a
+  logic [2:0]            s6_lost_folded; // a'
+  logic                  s6_lost_carry;  // a' + b' >= 15
   logic                  s6_no_sample;
   logic                  s6_write;
+  logic                  no_sample;
+
+  assign no_sample = (action == ACT_ACCEPT) && head_wait_bad[5];
 
   always_ff @(posedge core_clk) begin
     if (head[5]) begin
@@ -568,15 +623,40 @@ module arrival_timestamper
       s6_action      <= action;
       s6_ts          <= s5_ts;
       s6_fill        <= s5_fill;
-      s6_release     <= s5_frame + 16'(s5_late);
-      s6_release_now <= s5_frame + 16'(s5_late_now);
-      s6_no_sample   <= (action == ACT_ACCEPT) && head_wait_bad[5];
+      s6_release     <= s5_frame + 16'(no_sample ? {1'b0, s5_late_now} : s5_late);
+      s6_no_sample   <= no_sample;
       s6_entry       <= next_entry;
-      s6_lost        <= (action == ACT_ACCEPT) ? s5_lost : 8'd0;
+      s6_fresh       <= s5_fresh;
+      s6_lost_due    <= (action == ACT_ACCEPT) && at_least(13'(s5_ahead_words), 13'd15);
+      s6_lost_words  <= s5_ahead_words[9:4];
+      s6_lost_folded <= words_folded[6:4];
+      s6_lost_carry  <= at_least(13'(folded_rest), 13'd15);
     end
   end
 
   assign s6_write = head[6] && (s6_action == ACT_ACCEPT || s6_action == ACT_RECENTER);
+
+  // Lane data of the header write. The registers hold zero in every other
+  // cycle, which is also the data of a walk write to a fresh entry.
+  logic        s6_sets_stale;
+  logic        s6_sets_over;
+  logic [26:0] s6_stale_lanes;
+  logic [26:0] s6_over_lanes;
+  logic [26:0] s6_end_lanes;
+  logic [8:0]  s6_last_lane;
+
+  always_ff @(posedge core_clk) begin
+    s6_sets_stale <= action == ACT_STALE && s5_stale;
+    s6_sets_over  <= action == ACT_OVERFLOW;
+    if (head[5] && action == ACT_STALE && s5_stale) s6_stale_lanes <= s5_ts[31:5];
+    else                                            s6_stale_lanes <= '0;
+    if (head[5] && action == ACT_OVERFLOW)          s6_over_lanes <= s5_ts[31:5];
+    else                                            s6_over_lanes <= '0;
+    if (head[5] && (action == ACT_ACCEPT || action == ACT_RECENTER)) s6_end_lanes <= s5_end[28:2];
+    else                                                             s6_end_lanes <= '0;
+    if (head[5] && (action == ACT_ACCEPT || action == ACT_RECENTER)) s6_last_lane <= s5_frame[15:7];
+    else                                                             s6_last_lane <= '0;
+  end
 
   logic       s7_lost_valid;
   logic [6:0] s7_index;
@@ -584,12 +664,12 @@ module arrival_timestamper
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) s7_lost_valid <= 1'b0;
-    else          s7_lost_valid <= head[6] && (s6_lost != 8'd0);
+    else          s7_lost_valid <= head[6] && s6_lost_due;
   end
 
   always_ff @(posedge core_clk) begin
     s7_index <= s6_index;
-    s7_lost  <= s6_lost;
+    s7_lost  <= 8'(s6_lost_words) + 8'(s6_lost_folded) + 8'(s6_lost_carry);
   end
 
   // BEAT PIPELINE
@@ -703,8 +783,9 @@ module arrival_timestamper
   // frame lock and when the tick stops. It applies commands and enters
   // holdover.
   // A step reads at cycle u and writes at u+3. It waits while a header of
-  // this group is in stage 1 (read port), 3 (write port) or 4 (outputs), and
-  // while a header of the same service is anywhere up to its write.
+  // this group is in stage 2 (read port), 3 (write port) or 4 (outputs), and
+  // while a header of the same service is anywhere up to its write. A header
+  // that arrives after the step reads the entry after the step writes it.
   logic        walk_busy;
   logic        walk_request;
   logic [6:0]  walk_index;
@@ -720,19 +801,22 @@ module arrival_timestamper
   logic                  snap_issue;
   logic                  snap_pending;
   logic                  snap_wait;
+  logic                  snap_copy;     // the entry is in w2_entry
   logic                  snap_ready;
   logic [6:0]            snap_index_q;
   logic [ENTRY_BITS-1:0] snap_entry;
   logic                  snap_cmd;
 
 
+  // Stages 2, 3 and 4 hold the walk off for every service, so they need no
+  // compare of the index.
   always_comb begin
     walk_same = in_head && (ct_service[6:0] == walk_index);
     for (int k = 0; k < 7; k++)
-      if (head[k] && head_index[k] == walk_index) walk_same = 1'b1;
+      if (k != 2 && k != 3 && k != 4 && head[k] && head_index[k] == walk_index) walk_same = 1'b1;
   end
 
-  assign walk_issue = walk_busy && !head[1] && !head[3] && !head[4] && !walk_same && !snap_issue;
+  assign walk_issue = walk_busy && !head[2] && !head[3] && !head[4] && !walk_same && !snap_issue;
 
   // A pass ends with the index back at 0, so a new pass needs no load.
   always_ff @(posedge core_clk or posedge core_rst) begin
@@ -758,59 +842,27 @@ module arrival_timestamper
   end
 
   always_comb begin
-    if (head[1])         table_raddr = head_index[1];
+    if (head[2])         table_raddr = head_index[2];
     else if (snap_issue) table_raddr = snap_index_q;
     else                 table_raddr = walk_index;
   end
 
-  // The restore select of every read is decoded a cycle ahead, so that each
-  // bit takes one LUT after the RAM. A walk step that writes the entry a
-  // header reads in the same cycle is forwarded, because the RAM does not
-  // define that read. Each source looks up the fresh flags in its own copy
-  // with its own index register.
-  logic head_meets_walk;
-  logic head_fresh;
-  logic snap_fresh;
-  logic walk_fresh;
-
-  assign head_meets_walk = walk_we && (walk_waddr == head_index[1]);
-  assign head_fresh = entry_fresh(written_head[head_index[1][6:3]], written_ok[head_index[1][6:3]], head_index[1][2:0]);
-  assign snap_fresh = entry_fresh(written_snap[snap_index_q[6:3]], written_ok[snap_index_q[6:3]], snap_index_q[2:0]);
-  assign walk_fresh = entry_fresh(written_walk[walk_index[6:3]], written_ok[walk_index[6:3]], walk_index[2:0]);
-
-  always_ff @(posedge core_clk) begin
-    forward_entry <= walk_wdata;
-  end
-
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
-      forward       <= 1'b0;
-      take_ram      <= 1'b0;
-      take_cleared  <= 1'b0;
-    end else begin
-      if (head[1]) begin
-        forward      <= head_meets_walk;
-        take_ram     <= !head_meets_walk && !head_fresh;
-        take_cleared <= !head_meets_walk && head_fresh;
-      end else if (snap_issue) begin
-        forward      <= 1'b0;
-        take_ram     <= !snap_fresh;
-        take_cleared <= snap_fresh;
-      end else begin
-        forward      <= 1'b0;
-        take_ram     <= !walk_fresh;
-        take_cleared <= walk_fresh;
-      end
-    end
-  end
+  // The fresh flag is read one cycle after the table address. No write
+  // lands on the entry in between, because every read that would meet a
+  // write of its entry is held off, and the first write of a word leaves
+  // the other flags of the word fresh.
+  assign read_fresh = entry_fresh(written_read[local_raddr[6:3]], written_ok[local_raddr[6:3]], local_raddr[2:0]);
 
   // W1: RAM data registered
   logic                  w1_valid;
   logic [6:0]            w1_index;
   logic                  w1_cmd;
   logic                  w2_valid;
+  logic                  w2_fresh;
   logic [6:0]            w2_index;
   logic                  w2_cmd;
+  logic [ENTRY_BITS-1:0] w2_body;
+  logic [4:0]            w2_kept;
   logic [ENTRY_BITS-1:0] w2_entry;
   logic [20:0]           w2_cmd_data;
 
@@ -829,12 +881,25 @@ module arrival_timestamper
     w1_cmd      <= walk_cmd;
     w2_index    <= w1_index;
     w2_cmd      <= w1_cmd;
-    w2_entry    <= read_entry;
+    if (read_fresh) w2_body <= '0;
+    else            w2_body <= table_rdata;
+    w2_kept     <= {table_rdata[F_PROFILE +: 3], read_state};
+    w2_fresh    <= read_fresh;
     w2_cmd_data <= cmd_rdata;
   end
 
+  assign w2_entry = with_kept(w2_body, w2_kept);
+
   // W2: conditions
+  // The command is due when frame + 1 - n0 is not negative. Bit 15 of that
+  // difference is bit 15 of frame - n0, flipped by the carry of the +1 when
+  // bits 14 to 0 are all ones.
+  logic [15:0] frames_to_due;            // frame - n0
+
+  assign frames_to_due = core_frame - w2_cmd_data[15:0];
+
   logic                  w3_valid;
+  logic                  w3_fresh;
   logic [6:0]            w3_index;
   logic [ENTRY_BITS-1:0] w3_entry;
   logic [1:0]            w3_cmd_op;
@@ -843,6 +908,8 @@ module arrival_timestamper
   logic                  w3_timed_out;
   logic                  w3_hold_all;
   logic [15:0]           w3_frame;
+  logic                  w3_sets_last;   // add or re-rate applied
+  logic [8:0]            w3_last_lane;   // zero unless a valid step sets it
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) w3_valid <= 1'b0;
@@ -852,9 +919,16 @@ module arrival_timestamper
   always_ff @(posedge core_clk) begin
     w3_index       <= w2_index;
     w3_entry       <= w2_entry;
+    w3_fresh       <= w2_fresh;
     w3_cmd_op      <= w2_cmd_data[20:19];
     w3_cmd_profile <= w2_cmd_data[18:16];
-    w3_cmd_due     <= w2_cmd && ($signed(core_frame + 16'd1 - w2_cmd_data[15:0]) >= 0);
+    w3_cmd_due     <= w2_cmd && (frames_to_due[15] == &frames_to_due[14:0]);
+    w3_sets_last   <= w2_cmd && (frames_to_due[15] == &frames_to_due[14:0])
+                   && w2_cmd_data[20:19] != CMD_DELETE;
+    if (w2_valid && w2_cmd && (frames_to_due[15] == &frames_to_due[14:0]) && w2_cmd_data[20:19] != CMD_DELETE)
+      w3_last_lane <= core_frame[15:7];
+    else
+      w3_last_lane <= '0;
     w3_timed_out   <= (timeout[w2_entry[F_PROFILE +: 3]] != 16'd0)
                    && (16'(core_frame - w2_entry[F_LAST +: 16]) >= timeout[w2_entry[F_PROFILE +: 3]]);
     w3_hold_all    <= pass_holdover || !locked_q || tick_lost;
@@ -863,6 +937,7 @@ module arrival_timestamper
 
   // W3: visit of one service, written back in the same cycle
   logic        w_clear_cmd;
+  logic        w_clear_end;
   logic        w_epoch;
   logic        w_holdover;
   logic        w_restart;
@@ -870,6 +945,7 @@ module arrival_timestamper
   always_comb begin
     walk_wdata  = w3_entry;
     w_clear_cmd = 1'b0;
+    w_clear_end = 1'b0;
     w_epoch     = 1'b0;
     w_holdover  = 1'b0;
     w_restart   = 1'b0;
@@ -885,6 +961,7 @@ module arrival_timestamper
           walk_wdata[F_ORUN +: 2]    = 2'd0;
           walk_wdata[F_LAST +: 16]   = w3_frame;
           walk_wdata[F_END +: 29]    = 29'd0;
+          w_clear_end                = 1'b1;
           w_epoch                    = 1'b1;
         end
         CMD_DELETE: begin
@@ -971,13 +1048,31 @@ module arrival_timestamper
     end
   end
 
-  assign snap_issue = snap_pending && !head[1] && !snap_meets_walk && !snap_meets_head;
+  assign snap_issue = snap_pending && !head[2] && !snap_meets_walk && !snap_meets_head;
 
   // TABLE WRITE
+  // An entry that was fresh at its read is still fresh at its write, because
+  // no other write of the entry comes between them.
+  logic write_fresh;
+
+  assign write_fresh = head[6] ? s6_fresh : w3_fresh;
+
   always_comb begin
     table_we    = head[6] || walk_we;
     table_waddr = head[6] ? s6_index : walk_waddr;
     table_wdata = head[6] ? s6_entry : walk_wdata;
+
+    block_wdata          = to_block(table_wdata);
+    block_wdata[26:0]    = s6_stale_lanes;
+    block_wdata[53:27]   = s6_over_lanes;
+    block_wdata[80:54]   = s6_end_lanes;
+    block_wdata[89:81]   = s6_last_lane | w3_last_lane;
+
+    lane_we              = '1;
+    lane_we[2:0]         = {3{write_fresh || (head[6] && s6_sets_stale)}};
+    lane_we[5:3]         = {3{write_fresh || (head[6] && s6_sets_over)}};
+    lane_we[8:6]         = {3{write_fresh || (head[6] ? s6_write : w_clear_end)}};
+    lane_we[9]           = write_fresh || (head[6] ? s6_write : w3_sets_last);
   end
 
   // MAPPER AND COUNTER OUTPUTS
@@ -1011,7 +1106,7 @@ module arrival_timestamper
                  : s6_no_sample                  ? REL_NO_SAMPLE : EV_SAMPLE;
       rel_index <= s6_index;
       rel_ts    <= s6_ts;
-      rel_frame <= s6_no_sample ? s6_release_now : s6_release;
+      rel_frame <= s6_release;
     end else if (rel_holdover) begin
       rel_kind  <= EV_HOLDOVER;
       rel_index <= w3_index;
@@ -1058,7 +1153,7 @@ module arrival_timestamper
       trc_acc_ts     <= s6_ts;
       trc_acc_action <= s6_action;
       trc_acc_fill   <= s6_fill;
-      trc_rel_m      <= s6_no_sample ? s6_release_now : s6_release;
+      trc_rel_m      <= s6_release;
     end
   end
 
@@ -1090,6 +1185,7 @@ module arrival_timestamper
     if (core_rst) begin
       snap_pending <= 1'b0;
       snap_wait    <= 1'b0;
+      snap_copy    <= 1'b0;
       snap_ready   <= 1'b0;
       snap_index_q <= '0;
       snap_entry   <= '0;
@@ -1098,12 +1194,13 @@ module arrival_timestamper
       reg_rdata    <= '0;
     end else begin
       snap_wait <= snap_issue;
+      snap_copy <= snap_wait && !(reg_req && reg_we && reg_addr == ADDR_SNAP_INDEX);
       if (snap_issue) begin
         snap_pending <= 1'b0;
         snap_cmd     <= snap_pending_cmd;
       end
-      if (snap_wait) begin
-        snap_entry <= read_entry;
+      if (snap_copy) begin
+        snap_entry <= w2_entry;
         snap_ready <= 1'b1;
       end
 

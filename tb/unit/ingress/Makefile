@@ -68,7 +68,7 @@ FAULT := $(ROOT)/build/ingress/fault
 fault:
 	rm -rf $(FAULT)
 	for n in 1 2 3; do mkdir -p $(FAULT)/$$n/rtl; cp $(UNIT_RTL) $(FAULT)/$$n/rtl/; done
-	sed -i 's/s4_fill\[8:0\] > 9.d256;/s4_fill[8:0] > 9'"'"'d255;/' $(FAULT)/1/rtl/arrival_timestamper.sv
+	sed -i 's/at_least(13.(s4_fill\[8:0\]), 13.d257);/at_least(13'"'"'(s4_fill[8:0]), 13'"'"'d256);/' $(FAULT)/1/rtl/arrival_timestamper.sv
 	sed -i 's/: s6_no_sample  *? REL_NO_SAMPLE : EV_SAMPLE;/: EV_SAMPLE;/' $(FAULT)/2/rtl/arrival_timestamper.sv
 	sed -i 's/(STORE_WORDS - 1)) store_ready/(STORE_WORDS - 2)) store_ready/' $(FAULT)/3/rtl/store_pool.sv
 	for f in 1/rtl/arrival_timestamper.sv 2/rtl/arrival_timestamper.sv 3/rtl/store_pool.sv; do \

@@ -1132,6 +1132,55 @@ int main(int argc, char** argv) {
     b.settle(c);
   }
 
+  // FRESH ENTRIES
+  // The stale TS, the overflow TS, A_s and the high bits of the frame of the
+  // last acceptance are written only when they change, so the first write
+  // of an entry after a core reset must still clear them. Service 13 is
+  // first written by its header, service 12 by the walk.
+  {
+    Case c("first write after a core reset clears the stale TS, overflow TS, A_s and last frame");
+    const uint32_t V = 0x00345678 & ~7u;
+    for (uint32_t i : {12u, 13u}) {
+      b.to_phase(160);
+      b.R[i] = V + 120 - 164;
+      b.container(i, V, 40);
+      b.drain();
+      b.to_phase(160);
+      b.R[i] = V + 500;
+      b.container(i, V - 1200, 40);
+      b.drain();
+      b.to_phase(160);
+      b.R[i] = V + 240 - 300;
+      b.container(i, V + 120, 40);
+      b.drain();
+      auto snap = b.snapshot(i);
+      c.expect(snap[1] == V + 120 && snap[2] == V - 1200 && snap[4] == V + 120 && snap[3] >= 128,
+               "service %u before the reset: A_s %08x stale %08x overflow %08x last frame %u", i, snap[1],
+               snap[2], snap[4], snap[3]);
+    }
+    b.to_phase(20);
+    b.rst = true;
+    b.steps(3);
+    b.rst = false;
+    b.beats.clear();
+    // At the tick, ahead of the walk's visit of service 13. The bench counts
+    // the cycle from the reset until the first tick, the unit does not.
+    b.to_phase(0);
+    const uint32_t W = 0x00456000;
+    b.R[13] = W + 120 - 164;
+    b.container(13, W, 40);
+    b.drain();
+    auto snap = b.snapshot(13);
+    c.expect(snap[1] == W + 120 && snap[2] == 0 && snap[4] == 0,
+             "service 13 after its re-center: A_s %08x stale %08x overflow %08x", snap[1], snap[2], snap[4]);
+    b.frames(2);
+    snap = b.snapshot(12);
+    c.expect((snap[0] & 3) == ref::kAcquiring && snap[1] == 0 && snap[2] == 0 && snap[4] == 0 && snap[3] == 0,
+             "service 12 after the walk: status %08x A_s %08x stale %08x overflow %08x last frame %u", snap[0],
+             snap[1], snap[2], snap[4], snap[3]);
+    b.settle(c);
+  }
+
   top->final();
   delete top;
   return finish("tb_timestamper");
