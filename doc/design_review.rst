@@ -10,8 +10,8 @@ in the same way by a reviewer who had only the requirements and the
 specification (rows D1 to D15). The mapper structure written for its area redesign was
 reviewed in the same way (rows M1 to M12). Rows M13 to M16 are faults found
 while its position copy and packer bank were changed, rows M17 to M19
-were found when the changed specification was reviewed, and row M20 is the
-early tick that the specification had left open. The table keeps each fault, its fix and the
+were found when the changed specification was reviewed, and rows M20 and
+M21 are the early tick that the specification had left open. The table keeps each fault, its fix and the
 test or run that covers it. The status column says whether that test or run
 exists and has passed at the commit given in the README.
 
@@ -504,3 +504,20 @@ exists and has passed at the commit given in the README.
        ``fr_data``.
      - passed (unit test, 136 of 136; top-level short, resets, heldhold,
        c4, r2 and full)
+   * - M21
+     - The back starts no sweep on an early tick, so the frame after the
+       early frame is not packed, and the framer reads it from the buffer
+       packed two ticks before, whose ready, drained, checksum and
+       descriptor flags are still set. With the load and early tick of
+       early_tick, 46 of 48 region words of that frame came from an older
+       frame, and its checksum was that of the older frame.
+     - serious
+     - A start into the same buffer as the start before shows the skipped
+       sweep, because the buffer follows the frame's parity. Such a start
+       also clears the other buffer's ready flag in the packer and its
+       checksum and descriptor flag in the back, so the frame leaves as
+       not ready.
+     - Mapper unit test early_tick_next: words 0 to 47, the checksum and
+       the descriptor of the frame after the early frame read as not
+       ready. Planted faults M053 and M054.
+     - passed (unit test, 191 of 191; every top-level case)

@@ -1203,6 +1203,46 @@ arithmetic (R, the fill, TS + 120 - S) are the largest parts. The function
 needs the byte select, the replacement and the fill, so the rotation is
 what a change of the ring could save.
 
+After the cuts of ``runs/area-back.md``, ``runs/area-fetch.md`` and
+``runs/area-pack.md`` the mapper takes 9,581 LUT positions on 634a4bf with
+the ``-nowidelut`` synthesis, against 10,071 before (5,849 LUT4, 612 CCU2C,
+418 DPR16X4, 16 DP16KD). The parts that keep it near twice its budget of
+5,000 are fixed by the function and the structure above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - LUT positions
+     - Why it stays
+   * - window rotation, late word, byte select and replacement (back)
+     - about 1,000
+     - four ring words per visit, a word that arrives in V1 replaces its
+       window word, and up to 15 bytes are taken from any offset
+   * - ring counts, generations, written end and fetch queues in
+       distributed RAM with their 8:1 read selects
+     - about 1,300
+     - 128 services per table, and the issued and consumed counts are read
+       by two stages, so they are kept twice
+   * - packer fill shift, merge and open word, write queue with its read
+       select
+     - about 1,300
+     - a push of up to 15 bytes into an open word of up to 7 bytes, and a
+       bank that takes one word per cycle
+   * - read position copy for the timestamper
+     - 548
+     - its read has a fixed latency of one cycle (see the table of choices)
+   * - front: modulator, arbiter and four 32-bit counters
+     - 1,070
+     - bit-exact arithmetic with both outcomes kept for loop_clk; the
+       counters are register-visible
+
+A ring collision bypass of 288 positions could be removed, because the back
+replaces a word that arrives in V1 by the arriving word, but without it the
+block RAM outputs drive the back directly and core_clk out of context
+fell on four seeds, also after the back's fill path was shortened
+(``runs/area-fetch.md``), so it stays.
+
 State that is kept twice
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

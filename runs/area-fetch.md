@@ -251,3 +251,21 @@ the table was not run.
 - Synthesis and packing of the whole die. The die figure follows from the
   four mappers only by estimate (420 positions fewer).
 - Place and route of the die.
+
+## Ring bypass after the merge of the back
+
+The back's change of 9abce3e (in `runs/area-back.md`) took the add select
+out of the path from `v1_clear` to `v2_fill`, which had limited core_clk
+with the attribute. We tried `no_rw_check` on the ring memories again on
+1ab5e41, which holds the back's and this record's changes, with
+`SEED=<n> OUT=<dir> tb/unit/justification_mapper/ooc.sh` on seeds 1 to 4:
+
+| Netlist | core_clk seed 1 | seed 2 | seed 3 | seed 4 | loop_clk, lowest |
+|---|---:|---:|---:|---:|---:|
+| 1ab5e41 | 134.30 | 136.04 | 139.26 | 123.55 | 115.47 |
+| 1ab5e41 with `no_rw_check` on the ring | 132.54 | 126.94 | 123.95 | 122.53 | 121.20 |
+
+The attribute still costs core_clk on three of four seeds, so the bypass
+stays. Seed 4 of 1ab5e41 misses 133 MHz in the fetch's issue engine
+(`two_index` to `two_done`, `one_take` and `two_held`).
+

@@ -1,6 +1,6 @@
 # Packer and front: early-tick fault, queue tests and area
 
-We fixed the read of the frame after an early tick (README known issue 3),
+We fixed the read of the frame after an early tick (known issue 3 of the README of 5deed58),
 added unit tests for the corners of the packer's write queue (known issue
 4), and cut LUT positions in `rtl/mapper_pack.sv` and `rtl/mapper_front.sv`.
 The mapper falls from 10,071 to 9,914 LUT positions, or 628 on the die for
