@@ -759,6 +759,18 @@ prefetch and the packer. The counts cross from front to back through a
 dual-clock FIFO of 16 words, and the back sends its events to the loop engine
 through the loop engine's own FIFO.
 
+The back writes each count into its table in the cycle it leaves the FIFO,
+and registers the count's frame, arrival bit and valid bit, with the
+loop-down level, before the arrived flags take them. The flags therefore
+complete one core cycle later than the table. The counts of frame n leave
+the front in loop frame n-2, the last at about 148 loop cycles after the
+loop tick (scan, four engine stages, nine filter stages, write-back and six
+front stages after index 127), which is about 185 core cycles, and cross in
+about four more. The sweep of core frame n-1 reads the flags three cycles
+after its tick, about 203 core cycles after the tick of frame n-2, so the
+extra cycle leaves a margin of about 12 core cycles. A frame whose last
+count comes later is sent without counts.
+
 Word validity
 ~~~~~~~~~~~~~
 
@@ -1345,7 +1357,9 @@ Fetch
 An entry is taken no earlier than its second cycle in stage one, so that the
 take loads stage two from registers only. Posts wait while the sweep commits.
 An entry whose service the sweep commits while it waits or issues is
-dropped, because the commit queues fresh entries for it. A word of the window
+dropped, because the commit queues fresh entries for it. The commit compares
+of the entry in place 0 and of stage two are made a cycle ahead, against the
+commit one stage before, so the take does not wait for them. A word of the window
 that was read but is not valid is read again as long as a release may still
 make it valid before it is packed.
 
@@ -1357,12 +1371,14 @@ Only state that must start known is reset:
 - the back, on the core hold: sweep control and the valid bit of every
   pipeline stage, the post path valid bits, the post flag row valid bits, the
   count of services visited since the reset, the statistics counters'
-  pending counts and turn, the pointers of the fetch queues and of the
+  pending counts and turn and the zero flag of the counter word read a
+  cycle ahead, the pointers of the fetch queues and of the
   event queue, the fetch's commit, stage and flight valid bits, the results
   that the packer hands to the back (overrun, packed words), the valid bits
   of the counter events and traces, and the register acknowledge;
 - the count intake, on the core reset alone: the arrived flags, frames and
-  numbers (the count generation keeps its value on purpose);
+  numbers, and the valid bit and loop-down copy of the registered count
+  (the count generation keeps its value on purpose);
 - the read side, on the read reset: region ready and drained flags, the
   wait for the last drained word, the region word counts, the framer read
   controls, the descriptor and checksum holders. The packer's ``fr_data``

@@ -196,6 +196,30 @@ module mapper_back
   logic        count_arrived;
   assign count_arrived = count_data[1] || count_data[8:7] != 2'd0;
 
+  // The intake registers each count and the loop-down level before it looks
+  // at them, because the FIFO word comes late in the cycle. The count
+  // generation only changes into a cycle in which the delayed level is high
+  // or the intake is in reset, so the flags take the same values a cycle later.
+  logic        cq_valid;
+  logic        cq_down;
+  logic [15:0] cq_frame;
+  logic        cq_arrived;
+
+  always_ff @(posedge clk or posedge count_rst) begin
+    if (count_rst) begin
+      cq_valid <= 1'b0;
+      cq_down  <= 1'b1;
+    end else begin
+      cq_valid <= count_valid;
+      cq_down  <= loop_down;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cq_frame   <= count_data[31:16];
+    cq_arrived <= count_arrived;
+  end
+
   always_ff @(posedge clk or posedge count_rst) begin
     if (count_rst) begin
       arrived_ok        <= '0;
@@ -205,17 +229,17 @@ module mapper_back
       arrived_number[1] <= '0;
       arrived_gen[0]    <= '0;
       arrived_gen[1]    <= '0;
-    end else if (loop_down) begin
+    end else if (cq_down) begin
       for (int p = 0; p < 2; p++)
         if (arrived_number[p] != 8'd128) arrived_ok[p] <= 1'b0;
-    end else if (count_valid) begin
-      if (!arrived_ok[count_data[16]] || arrived_frame[count_data[16]] != count_data[31:16]) begin
-        arrived_ok[count_data[16]]     <= 1'b1;
-        arrived_frame[count_data[16]]  <= count_data[31:16];
-        arrived_gen[count_data[16]]    <= count_gen;
-        arrived_number[count_data[16]] <= {7'd0, count_arrived};
+    end else if (cq_valid) begin
+      if (!arrived_ok[cq_frame[0]] || arrived_frame[cq_frame[0]] != cq_frame) begin
+        arrived_ok[cq_frame[0]]     <= 1'b1;
+        arrived_frame[cq_frame[0]]  <= cq_frame;
+        arrived_gen[cq_frame[0]]    <= count_gen;
+        arrived_number[cq_frame[0]] <= {7'd0, cq_arrived};
       end else begin
-        arrived_number[count_data[16]] <= arrived_number[count_data[16]] + {7'd0, count_arrived};
+        arrived_number[cq_frame[0]] <= arrived_number[cq_frame[0]] + {7'd0, cq_arrived};
       end
     end
   end
@@ -968,6 +992,16 @@ module mapper_back
     else                               v2_room = v2_fill[9:0];
   end
   assign v2_st_new  = v2_recenter ? ST_ACTIVE : v2_hold ? ST_HOLDOVER : v2_st;
+
+  // room below the count, compared for each source of the room before the select
+  logic v2_short;
+  always_comb begin
+    if (v2_recenter)                   v2_short = v2_setpoint[4:0] < v2_count;
+    else if (!v2_due)                  v2_short = v2_d[4:0] < v2_count;
+    else if (v2_fill[31])              v2_short = v2_count != 5'd0;
+    else if (v2_fill_big)              v2_short = 1'b0;
+    else                               v2_short = v2_fill[4:0] < v2_count;
+  end
   assign v2_discard = v2_clear || v2_recenter || v2_fresh;
   assign v2_base    = v2_r[12:3];
   assign v2_offset  = v2_r[2:0];
@@ -1008,6 +1042,8 @@ module mapper_back
   logic [31:0] v3_fill;
   logic        v3_room_neg;     // W - R at packing is negative
   logic [9:0]  v3_room_c;       // W - R at packing, clamped to 0..1023
+  logic        v3_room_small;   // 0 <= W - R < 32
+  logic        v3_short;        // (W - R) mod 32 is below the count
   logic [10:0] v3_room_off;     // W - (R & ~7), from the clamped W - R
   logic [31:0] v3_rn;
   logic        v3_recenter;
@@ -1048,6 +1084,8 @@ module mapper_back
     v3_rp        <= v2_rp;
     v3_room_neg  <= v2_room_neg;
     v3_room_c    <= v2_room;
+    v3_room_small <= !v2_room_neg && (v2_room[9:5] == '0);
+    v3_short     <= v2_short;
     v3_room_off  <= {1'b0, v2_room} + {8'd0, v2_rp[2:0]};
     v3_rn        <= v2_rp + {27'd0, v2_count};
     v3_fill      <= v2_fill;
@@ -1126,13 +1164,11 @@ module mapper_back
 
   // phase error and positions
   logic [15:0] v3_error;
-  logic [4:0]  v3_valid_bytes;
   logic        v3_dry;
   logic [5:0]  v3_ahead;        // W - R after the count, clamped to 0..63
   logic [9:0]  v3_span;         // W - (R & ~7) after the visit, clamped to 0..1023
   logic [8:0]  v3_lo_new;
   logic [8:0]  v3_hi_new;
-  logic        v3_room_small;     // 0 <= W - R < 32
 
   // e = fill - S, saturated by looking at the bits above bit 15
   logic signed [32:0] v3_error_wide;
@@ -1150,8 +1186,7 @@ module mapper_back
   logic [11:0] v3_after_c;
   logic [10:0] v3_left;
 
-  assign v3_room_small   = !v3_room_neg && (v3_room_c[9:5] == '0);
-  assign v3_dry          = v3_room_neg || (v3_room_small && v3_room_c[4:0] < v3_count);
+  assign v3_dry          = v3_room_neg || (v3_room_small && v3_short);
   assign v3_dry_move     = v3_room_neg ? v3_count : v3_count - v3_room_c[4:0];
   assign v3_after_c      = {2'd0, v3_room_c} - {7'd0, v3_count} + {9'd0, v3_rn[2:0]};
   assign v3_left         = {1'b0, v3_room_c} - {6'd0, v3_count};
@@ -1166,9 +1201,6 @@ module mapper_back
   assign v3_above_lo = {1'b0, v3_room_off} - {3'd0, v3_lo};
 
   always_comb begin
-    if (v3_room_neg || v3_room_c == 10'd0)                 v3_valid_bytes = 5'd0;
-    else if (!v3_room_small || v3_room_c[4:0] >= v3_count) v3_valid_bytes = v3_count;
-    else                                                   v3_valid_bytes = v3_room_c[4:0];
     if (v3_dry)                                            v3_span = {7'd0, v3_rn[2:0]};
     else if (v3_after_c[11:10] != 2'd0)                    v3_span = 10'd1023;
     else                                                   v3_span = v3_after_c[9:0];
@@ -1208,8 +1240,11 @@ module mapper_back
   logic [3:0]  v3_hi_words;       // word k lies wholly below H, before the sign
   logic [3:0]  v3_lo_words;       // word k lies wholly below L, before the sign
 
-  assign v3_valid_mask = below_mask(v3_valid_bytes);
+  // The valid bytes are the lesser of the count and W - R, so their mask is
+  // the AND of both masks, which needs no compare.
   assign v3_count_mask = below_mask(v3_count);
+  assign v3_valid_mask = v3_room_neg   ? 15'd0 :
+                         v3_room_small ? v3_count_mask & below_mask(v3_room_c[4:0]) : v3_count_mask;
   assign v3_count_end  = 2'(word_ends({1'b0, v3_count} + {3'd0, v3_offset}));
   assign v3_room_end   = word_ends(v3_room_off[5:0]);     // used only while W - R < 32
   function automatic logic [3:0] whole_words(input logic [11:3] above);
@@ -1752,10 +1787,31 @@ module mapper_back
   assign count_step[8] = 2'(fetch_counted[3]);                               // 0x00E
   assign count_step[9] = 2'(sweep_busy && core_tick);                        // 0x010
 
-  assign counter_sum = (counter_zero[counter_turn] ? 32'd0 : counter_mem[counter_turn]) +
-                       {27'd0, counter_pend[counter_turn]};
+  // The word of the next turn is read a cycle early. It was last written ten
+  // cycles before its turn, and a clear in between zeroes it through the flag.
+  logic [3:0]  counter_next;
+  logic [31:0] counter_word;
+  logic        counter_word_zero;
 
-  always_ff @(posedge clk) counter_mem[counter_turn] <= counter_sum;
+  assign counter_next = (counter_turn == 4'(COUNTERS - 1)) ? 4'd0 : counter_turn + 4'd1;
+
+  // The step of the dropped events comes late, from the event queue's full
+  // flag, so its counter selects a sum formed ahead instead of adding the step.
+  logic [4:0] drop_base;
+  logic [4:0] drop_up;
+  assign drop_base = (counter_turn == 4'd4) ? 5'd0 : counter_pend[4];
+  assign drop_up   = drop_base + 5'd1;
+  assign counter_sum  = (counter_word_zero ? 32'd0 : counter_word) + {27'd0, counter_pend[counter_turn]};
+
+  always_ff @(posedge clk) begin
+    counter_mem[counter_turn] <= counter_sum;
+    counter_word              <= counter_mem[counter_next];
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) counter_word_zero <= 1'b1;
+    else     counter_word_zero <= clear_counters || counter_zero[counter_next];
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -1763,14 +1819,15 @@ module mapper_back
       counter_zero <= '1;
       for (int k = 0; k < COUNTERS; k++) counter_pend[k] <= '0;
     end else begin
-      counter_turn <= (counter_turn == 4'(COUNTERS - 1)) ? 4'd0 : counter_turn + 4'd1;
+      counter_turn <= counter_next;
       if (clear_counters) begin
         counter_zero <= '1;
         for (int k = 0; k < COUNTERS; k++) counter_pend[k] <= '0;
       end else begin
         counter_zero[counter_turn] <= 1'b0;
         for (int k = 0; k < COUNTERS; k++)
-          counter_pend[k] <= ((4'(k) == counter_turn) ? 5'd0 : counter_pend[k]) + {3'd0, count_step[k]};
+          if (k == 4) counter_pend[k] <= count_step[4][0] ? drop_up : drop_base;
+          else        counter_pend[k] <= ((4'(k) == counter_turn) ? 5'd0 : counter_pend[k]) + {3'd0, count_step[k]};
       end
     end
   end

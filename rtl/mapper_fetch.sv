@@ -249,6 +249,9 @@ module mapper_fetch
   logic        req_push;
   logic [21:0] req_data;
 
+  logic        two_hit;            // two_index meets the commit in cmr or cmy
+  logic        one_hit;            // the same for the entry kept in place 0
+  logic [1:0]  one_live;
   logic [1:0]  two_slot;
   logic [1:0]  two_offset;
   logic        two_cancel;
@@ -263,7 +266,7 @@ module mapper_fetch
   end
 
   assign two_offset = two_slot - two_base[1:0];
-  assign two_cancel = (cmr_valid && (cmr_index == two_index)) || (cmy_valid && (cmy_index == two_index));
+  assign two_cancel = two_hit;
   assign two_can    = two_retry ? (two_field != 4'd0) && ({1'b0, two_offset} < two_held)
                                 : (two_held < two_field[2:0]);
   // Words below the re-center floor are counted as held without a read; their
@@ -318,12 +321,18 @@ module mapper_fetch
   logic        one_refill;
   logic [12:0] one_pick;
 
+  // An entry that is new in its place is compared live. The take waits for
+  // head_ready, which is set only for an entry that stayed in place 0, so it
+  // uses the hit registered a cycle earlier.
   for (genvar k = 0; k < 2; k++) begin : g_drop
-    assign one_drop[k] = one_valid[k] && ((cmr_valid && (cmr_index == one_entry[k][11:5])) ||
-                                          (cmy_valid && (cmy_index == one_entry[k][11:5])));
+    assign one_live[k] = (cmr_valid && (cmr_index == one_entry[k][11:5])) ||
+                         (cmy_valid && (cmy_index == one_entry[k][11:5]));
   end
 
-  assign one_take   = one_valid[0] && !one_drop[0] && two_done && head_ready;
+  assign one_drop[0] = one_valid[0] && (head_ready ? one_hit : one_live[0]);
+  assign one_drop[1] = one_valid[1] && one_live[1];
+
+  assign one_take   = one_valid[0] && !one_hit && two_done && head_ready;
   assign one_keep   = {one_valid[1] && !one_drop[1], one_valid[0] && !one_drop[0] && !one_take};
   assign one_refill = !(one_valid[0] && one_valid[1]);
 
@@ -415,6 +424,24 @@ module mapper_fetch
       end
       two_field <= two_field_next;
     end
+  end
+
+  // COMMIT HITS
+  // A commit in cm or cmr now is in cmr or cmy next cycle, so the compares
+  // for the entry in place 0 and for stage two are made a cycle early. This
+  // keeps them out of the take, which loads stage two.
+  function automatic logic commit_hit(input logic [6:0] index);
+    return (cm_valid && cm_index == index) || (cmr_valid && cmr_index == index);
+  endfunction
+
+  logic hit_first;
+  assign hit_first = commit_hit(one_entry[0][11:5]);
+
+  // Neither flag needs a reset. one_hit is read only under head_ready, and
+  // two_hit is loaded by the take that sets two_valid.
+  always_ff @(posedge clk) begin
+    one_hit <= hit_first;
+    two_hit <= one_take ? hit_first : commit_hit(two_index);
   end
 
   // READ REQUESTS

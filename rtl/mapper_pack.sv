@@ -72,6 +72,11 @@ module mapper_pack
 
   assign region_end = room ? words[7:0] + {7'd0, fill != 3'd0} : share;
 
+  // The zero test of the finish is formed beside the adder rather than after
+  // it. While there is room the words lie below the share, so the sum never wraps.
+  logic region_empty;
+  assign region_empty = room ? (words[7:0] == 8'd0 && fill == 3'd0) : share == 8'd0;
+
   always_comb begin
     merged = shifted;
     for (int b = 0; b < 8; b++) begin
@@ -294,8 +299,8 @@ module mapper_pack
         if (drain_buffer == start_buffer) drain_wait <= 1'b0;
       end else if (finish && !push) begin
         ready[buffer]        <= 1'b1;
-        drained[buffer]      <= region_end == 8'd0;
-        drain_wait           <= region_end != 8'd0;
+        drained[buffer]      <= region_empty;
+        drain_wait           <= !region_empty;
         region_words[buffer] <= region_end;
       end
     end
