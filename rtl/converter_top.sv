@@ -114,6 +114,8 @@ module converter_top
   logic [15:0] core_frame;
   logic [GROUPS-1:0]    loop_tick_copy;
   logic [GROUPS*16-1:0] loop_frame_copy;
+  logic [GROUPS-1:0]    core_tick_copy;
+  logic [GROUPS*16-1:0] core_frame_copy;
 
   // The units take the group copies. loop_tick and loop_frame change in the
   // same cycle and are kept for the testbench, which watches them.
@@ -136,7 +138,9 @@ module converter_top
     .loop_tick      (loop_tick),
     .loop_frame     (loop_frame),
     .loop_tick_copy (loop_tick_copy),
-    .loop_frame_copy(loop_frame_copy)
+    .loop_frame_copy(loop_frame_copy),
+    .core_tick_copy (core_tick_copy),
+    .core_frame_copy(core_frame_copy)
   );
 
   // REGISTER BUSES
@@ -229,8 +233,10 @@ module converter_top
     .rx_frame  (rx_frame),
     .rx_eclk   (rx_eclk),
     .rx_sclk   (rx_sclk),
-    .rx_rst    (rx_rst),
-    .core_clk  (core_clk),
+    .rx_rst      (rx_rst),
+    .rx_rst_req  (rx_rst_req),
+    .rx_rst_root (rx_rst_root),
+    .core_clk    (core_clk),
     .core_rst  (rx_core_rst),
     .rxw_valid (rxw_valid),
     .rxw_data  (rxw_data),
@@ -345,7 +351,7 @@ module converter_top
   assign read_rst_root = read_rst;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    // GROUP RESETS AND LOOP TICK
+    // GROUP RESETS, TICKS AND FRAMES
     // These local copies hide the top-level nets of the same names on
     // purpose, so the connections of the units below stay as they are.
     logic        core_hold;
@@ -354,6 +360,8 @@ module converter_top
     logic        loop_rst;
     logic        loop_tick;
     logic [15:0] loop_frame;
+    logic        core_tick;
+    logic [15:0] core_frame;
     /* verilator lint_on VARHIDDEN */
 
     reset_leaf #(.STAGES(3)) u_core_hold (
@@ -367,6 +375,8 @@ module converter_top
     );
     assign loop_tick  = loop_tick_copy[g];
     assign loop_frame = loop_frame_copy[16*g +: 16];
+    assign core_tick  = core_tick_copy[g];
+    assign core_frame = core_frame_copy[16*g +: 16];
 
     // GROUP READ RETURN
     logic        return_ack;

@@ -16,7 +16,9 @@ module frame_timer #(
   output logic        loop_tick,
   output logic [15:0] loop_frame,
   output logic [COPIES-1:0]    loop_tick_copy,
-  output logic [16*COPIES-1:0] loop_frame_copy
+  output logic [16*COPIES-1:0] loop_frame_copy,
+  output logic [COPIES-1:0]    core_tick_copy,
+  output logic [16*COPIES-1:0] core_frame_copy
 );
 
   import fgotn_pkg::*;
@@ -91,6 +93,24 @@ module frame_timer #(
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) core_tick <= 1'b0;
     else          core_tick <= core_step;
+  end
+
+  // Each group takes its own copy of the core tick and frame, as for the
+  // loop domain below, because a group's timestamper compares the frame
+  // with its command frames in the cycle that it reads it.
+  initial core_frame_copy = '0;
+
+  for (genvar c = 0; c < COPIES; c++) begin : g_core_copy
+    (* keep *)
+    always_ff @(posedge core_clk or posedge core_rst) begin
+      if (core_rst) core_tick_copy[c] <= 1'b0;
+      else          core_tick_copy[c] <= core_step;
+    end
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      if (core_step) core_frame_copy[16*c +: 16] <= tx_frame;
+    end
   end
 
   // LOOP COPY

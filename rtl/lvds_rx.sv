@@ -5,6 +5,8 @@ module lvds_rx (
   input  logic        rx_eclk,
   input  logic        rx_sclk,
   input  logic        rx_rst,
+  input  logic        rx_rst_req,     // asynchronous request and synchronized root of rx_rst,
+  input  logic        rx_rst_root,    // for the reset leaves of the lanes
 
   input  logic        core_clk,
   input  logic        core_rst,
@@ -27,9 +29,18 @@ module lvds_rx (
 
   assign pins = {rx_frame, rx_data};
 
+  // LANE RESETS
+  // The pairs span the left edge, so each pair's gearbox and aligner take a
+  // leaf of their own beside them, released in the same cycle as rx_rst.
+  logic [8:0] lane_rst;
+
+  for (genvar p = 0; p < 9; p++) begin : g_lane_rst
+    reset_leaf u_leaf (.clk(rx_sclk), .rst_in(rx_rst_req), .root(rx_rst_root), .rst_out(lane_rst[p]));
+  end
+
   for (genvar p = 0; p < 9; p++) begin : g_gear
     IDDRX2F u_iddr (
-      .D(pins[p]), .SCLK(rx_sclk), .ECLK(rx_eclk), .RST(rx_rst), .ALIGNWD(1'b0),
+      .D(pins[p]), .SCLK(rx_sclk), .ECLK(rx_eclk), .RST(lane_rst[p]), .ALIGNWD(1'b0),
       .Q0(gear_bits[4*p + 3]), .Q1(gear_bits[4*p + 2]),
       .Q2(gear_bits[4*p + 1]), .Q3(gear_bits[4*p])
     );
@@ -37,7 +48,7 @@ module lvds_rx (
 
   // ALIGNMENT AND DELIVERY
   rx_frame_align u_align (
-    .rx_clk(rx_sclk), .rx_rst(rx_rst), .rx_bits(gear_bits),
+    .rx_clk(rx_sclk), .rx_rst(rx_rst), .lane_rst(lane_rst), .rx_bits(gear_bits),
     .core_clk(core_clk), .core_rst(core_rst),
     .rxw_valid(rxw_valid), .rxw_data(rxw_data), .rxw_index(rxw_index), .rx_locked(rx_locked),
     .reg_req(reg_req), .reg_we(reg_we), .reg_addr(reg_addr), .reg_wdata(reg_wdata),

@@ -4,6 +4,7 @@ module rx_frame_align #(
 ) (
   input  logic        rx_clk,
   input  logic        rx_rst,
+  input  logic [8:0]  lane_rst,      // leaf of rx_rst beside each pair
   input  logic [35:0] rx_bits,       // gearbox word of pair p in bits 4p+3..4p, frame lane as pair 8
 
   input  logic        core_clk,
@@ -56,7 +57,7 @@ module rx_frame_align #(
 
   for (genvar p = 0; p < LANES; p++) begin : g_lane
     rx_lane_align #(.FRAME_LANE(p == FRAME)) u_align (
-      .clk(rx_clk), .rst(rx_rst),
+      .clk(rx_clk), .rst(lane_rst[p]),
       .bits(rx_bits[4*p +: 4]), .phase(phase), .restart(restart),
       .aligned(lane_aligned[p]), .offset(lane_offset[p]),
       .inverted(lane_inverted[p]), .lane(lane_k[p]),

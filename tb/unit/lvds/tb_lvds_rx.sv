@@ -195,6 +195,7 @@ module tb_lvds_rx;
 
   lvds_rx u_dut (
     .rx_data(rx_data), .rx_frame(rx_frame), .rx_eclk(rx_eclk), .rx_sclk(rx_sclk), .rx_rst(rx_rst),
+    .rx_rst_req(rx_rst), .rx_rst_root(rx_rst),
     .core_clk(core_clk), .core_rst(core_rst),
     .rxw_valid(rxw_valid), .rxw_data(rxw_data), .rxw_index(rxw_index), .rx_locked(rx_locked),
     .reg_req(reg_req), .reg_we(reg_we), .reg_addr(reg_addr), .reg_wdata(reg_wdata),

@@ -979,3 +979,30 @@ build/tb-top/obj/tb_top +verilator+rand+reset+2 --case <name>    # four side by 
 
 No case failed a class. move has 27 classes since the timeout restart at a
 re-rate, because its `holdovers` class no longer has a check.
+
+## Every case on ba1d1e5
+
+The RTL of ba1d1e5 carries the area cuts of `runs/area-rx.md`,
+`runs/area-back.md`, `runs/area-fetch.md`, `runs/area-pack.md`,
+`runs/area-loop.md` and `runs/area-ts.md`, the core paths of
+`runs/ooc-mapper-core.md` and the early-tick fix of review row M21.
+`make -C tb/top build`, then every case with
+`build/tb-top/obj/tb_top +verilator+rand+reset+2 --case <case>`, three at a
+time:
+
+| Case | Classes | Case | Classes |
+|---|---|---|---|
+| full | 26 of 26 | readd | 25 of 25 |
+| resets | 29 of 29 | d1 | 25 of 25 |
+| r2 | 25 of 25 | accept | 28 of 28 |
+| r6 | 25 of 25 | secded | 25 of 25 |
+| r8 | 26 of 26 | clocks | 28 of 28 |
+| c4 | 28 of 28 | epochs | 25 of 25 |
+| short | 27 of 27 | held | 29 of 29 |
+| admit | 26 of 26 | heldhold | 30 of 30 |
+| move | 27 of 27 | split | 24 of 24 |
+| owed | 24 of 24 | | |
+
+The same 19 cases passed on 4fdfca9 (receive side alone), f1bdb2e (with
+the mapper cuts and the early-tick fix) and 634a4bf (with the loop engine
+and timestamper cuts).
