@@ -71,7 +71,7 @@ What is built and passes:
   (`runs/area-pack.md`). The receive side's skew measurement has a unit test
   of 4,000 random snapshots against a reference (`runs/area-rx.md`).
 - Every top-level case through the pins against the model passes on
-  ba1d1e5 (`make -C tb/top build`, then `build/tb-top/obj/tb_top
+  a3a9917 and on ba1d1e5 (`make -C tb/top build`, then `build/tb-top/obj/tb_top
   +verilator+rand+reset+2 --case <name>`):
 
   | Case | Classes | Case | Classes |
@@ -92,14 +92,13 @@ What is built and passes:
   64 containers, epochs has 20 re-centers of one service, held and heldhold
   drive the held-drop branches of the acceptance check and read register
   0x021, split keeps the loop domain in reset past the resend deadline, and
-  owed resets ctrl while a cancel is still owed to the loop. Every
-  planted fault of `make -C tb/top planted` was caught on each unit change
-  of this release (`runs/area-*.md`, `runs/ooc-mapper-core.md`); the merged
-  tree was not run through the plants as a whole.
+  owed resets ctrl while a cancel is still owed to the loop
+  (`runs/tb-top-cases.md`). `make -C tb/top planted` catches 44 of 44
+  plants on ba1d1e5.
 - First-cycle accesses after a lone reset of rx, core, loop, tx and ctrl
   pass, every planted late release is caught, and after an rx reset every
   ingress pair takes the marker of the first frame (`make -C
-  tb/first_cycle`, `runs/tb-first-cycle.md`).
+  tb/first_cycle`, `runs/tb-first-cycle.md`; run again on a3a9917).
 - Line coverage of the RTL over the top-level cases and unit testbenches is
   97.3% (3,889 of 3,996 lines) on da9adb6, against the bar of 90% (`make -C tb/coverage`, `runs/coverage.md`).
 - The synthesized netlist runs the smoke case and equals the RTL on every

@@ -980,7 +980,7 @@ build/tb-top/obj/tb_top +verilator+rand+reset+2 --case <name>    # four side by 
 No case failed a class. move has 27 classes since the timeout restart at a
 re-rate, because its `holdovers` class no longer has a check.
 
-## Every case on ba1d1e5
+## Every case on ba1d1e5 and a3a9917
 
 The RTL of ba1d1e5 carries the area cuts of `runs/area-rx.md`,
 `runs/area-back.md`, `runs/area-fetch.md`, `runs/area-pack.md`,
@@ -1003,6 +1003,11 @@ time:
 | move | 27 of 27 | split | 24 of 24 |
 | owed | 24 of 24 | | |
 
-The same 19 cases passed on 4fdfca9 (receive side alone), f1bdb2e (with
-the mapper cuts and the early-tick fix) and 634a4bf (with the loop engine
-and timestamper cuts).
+The same 19 cases passed with the same counts on 4fdfca9 (receive side
+alone), f1bdb2e (with the mapper cuts and the early-tick fix), 634a4bf (with
+the loop engine and timestamper cuts) and a3a9917 (with the group copies
+of the core tick and frame and the receive pairs' reset leaves).
+`make -C tb/top planted` caught 44 of 44 plants on ba1d1e5, and
+`make -C tb/first_cycle all` and `planted` pass and catch every plant on
+a3a9917, where rx_locked rises in frame 5.053 after the rx release as
+before.
