@@ -9,22 +9,21 @@ LPF    := constraints/converter.lpf
 
 # SEEDS
 # SEED is the committed seed of the product. The sweep runs three more beside it.
-# Seed 3 routed on both netlists that were swept (03884ec and fc69a34), in
-# 3,416 and 5,473 s of router1, while seed 1 took 10,803 s on the first and
-# did not finish on the second.
-SEED  := 3
-SEEDS := $(SEED) 1 2 4
+# Seed 1 routed on a3a9917 with the static placer in 2,425 s of router1
+# (runs/pnr-634a4bf.md), and seed 2 in 2,929 s.
+SEED  := 1
+SEEDS := $(SEED) 2 3 4
 
-# The static placer finished sooner and used less wire than HeAP at 45,000 to
-# 69,000 LUT4, but at 85% of the LUT positions its strict legalisation made no
-# progress on any seed, with or without the floorplan, while HeAP placed every
-# seed (runs/pnr-placers.md). HeAP is therefore the placer of every full run.
-PLACER := --placer heap
+# At 80% of the LUT positions both placers finish. The static placer used
+# less wire, and its seeds routed in 2,082 to 2,929 s of router1 against
+# 4,676 s for the one HeAP seed that finished (runs/pnr-634a4bf.md). At 85%
+# and more its strict legalisation made no progress (runs/pnr-placers.md).
+PLACER := --placer static
 
 # The pre-place script holds the block RAMs and multipliers of each unit in
-# its region. With either placer it fails at today's fill (the static placer
-# never leaves legalisation, HeAP stops on a cell it cannot legalise), so it
-# is passed only on request: make FLOORPLAN="--pre-place syn/floorplan.py" pnr
+# its region. It is passed only on request, because it failed with both
+# placers at 86% and has been tried on two seeds at 80% only:
+# make FLOORPLAN="--pre-place syn/floorplan.py" pnr
 FLOORPLAN :=
 
 # CLOCKS

@@ -59,7 +59,7 @@ Targets
        ``synth``, and a utilisation table that fails when a resource exceeds
        the device
    * - ``pnr``
-     - place and route on the committed ``SEED`` with the HeAP placer and
+     - place and route on the committed ``SEED`` with the static placer and
        router1, and with the pre-place script of ``FLOORPLAN`` when it is
        given, writing the routed JSON,
        the Trellis configuration, the JSON report, the log and
@@ -170,9 +170,12 @@ reaches its loads through leaves placed beside them
 The place and route stamp covers the LPF, ``syn/floorplan.py``, the placer
 and ``FLOORPLAN``, so a change of the floorplan reruns place and route. The
 floorplan and its reasons are in ``doc/floorplan.rst``. At 86% of the LUT
-positions the static placer does not leave strict legalisation and HeAP
-stops on a cell that the regions leave no room for, so the flow runs HeAP
-without the floorplan until the die has room (``runs/pnr-placers.md``).
+positions the static placer did not leave strict legalisation and HeAP
+stopped on a cell that the regions left no room for
+(``runs/pnr-placers.md``). At 80% both placers finish, and the static
+placer used less wire and routed sooner, so the flow runs the static placer
+without the floorplan. The floorplan with the static placer was tried on
+two seeds at 80% (``runs/pnr-634a4bf.md``).
 
 Stages of make test
 -------------------

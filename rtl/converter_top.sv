@@ -68,7 +68,7 @@ module converter_top
   logic rx_rst, rx_core_rst, host_rx_rst;
   logic core_rst, framer_core_rst;
   logic loop_rst, host_loop_rst;
-  logic tx_rst, framer_tx_rst, host_tx_rst;
+  logic tx_rst, framer_tx_rst, host_tx_rst, pins_tx_rst;
 
   reset_leaf u_rx_rst      (.clk(rx_sclk),  .rst_in(rx_rst_req),   .root(rx_rst_root),   .rst_out(rx_rst));
   reset_leaf u_host_rx_rst (.clk(rx_sclk),  .rst_in(rx_rst_req),   .root(rx_rst_root),   .rst_out(host_rx_rst));
@@ -83,6 +83,7 @@ module converter_top
   reset_leaf u_tx_rst        (.clk(tx_sclk), .rst_in(tx_rst_req), .root(tx_rst_root), .rst_out(tx_rst));
   reset_leaf u_framer_tx_rst (.clk(tx_sclk), .rst_in(tx_rst_req), .root(tx_rst_root), .rst_out(framer_tx_rst));
   reset_leaf u_host_tx_rst   (.clk(tx_sclk), .rst_in(tx_rst_req), .root(tx_rst_root), .rst_out(host_tx_rst));
+  reset_leaf u_pins_tx_rst   (.clk(tx_sclk), .rst_in(tx_rst_req), .root(tx_rst_root), .rst_out(pins_tx_rst));
 
   // CORE HOLD
   // The store clears itself after a core reset. Until it is done the core
@@ -670,7 +671,7 @@ module converter_top
     .tx_eclk        (tx_eclk),
     .tx_eclk90      (tx_eclk90),
     .tx_sclk        (tx_sclk),
-    .tx_rst         (tx_rst),
+    .tx_rst         (pins_tx_rst),
     .txw_data       (txw_data),
     .txw_start      (txw_start),
     .tx_frame_start (tx_frame_start),

@@ -451,7 +451,10 @@ module mapper_fetch
     .pop(str_req && str_gnt), .head(req_head), .empty(req_empty)
   );
 
-  assign str_req  = !req_empty && !rst;
+  // The queue's count takes rst, so it is empty in reset, and the request
+  // needs no term of the hold, which would be a path from the hold leaf
+  // through the store's grant into every group's queue.
+  assign str_req  = !req_empty;
   assign str_addr = {GROUP_ID, req_head[16:10], req_head[4:0]};
 
   // RETURNING WORDS

@@ -14,6 +14,7 @@
 `define LOOP_RST       dut.loop_rst
 `define LOOP_UNIT_RST  dut.g_group[0].loop_rst   // leaf of loop_engine 0, released with LOOP_RST
 `define TX_RST         dut.tx_rst
+`define TX_UNIT_RST    dut.pins_tx_rst      // leaf of lvds_tx, released with TX_RST
 `define CTRL_RST       dut.ctrl_rst
 `define PLL_LOCKS      {dut.pll_b_lock, dut.pll_a_lock}
 `define RX_LOCKED      dut.rx_locked
@@ -575,7 +576,7 @@ module tb_first_cycle;
       begin
         @(negedge `TX_RST);
         release_time = $realtime;
-        `HOLD_RESET(`TX_RST, `TX_CLK, 1)
+        `HOLD_RESET(`TX_UNIT_RST, `TX_CLK, 1)
         `FIRST_ACCESS(tx, tx_cycle, 1'b1, 6'h1C, 10'h011, pattern, acks, latency, rdata, arrival)
       end
     join
