@@ -11,8 +11,12 @@ and a cell that matches no prefix stays free. ``make pnr``, ``make seeds`` and
 ``make pnr-diag`` run the script with ``--pre-place`` when ``FLOORPLAN`` names
 it (``make FLOORPLAN="--pre-place syn/floorplan.py" pnr``), and the place
 and route stamp includes it, so a change of the floorplan reruns place and
-route. The flow leaves it out today, because at 86% of the LUT positions
-neither placer legalises the die with it (``runs/pnr-placers.md``).
+route. The flow leaves it out today. At 86% of the LUT positions neither
+placer legalised the die with it (``runs/pnr-placers.md``). At 80% the
+static placer placed two seeds with it and one routed, with every clock
+but core_clk met, as on the best seed without it (``runs/pnr-634a4bf.md``).
+The frame timer's group copies of the loop and core tick and frame are
+held in the timer's region at the centre by the script.
 
 The aim is to keep each engine group in one patch of the die, to put the
 receive and transmit sides next to their pins, and to shorten the nets that

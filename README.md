@@ -127,18 +127,18 @@ Unit timing out of context (target x 1.33):
 
 What is not met:
 
-- Area. On da9adb6 the die packs at 73,151 of 83,640 LUT positions
-  (87.5%) and 183 of 208 DP16KD, against 70% and 176 (`make synth pack`,
-  known issue 1). Each mapper takes 16 DP16KD and about 9,750 LUT
+- Area. On a3a9917 the die packs at 66,822 of 83,640 LUT positions
+  (79.9%) and 183 of 208 DP16KD, against 70% and 176 (`make synth pack`,
+  known issue 1). Each mapper takes 16 DP16KD and about 9,600 LUT
   positions against its budget of 8 and 5,000. `doc/spec.rst` (Mapper
-  structure, Cost against the budget) derives the memories and why the
-  two-bank ring that would reach 14 was rejected.
-- Timing of the whole die. No netlist since fc69a34 has routed, and at this
-  fill no placer and router combination converges (`runs/pnr-placers.md`,
-  known issue 2). The best routed figures remain those of fc69a34: core_clk
-  80.9 MHz against 100, loop_clk 79.6 against 80, rx_sclk 139.4 against 150
-  and tx_sclk 122.6 against 150, ctrl_clk and ref_clk met, no hold
-  violation (`runs/pnr-fc69a34.md`). No bitstream exists.
+  structure, Cost against the budget) derives the memories, the parts that
+  keep the LUT positions there, and why the two-bank ring that would reach
+  14 DP16KD was rejected.
+- core_clk of the whole die. On a3a9917 every other clock meets on the
+  static placer's seed 1 and on seed 3 with the floorplan, with no hold
+  violation, and core_clk reaches 88.79, 90.41 and 87.00 MHz against 100 on
+  the three seeds that routed (`runs/pnr-634a4bf.md`, known issue 2). No
+  bitstream is packed, because no seed meets every clock.
 
 ## Known issues
 
@@ -160,16 +160,20 @@ What is not met:
    trades about 530 LUT positions for each DP16KD. The two-bank ring that
    would reach 14 DP16KD cannot send what the model sends (review row M15).
    Review rows M1, M2, M3, M9 and M15 of `doc/design_review.rst` stay open.
-2. No clock of the data path has closed, and no netlist since fc69a34 has
-   routed. At 85 to 92% of the logic cells the static placer does not leave
-   strict legalisation, with or without the floorplan, HeAP places but
-   fails with the floorplan, router1 stalls near 210,000 arcs and router2's
-   overuse grows after its sixth iteration (`runs/pnr-placers.md`). The best
-   routed figures are those of fc69a34: core_clk 80.9 MHz against 100,
-   loop_clk 79.6 against 80, rx_sclk 139.4 against 150 and tx_sclk 122.6
-   against 150, ctrl_clk and ref_clk met, no hold violation
-   (`runs/pnr-fc69a34.md`). Congestion limits them, and the fix is the area
-   of known issue 1. No bitstream is packed.
+2. core_clk does not close. The static placer's seed 1 of a3a9917 meets
+   rx_sclk (161.73 MHz), tx_sclk (158.23), loop_clk (93.63), ctrl_clk and
+   ref_clk with no hold violation, and core_clk reaches 88.79 MHz against
+   100 (-1.26 ns); seed 2 reaches 90.41 with tx_sclk at 141.28, and seed 3
+   with the floorplan 87.00 with every other clock met. The worst core paths
+   were a group's hold through the store's read grant into every mapper's
+   request queue, fixed in d9fc4bf, and the mapper back's stage V4
+   arithmetic spread over its group, not fixed. The worst tx path of seed 2,
+   the tx reset leaf shared by the frame timer and the output registers, is
+   also fixed in d9fc4bf. d9fc4bf was not placed and routed. Of 18 runs on
+   634a4bf and a3a9917, five routed in 2,082 to 4,676 s of router1 and the
+   others were stopped (`runs/pnr-634a4bf.md`). Three attempts have missed
+   core_clk: fc69a34 (80.9 MHz, `runs/pnr-fc69a34.md`), 634a4bf (80.74 and
+   81.43 MHz) and a3a9917 (87.00 to 90.41 MHz).
 3. The packer test queue_peak fails, on 5deed58 and on this release alike,
    when every service of its load is fed: replaced bytes come out where the
    unit testbench's reference expects data, and the replaced-byte counter
