@@ -142,16 +142,17 @@ What is not met:
 
 ## Known issues
 
-1. The die misses both area targets: 66,690 of 83,640 LUT positions (79.7%)
-   and 183 DP16KD against 70% and 176 on ba1d1e5 (`make synth pack`). The
+1. The die misses both area targets: 66,822 of 83,640 LUT positions (79.9%)
+   and 183 DP16KD against 70% and 176 on a3a9917 (`make synth pack`). The
    mappers take 37,725 LUT positions and 64 DP16KD, the loop engines 8,022
    and 20, the timestampers 6,277 and 16 (`scripts/area_by_unit.py` on
-   634a4bf, whose units other than the mapper are those of ba1d1e5). Four
+   634a4bf, whose units other than the mapper, the frame timer and the
+   reset leaves are those of a3a9917). Four
    attempts have missed the targets: the fit of fc69a34 (82.5% and 207
    DP16KD, `runs/pnr-fc69a34.md`), the tagless store and reset leaves (85.4%
    and 195, `runs/pnr-reset-leaves.md`), the mapper memories with the unit
    cuts of da9adb6 (87.5% and 183, `runs/mapper-ram.md`,
-   `runs/area-units.md`), and the unit cuts of this release (79.7% and 183,
+   `runs/area-units.md`), and the unit cuts of this release (79.9% and 183,
    `runs/area-rx.md`, `runs/area-back.md`, `runs/area-fetch.md`,
    `runs/area-pack.md`, `runs/area-loop.md`, `runs/area-ts.md`). The mapper
    limits both. It takes 9,612 LUT positions and 16 DP16KD against its
