@@ -1011,3 +1011,11 @@ of the core tick and frame and the receive pairs' reset leaves).
 `make -C tb/first_cycle all` and `planted` pass and catch every plant on
 a3a9917, where rx_locked rises in frame 5.053 after the rx release as
 before.
+
+d9fc4bf adds the reset leaf of `lvds_tx` and the mapper's store request
+without the hold term. All 19 cases passed with the same counts on the tree
+with the leaf alone, and short (27/27), resets (29/29) and c4 (28/28) on
+d9fc4bf. `make -C tb/first_cycle tx` and `planted` pass and catch every plant
+on d9fc4bf, after the tx plant was moved to the leaf of `lvds_tx`, which the
+access it checks goes through; with the plant on `tx_rst` the run reported
+"planted tx: missed, no outcome check failed".
