@@ -1039,7 +1039,7 @@ module mapper_back
   logic [4:0]  v3_b_next;
   logic        v3_announce;
   logic [31:0] v3_rp;
-  logic [31:0] v3_fill;
+  logic signed [32:0] v3_error_wide;   // fill - S, before the saturation
   logic        v3_room_neg;     // W - R at packing is negative
   logic [9:0]  v3_room_c;       // W - R at packing, clamped to 0..1023
   logic        v3_room_small;   // 0 <= W - R < 32
@@ -1088,7 +1088,9 @@ module mapper_back
     v3_short     <= v2_short;
     v3_room_off  <= {1'b0, v2_room} + {8'd0, v2_rp[2:0]};
     v3_rn        <= v2_rp + {27'd0, v2_count};
-    v3_fill      <= v2_fill;
+    // The subtraction is registered here, so stage 3 holds only the
+    // saturation. S is the one that sets W - R after a re-center above.
+    v3_error_wide <= $signed({v2_fill[31], v2_fill}) - $signed({23'd0, v2_setpoint});
     v3_recenter  <= v2_recenter;
     v3_sample    <= v2_sample;
     v3_hold      <= v2_hold;
@@ -1171,8 +1173,6 @@ module mapper_back
   logic [8:0]  v3_hi_new;
 
   // e = fill - S, saturated by looking at the bits above bit 15
-  logic signed [32:0] v3_error_wide;
-  assign v3_error_wide = $signed({v3_fill[31], v3_fill}) - $signed({25'd0, setpoint});
   always_comb begin
     if (!v3_sample)                                               v3_error = 16'd0;
     else if (v3_error_wide[32:15] == '0 || v3_error_wide[32:15] == '1) v3_error = v3_error_wide[15:0];
