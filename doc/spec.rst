@@ -1309,10 +1309,11 @@ longest sweep once a sweep has ended.
    * - V1
      - command, release and count decisions, re-center pending, ring read
    * - V2
-     - positions after the release, the check of a word arriving in V1
+     - positions after the release, the check of a word arriving in V1,
+       fill - S
    * - V3
-     - ring check, window, invalid-range words, phase error, positions after
-       the count
+     - ring check, window, invalid-range words, phase error saturated,
+       positions after the count
    * - V4
      - commit: byte select, replacement, position write, fetch commit
    * - V5
