@@ -128,11 +128,14 @@ unit has a register port in its own domain.
 The bridge holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` from
 ``reg_req`` until the next request, so a unit may register them before it
 decodes them. ``lvds_rx`` does so and acknowledges four cycles after the
-request. The core returns take one register per engine group and one more
-beside the bridge, so the core bridge sees the acknowledge of a timestamper
-or a mapper two cycles after the unit gives it and that of any other core
-unit one cycle after. With the units' four cycles that is at most six, well
-inside the bridge's watchdog of 15 domain cycles. The returns of the other
+request. Each engine group registers the core request, its select, we,
+address and data once more before its timestamper and mapper see them, so
+that every group decodes its own copy. The core returns take one register
+per engine group and one more beside the bridge, so the core bridge sees
+the acknowledge of a timestamper or a mapper three cycles after the unit's
+own latency and that of any other core unit one cycle after. With the
+units' four cycles that is at most seven, well inside the bridge's watchdog
+of 15 domain cycles. The returns of the other
 domains reach their bridges directly.
 
 Service commands

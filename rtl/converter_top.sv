@@ -379,6 +379,37 @@ module converter_top
     assign core_tick  = core_tick_copy[g];
     assign core_frame = core_frame_copy[16*g +: 16];
 
+    // GROUP REGISTER REQUEST
+    // Each group takes its own registered copy of the core register request,
+    // one cycle behind the bridge. Synthesis would otherwise merge the
+    // address decodes of the four groups into one and route it across the
+    // die. The bridge holds we, address and data for the whole access and
+    // its request is a single-cycle pulse, so the copy changes nothing but
+    // the cycle of the request.
+    logic        group_ts_req;
+    logic        group_map_req;
+    logic        group_we;
+    logic [9:0]  group_addr;
+    logic [31:0] group_wdata;
+
+    (* keep *)
+    always_ff @(posedge core_clk or posedge core_hold) begin
+      if (core_hold) begin
+        group_ts_req  <= 1'b0;
+        group_map_req <= 1'b0;
+      end else begin
+        group_ts_req  <= rb_core_req && rb_core_unit == SEL_TS + 6'(g);
+        group_map_req <= rb_core_req && rb_core_unit == SEL_MAP_CORE + 6'(g);
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      group_we    <= rb_core_we;
+      group_addr  <= rb_core_addr;
+      group_wdata <= rb_core_wdata;
+    end
+
     // GROUP READ RETURN
     logic        return_ack;
     logic [31:0] return_data;
@@ -453,10 +484,10 @@ module converter_top
       .cmd_c_fnom    (cmd_c_fnom),
       .cmd_c_profile (cmd_c_profile),
       .cmd_c_frame   (cmd_c_frame),
-      .reg_req       (rb_core_req && rb_core_unit == SEL_TS + 6'(g)),
-      .reg_we        (rb_core_we),
-      .reg_addr      (rb_core_addr),
-      .reg_wdata     (rb_core_wdata),
+      .reg_req       (group_ts_req),
+      .reg_we        (group_we),
+      .reg_addr      (group_addr),
+      .reg_wdata     (group_wdata),
       .reg_ack       (ts_ack[g]),
       .reg_rdata     (ts_rdata[g*32 +: 32]),
       .cnt_valid     (cnt_valid[g]),
@@ -547,10 +578,10 @@ module converter_top
       .cmd_c_profile (cmd_c_profile),
       .cmd_c_frame   (cmd_c_frame),
       .setpoint      (setpoint),
-      .reg_c_req     (rb_core_req && rb_core_unit == SEL_MAP_CORE + 6'(g)),
-      .reg_c_we      (rb_core_we),
-      .reg_c_addr    (rb_core_addr),
-      .reg_c_wdata   (rb_core_wdata),
+      .reg_c_req     (group_map_req),
+      .reg_c_we      (group_we),
+      .reg_c_addr    (group_addr),
+      .reg_c_wdata   (group_wdata),
       .reg_c_ack     (map_c_ack[g]),
       .reg_c_rdata   (map_c_rdata[g*32 +: 32]),
       .rpos_addr     (rpos_addr),
