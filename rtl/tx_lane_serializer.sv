@@ -103,20 +103,28 @@ module tx_lane_serializer #(
   end
 
   // COUNTERS
+  // The frame count takes txw_start one cycle late. The register port pulls
+  // the counters towards the host, and the flop in between splits the route
+  // from the framer.
   logic        clear_counters;
+  logic        frame_sent;
   logic [31:0] frames_sent;
   logic [31:0] start_slips;
 
   always_ff @(posedge tx_sclk or posedge tx_rst) begin
     if (tx_rst) begin
-      frames_sent <= '0;
-      start_slips <= '0;
-    end else if (clear_counters) begin
+      frame_sent  <= 1'b0;
       frames_sent <= '0;
       start_slips <= '0;
     end else begin
-      if (txw_start)  frames_sent <= frames_sent + 1'b1;
-      if (start_slip) start_slips <= start_slips + 1'b1;
+      frame_sent <= txw_start;
+      if (clear_counters) begin
+        frames_sent <= '0;
+        start_slips <= '0;
+      end else begin
+        if (frame_sent) frames_sent <= frames_sent + 1'b1;
+        if (start_slip) start_slips <= start_slips + 1'b1;
+      end
     end
   end
 
