@@ -1343,9 +1343,9 @@ Fetch
      - ring counts of the service read in one cycle and written in the next;
        entries pushed to the urgent, normal and re-read queues
    * - one
-     - two entries, refilled from the queues in that order of priority;
-       the ring counts and written end of the first entry are read into
-       registers in the cycle after it arrives
+     - three entries, refilled from the queues in that order of priority;
+       the ring counts and written end of the entry in place 0 are read into
+       registers, or those of place 1 while place 0 holds its own
    * - two
      - the taken entry issues one word per cycle, each marked good or not by
        the written end
@@ -1355,14 +1355,39 @@ Fetch
      - ``STORE_READ_LATENCY`` cycles, then the word is written into its ring
        slot with the generation of its issue and shown to the sweep
 
-An entry is taken no earlier than its second cycle in stage one, so that the
-take loads stage two from registers only. Posts wait while the sweep commits.
+An entry is taken from place 0 only once its ring counts and written end are
+in registers, so that the take loads stage two from registers only. The
+counts of an entry that is new in place 0 are read in its first cycle
+there. While place 0 holds its counts, the same read serves place 1, so an
+entry that moves up is ready at once and one entry can be taken in every
+cycle. Stage one is refilled from its occupancy at the start of the cycle,
+and its third place keeps an entry in place 1 behind every take. A held
+written end can only be older than the store, which makes a read look early
+and read again. Posts wait while the sweep commits.
 An entry whose service the sweep commits while it waits or issues is
 dropped, because the commit queues fresh entries for it. The commit compares
-of the entry in place 0 and of stage two are made a cycle ahead, against the
-commit one stage before, so the take does not wait for them. A word of the window
-that was read but is not valid is read again as long as a release may still
-make it valid before it is packed.
+of the entry in place 0 (of place 1 when it moves up) and of stage two are
+made a cycle ahead, against the commit one stage before, so the take does
+not wait for them. A word of the window that was read but is not valid is
+read again as long as a release may still make it valid before it is
+packed.
+
+The engine must keep up with the entries, not only with the words. The
+largest load of one group is 84 services at 50 Mb/s (12.5 bytes per frame,
+``B`` = 13) in the share of 132 words, which admission accepts (1,054.3 of
+1,056 bytes with the margins). Each visit moves the window by one or two
+words, so every commit queues a normal entry and some also an urgent one,
+and each of the 8.75 releases per frame queues a normal and a re-read
+entry, whose re-reads take up to four words. Under that load the unit test
+fetch_limit takes 128 entries and issues 166 words per frame (35 of them
+re-reads), with at most 41 entries waiting in the normal queue
+(``runs/mapper-peak.md``, 3c6a41c). An engine
+that takes one entry in two cycles serves at most 100 entries per frame.
+Its ring then runs short, more urgent entries follow (157 entries queued
+per frame), the normal and re-read queues stay full, and words are missed.
+An entry that waits through the next commit of its service applies its
+words to skip to the moved window, so the queues must drain within a
+frame.
 
 Resets
 ~~~~~~

@@ -230,8 +230,8 @@ module mapper_fetch
   // position when it takes the entry and issues one word per cycle. An entry
   // whose service is committed meanwhile is dropped, because the commit queues
   // fresh entries for it.
-  logic [1:0]  one_valid;
-  logic [12:0] one_entry [2];      // {retry, index, pair code or slot mask}
+  logic [2:0]  one_valid;
+  logic [12:0] one_entry [3];      // {retry, index, pair code or slot mask}
   logic        two_valid;
   logic        two_retry;
   logic [6:0]  two_index;
@@ -251,7 +251,7 @@ module mapper_fetch
 
   logic        two_hit;            // two_index meets the commit in cmr or cmy
   logic        one_hit;            // the same for the entry kept in place 0
-  logic [1:0]  one_live;
+  logic [2:0]  one_live;
   logic [1:0]  two_slot;
   logic [1:0]  two_offset;
   logic        two_cancel;
@@ -304,57 +304,100 @@ module mapper_fetch
     if (two_writes) issued_mem[two_index] <= two_issued_next;
   end
 
-  // Stage one holds up to two entries. It is refilled from its occupancy at
+  // Stage one holds up to three entries. It is refilled from its occupancy at
   // the start of the cycle, so the queue pops never wait for stage two. The
-  // ring counts, base and written end of the first entry are registered in
-  // the cycle after it arrives, and the entry is taken no earlier, so that
-  // the take loads stage two from registers.
-  logic [1:0]  one_drop;
+  // ring counts, base and written end of an entry are registered before it
+  // can be taken, so that the take loads stage two from registers. They are
+  // read when the entry is new in place 0, and while place 0 holds its own,
+  // the read serves place 1 instead, so an entry that moves up is ready at
+  // once and an entry can be taken in every cycle. With one take in two
+  // cycles the engine fell behind a group at its largest share of 50 Mb/s
+  // services.
+  logic [2:0]  one_drop;
   logic        head_ready;
   logic [9:0]  head_base;
   logic [3:0]  head_gen;
   logic [9:0]  head_end;
   logic [2:0]  head_issued;
   logic [2:0]  head_consumed;
+  logic        head_fresh;         // the counts come from the read, not held
+  logic [9:0]  fresh_base;
+  logic [3:0]  fresh_gen;
+  logic [9:0]  fresh_end;
+  logic [2:0]  fresh_issued;
+  logic [2:0]  fresh_consumed;
+  logic [9:0]  held_base;
+  logic [3:0]  held_gen;
+  logic [9:0]  held_end;
+  logic [2:0]  held_issued;
+  logic [2:0]  held_consumed;
+  logic [6:0]  read_index;
+  logic        read_next;          // the read serves place 1
+  logic [2:0]  one_issued;
   logic        one_take;
-  logic [1:0]  one_keep;
+  logic [2:0]  one_keep;
   logic        one_refill;
+  logic        one_pop;
   logic [12:0] one_pick;
 
   // An entry that is new in its place is compared live. The take waits for
-  // head_ready, which is set only for an entry that stayed in place 0, so it
-  // uses the hit registered a cycle earlier.
-  for (genvar k = 0; k < 2; k++) begin : g_drop
+  // head_ready, which is set only for an entry that stayed in place 0 or
+  // moved up from place 1, so it uses the hit registered a cycle earlier.
+  for (genvar k = 0; k < 3; k++) begin : g_drop
     assign one_live[k] = (cmr_valid && (cmr_index == one_entry[k][11:5])) ||
                          (cmy_valid && (cmy_index == one_entry[k][11:5]));
   end
 
   assign one_drop[0] = one_valid[0] && (head_ready ? one_hit : one_live[0]);
   assign one_drop[1] = one_valid[1] && one_live[1];
+  assign one_drop[2] = one_valid[2] && one_live[2];
 
   assign one_take   = one_valid[0] && !one_hit && two_done && head_ready;
-  assign one_keep   = {one_valid[1] && !one_drop[1], one_valid[0] && !one_drop[0] && !one_take};
-  assign one_refill = !(one_valid[0] && one_valid[1]);
+  assign one_keep   = {one_valid[2] && !one_drop[2], one_valid[1] && !one_drop[1],
+                       one_valid[0] && !one_drop[0] && !one_take};
+  assign one_refill = !(&one_valid);
 
   assign urgent_pop = one_refill && !urgent_empty;
   assign normal_pop = one_refill && urgent_empty && !normal_empty;
   assign retry_pop  = one_refill && urgent_empty && normal_empty && !retry_empty;
+  assign one_pop    = urgent_pop || normal_pop || retry_pop;
   assign one_pick   = urgent_pop ? {1'b0, urgent_word} :
                       normal_pop ? {1'b0, normal_word} : {1'b1, retry_word[10:4], 1'b0, retry_word[3:0]};
 
   // A commit of the entry's service drops the entry, so only the issue count
-  // written by stage two needs a bypass.
+  // written by stage two needs a bypass. A written end held in place 0 can
+  // only be older than the store, which makes a read look early.
+  assign read_next  = head_ready;
+  assign read_index = read_next ? one_entry[1][11:5] : one_entry[0][11:5];
+
+  // The held copy is loaded in every cycle rather than enabled by the take,
+  // which would put the take in front of every count register.
   always_ff @(posedge clk) begin
-    {head_gen, head_base} <= base_mem[one_entry[0][11:5]];
-    head_end      <= written_mem[one_entry[0][11:5]];
-    head_consumed <= consumed_mem[one_entry[0][11:5]];
-    head_issued   <= (two_writes && two_index == one_entry[0][11:5]) ? two_issued_next
-                                                                     : issued_mem[one_entry[0][11:5]];
+    {fresh_gen, fresh_base} <= base_mem[read_index];
+    fresh_end      <= written_mem[read_index];
+    fresh_consumed <= consumed_mem[read_index];
+    fresh_issued   <= (two_writes && two_index == read_index) ? two_issued_next : issued_mem[read_index];
+    held_base      <= head_base;
+    held_gen       <= head_gen;
+    held_end       <= head_end;
+    held_consumed  <= head_consumed;
+    held_issued    <= one_issued;
   end
 
+  assign head_base     = head_fresh ? fresh_base     : held_base;
+  assign head_gen      = head_fresh ? fresh_gen      : held_gen;
+  assign head_end      = head_fresh ? fresh_end      : held_end;
+  assign head_issued   = head_fresh ? fresh_issued   : held_issued;
+  assign head_consumed = head_fresh ? fresh_consumed : held_consumed;
+
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) head_ready <= 1'b0;
-    else     head_ready <= one_keep[0];
+    if (rst) begin
+      head_ready <= 1'b0;
+      head_fresh <= 1'b1;
+    end else begin
+      head_ready <= one_keep[0] || (read_next && one_keep[1]);
+      head_fresh <= !read_next || !one_keep[0];
+    end
   end
 
   // A read is good when its word lies 1 to 32 words below the written end,
@@ -378,7 +421,6 @@ module mapper_fetch
                             (!one_ahead[5] || (one_low && one_ahead[1:0] < 2'(k)));
   end
 
-  logic [2:0] one_issued;
   assign one_issued = (two_writes && two_index == one_entry[0][11:5]) ? two_issued_next : head_issued;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -388,9 +430,10 @@ module mapper_fetch
     end else begin
       // compact the kept entries to the front, then append the popped one
       case (one_keep)
-        2'b00: one_valid <= {1'b0, urgent_pop || normal_pop || retry_pop};
-        2'b01, 2'b10: one_valid <= {urgent_pop || normal_pop || retry_pop, 1'b1};
-        default: one_valid <= 2'b11;
+        3'b000:                      one_valid <= {2'b00, one_pop};
+        3'b001, 3'b010, 3'b100:      one_valid <= {1'b0, one_pop, 1'b1};
+        3'b011, 3'b101, 3'b110:      one_valid <= {one_pop, 2'b11};
+        default:                     one_valid <= 3'b111;
       endcase
       if (one_take)      two_valid <= 1'b1;
       else if (two_done) two_valid <= 1'b0;
@@ -399,11 +442,25 @@ module mapper_fetch
 
   always_ff @(posedge clk) begin
     case (one_keep)
-      2'b00: one_entry[0] <= one_pick;
-      2'b01: one_entry[1] <= one_pick;
-      2'b10: begin
+      3'b000: one_entry[0] <= one_pick;
+      3'b001: one_entry[1] <= one_pick;
+      3'b010: begin
         one_entry[0] <= one_entry[1];
         one_entry[1] <= one_pick;
+      end
+      3'b011: one_entry[2] <= one_pick;
+      3'b100: begin
+        one_entry[0] <= one_entry[2];
+        one_entry[1] <= one_pick;
+      end
+      3'b101: begin
+        one_entry[1] <= one_entry[2];
+        one_entry[2] <= one_pick;
+      end
+      3'b110: begin
+        one_entry[0] <= one_entry[1];
+        one_entry[1] <= one_entry[2];
+        one_entry[2] <= one_pick;
       end
       default: ;
     endcase
@@ -428,8 +485,8 @@ module mapper_fetch
 
   // COMMIT HITS
   // A commit in cm or cmr now is in cmr or cmy next cycle, so the compares
-  // for the entry in place 0 and for stage two are made a cycle early. This
-  // keeps them out of the take, which loads stage two.
+  // for the entries in places 0 and 1 and for stage two are made a cycle
+  // early. This keeps them out of the take, which loads stage two.
   function automatic logic commit_hit(input logic [6:0] index);
     return (cm_valid && cm_index == index) || (cmr_valid && cmr_index == index);
   endfunction
@@ -438,9 +495,10 @@ module mapper_fetch
   assign hit_first = commit_hit(one_entry[0][11:5]);
 
   // Neither flag needs a reset. one_hit is read only under head_ready, and
-  // two_hit is loaded by the take that sets two_valid.
+  // two_hit is loaded by the take that sets two_valid. An entry that moves
+  // up from place 1 takes the compare of that place.
   always_ff @(posedge clk) begin
-    one_hit <= hit_first;
+    one_hit <= (read_next && !one_keep[0]) ? commit_hit(one_entry[1][11:5]) : hit_first;
     two_hit <= one_take ? hit_first : commit_hit(two_index);
   end
 

@@ -1726,10 +1726,11 @@ int run_early_tick_next() {
 // share of 132 words exactly with no deferral. The first 15-byte push
 // completes two words, and 63 words wait after the last push, so the drain
 // runs into the next frame and its start comes while the queue still holds
-// words of the frame before. Every third service and those from 120 on are
-// fed, so that the region mixes data and replacement bytes and its last
-// words change from frame to frame.
-void load_queue_peak(Bench& b, int first = 57, uint32_t last_bytes = 14) {
+// words of the frame before. queue_peak feeds every service, so that every
+// word of the region is read from the store. hold_after_finish feeds every
+// third service and those from 120 on, so that its region mixes data and
+// replacement bytes.
+void load_queue_peak(Bench& b, int first = 57, uint32_t last_bytes = 14, bool feed_all = true) {
   b.jitter = false;
   b.queue_command({kShare, 0, 132, uint16_t(b.first_frame + 6)});
   for (int i = first; i <= first + 70 && i < 128; i++) {
@@ -1739,7 +1740,7 @@ void load_queue_peak(Bench& b, int first = 57, uint32_t last_bytes = 14) {
     b.cfg[i].fnom = fnom;
     b.cfg[i].seed = 0x9000u + uint32_t(i);
     b.cfg[i].delay = 1;
-    b.cfg[i].feed = i % 3 == 0 || i >= 120;
+    b.cfg[i].feed = feed_all || i % 3 == 0 || i >= 120;
     b.queue_command({kAdd, i, fnom, uint16_t(b.first_frame + 12)});
     b.ts_[i].st = kAcquiring;
   }
@@ -1751,10 +1752,49 @@ int run_queue_peak() {
   uint16_t last = uint16_t(b.first_frame + 40);
   b.run_until(uint16_t(last - 1));
   b.read_core_register(0x001);
-  b.run_until(last);
+  b.read_core_register(0x005);
+  b.read_core_register(0x00D);
+  b.run_until(uint16_t(last + 1));
   unsigned words = (b.last_reg_c[0x001] >> 4) & 255;
-  printf("  queue_peak: the packer reports %u words for frame %u\n", words, unsigned(last));
+  printf("  queue_peak: the packer reports %u words for frame %u, %u prefetch misses, %u queue drops\n", words,
+         unsigned(last), b.last_reg_c[0x005], b.last_reg_c[0x00D]);
   b.expect("peak_load", b.reg_c_seen[0x001] && words == 132, "frame %u packed %u words", unsigned(last), words);
+  b.expect("peak_fetch", b.reg_c_seen[0x005] && b.reg_c_seen[0x00D] && b.last_reg_c[0x005] == 0 &&
+           b.last_reg_c[0x00D] == 0, "%u prefetch misses, %u queue drops", b.last_reg_c[0x005], b.last_reg_c[0x00D]);
+  b.finish();
+  return 0;
+}
+
+// The largest load that admission lets into one group: 84 services at
+// 50 Mb/s (12.5 bytes per frame, B = 13) in the share of 132 words, every
+// one fed. The sweep's commits and the posts then queue about 130 fetch
+// entries per frame for 131 words and about 35 re-reads, more than one
+// entry in two cycles. No word may be missed and no entry dropped.
+int run_fetch_limit() {
+  Bench b("fetch_limit", 107);
+  b.jitter = false;
+  b.queue_command({kShare, 0, 132, uint16_t(b.first_frame + 6)});
+  for (int i = 44; i < 128; i++) {
+    b.cfg[i].fnom = 25u << 27;
+    b.cfg[i].seed = 0xA000u + uint32_t(i);
+    b.cfg[i].delay = 1;
+    b.queue_command({kAdd, i, b.cfg[i].fnom, uint16_t(b.first_frame + 12)});
+    b.ts_[i].st = kAcquiring;
+  }
+  uint16_t last = uint16_t(b.first_frame + 60);
+  b.run_until(uint16_t(last - 1));
+  b.read_core_register(0x001);
+  b.read_core_register(0x005);
+  b.read_core_register(0x00B);
+  b.read_core_register(0x00C);
+  b.read_core_register(0x00D);
+  b.run_until(uint16_t(last + 1));
+  unsigned words = (b.last_reg_c[0x001] >> 4) & 255;
+  printf("  fetch_limit: %u words packed in frame %u, %u reads, %u re-reads, %u prefetch misses, %u queue drops\n",
+         words, unsigned(last), b.last_reg_c[0x00B], b.last_reg_c[0x00C], b.last_reg_c[0x005], b.last_reg_c[0x00D]);
+  b.expect("limit_load", b.reg_c_seen[0x001] && words >= 130, "frame %u packed %u words", unsigned(last), words);
+  b.expect("limit_fetch", b.reg_c_seen[0x005] && b.reg_c_seen[0x00D] && b.last_reg_c[0x005] == 0 &&
+           b.last_reg_c[0x00D] == 0, "%u prefetch misses, %u queue drops", b.last_reg_c[0x005], b.last_reg_c[0x00D]);
   b.finish();
   return 0;
 }
@@ -1768,7 +1808,7 @@ int run_queue_peak() {
 // left out of the held run.
 std::vector<uint64_t> read_late_region(bool hold, uint16_t& frame) {
   Bench b(hold ? "hold_after_finish" : "hold_after_finish_ref", 101);
-  load_queue_peak(b, 56, 0);
+  load_queue_peak(b, 56, 0, false);
   uint16_t m = uint16_t(b.first_frame + 30);
   frame = uint16_t(m + 1);
   static std::vector<uint64_t> words;
@@ -1838,7 +1878,7 @@ int main(int argc, char** argv) {
     {"commands", run_commands},
     {"resets", run_resets},     {"hold_drain", run_hold_drain}, {"early_tick", run_early_tick},
     {"early_tick_next", run_early_tick_next}, {"queue_peak", run_queue_peak},
-    {"hold_after_finish", run_hold_after_finish},
+    {"hold_after_finish", run_hold_after_finish}, {"fetch_limit", run_fetch_limit},
   };
   for (auto& t : tests) {
     if (!only.empty() && only != t.name) continue;
