@@ -12,7 +12,8 @@ admission accepts, so the load is within the specification. The engine now
 takes an entry in every cycle. queue_peak feeds every service, and a new
 test fetch_limit runs that largest load.
 
-The base is `base`. Steps:
+The base is 75d04a3 (called base below). The steps were merged into this
+repository as one commit, ce9cc5f, so their hashes are not in its history:
 
 | Commit | Change |
 |---|---|
