@@ -10,8 +10,9 @@ in the same way by a reviewer who had only the requirements and the
 specification (rows D1 to D15). The mapper structure written for its area redesign was
 reviewed in the same way (rows M1 to M12). Rows M13 to M16 are faults found
 while its position copy and packer bank were changed, rows M17 to M19
-were found when the changed specification was reviewed, and rows M20 and
-M21 are the early tick that the specification had left open. The table keeps each fault, its fix and the
+were found when the changed specification was reviewed, rows M20 and
+M21 are the early tick that the specification had left open, and row M22
+is a fetch rate fault found by a unit test at the largest admissible load. The table keeps each fault, its fix and the
 test or run that covers it. The status column says whether that test or run
 exists and has passed at the commit given in the README.
 
@@ -521,3 +522,18 @@ exists and has passed at the commit given in the README.
        the descriptor of the frame after the early frame read as not
        ready. Planted faults M053 and M054.
      - passed (unit test, 191 of 191; every top-level case)
+   * - M22
+     - The fetch engine took one queue entry in two cycles, 100 per frame.
+       A group at its largest admissible load (84 services at 12.5 bytes
+       per frame, share 132) queues about 157 per frame, so the normal
+       queue stayed full and dropped pushes. An entry that waited through
+       its service's next commit applied its skip to the moved window, and
+       a valid word was sent as replacement bytes.
+     - serious
+     - Stage one holds three entries, and the count read serves place 1
+       while place 0 holds its own counts, so the engine takes an entry in
+       every cycle (``runs/mapper-peak.md``).
+     - Mapper unit tests queue_peak with every service fed and fetch_limit
+       at the largest admissible load, both also reading registers 0x005
+       and 0x00D as zero. Planted faults M055 and M056.
+     - passed (unit test, 206 of 206; every top-level case)
