@@ -65,10 +65,11 @@ What is built and passes:
 - The model's unit tests, written from the specification, pass
   26019 of 26019 (`make -C tests/model test` on da9adb6).
 - Every RTL unit at full size with its own self-checking testbench. The
-  mapper's passes 191 of 191, with the tests of the frame after an early
+  mapper's passes 206 of 206, with the tests of the frame after an early
   tick (early_tick_next), the packer queue's worst case of 63 waiting words
-  and a start while it drains (queue_peak) and a hold after the finish
-  (`runs/area-pack.md`). The receive side's skew measurement has a unit test
+  and a start while it drains with every service fed (queue_peak), a hold
+  after the finish (`runs/area-pack.md`) and the largest admissible group
+  load (fetch_limit, `runs/mapper-peak.md`). The receive side's skew measurement has a unit test
   of 4,000 random snapshots against a reference (`runs/area-rx.md`).
 - Every top-level case through the pins against the model passes on
   a3a9917 and on ba1d1e5 (`make -C tb/top build`, then `build/tb-top/obj/tb_top
@@ -175,13 +176,13 @@ What is not met:
    others were stopped (`runs/pnr-634a4bf.md`). Three attempts have missed
    core_clk: fc69a34 (80.9 MHz, `runs/pnr-fc69a34.md`), 634a4bf (80.74 and
    81.43 MHz) and a3a9917 (87.00 to 90.41 MHz).
-3. The packer test queue_peak fails, on 5deed58 and on this release alike,
-   when every service of its load is fed: replaced bytes come out where the
-   unit testbench's reference expects data, and the replaced-byte counter
-   events differ. The cause, in the back or in the testbench's reference, was
-   not found. The committed test feeds every third service and those from
-   120 on (`runs/area-pack.md`). Every top-level case, full load included,
-   matches the model.
+3. A fetch queue entry that waits through its service's next commit still
+   applies its skip to the window as moved by that commit, which can leave
+   a valid word unread and send it as replacement bytes. Only the engine's
+   rate of one entry per cycle keeps the queues short enough: under the
+   unit test fetch_limit, the largest admissible group load, the normal
+   queue peaks at 41 entries. Nothing detects a backlog of more than a
+   frame (`runs/mapper-peak.md`).
 4. Margins and checks of this release that rest on reasoning alone:
    the count intake's arrived flags complete one core cycle later than
    before, with a margin of about 12 core cycles derived from the pipeline
