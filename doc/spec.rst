@@ -1455,7 +1455,10 @@ Service commands
 A command is taken in multiframe M, announced during M+1 and applied for frame
 n0, the first frame of M+2. The loop engine applies it at its visit in loop
 frame n0-3, before the filter, so the count of frame n0 is the first one to use
-the new values. Other units apply it at their own visit of the service for
+the new values. The engine keeps only the multiframe of n0 (bits 15 to 9) in
+its command table. The command processor sends no other n0, but an n0 inside a
+multiframe would take effect in the engine at the next multiframe boundary,
+never before n0. Other units apply it at their own visit of the service for
 their first step of frame n0. Only one command per service or group can be
 pending.
 

@@ -140,8 +140,8 @@ module loop_engine
 
   // STATE MEMORIES
   // Each write port has its own block RAM memory, filled to whole 36-bit
-  // words. Op and n0 of the command would add a block RAM, so they are kept
-  // in distributed RAM. The release frame of the event fits beside the
+  // words. Op and the multiframe of n0 would add a block RAM, so they are
+  // kept in distributed RAM. The release frame of the event fits beside the
   // saturated e.
   // A read that meets a write of the same entry is never used: the scan is
   // far from its own write-back, the event drain and the command check keep
@@ -150,7 +150,7 @@ module loop_engine
   (* no_rw_check *) logic [102:0] state_mem [N];   // {edge, F_nom, profile, state, F, I}
   (* no_rw_check *) logic [34:0]  next_mem  [N];   // {F_nom, profile} of the command
   (* no_rw_check *) logic [33:0]  ev_mem    [N];   // {m, kind, e}
-  (* ram_style = "distributed" *) logic [18:0] due_mem [N];   // {set bit, op, n0} of the command
+  (* ram_style = "distributed" *) logic [9:0] due_mem [N];    // {set bit, op, n0[15:9]} of the command
 
   initial begin
     for (int s = 0; s < N; s++) begin
@@ -319,12 +319,18 @@ module loop_engine
   logic        cmd_wr;
   logic [6:0]  cmd_wr_index;
   logic [34:0] cmd_wr_next;
-  logic [17:0] cmd_wr_due;
+  logic [8:0]  cmd_wr_due;
+  logic [6:0]  cmd_multiframe;
   logic [7:0]  done_at_cmd;
 
   assign done_at_cmd = done_mem[cmd_wr_index[6:3]];
 
   assign cmd_take = cmd_valid && cmd_service[8:7] == 2'(GROUP) && cmd_op != CMD_SHARE;
+
+  // n0 is always the first frame of a multiframe, so only its multiframe is
+  // kept. An n0 inside a multiframe is moved to the next boundary, so the
+  // command never takes effect before it.
+  assign cmd_multiframe = cmd_frame[15:9] + 7'(cmd_frame[8:0] != '0);
 
   always_ff @(posedge loop_clk or posedge loop_rst) begin
     if (loop_rst) cmd_wr <= 1'b0;
@@ -335,7 +341,7 @@ module loop_engine
     if (cmd_take) begin
       cmd_wr_index <= cmd_service[6:0];
       cmd_wr_next  <= {cmd_fnom, cmd_profile};
-      cmd_wr_due   <= {cmd_op, cmd_frame};
+      cmd_wr_due   <= {cmd_op, cmd_multiframe};
     end
   end
 
@@ -358,7 +364,7 @@ module loop_engine
   logic         cmd_at_read;
   logic [102:0] state_rd;
   logic [34:0]  next_rd;
-  logic [18:0]  due_rd;
+  logic [9:0]   due_rd;
   logic [7:0]   done_at_scan;
   logic [33:0]  ev_rd;
 
@@ -400,10 +406,11 @@ module loop_engine
 
   // A command is due from loop frame n0-3 on, so one whose visit was lost to
   // a loop reset is still applied at the next visit. The test is L - n0 + 3
-  // >= 0 in 16 bits, taken on L - n0 so that it needs a single carry chain.
-  assign c_lag  = q1_frame - due_rd[15:0];
+  // >= 0 in 16 bits, taken on L - n0 so that it needs a single carry chain,
+  // and the low 9 bits of n0 are zero.
+  assign c_lag  = {q1_frame[15:9] - due_rd[6:0], q1_frame[8:0]};
   assign c_late = c_lag[14:2] == '1 && c_lag[1:0] != 2'd0;
-  assign q1_cmd = due_rd[18] != q1_done && !q1_touch;
+  assign q1_cmd = due_rd[9] != q1_done && !q1_touch;
 
   logic         q2_valid;
   logic [6:0]   q2_index;
@@ -429,7 +436,7 @@ module loop_engine
     q2_touch   <= q1_touch || (cmd_wr && cmd_wr_index == q1_index);
     q2_state   <= state_rd;
     q2_next    <= next_rd;
-    q2_op      <= due_rd[17:16];
+    q2_op      <= due_rd[8:7];
     q2_evw     <= ev_rd;
   end
 

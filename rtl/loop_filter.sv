@@ -122,83 +122,104 @@ module loop_filter
   end
 
   // PRODUCTS
-  // |K * e| stays below 2^46, so 48 bits hold every sum that follows.
-  logic signed [47:0] pk_c, ik_c;
+  // A high partial product outside 19 bits puts K * e beyond
+  // 2^34 - 2^31, so I + K * e is outside 32 bits with the sign of that
+  // product, and the product is only flagged as large. Any other K * e fits
+  // 36 bits, and the sums that follow fit 37.
+  logic signed [35:0] pk_c, ik_c;
+  logic               pk_large_c, ik_large_c, pk_neg_c, ik_neg_c;
   logic signed [31:0] integral_c;
   logic        [31:0] fnom_c;
 
   always_ff @(posedge clk) begin
-    pk_c       <= {p_hi[31:0], 16'd0} + 48'($signed(p_lo[33:0]));
-    ik_c       <= hold_b ? '0 : {i_hi[31:0], 16'd0} + 48'($signed(i_lo[33:0]));
+    pk_c       <= {p_hi[19:0], 16'd0} + 36'($signed(p_lo[33:0]));
+    ik_c       <= hold_b ? '0 : {i_hi[19:0], 16'd0} + 36'($signed(i_lo[33:0]));
+    pk_large_c <= !(p_hi[31:18] == '0 || p_hi[31:18] == '1);
+    ik_large_c <= !hold_b && !(i_hi[31:18] == '0 || i_hi[31:18] == '1);
+    pk_neg_c   <= p_hi[31];
+    ik_neg_c   <= i_hi[31];
     integral_c <= integral_b;
     fnom_c     <= fnom_b;
   end
 
   // INTEGRATOR
-  logic signed [47:0] sum_d, pk_d;
+  logic signed [36:0] sum_d;
+  logic signed [35:0] pk_d;
+  logic               pk_large_d, ik_large_d, pk_neg_d, ik_neg_d;
   logic        [31:0] fnom_d;
 
   always_ff @(posedge clk) begin
-    sum_d  <= 48'(integral_c) + ik_c;
-    pk_d   <= pk_c;
-    fnom_d <= fnom_c;
+    sum_d      <= 37'(integral_c) + 37'(ik_c);
+    pk_d       <= pk_c;
+    pk_large_d <= pk_large_c;
+    ik_large_d <= ik_large_c;
+    pk_neg_d   <= pk_neg_c;
+    ik_neg_d   <= ik_neg_c;
+    fnom_d     <= fnom_c;
   end
 
   logic signed [31:0] integral_e;
-  logic signed [47:0] pk_e;
+  logic signed [35:0] pk_e;
+  logic               pk_large_e, pk_neg_e;
   logic        [31:0] fnom_e;
-  logic               sum_fits;
+  logic               sum_fits, sum_neg;
 
-  assign sum_fits = (sum_d[47:31] == '0) || (sum_d[47:31] == '1);
+  assign sum_fits = !ik_large_d && (sum_d[36:31] == '0 || sum_d[36:31] == '1);
+  assign sum_neg  = ik_large_d ? ik_neg_d : sum_d[36];
 
   always_ff @(posedge clk) begin
-    if (sum_fits)       integral_e <= sum_d[31:0];
-    else if (sum_d[47]) integral_e <= 32'sh8000_0000;
-    else                integral_e <= 32'sh7FFF_FFFF;
-    pk_e   <= pk_d;
-    fnom_e <= fnom_d;
+    if (sum_fits)     integral_e <= sum_d[31:0];
+    else if (sum_neg) integral_e <= 32'sh8000_0000;
+    else              integral_e <= 32'sh7FFF_FFFF;
+    pk_e       <= pk_d;
+    pk_large_e <= pk_large_d;
+    pk_neg_e   <= pk_neg_d;
+    fnom_e     <= fnom_d;
   end
 
   // CONTROL WORD
   // The clamp is applied to the step d = v >>> GAIN_SHIFT, so F = F_nom + d
   // is formed once, after the step is limited to +-m with m = F_nom >>
   // CLAMP_SHIFT.
-  logic signed [47:0] v_f;
+  logic signed [36:0] v_f;
+  logic               v_large_f, v_neg_large_f;
   logic signed [31:0] integral_f;
   logic        [31:0] fnom_f;
-  logic signed [23:0] neg_bound_f;
   logic               flat_f;       // m = 0
 
   always_ff @(posedge clk) begin
-    v_f         <= 48'(integral_e) + pk_e;
-    integral_f  <= integral_e;
-    fnom_f      <= fnom_e;
-    neg_bound_f <= -$signed({1'b0, 23'(fnom_e >> CLAMP_SHIFT)});
-    flat_f      <= fnom_e[31:CLAMP_SHIFT] == '0;
+    v_f           <= 37'(integral_e) + 37'(pk_e);
+    v_large_f     <= pk_large_e;
+    v_neg_large_f <= pk_neg_e;
+    integral_f    <= integral_e;
+    fnom_f        <= fnom_e;
+    flat_f        <= fnom_e[31:CLAMP_SHIFT] == '0;
   end
 
   // CLAMP
   // A step outside 24 bits is beyond the bound whatever F_nom is, and its
-  // sign alone decides the side. Inside, the step and the bound on its side
-  // share the sign bit, so the low 23 bits are compared unsigned. A step
-  // equal to a bound takes the clamp branch as well, which gives the same
-  // step and marks the edge.
-  logic signed [47:0] step_g;
-  logic               step_small;
+  // sign alone decides the side. Inside, a positive step is compared with m
+  // on its low 23 bits, and a negative one is at or below -m when d + m is
+  // not positive, so -m is never formed. A step equal to a bound takes the
+  // clamp branch as well, which gives the same step and marks the edge.
+  logic signed [36:0] step_g;
+  logic               step_small, step_neg;
+  logic        [23:0] step_up_g;   // d + m, without overflow for a small negative d
 
   assign step_g     = (v_f >>> GAIN_SHIFT);
-  assign step_small = step_g[47:23] == '0 || step_g[47:23] == '1;
+  assign step_small = !v_large_f && (step_g[36:23] == '0 || step_g[36:23] == '1);
+  assign step_neg   = v_large_f ? v_neg_large_f : step_g[36];
+  assign step_up_g  = step_g[23:0] + {1'b0, fnom_f[31:CLAMP_SHIFT]};
 
   logic               below_g, above_g, flat_g;
-  logic signed [23:0] step_low_g, neg_bound_g;
+  logic signed [23:0] step_low_g;
   logic signed [31:0] integral_g;
   logic        [31:0] fnom_g;
 
   always_ff @(posedge clk) begin
-    below_g     <= step_g[47] && (!step_small || flat_f || step_g[22:0] <= neg_bound_f[22:0]);
-    above_g     <= !step_g[47] && (!step_small || step_g[22:0] >= fnom_f[31:CLAMP_SHIFT]);
+    below_g     <= step_neg && (!step_small || step_up_g[23] || step_up_g == '0);
+    above_g     <= !step_neg && (!step_small || step_g[22:0] >= fnom_f[31:CLAMP_SHIFT]);
     step_low_g  <= step_g[23:0];
-    neg_bound_g <= neg_bound_f;
     flat_g      <= flat_f;
     integral_g  <= integral_f;
     fnom_g      <= fnom_f;
@@ -210,7 +231,7 @@ module loop_filter
   logic        [31:0] fnom_h;
 
   always_ff @(posedge clk) begin
-    if (below_g)      step_h <= neg_bound_g;
+    if (below_g)      step_h <= ~$signed({1'b0, 23'(fnom_g >> CLAMP_SHIFT)});
     else if (above_g) step_h <= $signed({1'b0, 23'(fnom_g >> CLAMP_SHIFT)});
     else              step_h <= step_low_g;
     below_h    <= below_g;
@@ -221,10 +242,11 @@ module loop_filter
   end
 
   // F_hi passes 2^32 - 1 only for F_nom above 0xFF80_0000; the word then
-  // saturates instead of wrapping.
+  // saturates instead of wrapping. At the low clamp the step is ~m, and the
+  // carry in makes it -m.
   logic [32:0] freq_wide;
 
-  assign freq_wide = {1'b0, fnom_h} + {{9{step_h[23]}}, step_h};
+  assign freq_wide = {1'b0, fnom_h} + {{9{step_h[23]}}, step_h} + 33'(below_h);
 
   // F sits at F_hi only at a step of m that does not carry out, and at F_lo
   // only at a step of -m. With m = 0 both hold.

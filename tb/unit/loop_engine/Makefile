@@ -6,13 +6,13 @@ SEED  ?= 1
 SEEDS ?= 1 2 3 4 5 6 7 8
 JOBS  ?= 4
 
-.PHONY: all lint sim seeds fault fault_age fault_windup fault_trace synth ooc clean
+.PHONY: all lint sim filter fault_filter seeds fault fault_age fault_windup fault_trace fault_n0 synth ooc clean
 
 OOC       := $(BUILD)/ooc
 PNR_SEEDS ?= 1 2 3
 CLOCKS    ?= ooc_clocks.py
 
-all: lint sim
+all: lint sim filter
 
 lint:
 	mkdir -p $(BUILD)
@@ -31,6 +31,17 @@ SIM_NOISE := '^- \|Verilog \$$stop\|^Aborting\|%Fatal'
 sim: $(BUILD)/sim/Vtb_loop_engine
 	$(BUILD)/sim/Vtb_loop_engine +seed=$(SEED) +verilator+quiet > $(BUILD)/sim/seed$(SEED).log 2>&1; \
 	  status=$$?; grep -v $(SIM_NOISE) $(BUILD)/sim/seed$(SEED).log; exit $$status
+
+# The filter alone against its 64-bit arithmetic, with gains chosen near the
+# point where it stops forming K * e in full.
+$(BUILD)/filter/Vtb_loop_filter: $(ROOT)/rtl/fgotn_pkg.sv $(ROOT)/rtl/loop_filter.sv tb_loop_filter.sv
+	mkdir -p $(BUILD)/filter
+	verilator --binary -Wno-fatal -Wno-lint -Wno-style -O2 -j $(JOBS) --Mdir $(BUILD)/filter \
+	  --top-module tb_loop_filter $^
+
+filter: $(BUILD)/filter/Vtb_loop_filter
+	$< +verilator+quiet > $(BUILD)/filter/sim.log 2>&1; \
+	  status=$$?; grep -v $(SIM_NOISE) $(BUILD)/filter/sim.log; exit $$status
 
 seeds: $(BUILD)/sim/Vtb_loop_engine
 	for s in $(SEEDS); do $(BUILD)/sim/Vtb_loop_engine +seed=$$s +verilator+quiet > $(BUILD)/sim/seed$$s.log 2>&1 \
@@ -64,6 +75,23 @@ fault_windup:
 fault_trace:
 	$(call plant_fault,fault_trace,loop_engine.sv,"s/trc_error      <= 32'(\$$signed(e_error));/trc_error      <= 32'(e_error);/")
 
+# an n0 inside a multiframe cut to the boundary before it
+fault_n0:
+	$(call plant_fault,fault_n0,loop_engine.sv,"s/cmd_frame\[15:9\] + 7'(cmd_frame\[8:0\] != '0);/cmd_frame[15:9];/")
+
+# the product of a high partial product in 20 bits flagged as large only
+# above 21 bits, so K * e wraps in 36 bits
+fault_filter:
+	mkdir -p $(BUILD)/fault_filter
+	sed "s/p_hi\[31:18\] == '0 || p_hi\[31:18\] == '1/p_hi[31:20] == '0 || p_hi[31:20] == '1/" \
+	  $(ROOT)/rtl/loop_filter.sv > $(BUILD)/fault_filter/loop_filter.sv
+	! diff -q $(ROOT)/rtl/loop_filter.sv $(BUILD)/fault_filter/loop_filter.sv > /dev/null || { echo "fault not planted"; exit 1; }
+	verilator --binary -Wno-fatal -Wno-lint -Wno-style -O2 -j $(JOBS) --Mdir $(BUILD)/fault_filter/sim \
+	  --top-module tb_loop_filter $(ROOT)/rtl/fgotn_pkg.sv $(BUILD)/fault_filter/loop_filter.sv tb_loop_filter.sv
+	if $(BUILD)/fault_filter/sim/Vtb_loop_filter +count=500000 +verilator+quiet > $(BUILD)/fault_filter/sim.log 2>&1; then \
+	  echo "planted fault not detected"; exit 1; fi
+	grep -m 3 ERROR $(BUILD)/fault_filter/sim.log; grep "errors" $(BUILD)/fault_filter/sim.log
+
 # the age test of the event removed, so an event older than two loop frames is used
 fault_age:
 	$(call plant_fault,fault_age,loop_engine.sv,"s/q2_pending \&\& e_lag\[15:2\] == '0 \&\& e_lag\[1:0\] != 2'd3;/q2_pending;/")
@@ -91,4 +119,4 @@ ooc: $(OOC)/loop_engine.json
 	done
 
 clean:
-	rm -rf $(BUILD)/sim $(BUILD)/fault $(BUILD)/fault_age $(BUILD)/fault_windup $(BUILD)/fault_trace $(OOC)
+	rm -rf $(BUILD)/sim $(BUILD)/fault $(BUILD)/fault_age $(BUILD)/fault_windup $(BUILD)/fault_trace $(BUILD)/fault_n0 $(BUILD)/fault_filter $(BUILD)/filter $(OOC)

@@ -214,7 +214,13 @@ module tb_loop_engine;
   logic [6:0] cmd_port_index;
   bit       cmd_port_take = 1'b0;
   int       cover_adds = 0, cover_deletes = 0, cover_rerates = 0, cover_cmd_ignored = 0;
-  int       cover_cmd_late = 0;
+  int       cover_cmd_late = 0, cover_cmd_inside = 0;
+
+  // The engine keeps only the multiframe of n0. An n0 inside a multiframe
+  // takes effect at the next boundary.
+  function automatic logic [15:0] boundary_at_or_after(input logic [15:0] frame);
+    return frame[8:0] == '0 ? frame : {frame[15:9] + 7'd1, 9'd0};
+  endfunction
 
   typedef struct {
     logic [15:0] frame;         // release frame m
@@ -577,8 +583,9 @@ module tb_loop_engine;
       end
       cmd_port_take  = cmd_valid && cmd_service[8:7] == 2'(GROUP) && cmd_op != CMD_SHARE;
       cmd_port_index = cmd_service[6:0];
-      cmd_port       = {1'b1, cmd_op, cmd_fnom, cmd_profile, cmd_frame};
+      cmd_port       = {1'b1, cmd_op, cmd_fnom, cmd_profile, boundary_at_or_after(cmd_frame)};
       if (cmd_valid && !cmd_port_take) cover_cmd_ignored++;
+      if (cmd_port_take && cmd_frame[8:0] != '0) cover_cmd_inside++;
 
       if (loop_tick) begin
         last_tick_frame = loop_frame;
@@ -739,6 +746,19 @@ module tb_loop_engine;
 
   function automatic logic [15:0] current_frame();
     return frame_counter - 16'd1;
+  endfunction
+
+  // Waits for the tick of the frame that lies lead frames before a
+  // multiframe boundary and gives that boundary as n0.
+  task automatic wait_multiframe(input int lead, output logic [15:0] n0);
+    do @(posedge loop_clk); while (!(loop_tick && 9'(loop_frame + 16'(lead)) == '0));
+    n0 = loop_frame + 16'(lead);
+  endtask
+
+  // The next boundary at least lead frames ahead
+  function automatic logic [15:0] next_multiframe(input int lead);
+    logic [15:0] ahead = current_frame() + 16'(lead);
+    return boundary_at_or_after(ahead);
   endfunction
 
   // STIMULUS TASKS
@@ -960,10 +980,11 @@ module tb_loop_engine;
     ticks_on = 1'b1;
     wait_frames(2);
 
-    // add every service, a quarter of them in each of four frames
-    n0 = current_frame() + 16'd6;
+    // Add every service. Three quarters name a frame just before the
+    // boundary, which the engine moves to the boundary.
+    wait_multiframe(9, n0);
     for (int i = 0; i < N; i++)
-      send_command(CMD_ADD, GROUP * N + i, random_fnom(), 3'(rnd_below(PROFILES)), n0 + 16'(i % 4));
+      send_command(CMD_ADD, GROUP * N + i, random_fnom(), 3'(rnd_below(PROFILES)), n0 - 16'(i % 4));
 
     // foreign groups and share commands must leave the group alone
     for (int k = 0; k < 40; k++) begin
@@ -974,14 +995,15 @@ module tb_loop_engine;
     wait_frames(10);
 
     // re-rate, delete and re-add
-    n0 = current_frame() + 16'd5;
+    wait_multiframe(5, n0);
     for (int i = 0; i < N; i += 3) send_command(CMD_RERATE, GROUP * N + i, random_fnom(), 3'(rnd_below(8)), n0);
-    for (int i = 1; i < N; i += 9) send_command(CMD_DELETE, GROUP * N + i, 32'd0, 3'd0, n0 + 16'd1);
+    for (int i = 1; i < N; i += 9) send_command(CMD_DELETE, GROUP * N + i, 32'd0, 3'd0, n0);
     wait_frames(8);
-    n0 = current_frame() + 16'd4;
+    wait_multiframe(4, n0);
     for (int i = 1; i < N; i += 9) send_command(CMD_ADD, GROUP * N + i, random_fnom(), 3'(rnd_below(8)), n0);
     wait_frames(6);
     for (int i = 0; i < N; i += 11) check_snapshot(i);
+    check(cover_cmd_inside >= 3 * N / 4, $sformatf("%0d commands named a frame inside a multiframe", cover_cmd_inside));
     phase_end();
   endtask
 
@@ -1089,18 +1111,27 @@ module tb_loop_engine;
     phase_end();
   endtask
 
+  // Four services a multiframe get a command due at n0-3 and a second one
+  // for the same n0 around that visit, which is then due at once. Written
+  // after the read, it must stay pending for the next visit.
   task automatic phase_command_in_flight();
     phase_begin("command during its visit");
-    for (int k = 0; k < 40; k++) begin
-      int i = 2 + int'(rnd_below(N - 2));
-      logic [15:0] due;
+    for (int round = 0; round < 10; round++) begin
+      int          service [4];
+      logic [15:0] n0, due;
+      wait_multiframe(5, n0);
       @(frame_done);
-      due = current_frame() + 16'd2;
-      send_command(CMD_RERATE, GROUP * N + i, random_fnom(), 3'(rnd_below(8)), due + 16'd3);
+      due = n0 - 16'd3;
+      for (int j = 0; j < 4; j++) begin
+        service[j] = 2 + 32 * j + int'(rnd_below(6));
+        send_command(CMD_RERATE, GROUP * N + service[j], random_fnom(), 3'(rnd_below(8)), n0);
+      end
       while (current_frame() != due) @(posedge loop_clk);
-      wait_read(i - 2);
-      repeat (k % 20) @(negedge loop_clk);
-      send_command(CMD_RERATE, GROUP * N + i, random_fnom(), 3'(rnd_below(8)), due + 16'd4);
+      for (int j = 0; j < 4; j++) begin
+        wait_read(service[j] - 2);
+        repeat ((4 * round + j) % 20) @(negedge loop_clk);
+        send_command(CMD_RERATE, GROUP * N + service[j], random_fnom(), 3'(rnd_below(8)), n0);
+      end
     end
     wait_frames(3);
     for (int i = 0; i < N; i++) check(!cmd_entry[i].valid, $sformatf("service %0d command still pending", i));
@@ -1135,8 +1166,15 @@ module tb_loop_engine;
         int i = int'(rnd_below(N));
         if (!cmd_entry[i].valid) begin
           logic [1:0] op = ref_state[i] == ST_IDLE ? CMD_ADD : 2'(rnd_below(3));
-          send_command(op, GROUP * N + i, random_fnom(), 3'(rnd_below(8)),
-                       current_frame() + 16'd4 + 16'(rnd_below(6)));
+          logic [15:0] n0, now = current_frame();
+          // mostly the next boundary, sometimes the start of the running
+          // multiframe, as a late cancel carries, or a frame inside one
+          case (rnd_below(8))
+            0:       n0 = {now[15:9], 9'd0};
+            1:       n0 = current_frame() + 16'd4 + 16'(rnd_below(6));
+            default: n0 = next_multiframe(4);
+          endcase
+          send_command(op, GROUP * N + i, random_fnom(), 3'(rnd_below(8)), n0);
         end
       end
       if (rnd_below(8) == 0) check_snapshot(int'(rnd_below(N)));
@@ -1153,11 +1191,13 @@ module tb_loop_engine;
     phase_begin("loop reset in mid-frame");
     send_gap = 0;
     for (int round = 0; round < 6; round++) begin
+      logic [15:0] n0;
       // a command due in the frame of the reset, for a service not yet read
       victim = 90 + round;
+      wait_multiframe(5, n0);
       @(frame_done);
-      due = current_frame() + 16'd2;
-      send_command(CMD_RERATE, GROUP * N + victim, random_fnom(), 3'(rnd_below(8)), due + 16'd3);
+      due = n0 - 16'd3;
+      send_command(CMD_RERATE, GROUP * N + victim, random_fnom(), 3'(rnd_below(8)), n0);
       for (int i = 0; i < N; i++) push_event(random_kind(), i, random_error());
       while (current_frame() != due) @(posedge loop_clk);
       wait_read(40 + 8 * round);
@@ -1350,8 +1390,8 @@ module tb_loop_engine;
              cover_in_pipeline, cover_in_pipeline_next, cover_late);
     $display("events handshaked within 10 cycles before the read: used there %0d, left for the next visit %0d",
              cover_close_same, cover_close_next);
-    $display("commands: add %0d, delete %0d, re-rate %0d, ignored %0d, applied after n0-3 %0d",
-             cover_adds, cover_deletes, cover_rerates, cover_cmd_ignored, cover_cmd_late);
+    $display("commands: add %0d, delete %0d, re-rate %0d, ignored %0d, applied after n0-3 %0d, n0 inside a multiframe %0d",
+             cover_adds, cover_deletes, cover_rerates, cover_cmd_ignored, cover_cmd_late, cover_cmd_inside);
     $display("read to write-back %0d cycles at most, last write-back %0d cycles after its tick",
              most_read_to_write, latest_write);
     $display("snapshot reads during a scan %0d, at a write-back of the selected service %0d",
