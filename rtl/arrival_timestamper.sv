@@ -748,7 +748,7 @@ module arrival_timestamper
   end
 
   // COMMAND TABLE
-  (* no_rw_check *) logic [20:0] cmd_ram [GROUP_SERVICES];   // {op, profile, frame}
+  (* no_rw_check *) logic [20:0] cmd_ram [GROUP_SERVICES];   // {op, profile, n0 - 1}
   logic [20:0]               cmd_rdata;
   logic                      cmd_in;
   logic [6:0]                cmd_in_index;
@@ -774,7 +774,7 @@ module arrival_timestamper
   end
 
   always_ff @(posedge core_clk) begin
-    if (cmd_in) cmd_ram[cmd_in_index] <= cmd_in_data;
+    if (cmd_in) cmd_ram[cmd_in_index] <= {cmd_in_data[20:16], cmd_in_data[15:0] - 16'd1};
     cmd_rdata <= cmd_ram[table_raddr];
   end
 
@@ -891,12 +891,15 @@ module arrival_timestamper
   assign w2_entry = with_kept(w2_body, w2_kept);
 
   // W2: conditions
-  // The command is due when frame + 1 - n0 is not negative. Bit 15 of that
-  // difference is bit 15 of frame - n0, flipped by the carry of the +1 when
-  // bits 14 to 0 are all ones.
-  logic [15:0] frames_to_due;            // frame - n0
+  // The command is due when frame + 1 - n0 is not negative. The table keeps
+  // n0 - 1, so the test is the sign of one subtraction.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] frames_to_due;            // frame + 1 - n0, only its sign is used
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        cmd_due;
 
   assign frames_to_due = core_frame - w2_cmd_data[15:0];
+  assign cmd_due       = !frames_to_due[15];
 
   logic                  w3_valid;
   logic                  w3_fresh;
@@ -922,10 +925,9 @@ module arrival_timestamper
     w3_fresh       <= w2_fresh;
     w3_cmd_op      <= w2_cmd_data[20:19];
     w3_cmd_profile <= w2_cmd_data[18:16];
-    w3_cmd_due     <= w2_cmd && (frames_to_due[15] == &frames_to_due[14:0]);
-    w3_sets_last   <= w2_cmd && (frames_to_due[15] == &frames_to_due[14:0])
-                   && w2_cmd_data[20:19] != CMD_DELETE;
-    if (w2_valid && w2_cmd && (frames_to_due[15] == &frames_to_due[14:0]) && w2_cmd_data[20:19] != CMD_DELETE)
+    w3_cmd_due     <= w2_cmd && cmd_due;
+    w3_sets_last   <= w2_cmd && cmd_due && w2_cmd_data[20:19] != CMD_DELETE;
+    if (w2_valid && w2_cmd && cmd_due && w2_cmd_data[20:19] != CMD_DELETE)
       w3_last_lane <= core_frame[15:7];
     else
       w3_last_lane <= '0;

@@ -48,6 +48,27 @@ module container_delineator
     return crc;
   endfunction
 
+  // Each half is linear in the data, so every bit is the XOR of the data
+  // under a constant mask, which gives balanced XOR trees.
+  function automatic logic [767:0] hec_masks();
+    logic [767:0] masks;
+    logic [15:0]  column;
+    masks = '0;
+    for (int i = 0; i < 48; i++) begin
+      column = hec(48'(1) << i, 16'h0000);
+      for (int j = 0; j < 16; j++) masks[48*j + i] = column[j];
+    end
+    return masks;
+  endfunction
+
+  localparam logic [767:0] HEC_MASKS = hec_masks();
+
+  function automatic logic [15:0] hec_linear(input logic [47:0] bytes);
+    logic [15:0] crc;
+    for (int j = 0; j < 16; j++) crc[j] = ^(bytes & HEC_MASKS[48*j +: 48]);
+    return crc;
+  endfunction
+
   // SLOT POSITION
   logic [3:0] slot;
   logic [3:0] word;
@@ -121,8 +142,8 @@ module container_delineator
     if (mine && word == 4'd0) begin
       head_word <= word_data;
       head_slot <= slot;
-      head_crc_low  <= hec({24'd0, word_data[23:0]}, 16'h0000);
-      head_crc_high <= hec({word_data[47:24], 24'd0}, 16'h0000);
+      head_crc_low  <= hec_linear({24'd0, word_data[23:0]});
+      head_crc_high <= hec_linear({word_data[47:24], 24'd0});
     end
   end
 

@@ -330,7 +330,7 @@ module egress_framer #(
   localparam logic [15:0] NOT_VALID = 16'h8000;
 
   logic [1:0]  header_group;
-  logic [15:0] announce_distance;
+  logic [15:0] announce_distance [4];    // n0 - frame - 1
   logic        announce;
   logic [15:0] share_channel;
   logic [15:0] descriptor;
@@ -340,11 +340,23 @@ module egress_framer #(
   logic [15:0] descriptor_sent;
   logic [6:0]  group_bsum;
 
-  assign header_group      = frame[1:0];
-  assign announce_distance = pending_frame[header_group] - frame;
-  assign announce          = pending[header_group] && announce_distance != 16'd0 &&
-                             announce_distance <= 16'(MULTIFRAME);
-  assign group_bsum        = bsum[7*header_group +: 7];
+  // A change is announced while 1 <= n0 - frame <= MULTIFRAME, which is
+  // (n0 + ~frame) below MULTIFRAME. Each group's test is formed before the
+  // select, so the path from the frame holds one adder and a zero test.
+  logic [3:0] group_announce;
+
+  if (MULTIFRAME != 512) begin : g_multiframe_check
+    $error("egress_framer tests the announce window on bits 15 to 9");
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : g_announce
+    assign announce_distance[g] = pending_frame[g] + ~frame;
+    assign group_announce[g]    = pending[g] && announce_distance[g][15:9] == '0;
+  end
+
+  assign header_group = frame[1:0];
+  assign announce     = group_announce[header_group];
+  assign group_bsum   = bsum[7*header_group +: 7];
 
   always_ff @(posedge core_clk) begin
     if (!frame_valid)  share_channel <= 16'h0000;

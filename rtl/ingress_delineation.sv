@@ -37,12 +37,35 @@ module ingress_delineation
   localparam logic [9:0] ADDR_ERRORS_1   = 10'h018;   // the same for port 1
   localparam logic [9:0] ADDR_WAIT_CRC   = 10'h020;
 
-  function automatic logic [7:0] wait_crc(input logic [55:0] bytes);
+  function automatic logic [7:0] serial_wait_crc(input logic [55:0] bytes);
     logic [7:0] crc;
     crc = 8'h00;
     for (int b = 0; b < 7; b++)
       for (int i = 7; i >= 0; i--)
         crc = {crc[6:0], 1'b0} ^ ((crc[7] ^ bytes[8*b + i]) ? 8'h07 : 8'h00);
+    return crc;
+  endfunction
+
+  // The CRC starts at zero, so it is linear in the data, and each output bit
+  // is the XOR of the data under a constant mask. Written this way the XOR
+  // trees come out balanced instead of as the serial chain of the bitwise
+  // definition, which took 15 LUTs in a row.
+  function automatic logic [447:0] wait_crc_masks();
+    logic [447:0] masks;
+    logic [7:0]   column;
+    masks = '0;
+    for (int i = 0; i < 56; i++) begin
+      column = serial_wait_crc(56'(1) << i);
+      for (int j = 0; j < 8; j++) masks[56*j + i] = column[j];
+    end
+    return masks;
+  endfunction
+
+  localparam logic [447:0] WAIT_CRC_MASKS = wait_crc_masks();
+
+  function automatic logic [7:0] wait_crc(input logic [55:0] bytes);
+    logic [7:0] crc;
+    for (int j = 0; j < 8; j++) crc[j] = ^(bytes & WAIT_CRC_MASKS[56*j +: 56]);
     return crc;
   endfunction
 

@@ -108,7 +108,11 @@ module mapper_back
   logic clear_counters;
 
   // SETPOINT
+  // Every mapper keeps its own copy. The four are equal, and synthesis
+  // would otherwise merge them into one flop that drives all four groups.
   logic signed [9:0] center;      // 120 - S
+
+  (* keep *)
   always_ff @(posedge clk) center <= 10'sd120 - $signed({2'b00, setpoint});
 
   // SHARE
