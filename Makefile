@@ -61,7 +61,7 @@ define need_tools
 @for tool in $(1); do command -v $$tool >/dev/null || { echo "$$tool not found" >&2; exit 1; }; done
 endef
 
-.PHONY: test lint lint-shared model synth pack pnr pnr-diag seeds bit placement ooc release FORCE \
+.PHONY: test lint lint-shared model synth pack pnr pnr-diag paths seeds bit placement ooc release FORCE \
         release-model release-sim release-verify io-trial clean
 
 test:
@@ -180,6 +180,24 @@ $(BUILD)/pnr/diag/timing.txt: $(SYNTH_JSON) $(STAMPS)/lpf.sha
 	nextpnr-ecp5 $(DEVICE) $(PLACER) --json $(SYNTH_JSON) --lpf $(LPF) $(FLOORPLAN) --seed $(SEED) --timing-allow-fail \
 	  --write $(@D)/routed.json --report $(@D)/report.json -q -l $(@D)/nextpnr.log
 	python3 scripts/report.py $(@D)/nextpnr.log $(addprefix --clock ,$(CLOCKS)) > $@ || true
+
+# WORST PATHS
+# nextpnr prints one path per clock. The routed netlist of a seed is read
+# back to write its SDF, and scripts/sdf_paths.py lists the worst endpoints
+# of one clock with their paths: make paths PATH_SEED=2 PATH_CLOCK=core_clk
+PATH_SEED  ?= $(SEED)
+PATH_CLOCK ?= core_clk
+PATH_NS    ?= 10
+
+paths:
+	$(call need_tools,nextpnr-ecp5)
+	$(call need_files,$(BUILD)/pnr/seed$(PATH_SEED)/routed.json)
+	run=$(BUILD)/pnr/seed$(PATH_SEED); \
+	nextpnr-ecp5 $(DEVICE) --json $$run/routed.json --lpf $(LPF) --no-pack --no-place --no-route \
+	  --sdf $$run/routed.sdf -q -l $$run/sdf.log; \
+	python3 scripts/sdf_paths.py $$run/routed.sdf --clock $(PATH_CLOCK) --period $(PATH_NS) \
+	  --count 200 --paths 20 > $$run/paths_$(PATH_CLOCK).txt; \
+	head -n 60 $$run/paths_$(PATH_CLOCK).txt
 
 # The sign-off run writes its routed netlist even when a clock fails, so the
 # picture comes from it whenever routing finished.

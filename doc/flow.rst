@@ -72,6 +72,13 @@ Targets
      - the ``pnr`` command with ``--timing-allow-fail`` into
        ``build/flow/pnr/diag/``, a diagnostic run that writes its netlist when
        a clock fails and is never a sign-off
+   * - ``paths``
+     - the SDF of the routed netlist of ``PATH_SEED`` (default ``SEED``),
+       written by nextpnr from ``routed.json`` without placing or routing
+       again, and the worst endpoints of ``PATH_CLOCK`` (default
+       ``core_clk`` at ``PATH_NS`` = 10) with their paths, from
+       ``scripts/sdf_paths.py``, in ``paths_<clock>.txt`` of the seed's
+       folder
    * - ``bit``, ``placement``
      - ecppack of the committed seed, and the placement picture of that
        seed, which nextpnr writes also when a clock fails
@@ -96,6 +103,15 @@ changes, not their dates. A stamp under ``build/flow/stamps/`` holds the
 SHA-256 of the RTL list and files, or of the LPF, with the options and the
 tool version, and is rewritten only when that text changes, so a new
 checkout with a cached ``build/`` reuses the netlist.
+
+nextpnr reports only the worst path of each clock. ``scripts/sdf_paths.py``
+times every register-to-register path of one clock from the SDF, with the
+maximum of each delay triple, zero clock skew as in nextpnr's report, and
+no carry delay through the upper half of a CCU2C, which nextpnr's own
+analysis also leaves out. On the routed seeds 1, 2 and 4 of d9fc4bf its
+worst core_clk slack was -1.645, -1.035 and -1.155 ns against nextpnr's
+-1.610, -1.035 and -1.146 ns (``runs/pnr-d9fc4bf.md``). A line of the SDF
+that it cannot parse ends the run with an error.
 
 ``scripts/area_by_unit.py`` lists the LUT positions, flip-flops, block RAMs
 and multipliers of each instance of the synthesized netlist

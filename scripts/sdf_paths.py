@@ -155,14 +155,22 @@ def main():
     parser.add_argument("--paths", type=int, default=10, help="endpoints whose path is printed")
     args = parser.parse_args()
 
-    edges, launch, checks, clock_of = read_sdf(args.sdf)
+    try:
+        edges, launch, checks, clock_of = read_sdf(args.sdf)
+    except (OSError, ValueError) as error:
+        print(f"sdf_paths: {error}", file=sys.stderr)
+        return 1
     buffers = {buf for buf in clock_of.values() if buf.endswith("$" + args.clock)}
     if len(buffers) != 1:
         print(f"sdf_paths: clock {args.clock} drives from {sorted(buffers)}, expected one buffer",
               file=sys.stderr)
         return 1
     clock = buffers.pop()
-    arrival, previous = analyse(edges, launch, checks, clock_of, clock)
+    try:
+        arrival, previous = analyse(edges, launch, checks, clock_of, clock)
+    except ValueError as error:
+        print(f"sdf_paths: {error}", file=sys.stderr)
+        return 1
 
     period = int(round(args.period * 1000))
     ends = []
