@@ -483,7 +483,10 @@ module arrival_timestamper
 
   assign fill_over    = s4_fill[31:9] != '0 || at_least(13'(s4_fill[8:0]), 13'd257);
   assign fill_shallow = s4_fill[31:7] == '0 && !at_least(13'(s4_fill[6:0]), 13'(CONTAINER_BYTES));
-  assign ahead_far    = s4_ahead[31:13] != '0 || at_least(s4_ahead[12:0], GAP_MAX[12:0] + 13'd1);
+  // d is itself the output of a carry chain, and a zero test of its upper
+  // bits came out as a row of LUTs that waited for each sum bit in turn. A
+  // second carry chain for the compare is shorter on the die.
+  assign ahead_far    = s4_ahead > GAP_MAX;
 
   logic [ENTRY_BITS-1:0] s5_entry;
   logic                  s5_fresh;
