@@ -947,7 +947,7 @@ below is written by exactly one unit.
      - store write of the timestamper, fetch engine
      - distributed
    * - fetch queues
-     - urgent 64, normal 128, retry 32, posts 8, requests 2 entries
+     - urgent 64, normal 128, retry 32, posts 8, requests 3 entries
      - 12, 12, 11, 7, 22 bits
      - fetch
      - distributed, the requests in flip-flops
@@ -1350,10 +1350,12 @@ Fetch
      - the taken entry issues one word per cycle, each marked good or not by
        the written end
    * - request
-     - two-entry queue to the store read port
+     - three-entry queue to the store read port, popped by the store's
+       registered grant, at the earliest two cycles after the push
    * - flight
-     - ``STORE_READ_LATENCY`` cycles, then the word is written into its ring
-       slot with the generation of its issue and shown to the sweep
+     - ``STORE_READ_LATENCY`` cycles from the grant, then the word is
+       written into its ring slot with the generation of its issue and
+       shown to the sweep
 
 An entry is taken from place 0 only once its ring counts and written end are
 in registers, so that the take loads stage two from registers only. The
@@ -1388,6 +1390,32 @@ per frame), the normal and re-read queues stay full, and words are missed.
 An entry that waits through the next commit of its service applies its
 words to skip to the moved window, so the queues must drain within a
 frame.
+
+The store registers its grant, which takes the grant off the paths
+between the groups (see Store ports in ``doc/units.rst``). A word issued in
+cycle i is granted in cycle i + 2 at the earliest, reaches ``str_valid``
+in cycle i + 7 and is written into its ring slot at the end of cycle
+i + 8, where the sweep also sees it in V1. That is one cycle later than
+with a grant in the cycle of the request. The rate is unchanged. The
+granted head keeps its place in the cycle of its pop, so the request queue
+has a third place, and its push depends on the count alone. A group alone
+is still granted in every cycle, and the store grants one request in
+every cycle while any request may be granted. The extra cycle is a fixed
+delay per read, so it does not add up over a queue. Every margin on the
+way from issue to arrival still holds:
+
+- An urgent entry is pushed two cycles after the commit in V4, and its word
+  is needed by V1 of the next visit of the service, one frame (200 cycles)
+  later, which is the fetch deadline. With no wait in the queues the word
+  arrives 14 cycles after the commit (13 before), which leaves 183 cycles
+  for the queues, and those must drain within a frame as above.
+- The lead of the fourth ring slot and the spread of the reads of case R2
+  (120 per frame against 200 read cycles) count frames and reads per
+  frame, which the extra cycle does not change.
+- A read is good only when its word was written before the written end was
+  read for the take. A read granted in any cycle after the cycle of a store
+  write returns that write, and the grant now comes at least five cycles
+  after the write (four before).
 
 Resets
 ~~~~~~

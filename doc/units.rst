@@ -250,12 +250,19 @@ Store ports
    * - ``stw_data``
      - 64
      - data; the pool adds the check bits
-   * - ``str_req``, ``str_gnt``
-     - 4 each
-     - read request and grant per mapper
+   * - ``str_req``
+     - 4
+     - a read request waits at the head of the mapper's request queue
+   * - ``str_more``
+     - 4
+     - a second read request waits behind the head
+   * - ``str_gnt``
+     - 4
+     - grant per mapper from a register, shown one cycle after the
+       arbitration, in which cycle the mapper pops its head
    * - ``str_addr``
      - 4 x 14
-     - read address per mapper
+     - read address per mapper (the head), taken in the cycle of the grant
    * - ``str_valid``
      - 1
      - read data valid, ``STORE_READ_LATENCY`` (5) cycles after the grant,
@@ -279,8 +286,18 @@ clear, so it is the whole reset of the mapper back. The count intake of each
 mapper back is reset by the read reset alone (see Mapper to framer), so
 that the counts of the first frames after the store clear, which the loop
 domain sends meanwhile, are kept. The framer is not held, so it keeps its
-shares and sends frames with the frame-not-valid flag. The read port grants one mapper per
-cycle in rotating priority, and a mapper holds its request until granted.
+shares and sends frames with the frame-not-valid flag.
+
+The read port arbitrates between the mappers in rotating priority, one
+grant per cycle, and registers the grant. A mapper holds every request
+until it is granted and pops its head in the cycle that shows the grant.
+In that cycle the arbiter counts the granted mapper as requesting only
+when ``str_more`` is set, because its head is leaving, so one request is
+never granted twice and a mapper with two or more requests waiting can be
+granted in every cycle. The address is taken from the granted mapper in
+the cycle of the grant, when its head is the granted request. Each path
+from a mapper through the arbiter therefore ends in a register of the
+store, and each path from the grant ends in the mapper.
 
 Timestamper to mapper
 ---------------------

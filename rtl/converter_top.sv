@@ -292,7 +292,7 @@ module converter_top
   logic                 stw_en;
   logic [13:0]          stw_addr;
   logic [63:0]          stw_data;
-  logic [3:0]           str_req, str_gnt;
+  logic [3:0]           str_req, str_more, str_gnt;
   logic [4*14-1:0]      str_addr;
   logic                 str_valid, str_bad;
   logic [63:0]          str_data;
@@ -317,6 +317,7 @@ module converter_top
     .stw_addr  (stw_addr),
     .stw_data  (stw_data),
     .str_req   (str_req),
+    .str_more  (str_more),
     .str_gnt   (str_gnt),
     .str_addr  (str_addr),
     .str_valid (str_valid),
@@ -601,6 +602,7 @@ module converter_top
       .ev_error      (ev_error),
       .ev_frame      (ev_frame),
       .str_req       (str_req[g]),
+      .str_more      (str_more[g]),
       .str_gnt       (str_gnt[g]),
       .str_addr      (str_addr[g*14 +: 14]),
       .str_valid     (str_valid),

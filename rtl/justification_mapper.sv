@@ -89,6 +89,7 @@ module justification_mapper
 
   // store read port
   output logic        str_req,
+  output logic        str_more,
   input  logic        str_gnt,
   output logic [13:0] str_addr,
   input  logic        str_valid,
@@ -186,7 +187,7 @@ module justification_mapper
     .stw_en(stw_en), .stw_index(stw_addr[11:5]), .stw_word({stw_lap, stw_addr[4:0]}),
     .ev_valid(ev_valid), .ev_ready(ev_ready), .ev_kind(ev_kind), .ev_index(ev_index),
     .ev_error(ev_error), .ev_frame(ev_frame),
-    .str_req(str_req), .str_gnt(str_gnt), .str_addr(str_addr),
+    .str_req(str_req), .str_more(str_more), .str_gnt(str_gnt), .str_addr(str_addr),
     .str_valid(str_valid), .str_data(str_data), .str_bad(str_bad),
     .fr_addr(fr_addr), .fr_buf(fr_buf), .fr_data(fr_data),
     .desc_index(desc_index), .desc_data(desc_data), .bsum(bsum),

@@ -55,6 +55,7 @@ module mapper_back
   output logic [15:0] ev_frame,
 
   output logic        str_req,
+  output logic        str_more,
   input  logic        str_gnt,
   output logic [13:0] str_addr,
   input  logic        str_valid,
@@ -1508,7 +1509,7 @@ module mapper_back
     .cm_urgent(v4_urgent), .cm_retry(v4_retry), .cm_skip(v4_skip),
     .wr_valid(stw_en && !rst), .wr_index(stw_index), .wr_word(stw_word),
     .post_valid(post_release), .post_index(pq_index),
-    .str_req(str_req), .str_gnt(str_gnt), .str_addr(str_addr),
+    .str_req(str_req), .str_more(str_more), .str_gnt(str_gnt), .str_addr(str_addr),
     .str_valid(str_valid), .str_data(str_data), .str_bad(str_bad),
     .counted(fetch_counted)
   );

@@ -42,7 +42,8 @@ module mapper_fetch
 
   // store read port
   output logic         str_req,
-  input  logic         str_gnt,
+  output logic         str_more,       // a second request waits behind the head
+  input  logic         str_gnt,        // registered, pops the head
   output logic [13:0]  str_addr,
   input  logic         str_valid,
   input  logic [63:0]  str_data,
@@ -503,16 +504,41 @@ module mapper_fetch
   end
 
   // READ REQUESTS
-  mapper_fifo #(.WIDTH(22), .DEPTH_LOG2(1)) u_requests (
-    .clk(clk), .rst(rst),
-    .push(req_push), .push_data(req_data), .full(req_full),
-    .pop(str_req && str_gnt), .head(req_head), .empty(req_empty)
-  );
+  // The store registers its grant, so the head is popped one cycle after the
+  // arbitration, and str_more lets the arbiter grant this group again in
+  // the next cycle. The push depends on the count alone, which keeps the
+  // grant out of stage two. The third place keeps one read per cycle with
+  // the grant a cycle behind the request, because the granted head still
+  // occupies a place in the cycle of its pop.
+  logic [1:0]  req_count;
+  logic [21:0] req_entry [3];
+  logic        req_pop;
+  logic        req_take;
 
-  // The queue's count takes rst, so it is empty in reset, and the request
+  assign req_empty = (req_count == 2'd0);
+  assign req_full  = (req_count == 2'd3);
+  assign req_head  = req_entry[0];
+  assign req_pop   = str_gnt && !req_empty;
+  assign req_take  = req_push && !req_full;
+
+  // The count selects what each place loads and the grant only enables the
+  // load. A place loaded beyond the new count holds nothing and is not read.
+  always_ff @(posedge clk) begin
+    if (req_pop || req_empty)         req_entry[0] <= req_count[1] ? req_entry[1] : req_data;
+    if (req_pop || !req_count[1])     req_entry[1] <= req_full ? req_entry[2] : req_data;
+    if (req_pop || req_count == 2'd2) req_entry[2] <= req_data;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) req_count <= 2'd0;
+    else     req_count <= req_count + 2'(req_take) - 2'(req_pop);
+  end
+
+  // The count takes rst, so the queue is empty in reset, and the request
   // needs no term of the hold, which would be a path from the hold leaf
-  // through the store's grant into every group's queue.
+  // through the store's arbiter into every group's queue.
   assign str_req  = !req_empty;
+  assign str_more = req_count[1];
   assign str_addr = {GROUP_ID, req_head[16:10], req_head[4:0]};
 
   // RETURNING WORDS
@@ -532,7 +558,7 @@ module mapper_fetch
       fly_valid <= '0;
       got_valid <= 1'b0;
     end else begin
-      fly_valid <= {fly_valid[LATENCY-2:0], str_req && str_gnt};
+      fly_valid <= {fly_valid[LATENCY-2:0], req_pop};
       got_valid <= fly_valid[LATENCY-1];
     end
   end

@@ -12,8 +12,9 @@ module store_pool
 
   // READ PORT
   input  logic [3:0]    str_req,
-  output logic [3:0]    str_gnt,         // in the cycle of the request
-  input  logic [4*14-1:0] str_addr,
+  input  logic [3:0]    str_more,        // a second request waits behind the head
+  output logic [3:0]    str_gnt,         // registered, the cycle after the request
+  input  logic [4*14-1:0] str_addr,      // taken in the cycle of the grant
   output logic          str_valid,
   output logic [63:0]   str_data,
   output logic          str_bad,
@@ -106,35 +107,44 @@ module store_pool
   end
 
   // READ ARBITER
-  // The grant follows the requests of the same cycle, so one mapper can be
-  // granted in back-to-back cycles. The winner's address is registered.
+  // The grant is registered, so a mapper pops its head one cycle after the
+  // arbitration. A mapper granted in the cycle before is taken as requesting
+  // only when a second request waits, because its head leaves in this cycle.
+  // The address is taken from the granted mapper in the cycle of the grant,
+  // when its head is the granted request. No path then runs from one mapper
+  // through the arbiter into another.
+  logic [3:0]  eligible;
   logic [1:0]  last_grant;
   logic        pick_any;
   logic [1:0]  pick;
   logic        r0_valid;
   logic [13:0] r0_addr;
 
+  assign eligible = (str_gnt & str_more) | (~str_gnt & str_req);
+
   always_comb begin
     pick_any = 1'b0;
     pick     = last_grant;
     for (int k = 4; k >= 1; k--) begin
-      if (str_req[2'(last_grant + 2'(k))]) begin
+      if (eligible[2'(last_grant + 2'(k))]) begin
         pick_any = 1'b1;
         pick     = 2'(last_grant + 2'(k));
       end
     end
-    str_gnt = (pick_any && !core_rst && !clearing) ? (4'd1 << pick) : 4'd0;
   end
 
+  // last_grant names the granted mapper whenever str_gnt is not zero
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
       last_grant <= 2'd3;
+      str_gnt    <= '0;
       r0_valid   <= 1'b0;
       r0_addr    <= '0;
     end else begin
-      r0_valid <= pick_any && !clearing;
-      r0_addr  <= str_addr[14*pick +: 14];
+      str_gnt  <= (pick_any && !clearing) ? (4'd1 << pick) : 4'd0;
       if (pick_any && !clearing) last_grant <= pick;
+      r0_valid <= str_gnt != 4'd0;
+      r0_addr  <= str_addr[14*last_grant +: 14];
     end
   end
 
@@ -164,9 +174,10 @@ module store_pool
     $error("store_pool implements a read latency of five cycles");
   end
 
-  // Grant in cycle g, RAM read at the end of g+1, each half of the banks
-  // ORed into a register at the end of g+2, the halves ORed into r2_word at
-  // the end of g+3 and decoded into the output registers at the end of g+4.
+  // Grant on str_gnt in cycle g, RAM read at the end of g+1, each half of
+  // the banks ORed into a register at the end of g+2, the halves ORed into
+  // r2_word at the end of g+3 and decoded into the output registers at the
+  // end of g+4.
   // The bank select then follows the RAM's slow clock to output by one LUT
   // only. A read and a write of one word in the same cycle return the new
   // word, because the block RAM does not define the result of that

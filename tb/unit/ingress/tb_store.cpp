@@ -16,6 +16,7 @@ namespace {
 
 constexpr u128 kDataMask = (u128(1) << 64) - 1;
 constexpr int kLatency = 5;   // STORE_READ_LATENCY, grant to str_valid
+constexpr int kDepth = 3;     // request places of a mapper
 
 u128 get(uint64_t w) { return u128(w); }
 void put(uint64_t& w, u128 v) { w = uint64_t(v); }
@@ -35,11 +36,12 @@ class Bench {
   std::map<uint32_t, u128> memory;       // data as written
   std::map<uint32_t, int> damage;        // bits flipped at the last write of the address
 
-  // readers
+  // readers: each refills its request queue from queue[m] by its count alone
+  // and pops the head in the cycle that shows its grant
   std::deque<uint32_t> queue[4];
-  bool holding[4] = {};
-  uint32_t held[4] = {};
-
+  std::deque<uint32_t> requests[4];
+  int depth[4] = {kDepth, kDepth, kDepth, kDepth};
+  uint32_t eligible_before = 0;   // readers the arbiter had to consider in the cycle before
 
   // writes for the coming cycles
   struct Write { uint32_t addr; u128 data; };
@@ -76,18 +78,17 @@ class Bench {
     top->core_rst = rst;
     uint64_t addr_bus = 0;
     uint32_t req = 0;
+    uint32_t more = 0;
     for (int m = 0; m < 4; m++) {
-      if (!holding[m] && !queue[m].empty()) {
-        holding[m] = true;
-        held[m] = queue[m].front();
-        queue[m].pop_front();
-      }
-      if (holding[m]) {
+      if (!requests[m].empty()) {
         req |= 1u << m;
-        addr_bus |= uint64_t(held[m]) << (14 * m);
+        addr_bus |= uint64_t(requests[m].front()) << (14 * m);
       }
+      if (requests[m].size() >= 2) more |= 1u << m;
     }
-    top->str_req = rst ? 0 : req;
+    if (rst) req = more = 0;
+    top->str_req = req;
+    top->str_more = more;
     top->str_addr = addr_bus;
 
     top->stw_en = 0;
@@ -107,30 +108,41 @@ class Bench {
       }
     }
 
-    // the grant belongs to this cycle's requests
+    // The grant answers the requests of the cycle before and pops the head
+    // of this cycle. A reader granted in the cycle before competes only
+    // with a second request.
     top->core_clk = 0;
     top->eval();
     uint32_t gnt = top->str_gnt;
     gnt_seen = gnt;
     ready_seen = top->store_ready;
+    bool refill[4];
+    for (int m = 0; m < 4; m++) refill[m] = !rst && int(requests[m].size()) < depth[m] && !queue[m].empty();
     if (!rst) {
       if (__builtin_popcount(gnt) > 1) multi_grants++;
-      if (gnt == 0 && req) idle_with_request++;
+      if (gnt == 0 && eligible_before) idle_with_request++;
       for (int m = 0; m < 4; m++) {
         if (!(gnt & (1u << m))) continue;
         grants++;
         per_mapper[m]++;
-        if (!(req & (1u << m))) { multi_grants++; continue; }
+        if (!(eligible_before & (1u << m)) || requests[m].empty()) { multi_grants++; continue; }
+        uint32_t a = requests[m].front();
+        requests[m].pop_front();
         // A word not written since the last reset holds the clear pattern.
-        bool written = memory.count(held[m]) != 0;
-        u128 data = written ? memory[held[m]] : 0;
-        int hits = written ? damage[held[m]] : 2;
-        Expect e{hits < 2, data, hits >= 2, m, held[m]};
+        bool written = memory.count(a) != 0;
+        u128 data = written ? memory[a] : 0;
+        int hits = written ? damage[a] : 2;
+        Expect e{hits < 2, data, hits >= 2, m, a};
         pending.push_back({cycle + kLatency - 1, e});
-        holding[m] = false;
       }
     } else if (gnt) {
       multi_grants++;
+    }
+    eligible_before = (rst || !ready_seen) ? 0 : ((gnt & more) | (~gnt & req));
+    for (int m = 0; m < 4; m++) {
+      if (!refill[m]) continue;
+      requests[m].push_back(queue[m].front());
+      queue[m].pop_front();
     }
 
     top->core_clk = 1;
@@ -175,7 +187,7 @@ class Bench {
   void drain() {
     for (int i = 0; i < 200000; i++) {
       bool busy = !writes.empty() || !pending.empty();
-      for (int m = 0; m < 4; m++) busy = busy || holding[m] || !queue[m].empty();
+      for (int m = 0; m < 4; m++) busy = busy || !requests[m].empty() || !queue[m].empty();
       if (!busy) break;
       step();
     }
@@ -212,7 +224,9 @@ class Bench {
   void hold_outputs() {
     bool valid = top->str_valid, bad = top->str_bad, ready = top->store_ready;
     u128 data = get(top->str_data);
+    uint32_t gnt = top->str_gnt;
     auto req = top->str_req;
+    auto more = top->str_more;
     auto addr = top->str_addr;
     auto en = top->stw_en;
     auto waddr = top->stw_addr;
@@ -221,6 +235,7 @@ class Bench {
     auto raddr = top->reg_addr;
     auto rwdata = top->reg_wdata;
     top->str_req = rng() & 15;
+    top->str_more = rng() & 15;
     top->str_addr = rng() & ((uint64_t(1) << 56) - 1);
     top->stw_en = rng() & 1;
     top->stw_addr = rng() & 0x3FFF;
@@ -232,9 +247,10 @@ class Bench {
     top->eval();
     input_changes++;
     if (bool(top->str_valid) != valid || bool(top->str_bad) != bad || bool(top->store_ready) != ready ||
-        get(top->str_data) != data)
+        get(top->str_data) != data || uint32_t(top->str_gnt) != gnt)
       output_moves++;
     top->str_req = req;
+    top->str_more = more;
     top->str_addr = addr;
     top->stw_en = en;
     top->stw_addr = waddr;
@@ -285,10 +301,9 @@ int main(int argc, char** argv) {
       if (b.top->reg_ack) acks_seen++;
     }
     c.expect(grants_seen == 0, "%d grants during the clear", grants_seen);
-    c.expect(first_grant == kClear - 1 || first_grant == kClear, "held request granted at cycle %d",
-             first_grant);
+    c.expect(first_grant == kClear + 1, "waiting request granted at cycle %d", first_grant);
     c.expect(acks_seen == 0, "register access acknowledged during the clear");
-    c.expect(ready_wrong == 0 && first_ready == first_grant,
+    c.expect(ready_wrong == 0 && first_ready + 1 == first_grant,
              "store_ready wrong in %d cycles, first high at %d, first grant at %d", ready_wrong, first_ready,
              first_grant);
     b.drain();
@@ -392,11 +407,40 @@ int main(int argc, char** argv) {
     for (int i = 0; i < 100; i++) b.queue[2].push_back(uint32_t(i * 97 % 16384));
     uint64_t start = b.cycle;
     int before = b.per_mapper[2];
+    long first = -1, last = -1;
+    for (int n = 0; n < 104; n++) {
+      b.step();
+      if (!(b.gnt_seen & 4)) continue;
+      if (first < 0) first = n;
+      last = n;
+    }
     b.drain();
     int got = b.per_mapper[2] - before;
-    c.expect(got == 100 && b.cycle - start <= 100 + 16, "%d grants in %llu cycles", got,
+    c.expect(got == 100 && b.cycle - start <= 100 + 24, "%d grants in %llu cycles", got,
              (unsigned long long)(b.cycle - start));
+    c.expect(first == 2 && last == first + 99, "grants from cycle %ld to %ld", first, last);
+    c.expect(b.multi_grants == 0 && b.idle_with_request == 0, "%d double grants, %d idle cycles",
+             b.multi_grants, b.idle_with_request);
     c.expect(b.data_errors == 0 && b.stray_valid == 0, "%d data errors", b.data_errors);
+  }
+
+  {
+    Case c("a reader with one request at a time is granted once per request");
+    b.clear_counts();
+    b.depth[1] = 1;
+    int before[4];
+    for (int m = 0; m < 4; m++) before[m] = b.per_mapper[m];
+    for (int i = 0; i < 200; i++) b.queue[1].push_back(uint32_t(b.rng() % 16384));
+    for (int i = 0; i < 100; i++) b.queue[3].push_back(uint32_t(b.rng() % 16384));
+    b.drain();
+    b.depth[1] = kDepth;
+    c.expect(b.per_mapper[1] - before[1] == 200 && b.per_mapper[3] - before[3] == 100,
+             "grants %d and %d", b.per_mapper[1] - before[1], b.per_mapper[3] - before[3]);
+    c.expect(b.multi_grants == 0 && b.idle_with_request == 0, "%d double grants, %d idle cycles",
+             b.multi_grants, b.idle_with_request);
+    c.expect(b.data_errors == 0 && b.flag_errors == 0 && b.stray_valid == 0,
+             "%d data errors, %d flag errors, %d reads out of place", b.data_errors, b.flag_errors,
+             b.stray_valid);
   }
 
   // SECDED INJECTION
@@ -479,7 +523,7 @@ int main(int argc, char** argv) {
     int active_in_reset = (b.top->str_valid || b.gnt_seen || b.top->store_ready) ? 1 : 0;
     b.pending.clear();
     b.in_flight.clear();
-    for (int m = 0; m < 4; m++) { b.holding[m] = false; b.queue[m].clear(); }
+    for (int m = 0; m < 4; m++) { b.requests[m].clear(); b.queue[m].clear(); }
     b.rst = false;
     // first cycle after reset: a write, a request and a register read
     b.writes.push_back({4321, 0xABCDEF});
@@ -523,7 +567,7 @@ int main(int argc, char** argv) {
   }
 
   {
-    Case c("str_valid, str_data, str_bad and store_ready leave from registers");
+    Case c("str_gnt, str_valid, str_data, str_bad and store_ready leave from registers");
     c.expect(b.input_changes > 40000 && b.output_moves == 0,
              "outputs followed an input change between edges %d times in %d", b.output_moves,
              b.input_changes);

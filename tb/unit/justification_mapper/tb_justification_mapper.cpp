@@ -325,6 +325,7 @@ class Bench {
   std::deque<Pending> core_reads_;
   struct Grant { long due; uint32_t addr; };
   std::deque<Grant> grants_;
+  bool grant_next_ = false;
 
   // collected outputs
   std::map<uint16_t, std::vector<std::pair<int, std::pair<int, int>>>> got_counts_;
@@ -741,9 +742,16 @@ class Bench {
       }
     }
 
-    // store read grants
-    if (d->str_req && !d->core_rst && (!sparse_grant || core_cycles_ % sparse_grant == 0)) {
+    // store read grants, registered as in the store: a grant decided in this
+    // cycle is shown in the next one and pops the head then. The mapper
+    // counts as requesting in the cycle of a grant only with a second entry.
+    if (grant_next_ && !d->core_rst) {
       d->str_gnt = 1;
+      if (!d->core_hold) expect("store_grant", d->str_req, "grant shown with an empty request queue");
+    }
+    bool asking = d->str_gnt ? d->str_more : d->str_req;
+    grant_next_ = asking && !d->core_rst && (!sparse_grant || core_cycles_ % sparse_grant == 0);
+    if (d->str_gnt && d->str_req) {
       grants_.push_back({core_cycles_ + 5, d->str_addr});
       uint32_t a = d->str_addr;
       if (watch_service >= 0 && int((a >> 5) & 127) == watch_service) {
