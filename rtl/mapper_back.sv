@@ -1597,14 +1597,19 @@ module mapper_back
 `endif
 
   // COUNTER EVENTS AND COUNT TRACE
+  // The test for a replaced byte is made on the registered bytes of V5, so
+  // it is not in series with the byte select of V4.
   logic        v5_cnt_valid;
+  logic        v5_cnt_visit;
   logic [6:0]  v5_cnt_index;
   logic [14:0] v5_counted;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) v5_cnt_valid <= 1'b0;
-    else     v5_cnt_valid <= v4_valid && (v4_counted != '0);
+    if (rst) v5_cnt_visit <= 1'b0;
+    else     v5_cnt_visit <= v4_valid;
   end
+
+  assign v5_cnt_valid = v5_cnt_visit && (v5_counted != '0);
 
   always_ff @(posedge clk) begin
     v5_cnt_index <= v4_index;
@@ -1775,14 +1780,27 @@ module mapper_back
   endfunction
 
   logic [1:0]          count_step [COUNTERS];
+  logic [1:0]          window_step [2];
+
+  // The steps of the two window counters come out of stage V4's widest
+  // logic, so they take one register before the counters add them.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      window_step[0] <= 2'd0;
+      window_step[1] <= 2'd0;
+    end else begin
+      window_step[0] <= v4_valid ? ones3(v4_missed) : 2'd0;
+      window_step[1] <= v4_valid ? ones3(v4_traced) : 2'd0;
+    end
+  end
   logic [31:0]         counter_mem [COUNTERS];
   logic [4:0]          counter_pend [COUNTERS];
   logic [COUNTERS-1:0] counter_zero;       // the RAM word counts as 0
   logic [3:0]          counter_turn;
   logic [31:0]         counter_sum;
 
-  assign count_step[0] = v4_valid ? ones3(v4_missed) : 2'd0;                 // 0x005
-  assign count_step[1] = v4_valid ? ones3(v4_traced) : 2'd0;                 // 0x006
+  assign count_step[0] = window_step[0];                                     // 0x005
+  assign count_step[1] = window_step[1];                                     // 0x006
   assign count_step[2] = 2'(sweep_finish && pack_overrun);                   // 0x007
   assign count_step[3] = 2'(sweep_fallback);                                 // 0x008
   assign count_step[4] = 2'(v4_valid && v4_event && ev_full);                // 0x009
