@@ -120,3 +120,57 @@ granted group.
 tx_sclk missed on this seed by 0.40 ns: the framer's tx reset leaf to the
 reset synchronizers of its FIFO, 6.21 ns of routing. The same leaf met
 with margin on the routed seeds of d9fc4bf.
+
+Seed 1 of 3394473 routed later (555 s of placement, 3,195 s of router1):
+rx_sclk 193.12, tx_sclk 158.03, loop_clk 101.09, ctrl_clk 81.20, ref_clk
+141.26 and core_clk **89.02** MHz (-1.234 ns), no hold violation. Its worst
+core paths are again the fetch's stage two (-1.234 ns) and the store grant
+(-0.448 ns), followed by the timestamper's far test of d (-0.293 ns), a
+29-bit subtraction whose upper bits were tested for zero by a row of eight
+LUTs.
+
+## Round 3: c3c46a4
+
+c3c46a4 holds round 2, the tx counter flop, the fixes of the last line of
+the round 1 table, and two changes that are not timing fixes: the fetch
+that takes a queue entry in every cycle (`runs/mapper-peak.md`, review row
+M22) and the loop engine cut (`runs/area-due.md`). `make synth`, then
+`make -k -j6 pnr-seed-1 ... pnr-seed-6` in a clone of it: 66,411 LUT
+positions (79.4%), 183 DP16KD. All six seeds routed.
+
+| Seed | Placement | Router1 | rx_sclk | tx_sclk | core_clk | loop_clk | ctrl_clk | ref_clk | Hold |
+|---|---:|---:|---:|---:|---:|---:|---:|---:|---|
+| 1 | 364 s | 1,440 s | 158.05 | 182.75 | **76.88** (-3.007) | 102.35 | 82.08 | 126.84 | none |
+| 2 | 505 s | 1,945 s | **133.10** (-0.847) | **146.58** (-0.156) | **78.80** (-2.690) | 97.52 | 78.33 | 129.37 | none |
+| 3 | 626 s | 1,584 s | 165.78 | 174.76 | **87.64** (-1.410) | 103.38 | 80.67 | 119.20 | none |
+| 4 | 381 s | 1,323 s | 192.20 | 157.11 | **81.08** (-2.333) | 100.32 | 81.62 | 137.87 | none |
+| 5 | 501 s | 1,747 s | 181.72 | 188.04 | **81.00** (-2.346) | 98.95 | 82.15 | 133.87 | none |
+| 6 | 529 s | 1,241 s | 169.58 | 196.23 | **82.98** (-2.051) | 99.33 | 85.57 | 186.64 | none |
+
+The timing fixes of round 1 worked: no core path of these seeds runs
+through the CRCs, the announce test, the due test or the mapper's V3. But
+core_clk fell on every seed. The fetch now holds three entries in stage one
+and takes one in every cycle, and its take decides in the same cycle from
+stage two's state. On every seed its worst path runs from `two_field` or
+`two_skip` through `two_done` and `one_take` into the load enable of
+`one_entry[0]`, 13.0 ns on seed 1 (16 LUTs, 9.9 ns of routing):
+
+| Path class | Worst slack, ns (seeds 1 to 6) |
+|---|---|
+| fetch stage two into stage one (`one_entry[0]`, `two_hit`, `two_held`) | -3.007, -1.608, -1.410, -2.334, -2.345, -2.051 |
+| store grant into the request queues | -0.321, -1.124, -0.662, +0.066, -0.512, -0.893 |
+| V4 byte select to the counter event and the counter sums (seed 2) | -2.691 |
+
+Seed 2 also missed rx_sclk (-0.847 ns), from the reset synchronizer of the
+receive FIFO's write side into its write address enables, 6.40 ns of
+routing, and tx_sclk (-0.156 ns), from the pins' tx reset leaf to the
+output registers of lanes 6 and 7, 6.33 ns of routing. Both met on the
+other five seeds.
+
+Fixes:
+
+| Commit | Fix |
+|---|---|
+| 87cadd2 | the timestamper's far test of d is a compare on a carry chain |
+| 270ffb9 | the store registers its read grant; a group pops on the registered grant, and `str_more` lets the arbiter grant a group again in the next cycle (`runs/ooc-grant.md`) |
+| 6055d37 | the counter event's replaced-byte test is made on V5's registers, and the steps of the two window counters take a register |
