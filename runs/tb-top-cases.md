@@ -1019,3 +1019,23 @@ d9fc4bf. `make -C tb/first_cycle tx` and `planted` pass and catch every plant
 on d9fc4bf, after the tx plant was moved to the leaf of `lvds_tx`, which the
 access it checks goes through; with the plant on `tx_rst` the run reported
 "planted tx: missed, no outcome check failed".
+
+## Every case on the timing fixes of 75d04a3 to 6055d37
+
+`make -C tb/top build JOBS=3`, then every case with
+`build/tb-top/obj/tb_top +verilator+rand+reset+2 --case <case>`, three or
+five at a time. All 19 cases passed with the counts of the table above on
+each of these commits:
+
+| Commit | Change |
+|---|---|
+| 75d04a3 | fill - S registered in the mapper's stage V2 |
+| 3394473 | each engine group registers the core register request |
+| c3c46a4 | the fetch taking a queue entry in every cycle, the loop engine cut, the tx frame counter flop, mask-form CRCs, the timestamper's n0 - 1, the framer's announce test, the mapper's own copy of 120 - S |
+| 6055d37 | the timestamper's far test, the registered store grant, the mapper's counter event and window steps |
+
+The fetch change (`runs/mapper-peak.md`), the loop engine cut
+(`runs/area-due.md`) and the registered grant (`runs/ooc-grant.md`) also
+passed every case and `make -C tb/top planted` (44 of 44) on their own
+trees before they were merged. `make -C tb/first_cycle` and `planted` pass
+and catch every plant on 3394473.
