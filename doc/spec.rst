@@ -1366,6 +1366,15 @@ cycle. Stage one is refilled from its occupancy at the start of the cycle,
 and its third place keeps an entry in place 1 behind every take. A held
 written end can only be older than the store, which makes a read look early
 and read again. Posts wait while the sweep commits.
+Stage two decides its issue and its end from registered flags of its state,
+so the take waits only for register bits and the request queue's full flag.
+The flags of every next state (after a take, a jump over the words to skip,
+an issue, or a passed re-read slot) are formed from registers in parallel
+and selected by the take and the issue, and the fields of an entry are
+decoded while it waits in place 0 or 1. When the take meets a write of the
+same service's issue count, the held count of the new entry is stage two's
+own after the write. Both stages then hold the same consumed count, because
+a commit drops the entries of its service in both.
 An entry whose service the sweep commits while it waits or issues is
 dropped, because the commit queues fresh entries for it. The commit compares
 of the entry in place 0 (of place 1 when it moves up) and of stage two are

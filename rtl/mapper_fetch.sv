@@ -255,11 +255,42 @@ module mapper_fetch
   logic [2:0]  one_live;
   logic [1:0]  two_slot;
   logic [1:0]  two_offset;
-  logic        two_cancel;
-  logic        two_can;
+  logic        two_jumping;        // flags of the state in stage two
+  logic        two_ready;
+  logic        two_end_full;
+  logic        two_end_room;
+  logic        two_jump;
   logic        two_issue;
   logic        two_done;
   logic [3:0]  two_field_next;
+
+  // STAGE TWO FLAGS
+  // The issue and the end of an entry are decided from registered flags, so
+  // that the take depends on a few register bits and the request queue's
+  // full flag only. The flags of every possible next state are formed from
+  // registers in parallel and selected by the take and the issue. In order:
+  // jump to the words to skip, a word can be issued, the entry ends if the
+  // request queue is full, and it ends if the queue has room.
+  function automatic logic [3:0] two_flags(input logic retry, input logic [3:0] field,
+                                           input logic [2:0] skip, input logic [1:0] base,
+                                           input logic [2:0] held);
+    logic [1:0] slot;
+    logic [1:0] offset;
+    logic       jump;
+    logic       can;
+    logic       last;
+    logic       skipped;
+    slot = 2'd0;
+    for (int k = 3; k >= 0; k--) if (field[k]) slot = 2'(k);
+    offset  = slot - base;
+    jump    = !retry && (held < skip);
+    can     = retry ? (field != 4'd0) && ({1'b0, offset} < held) : (held < field[2:0]);
+    last    = 3'(held + 3'd1) >= field[2:0];
+    skipped = skip >= field[2:0];
+    return {jump, can && !jump,
+            retry ? (field == 4'd0)                    : jump ? skipped : !can,
+            retry ? ((field & (field - 4'd1)) == 4'd0) : jump ? skipped : (!can || last)};
+  endfunction
 
   always_comb begin
     two_slot = 2'd0;
@@ -267,24 +298,17 @@ module mapper_fetch
   end
 
   assign two_offset = two_slot - two_base[1:0];
-  assign two_cancel = two_hit;
-  assign two_can    = two_retry ? (two_field != 4'd0) && ({1'b0, two_offset} < two_held)
-                                : (two_held < two_field[2:0]);
+
   // Words below the re-center floor are counted as held without a read; their
   // stale ring contents then fail the check at packing, as they must.
-  logic two_jump;
-  assign two_jump   = two_valid && !two_cancel && !two_retry && (two_held < two_skip);
-  assign two_issue  = two_valid && !two_cancel && !req_full && two_can && !two_jump;
+  assign two_jump  = two_valid && !two_hit && two_jumping;
+  assign two_issue = two_valid && !two_hit && !req_full && two_ready;
+  assign two_done  = !two_valid || two_hit || (req_full ? two_end_full : two_end_room);
 
   always_comb begin
     two_field_next = two_field;
     if (two_retry && !req_full) two_field_next[two_slot] = 1'b0;
   end
-
-  assign two_done = !two_valid || two_cancel ||
-                    (two_retry ? (two_field_next == 4'd0) :
-                     two_jump  ? (two_skip >= two_field[2:0]) :
-                                 (!two_can || (two_issue && (two_held + 3'd1 >= two_field[2:0]))));
 
   logic [9:0] two_word;
   logic       two_good;
@@ -297,8 +321,10 @@ module mapper_fetch
   assign req_data = {two_good, two_gen, two_index, two_word};
 
   logic [2:0] two_issued_next;
+  logic [2:0] two_held_next;
   logic       two_writes;
-  assign two_issued_next = two_jump ? two_consumed + two_skip : two_issued + 3'd1;
+  assign two_issued_next = two_jumping ? two_consumed + two_skip : two_issued + 3'd1;
+  assign two_held_next   = two_jumping ? two_skip : two_held + 3'd1;
   assign two_writes      = two_jump || (two_issue && !two_retry);
 
   always_ff @(posedge clk) begin
@@ -326,15 +352,24 @@ module mapper_fetch
   logic [3:0]  fresh_gen;
   logic [9:0]  fresh_end;
   logic [2:0]  fresh_issued;
+  logic        fresh_bypass;       // stage two wrote the count in the read cycle
+  logic [2:0]  fresh_written;
+  logic [2:0]  fresh_written_held;
+  logic [2:0]  fresh_count;
   logic [2:0]  fresh_consumed;
   logic [9:0]  held_base;
   logic [3:0]  held_gen;
   logic [9:0]  held_end;
   logic [2:0]  held_issued;
+  logic [2:0]  held_held;
   logic [2:0]  held_consumed;
   logic [6:0]  read_index;
   logic        read_next;          // the read serves place 1
   logic [2:0]  one_issued;
+  logic        one_bypass;         // stage two writes the count of place 0
+  logic [2:0]  take_held;
+  logic [2:0]  take_held_bypass;
+  logic [2:0]  held_next;
   logic        one_take;
   logic [2:0]  one_keep;
   logic        one_refill;
@@ -373,22 +408,31 @@ module mapper_fetch
 
   // The held copy is loaded in every cycle rather than enabled by the take,
   // which would put the take in front of every count register.
+  // The issue count written in the read cycle is registered beside the read
+  // and selected after it. With the select in front of the register, Yosys
+  // makes the read transparent by registering the address instead, and the
+  // distributed RAM and its output mux then lie in front of the take.
   always_ff @(posedge clk) begin
     {fresh_gen, fresh_base} <= base_mem[read_index];
     fresh_end      <= written_mem[read_index];
     fresh_consumed <= consumed_mem[read_index];
-    fresh_issued   <= (two_writes && two_index == read_index) ? two_issued_next : issued_mem[read_index];
+    fresh_issued   <= issued_mem[read_index];
+    fresh_bypass   <= two_writes && two_index == read_index;
+    fresh_written  <= two_issued_next;
+    fresh_written_held <= two_held_next;
     held_base      <= head_base;
     held_gen       <= head_gen;
     held_end       <= head_end;
     held_consumed  <= head_consumed;
     held_issued    <= one_issued;
+    held_held      <= held_next;
   end
 
+  assign fresh_count   = fresh_bypass ? fresh_written : fresh_issued;
   assign head_base     = head_fresh ? fresh_base     : held_base;
   assign head_gen      = head_fresh ? fresh_gen      : held_gen;
   assign head_end      = head_fresh ? fresh_end      : held_end;
-  assign head_issued   = head_fresh ? fresh_issued   : held_issued;
+  assign head_issued   = head_fresh ? fresh_count    : held_issued;
   assign head_consumed = head_fresh ? fresh_consumed : held_consumed;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -422,7 +466,54 @@ module mapper_fetch
                             (!one_ahead[5] || (one_low && one_ahead[1:0] < 2'(k)));
   end
 
-  assign one_issued = (two_writes && two_index == one_entry[0][11:5]) ? two_issued_next : head_issued;
+  // ENTRY AT THE TAKE
+  // The held count and the flags are formed for both values of the issue
+  // count bypass and selected last, so the compares do not wait for the issue
+  // of this cycle. A count written by stage two is of the same service, and
+  // its consumed count is the same in both places, because a commit drops
+  // the entries of its service in stage one and in stage two. The held count
+  // after the write is then stage two's own, with no subtract. The same holds
+  // for a write in the cycle of the count read.
+  logic       take_retry;
+  logic [3:0] take_field;
+  logic [2:0] take_skip;
+  logic [3:0] take_flags;
+  logic [3:0] take_flags_bypass;
+  logic [3:0] jump_flags;
+  logic [3:0] step_flags;
+  logic [3:0] clear_flags;
+
+  assign one_bypass = two_writes && two_index == one_entry[0][11:5];
+  assign one_issued = one_bypass ? two_issued_next : head_issued;
+
+  // An entry is taken only after a cycle in place 0 or in place 1, so its
+  // fields are decoded a cycle ahead from both places.
+  function automatic logic [7:0] entry_fields(input logic retry, input logic [4:0] code);
+    return retry ? {1'b1, 3'd0, code[3:0]} : {1'b0, pair_fields(code)};
+  endfunction
+
+  logic [7:0] stay_fields;        // {retry, words to skip, limit or slot mask}
+  logic [7:0] up_fields;
+  logic       one_moved;          // place 0 holds the entry of place 1
+
+  always_ff @(posedge clk) begin
+    stay_fields <= entry_fields(one_entry[0][12], one_entry[0][4:0]);
+    up_fields   <= entry_fields(one_entry[1][12], one_entry[1][4:0]);
+    one_moved   <= !one_keep[0];
+  end
+
+  assign {take_retry, take_skip, take_field} = one_moved ? up_fields : stay_fields;
+  assign take_held         = !head_fresh  ? held_held :
+                             fresh_bypass ? fresh_written_held : fresh_issued - fresh_consumed;
+  assign take_held_bypass  = two_held_next;
+  assign held_next         = one_bypass ? take_held_bypass : take_held;
+  assign take_flags        = two_flags(take_retry, take_field, take_skip, head_base[1:0], take_held);
+  assign take_flags_bypass = two_flags(take_retry, take_field, take_skip, head_base[1:0], take_held_bypass);
+
+  // flags after a jump, an issue, or a re-read slot passed
+  assign jump_flags  = two_flags(1'b0, two_field, two_skip, two_base[1:0], two_skip);
+  assign step_flags  = two_flags(1'b0, two_field, two_skip, two_base[1:0], two_held + 3'd1);
+  assign clear_flags = two_flags(1'b1, two_field & (two_field - 4'd1), two_skip, two_base[1:0], two_held);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -466,19 +557,24 @@ module mapper_fetch
       default: ;
     endcase
     if (one_take) begin
-      two_retry    <= one_entry[0][12];
+      two_retry    <= take_retry;
       two_index    <= one_entry[0][11:5];
-      {two_skip, two_field} <= one_entry[0][12] ? {3'd0, one_entry[0][3:0]} : pair_fields(one_entry[0][4:0]);
+      two_skip     <= take_skip;
+      two_field    <= take_field;
       two_base     <= head_base;
       two_gen      <= head_gen;
       two_good_at  <= one_good_at;
       two_issued   <= one_issued;
       two_consumed <= head_consumed;
-      two_held     <= one_issued - head_consumed;
+      two_held     <= held_next;
+      {two_jumping, two_ready, two_end_full, two_end_room} <= one_bypass ? take_flags_bypass : take_flags;
     end else begin
       if (two_writes) begin
         two_issued <= two_issued_next;
-        two_held   <= two_jump ? two_skip : two_held + 3'd1;
+        two_held   <= two_held_next;
+        {two_jumping, two_ready, two_end_full, two_end_room} <= two_jumping ? jump_flags : step_flags;
+      end else if (two_retry && !req_full) begin
+        {two_jumping, two_ready, two_end_full, two_end_room} <= clear_flags;
       end
       two_field <= two_field_next;
     end
