@@ -155,6 +155,7 @@ class Bench {
 
   // runs until core frame `last` has been swept and read
   void run_until(uint16_t last) {
+    checks["read_window"];    // a simulated bench with no read compared fails
     while (!(core_frame_started_ && int16_t(uint16_t(m_cur_ - last)) > 1)) step();
   }
 
@@ -327,6 +328,19 @@ class Bench {
   std::deque<Grant> grants_;
   bool grant_next_ = false;
 
+  // ring windows of the last two sweeps, for the read window check
+  struct WindowRead { int cycle; int i; int word; };
+  std::vector<WindowRead> window_reads_;     // grants of this frame before its sweep reference
+  bool window_ready_ = false;
+  bool window_use_[kServices] = {};
+  int window_old_[kServices] = {};
+  int window_new_[kServices] = {};
+  bool base_known_[kServices] = {};
+  int base_word_[kServices] = {};
+  bool bases_valid_ = false;
+  uint16_t bases_frame_ = 0;
+  long bases_cycle_ = 0;
+
   // collected outputs
   std::map<uint16_t, std::vector<std::pair<int, std::pair<int, int>>>> got_counts_;
   std::map<uint16_t, std::vector<Event>> got_events_;
@@ -443,6 +457,8 @@ class Bench {
       m_cur_ = d->core_frame;
       cc_ = 0;
       core_frame_started_ = true;
+      window_reads_.clear();
+      window_ready_ = false;
     } else {
       cc_++;
     }
@@ -484,7 +500,10 @@ class Bench {
 
     if (core_frame_started_) {
       if (early_done_ && m_cur_ == early_frame_ && cc_ == early_sweep_cc_) reference_sweep(uint16_t(m_cur_ - 1));
-      if (cc_ == 145) reference_sweep(m_cur_);
+      if (cc_ == 145) {
+        reference_sweep(m_cur_);
+        note_windows(m_cur_);
+      }
       drive_core(first_after);
     }
 
@@ -530,6 +549,9 @@ class Bench {
     epoch_queue_.clear();
     core_reads_.clear();
     grants_.clear();
+    window_reads_.clear();
+    window_ready_ = false;
+    bases_valid_ = false;
     desc_known_[0] = desc_known_[1] = false;
     for (uint16_t k = 0; k < 5; k++) fallback_frames.insert(uint16_t(m_cur_ + k));
     skip_region.insert(m_cur_);
@@ -754,6 +776,9 @@ class Bench {
     if (d->str_gnt && d->str_req) {
       grants_.push_back({core_cycles_ + 5, d->str_addr});
       uint32_t a = d->str_addr;
+      WindowRead read{cc_, int((a >> 5) & 127), int(a & 31)};
+      if (window_ready_) check_window_read(read);
+      else window_reads_.push_back(read);
       if (watch_service >= 0 && int((a >> 5) & 127) == watch_service) {
         const Word& word = store_[watch_service][a & 31];
         uint32_t p = watch_from;
@@ -836,6 +861,50 @@ class Bench {
   }
 
   std::set<uint16_t> sweep_skip_;
+
+  // READ WINDOW
+  // Every read of a service lies in the four ring words from the base that
+  // its latest commit wrote (doc/spec.rst, State that is kept twice and
+  // Memories). An entry whose service is committed while it waits or issues
+  // is dropped (doc/spec.rst, Fetch), so only reads issued up to the commit
+  // may still use the old base, and those leave the request queue within
+  // three grants.
+  //
+  // Index i is committed in V4 in cycle i + 9 of its frame, after three
+  // look-ahead cycles and P0 to V3 (doc/spec.rst, Sweep). A read issued then
+  // is at most third in the request queue and is granted by cycle
+  // i + 10 + 3g when a grant is decided every g cycles. Frames with no sweep,
+  // an early tick or a reset in between, and fresh services are not checked.
+  void note_windows(uint16_t m) {
+    bool chained = bases_valid_ && bases_frame_ == uint16_t(m - 1) && core_cycles_ - bases_cycle_ == 200;
+    bool swept = swept_[m & 1023];
+    for (int i = 0; i < kServices; i++) {
+      bool known = swept && !back_[i].fresh;
+      window_use_[i] = chained && base_known_[i] && known;
+      window_old_[i] = base_word_[i];
+      window_new_[i] = int((back_[i].r >> 3) & 31);
+      base_known_[i] = known;
+      base_word_[i] = window_new_[i];
+    }
+    bases_valid_ = swept;
+    bases_frame_ = m;
+    bases_cycle_ = core_cycles_;
+    window_ready_ = chained;
+    if (window_ready_)
+      for (const WindowRead& read : window_reads_) check_window_read(read);
+    window_reads_.clear();
+  }
+
+  void check_window_read(const WindowRead& read) {
+    if (!window_use_[read.i]) return;
+    int commit = read.i + 9;
+    int last_old = commit + 1 + 3 * (sparse_grant ? sparse_grant : 1);
+    bool in_old = ((read.word - window_old_[read.i]) & 31) < 4;
+    bool in_new = ((read.word - window_new_[read.i]) & 31) < 4;
+    bool ok = (in_old && read.cycle <= last_old) || (in_new && read.cycle > commit);
+    expect("read_window", ok, "frame %u cycle %d service %d word %d, ring base %d before the commit in cycle %d, %d after",
+           m_cur_, read.cycle, read.i, read.word, window_old_[read.i], commit, window_new_[read.i]);
+  }
 
   void reference_sweep(uint16_t m) {
     uint16_t n = uint16_t(m + 1);

@@ -164,3 +164,15 @@ left out, the bypass without the write), with the first mismatch in cycle
   and slack after the change are not known.
 - No formal equivalence between base and the new unit.
 - Seeds other than 1 and 2 out of context.
+
+## Test for M062
+
+M062 is now caught by the unit testbench. The check `read_window` was
+added at f3e713b (base plus one commit, testbench and table note only, no
+RTL change). It takes every granted store read and requires its word to lie
+in the four ring words from the base that the latest commit of its service
+wrote, or in the four words of the commit before while reads issued up to
+that commit may still leave the request queue. With M062 planted, six
+tests fail on it (deferral, crossing, crossing_mixed, commands, resets,
+fetch_limit), and the other 230 checks still pass. The derivation, the
+commands and the figures are in `runs/m062.md`.
