@@ -114,7 +114,7 @@ module DP16KD #(
       $fatal(1, "DP16KD %m: only NOREG without chip-select decode is modelled");
     if (!PDP && (WRITEMODE_A != "READBEFOREWRITE" || WRITEMODE_B != "READBEFOREWRITE"))
       $fatal(1, "DP16KD %m: only READBEFOREWRITE is modelled for a true dual port");
-    if (|{INITVAL_00, INITVAL_01, INITVAL_02, INITVAL_03, INITVAL_04, INITVAL_05, INITVAL_06,
+    if (!PDP && |{INITVAL_00, INITVAL_01, INITVAL_02, INITVAL_03, INITVAL_04, INITVAL_05, INITVAL_06,
              INITVAL_07, INITVAL_08, INITVAL_09, INITVAL_0A, INITVAL_0B, INITVAL_0C, INITVAL_0D,
              INITVAL_0E, INITVAL_0F, INITVAL_10, INITVAL_11, INITVAL_12, INITVAL_13, INITVAL_14,
              INITVAL_15, INITVAL_16, INITVAL_17, INITVAL_18, INITVAL_19, INITVAL_1A, INITVAL_1B,
@@ -124,7 +124,7 @@ module DP16KD #(
              INITVAL_31, INITVAL_32, INITVAL_33, INITVAL_34, INITVAL_35, INITVAL_36, INITVAL_37,
              INITVAL_38, INITVAL_39, INITVAL_3A, INITVAL_3B, INITVAL_3C, INITVAL_3D, INITVAL_3E,
              INITVAL_3F})
-      $fatal(1, "DP16KD %m: only an all-zero INITVAL is modelled");
+      $fatal(1, "DP16KD %m: a non-zero INITVAL is modelled only for the 36-bit pseudo dual port");
   end
 
   wire [17:0] dia = {DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7,
@@ -140,12 +140,92 @@ module DP16KD #(
   wire        select_a = {CSA2, CSA1, CSA0} == 3'b000;
   wire        select_b = {CSB2, CSB1, CSB0} == 3'b000;
 
+  // INITIAL CONTENT
+  // Each INITVAL row holds sixteen 18-bit words in 20-bit slots, and word w
+  // of the 1024 x 18 array lies in row w / 16, slot w % 16. A 36-bit word k
+  // of the pseudo dual port is {word 2k + 1, word 2k}.
+  function automatic [319:0] init_row(input integer row);
+    case (row)
+      0: init_row = INITVAL_00;
+      1: init_row = INITVAL_01;
+      2: init_row = INITVAL_02;
+      3: init_row = INITVAL_03;
+      4: init_row = INITVAL_04;
+      5: init_row = INITVAL_05;
+      6: init_row = INITVAL_06;
+      7: init_row = INITVAL_07;
+      8: init_row = INITVAL_08;
+      9: init_row = INITVAL_09;
+      10: init_row = INITVAL_0A;
+      11: init_row = INITVAL_0B;
+      12: init_row = INITVAL_0C;
+      13: init_row = INITVAL_0D;
+      14: init_row = INITVAL_0E;
+      15: init_row = INITVAL_0F;
+      16: init_row = INITVAL_10;
+      17: init_row = INITVAL_11;
+      18: init_row = INITVAL_12;
+      19: init_row = INITVAL_13;
+      20: init_row = INITVAL_14;
+      21: init_row = INITVAL_15;
+      22: init_row = INITVAL_16;
+      23: init_row = INITVAL_17;
+      24: init_row = INITVAL_18;
+      25: init_row = INITVAL_19;
+      26: init_row = INITVAL_1A;
+      27: init_row = INITVAL_1B;
+      28: init_row = INITVAL_1C;
+      29: init_row = INITVAL_1D;
+      30: init_row = INITVAL_1E;
+      31: init_row = INITVAL_1F;
+      32: init_row = INITVAL_20;
+      33: init_row = INITVAL_21;
+      34: init_row = INITVAL_22;
+      35: init_row = INITVAL_23;
+      36: init_row = INITVAL_24;
+      37: init_row = INITVAL_25;
+      38: init_row = INITVAL_26;
+      39: init_row = INITVAL_27;
+      40: init_row = INITVAL_28;
+      41: init_row = INITVAL_29;
+      42: init_row = INITVAL_2A;
+      43: init_row = INITVAL_2B;
+      44: init_row = INITVAL_2C;
+      45: init_row = INITVAL_2D;
+      46: init_row = INITVAL_2E;
+      47: init_row = INITVAL_2F;
+      48: init_row = INITVAL_30;
+      49: init_row = INITVAL_31;
+      50: init_row = INITVAL_32;
+      51: init_row = INITVAL_33;
+      52: init_row = INITVAL_34;
+      53: init_row = INITVAL_35;
+      54: init_row = INITVAL_36;
+      55: init_row = INITVAL_37;
+      56: init_row = INITVAL_38;
+      57: init_row = INITVAL_39;
+      58: init_row = INITVAL_3A;
+      59: init_row = INITVAL_3B;
+      60: init_row = INITVAL_3C;
+      61: init_row = INITVAL_3D;
+      62: init_row = INITVAL_3E;
+      63: init_row = INITVAL_3F;
+      default: init_row = 320'h0;
+    endcase
+  endfunction
+
+  function automatic [17:0] init_word(input integer word);
+    reg [319:0] bits;
+    bits = init_row(word / 16);
+    init_word = bits[20 * (word % 16) +: 18];
+  endfunction
+
   reg  [35:0] mem [DEPTH];
   reg  [35:0] out_a;
   reg  [35:0] out_b;
 
   initial begin
-    for (int k = 0; k < DEPTH; k++) mem[k] = '0;
+    for (int k = 0; k < DEPTH; k++) mem[k] = PDP ? {init_word(2 * k + 1), init_word(2 * k)} : '0;
     out_a = '0;
     out_b = '0;
   end

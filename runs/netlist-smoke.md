@@ -207,3 +207,32 @@ qspi: 39200 sck edges equal, 33946 of them driven by the target
 compare_pins: passed
 netlist smoke smoke: passed
 ```
+
+## Run on 3227dde
+
+The loop engine's state RAM starts with its two edge flags set (an
+`initial` value since 6ab3ff2), and synthesis puts that value in the
+INITVAL parameters of its block RAMs. The cell model stopped the netlist
+run at once ("only an all-zero INITVAL is modelled"), so the smoke run had
+not passed on any commit from 6ab3ff2 until this one. The model now loads
+INITVAL for the 36-bit pseudo dual port, word k being words 2k + 1 and 2k
+of the 1024 x 18 array, with 16 words of 18 bits in the 20-bit slots of
+each row, and still stops on a non-zero INITVAL in any other mode. The
+loading was not checked by a planted fault; a wrong layout would start the
+loop engines' flags apart from the RTL's.
+
+The netlist of 3227dde (`make synth` in a clone, copied into
+`build/flow`, then `make -C tb/netlist JOBS=3`):
+
+```
+RTL run of smoke: exit status 0
+netlist run of smoke: exit status 1, classes taken: resets registers admission receiver lanes header host time
+egress: 1920000 tx_clk edges equal from 100.0 to 1700.0 frames (1600 frames)
+egress: the two runs agree on every edge from 6.2 frames on
+qspi: 39200 sck edges equal, 33946 of them driven by the target
+compare_pins: passed
+netlist smoke smoke: passed
+```
+
+As before, `descriptors`, `commands` and `arrivals` fail on the netlist for
+the reason given above, and every class taken passes.
