@@ -483,10 +483,29 @@ module arrival_timestamper
 
   assign fill_over    = s4_fill[31:9] != '0 || at_least(13'(s4_fill[8:0]), 13'd257);
   assign fill_shallow = s4_fill[31:7] == '0 && !at_least(13'(s4_fill[6:0]), 13'(CONTAINER_BYTES));
-  // d is itself the output of a carry chain, and a zero test of its upper
-  // bits came out as a row of LUTs that waited for each sum bit in turn. A
-  // second carry chain for the compare is shorter on the die.
-  assign ahead_far    = s4_ahead > GAP_MAX;
+  // d is itself the output of a carry chain, and a plain zero test of its
+  // upper bits came out as a row of LUTs that waited for each sum bit in
+  // turn. The partial tests are kept as nets of their own, so the test is
+  // a tree of three LUT levels. With GAP_MAX = 0x1E00, d > GAP_MAX when a
+  // bit above 12 is set, or bits 12 to 9 are all set and a bit below 9 is.
+  (* keep *) logic [4:0] far_high;
+  (* keep *) logic [2:0] far_low;
+  (* keep *) logic       far_top;
+
+  if (GAP_MAX != 32'h1E00) begin : g_gap_check
+    $error("arrival_timestamper tests d > GAP_MAX for GAP_MAX = 0x1E00 only");
+  end
+
+  assign far_high[0]  = |s4_ahead[16:13];
+  assign far_high[1]  = |s4_ahead[20:17];
+  assign far_high[2]  = |s4_ahead[24:21];
+  assign far_high[3]  = |s4_ahead[28:25];
+  assign far_high[4]  = |s4_ahead[31:29];
+  assign far_low[0]   = |s4_ahead[3:0];
+  assign far_low[1]   = |s4_ahead[7:4];
+  assign far_low[2]   = s4_ahead[8];
+  assign far_top      = &s4_ahead[12:9];
+  assign ahead_far    = |far_high || (far_top && |far_low);
 
   logic [ENTRY_BITS-1:0] s5_entry;
   logic                  s5_fresh;
