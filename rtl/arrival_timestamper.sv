@@ -149,7 +149,6 @@ module arrival_timestamper
 
   // FRAME CYCLE
   logic [7:0]  cycle_count;
-  logic [7:0]  frame_cycle;
   logic        locked_q;
   logic        lock_fall;
   logic        tick_lost;
@@ -172,7 +171,6 @@ module arrival_timestamper
 
   // The frame tick stops while tx is in reset, which shows as the cycle
   // count reaching 255 and puts every service in holdover like a lock loss.
-  assign frame_cycle = core_tick ? 8'd0 : cycle_count;
   assign lock_fall   = locked_q && !rx_locked;
   assign tick_lost   = (cycle_count == 8'hFF);
   assign tick_fall   = (cycle_count == 8'hFE) && !core_tick;
@@ -457,22 +455,38 @@ module arrival_timestamper
   // the delay. With x = c + DLY - i that is ceil(x / 200) frames on. The
   // whole frames of DLY + 3 are added as they are, and the rest, less i and
   // plus c, lies between -127 and 454.
-  logic signed [9:0] until_visit;
+  // Both counts are formed for the cycle count and for a tick in this
+  // cycle, when c is 0, and the tick only selects between them. The tick
+  // comes from a copy at the frame timer, so this keeps its route out of
+  // the adders and compares.
+  function automatic logic [2:0] late_count(input logic signed [9:0] offset);
+    return 3'(!offset[9] && at_least(13'(offset[8:0]), 13'd1))
+         + 3'(!offset[9] && at_least(13'(offset[8:0]), 13'd201))
+         + 3'(!offset[9] && at_least(13'(offset[8:0]), 13'd401));
+  endfunction
+
+  function automatic logic [1:0] now_count(input logic signed [9:0] less);
+    return 2'(!less[9] || at_least(13'(less[8:0]), 13'(9'(1 - POST_DELAY))))
+         + 2'(!less[9] && at_least(13'(less[8:0]), 13'(9'(201 - POST_DELAY))));
+  endfunction
+
+  logic signed [9:0] until_visit;        // with c = cycle_count
+  logic signed [9:0] until_visit_tick;   // with c = 0
   logic [2:0]        frames_late;
 
-  assign until_visit = {s4_rest[8], s4_rest} + {2'b00, frame_cycle};
-  assign frames_late = s4_frames + 3'(!until_visit[9] && at_least(13'(until_visit[8:0]), 13'd1))
-                     + 3'(!until_visit[9] && at_least(13'(until_visit[8:0]), 13'd201))
-                     + 3'(!until_visit[9] && at_least(13'(until_visit[8:0]), 13'd401));
+  assign until_visit      = {s4_rest[8], s4_rest} + {2'b00, cycle_count};
+  assign until_visit_tick = {s4_rest[8], s4_rest};
+  assign frames_late      = s4_frames + (core_tick ? late_count(until_visit_tick) : late_count(until_visit));
 
   // The same with DLY = 0, for a release without a sample. With
   // c - i = until_now - 3 the limits 1 and 201 become -2 and 198.
-  logic signed [9:0] cycle_less_index;   // c - i
+  logic signed [9:0] cycle_less_index;   // c - i with c = cycle_count
+  logic signed [9:0] tick_less_index;    // c - i with c = 0
   logic [1:0]        frames_now;
 
-  assign cycle_less_index = 10'(frame_cycle) - 10'(head_index[4]);
-  assign frames_now = 2'(!cycle_less_index[9] || at_least(13'(cycle_less_index[8:0]), 13'(9'(1 - POST_DELAY))))
-                    + 2'(!cycle_less_index[9] && at_least(13'(cycle_less_index[8:0]), 13'(9'(201 - POST_DELAY))));
+  assign cycle_less_index = 10'(cycle_count) - 10'(head_index[4]);
+  assign tick_less_index  = -10'(head_index[4]);
+  assign frames_now       = core_tick ? now_count(tick_less_index) : now_count(cycle_less_index);
 
   // Each compare with a constant is a zero test of the bits above the
   // constant and a narrow compare below them, which takes fewer cells than a
