@@ -276,3 +276,25 @@ longer appear. The mapper bench ran all 136 of its tests, `hold_drain`
 and `early_tick` among them. The top-level cases owed, held, heldhold,
 split and the other cases outside `CASES` of `tb/coverage/Makefile` are
 not among the coverage runs.
+
+## Run on 3227dde
+
+`time make -C tb/coverage -j2` on 3227dde, in 20 min 26 s of wall time on
+a shared machine. 19 runs, every one with status 0 (top-level full 925 s,
+r2 305 s, short 116 s, resets 108 s, r6 83 s, c4 62 s, r8 58 s, host 59 s,
+the other unit benches below 8 s). Line coverage is 96.8% (4,078 of 4,212
+lines), and 762 of 779 decision points within lines are reached. The
+lowest files:
+
+| File | Lines | Covered | Percent |
+|---|---:|---:|---:|
+| `rtl/tx_header_crc.sv` | 17 | 2 | 11.8 |
+| `rtl/container_delineator.sv` | 102 | 87 | 85.3 |
+| `rtl/ingress_delineation.sv` | 129 | 113 | 87.6 |
+| `rtl/reg_bridge.sv` | 103 | 91 | 88.3 |
+| `rtl/tx_lane_serializer.sv` | 69 | 61 | 88.4 |
+
+The two delineation files now hold the constant functions that build the
+CRC masks, which run only at elaboration and count as uncovered lines, as
+those of `tx_header_crc.sv` did before. The list of uncovered lines above
+was not redone for this run.
