@@ -65,15 +65,17 @@ What is built and passes:
 - The model's unit tests, written from the specification, pass
   26019 of 26019 (`make -C tests/model test` on da9adb6).
 - Every RTL unit at full size with its own self-checking testbench. The
-  mapper's passes 206 of 206, with the tests of the frame after an early
+  mapper's passes 236 of 236, with the tests of the frame after an early
   tick (early_tick_next), the packer queue's worst case of 63 waiting words
   and a start while it drains with every service fed (queue_peak), a hold
   after the finish (`runs/area-pack.md`) and the largest admissible group
-  load (fetch_limit, `runs/mapper-peak.md`). The receive side's skew measurement has a unit test
+  load (fetch_limit, `runs/mapper-peak.md`), and a check of every store
+  read against its service's ring window (`runs/m062.md`). The receive side's skew measurement has a unit test
   of 4,000 random snapshots against a reference (`runs/area-rx.md`).
 - Every top-level case through the pins against the model passes on
-  a3a9917 and on ba1d1e5 (`make -C tb/top build`, then `build/tb-top/obj/tb_top
-  +verilator+rand+reset+2 --case <name>`):
+  6055d37, 3227dde and the commits before them named in
+  `runs/tb-top-cases.md` (`make -C tb/top build`, then
+  `build/tb-top/obj/tb_top +verilator+rand+reset+2 --case <name>`):
 
   | Case | Classes | Case | Classes |
   |---|---|---|---|
@@ -95,16 +97,18 @@ What is built and passes:
   0x021, split keeps the loop domain in reset past the resend deadline, and
   owed resets ctrl while a cancel is still owed to the loop
   (`runs/tb-top-cases.md`). `make -C tb/top planted` catches 44 of 44
-  plants on ba1d1e5.
+  plants on ba1d1e5 and on the trees of the fetch rate fix, the loop engine
+  cut, the registered store grant and the fetch's stage two.
 - First-cycle accesses after a lone reset of rx, core, loop, tx and ctrl
   pass, every planted late release is caught, and after an rx reset every
   ingress pair takes the marker of the first frame (`make -C
-  tb/first_cycle`, `runs/tb-first-cycle.md`; run again on a3a9917).
+  tb/first_cycle`, `runs/tb-first-cycle.md`; run again on 3394473).
 - Line coverage of the RTL over the top-level cases and unit testbenches is
-  97.3% (3,889 of 3,996 lines) on da9adb6, against the bar of 90% (`make -C tb/coverage`, `runs/coverage.md`).
+  96.8% (4,078 of 4,212 lines) on 3227dde, against the bar of 90% (`make -C
+  tb/coverage`, `runs/coverage.md`).
 - The synthesized netlist runs the smoke case and equals the RTL on every
   egress edge and QSPI edge (`make -C tb/netlist`, `runs/netlist-smoke.md`,
-  da9adb6).
+  3227dde).
 - Four-state run under Icarus after reset (`runs/fourstate.md`, in CI).
 - Planted faults: the CI table (`tests/mutants/table.csv`) fails on any
   surviving fault not argued equivalent; the testbench plants of
@@ -128,9 +132,9 @@ Unit timing out of context (target x 1.33):
 
 What is not met:
 
-- Area. On a3a9917 the die packs at 66,822 of 83,640 LUT positions
+- Area. On 3227dde the die packs at 66,861 of 83,640 LUT positions
   (79.9%) and 183 of 208 DP16KD, against 70% and 176 (`make synth pack`,
-  known issue 1). Each mapper takes 16 DP16KD and about 9,600 LUT
+  known issue 1). Each mapper takes 16 DP16KD and about 9,700 LUT
   positions against its budget of 8 and 5,000. `doc/spec.rst` (Mapper
   structure, Cost against the budget) derives the memories, the parts that
   keep the LUT positions there, and why the two-bank ring that would reach
@@ -143,25 +147,27 @@ What is not met:
 
 ## Known issues
 
-1. The die misses both area targets: 66,822 of 83,640 LUT positions (79.9%)
-   and 183 DP16KD against 70% and 176 on a3a9917 (`make synth pack`). The
-   mappers take 37,725 LUT positions and 64 DP16KD, the loop engines 8,022
-   and 20, the timestampers 6,277 and 16 (`scripts/area_by_unit.py` on
-   634a4bf, whose units other than the mapper, the frame timer and the
-   reset leaves are those of a3a9917). Four
-   attempts have missed the targets: the fit of fc69a34 (82.5% and 207
-   DP16KD, `runs/pnr-fc69a34.md`), the tagless store and reset leaves (85.4%
-   and 195, `runs/pnr-reset-leaves.md`), the mapper memories with the unit
-   cuts of da9adb6 (87.5% and 183, `runs/mapper-ram.md`,
-   `runs/area-units.md`), and the unit cuts of this release (79.9% and 183,
-   `runs/area-rx.md`, `runs/area-back.md`, `runs/area-fetch.md`,
-   `runs/area-pack.md`, `runs/area-loop.md`, `runs/area-ts.md`). The mapper
-   limits both. It takes 9,612 LUT positions and 16 DP16KD against its
-   budget of 5,000 and 8, and `doc/spec.rst` (Cost against the budget)
-   gives the parts that keep it there. Moving its tables to distributed RAM
-   trades about 530 LUT positions for each DP16KD. The two-bank ring that
-   would reach 14 DP16KD cannot send what the model sends (review row M15).
-   Review rows M1, M2, M3, M9 and M15 of `doc/design_review.rst` stay open.
+1. The die misses both area targets: 66,861 of 83,640 LUT positions (79.9%)
+   and 183 DP16KD against 70% and 176 on 3227dde (`make synth pack`). The
+   mappers take 38,639 LUT positions and 64 DP16KD, the loop engines 7,041
+   and 20, the timestampers 5,761 and 16 (`scripts/area_by_unit.py` on
+   3227dde). Five attempts have missed the targets: the fit of fc69a34
+   (82.5% and 207 DP16KD, `runs/pnr-fc69a34.md`), the tagless store and
+   reset leaves (85.4% and 195, `runs/pnr-reset-leaves.md`), the mapper
+   memories with the unit cuts of da9adb6 (87.5% and 183,
+   `runs/mapper-ram.md`, `runs/area-units.md`), the unit cuts of a3a9917
+   (79.9% and 183, `runs/area-rx.md`, `runs/area-back.md`,
+   `runs/area-fetch.md`, `runs/area-pack.md`, `runs/area-loop.md`,
+   `runs/area-ts.md`), and the loop engine's due table and filter widths
+   (-1,000 positions, `runs/area-due.md`), which the fetch rate fix of
+   review row M22 (+550, `runs/mapper-peak.md`) and the timing fixes of
+   this release took back. The mapper limits both. It takes about 9,700 LUT
+   positions and 16 DP16KD against its budget of 5,000 and 8, and
+   `doc/spec.rst` (Cost against the budget) gives the parts that keep it
+   there. Moving its tables to distributed RAM trades about 530 LUT
+   positions for each DP16KD. The two-bank ring that would reach 14 DP16KD
+   cannot send what the model sends (review row M15). Review rows M1, M2,
+   M3, M9 and M15 of `doc/design_review.rst` stay open.
 2. core_clk does not close. The static placer's seed 1 of a3a9917 meets
    rx_sclk (161.73 MHz), tx_sclk (158.23), loop_clk (93.63), ctrl_clk and
    ref_clk with no hold violation, and core_clk reaches 88.79 MHz against
