@@ -174,3 +174,47 @@ Fixes:
 | 87cadd2 | the timestamper's far test of d is a compare on a carry chain |
 | 270ffb9 | the store registers its read grant; a group pops on the registered grant, and `str_more` lets the arbiter grant a group again in the next cycle (`runs/ooc-grant.md`) |
 | 6055d37 | the counter event's replaced-byte test is made on V5's registers, and the steps of the two window counters take a register |
+
+## Round 4: 3227dde
+
+3227dde holds round 3, the fixes above and the fetch's stage two on
+registered flags (`runs/ooc-fetch-stage2.md`): the take no longer waits on
+the slot, offset and held compares. `make synth`, then
+`make -k -j6 pnr-seed-1 ... pnr-seed-6` in a clone: 66,861 LUT positions
+(79.9%), 183 DP16KD. A clone of 6055d37 (without the stage two change) was
+started beside it and stopped during routing, to free cores.
+
+| Seed | Placement | Router1 | rx_sclk | tx_sclk | core_clk | loop_clk | ctrl_clk | ref_clk | Hold |
+|---|---:|---:|---:|---:|---:|---:|---:|---:|---|
+| 2 | 602 s | 1,578 s | 167.76 | 182.78 | **96.91** (-0.319) | 97.99 | 79.45 | 128.52 | none |
+| 4 | 521 s | 2,581 s | 192.94 | 151.77 | **92.74** (-0.783) | 100.12 | 83.49 | 128.87 | none |
+| 5 | 451 s | 1,452 s | 165.10 | 182.18 | **92.20** (-0.846) | 96.14 | 78.49 | 179.73 | none |
+| 6 | 496 s | 2,123 s | 190.48 | 155.76 | **99.37** (-0.063) | 102.31 | 86.86 | 125.63 | none |
+| 3 | | stopped | | | | | | | |
+
+Seed 3 was stopped after 2,075 s of router1 with 78,718 arcs left, to free
+a core. Seed 1 is below if it finished.
+
+The take path is gone from the worst paths, and core_clk rose by 10 to 20
+MHz on every seed against round 3. Seed 6 has one failing endpoint class,
+seed 2 two:
+
+| Path class | Seed 2 | Seed 4 | Seed 5 | Seed 6 |
+|---|---:|---:|---:|---:|
+| the group's tick copy through the timestamper's release adders (`s5_late`) | +0.835 | | | -0.063 |
+| the timestamper's far test of d (`s5_far`) | -0.319 | | +0.067 | +0.632 |
+| the fetch's new flags (`two_ready` to `two_end_room`, `one_entry[0]`) | -0.267 | -0.783 | +0.725 | +0.472 |
+| a group's hold or event queue pointer to the reset synchronizer of its loop engine's event FIFO | +0.389 | | -0.881 | +0.329 |
+
+The keep-free compare of 87cadd2 had not changed the far test: synthesis
+again made a row of LUTs behind the subtraction.
+
+Fixes:
+
+| Commit | Fix |
+|---|---|
+| ca96ba3 | the far test as kept partial ORs, three LUT levels behind the subtraction |
+| 3053f46 | the late-frame and now counts formed for the cycle count and for a tick in this cycle, the tick selecting between them |
+
+The fetch's flag cone and the event FIFO's reset synchronizer were not
+changed.
