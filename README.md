@@ -276,3 +276,27 @@ What is not met:
     reset, while the RTL count has no reset, as specified. A header sent
     before the first tick after a reset gets a release frame one off from
     the testbench's (`runs/area-ts.md`).
+21. Synthesis merges registers and logic that are equal in the four engine
+    groups into one copy that drives all four, which then crosses the die.
+    The copies that showed in the routed paths carry keep (the mapper's
+    120 - S, the core register request of each group, the tick and frame
+    copies), but a decode of the register address is still shared on some
+    seeds (`runs/pnr-d9fc4bf.md`, counter read to read data, +0.3 ns of
+    slack or better on the routed seeds of 3227dde).
+22. The store read port grants one cycle after the request since the grant
+    is registered, so a read arrives one cycle later after its issue. The
+    margins that count cycles from issue to arrival are derived again in
+    `runs/ooc-grant.md` and `doc/spec.rst` (Fetch), but no test moves a
+    read to the edge of its margin. The mapper bench's check of store reads
+    against the ring window (`runs/m062.md`) has one cycle of margin on
+    the side of planted fault M062 and catches only the stale reads that
+    leave the new window.
+23. The netlist simulation models a non-zero INITVAL of a block RAM only in
+    the 36-bit pseudo dual port, and its layout was not checked by a
+    planted fault. From 6ab3ff2 to 3227dde the netlist smoke run stopped
+    in its first cycle on the loop engine's initial state RAM and was not
+    run (`runs/netlist-smoke.md`).
+24. A routed seed can still miss rx_sclk or tx_sclk through a reset
+    synchronizer placed far from its leaf: seed 2 of c3c46a4 missed rx_sclk
+    by 0.85 ns and tx_sclk by 0.16 ns, with every other seed of that
+    commit meeting both (`runs/pnr-d9fc4bf.md`).
