@@ -244,8 +244,8 @@ What is not met:
     request seen after a pause of rx_sclk shorter than the monitor's window,
     the decode of `rx_lock_level`, and the frame toggle of the frame timer
     without a reset. nextpnr reports only the worst path of each clock pair,
-    and the routed check of the crossings was made on fc69a34, because no
-    later netlist has routed.
+    and the routed check of the crossings was made on fc69a34 and not
+    repeated on the netlists routed since.
 15. The area cuts of the earlier fit were checked by lock-step comparison
     against the former RTL on random traffic. Those harnesses were build
     products and are not in the repository, and they are simulation, not a
