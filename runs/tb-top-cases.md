@@ -1020,7 +1020,7 @@ on d9fc4bf, after the tx plant was moved to the leaf of `lvds_tx`, which the
 access it checks goes through; with the plant on `tx_rst` the run reported
 "planted tx: missed, no outcome check failed".
 
-## Every case on the timing fixes of 75d04a3 to 6055d37
+## Every case on the timing fixes of 75d04a3 to 3053f46
 
 `make -C tb/top build JOBS=3`, then every case with
 `build/tb-top/obj/tb_top +verilator+rand+reset+2 --case <case>`, three or
@@ -1033,6 +1033,8 @@ each of these commits:
 | 3394473 | each engine group registers the core register request |
 | c3c46a4 | the fetch taking a queue entry in every cycle, the loop engine cut, the tx frame counter flop, mask-form CRCs, the timestamper's n0 - 1, the framer's announce test, the mapper's own copy of 120 - S |
 | 6055d37 | the timestamper's far test, the registered store grant, the mapper's counter event and window steps |
+| 3227dde | the fetch's stage two on registered flags |
+| 3053f46 | the timestamper's far test as kept partial ORs, its late-frame counts selected by the tick |
 
 The fetch change (`runs/mapper-peak.md`), the loop engine cut
 (`runs/area-due.md`) and the registered grant (`runs/ooc-grant.md`) also
