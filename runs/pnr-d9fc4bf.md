@@ -190,10 +190,32 @@ started beside it and stopped during routing, to free cores.
 | 4 | 521 s | 2,581 s | 192.94 | 151.77 | **92.74** (-0.783) | 100.12 | 83.49 | 128.87 | none |
 | 5 | 451 s | 1,452 s | 165.10 | 182.18 | **92.20** (-0.846) | 96.14 | 78.49 | 179.73 | none |
 | 6 | 496 s | 2,123 s | 190.48 | 155.76 | **99.37** (-0.063) | 102.31 | 86.86 | 125.63 | none |
+| 1 | 531 s | 3,599 s | 184.30 | 169.32 | 102.85 | 100.32 | 82.41 | 133.92 | none |
 | 3 | | stopped | | | | | | | |
 
 Seed 3 was stopped after 2,075 s of router1 with 78,718 arcs left, to free
-a core. Seed 1 is below if it finished.
+a core. Seed 1, the committed seed, routed last (531 s of placement, 3,599 s
+of router1) and meets every clock with no hold violation:
+
+```
+Clock                    Target MHz  Fmax MHz  Slack ns  Result
+rx_sclk                      150.01    184.30     1.240  pass
+tx_sclk                      150.01    169.32     0.760  pass
+loop_clk                      80.00    100.32     2.532  pass
+ctrl_clk                      50.00     82.41     7.866  pass
+ref_clk                       25.00    133.92    32.533  pass
+core_clk                     100.00    102.85     0.277  pass
+
+Hold: no violations (nextpnr prints the count only when it is not zero)
+```
+
+Its worst core paths (`sdf_paths.py`) are a group's read reset leaf to the
+mapper's count intake (+0.242 ns), a group's hold to the reset
+synchronizer of its loop engine's event FIFO (+0.318 ns) and the fetch's
+flags (+0.400 ns). `ecppack --compress` packed its configuration into a
+bitstream of 1,855,432 bytes (the recipe of `make bit`, run in the clone).
+No other seed of 3227dde meets core_clk, so this commit does not meet the
+closure rule of the committed seed and one other.
 
 The take path is gone from the worst paths, and core_clk rose by 10 to 20
 MHz on every seed against round 3. Seed 6 has one failing endpoint class,
