@@ -139,11 +139,11 @@ What is not met:
   structure, Cost against the budget) derives the memories, the parts that
   keep the LUT positions there, and why the two-bank ring that would reach
   14 DP16KD was rejected.
-- core_clk of the whole die. On a3a9917 every other clock meets on the
-  static placer's seed 1 and on seed 3 with the floorplan, with no hold
-  violation, and core_clk reaches 88.79, 90.41 and 87.00 MHz against 100 on
-  the three seeds that routed (`runs/pnr-634a4bf.md`, known issue 2). No
-  bitstream is packed, because no seed meets every clock.
+- Closure on two seeds. On 3227dde the committed seed 1 meets every clock
+  with no hold violation (core_clk 102.85 MHz, rx_sclk 184.30, tx_sclk
+  169.32, loop_clk 100.32, ctrl_clk 82.41, ref_clk 133.92) and `ecppack`
+  packs its bitstream, but seeds 2, 4, 5 and 6 miss core_clk by 0.06 to
+  0.85 ns (`runs/pnr-d9fc4bf.md`, known issue 2).
 
 ## Known issues
 
@@ -168,20 +168,22 @@ What is not met:
    positions for each DP16KD. The two-bank ring that would reach 14 DP16KD
    cannot send what the model sends (review row M15). Review rows M1, M2,
    M3, M9 and M15 of `doc/design_review.rst` stay open.
-2. core_clk does not close. The static placer's seed 1 of a3a9917 meets
-   rx_sclk (161.73 MHz), tx_sclk (158.23), loop_clk (93.63), ctrl_clk and
-   ref_clk with no hold violation, and core_clk reaches 88.79 MHz against
-   100 (-1.26 ns); seed 2 reaches 90.41 with tx_sclk at 141.28, and seed 3
-   with the floorplan 87.00 with every other clock met. The worst core paths
-   were a group's hold through the store's read grant into every mapper's
-   request queue, fixed in d9fc4bf, and the mapper back's stage V4
-   arithmetic spread over its group, not fixed. The worst tx path of seed 2,
-   the tx reset leaf shared by the frame timer and the output registers, is
-   also fixed in d9fc4bf. d9fc4bf was not placed and routed. Of 18 runs on
-   634a4bf and a3a9917, five routed in 2,082 to 4,676 s of router1 and the
-   others were stopped (`runs/pnr-634a4bf.md`). Three attempts have missed
-   core_clk: fc69a34 (80.9 MHz, `runs/pnr-fc69a34.md`), 634a4bf (80.74 and
-   81.43 MHz) and a3a9917 (87.00 to 90.41 MHz).
+2. core_clk closes on one seed only. Of the five seeds of 3227dde that
+   routed, the committed seed 1 meets every clock (core_clk 102.85 MHz,
+   +0.277 ns) and seeds 6, 2, 4 and 5 reach 99.37, 96.91, 92.74 and 92.20
+   MHz. Their worst paths are a group's tick copy through the timestamper's
+   release adders, the timestamper's far test, the fetch's stage-two flags
+   and a group's hold to the reset synchronizer of its loop engine's event
+   FIFO. The first two were changed after the run (ca96ba3, 3053f46); the
+   fetch flags and the FIFO's reset synchronizer were not. Earlier attempts
+   missed by more: fc69a34 (80.9 MHz, `runs/pnr-fc69a34.md`), 634a4bf
+   (80.74 and 81.43 MHz) and a3a9917 (87.00 to 90.41 MHz,
+   `runs/pnr-634a4bf.md`), then d9fc4bf (86.13 to 90.62), 3394473 (89.02
+   and 90.66) and c3c46a4 (76.88 to 87.64 MHz, after the fetch rate fix
+   of review row M22 lengthened the fetch's take path), each with the path
+   classes and fixes of `runs/pnr-d9fc4bf.md`. About two thirds of every
+   failing path is routing at 80% of the LUT positions, and the router's
+   time varies from 1,240 to 3,600 s with the seed.
 3. A fetch queue entry that waits through its service's next commit still
    applies its skip to the window as moved by that commit, which can leave
    a valid word unread and send it as replacement bytes. Only the engine's
