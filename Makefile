@@ -9,10 +9,10 @@ LPF    := constraints/converter.lpf
 
 # SEEDS
 # SEED is the committed seed of the product. The sweep runs three more beside it.
-# Seed 1 routed on a3a9917 with the static placer in 2,425 s of router1
-# (runs/pnr-634a4bf.md), and seed 2 in 2,929 s.
-SEED  := 1
-SEEDS := $(SEED) 2 3 4
+# Seed 3 of 3053f46 meets every clock (core_clk 100.36 MHz) after 1,898 s of
+# router1, and seed 1 misses core_clk and tx_sclk (runs/pnr-d9fc4bf.md).
+SEED  := 3
+SEEDS := $(SEED) 1 4 6
 
 # At 80% of the LUT positions both placers finish. The static placer used
 # less wire, and its seeds routed in 2,082 to 2,929 s of router1 against

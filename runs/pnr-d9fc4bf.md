@@ -240,3 +240,37 @@ Fixes:
 
 The fetch's flag cone and the event FIFO's reset synchronizer were not
 changed.
+
+## Round 5: 3053f46
+
+3053f46 holds round 4 and the two timestamper fixes. `make synth`, then
+`make -k -j6 pnr-seed-1 ... pnr-seed-6` in a clone: 66,852 LUT positions
+(79.9%), 183 DP16KD. The machine was loaded by the local CI run beside it,
+so placement took 770 to 820 s.
+
+| Seed | Placement | Router1 | rx_sclk | tx_sclk | core_clk | loop_clk | ctrl_clk | ref_clk | Hold |
+|---|---:|---:|---:|---:|---:|---:|---:|---:|---|
+| 3 | 769 s | 1,898 s | 166.00 | 161.13 | 100.36 | 100.08 | 77.60 | 133.87 | none |
+| 1 | 819 s | 1,810 s | 202.68 | **141.72** (-0.390) | **90.69** (-1.027) | 101.41 | 79.31 | 115.96 | none |
+
+```
+seed 3
+Clock                    Target MHz  Fmax MHz  Slack ns  Result
+rx_sclk                      150.01    166.00     0.642  pass
+tx_sclk                      150.01    161.13     0.460  pass
+loop_clk                      80.00    100.08     2.508  pass
+ctrl_clk                      50.00     77.60     7.113  pass
+ref_clk                       25.00    133.87    32.530  pass
+core_clk                     100.00    100.36     0.036  pass
+
+Hold: no violations (nextpnr prints the count only when it is not zero)
+```
+
+Seed 3 meets every clock. Its least core slack is +0.001 and +0.010 ns, on
+a group's hold to the reset synchronizer of its loop engine's event FIFO.
+`ecppack --compress` packed its configuration into 1,851,533 bytes, and the
+Makefile now commits seed 3, with seeds 1, 4 and 6 as the sweep. Seed 1
+misses core_clk through the fetch's stage-two flags into `one_entry[0]`
+(-1.026 ns, 8.65 ns of routing) and tx_sclk through the tx register
+bridge's address to the read data of the tx serializer (-0.389 ns), which
+sits at the tx pins while the bridge sits at the host.
