@@ -252,6 +252,10 @@ so placement took 770 to 820 s.
 |---|---:|---:|---:|---:|---:|---:|---:|---:|---|
 | 3 | 769 s | 1,898 s | 166.00 | 161.13 | 100.36 | 100.08 | 77.60 | 133.87 | none |
 | 1 | 819 s | 1,810 s | 202.68 | **141.72** (-0.390) | **90.69** (-1.027) | 101.41 | 79.31 | 115.96 | none |
+| 6 | 687 s | 2,484 s | 165.86 | 162.15 | **88.92** (-1.246) | 97.49 | 79.39 | 136.33 | none |
+| 4 | | stopped | | | | | | | |
+| 5 | | stopped | | | | | | | |
+| 2 | | stopped | | | | | | | |
 
 ```
 seed 3
@@ -274,3 +278,38 @@ misses core_clk through the fetch's stage-two flags into `one_entry[0]`
 (-1.026 ns, 8.65 ns of routing) and tx_sclk through the tx register
 bridge's address to the read data of the tx serializer (-0.389 ns), which
 sits at the tx pins while the bridge sits at the host.
+
+Seed 6 misses core_clk on a path class new to the listings: the
+delineation's container valid at the receive side to the release delay of
+group 2's timestamper, 9.59 ns of routing (-1.246 ns); its other failing
+endpoints are the fetch's flags and the event FIFO's reset synchronizers
+(-0.131 to -0.098 ns). Seeds 4 and 5 were stopped after about 2,200 and
+2,560 s of router1 with 9,174 and 21,889 arcs left, and seed 2 after
+1,290 s with 190,868 left, so that the release could be closed in time.
+
+So on 3053f46 the committed seed meets every clock and none of the other
+routed seeds does: the closure rule of the committed seed and one other is
+not met. The paths that remain are the fetch's stage-two flags into
+`one_entry[0]`, the event FIFO's reset synchronizers, the delineation to
+timestamper route and the tx register read, none of which was changed.
+
+## Placement
+
+![placement by unit, static seed 1 of 3227dde](pnr-3227dde.png)
+
+![placement by unit, static seed 3 of 3053f46](pnr-3053f46.png)
+
+![placement by unit, static seed 3 of c3c46a4](pnr-c3c46a4.png)
+
+`scripts/placement_png.py --units` on each routed netlist, in the colours of
+`runs/pnr-routed.md`.
+
+## Not checked
+
+- The I/O timing of both LVDS buses and the 300 MHz edge clocks, which
+  nextpnr does not analyse (`doc/io_budget.rst`).
+- The crossings' bounds against these routed netlists.
+- A rerun of any routed seed; the static placer may place a seed
+  differently when started at another time (known issue 8).
+- The bitstreams of seed 1 of 3227dde and seed 3 of 3053f46 were packed but
+  not loaded on a board.
