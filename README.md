@@ -139,11 +139,14 @@ What is not met:
   structure, Cost against the budget) derives the memories, the parts that
   keep the LUT positions there, and why the two-bank ring that would reach
   14 DP16KD was rejected.
-- Closure on two seeds. On 3227dde the committed seed 1 meets every clock
-  with no hold violation (core_clk 102.85 MHz, rx_sclk 184.30, tx_sclk
-  169.32, loop_clk 100.32, ctrl_clk 82.41, ref_clk 133.92) and `ecppack`
-  packs its bitstream, but seeds 2, 4, 5 and 6 miss core_clk by 0.06 to
-  0.85 ns (`runs/pnr-d9fc4bf.md`, known issue 2).
+- Closure on two seeds. On 3053f46, the RTL of this release, the committed
+  seed 3 meets every clock with no hold violation (core_clk 100.36 MHz,
+  rx_sclk 166.00, tx_sclk 161.13, loop_clk 100.08, ctrl_clk 77.60, ref_clk
+  133.87) and `ecppack` packs its bitstream, but seeds 1 and 6 miss
+  core_clk (90.69 and 88.92 MHz) and seed 1 also tx_sclk (141.72 MHz);
+  seeds 2, 4 and 5 were stopped before they routed (`runs/pnr-d9fc4bf.md`,
+  known issue 2). On 3227dde seed 1 met every clock (core_clk 102.85 MHz)
+  and four other seeds missed core_clk by 0.06 to 0.85 ns.
 
 ## Known issues
 
@@ -168,22 +171,26 @@ What is not met:
    positions for each DP16KD. The two-bank ring that would reach 14 DP16KD
    cannot send what the model sends (review row M15). Review rows M1, M2,
    M3, M9 and M15 of `doc/design_review.rst` stay open.
-2. core_clk closes on one seed only. Of the five seeds of 3227dde that
-   routed, the committed seed 1 meets every clock (core_clk 102.85 MHz,
-   +0.277 ns) and seeds 6, 2, 4 and 5 reach 99.37, 96.91, 92.74 and 92.20
-   MHz. Their worst paths are a group's tick copy through the timestamper's
-   release adders, the timestamper's far test, the fetch's stage-two flags
-   and a group's hold to the reset synchronizer of its loop engine's event
-   FIFO. The first two were changed after the run (ca96ba3, 3053f46); the
-   fetch flags and the FIFO's reset synchronizer were not. Earlier attempts
-   missed by more: fc69a34 (80.9 MHz, `runs/pnr-fc69a34.md`), 634a4bf
-   (80.74 and 81.43 MHz) and a3a9917 (87.00 to 90.41 MHz,
-   `runs/pnr-634a4bf.md`), then d9fc4bf (86.13 to 90.62), 3394473 (89.02
-   and 90.66) and c3c46a4 (76.88 to 87.64 MHz, after the fetch rate fix
-   of review row M22 lengthened the fetch's take path), each with the path
-   classes and fixes of `runs/pnr-d9fc4bf.md`. About two thirds of every
-   failing path is routing at 80% of the LUT positions, and the router's
-   time varies from 1,240 to 3,600 s with the seed.
+2. core_clk closes on one seed only. On 3053f46 the committed seed 3 meets
+   every clock (core_clk 100.36 MHz, +0.036 ns), and seeds 1 and 6 reach
+   90.69 and 88.92 MHz; seeds 2, 4 and 5 were stopped before they routed.
+   On 3227dde seed 1 met every clock (102.85 MHz) and seeds 6, 2, 4 and 5
+   reached 99.37, 96.91, 92.74 and 92.20 MHz. The paths that still fail are
+   the fetch's stage-two flags into its stage one (`two_ready` to
+   `one_entry[0]`, -1.03 ns on seed 1 of 3053f46), a group's hold or event
+   queue pointer to the reset synchronizer of its loop engine's event FIFO
+   (-0.88 to -0.10 ns), the delineation's container valid to a
+   timestamper's release delay across the die (-1.25 ns on seed 6) and, on
+   seed 1, the tx register bridge's address to the tx serializer's read
+   data (tx_sclk, -0.39 ns). Earlier attempts missed by more: fc69a34
+   (80.9 MHz, `runs/pnr-fc69a34.md`), 634a4bf (80.74 and 81.43 MHz) and
+   a3a9917 (87.00 to 90.41 MHz, `runs/pnr-634a4bf.md`), then d9fc4bf
+   (86.13 to 90.62), 3394473 (89.02 and 90.66) and c3c46a4 (76.88 to 87.64
+   MHz, after the fetch rate fix of review row M22 lengthened the fetch's
+   take path), each with the path classes and fixes of
+   `runs/pnr-d9fc4bf.md`. About two thirds of every failing path is routing
+   at 80% of the LUT positions, and router1 takes 1,240 to 3,600 s with the
+   seed.
 3. A fetch queue entry that waits through its service's next commit still
    applies its skip to the window as moved by that commit, which can leave
    a valid word unread and send it as replacement bytes. Only the engine's
