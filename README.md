@@ -122,8 +122,8 @@ Unit timing out of context (target x 1.33):
 | Unit | Clock, target | Fmax | Record |
 |---|---|---|---|
 | loop engine, due table of n0[15:9], K x e in 36 bits | loop, 107 MHz | 136.6 and 131.4 MHz (two seeds) | `runs/area-due.md` |
-| store pool, 64 block RAMs, five read cycles | core, 133 MHz | 151.2 to 154.5 MHz | `runs/ooc-ingress.md` |
-| timestamper, byte-enable lanes, no forwarding | core, 133 MHz | 151.7 and 147.2 MHz | `runs/area-ts.md` |
+| store pool, registered read grant | core, 133 MHz | 146.95 and 149.70 MHz (two seeds) | `runs/ooc-grant.md` |
+| timestamper, byte-enable lanes, no forwarding | core, 133 MHz | 151.7 and 147.2 MHz, not rerun after the due, far and late-count changes of this release | `runs/area-ts.md` |
 | mapper, fetch taking an entry in every cycle | loop 107, core 133 MHz | 122.2 and 121.7, 142.7 and 148.4 MHz (seeds 1 and 2 on c3c46a4) | `runs/mapper-peak.md` |
 | counters | core, 133 MHz | 156.6 and 160.6 MHz | `runs/area-units.md` |
 | rx_frame_align, serial skew measurement | rx, 200 MHz | 209.4 to 237.9 MHz (three seeds) | `runs/area-rx.md` |
