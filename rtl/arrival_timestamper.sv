@@ -323,14 +323,16 @@ module arrival_timestamper
   // A re-center of a frame whose wait word was lost is delayed by
   // WAIT_DEFAULT. It sets R_s, and released at once it would set it up to
   // DLY[0] cycles early.
+  // The fields load in every cycle and stage 1 takes them only under
+  // head[0], which is in_head of the cycle that loaded them. An enable by
+  // in_head would put the container bus's valid, which crosses the die from
+  // the delineation, in front of the delay table.
   logic [31:0] s0_ts;
   logic [5:0]  s0_wait;
 
   always_ff @(posedge core_clk) begin
-    if (in_head) begin
-      s0_ts   <= ct_ts;
-      s0_wait <= ct_wait_bad ? 6'(WAIT_DEFAULT) : ct_wait;
-    end
+    s0_ts   <= ct_ts;
+    s0_wait <= ct_wait_bad ? 6'(WAIT_DEFAULT) : ct_wait;
   end
 
   // Stage 1: release delay less the mapper's visit offset, R_s read

@@ -47,17 +47,30 @@ module async_fifo #(
 
   // WRITE SIDE
   // Full is registered from the next pointer so that the Gray compare does
-  // not sit in front of the pointer enable.
+  // not sit in front of the pointer enable. The pointer after a push and
+  // both values of full are formed from registers, and the push only
+  // selects among them, so a late wr_valid meets one multiplexer and no
+  // adder or compare.
   logic [DEPTH_LOG2:0] rd_gray_at_wr;
+  logic [DEPTH_LOG2:0] wr_bin_inc;
+  logic [DEPTH_LOG2:0] wr_gray_inc;
   logic [DEPTH_LOG2:0] wr_bin_next;
   logic [DEPTH_LOG2:0] wr_gray_next;
+  logic [DEPTH_LOG2:0] wr_full_at;
+  logic                wr_full_stay;
+  logic                wr_full_inc;
   logic                wr_full;
   logic                wr_push;
 
   assign wr_ready     = ~wr_full & ~wr_flush;
   assign wr_push      = wr_valid & wr_ready;
-  assign wr_bin_next  = wr_bin + {{DEPTH_LOG2{1'b0}}, wr_push};
-  assign wr_gray_next = wr_bin_next ^ (wr_bin_next >> 1);
+  assign wr_bin_inc   = wr_bin + 1'b1;
+  assign wr_gray_inc  = wr_bin_inc ^ (wr_bin_inc >> 1);
+  assign wr_bin_next  = wr_push ? wr_bin_inc : wr_bin;
+  assign wr_gray_next = wr_push ? wr_gray_inc : wr_gray;
+  assign wr_full_at   = {~rd_gray_at_wr[DEPTH_LOG2:DEPTH_LOG2-1], rd_gray_at_wr[DEPTH_LOG2-2:0]};
+  assign wr_full_stay = (wr_gray == wr_full_at);
+  assign wr_full_inc  = (wr_gray_inc == wr_full_at);
 
   always_ff @(posedge wr_clk) begin
     if (wr_push) mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
@@ -75,8 +88,7 @@ module async_fifo #(
     end else begin
       wr_bin  <= wr_bin_next;
       wr_gray <= wr_gray_next;
-      wr_full <= (wr_gray_next == {~rd_gray_at_wr[DEPTH_LOG2:DEPTH_LOG2-1],
-                                    rd_gray_at_wr[DEPTH_LOG2-2:0]});
+      wr_full <= wr_push ? wr_full_inc : wr_full_stay;
     end
   end
 
@@ -85,16 +97,25 @@ module async_fifo #(
   );
 
   // READ SIDE
+  // Empty is formed in the same way as full, for either value of the pop.
   logic [DEPTH_LOG2:0] wr_gray_at_rd;
+  logic [DEPTH_LOG2:0] rd_bin_inc;
+  logic [DEPTH_LOG2:0] rd_gray_inc;
   logic [DEPTH_LOG2:0] rd_bin_next;
   logic [DEPTH_LOG2:0] rd_gray_next;
+  logic                rd_empty_stay;
+  logic                rd_empty_inc;
   logic                rd_empty;
   logic                rd_pop;
 
-  assign rd_valid     = ~rd_empty & ~rd_flush;
-  assign rd_pop       = rd_valid & rd_ready;
-  assign rd_bin_next  = rd_bin + {{DEPTH_LOG2{1'b0}}, rd_pop};
-  assign rd_gray_next = rd_bin_next ^ (rd_bin_next >> 1);
+  assign rd_valid      = ~rd_empty & ~rd_flush;
+  assign rd_pop        = rd_valid & rd_ready;
+  assign rd_bin_inc    = rd_bin + 1'b1;
+  assign rd_gray_inc   = rd_bin_inc ^ (rd_bin_inc >> 1);
+  assign rd_bin_next   = rd_pop ? rd_bin_inc : rd_bin;
+  assign rd_gray_next  = rd_pop ? rd_gray_inc : rd_gray;
+  assign rd_empty_stay = (rd_gray == wr_gray_at_rd);
+  assign rd_empty_inc  = (rd_gray_inc == wr_gray_at_rd);
   assign rd_data      = mem[rd_bin[DEPTH_LOG2-1:0]];
 
   always_ff @(posedge rd_clk or posedge rd_rst) begin
@@ -109,7 +130,7 @@ module async_fifo #(
     end else begin
       rd_bin   <= rd_bin_next;
       rd_gray  <= rd_gray_next;
-      rd_empty <= (rd_gray_next == wr_gray_at_rd);
+      rd_empty <= rd_pop ? rd_empty_inc : rd_empty_stay;
     end
   end
 

@@ -700,6 +700,27 @@ module converter_top
   logic        lvds_tx_ack;
   logic [31:0] lvds_tx_rdata;
 
+  // TX REGISTER REQUEST
+  // The tx bridge sits with the host interface and the serializer at the
+  // pins. The request is registered beside the serializer, so the address
+  // decode in front of its read data starts from a local flop. The bridge
+  // waits for the acknowledge, which comes one tx_sclk cycle later.
+  logic        tx_reg_req;
+  logic        tx_reg_we;
+  logic [9:0]  tx_reg_addr;
+  logic [31:0] tx_reg_wdata;
+
+  always_ff @(posedge tx_sclk or posedge pins_tx_rst) begin
+    if (pins_tx_rst) tx_reg_req <= 1'b0;
+    else             tx_reg_req <= rb_tx_req && rb_tx_unit == SEL_TX;
+  end
+
+  always_ff @(posedge tx_sclk) begin
+    tx_reg_we    <= rb_tx_we;
+    tx_reg_addr  <= rb_tx_addr;
+    tx_reg_wdata <= rb_tx_wdata;
+  end
+
   lvds_tx u_lvds_tx (
     .tx_eclk        (tx_eclk),
     .tx_eclk90      (tx_eclk90),
@@ -711,10 +732,10 @@ module converter_top
     .tx_data        (tx_data),
     .tx_frame       (tx_frame),
     .tx_clk_out     (tx_clk),
-    .reg_req        (rb_tx_req && rb_tx_unit == SEL_TX),
-    .reg_we         (rb_tx_we),
-    .reg_addr       (rb_tx_addr),
-    .reg_wdata      (rb_tx_wdata),
+    .reg_req        (tx_reg_req),
+    .reg_we         (tx_reg_we),
+    .reg_addr       (tx_reg_addr),
+    .reg_wdata      (tx_reg_wdata),
     .reg_ack        (lvds_tx_ack),
     .reg_rdata      (lvds_tx_rdata)
   );

@@ -1858,20 +1858,14 @@ module mapper_back
   logic [3:0]  counter_read;
   logic [31:0] counter_value;
 
-  always_comb begin
-    case (reg_addr[4:0])
-      5'h05:   counter_read = 4'd0;
-      5'h06:   counter_read = 4'd1;
-      5'h07:   counter_read = 4'd2;
-      5'h08:   counter_read = 4'd3;
-      5'h09:   counter_read = 4'd4;
-      5'h0B:   counter_read = 4'd5;
-      5'h0C:   counter_read = 4'd6;
-      5'h0D:   counter_read = 4'd7;
-      5'h0E:   counter_read = 4'd8;
-      default: counter_read = 4'd9;
-    endcase
-  end
+  // Counters 0x005 to 0x009 are words 0 to 4, 0x00B to 0x00E words 5 to 8,
+  // and any other address word 9. Written as arithmetic, not as a case:
+  // Yosys turns a case of constants into a ROM, moves the group's address
+  // register behind it, and then merges the four groups' equal ROM
+  // registers into one flop that drives every group's read.
+  assign counter_read = (reg_addr[4:0] >= 5'h05 && reg_addr[4:0] <= 5'h09) ? 4'(reg_addr[4:0] - 5'h05) :
+                        (reg_addr[4:0] >= 5'h0B && reg_addr[4:0] <= 5'h0E) ? 4'(reg_addr[4:0] - 5'h06) :
+                                                                             4'd9;
 
   assign counter_value = (counter_zero[counter_read] ? 32'd0 : counter_mem[counter_read]) +
                          {27'd0, counter_pend[counter_read]};

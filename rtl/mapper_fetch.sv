@@ -532,30 +532,19 @@ module mapper_fetch
     end
   end
 
+  // Each place holds while it and every place in front of it keep their
+  // entries, and otherwise loads the next kept entry behind it or the popped
+  // one. Written per place, the take, which ends the cone of stage two's
+  // flags, meets only the hold of place 0 and the selects of places 1 and
+  // 2, and not a decode of all three keeps. A place left past the last
+  // valid entry loads the popped entry and is not valid.
   always_ff @(posedge clk) begin
-    case (one_keep)
-      3'b000: one_entry[0] <= one_pick;
-      3'b001: one_entry[1] <= one_pick;
-      3'b010: begin
-        one_entry[0] <= one_entry[1];
-        one_entry[1] <= one_pick;
-      end
-      3'b011: one_entry[2] <= one_pick;
-      3'b100: begin
-        one_entry[0] <= one_entry[2];
-        one_entry[1] <= one_pick;
-      end
-      3'b101: begin
-        one_entry[1] <= one_entry[2];
-        one_entry[2] <= one_pick;
-      end
-      3'b110: begin
-        one_entry[0] <= one_entry[1];
-        one_entry[1] <= one_entry[2];
-        one_entry[2] <= one_pick;
-      end
-      default: ;
-    endcase
+    if (!one_keep[0])
+      one_entry[0] <= one_keep[1] ? one_entry[1] : one_keep[2] ? one_entry[2] : one_pick;
+    if (!(one_keep[0] && one_keep[1]))
+      one_entry[1] <= ((one_keep[0] || one_keep[1]) && one_keep[2]) ? one_entry[2] : one_pick;
+    if (!(&one_keep))
+      one_entry[2] <= one_pick;
     if (one_take) begin
       two_retry    <= take_retry;
       two_index    <= one_entry[0][11:5];
