@@ -1365,7 +1365,9 @@ entry that moves up is ready at once and one entry can be taken in every
 cycle. Stage one is refilled from its occupancy at the start of the cycle,
 and its third place keeps an entry in place 1 behind every take. A held
 written end can only be older than the store, which makes a read look early
-and read again. Posts wait while the sweep commits.
+and read again. Posts wait while the sweep commits. Each place of stage one
+holds or loads the next kept entry behind it or the popped entry under its
+own condition, so the take meets only the hold of place 0.
 Stage two decides its issue and its end from registered flags of its state,
 so the take waits only for register bits and the request queue's full flag.
 The flags of every next state (after a take, a jump over the words to skip,

@@ -1526,7 +1526,9 @@ module mapper_back
     .full(ev_full), .pop(ev_ready), .head(ev_head), .empty(ev_empty)
   );
 
-  assign ev_valid = !ev_empty && !rst;
+  // The queue is empty throughout a reset, because its empty flag is reset
+  // with it, so the valid needs no gate by the reset, whose route is long.
+  assign ev_valid = !ev_empty;
   assign ev_kind  = ev_head[40:39];
   assign ev_index = ev_head[38:32];
   assign ev_error = {{16{ev_head[31]}}, ev_head[31:16]};
@@ -1773,7 +1775,14 @@ module mapper_back
   // cycle and its turn comes every 10 cycles, so no pending count exceeds 30.
   // A counter reads as its RAM word plus its pending count, and as its
   // pending count alone after a clear.
+  // The RAM word of a counter is bits 3 to 0 of its register address, which
+  // differ for all ten, so a register read addresses the RAM with the
+  // address register itself and decodes nothing in front of it.
   localparam int COUNTERS = 10;
+
+  function automatic logic [3:0] counter_word_of(input logic [3:0] k);
+    return (k < 4'd5) ? k + 4'd5 : (k < 4'd9) ? k + 4'd6 : 4'd0;
+  endfunction
 
   function automatic logic [1:0] ones3(input logic [2:0] value);
     return 2'(value[0]) + 2'(value[1]) + 2'(value[2]);
@@ -1793,7 +1802,7 @@ module mapper_back
       window_step[1] <= v4_valid ? ones3(v4_traced) : 2'd0;
     end
   end
-  logic [31:0]         counter_mem [COUNTERS];
+  logic [31:0]         counter_mem [16];
   logic [4:0]          counter_pend [COUNTERS];
   logic [COUNTERS-1:0] counter_zero;       // the RAM word counts as 0
   logic [3:0]          counter_turn;
@@ -1827,8 +1836,8 @@ module mapper_back
   assign counter_sum  = (counter_word_zero ? 32'd0 : counter_word) + {27'd0, counter_pend[counter_turn]};
 
   always_ff @(posedge clk) begin
-    counter_mem[counter_turn] <= counter_sum;
-    counter_word              <= counter_mem[counter_next];
+    counter_mem[counter_word_of(counter_turn)] <= counter_sum;
+    counter_word                               <= counter_mem[counter_word_of(counter_next)];
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -1857,18 +1866,23 @@ module mapper_back
 
   logic [3:0]  counter_read;
   logic [31:0] counter_value;
+  logic [4:0]  pend_of_word [16];
+  logic        zero_of_word [16];
 
-  // Counters 0x005 to 0x009 are words 0 to 4, 0x00B to 0x00E words 5 to 8,
-  // and any other address word 9. Written as arithmetic, not as a case:
-  // Yosys turns a case of constants into a ROM, moves the group's address
-  // register behind it, and then merges the four groups' equal ROM
-  // registers into one flop that drives every group's read.
-  assign counter_read = (reg_addr[4:0] >= 5'h05 && reg_addr[4:0] <= 5'h09) ? 4'(reg_addr[4:0] - 5'h05) :
-                        (reg_addr[4:0] >= 5'h0B && reg_addr[4:0] <= 5'h0E) ? 4'(reg_addr[4:0] - 5'h06) :
-                                                                             4'd9;
+  always_comb begin
+    for (int w = 0; w < 16; w++) begin
+      pend_of_word[w] = 5'd0;
+      zero_of_word[w] = 1'b1;
+    end
+    for (int k = 0; k < COUNTERS; k++) begin
+      pend_of_word[counter_word_of(4'(k))] = counter_pend[k];
+      zero_of_word[counter_word_of(4'(k))] = counter_zero[k];
+    end
+  end
 
-  assign counter_value = (counter_zero[counter_read] ? 32'd0 : counter_mem[counter_read]) +
-                         {27'd0, counter_pend[counter_read]};
+  assign counter_read  = reg_addr[3:0];
+  assign counter_value = (zero_of_word[counter_read] ? 32'd0 : counter_mem[counter_read]) +
+                         {27'd0, pend_of_word[counter_read]};
 
   // REGISTERS
   assign clear_counters = reg_req && reg_we && (reg_addr == 10'h00F) && reg_wdata[0];

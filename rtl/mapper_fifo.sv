@@ -44,9 +44,15 @@ module mapper_fifo #(
     logic [DEPTH_LOG2:0] wr_ptr;
     logic [DEPTH_LOG2:0] rd_ptr;
 
+    // Empty is a register, so a reader that decides on it starts from a
+    // flop and not from the pointer compare. A push empties nothing, and a
+    // lone pop empties the queue when the read pointer meets the write
+    // pointer, which is compared from registers beside the pop.
+    logic empty_q;
+
     assign full  = (wr_ptr[DEPTH_LOG2] != rd_ptr[DEPTH_LOG2]) &&
                    (wr_ptr[DEPTH_LOG2-1:0] == rd_ptr[DEPTH_LOG2-1:0]);
-    assign empty = (wr_ptr == rd_ptr);
+    assign empty = empty_q;
     assign head  = mem[rd_ptr[DEPTH_LOG2-1:0]];
 
     always_ff @(posedge clk) begin
@@ -55,11 +61,14 @@ module mapper_fifo #(
 
     always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
-        wr_ptr <= '0;
-        rd_ptr <= '0;
+        wr_ptr  <= '0;
+        rd_ptr  <= '0;
+        empty_q <= 1'b1;
       end else begin
         if (push && !full) wr_ptr <= wr_ptr + 1'b1;
         if (pop && !empty) rd_ptr <= rd_ptr + 1'b1;
+        if (push && !full)       empty_q <= 1'b0;
+        else if (pop && !empty)  empty_q <= (DEPTH_LOG2 + 1)'(rd_ptr + 1'b1) == wr_ptr;
       end
     end
   end
