@@ -145,13 +145,16 @@ synthesis does not merge them.
      - board reset, tx edge clock not ready (also after any loss of PLL A
        lock), SOFT_RESET bit 3
      - ``u_clock_reset.u_tx_rst``, 3
-     - ``u_tx_rst`` (frame cycle, ``lvds_tx``), ``u_framer_tx_rst`` (tx side of
-       ``egress_framer``), ``u_host_tx_rst`` (tx end of the bridge)
+     - ``u_tx_rst`` (frame cycle), ``u_pins_tx_rst`` (``lvds_tx`` and the
+       registered tx register request beside it), ``u_framer_tx_rst`` (tx
+       side of ``egress_framer``), ``u_host_tx_rst`` (tx end of the bridge)
    * - rx
      - board reset, rx edge clock not ready (ingress clock absent),
        SOFT_RESET bit 0
      - ``u_clock_reset.u_rx_rst``, 3
-     - ``u_rx_rst`` (``lvds_rx`` with its IDDRX2F), ``u_host_rx_rst`` (rx end
+     - ``u_rx_rst`` (the aligner of ``lvds_rx``), ``u_lvds_rx.g_lane_rst[p].u_leaf``
+       (the IDDRX2F and lane logic of pair p), ``u_lvds_rx.u_fifo_rst``
+       (write side of the core crossing's FIFO), ``u_host_rx_rst`` (rx end
        of the bridge)
 
 A PLL counts as locked when its LOCK, after two ref flops, has been high for

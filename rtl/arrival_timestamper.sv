@@ -299,7 +299,19 @@ module arrival_timestamper
   logic [6:0]  head_index [7];
   logic        head_wait_bad [7];
 
-  assign in_head = ct_valid && ct_first && (ct_service[8:7] == GROUP_ID);
+  // A first beat comes only with its valid: both are set from the
+  // delineator's emitting flag and reset together. The header is therefore
+  // decided on ct_first, and the valid, which crosses the die to all four
+  // groups, stays out of the walk's hold-off and the stage-0 loads. The
+  // assertion below checks the implication in simulation.
+  assign in_head = ct_first && (ct_service[8:7] == GROUP_ID);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge core_clk) begin
+    if (!core_rst && ct_first && !ct_valid)
+      $error("arrival_timestamper: first beat without its valid");
+  end
+`endif
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin

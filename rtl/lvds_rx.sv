@@ -46,9 +46,15 @@ module lvds_rx (
     );
   end
 
+  // The core crossing's FIFO takes a leaf of its own, so its write side's
+  // reset pins do not wait for the route of rx_rst across the aligner.
+  logic fifo_rst;
+
+  reset_leaf u_fifo_rst (.clk(rx_sclk), .rst_in(rx_rst_req), .root(rx_rst_root), .rst_out(fifo_rst));
+
   // ALIGNMENT AND DELIVERY
   rx_frame_align u_align (
-    .rx_clk(rx_sclk), .rx_rst(rx_rst), .lane_rst(lane_rst), .rx_bits(gear_bits),
+    .rx_clk(rx_sclk), .rx_rst(rx_rst), .lane_rst(lane_rst), .fifo_rst(fifo_rst), .rx_bits(gear_bits),
     .core_clk(core_clk), .core_rst(core_rst),
     .rxw_valid(rxw_valid), .rxw_data(rxw_data), .rxw_index(rxw_index), .rx_locked(rx_locked),
     .reg_req(reg_req), .reg_we(reg_we), .reg_addr(reg_addr), .reg_wdata(reg_wdata),

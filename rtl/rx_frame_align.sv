@@ -5,6 +5,7 @@ module rx_frame_align #(
   input  logic        rx_clk,
   input  logic        rx_rst,
   input  logic [8:0]  lane_rst,      // leaf of rx_rst beside each pair
+  input  logic        fifo_rst,      // leaf of rx_rst beside the core crossing's FIFO
   input  logic [35:0] rx_bits,       // gearbox word of pair p in bits 4p+3..4p, frame lane as pair 8
 
   input  logic        core_clk,
@@ -427,7 +428,7 @@ module rx_frame_align #(
   // The FIFO variant keeps the pushed pointer's next value in a register,
   // so the full flag does not wait for the pointer adder at 150 MHz.
   async_fifo_ahead #(.WIDTH(72), .DEPTH_LOG2(4)) u_fifo (
-    .wr_clk(rx_clk), .wr_rst(rx_rst),
+    .wr_clk(rx_clk), .wr_rst(fifo_rst),
     .wr_valid(fifo_write), .wr_ready(fifo_ready), .wr_data(out_data),
     .rd_clk(core_clk), .rd_rst(core_rst),
     .rd_valid(fifo_valid), .rd_ready(1'b1), .rd_data(fifo_data)
