@@ -9,10 +9,11 @@ LPF    := constraints/converter.lpf
 
 # SEEDS
 # SEED is the committed seed of the product. The sweep runs three more beside it.
-# Seed 3 of 3053f46 meets every clock (core_clk 100.36 MHz) after 1,898 s of
-# router1, and seed 1 misses core_clk and tx_sclk (runs/pnr-d9fc4bf.md).
-SEED  := 3
-SEEDS := $(SEED) 1 4 6
+# On a9fa66a seed 6 meets every clock (core_clk 105.83 MHz) after 1,302 s of
+# router1; seeds 1 and 4 meet every clock too, and seed 5 misses tx_sclk
+# (runs/pnr-d9fc4bf.md, round 8).
+SEED  := 6
+SEEDS := $(SEED) 1 4 5
 
 # At 80% of the LUT positions both placers finish. The static placer used
 # less wire, and its seeds routed in 2,082 to 2,929 s of router1 against

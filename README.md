@@ -73,6 +73,7 @@ What is built and passes:
   read against its service's ring window (`runs/m062.md`). The receive side's skew measurement has a unit test
   of 4,000 random snapshots against a reference (`runs/area-rx.md`).
 - Every top-level case through the pins against the model passes on
+  a9fa66a, f3125b1 and 6433e4b (`runs/timing-fixes-6433e4b.md`), and on
   6055d37, 3227dde and the commits before them named in
   `runs/tb-top-cases.md` (`make -C tb/top build`, then
   `build/tb-top/obj/tb_top +verilator+rand+reset+2 --case <name>`):
@@ -97,18 +98,19 @@ What is built and passes:
   0x021, split keeps the loop domain in reset past the resend deadline, and
   owed resets ctrl while a cancel is still owed to the loop
   (`runs/tb-top-cases.md`). `make -C tb/top planted` catches 44 of 44
-  plants on ba1d1e5 and on the trees of the fetch rate fix, the loop engine
-  cut, the registered store grant and the fetch's stage two.
+  plants on ba1d1e5, on 6433e4b and on the trees of the fetch rate fix, the
+  loop engine cut, the registered store grant and the fetch's stage two.
 - First-cycle accesses after a lone reset of rx, core, loop, tx and ctrl
   pass, every planted late release is caught, and after an rx reset every
   ingress pair takes the marker of the first frame (`make -C
-  tb/first_cycle`, `runs/tb-first-cycle.md`; run again on 3394473).
+  tb/first_cycle`, `runs/tb-first-cycle.md`; run again on 3394473 and
+  f3125b1).
 - Line coverage of the RTL over the top-level cases and unit testbenches is
-  96.8% (4,078 of 4,212 lines) on 3227dde, against the bar of 90% (`make -C
-  tb/coverage`, `runs/coverage.md`).
+  96.8% (4,078 of 4,212 lines) on 3227dde and again on f3125b1, against
+  the bar of 90% (`make -C tb/coverage`, `runs/coverage.md`).
 - The synthesized netlist runs the smoke case and equals the RTL on every
   egress edge and QSPI edge (`make -C tb/netlist`, `runs/netlist-smoke.md`,
-  3227dde).
+  3227dde; `runs/timing-fixes-6433e4b.md`, 6433e4b and f3125b1).
 - Four-state run under Icarus after reset (`runs/fourstate.md`, in CI).
 - Planted faults: the CI table (`tests/mutants/table.csv`) fails on any
   surviving fault not argued equivalent; the testbench plants of
@@ -117,14 +119,24 @@ What is built and passes:
   written (`doc/crossings.rst`, `doc/clocks_resets.rst`, `doc/io_budget.rst`,
   `doc/floorplan.rst`).
 
+- Closure. On a9fa66a, the RTL of this release, the committed seed 6
+  meets every clock with no hold violation (core_clk 105.83 MHz, rx_sclk
+  168.07, tx_sclk 170.44, loop_clk 92.15, ctrl_clk 84.25, ref_clk 170.44)
+  and `ecppack` packs its bitstream; of the sweep seeds, 1 and 4 meet every
+  clock and 5 misses tx_sclk (141.78 MHz); seed 2 missed core_clk (95.99)
+  and seed 3 was stopped (`make seeds`, round 8 of `runs/pnr-d9fc4bf.md`,
+  known issue 2). On f3125b1 seeds 6, 1, 5 and 2 met every clock and
+  seeds 3 and 4 missed rx_sclk and core_clk (round 7).
+
 Unit timing out of context (target x 1.33):
 
 | Unit | Clock, target | Fmax | Record |
 |---|---|---|---|
 | loop engine, due table of n0[15:9], K x e in 36 bits | loop, 107 MHz | 136.6 and 131.4 MHz (two seeds) | `runs/area-due.md` |
+| loop engine, event FIFO selecting among registered pointers (6433e4b) | loop 107, core 133 MHz | 136.39 and 143.14, 193.69 and 215.80 MHz | `runs/timing-fixes-6433e4b.md` |
 | store pool, registered read grant | core, 133 MHz | 146.95 and 149.70 MHz (two seeds) | `runs/ooc-grant.md` |
-| timestamper, byte-enable lanes, no forwarding | core, 133 MHz | 151.7 and 147.2 MHz, not rerun after the due, far and late-count changes of this release | `runs/area-ts.md` |
-| mapper, fetch taking an entry in every cycle | loop 107, core 133 MHz | 122.2 and 121.7, 142.7 and 148.4 MHz (seeds 1 and 2 on c3c46a4) | `runs/mapper-peak.md` |
+| timestamper, header on the first flag (a9fa66a) | core, 133 MHz | 151.40 and 151.03 MHz (151.88 and 153.73 on 6433e4b) | `runs/timing-fixes-6433e4b.md` |
+| mapper, registered queue empty flags (f3125b1) | loop 107, core 133 MHz | 121.01 and 119.70, 146.71 and 142.35 MHz (seeds 1 and 2) | `runs/timing-fixes-6433e4b.md` |
 | counters | core, 133 MHz | 156.6 and 160.6 MHz | `runs/area-units.md` |
 | rx_frame_align, serial skew measurement | rx, 200 MHz | 209.4 to 237.9 MHz (three seeds) | `runs/area-rx.md` |
 | egress framer | tx_sclk 200, core 133 MHz | 201.3 and 203.5, 143.8 and 143.7 MHz | `runs/area-units.md` |
@@ -132,29 +144,21 @@ Unit timing out of context (target x 1.33):
 
 What is not met:
 
-- Area. On 3227dde the die packs at 66,861 of 83,640 LUT positions
-  (79.9%) and 183 of 208 DP16KD, against 70% and 176 (`make synth pack`,
+- Area. On a9fa66a the die packs at 66,681 of 83,640 LUT positions
+  (79.7%) and 183 of 208 DP16KD, against 70% and 176 (`make synth pack`,
   known issue 1). Each mapper takes 16 DP16KD and about 9,700 LUT
   positions against its budget of 8 and 5,000. `doc/spec.rst` (Mapper
   structure, Cost against the budget) derives the memories, the parts that
   keep the LUT positions there, and why the two-bank ring that would reach
   14 DP16KD was rejected.
-- Closure on two seeds. On 3053f46, the RTL of this release, the committed
-  seed 3 meets every clock with no hold violation (core_clk 100.36 MHz,
-  rx_sclk 166.00, tx_sclk 161.13, loop_clk 100.08, ctrl_clk 77.60, ref_clk
-  133.87) and `ecppack` packs its bitstream, but seeds 1 and 6 miss
-  core_clk (90.69 and 88.92 MHz) and seed 1 also tx_sclk (141.72 MHz);
-  seeds 2, 4 and 5 were stopped before they routed (`runs/pnr-d9fc4bf.md`,
-  known issue 2). On 3227dde seed 1 met every clock (core_clk 102.85 MHz)
-  and four other seeds missed core_clk by 0.06 to 0.85 ns.
 
 ## Known issues
 
-1. The die misses both area targets: 66,861 of 83,640 LUT positions (79.9%)
-   and 183 DP16KD against 70% and 176 on 3227dde (`make synth pack`). The
-   mappers take 38,639 LUT positions and 64 DP16KD, the loop engines 7,041
-   and 20, the timestampers 5,761 and 16 (`scripts/area_by_unit.py` on
-   3227dde). Five attempts have missed the targets: the fit of fc69a34
+1. The die misses both area targets: 66,681 of 83,640 LUT positions (79.7%)
+   and 183 DP16KD against 70% and 176 on a9fa66a (`make synth pack`). The
+   mappers take 38,729 LUT positions and 64 DP16KD, the loop engines 7,017
+   and 20, the timestampers 5,522 and 16 (`scripts/area_by_unit.py` on
+   a9fa66a). Five attempts have missed the targets: the fit of fc69a34
    (82.5% and 207 DP16KD, `runs/pnr-fc69a34.md`), the tagless store and
    reset leaves (85.4% and 195, `runs/pnr-reset-leaves.md`), the mapper
    memories with the unit cuts of da9adb6 (87.5% and 183,
@@ -171,26 +175,22 @@ What is not met:
    positions for each DP16KD. The two-bank ring that would reach 14 DP16KD
    cannot send what the model sends (review row M15). Review rows M1, M2,
    M3, M9 and M15 of `doc/design_review.rst` stay open.
-2. core_clk closes on one seed only. On 3053f46 the committed seed 3 meets
-   every clock (core_clk 100.36 MHz, +0.036 ns), and seeds 1 and 6 reach
-   90.69 and 88.92 MHz; seeds 2, 4 and 5 were stopped before they routed.
-   On 3227dde seed 1 met every clock (102.85 MHz) and seeds 6, 2, 4 and 5
-   reached 99.37, 96.91, 92.74 and 92.20 MHz. The paths that still fail are
-   the fetch's stage-two flags into its stage one (`two_ready` to
-   `one_entry[0]`, -1.03 ns on seed 1 of 3053f46), a group's hold or event
-   queue pointer to the reset synchronizer of its loop engine's event FIFO
-   (-0.88 to -0.10 ns), the delineation's container valid to a
-   timestamper's release delay across the die (-1.25 ns on seed 6) and, on
-   seed 1, the tx register bridge's address to the tx serializer's read
-   data (tx_sclk, -0.39 ns). Earlier attempts missed by more: fc69a34
-   (80.9 MHz, `runs/pnr-fc69a34.md`), 634a4bf (80.74 and 81.43 MHz) and
-   a3a9917 (87.00 to 90.41 MHz, `runs/pnr-634a4bf.md`), then d9fc4bf
-   (86.13 to 90.62), 3394473 (89.02 and 90.66) and c3c46a4 (76.88 to 87.64
-   MHz, after the fetch rate fix of review row M22 lengthened the fetch's
-   take path), each with the path classes and fixes of
-   `runs/pnr-d9fc4bf.md`. About two thirds of every failing path is routing
-   at 80% of the LUT positions, and router1 takes 1,240 to 3,600 s with the
-   seed.
+2. Closure holds on the committed seed and two of the three sweep seeds of
+   a9fa66a, with thin margins on some: seed 1 of f3125b1 met core_clk by
+   +0.004 ns. The paths that still fail on other seeds are the fetch's
+   stage-two flag loop (`two_ready` or `two_hit` through the issue select
+   to `two_end_room` or `two_end_full`: -0.418 ns on seed 2 of a9fa66a,
+   -0.262 ns on seed 4 of f3125b1), the single reset leaf of the tx pins
+   (`u_pins_tx_rst` to the output registers of `tx_data[7]` and
+   `tx_data[6]`, -0.387 ns on seed 5 of a9fa66a), and on 6433e4b the
+   framer's FIFO read to the pacer's head flags (tx_sclk, -0.12 ns on seeds
+   1 and 4). Seven rounds since d9fc4bf removed the other classes, each
+   with its cause and fix in `runs/pnr-d9fc4bf.md`; round 6 (6433e4b)
+   missed core_clk on all six seeds after a counter index fix added a
+   decode in front of a RAM read, which f3125b1 took back. About two thirds
+   of every failing path is routing at 80% of the LUT positions, and
+   router1 takes 700 to 3,800 s with the seed; seed 3 of a9fa66a was
+   stopped unrouted after 3,780 s.
 3. A fetch queue entry that waits through its service's next commit still
    applies its skip to the window as moved by that commit, which can leave
    a valid word unread and send it as replacement bytes. Only the engine's
@@ -289,9 +289,13 @@ What is not met:
     groups into one copy that drives all four, which then crosses the die.
     The copies that showed in the routed paths carry keep (the mapper's
     120 - S, the core register request of each group, the tick and frame
-    copies), but a decode of the register address is still shared on some
-    seeds (`runs/pnr-d9fc4bf.md`, counter read to read data, +0.3 ns of
-    slack or better on the routed seeds of 3227dde).
+    copies). `keep` does not stop one path: Yosys turns a case of constants
+    into a ROM, moves a register in front of it behind it and merges the
+    equal ROM registers of the groups; the mapper's counter read did this
+    until f3125b1, which addresses the counter RAM without a decode
+    (`runs/pnr-d9fc4bf.md`, round 6). Other data registers are still shared
+    across groups (the timestampers' beat data and stage-0 fields, the
+    mappers' arrival words) and were not seen failing.
 22. The store read port grants one cycle after the request since the grant
     is registered, so a read arrives one cycle later after its issue. The
     margins that count cycles from issue to arrival are derived again in
@@ -305,7 +309,9 @@ What is not met:
     planted fault. From 6ab3ff2 to 3227dde the netlist smoke run stopped
     in its first cycle on the loop engine's initial state RAM and was not
     run (`runs/netlist-smoke.md`).
-24. A routed seed can still miss rx_sclk or tx_sclk through a reset
-    synchronizer placed far from its leaf: seed 2 of c3c46a4 missed rx_sclk
-    by 0.85 ns and tx_sclk by 0.16 ns, with every other seed of that
-    commit meeting both (`runs/pnr-d9fc4bf.md`).
+24. A routed seed can still miss rx_sclk or tx_sclk through a reset leaf
+    placed far from its loads: seed 2 of c3c46a4 missed rx_sclk by 0.85 ns
+    and tx_sclk by 0.16 ns, seed 3 of f3125b1 rx_sclk by 0.51 ns (the rx
+    FIFO, which a9fa66a gives a leaf of its own), and seed 5 of a9fa66a
+    tx_sclk by 0.39 ns (the one leaf of all tx pins, not yet split per pin)
+    (`runs/pnr-d9fc4bf.md`).

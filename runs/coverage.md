@@ -298,3 +298,10 @@ The two delineation files now hold the constant functions that build the
 CRC masks, which run only at elaboration and count as uncovered lines, as
 those of `tx_header_crc.sv` did before. The list of uncovered lines above
 was not redone for this run.
+
+## Run on f3125b1
+
+`make -C tb/coverage` in a clean clone of f3125b1 (31 minutes) gave the
+same totals as on 3227dde: 4,078 of 4,212 lines (96.8%), and 787 of 804
+decision points within lines reached. The per-file table was not compared
+line by line with the one above.

@@ -293,7 +293,163 @@ not met. The paths that remain are the fetch's stage-two flags into
 `one_entry[0]`, the event FIFO's reset synchronizers, the delineation to
 timestamper route and the tx register read, none of which was changed.
 
+## Round 6: 6433e4b
+
+6433e4b took a fix for each path class that round 5 left:
+
+- timestamper: stage 0 loads in every cycle, so the container valid is out
+  of the delay table's cone (seed 6 of 3053f46, -1.246 ns);
+- dual-clock FIFO (`async_fifo`): the pointer after a push and both values
+  of full and empty are formed from registers, and the push or pop only
+  selects;
+- fetch: stage one's places written one by one, so the take meets place 0's
+  hold and two selects (seed 1, -1.026 ns);
+- mapper: counter read index as arithmetic instead of a case (see below);
+- tx: the register request registered beside the serializer (seed 1,
+  tx_sclk -0.389 ns).
+
+The paths that round 5 called the event FIFO's reset synchronizer were
+read again from the netlist. Their end flop is the FIFO's full flag, which
+nextpnr names after a neighbouring net of `u_rd_rst_at_wr`; the path is the
+mapper's event valid, then the push, the pointer adder and the Gray compare.
+
+The merged counter read of round 5 (a flop of group 2 driving the read data
+of every group) came from Yosys: the counter index was a case of constants,
+which Yosys makes a ROM; it moved the group's address register behind the
+ROM, and the four groups' equal ROM registers were then merged into one. A
+small test design showed the same with `keep` on the address register and
+on the ROM output. On the netlist of 6433e4b no flop of `counter_read`
+drives more than one group.
+
+`make synth`, then `make -k -j6 pnr-seed-3 ... pnr-seed-5` in a clone:
+66,640 LUT4 (79.7%), 183 DP16KD.
+
+| Seed | Placement | Router1 | rx_sclk | tx_sclk | core_clk | loop_clk | ctrl_clk | ref_clk | Hold |
+|---|---:|---:|---:|---:|---:|---:|---:|---:|---|
+| 3 | 476 s | 1,602 s | 183.96 | 169.18 | **81.12** (-2.327) | 106.35 | 77.73 | 145.35 | none |
+| 1 | 436 s | 1,453 s | 192.23 | **147.41** (-0.118) | **86.60** (-1.547) | 96.26 | 78.92 | 118.55 | none |
+| 2 | 450 s | 1,136 s | 186.74 | 174.55 | **87.80** (-1.390) | 104.05 | 80.45 | 116.67 | none |
+| 4 | 425 s | 1,552 s | 183.18 | **147.15** (-0.130) | **84.93** (-1.774) | 97.04 | 75.90 | 133.82 | none |
+| 5 | 387 s | 1,254 s | 176.49 | 169.84 | **85.80** (-1.655) | 96.70 | 83.15 | 141.46 | none |
+| 6 | 468 s | 1,303 s | 195.58 | 179.69 | **90.23** (-1.083) | 89.53 | 80.91 | 178.16 | none |
+
+Slacks in brackets are nextpnr's worst slack of the clock in ns.
+
+Every seed missed core_clk, by more than in round 5. `make paths` on seeds
+3, 6 and 1 gave the cause: the arithmetic counter index put a compare and a
+subtract in front of the counter RAM's read, so each group's address
+register reached its mapper's read data through the RAM read and the
+32-bit add (-0.17 to -2.33 ns, 32 endpoints per group). The ROM register
+that Yosys had built was in effect a free pipeline stage. The other
+failing core endpoints were a group's core hold to its event FIFO's full
+flag (seed 6, -0.917 ns: 6.31 ns of route from `core_hold`, which gated the
+mapper's event valid) and a timestamper's table read (seed 1, -0.266 ns).
+The tx register path now has +0.78 ns; tx_sclk missed on seeds 1 and 4 on
+a new path from the framer's FIFO read to the pacer's head flags (-0.117
+and -0.129 ns).
+
+Fixes (f3125b1):
+
+- The counter RAM is addressed by bits 3 to 0 of the register address,
+  which differ for the ten counters, so no decode sits in front of the read.
+- The mapper queues' empty flag (`mapper_fifo`) is a register, so the event
+  valid and the fetch's queue pops start from a flop.
+- The event valid loses its gate by the core hold; the queue's empty flag
+  is reset with the hold, so the valid is low throughout it.
+
+## Round 7: f3125b1
+
+`make synth`, then `make -k -j6 pnr-seed-3 ... pnr-seed-5` in a clone:
+66,690 LUT4 (79.7%), 183 DP16KD.
+
+| Seed | Placement | Router1 | rx_sclk | tx_sclk | core_clk | loop_clk | ctrl_clk | ref_clk | Hold |
+|---|---:|---:|---:|---:|---:|---:|---:|---:|---|
+| 6 | 458 s | 700 s | 157.16 | 186.22 | 101.61 | 101.60 | 80.11 | 153.82 | none |
+| 1 | 465 s | 1,843 s | 160.18 | 154.01 | 100.04 | 94.38 | 80.65 | 117.79 | none |
+| 5 | 385 s | 1,868 s | 165.78 | 164.18 | 106.30 | 97.87 | 83.19 | 192.09 | none |
+| 2 | 383 s | 2,182 s | 161.84 | 184.77 | 102.82 | 82.07 | 81.63 | 146.71 | none |
+| 3 | 401 s | 1,434 s | **139.35** (-0.510) | 164.80 | 104.45 | 104.64 | 78.81 | 116.93 | none |
+| 4 | 398 s | 1,514 s | 200.08 | 162.84 | **97.45** (-0.262) | 102.80 | 79.69 | 140.90 | none |
+
+```
+seed 6
+Clock                    Target MHz  Fmax MHz  Slack ns  Result
+rx_sclk                      150.01    157.16     0.303  pass
+tx_sclk                      150.01    186.22     1.296  pass
+loop_clk                      80.00    101.60     2.657  pass
+ctrl_clk                      50.00     80.11     7.517  pass
+ref_clk                       25.00    153.82    33.499  pass
+core_clk                     100.00    101.61     0.158  pass
+
+Hold: no violations (nextpnr prints the count only when it is not zero)
+```
+
+Seeds 6, 1, 5 and 2 meet every clock with no hold violation. Seed 1's
+core_clk margin is +0.004 ns. `make bit SEED=6` packed seed 6's
+configuration into 1,836,412 bytes (not committed).
+
+Seed 3 misses rx_sclk on the route of `rx_rst` from its leaf to the reset
+pins of the rx core crossing's FIFO (-0.510 ns, 6.31 ns of route). Seed 4
+misses core_clk on group 1's fetch, from the stage-two commit hit to the
+end flag `two_end_full` (-0.262 ns, 7.89 ns of route). The least core_clk
+margins of seed 6 are the container valid into group 1's timestamper walk
+(`lock_lost`, `walk_index`: +0.158 and +0.423 ns).
+
+## Round 8: a9fa66a
+
+a9fa66a took two fixes from round 7: the timestamper decides a header on
+the first flag alone (a first beat comes only with its valid, asserted in
+simulation, `runs/timing-fixes-6433e4b.md`), which takes the container
+valid out of the walk's hold-off; and the rx core crossing's FIFO takes a
+reset leaf of its own beside it. `make synth`, then
+`make -k -j6 pnr-seed-6 pnr-seed-1 pnr-seed-5 pnr-seed-3 pnr-seed-4
+pnr-seed-2` in a clone: 66,681 LUT4 (79.7%), 183 DP16KD.
+
+| Seed | Placement | Router1 | rx_sclk | tx_sclk | core_clk | loop_clk | ctrl_clk | ref_clk | Hold |
+|---|---:|---:|---:|---:|---:|---:|---:|---:|---|
+| 6 | 420 s | 1,302 s | 168.07 | 170.44 | 105.83 | 92.15 | 84.25 | 170.44 | none |
+| 1 | 397 s | 1,552 s | 185.01 | 166.72 | 104.72 | 103.25 | 82.54 | 162.50 | none |
+| 4 | 396 s | 2,531 s | 177.40 | 165.92 | 104.05 | 98.91 | 77.83 | 158.96 | none |
+| 5 | 504 s | 1,549 s | 193.46 | **141.78** (-0.387) | 101.68 | 92.30 | 81.02 | 139.74 | none |
+| 2 | 403 s | 1,168 s | 177.09 | 168.80 | **95.99** (-0.418) | 98.45 | 81.25 | 125.28 | none |
+| 3 | | stopped | | | | | | | |
+
+```
+seed 6
+Clock                    Target MHz  Fmax MHz  Slack ns  Result
+rx_sclk                      150.01    168.07     0.716  pass
+tx_sclk                      150.01    170.44     0.799  pass
+loop_clk                      80.00     92.15     1.648  pass
+ctrl_clk                      50.00     84.25     8.131  pass
+ref_clk                       25.00    170.44    34.133  pass
+core_clk                     100.00    105.83     0.551  pass
+
+Hold: no violations (nextpnr prints the count only when it is not zero)
+```
+
+Seeds 6, 1 and 4 meet every clock with no hold violation. The Makefile
+commits seed 6, with seeds 1, 4 and 5 as the sweep. `make bit` packed seed
+6's configuration into 1,845,732 bytes (not committed). Seed 5 misses
+tx_sclk on the route of `u_pins_tx_rst` to the reset pins of the output
+registers of `tx_data[7]` and `tx_data[6]` (-0.387 ns, 6.56 ns of route):
+one leaf serves every tx pin along the edge, where the rx side has a leaf
+per pair. Seed 2 misses core_clk on group 2's fetch, from the stage-two
+flag `two_ready` through the issue select to `two_end_room` (-0.418 ns,
+8.40 ns of route), the class that seed 4 of f3125b1 showed. Seed 3 was
+stopped after 3,780 s of router1 with about 53,000 arcs left and its last
+thousand iterations taking 368 s, so that the release could be closed in
+time.
+
+So on a9fa66a the committed seed and two of the three sweep seeds meet
+every clock, and on f3125b1 four of six seeds did. The paths that remain
+on the missing seeds are the tx pins' reset leaf and the fetch's
+stage-two flag loop.
+
 ## Placement
+
+![placement by unit, static seed 6 of a9fa66a](pnr-a9fa66a.png)
+
+![placement by unit, static seed 6 of f3125b1](pnr-f3125b1.png)
 
 ![placement by unit, static seed 1 of 3227dde](pnr-3227dde.png)
 
@@ -311,5 +467,5 @@ timestamper route and the tx register read, none of which was changed.
 - The crossings' bounds against these routed netlists.
 - A rerun of any routed seed; the static placer may place a seed
   differently when started at another time (known issue 8).
-- The bitstreams of seed 1 of 3227dde and seed 3 of 3053f46 were packed but
-  not loaded on a board.
+- The bitstreams of seed 1 of 3227dde, seed 3 of 3053f46, and seed 6 of
+  f3125b1 and of a9fa66a were packed but not loaded on a board.
