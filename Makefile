@@ -15,6 +15,12 @@ LPF    := constraints/converter.lpf
 SEED  := 6
 SEEDS := $(SEED) 1 4 5
 
+# The sign-off bar: the committed seed and two of the three others meet every
+# clock. A seed still routing after PNR_TIMEOUT seconds is stopped and counts
+# as a miss.
+SEEDS_NEED  := 2
+PNR_TIMEOUT := 7200
+
 # At 80% of the LUT positions both placers finish. The static placer used
 # less wire, and its seeds routed in 2,082 to 2,929 s of router1 against
 # 4,676 s for the one HeAP seed that finished (runs/pnr-634a4bf.md). At 85%
@@ -63,7 +69,7 @@ define need_tools
 endef
 
 .PHONY: test lint lint-shared model synth pack pnr pnr-diag paths seeds bit placement ooc release FORCE \
-        release-model release-sim release-verify io-trial clean
+        io-trial clean
 
 test:
 	python3 scripts/stages.py run
@@ -149,7 +155,7 @@ $(BUILD)/pnr/seed%/timing.txt: $(SYNTH_JSON) $(STAMPS)/lpf.sha
 	mkdir -p $(@D)
 	rm -f $(@D)/routed.json $(@D)/converter.config
 	status=0; \
-	nextpnr-ecp5 $(DEVICE) $(PLACER) --json $(SYNTH_JSON) --lpf $(LPF) $(FLOORPLAN) --seed $* \
+	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) $(PLACER) --json $(SYNTH_JSON) --lpf $(LPF) $(FLOORPLAN) --seed $* \
 	  --write $(@D)/routed.json --textcfg $(@D)/converter.config \
 	  --report $(@D)/report.json -q -l $(@D)/nextpnr.log || status=$$?; \
 	python3 scripts/report.py $(@D)/nextpnr.log $(addprefix --clock ,$(CLOCKS)) > $@ || status=1; \
@@ -159,7 +165,7 @@ seeds: $(SYNTH_JSON)
 	mkdir -p $(BUILD)
 	status=0; $(MAKE) -k -j4 $(addprefix pnr-seed-,$(SEEDS)) > $(BUILD)/seeds.log 2>&1 || status=$$?; \
 	python3 scripts/seeds.py $(SEED) $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/nextpnr.log) \
-	  $(addprefix --clock ,$(CLOCKS))
+	  $(addprefix --clock ,$(CLOCKS)) --need $(SEEDS_NEED) | tee $(BUILD)/seeds.txt
 
 bit: $(BUILD)/pnr/seed$(SEED)/timing.txt
 	$(call need_tools,ecppack)
@@ -223,21 +229,21 @@ ooc:
 	done; exit $$status
 
 # RELEASE
-# Every full-size run. Each area provides its own release target.
-release: seeds ooc bit placement release-model release-sim release-verify
+# Every full-size run from committed files, in the stages of
+# syn/release_stages.txt, then the record of the run. Any failed stage fails
+# the release after the record is written.
+RELEASE_DIR := $(BUILD)/release
 
-release-model:
-	$(call need_files,model/Makefile)
-	$(call sub_make,model,release)
+release:
+	$(call need_files,syn/release_stages.txt scripts/stages.py scripts/release_record.py)
+	status=0; python3 scripts/stages.py run --stages syn/release_stages.txt --pending none --misses none \
+	  --logs $(RELEASE_DIR)/logs --timeout $(RELEASE_TIMEOUT) --summary $(RELEASE_DIR)/stages.tsv || status=$$?; \
+	python3 scripts/release_record.py --build $(BUILD) --seed $(SEED) --seeds "$(SEEDS)" \
+	  > $(RELEASE_DIR)/record.md || status=1; \
+	echo "release: record in $(RELEASE_DIR)/record.md"; exit $$status
 
-release-sim:
-	$(call need_files,tb/top/Makefile)
-	$(call sub_make,tb/top,release)
-
-# Line coverage and the smoke test of the synthesized netlist.
-release-verify: synth
-	$(call sub_make,tb/coverage,all)
-	$(call sub_make,tb/netlist,smoke)
+# A release stage ends after 4 h, well past the longest router run seen.
+RELEASE_TIMEOUT := 14400
 
 # I/O TRIAL
 # Flow check of the pinout with the real primitives, not part of the product.

@@ -16,6 +16,7 @@ STAGE_TIMEOUT = 1800
 PENDING = "syn/stages_pending.txt"
 MISSES = "syn/stages_misses.txt"
 LOGS = "build/stages"
+SUMMARY = None
 
 
 class StageError(Exception):
@@ -23,6 +24,8 @@ class StageError(Exception):
 
 
 def records(path):
+    if path is None:
+        return
     if not path.is_file():
         raise StageError(f"{path} not found")
     for number, line in enumerate(path.read_text().splitlines(), start=1):
@@ -70,7 +73,7 @@ def load(root):
 
 def load_pending(root):
     pending = {}
-    for number, text in records(root / PENDING):
+    for number, text in records(root / PENDING if PENDING else None):
         fields = text.split(None, 1)
         if len(fields) != 2:
             raise StageError(f"{PENDING}:{number}: needs a name and a reason")
@@ -80,7 +83,7 @@ def load_pending(root):
 
 def load_misses(root):
     misses = {}
-    for number, text in records(root / MISSES):
+    for number, text in records(root / MISSES if MISSES else None):
         fields = text.split(None, 1)
         if len(fields) != 2:
             raise StageError(f"{MISSES}:{number}: needs a name and a reason")
@@ -200,6 +203,11 @@ def run(root):
     for name, verdict, spent in results:
         print(f"{name:<30}{verdict:<10}{spent:>8.1f}")
     print(f"{'total':<30}{'':<10}{total:>8.1f}")
+    if SUMMARY:
+        summary = root / SUMMARY
+        summary.parent.mkdir(parents=True, exist_ok=True)
+        summary.write_text("".join(f"{name}\t{verdict}\t{spent:.1f}\n" for name, verdict, spent in results)
+                           + f"total\t\t{total:.1f}\n")
     failed = [r for r in results if r[1] == "FAILED"]
     waiting = [r for r in results if r[1] == "pending"]
     missed = [r for r in results if r[1] == "MISSED"]
@@ -211,9 +219,19 @@ def run(root):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Stages of make test.")
+    global STAGES, STAGE_TIMEOUT, PENDING, MISSES, LOGS, SUMMARY
+    parser = argparse.ArgumentParser(description="Stages of make test, or of another stage list.")
     parser.add_argument("command", choices=["run", "list"])
+    parser.add_argument("--stages", default=STAGES, help="stage list, relative to the root")
+    parser.add_argument("--pending", default=PENDING, help="stages not built yet, or 'none'")
+    parser.add_argument("--misses", default=MISSES, help="listed misses, or 'none'")
+    parser.add_argument("--logs", default=LOGS, help="folder of the stage logs")
+    parser.add_argument("--timeout", type=int, default=STAGE_TIMEOUT, help="seconds per stage")
+    parser.add_argument("--summary", help="file for one line per stage: name, result, seconds")
     args = parser.parse_args()
+    STAGES, LOGS, STAGE_TIMEOUT, SUMMARY = args.stages, args.logs, args.timeout, args.summary
+    PENDING = None if args.pending == "none" else args.pending
+    MISSES = None if args.misses == "none" else args.misses
     try:
         if args.command == "list":
             pending = load_pending(ROOT)
