@@ -174,10 +174,9 @@ bit: $(BUILD)/pnr/seed$(SEED)/timing.txt
 
 # DIAGNOSTIC PLACE AND ROUTE
 # The netlist, seed and options of pnr with --timing-allow-fail, so that a run
-# whose timing fails still writes its placement. The same seed gave the same
-# placement in two runs started together and a different one in two runs
-# started a minute apart, so this is a run of its own, and its verdict is
-# never a sign-off.
+# whose timing fails still writes its placement. One seed of one netlist
+# routes to the same configuration in every run (runs/repro-seed6.md), but
+# this run has an option of its own, and its verdict is never a sign-off.
 pnr-diag: $(BUILD)/pnr/diag/timing.txt
 	@cat $<
 

@@ -77,7 +77,7 @@ def hashes(record, build, seed):
     record.add("## Hashes")
     record.add()
     for label, path in (("synthesized netlist", build / "synth" / "converter_top.json"),
-                        ("routed netlist", build / "pnr" / f"seed{seed}" / "routed.json"),
+                        ("routed configuration", build / "pnr" / f"seed{seed}" / "converter.config"),
                         ("bitstream", build / "bit" / "converter.bit")):
         if path.is_file():
             shown = path.relative_to(ROOT) if path.is_relative_to(ROOT) else path
