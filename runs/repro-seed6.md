@@ -37,12 +37,15 @@ differs), so every later net number moves by one. Bels, wires and pips are
 the same. The release build therefore hashes the configuration and the
 bitstream, not the routed JSON.
 
-A second synthesis of a9fa66a on another clone is compared with the round-8
-netlist in the release record.
+A second synthesis of a9fa66a in another clone, a day after the first
+(`yosys -p "read_slang -v <cells_bb.v> <syn/rtl_files.f> --top converter_top;
+synth_ecp5 -nowidelut -top converter_top -json converter_top.json"`, 340 s),
+gives the netlist of round 8 byte for byte
+(`954bc0f4ec85a5d3b43cab96727bded867ab1812c79a0d6a9ecb1af8073b232a`).
 
 ## Result
 
-With the static placer, one seed of one netlist gives the same routed
+Synthesis repeats, and with the static placer one seed of one netlist gives the same routed
 configuration and bitstream whatever the thread count, the folder or the
 start time. The earlier difference was seen with runs whose options are not
 all on record; it was not reproduced here and its cause was not found. The
