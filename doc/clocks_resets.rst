@@ -145,9 +145,11 @@ synthesis does not merge them.
      - board reset, tx edge clock not ready (also after any loss of PLL A
        lock), SOFT_RESET bit 3
      - ``u_clock_reset.u_tx_rst``, 3
-     - ``u_tx_rst`` (frame cycle), ``u_pins_tx_rst`` (``lvds_tx`` and the
-       registered tx register request beside it), ``u_framer_tx_rst`` (tx
-       side of ``egress_framer``), ``u_host_tx_rst`` (tx end of the bridge)
+     - ``u_tx_rst`` (frame cycle), ``u_pins_tx_rst`` (serializer of
+       ``lvds_tx`` and the registered tx register request beside it),
+       ``u_lvds_tx.g_pin_rst[p].u_leaf`` (the ODDRX2F of ``tx_data[p]``, and
+       of ``tx_frame`` for p = 8), ``u_framer_tx_rst`` (tx side of
+       ``egress_framer``), ``u_host_tx_rst`` (tx end of the bridge)
    * - rx
      - board reset, rx edge clock not ready (ingress clock absent),
        SOFT_RESET bit 0

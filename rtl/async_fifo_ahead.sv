@@ -1,7 +1,8 @@
 // Dual-clock FIFO like async_fifo, with the next Gray pointer kept beside the current one on both sides.
 module async_fifo_ahead #(
   parameter int WIDTH = 64,
-  parameter int DEPTH_LOG2 = 4
+  parameter int DEPTH_LOG2 = 4,
+  parameter bit READ_REGISTER = 1'b0   // rd_data from a flop instead of the memory read
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,
@@ -98,7 +99,27 @@ module async_fifo_ahead #(
 
   assign rd_valid = ~rd_empty & ~rd_flush;
   assign rd_pop   = rd_valid & rd_ready;
-  assign rd_data  = mem[rd_addr];
+
+  // REGISTERED READ
+  // The output flop loads the word at the address that rd_addr takes at the
+  // same edge, so it holds mem[rd_addr] whenever rd_valid is high. The
+  // address leaves out the flush, which keeps it to one LUT from flops. A
+  // reset or flush can therefore leave another word in the flop, but
+  // rd_empty is set then and the next edge reloads it. A word is written at
+  // least two read cycles before rd_valid can show it, so the flop never
+  // samples a word that is being written.
+  if (READ_REGISTER) begin : g_read_register
+    logic [DEPTH_LOG2-1:0] rd_addr_next;
+    logic [WIDTH-1:0]      rd_word;
+
+    assign rd_addr_next = (!rd_empty && rd_ready) ? rd_bin_ahead[DEPTH_LOG2-1:0] : rd_addr;
+
+    always_ff @(posedge rd_clk) rd_word <= mem[rd_addr_next];
+
+    assign rd_data = rd_word;
+  end else begin : g_read_direct
+    assign rd_data = mem[rd_addr];
+  end
 
   always_ff @(posedge rd_clk or posedge rd_rst) begin
     if (rd_rst) begin

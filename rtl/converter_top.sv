@@ -726,6 +726,8 @@ module converter_top
     .tx_eclk90      (tx_eclk90),
     .tx_sclk        (tx_sclk),
     .tx_rst         (pins_tx_rst),
+    .tx_rst_req     (tx_rst_req),
+    .tx_rst_root    (tx_rst_root),
     .txw_data       (txw_data),
     .txw_start      (txw_start),
     .tx_frame_start (tx_frame_start),

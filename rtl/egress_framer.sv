@@ -417,8 +417,10 @@ module egress_framer #(
   logic        core_running;
 
   // The variant with the next pointers registered keeps the pointer adder
-  // out of the empty flag's loop, which limited tx_sclk.
-  async_fifo_ahead #(.WIDTH(67), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) u_fifo (
+  // out of the empty flag's loop, which limited tx_sclk. Its read data comes
+  // from a flop, so the memory read and its bank select stay out of the
+  // pacer's head logic.
+  async_fifo_ahead #(.WIDTH(67), .DEPTH_LOG2(FIFO_DEPTH_LOG2), .READ_REGISTER(1'b1)) u_fifo (
     .wr_clk(core_clk), .wr_rst(read_rst),
     .wr_valid(queue_count != 4'd0), .wr_ready(fifo_ready), .wr_data(queue[queue_read]),
     .rd_clk(tx_clk), .rd_rst(tx_rst),

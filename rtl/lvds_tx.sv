@@ -8,6 +8,8 @@ module lvds_tx #(
   input  logic        tx_eclk90,     // tx_eclk delayed by a quarter period
   input  logic        tx_sclk,
   input  logic        tx_rst,
+  input  logic        tx_rst_req,    // asynchronous request and synchronized root of tx_rst,
+  input  logic        tx_rst_root,   // for the reset leaves of the pins
   input  logic        tx_frame_start,
   input  logic [63:0] txw_data,
   input  logic        txw_start,
@@ -37,12 +39,22 @@ module lvds_tx #(
     .reg_ack(reg_ack), .reg_rdata(reg_rdata)
   );
 
+  // PIN RESETS
+  // The output registers sit along the edge of the die, too far apart for
+  // one leaf to reach them all within a tx_sclk cycle. Each pin takes a leaf
+  // of its own, released in the same cycle as tx_rst.
+  logic [8:0] pin_rst;
+
+  for (genvar p = 0; p < 9; p++) begin : g_pin_rst
+    reset_leaf u_leaf (.clk(tx_sclk), .rst_in(tx_rst_req), .root(tx_rst_root), .rst_out(pin_rst[p]));
+  end
+
   // DATA AND FRAME GEARBOXES
   logic [8:0] pins;
 
   for (genvar p = 0; p < 9; p++) begin : g_gear
     ODDRX2F u_oddr (
-      .SCLK(tx_sclk), .ECLK(tx_eclk), .RST(tx_rst),
+      .SCLK(tx_sclk), .ECLK(tx_eclk), .RST(pin_rst[p]),
       .D0(gear_bits[4*p + 3]), .D1(gear_bits[4*p + 2]),
       .D2(gear_bits[4*p + 1]), .D3(gear_bits[4*p]),
       .Q(pins[p])

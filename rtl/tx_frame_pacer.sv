@@ -148,7 +148,7 @@ module tx_frame_pacer #(
   // head is held, so the FIFO's ready is the spare's empty flag alone. The
   // FIFO derives its registered empty flag from ready through the pointer
   // adder and the Gray compare, which leaves no time for the head logic in
-  // front of it.
+  // front of it. The FIFO's read data comes from a flop as well.
   logic        head_valid;
   logic        head_start;
   logic [1:0]  head_tag;
@@ -159,11 +159,10 @@ module tx_frame_pacer #(
   logic        take;
   logic        head_ready;
   logic        send;
-  logic        drop;
+  logic        drop_armed;
 
-  assign drop       = (mode != SEND) && !word_start && head_valid &&
-                      !(head_start && head_tag == slot_tag_next);
-  assign head_ready = !head_valid || drop;
+  assign head_ready = !head_valid ||
+                      (drop_armed && !(head_start && head_tag == slot_tag_next));
   assign fifo_ready = !spare_valid;
   assign take       = fifo_valid && !spare_valid;
   assign refill     = spare_valid ? spare : fifo_data;
@@ -172,14 +171,32 @@ module tx_frame_pacer #(
     if (take) spare <= fifo_data;
   end
 
-  // head_for_next tracks head_tag == next_frame[1:0] as a register.
+  // FRAME TAG FLAGS
+  // head_for_next is head_tag == next_frame[1:0], and spare_for_next the
+  // same for the spare. Both compare with next_frame as it was in the cycle
+  // before, so after a tx_frame_start the head's flag can be out of date for
+  // two cycles (one more when it comes from the spare). This keeps the
+  // frame timer out of the flag's cone. head_now reads the flag only on
+  // word_start, TX_LAG - 1 cycles after tx_frame_start, and the assertion
+  // below checks it there.
   logic head_for_next;
+  logic spare_for_next;
+  logic fifo_for_next;
 
-  always_ff @(posedge tx_clk or posedge tx_rst) begin
-    if (tx_rst) head_for_next <= 1'b0;
-    else        head_for_next <= ((head_ready ? refill[65:64] : head_tag) ==
-                                  (tx_frame_start ? tx_frame[1:0] : next_frame[1:0]));
+  assign fifo_for_next = fifo_data[65:64] == next_frame[1:0];
+
+  always_ff @(posedge tx_clk) begin
+    spare_for_next <= take ? fifo_for_next : (spare[65:64] == next_frame[1:0]);
+    head_for_next  <= head_ready ? (spare_valid ? spare_for_next : fifo_for_next) :
+                                   (head_tag == next_frame[1:0]);
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge tx_clk) begin
+    if (!tx_rst && word_start && head_valid && head_for_next != (head_tag == next_frame[1:0]))
+      $error("tx_frame_pacer: frame tag flag of the head out of date on word_start");
+  end
+`endif
 
   always_ff @(posedge tx_clk or posedge tx_rst) begin
     if (tx_rst) begin
@@ -246,14 +263,18 @@ module tx_frame_pacer #(
     end
   end
 
+  // drop_armed is (mode != SEND) && !word_start, formed a cycle ahead so
+  // that the head's ready flag starts from one flop.
   always_ff @(posedge tx_clk or posedge tx_rst) begin
     if (tx_rst) begin
       mode             <= IDLE;
+      drop_armed       <= 1'b1;
       core_was_running <= 1'b0;
       idle_frame       <= 1'b0;
       underrun         <= 1'b0;
     end else begin
-      mode <= mode_now;
+      mode       <= mode_now;
+      drop_armed <= (mode_now != SEND) && !(lag_run && lag_count == 6'd0);
       if (word_start) core_was_running <= core_running;
       idle_frame <= word_start && (mode_now != SEND);
       underrun   <= missing;
