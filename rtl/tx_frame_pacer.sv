@@ -193,7 +193,7 @@ module tx_frame_pacer #(
 
 `ifndef SYNTHESIS
   always_ff @(posedge tx_clk) begin
-    if (!tx_rst && word_start && head_valid && head_for_next != (head_tag == next_frame[1:0]))
+    if (word_start && head_valid && head_for_next != (head_tag == next_frame[1:0]))
       $error("tx_frame_pacer: frame tag flag of the head out of date on word_start");
   end
 `endif
