@@ -192,8 +192,19 @@ module tx_frame_pacer #(
   end
 
 `ifndef SYNTHESIS
+  // The flops start from random values in simulation, and the first edge
+  // may come before the reset has acted on them, so the check waits for it.
+  logic check_armed;
+
+  initial check_armed = 1'b0;
+
+  always_ff @(posedge tx_clk or posedge tx_rst) begin
+    if (tx_rst) check_armed <= 1'b0;
+    else        check_armed <= 1'b1;
+  end
+
   always_ff @(posedge tx_clk) begin
-    if (word_start && head_valid && head_for_next != (head_tag == next_frame[1:0]))
+    if (check_armed && word_start && head_valid && head_for_next != (head_tag == next_frame[1:0]))
       $error("tx_frame_pacer: frame tag flag of the head out of date on word_start");
   end
 `endif
