@@ -175,7 +175,7 @@ module tx_frame_pacer #(
   // head_for_next is head_tag == next_frame[1:0], and spare_for_next the
   // same for the spare. Both compare with next_frame as it was in the cycle
   // before, so after a tx_frame_start the head's flag can be out of date for
-  // two cycles (one more when it comes from the spare). This keeps the
+  // one cycle, or two when it comes from the spare. This keeps the
   // frame timer out of the flag's cone. head_now reads the flag only on
   // word_start, TX_LAG - 1 cycles after tx_frame_start, and the assertion
   // below checks it there.
