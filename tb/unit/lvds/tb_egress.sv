@@ -145,7 +145,7 @@ module tb_egress;
 
   // The board mapping comes from the defaults, as in the top level.
   lvds_tx u_tx (
-    .tx_eclk(tx_eclk), .tx_eclk90(tx_eclk90), .tx_sclk(tx_sclk), .tx_rst(tx_rst),
+    .tx_eclk(tx_eclk), .tx_eclk90(tx_eclk90), .tx_sclk(tx_sclk), .tx_rst(tx_rst), .tx_rst_req(tx_rst), .tx_rst_root(tx_rst),
     .tx_frame_start(tx_frame_start),
     .txw_data(txw_data), .txw_start(txw_start),
     .tx_data(tx_data), .tx_frame(tx_frame_pin), .tx_clk_out(tx_clk_out),
