@@ -1,4 +1,4 @@
-// Frequency check of rx_sclk, core, loop and tx_sclk against 1024 reference cycles.
+// Frequency and pause check of rx_sclk, core, loop and tx_sclk against the reference clock.
 module clock_monitor (
   input  logic        ref_clk,
   input  logic        ctrl_clk,
@@ -48,6 +48,7 @@ module clock_monitor (
   logic [3:0]  clocks;
   logic [3:0]  result_pulse;
   logic [63:0] result_count;
+  logic [3:0]  beat_seen;
 
   assign clocks = {tx_sclk, loop_clk, core_clk, rx_sclk};
 
@@ -57,6 +58,7 @@ module clock_monitor (
     logic        toggle_last;
     logic        window_end;
     logic [15:0] cycles;
+    logic [4:0]  beat_count;
 
     reset_sync u_rst (.clk(clocks[k]), .rst_in(ctrl_rst), .rst_out(local_rst));
 
@@ -82,6 +84,49 @@ module clock_monitor (
       .dst_clk(ctrl_clk), .dst_rst(ctrl_rst),
       .dst_pulse(result_pulse[k]), .dst_data(result_count[16*k +: 16])
     );
+
+    // Heartbeat for the pause check, one level change every 16 cycles
+    always_ff @(posedge clocks[k] or posedge local_rst) begin
+      if (local_rst) beat_count <= '0;
+      else           beat_count <= beat_count + 1'b1;
+    end
+
+    sync_bits #(.WIDTH(1)) u_beat_sync (
+      .clk(ctrl_clk), .rst(ctrl_rst), .in(beat_count[4]), .out(beat_seen[k])
+    );
+  end
+
+  // PAUSE CHECK
+  // A bridge access times out after REG_TIMEOUT ctrl cycles, long before a
+  // window flags a stopped clock. A heartbeat that has not changed for
+  // PAUSE_LIMIT ctrl cycles therefore raises clock_lost at once, so the
+  // domain end of the bridge is held in reset while its clock is paused and
+  // cannot act on a request that ctrl has already given up. The slowest
+  // heartbeat (loop, 80 MHz) changes every 10 ctrl cycles.
+  localparam int PAUSE_LIMIT = 32;
+
+  logic [3:0]      beat_last;
+  logic [3:0]      paused;
+  logic [3:0][5:0] quiet;
+
+  always_ff @(posedge ctrl_clk or posedge ctrl_rst) begin
+    if (ctrl_rst) begin
+      beat_last <= '0;
+      paused    <= '0;
+      quiet     <= '0;
+    end else begin
+      beat_last <= beat_seen;
+      for (int k = 0; k < 4; k++) begin
+        if (beat_seen[k] != beat_last[k]) begin
+          quiet[k]  <= '0;
+          paused[k] <= 1'b0;
+        end else if (quiet[k] != 6'(PAUSE_LIMIT)) begin
+          quiet[k] <= quiet[k] + 1'b1;
+        end else begin
+          paused[k] <= 1'b1;
+        end
+      end
+    end
   end
 
   // CTRL SIDE
@@ -97,6 +142,7 @@ module clock_monitor (
   logic [3:0] arrived;
   logic [3:0] first_seen;
 
+  logic [3:0] window_lost;
   logic [3:0] taken;                    // a result of a whole window
   logic [3:0] missing;                  // no result by the check
   logic [3:0] good;
@@ -123,7 +169,7 @@ module clock_monitor (
       first_seen       <= '0;
       counts           <= '0;
       clock_ok         <= '0;
-      clock_lost       <= '0;
+      window_lost      <= '0;
       window_bad       <= '0;
     end else begin
       ctrl_toggle_last <= ctrl_toggle;
@@ -142,7 +188,7 @@ module clock_monitor (
         if (taken[k] || missing[k]) begin
           counts[16*k +: 16] <= taken[k] ? result_count[16*k +: 16] : 16'd0;
           clock_ok[k]        <= good[k];
-          clock_lost[k]      <= !good[k];
+          window_lost[k]     <= !good[k];
           window_bad[k]      <= !good[k];
         end
       end
@@ -156,6 +202,9 @@ module clock_monitor (
     above    = count - LOW[16*k +: 16];
     in_range = above[15:7] == '0 && above[6:0] <= 7'(HIGH[16*k +: 16] - LOW[16*k +: 16]);
   endfunction
+
+  // Both terms are flops, as the bridge reset synchronizers need.
+  assign clock_lost = window_lost | paused;
 
   assign rx_clock_present = clock_ok[0];
 

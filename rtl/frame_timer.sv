@@ -35,14 +35,19 @@ module frame_timer #(
     else                                  cycle <= cycle + 9'd1;
   end
 
-  assign advance = (cycle == 9'(FRAME_TX - 1));
+  // The counter is cleared asynchronously by tx_rst, so its decode is taken
+  // into a flop without reset one cycle early. That flop is the only one
+  // that can catch the reset in its setup window, and the toggle behind it
+  // then sees a settled level, so its three loads agree.
+  initial advance = 1'b0;
+
+  always_ff @(posedge tx_sclk) advance <= (cycle == 9'(FRAME_TX - 2));
 
   // FRAME TOGGLE AND NUMBER
   // The toggle, the frame number and both far-side copies have no reset, so
   // a reset of any one domain stops nothing but its own tick and never shows
-  // up as a toggle edge. Only the toggle sees the cycle counter, which a tx
-  // reset can clear at any time, and the number follows the toggle a cycle
-  // later, so a reset caught at the advance edge moves both or neither.
+  // up as a toggle edge. The number follows the toggle a cycle later, so a
+  // reset caught at the advance edge moves both or neither.
   logic toggle;
   logic toggle_seen;
   logic number_step;

@@ -205,12 +205,14 @@ module rx_frame_align #(
   logic       deskew_fail;
   logic       frame_lane_bad;
   logic       frame_lane_error;
+  logic       rx_lock_level;      // lock_state is LOCKED, as a flop of its own
 
   assign frame_good = word_markers && pairs_aligned && deskew_ok;
 
   always_ff @(posedge rx_clk or posedge rx_rst) begin
     if (rx_rst) begin
       lock_state   <= ACQ_WAIT;
+      rx_lock_level <= 1'b0;
       settle_count <= '0;
       calc_step    <= '0;
       deskew_ok    <= 1'b0;
@@ -270,6 +272,7 @@ module rx_frame_align #(
               if (good_count == 2'(GOOD_FRAMES - 1)) begin
                 lock_state <= LOCKED;
                 bad_count  <= '0;
+                rx_lock_level <= 1'b1;
               end
             end else begin
               lock_state <= ACQ_WAIT;
@@ -286,19 +289,24 @@ module rx_frame_align #(
               lock_state <= ACQ_WAIT;
               restart    <= 1'b1;
               lock_lost  <= 1'b1;
+              rx_lock_level <= 1'b0;
             end else begin
               bad_count <= bad_count + 2'd1;
             end
           end
         end
 
-        default: lock_state <= ACQ_WAIT;
+        default: begin
+          lock_state    <= ACQ_WAIT;
+          rx_lock_level <= 1'b0;
+        end
       endcase
 
       if (realign_request) begin
         lock_state <= ACQ_WAIT;
         restart    <= 1'b1;
         deskew_ok  <= 1'b0;
+        rx_lock_level <= 1'b0;
       end
     end
   end
@@ -454,9 +462,14 @@ module rx_frame_align #(
     rxw_index <= fifo_data[71:64];
   end
 
-  logic rx_lock_level;
-
-  assign rx_lock_level = (lock_state == LOCKED);
+  // The lock level crosses from a flop of its own. A decode of lock_state
+  // would depend on the state encoding, which synthesis recodes to one-hot.
+`ifndef SYNTHESIS
+  always_ff @(posedge rx_clk) begin
+    if (!rx_rst && rx_lock_level != (lock_state == LOCKED))
+      $error("rx_frame_align: rx_lock_level differs from the LOCKED state");
+  end
+`endif
 
   sync_bits #(.WIDTH(1)) u_lock_sync (
     .clk(core_clk), .rst(flush_out), .in(rx_lock_level), .out(rx_locked)
