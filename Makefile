@@ -62,7 +62,7 @@ define need_tools
 @for tool in $(1); do command -v $$tool >/dev/null || { echo "$$tool not found" >&2; exit 1; }; done
 endef
 
-.PHONY: test lint lint-shared model synth pack pnr pnr-diag paths seeds bit placement ooc release FORCE \
+.PHONY: test lint lint-shared model synth pack pnr pnr-diag paths crossings seeds bit placement ooc release FORCE \
         release-model release-sim release-verify io-trial clean
 
 test:
@@ -199,6 +199,17 @@ paths:
 	python3 scripts/sdf_paths.py $$run/routed.sdf --clock $(PATH_CLOCK) --period $(PATH_NS) \
 	  --count 200 --paths 20 > $$run/paths_$(PATH_CLOCK).txt; \
 	head -n 60 $$run/paths_$(PATH_CLOCK).txt
+
+# ROUTED CROSSINGS
+# The SDF of the committed seed's routed netlist, checked against every row
+# of the table "Routed bounds" in doc/crossings.rst.
+crossings:
+	$(call need_tools,nextpnr-ecp5)
+	$(call need_files,$(BUILD)/pnr/seed$(SEED)/routed.json $(LPF) doc/crossings.rst)
+	run=$(BUILD)/pnr/seed$(SEED); \
+	nextpnr-ecp5 $(DEVICE) --json $$run/routed.json --lpf $(LPF) --no-pack --no-place --no-route \
+	  --sdf $$run/routed.sdf -q -l $$run/sdf.log; \
+	python3 scripts/crossing_check.py --sdf $$run/routed.sdf | tee $$run/crossings.txt
 
 # The sign-off run writes its routed netlist even when a clock fails, so the
 # picture comes from it whenever routing finished.

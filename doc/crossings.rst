@@ -13,8 +13,9 @@ sets asynchronously.
 
 The list below is of the RTL in this tree, with the reset leaves near their
 loads. Instance paths are relative to ``converter_top``. The routed check at
-the end was made on the netlist of fc69a34, which still had the two reset
-lines on global buffers, and it will be repeated on the next full run.
+the end reads the SDF of a routed netlist and holds each crossing to its own
+bound. Its last run was on the committed seed of a9fa66a, which predates the
+pause check of the clock monitor.
 
 Primitives
 ----------
@@ -184,6 +185,11 @@ Clock monitor, ``u_host.u_monitor``
      - cycle count of the window, 16 bits
      - ``pulse_sync``
      - counts 40.96 us apart, word path within 2 ctrl periods of the toggle
+   * - each measured domain, ctrl
+     - ``g_domain[k].u_beat_sync``
+     - heartbeat, bit 4 of a free-running 5-bit count
+     - ``sync_bits``, 2, change detect
+     - none, a level that changes every 16 source cycles
 
 Register bridges, ``u_host.u_<k>_bridge`` for k = rx, core, loop, tx
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -207,7 +213,9 @@ Register bridges, ``u_host.u_<k>_bridge`` for k = rx, core, loop, tx
      - quasi-static, loaded at least one ctrl cycle before ``req_level``
        rises and held until the acknowledge is seen or the access ends
      - word path within one ctrl period plus 2 domain periods of the
-       ``req_level`` path, and the domain clock running (see Weaknesses)
+       ``req_level`` path. The domain end is held in reset while its clock
+       is paused (see Faults), so it never samples the bundle after ctrl
+       has given the access up.
    * - domain, ctrl
      - ``u_ack_sync``, ``u_ready_sync``
      - ``ack_level``, ``dom_ready``
@@ -282,9 +290,10 @@ Frame ticks, ``u_frame_timer``
    * - tx_sclk, core
      - ``u_core_toggle``, ``core_frame``
      - frame toggle, and ``tx_frame`` (16 bits) taken with it
-     - ``sync_bits``, 2, no reset. The number changes one tx cycle after
-       the toggle and is taken at the third core edge after the toggle
-       reaches the synchronizer.
+     - ``sync_bits``, 2, no reset. The toggle is enabled by a flop
+       without reset (``advance``), not by the decode of the reset counter.
+       The number changes one tx cycle after the toggle and is taken at the
+       third core edge after the toggle reaches the synchronizer.
      - starts at least 16 tx cycles (107 ns) apart, and the number path
        within 13.3 ns (2 core periods less one tx period) of the toggle path
    * - tx_sclk, loop
@@ -323,7 +332,7 @@ Ingress, ``u_lvds_rx.u_align``
      - ``u_lock_sync``
      - frame lock
      - ``sync_bits``, 2
-     - none, a level (a decode of ``lock_state``, see Weaknesses)
+     - none, a level from a flop of its own (``rx_lock_level``)
 
 Engine groups, ``g_group[g]``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -441,48 +450,97 @@ hold through a tx reset. The command acknowledges and the frame number avoid
 the same case with a hold in the destination, and the frame timer by giving
 its toggle no reset.
 
+**A bridge request outlived a pause of rx_sclk.** A bridge access ends
+with timeout after 256 ctrl cycles, and the monitor flagged a stopped clock
+only at the end of its window (up to 41 us). A pause between the two left
+the rx end of the bridge in its idle state with the old request in its
+synchronizer. When the clock came back it carried out the access that had
+already ended with timeout, or the next access before that one raised its
+request and again after it, and it could sample the bundle while ctrl
+loaded it. The monitor now also counts a heartbeat of each measured clock
+(bit 4 of a free-running count, sampled in ctrl) and raises ``clock_lost``
+when the heartbeat has not changed for 32 ctrl cycles (640 ns). The slowest
+heartbeat, loop at 80 MHz, changes every 10 ctrl cycles. ``clock_lost``
+already resets the domain end of the bridge, asynchronously, so the access
+ends with reset and the request is dropped before the clock returns. A
+clock that is not flagged makes at least 16 edges in every 680 ns or so,
+and a handshake needs fewer than 30, so no access can reach its timeout
+without a reset of the domain end. The flag clears when the heartbeat moves
+again, and the frequency check of the window is unchanged.
+``tb/unit/cdc/tb_bridge_pause.sv`` stops rx_sclk for 8 us while the request
+sits between the two synchronizer flops and then sweeps the start of the
+next access across the return of the clock. On base the caught access ended
+with timeout and was carried out after the return (22 of 55 checks failed).
+
+**The rx lock level was a decode of the lock state.** ``rx_lock_level``
+was ``lock_state == LOCKED``, and synthesis recodes that state machine
+(one-hot on a9fa66a), so whether a flop or a LUT fed ``u_lock_sync`` was up
+to the tool. It is now a flop of its own, set and cleared with every
+transition into and out of LOCKED, and a simulation check in
+``rx_frame_align`` compares it with the decode in every rx cycle. The
+``sources`` target of ``tb/unit/cdc`` synthesizes the unit as the flow does
+and again with FSM extraction off, and requires every ``sync_bits`` to
+sample a flop. On base the second run fails at ``u_lock_sync`` (a LUT4),
+while the first passes because the one-hot code happens to give a flop.
+
+**A tx reset could catch the frame toggle in its setup window.** The toggle
+has no reset, so that a reset never shows up as an edge, but its enable was
+the decode of the cycle counter, which ``tx_rst`` clears asynchronously. A
+reset that landed just before the frame advance could leave the toggle
+metastable into its three loads (tx, core and loop). The decode is now taken
+one cycle early into ``advance``, a flop without reset, and the toggle uses
+that flop. Only ``advance`` can catch the reset, and the toggle behind it
+sees a settled level a full tx period later. The frame timing is unchanged
+(first start 18 tx cycles after the release, then every 300).
+``tb/unit/cdc/tb_frame_timer.sv`` lands tx resets 0.1 to 0.45 ns before the
+advance edge and at steps across the frame, and requires that the toggle's
+enable never moves within 0.5 ns before a tx edge. On base it moved before
+8 edges.
+
 No crossing was found without a synchronizer.
 
 Weaknesses
 ----------
 
-- The request bundle of a bridge is stable while the domain samples it only
-  while the domain clock runs. rx_sclk can pause. A pause longer than the
-  256-cycle timeout and shorter than the monitor needs to flag it (up to one
-  window, 41 us) lets the rx end of the bridge wake in its idle state with
-  the old request still in its synchronizer, so it carries out the next
-  access before that access raises its request, and again after it. The rx
-  registers are status, counters, a realign and counter clear, and a
-  scratch word, so a repeat is harmless, but the bundle can also change in
-  the cycle that the domain samples it.
-- ``rx_lock_level`` is a decode of ``lock_state``. No transition of that
-  state passes through LOCKED, so the decode cannot pulse high, but this
-  depends on the encoding that synthesis keeps. A flop after the decode
-  would remove the dependence.
-- The frame toggle of ``u_frame_timer`` has no reset, while the cycle counter
-  that drives it is reset asynchronously by ``tx_rst``. A tx reset that
-  arrives at the frame advance can leave the toggle metastable, and its three
-  loads (tx, core and loop) can then take different values. The window is a
-  flop's setup and hold time once per frame.
-- nextpnr reports only the worst path of each clock pair, so the routed check
-  holds every crossing of a pair to the tightest bound of that pair. A skew
-  bound (Gray pointers, SETPOINT) and a bound between two paths (a word
-  against its toggle or level) are checked only through the largest delay,
-  which is an upper limit of both.
+- The pause check assumes that a clock either runs near its frequency or
+  stops. A clock that stutters, with edges closer than 640 ns but fewer than
+  about 30 in 5 us, is caught only by the frequency check at the end of its
+  window.
+- Instance names in the routed netlist are those that nextpnr derives from
+  nets. Where synthesis merged two identical synchronizers or leaves (for
+  example ``u_host_tx_rst`` into ``u_tx_rst``, ``u_framer.u_tx_down`` and
+  ``u_host.u_commands.u_core_ack_hold``), the table names the survivor. A
+  cell named after a net of another instance can also be counted with that
+  instance, which only matters when the two bounds differ.
 
 Routed check
 ------------
 
-``scripts/crossing_check.py`` reads a nextpnr log, takes the timing report
-after routing, and compares the largest delay of every cross-domain clock
-pair with the bound below. It fails on a delay above its bound, on a pair
-listed here that the log lacks, on a pair of the log that is not listed, and
-on a path report that it cannot parse or that disagrees with the summary.
-The bound of a pair is the tightest bound of its crossings above, which is
-one destination period in every clock pair. The I/O pairs take the figures
-of ``doc/interface.rst`` (3 ns of pin skew, 8 ns clock to pad, 100 ns for
-the IO release) and one ref period for the clock controls and the board
-reset.
+``scripts/crossing_check.py --sdf`` reads the SDF of a routed netlist
+(``make crossings`` writes it for ``build/flow/pnr/seed$(SEED)``) and
+finds the worst delay into every flop input that is clocked by another
+domain than the flop that launches the path, with clock-to-output, logic,
+routing and setup, and zero skew. It also takes fabric input pins and PLL
+lock as launches of ``async`` and fabric output pins and the controls of the
+clock primitives as its captures. Each row of the table below with named
+endpoints is one crossing of the lists above. It is found by the name that
+nextpnr gives to the launching or capturing cell, which starts with the
+instance path (``*`` stands for any name part). Every such path is held to
+the row's bound. Every cross-domain path, also one in no crossing row, is
+held to the row of its clock pair (endpoints ``all``). The check fails on a
+delay above a bound, on a named instance that no path of its pair starts or
+ends in, on a cross-domain pair without a row, and on any SDF line that is
+not one of the forms it follows.
+
+The bound of a crossing is its bound above. A crossing whose bound above is
+"none" (a level, or a reset flag) or a FIFO rule is held to one destination
+period. A word path that must stay within some time of its level or toggle
+is held to that time on its own, which is a stricter limit. The bound of a
+pair is one destination period, and the I/O pairs take the figures of
+``doc/interface.rst`` (3 ns of pin skew, 8 ns clock to pad, 100 ns for the
+IO release) and one ref period for the clock controls and the board reset.
+``scripts/crossing_check.py`` with a nextpnr log instead of ``--sdf`` still
+compares only the worst path of each pair, from the log, with the pair rows.
 
 .. list-table:: Routed bounds
    :header-rows: 1
@@ -491,170 +549,629 @@ reset.
      - Destination
      - Bound (ns)
      - Set by
+     - Endpoints
    * - async
      - async
      - 100.0
      - IO release after CS_N
+     - all
    * - async
      - ctrl_clk
      - 3.0
      - QSPI pin skew
+     - all
    * - async
      - ref_clk
      - 40.0
      - board reset assertion
+     - all
    * - core_clk
      - ctrl_clk
      - 20.0
      - reset holds, bridge levels
+     - all
    * - core_clk
      - loop_clk
      - 12.5
      - event FIFO pointer and count FIFO flush
+     - all
    * - core_clk
      - rx_sclk
      - 6.67
      - ingress FIFO pointer and flush
+     - all
    * - core_clk
      - tx_sclk
      - 6.67
      - egress FIFO pointer, running flag
+     - all
    * - ctrl_clk
      - async
      - 8.0
      - QSPI clock to pad
+     - all
    * - ctrl_clk
      - core_clk
      - 10.0
      - command FIFO pointer, SETPOINT skew
+     - all
    * - ctrl_clk
      - loop_clk
      - 12.5
      - command FIFO pointer
+     - all
    * - ctrl_clk
      - ref_clk
      - 40.0
      - monitor reset, rx presence
+     - all
    * - ctrl_clk
      - rx_sclk
      - 6.67
      - soft reset, monitor reset
+     - all
    * - ctrl_clk
      - tx_sclk
      - 6.67
      - soft reset, monitor reset
+     - all
    * - loop_clk
      - core_clk
      - 10.0
      - count FIFO pointer
+     - all
    * - loop_clk
      - ctrl_clk
      - 20.0
      - acknowledge hold, bridge levels
+     - all
    * - ref_clk
      - async
      - 40.0
      - edge clock controls
+     - all
    * - ref_clk
      - core_clk
      - 10.0
      - core reset assertion
+     - all
    * - ref_clk
      - ctrl_clk
      - 20.0
      - ctrl reset, lock levels
+     - all
    * - ref_clk
      - loop_clk
      - 12.5
      - loop reset assertion
+     - all
    * - ref_clk
      - rx_sclk
      - 6.67
      - rx reset assertion
+     - all
    * - ref_clk
      - tx_sclk
      - 6.67
      - tx reset assertion
+     - all
    * - rx_sclk
      - core_clk
      - 10.0
      - ingress FIFO pointer
+     - all
    * - rx_sclk
      - ctrl_clk
      - 20.0
      - bridge and monitor
+     - all
    * - tx_sclk
      - core_clk
      - 10.0
      - egress FIFO pointer, frame number
+     - all
    * - tx_sclk
      - ctrl_clk
      - 20.0
      - bridge and monitor
+     - all
    * - tx_sclk
      - loop_clk
      - 12.5
      - frame toggle
+     - all
+   * - async
+     - ref_clk
+     - 40.0
+     - board reset into the ref root
+     - ``u_clock_reset.u_ref_rst``
+   * - async
+     - ref_clk
+     - 40.0
+     - PLL lock levels
+     - ``u_clock_reset.u_lock_sync``
+   * - ref_clk
+     - core_clk
+     - 10.0
+     - core reset assertion
+     - ``u_clock_reset.u_core_rst``, ``u_core_rst``, ``u_rx_core_rst``,
+       ``u_framer_core_rst``, ``u_delineation_hold``, ``u_counters_hold``,
+       ``u_host_hold``, ``g_group[*].u_core_hold``
+   * - ctrl_clk
+     - core_clk
+     - 10.0
+     - core reset assertion
+     - ``u_clock_reset.u_core_rst``, ``u_core_rst``, ``u_rx_core_rst``,
+       ``u_framer_core_rst``, ``u_delineation_hold``, ``u_counters_hold``,
+       ``u_host_hold``, ``g_group[*].u_core_hold``
+   * - ref_clk
+     - loop_clk
+     - 12.5
+     - loop reset assertion
+     - ``u_clock_reset.u_loop_rst``, ``u_loop_rst``,
+       ``g_group[*].u_loop_rst``
+   * - ctrl_clk
+     - loop_clk
+     - 12.5
+     - loop reset assertion
+     - ``u_clock_reset.u_loop_rst``, ``u_loop_rst``,
+       ``g_group[*].u_loop_rst``
+   * - ref_clk
+     - tx_sclk
+     - 6.67
+     - tx reset assertion
+     - ``u_clock_reset.u_tx_rst``, ``u_tx_rst``, ``u_framer_tx_rst``,
+       ``u_pins_tx_rst``
+   * - ctrl_clk
+     - tx_sclk
+     - 6.67
+     - tx reset assertion
+     - ``u_clock_reset.u_tx_rst``, ``u_tx_rst``, ``u_framer_tx_rst``,
+       ``u_pins_tx_rst``
+   * - ref_clk
+     - rx_sclk
+     - 6.67
+     - rx reset assertion
+     - ``u_clock_reset.u_rx_rst``, ``u_rx_rst``,
+       ``u_lvds_rx.g_lane_rst[*].u_leaf``, ``u_lvds_rx.u_fifo_rst``
+   * - ctrl_clk
+     - rx_sclk
+     - 6.67
+     - rx reset assertion
+     - ``u_clock_reset.u_rx_rst``, ``u_rx_rst``,
+       ``u_lvds_rx.g_lane_rst[*].u_leaf``, ``u_lvds_rx.u_fifo_rst``
+   * - ref_clk
+     - ctrl_clk
+     - 20.0
+     - ctrl reset assertion
+     - ``u_clock_reset.u_ctrl_rst``
+   * - ctrl_clk
+     - ref_clk
+     - 40.0
+     - SOFT_RESET bit 4 level
+     - ``u_clock_reset.u_soft_ctrl_sync``
+   * - ctrl_clk
+     - ref_clk
+     - 40.0
+     - ctrl reset and rx presence
+     - ``u_clock_reset.u_ctrl_rst_sync``, ``u_clock_reset.u_present_sync``
+   * - ref_clk
+     - async
+     - 40.0
+     - edge clock controls
+     - ``u_clock_reset.u_tx_eclksync``, ``u_clock_reset.u_tx_eclksync90``,
+       ``u_clock_reset.u_rx_eclksync``, ``u_clock_reset.u_tx_div``,
+       ``u_clock_reset.u_rx_div``
+   * - ctrl_clk
+     - rx_sclk
+     - 6.67
+     - bridge reset
+     - ``u_host.u_rx_bridge_rst``
+   * - ctrl_clk
+     - core_clk
+     - 10.0
+     - bridge reset
+     - ``u_host.u_core_bridge_rst``
+   * - ctrl_clk
+     - loop_clk
+     - 12.5
+     - bridge reset
+     - ``u_host.u_loop_bridge_rst``
+   * - ctrl_clk
+     - tx_sclk
+     - 6.67
+     - bridge reset
+     - ``u_host.u_tx_bridge_rst``
+   * - core_clk
+     - ctrl_clk
+     - 40.0
+     - core hold of the host
+     - ``u_host.u_core_hold``
+   * - loop_clk
+     - ctrl_clk
+     - 40.0
+     - loop acknowledge hold
+     - ``u_host.u_commands.u_loop_ack_hold``
+   * - ctrl_clk
+     - ref_clk
+     - 40.0
+     - monitor reset
+     - ``u_host.u_monitor.u_ref_rst``
+   * - ctrl_clk
+     - rx_sclk
+     - 6.67
+     - monitor reset
+     - ``u_host.u_monitor.g_domain[0].u_rst``
+   * - ctrl_clk
+     - core_clk
+     - 10.0
+     - monitor reset
+     - ``u_host.u_monitor.g_domain[1].u_rst``
+   * - ctrl_clk
+     - loop_clk
+     - 12.5
+     - monitor reset
+     - ``u_host.u_monitor.g_domain[2].u_rst``
+   * - ctrl_clk
+     - tx_sclk
+     - 6.67
+     - monitor reset
+     - ``u_host.u_monitor.g_domain[3].u_rst``
+   * - ref_clk
+     - rx_sclk
+     - 6.67
+     - window toggle
+     - ``u_host.u_monitor.g_domain[0].u_toggle``
+   * - ref_clk
+     - core_clk
+     - 10.0
+     - window toggle
+     - ``u_host.u_monitor.g_domain[1].u_toggle``
+   * - ref_clk
+     - loop_clk
+     - 12.5
+     - window toggle
+     - ``u_host.u_monitor.g_domain[2].u_toggle``
+   * - ref_clk
+     - tx_sclk
+     - 6.67
+     - window toggle
+     - ``u_host.u_monitor.g_domain[3].u_toggle``
+   * - ref_clk
+     - ctrl_clk
+     - 20.0
+     - window toggle
+     - ``u_host.u_monitor.u_ctrl_toggle``
+   * - rx_sclk
+     - ctrl_clk
+     - 40.0
+     - window count
+     - ``u_host.u_monitor.g_domain[0].u_result``
+   * - core_clk
+     - ctrl_clk
+     - 40.0
+     - window count
+     - ``u_host.u_monitor.g_domain[1].u_result``
+   * - loop_clk
+     - ctrl_clk
+     - 40.0
+     - window count
+     - ``u_host.u_monitor.g_domain[2].u_result``
+   * - tx_sclk
+     - ctrl_clk
+     - 40.0
+     - window count
+     - ``u_host.u_monitor.g_domain[3].u_result``
+   * - rx_sclk
+     - ctrl_clk
+     - 20.0
+     - heartbeat
+     - ``u_host.u_monitor.g_domain[0].u_beat_sync``
+   * - core_clk
+     - ctrl_clk
+     - 20.0
+     - heartbeat
+     - ``u_host.u_monitor.g_domain[1].u_beat_sync``
+   * - loop_clk
+     - ctrl_clk
+     - 20.0
+     - heartbeat
+     - ``u_host.u_monitor.g_domain[2].u_beat_sync``
+   * - tx_sclk
+     - ctrl_clk
+     - 20.0
+     - heartbeat
+     - ``u_host.u_monitor.g_domain[3].u_beat_sync``
+   * - ctrl_clk
+     - rx_sclk
+     - 6.67
+     - bridge request level
+     - ``u_host.u_rx_bridge.u_req_sync``
+   * - ctrl_clk
+     - core_clk
+     - 10.0
+     - bridge request level
+     - ``u_host.u_core_bridge.u_req_sync``
+   * - ctrl_clk
+     - loop_clk
+     - 12.5
+     - bridge request level
+     - ``u_host.u_loop_bridge.u_req_sync``
+   * - ctrl_clk
+     - tx_sclk
+     - 6.67
+     - bridge request level
+     - ``u_host.u_tx_bridge.u_req_sync``
+   * - ctrl_clk
+     - rx_sclk
+     - 33.34
+     - bridge request bundle
+     - ``u_host.u_rx_bridge.reg_*``
+   * - ctrl_clk
+     - core_clk
+     - 40.0
+     - bridge request bundle
+     - ``u_host.u_core_bridge.reg_*``
+   * - ctrl_clk
+     - loop_clk
+     - 45.0
+     - bridge request bundle
+     - ``u_host.u_loop_bridge.reg_*``
+   * - ctrl_clk
+     - tx_sclk
+     - 33.34
+     - bridge request bundle
+     - ``u_host.u_tx_bridge.reg_*``
+   * - rx_sclk
+     - ctrl_clk
+     - 20.0
+     - bridge acknowledge and ready
+     - ``u_host.u_rx_bridge.u_ack_sync``, ``u_host.u_rx_bridge.u_ready_sync``
+   * - core_clk
+     - ctrl_clk
+     - 20.0
+     - bridge acknowledge and ready
+     - ``u_host.u_core_bridge.u_ack_sync``,
+       ``u_host.u_core_bridge.u_ready_sync``
+   * - loop_clk
+     - ctrl_clk
+     - 20.0
+     - bridge acknowledge and ready
+     - ``u_host.u_loop_bridge.u_ack_sync``,
+       ``u_host.u_loop_bridge.u_ready_sync``
+   * - tx_sclk
+     - ctrl_clk
+     - 20.0
+     - bridge acknowledge and ready
+     - ``u_host.u_tx_bridge.u_ack_sync``, ``u_host.u_tx_bridge.u_ready_sync``
+   * - rx_sclk
+     - ctrl_clk
+     - 40.0
+     - bridge response bundle
+     - ``u_host.u_rx_bridge.resp_*``
+   * - core_clk
+     - ctrl_clk
+     - 40.0
+     - bridge response bundle
+     - ``u_host.u_core_bridge.resp_*``
+   * - loop_clk
+     - ctrl_clk
+     - 40.0
+     - bridge response bundle
+     - ``u_host.u_loop_bridge.resp_*``
+   * - tx_sclk
+     - ctrl_clk
+     - 40.0
+     - bridge response bundle
+     - ``u_host.u_tx_bridge.resp_*``
+   * - rx_sclk
+     - ctrl_clk
+     - 20.0
+     - bridge reset flag
+     - ``u_host.u_rx_bridge.reset_flag``
+   * - core_clk
+     - ctrl_clk
+     - 20.0
+     - bridge reset flag
+     - ``u_host.u_core_bridge.reset_flag``
+   * - loop_clk
+     - ctrl_clk
+     - 20.0
+     - bridge reset flag
+     - ``u_host.u_loop_bridge.reset_flag``
+   * - tx_sclk
+     - ctrl_clk
+     - 20.0
+     - bridge reset flag
+     - ``u_host.u_tx_bridge.reset_flag``
+   * - ctrl_clk
+     - core_clk
+     - 10.0
+     - command FIFO
+     - ``u_host.u_commands.u_core_fifo``
+   * - ctrl_clk
+     - loop_clk
+     - 12.5
+     - command FIFO
+     - ``u_host.u_commands.u_loop_fifo``
+   * - core_clk
+     - ctrl_clk
+     - 20.0
+     - command FIFO read side
+     - ``u_host.u_commands.u_core_fifo``
+   * - loop_clk
+     - ctrl_clk
+     - 20.0
+     - command FIFO read side
+     - ``u_host.u_commands.u_loop_fifo``
+   * - core_clk
+     - ctrl_clk
+     - 20.0
+     - command acknowledge
+     - ``u_host.u_commands.u_core_ack``
+   * - loop_clk
+     - ctrl_clk
+     - 20.0
+     - command acknowledge
+     - ``u_host.u_commands.u_loop_ack``
+   * - core_clk
+     - ctrl_clk
+     - 40.0
+     - frame number
+     - ``u_host.u_frame_sync``
+   * - ctrl_clk
+     - core_clk
+     - 10.0
+     - SETPOINT skew
+     - ``u_host.u_setpoint_sync``
+   * - tx_sclk
+     - core_clk
+     - 10.0
+     - frame toggle
+     - ``u_frame_timer.u_core_toggle``
+   * - tx_sclk
+     - core_clk
+     - 13.3
+     - frame number
+     - ``u_frame_timer.core_frame*``
+   * - tx_sclk
+     - loop_clk
+     - 12.5
+     - frame toggle
+     - ``u_frame_timer.u_loop_toggle``
+   * - tx_sclk
+     - loop_clk
+     - 18.3
+     - frame number
+     - ``u_frame_timer.loop_frame*``
+   * - rx_sclk
+     - core_clk
+     - 10.0
+     - ingress FIFO
+     - ``u_lvds_rx.u_align.u_fifo``
+   * - core_clk
+     - rx_sclk
+     - 6.67
+     - ingress FIFO read side
+     - ``u_lvds_rx.u_align.u_fifo``
+   * - rx_sclk
+     - core_clk
+     - 10.0
+     - rx reset into core
+     - ``u_lvds_rx.u_align.u_rx_rst_core``
+   * - rx_sclk
+     - core_clk
+     - 10.0
+     - frame lock level
+     - ``u_lvds_rx.u_align.u_lock_sync``
+   * - core_clk
+     - loop_clk
+     - 12.5
+     - event FIFO
+     - ``g_group[*].u_loop.u_event_fifo``
+   * - loop_clk
+     - core_clk
+     - 10.0
+     - event FIFO read side
+     - ``g_group[*].u_loop.u_event_fifo``
+   * - loop_clk
+     - core_clk
+     - 10.0
+     - count FIFO
+     - ``g_group[*].u_map.u_counts``
+   * - core_clk
+     - loop_clk
+     - 12.5
+     - count FIFO read side
+     - ``g_group[*].u_map.u_counts``
+   * - loop_clk
+     - core_clk
+     - 10.0
+     - group loop reset level
+     - ``g_group[*].u_map.u_loop_down``
+   * - core_clk
+     - tx_sclk
+     - 6.67
+     - egress FIFO
+     - ``u_framer.u_fifo``
+   * - tx_sclk
+     - core_clk
+     - 10.0
+     - egress FIFO read side
+     - ``u_framer.u_fifo``
+   * - core_clk
+     - tx_sclk
+     - 6.67
+     - framer read reset
+     - ``u_framer.u_core_running``
+   * - tx_sclk
+     - core_clk
+     - 10.0
+     - tx reset into the read reset
+     - ``u_framer.u_read_rst``, ``u_framer.u_read_leaf``,
+       ``g_group[*].u_read_rst``
+   * - tx_sclk
+     - core_clk
+     - 10.0
+     - idle frame and underrun
+     - ``u_framer.u_idle_sync``, ``u_framer.u_underrun_sync``
+   * - async
+     - ctrl_clk
+     - 3.0
+     - QSPI pin skew
+     - ``u_host.u_qspi.u_pin_sync``
+   * - async
+     - async
+     - 100.0
+     - IO release after CS_N
+     - ``qspi_io[*]``
 
-We checked against seed 3 of ``make seeds`` on the synthesized netlist of
-fc69a34 (``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static
---json build/flow/synth/converter_top.json --lpf constraints/converter.lpf
---seed 3``), with
+We ran the check on seed 6 of a9fa66a, the committed seed of the RTL before
+the pause check (routed netlist of ``make seeds`` round 8), with
 
 ::
 
-   python3 scripts/crossing_check.py build/flow/pnr/seed3/nextpnr.log
+   nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json routed.json \
+     --lpf constraints/converter.lpf --no-pack --no-place --no-route --sdf routed.sdf
+   python3 scripts/crossing_check.py --sdf routed.sdf
 
-The summary after routing in that log reads:
-
-::
-
-   Info: Max delay <async>                               -> <async>                              : 3.43 ns
-   Info: Max delay <async>                               -> posedge $glbnet$ctrl_clk             : 1.14 ns
-   Info: Max delay <async>                               -> posedge $glbnet$ref_clk$TRELLIS_IO_IN: 2.23 ns
-   Info: Max delay posedge $glbnet$core_clk              -> posedge $glbnet$ctrl_clk             : 5.47 ns
-   Info: Max delay posedge $glbnet$core_clk              -> posedge $glbnet$loop_clk             : 3.89 ns
-   Info: Max delay posedge $glbnet$core_clk              -> posedge $glbnet$rx_sclk              : 5.03 ns
-   Info: Max delay posedge $glbnet$core_clk              -> posedge $glbnet$tx_sclk              : 4.25 ns
-   Info: Max delay posedge $glbnet$ctrl_clk              -> <async>                              : 6.05 ns
-   Info: Max delay posedge $glbnet$ctrl_clk              -> posedge $glbnet$core_clk             : 2.44 ns
-   Info: Max delay posedge $glbnet$ctrl_clk              -> posedge $glbnet$loop_clk             : 2.93 ns
-   Info: Max delay posedge $glbnet$ctrl_clk              -> posedge $glbnet$ref_clk$TRELLIS_IO_IN: 2.55 ns
-   Info: Max delay posedge $glbnet$ctrl_clk              -> posedge $glbnet$rx_sclk              : 2.80 ns
-   Info: Max delay posedge $glbnet$ctrl_clk              -> posedge $glbnet$tx_sclk              : 2.51 ns
-   Info: Max delay posedge $glbnet$loop_clk              -> posedge $glbnet$core_clk             : 2.41 ns
-   Info: Max delay posedge $glbnet$loop_clk              -> posedge $glbnet$ctrl_clk             : 4.87 ns
-   Info: Max delay posedge $glbnet$ref_clk$TRELLIS_IO_IN -> <async>                              : 2.58 ns
-   Info: Max delay posedge $glbnet$ref_clk$TRELLIS_IO_IN -> posedge $glbnet$core_clk             : 4.38 ns
-   Info: Max delay posedge $glbnet$ref_clk$TRELLIS_IO_IN -> posedge $glbnet$ctrl_clk             : 5.93 ns
-   Info: Max delay posedge $glbnet$ref_clk$TRELLIS_IO_IN -> posedge $glbnet$loop_clk             : 7.21 ns
-   Info: Max delay posedge $glbnet$ref_clk$TRELLIS_IO_IN -> posedge $glbnet$rx_sclk              : 2.02 ns
-   Info: Max delay posedge $glbnet$ref_clk$TRELLIS_IO_IN -> posedge $glbnet$tx_sclk              : 5.60 ns
-   Info: Max delay posedge $glbnet$rx_sclk               -> posedge $glbnet$core_clk             : 4.13 ns
-   Info: Max delay posedge $glbnet$rx_sclk               -> posedge $glbnet$ctrl_clk             : 5.11 ns
-   Info: Max delay posedge $glbnet$tx_sclk               -> posedge $glbnet$core_clk             : 7.95 ns
-   Info: Max delay posedge $glbnet$tx_sclk               -> posedge $glbnet$ctrl_clk             : 3.84 ns
-   Info: Max delay posedge $glbnet$tx_sclk               -> posedge $glbnet$loop_clk             : 1.72 ns
-
-The script passes every pair, with 26 pairs in the log and 26 listed. The
-pairs closest to their bounds are the tx reset request into the tx root
-(5.60 of 6.67 ns), the core reset into the ingress FIFO's flush flag (5.03
-of 6.67 ns) and the tx reset into the egress FIFO's flush flag (7.95 of
-10 ns), all reset assertions on general routing:
+It found 1,103 cross-domain flop inputs in 26 clock pairs. The worst delay
+of each pair equals the figure of the routed log to 0.01 ns in 25 of the 26
+pairs. In ref_clk to async the SDF also has the PLL reset inputs, which the
+log does not time (6.26 ns against 5.97 ns). 78 crossing rows and 22 pair
+rows pass. The check fails, as it should on this netlist:
 
 ::
 
-   PASS     core_clk -> rx_sclk        5.03 ns, bound   6.67 ns (ingress FIFO pointer and flush)
-   PASS     ref_clk -> tx_sclk         5.60 ns, bound   6.67 ns (tx reset assertion)
-   PASS     tx_sclk -> core_clk        7.95 ns, bound  10.00 ns (egress FIFO pointer, frame number)
-   26 pairs in the log, 26 in the document, 0 failed
+   FAIL     ref_clk -> rx_sclk           7.00     6.67  u_clock_reset.u_rx_rst, u_rx_rst, ... (12 inputs)
+   FAIL     ctrl_clk -> rx_sclk          6.78     6.67  u_clock_reset.u_rx_rst, u_rx_rst, ... (12 inputs)
+   FAIL     ctrl_clk -> rx_sclk          7.44     6.67  u_host.u_rx_bridge_rst (4 inputs)
+   MISSING  rx_sclk -> ctrl_clk                  20.00  u_host.u_monitor.g_domain[0].u_beat_sync: ...
+   FAIL     core_clk -> rx_sclk          6.83     6.67  u_lvds_rx.u_align.u_fifo (7 inputs)
+   FAIL     ctrl_clk -> async            8.91     8.00  all (9 inputs, worst ... -> host_irq_n$tr_io.T)
+   FAIL     ref_clk -> rx_sclk           7.66     6.67  all (15 inputs)
+   1103 cross-domain flop inputs in 26 pairs, 86 crossing rows and 26 pair rows in the document, 12 failed
 
-The chain that starts the rx presence freeze runs from a ref flop through
-the ctrl root, ``clock_ok[0]`` and back to ref. It is not one timed path,
-but its pieces are at most 5.93 ns (ref to ctrl) and 2.55 ns (ctrl to ref)
-plus a reset-to-output delay, well below one ref period.
+The four heartbeat rows are missing because the pause check is newer than
+the netlist. The others are real. Reset assertions into rx_sclk (the rx
+root and leaves, the rx bridge reset and the ingress FIFO's flush flag)
+take 6.78 to 7.66 ns against one rx_sclk period of 6.67 ns, so their loads
+may enter reset one cycle apart, and IRQ_N leaves its output register 0.91
+ns later than the 8 ns of ``doc/interface.rst``. The same four pairs fail
+in the log of that run (``python3 scripts/crossing_check.py
+build/flow/pnr/seed6/nextpnr.log``: 6.83, 8.91, 7.44 and 7.66 ns, 4 of 26
+failed). The last routed check, on fc69a34, had passed them at 5.03, 6.05,
+2.80 and 2.02 ns.
 
-Not checked: the hold side of any crossing, the skew of the request nets of
-the new reset leaves (they did not exist in fc69a34), and the figures of
-pairs that a later netlist adds or drops, which the script reports as
-unlisted or missing.
+The check was seen to fail on three bad inputs of its own. A copy of this
+document with the frame number bound of tx_sclk to core_clk lowered from
+13.3 to 2.0 ns adds ``FAIL tx_sclk -> core_clk 2.62 2.00
+u_frame_timer.core_frame*``. A copy that names ``u_lvds_rx.u_align.u_lock_level_sync``
+instead of ``u_lock_sync`` adds ``MISSING rx_sclk -> core_clk ...
+u_lvds_rx.u_align.u_lock_level_sync: no routed path of the pair launched or
+captured there``. A copy of the SDF with one ``SETUPHOLD`` line rewritten as
+``SETUP`` stops with ``FAIL 1 unparsed SDF lines``.
+
+Not checked: the hold side of any crossing, the skew between the bits of a
+pointer or of SETPOINT (each bit is held to the whole bound instead), clock
+skew, and any netlist routed after the pause check.
