@@ -470,7 +470,7 @@ again, and the frequency check of the window is unchanged.
 ``tb/unit/cdc/tb_bridge_pause.sv`` stops rx_sclk for 8 us while the request
 sits between the two synchronizer flops and then sweeps the start of the
 next access across the return of the clock. On base the caught access ended
-with timeout and was carried out after the return (22 of 55 checks failed).
+with timeout and was carried out after the return (22 of 56 checks failed).
 
 **The rx lock level was a decode of the lock state.** ``rx_lock_level``
 was ``lock_state == LOCKED``, and synthesis recodes that state machine
@@ -507,11 +507,14 @@ Weaknesses
   about 30 in 5 us, is caught only by the frequency check at the end of its
   window.
 - Instance names in the routed netlist are those that nextpnr derives from
-  nets. Where synthesis merged two identical synchronizers or leaves (for
-  example ``u_host_tx_rst`` into ``u_tx_rst``, ``u_framer.u_tx_down`` and
-  ``u_host.u_commands.u_core_ack_hold``), the table names the survivor. A
-  cell named after a net of another instance can also be counted with that
-  instance, which only matters when the two bounds differ.
+  nets, and synthesis merges identical flops. ``u_host_tx_rst``,
+  ``u_host_rx_rst`` and ``u_host.u_commands.u_core_ack_hold`` have no cell
+  of their own in the netlist of a9fa66a, and ``u_framer.u_tx_down`` shares
+  its flop with ``u_framer.u_fifo.u_rd_rst_at_wr``, so the routed bounds
+  name the cells that remain. A cell named after a net of another instance
+  is counted with that instance, which matters only where the two bounds
+  differ (the response registers of the four bridges in ctrl carry the name
+  of ``u_host.u_rx_bridge.u_ready_sync``).
 
 Routed check
 ------------

@@ -465,9 +465,11 @@ module rx_frame_align #(
   // The lock level crosses from a flop of its own. A decode of lock_state
   // would depend on the state encoding, which synthesis recodes to one-hot.
 `ifndef SYNTHESIS
-  always_ff @(posedge rx_clk) begin
-    if (!rx_rst && rx_lock_level != (lock_state == LOCKED))
+  always_ff @(posedge rx_clk or posedge rx_rst) begin
+    if (rx_rst) begin
+    end else if (rx_lock_level != (lock_state == LOCKED)) begin
       $error("rx_frame_align: rx_lock_level differs from the LOCKED state");
+    end
   end
 `endif
 
