@@ -141,12 +141,59 @@ against the normal output):
 - the SDF with one `SETUPHOLD` line rewritten as `(SETUP (posedge M) (posedge CLK) (0:0:0))`:
   `FAIL 1 unparsed SDF lines, the first: build/demo/unparsed.sdf:422694: ...`
 
-## Checks on the final commit
+## Checks
 
 | Check | Command | Result |
 |---|---|---|
-| cdc unit | `make -C tb/unit/cdc` | fifo 5, sync 6, ahead 3, bridge 56, frame 8 passed, sources 13, 13, 2, 2, 13, 13 bits |
+| cdc unit | `make -C tb/unit/cdc` | fifo 5, sync 6, ahead 3, bridge 56, frame 8 passed, 0 failed; sources 13, 13, 2, 2, 13 and 13 bits, 0 failed |
+| lvds unit | `JOBS=1 make -C tb/unit/lvds` | 4126 passed, 0 failed (tb_lvds_rx 35 and 35, tb_egress 53) |
+| host unit | `make -C tb/unit/host` | 356 passed, 2 failed, see below |
 | lint | `make lint` | passes |
-| top cases | `build/tb-top/obj/tb_top +verilator+rand+reset+2 --case <case>` | short 27, clocks 28, resets 29, r2 25 passed, 0 failed |
-| planted faults | `python3 scripts/mutants.py run M083 M084 M086 --workers 1` | 3 caught (bridge, bridge, frame) |
-| planted faults | `python3 scripts/mutants.py verify` | every row matches exactly one line |
+| top cases | `make -C tb/top build JOBS=2`, then `build/tb-top/obj/tb_top +verilator+rand+reset+2 --case <case>` | short 27, clocks 28, resets 29, r2 25, full 26 passed, 0 failed |
+| planted faults, new | `python3 scripts/mutants.py run M083 M084 M086 --workers 1` | 3 caught (M083 and M084 by the bridge bench, M086 by the frame bench) |
+| planted faults, rows of these files | `python3 scripts/mutants.py run M016 M033 M085 M023 --workers 1` | M016, M033, M085 caught by unit/lvds; M023 not judged, its check (unit/host) fails without the fault |
+| table | `python3 scripts/mutants.py verify` | every row matches exactly one line |
+
+The top cases ran on the build of 448471c. a1e36f2 changed only the form of
+the simulation check in `rx_frame_align`, which the lvds unit bench built
+and ran.
+
+The host unit bench stops rx_sclk just after a monitor check and expects
+the two reads of the stopped rx to end with timeout (0xA1). With the pause
+check the monitor flags the clock within 640 ns and the reads end with reset
+(0xA2), as `doc/interface.rst` gives for a loss of the clock during an
+access:
+
+```
+FAIL at 18169227 ns: read of stopped rx: status 0xa2
+FAIL at 18185627 ns: second read of stopped rx: read 0x1004 status 0xa2 data 0x00000000, want 0xa1 0x00000000
+356 passed, 2 failed
+```
+
+The bench is outside this change and stays as it is, a listed miss. A copy
+of the tree with the two expected statuses changed to `ST_RESET` (lines
+1021 and 1024 of `tb/unit/host/tb_host.sv`) passes, 358 passed, 0 failed,
+so nothing else in that bench changes.
+
+## Unit timing out of context
+
+rx and egress with `OUT=... SEEDS=<n> UNITS=rx bash
+tb/unit/lvds/ooc/run_ooc.sh` (and `UNITS=egress`), one seed at a time, on
+base and on 448471c. host_interface with the commands of
+`runs/ooc-host.md` (`tribuf -formal`, `clocks_host.py` at x 1.33, `--placer
+static`), on base and on 448471c. Fmax from the last report of each log:
+
+| Unit, clock | Base, seeds 1 and 2 | Now, seeds 1 and 2 | README |
+|---|---|---|---|
+| rx_frame_align, rx_clk (200 MHz) | 219.49, 220.75 | 231.21, 224.97 | 209.4 to 237.9 |
+| host_interface, ctrl_clk (66.5 MHz) | 88.61, 87.67 | 86.10, 86.84 | 85.3 and 83.3 |
+| egress, tx_sclk (200 MHz) | 199.36, 205.51 | 192.90, 228.78 | 201.3 and 203.5 |
+| egress, core_clk (133 MHz) | 158.60, 158.93 | 148.04, 144.18 | 143.8 and 143.7 |
+
+The host change (heartbeat and pause flag) costs about 1.5% of ctrl_clk
+on these seeds and stays above the README figure. The egress unit holds
+`frame_timer`, whose change is one flop in the tx domain. Its critical paths
+on these runs are in the framer and the pacer (`u_framer.u_pacer.word_start`
+to `send` for tx_sclk on seed 1, `u_framer.stage_word` and `u_framer.frame`
+for core_clk), not in the frame timer, so we take the spread as placement
+noise. It was not run on more seeds.
