@@ -151,12 +151,13 @@ against the normal output):
 | lint | `make lint` | passes |
 | top cases | `make -C tb/top build JOBS=2`, then `build/tb-top/obj/tb_top +verilator+rand+reset+2 --case <case>` | short 27, clocks 28, resets 29, r2 25, full 26 passed, 0 failed |
 | planted faults, new | `python3 scripts/mutants.py run M083 M084 M086 --workers 1` | 3 caught (M083 and M084 by the bridge bench, M086 by the frame bench) |
-| planted faults, rows of these files | `python3 scripts/mutants.py run M016 M033 M085 M023 --workers 1` | M016, M033, M085 caught by unit/lvds; M023 not judged, its check (unit/host) fails without the fault |
+| planted faults, rows of these files | `python3 scripts/mutants.py run M016 M033 M085 M023 --workers 1` | M016, M033, M085 caught by unit/lvds; M023 not judged, its check (unit/host) fails without the fault. In the copy with the host bench changed as below, M023 is caught. |
 | table | `python3 scripts/mutants.py verify` | every row matches exactly one line |
 
 The top cases ran on the build of 448471c. a1e36f2 changed only the form of
-the simulation check in `rx_frame_align`, which the lvds unit bench built
-and ran.
+the simulation check in `rx_frame_align`. After a rebuild on a1e36f2
+(`make -C tb/top build JOBS=1`) short, clocks and resets passed again (27,
+28 and 29 passed, 0 failed); r2 and full were not rerun on that build.
 
 The host unit bench stops rx_sclk just after a monitor check and expects
 the two reads of the stopped rx to end with timeout (0xA1). With the pause
