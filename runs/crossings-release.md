@@ -1,7 +1,8 @@
 # Crossing weaknesses and the routed crossing check
 
 Commits: base + 448471c (RTL and cdc benches), 9d72e58 (SDF check, table,
-`make crossings`, planted faults), and the commit of this record.
+`make crossings`, planted faults), a1e36f2 (form of the lock level check)
+and the commits of this record.
 
 ## Bridge request after a pause of rx_sclk
 
