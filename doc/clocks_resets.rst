@@ -201,7 +201,8 @@ Local resets
    * - ``u_host.u_<k>_bridge_rst``
      - rx, core, loop, tx
      - domain leaf or ``clock_lost[k]``
-     - holds the domain end of the bridge while its clock is flagged lost
+     - holds the domain end of the bridge while its clock is flagged lost,
+       by the window count or by a heartbeat stopped for 640 ns
    * - ``u_host.u_monitor.u_ref_rst``, ``g_domain[k].u_rst``
      - ref and each measured domain
      - ctrl reset

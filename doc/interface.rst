@@ -757,9 +757,12 @@ and is flagged lost. A stopped clock is thus flagged within one window
 (41 us). The first count after a ctrl reset covers a partial window and is
 dropped, so the counts are valid about 82 us after the reset.
 
-The domain end of each bridge is held in reset while its clock is flagged
-lost, so a request caught by a stopping clock is dropped rather than carried
-out when the clock returns.
+Beside the window count, each domain toggles a heartbeat every 16 of its
+cycles, and ctrl flags the clock stopped when the heartbeat has not changed
+for 32 ctrl cycles (640 ns). The domain end of each bridge is held in reset
+while its clock is flagged lost by either check, so a request caught by a
+stopping clock is dropped rather than carried out when the clock returns.
+The heartbeat flag sets no IRQ_STATUS bit and does not reset the domain.
 
 The rx clock is present while its count is in range. ``clock_reset`` holds rx
 in reset while it is absent and releases it when it returns, after
@@ -988,12 +991,10 @@ correct. Faults that the RTL still has are marked as such.
      - bridge
      - the access ends with status reset, and a request caught by the
        reset is dropped
-   * - a pause of rx_sclk during an access, longer than the 256-cycle
-       timeout and shorter than the monitor needs to flag the clock
-     - rx bridge
-     - the access ends with status timeout but can still be carried out when
-       the clock returns, and the next access can be carried out twice (see
-       ``doc/crossings.rst``, Weaknesses)
+   * - a pause of a domain clock longer than 640 ns during an access
+     - bridge of that domain
+     - the pause check of the clock monitor resets the domain end, the
+       access ends with status reset and its request is dropped
    * - ctrl reset while a domain holds a request
      - bridge
      - the domain end finishes the access and its acknowledge is dropped,

@@ -1018,10 +1018,10 @@ module tb_host;
     #200;
     reg_read(U_RX + 16'd4, data, status);
     elapsed = bridge_cycles;
-    check(status == ST_TIMEOUT, $sformatf("read of stopped rx: status 0x%02h", status));
+    check(status == ST_RESET, $sformatf("read of stopped rx: status 0x%02h", status));
     check(elapsed <= REG_TIMEOUT + 2, $sformatf("timeout after %0d ctrl cycles", elapsed));
     expect_read(U_TX + 16'd2, model_value(U_TX + 16'd2), ST_OK, "tx access after the rx timeout");
-    expect_read(U_RX + 16'd4, 32'd0, ST_TIMEOUT, "second read of stopped rx");
+    expect_read(U_RX + 16'd4, 32'd0, ST_RESET, "second read of stopped rx");
     expect_read(U_DELIN + 16'd1, model_value(U_DELIN + 16'd1), ST_OK, "core access after the second timeout");
 
     // The monitor finds the loss and rx goes into reset
