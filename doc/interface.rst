@@ -478,6 +478,12 @@ Unit registers
    * - 0x010
      - RO
      - frame ticks that came before a sweep had ended
+   * - 0x011
+     - RO
+     - fetch backlogs, 32 bits, wraps, cleared by 0x00F bit 0: one for each entry of the urgent, normal or re-read queue that is still queued when the second core frame tick after its queuing arrives
+   * - 0x012
+     - RO
+     - bit 0 set by the first fetch backlog, cleared by 0x00F bit 0
 
 .. list-table:: justification_mapper g, loop side
    :header-rows: 1

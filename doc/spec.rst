@@ -1370,15 +1370,23 @@ holds or loads the next kept entry behind it or the popped entry under its
 own condition, so the take meets only the hold of place 0.
 Stage two decides its issue and its end from registered flags of its state,
 so the take waits only for register bits and the request queue's full flag.
-The flags of every next state (after a take, a jump over the words to skip,
-an issue, or a passed re-read slot) are formed from registers in parallel
-and selected by the take and the issue, and the fields of an entry are
-decoded while it waits in place 0 or 1. When the take meets a write of the
-same service's issue count, the held count of the new entry is stage two's
-own after the write. Both stages then hold the same consumed count, because
-a commit drops the entries of its service in both.
-An entry whose service the sweep commits while it waits or issues is
-dropped, because the commit queues fresh entries for it. The commit compares
+The flags are kept in three registered sets. Stage one forms the flags of
+the entry in place 0 from its own registers in every cycle, once with its
+held count and once with stage two's count after a write of the same
+service, and registers both. Stage two's own set follows a jump over the
+words to skip, an issue or a passed re-read slot. Registered bits of the
+take and of the count bypass select the set in force, so neither the take
+nor the bypass lies in front of a flag register, and the loop from a flag
+through the issue back to the flags is the set select, the issue decision
+and the own set's select. The fields of an entry are decoded while it waits
+in place 0 or 1. When the take meets a write of the same service's issue
+count, the held count of the new entry is stage two's own after the write.
+Both stages then hold the same consumed count, because a commit drops the
+entries of its service in both.
+An entry whose service the sweep commits while it waits in stage one or
+issues in stage two is dropped, because the commit queues fresh entries for
+it. An entry that waits through that commit in a queue is handled at its
+pop (see Entries that outlive a commit below). The commit compares
 of the entry in place 0 (of place 1 when it moves up) and of stage two are
 made a cycle ahead, against the commit one stage before, so the take does
 not wait for them. A word of the window that was read but is not valid is
@@ -1398,9 +1406,57 @@ re-reads), with at most 41 entries waiting in the normal queue
 that takes one entry in two cycles serves at most 100 entries per frame.
 Its ring then runs short, more urgent entries follow (157 entries queued
 per frame), the normal and re-read queues stay full, and words are missed.
-An entry that waits through the next commit of its service applies its
-words to skip to the moved window, so the queues must drain within a
-frame.
+
+Entries that outlive a commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An entry is formed against the window of the commit or post that queues
+it, and it can wait in its queue through later commits of its service when
+the store grant is held back or the engine falls behind. We derive what
+such an entry may still do:
+
+- An entry without words to skip (every post entry, every re-read entry and
+  a commit entry with a skip of 0) takes its base and ring counts at the
+  take, so it reads the current window. Its limit of at most 4 words keeps
+  it inside the ring, and a re-read slot reads the word that the slot holds
+  now. It stays valid however long it waits.
+- An entry with words to skip counts them from the base of its own commit.
+  After a later commit of the service the window has moved, and the skip
+  applied to the new base would count words as held that were never read.
+  That later commit derives the floor again and queues its own entries, so
+  the old entry is retired unread.
+
+Every sweep commits index 0 to 127 in order, one per cycle, without a
+stall. Let the sweep turn be the commit of index 0. An entry queued by the
+commit of service ``s`` in the sweep that began at turn ``c`` has been
+overtaken by a later commit of ``s`` exactly when, at its pop in the sweep
+of turn ``c'``:
+
+- ``c' >= c + 2``, or
+- ``c' = c + 1`` and ``s`` is below the number of services committed in
+  that sweep, counting the commit in the cycle of the pop.
+
+The queues pop in order, so the oldest entries are at the head. The fetch
+keeps for the urgent and the normal queue the number of entries queued
+before the last turn and before the turn before it that are still queued,
+and decrements each at a pop while it is not 0. The head then lies before
+no turn, before one or before two, which gives ``c' - c`` as 0, 1 or at
+least 2 for a wait of any length, so no tag can wrap. The popped entry is
+judged in its first cycle in stage one, where a turn in the cycle of the
+pop adds one, and an entry found overtaken is dropped like one hit by a
+commit. A commit after the pop is caught by the commit compares of stage
+one and stage two as before. The take never waits for this check, because
+an entry is taken only after a cycle in place 0 or 1.
+
+A wait of more than a frame is counted as a fetch backlog (register 0x011,
+flag 0x012 in ``doc/interface.rst``). The three queues also keep the number
+of entries queued before the last frame tick and before the tick before it
+that are still queued. At each tick the difference, summed over the urgent,
+normal and re-read queues, is added to the count, which reads the new value
+from the third core cycle after the tick. An entry queued in the cycle of a
+tick or a turn counts as queued after it, and an entry popped in the cycle
+of a tick still counts as waiting. Entries in stage one or two are not
+counted, because the next commit of their service drops them.
 
 The store registers its grant, which takes the grant off the paths
 between the groups (see Store ports in ``doc/units.rst``). A word issued in
@@ -1419,7 +1475,8 @@ way from issue to arrival still holds:
   is needed by V1 of the next visit of the service, one frame (200 cycles)
   later, which is the fetch deadline. With no wait in the queues the word
   arrives 14 cycles after the commit (13 before), which leaves 183 cycles
-  for the queues, and those must drain within a frame as above.
+  for the queues. A word that waits longer is missed and counted, and a
+  wait of more than a frame is also counted as a fetch backlog.
 - The lead of the fourth ring slot and the spread of the reads of case R2
   (120 per frame against 200 read cycles) count frames and reads per
   frame, which the extra cycle does not change.

@@ -1498,6 +1498,7 @@ module mapper_back
 
   // PREFETCH
   logic [3:0]  fetch_counted;
+  logic [7:0]  fetch_backlog;
 
   mapper_fetch #(.GROUP(GROUP)) u_fetch (
     .clk(clk), .rst(rst),
@@ -1509,6 +1510,7 @@ module mapper_back
     .cm_urgent(v4_urgent), .cm_retry(v4_retry), .cm_skip(v4_skip),
     .wr_valid(stw_en && !rst), .wr_index(stw_index), .wr_word(stw_word),
     .post_valid(post_release), .post_index(pq_index),
+    .tick(core_tick), .backlog(fetch_backlog),
     .str_req(str_req), .str_more(str_more), .str_gnt(str_gnt), .str_addr(str_addr),
     .str_valid(str_valid), .str_data(str_data), .str_bad(str_bad),
     .counted(fetch_counted)
@@ -1884,6 +1886,24 @@ module mapper_back
   assign counter_value = (zero_of_word[counter_read] ? 32'd0 : counter_mem[counter_read]) +
                          {27'd0, pend_of_word[counter_read]};
 
+  // The fetch backlog is a plain register beside the counter RAM, so its
+  // read is selected after the RAM and adds no decode in front of it.
+  logic [31:0] backlog_count;
+  logic        backlog_seen;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      backlog_count <= '0;
+      backlog_seen  <= 1'b0;
+    end else if (clear_counters) begin
+      backlog_count <= '0;
+      backlog_seen  <= 1'b0;
+    end else if (fetch_backlog != 8'd0) begin
+      backlog_count <= backlog_count + {24'd0, fetch_backlog};
+      backlog_seen  <= 1'b1;
+    end
+  end
+
   // REGISTERS
   assign clear_counters = reg_req && reg_we && (reg_addr == 10'h00F) && reg_wdata[0];
 
@@ -1901,6 +1921,8 @@ module mapper_back
         10'h003: reg_rdata <= {16'd0, share_frame};
         10'h004: reg_rdata <= {sweep_max ? SWEEP_CYCLES : 16'd0, sweep_last ? SWEEP_CYCLES : 16'd0};
         10'h00A: reg_rdata <= trace_drop_count;
+        10'h011: reg_rdata <= backlog_count;
+        10'h012: reg_rdata <= {31'd0, backlog_seen};
         10'h005, 10'h006, 10'h007, 10'h008, 10'h009, 10'h00B, 10'h00C, 10'h00D, 10'h00E, 10'h010:
                  reg_rdata <= counter_value;
         default: reg_rdata <= '0;

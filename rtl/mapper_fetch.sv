@@ -40,6 +40,9 @@ module mapper_fetch
   input  logic         post_valid,
   input  logic [6:0]   post_index,
 
+  input  logic         tick,           // core frame tick
+  output logic [7:0]   backlog,        // entries queued for more than a frame, two cycles after the tick
+
   // store read port
   output logic         str_req,
   output logic         str_more,       // a second request waits behind the head
@@ -226,11 +229,95 @@ module mapper_fetch
     .pop(retry_pop), .head(retry_word), .empty(retry_empty)
   );
 
+  // QUEUE AGES
+  // The queues pop in order, so the entries queued before an event are the
+  // oldest ones. Each queue counts how many of them are left since the last
+  // two sweep turns (the commit of index 0) and the last two frame ticks.
+  // The sweep counts tell stage one whether an entry's service was committed
+  // after its queuing, and the tick counts give the backlog.
+  logic       sweep_turn;
+  logic [7:0] commit_upto;        // services committed in the current sweep
+  logic [2:0] queue_push;         // {re-read, normal, urgent}
+  logic [2:0] queue_pop;
+  logic [1:0] queue_turned;       // {normal, urgent}: the head was queued before the last sweep turn
+  logic [1:0] queue_turned_twice; // and before the turn before it
+  logic [7:0] queue_backlog [3];
+
+  assign sweep_turn = cmy_valid && cmy_index == 7'd0;
+  assign queue_push = {retry_push && !retry_full, normal_push && !normal_full, cm_push_urgent && !urgent_full};
+  assign queue_pop  = {retry_pop, normal_pop, urgent_pop};
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)            commit_upto <= 8'd0;
+    else if (cmy_valid) commit_upto <= {1'b0, cmy_index} + 8'd1;
+  end
+
+  // A count is loaded from the count ahead of it at its event and then
+  // loses the popped entry while it is not 0, so each takes one subtractor.
+  for (genvar q = 0; q < 3; q++) begin : g_age
+    localparam int BITS = (q == 0) ? 7 : (q == 1) ? 8 : 6;
+
+    logic [BITS-1:0] level;
+    logic [BITS-1:0] ticked;
+    logic [BITS-1:0] ticked_twice;
+    logic [BITS-1:0] ticked_from;
+    logic [BITS-1:0] ticked_twice_from;
+
+    assign ticked_from       = tick ? level  : ticked;
+    assign ticked_twice_from = tick ? ticked : ticked_twice;
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        level        <= '0;
+        ticked       <= '0;
+        ticked_twice <= '0;
+        queue_backlog[q] <= '0;
+      end else begin
+        level        <= level + BITS'(queue_push[q]) - BITS'(queue_pop[q]);
+        ticked       <= ticked_from - BITS'(queue_pop[q] && ticked_from != '0);
+        ticked_twice <= ticked_twice_from - BITS'(queue_pop[q] && ticked_twice_from != '0);
+
+        // entries queued between the last two ticks and still waiting
+        queue_backlog[q] <= tick ? 8'(ticked - ticked_twice) : 8'd0;
+      end
+    end
+
+    // re-read entries skip nothing, so their queue needs no sweep counts
+    if (q < 2) begin : g_turn
+      logic [BITS-1:0] turned;
+      logic [BITS-1:0] turned_twice;
+      logic [BITS-1:0] turned_from;
+      logic [BITS-1:0] turned_twice_from;
+
+      assign turned_from       = sweep_turn ? level  : turned;
+      assign turned_twice_from = sweep_turn ? turned : turned_twice;
+
+      always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+          turned       <= '0;
+          turned_twice <= '0;
+        end else begin
+          turned       <= turned_from - BITS'(queue_pop[q] && turned_from != '0);
+          turned_twice <= turned_twice_from - BITS'(queue_pop[q] && turned_twice_from != '0);
+        end
+      end
+
+      assign queue_turned[q]       = turned != '0;
+      assign queue_turned_twice[q] = turned_twice != '0;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) backlog <= 8'd0;
+    else     backlog <= queue_backlog[0] + queue_backlog[1] + queue_backlog[2];
+  end
+
   // ENGINE
   // Stage one holds the next queue entry. Stage two reads the service's ring
   // position when it takes the entry and issues one word per cycle. An entry
   // whose service is committed meanwhile is dropped, because the commit queues
-  // fresh entries for it.
+  // fresh entries for it. An entry with words to skip that waited in a queue
+  // through such a commit is retired in its first cycle in stage one.
   logic [2:0]  one_valid;
   logic [12:0] one_entry [3];      // {retry, index, pair code or slot mask}
   logic        two_valid;
@@ -259,6 +346,11 @@ module mapper_fetch
   logic        two_ready;
   logic        two_end_full;
   logic        two_end_room;
+  logic [3:0]  two_flags_own;      // after an issue, a jump or a passed slot
+  logic [3:0]  two_flags_took;     // of the entry taken in the last cycle
+  logic [3:0]  two_flags_took_bypass;
+  logic        two_took;
+  logic        two_took_bypass;
   logic        two_jump;
   logic        two_issue;
   logic        two_done;
@@ -267,10 +359,13 @@ module mapper_fetch
   // STAGE TWO FLAGS
   // The issue and the end of an entry are decided from registered flags, so
   // that the take depends on a few register bits and the request queue's
-  // full flag only. The flags of every possible next state are formed from
-  // registers in parallel and selected by the take and the issue. In order:
-  // jump to the words to skip, a word can be issued, the entry ends if the
-  // request queue is full, and it ends if the queue has room.
+  // full flag only. In order: jump to the words to skip, a word can be
+  // issued, the entry ends if the request queue is full, and it ends if the
+  // queue has room. The flags of a taken entry are formed from stage one's
+  // registers in every cycle and registered beside stage two's own, for both
+  // counts of the take, and registered selects pick the set that holds the
+  // state. Neither the take nor the bypass of the count then lies in front
+  // of a flag register.
   function automatic logic [3:0] two_flags(input logic retry, input logic [3:0] field,
                                            input logic [2:0] skip, input logic [1:0] base,
                                            input logic [2:0] held);
@@ -296,6 +391,9 @@ module mapper_fetch
     two_slot = 2'd0;
     for (int k = 3; k >= 0; k--) if (two_field[k]) two_slot = 2'(k);
   end
+
+  assign {two_jumping, two_ready, two_end_full, two_end_room} =
+    !two_took ? two_flags_own : two_took_bypass ? two_flags_took_bypass : two_flags_took;
 
   assign two_offset = two_slot - two_base[1:0];
 
@@ -384,9 +482,37 @@ module mapper_fetch
                          (cmy_valid && (cmy_index == one_entry[k][11:5]));
   end
 
-  assign one_drop[0] = one_valid[0] && (head_ready ? one_hit : one_live[0]);
-  assign one_drop[1] = one_valid[1] && one_live[1];
-  assign one_drop[2] = one_valid[2] && one_live[2];
+  // RETIRE
+  // The skip of a queued entry counts from the window of its own commit. If
+  // its service was committed again before the pop, the window has moved and
+  // the newer commit has queued its own entries, so the entry is retired in
+  // its first cycle in stage one. That commit lies in the sweep after the
+  // entry's one, or was made in the cycle of the pop and is counted in
+  // commit_upto by then. Entries without words to skip take their position
+  // from the counts read at the take and are kept.
+  logic [2:0] pop_place;          // the place loaded with the popped entry
+  logic       pop_turned;         // popped entry queued before the sweep turn
+  logic       pop_turned_twice;   // before the turn before it
+  logic [2:0] one_retire;
+
+  function automatic logic skips(input logic retry, input logic [4:0] code);
+    return !retry && (code[4] ? (code[3] || !code[2] || code[1:0] != 2'd0) : code[3:2] != 2'd0);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    pop_turned       <= sweep_turn || (urgent_pop ? queue_turned[0] : normal_pop && queue_turned[1]);
+    pop_turned_twice <= urgent_pop ? queue_turned_twice[0] || (sweep_turn && queue_turned[0]) :
+                        normal_pop && (queue_turned_twice[1] || (sweep_turn && queue_turned[1]));
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_retire
+    assign one_retire[k] = pop_place[k] && skips(one_entry[k][12], one_entry[k][4:0]) &&
+                           (pop_turned_twice || (pop_turned && {1'b0, one_entry[k][11:5]} < commit_upto));
+  end
+
+  assign one_drop[0] = one_valid[0] && (head_ready ? one_hit : one_live[0] || one_retire[0]);
+  assign one_drop[1] = one_valid[1] && (one_live[1] || one_retire[1]);
+  assign one_drop[2] = one_valid[2] && (one_live[2] || one_retire[2]);
 
   assign one_take   = one_valid[0] && !one_hit && two_done && head_ready;
   assign one_keep   = {one_valid[2] && !one_drop[2], one_valid[1] && !one_drop[1],
@@ -519,13 +645,26 @@ module mapper_fetch
     if (rst) begin
       one_valid <= '0;
       two_valid <= 1'b0;
+      pop_place <= '0;
     end else begin
       // compact the kept entries to the front, then append the popped one
       case (one_keep)
-        3'b000:                      one_valid <= {2'b00, one_pop};
-        3'b001, 3'b010, 3'b100:      one_valid <= {1'b0, one_pop, 1'b1};
-        3'b011, 3'b101, 3'b110:      one_valid <= {one_pop, 2'b11};
-        default:                     one_valid <= 3'b111;
+        3'b000: begin
+          one_valid <= {2'b00, one_pop};
+          pop_place <= {2'b00, one_pop};
+        end
+        3'b001, 3'b010, 3'b100: begin
+          one_valid <= {1'b0, one_pop, 1'b1};
+          pop_place <= {1'b0, one_pop, 1'b0};
+        end
+        3'b011, 3'b101, 3'b110: begin
+          one_valid <= {one_pop, 2'b11};
+          pop_place <= {one_pop, 2'b00};
+        end
+        default: begin
+          one_valid <= 3'b111;
+          pop_place <= 3'b000;
+        end
       endcase
       if (one_take)      two_valid <= 1'b1;
       else if (two_done) two_valid <= 1'b0;
@@ -556,17 +695,31 @@ module mapper_fetch
       two_issued   <= one_issued;
       two_consumed <= head_consumed;
       two_held     <= held_next;
-      {two_jumping, two_ready, two_end_full, two_end_room} <= one_bypass ? take_flags_bypass : take_flags;
     end else begin
       if (two_writes) begin
         two_issued <= two_issued_next;
         two_held   <= two_held_next;
-        {two_jumping, two_ready, two_end_full, two_end_room} <= two_jumping ? jump_flags : step_flags;
-      end else if (two_retry && !req_full) begin
-        {two_jumping, two_ready, two_end_full, two_end_room} <= clear_flags;
       end
       two_field <= two_field_next;
     end
+  end
+
+  // The own flags follow a jump, an issue or a passed re-read slot. They are
+  // read only while stage two holds a live entry and after no take, so the
+  // valid, hit and take terms of those events are left out of the selects.
+  always_ff @(posedge clk) begin
+    two_flags_took        <= take_flags;
+    two_flags_took_bypass <= take_flags_bypass;
+    two_took_bypass       <= one_bypass;
+    if (two_jumping)                               two_flags_own <= jump_flags;
+    else if (!req_full && two_ready && !two_retry) two_flags_own <= step_flags;
+    else if (!req_full && two_retry)               two_flags_own <= clear_flags;
+    else                                           two_flags_own <= {two_jumping, two_ready, two_end_full, two_end_room};
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) two_took <= 1'b0;
+    else     two_took <= one_take;
   end
 
   // COMMIT HITS
