@@ -605,6 +605,8 @@ module mapper_fetch
   logic [2:0] take_skip;
   logic [3:0] take_flags;
   logic [3:0] take_flags_bypass;
+  logic [3:0] take_flags_jump;    // bypass after a jump of stage two
+  logic [3:0] take_flags_step;    // and after an issue
   logic [3:0] jump_flags;
   logic [3:0] step_flags;
   logic [3:0] clear_flags;
@@ -634,7 +636,9 @@ module mapper_fetch
   assign take_held_bypass  = two_held_next;
   assign held_next         = one_bypass ? take_held_bypass : take_held;
   assign take_flags        = two_flags(take_retry, take_field, take_skip, head_base[1:0], take_held);
-  assign take_flags_bypass = two_flags(take_retry, take_field, take_skip, head_base[1:0], take_held_bypass);
+  assign take_flags_bypass = two_jumping ? take_flags_jump : take_flags_step;
+  assign take_flags_jump   = two_flags(take_retry, take_field, take_skip, head_base[1:0], two_skip);
+  assign take_flags_step   = two_flags(take_retry, take_field, take_skip, head_base[1:0], two_held + 3'd1);
 
   // flags after a jump, an issue, or a re-read slot passed
   assign jump_flags  = two_flags(1'b0, two_field, two_skip, two_base[1:0], two_skip);
@@ -711,10 +715,12 @@ module mapper_fetch
     two_flags_took        <= take_flags;
     two_flags_took_bypass <= take_flags_bypass;
     two_took_bypass       <= one_bypass;
-    if (two_jumping)                               two_flags_own <= jump_flags;
-    else if (!req_full && two_ready && !two_retry) two_flags_own <= step_flags;
-    else if (!req_full && two_retry)               two_flags_own <= clear_flags;
-    else                                           two_flags_own <= {two_jumping, two_ready, two_end_full, two_end_room};
+    if (two_jumping || (!req_full && two_ready && !two_retry))
+      two_flags_own <= two_jumping ? jump_flags : step_flags;
+    else if (!req_full && two_retry)
+      two_flags_own <= clear_flags;
+    else
+      two_flags_own <= {two_jumping, two_ready, two_end_full, two_end_room};
   end
 
   always_ff @(posedge clk or posedge rst) begin
