@@ -1,10 +1,12 @@
 # Mapper fetch: entries that outlive a commit, backlog count, stage-two flags
 
 This record covers three changes to `rtl/mapper_fetch.sv` and the core
-side of `rtl/mapper_back.sv`, in 350025c and eb7f102 on base 7f9acf3 (eb7f102 forms the take's bypass flags for a jump and for an issue and selects them last): the
-retire of a queued entry whose skip a later commit of its service has
-overtaken (README known issue 3), the fetch backlog registers 0x011 and
-0x012, and the re-timed stage-two flag loop (known issue 2).
+side of `rtl/mapper_back.sv` on base 7f9acf3: the retire of a queued entry
+whose skip a later commit of its service has overtaken (README known
+issue 3), the fetch backlog registers 0x011 and 0x012, and the re-timed
+stage-two flag loop (known issue 2). 350025c holds all three, and eb7f102
+forms the take's bypass flags for a jump and for an issue and selects them
+last. The figures below are of eb7f102 unless a commit is named.
 
 ## Stale skip
 
