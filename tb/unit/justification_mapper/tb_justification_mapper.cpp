@@ -139,6 +139,10 @@ class Bench {
   int release_align = 0;            // re-centering releases fall on multiples of this frame count
   std::function<void(Bench&, uint16_t, int)> on_core;   // (frame, cycle) after the edge
   std::function<void(Bench&, uint16_t, int)> on_loop;
+  std::function<void(Bench&, uint16_t, int)> on_cycle;  // every core cycle of a frame, before the harness drives
+  bool grant_hold = false;          // no store grant is decided while set
+  int64_t loop_shift = 0;           // loop ticks later than nominal, in units of 0.25 ns
+  int visit_start = 4;              // loop cycle of the visit of index 0
 
   struct ServiceConfig {
     uint32_t fnom = 0;
@@ -195,7 +199,16 @@ class Bench {
   uint32_t read_pos(int i) const { return back_[i].r; }
   uint32_t write_pos(int i) const { return back_[i].w; }
   int state(int i) const { return back_[i].fresh ? (back_[i].st == kIdle ? kIdle : kAcquiring) : back_[i].st; }
+  bool has_floor(int i) const { return back_[i].has_floor; }
+  size_t pending(int i) const { return back_[i].pend.size(); }
+  bool post_waits(int i) const {
+    for (auto& p : post_queue_) if (p.i == i) return true;
+    return false;
+  }
+  uint32_t floor_of(int i) const { return back_[i].floor; }
+  long grants_held_over = 0;        // reads that waited in the request queue through a hold
   Vjustification_mapper* dut() { return dut_.get(); }
+  const std::string& name() const { return name_; }
 
   // timestamper emulation
   struct TsState {
@@ -211,17 +224,26 @@ class Bench {
   // The mapper learns the written end of a page from the store write strobe.
   // The model writes a container at once and strobes its last word, and a
   // post waits until the strobes queued before it have been driven.
+  //
+  // With a store lag the words of a container reach the store only that
+  // many cycles after its strobe, and a read returns the store as it was in
+  // the cycle of its grant. The store itself applies a write to every read
+  // granted in a later cycle, which is a lag of 1.
+  int store_lag = 0;
   void write_container(int i, uint32_t ts, uint8_t epoch) {
     strobe_queue_.push_back({i, ((ts + 112u) >> 3) & 1023u});
+    std::vector<std::pair<int, Word>> words;
     for (int k = 0; k < 120; k += 8) {
       uint32_t p = ts + uint32_t(k);
-      Word& w = store_[i][(p >> 3) & 31];
-      w.data = 0;
+      Word w;
       for (int b = 0; b < 8; b++) w.data |= uint64_t(pattern(cfg[i].seed, p + uint32_t(b))) << (8 * b);
       w.epoch = epoch & 15;
       w.lap = (p >> 8) & 31;
       w.bad = false;
+      if (store_lag) words.push_back({int((p >> 3) & 31), w});
+      else store_[i][(p >> 3) & 31] = w;
     }
+    strobe_words_.push_back(words);
   }
 
   void post(int i, int kind, uint32_t ts, uint16_t frame) { post_queue_.push_back({i, kind, ts, frame}); }
@@ -234,6 +256,18 @@ class Bench {
     d->rel_ts = ts;
     d->rel_frame = frame;
     back_post(i, kind, ts, frame);
+  }
+  // A post made during the sweep after the visit of its service is taken
+  // by the reference after its sweep.
+  void post_in_sweep(int i, int kind, uint32_t ts, uint16_t frame, bool seen) {
+    auto* d = dut_.get();
+    d->rel_valid = 1;
+    d->rel_kind = uint8_t(kind);
+    d->rel_index = uint8_t(i);
+    d->rel_ts = ts;
+    d->rel_frame = frame;
+    if (seen) back_post(i, kind, ts, frame);
+    else late_posts_.push_back({i, kind, ts, frame});
   }
   long early_reads = 0;
   int watch_service = -1;
@@ -317,6 +351,9 @@ class Bench {
   std::deque<PostReq> post_queue_;
   std::deque<std::pair<int, uint8_t>> epoch_queue_;
   std::deque<std::pair<int, uint32_t>> strobe_queue_;
+  std::deque<std::vector<std::pair<int, Word>>> strobe_words_;
+  struct Landing { long due; int i; std::vector<std::pair<int, Word>> words; };
+  std::deque<Landing> landing_;
   std::deque<uint32_t> reg_c_queue_;
   std::deque<uint32_t> reg_l_queue_;
   std::deque<Command> loop_cmd_queue_;
@@ -324,9 +361,11 @@ class Bench {
   // read-back pipelines
   struct Pending { long due; int kind; uint32_t a; uint32_t b; };
   std::deque<Pending> core_reads_;
-  struct Grant { long due; uint32_t addr; };
+  struct Grant { long due; uint32_t addr; bool taken; Word word; };
   std::deque<Grant> grants_;
   bool grant_next_ = false;
+  int held_over_left_ = 0;
+  std::vector<PostReq> late_posts_;
 
   // ring windows of the last two sweeps, for the read window check
   struct WindowRead { int cycle; int i; int word; };
@@ -503,6 +542,8 @@ class Bench {
       if (cc_ == 145) {
         reference_sweep(m_cur_);
         note_windows(m_cur_);
+        for (const PostReq& p : late_posts_) back_post(p.i, p.kind, p.ts, p.frame);
+        late_posts_.clear();
       }
       drive_core(first_after);
     }
@@ -581,7 +622,7 @@ class Bench {
       uint32_t a = grants_.front().addr;
       int i = (a >> 5) & 127;
       int w = a & 31;
-      const Word& word = store_[i][w];
+      const Word& word = grants_.front().taken ? grants_.front().word : store_[i][w];
       d->str_valid = 1;
       d->str_data = word.data;
       d->str_bad = word.bad || bad_words_.count({i, w});
@@ -650,9 +691,15 @@ class Bench {
     uint16_t m = m_cur_;
 
     // store write strobes, one per cycle
+    while (!landing_.empty() && landing_.front().due <= core_cycles_) {
+      for (auto& [slot, w] : landing_.front().words) store_[landing_.front().i][slot] = w;
+      landing_.pop_front();
+    }
     if (!core_rst_ && !strobe_queue_.empty()) {
       auto [i, word] = strobe_queue_.front();
       strobe_queue_.pop_front();
+      if (!strobe_words_.front().empty()) landing_.push_back({core_cycles_ + store_lag, i, strobe_words_.front()});
+      strobe_words_.pop_front();
       d->stw_en = 1;
       d->stw_addr = uint16_t((i << 5) | int(word & 31));
       d->stw_lap = uint8_t(word >> 5);
@@ -733,6 +780,7 @@ class Bench {
     }
 
     if (cc_ >= 150 && on_core) on_core(*this, m, cc_);
+    if (on_cycle) on_cycle(*this, m, cc_);
 
     // commands, posts and epochs after the sweep
     if (auto_containers && cc_ == 150) feed_containers(m);
@@ -772,13 +820,23 @@ class Bench {
       if (!d->core_hold) expect("store_grant", d->str_req, "grant shown with an empty request queue");
     }
     bool asking = d->str_gnt ? d->str_more : d->str_req;
-    grant_next_ = asking && !d->core_rst && (!sparse_grant || core_cycles_ % sparse_grant == 0);
+    grant_next_ = asking && !d->core_rst && !grant_hold && (!sparse_grant || core_cycles_ % sparse_grant == 0);
+    if (grant_hold) held_over_left_ = 3;
     if (d->str_gnt && d->str_req) {
-      grants_.push_back({core_cycles_ + 5, d->str_addr});
+      grants_.push_back({core_cycles_ + 5, d->str_addr, store_lag != 0, store_[(d->str_addr >> 5) & 127][d->str_addr & 31]});
       uint32_t a = d->str_addr;
       WindowRead read{cc_, int((a >> 5) & 127), int(a & 31)};
-      if (window_ready_) check_window_read(read);
-      else window_reads_.push_back(read);
+      // The request queue's three reads were issued before the hold ended,
+      // so the window bound, which counts grants from the commit, does not
+      // apply to them.
+      if (held_over_left_ > 0) {
+        held_over_left_--;
+        grants_held_over++;
+      } else if (window_ready_) {
+        check_window_read(read);
+      } else {
+        window_reads_.push_back(read);
+      }
       if (watch_service >= 0 && int((a >> 5) & 127) == watch_service) {
         const Word& word = store_[watch_service][a & 31];
         uint32_t p = watch_from;
@@ -1249,7 +1307,7 @@ class Bench {
 
     loop_tick_now_ = false;
     uint64_t next_edge = now_ + 2 * kLoopHalf;
-    if (next_edge >= frame_time(next_loop_tick_) + 75) {
+    if (int64_t(next_edge) >= int64_t(frame_time(next_loop_tick_)) + 75 + loop_shift) {
       d->loop_tick = 1;
       d->loop_frame = next_loop_tick_;
       loop_tick_now_ = true;
@@ -1289,7 +1347,7 @@ class Bench {
 
   void drive_visit(bool first_after) {
     auto* d = dut_.get();
-    int start = 4;
+    int start = visit_start;
     if (!first_after && (lc_ < start || visit_next_ >= kServices)) return;
     if (visit_next_ >= kServices) return;
     int i = visit_next_++;
@@ -1942,6 +2000,394 @@ int run_hold_after_finish() {
   return 0;
 }
 
+// Service 10 at 8 bytes per frame is re-centered by a container accepted in
+// frame f0 and released in frame f0 + 3, which sets its floor five words
+// above the ring base. The store then withholds every grant from the tick
+// of frame f0 + 3 to cycle 2 of frame f0 + 6. The entries that its commits
+// queue meanwhile (four words to skip below the floor) wait through the
+// next commits of the service, which move the ring base up one word each,
+// and must not be applied to the moved window: the word at the floor is
+// valid and must be sent as data.
+//
+// Stage one and stage two are kept full by services 11 to 18 at 12 bytes
+// per frame. A re-centering release of theirs stays pending through the
+// hold, so none of their words is valid and their reads are not needed.
+// Their windows still move, so their commits queue urgent entries, which
+// take the places of stage one before any normal entry and wait there for
+// the next commit of their service. Every entry queued in frame f0 + 4
+// still waits at the second tick after it, so registers 0x011 and 0x012
+// must show the backlog.
+int run_fetch_backlog() {
+  Bench b("fetch_backlog", 111);
+  std::mt19937 rng(31);
+  constexpr int kVictim = 10;
+  constexpr int kFirstStopper = 11, kStoppers = 8;
+  const uint16_t f0 = uint16_t(b.first_frame + 50);
+  b.jitter = false;
+  b.queue_command({kShare, 0, 60, uint16_t(b.first_frame + 6)});
+  for (int i = 20; i < 60; i++) {
+    uint32_t fnom = ((1u + uint32_t(i & 1)) << 28) + uint32_t(rng() % (1u << 27)) - (1u << 26);
+    b.cfg[i].fnom = fnom;
+    b.cfg[i].seed = 0x1000u + uint32_t(i) * 77u;
+    b.cfg[i].delay = 1 + int(rng() % 4);
+    b.queue_command({kAdd, i, fnom, uint16_t(b.first_frame + 12)});
+    b.ts_[i].st = kAcquiring;
+  }
+  for (int i = kVictim; i < kFirstStopper + kStoppers; i++) {
+    b.cfg[i].fnom = (i == kVictim ? 8u : 12u) << 28;
+    b.cfg[i].seed = 0xB000u + uint32_t(i);
+    b.cfg[i].delay = 1;
+    b.queue_command({kAdd, i, b.cfg[i].fnom, uint16_t(b.first_frame + 12)});
+    b.ts_[i].st = kAcquiring;
+  }
+
+  static uint32_t floor_word;
+  static uint32_t before[2], after[2];
+  static bool read_before, read_after, held;
+  floor_word = 0;
+  read_before = read_after = held = false;
+  // a re-centering container over the current window, as in lifecycle
+  auto recenter = [](Bench& x, int i, uint16_t due) {
+    Bench::TsState& t = x.ts_[i];
+    uint32_t ts = (x.read_pos(i) & ~7u) + 8u;
+    t.epoch = uint8_t((t.epoch + 1) & 15);
+    x.epoch_write(i, t.epoch);
+    x.write_container(i, ts, t.epoch);
+    x.post(i, 1, ts, due);
+    t.next_ts = ts + 120;
+    return ts;
+  };
+  b.on_core = [f0, recenter](Bench& x, uint16_t m, int c) {
+    if (c != 150) return;
+    if (m == uint16_t(f0 - 1)) {
+      x.read_core_register(0x011);
+      x.read_core_register(0x012);
+    }
+    if (m == f0) {
+      before[0] = x.last_reg_c[0x011];
+      before[1] = x.last_reg_c[0x012];
+      read_before = x.reg_c_seen[0x011] && x.reg_c_seen[0x012];
+      floor_word = recenter(x, kVictim, uint16_t(f0 + 3)) >> 3;
+      for (int i = kFirstStopper; i < kFirstStopper + kStoppers; i++) {
+        x.cfg[i].feed = false;
+        recenter(x, i, uint16_t(f0 + 7));
+      }
+    }
+    if (m == uint16_t(f0 + 9))
+      for (int i = kFirstStopper; i < kFirstStopper + kStoppers; i++) x.cfg[i].feed = true;
+    if (m == uint16_t(f0 + 9)) {
+      x.reg_c_seen[0x011] = x.reg_c_seen[0x012] = false;
+      x.read_core_register(0x011);
+      x.read_core_register(0x012);
+    }
+    if (m == uint16_t(f0 + 10)) {
+      after[0] = x.last_reg_c[0x011];
+      after[1] = x.last_reg_c[0x012];
+      read_after = x.reg_c_seen[0x011] && x.reg_c_seen[0x012];
+    }
+  };
+  b.on_cycle = [f0](Bench& x, uint16_t m, int c) {
+    if (m == uint16_t(f0 + 3) && c == 0) {
+      x.grant_hold = true;
+      held = true;
+    }
+    if (m == uint16_t(f0 + 6) && c == 2) x.grant_hold = false;
+  };
+  b.run_until(uint16_t(f0 + 30));
+  printf("  fetch_backlog: grants held from frame %u cycle 0 to frame %u cycle 2, service %d floor at word %u, "
+         "%ld reads held over\n", unsigned(f0 + 3), unsigned(f0 + 6), kVictim, floor_word & 1023,
+         b.grants_held_over);
+  printf("  fetch_backlog: registers 0x011 %u and 0x012 %u before, %u and %u after the backlog\n", before[0],
+         before[1], after[0], after[1]);
+  b.expect("backlog_reached", held && b.grants_held_over > 0, "grants not held");
+  b.expect("backlog_registers", read_before && before[0] == 0 && (before[1] & 1) == 0,
+           "before the backlog 0x011 %u, 0x012 %u, 0 expected", before[0], before[1]);
+  b.expect("backlog_registers", read_after && after[0] != 0 && (after[1] & 1) == 1,
+           "after the backlog 0x011 %u, 0x012 %u, a count and bit 0 expected", after[0], after[1]);
+  b.finish();
+  return 0;
+}
+
+// A post reaches the post records three cycles after it is made, so a
+// post made in cycle i + 1 of the sweep writes its slot in the cycle in
+// which stage V0 reads the pending release of index i, and only the next
+// visit sees it. With one release pending the post must write the other
+// slot, because V1 uses the head. With none pending it writes the head,
+// which V1 does not use. mapper_back checks under simulation that no post
+// writes the slot V0 reads while a release is pending there.
+//
+// Services 40 to 46 at 12 bytes per frame are left to run nearly dry, and
+// then each is sent two containers in two frames in a row, each posted at
+// its own offset from cycle i - 2 to i + 4: the first with no release
+// pending, the second with the first still pending. The containers are
+// written only when the window is short, so that the second does not
+// overwrite words of the window in the page of 256 bytes.
+int run_post_v0() {
+  Bench b("post_v0", 121);
+  std::mt19937 rng(37);
+  constexpr int kFirst = 40, kTargets = 7;
+  static const int offsets[kTargets] = {-2, -1, 0, 1, 2, 3, 4};
+  b.queue_command({kShare, 0, 100, uint16_t(b.first_frame + 6)});
+  configure_services(b, 40, 3, 4, uint16_t(b.first_frame + 12), rng);
+  for (int i = kFirst; i < kFirst + kTargets; i++) {
+    b.cfg[i].fnom = (12u << 28) + uint32_t(i) * 4099u;
+    b.cfg[i].seed = 0xC000u + uint32_t(i);
+    b.cfg[i].delay = 2;
+    b.queue_command({kAdd, i, b.cfg[i].fnom, uint16_t(b.first_frame + 12)});
+    b.ts_[i].st = kAcquiring;
+  }
+  static int met_pending[7], met_free[7], phase[kTargets], more_pending;
+  static uint16_t first_post[kTargets];
+  for (int k = 0; k < 7; k++) met_pending[k] = met_free[k] = 0;
+  for (int k = 0; k < kTargets; k++) phase[k] = 0;
+  more_pending = 0;
+  const uint16_t f0 = uint16_t(b.first_frame + 40);
+  b.on_core = [f0](Bench& x, uint16_t m, int c) {
+    if (c != 150 || int16_t(uint16_t(m - f0)) < 0) return;
+    for (int k = 0; k < kTargets; k++) {
+      int t = kFirst + k;
+      x.cfg[t].feed = false;
+      int32_t left = int32_t(x.ts_[t].next_ts - x.read_pos(t));
+      if (phase[k] == 0 && x.state(t) == kActive && !x.post_waits(t) && x.pending(t) == 0 && left >= 12 &&
+          left < 28) {
+        phase[k] = 1;
+        first_post[k] = uint16_t(m + 1);
+      }
+    }
+  };
+  b.on_cycle = [f0](Bench& x, uint16_t m, int c) {
+    if (int16_t(uint16_t(m - f0)) < 0) return;
+    for (int k = 0; k < kTargets; k++) {
+      int t = kFirst + k;
+      int at = t + offsets[k];
+      if (phase[k] == 0 || uint16_t(m - first_post[k]) > 1) continue;
+      Bench::TsState& ts = x.ts_[t];
+      if (c == at - 3) x.write_container(t, ts.next_ts, ts.epoch);
+      if (c != at) continue;
+      size_t pending = x.pending(t);
+      if (pending > 1) more_pending++;
+      else (pending ? met_pending : met_free)[offsets[k] + 2]++;
+      x.post_in_sweep(t, 0, ts.next_ts, uint16_t(m + 3), c < t);
+      ts.next_ts += 120;
+      if (m != first_post[k]) phase[k] = 0;
+    }
+  };
+  b.run_until(uint16_t(f0 + 120));
+  printf("  post_v0: posts in cycles i - 2 to i + 4 with one release pending:");
+  for (int k = 0; k < 7; k++) printf(" %d", met_pending[k]);
+  printf(", with none:");
+  for (int k = 0; k < 7; k++) printf(" %d", met_free[k]);
+  printf("\n");
+  int least = 1 << 30;
+  for (int k = 0; k < 7; k++) least = std::min(least, std::min(met_pending[k], met_free[k]));
+  b.expect("post_offsets", least > 0 && more_pending == 0,
+           "an offset was not posted with and without a pending release, %d posts with two pending", more_pending);
+  b.finish();
+  return 0;
+}
+
+// The counts of frame n leave the front in loop frame n - 2, and the sweep
+// of core frame n - 1 must find them complete. The loop engine visits
+// index i about i + 15 loop cycles after its tick (scan, four engine
+// stages, nine filter stages and the write-back), so the last count leaves
+// the front about 148 loop cycles (185 core cycles) after the tick and the
+// arrived flags complete a cycle after the count table. That leaves a
+// margin of about 12 core cycles against the sweep's read three cycles
+// after the core tick. Each run moves the loop tick later against the core
+// tick by a fixed number of core cycles and compares every stream with the
+// reference, which expects the counts of every frame. A frame whose counts
+// come too late is sent with base counts and fails the counts check.
+long skew_run(Bench& report, int offset) {
+  Bench b(report.name(), 131);
+  std::mt19937 rng(41);
+  b.visit_start = 15;
+  b.loop_shift = int64_t(offset) * int64_t(2 * kCoreHalf);
+  b.queue_command({kShare, 0, 132, uint16_t(b.first_frame + 6)});
+  configure_services(b, 100, 1, 12, uint16_t(b.first_frame + 12), rng);
+  b.run_until(uint16_t(b.first_frame + 40));
+  long compared = 0, failed = 0;
+  for (auto& [name, c] : b.checks) {
+    Check& total = report.checks[name];
+    total.compared += c.compared;
+    total.failed += c.failed;
+    compared += c.compared;
+    failed += c.failed;
+    if (c.compared == 0) total.failed++;
+  }
+  printf("  tick_skew: loop tick %d core cycles later than in the other tests, %ld compared, %ld failed\n", offset,
+         compared, failed);
+  return failed;
+}
+
+// The other tests give the loop tick 0.375 core cycles after the core tick.
+// Runs of the loop tick up to 11 core cycles later pass, and from 12 every
+// frame is sent with base counts, which tick_skew_past shows.
+int skew_case(const char* name, const std::vector<int>& offsets) {
+  Bench report(name, 131);
+  for (int offset : offsets) skew_run(report, offset);
+  report.finish();
+  return 0;
+}
+
+int run_tick_skew() { return skew_case("tick_skew", {-40, -20, 0, 2, 4, 6, 8, 10, 11}); }
+int run_tick_skew_past() { return skew_case("tick_skew_past", {12}); }
+
+// The urgent entry of a commit in V4 (cycle i + 9) reads the word that the
+// next visit of the service needs in V1, in cycle i + 6 of the next frame.
+// With no wait its read is granted in cycle i + 17, and the grant may come
+// 183 cycles later, in cycle i of the next frame, since the word is written
+// into its ring slot six cycles after the grant. The store grants nothing
+// from cycle i + 8 of every frame until the given cycle of the next frame,
+// which puts the first read after the commit at that grant cycle.
+// Service 64 runs alone at 12.9375 bytes per frame, above the admission
+// limit of 12.5, because the next visit then needs the word of that read
+// in about one frame in eight. A frame counts as reaching the edge when the
+// next visit packs a byte of the first word that the full ring lacked
+// after the commit.
+long grant_edge_run(Bench& report, int grant_at) {
+  Bench b(report.name(), 141);
+  constexpr int kService = 64;
+  b.jitter = false;
+  b.queue_command({kShare, 0, 40, uint16_t(b.first_frame + 6)});
+  b.cfg[kService].fnom = (12u << 28) + (15u << 24);
+  b.cfg[kService].seed = 0xD000u;
+  b.cfg[kService].delay = 1;
+  b.queue_command({kAdd, kService, b.cfg[kService].fnom, uint16_t(b.first_frame + 12)});
+  b.ts_[kService].st = kAcquiring;
+  const uint16_t f0 = uint16_t(b.first_frame + 30), last = uint16_t(f0 + 60);
+  static uint32_t position[3];
+  static long edge_frames;
+  static bool known;
+  edge_frames = 0;
+  known = false;
+  b.on_cycle = [f0, last, grant_at](Bench& x, uint16_t m, int c) {
+    int rel = int16_t(uint16_t(m - f0));
+    if (rel < 0 || int16_t(uint16_t(m - last)) > 0) return;
+    if (c == kService + 8 && m != last) x.grant_hold = true;
+    if (c == grant_at - 1 && rel > 0) x.grant_hold = false;
+    if (c == 150) {
+      position[0] = position[1];
+      position[1] = position[2];
+      position[2] = x.read_pos(kService);
+      int shift = int((position[1] >> 3) - (position[0] >> 3));
+      int last_word = int(((position[1] & 7) + (position[2] - position[1]) - 1) >> 3);
+      if (known && shift >= 1 && last_word >= 4 - shift) edge_frames++;
+      known = rel >= 2;
+    }
+  };
+  b.run_until(uint16_t(last - 1));
+  b.read_core_register(0x005);
+  b.run_until(uint16_t(last + 2));
+  long compared = 0, failed = 0;
+  b.expect("edge_reached", edge_frames >= 5, "only %ld frames with a needed urgent word", edge_frames);
+  b.expect("edge_misses", b.reg_c_seen[0x005] && b.last_reg_c[0x005] == 0, "%u words missed",
+           b.last_reg_c[0x005]);
+  for (auto& [name, c] : b.checks) {
+    Check& total = report.checks[name];
+    total.compared += c.compared;
+    total.failed += c.failed;
+    compared += c.compared;
+    failed += c.failed;
+    if (c.compared == 0) total.failed++;
+  }
+  printf("  %s: urgent reads granted in cycle %d of the next frame, %ld frames need the word, %u words missed, "
+         "%ld compared, %ld failed\n", report.name().c_str(), grant_at, edge_frames, b.last_reg_c[0x005], compared,
+         failed);
+  return failed;
+}
+
+// A read is marked good when its word lies below the written end read at
+// the take, and the grant comes at least five cycles after the store write
+// that moved the end, where the store needs one. Services 40 to 55 at 12
+// bytes per frame are left to run nearly dry, and each is then posted a
+// release 35 cycles before its container is written, as the early read of
+// lifecycle. The reads of the release's first words are then not good and
+// are read again after the write. Each service's strobe comes at its own
+// cycle from i + 5 to i + 20 of the frame after the post, around its
+// commit in cycle i + 9, which queues the re-reads. The store applies each
+// write the given number of cycles after its strobe.
+long written_end_run(Bench& report, int lag) {
+  Bench b(report.name(), 151);
+  std::mt19937 rng(43);
+  constexpr int kFirst = 40, kServices = 16;
+  b.store_lag = lag;
+  b.queue_command({kShare, 0, 100, uint16_t(b.first_frame + 6)});
+  configure_services(b, 40, 1, 3, uint16_t(b.first_frame + 12), rng);
+  for (int i = kFirst; i < kFirst + kServices; i++) {
+    b.cfg[i].fnom = (12u << 28) + uint32_t(i) * 7919u;
+    b.cfg[i].seed = 0xE000u + uint32_t(i);
+    b.cfg[i].delay = 2;
+    b.queue_command({kAdd, i, b.cfg[i].fnom, uint16_t(b.first_frame + 12)});
+    b.ts_[i].st = kAcquiring;
+  }
+  const uint16_t f0 = uint16_t(b.first_frame + 40);
+  static int state[kServices];
+  static uint16_t posted[kServices];
+  static int written;
+  for (int k = 0; k < kServices; k++) state[k] = 0;
+  written = 0;
+  b.on_core = [f0](Bench& x, uint16_t m, int c) {
+    if (c != 150 || int16_t(uint16_t(m - f0)) < 0) return;
+    for (int k = 0; k < kServices; k++) {
+      int i = kFirst + k;
+      if (state[k] == 0) {
+        x.cfg[i].feed = false;
+        int32_t left = int32_t(x.write_pos(i) - x.read_pos(i));
+        if (left > 0 && left < 20 && !x.post_waits(i) && x.pending(i) == 0) {
+          x.post(i, 0, x.ts_[i].next_ts, uint16_t(m + 3));
+          posted[k] = m;
+          state[k] = 1;
+        }
+      } else if (state[k] == 2 && uint16_t(m - posted[k]) == 6) {
+        x.cfg[i].feed = true;
+        state[k] = 3;
+      }
+    }
+  };
+  b.on_cycle = [](Bench& x, uint16_t m, int c) {
+    for (int k = 0; k < kServices; k++) {
+      int i = kFirst + k;
+      if (state[k] == 1 && m == uint16_t(posted[k] + 1) && c == i + 4 + k) {
+        Bench::TsState& t = x.ts_[i];
+        x.write_container(i, t.next_ts, t.epoch);
+        t.next_ts += 120;
+        state[k] = 2;
+        written++;
+      }
+    }
+  };
+  b.run_until(uint16_t(f0 + 60));
+  b.expect("written_end_reached", written == kServices, "%d of %d early containers written", written, kServices);
+  long compared = 0, failed = 0;
+  for (auto& [name, c] : b.checks) {
+    Check& total = report.checks[name];
+    total.compared += c.compared;
+    total.failed += c.failed;
+    compared += c.compared;
+    failed += c.failed;
+    if (c.compared == 0) total.failed++;
+  }
+  printf("  %s: store writes applied %d cycles after their strobe, %d early containers, %ld compared, %ld failed\n",
+         report.name().c_str(), lag, written, compared, failed);
+  return failed;
+}
+
+int run_grant_edges() {
+  Bench report("grant_edges", 141);
+  grant_edge_run(report, 64);
+  written_end_run(report, 5);
+  report.finish();
+  return 0;
+}
+
+int run_grant_edges_past() {
+  Bench report("grant_edges_past", 141);
+  grant_edge_run(report, 65);
+  written_end_run(report, 6);
+  report.finish();
+  return 0;
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -1949,16 +2395,21 @@ int main(int argc, char** argv) {
   for (int k = 1; k < argc; k++) if (!strcmp(argv[k], "-v")) g_verbose = true;
   std::string only;
   for (int k = 1; k < argc; k++) if (argv[k][0] != '-' && argv[k][0] != '+') only = argv[k];
-  struct { const char* name; int (*fn)(); } tests[] = {
-    {"basic", run_basic},       {"deferral", run_deferral}, {"overrun", run_overrun},
-    {"lifecycle", run_lifecycle}, {"crossing", run_crossing}, {"crossing_mixed", run_crossing_mixed},
-    {"commands", run_commands},
-    {"resets", run_resets},     {"hold_drain", run_hold_drain}, {"early_tick", run_early_tick},
-    {"early_tick_next", run_early_tick_next}, {"queue_peak", run_queue_peak},
-    {"hold_after_finish", run_hold_after_finish}, {"fetch_limit", run_fetch_limit},
+  // The tests of the second list show a check failing past its margin and
+  // run only by name.
+  struct { const char* name; int (*fn)(); bool listed; } tests[] = {
+    {"basic", run_basic, true},       {"deferral", run_deferral, true}, {"overrun", run_overrun, true},
+    {"lifecycle", run_lifecycle, true}, {"crossing", run_crossing, true},
+    {"crossing_mixed", run_crossing_mixed, true}, {"commands", run_commands, true},
+    {"resets", run_resets, true},     {"hold_drain", run_hold_drain, true}, {"early_tick", run_early_tick, true},
+    {"early_tick_next", run_early_tick_next, true}, {"queue_peak", run_queue_peak, true},
+    {"hold_after_finish", run_hold_after_finish, true}, {"fetch_limit", run_fetch_limit, true},
+    {"fetch_backlog", run_fetch_backlog, true}, {"tick_skew", run_tick_skew, true},
+    {"grant_edges", run_grant_edges, true}, {"post_v0", run_post_v0, true},
+    {"tick_skew_past", run_tick_skew_past, false}, {"grant_edges_past", run_grant_edges_past, false},
   };
   for (auto& t : tests) {
-    if (!only.empty() && only != t.name) continue;
+    if (only.empty() ? !t.listed : only != t.name) continue;
     printf("%s\n", t.name);
     t.fn();
   }
