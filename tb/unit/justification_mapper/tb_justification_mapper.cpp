@@ -823,7 +823,8 @@ class Bench {
     grant_next_ = asking && !d->core_rst && !grant_hold && (!sparse_grant || core_cycles_ % sparse_grant == 0);
     if (grant_hold) held_over_left_ = 3;
     if (d->str_gnt && d->str_req) {
-      grants_.push_back({core_cycles_ + 5, d->str_addr, store_lag != 0, store_[(d->str_addr >> 5) & 127][d->str_addr & 31]});
+      grants_.push_back({core_cycles_ + 5, d->str_addr, store_lag != 0,
+                         store_[(d->str_addr >> 5) & 127][d->str_addr & 31]});
       uint32_t a = d->str_addr;
       WindowRead read{cc_, int((a >> 5) & 127), int(a & 31)};
       // The request queue's three reads were issued before the hold ended,
@@ -2003,11 +2004,11 @@ int run_hold_after_finish() {
 // Service 10 at 8 bytes per frame is re-centered by a container accepted in
 // frame f0 and released in frame f0 + 3, which sets its floor five words
 // above the ring base. The store then withholds every grant from the tick
-// of frame f0 + 3 to cycle 2 of frame f0 + 6. The entries that its commits
-// queue meanwhile (four words to skip below the floor) wait through the
-// next commits of the service, which move the ring base up one word each,
-// and must not be applied to the moved window: the word at the floor is
-// valid and must be sent as data.
+// of frame f0 + 3 to cycle 2 of frame f0 + 6. The entry that the commit of
+// frame f0 + 4 queues (four words to skip below the floor) waits through
+// the commits of frames f0 + 5 and f0 + 6, which move the ring base up one
+// word each, and must not be applied to the moved window: the word at the
+// floor is valid and must be sent as data.
 //
 // Stage one and stage two are kept full by services 11 to 18 at 12 bytes
 // per frame. A re-centering release of theirs stays pending through the
@@ -2073,9 +2074,8 @@ int run_fetch_backlog() {
         recenter(x, i, uint16_t(f0 + 7));
       }
     }
-    if (m == uint16_t(f0 + 9))
-      for (int i = kFirstStopper; i < kFirstStopper + kStoppers; i++) x.cfg[i].feed = true;
     if (m == uint16_t(f0 + 9)) {
+      for (int i = kFirstStopper; i < kFirstStopper + kStoppers; i++) x.cfg[i].feed = true;
       x.reg_c_seen[0x011] = x.reg_c_seen[0x012] = false;
       x.read_core_register(0x011);
       x.read_core_register(0x012);
@@ -2108,13 +2108,14 @@ int run_fetch_backlog() {
   return 0;
 }
 
-// A post reaches the post records three cycles after it is made, so a
-// post made in cycle i + 1 of the sweep writes its slot in the cycle in
-// which stage V0 reads the pending release of index i, and only the next
-// visit sees it. With one release pending the post must write the other
-// slot, because V1 uses the head. With none pending it writes the head,
-// which V1 does not use. mapper_back checks under simulation that no post
-// writes the slot V0 reads while a release is pending there.
+// The testbench drives a post in its cycle c, and the mapper takes it at
+// the next edge. A post driven in cycle i + 1 of the sweep reaches the post
+// records in the cycle in which stage V0 reads the pending release of index
+// i, and a post driven in cycle i or later is seen by the next visit only.
+// With one release pending the post must write the other slot, because V1
+// uses the head. With none pending it writes the head, which V1 does not
+// use. mapper_back checks under simulation that no post writes the slot V0
+// reads while a release is pending there.
 //
 // Services 40 to 46 at 12 bytes per frame are left to run nearly dry, and
 // then each is sent two containers in two frames in a row, each posted at
@@ -2220,8 +2221,8 @@ long skew_run(Bench& report, int offset) {
 }
 
 // The other tests give the loop tick 0.375 core cycles after the core tick.
-// Runs of the loop tick up to 11 core cycles later pass, and from 12 every
-// frame is sent with base counts, which tick_skew_past shows.
+// Runs of the loop tick up to 11 core cycles later pass, and from 12 the
+// frames are sent with base counts, which tick_skew_past shows.
 int skew_case(const char* name, const std::vector<int>& offsets) {
   Bench report(name, 131);
   for (int offset : offsets) skew_run(report, offset);
