@@ -2301,9 +2301,9 @@ long grant_edge_run(Bench& report, int grant_at) {
 // the take, and the grant comes at least five cycles after the store write
 // that moved the end, where the store needs one. Services 40 to 55 at 12
 // bytes per frame are left to run nearly dry, and each is then posted a
-// release 35 cycles before its container is written, as the early read of
-// lifecycle. The reads of the release's first words are then not good and
-// are read again after the write. Each service's strobe comes at its own
+// release in the frame before its container is written, as the early read
+// of lifecycle. The reads of the release's first words are then not good
+// and are read again after the write. Each service's strobe comes at its own
 // cycle from i + 5 to i + 20 of the frame after the post, around its
 // commit in cycle i + 9, which queues the re-reads. The store applies each
 // write the given number of cycles after its strobe.
