@@ -15,7 +15,8 @@ checks catch a late count or a late read.
 The base is 7f9acf3 (tag `base`). The testbench changes are in 863ff11 and
 67575a5, and the planted-fault row M090 in 863ff11. Every figure below
 comes from the testbench of 67575a5 on the RTL of base unless a scratch
-build is named. Scratch builds copy `rtl/` into `build/` and change it
+build is named. The commit of this record changes only a comment of the
+testbench, and its run gives the same 292 passed, 4 failed. Scratch builds copy `rtl/` into `build/` and change it
 there; none is committed.
 
 ## Testbench changes
