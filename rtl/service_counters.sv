@@ -85,7 +85,9 @@ module service_counters
     // The pipeline retires one entry per cycle. A host read takes the next
     // slot ahead of the queued events, and the event it displaces waits in
     // the FIFO until the input's next idle cycle. Only a full FIFO holds the
-    // read back, which needs 31 reads without an idle input cycle between.
+    // read back, after 31 reads that use this input without an idle cycle
+    // between. Both RAM ports carry an event in every busy cycle, so only a
+    // second copy of the counters could take the read out of the event slots.
     assign read_issue[k] = read_wanted[k] && fifo_count != FIFO_FULL;
     assign fifo_pop      = !fifo_empty && !read_issue[k];
 
@@ -125,8 +127,6 @@ module service_counters
       for (int i = 0; i < DEPTH; i++) counter_mem[i] = '0;
     end
 
-    logic read_none;                  // a mapper input holds no count of this id
-    assign read_none  = MAPPER && read_id != ID_REPLACED;
     assign issue_addr = read_issue[k] ? (MAPPER ? {3'd0, read_service[6:0]} : {read_id, read_service[6:0]})
                                       : (MAPPER ? {3'd0, fifo_head[14:8]} : fifo_head[17:8]);
     assign base = s2_near ? w1_value : s2_far ? w2_value : ram_q2;
@@ -170,17 +170,21 @@ module service_counters
       w2_value <= w1_value;
     end
 
-    // Every partial is cleared when a read starts, and only the two inputs
-    // of the read's group load theirs, so the result is an OR of the
-    // partials. A mapper input that holds no count of the id keeps 0.
+    // Every partial is cleared when a read starts, and only the inputs that
+    // the read uses load theirs, so the result is an OR of the partials.
     always_ff @(posedge core_clk) begin
       if (reg_req && reg_we && reg_addr == A_SELECT && !read_busy) read_value[32*k +: 32] <= '0;
-      else if (s2_valid && s2_read && !read_none)               read_value[32*k +: 32] <= base;
+      else if (s2_valid && s2_read)                             read_value[32*k +: 32] <= base;
     end
   end
 
   // READ RESULT
+  // A mapper input holds only replaced bytes, so a read of any other id
+  // leaves its slots to the mapper's events.
+  logic [INPUTS-1:0] read_inputs;
+
   assign read_busy   = |read_left;
+  assign read_inputs = {3'd0, reg_wdata[18:16] == ID_REPLACED, 3'd0, 1'b1} << reg_wdata[8:7];
 
   always_comb begin
     partial_ts  = '0;
@@ -214,8 +218,8 @@ module service_counters
         if (reg_we && reg_addr == A_SELECT && !read_busy) begin
           read_service <= reg_wdata[8:0];
           read_id      <= reg_wdata[18:16];
-          read_wanted  <= 8'b0001_0001 << reg_wdata[8:7];
-          read_left    <= 8'b0001_0001 << reg_wdata[8:7];
+          read_wanted  <= read_inputs;
+          read_left    <= read_inputs;
         end
         case (reg_addr)
           A_SELECT:  reg_rdata <= {13'd0, read_id, 7'd0, read_service};
