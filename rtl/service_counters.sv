@@ -179,12 +179,15 @@ module service_counters
   end
 
   // READ RESULT
-  // A mapper input holds only replaced bytes, so a read of any other id
-  // leaves its slots to the mapper's events.
-  logic [INPUTS-1:0] read_inputs;
-
   assign read_busy   = |read_left;
-  assign read_inputs = {3'd0, reg_wdata[18:16] == ID_REPLACED, 3'd0, 1'b1} << reg_wdata[8:7];
+
+  // A mapper input holds only replaced bytes, so a read of any other id
+  // leaves its slots to the mapper's events. The mask is formed in the
+  // clocked block, because a continuous assignment of it from reg_wdata read
+  // stale under Verilator in the host unit bench.
+  function automatic logic [INPUTS-1:0] inputs_used(input logic [2:0] id, input logic [1:0] group);
+    return {3'd0, id == ID_REPLACED, 3'd0, 1'b1} << group;
+  endfunction
 
   always_comb begin
     partial_ts  = '0;
@@ -218,8 +221,8 @@ module service_counters
         if (reg_we && reg_addr == A_SELECT && !read_busy) begin
           read_service <= reg_wdata[8:0];
           read_id      <= reg_wdata[18:16];
-          read_wanted  <= read_inputs;
-          read_left    <= read_inputs;
+          read_wanted  <= inputs_used(reg_wdata[18:16], reg_wdata[8:7]);
+          read_left    <= inputs_used(reg_wdata[18:16], reg_wdata[8:7]);
         end
         case (reg_addr)
           A_SELECT:  reg_rdata <= {13'd0, read_id, 7'd0, read_service};
