@@ -649,7 +649,9 @@ accepted, 1 lost, 2 stale or duplicate, 3 overflow, 4 re-center, 5 replaced
 bytes, 6 holdover). A counter is read indirectly: write COUNTER_SELECT, wait
 until COUNTER_STATUS is 0 and read COUNTER_DATA. A read completes 6 core
 cycles after the select write, so at the QSPI rate the value is always ready
-by the next transaction.
+by the next transaction. The specification (Clock monitors and counters)
+derives this bound and gives the longer one that applies when an event
+arrives in every cycle.
 
 .. list-table::
    :header-rows: 1
@@ -817,13 +819,14 @@ R_s read by the timestamper against the mapper's update
   specification allow.
 
 Counter increments against a host read
-  A read takes a slot in the event order of each of the two inputs of the
-  group. Events that entered the read-modify-write pipeline before the slot
-  are counted in the value. The read goes ahead of an event still waiting in
-  the input's queue, and of one that arrives in the cycle the read takes its
-  slot, and those are counted after it. The two partial counts are
-  taken at different cycles, so the sum is not a snapshot of both inputs at
-  one instant. No event is ever lost.
+  A read takes a slot in the event order of the timestamper input of the
+  group, and for replaced bytes also of the mapper input. Events that entered
+  the read-modify-write pipeline before the slot are counted in the value.
+  The read goes ahead of the events still waiting in the input's queue, and
+  of one that arrives in the cycle the read takes its slot, and those are
+  counted after it. The two partial counts of replaced bytes are taken at
+  different cycles, so their sum is not a snapshot of both inputs at one
+  instant. No event is ever lost.
 
 CID table writes against lookups
   A lookup that meets a write of the same CID in the same cycle returns the
@@ -915,8 +918,10 @@ correct. Faults that the RTL still has are marked as such.
    * - host read and events of the same service
      - ``service_counters`` partial counts
      - events already in the read-modify-write pipeline are in the value, the
-       read goes ahead of at most one event waiting in the input's queue and
-       of an event arriving in that cycle, and no event is lost
+       read goes ahead of the events waiting in the input's queue and of an
+       event arriving in that cycle, and no event is lost. The queue holds
+       one event for each earlier read that met the same unbroken run of
+       events on the input, and it never fills in the converter
    * - COUNTER_SELECT write while a read runs
      - ``service_counters``
      - the write is ignored with status OK, the running read completes

@@ -1650,14 +1650,40 @@ queued in the counter unit at the reset. It clears the per-port counters and
 each group's counts of idle and held drops.
 
 A host read of a per-service counter is complete 6 core cycles after its
-select write reaches the counter unit. The read takes the next pipeline slot
-of both inputs of its group ahead of their queued events, and it needs one
-cycle for the request, three for the read stages and one each for the result
-and the sum. The event that a read displaces waits in a 32-entry queue per
-input until that input's next idle cycle. The bound therefore holds unless 32
-reads meet one unbroken run of events on an input, which lasts at least
-50,000 core cycles because a read takes two QSPI transactions (about 1,600
-core cycles).
+select write reaches the counter unit. The read uses the timestamper input of
+its group, and for replaced bytes (id 5) also the mapper input, which holds
+no other count. On each input it uses, the read takes the next pipeline slot
+ahead of the queued events, and it needs one cycle for the request, three for
+the read stages and one each for the result and the sum.
+
+Every entry of an input's pipeline uses both ports of the input's counter
+RAM, one to read the count and one to write it back. In a cycle with an event
+there is no RAM access left for a read, so the read displaces that event
+into the input's 32-entry queue, where it stays until the input's next cycle
+without an event. The queue is full after 31 reads that use the input during
+one unbroken run of events, and a further read waits for the first cycle
+without an event on that input. The general bound is therefore 6 core cycles from the later of
+the select write and that cycle on each full input of the read. No design
+within the unit's memories avoids the wait. A slot or port of the read's own
+needs a second copy of the counters (12 more DP16KD), and without one a
+displaced event can only leave the queue in an idle cycle.
+
+In the converter the queue never fills, so the 6-cycle bound holds:
+
+- Select writes reach the unit at least 150 core cycles apart. A write
+  transaction needs 14 SCK cycles at 10 MHz plus the CS_N margins, and the
+  next transaction waits for its access. 31 reads therefore span at least
+  4,500 core cycles.
+- A mapper input carries at most the 128 visits of one sweep in a row, and
+  the next sweep starts at a later tick, after the 141 cycles of this one.
+- A timestamper input carries one decision and one lost count per container
+  and one holdover event per service that leaves the active state, which it
+  can do again only after an accepted container. At the line's 9 containers
+  per ingress frame (199.98 core cycles) that is at most
+  128 + 3 x 212 = 764 events in 4,500 core cycles.
+
+Every input is thus idle in most cycles between two reads, so each displaced
+event leaves the queue long before 31 reads can arrive.
 
 Register access to other domains
 --------------------------------
