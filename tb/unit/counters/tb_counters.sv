@@ -1,11 +1,11 @@
-// Self-checking testbench of service_counters with every input busy in every cycle.
+// Self-checking testbench of service_counters under full load and under an unbroken run on one input.
 `timescale 1ns / 1ps
-module tb_counters;
-  import fgotn_pkg::*;
-
+module tb_counters #(
   // Cycles from the COUNTER_SELECT request to a COUNTER_STATUS request that
   // must read 0
-  localparam int READ_BOUND = 6;
+  parameter int READ_BOUND = 6
+);
+  import fgotn_pkg::*;
 
   localparam logic [9:0] A_SELECT = 10'h000;
   localparam logic [9:0] A_DATA   = 10'h001;
@@ -50,6 +50,21 @@ module tb_counters;
   bit          events_on = 1'b0;
   int          events_sent = 0;
 
+  // One input alone, every event on one counter
+  localparam int RUN_INPUT = 0;
+  bit          run_on = 1'b0;
+  logic [8:0]  run_service = '0;
+  logic [2:0]  run_id = '0;
+  int          run_sent = 0;
+
+  // Count of the run's counter after each edge, and the edges at which the
+  // DUT took the last select and status requests
+  localparam int HISTORY = 1 << 16;
+  logic [31:0] run_history [HISTORY];
+  int          edge_number = 0;
+  int          select_edge = 0;
+  int          status_edge = 0;
+
   initial for (int i = 0; i < SERVICES*8; i++) expected[i] = '0;
 
   // The reference counts an event at the edge where the DUT samples it.
@@ -57,6 +72,7 @@ module tb_counters;
   logic [71:0] last_service;
   logic [23:0] last_id;
   logic [63:0] last_amount;
+  bit          last_run = 1'b0;
 
   always @(posedge core_clk) begin
     logic [8:0] service;
@@ -66,14 +82,26 @@ module tb_counters;
       if (last_valid[k]) begin
         expected[{last_service[9*k +: 9], last_id[3*k +: 3]}] += 32'(last_amount[8*k +: 8]);
         events_sent++;
+        if (k == RUN_INPUT && last_run) run_sent++;
       end
     end
+    edge_number++;
+    run_history[edge_number % HISTORY] = expected[{run_service, run_id}];
+    if (reg_req && reg_we && reg_addr == A_SELECT) select_edge = edge_number;
+    if (reg_req && !reg_we && reg_addr == A_STATUS) status_edge = edge_number;
+
     for (int k = 0; k < 8; k++) begin
       service = {2'(k % 4), 7'($urandom_range(0, 127))};
       id      = (k >= 4) ? 3'd5 : 3'($urandom_range(0, 5));
       if (k < 4 && id == 3'd5) id = 3'd6;
       amount  = 8'($urandom_range(0, 255));
-      last_valid[k]          = events_on;
+      if (run_on && k == RUN_INPUT) begin
+        service = run_service;
+        id      = run_id;
+        amount  = 8'($urandom_range(1, 255));
+      end
+      last_valid[k]          = events_on || (run_on && k == RUN_INPUT);
+      if (k == RUN_INPUT) last_run = run_on;
       last_service[9*k +: 9] = service;
       last_id[3*k +: 3]      = id;
       last_amount[8*k +: 8]  = amount;
@@ -120,12 +148,120 @@ module tb_counters;
     in_range = data - low <= high - low;
   endtask
 
+  // Every counter read once with the events stopped
+  task automatic check_every_counter(input string after);
+    int          errors;
+    logic [31:0] value;
+    errors = 0;
+    for (int s = 0; s < SERVICES; s++)
+      for (int id = 0; id < 7; id++) begin
+        access(1'b1, A_SELECT, {13'd0, 3'(id), 7'd0, 9'(s)}, value);
+        do access(1'b0, A_STATUS, 32'd0, value); while (value[0]);
+        access(1'b0, A_DATA, 32'd0, value);
+        if (value != expected[{9'(s), 3'(id)}]) begin
+          errors++;
+          if (errors < 5) $display("counter %0d/%0d = %0d, want %0d", s, id, value, expected[{9'(s), 3'(id)}]);
+        end
+      end
+    check(errors == 0, $sformatf("every counter exact after %0s, %0d events in all: %0d wrong",
+                                 after, events_sent, errors));
+  endtask
+
+  // UNBROKEN RUN
+  // Input 0 takes an event in every cycle while the reads of one of its
+  // counters follow each other without a gap. Each read displaces one event
+  // into the input's queue, and the queue cannot drain before the run ends,
+  // so the run outlasts the queue. A read that is still running after
+  // STALL_CYCLES ends the run, because nothing else lets it finish.
+  localparam int RUN_READS    = 48;
+  localparam int STALL_CYCLES = 2000;
+
+  task automatic unbroken_run();
+    logic [31:0] data;
+    logic [31:0] low;
+    logic [31:0] high;
+    int          start;
+    int          late;
+    int          stalled;
+    int          wrong;
+    int          done;
+    int          latency;
+    int          worst;
+    int          first_late;
+    int          run_value;
+    int          run_expected;
+
+    run_service = 9'd37;
+    run_id      = 3'd0;
+    run_on      = 1'b1;
+    repeat (20) @(posedge core_clk);
+
+    late       = 0;
+    stalled    = 0;
+    wrong      = 0;
+    done       = 0;
+    worst      = 0;
+    first_late = 0;
+    for (int r = 1; r <= RUN_READS && run_on; r++) begin
+      access(1'b1, A_SELECT, {13'd0, run_id, 7'd0, run_service}, data);
+      start = select_edge;
+      repeat (READ_BOUND - 2) @(posedge core_clk);
+      access(1'b0, A_STATUS, 32'd0, data);
+      if (data[0]) begin
+        late++;
+        if (first_late == 0) first_late = r;
+      end
+      while (data[0] && status_edge - start < STALL_CYCLES) access(1'b0, A_STATUS, 32'd0, data);
+      if (data[0]) begin
+        stalled = r;
+        run_on = 1'b0;
+        for (int poll = 0; poll < 1000 && data[0]; poll++) access(1'b0, A_STATUS, 32'd0, data);
+        if (data[0]) begin
+          check(1'b0, $sformatf("read %0d of the run never completes", r));
+          break;
+        end
+      end
+      latency = status_edge - start;
+      if (latency > worst) worst = latency;
+
+      // The value holds every event sampled before the select edge except
+      // the one still waiting in the queue, and none after the status edge.
+      low  = run_history[(start - 1) % HISTORY];
+      high = run_history[status_edge % HISTORY];
+      access(1'b0, A_DATA, 32'd0, data);
+      if (data - low > high - low) begin
+        wrong++;
+        if (wrong < 4)
+          $display("read %0d of the run = %0d, want %0d to %0d (short by %0d)", r, data, low, high,
+                   int'(low - data));
+      end
+      done = r;
+    end
+    run_on = 1'b0;
+    repeat (100) @(posedge core_clk);
+
+    $display("unbroken run: %0d events on input %0d, %0d reads, first late read %0d, worst status edge %0d cycles after the select",
+             run_sent, RUN_INPUT, done, first_late, worst);
+    check(late == 0 && done == RUN_READS,
+          $sformatf("%0d of %0d reads through an unbroken run not done %0d cycles after the select (%0d reached)",
+                    late + RUN_READS - done, RUN_READS, READ_BOUND, done));
+    check(stalled == 0, $sformatf("read %0d held until the run ended, more than %0d cycles", stalled, STALL_CYCLES));
+    check(wrong == 0, $sformatf("%0d of %0d reads through an unbroken run ahead of more than one queued event",
+                                wrong, done));
+
+    access(1'b1, A_SELECT, {13'd0, run_id, 7'd0, run_service}, data);
+    do access(1'b0, A_STATUS, 32'd0, data); while (data[0]);
+    access(1'b0, A_DATA, 32'd0, data);
+    run_value    = int'(data);
+    run_expected = int'(expected[{run_service, run_id}]);
+    check(run_value == run_expected, $sformatf("run counter %0d after %0d events, want %0d",
+                                               run_value, run_sent, run_expected));
+  endtask
+
   int late;
   int wrong;
-  int errors;
   bit in_time;
   bit in_range;
-  logic [31:0] value;
 
   initial begin
     $timeformat(-9, 0, " ns", 0);
@@ -163,18 +299,11 @@ module tb_counters;
     // No event lost
     events_on = 1'b0;
     repeat (200) @(posedge core_clk);
-    errors = 0;
-    for (int s = 0; s < SERVICES; s++)
-      for (int id = 0; id < 7; id++) begin
-        access(1'b1, A_SELECT, {13'd0, 3'(id), 7'd0, 9'(s)}, value);
-        do access(1'b0, A_STATUS, 32'd0, value); while (value[0]);
-        access(1'b0, A_DATA, 32'd0, value);
-        if (value != expected[{9'(s), 3'(id)}]) begin
-          errors++;
-          if (errors < 5) $display("counter %0d/%0d = %0d, want %0d", s, id, value, expected[{9'(s), 3'(id)}]);
-        end
-      end
-    check(errors == 0, $sformatf("every counter exact after %0d events: %0d wrong", events_sent, errors));
+    check_every_counter("full load");
+
+    // Unbroken run on one input, reads back to back
+    unbroken_run();
+    check_every_counter("the unbroken run");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
