@@ -42,9 +42,9 @@ RTL_SIM := $(BUILD)/rtl/obj/tb_top
 NET_SIM := $(BUILD)/net/obj/tb_top
 RUN_OPTIONS := +verilator+rand+reset+2 --case $(CASE)
 
-.PHONY: smoke build netlist clean
+.PHONY: smoke build netlist initval initval-fault clean
 
-smoke: $(BUILD)/$(CASE).result
+smoke: initval $(BUILD)/$(CASE).result
 	@cat $<
 
 build: $(RTL_SIM) $(NET_SIM)
@@ -131,6 +131,60 @@ $(BUILD)/$(CASE).result: $(BUILD)/$(CASE).rtl.status $(BUILD)/$(CASE).net.status
 	  $(BUILD)/$(CASE).rtl.pins $(BUILD)/$(CASE).net.pins >> $@.new 2>&1 || status=1; \
 	[ $$status = 0 ] && echo "netlist smoke $(CASE): passed" >> $@.new || echo "netlist smoke $(CASE): FAILED" >> $@.new; \
 	mv $@.new $@; [ $$status = 0 ] || { cat $@; rm -f $@; exit 1; }
+
+# INITVAL LAYOUT
+# A small design with a distinct initial word at every address is
+# synthesized with the options of make synth, and its netlist runs beside the
+# RTL on the DP16KD model. Its two memories map to 36-bit pseudo dual ports,
+# the only mode whose INITVAL the model loads, and every initial word must
+# read back equal. DP16KD_MODEL and INITVAL_SIM let the fault target run a
+# changed copy of the model.
+INITVAL       := $(BUILD)/initval
+INITVAL_NET   := $(INITVAL)/initval_net.v
+INITVAL_SIM   ?= $(INITVAL)/sim
+DP16KD_MODEL  ?= $(HERE)/DP16KD.v
+SYNTH_OPTIONS := $(shell sed -n 's/^SYNTH_OPTIONS *:= *//p' $(ROOT)/Makefile)
+
+$(INITVAL_NET): $(HERE)/initval_ram.sv $(ROOT)/Makefile
+	@[ -n "$(SYNTH_OPTIONS)" ] || { echo "no SYNTH_OPTIONS line in $(ROOT)/Makefile" >&2; exit 1; }
+	@[ -f "$(CELLS)" ] || { echo "missing input: $(CELLS)" >&2; exit 1; }
+	mkdir -p $(INITVAL)
+	yosys -q -l $(INITVAL)/yosys.log -p "read_slang $(HERE)/initval_ram.sv --top initval_ram; \
+	  synth_ecp5 $(SYNTH_OPTIONS) -top initval_ram; \
+	  select -assert-count 4 t:DP16KD; select -assert-count 4 t:DP16KD r:DATA_WIDTH_A=36 %i r:DATA_WIDTH_B=36 %i; \
+	  rename initval_ram initval_net; write_verilog -noattr $@.new" && mv $@.new $@
+
+initval: $(INITVAL_NET)
+	rm -rf $(INITVAL_SIM)
+	mkdir -p $(INITVAL_SIM)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tb_initval -I$(DATDIR)/ecp5 \
+	  -Mdir $(INITVAL_SIM)/obj -o tb_initval -v $(CELLS) $(DP16KD_MODEL) $(HERE)/initval_ram.sv $(INITVAL_NET) \
+	  $(HERE)/tb_initval.sv > $(INITVAL_SIM)/verilator.log 2>&1 || { tail -n 40 $(INITVAL_SIM)/verilator.log >&2; exit 1; }
+	$(INITVAL_SIM)/obj/tb_initval > $(INITVAL_SIM)/run.log 2>&1 || true
+	grep -E "^FAIL|equal|non-zero|^initval" $(INITVAL_SIM)/run.log
+	grep -q "^initval: passed$$" $(INITVAL_SIM)/run.log
+
+# Planted layouts, one run each: the two 18-bit words of a 36-bit word
+# swapped, and the words packed in 18-bit slots instead of 20-bit ones. The
+# target passes only when the check fails on both.
+INITVAL_FAULTS := $(INITVAL)/fault
+
+initval-fault: $(INITVAL_NET)
+	rm -rf $(INITVAL_FAULTS)
+	for n in 1 2; do mkdir -p $(INITVAL_FAULTS)/$$n; cp $(HERE)/DP16KD.v $(INITVAL_FAULTS)/$$n/; done
+	sed -i 's/{init_word(2 \* k + 1), init_word(2 \* k)}/{init_word(2 * k), init_word(2 * k + 1)}/' \
+	  $(INITVAL_FAULTS)/1/DP16KD.v
+	sed -i 's/bits\[20 \* (word % 16) +: 18\]/bits[18 * (word % 16) +: 18]/' $(INITVAL_FAULTS)/2/DP16KD.v
+	for n in 1 2; do \
+	  ! diff -q $(HERE)/DP16KD.v $(INITVAL_FAULTS)/$$n/DP16KD.v > /dev/null || { echo "fault $$n not planted"; exit 1; }; \
+	done
+	status=0; for n in 1 2; do \
+	  $(MAKE) -s initval DP16KD_MODEL=$(INITVAL_FAULTS)/$$n/DP16KD.v INITVAL_SIM=$(INITVAL_FAULTS)/$$n/sim \
+	    > $(INITVAL_FAULTS)/$$n/make.log 2>&1 && { echo "fault $$n not detected"; status=1; continue; }; \
+	  grep -q "^initval: FAILED$$" $(INITVAL_FAULTS)/$$n/sim/run.log || { echo "fault $$n: no result"; status=1; continue; }; \
+	  echo "fault $$n detected:"; grep -E "^FAIL" $(INITVAL_FAULTS)/$$n/sim/run.log | head -2; \
+	  grep -E "initial words equal" $(INITVAL_FAULTS)/$$n/sim/run.log; \
+	done; exit $$status
 
 clean:
 	rm -rf $(BUILD)
