@@ -1,4 +1,17 @@
 // Acceptance, store writes, epochs, release scheduling and holdover for one engine group.
+`ifndef SYNTHESIS
+// Held and write-enable state of every group's store write port, for the
+// simulation check of the shared port
+/* verilator lint_off DECLFILENAME */
+/* verilator lint_off UNUSEDSIGNAL */
+package timestamper_check_pkg;
+  bit [3:0] group_held;
+  bit [3:0] group_writing;
+endpackage
+/* verilator lint_on UNUSEDSIGNAL */
+/* verilator lint_on DECLFILENAME */
+`endif
+
 module arrival_timestamper
   import fgotn_pkg::*;
 #(
@@ -784,6 +797,28 @@ module arrival_timestamper
       stw_data <= '0;
     end
   end
+
+`ifndef SYNTHESIS
+  // The stale address and data after a reset reach the OR of the write
+  // ports, so no group may enable a write while any group is held. Every
+  // group posts its own state and checks all four at the edge, where the
+  // store samples the port. The enable of a held group is left out, because
+  // its reset clears it and it holds a random start value until the first
+  // edge in reset.
+  import timestamper_check_pkg::group_held;
+  import timestamper_check_pkg::group_writing;
+
+  always @* begin
+    group_held[GROUP_ID]    = core_rst;
+    group_writing[GROUP_ID] = stw_en;
+  end
+
+  always @(posedge core_clk) begin
+    if (|group_held && |(group_writing & ~group_held))
+      $error("arrival_timestamper %0d: store write of groups %b while groups %b are held", GROUP,
+             group_writing, group_held);
+  end
+`endif
 
   always_ff @(posedge core_clk) begin
     stw_lap <= write_pos[9:5];
