@@ -45,7 +45,7 @@ RUN_OPTIONS := +verilator+rand+reset+2 --case $(CASE)
 .PHONY: smoke build netlist initval initval-fault clean
 
 smoke: initval $(BUILD)/$(CASE).result
-	@cat $<
+	@cat $(BUILD)/$(CASE).result
 
 build: $(RTL_SIM) $(NET_SIM)
 

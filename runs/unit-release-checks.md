@@ -100,6 +100,28 @@ FAIL wide word 0: RTL 00000000007a1435955a5a5a5a, netlist 0000000001e81435956962
 FAIL deep word 0: RTL 007fc0000, netlist 01ff00000
 ```
 
+The smoke run on the netlist of 85e66b6 (`make synth`, then `make -C
+tb/netlist -j2`, 16 min 33 s with `initval` first) passes as on 3227dde.
+The target's last line printed the first prerequisite instead of the
+result. That is fixed in the final Makefile, and a repeated `make -C
+tb/netlist -j2` then ran `initval` and printed the result of the
+unchanged runs:
+
+```
+egress: 1920000 tx_clk edges equal from 100.0 to 1700.0 frames (1600 frames)
+egress: the two runs agree on every edge from 6.2 frames on
+qspi: 39200 sck edges equal, 33946 of them driven by the target
+compare_pins: passed
+netlist smoke smoke: passed
+```
+
+The RTL run passes 16 of 16 classes. On the netlist, `descriptors`,
+`commands` and `arrivals` fail for want of the traces, as before, and are
+not taken. The first `make synth` of this record left a JSON file cut off
+at 31 MB although Yosys reported success, and `write_verilog` stopped on
+it (`Unexpected EOF in JSON file`). A second `make synth` wrote 104 MB
+that parses, and the smoke run used that one. The cause was not found.
+
 The fault target copies the model into `build/netlist/initval/fault`,
 plants each change with `sed`, checks that the copy differs, and passes
 only when both runs end in `initval: FAILED`. Synthesis, build and run of
@@ -178,6 +200,7 @@ extra cycle.
   will, until the read bound holds under an unbroken run or the stage is
   listed as a miss. The conflict between the two documents on the order of
   a read and queued events is not resolved here.
-- The netlist smoke run of `tb/netlist` itself and the other top-level
-  cases were not run for this record. Out-of-context timing of the
-  timestamper was not rerun, since the synthesized RTLIL is unchanged.
+- The smoke run was not repeated with a planted INITVAL layout, and the
+  top-level cases other than short, resets, r2 and r8 were not run.
+  Out-of-context timing of the timestamper was not rerun, since the
+  synthesized RTLIL is unchanged.
