@@ -30,6 +30,8 @@ module command_processor
   output logic [163:0] loads,                // four groups, 41 bits each
   output logic         batch_done,
   output logic         split,                // a command may be on one side only
+  output logic         owed,                 // a cancel is still owed to core or loop
+  output logic         cut,                  // the last batch was cut by a ctrl reset
 
   // EGRESS FRAME, CTRL COPY
   input  logic         frame_tick,
@@ -209,9 +211,13 @@ module command_processor
 
   // RESULTS
   // Eight 4-bit codes per host word, one small memory per code position.
+  // A cut entry's reset status is written while the sequencer is in reset.
   logic       result_we;
   logic [8:0] result_windex;
   logic [3:0] result_wvalue;
+  logic       result_wr;
+  logic [8:0] result_wr_index;
+  logic [3:0] result_wr_value;
 
   for (genvar j = 0; j < 8; j++) begin : g_result
     logic [3:0] mem [64];
@@ -221,7 +227,7 @@ module command_processor
     end
 
     always_ff @(posedge ctrl_clk) begin
-      if (result_we && result_windex[2:0] == 3'(j)) mem[result_windex[8:3]] <= result_wvalue;
+      if (result_wr && result_wr_index[2:0] == 3'(j)) mem[result_wr_index[8:3]] <= result_wr_value;
       result_data[4*j +: 4] <= mem[result_addr];
     end
   end
@@ -387,6 +393,54 @@ module command_processor
     repair_need  = '0;
   end
 
+  // ENTRY IN FLIGHT
+  // The entry from its push until its result, and with it its shadow write,
+  // has been written. It takes no ctrl reset either. A reset from the pin or
+  // from PLL A does not wait for the batch, so it can find an entry that a
+  // side may hold and the shadow does not. That entry is then cancelled on
+  // both sides like one past the resend deadline and reported as a reset.
+  // The reset is sampled through two flops, because it is asserted
+  // asynchronously and the reset_sync root holds it for at least three
+  // edges.
+  logic        entry_push;
+  logic        flight;
+  logic [45:0] flight_cancel;
+  logic [15:0] flight_frame;
+  logic [8:0]  flight_index;
+  (* async_reg = "true" *) logic [1:0] rst_seen;
+  logic        flight_lost;
+
+  initial begin
+    flight        = 1'b0;
+    flight_cancel = '0;
+    flight_frame  = '0;
+    flight_index  = '0;
+    rst_seen      = '0;
+    cut           = 1'b0;
+  end
+
+  assign flight_lost     = rst_seen[1] && flight;
+  assign result_wr       = result_we || flight_lost;
+  assign result_wr_index = flight_lost ? flight_index : result_windex;
+  assign result_wr_value = flight_lost ? RESULT_RESET : result_wvalue;
+
+  always_ff @(posedge ctrl_clk) begin
+    rst_seen <= {rst_seen[0], ctrl_rst};
+    if (flight_lost) begin
+      flight <= 1'b0;
+      cut    <= 1'b1;
+    end else begin
+      if (entry_push) begin
+        flight        <= 1'b1;
+        flight_cancel <= cancel_entry;
+        flight_frame  <= batch_frame;
+        flight_index  <= index;
+      end
+      if (result_we) flight <= 1'b0;
+      if (commit_ok) cut <= 1'b0;
+    end
+  end
+
   always_comb begin
     case (op)
       CMD_ADD:   cancel_entry = {CMD_DELETE, service, 3'd0, 32'd0};
@@ -399,12 +453,17 @@ module command_processor
   // multiframe, so it is due at once and never wraps into the future.
   assign repair_tag  = still_pending(repair_frame[15:9]) ? repair_frame : {frame_now[15:9], 9'd0};
   assign repairing   = repair_need != 2'b00;
+  assign owed        = repairing;
   assign repair_push = repair_need & ~repair_sent & {2{frame_seen}}
                      & {loop_up && loop_fifo_ready, core_up && core_fifo_ready};
   assign retry_late  = frame_now[15:9] != batch_frame[15:9] - 7'd2 || frame_now[8:0] > RETRY_LAST;
 
   always_ff @(posedge ctrl_clk) begin
-    if (state == S_RETRY && retry_late) begin
+    if (flight_lost) begin
+      repair_entry <= flight_cancel;
+      repair_frame <= flight_frame;
+      repair_need  <= 2'b11;
+    end else if (state == S_RETRY && retry_late) begin
       repair_entry <= cancel_entry;
       repair_frame <= batch_frame;
       repair_need  <= 2'b11;
@@ -795,12 +854,14 @@ module command_processor
     end
   end
 
+  assign entry_push = state == S_PUSH && !repairing && core_up && loop_up && core_fifo_ready && loop_fifo_ready;
+
   assign core_push = repair_push[0]
-                   || (state == S_PUSH && !repairing && core_up && loop_up && core_fifo_ready && loop_fifo_ready)
+                   || entry_push
                    || (state == S_RETRY && failed[0] && core_up && core_fifo_ready
                        && (!failed[1] || loop_up && loop_fifo_ready) && !retry_late);
   assign loop_push = repair_push[1]
-                   || (state == S_PUSH && !repairing && core_up && loop_up && core_fifo_ready && loop_fifo_ready)
+                   || entry_push
                    || (state == S_RETRY && failed[1] && loop_up && loop_fifo_ready
                        && (!failed[0] || core_up && core_fifo_ready) && !retry_late);
 

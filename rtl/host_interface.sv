@@ -272,6 +272,8 @@ module host_interface
   /* verilator lint_on UNUSEDSIGNAL */
   logic         batch_done;
   logic         split;
+  logic         cmd_owed;
+  logic         cmd_cut;
   logic [31:0]  cmd_fnom;
 
   command_processor u_commands (
@@ -301,6 +303,8 @@ module host_interface
     .loads         (loads),
     .batch_done    (batch_done),
     .split         (split),
+    .owed          (cmd_owed),
+    .cut           (cmd_cut),
     .frame_tick    (frame_tick),
     .frame_number  (frame_number),
     .core_up       (domain_up[1]),
@@ -431,7 +435,7 @@ module host_interface
   logic [16:0] share_word;
   logic [28:0] load_word;
 
-  assign status_word = {17'd0, split, cmd_busy, cmd_ready, domain_up, clock_ok, 1'b0,
+  assign status_word = {15'd0, cmd_cut, cmd_owed, split, cmd_busy, cmd_ready, domain_up, clock_ok, 1'b0,
                         rx_clock_present, lock_seen};
 
   always_comb begin

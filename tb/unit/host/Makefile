@@ -4,4 +4,9 @@ all:
 icarus:
 	bash run.sh icarus
 
-.PHONY: all icarus
+# ctrl_clk at 67 MHz, seeds 1 and 2
+ooc:
+	bash ooc.sh 1
+	bash ooc.sh 2
+
+.PHONY: all icarus ooc

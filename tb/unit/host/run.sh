@@ -9,7 +9,7 @@ files=$(cat tb/unit/host/files.txt)
 
 case "${1:-verilator}" in
   verilator)
-    verilator --binary --timing --timescale 1ns/1ps -j 3 -Wno-fatal -Wno-lint -Wno-style \
+    verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
       --top-module tb_host -Mdir "$build/obj" -o tb_host $files > "$build/build.log" 2>&1 \
       || { tail -20 "$build/build.log"; echo "0 passed, 1 failed"; exit 1; }
     "$build/obj/tb_host" ${TB_ARGS:-} | tee "$build/run.log" || true

@@ -41,6 +41,7 @@ module tb_host;
   localparam logic [15:0] U_TX       = 16'h7000;
 
   // RESULT CODES
+  localparam logic [3:0] RES_NONE    = 4'd0;
   localparam logic [3:0] RES_ADMIT   = 4'd1;
   localparam logic [3:0] RES_REFUSE  = 4'd2;
   localparam logic [3:0] RES_INVALID = 4'd3;
@@ -964,6 +965,99 @@ module tb_host;
     next_multiframes(2);
   endtask
 
+  // A ctrl reset that does not wait for the batch, as one from the pin or
+  // from PLL A, lands while the second entry of a batch of three adds is in
+  // flight: a number of ctrl cycles after its push, or with -1 in the cycle
+  // after its shadow write was registered, before the write lands. The frame
+  // tick is held off over the reset, so that STATUS shows the owed cancel
+  // before the frame copy lets it go out.
+  bit cut_armed = 1'b0;
+  int cut_delay = 0;
+  int cut_pushes = 0;
+  bit cut_done = 1'b0;
+
+  always @(posedge u_dut.u_commands.core_push) begin
+    if (cut_armed) begin
+      cut_pushes = cut_pushes + 1;
+      if (cut_pushes == 2) begin
+        cut_armed = 1'b0;
+        if (cut_delay < 0) @(posedge u_dut.u_commands.shadow_we);
+        else repeat (cut_delay) @(posedge ctrl_clk);
+        #1;
+        frame_period = 1000000;
+        force ctrl_rst = 1'b1;
+        repeat (4) @(posedge ctrl_clk);
+        #1;
+        release ctrl_rst;
+        cut_done = 1'b1;
+      end
+    end
+  end
+
+  task automatic cut_case(input int delay, input logic [8:0] first, input string what);
+    int          c0;
+    int          l0;
+    logic [15:0] n0;
+    logic [3:0]  codes [3];
+    c0 = core_msg_count;
+    l0 = loop_msg_count;
+    cut_delay  = delay;
+    cut_pushes = 0;
+    cut_done   = 1'b0;
+    cut_armed  = 1'b1;
+    push(CMD_ADD, first, 3'd1, 32'h1000_0000, 1'b0, status);
+    push(CMD_ADD, first + 9'd1, 3'd2, 32'h1100_0000, 1'b0, status);
+    push(CMD_ADD, first + 9'd2, 3'd3, 32'h1200_0000, 1'b1, status);
+    for (int t = 0; t < 2000 && !cut_done; t++) #100;
+    if (!cut_done) begin
+      check(1'b0, $sformatf("%s: no ctrl reset during the batch", what));
+      cut_armed = 1'b0;
+      wait_batch();
+      return;
+    end
+    n0 = {core_frame[15:9] + 7'd2, 9'd0};
+    #2000;
+
+    // Results and STATUS with the cancel still owed
+    for (int k = 0; k < 3; k++) result_of(k, codes[k]);
+    check(codes[0] == RES_ADMIT && codes[1] == RES_RESET && codes[2] == RES_NONE,
+          $sformatf("%s: results %0d %0d %0d, want 1 4 0", what, codes[0], codes[1], codes[2]));
+    reg_read(R_STATUS, data, status);
+    check(status == ST_OK && data[16] && data[15],
+          $sformatf("%s: STATUS 0x%08h after the reset, bits 16 and 15 wanted", what, data));
+    host_cfg[first] = {1'b1, 3'd1, 32'h1000_0000};
+
+    // The frame copy lets the cancel go to both sides
+    c0 = core_msg_count;
+    l0 = loop_msg_count;
+    frame_period = 200;
+    #40000;
+    check(core_msg_count == c0 + 1 && loop_msg_count == l0 + 1
+          && core_msgs[c0 % 1024] == {CMD_DELETE, first + 9'd1, 32'd0, 3'd0, n0}
+          && loop_msgs[l0 % 1024] == core_msgs[c0 % 1024],
+          $sformatf("%s: %0d messages to core and %0d to loop after the reset, one delete for frame 0x%04h to each",
+                    what, core_msg_count - c0, loop_msg_count - l0, n0));
+    reg_read(R_STATUS, data, status);
+    check(status == ST_OK && data[16] && !data[15],
+          $sformatf("%s: STATUS 0x%08h after the cancel, bit 16 alone wanted", what, data));
+    jump_frame(n0 + 16'd8);
+    #20000;
+    for (int k = 0; k < 3; k++) begin
+      settle_tables(first + 9'(k));
+      check(core_cfg[first + k] == host_cfg[first + k] && loop_cfg[first + k] == host_cfg[first + k],
+            $sformatf("%s: service %0d core %09h loop %09h host %09h", what, first + k, core_cfg[first + k],
+                      loop_cfg[first + k], host_cfg[first + k]));
+    end
+
+    // The shadow never held the cut entry, and the next commit clears bit 16
+    next_multiframes(2);
+    run_one(CMD_ADD, first + 9'd1, 3'd2, 32'h1100_0000, RES_ADMIT, {what, ": cut entry added again"});
+    host_cfg[first + 1] = {1'b1, 3'd2, 32'h1100_0000};
+    reg_read(R_STATUS, data, status);
+    check(!data[16] && !data[15], $sformatf("%s: STATUS 0x%08h after the next commit", what, data));
+    next_multiframes(2);
+  endtask
+
   task automatic test_480_adds();
     int first_core;
     int first_loop;
@@ -1299,6 +1393,9 @@ module tb_host;
     $display("%0t: owed cancel over a ctrl reset", $realtime);
     next_multiframes(2);
     owed_case(9'd379, "add owed its cancel over a ctrl reset");
+    $display("%0t: batch cut by a ctrl reset", $realtime);
+    cut_case(1, 9'd380, "ctrl reset one cycle after the push");
+    cut_case(-1, 9'd507, "ctrl reset before the shadow write lands");
     if (!split_only) begin
       next_multiframes(1);
       run_one(CMD_ADD, 9'd250, 3'd0, 32'h1000_0000, RES_ADMIT, "add 250 before ctrl reset");
