@@ -539,7 +539,8 @@ are ignored with status OK.
        good for tx, loop, core, rx (bit 4 rx), 11:8 domain up for tx, loop,
        core, rx (bit 8 rx), 12 command processor ready, 13 command batch
        busy, 14 a command may have reached one side only (sticky until a
-       ctrl reset)
+       ctrl reset), 15 a cancel is still owed to core or loop, 16 the last
+       batch was cut by a ctrl reset (cleared by the next accepted commit)
    * - 0x003
      - IRQ_STATUS
      - R, write 1 to clear
@@ -636,7 +637,9 @@ when CS_N rises and the command processor has finished the batch in hand,
 and every host register then returns to its reset value, except CMD_RESULT
 and SHARE g, which read state that a ctrl reset keeps. The host can thus
 still read the result of every entry of the last batch after a ctrl reset,
-while STATUS bit 14, CMD_COUNT and CMD_RESETS read 0.
+while STATUS bit 14, CMD_COUNT and CMD_RESETS read 0. STATUS bits 15 and 16
+also read state that a ctrl reset keeps, so they are valid as soon as the
+reset has ended.
 SOFT_RESET bits 0 to 3 hold their domain in reset until they are cleared.
 The setpoint reaches the core domain as a level that is taken when two
 successive samples agree.
@@ -727,7 +730,17 @@ cancels the command on both sides with a command that restores the
 configuration in force. A side still in reset receives the cancel once it is
 up, and no other command is sent before it has. A cancel still owed at a
 ctrl reset is kept and sent after it (see ``doc/spec.rst``, Service
-commands).
+commands). STATUS bit 15 is set while a cancel is owed to either side.
+
+A ctrl reset from the board reset pin or from a loss of PLL A lock does not
+wait for the batch. When it lands while an entry is in flight (pushed toward
+core and loop, its result and shadow write not yet written), that entry
+reads result 4, is cancelled on both sides like an entry past the resend
+deadline, and STATUS bit 16 is set until the next accepted commit. The
+entries before it are admitted and the later ones read 0. A side that takes
+a cancel after the n0 of the cancelled command holds the command from n0
+until the frame at which it applies the cancel, which ``doc/spec.rst``
+(Service commands) gives for each side.
 
 A command stays pending until frame n0 + 4, by which every unit has made its
 visit for n0, and is then folded into the shadow as the value in force. The
@@ -967,13 +980,27 @@ correct. Faults that the RTL still has are marked as such.
    * - SOFT_RESET bit 4 (ctrl) while a command batch runs
      - command delivery and shadow
      - the ctrl reset waits until the batch is done, so every entry of the
-       batch is in the shadow first. A ctrl reset from the reset pin or from
-       a loss of PLL lock does not wait, and the entry in flight can then be
-       taken by core, by loop or by both without the shadow recording it
+       batch is in the shadow first
+   * - ctrl reset from the reset pin or from a loss of PLL A lock while an
+       entry of a batch is in flight (pushed, its result and shadow write not
+       yet written)
+     - command delivery and shadow
+     - the reset does not wait. The entry reads result 4 and is cancelled on
+       both sides with the owed cancel, STATUS bits 15 and 16 are set, the
+       entries before it are admitted and the later ones read 0. A reset in
+       the cycle of the shadow write, before the write lands, counts as in
+       flight
    * - SOFT_RESET bit 4 (ctrl) while a cancel is still owed to a side
      - command delivery
      - the cancel is kept and sent to that side once it is up and the frame
-       copy has been taken again, and the entry's result 4 stays readable
+       copy has been taken again, the entry's result 4 stays readable, and
+       STATUS bit 15 reads 1 until every side owed the cancel has
+       acknowledged it
+   * - cancel received by a side after the n0 of the cancelled command
+     - service tables of that side
+     - the command is in force on that side from n0 until the visit that
+       applies the cancel, at the frame given in ``doc/spec.rst`` (Service
+       commands), and the two sides can differ in that frame
    * - SOFT_RESET written while an earlier access is still outstanding
      - QSPI port
      - the write is refused and has no effect, because the port takes no

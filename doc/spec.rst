@@ -1515,6 +1515,33 @@ command is still pending, and then takes its place on a side that holds it,
 so the command never takes effect. Once n0 has passed, the cancel carries the
 first frame of the current multiframe and takes effect at once.
 
+A side takes a cancel late when it receives it after the n0 of the cancelled
+command, for example because it was held in reset past n0. The side applies
+it at its next visit of the service. The command is then in force on a side
+that took it from n0 up to the frame before the one that its visit computes
+with the cancel, and the cancel from that frame on. The two sides apply the
+cancel at their own frames:
+
+- The loop engine reads service i of its group at loop cycle i + 1 after the
+  loop tick. A cancel written before that read in loop frame L is in force
+  from frame L + 3, otherwise from L + 4.
+- The mapper applies it at its visit in core frame n, which packs frame
+  n + 1, or at the visit in core frame n + 1 when its sweep has passed the
+  service. The timestamper takes it at its next walk of the service.
+
+A ctrl reset from SOFT_RESET bit 4 waits for the batch in hand, but one from
+the board reset pin or from a loss of PLL A lock does not. It can find an
+entry in flight, that is sent toward core and loop with its result and its
+shadow write not yet written. The processor keeps the cancel of that entry,
+its n0 and its result index in flops that a ctrl reset does not clear, from
+the push until the result and the shadow write have been written. At the
+reset the entry becomes a cancel owed to both sides, its result reads 4
+(refused because of a reset) and STATUS bit 16 is set. The entries before it
+are admitted and in the shadow, and the later ones read 0 (not processed).
+The cancel goes out like any owed cancel once the sides are up and the frame
+copy is back, so the command is in force on neither side once both have
+taken it in time, and a side that takes it late follows the rule above.
+
 A side in reset may hold the command, because its acknowledge can be lost
 to the reset after the side has taken it, and it keeps the command through
 a reset of ctrl. The cancel owed, its n0 and the sides that have not yet

@@ -136,6 +136,9 @@ enum class EventKind : uint8_t {
   Setpoint    // setpoint in force from frame n
 };
 enum class Domain : uint8_t { Rx, Core, Loop, Tx };
+// Side that takes a command. A cancel that the two sides take at different
+// frames is posted once per side.
+enum class Side : uint8_t { Both, Core, Loop };
 struct Event {
   uint32_t frame = 0;        // L for sample, recenter and holdover, n otherwise
   EventKind kind = EventKind::Sample;
@@ -151,6 +154,7 @@ struct Event {
   Domain domain = Domain::Core;
   bool edge = false;         // reset begins (true) or ends (false)
   int setpoint = 0;
+  Side side = Side::Both;    // add, delete, re-rate and share
 };
 std::vector<Event> read_events(std::istream& in);
 void write_event(std::ostream& out, const Event& event);
@@ -219,6 +223,11 @@ class Converter {
   // frame n, a release of any kind before the step of m+1, a holdover before
   // the step of L+3. A late event, a reset edge out of order, or an add or
   // re-rate with an invalid F_nom throws std::invalid_argument.
+  //
+  // A command posted for one side replaces, on that side only, the command
+  // of the same service (or group) posted for the same frame. The loop side
+  // of a command is its effect in part 1 and the arbiter's share, the core
+  // side its effect in part 4 and the packer's share.
   void post(const Event& event);
   void step();                         // advances one frame
   uint32_t frame() const;              // egress frame that the last step produced
@@ -244,7 +253,8 @@ class Converter {
   uint8_t epoch(int service) const;         // count of re-centers, adds and deletes modulo 16
   uint32_t invalid_low(int service) const;  // W_s - L_s after the last step, 511 for the floor
   uint32_t invalid_high(int service) const; // W_s - H_s, saturated at 511
-  uint32_t share(int group) const;
+  uint32_t share(int group) const;          // loop side, which the arbiter uses
+  uint32_t share_core(int group) const;     // core side, which cuts the segment
 
   // Counters since construction
   uint64_t replaced_bytes(int service) const;

@@ -77,7 +77,8 @@ struct Service {
 struct Converter::Impl {
   int setpoint = kSetpointDefault;
   std::array<Profile, kProfiles> profiles{};
-  std::array<uint32_t, kGroups> share{};
+  std::array<uint32_t, kGroups> share{};        // loop side, for the arbiter
+  std::array<uint32_t, kGroups> share_core{};   // core side, for the packer
   std::array<Service, kServices> services{};
 
   int64_t current = -1;   // last stepped frame
@@ -145,14 +146,22 @@ void Converter::Impl::post(const Event& e) {
     case EventKind::Share: {
       if (frame <= current) throw std::invalid_argument("command posted after its frame was stepped");
       // A service or a group has one pending command, so a second one for
-      // the same frame replaces the first, as a cancel does.
+      // the same frame replaces the first on the sides it is posted for, as
+      // a cancel does.
       std::vector<Event>& list = commands[frame];
       bool share = e.kind == EventKind::Share;
-      auto same = std::find_if(list.begin(), list.end(), [&](const Event& c) {
-        return (c.kind == EventKind::Share) == share && c.service == e.service;
-      });
-      if (same != list.end()) *same = e;
-      else list.push_back(e);
+      for (auto it = list.begin(); it != list.end();) {
+        bool same = (it->kind == EventKind::Share) == share && it->service == e.service;
+        if (!same || (e.side != Side::Both && it->side != Side::Both && it->side != e.side)) {
+          ++it;
+        } else if (e.side != Side::Both && it->side == Side::Both) {
+          it->side = e.side == Side::Core ? Side::Loop : Side::Core;
+          ++it;
+        } else {
+          it = list.erase(it);
+        }
+      }
+      list.push_back(e);
       break;
     }
     case EventKind::Sample:
@@ -251,6 +260,7 @@ void Converter::Impl::loop_visit(int64_t n, bool visit) {
   auto command_entry = commands.find(n);
   if (command_entry != commands.end()) {
     for (const Event& c : command_entry->second) {
+      if (c.side == Side::Core) continue;
       if (c.kind == EventKind::Share) {
         share[c.service] = c.fnom;
         continue;
@@ -408,7 +418,11 @@ void Converter::Impl::mapper_visit(int64_t n) {
   auto command_entry = commands.find(n);
   if (command_entry != commands.end()) {
     for (const Event& c : command_entry->second) {
-      if (c.kind == EventKind::Share) continue;
+      if (c.side == Side::Loop) continue;
+      if (c.kind == EventKind::Share) {
+        share_core[c.service] = c.fnom;
+        continue;
+      }
       Service& svc = services[c.service];
       if (c.kind == EventKind::Add) {
         svc.read = 0;
@@ -440,7 +454,7 @@ void Converter::Impl::mapper_visit(int64_t n) {
     for (const Event& e : replace_entry->second) replace_by_service[e.service].push_back(e);
 
   for (int g = 0; g < kGroups; ++g) {
-    uint32_t segment_left = 8 * share[g];
+    uint32_t segment_left = 8 * share_core[g];
     for (int s = g * kGroupServices; s < (g + 1) * kGroupServices; ++s) {
       Service& svc = services[s];
       if (!svc.sends) continue;
@@ -567,6 +581,7 @@ Converter::Converter(const Config& config) : impl_(new Impl) {
   impl_->setpoint = config.setpoint;
   impl_->profiles = config.profiles;
   impl_->share = config.share;
+  impl_->share_core = config.share;
   for (const ServiceConfig& c : config.services) {
     if (c.service < 0 || c.service >= kServices || c.profile < 0 || c.profile >= kProfiles)
       throw std::invalid_argument("service or profile out of range");
@@ -620,6 +635,7 @@ uint8_t Converter::epoch(int service) const { return impl_->at(service).epoch; }
 uint32_t Converter::invalid_low(int service) const { return impl_->at(service).low; }
 uint32_t Converter::invalid_high(int service) const { return impl_->at(service).high; }
 uint32_t Converter::share(int group) const { return impl_->share.at(group); }
+uint32_t Converter::share_core(int group) const { return impl_->share_core.at(group); }
 
 uint64_t Converter::replaced_bytes(int service) const { return impl_->at(service).replaced; }
 uint64_t Converter::unwritten_bytes(int service) const { return impl_->at(service).unwritten; }

@@ -125,7 +125,15 @@ std::vector<Event> read_events(std::istream& in) {
     if (r.fields.size() < 3) fail(file, r, "short record");
     Event e;
     e.frame = uint32_t(number(file, r, 0, 0, kU32));
-    const std::string& kind = r.fields[1];
+    const std::string kind = r.fields[1];
+
+    // A command may end with the side that takes it
+    bool command = kind == "add" || kind == "delete" || kind == "rerate" || kind == "share";
+    if (command && (r.fields.back() == "core" || r.fields.back() == "loop")) {
+      e.side = r.fields.back() == "core" ? Side::Core : Side::Loop;
+      r.fields.pop_back();
+    }
+
     if (kind == "reset") {
       expect_fields(file, r, 4);
       e.kind = EventKind::Reset;
@@ -252,6 +260,14 @@ void write_event(std::ostream& out, const Event& e) {
     case EventKind::Replace:
       std::snprintf(line, sizeof line, "%u replace %d 0x%08X\n", n, s, unsigned(e.position));
       break;
+  }
+  bool command = e.kind == EventKind::Add || e.kind == EventKind::Delete || e.kind == EventKind::Rerate ||
+                 e.kind == EventKind::Share;
+  if (command && e.side != Side::Both) {
+    std::string text(line);
+    text.insert(text.size() - 1, e.side == Side::Core ? " core" : " loop");
+    out << text;
+    return;
   }
   out << line;
 }

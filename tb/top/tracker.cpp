@@ -718,6 +718,14 @@ void Tracker::command(int side, int op, int service, uint32_t fnom, int profile,
     seen.fnom = fnom;
     seen.profile = profile;
     seen.n0 = n0;
+    seen.applied = late_frame(1, op == 3 ? (service & 3) : service);
+    seen.late = n0 < seen.applied;
+    if (seen.late)
+      std::printf("note: loop took op %d service %d for frame %lld in loop frame %lld cycle %d, late, in force "
+                  "from frame %lld\n", op, service, (long long)n0, (long long)loop_now_, loop_cycle_,
+                  (long long)seen.applied);
+    post_side(fgotn::Side::Loop, op, op == 3 ? (service & 3) : service, fnom, profile, 0,
+              seen.late ? seen.applied : n0);
     loop_side_.push_back(seen);
     match_sides();
     return;
@@ -775,19 +783,7 @@ void Tracker::command(int side, int op, int service, uint32_t fnom, int profile,
              strf("command op %d service %d committed in frames %lld to %lld is in force from frame %lld", op,
                   service, (long long)r->commit_first, (long long)r->commit_last, (long long)n0));
 
-  Event e;
-  e.frame = uint32_t(n0);
-  e.service = op == 3 ? (service & 3) : service;
-  e.fnom = fnom;
-  e.profile = profile;
-  e.seed = r->seed;
-  e.kind = op == 0 ? EventKind::Add : op == 1 ? EventKind::Delete : op == 2 ? EventKind::Rerate : EventKind::Share;
-  try {
-    model_.post(e);
-  } catch (const std::exception& what) {
-    checks_.fail("model", strf("command op %d service %d for frame %lld: %s", op, service, (long long)n0,
-                               what.what()));
-  }
+  post_side(fgotn::Side::Core, op, op == 3 ? (service & 3) : service, fnom, profile, r->seed, n0);
   in_force_[n0].push_back(*r);
   if (op != 3) mirror_commands_[service].push_back({n0, op, profile});
 
@@ -795,28 +791,80 @@ void Tracker::command(int side, int op, int service, uint32_t fnom, int profile,
   match_sides();
 }
 
-// Cancel of a command left on one side past the resend deadline, which the
-// core side receives as a command that nobody requested
+// Frame whose step first holds a command that a side takes now: the visit of
+// the service in the current frame while its scan slot is still ahead, else
+// the visit in the next frame. The loop engine reads service i at loop cycle
+// i + 1 after the tick for egress frame L + 3, the mapper's sweep about three
+// core cycles later for frame n + 1.
+int64_t Tracker::late_frame(int side, int service) const {
+  int slot = service & 127;
+  if (side == 1) return loop_now_ + 3 + (slot + 1 <= loop_cycle_ + 1 ? 1 : 0);
+  return core_now_ + 1 + (slot + 3 <= core_cycle_ + 1 ? 1 : 0);
+}
+
+void Tracker::post_side(fgotn::Side side, int op, int service, uint32_t fnom, int profile, uint32_t seed,
+                        int64_t frame) {
+  Event e;
+  e.frame = uint32_t(frame);
+  e.service = service;
+  e.fnom = fnom;
+  e.profile = profile;
+  e.seed = seed;
+  e.side = side;
+  e.kind = op == 0 ? EventKind::Add : op == 1 ? EventKind::Delete : op == 2 ? EventKind::Rerate : EventKind::Share;
+  try {
+    model_.post(e);
+  } catch (const std::exception& what) {
+    checks_.fail("model", strf("%s side of op %d service %d for frame %lld: %s",
+                               side == fgotn::Side::Loop ? "loop" : "core", op, service, (long long)frame,
+                               what.what()));
+  }
+}
+
+// Cancel of a command left on one side past the resend deadline or cut by a
+// ctrl reset, which the core side receives as a command that nobody
+// requested. One that the core takes after its n0 is in force from the
+// visit that takes it.
 bool Tracker::cancel(int op, int service, uint32_t fnom, int profile, int64_t n0) {
   int target = op == 3 ? (service & 3) : service;
   Request* q = nullptr;
   for (Request& r : requests_)
     if (r.traced && (r.op == 3) == (op == 3) && r.service == target) q = &r;
+
+  // A batch cut by a ctrl reset: the core never took the entry in flight
+  bool cut = false;
+  if (!q || q->cancelled) {
+    for (Request& r : requests_)
+      if (!r.traced && !r.withdrawn && (r.op == 3) == (op == 3) && r.service == target &&
+          op == (r.op == 0 ? 1 : r.op == 3 ? 3 : 2)) {
+        q = &r;
+        cut = true;
+        break;
+      }
+  }
   if (!q) return false;
   int cancel_op = q->op == 0 ? 1 : q->op == 3 ? 3 : 2;
   if (op != cancel_op) return false;
+  int64_t applied = late_frame(0, target);
+  bool late = n0 < applied;
 
   // A side that resets or does not acknowledge is sent the cancel again
-  if (q->cancelled) {
-    auto due = in_force_.find(n0);
-    if (due == in_force_.end()) return false;
-    for (const Request& r : due->second)
-      if (r.restores && r.op == op && r.service == target) {
-        checks_.pass("commands");
-        std::printf("note: cancel op %d service %d for frame %lld arrived again\n", op, service, (long long)n0);
-        return true;
-      }
-    return false;
+  if (q->cancelled && !cut) {
+    bool known = false;
+    for (const auto& [frame, due] : in_force_)
+      for (const Request& r : due)
+        known = known || (r.restores && r.op == op && r.service == target && (r.n0 == n0 || r.late));
+    if (!known) return false;
+    checks_.pass("commands");
+    std::printf("note: cancel op %d service %d for frame %lld arrived again\n", op, service, (long long)n0);
+    if (late) post_side(fgotn::Side::Core, op, target, fnom, profile, 0, applied);
+    return true;
+  }
+  if (cut) {
+    q->traced = true;
+    q->n0 = n0;
+    std::printf("note: cancel op %d service %d for frame %lld of a command that the core never took, a batch "
+                "cut by a ctrl reset\n", op, service, (long long)n0);
   }
 
   int64_t n0_of = q->n0 + (plant_.is("cancel") && !plant_.fired ? 512 : 0);
@@ -829,6 +877,10 @@ bool Tracker::cancel(int op, int service, uint32_t fnom, int profile, int64_t n0
   if (op == 3) fields = fnom == model_.share(target);
   std::printf("note: command op %d service %d for frame %lld cancelled by op %d for frame %lld\n", q->op, q->service,
               (long long)q->n0, op, (long long)n0);
+  if (late)
+    std::printf("note: late cancel op %d service %d taken by the core in core frame %lld cycle %d, the command is "
+                "in force on the core to frame %lld\n", op, service, (long long)core_now_, core_cycle_,
+                (long long)(applied - 1));
   checks_.ok("commands", frame_ok && fields,
              strf("cancel op %d service %d F_nom 0x%08X profile %d for frame %lld of the command op %d for frame "
                   "%lld, which restores F_nom 0x%08X profile %d (share %u)", op, service, fnom, profile,
@@ -842,21 +894,13 @@ bool Tracker::cancel(int op, int service, uint32_t fnom, int profile, int64_t n0
   c.profile = profile;
   c.n0 = n0;
   c.restores = true;
-  Event e;
-  e.frame = uint32_t(n0);
-  e.service = target;
-  e.fnom = fnom;
-  e.profile = profile;
-  e.kind = op == 1 ? EventKind::Delete : op == 2 ? EventKind::Rerate : EventKind::Share;
-  try {
-    model_.post(e);
-    checks_.pass("model");
-  } catch (const std::exception& what) {
-    checks_.fail("model", strf("cancel op %d service %d for frame %lld: %s", op, service, (long long)n0,
-                               what.what()));
-  }
+  c.late = late;
+  c.applied = late ? applied : n0;
+  post_side(fgotn::Side::Core, op, target, fnom, profile, 0, c.applied);
+  checks_.pass("model");
 
   // The cancel takes the place of the command where it has the same n0
+  n0 = c.applied;
   std::vector<Request>& due = in_force_[n0];
   auto same = std::find_if(due.begin(), due.end(), [&](const Request& r) {
     return !r.restores && (r.op == 3) == (op == 3) && r.service == target;
@@ -887,7 +931,18 @@ void Tracker::match_sides() {
     int service = c.op == 3 ? int(l.service & 3) : l.service;
     if (c.cancelled && (l.op != c.op || service != c.service || l.n0 != c.n0)) continue;
     loop_side_.pop_front();
-    checks_.ok("commands", l.op == c.op && service == c.service && l.fnom == c.fnom && l.n0 == c.n0 &&
+
+    // A command that only the loop took, before its cancel of a cut batch
+    int loop_target = l.op == 3 ? int(l.service & 3) : l.service;
+    if (c.restores && l.op != c.op && loop_target == c.service && (l.op == 3) == (c.op == 3) &&
+        c.op == (l.op == 0 ? 1 : l.op == 3 ? 3 : 2)) {
+      std::printf("note: the loop alone took op %d service %d for frame %lld, cancelled\n", l.op, l.service,
+                  (long long)l.n0);
+      core_side_.push_front(c);
+      continue;
+    }
+    bool same_frame = l.n0 == c.n0 || (c.restores && (l.late || c.late));
+    checks_.ok("commands", l.op == c.op && service == c.service && l.fnom == c.fnom && same_frame &&
                                (c.op == 1 || c.op == 3 || l.profile == c.profile),
                strf("loop side command op %d service %d frame %lld differs from the core side op %d service %d "
                     "frame %lld", l.op, l.service, (long long)l.n0, c.op, c.service, (long long)c.n0));

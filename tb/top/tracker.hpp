@@ -36,6 +36,8 @@ struct Request {
   int64_t n0 = -1;
   bool cancelled = false;     // the command processor sent its cancel
   bool restores = false;      // this is a cancel, which changes nothing at n0
+  bool late = false;          // taken by a side after its n0, applied from `applied`
+  int64_t applied = -1;
 };
 
 // Follows the RTL's arrival-side decisions, posts them to the model, steps
@@ -207,6 +209,8 @@ class Tracker {
   void post_holdover(int s, int64_t frame);
   int64_t timeout_start(int s, int64_t frame, int& profile) const;
   bool cancel(int op, int service, uint32_t fnom, int profile, int64_t n0);
+  int64_t late_frame(int side, int service) const;
+  void post_side(fgotn::Side side, int op, int service, uint32_t fnom, int profile, uint32_t seed, int64_t frame);
   int64_t frame_of(uint32_t at) const { return extend(at >> 16, core_now_); }
   static int cycle_of(uint32_t at) { return int(at & 0xFF); }
   void fill_sent();

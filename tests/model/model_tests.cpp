@@ -1314,6 +1314,156 @@ void test_converter_cancel() {
             udec(converter.base(300)));
 }
 
+// A cancel that each side takes at its own frame, after the command's n0
+Event side_event(uint32_t frame, EventKind kind, int service, Side side) {
+  Event e = make_event(frame, kind, service);
+  e.side = side;
+  return e;
+}
+
+std::string late_state(const Converter& converter, int s) {
+  return std::string(state_name(converter.state(s))) + " epoch " + dec(converter.epoch(s)) + " B " +
+         udec(converter.base(s));
+}
+
+bool sends(const Converter& converter, int s) {
+  for (const SubSlot& record : converter.subslots())
+    if (record.service == s) return true;
+  return false;
+}
+
+void test_converter_late_cancel() {
+  // Add at 512, cancel taken by core at 520 and by the loop at 524
+  {
+    Converter converter(reset_config());
+    Event add = make_event(512, EventKind::Add, 300);
+    add.fnom = 0x34CCCCCD;
+    add.profile = 1;
+    add.seed = 0x3030;
+    converter.post(add);
+    converter.post(side_event(520, EventKind::Delete, 300, Side::Core));
+    converter.post(side_event(524, EventKind::Delete, 300, Side::Loop));
+    const uint32_t base = base_count(0x34CCCCCD);
+    std::string want;
+    for (uint32_t n = 0; n <= 530; ++n) {
+      converter.step();
+      if (n == 519 || n == 520 || n == 523 || n == 524) {
+        bool ok;
+        if (n == 519) want = "acquiring epoch 1 B " + udec(base);
+        if (n == 520 || n == 523) want = "acquiring epoch 2 B " + udec(base);
+        if (n == 524) want = "idle epoch 2 B 0";
+        ok = late_state(converter, 300) == want && sends(converter, 300) == (n < 524);
+        check(ok, "late cancel: add at 512, core cancel at 520, loop cancel at 524, frame " + udec(n),
+              want + (n < 524 ? ", sent" : ", not sent"),
+              late_state(converter, 300) + (sends(converter, 300) ? ", sent" : ", not sent"));
+      }
+    }
+  }
+
+  // Re-rate at 512, cancelled on the loop at 530: F_nom and F follow the loop side
+  {
+    Converter converter(reset_config());
+    Event rerate = make_event(512, EventKind::Rerate, 70);
+    rerate.fnom = 0x36000000;
+    rerate.profile = 1;
+    converter.post(rerate);
+    Event back = rerate;
+    back.fnom = 0x34CCCCCD;
+    back.side = Side::Core;
+    back.frame = 516;
+    converter.post(back);
+    back.side = Side::Loop;
+    back.frame = 530;
+    converter.post(back);
+    for (uint32_t n = 0; n <= 530; ++n) {
+      converter.step();
+      if (n == 511 || n == 512 || n == 529 || n == 530) {
+        uint32_t want = (n >= 512 && n < 530) ? 0x36000000u : 0x34CCCCCDu;
+        check(converter.nominal(70) == want && converter.freq(70) == want,
+              "late cancel: re-rate at 512 cancelled on the loop at 530, frame " + udec(n), hex(want, 8),
+              hex(converter.nominal(70), 8) + " F " + hex(converter.freq(70), 8));
+      }
+    }
+  }
+
+  // Per-side replacement in one frame: a core cancel leaves the add on the
+  // loop, and a loop cancel then removes it there too
+  {
+    Converter converter(reset_config());
+    Event add = make_event(512, EventKind::Add, 301);
+    add.fnom = 0x34CCCCCD;
+    add.profile = 1;
+    converter.post(add);
+    converter.post(side_event(512, EventKind::Delete, 301, Side::Core));
+    Converter both(reset_config());
+    both.post(add);
+    both.post(side_event(512, EventKind::Delete, 301, Side::Core));
+    both.post(side_event(512, EventKind::Delete, 301, Side::Loop));
+    for (uint32_t n = 0; n <= 512; ++n) {
+      converter.step();
+      both.step();
+    }
+    check(late_state(converter, 301) == "acquiring epoch 1 B " + udec(base_count(0x34CCCCCD)),
+          "late cancel: core cancel in the frame of the add", "acquiring epoch 1", late_state(converter, 301));
+    check(late_state(both, 301) == "idle epoch 1 B 0", "late cancel: core and loop cancels in the frame of the add",
+          "idle epoch 1 B 0", late_state(both, 301));
+
+    // A command for both sides replaces the side commands of its frame
+    Converter again(reset_config());
+    again.post(side_event(512, EventKind::Delete, 302, Side::Core));
+    again.post(side_event(512, EventKind::Delete, 302, Side::Loop));
+    Event add2 = add;
+    add2.service = 302;
+    again.post(add2);
+    for (uint32_t n = 0; n <= 512; ++n) again.step();
+    check(late_state(again, 302) == "acquiring epoch 1 B " + udec(base_count(0x34CCCCCD)),
+          "late cancel: a command for both sides replaces both side commands", "acquiring epoch 1",
+          late_state(again, 302));
+  }
+
+  // Share: the arbiter's share follows the loop side, the segment the core side
+  {
+    Converter converter(reset_config());
+    Event share = make_event(512, EventKind::Share, 1);
+    share.fnom = 40;
+    converter.post(share);
+    share.fnom = 33;
+    share.side = Side::Core;
+    share.frame = 516;
+    converter.post(share);
+    share.side = Side::Loop;
+    share.frame = 520;
+    converter.post(share);
+    std::string got, want = "511 33 33 512 40 40 515 40 40 516 40 33 519 40 33 520 33 33 ";
+    for (uint32_t n = 0; n <= 520; ++n) {
+      converter.step();
+      if (n == 511 || n == 512 || n == 515 || n == 516 || n == 519 || n == 520)
+        got += udec(n) + " " + udec(converter.share(1)) + " " + udec(converter.share_core(1)) + " ";
+    }
+    check(got == want, "late cancel: share of group 1 on the loop and core sides", want, got);
+  }
+
+  // Side token of the events file
+  {
+    std::istringstream text("516 rerate 30 0x34CCCCCD 1 core\n530 delete 31 loop\n540 share 2 20\n");
+    std::vector<Event> events = read_events(text);
+    bool ok = events.size() == 3 && events[0].side == Side::Core && events[1].side == Side::Loop &&
+              events[2].side == Side::Both && events[0].fnom == 0x34CCCCCD && events[1].service == 31;
+    std::ostringstream out;
+    for (const Event& e : events) write_event(out, e);
+    check(ok && out.str() == text.str(), "late cancel: side tokens read and written",
+          "516 rerate 30 0x34CCCCCD 1 core / 530 delete 31 loop / 540 share 2 20", out.str());
+    bool threw = false;
+    try {
+      std::istringstream bad("530 delete 31 both\n");
+      read_events(bad);
+    } catch (const std::exception&) {
+      threw = true;
+    }
+    check(threw, "late cancel: an unknown side token is refused", "exception", threw ? "exception" : "none");
+  }
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -1353,7 +1503,8 @@ int main(int argc, char** argv) {
   test_converter_post(root);
   test_converter_resets();
   test_converter_cancel();
-  expect_eq("converter scenarios run", 8, static_cast<int64_t>(vectors.scenarios.size()));
+  test_converter_late_cancel();
+  expect_eq("converter scenarios run", 9, static_cast<int64_t>(vectors.scenarios.size()));
 
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;

@@ -255,10 +255,13 @@ def read_events(path):
     events = []
     for fields in records(path):
         kind = fields[1]
+        side = "both"
+        if kind in ("add", "delete", "rerate", "share") and fields[-1] in ("core", "loop"):
+            side = fields.pop()
         values = [num(x) for x in fields[2:]]
         if sizes.get(kind) != len(values):
             raise ValueError(f"{path}: {fields}")
-        events.append((num(fields[0]), kind, values))
+        events.append((num(fields[0]), kind, values, side))
     return events
 
 
@@ -320,9 +323,22 @@ def simulate(name, frames, config, events, out, checks):
     releases = {}
     holdovers = {}
     loop_events = {}
-    for frame, kind, values in events:
+    for frame, kind, values, side in events:
         if kind in ("add", "delete", "rerate", "share"):
-            commands.setdefault(frame, []).append((kind, values))
+            # one command per service or group and frame on each side
+            listed = []
+            for other in commands.get(frame, []):
+                same = (other[0] == "share") == (kind == "share") and other[1][0] == values[0]
+                if same and side == "both":
+                    continue
+                if same and other[2] == "both":
+                    listed.append((other[0], other[1], "loop" if side == "core" else "core"))
+                elif same and other[2] == side:
+                    continue
+                else:
+                    listed.append(other)
+            listed.append((kind, values, side))
+            commands[frame] = listed
             if kind != "share":
                 watched.add(values[0])
         elif kind == "setpoint":
@@ -352,7 +368,7 @@ def simulate(name, frames, config, events, out, checks):
                 loop_events.setdefault(release.loop, []).append((release.kind, release.service, release))
 
     near_event = {s: set() for s in watched}
-    for frame, kind, values in events:
+    for frame, kind, values, _ in events:
         if kind in ("add", "delete", "rerate"):
             near_event[values[0]].update(range(frame - 4, frame + 2))
         elif kind == "holdover":
@@ -370,28 +386,37 @@ def simulate(name, frames, config, events, out, checks):
     overran = [False] * 4
     for n in range(frames):
         # loop visit n-3: commands first, then the filter
-        for kind, values in commands.get(n, []):
+        # the loop side takes the state, the rates and the share, the core
+        # side the positions, the epoch and the seed
+        for kind, values, side in commands.get(n, []):
+            loop_side, core_side = side != "core", side != "loop"
             if kind == "share":
-                share[values[0]] = values[1]
+                if loop_side:
+                    share[values[0]] = values[1]
                 continue
             service = services[values[0]]
             if kind == "add":
-                if service.seed_history and service.seed_history[-1] != values[3]:
-                    checks.append(f"cforbid {name} {n} {values[0]} 0x{service.seed_history[-1]:X}")
-                service.seed_history.append(values[3])
-                service.state = ACQUIRING
-                service.fnom, service.profile, service.seed = values[1], values[2], values[3]
-                service.base = base_count(service.fnom)
-                service.integral, service.freq = 0, service.fnom
-                service.acc = bitrev7(values[0] & 127) << 21
-                service.epoch += 1
-                service.read = service.write = 0
+                if core_side:
+                    if service.seed_history and service.seed_history[-1] != values[3]:
+                        checks.append(f"cforbid {name} {n} {values[0]} 0x{service.seed_history[-1]:X}")
+                    service.seed_history.append(values[3])
+                    service.seed = values[3]
+                    service.epoch += 1
+                    service.read = service.write = 0
+                if loop_side:
+                    service.state = ACQUIRING
+                    service.fnom, service.profile = values[1], values[2]
+                    service.base = base_count(service.fnom)
+                    service.integral, service.freq = 0, service.fnom
+                    service.acc = bitrev7(values[0] & 127) << 21
             elif kind == "delete":
-                service.state = IDLE
-                service.base = 0
-                service.epoch += 1
-                service.read = service.write = None
-            elif kind == "rerate":
+                if loop_side:
+                    service.state = IDLE
+                    service.base = 0
+                if core_side:
+                    service.epoch += 1
+                    service.read = service.write = None
+            elif kind == "rerate" and loop_side:
                 service.fnom, service.profile = values[1], values[2]
                 service.base = base_count(service.fnom)
                 service.integral, service.freq = 0, service.fnom
@@ -932,7 +957,7 @@ def vectors_release(out):
 
 SCENARIOS = [("model_add", 660), ("model_holdover", 660), ("model_readd", 1640),
              ("model_share", 720), ("model_release", 200), ("model_newer", 160),
-             ("model_cancel", 240), ("model_setpoint", 240)]
+             ("model_cancel", 240), ("model_setpoint", 240), ("model_latecancel", 560)]
 WINDOWS = {
     "model_add": [(500, 660)],
     "model_holdover": [(0, 660)],
@@ -942,6 +967,7 @@ WINDOWS = {
     "model_newer": [(0, 160)],
     "model_cancel": [(0, 240)],
     "model_setpoint": [(0, 240)],
+    "model_latecancel": [(508, 560)],
 }
 
 

@@ -1394,7 +1394,7 @@ module tb_host;
     next_multiframes(2);
     owed_case(9'd379, "add owed its cancel over a ctrl reset");
     $display("%0t: batch cut by a ctrl reset", $realtime);
-    cut_case(1, 9'd380, "ctrl reset one cycle after the push");
+    cut_case(1, 9'd121, "ctrl reset one cycle after the push");
     cut_case(-1, 9'd507, "ctrl reset before the shadow write lands");
     if (!split_only) begin
       next_multiframes(1);

@@ -44,6 +44,23 @@ frame of one already posted for the same service (or the same group's
 share) replaces it, which is how the cancel of the command processor
 reaches the model.
 
+A command can also be posted for one side only (`Event::side`, and a
+trailing `core` or `loop` in an events file). It then replaces the command
+of its frame on that side alone. This is how a late cancel is followed,
+which each side applies at its own visit after n0, so the testbench posts
+it once per side at the frame from which that side has it. The sides split
+the work of a command as follows:
+
+| Side | Takes |
+|---|---|
+| loop | state, F_nom, B, profile, F, I and the modulator (part 1), the share used by the arbiter (part 2) |
+| core | positions, epoch and seed (part 4), the share that cuts the segment |
+
+While the sides disagree, the subslot records follow the loop side's state
+and counts and the core side's positions. No RTL run has compared that mixed
+state, and the case `model_latecancel` applies each cancel to both sides at
+once or leaves the core side without an effect.
+
 Every release writes its container into the model's store (the seed, by
 position) before the mapper visit. A release without a sample writes its
 container and sets W_s, and sends nothing to the loop. `releases()` lists it
