@@ -73,6 +73,7 @@ planted faults), both on `base` 7f9acf3.
 | host unit bench | `make -C tb/unit/host` | 378 passed, 0 failed |
 | model unit tests | `make -C tests/model test` | 26952 passed, 0 failed (26019 on base) |
 | lint | `make lint` | passes |
+| model statistics, short | `make -C model stats-short` | 98 passed, 0 failed |
 | planted faults | `python3 scripts/mutants.py verify` | every row matches exactly one line |
 | top cases | `build/tb-top/obj/tb_top +verilator+rand+reset+2 --case <case>` | short 27/27, split 24/24, owed 24/24, resets 29/29, r2 25/25, admit 26/26, full 26/26 |
 
@@ -129,5 +130,5 @@ mutants: 5 run, 5 caught, 0 wait for their check
   does, and a reset that asserts within the setup window of the push edge
   can still disagree between the FIFO write and the record, as it can for
   the existing `repair_*` state.
-- The other top-level cases, `make -C tb/top planted` and the model's
-  statistics run were not run.
+- The other top-level cases, `make -C tb/top planted`, the Icarus run of the
+  host bench and the full statistics run were not run.
