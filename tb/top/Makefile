@@ -28,7 +28,8 @@ VERILATOR_FLAGS := --cc --exe --build --timing -O2 --x-assign unique --x-initial
 
 CXX_FLAGS := -O2 -std=c++17 -I$(ROOT)/model/include -I$(HERE)
 
-CASES := short full r2 r6 r8 resets c4 admit move readd d1 accept secded clocks epochs held heldhold split owed
+CASES := short full r2 r6 r8 resets c4 admit move readd d1 accept secded clocks epochs held heldhold split owed \
+  batchreset latecancel clockoff
 
 .PHONY: build ci $(CASES) planted fourstate release clean
 
@@ -110,7 +111,8 @@ fourstate: $(RTL) $(PRIMITIVES) $(HERE)/tb_fourstate.sv
 	grep -q "^fourstate: passed" $(FOURSTATE)/fourstate.log
 
 # RELEASE
-release: full r2 r6 r8 resets c4 admit move readd d1 accept secded clocks epochs held heldhold split owed planted fourstate
+release: full r2 r6 r8 resets c4 admit move readd d1 accept secded clocks epochs held heldhold split owed \
+  batchreset latecancel clockoff planted fourstate
 
 clean:
 	rm -rf $(BUILD)

@@ -68,14 +68,29 @@ void Bench::stop_ingress(bool stopped) {
 
 double Bench::ppm_now() const {
   double frame = double(now) / double(kFrame);
-  if (ppm_points.empty()) return 0;
-  if (frame <= ppm_points.front().frame) return ppm_points.front().ppm;
+  if (ppm_points.empty()) return rx_offset_ppm;
+  if (frame <= ppm_points.front().frame) return ppm_points.front().ppm + rx_offset_ppm;
   for (size_t k = 1; k < ppm_points.size(); ++k) {
     const PpmPoint& a = ppm_points[k - 1];
     const PpmPoint& b = ppm_points[k];
-    if (frame <= b.frame) return a.ppm + (b.ppm - a.ppm) * (frame - a.frame) / (b.frame - a.frame);
+    if (frame <= b.frame) return a.ppm + (b.ppm - a.ppm) * (frame - a.frame) / (b.frame - a.frame) + rx_offset_ppm;
   }
-  return ppm_points.back().ppm;
+  return ppm_points.back().ppm + rx_offset_ppm;
+}
+
+// COUNTER SLACK AT A CORE RESET
+namespace {
+
+std::array<uint64_t, 7> traced_counts(const Tracker::Counts& n) {
+  return {n.accepted, n.lost, n.stale, n.overflow, n.recenter, 0, n.holdover};
+}
+
+}  // namespace
+
+void Bench::note_tick_counts() {
+  if (!tracker) return;
+  auto& slot = tick_counts_[tick_counts_taken_++ & 1];
+  for (int s = 0; s < 512; ++s) slot[s] = traced_counts(tracker->counts[s]);
 }
 
 int Bench::domain_reset() const { return top_->domain_rst; }
@@ -142,6 +157,14 @@ void Bench::run_until(uint64_t end) {
       }
       // A tx reset cuts the frame on the lanes, which is then not a frame
       if ((resets >> 3) & 1 & ~(last_reset_ >> 3)) receiver.cut();
+      // The older of the two tick snapshots is one to two frames old
+      if ((resets >> 1) & 1 & ~(last_reset_ >> 1) && tracker && tick_counts_taken_ >= 2) {
+        const auto& old = tick_counts_[tick_counts_taken_ & 1];
+        for (int s = 0; s < 512; ++s) {
+          std::array<uint64_t, 7> current = traced_counts(tracker->counts[s]);
+          for (int id = 0; id < 7; ++id) counter_slack[s][id] += current[id] - old[s][id];
+        }
+      }
       last_reset_ = resets;
       if (tracker) tracker->resets(resets);
     }
@@ -152,6 +175,12 @@ void Bench::run_until(uint64_t end) {
     }
     last_start_ = starts;
     last_done_ = dones;
+    bool record = top_->cmd_record;
+    if (record && !last_record_) {
+      ++records;
+      if (on_record) on_record();
+    }
+    last_record_ = record;
     int requests = top_->domain_req;
     if (requests != last_request_) {
       for (int d = 0; d < 4; ++d)
@@ -233,6 +262,7 @@ extern "C" void tb_core_cycle(int frame, int tick, int locked) {
   if (bench && tick) {
     bench->core_ticks.push_back({bench->now, frame});
     if (bench->core_ticks.size() > 16) bench->core_ticks.pop_front();
+    bench->note_tick_counts();
   }
   if (bench && bench->tracker) bench->tracker->core_cycle(uint32_t(frame), tick, locked, (long double)bench->now);
 }

@@ -50,6 +50,7 @@ class Bench {
   void stop_ingress(bool stopped);
   bool ingress_stopped() const { return rx_stopped_; }
   std::vector<PpmPoint> ppm_points;
+  double rx_offset_ppm = 0;                // added to the ingress offset, for a clock off frequency
   double ppm_now() const;
 
   // HOST PORT
@@ -90,6 +91,15 @@ class Bench {
   std::array<uint64_t, 4> request_ps{};        // last register request into rx, core, loop, tx
   std::array<uint64_t, 4> bridge_start_ps{};   // ctrl side of the last access of each bridge
   std::array<uint64_t, 4> bridge_done_ps{};
+  uint64_t records = 0;                        // results written by the command processor
+  std::function<void()> on_record;
+
+  // Per-service counts that may still be queued in the counter unit at a core
+  // reset: the traced events of the last one to two core frames before it.
+  // Kept per counter id 0 to 4 and 6 (accepted, lost, stale, overflow,
+  // re-center, holdover).
+  std::array<std::array<uint64_t, 7>, 512> counter_slack{};
+  void note_tick_counts();
 
   // DPI
   void egress(int data, int frame);
@@ -116,6 +126,9 @@ class Bench {
   int last_request_ = 0;
   int last_start_ = 0;
   int last_done_ = 0;
+  bool last_record_ = false;
+  std::array<std::array<std::array<uint64_t, 7>, 512>, 2> tick_counts_{};
+  uint64_t tick_counts_taken_ = 0;
 };
 
 extern Bench* bench;

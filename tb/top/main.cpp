@@ -206,6 +206,12 @@ class Runner {
   bool tables_agree(int service, bool host);
   void owed_cancel(int service, double mbps);
   void clock_monitor(const std::string& clock, const std::string& mode);
+  void clock_off(double ppm);
+  void cut_batch(bool in_flight, int cut, const std::vector<Request>& commands);
+  void late_cancel(int service, double mbps, double past_n0);
+  void backlogs();
+  bool pin_reset(double hold_us, long double& outage_from);
+  void start_plan(const ServicePlan& p, Request& r);
   int64_t frame_now() const { return b_.tracker->core_now(); }
 
   Bench& b_;
@@ -792,6 +798,7 @@ void Runner::counters(bool every) {
     services.insert(s);
   }
   std::array<uint64_t, 7> nonzero{};
+  uint64_t slack_allowed = 0, slack_used = 0;
   static const char* kIds[] = {"accepted", "lost", "stale", "overflow", "re-center", "replaced bytes", "holdover"};
   auto traced = [&](int s, int id) -> uint64_t {
     const Tracker::Counts& n = b_.tracker->counts[s];
@@ -813,12 +820,25 @@ void Runner::counters(bool every) {
         before += 1000;
         after += 1000;
       }
-      checks_.ok("counters", status == kStatusOk && value >= uint32_t(before) && value <= uint32_t(after),
-                 strf("service %d %s counter reads %u status %d, the traces give %llu to %llu", s, kIds[id], value,
-                      status, (unsigned long long)before, (unsigned long long)after));
+      // Events still queued in the counter unit at a core reset are not counted
+      uint64_t slack = std::min(before, b_.counter_slack[s][id]);
+      if (plant_.is("queued") && !plant_.fired && slack > 0) {
+        plant_.fired = true;
+        before += slack + 1;
+        after += slack + 1;
+      }
+      slack_allowed += slack;
+      checks_.ok("counters", status == kStatusOk && value >= uint32_t(before - slack) && value <= uint32_t(after),
+                 strf("service %d %s counter reads %u status %d, the traces give %llu to %llu, of which %llu may "
+                      "have been queued at a core reset", s, kIds[id], value, status,
+                      (unsigned long long)(before - slack), (unsigned long long)after, (unsigned long long)slack));
+      if (value < uint32_t(before)) slack_used += before - value;
       if (before > 0) ++nonzero[id];
     }
   }
+  if (slack_allowed)
+    std::printf("note: counter reads allowed %llu events queued at core resets, %llu were missing\n",
+                (unsigned long long)slack_allowed, (unsigned long long)slack_used);
   // With every service read, each kind of event must have occurred somewhere
   if (every)
     for (int id = 0; id < 7; ++id)
@@ -1158,6 +1178,356 @@ void Runner::clock_monitor(const std::string& clock, const std::string& mode) {
   b_.write(reg::kIrqEnable, 0);
 }
 
+// CLOCK OFF FREQUENCY AT THE PIN
+// The ingress clock itself runs off by ppm for three monitor windows, so the
+// monitor counts a real rx_sclk and rx is held in reset while the count is
+// out of range.
+void Runner::clock_off(double ppm) {
+  const uint64_t kWindows = 3 * 1024 * 2 * kRefHalf;
+  int status = 0;
+  b_.write(reg::kIrqEnable, 0x01);
+  b_.write(reg::kIrqStatus, 0xFF);
+  bool quiet = !b_.irq_asserted() && !(b_.read(reg::kIrqStatus) & 0x01);
+  checks_.ok("clockoff", quiet, "rx clock IRQ bit set before the ingress clock was moved");
+  uint32_t count = b_.read(reg::kClock, &status);
+  checks_.ok("clockoff", status == kStatusOk && (count >> 31) && (count & 0xFFFF) >= reg::kClockRxLow &&
+                             (count & 0xFFFF) <= reg::kClockRxHigh,
+             strf("CLOCK_RX reads 0x%08X status %d before the ingress clock was moved", count, status));
+
+  long double from = (long double)b_.now;
+  b_.rx_offset_ppm = ppm;
+  b_.run_until(b_.now + kWindows);
+  uint32_t status_word = b_.read(reg::kStatus, &status);
+  uint32_t irq = b_.read(reg::kIrqStatus);
+  bool irq_pin = b_.irq_asserted();
+  count = b_.read(reg::kClock);
+  uint32_t cycles = count & 0xFFFF;
+  double nominal = 6144.0 * (1.0 + (b_.ppm_now()) * 1e-6);
+  if (plant_.is("clockoff") && !plant_.fired) plant_.fired = true, nominal *= 1.01;
+  bool near = std::fabs(double(cycles) - nominal) <= 2.0;
+  bool outside = cycles < reg::kClockRxLow || cycles > reg::kClockRxHigh;
+  std::printf("note: ingress clock %+.0f ppm: CLOCK_RX 0x%08X (%u cycles, %.1f expected), STATUS 0x%08X, "
+              "IRQ_STATUS 0x%02X\n", b_.ppm_now(), count, cycles, nominal, status_word, irq);
+  checks_.ok("clockoff", near && outside && !(count >> 31),
+             strf("ingress clock %+.0f ppm: CLOCK_RX 0x%08X, %u cycles against %.1f, bit 31 clear and a count "
+                  "outside %u to %u expected", b_.ppm_now(), count, cycles, nominal, reg::kClockRxLow,
+                  reg::kClockRxHigh));
+  checks_.ok("clockoff", (irq & 1) && irq_pin && !((status_word >> reg::kStatusClockRx) & 1) &&
+                             !((status_word >> 2) & 1),
+             strf("ingress clock %+.0f ppm: STATUS 0x%08X, IRQ_STATUS 0x%02X, IRQ_N %s; rx clock flagged bad, "
+                  "ingress clock absent and IRQ bit 0 expected", b_.ppm_now(), status_word, irq,
+                  irq_pin ? "low" : "high"));
+
+  // Back in range
+  b_.rx_offset_ppm = 0;
+  b_.run_until(b_.now + kWindows);
+  bool relocked = b_.run_while([&] { return !b_.rx_locked(); }, 100 * kFrame);
+  checks_.ok("relock", relocked, "ingress frame lock not regained after the ingress clock was back in range");
+  b_.tracker->outage(from - 2.0L * kFrame, (long double)b_.now + kFrame);
+  status_word = b_.read(reg::kStatus);
+  count = b_.read(reg::kClock);
+  irq = b_.read(reg::kIrqStatus);
+  cycles = count & 0xFFFF;
+  std::printf("note: ingress clock back in range: CLOCK_RX 0x%08X, STATUS 0x%08X, IRQ_STATUS 0x%02X\n", count,
+              status_word, irq);
+  checks_.ok("clockoff", (count >> 31) && cycles >= reg::kClockRxLow && cycles <= reg::kClockRxHigh &&
+                             ((status_word >> reg::kStatusClockRx) & 1) && ((status_word >> 2) & 1) && (irq & 1),
+             strf("ingress clock back in range: CLOCK_RX 0x%08X, STATUS 0x%08X, IRQ_STATUS 0x%02X; a count in "
+                  "range, the clock good and present, and IRQ bit 0 kept until cleared expected", count,
+                  status_word, irq));
+  b_.write(reg::kIrqStatus, 0x01);
+  irq = b_.read(reg::kIrqStatus);
+  checks_.ok("clockoff", !(irq & 1) && !b_.irq_asserted(),
+             strf("IRQ_STATUS 0x%02X after the host cleared bit 0", irq));
+  b_.write(reg::kIrqEnable, 0);
+}
+
+// SERVICE PLAN OF AN ADD
+void Runner::start_plan(const ServicePlan& p, Request& r) {
+  plans_[p.service] = p;
+  start_source(p);
+  r.op = 0;
+  r.service = p.service;
+  r.fnom = p.fnom;
+  r.profile = p.profile;
+  r.seed = p.seed;
+}
+
+// A BOARD RESET ACROSS A BATCH
+// The reset pin is pulsed once the commit write has ended, either 10 ns
+// after the core took an entry (in flight, its acknowledges not yet back) or
+// 30 ns after the processor wrote a result (between two entries). The pin
+// resets every domain and the units keep their tables.
+void Runner::cut_batch(bool in_flight, int first_add, const std::vector<Request>& commands) {
+  Tracker& t = *b_.tracker;
+  const char* mode = in_flight ? "in flight" : "between entries";
+
+  // Commands admitted earlier are in force by now, or still pending
+  std::vector<Request> pending;
+  for (const Request& p : admitted_) {
+    int64_t n0 = p.n0 >= 0 ? p.n0 : ((p.commit_last >> 9) + 2) << 9;
+    if (frame_now() < n0 + 4) {
+      pending.push_back(p);
+      continue;
+    }
+    if (p.op == 0) active_.insert(p.service), fnom_in_use_[p.service] = p.fnom;
+    if (p.op == 2) fnom_in_use_[p.service] = p.fnom;
+    if (p.op == 1) active_.erase(p.service);
+  }
+  admitted_ = pending;
+
+  bool ready = b_.run_while([&] { return !((b_.read(reg::kCmdStatus) >> 17) & 1); }, 2000 * kFrame);
+  checks_.ok("cutbatch", ready, "command port not ready within 2000 frames");
+  std::vector<int> expected;
+  for (const Request& r : commands) {
+    b_.write(reg::kCmdFnom, r.fnom);
+    uint32_t push = (uint32_t(r.op) << 16) | (uint32_t(r.profile & 7) << 12) | uint32_t(r.service & 511);
+    b_.write(reg::kCmdPush, push);
+    int result = admission(r, pending);
+    if (result == reg::kResultAdmit) pending.push_back(r);
+    expected.push_back(result);
+  }
+
+  // Commit early in a multiframe, so the batch starts at once
+  b_.run_while([&] { return (frame_now() & 511) < 16 || (frame_now() & 511) > 300; }, 600 * kFrame);
+  int64_t commit = frame_now();
+  std::vector<size_t> ids;
+  for (const Request& r : commands) {
+    Request trace = r;
+    trace.commit_first = commit;
+    trace.commit_last = commit + 8;
+    ids.push_back(t.request(trace));
+  }
+
+  // The pulse follows the first entry or result after the commit write
+  bool armed = false;
+  uint64_t pulse_ps = 0;
+  uint64_t records_base = 0;
+  int cut = -1;
+  auto pulse = [&](uint64_t delay) {
+    b_.at(b_.now + delay, [&] {
+      b_.set_reset(true);
+      pulse_ps = b_.now;
+    });
+  };
+  if (in_flight)
+    b_.on_command = [&](int side, int op, int service) {
+      if (!armed || side != 0 || cut >= 0) return;
+      for (size_t j = 0; j < commands.size(); ++j)
+        if (commands[j].op == op && commands[j].service == service) cut = int(j);
+      if (cut >= 0) pulse(10000);
+    };
+  else
+    b_.on_record = [&] {
+      if (!armed || cut >= 0) return;
+      cut = int(b_.records - records_base);
+      pulse(30000);
+    };
+  records_base = b_.records;
+  int status = b_.write(reg::kCmdControl, 1);
+  checks_.ok("cutbatch", status == kStatusOk, strf("commit of the batch ends with status %d", status));
+  int done_before = int(b_.records - records_base);
+  uint64_t commit_end = b_.now;
+  armed = true;
+  bool hit = b_.run_while([&] { return pulse_ps == 0; }, 100 * kFrame);
+  b_.on_command = nullptr;
+  b_.on_record = nullptr;
+  checks_.ok("cutbatch", hit && cut >= 0 && cut < int(commands.size()),
+             strf("board reset %s not placed: %d of %zu entries, %d results written before the commit write ended",
+                  mode, cut, commands.size(), done_before));
+  if (!hit) return;
+  std::printf("note: board reset %s at entry %d of %zu (service %d), %.2f us after the commit write ended, in "
+              "frame %lld\n", mode, cut, commands.size(), commands[size_t(cut)].service,
+              double(pulse_ps - commit_end) * 1e-6, (long long)frame_now());
+
+  // Pin low for 1 us, then ctrl first
+  size_t receiver_faults = b_.receiver.faults.size();
+  long double from = (long double)pulse_ps;
+  b_.run_until(pulse_ps + 1000000);
+  b_.set_reset(false);
+  bool ctrl_up = b_.run_while([&] { return (b_.domain_reset() >> 4) & 1; }, 200000000);
+  uint32_t first = b_.read(reg::kStatus, &status);
+  std::vector<int> codes;
+  for (size_t k = 0; k < commands.size(); ++k)
+    codes.push_back(int((b_.read(uint16_t(reg::kResult + k / 8)) >> (4 * (k % 8))) & 15));
+  uint32_t command_status = b_.read(reg::kCmdStatus);
+  bool up = b_.run_while([&] { return b_.pll_locks() != 3 || b_.domain_reset() != 0; }, 400000000);
+  checks_.ok("cutbatch", ctrl_up && up && status == kStatusOk,
+             strf("after the board reset ctrl %s, every domain %s, STATUS read status %d", ctrl_up ? "up" : "down",
+                  up ? "up" : "not up", status));
+  bool owed_first = (first >> reg::kStatusOwed) & 1;
+  bool cut_bit = (first >> reg::kStatusCut) & 1;
+  bool expect_cut = in_flight;
+  if (plant_.is("cutbatch") && !plant_.fired && !in_flight) plant_.fired = true, expect_cut = true;
+  std::printf("note: STATUS 0x%08X and CMD_STATUS 0x%08X as ctrl came up after the board reset\n", first,
+              command_status);
+  checks_.ok("cutbatch", cut_bit == expect_cut && owed_first == in_flight,
+             strf("board reset %s: STATUS 0x%08X right after the reset, bit 16 %d and bit 15 %d expected", mode,
+                  first, int(expect_cut), int(in_flight)));
+  checks_.ok("cutbatch", !((command_status >> 16) & 1),
+             strf("CMD_STATUS 0x%08X after the board reset, the batch still busy", command_status));
+
+  // Results: admitted before the cut, 4 for the entry in flight, 0 after
+  int wrong = 0;
+  for (size_t j = 0; j < commands.size(); ++j) {
+    int want = int(j) < cut ? expected[j] : int(j) == cut && in_flight ? reg::kResultReset : reg::kResultNone;
+    if (codes[j] != want && ++wrong <= 4)
+      checks_.fail("cutbatch", strf("board reset %s at entry %d: entry %zu (op %d service %d) reads result %d, %d "
+                                    "expected", mode, cut, j, commands[j].op, commands[j].service, codes[j], want));
+    else if (codes[j] == want)
+      checks_.pass("cutbatch");
+  }
+
+  // The owed cancel is taken once core is past its store clear
+  uint64_t polled_from = b_.now;
+  bool owed_cleared = b_.run_while([&] { return (b_.read(reg::kStatus) >> reg::kStatusOwed) & 1; }, 600 * kFrame);
+  std::printf("note: STATUS bit 15 %s %.0f frames after the first read\n", owed_cleared ? "clear" : "still set",
+              double(b_.now - polled_from) / kFrame);
+  checks_.ok("cutbatch", owed_cleared, strf("STATUS bit 15 still set 600 frames after the board reset %s", mode));
+  bool relocked = b_.run_while([&] { return !b_.rx_locked(); }, 200 * kFrame);
+  checks_.ok("relock", relocked, "ingress frame lock not regained after the board reset");
+  t.outage(from - 2.0L * kFrame, (long double)b_.now + kFrame);
+  b_.run_frames(40);
+  std::printf("note: %zu receiver faults during the board reset are expected and not counted\n",
+              b_.receiver.faults.size() - receiver_faults);
+  b_.receiver.faults.resize(receiver_faults);
+  if (c_.setpoint != reg::kSetpointDefault) b_.write(reg::kSetpoint, uint32_t(c_.setpoint));
+
+  // Entries not admitted are withdrawn once their cancel has been taken
+  for (size_t j = 0; j < commands.size(); ++j) {
+    const Request& r = commands[j];
+    if (codes[j] != reg::kResultAdmit) {
+      t.withdraw(ids[j]);
+      if (r.op == 2) rerates_.erase(r.service);
+      continue;
+    }
+    if (r.op == 0) running_.insert(r.service);
+    if (r.op == 2 && rerates_.count(r.service)) {
+      int64_t n0 = t.n0_of(ids[j]);
+      if (n0 < 0) n0 = ((commit >> 9) + 2) << 9;
+      ServicePlan& plan = plans_[r.service];
+      plan.mbps = rerates_[r.service];
+      rerates_.erase(r.service);
+      int service = r.service;
+      double bytes = bytes_of(plan.mbps), ppm = plan.ppm;
+      b_.at(b_.now + uint64_t(std::max<int64_t>(0, n0 - frame_now())) * kFrame,
+            [this, service, bytes, ppm] { b_.framer.set_rate(service, bytes, ppm); });
+      t.forget_rate(service);
+    }
+    Request kept = r;
+    kept.commit_first = commit;
+    kept.commit_last = commit + 8;
+    admitted_.push_back(kept);
+  }
+
+  // Every table after n0, for the batch and for every other service
+  int64_t n0 = ((commit >> 9) + 2) << 9;
+  b_.run_while([&] { return frame_now() < n0 + 512 + 16; }, 3000 * kFrame);
+  int agree = 0, total = 0;
+  for (size_t j = size_t(first_add); j < commands.size(); ++j)
+    agree += tables_agree(commands[j].service, codes[j] == reg::kResultAdmit), ++total;
+  for (int s : running_) {
+    bool in_batch = false;
+    for (size_t j = size_t(first_add); j < commands.size(); ++j) in_batch = in_batch || commands[j].service == s;
+    if (!in_batch) agree += tables_agree(s, true), ++total;
+  }
+  std::printf("note: %d of %d services agree in every table after the board reset %s\n", agree, total, mode);
+}
+
+// A CANCEL TAKEN AFTER n0
+// As in the owed case, the loop is reset 20 ns after it took the add and
+// held past position 500, so the processor reports result 4 and owes the
+// loop the cancel. The loop stays in reset until past_n0 frames after n0, so
+// it takes the cancel late, and the tracker follows the late-cancel rule.
+void Runner::late_cancel(int service, double mbps, double past_n0) {
+  Request r;
+  ServicePlan p;
+  p.service = service;
+  p.mbps = mbps;
+  p.seed = 0x5C000u + uint32_t(service);
+  p.fnom = fnom_of(mbps);
+  p.profile = fgotn::default_profile(p.fnom);
+  b_.framer.set_cid(service, 0x100u + uint32_t(service));
+  cid_table({service});
+  start_plan(p, r);
+
+  bool fired = false;
+  b_.on_command = [&](int side, int op, int s) {
+    if (side != 1 || op != 0 || s != service || fired) return;
+    fired = true;
+    b_.at(b_.now + 20000, [&] { b_.set_loop_request(true); });
+  };
+  b_.run_while([&] { return !((b_.read(reg::kCmdStatus) >> 17) & 1); }, 2000 * kFrame);
+  b_.run_while([&] { return (frame_now() & 511) < 16 || (frame_now() & 511) > 300; }, 600 * kFrame);
+  b_.write(reg::kCmdFnom, r.fnom);
+  int64_t commit = frame_now();
+  Request trace = r;
+  trace.commit_first = commit;
+  trace.commit_last = commit + 8;
+  size_t id = b_.tracker->request(trace);
+  int status = b_.write(reg::kCmdPush, (1u << 31) | (uint32_t(r.profile & 7) << 12) | uint32_t(service));
+  checks_.ok("commands", status == kStatusOk, strf("push and commit of the add of service %d ends with status %d",
+                                                    service, status));
+  bool taken = b_.run_while([&] { return !((b_.domain_reset() >> 2) & 1); }, 20 * kFrame);
+  b_.on_command = nullptr;
+  b_.write(reg::kSoftReset, 1u << 2);
+  b_.set_loop_request(false);
+  checks_.ok("latecancel", fired && taken, strf("the loop %s the add of service %d and %s",
+                                                fired ? "took" : "never took", service,
+                                                taken ? "was reset" : "was not reset"));
+
+  // Past position 500 the entry is refused and the cancel is owed to the loop
+  bool done = b_.run_while([&] { return (b_.read(reg::kCmdStatus) >> 16) & 1; }, 600 * kFrame);
+  uint32_t status_word = b_.read(reg::kStatus);
+  uint32_t result = b_.read(reg::kResult) & 15;
+  uint32_t expect_result = reg::kResultReset;
+  if (plant_.is("latecancel") && !plant_.fired) plant_.fired = true, expect_result = reg::kResultAdmit;
+  std::printf("note: batch ended in frame %lld, result %u, STATUS 0x%08X\n", (long long)frame_now(), result,
+              status_word);
+  checks_.ok("latecancel", done && result == expect_result && ((status_word >> reg::kStatusSplit) & 1) &&
+                               ((status_word >> reg::kStatusOwed) & 1),
+             strf("add of service %d with the loop in reset: batch %s, result %u, STATUS 0x%08X; result %u, bits 14 "
+                  "and 15 expected", service, done ? "ended" : "still busy", result, status_word, expect_result));
+
+  // Held past n0, then released
+  int64_t n0 = ((commit >> 9) + 2) << 9;
+  b_.run_while([&] { return frame_now() < n0 + int64_t(past_n0); }, 1200 * kFrame);
+  status_word = b_.read(reg::kStatus);
+  checks_.ok("latecancel", (status_word >> reg::kStatusOwed) & 1,
+             strf("STATUS 0x%08X in frame %lld, %lld frames past n0 with the loop still in reset; bit 15 expected",
+                  status_word, (long long)frame_now(), (long long)(frame_now() - n0)));
+  b_.write(reg::kSoftReset, 0);
+  b_.run_while([&] { return (b_.domain_reset() >> 2) & 1; }, 20 * kFrame);
+  int64_t released = frame_now();
+  bool cleared = b_.run_while([&] { return (b_.read(reg::kStatus) >> reg::kStatusOwed) & 1; }, 200 * kFrame);
+  std::printf("note: loop released in frame %lld, %lld past n0 %lld; STATUS bit 15 %s in frame %lld\n",
+              (long long)released, (long long)(released - n0), (long long)n0, cleared ? "clear" : "still set",
+              (long long)frame_now());
+  checks_.ok("latecancel", cleared, "STATUS bit 15 still set 200 frames after the loop was released");
+  b_.tracker->withdraw(id);
+
+  // A whole multiframe after the late cancel
+  b_.run_while([&] { return frame_now() < released + 512 + 16; }, 3000 * kFrame);
+  tables_agree(service, false);
+}
+
+// FETCH BACKLOGS
+// At an admissible load no fetch queue entry waits more than a whole frame.
+void Runner::backlogs() {
+  int status = 0;
+  for (int g = 0; g < 4; ++g) {
+    uint32_t count = b_.read(uint16_t(reg::mapper_core(g) + reg::kFetchBacklogs), &status);
+    int second = 0;
+    uint32_t seen = b_.read(uint16_t(reg::mapper_core(g) + reg::kFetchBacklogSeen), &second);
+    uint32_t want = 0;
+    if (plant_.is("backlog") && !plant_.fired) plant_.fired = true, want = 1;
+    std::printf("note: group %d fetch backlogs %u, flag %u\n", g, count, seen & 1);
+    checks_.ok("backlog", status == kStatusOk && second == kStatusOk && count == want && (seen & 1) == want,
+               strf("group %d fetch backlog count reads %u and flag %u (statuses %d and %d), %u expected", g, count,
+                    seen & 1, status, second, want));
+  }
+}
+
 // CASE STEPS
 void Runner::step(const Step& s) {
   const std::vector<std::string>& w = s.words;
@@ -1262,6 +1632,46 @@ void Runner::step(const Step& s) {
   } else if (kind == "owed") {
     // owed SERVICE MBPS
     owed_cancel(int(arg(1)), arg(2));
+  } else if (kind == "cutbatch") {
+    // cutbatch flight|between FIRST COUNT MBPS [SERVICE MBPS]..., the re-rates first, then the adds
+    if (w.size() < 5 || (w[1] != "flight" && w[1] != "between") || w.size() % 2 == 0)
+      bad_line(c_, s.line, "cutbatch needs a mode, the adds and pairs of re-rates");
+    std::vector<Request> batch_commands;
+    for (size_t k = 5; k + 1 < w.size(); k += 2) {
+      int service = int(arg(k));
+      double mbps = arg(k + 1);
+      Request r;
+      r.op = 2;
+      r.service = service;
+      r.fnom = fnom_of(mbps);
+      r.profile = fgotn::default_profile(r.fnom);
+      rerates_[service] = mbps;
+      batch_commands.push_back(r);
+    }
+    int first_add = int(batch_commands.size());
+    // CIDs of the form of the case's services, so no default CID can collide with them
+    std::vector<int> list;
+    for (int k = 0; k < int(arg(3)); ++k) list.push_back(int(arg(2)) + k);
+    for (int service : list) b_.framer.set_cid(service, 0x100u + uint32_t(service));
+    cid_table(list);
+    for (int service : list) {
+      ServicePlan p;
+      p.service = service;
+      p.mbps = arg(4);
+      p.seed = 0x5D000u + uint32_t(service);
+      p.fnom = fnom_of(p.mbps);
+      p.profile = fgotn::default_profile(p.fnom);
+      Request r;
+      start_plan(p, r);
+      batch_commands.push_back(r);
+    }
+    cut_batch(w[1] == "flight", first_add, batch_commands);
+  } else if (kind == "latecancel") {
+    // latecancel SERVICE MBPS FRAMES_PAST_N0
+    late_cancel(int(arg(1)), arg(2), arg(3));
+  } else if (kind == "clockoff") {
+    // clockoff PPM, the ingress clock at the pin
+    clock_off(arg(1));
   } else if (kind == "inject") {
     inject(int(arg(1)), w.size() > 2 ? int(arg(2)) : -1);
   } else if (kind == "clock") {
@@ -1357,6 +1767,7 @@ void Runner::run() {
                 (long long)b_.tracker->model_frame(), (long long)b_.tracker->compared_frames(), b_.wall_seconds());
   }
   // Counters at the end of the run, unless the case leaves them out
+  if (!b_.timed_out() && c_.expect.count("backlog")) backlogs();
   if (!b_.timed_out() && !c_.expect.count("nocounters")) counters(false);
   b_.tracker->finish();
 

@@ -8,6 +8,10 @@ namespace tb::reg {
 constexpr uint16_t kId = 0x0000;
 constexpr uint16_t kVersion = 0x0001;
 constexpr uint16_t kStatus = 0x0002;
+constexpr int kStatusClockRx = 4;         // rx clock good
+constexpr int kStatusSplit = 14;          // a command may have reached one side only
+constexpr int kStatusOwed = 15;           // a cancel is still owed to core or loop
+constexpr int kStatusCut = 16;            // the last batch was cut by a ctrl reset
 constexpr uint16_t kIrqStatus = 0x0003;
 constexpr uint16_t kIrqEnable = 0x0004;
 constexpr uint16_t kSoftReset = 0x0005;   // bits 4..0: ctrl, tx, loop, core, rx
@@ -21,6 +25,8 @@ constexpr uint16_t kCmdCount = 0x0014;
 constexpr uint16_t kCmdFrame = 0x0015;
 constexpr uint16_t kCmdResets = 0x0016;
 constexpr uint16_t kClock = 0x0008;       // rx, core, loop, tx: 15:0 count, 31 in range
+constexpr uint32_t kClockRxLow = 6083;    // in range for rx_sclk
+constexpr uint32_t kClockRxHigh = 6205;
 constexpr uint16_t kShare = 0x0020;       // four groups: 7:0 in force, 15:8 pending, 16 pending
 constexpr uint16_t kLoad = 0x0024;        // four groups, 2^-16 bytes per frame
 constexpr uint16_t kResult = 0x0100;      // eight 4-bit results per word
@@ -32,6 +38,7 @@ constexpr int kResultAdmit = 1;
 constexpr int kResultRefuse = 2;
 constexpr int kResultInvalid = 3;
 constexpr int kResultReset = 4;
+constexpr int kResultNone = 0;
 
 // RX DOMAIN
 constexpr uint16_t kRxStatus = 0x1000;
@@ -57,6 +64,10 @@ constexpr uint16_t kIdleDrops = 0x020;
 constexpr uint16_t kHeldDrops = 0x021;
 constexpr uint16_t kSnapshotIndex = 0x010;
 constexpr uint16_t kSnapshotStatus = 0x011;   // 31 ready, 1:0 state
+inline uint16_t mapper_core(int group) { return uint16_t(0x4000 + 0x400 * group); }
+constexpr uint16_t kMapperClear = 0x00F;      // bit 0 clears the counters
+constexpr uint16_t kFetchBacklogs = 0x011;
+constexpr uint16_t kFetchBacklogSeen = 0x012; // bit 0 sticky
 
 // LOOP DOMAIN
 inline uint16_t loop_engine(int group) { return uint16_t(0x5000 + 0x400 * group); }

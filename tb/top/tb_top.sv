@@ -23,7 +23,8 @@ module tb_top (
   output logic [1:0] pll_lock,
   output logic [3:0] domain_req,     // {tx, loop, core, rx} register bus requests
   output logic [3:0] bridge_start,   // ctrl side of the bridges, same order
-  output logic [3:0] bridge_done
+  output logic [3:0] bridge_done,
+  output logic       cmd_record      // the command processor writes a result
 );
 
   import "DPI-C" function void tb_pins(input int tx_map, input int tx_invert,
@@ -119,6 +120,7 @@ module tb_top (
   assign domain_req   = {dut.rb_tx_req, dut.rb_loop_req, dut.rb_core_req, dut.rb_rx_req};
   assign bridge_start = dut.u_host.bridge_start;
   assign bridge_done  = dut.u_host.bridge_done;
+  assign cmd_record   = dut.u_host.u_commands.result_we;
 
   initial tb_pins(int'(pin_map_pkg::LANE_MAP), int'(pin_map_pkg::LANE_INVERT),
                   int'(pin_map_pkg::RX_BOARD_LANE), int'(pin_map_pkg::RX_BOARD_INVERT));
