@@ -793,8 +793,13 @@ void Runner::counters(bool every) {
     if (s.words.size() > 1 && (s.words[0] == "lose" || s.words[0] == "jump" || s.words[0] == "hec" ||
                                s.words[0] == "jumpevery"))
       services.insert(int(std::strtol(s.words[1].c_str(), nullptr, 0)));
+  // Services with events that may have been queued at a core reset
+  int with_slack = 0;
+  for (int s : running_)
+    for (int id = 0; id < 7 && with_slack < 4; ++id)
+      if (b_.counter_slack[s][id] > 0 && services.insert(s).second) ++with_slack;
   for (int s : running_) {
-    if (services.size() >= 6 && !every) break;
+    if (services.size() >= 6 + size_t(with_slack) && !every) break;
     services.insert(s);
   }
   std::array<uint64_t, 7> nonzero{};
