@@ -175,12 +175,6 @@ void Bench::run_until(uint64_t end) {
     }
     last_start_ = starts;
     last_done_ = dones;
-    bool record = top_->cmd_record;
-    if (record && !last_record_) {
-      ++records;
-      if (on_record) on_record();
-    }
-    last_record_ = record;
     int requests = top_->domain_req;
     if (requests != last_request_) {
       for (int d = 0; d < 4; ++d)
@@ -252,6 +246,12 @@ extern "C" void tb_pins(int tx_map, int tx_invert, int rx_map, int rx_invert) {
     bench->rx_invert[j] = (rx_invert >> j) & 1;
   }
   bench->pins_seen = true;
+}
+
+extern "C" void tb_record() {
+  if (!bench) return;
+  ++bench->records;
+  if (bench->on_record) bench->on_record();
 }
 
 extern "C" void tb_egress(int data, int frame) {

@@ -126,7 +126,6 @@ class Bench {
   int last_request_ = 0;
   int last_start_ = 0;
   int last_done_ = 0;
-  bool last_record_ = false;
   std::array<std::array<std::array<uint64_t, 7>, 512>, 2> tick_counts_{};
   uint64_t tick_counts_taken_ = 0;
 };

@@ -1261,7 +1261,8 @@ void Runner::start_plan(const ServicePlan& p, Request& r) {
 // A BOARD RESET ACROSS A BATCH
 // The reset pin is pulsed once the commit write has ended, either 10 ns
 // after the core took an entry (in flight, its acknowledges not yet back) or
-// 30 ns after the processor wrote a result (between two entries). The pin
+// 10 ns after the result of an entry was seen, which is one ctrl cycle after
+// it was written and some five cycles before the next entry is sent. The pin
 // resets every domain and the units keep their tables.
 void Runner::cut_batch(bool in_flight, int first_add, const std::vector<Request>& commands) {
   Tracker& t = *b_.tracker;
@@ -1326,7 +1327,7 @@ void Runner::cut_batch(bool in_flight, int first_add, const std::vector<Request>
     b_.on_record = [&] {
       if (!armed || cut >= 0) return;
       cut = int(b_.records - records_base);
-      pulse(30000);
+      pulse(10000);
     };
   records_base = b_.records;
   int status = b_.write(reg::kCmdControl, 1);

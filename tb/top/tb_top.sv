@@ -23,8 +23,7 @@ module tb_top (
   output logic [1:0] pll_lock,
   output logic [3:0] domain_req,     // {tx, loop, core, rx} register bus requests
   output logic [3:0] bridge_start,   // ctrl side of the bridges, same order
-  output logic [3:0] bridge_done,
-  output logic       cmd_record      // the command processor writes a result
+  output logic [3:0] bridge_done
 );
 
   import "DPI-C" function void tb_pins(input int tx_map, input int tx_invert,
@@ -47,6 +46,7 @@ module tb_top (
                                         input int injected, input int read, input int read_addr);
   import "DPI-C" function void tb_command(input int side, input int op, input int service,
                                           input int fnom, input int profile, input int frame);
+  import "DPI-C" function void tb_record();
 
   // HOST PINS
   wire [3:0] qspi_io;
@@ -120,7 +120,6 @@ module tb_top (
   assign domain_req   = {dut.rb_tx_req, dut.rb_loop_req, dut.rb_core_req, dut.rb_rx_req};
   assign bridge_start = dut.u_host.bridge_start;
   assign bridge_done  = dut.u_host.bridge_done;
-  assign cmd_record   = dut.u_host.u_commands.result_we;
 
   initial tb_pins(int'(pin_map_pkg::LANE_MAP), int'(pin_map_pkg::LANE_INVERT),
                   int'(pin_map_pkg::RX_BOARD_LANE), int'(pin_map_pkg::RX_BOARD_INVERT));
@@ -155,6 +154,10 @@ module tb_top (
     if (dut.cmd_l_valid)
       tb_command(1, int'(dut.cmd_l_op), int'(dut.cmd_l_service), int'(dut.cmd_l_fnom),
                  int'(dut.cmd_l_profile), int'(dut.cmd_l_frame));
+
+  // Every result the command processor writes, seen one ctrl cycle late
+  always @(posedge dut.ctrl_clk)
+    if (dut.u_host.u_commands.result_we) tb_record();
 
   // STORE
   // The RAM write of the w2 stage and the RAM read of r0, with whether the
