@@ -1490,10 +1490,12 @@ void Runner::late_cancel(int service, double mbps, double past_n0) {
   if (plant_.is("latecancel") && !plant_.fired) plant_.fired = true, expect_result = reg::kResultAdmit;
   std::printf("note: batch ended in frame %lld, result %u, STATUS 0x%08X\n", (long long)frame_now(), result,
               status_word);
-  checks_.ok("latecancel", done && result == expect_result && ((status_word >> reg::kStatusSplit) & 1) &&
-                               ((status_word >> reg::kStatusOwed) & 1),
-             strf("add of service %d with the loop in reset: batch %s, result %u, STATUS 0x%08X; result %u, bits 14 "
-                  "and 15 expected", service, done ? "ended" : "still busy", result, status_word, expect_result));
+  checks_.ok("latecancel", done && result == expect_result && ((status_word >> reg::kStatusSplit) & 1),
+             strf("add of service %d with the loop in reset: batch %s, result %u, STATUS 0x%08X; result %u and bit "
+                  "14 expected", service, done ? "ended" : "still busy", result, status_word, expect_result));
+  checks_.ok("latecancel", (status_word >> reg::kStatusOwed) & 1,
+             strf("add of service %d: STATUS 0x%08X after the batch with the cancel owed to the loop; bit 15 "
+                  "expected", service, status_word));
 
   // Held past n0, then released
   int64_t n0 = ((commit >> 9) + 2) << 9;
