@@ -46,6 +46,7 @@ module tb_top (
                                         input int injected, input int read, input int read_addr);
   import "DPI-C" function void tb_command(input int side, input int op, input int service,
                                           input int fnom, input int profile, input int frame);
+  import "DPI-C" function void tb_record();
 
   // HOST PINS
   wire [3:0] qspi_io;
@@ -153,6 +154,10 @@ module tb_top (
     if (dut.cmd_l_valid)
       tb_command(1, int'(dut.cmd_l_op), int'(dut.cmd_l_service), int'(dut.cmd_l_fnom),
                  int'(dut.cmd_l_profile), int'(dut.cmd_l_frame));
+
+  // Every result the command processor writes, seen one ctrl cycle late
+  always @(posedge dut.ctrl_clk)
+    if (dut.u_host.u_commands.result_we) tb_record();
 
   // STORE
   // The RAM write of the w2 stage and the RAM read of r0, with whether the
