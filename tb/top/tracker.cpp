@@ -95,6 +95,8 @@ void Tracker::core_cycle(uint32_t frame, bool tick, bool rx_locked, long double 
   if (armed_ && !rx_locked_ && rx_locked && lock_lost_ps_ >= 0) {
     outages_.push_back({lock_lost_ps_ - 8.0L * kFramePs, now_ps + kFramePs});
     lock_lost_ps_ = -1;
+    // The first frame after lock returns may have lost its wait word too
+    wait_frame_open_ = true;
   }
   rx_locked_ = rx_locked;
   if (!changed || suspended_ || !armed_) return;
@@ -265,9 +267,10 @@ void Tracker::acc(int group, int index, uint32_t ts, int action, int32_t fill, u
   checks_.pass("arrivals");
 
   // Wait word of the container's ingress frame. The frame in which the core
-  // hold ends lost its wait word when that came before the end, which the
-  // testbench cannot place to the cycle, so the timestamper's flag decides
-  // for that one frame, the same for all its containers.
+  // hold ends or frame lock returns lost its wait word when that came before
+  // the end, which the testbench cannot place to the cycle, so the
+  // timestamper's flag decides for that one frame, the same for all its
+  // containers.
   if (wait_frame_open_) {
     wait_frame_open_ = false;
     wait_frame_ = match.frame;
