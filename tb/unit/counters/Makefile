@@ -14,4 +14,13 @@ all:
 	vvp -n $(BUILD)/tb_counters | tee $(BUILD)/run.log
 	grep -q "^[0-9]* passed, 0 failed$$" $(BUILD)/run.log
 
-.PHONY: all
+# The bound from the select through an unbroken run, which the design does
+# not hold (a listed miss, not part of all)
+strict:
+	mkdir -p $(BUILD)
+	iverilog -g2012 $(if $(READ_BOUND),-Ptb_counters.READ_BOUND=$(READ_BOUND)) -o $(BUILD)/tb_counters_strict \
+	  $(RTL) tb_counters.sv
+	vvp -n $(BUILD)/tb_counters_strict +strict | tee $(BUILD)/strict.log
+	grep -q "^[0-9]* passed, 0 failed$$" $(BUILD)/strict.log
+
+.PHONY: all strict

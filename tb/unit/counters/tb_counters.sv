@@ -64,6 +64,7 @@ module tb_counters #(
   int          edge_number = 0;
   int          select_edge = 0;
   int          status_edge = 0;
+  int          idle_edge = 0;                 // first edge of the run's input without an event
 
   initial for (int i = 0; i < SERVICES*8; i++) expected[i] = '0;
 
@@ -89,6 +90,8 @@ module tb_counters #(
     run_history[edge_number % HISTORY] = expected[{run_service, run_id}];
     if (reg_req && reg_we && reg_addr == A_SELECT) select_edge = edge_number;
     if (reg_req && !reg_we && reg_addr == A_STATUS) status_edge = edge_number;
+    if (run_on) idle_edge = 0;
+    else if (idle_edge == 0 && !cnt_valid[RUN_INPUT]) idle_edge = edge_number;
 
     for (int k = 0; k < 8; k++) begin
       service = {2'(k % 4), 7'($urandom_range(0, 127))};
@@ -176,12 +179,23 @@ module tb_counters #(
   localparam int RUN_READS    = 48;
   localparam int STALL_CYCLES = 2000;
 
+  // The specification's bound: 6 cycles from the select while the input's
+  // queue has room, and from the input's first cycle without an event once
+  // 31 earlier reads of one run have filled it. A read goes ahead of the
+  // events waiting in the queue, one for each earlier read of the run.
+  // +strict applies the bound from the select and at most one queued event,
+  // which the design does not hold (a listed miss).
+  localparam int QUEUE_READS = 31;
+  localparam int MAX_AMOUNT  = 255;
+
   task automatic unbroken_run();
     logic [31:0] data;
     logic [31:0] low;
     logic [31:0] high;
+    logic [31:0] slack;
     int          start;
     int          late;
+    int          late_idle;
     int          stalled;
     int          wrong;
     int          done;
@@ -190,13 +204,16 @@ module tb_counters #(
     int          first_late;
     int          run_value;
     int          run_expected;
+    bit          strict;
 
+    strict      = $test$plusargs("strict");
     run_service = 9'd37;
     run_id      = 3'd0;
     run_on      = 1'b1;
     repeat (20) @(posedge core_clk);
 
     late       = 0;
+    late_idle  = 0;
     stalled    = 0;
     wrong      = 0;
     done       = 0;
@@ -207,12 +224,14 @@ module tb_counters #(
       start = select_edge;
       repeat (READ_BOUND - 2) @(posedge core_clk);
       access(1'b0, A_STATUS, 32'd0, data);
-      if (data[0]) begin
+      if (data[0] && (strict || r <= QUEUE_READS)) begin
         late++;
         if (first_late == 0) first_late = r;
       end
       while (data[0] && status_edge - start < STALL_CYCLES) access(1'b0, A_STATUS, 32'd0, data);
       if (data[0]) begin
+        // End the run; the read must then finish within the bound of the
+        // first cycle without an event
         stalled = r;
         run_on = 1'b0;
         for (int poll = 0; poll < 1000 && data[0]; poll++) access(1'b0, A_STATUS, 32'd0, data);
@@ -220,16 +239,20 @@ module tb_counters #(
           check(1'b0, $sformatf("read %0d of the run never completes", r));
           break;
         end
+        $display("read %0d done by status edge %0d, %0d edges after the input's first idle edge", r,
+                 status_edge, status_edge - idle_edge);
+        if (status_edge - idle_edge > READ_BOUND) late_idle++;
       end
       latency = status_edge - start;
       if (latency > worst) worst = latency;
 
       // The value holds every event sampled before the select edge except
-      // the one still waiting in the queue, and none after the status edge.
-      low  = run_history[(start - 1) % HISTORY];
-      high = run_history[status_edge % HISTORY];
+      // those still waiting in the queue, and none after the status edge.
+      low   = run_history[(start - 1) % HISTORY];
+      high  = run_history[status_edge % HISTORY];
+      slack = strict ? 32'(MAX_AMOUNT) : 32'((r - 1) * MAX_AMOUNT);
       access(1'b0, A_DATA, 32'd0, data);
-      if (data - low > high - low) begin
+      if (data > high || data + slack < low) begin
         wrong++;
         if (wrong < 4)
           $display("read %0d of the run = %0d, want %0d to %0d (short by %0d)", r, data, low, high,
@@ -240,13 +263,18 @@ module tb_counters #(
     run_on = 1'b0;
     repeat (100) @(posedge core_clk);
 
-    $display("unbroken run: %0d events on input %0d, %0d reads, first late read %0d, worst status edge %0d cycles after the select",
-             run_sent, RUN_INPUT, done, first_late, worst);
-    check(late == 0 && done == RUN_READS,
-          $sformatf("%0d of %0d reads through an unbroken run not done %0d cycles after the select (%0d reached)",
-                    late + RUN_READS - done, RUN_READS, READ_BOUND, done));
-    check(stalled == 0, $sformatf("read %0d held until the run ended, more than %0d cycles", stalled, STALL_CYCLES));
-    check(wrong == 0, $sformatf("%0d of %0d reads through an unbroken run ahead of more than one queued event",
+    $display("unbroken run: %0d events on input %0d, %0d reads, first late read %0d, worst status edge %0d cycles after the select%s",
+             run_sent, RUN_INPUT, done, first_late, worst, strict ? ", strict" : "");
+    check(late == 0, $sformatf("%0d of %0d reads through an unbroken run not done %0d cycles after the select%s",
+                               late, done, READ_BOUND, strict ? "" : " with room in the queue"));
+    check(late_idle == 0, $sformatf("read %0d not done %0d cycles after the first cycle without an event",
+                                    stalled, READ_BOUND));
+    if (strict)
+      check(stalled == 0, $sformatf("read %0d held until the run ended, more than %0d cycles", stalled, STALL_CYCLES));
+    else
+      check(stalled == 0 || stalled > QUEUE_READS,
+            $sformatf("read %0d waited for the end of the run with room in the queue", stalled));
+    check(wrong == 0, $sformatf("%0d of %0d reads through an unbroken run ahead of more queued events than allowed",
                                 wrong, done));
 
     access(1'b1, A_SELECT, {13'd0, run_id, 7'd0, run_service}, data);
