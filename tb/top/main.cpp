@@ -173,7 +173,12 @@ Case read_case(const std::string& name, const std::string& folder) {
     } else if (kind == "rules") {
       c.rules.insert(c.rules.end(), w.begin() + 1, w.end());
     } else if (kind == "expect") {
-      for (size_t k = 1; k < w.size(); ++k) c.expect.insert(w[k]);
+      // An unknown word would be a check silently left out
+      static const std::set<std::string> known = {"backlog", "backlogged", "nocounters", "noreplace", "pintable"};
+      for (size_t k = 1; k < w.size(); ++k) {
+        if (!known.count(w[k])) bad_line(c, line, "unknown expect '" + w[k] + "'");
+        c.expect.insert(w[k]);
+      }
     } else {
       bad_line(c, line, "unknown record '" + kind + "'");
     }
@@ -209,7 +214,7 @@ class Runner {
   void clock_off(double ppm);
   void cut_batch(bool in_flight, int cut, const std::vector<Request>& commands);
   void late_cancel(int service, double mbps, double past_n0);
-  void backlogs();
+  void backlogs(bool burst);
   bool pin_reset(double hold_us, long double& outage_from);
   void start_plan(const ServicePlan& p, Request& r);
   int64_t frame_now() const { return b_.tracker->core_now(); }
@@ -485,17 +490,17 @@ void Runner::stall(double frames) {
 }
 
 // REGISTER ACCESS TO A STOPPED DOMAIN
-// Read soon after the ingress clock stops, the rx bridge waits for an
-// acknowledge that never comes and ends with the timeout status. Once the
-// clock monitor has flagged the clock, rx is in reset and the bridge
-// answers with the reset status at once.
+// 640 ns after the ingress clock stops, the monitor's pause check holds the
+// domain end of the rx bridge in reset, so a read 2 us after the stop ends
+// at once with the reset status. Once the window count has flagged the
+// clock, rx is in reset as well.
 void Runner::rx_read_while_stopped() {
   long double from = (long double)b_.now;
   b_.stop_ingress(true);
   b_.run_frames(1);
   Access a = b_.access(false, reg::kRxStatus, 0);
   double cycles = (double(b_.bridge_done_ps[0]) - double(b_.bridge_start_ps[0])) / 20000.0;
-  checks_.ok("timeouts", a.done && a.status == kStatusTimeout,
+  checks_.ok("timeouts", a.done && a.status == kStatusError,
              strf("rx read 2 us after the ingress clock stopped ends with status %d", a.status));
   double limit = plant_.is("bound") ? 100 : 265;
   if (plant_.is("bound")) plant_.fired = true;
@@ -1520,19 +1525,21 @@ void Runner::late_cancel(int service, double mbps, double past_n0) {
 }
 
 // FETCH BACKLOGS
-// At an admissible load no fetch queue entry waits more than a whole frame.
-void Runner::backlogs() {
+// Under a steady admissible load no fetch queue entry waits more than a whole
+// frame. When hundreds of services start in one frame (r2) some do, and the
+// count and the sticky flag must show it.
+void Runner::backlogs(bool burst) {
   int status = 0;
   for (int g = 0; g < 4; ++g) {
     uint32_t count = b_.read(uint16_t(reg::mapper_core(g) + reg::kFetchBacklogs), &status);
     int second = 0;
     uint32_t seen = b_.read(uint16_t(reg::mapper_core(g) + reg::kFetchBacklogSeen), &second);
-    uint32_t want = 0;
-    if (plant_.is("backlog") && !plant_.fired) plant_.fired = true, want = 1;
+    bool want = burst;
+    if (plant_.is("backlog") && !plant_.fired) plant_.fired = true, want = !want;
     std::printf("note: group %d fetch backlogs %u, flag %u\n", g, count, seen & 1);
-    checks_.ok("backlog", status == kStatusOk && second == kStatusOk && count == want && (seen & 1) == want,
-               strf("group %d fetch backlog count reads %u and flag %u (statuses %d and %d), %u expected", g, count,
-                    seen & 1, status, second, want));
+    checks_.ok("backlog", status == kStatusOk && second == kStatusOk && (count != 0) == want && (seen & 1) == want,
+               strf("group %d fetch backlog count reads %u and flag %u (statuses %d and %d), %s expected", g, count,
+                    seen & 1, status, second, want ? "both non-zero" : "0"));
   }
 }
 
@@ -1775,7 +1782,8 @@ void Runner::run() {
                 (long long)b_.tracker->model_frame(), (long long)b_.tracker->compared_frames(), b_.wall_seconds());
   }
   // Counters at the end of the run, unless the case leaves them out
-  if (!b_.timed_out() && c_.expect.count("backlog")) backlogs();
+  if (!b_.timed_out() && c_.expect.count("backlog")) backlogs(false);
+  if (!b_.timed_out() && c_.expect.count("backlogged")) backlogs(true);
   if (!b_.timed_out() && !c_.expect.count("nocounters")) counters(false);
   b_.tracker->finish();
 
