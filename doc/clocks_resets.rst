@@ -344,6 +344,8 @@ Special cases of the ctrl reset
   SOFT_RESET, so a side that the host held in reset is released by it and
   receives the cancel as soon as it is up again.
 - A ctrl reset from SOFT_RESET waits until the command batch in hand is
-  done. One from the reset pin or from a loss of PLL lock during a batch can
-  leave the entry in flight held by the core and loop domains but not
-  recorded in the shadow (see ``doc/interface.rst``, Colliding requests).
+  done. One from the reset pin or from a loss of PLL lock during a batch
+  turns the entry in flight, which the reset does not clear, into a cancel
+  owed to both sides: the entry reads result 4, STATUS bit 16 is set and
+  STATUS bit 15 reads 1 until both sides have taken the cancel (see
+  ``doc/interface.rst``, Colliding requests).
