@@ -64,6 +64,7 @@ module service_counters
     logic [FIFO_LOG2:0] fifo_count;
     localparam logic [FIFO_LOG2:0] FIFO_FULL = 1 << FIFO_LOG2;
     logic               fifo_empty;
+    logic               fifo_full;
     logic               fifo_pop;
     logic [17:0]        fifo_head;
     logic               event_in;
@@ -72,7 +73,6 @@ module service_counters
     assign id_taken   = MAPPER ? cnt_id[3*k +: 3] == ID_REPLACED : cnt_id[3*k +: 3] != 3'd7;
     assign event_in   = cnt_valid[k] && id_taken;
     assign fifo_count = wr_ptr - rd_ptr;
-    assign fifo_empty = fifo_count == '0;
     assign fifo_head  = fifo_mem[rd_ptr[FIFO_LOG2-1:0]];
     assign ignore_event[k] = cnt_valid[k] && !id_taken;
 
@@ -88,18 +88,36 @@ module service_counters
     // read back, after 31 reads that use this input without an idle cycle
     // between. Both RAM ports carry an event in every busy cycle, so only a
     // second copy of the counters could take the read out of the event slots.
-    assign read_issue[k] = read_wanted[k] && fifo_count != FIFO_FULL;
+    assign read_issue[k] = read_wanted[k] && !fifo_full;
     assign fifo_pop      = !fifo_empty && !read_issue[k];
 
+    // The full and empty flags are registers, because the read issue drives
+    // the counter RAM's address across the die.
     always_ff @(posedge core_clk or posedge core_rst) begin
       if (core_rst) begin
-        wr_ptr <= '0;
-        rd_ptr <= '0;
+        wr_ptr     <= '0;
+        rd_ptr     <= '0;
+        fifo_empty <= 1'b1;
+        fifo_full  <= 1'b0;
       end else begin
         if (event_in) wr_ptr <= wr_ptr + 1'b1;
         if (fifo_pop) rd_ptr <= rd_ptr + 1'b1;
+        if (event_in && !fifo_pop) begin
+          fifo_empty <= 1'b0;
+          fifo_full  <= fifo_count == FIFO_FULL - 1'b1;
+        end else if (fifo_pop && !event_in) begin
+          fifo_full  <= 1'b0;
+          fifo_empty <= fifo_count == (FIFO_LOG2 + 1)'(1);
+        end
       end
     end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge core_clk) begin
+      if (!core_rst && (fifo_empty != (fifo_count == '0) || fifo_full != (fifo_count == FIFO_FULL)))
+        $error("service_counters input %0d: queue flags disagree with the pointers", k);
+    end
+`endif
 
     // READ-MODIFY-WRITE
     // Read at stage 1, register at stage 2, add and write at the end of
