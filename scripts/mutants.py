@@ -16,7 +16,10 @@ ROOT = Path(__file__).resolve().parent.parent
 TABLE = "tests/mutants/table.csv"
 WORK = "build/mutants"
 COLUMNS = ["id", "file", "match", "operator", "replacement", "check", "status", "note"]
-STATUSES = ("active", "equivalent")
+STATUSES = ("active", "equivalent", "miss")
+# A miss is a real fault that no check catches yet. It is reported on every
+# run, its note must say why, and a catch fails the run until the row is
+# made active again.
 # An equivalent row must say why no input sequence tells the fault from the
 # original, so a bare word is not taken.
 ARGUMENT_WORDS = 12
@@ -311,10 +314,10 @@ def load_table(root):
         if row["operator"] not in OPERATORS:
             fail(f"{TABLE}: {row['id']} has unknown operator {row['operator']}")
         if row["status"] not in STATUSES:
-            fail(f"{TABLE}: {row['id']} has status '{row['status']}', not active or equivalent; "
-                 "a fault that survives its check must be caught or shown equivalent")
-        if row["status"] == "equivalent" and len((row["note"] or "").split()) < ARGUMENT_WORDS:
-            fail(f"{TABLE}: {row['id']} is marked equivalent without an argument in its note "
+            fail(f"{TABLE}: {row['id']} has status '{row['status']}', not active, equivalent or miss; "
+                 "a fault that survives its check must be caught, shown equivalent or listed as a miss")
+        if row["status"] in ("equivalent", "miss") and len((row["note"] or "").split()) < ARGUMENT_WORDS:
+            fail(f"{TABLE}: {row['id']} is marked {row['status']} without a reason in its note "
                  f"(at least {ARGUMENT_WORDS} words)")
     return rows
 
@@ -506,6 +509,13 @@ def run(root, only, workers=WORKERS):
                 failures.append(f"{row['id']} timed out, see {WORK}/{row['id']}/check.log")
             else:
                 print(f"mutants: {row['id']} survives {row['check']} and is marked equivalent")
+        elif row["status"] == "miss":
+            if verdict == "caught":
+                failures.append(f"{row['id']} is listed as a miss but was caught: make it active")
+            elif verdict == "TIMEOUT":
+                failures.append(f"{row['id']} timed out, see {WORK}/{row['id']}/check.log")
+            else:
+                print(f"mutants: LISTED MISS {row['id']} survives {row['check']}: {row['note']}")
         elif verdict != "caught":
             failures.append(f"{row['id']} {verdict.lower()}, see {WORK}/{row['id']}/check.log")
     caught = sum(1 for row, code, _ in results if code not in (None, 0) and row["status"] == "active")

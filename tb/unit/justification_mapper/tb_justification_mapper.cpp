@@ -1924,6 +1924,8 @@ int run_fetch_limit() {
   b.read_core_register(0x00B);
   b.read_core_register(0x00C);
   b.read_core_register(0x00D);
+  b.read_core_register(0x011);
+  b.read_core_register(0x012);
   b.run_until(uint16_t(last + 1));
   unsigned words = (b.last_reg_c[0x001] >> 4) & 255;
   printf("  fetch_limit: %u words packed in frame %u, %u reads, %u re-reads, %u prefetch misses, %u queue drops\n",
@@ -1931,6 +1933,11 @@ int run_fetch_limit() {
   b.expect("limit_load", b.reg_c_seen[0x001] && words >= 130, "frame %u packed %u words", unsigned(last), words);
   b.expect("limit_fetch", b.reg_c_seen[0x005] && b.reg_c_seen[0x00D] && b.last_reg_c[0x005] == 0 &&
            b.last_reg_c[0x00D] == 0, "%u prefetch misses, %u queue drops", b.last_reg_c[0x005], b.last_reg_c[0x00D]);
+  // The engine takes one entry per cycle and the normal queue peaks near 41
+  // entries at this load, so no entry waits through a frame of 200 cycles.
+  b.expect("limit_backlog", b.reg_c_seen[0x011] && b.reg_c_seen[0x012] && b.last_reg_c[0x011] == 0 &&
+           (b.last_reg_c[0x012] & 1) == 0, "0x011 %u, 0x012 %u, 0 expected", b.last_reg_c[0x011],
+           b.last_reg_c[0x012]);
   b.finish();
   return 0;
 }
