@@ -502,11 +502,12 @@ void Runner::rx_read_while_stopped() {
   double cycles = (double(b_.bridge_done_ps[0]) - double(b_.bridge_start_ps[0])) / 20000.0;
   checks_.ok("timeouts", a.done && a.status == kStatusError,
              strf("rx read 2 us after the ingress clock stopped ends with status %d", a.status));
-  double limit = plant_.is("bound") ? 100 : 265;
+  // The domain end is already held, so the access ends at once.
+  double limit = plant_.is("bound") ? 0 : 4;
   if (plant_.is("bound")) plant_.fired = true;
   checks_.ok("timeouts", b_.bridge_done_ps[0] > b_.bridge_start_ps[0] && cycles <= limit,
-             strf("the rx bridge ended the access %.0f ctrl cycles after it started it, 265 at most", cycles));
-  std::printf("note: rx bridge timeout after %.0f ctrl cycles\n", cycles);
+             strf("the rx bridge ended the access %.0f ctrl cycles after it started it, %.0f at most", cycles, limit));
+  std::printf("note: rx bridge ended the access after %.0f ctrl cycles\n", cycles);
 
   // The next access to a running domain works
   int status = 0;
