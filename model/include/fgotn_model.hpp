@@ -239,7 +239,7 @@ class Converter {
   bool overrun(int group) const;
   bool frame_sent() const;                  // false for a frame lost to a tx reset
   bool frame_not_valid() const;             // descriptor bit 15, core reset and store clear
-  uint8_t checksum(int group) const;        // share channel bits 14..8
+  uint8_t checksum(int group) const;        // share channel bits 14..8, B of the core side
   int setpoint() const;                     // S in force for frame()
 
   // Per-service state after the last step
@@ -248,7 +248,11 @@ class Converter {
   uint32_t write_pos(int service) const;    // W_s
   uint32_t freq(int service) const;         // F after loop visit frame()-3
   int32_t integral(int service) const;
-  uint32_t base(int service) const;
+  uint32_t base(int service) const;         // loop side, which the counts use
+  uint32_t base_core(int service) const;    // core side, for the descriptor and frames without counts
+  // Idle where the core side is idle, otherwise the state, taken as
+  // acquiring while only the core side has the add
+  State state_core(int service) const;
   uint32_t nominal(int service) const;      // F_nom in force
   uint8_t epoch(int service) const;         // count of re-centers, adds and deletes modulo 16
   uint32_t invalid_low(int service) const;  // W_s - L_s after the last step, 511 for the floor

@@ -48,6 +48,10 @@ struct Service {
   LoopState loop;
   ModState mod;
 
+  // core side of the configuration, kept by the mapper back
+  bool core_on = false;     // not idle
+  uint32_t core_base = 0;
+
   // frame being stepped
   bool sends = false;
   uint32_t base_now = 0;
@@ -129,6 +133,7 @@ struct Converter::Impl {
   void loop_events(int64_t frame);
   void reset_loop();
   void reset_core();
+  void core_commands(int64_t n);
   void grant(int64_t n, bool counts);
   void mapper_visit(int64_t n);
   void release(Service& svc, int s, const Event& e, uint64_t at);
@@ -230,6 +235,7 @@ void Converter::Impl::step() {
   bool loop_down = down(Domain::Loop, n);
   loop_visit(n, !loop_down || begins(Domain::Loop, n));
   if (begins(Domain::Loop, n)) reset_loop();
+  core_commands(n);
   grant(n, !loop_down);
 
   if (begins(Domain::Core, n)) reset_core();
@@ -240,7 +246,7 @@ void Converter::Impl::step() {
 
   for (int g = 0; g < kGroups; ++g) {
     uint32_t sum = 0;
-    for (int i = 0; i < kGroupServices; ++i) sum += services[g * kGroupServices + i].base;
+    for (int i = 0; i < kGroupServices; ++i) sum += services[g * kGroupServices + i].core_base;
     checksums[g] = uint8_t(sum & 127);
   }
 
@@ -364,16 +370,37 @@ void Converter::Impl::reset_core() {
   }
 }
 
+// Core side of the commands in force from frame n. The mapper back keeps its
+// own B and idle flag, which the descriptor, the checksum and the frames
+// without counts use, so a late cancel on the loop side does not reach them.
+void Converter::Impl::core_commands(int64_t n) {
+  auto command_entry = commands.find(n);
+  if (command_entry == commands.end()) return;
+  for (const Event& c : command_entry->second) {
+    if (c.side == Side::Loop || c.kind == EventKind::Share) continue;
+    Service& svc = services[c.service];
+    if (c.kind == EventKind::Delete) {
+      svc.core_on = false;
+      svc.core_base = 0;
+      continue;
+    }
+    if (c.kind == EventKind::Add) svc.core_on = true;
+    svc.core_base = base_count(c.fnom);
+  }
+}
+
 // Arbiter of frame n and grant of loop visit n-2. Without counts from the
-// loop every service sends code 0, or code 1 and no byte when B = 0.
+// loop the back sends code 0 for every service that it holds as not idle, or
+// code 1 and no byte when its B is 0.
 void Converter::Impl::grant(int64_t n, bool counts) {
   for (int g = 0; g < kGroups; ++g) {
     if (!counts) {
       uint32_t total = 0;
       for (int i = 0; i < kGroupServices; ++i) {
         Service& svc = services[g * kGroupServices + i];
-        svc.count = svc.sends && svc.base_now > 0 ? svc.base_now - 1 : 0;
-        svc.code = svc.sends ? svc.count + 1 - svc.base_now : 1;
+        svc.sends = svc.core_on;
+        svc.count = svc.sends && svc.core_base > 0 ? svc.core_base - 1 : 0;
+        svc.code = svc.sends ? svc.count + 1 - svc.core_base : 1;
         total += svc.count;
       }
       payload[g] = total;
@@ -590,6 +617,8 @@ Converter::Converter(const Config& config) : impl_(new Impl) {
     svc.state = State::Active;
     svc.fnom = c.fnom;
     svc.base = base_count(c.fnom);
+    svc.core_on = true;
+    svc.core_base = svc.base;
     svc.profile = c.profile;
     svc.seed = c.seed;
     svc.loop.freq = c.fnom;
@@ -630,6 +659,13 @@ uint32_t Converter::write_pos(int service) const { return impl_->at(service).wri
 uint32_t Converter::freq(int service) const { return impl_->at(service).loop.freq; }
 int32_t Converter::integral(int service) const { return impl_->at(service).loop.integral; }
 uint32_t Converter::base(int service) const { return impl_->at(service).base; }
+uint32_t Converter::base_core(int service) const { return impl_->at(service).core_base; }
+
+State Converter::state_core(int service) const {
+  const Service& svc = impl_->at(service);
+  if (!svc.core_on) return State::Idle;
+  return svc.state == State::Idle ? State::Acquiring : svc.state;
+}
 uint32_t Converter::nominal(int service) const { return impl_->at(service).fnom; }
 uint8_t Converter::epoch(int service) const { return impl_->at(service).epoch; }
 uint32_t Converter::invalid_low(int service) const { return impl_->at(service).low; }

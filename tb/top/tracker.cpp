@@ -127,12 +127,17 @@ void Tracker::loop_cycle(uint32_t frame, bool tick) {
   if ((resets_ >> 2) & 1) return;
   if (loop_wait_tick_ && !tick) return;
   int64_t f = extend(frame, loop_now_);
+  bool first = loop_wait_tick_;
   if (loop_wait_tick_) {
     loop_wait_tick_ = false;
     post_reset(fgotn::Domain::Loop, false, f + 3);
   }
   if (f == loop_now_) return;
   loop_now_ = f;
+  if (first) {
+    for (Request& seen : loop_held_) loop_takes(seen, f + 3);
+    loop_held_.clear();
+  }
   if (armed_) try_step();
 }
 
@@ -721,16 +726,15 @@ void Tracker::command(int side, int op, int service, uint32_t fnom, int profile,
     seen.fnom = fnom;
     seen.profile = profile;
     seen.n0 = n0;
-    seen.applied = late_frame(1, op == 3 ? (service & 3) : service);
-    seen.late = n0 < seen.applied;
-    if (seen.late)
-      std::printf("note: loop took op %d service %d for frame %lld in loop frame %lld cycle %d, late, in force "
-                  "from frame %lld\n", op, service, (long long)n0, (long long)loop_now_, loop_cycle_,
-                  (long long)seen.applied);
-    post_side(fgotn::Side::Loop, op, op == 3 ? (service & 3) : service, fnom, profile, 0,
-              seen.late ? seen.applied : n0);
-    loop_side_.push_back(seen);
-    match_sides();
+
+    // Taken between the end of a loop reset and the first loop tick, while
+    // loop_now_ still holds the frame of the reset. The first visit after
+    // the reset reads it, so its frame is known only at that tick.
+    if (((resets_ >> 2) & 1) || loop_wait_tick_) {
+      loop_held_.push_back(seen);
+      return;
+    }
+    loop_takes(seen, late_frame(1, op == 3 ? (service & 3) : service));
     return;
   }
 
@@ -791,6 +795,19 @@ void Tracker::command(int side, int op, int service, uint32_t fnom, int profile,
   if (op != 3) mirror_commands_[service].push_back({n0, op, profile});
 
   core_side_.push_back(*r);
+  match_sides();
+}
+
+void Tracker::loop_takes(Request& seen, int64_t applied) {
+  seen.applied = applied;
+  seen.late = seen.n0 < applied;
+  if (seen.late)
+    std::printf("note: loop took op %d service %d for frame %lld in loop frame %lld cycle %d, late, in force "
+                "from frame %lld\n", seen.op, seen.service, (long long)seen.n0, (long long)loop_now_, loop_cycle_,
+                (long long)applied);
+  post_side(fgotn::Side::Loop, seen.op, seen.op == 3 ? (seen.service & 3) : seen.service, seen.fnom, seen.profile, 0,
+            seen.late ? applied : seen.n0);
+  loop_side_.push_back(seen);
   match_sides();
 }
 
@@ -932,7 +949,8 @@ void Tracker::match_sides() {
     Request l = loop_side_.front();
     core_side_.pop_front();
     int service = c.op == 3 ? int(l.service & 3) : l.service;
-    if (c.cancelled && (l.op != c.op || service != c.service || l.n0 != c.n0)) continue;
+    bool late_cancel = c.restores && (l.late || c.late);
+    if (c.cancelled && (l.op != c.op || service != c.service || (l.n0 != c.n0 && !late_cancel))) continue;
     loop_side_.pop_front();
 
     // A command that only the loop took, before its cancel of a cut batch
@@ -1483,16 +1501,16 @@ void Tracker::check_header(int64_t n, const EgressFrame& f) {
   int b_next = (f.descriptor >> 5) & 31;
   int state = (f.descriptor >> 10) & 3;
   bool pending = (f.descriptor >> 12) & 1;
-  int expected_base = int(model_.base(s));
+  int expected_base = int(model_.base_core(s));
   if (plant_.is("descriptor") && !plant_.fired && n > first_compared_ + 8) {
     plant_.fired = true;
     expected_base += 1;
   }
   checks_.ok("descriptors", b_cur == expected_base,
              strf("frame %lld descriptor of service %d: B_cur %d, model B %d", (long long)n, s, b_cur, expected_base));
-  checks_.ok("descriptors", (state == 0) == (model_.state(s) == State::Idle),
+  checks_.ok("descriptors", (state == 0) == (model_.state_core(s) == State::Idle),
              strf("frame %lld descriptor of service %d: state %d, model state %d", (long long)n, s, state,
-                  int(model_.state(s))));
+                  int(model_.state_core(s))));
   const Request* announced = nullptr;
   for (auto it = in_force_.upper_bound(n); it != in_force_.end() && it->first - 512 <= n; ++it)
     for (const Request& r : it->second)

@@ -55,6 +55,7 @@ class Tracker {
   void visit(int group, int kind, int index, int32_t error, uint32_t rel_frame, uint32_t loop_frame);
   void replace(int group, int index, uint32_t pos, uint32_t frame, uint32_t at);
   void command(int side, int op, int service, uint32_t fnom, int profile, uint32_t frame);
+  void loop_takes(Request& seen, int64_t applied);
   void store(bool write, int write_addr, bool clear, bool injected, bool read, int read_addr);
   void egress(const EgressFrame& frame);
   void resets(int mask);                  // domain resets {ctrl, tx, loop, core, rx}, at every change
@@ -331,6 +332,7 @@ class Tracker {
   std::vector<Request> requests_;
   std::deque<Request> core_side_;
   std::deque<Request> loop_side_;
+  std::vector<Request> loop_held_;   // taken by the loop before its first tick after a reset
   std::map<int64_t, std::vector<Request>> in_force_;   // by n0
   std::map<int64_t, std::pair<EgressFrame, Decoded>> decoded_;
   int64_t compared_ = 0;
