@@ -162,6 +162,7 @@ void Tracker::resets(int mask) {
     for (int s = 0; s < 512; ++s) {
       if (mirror_[s].a.state != State::Idle) mirror_[s].a.state = State::Acquiring;
       accepted_[s].clear();
+      reset_dropped_[s].clear();
       counts[s].idle = 0;
     }
     port_hec = port_type = port_align = port_cid = port_wait = {};
@@ -601,7 +602,21 @@ void Tracker::release(int group, int kind, int index, int32_t error, uint32_t fr
           break;
         }
     }
+  // An event that waited in the back's queue through a loop reset leaves it
+  // only after the reset, when the model has already taken its release as
+  // one whose event the reset dropped. The loop engine drops it for its age,
+  // and a visit that used it would fail as an event the mapper never sent.
   if (found == queue.end()) {
+    std::deque<Accepted>& held = reset_dropped_[s];
+    auto stale = std::find_if(held.begin(), held.end(), [&](const Accepted& a) { return a.posted_m == r.m; });
+    if (stale != held.end()) {
+      bool recenter = stale->action == int(Action::Recenter);
+      checks_.ok("releases", (kind == 1) == recenter,
+                 strf("service %d TS 0x%08X: %s release of a container that was %s, sent after a loop reset", s,
+                      stale->ts, kind == 1 ? "re-centering" : "normal", action_name(stale->action)));
+      held.erase(held.begin(), std::next(stale));
+      return;
+    }
     checks_.fail("releases", strf("service %d released in core frame %lld with no container posted for it", s,
                                   (long long)r.m));
     return;
@@ -1169,6 +1184,7 @@ void Tracker::step(int64_t n) {
       if (recenter)
         for (Recenter& x : recenters_[s])
           if (x.accepted == it->frame && x.released == INT64_MAX) x.released = r.m;
+      if (dropped_in >= 0) reset_dropped_[s].push_back(*it);
       it = queue.erase(it);
     }
   }

@@ -277,6 +277,7 @@ class Tracker {
   std::vector<std::pair<long double, long double>> outages_;
   std::array<Mirror, 512> mirror_{};
   std::array<std::deque<Accepted>, 512> accepted_{};
+  std::array<std::deque<Accepted>, 512> reset_dropped_{};   // released while a loop reset dropped the event
   std::array<std::deque<Released>, 512> unused_{};   // released, not yet seen at a visit
   std::map<int64_t, std::vector<Released>> posted_;  // by m, in post order
   std::deque<ReadCheck> read_checks_;
