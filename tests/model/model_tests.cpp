@@ -1443,6 +1443,50 @@ void test_converter_late_cancel() {
     check(got == want, "late cancel: share of group 1 on the loop and core sides", want, got);
   }
 
+  // Loop reset over n0: the add stands on one side only, and the frames
+  // without counts, the descriptor B and state and the checksum follow the
+  // core side
+  {
+    const uint32_t fnom = 0x34CCCCCD;
+    const uint32_t base = base_count(fnom);
+    Converter loop_only(reset_config());
+    Converter core_only(reset_config());
+    Event add = make_event(512, EventKind::Add, 300);
+    add.fnom = fnom;
+    add.profile = 1;
+    add.seed = 0x3030;
+    for (Converter* c : {&loop_only, &core_only}) {
+      c->post(add);
+      c->post(make_reset(500, Domain::Loop, true));
+      c->post(make_reset(540, Domain::Loop, false));
+    }
+    loop_only.post(side_event(512, EventKind::Delete, 300, Side::Core));
+    loop_only.post(side_event(540, EventKind::Delete, 300, Side::Loop));
+    core_only.post(side_event(512, EventKind::Delete, 300, Side::Loop));
+    std::string got_loop, got_core;
+    auto record = [](const Converter& c) {
+      const SubSlot* r = find_subslot(c, 300);
+      return std::string(r ? "code " + udec(r->code) + " bytes " + dec(int64_t(r->bytes.size())) : "no record") +
+             " B " + udec(c.base_core(300)) + " " + state_name(c.state_core(300)) + " sum " +
+             udec(c.checksum(2)) + "; ";
+    };
+    for (uint32_t n = 0; n <= 540; ++n) {
+      loop_only.step();
+      core_only.step();
+      if (n == 511 || n == 512 || n == 539 || n == 540) {
+        got_loop += udec(n) + " " + record(loop_only);
+        got_core += udec(n) + " " + record(core_only);
+      }
+    }
+    const std::string idle = "no record B 0 idle sum 0; ";
+    std::string want_loop = "511 " + idle + "512 " + idle + "539 " + idle + "540 " + idle;
+    std::string sent = "code 0 bytes " + udec(base - 1) + " B " + udec(base) + " acquiring sum " + udec(base) + "; ";
+    std::string want_core = "511 " + idle + "512 " + sent + "539 " + sent;
+    check(got_loop == want_loop, "late cancel: add on the loop side alone over a loop reset", want_loop, got_loop);
+    check(got_core.substr(0, want_core.size()) == want_core,
+          "late cancel: add on the core side alone over a loop reset", want_core + "...", got_core);
+  }
+
   // Side token of the events file
   {
     std::istringstream text("516 rerate 30 0x34CCCCCD 1 core\n530 delete 31 loop\n540 share 2 20\n");

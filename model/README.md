@@ -54,12 +54,21 @@ the work of a command as follows:
 | Side | Takes |
 |---|---|
 | loop | state, F_nom, B, profile, F, I and the modulator (part 1), the share used by the arbiter (part 2) |
-| core | positions, epoch and seed (part 4), the share that cuts the segment |
+| core | its own B and idle flag, positions, epoch and seed (part 4), the share that cuts the segment |
 
-While the sides disagree, the subslot records follow the loop side's state
-and counts and the core side's positions. No RTL run has compared that mixed
-state, and the case `model_latecancel` applies each cancel to both sides at
-once or leaves the core side without an effect.
+The mapper back keeps its own B and idle flag, and these set what the back
+sends on its own: the descriptor's B_cur and state (`base_core()`,
+`state_core()`), the share channel checksum, and the code of a frame without
+counts (code 0 and B - 1 bytes for a service that the core side holds as not
+idle, code 1 and no byte where its B is 0). `state_core()` is idle where the
+core side is idle and otherwise the state, taken as acquiring while only the
+core side has the add.
+
+While the sides disagree in a frame with counts, the subslot records follow
+the loop side's state and counts and the core side's positions. No RTL run
+has compared that case. The top-level case `latecancel` compares a loop
+reset over n0 with the add on the loop side alone, which gives frames
+without counts only.
 
 Every release writes its container into the model's store (the seed, by
 position) before the mapper visit. A release without a sample writes its
@@ -105,7 +114,7 @@ a timeout the re-centering release can reach the mapper before the loop
 takes the holdover entry.
 
 Each frame also gives the share channel checksum of every group
-(`checksum()`, the sum modulo 128 of B in force for the frame), the
+(`checksum()`, the sum modulo 128 of the core side's B in force for the frame), the
 frame-not-valid flag (`frame_not_valid()`) and whether the frame was sent at
 all (`frame_sent()`). A frame that is not valid or not sent has no sub-slot
 records.
