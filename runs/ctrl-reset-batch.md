@@ -132,3 +132,137 @@ mutants: 5 run, 5 caught, 0 wait for their check
   the existing `repair_*` state.
 - The other top-level cases, `make -C tb/top planted`, the Icarus run of the
   host bench and the full statistics run were not run.
+
+# Late cancel after a long loop reset
+
+The top-level case `latecancel` holds the loop in reset past n0 of an add
+that the loop has taken and the core has not, so the loop takes the cancel
+late. On base it failed 5 of 25 classes in its second step (service 270,
+n0 = 3584, loop released 568 frames past n0). The first step (service 260,
+released 48 frames past n0) passed.
+
+## Cause
+
+The add was in force on the loop side only, from 3584 to the loop's late
+cancel. The model let the loop side decide every field of the service, but
+the specification gives three of them to the mapper back, which keeps its own
+B and idle flag:
+
+- the descriptor's B_cur and state and the share channel checksum (spec,
+  Frame header word, and `desc_data` and `bsum` of the back in doc/units.rst),
+- the code of a frame without counts (spec, Reset frames, loop row), which
+  the back sends on its own while no counts arrive.
+
+So the RTL was right to send code 1 with no byte for service 270 from frame
+3584, with B_cur 0, state 0 and a group 2 checksum of 3.
+
+The tracker had two faults of its own. The loop took its cancel between the
+end of the reset and the first loop tick, while `loop_now_` still held the
+frame of the reset, so the cancel was not seen as late and went to the model
+for its message n0 (4096) instead of n_e (4152). The late cancel then found
+no partner, because `match_sides` dropped the core side's cancel when its n0
+differed from the loop's, even for a late one.
+
+The 10 failures of class `releases` (services 10 and 140) were also the
+tracker's. The back's event queue (32 entries, core domain) cannot hand an
+event to the loop engine while the loop is in reset, so it holds the first
+events of the reset and drops the rest at the push. When the reset ends, the
+tracker steps the model through the frames of the reset at the first loop
+tick and takes every posted release without an event as dropped by the
+reset. The held events leave the queue after that, and the tracker found no
+container for them. The loop engine drops these events for their age (the
+rule of `ev_frame`), and no loop visit used one (`loopframes` passes), so the
+RTL follows the specification.
+
+## Fix
+
+- Model: each service keeps a core side B and idle flag, set by the core
+  side of add, delete and re-rate from frame n0. Frames without counts, the
+  checksum, `base_core()` and `state_core()` use them. `base()` and `state()`
+  stay the loop side's.
+- Tracker: the descriptor is compared with `base_core()` and `state_core()`.
+  A loop command taken before the first tick after a loop reset is held and
+  posted at that tick, in force from n_e (late when n0 is earlier). A late
+  loop cancel pairs with the core's cancel of the same command. A release
+  traced after the model has taken it as dropped by a loop reset is matched
+  to it, and its kind is still checked.
+- Model tests: a loop reset over n0 with the add on one side only, in both
+  directions.
+
+## Results
+
+Commits on `base` f94a027: 3da6880 (model and tracker pairing), 882a1db
+(tracker releases), 2345c32 (model tests and README).
+
+| Class of `latecancel` | base | 882a1db |
+|---|---|---|
+| streams | 512 of 32320 failed | 0 of 33344 |
+| descriptors | 2 of 14709 failed | 0 of 14709 |
+| shares | 128 of 9806 failed | 0 of 9806 |
+| commands | 1 of 29 failed | 0 of 29 |
+| releases | 10 of 637 failed | 0 of 637 |
+| all classes | 20 passed, 5 failed | 25 passed, 0 failed |
+
+```
+FAIL streams: frame 3584 service 270: RTL code 1 count 0, model code 0 count 0, first byte difference at 0 (RTL 0x00, model 0x00)
+FAIL descriptors: frame 3854 descriptor of service 270: B_cur 0, model B 1
+FAIL releases: service 140 released in core frame 3299 with no container posted for it
+FAIL commands: 0 core side and 1 loop side commands have no partner
+```
+
+After the fix the loop's cancel is seen as late:
+
+```
+note: loop took op 1 service 270 for frame 4096 in loop frame 4149 cycle 0, late, in force from frame 4152
+case latecancel: 5000 frames in 59.2 s, 4903 egress frames compared from frame 88
+25 passed, 0 failed
+```
+
+The top cases ran with `make -C tb/top build JOBS=2` and
+`build/tb-top/obj/tb_top +verilator+rand+reset+2 --case <case>` on the
+tracker and model of 882a1db (2345c32 changes only the model tests and the
+README).
+
+| Check | Result |
+|---|---|
+| latecancel | 25 passed, 0 failed |
+| split | 24 passed, 0 failed |
+| owed | 24 passed, 0 failed |
+| batchreset | 28 passed, 0 failed |
+| short | 27 passed, 0 failed |
+| resets | 31 passed, 0 failed |
+| full | 27 passed, 0 failed |
+| `make -C tests/model test` | 26954 passed, 0 failed |
+| `make -C model stats-short` | 98 passed, 0 failed |
+| `python3 scripts/mutants.py verify` | every row matches exactly one line |
+
+The two new model tests fail on a model whose frames without counts follow
+the loop side (`26952 passed, 2 failed`, for example `512 code 0 bytes 2 B 0
+idle` where no record is wanted). The tracker's fixes were seen to fail on
+base, with the lines above. The kind check of a release sent after a loop
+reset was seen to fail with the expected kind inverted (10 failures, one of
+them a re-center):
+
+```
+FAIL releases: service 10 TS 0x7A350210: re-centering release of a container that was re-center, sent after a loop reset
+24 passed, 1 failed
+```
+
+## Not run or not covered
+
+- The cases r6, r8, c4, admit, move, readd, d1, accept, secded, clocks,
+  epochs and heldhold, `make -C tb/top planted`, the mutant runs and the full
+  statistics run were not run. No RTL changed, so lint and out-of-context
+  timing do not apply.
+- A frame with counts in which the two sides disagree (the loop has a
+  command the core has not, or the reverse) still follows the loop side's
+  state and counts, and no RTL run compares it. `latecancel` gives frames
+  without counts only, because the loop takes its cancel at its first visit
+  after the reset.
+- A loop command taken before the first tick after a loop reset is assumed
+  to be read by that first visit (loop frame n_e - 3). Only cancels taken in
+  that window ran.
+- The loop engine judges a held event's age modulo 2^16 frames, so an event
+  held in the back's queue through a loop reset of 65536 k frames (about
+  131 ms) plus 0 to 2 would be taken as fresh. The tracker's frame
+  extension has the same limit. No case holds the loop that long.
