@@ -127,12 +127,17 @@ void Tracker::loop_cycle(uint32_t frame, bool tick) {
   if ((resets_ >> 2) & 1) return;
   if (loop_wait_tick_ && !tick) return;
   int64_t f = extend(frame, loop_now_);
+  bool first = loop_wait_tick_;
   if (loop_wait_tick_) {
     loop_wait_tick_ = false;
     post_reset(fgotn::Domain::Loop, false, f + 3);
   }
   if (f == loop_now_) return;
   loop_now_ = f;
+  if (first) {
+    for (Request& seen : loop_held_) loop_takes(seen, f + 3);
+    loop_held_.clear();
+  }
   if (armed_) try_step();
 }
 
@@ -157,6 +162,7 @@ void Tracker::resets(int mask) {
     for (int s = 0; s < 512; ++s) {
       if (mirror_[s].a.state != State::Idle) mirror_[s].a.state = State::Acquiring;
       accepted_[s].clear();
+      reset_dropped_[s].clear();
       counts[s].idle = 0;
     }
     port_hec = port_type = port_align = port_cid = port_wait = {};
@@ -596,7 +602,21 @@ void Tracker::release(int group, int kind, int index, int32_t error, uint32_t fr
           break;
         }
     }
+  // An event that waited in the back's queue through a loop reset leaves it
+  // only after the reset, when the model has already taken its release as
+  // one whose event the reset dropped. The loop engine drops it for its age,
+  // and a visit that used it would fail as an event the mapper never sent.
   if (found == queue.end()) {
+    std::deque<Accepted>& held = reset_dropped_[s];
+    auto stale = std::find_if(held.begin(), held.end(), [&](const Accepted& a) { return a.posted_m == r.m; });
+    if (stale != held.end()) {
+      bool recenter = stale->action == int(Action::Recenter);
+      checks_.ok("releases", (kind == 1) == recenter,
+                 strf("service %d TS 0x%08X: %s release of a container that was %s, sent after a loop reset", s,
+                      stale->ts, kind == 1 ? "re-centering" : "normal", action_name(stale->action)));
+      held.erase(held.begin(), std::next(stale));
+      return;
+    }
     checks_.fail("releases", strf("service %d released in core frame %lld with no container posted for it", s,
                                   (long long)r.m));
     return;
@@ -721,16 +741,15 @@ void Tracker::command(int side, int op, int service, uint32_t fnom, int profile,
     seen.fnom = fnom;
     seen.profile = profile;
     seen.n0 = n0;
-    seen.applied = late_frame(1, op == 3 ? (service & 3) : service);
-    seen.late = n0 < seen.applied;
-    if (seen.late)
-      std::printf("note: loop took op %d service %d for frame %lld in loop frame %lld cycle %d, late, in force "
-                  "from frame %lld\n", op, service, (long long)n0, (long long)loop_now_, loop_cycle_,
-                  (long long)seen.applied);
-    post_side(fgotn::Side::Loop, op, op == 3 ? (service & 3) : service, fnom, profile, 0,
-              seen.late ? seen.applied : n0);
-    loop_side_.push_back(seen);
-    match_sides();
+
+    // Taken between the end of a loop reset and the first loop tick, while
+    // loop_now_ still holds the frame of the reset. The first visit after
+    // the reset reads it, so its frame is known only at that tick.
+    if (((resets_ >> 2) & 1) || loop_wait_tick_) {
+      loop_held_.push_back(seen);
+      return;
+    }
+    loop_takes(seen, late_frame(1, op == 3 ? (service & 3) : service));
     return;
   }
 
@@ -791,6 +810,19 @@ void Tracker::command(int side, int op, int service, uint32_t fnom, int profile,
   if (op != 3) mirror_commands_[service].push_back({n0, op, profile});
 
   core_side_.push_back(*r);
+  match_sides();
+}
+
+void Tracker::loop_takes(Request& seen, int64_t applied) {
+  seen.applied = applied;
+  seen.late = seen.n0 < applied;
+  if (seen.late)
+    std::printf("note: loop took op %d service %d for frame %lld in loop frame %lld cycle %d, late, in force "
+                "from frame %lld\n", seen.op, seen.service, (long long)seen.n0, (long long)loop_now_, loop_cycle_,
+                (long long)applied);
+  post_side(fgotn::Side::Loop, seen.op, seen.op == 3 ? (seen.service & 3) : seen.service, seen.fnom, seen.profile, 0,
+            seen.late ? applied : seen.n0);
+  loop_side_.push_back(seen);
   match_sides();
 }
 
@@ -932,7 +964,8 @@ void Tracker::match_sides() {
     Request l = loop_side_.front();
     core_side_.pop_front();
     int service = c.op == 3 ? int(l.service & 3) : l.service;
-    if (c.cancelled && (l.op != c.op || service != c.service || l.n0 != c.n0)) continue;
+    bool late_cancel = c.restores && (l.late || c.late);
+    if (c.cancelled && (l.op != c.op || service != c.service || (l.n0 != c.n0 && !late_cancel))) continue;
     loop_side_.pop_front();
 
     // A command that only the loop took, before its cancel of a cut batch
@@ -1151,6 +1184,7 @@ void Tracker::step(int64_t n) {
       if (recenter)
         for (Recenter& x : recenters_[s])
           if (x.accepted == it->frame && x.released == INT64_MAX) x.released = r.m;
+      if (dropped_in >= 0) reset_dropped_[s].push_back(*it);
       it = queue.erase(it);
     }
   }
@@ -1483,16 +1517,16 @@ void Tracker::check_header(int64_t n, const EgressFrame& f) {
   int b_next = (f.descriptor >> 5) & 31;
   int state = (f.descriptor >> 10) & 3;
   bool pending = (f.descriptor >> 12) & 1;
-  int expected_base = int(model_.base(s));
+  int expected_base = int(model_.base_core(s));
   if (plant_.is("descriptor") && !plant_.fired && n > first_compared_ + 8) {
     plant_.fired = true;
     expected_base += 1;
   }
   checks_.ok("descriptors", b_cur == expected_base,
              strf("frame %lld descriptor of service %d: B_cur %d, model B %d", (long long)n, s, b_cur, expected_base));
-  checks_.ok("descriptors", (state == 0) == (model_.state(s) == State::Idle),
+  checks_.ok("descriptors", (state == 0) == (model_.state_core(s) == State::Idle),
              strf("frame %lld descriptor of service %d: state %d, model state %d", (long long)n, s, state,
-                  int(model_.state(s))));
+                  int(model_.state_core(s))));
   const Request* announced = nullptr;
   for (auto it = in_force_.upper_bound(n); it != in_force_.end() && it->first - 512 <= n; ++it)
     for (const Request& r : it->second)
