@@ -724,13 +724,13 @@ compares only the worst path of each pair, from the log, with the pair rows.
      - 6.67
      - tx reset assertion
      - ``u_clock_reset.u_tx_rst``, ``u_tx_rst``, ``u_framer_tx_rst``,
-       ``u_pins_tx_rst``
+       ``u_pins_tx_rst``, ``u_lvds_tx.g_pin_rst[*].u_leaf``
    * - ctrl_clk
      - tx_sclk
      - 6.67
      - tx reset assertion
      - ``u_clock_reset.u_tx_rst``, ``u_tx_rst``, ``u_framer_tx_rst``,
-       ``u_pins_tx_rst``
+       ``u_pins_tx_rst``, ``u_lvds_tx.g_pin_rst[*].u_leaf``
    * - ref_clk
      - rx_sclk
      - 6.67
