@@ -12,7 +12,9 @@ reviewed in the same way (rows M1 to M12). Rows M13 to M16 are faults found
 while its position copy and packer bank were changed, rows M17 to M19
 were found when the changed specification was reviewed, rows M20 and
 M21 are the early tick that the specification had left open, and row M22
-is a fetch rate fault found by a unit test at the largest admissible load. The table keeps each fault, its fix and the
+is a fetch rate fault found by a unit test at the largest admissible load.
+Rows F1 to F15 are faults of the release 1.0 candidate found by reasoning
+about the known issues and by the routed runs. The table keeps each fault, its fix and the
 test or run that covers it. The status column says whether that test or run
 exists and has passed at the commit given in the README.
 
@@ -537,3 +539,141 @@ exists and has passed at the commit given in the README.
        at the largest admissible load, both also reading registers 0x005
        and 0x00D as zero. Planted faults M055 and M056.
      - passed (unit test, 206 of 206; every top-level case)
+   * - F1
+     - A fetch queue entry with words to skip that waits through its
+       service's next commit applies its skip to the window as moved by
+       that commit, so a valid word is left unread and sent as
+       replacement bytes.
+     - serious
+     - The queues count their entries queued before each of the last two
+       sweep turns. An entry with a skip that is two turns old, or one turn
+       old behind the commit point of the current sweep, is retired unread;
+       the newer commit has queued its own entries (``doc/spec.rst``,
+       Fetch).
+     - Mapper unit test fetch_backlog, which holds stage one full and the
+       store grant back; it failed on 7f9acf3 and passes. Planted faults
+       M070 to M074.
+     - passed (unit test, 296 of 296)
+   * - F2
+     - A fetch backlog of more than a frame is not visible to the host.
+     - minor
+     - Mapper core-side registers 0x011 (count) and 0x012 (sticky flag).
+     - fetch_backlog reads both; top-level case full expects 0 and r2,
+       where 480 services start in one frame, expects both non-zero.
+     - passed (unit test; full, r2)
+   * - F3
+     - A ctrl reset from the pin or from a loss of PLL A lock during a
+       batch leaves the entry in flight taken by core, loop or both without
+       the shadow recording it.
+     - serious
+     - A record of the entry in flight that the reset does not clear. At
+       the reset it becomes a cancel owed to both sides, the entry reads
+       result 4 and STATUS bit 16 is set.
+     - Host unit test cut_case (failed on 7f9acf3) and top-level case
+       batchreset (23 of 28 on 7f9acf3). Planted faults M075 to M079.
+     - passed (host bench 378 of 378, batchreset 28 of 28)
+   * - F4
+     - After a ctrl reset the host cannot see that a cancel is still owed,
+       because STATUS bit 14 reads 0.
+     - minor
+     - STATUS bit 15 reads the owed cancel from the state that the reset
+       keeps.
+     - cut_case, batchreset, latecancel (class latecancel).
+     - passed
+   * - F5
+     - A cancel that a side takes after n0 cannot be followed by the model,
+       because the command was in force on that side for part of a
+       multiframe.
+     - serious
+     - The late-cancel rule per side (``doc/spec.rst``, Service commands);
+       the model takes a command for one side, and the testbench posts each
+       side's commands as that side takes them.
+     - Model unit tests and case model_latecancel; top-level case
+       latecancel.
+     - passed (latecancel 25 of 25 on 0b776eb, after the model gave B, the
+       descriptor and the checksum to the core side)
+   * - F6
+     - A counter read waits without bound behind an unbroken run of events
+       on one input once its queue of displaced events is full.
+     - minor
+     - The mapper input is used only by reads of id 5. The specification
+       gives the bound that the counter RAM's two ports allow and derives
+       why the converter never fills the queue (Clock monitors and
+       counters).
+     - Counters unit test unbroken_run; planted faults M080 to M082. The
+       bound from the select alone (``make -C tb/unit/counters strict``)
+       fails as a listed miss.
+     - passed with the bound of the specification
+   * - F7
+     - A bridge request seen after a pause of rx_sclk shorter than the
+       monitor window is carried out late, after the access has ended with
+       a timeout.
+     - serious
+     - A heartbeat of each domain clock; 32 ctrl cycles without a change
+       hold the domain end of the bridge in reset.
+     - Unit test tb_bridge_pause (22 failures on 7f9acf3); planted faults
+       M083 and M084; top-level case c4 expects the reset status.
+     - passed
+   * - F8
+     - ``rx_lock_level`` is a decode of the aligner state and reaches a
+       synchronizer through a LUT.
+     - minor
+     - A flop of its own, with a simulation check against the decode.
+     - cdc target sources; planted fault M085.
+     - passed
+   * - F9
+     - The frame timer's toggle enable is decoded from a counter that the tx
+       reset clears asynchronously.
+     - minor
+     - The advance is a flop without reset, taken one cycle early.
+     - Unit test tb_frame_timer; planted fault M086.
+     - passed
+   * - F10
+     - One reset leaf drives every tx pin's output register across the
+       right edge (-0.387 ns on seed 5 of a9fa66a).
+     - minor
+     - A reset leaf per pin, released in the cycle of the other tx leaves.
+     - Egress bench, first-cycle bench, routed seeds of the release.
+     - no failing path of the class on seed 6 of a4ed8f3 and of 300aad7;
+       the sweep is not complete (``runs/release-1.0.md``)
+   * - F11
+     - The framer's FIFO RAM read lies inside the pacer's head flags
+       (-0.12 ns on 6433e4b).
+     - minor
+     - A registered FIFO read and flags from registers, with a simulation
+       check at every word start.
+     - Pacer assertion; planted faults M087 to M089; routed seeds.
+     - no failing path of the class on seed 6 of a4ed8f3 and of 300aad7;
+       the sweep is not complete (``runs/release-1.0.md``)
+   * - F12
+     - The fetch's stage-two flag loop misses on some seeds (-0.418 ns on
+       seed 2 of a9fa66a).
+     - minor
+     - The flags are chosen from three registered sets by registered take
+       and bypass bits.
+     - Out of context +2.7 and +3.0 ns at 133 MHz; routed seeds.
+     - no failing path of the class on seed 6 of a4ed8f3 and of 300aad7;
+       the sweep is not complete (``runs/release-1.0.md``)
+   * - F13
+     - A timestamper's store address and data stay set for a cycle after a
+       core reset that lands in a write.
+     - minor
+     - None needed, one request holds all groups; a simulation check stops
+       the run if a group that is not held writes while any group is held.
+     - Check seen firing on a planted late release of one group.
+     - passed
+   * - F14
+     - The netlist model's INITVAL layout of a block RAM was never checked.
+     - minor
+     - ``make -C tb/netlist initval`` compares every word of two RAMs with
+       the RTL.
+     - ``initval-fault`` plants two wrong layouts, both caught.
+     - passed
+   * - F15
+     - A core reset in the multiframe that announces pending commands loses
+       the announcements whose descriptor slots fall in the frames of the
+       store clear, so the far end keeps the old B.
+     - serious
+     - None yet.
+     - None; batchreset starts after that multiframe.
+     - open

@@ -22,6 +22,7 @@ board's 25 MHz reference.
 | `doc/floorplan.rst` | regions of the pre-place script and their reasons |
 | `doc/flow.rst` | implementation flow and run records |
 | `doc/design_review.rst` | faults found in the plan and in the changed design, fixes and covering tests |
+| `doc/release.rst` | release notes for the board and host teams: bring-up, board assumptions, open items |
 | `model/README.md` | the bit-exact model, loop profiles and statistics driver |
 | `runs/` | records of the runs that decided something |
 
@@ -39,11 +40,21 @@ run, every unit testbench under `tb/unit/` and the short top-level
 testbench. The flow lane runs synthesis of the whole design and packing for
 the device, and the faults lane the planted faults of
 `tests/mutants/table.csv`. A stage listed in `syn/stages_misses.txt` still
-runs and is reported as a miss.
+runs and is reported as a miss, and a planted fault with the status `miss`
+in the table is reported on every run with its reason.
 
 Full-size runs are outside CI: `make -C model stats-full` (statistics),
-`make -C tb/top release` (every top-level case), `make pnr`, `make seeds` and
-`make release` (everything).
+`make -C tb/top release` (every top-level case), `make pnr`, `make seeds`,
+`make crossings` (the bounds of `doc/crossings.rst` against the routed
+delays of the committed seed) and `make release`. `make release` rebuilds
+everything from the committed files in the stages of
+`syn/release_stages.txt` (synthesis, the committed seed and the sweep,
+ecppack, the crossing check, the placement picture, every top-level case
+with the plants and the four-state run, the first-cycle bench, coverage,
+the netlist smoke run and the model's full statistics) and writes its
+record to `build/flow/release/record.md`, with the hashes of the netlist,
+the routed configuration and the bitstream. It fails on any failed stage,
+missed clock, hold violation or missing report section.
 
 ## Status
 
@@ -58,75 +69,103 @@ What is built and passes:
   at +100 and -100 ppm, freely drifting phases, 20 s each) the worst
   `|fill - S|` at releases in steady state is 8 bytes against the 16-byte bar,
   with no overflow, underflow or segment overrun, and the largest line framer
-  wait is 39 slots (`runs/stats-full.md`). Holdover of 1 s and of 30.2 s
+  wait is 39 slots (`runs/stats-full.md`; the same figures again in the
+  release build of a4ed8f3, with the integral hold at the clamp and the
+  validity rule, all 86 checks passing, `runs/release-1.0.md`). Holdover of 1 s and of 30.2 s
   with relock, timestamp wrap, a group at its admission limit, delete and
   re-add, store bit errors, commands under traffic and late waits are in
   `runs/stats-cases.md`.
 - The model's unit tests, written from the specification, pass
-  26019 of 26019 (`make -C tests/model test` on da9adb6).
+  26954 of 26954 (`make -C tests/model test` on 0b776eb), with the tests of
+  a command held by one side alone.
 - Every RTL unit at full size with its own self-checking testbench. The
-  mapper's passes 236 of 236, with the tests of the frame after an early
-  tick (early_tick_next), the packer queue's worst case of 63 waiting words
-  and a start while it drains with every service fed (queue_peak), a hold
-  after the finish (`runs/area-pack.md`) and the largest admissible group
-  load (fetch_limit, `runs/mapper-peak.md`), and a check of every store
-  read against its service's ring window (`runs/m062.md`). The receive side's skew measurement has a unit test
-  of 4,000 random snapshots against a reference (`runs/area-rx.md`).
+  mapper's passes 297 of 297 on 0b776eb, with the tests of the frame after
+  an early tick (early_tick_next), the packer queue's worst case of 63
+  waiting words and a start while it drains with every service fed
+  (queue_peak), a hold after the finish (`runs/area-pack.md`), the largest
+  admissible group load with no fetch backlog (fetch_limit,
+  `runs/mapper-peak.md`), a check of every store read against its
+  service's ring window (`runs/m062.md`), and the tests of the fetch
+  backlog, the loop tick against the core tick, the store grant at the edge
+  of each read margin and the post and V0 collision (fetch_backlog,
+  tick_skew, grant_edges, post_v0, `runs/mapper-margins.md`). The host
+  bench passes 378 of 378 with the batch cut by a ctrl reset
+  (`runs/ctrl-reset-batch.md`), the counters bench checks reads through an
+  unbroken run of events (`runs/unit-release-checks.md`), and the crossing
+  benches of `tb/unit/cdc` cover the clock pause, the lock level and the
+  frame advance (`runs/crossings-release.md`). The receive side's skew
+  measurement has a unit test of 4,000 random snapshots against a
+  reference (`runs/area-rx.md`).
 - Every top-level case through the pins against the model passes on
-  a9fa66a, f3125b1 and 6433e4b (`runs/timing-fixes-6433e4b.md`), and on
-  6055d37, 3227dde and the commits before them named in
-  `runs/tb-top-cases.md` (`make -C tb/top build`, then
-  `build/tb-top/obj/tb_top +verilator+rand+reset+2 --case <name>`):
+  0b776eb, the release candidate (`make -C tb/top build`, then
+  `build/tb-top/obj/tb_top +verilator+rand+reset+2 --case <name>`), as the
+  19 older ones did on a9fa66a and the commits named in
+  `runs/timing-fixes-6433e4b.md` and `runs/tb-top-cases.md`:
 
   | Case | Classes | Case | Classes |
   |---|---|---|---|
   | short | 27 of 27 | c4 | 28 of 28 |
-  | admit | 26 of 26 | r2 | 25 of 25 |
+  | admit | 26 of 26 | r2 | 26 of 26 |
   | move | 27 of 27 | r6 | 25 of 25 |
   | readd | 25 of 25 | r8 | 26 of 26 |
   | d1 | 25 of 25 | held | 29 of 29 |
   | accept | 28 of 28 | heldhold | 30 of 30 |
   | secded | 25 of 25 | split | 24 of 24 |
   | clocks | 28 of 28 | owed | 24 of 24 |
-  | epochs | 25 of 25 | full | 26 of 26 |
-  | resets | 29 of 29 | | |
+  | epochs | 25 of 25 | full | 27 of 27 |
+  | resets | 31 of 31 | batchreset | 28 of 28 |
+  | latecancel | 25 of 25 | clockoff | 27 of 27 |
 
-  full carries 512 services at 4.0000 Gb/s. admit is R3, move R4, readd C3,
-  accept covers duplicate, stale, out-of-window and a lost run of more than
-  64 containers, epochs has 20 re-centers of one service, held and heldhold
-  drive the held-drop branches of the acceptance check and read register
-  0x021, split keeps the loop domain in reset past the resend deadline, and
-  owed resets ctrl while a cancel is still owed to the loop
-  (`runs/tb-top-cases.md`). `make -C tb/top planted` catches 44 of 44
-  plants on ba1d1e5, on 6433e4b and on the trees of the fetch rate fix, the
-  loop engine cut, the registered store grant and the fetch's stage two.
+  full carries 512 services at 4.0000 Gb/s and reads no fetch backlog,
+  and r2 reads the backlogs of 480 services that start in one frame. admit
+  is R3, move R4, readd C3, accept covers duplicate, stale, out-of-window
+  and a lost run of more than 64 containers, epochs has 20 re-centers of
+  one service, held and heldhold drive the held-drop branches of the
+  acceptance check and read register 0x021, split keeps the loop domain in
+  reset past the resend deadline, owed resets ctrl while a cancel is still
+  owed to the loop, batchreset pulses the board reset in the middle of a
+  batch under traffic, latecancel has the loop take its cancel after n0,
+  and clockoff runs the ingress clock 2% off for whole monitor windows
+  (`runs/tb-top-cases.md`, `runs/tb-top-release.md`). `make -C tb/top
+  planted` caught 44 of 44 plants on ba1d1e5 and on 6433e4b, and 43 of 44
+  in the release build of a4ed8f3, where the bound plant was missed because
+  the pause check ends a stopped-clock access at once; 73ef89f moves its
+  limit, and `make -C tb/top planted` was not run again after it.
 - First-cycle accesses after a lone reset of rx, core, loop, tx and ctrl
   pass, every planted late release is caught, and after an rx reset every
   ingress pair takes the marker of the first frame (`make -C
-  tb/first_cycle`, `runs/tb-first-cycle.md`; run again on 3394473 and
-  f3125b1).
+  tb/first_cycle`, `runs/tb-first-cycle.md`; run again on 3394473, f3125b1
+  and in the release build of a4ed8f3, `runs/release-1.0.md`).
 - Line coverage of the RTL over the top-level cases and unit testbenches is
   96.8% (4,078 of 4,212 lines) on 3227dde and again on f3125b1, against
-  the bar of 90% (`make -C tb/coverage`, `runs/coverage.md`).
+  the bar of 90% (`make -C tb/coverage`, `runs/coverage.md`). It was not
+  rerun on the release RTL: the release build's coverage stage was stopped
+  to free the machine (`runs/release-1.0.md`).
 - The synthesized netlist runs the smoke case and equals the RTL on every
   egress edge and QSPI edge (`make -C tb/netlist`, `runs/netlist-smoke.md`,
-  3227dde; `runs/timing-fixes-6433e4b.md`, 6433e4b and f3125b1).
+  3227dde; `runs/timing-fixes-6433e4b.md`, 6433e4b and f3125b1); the
+  netlist model's block RAM INITVAL layout is checked word by word, in CI
+  (`runs/unit-release-checks.md`). The smoke run was not repeated on the
+  release RTL.
 - Four-state run under Icarus after reset (`runs/fourstate.md`, in CI).
 - Planted faults: the CI table (`tests/mutants/table.csv`) fails on any
-  surviving fault not argued equivalent; the testbench plants of
-  `make -C tb/top planted` are in `runs/tb-top-planted.md`.
+  surviving fault not argued equivalent or listed as a miss; M074 is the one
+  listed miss (known issue 3). The testbench plants of `make -C tb/top
+  planted` are in `runs/tb-top-planted.md` and `runs/tb-top-release.md`.
+- One seed of one netlist routes to the same configuration and bitstream
+  in every run, and synthesis repeats byte for byte (`runs/repro-seed6.md`).
 - Clock crossings, clock and reset plan, I/O budgets and floorplan are
   written (`doc/crossings.rst`, `doc/clocks_resets.rst`, `doc/io_budget.rst`,
-  `doc/floorplan.rst`).
+  `doc/floorplan.rst`). `make crossings` checks every bound of
+  `doc/crossings.rst` against the SDF of the committed seed and was seen to
+  fail on a lowered bound, a missing crossing and an unparsed line
+  (`runs/crossings-release.md`).
 
-- Closure. On a9fa66a, the RTL of this release, the committed seed 6
-  meets every clock with no hold violation (core_clk 105.83 MHz, rx_sclk
-  168.07, tx_sclk 170.44, loop_clk 92.15, ctrl_clk 84.25, ref_clk 170.44)
-  and `ecppack` packs its bitstream; of the sweep seeds, 1 and 4 meet every
-  clock and 5 misses tx_sclk (141.78 MHz); seed 2 missed core_clk (95.99)
-  and seed 3 was stopped (`make seeds`, round 8 of `runs/pnr-d9fc4bf.md`,
-  known issue 2). On f3125b1 seeds 6, 1, 5 and 2 met every clock and
-  seeds 3 and 4 missed rx_sclk and core_clk (round 7).
+- Closure of the last released RTL. On a9fa66a the committed seed 6 meets
+  every clock with no hold violation (core_clk 105.83 MHz, rx_sclk 168.07,
+  tx_sclk 170.44, loop_clk 92.15, ctrl_clk 84.25, ref_clk 170.44) and
+  `ecppack` packs its bitstream; seeds 1 and 4 meet every clock too (round 8
+  of `runs/pnr-d9fc4bf.md`).
 
 Unit timing out of context (target x 1.33):
 
@@ -138,15 +177,29 @@ Unit timing out of context (target x 1.33):
 | timestamper, header on the first flag (a9fa66a) | core, 133 MHz | 151.40 and 151.03 MHz (151.88 and 153.73 on 6433e4b) | `runs/timing-fixes-6433e4b.md` |
 | mapper, registered queue empty flags (f3125b1) | loop 107, core 133 MHz | 121.01 and 119.70, 146.71 and 142.35 MHz (seeds 1 and 2) | `runs/timing-fixes-6433e4b.md` |
 | counters | core, 133 MHz | 156.6 and 160.6 MHz | `runs/area-units.md` |
+| counters, registered queue flags (300aad7) | core, 133 MHz | 184.50 and 185.43 MHz | `runs/release-1.0.md` |
+| mapper, fetch retire and flags from registered sets | loop 107, core 133 MHz | 127.49 and 121.71, 141.62 and 147.23 MHz | `runs/fetch-backlog.md` |
+| host interface, record of the entry in flight | ctrl, 67 MHz | 87.31 and 86.28 MHz | `runs/ctrl-reset-batch.md` |
+| rx_frame_align, lock level flop | rx, 200 MHz | 231.21 and 224.97 MHz | `runs/crossings-release.md` |
+| egress framer, registered FIFO read and pin leaves | tx_sclk 200, core 133 MHz | 238.44 and 200.92, 142.61 and 150.51 MHz | `runs/timing-tx-release.md` |
 | rx_frame_align, serial skew measurement | rx, 200 MHz | 209.4 to 237.9 MHz (three seeds) | `runs/area-rx.md` |
 | egress framer | tx_sclk 200, core 133 MHz | 201.3 and 203.5, 143.8 and 143.7 MHz | `runs/area-units.md` |
 | host interface, cancel kept over a ctrl reset | ctrl, 67 MHz | 85.3 and 83.3 MHz | `runs/tb-top-cases.md` |
 
 What is not met:
 
-- Area. On a9fa66a the die packs at 66,681 of 83,640 LUT positions
-  (79.7%) and 183 of 208 DP16KD, against 70% and 176 (`make synth pack`,
-  known issue 1). Each mapper takes 16 DP16KD and about 9,700 LUT
+- Release 1.0 is not signed off (`runs/release-1.0.md`). On 0b776eb (RTL of
+  300aad7), the release candidate, the committed seed 6 meets rx_sclk
+  (172.35 MHz), tx_sclk (168.35), loop_clk (96.08), ctrl_clk (82.93) and
+  ref_clk with no hold violation, and misses core_clk by 0.006 ns (99.94
+  MHz) on the fetch's stage-one take (known issue 2); seed 1 misses
+  core_clk and rx_sclk and seeds 4 and 5 did not finish routing. The release build of
+  a4ed8f3 ran its sim and model lanes and was stopped once its committed
+  seed was known to miss; its coverage and netlist smoke stages did not
+  finish, and no bitstream of the candidate was packed.
+- Area. On a4ed8f3 the die packs at 68,788 of 83,640 LUT positions
+  (82.2%) and 183 of 208 DP16KD, against 70% and 176 (`make synth pack`,
+  known issue 1). Each mapper takes 16 DP16KD and about 10,200 LUT
   positions against its budget of 8 and 5,000. `doc/spec.rst` (Mapper
   structure, Cost against the budget) derives the memories, the parts that
   keep the LUT positions there, and why the two-bank ring that would reach
@@ -154,83 +207,97 @@ What is not met:
 
 ## Known issues
 
-1. The die misses both area targets: 66,681 of 83,640 LUT positions (79.7%)
-   and 183 DP16KD against 70% and 176 on a9fa66a (`make synth pack`). The
-   mappers take 38,729 LUT positions and 64 DP16KD, the loop engines 7,017
-   and 20, the timestampers 5,522 and 16 (`scripts/area_by_unit.py` on
-   a9fa66a). Five attempts have missed the targets: the fit of fc69a34
-   (82.5% and 207 DP16KD, `runs/pnr-fc69a34.md`), the tagless store and
-   reset leaves (85.4% and 195, `runs/pnr-reset-leaves.md`), the mapper
-   memories with the unit cuts of da9adb6 (87.5% and 183,
-   `runs/mapper-ram.md`, `runs/area-units.md`), the unit cuts of a3a9917
-   (79.9% and 183, `runs/area-rx.md`, `runs/area-back.md`,
-   `runs/area-fetch.md`, `runs/area-pack.md`, `runs/area-loop.md`,
-   `runs/area-ts.md`), and the loop engine's due table and filter widths
-   (-1,000 positions, `runs/area-due.md`), which the fetch rate fix of
-   review row M22 (+550, `runs/mapper-peak.md`) and the timing fixes of
-   this release took back. The mapper limits both. It takes about 9,700 LUT
+1. The die misses both area targets: 68,788 of 83,640 LUT positions (82.2%)
+   and 183 DP16KD against 70% and 176 on a4ed8f3 (`make synth pack`,
+   `runs/release-1.0.md`); the best figure remains 66,681 (79.7%) on
+   a9fa66a. The mappers take 40,696 LUT positions and 64 DP16KD, the loop
+   engines 7,005 and 20, the timestampers 5,487 and 16
+   (`scripts/area_by_unit.py`). The fetch's retire and backlog counters of
+   this release (design review F1, F2) added about 2,000. Five attempts
+   have missed the targets: the fit of fc69a34 (82.5% and 207 DP16KD,
+   `runs/pnr-fc69a34.md`), the tagless store and reset leaves (85.4% and
+   195, `runs/pnr-reset-leaves.md`), the mapper memories with the unit cuts
+   of da9adb6 (87.5% and 183, `runs/mapper-ram.md`, `runs/area-units.md`),
+   the unit cuts of a3a9917 (79.9% and 183, `runs/area-rx.md`,
+   `runs/area-back.md`, `runs/area-fetch.md`, `runs/area-pack.md`,
+   `runs/area-loop.md`, `runs/area-ts.md`), and the loop engine's due table
+   and filter widths (-1,000 positions, `runs/area-due.md`), which later
+   fixes took back. The mapper limits both. It takes about 10,200 LUT
    positions and 16 DP16KD against its budget of 5,000 and 8, and
    `doc/spec.rst` (Cost against the budget) gives the parts that keep it
    there. Moving its tables to distributed RAM trades about 530 LUT
    positions for each DP16KD. The two-bank ring that would reach 14 DP16KD
    cannot send what the model sends (review row M15). Review rows M1, M2,
    M3, M9 and M15 of `doc/design_review.rst` stay open.
-2. Closure holds on the committed seed and two of the three sweep seeds of
-   a9fa66a, with thin margins on some: seed 1 of f3125b1 met core_clk by
-   +0.004 ns. The paths that still fail on other seeds are the fetch's
-   stage-two flag loop (`two_ready` or `two_hit` through the issue select
-   to `two_end_room` or `two_end_full`: -0.418 ns on seed 2 of a9fa66a,
-   -0.262 ns on seed 4 of f3125b1), the single reset leaf of the tx pins
-   (`u_pins_tx_rst` to the output registers of `tx_data[7]` and
-   `tx_data[6]`, -0.387 ns on seed 5 of a9fa66a), and on 6433e4b the
-   framer's FIFO read to the pacer's head flags (tx_sclk, -0.12 ns on seeds
-   1 and 4). Seven rounds since d9fc4bf removed the other classes, each
-   with its cause and fix in `runs/pnr-d9fc4bf.md`; round 6 (6433e4b)
-   missed core_clk on all six seeds after a counter index fix added a
-   decode in front of a RAM read, which f3125b1 took back. About two thirds
-   of every failing path is routing at 80% of the LUT positions, and
-   router1 takes 700 to 3,800 s with the seed; seed 3 of a9fa66a was
-   stopped unrouted after 3,780 s.
-3. A fetch queue entry that waits through its service's next commit still
-   applies its skip to the window as moved by that commit, which can leave
-   a valid word unread and send it as replacement bytes. Only the engine's
-   rate of one entry per cycle keeps the queues short enough: under the
-   unit test fetch_limit, the largest admissible group load, the normal
-   queue peaks at 41 entries. Nothing detects a backlog of more than a
-   frame (`runs/mapper-peak.md`).
-4. Margins and checks of this release that rest on reasoning alone:
-   the count intake's arrived flags complete one core cycle later than
-   before, with a margin of about 12 core cycles derived from the pipeline
-   depths, and no test moves the loop tick against the core tick
-   (`runs/ooc-mapper-core.md`); the simulation check that a post never
-   writes the pending-release slot that stage V0 reads in the same cycle
-   was never seen to fire on a bad input (`runs/area-back.md`); the fetch's
-   good rule at 32 words below the written end is covered by an exhaustive
-   script, not by a test (`runs/area-fetch.md`); two ticks in a row
-   without a sweep keep the buffer parity and are not detected, which only
-   a core reset can cause, and its read reset clears the flags.
-5. For the ingress frame in which a core hold ends, the testbench takes the
-   timestamper's flag of a lost wait word, because it cannot place the end
-   of the hold against word 1 to the cycle. It applies that rule only after
-   a core hold, although the specification gives it for a return of frame
-   lock too. The counter check does not allow for events still queued in
-   the counter unit at a core reset, and of the cases with a core reset
-   only heldhold reads the counters.
-6. Only the cancel of an add occurs in a case (split, owed). A cancel sent
-   after n0 has passed cannot be followed by the model, because the command
-   was in force on one side for part of a multiframe. After a ctrl reset the
-   host has no status bit that shows a cancel still owed, because STATUS bit
-   14 reads 0. A re-rate applied late after a core reset restarts the
-   holdover timeout in the step that applies it, which no case reaches.
+2. Closure of the release candidate. On 300aad7 the committed seed 6
+   misses core_clk by 0.006 ns: the fetch's stage-one take of group 2 starts
+   at a flop that synthesis shares with the store's read grant, placed
+   beside the store with a 2.2 ns route to the fetch, and runs through nine
+   LUT levels (`two_hit`, `one_take`, `one_hit`, `one_keep`) to
+   `up_fields`. The same chain missed by 0.099 ns on a4ed8f3, whose other
+   miss, the counter read issue in front of the counter RAM address
+   (-0.329 ns), 300aad7 removed (`runs/release-1.0.md`). This release's
+   re-time of the stage-two flag loop (F12) and the tx fixes (F10, F11) left
+   no failing path of those classes on either seed 6. Of the sweep seeds of
+   300aad7, seed 1 misses core_clk by 0.677 ns on the same chain and
+   rx_sclk by 0.279 ns on a path not yet examined, and seeds 4 and 5 had not
+   finished routing after 2,700 s and count as misses. About two thirds of
+   every failing path is routing at 82% of the LUT positions.
+3. Closed by design review rows F1 and F2. A fetch queue entry with words
+   to skip that waits through a later commit of its service is retired
+   unread; the queues count their entries queued before the last two sweep
+   turns, so the rule holds for a wait of any length (`runs/fetch-backlog.md`).
+   Mapper registers 0x011 and 0x012 count and flag waits of more than a
+   frame: 0 in the full case, and 109 to 181 per group in r2, where 480
+   services start in one frame. The mapper unit test fetch_backlog reaches
+   the stale entry only by keeping stage one full with pending re-centers
+   (`runs/mapper-margins.md`). Under a held store grant up to three issued
+   reads wait in the request queue through their service's commit and are
+   read late, as before the fix; no test shows a wrong word from it. The
+   retire costs about 560 LUT positions per mapper out of context.
+4. Margins that now have tests (`runs/mapper-margins.md`): the count
+   intake passes with the loop tick up to 11 core cycles late and fails at
+   12 (derived margin about 12; tick_skew, only at the bench's clock
+   ratio); the post and V0 collision check fires under planted fault M090
+   (post_v0); the store grant at the fetch deadline and five cycles after
+   a write passes and one cycle beyond fails (grant_edges). Still on
+   reasoning alone: the fetch's good rule at 32 words below the written end
+   (an exhaustive script, `runs/area-fetch.md`), and two ticks in a row
+   without a sweep, which keep the buffer parity and are not detected; only
+   a core reset can cause them, and its read reset clears the flags.
+5. The testbench takes the timestamper's flag of a lost wait word for the
+   ingress frame in which a core hold ends or frame lock returns, because it
+   cannot place either to the cycle. The counter check allows for the events
+   traced in the one or two core frames before each core reset; resets,
+   heldhold and batchreset read the counters after a core reset, and no
+   queued event has been seen lost, so the allowance has not been used
+   (`runs/tb-top-release.md`).
+6. STATUS bit 15 shows a cancel still owed, also right after a ctrl reset
+   (F4). A cancel taken after n0 follows the late-cancel rule of
+   `doc/spec.rst` (Service commands), and the model and the testbench
+   follow each side on its own (F5); latecancel passes with the loop taking
+   its cancel 40 and 568 frames after n0 (`runs/ctrl-reset-batch.md`). The
+   model follows the loop side in frames with counts while the sides
+   disagree, and no case compares that state with the RTL. The loop
+   engine judges an event's age modulo 2^16 frames, so an event held in
+   the mapper's queue through a loop reset of a multiple of about 131 ms
+   would be taken as fresh. A re-rate applied late after a core reset
+   restarts the holdover timeout in the step that applies it, which no case
+   reaches.
 7. After an rx reset the lane aligner takes the first gearbox word as the
    zero word of the IDDRX2F output register and skips it for the inverted
    match. This holds for the simulation model, which gives one such word. If
    the primitive gave more zero words after its reset, a straight pair whose
    marker came with the first data would match inverted and align one frame
    late (`runs/tb-first-cycle.md`). It has not been checked on hardware.
-8. The router's time varies with the seed by a factor of three or more, and
-   two runs of one seed once placed differently, so a rerun of `make seeds`
-   may not reproduce the routed seeds of the records.
+8. Closed. Three more runs of seed 6 of a9fa66a, with one thread or many
+   and at other times, gave its routed configuration and bitstream bit for
+   bit, and a second synthesis gave its netlist byte for byte
+   (`runs/repro-seed6.md`). The routed JSON records the LPF path and, with
+   one thread, numbers nets differently, so the release hashes the
+   configuration. The router's time still varies with the seed by a factor
+   of three or more; a seed still routing after 2 h is stopped and counts
+   as a miss.
 9. The largest line framer wait at full load was 39 slots against the
    assumed 40. Services at standard rates that start together realign about
    once a second and wait far beyond 40 slots. The aligned-grid statistics
@@ -242,19 +309,32 @@ What is not met:
 11. The bit order of IDDRX2F and ODDRX2F follows the primitives'
     documentation and has not been confirmed on hardware. The 300 MHz edge
     clocks are covered by `doc/io_budget.rst`, not by nextpnr.
-12. A counter read completes within the specification's bound of 6 core
-    cycles only while its input's queue of 32 displaced events has room. If
-    32 reads met one unbroken run of events on an input (at least 50,000
-    core cycles through QSPI), the bound would not hold. No case reaches it.
-13. The clock monitor case forces the monitors' internal counts to reach
-    the off-frequency limits in a short run; it does not run a clock off
-    frequency for a whole window.
-14. `doc/crossings.rst` lists three weaknesses that have no fix: a bridge
-    request seen after a pause of rx_sclk shorter than the monitor's window,
-    the decode of `rx_lock_level`, and the frame toggle of the frame timer
-    without a reset. nextpnr reports only the worst path of each clock pair,
-    and the routed check of the crossings was made on fc69a34 and not
-    repeated on the netlists routed since.
+12. A counter read completes 6 core cycles after its select write while
+    the input's queue of displaced events has room. In a cycle with an event
+    both ports of the input's counter RAM are busy, so the 32nd read during
+    one unbroken run of events on an input waits for the input's first
+    cycle without an event; only a second copy of the counters (12 more
+    DP16KD) would avoid it. `doc/spec.rst` (Clock monitors and counters)
+    gives this bound and derives why the converter never fills the queue
+    (F6, `runs/counter-read-bound.md`). The counters unit test checks that
+    bound; the bound from the select alone fails as a listed miss (`make -C
+    tb/unit/counters strict`, `runs/unit-release-checks.md`). No top-level
+    case fills a queue.
+13. The case clockoff runs the ingress clock 2% fast and 2% slow at the pin
+    for whole monitor windows (`runs/tb-top-release.md`). The core, loop and
+    tx clocks come from the PLLs of the bench and are still only forced in
+    the clocks case.
+14. The three crossing weaknesses of `doc/crossings.rst` are fixed (F7 to
+    F9). `make crossings` checks every bound against the routed SDF, and it
+    fails on every netlist routed so far: on a9fa66a the rx reset
+    assertions (6.78 to 7.66 ns against 6.67) and IRQ_N to its pad (8.91
+    against 8 ns); on seed 6 of a4ed8f3 the tx reset assertion from the ref
+    domain (7.61 ns); on seed 6 of 300aad7 the rx reset assertions and the
+    core side's flush of the ingress FIFO (6.82 to 7.08 ns) and the QSPI pin
+    skew (3.29 against 3.0 ns) (`runs/release-1.0.md`). nextpnr does not
+    constrain these paths, so the placement decides them; the requests and
+    pin synchronizers need placing beside their loads, or the bounds a
+    derivation that allows more.
 15. The area cuts of the earlier fit were checked by lock-step comparison
     against the former RTL on random traffic. Those harnesses were build
     products and are not in the repository, and they are simulation, not a
@@ -265,14 +345,16 @@ What is not met:
     measurement of this release is a different, smaller cut (-13%) that
     meets it (`runs/area-rx.md`).
 17. A timestamper's store address and data stay set for one cycle after a
-    core reset that lands in a write, with the write enable already low. It
-    is safe because one reset request holds all four groups, and no check or
-    assertion covers it.
-18. A ctrl reset from the reset pin or from a loss of PLL lock during a
-    command batch does not wait for the batch, unlike one from SOFT_RESET,
-    so the entry in flight can be taken by core, by loop or by both without
-    the shadow recording it (`doc/interface.rst`, Colliding requests). No
-    case drives it.
+    core reset that lands in a write, with the write enable already low
+    (F13). A simulation check stops the run when a group that is not held
+    enables a store write while any group is held; it fired on a planted
+    late release of one group and fires only when a write meets a held
+    group (`runs/unit-release-checks.md`).
+18. Closed by F3: a ctrl reset from the reset pin or from a loss of PLL A
+    lock during a batch turns the entry in flight into a cancel owed to
+    both sides, with result 4 and STATUS bit 16 (`runs/ctrl-reset-batch.md`,
+    case batchreset). The conversion relies on the ctrl reset lasting at
+    least three ctrl edges, as the owed cancel already did.
 19. Behaviour that moved without a change at the pins: register 0x004 of
     each mapper reads the fixed sweep length of 141 cycles once a sweep has
     ended, not a measured one (a simulation check counts every sweep); the
@@ -296,22 +378,34 @@ What is not met:
     (`runs/pnr-d9fc4bf.md`, round 6). Other data registers are still shared
     across groups (the timestampers' beat data and stage-0 fields, the
     mappers' arrival words) and were not seen failing.
-22. The store read port grants one cycle after the request since the grant
-    is registered, so a read arrives one cycle later after its issue. The
-    margins that count cycles from issue to arrival are derived again in
-    `runs/ooc-grant.md` and `doc/spec.rst` (Fetch), but no test moves a
-    read to the edge of its margin. The mapper bench's check of store reads
-    against the ring window (`runs/m062.md`) has one cycle of margin on
-    the side of planted fault M062 and catches only the stale reads that
-    leave the new window.
-23. The netlist simulation models a non-zero INITVAL of a block RAM only in
-    the 36-bit pseudo dual port, and its layout was not checked by a
-    planted fault. From 6ab3ff2 to 3227dde the netlist smoke run stopped
-    in its first cycle on the loop engine's initial state RAM and was not
-    run (`runs/netlist-smoke.md`).
-24. A routed seed can still miss rx_sclk or tx_sclk through a reset leaf
-    placed far from its loads: seed 2 of c3c46a4 missed rx_sclk by 0.85 ns
-    and tx_sclk by 0.16 ns, seed 3 of f3125b1 rx_sclk by 0.51 ns (the rx
-    FIFO, which a9fa66a gives a leaf of its own), and seed 5 of a9fa66a
-    tx_sclk by 0.39 ns (the one leaf of all tx pins, not yet split per pin)
-    (`runs/pnr-d9fc4bf.md`).
+22. The store read port grants one cycle after the request. grant_edges
+    puts the first read after a commit at its fetch deadline and a good read
+    five cycles after its write, and one cycle beyond each fails
+    (`runs/mapper-margins.md`). The margins that count frames (the lead of
+    the fourth ring slot, the spread of case R2) have no cycle edge and are
+    not tested, and the first three grants after each hold are not checked
+    against the ring window.
+23. `make -C tb/netlist initval` compares every word of a 36-bit and a
+    103-bit wide RAM of the netlist model with the RTL, and `initval-fault`
+    catches two wrong layouts (F14, `runs/unit-release-checks.md`; in CI).
+    The netlist model still stops the run on a non-zero INITVAL in another
+    mode.
+24. The tx pins have a reset leaf each since this release (F10), and the
+    rx FIFO's write side one of its own since a9fa66a; neither side misses
+    on seed 6 of a4ed8f3 or 300aad7. Earlier seeds missed through a leaf
+    placed far from its loads (seed 2 of c3c46a4, seed 3 of f3125b1, seed 5
+    of a9fa66a, `runs/pnr-d9fc4bf.md`), and the reset assertion paths are
+    checked only by `make crossings` (known issue 14).
+25. A core reset in the multiframe that announces pending commands loses
+    the announcements whose descriptor slots fall in the frames of the store
+    clear, so the far end keeps the old B for those services (F15). No fix
+    and no case; batchreset starts after that multiframe
+    (`runs/tb-top-release.md`).
+26. The clock monitor's pause check assumes that a clock either runs near
+    its rate or stops; a stuttering clock is caught only by the 41 us
+    window. The routed crossing check takes clock skew as zero and checks
+    no hold time and no skew between the bits of a bus.
+27. The testbench's record of command results reads the internal signal
+    `u_host.u_commands.result_we`, and the late-cancel timing of the
+    command follower (the frame at which each side applies a late cancel)
+    comes from reading the RTL.

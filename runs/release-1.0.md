@@ -1,0 +1,237 @@
+# Release 1.0 build
+
+Release 1.0 is not signed off. The first `make release` ran on a4ed8f3
+from a clean clone with an empty build folder and an empty HOME; its sim
+and model lanes passed except one case, and its committed seed missed
+core_clk by 0.29 ns. The fix of that path (300aad7) and the testbench
+fixes after it were routed on four seeds but not yet put through a second
+`make release`.
+
+## Run 1: a4ed8f3
+
+Command, from a fresh clone:
+
+```
+env -i PATH=/usr/local/bin:/usr/bin:/bin:/usr/local/sbin:/usr/sbin:/sbin HOME=/nonexistent make release
+```
+
+The stages of `syn/release_stages.txt`, in three lanes side by side:
+
+| Stage | Lane | Result | Wall time s |
+|---|---|---|---:|
+| synth | flow | passed | 380 |
+| seeds | flow | stopped, see below | 2,048 |
+| bit, crossings, placement | flow | not run (no routed committed seed) | |
+| top-cases | sim | FAILED: latecancel 20 of 25, plant bound missed | 2,107 |
+| first-cycle | sim | passed | 103 |
+| coverage | sim | stopped after its top-c4 run, to free the machine | |
+| netlist-smoke | sim | not run (stopped with the run) | |
+| model-full | model | passed | 569 |
+
+The machine was shared with the CI run and the seeds of the counter fix,
+so the wall times are longer than on an idle machine. The run was stopped
+at 19:06 once its committed seed was known to miss (below), so it wrote no
+record of its own; this file gives what its stages produced.
+
+### Netlist and its repeat
+
+The synthesized netlist of a4ed8f3 has SHA-256
+`60bb7463f73bba6da42fa7c305e45025f979fa52a791fe9aeb9c2286eac45932`. Two
+other clones of the same RTL (59a189f, whose RTL equals a4ed8f3's, and the
+CI clone of 290f553) synthesized it to the same bytes.
+
+### Committed seed
+
+Seed 6 of this netlist was routed in another clone (59a189f, `make
+seeds`). With the repeatability shown in `runs/repro-seed6.md`, the release
+run's own seed 6 would have given the same result, so its four seeds were
+stopped after 2,048 s to free the machine for the fix.
+
+```
+Resource          Used  Available     %
+LUT4             68788      83640  82.2
+TRELLIS_COMB     72365      83640  86.5
+TRELLIS_FF       47935      83640  57.3
+DP16KD             183        208  88.0
+MULT18X18D          16        156  10.3
+
+Clock                    Target MHz  Fmax MHz  Slack ns  Result
+rx_sclk                      150.01    199.80     1.661  pass
+tx_sclk                      150.01    168.78     0.741  pass
+loop_clk                      80.00     93.84     1.844  pass
+ctrl_clk                      50.00     81.44     7.721  pass
+ref_clk                       25.00    122.01    31.804  pass
+core_clk                     100.00     97.14    -0.294  FAIL
+```
+
+Router1 took 2,466 s; no hold violation. The SDF listing (`make paths`)
+has three failing endpoints:
+
+| Slack ns | Path |
+|---:|---|
+| -0.329 | `u_counters.g_input[1].rd_ptr` to the counter RAM address, through the pointer subtract, the full compare, the read issue and a 4.41 ns route to the block RAM |
+| -0.183 | the same path to another address bit |
+| -0.099 | `u_fetch.req_pop` through the take and keep of stage one to `up_fields`, nine LUT levels |
+
+The first two are cut in 300aad7: the queue's full and empty flags are
+registers, so the read issue is one LUT from flops. The third is not
+changed yet (README known issue 2).
+
+### Routed crossing check
+
+`python3 scripts/crossing_check.py --sdf` on that seed, with the tx pin
+leaves added to the document's tx reset rows:
+
+```
+FAIL     ref_clk -> tx_sclk           7.61     6.67  u_clock_reset.u_tx_rst, u_tx_rst, u_framer_tx_rst, u_pins_tx_rst, u_lvds_tx.g_pin_rst[*].u_leaf (13 inputs)
+FAIL     ref_clk -> tx_sclk           7.61     6.67  all (16 inputs, 2 in no crossing row)
+1125 cross-domain flop inputs in 26 pairs, 86 crossing rows and 26 pair rows in the document, 2 failed
+```
+
+The rx reset assertions and IRQ_N, which failed on a9fa66a, pass on this
+netlist; the tx reset assertion from the ref domain to `u_pins_tx_rst`
+fails by 0.94 ns.
+
+### Utilization by unit
+
+`python3 scripts/area_by_unit.py build/flow/synth/converter_top.json --top
+converter_top --depth 2`, the largest units against a9fa66a:
+
+| Unit | a9fa66a | a4ed8f3 |
+|---|---:|---:|
+| mappers (4) | 38,729 | 40,696 |
+| loop engines (4) | 7,017 | 7,005 |
+| timestampers (4) | 5,522 | 5,487 |
+| receive aligner | 3,553 | 3,562 |
+| command processor | 2,383 | 2,625 |
+| counters (8 inputs) | 1,908 | 1,910 |
+| framer | 1,917 | 1,396 |
+| store pool | 810 | 1,272 |
+| die | 66,681 | 68,788 |
+
+The mappers grow by the fetch's retire and backlog counters (design review
+F1, F2). Block RAMs stay at 183 DP16KD.
+
+### Top-level cases
+
+| Case | Classes | Case | Classes |
+|---|---|---|---|
+| full | 27 of 27 | secded | 25 of 25 |
+| r2 | 26 of 26 | clocks | 28 of 28 |
+| r6 | 25 of 25 | epochs | 25 of 25 |
+| r8 | 26 of 26 | held | 29 of 29 |
+| resets | 31 of 31 | heldhold | 30 of 30 |
+| c4 | 28 of 28 | split | 24 of 24 |
+| admit | 26 of 26 | owed | 24 of 24 |
+| move | 27 of 27 | batchreset | 28 of 28 |
+| readd | 25 of 25 | latecancel | 20 of 25 |
+| d1 | 25 of 25 | clockoff | 27 of 27 |
+| accept | 28 of 28 | | |
+
+latecancel failed in the model and the command follower, not in the RTL
+(`runs/ctrl-reset-batch.md`, last section); 0b776eb fixes both. Of the 44
+plants of `make -C tb/top planted`, 43 were caught; the bound plant was
+missed because the pause check ends a stopped-clock access at once, and
+73ef89f moves its limit. The four-state run passed.
+
+### First-cycle bench
+
+Every domain passed and every planted late release was caught
+(`make -C tb/first_cycle all planted`).
+
+### Model statistics at full size
+
+`make -C model release` on a4ed8f3, all ten runs passing (86 checks):
+
+| Run | Worst \|fill - S\| | Largest wait | Checks |
+|---|---|---|---|
+| full, ingress +100 ppm | 8 bytes | 35 slots | 8 of 8 |
+| full, ingress -100 ppm | 8 bytes | 39 slots | 8 of 8 |
+| aligned, aligned-grid, holdover, admission, recenter, faults, late-waits, changes | | | 70 of 70 |
+
+The model of 0b776eb adds a core-side B and state for commands that one
+side holds alone; the statistics driver does not split commands, and the
+runs were not repeated on it.
+
+## Run 2: seeds of 300aad7
+
+The RTL of 300aad7 is that of 0b776eb, the commit of this record's
+README, which adds only testbench, model and document changes. `make synth`
+and `make seeds` in a fresh clone (netlist SHA-256
+`9b6f06dd06ff9f76949bf13b493ff7ea90a559c7939570c4afa68b646fd6d26b`).
+
+Committed seed 6, placement 738 s, router1 1,829 s, configuration
+`a993c625d13e7895f30f2ba667ba4242015bbee6ae3ee0ff88ae588b31809d25`
+(placement picture `runs/pnr-300aad7.png`):
+
+```
+Resource          Used  Available     %
+LUT4             68867      83640  82.3
+TRELLIS_COMB     72452      83640  86.6
+DP16KD             183        208  88.0
+
+Clock                    Target MHz  Fmax MHz  Slack ns  Result
+rx_sclk                      150.01    172.35     0.864  pass
+tx_sclk                      150.01    168.35     0.726  pass
+loop_clk                      80.00     96.08     2.092  pass
+ctrl_clk                      50.00     82.93     7.942  pass
+ref_clk                       25.00    139.26    32.819  pass
+core_clk                     100.00     99.94    -0.006  FAIL
+
+Hold: no violations
+```
+
+The counter read path is gone from the listing. The one failing path is
+the fetch's stage-one take of group 2, from a flop that synthesis shares
+with the store's read grant and placed beside the store (31,31), with a
+2.20 ns route to the fetch (63,20), then nine LUT levels through
+`two_hit`, `one_take`, `one_hit` and `one_keep` to `up_fields`. The next
+fix is a copy of that flop in each fetch, kept apart, and the take and keep
+chain split over a register (README known issue 2).
+
+Slack kept on the committed seed by the clocks that meet: rx_sclk 0.864 ns,
+tx_sclk 0.726 ns, loop_clk 2.092 ns, ctrl_clk 7.942 ns.
+
+Routed crossing check of this seed (`python3 scripts/crossing_check.py
+--sdf` on its SDF), which fails:
+
+```
+FAIL     ctrl_clk -> rx_sclk          6.92     6.67  u_clock_reset.u_rx_rst, u_rx_rst, u_lvds_rx.g_lane_rst[*].u_leaf, u_lvds_rx.u_fifo_rst (12 inputs)
+FAIL     ctrl_clk -> rx_sclk          6.82     6.67  u_host.u_rx_bridge_rst (4 inputs)
+FAIL     core_clk -> rx_sclk          7.08     6.67  u_lvds_rx.u_align.u_fifo (7 inputs, worst u_rx_core_rst.chain -> u_lvds_rx.u_align.u_fifo.u_rd_rst_at_wr.meta)
+FAIL     async -> ctrl_clk            3.29     3.00  u_host.u_qspi.u_pin_sync (6 inputs, worst qspi_cs_n -> u_host.u_qspi.u_pin_sync.meta)
+1125 cross-domain flop inputs in 26 pairs, 86 crossing rows and 26 pair rows in the document, 7 failed
+```
+
+(the other three failures are the pair rows of the same paths). On seed 6
+of a4ed8f3 these passed and the tx reset assertion failed, so the reset
+assertion paths and the QSPI pin skew move with the placement; nextpnr
+does not constrain them.
+
+Sweep of the same netlist (`make seeds`, four seeds side by side on a
+machine shared with the CI run):
+
+| Seed | Placement | Router1 | rx_sclk | tx_sclk | core_clk | loop_clk | ctrl_clk | Result |
+|---|---:|---:|---:|---:|---:|---:|---:|---|
+| 6 (committed) | 738 s | 1,829 s | 172.35 | 168.35 | **99.94** (-0.006) | 96.08 | 82.93 | FAIL |
+| 1 | 801 s | 2,429 s | **143.99** (-0.279) | 158.03 | **93.66** (-0.677) | 100.92 | 83.62 | FAIL |
+| 4 | 732 s | not finished | | | | | | miss |
+| 5 | 724 s | not finished | | | | | | miss |
+
+Seeds 4 and 5 had run router1 for more than 2,700 s, with 26,446 and
+85,021 arcs left, when this record was written, and count as misses. Seed
+1's core_clk path is the same fetch stage-one chain (from `one_entry[0]`
+through the read index); its rx_sclk path ends in a cell that synthesis
+named after the loop engine's `scan_start` net, which was not examined.
+
+The counters with registered queue flags, out of context at 133 MHz
+(`yosys ... synth_ecp5 -top service_counters`, then `nextpnr-ecp5 --85k
+--package CABGA381 --speed 8 --out-of-context --freq 133 --placer static
+--seed N`, as in `runs/counter-read-bound.md`): 184.50 MHz (seed 1) and
+185.43 MHz (seed 2), against 157.41 and 153.37 before.
+
+## Not done
+
+- A second `make release` on the commit that closes, and its crossing
+  check and bitstream.
+- The sweep of the release RTL with the fix of the fetch's stage-one path.
