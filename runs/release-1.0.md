@@ -219,7 +219,8 @@ machine shared with the CI run):
 | 5 | 724 s | not finished | | | | | | miss |
 
 Seeds 4 and 5 had run router1 for more than 2,700 s, with 26,446 and
-85,021 arcs left, when this record was written, and count as misses. Seed
+85,021 arcs left, when this record was written; they were then stopped
+and count as misses. Seed
 1's core_clk path is the same fetch stage-one chain (from `one_entry[0]`
 through the read index); its rx_sclk path ends in a cell that synthesis
 named after the loop engine's `scan_start` net, which was not examined.
