@@ -106,9 +106,10 @@ Requests and synchronizers
 
 Every domain reset starts as a request in ``u_clock_reset``, an OR of flop
 outputs of the ref and ctrl domains. The request sets the root synchronizer
-and every leaf of the domain at once. The root releases three cycles after
-the request ends, and each leaf two cycles after the root, so every load of
-a domain leaves reset five cycles after its request ends, in the same cycle.
+and every leaf of the domain at once. The root has two stages and a leaf
+one, so every load of rx, core, loop and tx leaves reset three cycles of its
+own clock after the request ends, in the same cycle. The ctrl reset has no
+leaf and releases through a root of three stages, also three cycles.
 Each leaf drives only its own group of loads, so the placer can put it
 beside them. The release then crosses the die once, as a register path of
 the domain from the root to the first flop of each leaf, and no reset needs
@@ -307,7 +308,7 @@ Power-up order
    cycles after it rises the PLLs start.
 3. Each PLL counts as locked 256 ref cycles after its LOCK rises.
 4. PLL A locked releases ctrl (3 ctrl cycles) and the core request. Core
-   leaves release 5 core cycles later, the store clears for 16384 core
+   leaves release 3 core cycles later, the store clears for 16384 core
    cycles (164 us), and the hold leaves release 3 cycles after that.
 5. PLL A locked also starts the tx edge clock (15 ref cycles), after which
    tx leaves reset and the first frame starts 16 tx cycles later.

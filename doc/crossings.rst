@@ -91,25 +91,25 @@ Resets and clock control
        ``u_delineation_hold``, ``u_counters_hold``, ``u_host_hold``,
        ``g_group[g].u_core_hold``
      - ``core_rst_req``: board reset, PLL A lock, SOFT_RESET bit 1
-     - root ``reset_sync`` 3, leaf 2 (hold 3 from ``hold_request``)
+     - root ``reset_sync`` 2, leaf 1 (hold leaves 3 from ``hold_request``)
      - assertion reaches the root and every leaf within one core period,
        so all loads enter reset in the same cycle
    * - ref and ctrl, loop
      - ``u_clock_reset.u_loop_rst``, leaves ``u_loop_rst``,
        ``u_host_loop_rst``, ``g_group[g].u_loop_rst``
      - ``loop_rst_req``: board reset, PLL B lock, SOFT_RESET bit 2
-     - root 3, leaf 2
+     - root 2, leaf 1
      - as core, one loop period
    * - ref and ctrl, tx_sclk
      - ``u_clock_reset.u_tx_rst``, leaves ``u_tx_rst``,
        ``u_framer_tx_rst``, ``u_host_tx_rst``
      - ``tx_rst_req``: board reset, tx edge clock not ready, SOFT_RESET bit 3
-     - root 3, leaf 2
+     - root 2, leaf 1
      - as core, one tx_sclk period
    * - ref and ctrl, rx_sclk
      - ``u_clock_reset.u_rx_rst``, leaves ``u_rx_rst``, ``u_host_rx_rst``
      - ``rx_rst_req``: board reset, rx edge clock not ready, SOFT_RESET bit 0
-     - root 3, leaf 2
+     - root 2, leaf 1
      - as core, one rx_sclk period
    * - ref, ctrl
      - ``u_clock_reset.u_ctrl_rst``

@@ -814,8 +814,10 @@ Resets
        being started, or SOFT_RESET bit 0 is set
 
 A PLL counts as locked 256 ref cycles after its LOCK rises. Every reset is
-asserted asynchronously and released after five cycles of its own clock,
-three in its root synchronizer and two in the leaf beside the loads.
+asserted asynchronously. The rx, core, loop and tx resets are released three
+cycles of their own clock after the request ends, two in the root
+synchronizer and one in the leaf beside the loads. The ctrl reset is released
+by a root of three stages.
 
 A bridge refuses to start an access with status ``reset`` while its domain
 is down. The domain counts as up when its side of the bridge has left reset

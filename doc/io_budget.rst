@@ -128,7 +128,7 @@ Reset and interrupt pins
      - It resets both PLLs through the synchronized reference-domain reset,
        and the PLL reset pulse must meet the PLL's minimum (1 ms, assumed
        from the family's PLL timing). Assertion is asynchronous and reaches
-       every domain at once; release passes two reference flops.
+       every domain at once. Release passes three reference flops.
    * - ``host_reset_n``
      - edges no faster than 1 ns, no glitch while high
      - Any low pulse asserts every reset, so the board must filter noise.
