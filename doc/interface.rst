@@ -283,19 +283,19 @@ Unit registers
      - Content
    * - 0x00
      - RO
-     - status: frame lock, deskew done, per pair lane found and inverted, frame lane found, inverted and in window
+     - status: bit 0 frame lock, 1 deskew done, 2 frame lane found, 3 frame lane inverted, 4 frame lane in window, 8 + p pair p found, 16 + p pair p inverted
    * - 0x01
      - RO
-     - logical lane of each physical pair, 3 bits per pair
+     - logical lane of each physical pair, pair p in bits 3p+2 to 3p
    * - 0x02
      - RO
-     - bit offset of each pair
+     - bit offset of each pair, pair p in bits 4p+2 to 4p
    * - 0x03
      - RO
-     - frame lane offset and skew
+     - frame lane bit offset in 2:0, frame lane skew in 12:8
    * - 0x04, 0x05
      - RO
-     - skew of each pair in bytes
+     - skew of each pair in bytes, pairs 0 to 3 in 0x04 and 4 to 7 in 0x05, pair j of the word in bits 8j+4 to 8j
    * - 0x08 to 0x0D
      - RO
      - frames delivered, bad frames, lock losses, frame lane errors, dropped frames, deskew failures
@@ -336,13 +336,13 @@ Unit registers
      - Content
    * - 0x000
      - RO
-     - corrected words
+     - reads with one bit corrected (a word read again counts again)
    * - 0x001
      - RO
-     - uncorrectable words
+     - reads with two bad bits (a word read again counts again)
    * - 0x002
      - RW
-     - error injection: bits 6 to 0 and 14 to 8 are two bit numbers of the 72-bit stored word (0 to 71, a larger number flips nothing), bits 16 and 17 arm them; cleared when the next written word takes them
+     - error injection: bits 6 to 0 and 14 to 8 are two bit numbers of the 72-bit stored word (0 to 71, a larger number flips nothing, and two equal numbers flip nothing), bits 16 and 17 arm them; cleared when the next written word takes them
    * - 0x003
      - RO
      - last error: bit 31 seen, bit 16 uncorrectable, bits 13 to 0 word address
@@ -584,7 +584,8 @@ are ignored with status OK.
      - CMD_FNOM
      - RW
      - 0
-     - F_nom (Q4.28) of the next queued command, or the share in words
+     - F_nom (Q4.28) of the next queued command, or the share in words. It
+       keeps its value after a push
    * - 0x011
      - CMD_PUSH
      - W
@@ -628,8 +629,10 @@ are ignored with status OK.
      - LOAD g
      - R
      - 0
-     - 28:0 sum over the group's services of the larger of the load in
-       force and the pending load, in 2^-16 bytes per frame
+     - 28:0 bits 40 to 12 of the sum of the Q4.28 loads over the group's
+       services, each the larger of the load in force and the pending load
+       (the sum is shifted right by 12, not each load), in 2^-16 bytes per
+       frame
    * - 0x100 to 0x13F
      - CMD_RESULT k
      - R
@@ -655,7 +658,8 @@ Counter registers
 
 ``service_counters`` keeps seven 32-bit wrapping counters per service (id 0
 accepted, 1 lost, 2 stale or duplicate, 3 overflow, 4 re-center, 5 replaced
-bytes, 6 holdover). A counter is read indirectly: write COUNTER_SELECT, wait
+bytes, 6 holdover). A re-centering container counts in id 4 only, not in
+id 0. Id 6 counts an entry into holdover from the active state only. A counter is read indirectly: write COUNTER_SELECT, wait
 until COUNTER_STATUS is 0 and read COUNTER_DATA. A read completes 6 core
 cycles after the select write, so at the QSPI rate the value is always ready
 by the next transaction. The specification (Clock monitors and counters)

@@ -317,8 +317,10 @@ A multiframe is 512 frames and starts when ``n & 511`` is 0.
    * - 14 to 13
      - zero
    * - 15
-     - frame not valid: the share channel is 0, the JC block and payload
-       carry nothing and every service skips this frame
+     - frame not valid: bits 14 to 0 and the share channel are 0, the JC
+       block carries code 1 for every service (0x55) and the payload is
+       0x00. Every service skips this frame, so the descriptor of the
+       service it would have carried is next seen a multiframe later
 
 .. list-table:: Share channel
    :header-rows: 1
@@ -386,7 +388,8 @@ bit i set. Bit 71 is the XOR of all bits 70 to 0 of the stored word. Stored bit
 and left out, so a word and its check bits are unchanged.
 
 A read corrects one bad bit and counts it. A read with two bad bits is treated
-as not written (replacement) and counted.
+as not written (replacement) and counted. The counts are of reads, so a word
+that is read again is counted again.
 
 Whether a word read for position p holds the service's byte of p is decided
 by the mapper from positions it owns, as given under Mapper structure (Word
@@ -450,11 +453,13 @@ core frame, whichever the read meets) and computes ``d = TS - A_s`` and
      - Action
    * - idle
      - any
-     - drop, unknown CID counter
+     - drop, counted in the timestamper's 0x020, not as an unknown CID
    * - acquiring, holdover or active
      - rx_locked is low, or the last core frame tick is 255 or more core
        cycles old (the tick stops while tx is in reset)
-     - drop, held counter; every service is in holdover then
+     - drop, held counter. Every service that was not idle when rx_locked
+       fell is in holdover then, and a service added meanwhile stays
+       acquiring
    * - acquiring or holdover
      - any
      - re-center
@@ -551,7 +556,7 @@ A service enters holdover when:
 The timestamper's walk in core frame c puts an active service into holdover
 when ``c - c_last >= T_p``, where T_p is the timeout of the profile in force
 and a timeout of 0 is off. ``c_last`` is the core frame of the last accepted
-container, or the frame of the walk step that applied the service's latest
+or re-centering container, or the frame of the walk step that applied the service's latest
 add or re-rate if that is later. A re-rate is applied by the walk of core
 frame n0-1, which sets ``c_last = n0 - 1`` and the new profile, and that step
 never times the service out. Without the restart, a slow service raised to a
@@ -1725,9 +1730,11 @@ cycles and flags a clock as lost when the count is outside +-1% of nominal.
 
 Per-service counters (32 bits, wrapping) are held in the core domain: accepted
 containers, lost containers, stale or duplicate drops, overflow drops,
-re-centers, replaced bytes and holdovers. Per-port counters: HEC errors, type
+re-centers, replaced bytes and holdovers. A re-centering container counts as
+a re-center only, not as accepted. The holdover counter counts an entry into
+holdover from the active state only. Per-port counters: HEC errors, type
 errors, alignment errors, unknown CIDs, wait-word CRC errors. Store
-counters: corrected and uncorrectable words.
+counters: reads with one bit corrected and reads with two bad bits.
 
 A core reset keeps the per-service counters, except for the few events still
 queued in the counter unit at the reset. It clears the per-port counters and
