@@ -66,9 +66,10 @@ def read_bounds(path):
     if header[:3] != ["source", "destination", "bound (ns)"]:
         raise CheckError(f"{path}: unexpected header {rows[0]}")
 
-    # A row whose endpoints are "all" bounds every path of its clock pair.
-    # Any other row names the flops of one crossing by instance path, with *
-    # standing for an index or a name part.
+    # A row whose endpoints are "all" bounds every path of its clock pair that
+    # no other row names. Any other row names the flops of one crossing by
+    # instance path, with * standing for an index or a name part, and bounds
+    # each of their paths, or with "skew of" the spread between them.
     endpoint_column = header.index("endpoints") if "endpoints" in header else None
     bounds = {}
     crossings = []
@@ -90,7 +91,8 @@ def read_bounds(path):
         patterns = re.findall(r"``([^`]+)``", endpoints)
         if not patterns:
             raise CheckError(f"{path}: endpoints '{endpoints}' of {pair[0]} -> {pair[1]} name no instance")
-        crossings.append({"pair": pair, "bound": bound, "reason": reason, "patterns": patterns})
+        crossings.append({"pair": pair, "bound": bound, "reason": reason, "patterns": patterns,
+                          "skew": endpoints.startswith("skew of ")})
     return bounds, crossings
 
 
@@ -324,8 +326,24 @@ def check_sdf(bounds, crossings, paths):
                   f"no routed path of the pair launched or captured there")
             failures += 1
             continue
-        key, (delay, start) = max(hits, key=lambda hit: hit[1][0])
         covered.update(hit[0] for hit in hits)
+        if row["skew"]:
+            inputs = {hit[0]: hit[1] for hit in hits}
+            if len(inputs) < 2:
+                print(f"{'FAIL':8s} {name:24s} {'':>8s} {row['bound']:8.2f}  skew of {label}: "
+                      f"{len(inputs)} input, a skew needs two")
+                failures += 1
+                continue
+            late = max(inputs.items(), key=lambda item: item[1][0])
+            early = min(inputs.items(), key=lambda item: item[1][0])
+            skew = late[1][0] - early[1][0]
+            verdict = "PASS" if skew <= row["bound"] else "FAIL"
+            failures += verdict == "FAIL"
+            print(f"{verdict:8s} {name:24s} {skew:8.2f} {row['bound']:8.2f}  skew of {label} "
+                  f"({len(inputs)} inputs, latest {late[1][1]} -> {late[0][2]}.{late[0][3]} {late[1][0]:.2f}, "
+                  f"earliest {early[1][1]} -> {early[0][2]}.{early[0][3]} {early[1][0]:.2f})")
+            continue
+        key, (delay, start) = max(hits, key=lambda hit: hit[1][0])
         verdict = "PASS" if delay <= row["bound"] else "FAIL"
         failures += verdict == "FAIL"
         print(f"{verdict:8s} {name:24s} {delay:8.2f} {row['bound']:8.2f}  {label} "
@@ -348,11 +366,16 @@ def check_sdf(bounds, crossings, paths):
             failures += 1
             continue
         bound = bounds[pair][0]
+        others = [hit for hit in hits if hit[0] not in covered]
+        if not others:
+            print(f"{'PASS':8s} {name:24s} {'':>8s} {bound:8.2f}  all ({len(hits)} inputs, "
+                  f"every one in a crossing row)")
+            continue
+        key, (delay, start) = max(others, key=lambda hit: hit[1][0])
         verdict = "PASS" if delay <= bound else "FAIL"
         failures += verdict == "FAIL"
-        others = [hit for hit in hits if hit[0] not in covered]
         print(f"{verdict:8s} {name:24s} {delay:8.2f} {bound:8.2f}  all ({len(hits)} inputs, "
-              f"{len(others)} in no crossing row, worst {start} -> {key[2]}.{key[3]})")
+              f"{len(others)} in no crossing row, worst of those {start} -> {key[2]}.{key[3]})")
     return failures
 
 
