@@ -14,8 +14,7 @@ sets asynchronously.
 The list below is of the RTL in this tree, with the reset leaves near their
 loads. Instance paths are relative to ``converter_top``. The routed check at
 the end reads the SDF of a routed netlist and holds each crossing to its own
-bound. Its last run was on the committed seed of a9fa66a, which predates the
-pause check of the clock monitor.
+bound. Its last run was on the committed seed of the RTL of 300aad7.
 
 Primitives
 ----------
@@ -53,10 +52,13 @@ Primitives
      - Skew between the bits of a pointer below one destination period. The
        word is first used at the fourth destination edge after the pointer
        reaches the synchronizer, so the word path may exceed the pointer path
-       by up to 3 destination periods. Either reset flushes both sides, and
-       the flush must reach the far side within one destination period so
-       that it is in place before the cleared pointer has passed the two
-       synchronizer flops.
+       by up to 3 destination periods. Either reset flushes both sides. The
+       read side runs on through a reset of the write side, so that flush
+       must reach it within one read period, before the cleared pointer has
+       passed the two synchronizer flops. The write side only has to clear
+       its pointers while the read side is still held in reset, so the flush
+       of a read reset must reach it within the shortest read reset less
+       one write period.
 
 Crossings
 ---------
@@ -92,8 +94,9 @@ Resets and clock control
        ``g_group[g].u_core_hold``
      - ``core_rst_req``: board reset, PLL A lock, SOFT_RESET bit 1
      - root ``reset_sync`` 2, leaf 1 (hold leaves 3 from ``hold_request``)
-     - assertion reaches the root and every leaf within one core period,
-       so all loads enter reset in the same cycle
+     - the request reaches the root and every leaf within one core period,
+       so no two loads enter reset more than one cycle apart (see Reset
+       assertion)
    * - ref and ctrl, loop
      - ``u_clock_reset.u_loop_rst``, leaves ``u_loop_rst``,
        ``u_host_loop_rst``, ``g_group[g].u_loop_rst``
@@ -102,15 +105,18 @@ Resets and clock control
      - as core, one loop period
    * - ref and ctrl, tx_sclk
      - ``u_clock_reset.u_tx_rst``, leaves ``u_tx_rst``,
-       ``u_framer_tx_rst``, ``u_host_tx_rst``
+       ``u_framer_tx_rst``, ``u_host_tx_rst``, ``u_pins_tx_rst``,
+       ``u_lvds_tx.g_pin_rst[p].u_leaf``
      - ``tx_rst_req``: board reset, tx edge clock not ready, SOFT_RESET bit 3
      - root 2, leaf 1
-     - as core, one tx_sclk period
+     - the request reaches every leaf within two tx_sclk periods (13.33 ns),
+       so every load is released in the same cycle (see Reset assertion)
    * - ref and ctrl, rx_sclk
-     - ``u_clock_reset.u_rx_rst``, leaves ``u_rx_rst``, ``u_host_rx_rst``
+     - ``u_clock_reset.u_rx_rst``, leaves ``u_rx_rst``, ``u_host_rx_rst``,
+       ``u_lvds_rx.g_lane_rst[p].u_leaf``, ``u_lvds_rx.u_fifo_rst``
      - ``rx_rst_req``: board reset, rx edge clock not ready, SOFT_RESET bit 0
      - root 2, leaf 1
-     - as core, one rx_sclk period
+     - as tx, two rx_sclk periods (13.33 ns)
    * - ref, ctrl
      - ``u_clock_reset.u_ctrl_rst``
      - board reset, PLL A lock, the 16-cycle ctrl hold
@@ -141,7 +147,9 @@ Resets and clock control
        ``u_loop_bridge_rst``, ``u_tx_bridge_rst``
      - domain leaf reset or ``clock_lost[k]``
      - ``reset_sync``, 3
-     - one destination period
+     - ``clock_lost[k]`` must reset the domain end before the ctrl end gives
+       a caught access up, 4.32 us, held to the bound of the domain's
+       reset rows (see Bridge resets)
    * - core, ctrl
      - ``u_host.u_core_hold``, ``u_host.u_commands.u_core_ack_hold``
      - core hold of the host (``u_host_hold``)
@@ -322,7 +330,7 @@ Ingress, ``u_lvds_rx.u_align``
      - read pointer and flush of ``u_fifo``
      - pointer, core reset
      - ``async_fifo_ahead``
-     - FIFO rules
+     - FIFO rules, the flush within 83.3 ns (see Ingress FIFO flush)
    * - rx_sclk, core
      - ``u_rx_rst_core``
      - rx reset, clears ``rxw_valid`` and ``rx_locked`` at once
@@ -424,8 +432,19 @@ Host pins, ``u_host.u_qspi``
      - ``u_pin_sync``
      - SCK, CS_N, IO3 to IO0
      - ``sync_bits``, 2, all six through the same stages
-     - skew from the pins to the synchronizer below 3 ns, SCK at most
-       10 MHz (``doc/interface.rst``, Timing)
+     - skew between the six paths from the pins to the synchronizer below
+       3 ns and each path below one ctrl period, SCK at most 10 MHz (see
+       QSPI pins)
+   * - ctrl, pins
+     - ``io_out``, ``oe_level``
+     - read nibble and its output enable
+     - flops, nibble chosen one SCK period ahead
+     - 8 ns from the ctrl edge to the pad (``doc/interface.rst``, Timing)
+   * - ctrl, pin
+     - ``host_irq_n``
+     - AND of ``irq_status`` and ``irq_enable``, ORed
+     - none, a level
+     - about 6 us, held to one ctrl period (see IRQ_N)
    * - pin, pins
      - ``io_oe``
      - CS_N high releases IO
@@ -435,6 +454,145 @@ Host pins, ``u_host.u_qspi``
 The gearboxes are not crossings. IDDRX2F and ODDRX2F take their edge clock
 and the divided SCLK from the same ECLKSYNCB and CLKDIVF, and the start
 sequence in ``doc/clocks_resets.rst`` fixes their phase.
+
+Derived bounds
+--------------
+
+The routed delays of the paths below depend on where the placer puts their
+loads, because nextpnr times none of them. Each bound is set by what the
+logic behind the path needs, as worked out here.
+
+Reset assertion
+~~~~~~~~~~~~~~~
+
+A request sets the root and every leaf of its domain through their set pins,
+so a load enters reset when the request reaches its leaf, at no particular
+edge. No bound on those routes makes the leaves of a running domain enter
+reset in the same cycle, because any spread of arrival can straddle an
+edge. A bound of one period only keeps them within one edge of each other.
+We therefore looked for loads of rx and tx that depend on the order in which
+their leaves enter reset.
+
+- Every rx and tx flop that traffic or a register write can change is reset
+  by its domain. The exceptions are the frame toggle and number, which only
+  ``advance`` drives, and the forwarded clock gearbox, which has constant
+  inputs. A load that enters reset early shows its reset values (no valid
+  word, no lock, no request, no acknowledge) to a load that still runs, and
+  whatever the running load does with them is cleared when its own leaf
+  asserts.
+- What leaves rx is guarded from the leaf of the state it guards. The
+  ingress FIFO's write pointers and the flush of its core side both come
+  from ``u_lvds_rx.u_fifo_rst``, and ``rxw_valid`` and ``rx_locked`` drop
+  through ``u_rx_rst_core`` with ``u_rx_rst``, the leaf of the aligner that
+  drives them. The lanes reach the core only through the aligner.
+- What leaves tx (the egress FIFO's read pointer and flush,
+  ``u_tx_down``, ``u_read_rst``, the idle and underrun toggles) all comes
+  from ``u_framer_tx_rst``. ``tx_frame_start`` drops with the frame cycle,
+  so no leaf starts a frame for another.
+- The domain end of a bridge is reset from its host leaf through
+  ``u_host.u_<k>_bridge_rst``, and the ctrl end reports a reset only once
+  that reset has set ``reset_flag``. A write that the unit took before its
+  own leaf asserted is undone by the unit's reset, so a reset status still
+  means no effect. Every writable register of ``lvds_rx`` and
+  ``lvds_tx`` is reset by its domain.
+
+So nothing in rx or tx depends on the spread of assertion. The release does.
+Every leaf samples the root, which lets go at the second edge after the
+request falls at the root, and the leaf lets go at the third edge only if
+its own request has fallen by then. With d_root and d_leaf the routes from
+the request's flop to the root and to a leaf, each with the recovery time of
+the set pin as the SDF gives it, every load is released in the same cycle
+when d_leaf <= d_root + 2 T. We take d_root >= 0 and hold every route of the
+request to 2 x 6.67 = 13.33 ns for rx_sclk and tx_sclk.
+
+core and loop have the same structure, but their loads feed state that their
+resets keep (counter values, loop configuration and pending commands)
+through the event, count and command FIFOs and the command acknowledges. We
+have not shown that a wider spread of assertion is harmless there, so their
+routes keep one period, 10 ns and 12.5 ns, half of their release need of
+20 ns and 25 ns.
+
+Bridge resets
+~~~~~~~~~~~~~
+
+``u_host.u_<k>_bridge_rst`` takes ``clock_lost[k]`` from ctrl. The ctrl end
+learns of the reset only through ``reset_flag``, which this reset sets, so
+the order seen by ctrl holds for any route. The reset has to drop a request
+caught by a stopped clock before the ctrl end gives the access up, or the
+domain end could carry it out when the clock returns. ``clock_lost`` rises
+at most 37 ctrl cycles after the clock stops (2 for the heartbeat's
+synchronizer, 1 for ``beat_last``, 33 to count the quiet cycles to
+``PAUSE_LIMIT`` and 1 for ``paused``). A request is caught only by a clock
+that stops before the domain end has taken it, at most 3 ctrl cycles after
+the access starts, and the access times out 256 ctrl cycles after its start.
+The route therefore has 256 - 3 - 37 = 216 ctrl cycles, 4.32 us.
+
+nextpnr names the rx and tx host leaves (``u_host_rx_rst``,
+``u_host_tx_rst``) after the net that they drive into these resets, so a
+row of a bridge reset also holds the request's route to that leaf. Each
+bridge row therefore takes the bound of its domain's reset rows (13.33 ns
+for rx and tx, 10 ns for core, 12.5 ns for loop), which leaves the need of
+``clock_lost`` untouched.
+
+Ingress FIFO flush
+~~~~~~~~~~~~~~~~~~
+
+A core reset resets the read side of ``u_lvds_rx.u_align.u_fifo`` from
+``u_rx_core_rst`` and flushes its write side through ``u_rd_rst_at_wr``.
+The write side only has to clear its pointers before the read side leaves
+reset, so that the read side restarts from an empty FIFO. Until then the
+words that it pushes are never read, and its full flag only stops pushes
+into a FIFO that is being flushed. It clears its pointers at the first rx
+edge after the flush lands, so the flush route d must satisfy
+d + 6.67 ns <= W, with W the shortest read reset.
+
+The leaf is set when the request reaches it and released at the third core
+edge after the request falls at the root, so W >= P + 2 x 10 ns - (d_leaf -
+d_root) >= P + 10 ns, with d_leaf - d_root <= 10 ns from the core row. P,
+the shortest core request, is two ref periods (80 ns). The board reset term
+is held by the three flops of ``u_ref_rst``, a lost lock by the 256-cycle
+count, and SOFT_RESET bit 1 until the host writes it again or a ctrl reset
+clears it. Every source of a ctrl reset is a term of the core request as
+well, except SOFT_RESET bit 4, which acts only after CS_N has risen at the
+end of its write. So d <= 80 + 10 - 6.67 = 83.3 ns. The read pointer through
+``u_rd_gray_at_wr`` keeps the FIFO rule of one rx period.
+
+QSPI pins
+~~~~~~~~~
+
+``u_pin_sync`` takes SCK, CS_N and IO through the same two flops, and
+``qspi_target`` uses the nibble that the first flops took at the edge where
+they first took SCK high. That edge comes at most one ctrl period after SCK
+reaches the first flop, since a metastable first sample that resolves low is
+followed by a clean one a period later. The nibble must therefore be stable
+at the first flops from the arrival of SCK until one ctrl period after it.
+At the SCK limit (both phases at least 45 ns, host output 0 to 10 ns after
+the fall) the pins hold a nibble from 45 - 10 = 35 ns before the rise until
+45 ns after it, so the sampling takes SCK up to 45 - 20 = 25 ns later than
+an IO pin, and an IO pin up to 35 ns later than SCK.
+
+The host port budget of ``doc/interface.rst`` (Timing) is stricter. It keeps
+two ctrl periods in that window and assumes 3 ns of skew between SCK and IO,
+and its target-to-host figure, a new nibble at most four ctrl periods after
+the rise at the pins, holds while SCK reaches the first flop within one ctrl
+period (the nibble leaves ``io_out`` at the second edge after the one that
+takes SCK). The routed check holds both assumptions: the spread of the six
+pin paths to 3 ns and each path to one ctrl period, 20 ns. A spread of up to
+25 ns would still be sampled correctly, but the budget would then have to be
+worked again.
+
+IRQ_N
+~~~~~
+
+``host_irq_n`` is a level for the host to poll or sample, with no timing
+relation to any clock of ours (``doc/io_budget.rst``, Reset and interrupt
+pins). The 8 ns of ``doc/interface.rst`` are the clock to pad of the QSPI
+target and do not apply to it. The one time that counts is the clear. A
+write to IRQ_STATUS takes effect a few ctrl cycles after its last data edge
+(edge 13), and its status reaches the host at edge 78, at least 6.4 us
+later. For a host that reads the pin after the status to see it released,
+the route plus the pull-up's rise of about 0.2 us must stay within those
+6.4 us. We hold the route to one ctrl period, 20 ns.
 
 Faults
 ------
@@ -514,7 +672,27 @@ Weaknesses
   name the cells that remain. A cell named after a net of another instance
   is counted with that instance, which matters only where the two bounds
   differ (the response registers of the four bridges in ctrl carry the name
-  of ``u_host.u_rx_bridge.u_ready_sync``).
+  of ``u_host.u_rx_bridge.u_ready_sync``). In the netlist of 300aad7 the
+  leaves ``u_host_rx_rst`` and ``u_host_tx_rst`` carry the names of the
+  bridge resets that they drive, the last flops of the core hold leaves are
+  named ``host_hold``, ``counters_hold``, ``delineation_hold`` and
+  ``g_group[g].core_hold``, and the loop root's output flop is named after
+  ``g_group[0].u_loop_rst``, so the reset rows list those names too.
+- A request can be shorter than a ctrl cycle in one case: SOFT_RESET bit 0
+  set by a write in the same cycle in which a loss of PLL A lock resets ctrl.
+  The runt reaches the root and every rx leaf apart, and some of them may
+  not take it.
+- The skew of the QSPI pins is taken from the maximum delay of each path at
+  one corner. The routed check gives no minimum delay.
+- A core reset while rx_sclk has stopped and rx is not yet in reset (up to
+  one monitor window, 41 us, after the ingress clock is lost) sets the flush
+  of the ingress FIFO's write side, but its pointers are cleared only at the
+  next rx edge. The read side leaves reset with its own pointers at zero and
+  reads the words between them and the old write pointer again.
+- ``host_irq_n`` is an OR of ANDs of ``irq_status`` and ``irq_enable``, not
+  the output of a flop. A write to IRQ_ENABLE that clears an enable bit in
+  the cycle in which its status bit sets can pull the pin low for a few
+  nanoseconds.
 
 Routed check
 ------------
@@ -529,21 +707,29 @@ clock primitives as its captures. Each row of the table below with named
 endpoints is one crossing of the lists above. It is found by the name that
 nextpnr gives to the launching or capturing cell, which starts with the
 instance path (``*`` stands for any name part). Every such path is held to
-the row's bound. Every cross-domain path, also one in no crossing row, is
-held to the row of its clock pair (endpoints ``all``). The check fails on a
-delay above a bound, on a named instance that no path of its pair starts or
-ends in, on a cross-domain pair without a row, and on any SDF line that is
-not one of the forms it follows.
+the row's bound. A row whose endpoints start with "skew of" holds the
+spread between the latest and the earliest of its paths instead. Every
+cross-domain path that no crossing row names is held to the row of its clock
+pair (endpoints ``all``). The check fails on a delay or a spread above a
+bound, on a named instance that no path of its pair starts or ends in, on a
+skew row with fewer than two paths, on a cross-domain pair without a row,
+and on any SDF line that is not one of the forms it follows.
 
 The bound of a crossing is its bound above. A crossing whose bound above is
 "none" (a level, or a reset flag) or a FIFO rule is held to one destination
 period. A word path that must stay within some time of its level or toggle
-is held to that time on its own, which is a stricter limit. The bound of a
-pair is one destination period, and the I/O pairs take the figures of
-``doc/interface.rst`` (3 ns of pin skew, 8 ns clock to pad, 100 ns for the
-IO release) and one ref period for the clock controls and the board reset.
-``scripts/crossing_check.py`` with a nextpnr log instead of ``--sdf`` still
-compares only the worst path of each pair, from the log, with the pair rows.
+is held to that time on its own, which is a stricter limit. The bounds of
+the reset requests, the bridge resets, the ingress FIFO's write side flush,
+the QSPI pins and IRQ_N are those of Derived bounds. The bound of a pair is
+one destination period, and the I/O pairs take one ctrl period from the
+pins to a synchronizer, the 8 ns clock to pad and the 100 ns of IO release
+of ``doc/interface.rst``, and one ref period for the clock controls and the
+board reset. ``scripts/crossing_check.py`` with a nextpnr log instead of
+``--sdf`` still compares only the worst path of each pair, from the log,
+with the pair rows. The log does not say which crossing that path belongs
+to, so this mode fails where a crossing row allows a longer path than its
+pair (core_clk to rx_sclk and ctrl_clk to rx_sclk on 300aad7) and is only a
+first look.
 
 .. list-table:: Routed bounds
    :header-rows: 1
@@ -560,8 +746,8 @@ compares only the worst path of each pair, from the log, with the pair rows.
      - all
    * - async
      - ctrl_clk
-     - 3.0
-     - QSPI pin skew
+     - 20.0
+     - pin to synchronizer
      - all
    * - async
      - ref_clk
@@ -581,7 +767,7 @@ compares only the worst path of each pair, from the log, with the pair rows.
    * - core_clk
      - rx_sclk
      - 6.67
-     - ingress FIFO pointer and flush
+     - ingress FIFO pointer
      - all
    * - core_clk
      - tx_sclk
@@ -611,12 +797,12 @@ compares only the worst path of each pair, from the log, with the pair rows.
    * - ctrl_clk
      - rx_sclk
      - 6.67
-     - soft reset, monitor reset
+     - monitor reset
      - all
    * - ctrl_clk
      - tx_sclk
      - 6.67
-     - soft reset, monitor reset
+     - monitor reset
      - all
    * - loop_clk
      - core_clk
@@ -697,52 +883,56 @@ compares only the worst path of each pair, from the log, with the pair rows.
      - core_clk
      - 10.0
      - core reset assertion
-     - ``u_clock_reset.u_core_rst``, ``u_core_rst``, ``u_rx_core_rst``,
-       ``u_framer_core_rst``, ``u_delineation_hold``, ``u_counters_hold``,
-       ``u_host_hold``, ``g_group[*].u_core_hold``
+     - ``u_clock_reset.u_core_rst``, ``core_rst_root``, ``u_core_rst``,
+       ``u_rx_core_rst``, ``u_framer_core_rst``, ``u_delineation_hold``,
+       ``delineation_hold``, ``u_counters_hold``, ``counters_hold``,
+       ``u_host_hold``, ``host_hold``, ``g_group[*].u_core_hold``,
+       ``g_group[*].core_hold``
    * - ctrl_clk
      - core_clk
      - 10.0
      - core reset assertion
-     - ``u_clock_reset.u_core_rst``, ``u_core_rst``, ``u_rx_core_rst``,
-       ``u_framer_core_rst``, ``u_delineation_hold``, ``u_counters_hold``,
-       ``u_host_hold``, ``g_group[*].u_core_hold``
+     - ``u_clock_reset.u_core_rst``, ``core_rst_root``, ``u_core_rst``,
+       ``u_rx_core_rst``, ``u_framer_core_rst``, ``u_delineation_hold``,
+       ``delineation_hold``, ``u_counters_hold``, ``counters_hold``,
+       ``u_host_hold``, ``host_hold``, ``g_group[*].u_core_hold``,
+       ``g_group[*].core_hold``
    * - ref_clk
      - loop_clk
      - 12.5
      - loop reset assertion
-     - ``u_clock_reset.u_loop_rst``, ``u_loop_rst``,
+     - ``u_clock_reset.u_loop_rst``, ``u_loop_rst``, ``u_host_loop_rst``,
        ``g_group[*].u_loop_rst``
    * - ctrl_clk
      - loop_clk
      - 12.5
      - loop reset assertion
-     - ``u_clock_reset.u_loop_rst``, ``u_loop_rst``,
+     - ``u_clock_reset.u_loop_rst``, ``u_loop_rst``, ``u_host_loop_rst``,
        ``g_group[*].u_loop_rst``
    * - ref_clk
      - tx_sclk
-     - 6.67
-     - tx reset assertion
-     - ``u_clock_reset.u_tx_rst``, ``u_tx_rst``, ``u_framer_tx_rst``,
-       ``u_pins_tx_rst``, ``u_lvds_tx.g_pin_rst[*].u_leaf``
+     - 13.33
+     - tx reset release
+     - ``u_clock_reset.u_tx_rst``, ``tx_rst_root``, ``u_tx_rst``, ``u_framer_tx_rst``,
+       ``u_pins_tx_rst``, ``u_lvds_tx.g_pin_rst[*].u_leaf``, ``u_host.u_tx_bridge_rst``
    * - ctrl_clk
      - tx_sclk
-     - 6.67
-     - tx reset assertion
-     - ``u_clock_reset.u_tx_rst``, ``u_tx_rst``, ``u_framer_tx_rst``,
-       ``u_pins_tx_rst``, ``u_lvds_tx.g_pin_rst[*].u_leaf``
+     - 13.33
+     - tx reset release
+     - ``u_clock_reset.u_tx_rst``, ``tx_rst_root``, ``u_tx_rst``, ``u_framer_tx_rst``,
+       ``u_pins_tx_rst``, ``u_lvds_tx.g_pin_rst[*].u_leaf``, ``u_host.u_tx_bridge_rst``
    * - ref_clk
      - rx_sclk
-     - 6.67
-     - rx reset assertion
-     - ``u_clock_reset.u_rx_rst``, ``u_rx_rst``,
-       ``u_lvds_rx.g_lane_rst[*].u_leaf``, ``u_lvds_rx.u_fifo_rst``
+     - 13.33
+     - rx reset release
+     - ``u_clock_reset.u_rx_rst``, ``rx_rst_root``, ``u_rx_rst``,
+       ``u_lvds_rx.g_lane_rst[*].u_leaf``, ``u_lvds_rx.u_fifo_rst``, ``u_host.u_rx_bridge_rst``
    * - ctrl_clk
      - rx_sclk
-     - 6.67
-     - rx reset assertion
-     - ``u_clock_reset.u_rx_rst``, ``u_rx_rst``,
-       ``u_lvds_rx.g_lane_rst[*].u_leaf``, ``u_lvds_rx.u_fifo_rst``
+     - 13.33
+     - rx reset release
+     - ``u_clock_reset.u_rx_rst``, ``rx_rst_root``, ``u_rx_rst``,
+       ``u_lvds_rx.g_lane_rst[*].u_leaf``, ``u_lvds_rx.u_fifo_rst``, ``u_host.u_rx_bridge_rst``
    * - ref_clk
      - ctrl_clk
      - 20.0
@@ -767,23 +957,23 @@ compares only the worst path of each pair, from the log, with the pair rows.
        ``u_clock_reset.u_rx_div``
    * - ctrl_clk
      - rx_sclk
-     - 6.67
-     - bridge reset
+     - 13.33
+     - bridge reset, as the rx leaves
      - ``u_host.u_rx_bridge_rst``
    * - ctrl_clk
      - core_clk
      - 10.0
-     - bridge reset
+     - bridge reset, as the core leaves
      - ``u_host.u_core_bridge_rst``
    * - ctrl_clk
      - loop_clk
      - 12.5
-     - bridge reset
+     - bridge reset, as the loop leaves
      - ``u_host.u_loop_bridge_rst``
    * - ctrl_clk
      - tx_sclk
-     - 6.67
-     - bridge reset
+     - 13.33
+     - bridge reset, as the tx leaves
      - ``u_host.u_tx_bridge_rst``
    * - core_clk
      - ctrl_clk
@@ -1055,8 +1245,13 @@ compares only the worst path of each pair, from the log, with the pair rows.
    * - core_clk
      - rx_sclk
      - 6.67
-     - ingress FIFO read side
-     - ``u_lvds_rx.u_align.u_fifo``
+     - ingress FIFO read pointer
+     - ``u_lvds_rx.u_align.u_fifo.u_rd_gray_at_wr``
+   * - core_clk
+     - rx_sclk
+     - 83.3
+     - ingress FIFO write side flush
+     - ``u_lvds_rx.u_align.u_fifo.u_rd_rst_at_wr``
    * - rx_sclk
      - core_clk
      - 10.0
@@ -1122,15 +1317,32 @@ compares only the worst path of each pair, from the log, with the pair rows.
      - ctrl_clk
      - 3.0
      - QSPI pin skew
+     - skew of ``u_host.u_qspi.u_pin_sync``
+   * - async
+     - ctrl_clk
+     - 20.0
+     - QSPI pin to synchronizer
      - ``u_host.u_qspi.u_pin_sync``
+   * - ctrl_clk
+     - async
+     - 8.0
+     - QSPI clock to pad
+     - ``qspi_io[*]``
+   * - ctrl_clk
+     - async
+     - 20.0
+     - IRQ_N release after a clear
+     - ``host_irq_n``
    * - async
      - async
      - 100.0
      - IO release after CS_N
      - ``qspi_io[*]``
 
-We ran the check on seed 6 of a9fa66a, the committed seed of the RTL before
-the pause check (routed netlist of ``make seeds`` round 8), with
+We ran the check on seed 6 of the RTL of 300aad7 (``make pnr`` in a clone of
+d56c357, whose RTL is that of 300aad7 and of def30e8; routed netlist SHA-256
+``03236296...33d3``, core_clk at 99.94 MHz as in ``runs/release-1.0.md``),
+with
 
 ::
 
@@ -1138,43 +1350,45 @@ the pause check (routed netlist of ``make seeds`` round 8), with
      --lpf constraints/converter.lpf --no-pack --no-place --no-route --sdf routed.sdf
    python3 scripts/crossing_check.py --sdf routed.sdf
 
-It found 1,103 cross-domain flop inputs in 26 clock pairs. The worst delay
-of each pair equals the figure of the routed log to 0.01 ns in 25 of the 26
-pairs. In ref_clk to async the SDF also has the PLL reset inputs, which the
-log does not time (6.26 ns against 5.97 ns). 78 crossing rows and 22 pair
-rows pass. The check fails, as it should on this netlist:
+It found 1,125 cross-domain flop inputs in 26 clock pairs, and every one of
+the 90 crossing rows and 26 pair rows passes. The rows that failed before:
 
 ::
 
-   FAIL     ref_clk -> rx_sclk           7.00     6.67  u_clock_reset.u_rx_rst, u_rx_rst, ... (12 inputs)
-   FAIL     ctrl_clk -> rx_sclk          6.78     6.67  u_clock_reset.u_rx_rst, u_rx_rst, ... (12 inputs)
-   FAIL     ctrl_clk -> rx_sclk          7.44     6.67  u_host.u_rx_bridge_rst (4 inputs)
-   MISSING  rx_sclk -> ctrl_clk                  20.00  u_host.u_monitor.g_domain[0].u_beat_sync: ...
-   FAIL     core_clk -> rx_sclk          6.83     6.67  u_lvds_rx.u_align.u_fifo (7 inputs)
-   FAIL     ctrl_clk -> async            8.91     8.00  all (9 inputs, worst ... -> host_irq_n$tr_io.T)
-   FAIL     ref_clk -> rx_sclk           7.66     6.67  all (15 inputs)
-   1103 cross-domain flop inputs in 26 pairs, 86 crossing rows and 26 pair rows in the document, 12 failed
+   PASS     ctrl_clk -> rx_sclk          6.92    13.33  u_clock_reset.u_rx_rst, rx_rst_root, ... (17 inputs)
+   PASS     ref_clk -> tx_sclk           5.87    13.33  u_clock_reset.u_tx_rst, tx_rst_root, ... (15 inputs)
+   PASS     ctrl_clk -> rx_sclk          6.82    13.33  u_host.u_rx_bridge_rst (4 inputs)
+   PASS     core_clk -> rx_sclk          1.14     6.67  u_lvds_rx.u_align.u_fifo.u_rd_gray_at_wr (5 inputs)
+   PASS     core_clk -> rx_sclk          7.08    83.30  u_lvds_rx.u_align.u_fifo.u_rd_rst_at_wr (2 inputs)
+   PASS     async -> ctrl_clk            0.22     3.00  skew of u_host.u_qspi.u_pin_sync (6 inputs, latest qspi_cs_n 3.29, earliest qspi_sck 3.06)
+   PASS     async -> ctrl_clk            3.29    20.00  u_host.u_qspi.u_pin_sync (6 inputs)
+   PASS     ctrl_clk -> async            7.82    20.00  host_irq_n (1 inputs)
+   1125 cross-domain flop inputs in 26 pairs, 90 crossing rows and 26 pair rows in the document, 0 failed
 
-The four heartbeat rows are missing because the pause check is newer than
-the netlist. The others are real. Reset assertions into rx_sclk (the rx
-root and leaves, the rx bridge reset and the ingress FIFO's flush flag)
-take 6.78 to 7.66 ns against one rx_sclk period of 6.67 ns, so their loads
-may enter reset one cycle apart, and IRQ_N leaves its output register 0.91
-ns later than the 8 ns of ``doc/interface.rst``. The same four pairs fail
-in the log of that run (``python3 scripts/crossing_check.py
-build/flow/pnr/seed6/nextpnr.log``: 6.83, 8.91, 7.44 and 7.66 ns, 4 of 26
-failed). The last routed check, on fc69a34, had passed them at 5.03, 6.05,
-2.80 and 2.02 ns.
+With the bounds of the previous revision of this document the same netlist
+fails 7 rows. Four are crossing rows (the rx reset requests at 6.92 ns
+and the rx host leaf at 6.82 ns against one rx_sclk period, the ingress
+FIFO's write side flush at 7.08 ns against the same, the QSPI pins at
+3.29 ns against 3 ns) and three are the pair rows behind them. That revision held the delay of each pin path to the
+3 ns of skew, while the spread between the six paths is 0.22 ns. The tx
+requests (7.61 ns on a4ed8f3) and IRQ_N (8.91 ns on a9fa66a) failed on
+other netlists and stay below their bounds here at 5.87 and 7.82 ns.
 
-The check was seen to fail on three bad inputs of its own. A copy of this
-document with the frame number bound of tx_sclk to core_clk lowered from
-13.3 to 2.0 ns adds ``FAIL tx_sclk -> core_clk 2.62 2.00
-u_frame_timer.core_frame*``. A copy that names ``u_lvds_rx.u_align.u_lock_level_sync``
-instead of ``u_lock_sync`` adds ``MISSING rx_sclk -> core_clk ...
-u_lvds_rx.u_align.u_lock_level_sync: no routed path of the pair launched or
-captured there``. A copy of the SDF with one ``SETUPHOLD`` line rewritten as
-``SETUP`` stops with ``FAIL 1 unparsed SDF lines``.
+Seed 1 of the same run (routed netlist ``0ff4974d...a355``, which misses
+rx_sclk and core_clk) passes as well, with the tx requests at 7.45 ns, the
+rx requests at 7.14 ns and a QSPI skew of 0.30 ns. The previous revision
+fails 5 rows on it, the tx requests among them.
+
+The check was seen to fail on bad inputs of its own. On this netlist a copy
+of the document with the QSPI skew bound lowered to 0.1 ns gives ``FAIL
+async -> ctrl_clk 0.22 0.10 skew of u_host.u_qspi.u_pin_sync``, one with the
+ctrl_clk to rx_sclk pair row lowered to 1.0 ns fails on a monitor reset that
+no crossing row names (``FAIL ctrl_clk -> rx_sclk 1.80 1.00 all (74 inputs,
+11 in no crossing row ...)``), and a skew row naming ``host_irq_n`` gives
+``FAIL ... skew of host_irq_n: 1 input, a skew needs two``. On the netlist of
+a9fa66a a lowered frame number bound, a wrong instance name and an SDF line
+of an unknown form each failed as well (``runs/crossings-release.md``).
 
 Not checked: the hold side of any crossing, the skew between the bits of a
 pointer or of SETPOINT (each bit is held to the whole bound instead), clock
-skew, and any netlist routed after the pause check.
+skew, and the minimum delay of any path.
