@@ -510,8 +510,15 @@ module command_processor
   end
 
   // HOST HANDSHAKES
-  assign push_ok   = push && state == S_IDLE && queued != 10'(QUEUE);
-  assign commit_ok = commit && state == S_IDLE && ready && (queued != '0 || push_ok);
+  // A push with commit is taken whole or refused whole, so a refused push
+  // commits nothing and a refused commit queues nothing.
+  logic push_room;
+  logic commit_room;
+
+  assign push_room   = push && state == S_IDLE && queued != 10'(QUEUE);
+  assign commit_room = commit && state == S_IDLE && ready && (queued != '0 || push_room);
+  assign push_ok     = push_room && (!commit || commit_room);
+  assign commit_ok   = commit_room && (!push || push_room);
   assign clear_ok  = clear && (state == S_IDLE || state == S_WAIT_POS);
   assign busy      = state != S_IDLE && state != S_REBUILD;
 

@@ -362,8 +362,8 @@ module host_interface
     endcase
   end
 
-  // A push or a commit that the processor cannot take is refused, and so is
-  // a commit after a push that was refused.
+  // A push or a commit that the processor cannot take is refused. A push
+  // with commit is refused whole when either part cannot be taken.
   always_comb begin
     local_refuse = !local_known;
     if (cmd_push && !cmd_push_ok) local_refuse = 1'b1;

@@ -661,6 +661,7 @@ module tb_host;
     // Before two multiframes have passed a commit is refused
     push(CMD_ADD, 9'd130, 3'd1, 32'h1000_0000, 1'b1, status);
     check(status == ST_REFUSED, $sformatf("commit before ready is refused: 0x%02h", status));
+    expect_read(R_CMD_STATUS, 32'h0000_0000, ST_OK, "a refused push with commit queues nothing");
     expect_write(R_CMD_CONTROL, 32'd2, ST_OK, "clear queue");
     next_multiframes(2);
     reg_read(R_CMD_STATUS, data, status);
@@ -1091,6 +1092,60 @@ module tb_host;
     check(n0[8:0] == 9'd0, "n0 is a multiframe start");
   endtask
 
+  // A push with commit onto a full queue is refused whole, and the queue
+  // waits for a commit. SOFT_RESET bit 4 written while that batch runs
+  // waits for its end, and the ctrl reset then lasts its 16 ref cycles.
+  realtime batch_end_at = 0;
+  realtime ctrl_rise_at = 0;
+  realtime ctrl_fall_at = 0;
+
+  always @(posedge u_dut.u_commands.batch_done) batch_end_at = $realtime;
+  always @(posedge ctrl_rst) ctrl_rise_at = $realtime;
+  always @(negedge ctrl_rst) ctrl_fall_at = $realtime;
+
+  task automatic test_queue_full();
+    int c0;
+    int bad;
+    realtime written_at;
+    next_multiframes(2);
+    c0 = core_msg_count;
+    expect_write(R_CMD_FNOM, 32'd0, ST_OK, "F_nom 0 for 512 invalid adds");
+    bad = 0;
+    for (int i = 0; i < 512; i++) begin
+      reg_write(R_CMD_PUSH, {14'd0, CMD_ADD, 7'd0, 9'(i)}, status);
+      if (status != ST_OK) bad++;
+    end
+    check(bad == 0, $sformatf("512 pushes: %0d refused", bad));
+    expect_write(R_CMD_PUSH, {1'b1, 13'd0, CMD_ADD, 7'd0, 9'd100}, ST_REFUSED, "513th push with commit");
+    expect_read(R_CMD_STATUS, 32'h0002_0200, ST_OK, "full queue after the refused push with commit");
+    #20000;
+    expect_read(R_CMD_STATUS, 32'h0002_0200, ST_OK, "full queue still waits for a commit");
+
+    batch_end_at = 0;
+    ctrl_rise_at = 0;
+    ctrl_fall_at = 0;
+    expect_write(R_CMD_CONTROL, 32'd1, ST_OK, "commit of the full queue");
+    expect_write(R_SOFT_RESET, 32'h10, ST_OK, "ctrl reset written while the batch runs");
+    written_at = $realtime;
+    for (int t = 0; t < 2000 && ctrl_fall_at == 0; t++) #100;
+    check(batch_end_at > written_at && ctrl_rise_at > batch_end_at,
+          $sformatf("ctrl reset at %0.0f ns after the batch end at %0.0f ns, written at %0.0f ns",
+                    ctrl_rise_at, batch_end_at, written_at));
+    check(ctrl_fall_at - ctrl_rise_at >= 640.0 && ctrl_fall_at - ctrl_rise_at <= 1000.0,
+          $sformatf("ctrl reset lasts %0.0f ns", ctrl_fall_at - ctrl_rise_at));
+    #2000;
+    bad = 0;
+    for (int k = 0; k < 64; k++) begin
+      reg_read(R_RESULT + 16'(k), data, status);
+      if (status != ST_OK || data != 32'h3333_3333) bad++;
+    end
+    check(bad == 0, $sformatf("every entry of the full queue invalid after the ctrl reset: %0d words wrong", bad));
+    check(core_msg_count == c0, "no message from the full queue");
+    reg_read(R_CMD_STATUS, data, status);
+    check(status == ST_OK && data[16:0] == '0, $sformatf("CMD_STATUS 0x%08h after the ctrl reset, queue empty", data));
+    next_multiframes(2);
+  endtask
+
   task automatic test_stopped_clock();
     int     elapsed;
     int     requests_before;
@@ -1385,6 +1440,8 @@ module tb_host;
       test_admission_limit();
       $display("%0t: test_480_adds", $realtime);
       test_480_adds();
+      $display("%0t: test_queue_full", $realtime);
+      test_queue_full();
       $display("%0t: test_delivery_reset", $realtime);
       test_delivery_reset();
     end
