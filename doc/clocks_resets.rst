@@ -267,9 +267,9 @@ the store is cleared by its own walk.
    * - ctrl
      - host registers, QSPI target, command queue state, group sums (then
        rebuilt), frame copy, bridge ctrl ends, monitor
-     - command shadow and shares (block RAM and flops without reset),
-       command results, and a cancel still owed with its n0 and the sides
-       owed it
+     - command shadow, shares and SETPOINT (block RAM and flops without
+       reset), command results, and a cancel still owed with its n0 and the
+       sides owed it
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -640,10 +640,11 @@ are ignored with status OK.
 
 A write of SOFT_RESET bit 4 returns its status first. The ctrl reset follows
 when CS_N rises and the command processor has finished the batch in hand,
-and every host register then returns to its reset value, except CMD_RESULT
-and SHARE g, which read state that a ctrl reset keeps. The host can thus
-still read the result of every entry of the last batch after a ctrl reset,
-while STATUS bit 14, CMD_COUNT and CMD_RESETS read 0. STATUS bits 15 and 16
+and every host register then returns to its reset value, except SETPOINT,
+CMD_RESULT and SHARE g, which read state that a ctrl reset keeps. The host
+can thus still read the result of every entry of the last batch after a ctrl
+reset, while STATUS bit 14, CMD_COUNT and CMD_RESETS read 0, and the setpoint
+in force in core does not move. STATUS bits 15 and 16
 also read state that a ctrl reset keeps, so they are valid as soon as the
 reset has ended.
 SOFT_RESET bits 0 to 3 hold their domain in reset until they are cleared.

@@ -397,7 +397,6 @@ module host_interface
       irq_status   <= '0;
       irq_enable   <= '0;
       soft_reset   <= '0;
-      setpoint_reg <= 8'(SETPOINT_DEFAULT);
       scratch      <= '0;
       cmd_fnom     <= '0;
       lock_b_last  <= 1'b0;
@@ -412,13 +411,21 @@ module host_interface
         case (local_addr)
           A_IRQ_ENABLE: irq_enable   <= req_wdata[7:0];
           A_SOFT_RESET: soft_reset   <= req_wdata[4:0];
-          A_SETPOINT:   setpoint_reg <= req_wdata[7:0];
           A_SCRATCH:    scratch      <= req_wdata;
           A_CMD_FNOM:   cmd_fnom     <= req_wdata;
           default: ;
         endcase
       end
     end
+  end
+
+  // SETPOINT
+  // Kept over a ctrl reset like the shares, because the core takes it as the
+  // live setpoint of every loop. The value at configuration is the default.
+  initial setpoint_reg = 8'(SETPOINT_DEFAULT);
+
+  always_ff @(posedge ctrl_clk) begin
+    if (local_write && local_addr == A_SETPOINT) setpoint_reg <= req_wdata[7:0];
   end
 
   // The ctrl reset waits for the end of the transaction that requested it,

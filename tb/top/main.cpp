@@ -572,7 +572,7 @@ void Runner::domain_reset(const std::string& domain, double hold) {
     uint32_t scratch = b_.read(reg::kScratch, &status);
     uint32_t setpoint = b_.read(reg::kSetpoint);
     uint32_t request = b_.read(reg::kSoftReset);
-    checks_.ok(name, flip != (status == kStatusOk && scratch == 0 && setpoint == uint32_t(reg::kSetpointDefault) &&
+    checks_.ok(name, flip != (status == kStatusOk && scratch == 0 && setpoint == uint32_t(c_.setpoint) &&
                               request == 0),
                strf("after the ctrl reset scratch reads 0x%08X, setpoint %u, soft reset 0x%X, status %d", scratch,
                     setpoint, request, status));

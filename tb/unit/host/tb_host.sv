@@ -1305,20 +1305,32 @@ module tb_host;
     if (domain != 0) check(rx_resets == rx_before, $sformatf("rx untouched by reset of domain %0d", domain));
   endtask
 
+  int setpoint_moves = 0;
+  bit setpoint_watch = 1'b0;
+
+  always @(setpoint) if (setpoint_watch) setpoint_moves++;
+
   task automatic test_ctrl_reset();
     int rx_before;
     int core_before;
     rx_before = rx_resets;
     expect_write(R_SCRATCH, 32'h5555_AAAA, ST_OK, "scratch before ctrl reset");
+    expect_write(R_SETPOINT, 32'd150, ST_OK, "setpoint before ctrl reset");
+    #500;
+    setpoint_moves = 0;
+    setpoint_watch = 1'b1;
     expect_write(R_SOFT_RESET, 32'h10, ST_OK, "ctrl soft reset returns its status");
     #3000;
     expect_read(R_SCRATCH, 32'd0, ST_OK, "scratch back to default after ctrl reset");
-    expect_read(R_SETPOINT, 32'(SETPOINT_DEFAULT), ST_OK, "setpoint back to default after ctrl reset");
+    expect_read(R_SETPOINT, 32'd150, ST_OK, "setpoint kept over ctrl reset");
     expect_read(R_SOFT_RESET, 32'd0, ST_OK, "soft reset register clear after ctrl reset");
     expect_read(U_TX + 16'd9, model_value(U_TX + 16'd9), ST_OK, "tx access after ctrl reset");
     #10000;
     check(rx_resets == rx_before, "ctrl reset leaves rx running");
     check(!core_rst && !loop_rst && !tx_rst, "ctrl reset leaves core, loop and tx running");
+    setpoint_watch = 1'b0;
+    check(setpoint == 8'd150 && setpoint_moves == 0,
+          $sformatf("setpoint level in core %0d, %0d changes over the ctrl reset", setpoint, setpoint_moves));
 
     // The shadow survives: service 250 was added before the reset
     reg_read(R_CMD_STATUS, data, status);
