@@ -118,8 +118,8 @@ Resets and clock control
      - one ctrl period
    * - ctrl, ref
      - ``u_clock_reset.u_soft_ctrl_sync``
-     - SOFT_RESET bit 4 gated by CS_N high, an AND of two ctrl flops that
-       never change in the same cycle
+     - SOFT_RESET bit 4 gated by CS_N high and by the command processor
+       not busy, registered in ctrl (``u_host.soft_rst_ctrl``)
      - ``sync_bits``, 2, rising edge starts the 16-cycle hold
      - none, the bit stays set until the ctrl reset clears it
    * - ctrl, ref

@@ -428,12 +428,23 @@ module host_interface
     if (local_write && local_addr == A_SETPOINT) setpoint_reg <= req_wdata[7:0];
   end
 
+  // RESET REQUESTS
   // The ctrl reset waits for the end of the transaction that requested it,
   // so its status still reaches the host, and for the command processor to
   // finish its batch, because an entry taken by core or loop but not yet
   // recorded in the shadow would be lost.
+  //
+  // busy decodes the processor's state and can pass through idle for the
+  // skew of its bits while a batch runs, so the request is registered before
+  // it goes to the ref synchronizer. The reset it starts clears this flop,
+  // and clock_reset holds the reset for 16 ref cycles from the rising edge.
   assign {soft_rst_tx, soft_rst_loop, soft_rst_core, soft_rst_rx} = soft_reset[3:0];
-  assign soft_rst_ctrl = soft_reset[4] & qspi_idle & ~cmd_busy;
+
+  always_ff @(posedge ctrl_clk or posedge ctrl_rst) begin
+    if (ctrl_rst) soft_rst_ctrl <= 1'b0;
+    else          soft_rst_ctrl <= soft_reset[4] & qspi_idle & ~cmd_busy;
+  end
+
   assign irq_n = |(irq_status & irq_enable) ? 1'b0 : 1'bz;
 
   // LOCAL READS
