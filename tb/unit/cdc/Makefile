@@ -74,7 +74,7 @@ sources-fault:
 	  synth_ecp5 -top bad_sources -json $(BUILD)/sources/bad_sources.json"
 	! python3 sync_sources.py $(BUILD)/sources/bad_sources.json --top bad_sources \
 	  --expect u_decode_sync,u_and_rst > $(BUILD)/sources/bad_sources.txt
-	cat $(BUILD)/sources/bad_sources.txt
+	sed -e 's/^/expected: /' $(BUILD)/sources/bad_sources.txt
 	grep -q "^FAIL u_decode_sync.meta\[0\] samples the output of LUT4" $(BUILD)/sources/bad_sources.txt
 	grep -q "^FAIL u_and_rst.chain\[0\]: reset input is LUT4 .*, not an OR" $(BUILD)/sources/bad_sources.txt
 

@@ -159,7 +159,7 @@ def param_bits(text, width):
 
 
 def check_reset(net, flop, label):
-    """None when the flop's LSR is a source or an OR of sources, else a reason."""
+    """(terms, None) when the flop's LSR is a source or an OR of sources, else (None, reason)."""
     lsr = flop["connections"].get("LSR", ["0"])[0]
     mode = flop.get("parameters", {}).get("SRMODE", "LSR_OVER_CE")
     if isinstance(mode, str) and mode.strip() != "ASYNC":
