@@ -362,8 +362,8 @@ module host_interface
     endcase
   end
 
-  // A push or a commit that the processor cannot take is refused, and so is
-  // a commit after a push that was refused.
+  // A push or a commit that the processor cannot take is refused. A push
+  // with commit is refused whole when either part cannot be taken.
   always_comb begin
     local_refuse = !local_known;
     if (cmd_push && !cmd_push_ok) local_refuse = 1'b1;
@@ -397,7 +397,6 @@ module host_interface
       irq_status   <= '0;
       irq_enable   <= '0;
       soft_reset   <= '0;
-      setpoint_reg <= 8'(SETPOINT_DEFAULT);
       scratch      <= '0;
       cmd_fnom     <= '0;
       lock_b_last  <= 1'b0;
@@ -412,7 +411,6 @@ module host_interface
         case (local_addr)
           A_IRQ_ENABLE: irq_enable   <= req_wdata[7:0];
           A_SOFT_RESET: soft_reset   <= req_wdata[4:0];
-          A_SETPOINT:   setpoint_reg <= req_wdata[7:0];
           A_SCRATCH:    scratch      <= req_wdata;
           A_CMD_FNOM:   cmd_fnom     <= req_wdata;
           default: ;
@@ -421,12 +419,32 @@ module host_interface
     end
   end
 
+  // SETPOINT
+  // Kept over a ctrl reset like the shares, because the core takes it as the
+  // live setpoint of every loop. The value at configuration is the default.
+  initial setpoint_reg = 8'(SETPOINT_DEFAULT);
+
+  always_ff @(posedge ctrl_clk) begin
+    if (local_write && local_addr == A_SETPOINT) setpoint_reg <= req_wdata[7:0];
+  end
+
+  // RESET REQUESTS
   // The ctrl reset waits for the end of the transaction that requested it,
   // so its status still reaches the host, and for the command processor to
   // finish its batch, because an entry taken by core or loop but not yet
   // recorded in the shadow would be lost.
+  //
+  // busy decodes the processor's state and can pass through idle for the
+  // skew of its bits while a batch runs, so the request is registered before
+  // it goes to the ref synchronizer. The reset it starts clears this flop,
+  // and clock_reset holds the reset for 16 ref cycles from the rising edge.
   assign {soft_rst_tx, soft_rst_loop, soft_rst_core, soft_rst_rx} = soft_reset[3:0];
-  assign soft_rst_ctrl = soft_reset[4] & qspi_idle & ~cmd_busy;
+
+  always_ff @(posedge ctrl_clk or posedge ctrl_rst) begin
+    if (ctrl_rst) soft_rst_ctrl <= 1'b0;
+    else          soft_rst_ctrl <= soft_reset[4] & qspi_idle & ~cmd_busy;
+  end
+
   assign irq_n = |(irq_status & irq_enable) ? 1'b0 : 1'bz;
 
   // LOCAL READS
