@@ -774,6 +774,21 @@ void Runner::counters(bool every) {
                       (unsigned long long)want));
     }
   }
+  // The framer's frame lane is straight and high for word 0 alone, so no
+  // delivered frame may count a frame lane error.
+  int rx_status_read = 0, rx_frames_read = 0;
+  uint32_t rx_status = b_.read(reg::kRxStatus, &rx_status_read);
+  uint32_t rx_frames = b_.read(reg::kRxFrames, &rx_frames_read);
+  uint32_t frame_lane_errors = b_.read(reg::kRxFrameLaneErrors, &status);
+  checks_.ok("counters", status == kStatusOk && rx_frames_read == kStatusOk && frame_lane_errors == 0,
+             strf("lvds_rx frame lane errors read %u status %d after %u frames delivered, 0 expected",
+                  frame_lane_errors, status, rx_frames));
+  checks_.ok("counters", rx_status_read == kStatusOk && ((rx_status >> reg::kRxStatusFrameLane) & 1) &&
+                             !((rx_status >> reg::kRxStatusFrameInvert) & 1) &&
+                             ((rx_status >> reg::kRxStatusFrameWindow) & 1),
+             strf("lvds_rx status 0x%08X status %d, the frame lane found, straight and in window expected",
+                  rx_status, rx_status_read));
+
   uint32_t wait = b_.read(reg::kWaitCrc, &status);
   checks_.ok("counters", status == kStatusOk && wait == b_.framer.wait_crc_errors,
              strf("wait-word CRC errors read %u status %d, %llu expected", wait, status,

@@ -42,6 +42,11 @@ constexpr int kResultNone = 0;
 
 // RX DOMAIN
 constexpr uint16_t kRxStatus = 0x1000;
+constexpr int kRxStatusFrameLane = 2;     // frame lane found
+constexpr int kRxStatusFrameInvert = 3;   // frame lane inverted
+constexpr int kRxStatusFrameWindow = 4;   // frame lane in window
+constexpr uint16_t kRxFrames = 0x1008;
+constexpr uint16_t kRxFrameLaneErrors = 0x100B;
 constexpr uint16_t kRxScratch = 0x1011;
 
 // CORE DOMAIN

@@ -93,7 +93,11 @@ if ! build tb_lvds_rx $MODELS $RX_RTL "$HERE/tb_lvds_rx.sv"; then
   echo "tb_lvds_rx: build failed (see $BUILD/tb_lvds_rx.build.log)"
   failed=$((failed + 1))
 else
-  for args in "+variant=0 +ppm=150 +seed=1" "+variant=1 +ppm=-150 +seed=2"; do
+  # Variants 2 and 3 put the board's order on the pairs and reset and
+  # realign at points spread over the frame.
+  for args in "+variant=0 +ppm=150 +seed=1" "+variant=1 +ppm=-150 +seed=2" \
+      "+variant=2 +ppm=-100 +seed=3" "+variant=2 +ppm=0 +seed=4" "+variant=2 +ppm=100 +seed=5" \
+      "+variant=3 +ppm=-100 +seed=6" "+variant=3 +ppm=100 +seed=7"; do
     log=$BUILD/tb_lvds_rx.$(echo "$args" | tr -c 'a-z0-9-' '_').log
     timeout 600 "$BUILD/tb_lvds_rx/Vtb_lvds_rx" +verilator+rand+reset+2 $args > "$log" 2>&1
     tally "$log" tb_lvds_rx

@@ -23,6 +23,10 @@ module tb_lvds_rx;
   // Pair p carries logical lane perm[p]; pair 8 is the frame lane. Skews are
   // in bit times and deliberately not multiples of a byte. Variant 1 spans
   // 150 bits, close to the 24-byte limit once the slip test adds five.
+  // Variants 2 and 3 take the board's order and swaps with a straight frame
+  // lane. In variant 2 no lane is skewed. In variant 3 every pair is 20 bytes
+  // behind the frame lane, so a restart between the two markers leaves the
+  // frame lane one frame behind the pairs.
   int ppm;
   int variant;
   int perm [9];
@@ -38,10 +42,19 @@ module tb_lvds_rx;
       perm = '{5, 2, 7, 0, 3, 6, 1, 4, 8};
       inv  = '{0, 1, 0, 0, 1, 1, 0, 1, 1};
       skew = '{3, 17, 29, 0, 41, 12, 22, 36, 19};
-    end else begin
+    end else if (variant == 1) begin
       perm = '{7, 6, 5, 4, 3, 2, 1, 0, 8};
       inv  = '{1, 0, 0, 1, 0, 0, 1, 0, 0};
       skew = '{150, 5, 0, 97, 13, 138, 69, 31, 84};
+    end else begin
+      for (int p = 0; p < 8; p++) begin
+        perm[p] = int'(pin_map_pkg::RX_BOARD_LANE[3*p +: 3]);
+        inv[p]  = int'(pin_map_pkg::RX_BOARD_INVERT[p]);
+        skew[p] = (variant == 3) ? 160 : 0;
+      end
+      perm[8] = 8;
+      inv[8]  = 0;
+      skew[8] = 0;
     end
   end
 
@@ -285,6 +298,7 @@ module tb_lvds_rx;
   // REGISTER ACCESS
   localparam logic [9:0] REG_STATUS     = 10'h000;
   localparam logic [9:0] REG_LANE_MAP   = 10'h001;
+  localparam logic [9:0] REG_OFFSET     = 10'h002;
   localparam logic [9:0] REG_FRAME_LANE = 10'h003;
   localparam logic [9:0] REG_FRAMES     = 10'h008;
   localparam logic [9:0] REG_BAD        = 10'h009;
@@ -354,6 +368,63 @@ module tb_lvds_rx;
     end
   endtask
 
+  // The frame lane must be found straight, in its window and on word 0, which
+  // with pairs of one skew means the pairs' bit offset and a skew of the
+  // pairs' lag behind it, and 0x0B must not move while frames are delivered.
+  int frame_lane_delay;
+  int frame_lane_checks = 0;
+
+  task automatic frame_lane_check(input string event_name, input int frames);
+    logic [31:0] status;
+    logic [31:0] offsets;
+    logic [31:0] frame_lane;
+    logic [31:0] delivered_before;
+    logic [31:0] delivered;
+    logic [31:0] errors;
+    bit          seen;
+    int          mark;
+    realtime     frame_lane_at;
+    realtime     pairs_at;
+    mark = frames_sent;
+    fork
+      begin
+        wait (u_dut.u_align.lane_aligned[8] === 1'b1);
+        frame_lane_at = $realtime;
+      end
+      begin
+        wait (u_dut.u_align.lane_aligned[7:0] === 8'hFF);
+        pairs_at = $realtime;
+      end
+    join
+    // Without skew a frame lane that took a false match first aligns a frame
+    // after the pairs.
+    if (variant == 2)
+      check(frame_lane_at <= pairs_at + 100.0,
+            $sformatf("%s: frame lane aligned %0.0f ns after the last pair", event_name, frame_lane_at - pairs_at));
+    wait_lock(1'b1, 40, seen);
+    check(seen, $sformatf("%s: frame lock within 40 frames (took %0d)", event_name, frames_sent - mark));
+    disrupted = 1'b0;
+    wait_frames(2);
+    reg_read(REG_FRAMES, delivered_before);
+    wait_frames(frames);
+    reg_read(REG_FRAMES, delivered);
+    reg_read(REG_FL_ERRORS, errors);
+    reg_read(REG_STATUS, status);
+    reg_read(REG_OFFSET, offsets);
+    reg_read(REG_FRAME_LANE, frame_lane);
+    check(delivered - delivered_before >= 32'(frames - 1) && errors == 0,
+          $sformatf("%s: frame lane errors %0d after %0d frames delivered, %0d of them in the last %0d frames",
+                    event_name, errors, delivered, delivered - delivered_before, frames));
+    check(status[0] && status[2] && !status[3] && status[4],
+          $sformatf("%s: status 0x%08h shows lock and the frame lane found, straight and in window",
+                    event_name, status));
+    check(int'(frame_lane[12:8]) == frame_lane_delay && frame_lane[2:0] == offsets[2:0] &&
+          offsets == {8{offsets[3:0]}},
+          $sformatf("%s: frame lane skew %0d at offset %0d, pairs at offsets 0x%08h, skew %0d expected",
+                    event_name, frame_lane[12:8], frame_lane[2:0], offsets, frame_lane_delay));
+    frame_lane_checks++;
+  endtask
+
   // Watches for any drop of rx_locked while armed.
   bit lock_watch = 1'b0;
   int lock_drops = 0;
@@ -372,6 +443,9 @@ module tb_lvds_rx;
   end
 
   // SEQUENCE
+  int release_words [4] = '{70, 148, 10, 0};
+  int realign_bits [9]  = '{0, 4, 8, 12, 16, 20, 24, 28, 80};
+
   initial begin : sequence_main
     logic [31:0] value;
     logic [31:0] expect_map;
@@ -400,6 +474,45 @@ module tb_lvds_rx;
     check(acked, "rx register write in the first cycle after rx reset is acknowledged");
     reg_read(REG_SCRATCH, value);
     check(value == 32'hC0DE_0001, $sformatf("rx scratch reads back 0x%08h", value));
+
+    if (variant >= 2) begin
+      frame_lane_delay = (skew[0] - skew[8]) / 8;
+
+      // Power-up
+      disrupted = 1'b1;
+      frame_lane_check("power-up", 40);
+
+      // rx resets released in the payload, in the idle words, between the
+      // frame lane's marker and the pairs' and inside word 0
+      foreach (release_words[n]) begin
+        allow_gap = 1'b1;
+        disrupted = 1'b1;
+        rx_rst = 1'b1;
+        #300;
+        wait (word_pos == release_words[n] && bit_pos == 3);
+        @(negedge rx_sclk);
+        rx_rst = 1'b0;
+        frame_lane_check($sformatf("rx reset released in word %0d", release_words[n]), 16);
+      end
+
+      // Realigns from word 0 to word 3 in steps of four bits, and in the
+      // pairs' lag behind the frame lane
+      foreach (realign_bits[n]) begin
+        wait (word_pos == realign_bits[n] / 8 && bit_pos == realign_bits[n] % 8);
+        allow_gap = 1'b1;
+        disrupted = 1'b1;
+        reg_write(REG_CONTROL, 32'h1);
+        wait_lock(1'b0, 2, seen);
+        check(seen, $sformatf("realign at bit %0d drops frame lock", realign_bits[n]));
+        frame_lane_check($sformatf("realign at bit %0d", realign_bits[n]), 12);
+      end
+
+      check(words_in_reset == 0 && locked_in_reset == 0 && word_errors == 0 && gap_errors == 0,
+            $sformatf("checker totals: %0d frames, %0d word errors, %0d gaps, %0d words in reset, %0d frame lane checks",
+                      frames_checked, word_errors, gap_errors, words_in_reset, frame_lane_checks));
+      $display("tb_lvds_rx: %0d passed, %0d failed", passed, failed);
+      $finish;
+    end
 
     // Acquisition
     frame_mark = frames_sent;
