@@ -150,19 +150,40 @@ module rx_frame_align #(
   logic                  deskew_usable;     // skews in range and the lanes a permutation
   logic [7:0]            lane_hit [8];      // pair p carries logical lane k
   logic [2:0]            settle_count;
+  logic [2:0]            frame_settle;      // strobes with the frame lane aligned, up to SETTLE
+  logic                  frame_ready;       // frame lane aligned for SETTLE strobes
+  logic                  snap_frame;        // frame lane ready at the snapshot
+  logic                  frame_taken;       // frame lane delay and window from a snapshot with it ready
+  logic                  frame_due;         // frame lane to be measured again at the next strobe
+  logic                  frame_calc;        // calculation for the frame lane alone
 
   always_ff @(posedge rx_clk) begin
-    if (lock_state == ACQ_WAIT && strobe) begin
+    if ((lock_state == ACQ_WAIT || (frame_due && !frame_calc)) && strobe) begin
       for (int p = 0; p < LANES; p++) snap_index[p] <= hold_index[p];
+      snap_frame <= frame_ready;
     end
   end
 
   rx_skew_calc #(.SKEW_MAX(SKEW_MAX)) u_skew (
-    .clk(rx_clk), .calc(lock_state == ACQ_CALC), .step(calc_step),
-    .snap_index(snap_index), .frame_aligned(frame_lane_aligned),
+    .clk(rx_clk), .calc(lock_state == ACQ_CALC || frame_calc), .step(calc_step),
+    .snap_index(snap_index), .frame_aligned(snap_frame),
     .delay(new_delay), .delay_bad(delay_bad), .frame_window(new_frame_window),
     .latest(min_lane), .done(skew_done)
   );
+
+  // FRAME LANE SETTLE
+  // The frame lane's byte index is held a few cycles after it aligns, so its
+  // index counts only after SETTLE strobes, as the pairs' do.
+  always_ff @(posedge rx_clk or posedge rx_rst) begin
+    if (rx_rst) begin
+      frame_settle <= '0;
+      frame_ready  <= 1'b0;
+    end else begin
+      if (!frame_lane_aligned)                      frame_settle <= '0;
+      else if (strobe && frame_settle != 3'(SETTLE)) frame_settle <= frame_settle + 3'd1;
+      frame_ready <= frame_lane_aligned && frame_settle == 3'(SETTLE);
+    end
+  end
 
   // LANE ORDER
   always_ff @(posedge rx_clk) begin
@@ -207,7 +228,10 @@ module rx_frame_align #(
   logic       frame_lane_error;
   logic       rx_lock_level;      // lock_state is LOCKED, as a flop of its own
 
+  logic deskewed;                 // pairs' skews applied
+
   assign frame_good = word_markers && pairs_aligned && deskew_ok;
+  assign deskewed   = lock_state == CHECK || lock_state == LOCKED;
 
   always_ff @(posedge rx_clk or posedge rx_rst) begin
     if (rx_rst) begin
@@ -223,6 +247,9 @@ module rx_frame_align #(
       deskew_fail  <= 1'b0;
       for (int p = 0; p < LANES; p++) delay[p] <= '0;
       frame_in_window <= 1'b0;
+      frame_taken  <= 1'b0;
+      frame_due    <= 1'b0;
+      frame_calc   <= 1'b0;
     end else begin
       restart     <= 1'b0;
       lock_lost   <= 1'b0;
@@ -258,6 +285,7 @@ module rx_frame_align #(
             end else begin
               for (int p = 0; p < LANES; p++) delay[p] <= new_delay[p];
               frame_in_window <= new_frame_window;
+              frame_taken     <= snap_frame;
               deskew_ok  <= 1'b1;
               good_count <= '0;
               lock_state <= CHECK;
@@ -301,6 +329,32 @@ module rx_frame_align #(
           rx_lock_level <= 1'b0;
         end
       endcase
+
+      // FRAME LANE WINDOW
+      // The frame lane can align after the pairs' skews are applied, when a
+      // restart falls between its marker and theirs or it is lost and found
+      // alone, so it is measured again from a snapshot of its own whenever it
+      // is ready and its window was not taken with it ready. The pairs'
+      // results of that run are not used.
+      frame_due <= deskewed && frame_ready && !frame_taken && !frame_calc;
+      if (!deskewed) begin
+        frame_calc <= 1'b0;
+      end else if (frame_due && strobe && !frame_calc) begin
+        frame_calc <= 1'b1;
+        calc_step  <= '0;
+      end else if (frame_calc) begin
+        calc_step <= calc_step + 6'd1;
+        if (skew_done) begin
+          frame_calc      <= 1'b0;
+          delay[FRAME]    <= new_delay[FRAME];
+          frame_in_window <= new_frame_window;
+          frame_taken     <= snap_frame;
+        end
+      end
+      if (!frame_lane_aligned) begin
+        frame_in_window <= 1'b0;
+        frame_taken     <= 1'b0;
+      end
 
       if (realign_request) begin
         lock_state <= ACQ_WAIT;

@@ -62,7 +62,9 @@ module rx_lane_align #(
   end
 
   // MARKER MATCH
-  logic [3:0] match_normal;
+  logic [3:0] hit_normal;            // marker in window j
+  logic [3:0] hit_invert;
+  logic [3:0] match_normal;          // hit that the search may take
   logic [3:0] match_invert;
   logic [2:0] match_lane [4];
 
@@ -88,15 +90,60 @@ module rx_lane_align #(
 
     always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
-        match_normal[j] <= 1'b0;
-        match_invert[j] <= 1'b0;
+        hit_normal[j] <= 1'b0;
+        hit_invert[j] <= 1'b0;
       end else begin
-        match_normal[j] <= normal;
-        match_invert[j] <= invert;
+        hit_normal[j] <= normal;
+        hit_invert[j] <= invert;
       end
     end
 
     always_ff @(posedge clk) match_lane[j] <= k;
+  end
+
+  // TRAILING BYTES
+  // A frame lane byte at either level looks like a marker of the other
+  // polarity when it follows a byte of reset history or the byte of word 0,
+  // so the frame lane's search takes a hit only when the two bytes after it
+  // are at the level of the rest of the frame. Those bytes fill the window
+  // four gearbox words later, so the hit is delayed by four words and the
+  // search starts its word count four further on.
+  localparam int SEARCH_LAG = FRAME_LANE ? 4 : 0;
+
+  if (FRAME_LANE) begin : g_trail
+    logic [3:0] normal_delayed [SEARCH_LAG];
+    logic [3:0] invert_delayed [SEARCH_LAG];
+    logic [3:0] trail_low;
+    logic [3:0] trail_high;
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        for (int d = 0; d < SEARCH_LAG; d++) begin
+          normal_delayed[d] <= '0;
+          invert_delayed[d] <= '0;
+        end
+      end else begin
+        normal_delayed[0] <= hit_normal;
+        invert_delayed[0] <= hit_invert;
+        for (int d = 1; d < SEARCH_LAG; d++) begin
+          normal_delayed[d] <= normal_delayed[d-1];
+          invert_delayed[d] <= invert_delayed[d-1];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int j = 0; j < 4; j++) begin
+        trail_low[j]  <= stream[j +: 16] == 16'h0000;
+        trail_high[j] <= stream[j +: 16] == 16'hFFFF;
+      end
+    end
+
+    assign match_normal = normal_delayed[SEARCH_LAG-1] & trail_low;
+    assign match_invert = invert_delayed[SEARCH_LAG-1] & trail_high;
+  end else begin : g_no_trail
+    assign match_normal = hit_normal;
+    assign match_invert = hit_invert;
   end
 
   always_ff @(posedge clk) stream_held <= stream;
@@ -139,7 +186,7 @@ module rx_lane_align #(
   logic marker_due;
 
   always_ff @(posedge clk) begin
-    pos_match <= (inverted ? match_invert[pos] : match_normal[pos]) && (match_lane[pos] == lane);
+    pos_match <= (inverted ? hit_invert[pos] : hit_normal[pos]) && (match_lane[pos] == lane);
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -151,7 +198,7 @@ module rx_lane_align #(
   // is where a reset leaves the lane, so they take no reset.
   always_ff @(posedge clk) begin
     if (restart)              count <= 9'd0;
-    else if (state == SEARCH) count <= 9'd2;
+    else if (state == SEARCH) count <= 9'(2 + SEARCH_LAG);
     else                      count <= (count == 9'(FRAME_TX - 1)) ? 9'd0 : count + 9'd1;
     if (!restart && state == SEARCH && found) pos <= found_pos;
   end

@@ -6,7 +6,7 @@ module rx_skew_calc #(
   input  logic            calc,                 // sequencer in its calculation state
   input  logic [5:0]      step,                 // cycles since calc rose
   input  logic [8:0][7:0] snap_index,           // byte index of each pair, frame lane as pair 8
-  input  logic            frame_aligned,
+  input  logic            frame_aligned,        // frame lane aligned when the snapshot was taken
   output logic [8:0][4:0] delay,
   output logic [7:0]      delay_bad,
   output logic            frame_window,

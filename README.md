@@ -358,11 +358,10 @@ What is not met:
 19. Behaviour that moved without a change at the pins: register 0x004 of
     each mapper reads the fixed sweep length of 141 cycles once a sweep has
     ended, not a measured one (a simulation check counts every sweep); the
-    loop engine's trace gives e saturated to 16 bits; the receive aligner
-    samples the frame lane's alignment flag about ten cycles before it
-    applies the skews; a timestamper's walk step can land a cycle earlier or
-    later and its snapshot is ready one cycle later; the packer's `fr_data`
-    clears at the first clock edge of a read reset instead of at once.
+    loop engine's trace gives e saturated to 16 bits; a timestamper's walk
+    step can land a cycle earlier or later and its snapshot is ready one
+    cycle later; the packer's `fr_data` clears at the first clock edge of a
+    read reset instead of at once.
 20. The timestamper's unit testbench restarts its cycle count at a core
     reset, while the RTL count has no reset, as specified. A header sent
     before the first tick after a reset gets a release frame one off from
