@@ -81,6 +81,7 @@ fails, with the frame lane a frame late or inverted on word 1.
 | tb/top held | 29 of 29 | 29 of 29 |
 | `make -C tb/first_cycle rx` | not run | pass, every lane aligned in frame 2.019, rx_locked in frame 5.053 |
 | `make lint` | not run | passes |
+| `make -C tb/top fourstate` | not run | passed |
 | `JOBS=2 python3 scripts/mutants.py run M015 M016 M085 --workers 1` | not run | 3 of 3 caught by unit/lvds |
 | rx_clk out of context, seeds 1 / 2 (MHz) | 231.21 / 224.97 | 216.68 / 217.39 |
 | rx_frame_align LUT4 / TRELLIS_FF (nextpnr, seed 1) | 3600 / 2627 | 3668 / 2675 |
@@ -110,5 +111,5 @@ that folder as failed.
 - A measurement of the frame lane during LOCKED moves its ring read, so the
   frame in which it lands can count one frame lane error. No test reaches
   it, because every case here aligns the frame lane during CHECK.
-- The whole-design flow, coverage, the four-state run, the other planted
-  faults and the other top-level cases were not run.
+- The whole-design flow, coverage, the other planted faults and the other
+  top-level cases were not run.
