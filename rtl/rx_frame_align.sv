@@ -540,8 +540,23 @@ module rx_frame_align #(
   logic [31:0] frames_dropped;
   logic [31:0] deskew_failures;
   logic        frame_done;
+  logic        frame_dropped;
+  logic        frame_bad;
 
-  assign frame_done = last_written && !drop_frame;
+  // The counter enables are registered. The bad-frame test reads the marker
+  // flags of every lane, and with 192 counter flops behind it the route from
+  // the lanes set the rx_sclk limit on a full die.
+  always_ff @(posedge rx_clk or posedge rx_rst) begin
+    if (rx_rst) begin
+      frame_done    <= 1'b0;
+      frame_dropped <= 1'b0;
+      frame_bad     <= 1'b0;
+    end else begin
+      frame_done    <= last_written && !drop_frame;
+      frame_dropped <= write_failed && !drop_frame;
+      frame_bad     <= lock_state == LOCKED && word_first && !frame_good;
+    end
+  end
 
   always_ff @(posedge rx_clk or posedge rx_rst) begin
     if (rx_rst) begin
@@ -559,10 +574,9 @@ module rx_frame_align #(
       frames_dropped    <= '0;
       deskew_failures   <= '0;
     end else begin
-      if (frame_done)                             frames_delivered <= frames_delivered + 1'b1;
-      if (write_failed && !drop_frame)            frames_dropped <= frames_dropped + 1'b1;
-      if (lock_state == LOCKED && word_first && !frame_good)
-        frames_bad <= frames_bad + 1'b1;
+      if (frame_done)       frames_delivered <= frames_delivered + 1'b1;
+      if (frame_dropped)    frames_dropped <= frames_dropped + 1'b1;
+      if (frame_bad)        frames_bad <= frames_bad + 1'b1;
       if (lock_lost)        lock_losses <= lock_losses + 1'b1;
       if (frame_lane_error) frame_lane_errors <= frame_lane_errors + 1'b1;
       if (deskew_fail)      deskew_failures <= deskew_failures + 1'b1;
