@@ -879,7 +879,9 @@ module arrival_timestamper
   logic        walk_cmd;                // command pending for walk_index
   logic        snap_pending_cmd;
   logic        lock_lost;
+  logic        lock_fell;               // rx_locked fell since the last pass start
   logic        pass_holdover;
+  logic        pass_lock;               // pass started for a loss of frame lock
   logic [15:0] timeout [PROFILES];
 
   // Snapshot read of one entry for the register port
@@ -910,15 +912,20 @@ module arrival_timestamper
       walk_request  <= 1'b0;
       walk_index    <= '0;
       lock_lost     <= 1'b0;
+      lock_fell     <= 1'b0;
       pass_holdover <= 1'b0;
+      pass_lock     <= 1'b0;
     end else begin
       if (core_tick || lock_fall || tick_fall) walk_request <= 1'b1;
       if (lock_fall || tick_fall)              lock_lost    <= 1'b1;
+      if (lock_fall)                           lock_fell    <= 1'b1;
       if (!walk_busy && walk_request && !core_tick && !lock_fall && !tick_fall) begin
         walk_busy     <= 1'b1;
         walk_request  <= 1'b0;
         pass_holdover <= lock_lost;
+        pass_lock     <= lock_fell;
         lock_lost     <= 1'b0;
+        lock_fell     <= 1'b0;
       end else if (walk_issue) begin
         walk_index  <= walk_index + 7'd1;
         if (walk_index == 7'd127) walk_busy <= 1'b0;
@@ -942,10 +949,12 @@ module arrival_timestamper
   logic                  w1_valid;
   logic [6:0]            w1_index;
   logic                  w1_cmd;
+  logic                  w1_lock;
   logic                  w2_valid;
   logic                  w2_fresh;
   logic [6:0]            w2_index;
   logic                  w2_cmd;
+  logic                  w2_lock;
   logic [ENTRY_BITS-1:0] w2_body;
   logic [4:0]            w2_kept;
   logic [ENTRY_BITS-1:0] w2_entry;
@@ -964,8 +973,10 @@ module arrival_timestamper
   always_ff @(posedge core_clk) begin
     w1_index    <= walk_index;
     w1_cmd      <= walk_cmd;
+    w1_lock     <= pass_lock;
     w2_index    <= w1_index;
     w2_cmd      <= w1_cmd;
+    w2_lock     <= w1_lock;
     if (read_fresh) w2_body <= '0;
     else            w2_body <= table_rdata;
     w2_kept     <= {table_rdata[F_PROFILE +: 3], read_state};
@@ -995,6 +1006,8 @@ module arrival_timestamper
   logic                  w3_cmd_due;
   logic                  w3_timed_out;
   logic                  w3_hold_all;
+  logic                  w3_active;
+  logic                  w3_hold_acquiring;
   logic [15:0]           w3_frame;
   logic                  w3_sets_last;   // add or re-rate applied
   logic [8:0]            w3_last_lane;   // zero unless a valid step sets it
@@ -1019,6 +1032,8 @@ module arrival_timestamper
     w3_timed_out   <= (timeout[w2_entry[F_PROFILE +: 3]] != 16'd0)
                    && (16'(core_frame - w2_entry[F_LAST +: 16]) >= timeout[w2_entry[F_PROFILE +: 3]]);
     w3_hold_all    <= pass_holdover || !locked_q || tick_lost;
+    w3_active      <= w2_kept[1:0] == ST_ACTIVE;
+    w3_hold_acquiring <= w2_lock && w2_kept[1:0] == ST_ACQUIRING;
     w3_frame       <= core_frame;
   end
 
@@ -1069,7 +1084,10 @@ module arrival_timestamper
     // A re-rate restarts the timeout in the step that applies it, so the
     // old profile's timeout no longer counts there. A slow service raised
     // to a short timeout would otherwise enter holdover at once.
-    if (!w_epoch && w3_entry[F_STATE +: 2] == ST_ACTIVE && (w3_hold_all || (w3_timed_out && !w_restart))) begin
+    // An acquiring service enters holdover only in the pass that follows
+    // the fall of rx_locked. A service added while the lock is lost stays
+    // acquiring, and a stopped tick holds active services only.
+    if (!w_epoch && (w3_hold_acquiring || (w3_active && (w3_hold_all || (w3_timed_out && !w_restart))))) begin
       walk_wdata[F_STATE +: 2] = ST_HOLDOVER;
       w_holdover               = 1'b1;
     end
@@ -1166,6 +1184,8 @@ module arrival_timestamper
   // Every accepted or re-centering container is posted at its decision with
   // its release frame, and the mapper holds it until then. The walk is held
   // off the two output cycles of a container, so the sources never meet.
+  // The holdover of an acquiring service is posted but not counted, because
+  // the holdover counter takes entries from the active state only.
   logic rel_sample, rel_holdover, epoch_recenter, epoch_walk, cnt_decision, cnt_holdover;
 
   assign rel_sample     = s6_write;
@@ -1173,7 +1193,7 @@ module arrival_timestamper
   assign epoch_recenter = head[6] && s6_action == ACT_RECENTER;
   assign epoch_walk     = !epoch_recenter && w3_valid && w_epoch;
   assign cnt_decision   = head[6] && s6_action != ACT_IDLE && s6_action != ACT_HOLD;
-  assign cnt_holdover   = !cnt_decision && !s7_lost_valid && w3_valid && w_holdover;
+  assign cnt_holdover   = !cnt_decision && !s7_lost_valid && w3_valid && w_holdover && w3_active;
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin

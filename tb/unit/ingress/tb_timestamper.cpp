@@ -106,6 +106,7 @@ class Bench {
   uint32_t rpos_addr_hist[kHistory] = {};
   uint32_t rpos_data_hist[kHistory] = {};
   bool lock_pass = false;
+  bool lock_held[128] = {};        // not idle when rx_locked fell
 
   // OBSERVATIONS
   std::vector<std::string> errors;
@@ -118,6 +119,7 @@ class Bench {
   std::vector<Release> release_log;
   int holdover_counts = 0;
   int holdover_posts = 0;
+  int holdover_active_posts = 0;   // entries from the active state, which the counter takes
 
   explicit Bench(Varrival_timestamper* t) : top(t) {}
 
@@ -270,7 +272,10 @@ class Bench {
   }
 
   void lock(bool value) {
-    if (locked && !value) lock_pass = true;
+    if (locked && !value) {
+      lock_pass = true;
+      for (int i = 0; i < 128; i++) lock_held[i] = svc[i].s.state != ref::kIdle;
+    }
     locked = value;
   }
 
@@ -279,6 +284,9 @@ class Bench {
   bool own = false;
   uint32_t unit_count = 0;      // the unit's cycle count, saturating at 255 without a tick
   bool locked_before = false;   // rx_locked of the cycle before
+  bool hold_post = false;       // holdover post in the cycle being observed
+  bool hold_post_active = false;
+  uint32_t hold_post_index = 0;
 
   void flush_in_flight() {
     arrivals.clear();
@@ -297,6 +305,7 @@ class Bench {
       s.timeout_due = false;
     }
     lock_pass = false;
+    for (bool& held : lock_held) held = false;
   }
 
   // Frame start: releases due in the frame that ended were all posted, due
@@ -350,6 +359,8 @@ class Bench {
   }
 
   void observe() {
+    hold_post = false;
+
     // acceptance decision of the oldest header
     if (top->trc_acc_valid) {
       if (arrivals.empty()) {
@@ -390,13 +401,17 @@ class Bench {
       match_post(p);
     }
 
+    bool hold_counted = false;
     if (top->cnt_valid) {
       uint32_t service = top->cnt_service, id = top->cnt_id, amount = top->cnt_amount;
       if ((service >> 7) != kGroup) error("counter event for service %u of another group", service);
       if (id == 6) {
         holdover_counts++;
-        if (!(top->rel_valid && top->rel_kind == 2 && top->rel_index == (service & 127)))
+        hold_counted = true;
+        if (!(hold_post && hold_post_index == (service & 127)))
           error("holdover counter event without its post");
+        else if (!hold_post_active)
+          error("holdover counter event for service %u, which entered holdover from acquiring", service & 127);
       } else if (counters.empty()) {
         error("unexpected counter event %u for %u", id, service);
       } else {
@@ -407,6 +422,8 @@ class Bench {
                 c.amount);
       }
     }
+    if (hold_post && hold_post_active && !hold_counted)
+      error("holdover of active service %u without its counter event", hold_post_index);
 
     if (top->stw_en) {
       uint32_t addr = top->stw_addr;
@@ -496,8 +513,17 @@ class Bench {
       holdover_posts++;
       uint32_t t = timeout[s.profile];
       bool timed_out = t != 0 && uint16_t(frame - s.last_frame) >= t;
-      if (s.s.state != ref::kActive || !(lock_pass || !locked || timed_out || !ticking))
+      bool active = s.s.state == ref::kActive;
+      bool acquiring = s.s.state == ref::kAcquiring;
+      // An acquiring service enters holdover only for a loss of frame lock
+      // that found it configured, never for a stopped tick.
+      if (!(active && (lock_pass || !locked || timed_out || !ticking)) &&
+          !(acquiring && lock_pass && lock_held[p.index]))
         error("holdover post for service %u (state %d) not expected", p.index, s.s.state);
+      hold_post = true;
+      hold_post_active = active;
+      hold_post_index = p.index;
+      holdover_active_posts += active;
       s.s.state = ref::kHoldover;
       s.timeout_due = false;
       return;
@@ -819,28 +845,30 @@ int main(int argc, char** argv) {
 
   // HOLDOVER ON LOCK LOSS
   {
-    Case c("lock loss puts every active service in holdover, one post per cycle");
+    Case c("lock loss puts every active and acquiring service in holdover, one post per cycle");
     b.frames(6);
-    int active = 0;
-    for (auto& s : b.svc) active += s.s.state == ref::kActive;
+    int active = 0, acquiring = 0;
+    for (auto& s : b.svc) active += s.s.state == ref::kActive, acquiring += s.s.state == ref::kAcquiring;
     int before = b.holdover_posts;
     b.to_phase(100);
     b.lock(false);
     b.steps(300);
     for (int i = 0; i < 128; i++)
-      c.expect(b.svc[i].s.state != ref::kActive, "service %d active after lock loss", i);
+      c.expect(b.svc[i].s.state != ref::kActive && b.svc[i].s.state != ref::kAcquiring,
+               "service %d in state %d after lock loss", i, b.svc[i].s.state);
     b.lock(true);
     b.frames(2);
     b.lock_pass = false;
     int posted = b.holdover_posts - before;
-    c.expect(active >= 8 && posted == active, "%d holdover posts for %d active services", posted, active);
-    c.expect(b.holdover_counts == b.holdover_posts, "%d holdover counter events for %d posts",
-             b.holdover_counts, b.holdover_posts);
+    c.expect(active >= 8 && acquiring >= 8 && posted == active + acquiring,
+             "%d holdover posts for %d active and %d acquiring services", posted, active, acquiring);
+    c.expect(b.holdover_counts == b.holdover_active_posts, "%d holdover counter events for %d posts from active",
+             b.holdover_counts, b.holdover_active_posts);
     // consecutive holdover posts
     int runs = 0;
     for (size_t k = 1; k < b.posts.size(); k++)
       if (b.posts[k].kind == 2 && b.posts[k - 1].kind == 2) runs++;
-    c.expect(runs >= active - 1 - 8, "holdover posts not back to back (%d)", runs);
+    c.expect(runs >= active + acquiring - 1 - 8, "holdover posts not back to back (%d)", runs);
     b.to_phase(160);
     b.R[0] = T + 20000 + 120 - 164;
     size_t before_actions = b.actions.size();
@@ -908,7 +936,8 @@ int main(int argc, char** argv) {
     int releases = 0;
     for (size_t k = posts_before; k < b.posts.size(); k++) releases += b.posts[k].kind != 2;
     c.expect(releases == 0, "%d releases posted while the lock was lost", releases);
-    c.expect(b.svc[acquiring].s.state == ref::kAcquiring, "acquiring service changed state");
+    c.expect(b.svc[acquiring].s.state == ref::kHoldover, "acquiring service in state %d after the lock loss",
+             b.svc[acquiring].s.state);
     uint32_t drops = b.reg(false, 0x021, 0);
     c.expect(drops - drops_before == 3 && drops == b.hold_drops, "hold drops %u, expected %u", drops,
              b.hold_drops);
@@ -924,6 +953,97 @@ int main(int argc, char** argv) {
     b.drain();
     c.expect(b.actions.size() == first + 2 && b.actions[first] == ref::kRecenter &&
                  b.actions[first + 1] == ref::kRecenter,
+             "first containers after the lock returned do not re-center");
+    b.frames(6);
+    b.settle(c);
+  }
+
+  // ACQUIRING SERVICES AT A LOSS OF FRAME LOCK
+  // Two services are added and get no container. A stopped tick leaves
+  // them acquiring. The pass that follows the fall of rx_locked takes them
+  // to holdover with a post each and no holdover count, next to an active
+  // service that is counted. An add applied while the lock is lost stays
+  // acquiring.
+  {
+    Case c("lock loss puts acquiring services in holdover without a count, a later add stays acquiring");
+    const uint32_t first = 70, second = 71, late = 72, counted = 0;
+    auto posts_of = [&](uint32_t index, size_t from) {
+      int found = 0;
+      for (size_t k = from; k < b.posts.size(); k++) found += b.posts[k].kind == 2 && b.posts[k].index == index;
+      return found;
+    };
+    b.commands.push_back({0, service_of(first), 0, uint16_t(b.frame + 2)});
+    b.commands.push_back({0, service_of(second), 3, uint16_t(b.frame + 2)});
+    b.frames(3);
+    for (uint32_t i : {first, second}) {
+      auto snap = b.snapshot(i);
+      c.expect((snap[0] & 3) == ref::kAcquiring, "service %u after its add: state %u", i, snap[0] & 3);
+    }
+
+    // tick stopped
+    int active = 0;
+    for (auto& s : b.svc) active += s.s.state == ref::kActive;
+    int posts_before = b.holdover_posts;
+    size_t stopped_from = b.posts.size();
+    b.ticking = false;
+    b.steps(600);
+    b.ticking = true;
+    b.frames(2);
+    c.expect(b.holdover_posts - posts_before == active, "tick stopped: %d holdover posts for %d active services",
+             b.holdover_posts - posts_before, active);
+    for (uint32_t i : {first, second}) {
+      auto snap = b.snapshot(i);
+      c.expect((snap[0] & 3) == ref::kAcquiring && posts_of(i, stopped_from) == 0,
+               "tick stopped: service %u state %u with %d holdover posts", i, snap[0] & 3, posts_of(i, stopped_from));
+    }
+
+    // one active service beside them
+    b.to_phase(160);
+    uint32_t ts = b.svc[counted].s.accepted_end + 360;
+    b.R[counted] = ts + 120 - 164;
+    b.container(counted, ts, 40);
+    b.drain();
+    c.expect(b.svc[counted].s.state == ref::kActive, "service %u not active before the lock loss", counted);
+
+    // loss of frame lock
+    size_t lock_from = b.posts.size();
+    int counts_before = b.holdover_counts;
+    int active_posts_before = b.holdover_active_posts;
+    b.to_phase(100);
+    b.lock(false);
+    b.steps(300);
+    for (uint32_t i : {first, second, counted}) {
+      auto snap = b.snapshot(i);
+      c.expect((snap[0] & 3) == ref::kHoldover && posts_of(i, lock_from) == 1,
+               "lock lost: service %u state %u with %d holdover posts", i, snap[0] & 3, posts_of(i, lock_from));
+    }
+    c.expect(b.holdover_counts - counts_before == 1 && b.holdover_active_posts - active_posts_before == 1,
+             "lock lost: %d holdover counter events for %d posts from active, 1 expected",
+             b.holdover_counts - counts_before, b.holdover_active_posts - active_posts_before);
+
+    // an add while the lock is lost
+    b.commands.push_back({0, service_of(late), 0, uint16_t(b.frame + 2)});
+    b.frames(4);
+    auto snap = b.snapshot(late);
+    c.expect((snap[0] & 3) == ref::kAcquiring && posts_of(late, lock_from) == 0,
+             "service %u added while the lock is lost: state %u with %d holdover posts", late, snap[0] & 3,
+             posts_of(late, lock_from));
+    c.expect(posts_of(first, lock_from) == 1, "service %u has %d holdover posts since the lock loss, 1 expected",
+             first, posts_of(first, lock_from));
+    b.lock(true);
+    b.frames(2);
+    b.lock_pass = false;
+
+    // the first containers after it re-center
+    b.to_phase(160);
+    size_t first_action = b.actions.size();
+    for (uint32_t i : {first, late}) {
+      b.R[i] = 0xB000 + 0x400 * i + 120 - 164;
+      b.container(i, 0xB000 + 0x400 * i, 40);
+    }
+    b.drain();
+    c.expect(b.actions.size() == first_action + 2 && b.actions[first_action] == ref::kRecenter &&
+                 b.actions[first_action + 1] == ref::kRecenter,
              "first containers after the lock returned do not re-center");
     b.frames(6);
     b.settle(c);
