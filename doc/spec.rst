@@ -454,7 +454,7 @@ core frame, whichever the read meets) and computes ``d = TS - A_s`` and
    * - acquiring, holdover or active
      - rx_locked is low, or the last core frame tick is 255 or more core
        cycles old (the tick stops while tx is in reset)
-     - drop, held counter; every service is in holdover then
+     - drop, held counter
    * - acquiring or holdover
      - any
      - re-center
@@ -543,10 +543,17 @@ Holdover
 
 A service enters holdover when:
 
-- the ingress frame lock is lost or the rx domain is in reset (every service),
-- the tx domain is in reset, which stops the frame tick (every service),
+- the ingress frame lock is lost or the rx domain is in reset (every service
+  that is active or acquiring when rx_locked falls),
+- the tx domain is in reset, which stops the frame tick (every active
+  service),
 - no container has been accepted for the timeout of its profile, counted in
-  frames.
+  frames (an active service).
+
+A service added while rx_locked is low stays acquiring, and so does an
+acquiring service while the tick is stopped. The holdover counter (id 6)
+counts entries from the active state only, so the holdover of an acquiring
+service is posted to the mapper and the loop engine but not counted.
 
 The timestamper's walk in core frame c puts an active service into holdover
 when ``c - c_last >= T_p``, where T_p is the timeout of the profile in force
@@ -1641,8 +1648,8 @@ synchronously, and the host can assert each one alone.
    * - Domain
      - Effect of a reset of this domain alone
    * - rx
-     - frame lock lost, every service to holdover, rx-to-core FIFO flushed on
-       both sides; egress continues
+     - frame lock lost, every active or acquiring service to holdover,
+       rx-to-core FIFO flushed on both sides; egress continues
    * - core
      - every non-idle service goes to acquiring and its epoch to 0; after the
        reset the store pool writes every word with a check pattern that
@@ -1657,9 +1664,9 @@ synchronously, and the host can assert each one alone.
        (``C = B - 1``) for every non-idle service, which never exceeds the
        share
    * - tx
-     - egress lanes send zeros, the frame tick stops, every service goes to
-       holdover; core and loop hold their frame numbers and the egress frame
-       counter resumes from where it stopped
+     - egress lanes send zeros, the frame tick stops, every active service
+       goes to holdover; core and loop hold their frame numbers and the
+       egress frame counter resumes from where it stopped
    * - ctrl
      - registers return to defaults; the command processor's shadow tables,
        results and any cancel still owed are kept, no admitted command is
@@ -1701,17 +1708,18 @@ it from two events, the frame ``nb`` of its begin and ``ne`` of its end.
    * - tx
      - Frames nb to ne-1 are not sent. The frame tick stops, so 255 core
        cycles after the last tick the timestamper puts every active service
-       into holdover, as for a loss of frame lock, and posts a holdover entry
-       for each. The mapper passes the entries on at its first visits after
-       the tick resumes, and the loop engine takes them at loop frame ne+1.
+       into holdover and posts a holdover entry for each. The mapper passes
+       the entries on at its first visits after the tick resumes, and the
+       loop engine takes them at loop frame ne+1.
        These entries are recorded events (see Verification method), and no
        other holdover follows from the reset itself. The far end keeps its
        lane alignment through the zeros on the lanes and takes frame ne as
        soon as its lane markers and header CRC check, so no frame after ne-1
        is lost.
    * - rx
-     - rx_locked is low from core frame nb-1, and every non-idle service
-       enters holdover at loop frame nb.
+     - rx_locked is low from core frame nb-1, and every service that is not
+       idle at frame nb enters holdover at loop frame nb. A service whose add
+       takes effect after frame nb stays acquiring.
 
 The holdover of an rx reset is newer than every release before it and older
 than every release after it. The holdover entries of a tx reset are ordered

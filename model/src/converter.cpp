@@ -95,6 +95,7 @@ struct Converter::Impl {
   std::map<int64_t, int> setpoints;                           // by n
   std::array<std::vector<ResetSpan>, 4> resets;               // by domain
   std::map<int64_t, int64_t> reset_holdovers;                 // by L, first core frame of newer releases
+  std::map<int64_t, std::vector<bool>> reset_held;            // by L, services not idle when rx_locked fell
 
   std::vector<SubSlot> subslots;
   size_t subslot_count = 0;
@@ -200,10 +201,11 @@ void Converter::Impl::post(const Event& e) {
   }
 }
 
-// An rx reset puts every service into holdover at loop frame n_b, and
-// releases of core frame n_b-1 and later are newer than the holdover. A tx
-// reset adds no holdover here. The timestamper's own entries for the stopped
-// tick reach the model as holdover records.
+// An rx reset puts every service that the core holds as not idle at frame
+// n_b into holdover at loop frame n_b, and releases of core frame n_b-1 and
+// later are newer than the holdover. A tx reset adds no holdover here. The
+// timestamper's own entries for the stopped tick reach the model as holdover
+// records.
 void Converter::Impl::post_reset(const Event& e, int64_t frame) {
   if (unsigned(e.domain) > 3) throw std::invalid_argument("reset of an unknown domain");
   if (frame <= current) throw std::invalid_argument("reset posted after its frame was stepped");
@@ -238,6 +240,14 @@ void Converter::Impl::step() {
   core_commands(n);
   grant(n, !loop_down);
 
+  // The walk of core frame n_b-1 applies the adds of frame n_b and then
+  // finds rx_locked low, so a later add stays acquiring.
+  if (begins(Domain::Rx, n)) {
+    std::vector<bool>& held = reset_held[n];
+    held.assign(kServices, false);
+    for (int s = 0; s < kServices; ++s) held[s] = services[s].core_on;
+  }
+
   if (begins(Domain::Core, n)) reset_core();
   not_valid = down(Domain::Core, n, kClearFrames);
   sent = !down(Domain::Tx, n);
@@ -254,6 +264,7 @@ void Converter::Impl::step() {
   releases.erase(n - 1);
   loop_items.erase(n - 3);
   reset_holdovers.erase(n - 3);
+  reset_held.erase(n - 3);
   replaces.erase(n);
   setpoints.erase(n);
   current = n;
@@ -311,7 +322,7 @@ void Converter::Impl::loop_events(int64_t frame) {
     return a.first != b.first ? a.first < b.first : a.second.order < b.second.order;
   });
   auto reset_entry = reset_holdovers.find(frame);
-  bool reset_hold = reset_entry != reset_holdovers.end();
+  auto held_entry = reset_held.find(frame);
 
   size_t k = 0;
   for (int s = 0; s < kServices; ++s) {
@@ -326,6 +337,8 @@ void Converter::Impl::loop_events(int64_t frame) {
       if (count) svc.sample_overruns += count - 1;
       continue;
     }
+    bool reset_hold = reset_entry != reset_holdovers.end() && held_entry != reset_held.end() &&
+                      held_entry->second[s];
     if (reset_hold) ++count;
     if (!count) continue;
     svc.sample_overruns += count - 1;

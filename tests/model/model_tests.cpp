@@ -1278,6 +1278,41 @@ void test_converter_resets() {
               hex(converter.write_pos(70), 8));
   }
 
+  // RX RESET
+  // Services in force at n_b enter holdover at loop frame n_b, the
+  // acquiring one 300 included. Service 301 is added for n_b+2, after
+  // rx_locked fell, and stays acquiring.
+  {
+    Converter converter(reset_config());
+    settle(converter);
+    for (int s : {300, 301}) {
+      Event add = make_event(s == 300 ? 56 : 62, EventKind::Add, s);
+      add.fnom = 0x34CCCCCD;
+      add.profile = 1;
+      add.seed = 0x3000u + uint32_t(s);
+      converter.post(add);
+    }
+    converter.post(make_reset(60, Domain::Rx, true));
+    converter.post(make_reset(66, Domain::Rx, false));
+    while (converter.frame() < 62) converter.step();
+    check(converter.state(70) == State::Active && converter.state(300) == State::Acquiring &&
+              converter.freq(70) != holdover_freq(fnom70, converter.integral(70)),
+          "rx reset setup: service 70 active off its held F, service 300 acquiring",
+          "active, F != clamp(F_nom + (I >>> 8)), acquiring",
+          std::string(state_name(converter.state(70))) + ", F " + udec(converter.freq(70)) + ", " +
+              state_name(converter.state(300)));
+    converter.step();
+    for (int s : {70, 200, 300}) {
+      const uint32_t held = holdover_freq(converter.nominal(s), converter.integral(s));
+      check(converter.state(s) == State::Holdover && converter.freq(s) == held,
+            "rx reset: service " + dec(s) + " at loop frame 60", "holdover F " + udec(held),
+            std::string(state_name(converter.state(s))) + " F " + udec(converter.freq(s)));
+    }
+    check(converter.state(301) == State::Acquiring && converter.freq(301) == 0x34CCCCCDu,
+          "rx reset: service 301 added for frame 62", "acquiring F " + udec(0x34CCCCCDu),
+          std::string(state_name(converter.state(301))) + " F " + udec(converter.freq(301)));
+  }
+
   // TX RESET
   // The reset records add no holdover; the timestamper's entries come as
   // holdover records, here at loop frame n_e+1.
