@@ -202,7 +202,8 @@ class Runner {
   void batch(const std::vector<Request>& commands);
   void step(const Step& s);
   void stall(double frames);
-  void domain_reset(const std::string& domain, double hold);
+  void domain_reset(const std::string& domain, double hold, const std::vector<int>& watched = {});
+  void read_states(int s, int& core, int& loop, uint32_t& freq, int32_t& integral);
   void core_then_tx(double hold);
   void rx_read_while_stopped();
   void counters(bool every);
@@ -226,6 +227,7 @@ class Runner {
   std::map<int, ServicePlan> plans_;
   std::set<int> active_;                    // in force
   std::set<int> running_;                   // admitted adds minus admitted deletes
+  std::set<int> stopped_;                   // sources stopped by a step
   std::map<int, uint32_t> fnom_in_use_;
   std::array<int, 4> share_{};
   std::mt19937_64 random_{7};
@@ -538,7 +540,7 @@ void Runner::rx_read_while_stopped() {
 // DOMAIN RESETS
 // The checks follow the reset table of the specification. The model has no
 // core, loop or tx reset, so the comparison stops at the first of them.
-void Runner::domain_reset(const std::string& domain, double hold) {
+void Runner::domain_reset(const std::string& domain, double hold, const std::vector<int>& watched) {
   static const std::map<std::string, int> kBits = {{"rx", 0}, {"core", 1}, {"loop", 2}, {"tx", 3}, {"ctrl", 4}};
   static const double kCyclePs[] = {6666.67, 10000.0, 12500.0, 6666.67};
   auto found = kBits.find(domain);
@@ -562,7 +564,24 @@ void Runner::domain_reset(const std::string& domain, double hold) {
   std::array<uint64_t, 512> holdovers{};
   for (int s = 0; s < 512; ++s) holdovers[s] = t.counts[s].holdover;
 
+  // Watched services of an rx reset have no source, so they keep the state
+  // of the reset after it. The descriptor of the first one is sent in the
+  // ninth frame after the write, which lies in the hold, because the write
+  // itself takes about four frames.
+  std::map<int, bool> held_expected;
+  std::map<int, uint32_t> freq_before;
+  if (!watched.empty()) {
+    for (int s : watched) {
+      held_expected[s] = t.model().state_core(s) != fgotn::State::Idle;
+      int core = 0, loop = 0;
+      int32_t integral = 0;
+      read_states(s, core, loop, freq_before[s], integral);
+    }
+    b_.run_while([&] { return ((frame_now() + 9) & 511) != watched.front(); }, 600 * kFrame);
+  }
+
   uint64_t start = b_.now;
+  int64_t written_frame = frame_now();
   int status = b_.write(reg::kSoftReset, 1u << bit);
   checks_.ok(name, status == kStatusOk, strf("soft reset write for %s ends with status %d", domain.c_str(), status));
   if (domain == "ctrl") {
@@ -617,6 +636,23 @@ void Runner::domain_reset(const std::string& domain, double hold) {
   if (domain == "core" || domain == "loop")
     checks_.ok(name, frames >= 3, strf("%d egress frames received during the %s reset", frames, domain.c_str()));
   if (domain == "rx") {
+    // Descriptors of the watched services sent in the reset
+    std::map<int, int> described;
+    std::vector<EgressFrame> in_reset = t.received_since(seen_from);
+    if (!watched.empty() && !in_reset.empty())
+      std::printf("note: egress frames %lld to %lld received in the rx reset, reset written in core frame %lld\n",
+                  (long long)in_reset.front().n, (long long)in_reset.back().n, (long long)written_frame);
+    for (const EgressFrame& f : in_reset) {
+      int s = int(f.n & 511);
+      if (!held_expected.count(s) || !f.crc_ok || ((f.descriptor >> 15) & 1)) continue;
+      int state = (f.descriptor >> 10) & 3;
+      ++described[s];
+      int want = held_expected[s] ? 2 : 0;
+      checks_.ok(name, state == want, strf("egress frame %lld in the rx reset: descriptor 0x%04X of service %d, "
+                                           "state %d expected", (long long)f.n, f.descriptor, s, want));
+    }
+    for (int s : watched)
+      checks_.ok(name, described[s] > 0, strf("no descriptor of service %d was received in the rx reset", s));
     checks_.ok(name, flip == b_.rx_locked(), "ingress frame lock held through an rx reset");
     checks_.ok(name, b_.receiver.loss_count == losses && b_.receiver.locked(), "egress stopped during an rx reset");
   }
@@ -661,6 +697,28 @@ void Runner::domain_reset(const std::string& domain, double hold) {
   std::printf("note: the first good access after the %s reset reached the domain %.0f of its cycles after the "
               "release\n", domain.c_str(), cycles);
 
+  // Every watched service that was not idle is in holdover in the
+  // timestamper and the loop engine, with F = clamp(F_nom + (I >>> 8))
+  for (int s : watched) {
+    int core = 0, loop = 0;
+    uint32_t freq = 0;
+    int32_t integral = 0;
+    read_states(s, core, loop, freq, integral);
+    int want = held_expected[s] ? 2 : 0;
+    uint32_t fnom = plans_.count(s) ? plans_[s].fnom : 0;
+    uint32_t held = fgotn::holdover_freq(fnom, integral);
+    std::printf("note: service %d after the rx reset: timestamper state %d, loop state %d, F 0x%08X (0x%08X before), "
+                "I %d, clamp(F_nom + (I >>> 8)) 0x%08X; model frame %lld F 0x%08X I %d\n", s, core, loop, freq,
+                freq_before[s], integral, held, (long long)t.model_frame(), t.model().freq(s), t.model().integral(s));
+    checks_.ok(name, core == want && loop == want,
+               strf("service %d after the rx reset: timestamper state %d, loop engine state %d, %d expected", s, core,
+                    loop, want));
+    if (want == 2)
+      checks_.ok(name, freq == held,
+                 strf("service %d in holdover: F 0x%08X, clamp(F_nom + (I >>> 8)) = 0x%08X with I %d", s, freq,
+                      held, integral));
+  }
+
   b_.run_frames(domain == "tx" ? 40 : 10);
   if (domain == "rx") t.outage(from - 2.0L * kFrame, (long double)b_.now);
   if (domain == "tx") {
@@ -683,11 +741,27 @@ void Runner::domain_reset(const std::string& domain, double hold) {
   if (domain == "core") {
     // Every active service re-centers on its first container
     b_.run_frames(400);
-    for (int s : in_force)
-      checks_.ok(name, t.first_action[s] == int(fgotn::Action::Recenter),
-                 strf("service %d: first decision after the core reset is %d, a re-center is due", s,
-                      t.first_action[s]));
+    for (int s : in_force) {
+      int want = stopped_.count(s) ? -1 : int(fgotn::Action::Recenter);
+      checks_.ok(name, t.first_action[s] == want,
+                 strf("service %d: first decision after the core reset is %d, %s is due", s, t.first_action[s],
+                      want < 0 ? "none" : "a re-center"));
+    }
   }
+}
+
+// Timestamper and loop engine snapshots of one service
+void Runner::read_states(int s, int& core, int& loop, uint32_t& freq, int32_t& integral) {
+  int g = s >> 7, i = s & 127;
+  b_.write(uint16_t(reg::timestamper(g) + reg::kSnapshotIndex), uint32_t(i));
+  uint32_t core_word = 0;
+  b_.run_while([&] { core_word = b_.read(uint16_t(reg::timestamper(g) + reg::kSnapshotStatus)); return !(core_word >> 31); },
+               20 * kFrame);
+  b_.write(uint16_t(reg::loop_engine(g) + reg::kLoopSnapshot), uint32_t(i));
+  freq = b_.read(uint16_t(reg::loop_engine(g) + reg::kLoopFreq));
+  integral = int32_t(b_.read(uint16_t(reg::loop_engine(g) + reg::kLoopIntegral)));
+  loop = int(b_.read(uint16_t(reg::loop_engine(g) + reg::kLoopState)) & 3);
+  core = int(core_word & 3);
 }
 
 // CORE RESET ENDING IN A TX RESET
@@ -1606,6 +1680,7 @@ void Runner::step(const Step& s) {
     commands.push_back(r);
   } else if (kind == "stopsource") {
     b_.framer.stop(int(arg(1)));
+    stopped_.insert(int(arg(1)));
     b_.tracker->forget_rate(int(arg(1)));
   } else if (kind == "lose") {
     b_.framer.lose(int(arg(1)), w.size() > 2 ? int(arg(2)) : 1);
@@ -1634,8 +1709,12 @@ void Runner::step(const Step& s) {
     b_.tracker->set_timeout(profile, frames);
     std::printf("note: timeout of profile %d set to %u frames\n", profile, frames);
   } else if (kind == "reset") {
+    // reset DOMAIN [HOLD_FRAMES [SERVICE...]], services watched in an rx reset only
     if (w.size() < 2) bad_line(c_, s.line, "reset needs a domain");
-    domain_reset(w[1], w.size() > 2 ? arg(2) : 8);
+    std::vector<int> watched;
+    for (size_t k = 3; k < w.size(); ++k) watched.push_back(int(arg(k)));
+    if (!watched.empty() && w[1] != "rx") bad_line(c_, s.line, "only an rx reset watches services");
+    domain_reset(w[1], w.size() > 2 ? arg(2) : 8, watched);
   } else if (kind == "coretx") {
     core_then_tx(w.size() > 1 ? arg(1) : 20);
   } else if (kind == "rxread") {

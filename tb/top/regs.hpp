@@ -73,6 +73,8 @@ constexpr uint16_t kFetchBacklogSeen = 0x012; // bit 0 sticky
 inline uint16_t loop_engine(int group) { return uint16_t(0x5000 + 0x400 * group); }
 // Kp of profile p at 2p, Ki at 2p + 1
 constexpr uint16_t kLoopSnapshot = 0x020;
+constexpr uint16_t kLoopFreq = 0x021;
+constexpr uint16_t kLoopIntegral = 0x022;
 constexpr uint16_t kLoopState = 0x024;        // 1:0 state, 6:4 profile
 
 // TX DOMAIN

@@ -459,7 +459,7 @@ void Tracker::acc(int group, int index, uint32_t ts, int action, int32_t fill, u
 // and holdover entries
 void Tracker::post(int group, int kind, int index, uint32_t ts, uint32_t rel_frame, uint32_t at) {
   int s = group * 128 + index;
-  if (armed_ && suspended_ && kind == 2) ++counts[s].holdover;
+  if (armed_ && suspended_ && kind == 2 && holdover_counted(s, frame_of(at))) ++counts[s].holdover;
   if (suspended_ || !armed_) return;
   int64_t frame = frame_of(at);
   int cycle = cycle_of(at);
@@ -544,10 +544,20 @@ int64_t Tracker::timeout_start(int s, int64_t frame, int& profile) const {
   return start;
 }
 
+// The holdover counter takes entries from the active state only. A command
+// that the walk has applied by this frame may not have reached the mirror
+// yet, because the mirror takes commands at acceptances.
+bool Tracker::holdover_counted(int s, int64_t frame) const {
+  State state = mirror_[s].a.state;
+  for (const PendingCommand& c : mirror_commands_[s])
+    if (c.n0 - 1 <= frame) state = c.op == 0 ? State::Acquiring : c.op == 1 ? State::Idle : state;
+  return state == State::Active;
+}
+
 void Tracker::post_holdover(int s, int64_t frame) {
   Mirror& mi = mirror_[s];
   disturbed(s, frame, "holdover");
-  ++counts[s].holdover;
+  if (holdover_counted(s, frame)) ++counts[s].holdover;
   int profile = mi.profile;
   int64_t start = timeout_start(s, frame, profile);
   int64_t timeout = timeouts_[profile] + (plant_.is("timeout") && !plant_.fired ? 50 : 0);

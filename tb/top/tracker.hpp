@@ -208,6 +208,7 @@ class Tracker {
   void match_sides();
   void post_release(Released& r);
   void post_holdover(int s, int64_t frame);
+  bool holdover_counted(int s, int64_t frame) const;
   int64_t timeout_start(int s, int64_t frame, int& profile) const;
   bool cancel(int op, int service, uint32_t fnom, int profile, int64_t n0);
   int64_t late_frame(int side, int service) const;
