@@ -8,7 +8,7 @@ module clock_reset (
   input  logic soft_rst_rx,
   input  logic soft_rst_core,
   input  logic soft_rst_loop,
-  input  logic soft_rst_tx,
+  input  logic soft_rst_tx,          // a tx_sclk flop of lvds_tx, set only between frames
   input  logic soft_rst_ctrl,
   input  logic rx_clock_present,
 
@@ -306,7 +306,8 @@ module clock_reset (
 
   // DOMAIN RESETS
   // Software requests are ctrl-domain flops and enter the synchronizers as
-  // asynchronous assertions. The requests leave here as single nets, so
+  // asynchronous assertions, except the tx request, which lvds_tx holds off
+  // to a frame boundary and gives as a tx_sclk flop. The requests leave here as single nets, so
   // every leaf of a domain is set by the same edge. A root has two stages
   // and each leaf one more, which keeps the three cycles from a request's
   // release to the release at the loads.

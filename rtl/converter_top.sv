@@ -26,6 +26,7 @@ module converter_top
   logic ctrl_rst;
   logic pll_a_lock, pll_b_lock;
   logic soft_rst_rx, soft_rst_core, soft_rst_loop, soft_rst_tx, soft_rst_ctrl;
+  logic tx_soft_rst;               // SOFT_RESET bit 3 from lvds_tx, at a frame boundary
   logic rx_clock_present;
 
   clock_reset u_clock_reset (
@@ -35,7 +36,7 @@ module converter_top
     .soft_rst_rx      (soft_rst_rx),
     .soft_rst_core    (soft_rst_core),
     .soft_rst_loop    (soft_rst_loop),
-    .soft_rst_tx      (soft_rst_tx),
+    .soft_rst_tx      (tx_soft_rst),
     .soft_rst_ctrl    (soft_rst_ctrl),
     .rx_clock_present (rx_clock_present),
     .rx_eclk          (rx_eclk),
@@ -730,6 +731,8 @@ module converter_top
     .tx_rst_root    (tx_rst_root),
     .txw_data       (txw_data),
     .txw_start      (txw_start),
+    .soft_rst_tx    (soft_rst_tx),
+    .tx_soft_rst    (tx_soft_rst),
     .tx_frame_start (tx_frame_start),
     .tx_data        (tx_data),
     .tx_frame       (tx_frame),

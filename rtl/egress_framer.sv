@@ -73,9 +73,10 @@ module egress_framer #(
 
   assign abort = core_tick && building;
 
-  // A tx reset flushes the FIFO on both sides, so the cut frame and every
-  // word still queued here are dropped as well. Otherwise they would reach
-  // tx after the reset and push the first frame behind its start.
+  // A tx reset flushes the FIFO on both sides, so the rest of the frame
+  // that it kept off the lanes and every word still queued here are dropped
+  // as well. Otherwise they would reach tx after the reset and push the first
+  // frame behind its start.
   sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_tx_down (
     .clk(core_clk), .rst(tx_rst | read_rst), .in(1'b0), .out(tx_down)
   );

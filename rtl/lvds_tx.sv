@@ -13,6 +13,8 @@ module lvds_tx #(
   input  logic        tx_frame_start,
   input  logic [63:0] txw_data,
   input  logic        txw_start,
+  input  logic        soft_rst_tx,   // SOFT_RESET bit 3, a ctrl level
+  output logic        tx_soft_rst,   // to the tx reset request, only between frames
 
   output logic [7:0]  tx_data,       // physical pair order
   output logic        tx_frame,
@@ -34,6 +36,7 @@ module lvds_tx #(
   ) u_serializer (
     .tx_sclk(tx_sclk), .tx_rst(tx_rst), .tx_frame_start(tx_frame_start),
     .txw_data(txw_data), .txw_start(txw_start),
+    .soft_rst_tx(soft_rst_tx), .tx_soft_rst(tx_soft_rst),
     .gear_bits(gear_bits),
     .reg_req(reg_req), .reg_we(reg_we), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
     .reg_ack(reg_ack), .reg_rdata(reg_rdata)

@@ -1,4 +1,4 @@
-// Egress lane mapping, polarity and 8:4 serialization ahead of the ODDRX2F gearboxes, with the tx register port.
+// Egress lane mapping, polarity and 8:4 serialization ahead of the ODDRX2F gearboxes, with the tx register port and soft reset request.
 module tx_lane_serializer #(
   parameter logic [23:0] LANE_MAP = pin_map_pkg::LANE_MAP,       // port p carries logical lane LANE_MAP[3p+2:3p]
   parameter logic [7:0]  LANE_INVERT = pin_map_pkg::LANE_INVERT, // pair p is swapped on the board
@@ -9,6 +9,8 @@ module tx_lane_serializer #(
   input  logic        tx_frame_start,
   input  logic [63:0] txw_data,
   input  logic        txw_start,
+  input  logic        soft_rst_tx,   // SOFT_RESET bit 3, a ctrl level
+  output logic        tx_soft_rst,   // the same request, held off to a frame boundary
 
   output logic [35:0] gear_bits,     // pair p in bits 4p+3..4p (D0..D3), frame lane as pair 8
 
@@ -43,6 +45,43 @@ module tx_lane_serializer #(
     end
   end
 
+  // SOFTWARE RESET AT A FRAME BOUNDARY
+  // SOFT_RESET bit 3 is taken only on txw_start. The frame that starts then
+  // is replaced by the idle level, and the request goes on to the tx reset
+  // 16 cycles later. The last word of the frame before has left the
+  // gearboxes after 4 of them, and the rest is margin for the request's
+  // routes to the pin leaves. A frame is therefore sent whole or not at all.
+  // Once a frame has been blanked the reset follows even if the bit has been
+  // cleared, so no frame is lost without a reset. The request flop and its
+  // synchronizer take no tx reset, because they hold that reset.
+  logic       stop_seen;
+  logic       quiet;
+  logic       quiet_start;
+  logic [4:0] quiet_count;
+  logic       soft_due;
+
+  sync_bits #(.WIDTH(1)) u_soft_sync (.clk(tx_sclk), .rst(1'b0), .in(soft_rst_tx), .out(stop_seen));
+
+  assign quiet_start = txw_start && stop_seen;
+
+  always_ff @(posedge tx_sclk or posedge tx_rst) begin
+    if (tx_rst) begin
+      quiet       <= 1'b0;
+      quiet_count <= '0;
+    end else begin
+      if (quiet_start) quiet <= 1'b1;
+      if (quiet && !quiet_count[4]) quiet_count <= quiet_count + 5'd1;
+    end
+  end
+
+  // Before the first frame after a reset nothing is on the lanes, so the
+  // request passes at once.
+  initial soft_due = 1'b0;
+
+  always_ff @(posedge tx_sclk) soft_due <= quiet_count[4] || (stop_seen && (soft_due || !running));
+
+  assign tx_soft_rst = soft_due;
+
   // LANE MAPPING
   logic [71:0] mapped;
   logic [71:0] pair_bytes;
@@ -63,7 +102,7 @@ module tx_lane_serializer #(
       high_half  <= 1'b0;
       gear_bits  <= '0;
     end else begin
-      if (take) pair_bytes <= mapped;
+      if (take) pair_bytes <= (quiet || quiet_start) ? IDLE_LEVEL : mapped;
       high_half <= take;
       for (int p = 0; p < 9; p++) begin
         gear_bits[4*p +: 4] <= high_half ? pair_bytes[8*p + 4 +: 4] : pair_bytes[8*p +: 4];
@@ -117,7 +156,7 @@ module tx_lane_serializer #(
       frames_sent <= '0;
       start_slips <= '0;
     end else begin
-      frame_sent <= txw_start;
+      frame_sent <= txw_start && !quiet_start;
       if (clear_counters) begin
         frames_sent <= '0;
         start_slips <= '0;

@@ -77,16 +77,29 @@ module tb_egress;
   // DUT
   // The resets rise at 1 ps, so that every flop with an asynchronous reset
   // sees the edge and none keeps its random start value until a clock.
-  logic         tx_rst = 1'b0;
+  // tx_hard stands for the board reset and a loss of PLL A lock, which act
+  // at once. SOFT_RESET bit 3 goes through lvds_tx, and the tx request, root
+  // and leaf are built as in clock_reset and converter_top.
+  logic         tx_hard = 1'b0;
+  logic         soft_rst_tx = 1'b0;
+  logic         tx_soft_rst;
+  logic         tx_rst_req;
+  logic         tx_rst_root;
+  logic         tx_rst;
   logic         core_rst = 1'b0;
   logic         loop_rst = 1'b0;
 
   initial begin
     #1ps;
-    tx_rst   = 1'b1;
+    tx_hard  = 1'b1;
     core_rst = 1'b1;
     loop_rst = 1'b1;
   end
+
+  assign tx_rst_req = tx_hard | tx_soft_rst;
+
+  reset_sync #(.STAGES(2)) u_tx_root (.clk(tx_sclk), .rst_in(tx_rst_req), .rst_out(tx_rst_root));
+  reset_leaf u_tx_leaf (.clk(tx_sclk), .rst_in(tx_rst_req), .root(tx_rst_root), .rst_out(tx_rst));
   logic         tx_frame_start;
   logic [15:0]  tx_frame;
   logic         core_tick;
@@ -145,9 +158,9 @@ module tb_egress;
 
   // The board mapping comes from the defaults, as in the top level.
   lvds_tx u_tx (
-    .tx_eclk(tx_eclk), .tx_eclk90(tx_eclk90), .tx_sclk(tx_sclk), .tx_rst(tx_rst), .tx_rst_req(tx_rst), .tx_rst_root(tx_rst),
-    .tx_frame_start(tx_frame_start),
-    .txw_data(txw_data), .txw_start(txw_start),
+    .tx_eclk(tx_eclk), .tx_eclk90(tx_eclk90), .tx_sclk(tx_sclk), .tx_rst(tx_rst), .tx_rst_req(tx_rst_req),
+    .tx_rst_root(tx_rst_root), .tx_frame_start(tx_frame_start),
+    .txw_data(txw_data), .txw_start(txw_start), .soft_rst_tx(soft_rst_tx), .tx_soft_rst(tx_soft_rst),
     .tx_data(tx_data), .tx_frame(tx_frame_pin), .tx_clk_out(tx_clk_out),
     .reg_req(treg_req), .reg_we(treg_we), .reg_addr(treg_addr), .reg_wdata(treg_wdata),
     .reg_ack(treg_ack), .reg_rdata(treg_rdata)
@@ -394,6 +407,8 @@ module tb_egress;
   int          announce_seen [4];
   int          frames_total = 0;
   logic [15:0] last_built_number;
+  bit          first_armed = 1'b0;     // the next frame parsed is the first after a tx reset
+  logic [15:0] first_after;
 
   initial for (int g = 0; g < 4; g++) announce_seen[g] = 0;
 
@@ -416,6 +431,10 @@ module tb_egress;
       end
       have_last = 1'b1;
       last_number = n;
+      if (first_armed) begin
+        first_after = n;
+        first_armed = 1'b0;
+      end
       if (!tolerate) renumber = 1'b0;
       model_step(n);
     end
@@ -660,6 +679,55 @@ module tb_egress;
   localparam logic [9:0] TX_SCRATCH = 10'h011;
 
   // HELPERS
+  // Ends tx_hard and returns at the falling edge before the first tx cycle
+  // out of reset.
+  task automatic release_tx();
+    @(negedge tx_sclk);
+    tx_hard = 1'b0;
+    wait (!tx_rst);
+    @(negedge tx_sclk);
+  endtask
+
+  // Waits at most 3 us for the tx reset after a write of SOFT_RESET bit 3,
+  // and gives the last frame parsed before it and the frame counter in it.
+  task automatic await_tx_reset(input realtime written, output bit asserted,
+                                output logic [15:0] last_before, output logic [15:0] held);
+    fork
+      wait (tx_rst);
+      #3000;
+    join_any
+    disable fork;
+    asserted = tx_rst;
+    last_before = last_number;
+    held = tx_frame;
+    renumber = 1'b1;
+    first_armed = 1'b1;
+    $display("info: tx reset %0.1f ns after the write, frame counter %0d, last frame on the lanes %0d",
+             $realtime - written, held, last_before);
+  endtask
+
+  // From the release of a soft tx reset: every frame on the lanes whole,
+  // the frames after last_before up to held not sent, and held + 1 the first
+  // tick and the first frame.
+  task automatic after_tx_reset(input string what, input logic [15:0] last_before, input logic [15:0] held,
+                                input int unsent, input int bad_before, input int lane_before);
+    logic [15:0] resumed;
+    wait (!tx_rst);
+    @(posedge core_tick);
+    @(negedge core_clk);
+    resumed = core_frame;
+    wait_frames(4);
+    check(frames_bad == bad_before && frame_lane_errors == lane_before,
+          $sformatf("%s: every frame on the lanes is whole (%0d bad, %0d frame lane errors)", what,
+                    frames_bad - bad_before, frame_lane_errors - lane_before));
+    check(held == last_before + 16'(unsent) && frame_kind.exists(int'(last_before)) && frame_kind[int'(last_before)] == 2,
+          $sformatf("%s: frames up to %0d sent whole, %0d frame(s) up to %0d not sent (last frame %0d)", what,
+                    held - 16'(unsent), unsent, held, last_before));
+    check(!first_armed && first_after == held + 16'd1 && resumed == held + 16'd1,
+          $sformatf("%s: frame %0d is the first tick and the first frame after the release (tick %0d, frame %0d)",
+                    what, held + 16'd1, resumed, first_armed ? -1 : int'(first_after)));
+  endtask
+
   task automatic wait_core_frame(input int target);
     wait (core_frame == 16'(target));
   endtask
@@ -789,8 +857,7 @@ module tb_egress;
     core_read(FR_SCRATCH, value);
     check(value == 32'h5EED_0001, $sformatf("framer scratch reads back 0x%08h", value));
 
-    @(negedge tx_sclk);
-    tx_rst = 1'b0;
+    release_tx();
     tx_access(1'b1, TX_SCRATCH, 32'h5EED_0002, value, acked);
     check(acked, "tx register write in the first cycle after tx reset is acknowledged");
     tx_read(TX_SCRATCH, value);
@@ -956,8 +1023,10 @@ module tb_egress;
     check(frames_bad == 0 && number_errors == 0,
           $sformatf("frames up to 705 parse against the share model (%0d bad)", frames_bad));
 
-    // Tx reset in the middle of a frame. The frame counter stops at the
-    // frame on the wire and the next frame after the release follows it.
+    // Immediate tx reset in the middle of a frame, as from the board reset
+    // or a loss of PLL A lock. It cuts the frame on the wire. The frame
+    // counter stops at that frame and the next frame after the release
+    // follows it.
     @(posedge tx_frame_start);
     repeat (137) @(negedge tx_sclk);
     tolerate = 1'b1;
@@ -965,7 +1034,7 @@ module tb_egress;
     held_tx = tx_frame;
     held_core = core_frame;
     held_loop = loop_frame;
-    tx_rst = 1'b1;
+    tx_hard = 1'b1;
     #3000;
     check(core_frame == held_core && loop_frame == held_loop && ticks_in_reset == 0,
           $sformatf("core and loop hold frame %0d and %0d while tx is in reset", core_frame, loop_frame));
@@ -974,8 +1043,7 @@ module tb_egress;
                                              pins_high_in_reset));
     check(clock_edges_in_reset > 100, $sformatf("forwarded clock runs through tx reset (%0d edges)",
                                                 clock_edges_in_reset));
-    @(negedge tx_sclk);
-    tx_rst = 1'b0;
+    release_tx();
     tx_access(1'b0, TX_FRAMES, 32'h0, value, acked);
     check(acked && value == 0, $sformatf("tx read in the first cycle after a reset mid-frame (%0d frames)", value));
     fork
@@ -1004,8 +1072,8 @@ module tb_egress;
     tx_read(TX_SLIPS, value);
     check(value == 0, $sformatf("no start slips after tx reset (%0d)", value));
 
-    // Tx reset right after a frame start, before the core and loop have
-    // seen its tick. They must still take that tick, so their numbers
+    // Immediate tx reset right after a frame start, before the core and loop
+    // have seen its tick. They must still take that tick, so their numbers
     // carry on without a jump. The frame never reaches the wire.
     @(posedge tx_frame_start);
     #1;
@@ -1013,13 +1081,12 @@ module tb_egress;
     check_cuts = 1'b0;
     renumber = 1'b1;
     held_tx = tx_frame;
-    tx_rst = 1'b1;
+    tx_hard = 1'b1;
     #3000;
     check(core_frame == held_tx && loop_frame == held_tx,
           $sformatf("core and loop take frame %0d, started just before the tx reset (%0d, %0d)",
                     held_tx, core_frame, loop_frame));
-    @(negedge tx_sclk);
-    tx_rst = 1'b0;
+    release_tx();
     @(posedge core_tick);
     @(negedge core_clk);
     check(core_frame == held_tx + 16'd1, $sformatf("core frame resumes at %0d after frame %0d", core_frame, held_tx));
@@ -1030,6 +1097,96 @@ module tb_egress;
     wait_frames(5);
     check(frames_built >= mark_built + 4 && frames_bad == mark_bad && number_errors == 0,
           $sformatf("built frames resume after a tx reset at the frame start (%0d built)", frames_built - mark_built));
+
+    // SOFT_RESET bit 3 written at points across a frame, from 30 ns to
+    // 1990 ns after its core tick, on both sides of the start of the frame's
+    // word 0 (about 200 ns after the tick). Every frame on the lanes must be
+    // whole. The frame whose tick came last before the reset is the only one
+    // not sent, so the frame in flight at the write is sent whole or not at
+    // all, and the first frame after the release is the next tick's.
+    begin : soft_resets
+      real         offsets [10] = '{30.0, 150.0, 180.0, 195.0, 205.0, 215.0, 250.0, 430.0, 1000.0, 1990.0};
+      logic [15:0] in_flight;
+      logic [15:0] last_before;
+      logic [15:0] held;
+      logic [15:0] last_second;
+      logic [15:0] held_second;
+      realtime     written;
+      bit          asserted;
+      int          bad_before;
+      int          lane_before;
+      int          sent_whole;
+      int          not_sent;
+
+      sent_whole = 0;
+      not_sent = 0;
+      for (int k = 0; k < 10; k++) begin
+        @(posedge core_tick);
+        #(offsets[k]);
+        in_flight = core_frame;
+        bad_before = frames_bad;
+        lane_before = frame_lane_errors;
+        soft_rst_tx = 1'b1;
+        written = $realtime;
+        await_tx_reset(written, asserted, last_before, held);
+        check(asserted, $sformatf("SOFT_RESET bit 3 written %0.0f ns after the tick of frame %0d resets tx within 3 us",
+                                  offsets[k], in_flight));
+        #(1000.0 + 500.0 * k);
+        soft_rst_tx = 1'b0;
+        after_tx_reset($sformatf("soft reset %0.0f ns after the tick of frame %0d", offsets[k], in_flight),
+                       last_before, held, 1, bad_before, lane_before);
+        if (last_before == in_flight) sent_whole++;
+        if (last_before + 16'd1 == in_flight) not_sent++;
+        check(last_before == in_flight || last_before + 16'd1 == in_flight,
+              $sformatf("frame %0d, in flight at the write, is sent whole or not at all (last frame sent %0d)",
+                        in_flight, last_before));
+      end
+      check(sent_whole > 0 && not_sent > 0,
+            $sformatf("the writes fall on both sides of the frame start: in flight frame sent whole %0d times, not sent %0d times",
+                      sent_whole, not_sent));
+
+      // A pulse of 35 ns across a frame start. The serializer takes it and
+      // blanks that frame, so the reset must follow although the bit is
+      // already clear.
+      @(posedge txw_start);
+      #(2000.0 - 30.0);
+      bad_before = frames_bad;
+      lane_before = frame_lane_errors;
+      soft_rst_tx = 1'b1;
+      written = $realtime;
+      #35;
+      soft_rst_tx = 1'b0;
+      await_tx_reset(written, asserted, last_before, held);
+      check(asserted, "a 35 ns pulse of SOFT_RESET bit 3 across a frame start resets tx");
+      after_tx_reset("pulse across a frame start", last_before, held, 1, bad_before, lane_before);
+
+      // A second write 50 ns and 150 ns after a release, before the first
+      // frame has reached the lanes. It passes at once. At 150 ns the first
+      // frame has had its tick, so it is the second frame not sent.
+      for (int k = 0; k < 2; k++) begin
+        @(posedge core_tick);
+        #600;
+        bad_before = frames_bad;
+        lane_before = frame_lane_errors;
+        soft_rst_tx = 1'b1;
+        written = $realtime;
+        await_tx_reset(written, asserted, last_before, held);
+        #1000;
+        soft_rst_tx = 1'b0;
+        wait (!tx_rst);
+        #(k == 0 ? 50.0 : 150.0);
+        soft_rst_tx = 1'b1;
+        written = $realtime;
+        await_tx_reset(written, asserted, last_second, held_second);
+        check(asserted && last_second == last_before && $realtime - written < 40.0,
+              $sformatf("a write %0d ns after a release resets tx within 40 ns with no frame sent in between (%0d, %0d)",
+                        k == 0 ? 50 : 150, last_before, last_second));
+        #1000;
+        soft_rst_tx = 1'b0;
+        after_tx_reset($sformatf("second soft reset %0d ns after a release", k == 0 ? 50 : 150),
+                       last_before, held_second, k + 1, bad_before, lane_before);
+      end
+    end
 
     check(tx_jumps == 0 && core_jumps == 0 && loop_jumps == 0,
           $sformatf("tx, core and loop frame numbers never jump (%0d, %0d, %0d)", tx_jumps, core_jumps, loop_jumps));

@@ -41,6 +41,8 @@ module ooc_egress_top (
   output logic         tx_reg_ack,
   output logic [31:0]  tx_reg_rdata,
 
+  input  logic         soft_rst_tx,
+  output logic         tx_soft_rst,
   output logic [35:0]  gear_bits
 );
 
@@ -83,6 +85,7 @@ module ooc_egress_top (
   tx_lane_serializer u_serializer (
     .tx_sclk(tx_sclk), .tx_rst(tx_rst), .tx_frame_start(tx_frame_start),
     .txw_data(txw_data), .txw_start(txw_start),
+    .soft_rst_tx(soft_rst_tx), .tx_soft_rst(tx_soft_rst),
     .gear_bits(gear_bits),
     .reg_req(tx_reg_req), .reg_we(tx_reg_we), .reg_addr(tx_reg_addr), .reg_wdata(tx_reg_wdata),
     .reg_ack(tx_reg_ack), .reg_rdata(tx_reg_rdata)
