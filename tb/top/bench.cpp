@@ -94,6 +94,7 @@ void Bench::note_tick_counts() {
 }
 
 int Bench::domain_reset() const { return top_->domain_rst; }
+int Bench::soft_resets() const { return top_->soft_rst; }
 bool Bench::rx_locked() const { return top_->rx_locked; }
 int Bench::pll_locks() const { return top_->pll_lock; }
 bool Bench::irq_asserted() const { return top_->host_irq_n == 0; }
@@ -155,8 +156,14 @@ void Bench::run_until(uint64_t end) {
         if (!((last_reset_ >> d) & 1) && ((resets >> d) & 1)) reset_start_ps[d] = now;
         if (((last_reset_ >> d) & 1) && !((resets >> d) & 1)) reset_end_ps[d] = now;
       }
-      // A tx reset cuts the frame on the lanes, which is then not a frame
-      if ((resets >> 3) & 1 & ~(last_reset_ >> 3)) receiver.cut();
+      // A tx reset from the reset pin or a loss of PLL A lock cuts the frame
+      // on the lanes, which is then not a frame. One from SOFT_RESET bit 3
+      // must cut none, so the receiver judges those frames itself.
+      if ((resets >> 3) & 1 & ~(last_reset_ >> 3)) {
+        tx_soft_reset = ((top_->soft_rst >> 3) & 1) && top_->host_reset_n && (top_->pll_lock & 1);
+        if (!tx_soft_reset) receiver.cut();
+      }
+      if (!((resets >> 3) & 1)) tx_soft_reset = false;
       // The older of the two tick snapshots is one to two frames old
       if ((resets >> 1) & 1 & ~(last_reset_ >> 1) && tracker && tick_counts_taken_ >= 2) {
         const auto& old = tick_counts_[tick_counts_taken_ & 1];
@@ -168,6 +175,10 @@ void Bench::run_until(uint64_t end) {
       last_reset_ = resets;
       if (tracker) tracker->resets(resets);
     }
+    int soft = top_->soft_rst;
+    for (int d = 0; d < 4; ++d)
+      if (!((last_soft_ >> d) & 1) && ((soft >> d) & 1)) soft_start_ps[d] = now;
+    last_soft_ = soft;
     int starts = top_->bridge_start, dones = top_->bridge_done;
     for (int d = 0; d < 4; ++d) {
       if (!((last_start_ >> d) & 1) && ((starts >> d) & 1)) bridge_start_ps[d] = now;
@@ -225,7 +236,7 @@ void Bench::egress(int data, int frame) {
     ++tx_bits_in_reset;
     if (data) ++tx_ones_in_reset;
   }
-  receiver.bit(uint8_t(data), uint8_t(frame));
+  receiver.bit(uint8_t(data), uint8_t(frame), tx_soft_reset);
   while (!receiver.frames.empty()) {
     if (tracker) tracker->egress(receiver.frames.front());
     receiver.frames.pop_front();

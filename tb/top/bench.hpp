@@ -62,6 +62,7 @@ class Bench {
 
   // OBSERVED
   int domain_reset() const;
+  int soft_resets() const;                 // SOFT_RESET bits 0 to 3 at the host interface
   bool rx_locked() const;
   int pll_locks() const;
   bool irq_asserted() const;
@@ -87,6 +88,8 @@ class Bench {
   uint64_t tx_ones_in_reset = 0;
   std::array<uint64_t, 5> reset_start_ps{};    // last assertion of each domain reset
   std::array<uint64_t, 5> reset_end_ps{};      // last release of each domain reset
+  std::array<uint64_t, 4> soft_start_ps{};     // last rise of SOFT_RESET bits 0 to 3
+  bool tx_soft_reset = false;                  // the tx reset in progress came from SOFT_RESET bit 3 alone
   std::deque<std::pair<uint64_t, int>> core_ticks;   // time and frame of the recent core frame ticks
   std::array<uint64_t, 4> request_ps{};        // last register request into rx, core, loop, tx
   std::array<uint64_t, 4> bridge_start_ps{};   // ctrl side of the last access of each bridge
@@ -123,6 +126,7 @@ class Bench {
   long double rx_stop_ = 0;
   HostPins pins_;
   int last_reset_ = 0x1F;
+  int last_soft_ = 0;
   int last_request_ = 0;
   int last_start_ = 0;
   int last_done_ = 0;

@@ -46,6 +46,7 @@ struct Case {
   bool share_set = false;
   std::array<int, 9> skew{};
   bool board = true;
+  bool traffic = true;                // the services' sources run
   std::vector<PpmPoint> ppm;
   std::vector<ServicePlan> services;
   std::vector<Step> steps;
@@ -134,6 +135,9 @@ Case read_case(const std::string& name, const std::string& folder) {
       for (int p = 0; p < 9; ++p) c.skew[p] = int(number(c, line, w, p + 1));
     } else if (kind == "board") {
       c.board = w.size() > 1 && w[1] == "on";
+    } else if (kind == "traffic") {
+      if (w.size() != 2 || (w[1] != "on" && w[1] != "off")) bad_line(c, line, "traffic needs on or off");
+      c.traffic = w[1] == "on";
     } else if (kind == "ingress") {
       c.ppm.push_back({number(c, line, w, 1), number(c, line, w, 2)});
     } else if (kind == "service") {
@@ -204,6 +208,7 @@ class Runner {
   void stall(double frames);
   void domain_reset(const std::string& domain, double hold);
   void core_then_tx(double hold);
+  void tx_reset_at(double offset_ns, double hold_us);
   void rx_read_while_stopped();
   void counters(bool every);
   void inject(int first, int second);
@@ -231,7 +236,7 @@ class Runner {
   std::mt19937_64 random_{7};
   std::vector<Request> pending_commands_;
   std::vector<Request> admitted_;           // admitted, maybe not yet in force
-  std::array<uint64_t, 5> reset_latency_{}; // soft reset write to reset assertion, per domain
+  uint64_t soft_latency_ = 0;                // start of a SOFT_RESET write to the rise of its bit
   std::map<int, double> rerates_;           // new source rate of a re-rate, until its result
   std::map<int, ServicePlan> sources_;      // source of an add, until its result
   int admission(const Request& r, const std::vector<Request>& pending) const;
@@ -580,10 +585,13 @@ void Runner::domain_reset(const std::string& domain, double hold) {
     return;
   }
 
+  if (b_.soft_start_ps[bit] >= start) soft_latency_ = b_.soft_start_ps[bit] - start;
   bool asserted = b_.run_while([&] { return !((b_.domain_reset() >> bit) & 1); }, 20 * kFrame);
-  if (asserted) reset_latency_[bit] = b_.reset_start_ps[bit] - start;
   checks_.ok(name, asserted && (b_.domain_reset() & ~(1 << bit)) == 0,
              strf("soft reset of %s alone gives the reset vector 0x%02X", domain.c_str(), b_.domain_reset()));
+  // The tx reset waits for the next frame start on the lanes, and the frame
+  // counters may move until then
+  if (domain == "tx") core_before = t.core_now(), loop_before = t.loop_now();
   // Behaviour while the domain is in reset
   b_.run_frames(3);
   uint64_t seen_from = t.received_count;
@@ -695,13 +703,11 @@ void Runner::domain_reset(const std::string& domain, double hold) {
 // the store clear (frame ne+80 of the core reset). The core hold then ends
 // while the frame tick is stopped, and the containers of the next 255 core
 // cycles arrive with the last tick more than 255 cycles old. Both writes are
-// timed by the latency of an earlier soft reset. The core reset must assert
-// between the tick of frame nb-1 and the mapper's first visit in it, as the
-// reset frames of the specification assume.
+// timed by the latency of an earlier soft reset write. The core reset must
+// assert between the tick of frame nb-1 and the mapper's first visit in it,
+// as the reset frames of the specification assume.
 void Runner::core_then_tx(double hold) {
-  uint64_t latency = 0;
-  for (int bit : {1, 3, 0})
-    if (!latency) latency = reset_latency_[bit];
+  uint64_t latency = soft_latency_;
   if (!latency || b_.core_ticks.empty()) {
     checks_.fail("reset-core", "no earlier soft reset or core tick to time the core and tx resets by");
     return;
@@ -716,14 +722,16 @@ void Runner::core_then_tx(double hold) {
   double cycle = double(b_.reset_start_ps[1] - b_.core_ticks.back().first) / 10000.0;
   checks_.ok("reset-core", status == kStatusOk && asserted && cycle < 8,
              strf("core reset asserted at cycle %.0f of its frame, before cycle 8 expected", cycle));
-  if (asserted) reset_latency_[1] = latency = b_.reset_start_ps[1] - start;
+  if (b_.soft_start_ps[1] >= start) soft_latency_ = latency = b_.soft_start_ps[1] - start;
   std::printf("note: core reset asserted at cycle %.0f of frame %d\n", cycle, b_.core_ticks.back().second);
   b_.run_frames(8);
   b_.write(reg::kSoftReset, 0);
   b_.run_while([&] { return (b_.domain_reset() >> 1) & 1; }, 20 * kFrame);
 
   // The clear starts at the first tick after the release, in frame ne-1,
-  // and ends in frame ne+80. The tx reset goes 40 core cycles into that frame.
+  // and ends in frame ne+80. The tx reset holds off to the start of a frame
+  // on the lanes, so it is written 200 ns before the tick of that frame and
+  // asserts about 30 core cycles into it.
   auto first_tick = [&] {
     for (const auto& tick : b_.core_ticks)
       if (tick.first > b_.reset_end_ps[1]) return tick;
@@ -731,7 +739,7 @@ void Runner::core_then_tx(double hold) {
   };
   b_.run_while([&] { return first_tick().second < 0; }, 4 * kFrame);
   auto [tick_ps, first] = first_tick();
-  target = tick_ps + 81 * kFrame + kFrame / 5 - latency;
+  target = tick_ps + 81 * kFrame - kFrame / 10 - latency;
   b_.run_until(std::max(b_.now, target));
 
   size_t receiver_faults = b_.receiver.faults.size();
@@ -756,6 +764,81 @@ void Runner::core_then_tx(double hold) {
   uint64_t frames = b_.tracker->received_count - received;
   checks_.ok("reset-tx", frames >= 30,
              strf("%llu egress frames received in the 40 frames after the tx reset", (unsigned long long)frames));
+}
+
+// SOFT TX RESET IN A FRAME
+// SOFT_RESET bit 3 rises offset_ns after a core tick and is cleared hold_us
+// later. The write is timed by the latency of an earlier soft reset write,
+// and without one the offset is only reported. The frame of that tick is on
+// the lanes at the write. It must be received whole or not at all, no frame
+// may be cut, and the first frame after the release is the first tick's.
+void Runner::tx_reset_at(double offset_ns, double hold_us) {
+  const std::string name = "reset-tx";
+  Tracker& t = *b_.tracker;
+  if (b_.core_ticks.empty()) {
+    checks_.fail(name, "no core tick to time the tx reset by");
+    return;
+  }
+  bool timed = soft_latency_ > 0;
+  uint64_t target = b_.core_ticks.back().first + 2 * kFrame + uint64_t(offset_ns * 1000.0) - soft_latency_;
+  b_.run_until(std::max(b_.now, target));
+
+  size_t receiver_faults = b_.receiver.faults.size();
+  size_t cuts = b_.receiver.cuts.size();
+  uint64_t slots = b_.receiver.soft_slots;
+  uint64_t losses = b_.receiver.loss_count;
+  uint64_t start = b_.now;
+  int status = b_.write(reg::kSoftReset, 1u << 3);
+  bool set = b_.soft_start_ps[3] >= start;
+  if (set) soft_latency_ = b_.soft_start_ps[3] - start;
+  uint64_t set_ps = b_.soft_start_ps[3];
+  std::pair<uint64_t, int> tick{0, -1};
+  for (const auto& k : b_.core_ticks)
+    if (k.first <= set_ps) tick = k;
+  double after_tick = (double(set_ps) - double(tick.first)) / 1000.0;
+  bool asserted = b_.run_while([&] { return !((b_.domain_reset() >> 3) & 1); }, 2 * kFrame);
+  double delay = (double(b_.reset_start_ps[3]) - double(set_ps)) / 1000.0;
+  int64_t last_before = t.recent.empty() ? -1 : t.recent.back().n;
+  uint64_t received_at_reset = t.received_count;
+  checks_.ok(name, status == kStatusOk && set && tick.second >= 0 && asserted && delay < 2200.0,
+             strf("SOFT_RESET bit 3 set %.0f ns after the tick of frame %d, tx reset %s %.0f ns later, within 2200 "
+                  "ns expected", after_tick, tick.second, asserted ? "asserted" : "not asserted", delay));
+  if (timed)
+    checks_.ok(name, std::fabs(after_tick - offset_ns) < 60.0,
+               strf("SOFT_RESET bit 3 set %.0f ns after the core tick, %.0f ns wanted", after_tick, offset_ns));
+  std::printf("note: SOFT_RESET bit 3 set %.0f ns after the tick of frame %d, tx reset %.0f ns later, last frame "
+              "received %lld\n", after_tick, tick.second, delay, (long long)last_before);
+
+  // The write of 0 returns after the first frames have come back, so the
+  // frames are counted from the assertion.
+  b_.run_until(std::max(b_.now, set_ps + uint64_t(hold_us * 1e6)));
+  status = b_.write(reg::kSoftReset, 0);
+  bool released = b_.run_while([&] { return (b_.domain_reset() >> 3) & 1; }, 20 * kFrame);
+  b_.run_frames(10);
+  std::printf("note: %zu receiver faults during the tx reset are expected and not counted\n",
+              b_.receiver.faults.size() - receiver_faults);
+  b_.receiver.faults.resize(receiver_faults);
+
+  int resumed = -1;
+  for (const auto& k : b_.core_ticks)
+    if (k.first > b_.reset_end_ps[3] && resumed < 0) resumed = k.second;
+  std::vector<EgressFrame> after = t.received_since(received_at_reset);
+  int64_t first_after = after.empty() ? -1 : after.front().n;
+  uint16_t in_flight = uint16_t(tick.second);
+  bool whole = last_before >= 0 && uint16_t(last_before) == in_flight;
+  bool missing = last_before >= 0 && uint16_t(last_before + 1) == in_flight;
+  checks_.ok(name, b_.receiver.cuts.size() == cuts && b_.receiver.soft_slots > slots,
+             strf("the soft tx reset cut %zu frame(s) and reached %llu frame slot(s)", b_.receiver.cuts.size() - cuts,
+                  (unsigned long long)(b_.receiver.soft_slots - slots)));
+  checks_.ok(name, whole || missing,
+             strf("frame %d, on the lanes at the write, is neither the last frame received before the tx reset nor "
+                  "the one after it (%lld)", in_flight, (long long)last_before));
+  checks_.ok(name, status == kStatusOk && released && b_.receiver.loss_count > losses && resumed >= 0 &&
+                       first_after >= 0 && uint16_t(first_after) == uint16_t(resumed),
+             strf("first frame received after the tx reset %lld, first core tick after it %d", (long long)first_after,
+                  resumed));
+  std::printf("note: frame %d %s, frames %lld to %d not sent\n", in_flight,
+              whole ? "was sent whole" : "was not sent", (long long)last_before + 1, resumed - 1);
 }
 
 // COUNTERS
@@ -1638,6 +1721,10 @@ void Runner::step(const Step& s) {
     domain_reset(w[1], w.size() > 2 ? arg(2) : 8);
   } else if (kind == "coretx") {
     core_then_tx(w.size() > 1 ? arg(1) : 20);
+  } else if (kind == "txreset") {
+    // txreset NS_AFTER_TICK HOLD_US
+    if (w.size() != 3) bad_line(c_, s.line, "txreset needs the time after a core tick and the hold");
+    tx_reset_at(arg(1), arg(2));
   } else if (kind == "rxread") {
     rx_read_while_stopped();
   } else if (kind == "counters") {
@@ -1729,7 +1816,8 @@ void Runner::run() {
   for (const ServicePlan& p : c_.services) list.push_back(p.service), plans_[p.service] = p;
   std::sort(list.begin(), list.end());
   cid_table(list);
-  for (const ServicePlan& p : c_.services) start_source(p);
+  if (c_.traffic)
+    for (const ServicePlan& p : c_.services) start_source(p);
   share_ = {reg::kShareDefault, reg::kShareDefault, reg::kShareDefault, reg::kShareDefault};
   std::vector<Request> first;
   if (c_.share_set) {
@@ -1831,6 +1919,13 @@ void lane_checks(Bench& b, Checks& checks, Plant& plant) {
                    b.receiver.lane_of_port[p], b.receiver.invert_of_port[p] ? " inverted" : "", lanes[p],
                    invert[p] ? " inverted" : ""));
   for (const auto& [name, text] : b.receiver.faults) checks.fail(name, text);
+
+  // Frame slots that a soft tx reset reached, each of which must have been
+  // empty before it
+  if (b.receiver.soft_slots > 0 || !b.receiver.cuts.empty()) {
+    checks.pass("cuts", b.receiver.soft_slots - std::min<uint64_t>(b.receiver.soft_slots, b.receiver.cuts.size()));
+    for (const std::string& text : b.receiver.cuts) checks.fail("cuts", text);
+  }
 }
 
 // The pin table of doc/pins.rst against the package that the RTL uses

@@ -33,8 +33,9 @@ void Receiver::lose() {
   next_n_ = -1;
 }
 
-void Receiver::bit(uint8_t data, uint8_t frame) {
+void Receiver::bit(uint8_t data, uint8_t frame, bool soft_reset) {
   ++count_;
+  soft_reset_ = soft_reset;
   for (int p = 0; p < 8; ++p) history_[p] = (history_[p] << 1) | ((data >> p) & 1);
   history_[8] = (history_[8] << 1) | (frame & 1);
 
@@ -166,15 +167,28 @@ void Receiver::assemble_bit() {
   if (position_ < 0) return;
 
   int pos = position_;
+  uint8_t any = 0;
   for (int p = 0; p < 8; ++p) {
     if (delay_[p] > 63) continue;
     uint8_t bit = uint8_t((history_[p] >> unsigned(delay_[p])) & 1) ^ uint8_t(invert_of_port[p]);
     uint8_t& byte = lane_bytes_[lane_of_port[p]][pos >> 3];
     byte = uint8_t((byte << 1) | bit);
+    any |= bit;
   }
   uint8_t frame_bit = uint8_t((history_[8] >> unsigned(std::min(delay_[8], 63))) & 1) ^ uint8_t(frame_inverted_);
   if (pos == 0) frame_marked_ = true;
   if ((pos < 8) != (frame_bit != 0)) frame_marked_ = false;
+
+  // A soft tx reset may only start in a slot that has carried nothing yet,
+  // so a frame is sent whole or not at all. A slot that carried bits before
+  // the reset held a cut frame, which is a fault and no frame.
+  if (pos == 0) slot_sent_ = slot_reset_ = slot_cut_ = false;
+  if (soft_reset_) {
+    slot_reset_ = true;
+    if (slot_sent_) slot_cut_ = true;
+  } else if (any || frame_bit) {
+    slot_sent_ = true;
+  }
 
   if (++position_ < kFrameBits) return;
   position_ = 0;
@@ -186,6 +200,17 @@ void Receiver::assemble_bit() {
   bool markers = frame_marked_;
   for (int k = 0; k < 8; ++k) markers = markers && out.bytes[k] == (0xF0 | k);
   const uint8_t* h = &out.bytes[8];
+  if (slot_reset_) ++soft_slots;
+  if (slot_cut_) {
+    bool crc = fgotn::crc16(h, 6) == uint16_t(h[6] | (h[7] << 8));
+    char text[200];
+    std::snprintf(text, sizeof text, "egress frame slot after frame %lld cut by a soft tx reset (markers %s, header "
+                  "number %d, header CRC %s)", (long long)(next_n_ - 1), markers ? "whole" : "not whole",
+                  h[0] | (h[1] << 8), crc ? "good" : "bad");
+    cuts.push_back(text);
+    if (resuming_ && !locked_) position_ = -1, resuming_ = false;
+    return;
+  }
   if (resuming_ && !locked_) {
     position_ = -1;
     resuming_ = false;

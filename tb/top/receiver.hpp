@@ -35,7 +35,7 @@ struct Decoded {
 // Finds the lanes of the egress bus by their markers and assembles frames.
 class Receiver {
  public:
-  void bit(uint8_t data, uint8_t frame);
+  void bit(uint8_t data, uint8_t frame, bool soft_reset = false);   // soft_reset: the bit was sent in a soft tx reset
   void lose();                 // forget every lane, as after a loss of the bus
   void cut() { position_ = -1; }   // drop the frame in progress, as at a tx reset
 
@@ -49,6 +49,8 @@ class Receiver {
   uint64_t loss_count = 0;
   uint64_t dropped = 0;                  // frames without their markers
   uint64_t resumed = 0;                  // locks regained on the kept alignment
+  uint64_t soft_slots = 0;               // frame slots with bits sent in a soft tx reset
+  std::vector<std::string> cuts;         // frames that a soft tx reset cut, dropped
   bool corrupt_resume = false;           // planted: the header of a resumed frame reads one bit wrong
   bool corrupted = false;
   uint64_t bits() const { return count_; }
@@ -85,6 +87,10 @@ class Receiver {
   std::array<int, 9> delay_{};
   int start_phase_ = 0;
   bool frame_marked_ = false;
+  bool soft_reset_ = false;              // the current bit was sent in a soft tx reset
+  bool slot_sent_ = false;               // a bit other than zero before the soft reset in this slot
+  bool slot_reset_ = false;
+  bool slot_cut_ = false;
 
   // Alignment kept from the last lock, so that a frame after a gap is taken
   // at once when its markers and header check

@@ -19,6 +19,7 @@ module tb_top (
   output logic       host_irq_n,
   output logic       target_io_oe,
   output logic [4:0] domain_rst,     // {ctrl, tx, loop, core, rx}
+  output logic [3:0] soft_rst,       // SOFT_RESET bits {tx, loop, core, rx} as the host holds them
   output logic       rx_locked,
   output logic [1:0] pll_lock,
   output logic [3:0] domain_req,     // {tx, loop, core, rx} register bus requests
@@ -115,6 +116,7 @@ module tb_top (
   // STATUS
   assign target_io_oe = dut.u_host.io_oe;
   assign domain_rst   = {dut.ctrl_rst, dut.tx_rst, dut.loop_rst, dut.core_rst, dut.rx_rst};
+  assign soft_rst     = {dut.soft_rst_tx, dut.soft_rst_loop, dut.soft_rst_core, dut.soft_rst_rx};
   assign rx_locked    = dut.rx_locked;
   assign pll_lock     = {dut.pll_b_lock, dut.pll_a_lock};
   assign domain_req   = {dut.rb_tx_req, dut.rb_loop_req, dut.rb_core_req, dut.rb_rx_req};
