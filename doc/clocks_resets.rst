@@ -105,8 +105,9 @@ Requests and synchronizers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every domain reset starts as a request in ``u_clock_reset``, an OR of flop
-outputs of the ref and ctrl domains. The request sets the root synchronizer
-and every leaf of the domain at once. The root releases three cycles after
+outputs of the ref and ctrl domains, and for tx of the ref domain and of the
+tx flop that passes SOFT_RESET bit 3 on at a frame boundary. The request
+sets the root synchronizer and every leaf of the domain at once. The root releases three cycles after
 the request ends, and each leaf two cycles after the root, so every load of
 a domain leaves reset five cycles after its request ends, in the same cycle.
 Each leaf drives only its own group of loads, so the placer can put it
@@ -143,7 +144,8 @@ synthesis does not merge them.
        ``g_group[g].u_loop_rst`` (loop engine, mapper front, count FIFO)
    * - tx
      - board reset, tx edge clock not ready (also after any loss of PLL A
-       lock), SOFT_RESET bit 3
+       lock), SOFT_RESET bit 3 from ``u_lvds_tx.u_serializer.soft_due`` at
+       the next frame start on the lanes
      - ``u_clock_reset.u_tx_rst``, 3
      - ``u_tx_rst`` (frame cycle), ``u_pins_tx_rst`` (serializer of
        ``lvds_tx`` and the registered tx register request beside it),

@@ -100,12 +100,20 @@ Resets and clock control
      - ``loop_rst_req``: board reset, PLL B lock, SOFT_RESET bit 2
      - root 3, leaf 2
      - as core, one loop period
-   * - ref and ctrl, tx_sclk
+   * - ref, tx_sclk
      - ``u_clock_reset.u_tx_rst``, leaves ``u_tx_rst``,
-       ``u_framer_tx_rst``, ``u_host_tx_rst``
-     - ``tx_rst_req``: board reset, tx edge clock not ready, SOFT_RESET bit 3
+       ``u_framer_tx_rst``, ``u_host_tx_rst``, ``u_pins_tx_rst``,
+       ``u_lvds_tx.g_pin_rst[p].u_leaf``
+     - ``tx_rst_req``: board reset, tx edge clock not ready, and the tx_sclk
+       flop ``u_lvds_tx.u_serializer.soft_due``
      - root 3, leaf 2
      - as core, one tx_sclk period
+   * - ctrl, tx_sclk
+     - ``u_lvds_tx.u_serializer.u_soft_sync``
+     - SOFT_RESET bit 3, taken at the next start of a frame on the lanes,
+       where ``soft_due`` passes it on 16 cycles later
+     - ``sync_bits``, 2
+     - none, a level
    * - ref and ctrl, rx_sclk
      - ``u_clock_reset.u_rx_rst``, leaves ``u_rx_rst``, ``u_host_rx_rst``
      - ``rx_rst_req``: board reset, rx edge clock not ready, SOFT_RESET bit 0
@@ -728,9 +736,8 @@ compares only the worst path of each pair, from the log, with the pair rows.
    * - ctrl_clk
      - tx_sclk
      - 6.67
-     - tx reset assertion
-     - ``u_clock_reset.u_tx_rst``, ``u_tx_rst``, ``u_framer_tx_rst``,
-       ``u_pins_tx_rst``, ``u_lvds_tx.g_pin_rst[*].u_leaf``
+     - SOFT_RESET bit 3 level
+     - ``u_lvds_tx.u_serializer.u_soft_sync``
    * - ref_clk
      - rx_sclk
      - 6.67

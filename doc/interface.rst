@@ -647,6 +647,9 @@ while STATUS bit 14, CMD_COUNT and CMD_RESETS read 0. STATUS bits 15 and 16
 also read state that a ctrl reset keeps, so they are valid as soon as the
 reset has ended.
 SOFT_RESET bits 0 to 3 hold their domain in reset until they are cleared.
+The tx reset of bit 3 starts at the next frame start on the lanes, up to one
+frame after the write, so that no frame is cut (``doc/spec.rst``, Reset
+frames).
 The setpoint reaches the core domain as a level that is taken when two
 successive samples agree.
 
@@ -808,7 +811,7 @@ Resets
      - host_reset_n is low, PLL B is not locked, or SOFT_RESET bit 2 is set
    * - tx
      - host_reset_n is low, PLL A is not locked, the tx edge clock is being
-       started, or SOFT_RESET bit 3 is set
+       started, or SOFT_RESET bit 3 is set (from the next frame start on)
    * - rx
      - host_reset_n is low, the ingress clock is absent or its edge clock is
        being started, or SOFT_RESET bit 0 is set

@@ -1699,7 +1699,15 @@ it from two events, the frame ``nb`` of its begin and ``ne`` of its end.
        carry the frame-not-valid flag, and releases of core frames nb-1 to
        ne+80 are dropped.
    * - tx
-     - Frames nb to ne-1 are not sent. The frame tick stops, so 255 core
+     - Frames nb to ne-1 are not sent. A reset from SOFT_RESET bit 3 waits
+       for the start of a frame on the lanes. That frame is nb, its tick is
+       the last before the reset, and the lanes carry zeros in its place, so
+       frame nb-1 is sent whole and no frame is cut. The reset asserts 16
+       tx_sclk cycles into frame nb, at most one frame and 20 tx_sclk cycles
+       after the bit is set, or at once when no frame has started on the
+       lanes since the last tx reset. A loss of PLL A lock, and the board reset, reset
+       tx at once, so the frame in flight is cut where it stands and the
+       lanes carry zeros for the rest of it. The frame tick stops, so 255 core
        cycles after the last tick the timestamper puts every active service
        into holdover, as for a loss of frame lock, and posts a holdover entry
        for each. The mapper passes the entries on at its first visits after
