@@ -105,11 +105,13 @@ Requests and synchronizers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every domain reset starts as a request in ``u_clock_reset``, an OR of flop
-outputs of the ref and ctrl domains. The request sets the root synchronizer
-and every leaf of the domain at once. The root has two stages and a leaf
-one, so every load of rx, core, loop and tx leaves reset three cycles of its
-own clock after the request ends, in the same cycle. The ctrl reset has no
-leaf and releases through a root of three stages, also three cycles.
+outputs of the ref and ctrl domains, and for tx of the ref domain and of the
+tx flop that passes SOFT_RESET bit 3 on at a frame boundary. The request
+sets the root synchronizer and every leaf of the domain at once. The root
+has two stages and a leaf one, so every load of rx, core, loop and tx leaves
+reset three cycles of its own clock after the request ends, in the same
+cycle. The ctrl reset has no leaf and releases through a root of three
+stages, also three cycles.
 Each leaf drives only its own group of loads, so the placer can put it
 beside them. The release then crosses the die once, as a register path of
 the domain from the root to the first flop of each leaf, and no reset needs
@@ -144,7 +146,8 @@ synthesis does not merge them.
        ``g_group[g].u_loop_rst`` (loop engine, mapper front, count FIFO)
    * - tx
      - board reset, tx edge clock not ready (also after any loss of PLL A
-       lock), SOFT_RESET bit 3
+       lock), SOFT_RESET bit 3 from ``u_lvds_tx.u_serializer.soft_due`` at
+       the next frame start on the lanes
      - ``u_clock_reset.u_tx_rst``, 3
      - ``u_tx_rst`` (frame cycle), ``u_pins_tx_rst`` (serializer of
        ``lvds_tx`` and the registered tx register request beside it),

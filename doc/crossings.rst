@@ -103,14 +103,21 @@ Resets and clock control
      - ``loop_rst_req``: board reset, PLL B lock, SOFT_RESET bit 2
      - root 2, leaf 1
      - as core, one loop period
-   * - ref and ctrl, tx_sclk
+   * - ref, tx_sclk
      - ``u_clock_reset.u_tx_rst``, leaves ``u_tx_rst``,
        ``u_framer_tx_rst``, ``u_host_tx_rst``, ``u_pins_tx_rst``,
        ``u_lvds_tx.g_pin_rst[p].u_leaf``
-     - ``tx_rst_req``: board reset, tx edge clock not ready, SOFT_RESET bit 3
+     - ``tx_rst_req``: board reset, tx edge clock not ready, and the tx_sclk
+       flop ``u_lvds_tx.u_serializer.soft_due``
      - root 2, leaf 1
      - the request reaches every leaf within two tx_sclk periods (13.33 ns),
        so every load is released in the same cycle (see Reset assertion)
+   * - ctrl, tx_sclk
+     - ``u_lvds_tx.u_serializer.u_soft_sync``
+     - SOFT_RESET bit 3, taken at the next start of a frame on the lanes,
+       where ``soft_due`` passes it on 16 cycles later
+     - ``sync_bits``, 2
+     - none, a level
    * - ref and ctrl, rx_sclk
      - ``u_clock_reset.u_rx_rst``, leaves ``u_rx_rst``, ``u_host_rx_rst``,
        ``u_lvds_rx.g_lane_rst[p].u_leaf``, ``u_lvds_rx.u_fifo_rst``
@@ -504,6 +511,11 @@ the request's flop to the root and to a leaf, each with the recovery time of
 the set pin as the SDF gives it, every load is released in the same cycle
 when d_leaf <= d_root + 2 T. We take d_root >= 0 and hold every route of the
 request to 2 x 6.67 = 13.33 ns for rx_sclk and tx_sclk.
+
+The tx request also comes from ``u_lvds_tx.u_serializer.soft_due``, a
+tx_sclk flop. Its routes to the root and the leaves lie inside one domain,
+so the crossing check does not read them, and nextpnr does not time a set
+pin either. They have the same need of 13.33 ns and are not checked.
 
 core and loop have the same structure, but their loads feed state that their
 resets keep (counter values, loop configuration and pending commands)
@@ -917,10 +929,14 @@ first look.
        ``u_pins_tx_rst``, ``u_lvds_tx.g_pin_rst[*].u_leaf``, ``u_host.u_tx_bridge_rst``
    * - ctrl_clk
      - tx_sclk
+     - 6.67
+     - SOFT_RESET bit 3 level
+     - ``u_lvds_tx.u_serializer.u_soft_sync``
+   * - ctrl_clk
+     - tx_sclk
      - 13.33
-     - tx reset release
-     - ``u_clock_reset.u_tx_rst``, ``tx_rst_root``, ``u_tx_rst``, ``u_framer_tx_rst``,
-       ``u_pins_tx_rst``, ``u_lvds_tx.g_pin_rst[*].u_leaf``, ``u_host.u_tx_bridge_rst``
+     - tx bridge reset
+     - ``u_host.u_tx_bridge_rst``
    * - ref_clk
      - rx_sclk
      - 13.33
