@@ -514,8 +514,8 @@ request to 2 x 6.67 = 13.33 ns for rx_sclk and tx_sclk.
 
 The tx request also comes from ``u_lvds_tx.u_serializer.soft_due``, a
 tx_sclk flop. Its routes to the root and the leaves lie inside one domain,
-so the crossing check does not read them, and nextpnr does not time a set
-pin either. They have the same need of 13.33 ns and are not checked.
+so the crossing check does not read them. They have the same need of
+13.33 ns, and no run here has checked them.
 
 core and loop have the same structure, but their loads feed state that their
 resets keep (counter values, loop configuration and pending commands)

@@ -112,7 +112,7 @@ fourstate: $(RTL) $(PRIMITIVES) $(HERE)/tb_fourstate.sv
 
 # RELEASE
 release: full r2 r6 r8 resets c4 admit move readd d1 accept secded clocks epochs held heldhold split owed \
-  batchreset latecancel clockoff acquiring planted fourstate
+  batchreset latecancel clockoff acquiring txwhole planted fourstate
 
 clean:
 	rm -rf $(BUILD)
