@@ -14,7 +14,9 @@ were found when the changed specification was reviewed, rows M20 and
 M21 are the early tick that the specification had left open, and row M22
 is a fetch rate fault found by a unit test at the largest admissible load.
 Rows F1 to F15 are faults of the release 1.0 candidate found by reasoning
-about the known issues and by the routed runs. The table keeps each fault, its fix and the
+about the known issues and by the routed runs. Rows F16 to F23 are faults
+of that candidate seen through the pins of the whole design, or in its RTL
+and documents. The table keeps each fault, its fix and the
 test or run that covers it. The status column says whether that test or run
 exists and has passed at the commit given in the README.
 
@@ -677,3 +679,73 @@ exists and has passed at the commit given in the README.
      - None yet.
      - None; batchreset starts after that multiframe.
      - open
+   * - F16
+     - A command that the processor sends again after a core reset lost its
+       acknowledge toggles the mapper back's sequence bit back, so the add is
+       announced by its JC code but never packed, and every later service of
+       the segment is shifted.
+     - serious
+     - The sequence bit is set to the inverse of the service's done bit at
+       capture, as in the timestamper and the loop engine.
+     - Top-level case resend; mapper unit test resend.
+     - passed
+   * - F17
+     - A tx reset from SOFT_RESET bit 3 cuts the frame in flight about 17
+       words in, and a receiver reads code 0 for the services after the cut.
+     - serious
+     - The bit is synchronized to tx_sclk and taken at the next frame start.
+       That frame is sent as zeros and the reset follows 16 cycles later, so
+       frames up to nb-1 are whole.
+     - Egress bench, ten write points across a frame; top-level case
+       txwhole, whose receiver rejects a cut frame.
+     - passed
+   * - F18
+     - An rx reset or a loss of frame lock leaves an acquiring service
+       acquiring in the timestamper, the loop engine and the descriptor.
+     - minor
+     - The walk pass after the lock falls moves acquiring services to
+       holdover too. A service added later stays acquiring, and the holdover
+       counter counts entries from active only.
+     - Timestamper unit test; top-level case acquiring; model unit test.
+     - passed
+   * - F19
+     - A push with commit refused for a full queue still commits the batch.
+     - minor
+     - A push with commit is taken or refused whole.
+     - Host bench, refused push with commit at a full queue and before the
+       processor is ready.
+     - passed
+   * - F20
+     - lvds_rx counts a frame-lane error in every frame, because the frame
+       lane locks on a false match from its reset history after the skews
+       are applied.
+     - minor
+     - The frame lane accepts a match only when the next two bytes are at
+       the rest-of-frame level, and its window is taken again once it
+       settles.
+     - lvds_rx bench, board order at -100, 0 and +100 ppm through power-up,
+       rx resets and realigns; the top-level counter read of 0x0B.
+     - passed
+   * - F21
+     - The ctrl reset request is a decode of the command processor's state
+       and can glitch into the ref synchronizer in mid-batch.
+     - serious
+     - The request is a ctrl flop.
+     - cdc target sources, extended to ``clock_reset`` and
+       ``host_interface``; sources-fault.
+     - passed
+   * - F22
+     - A ctrl reset sets SETPOINT back to its default, which moves every
+       loop's fill.
+     - serious
+     - SETPOINT is kept over a ctrl reset.
+     - Host bench, setpoint kept over a ctrl reset.
+     - passed
+   * - F23
+     - The documents gave a reset release of five cycles after the request;
+       the RTL releases after three.
+     - minor
+     - The documents state three cycles, and the crossing bounds were
+       derived again.
+     - ``make crossings`` on the routed netlist of the release.
+     - see ``runs/release-1.0.md``
