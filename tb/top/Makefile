@@ -29,7 +29,7 @@ VERILATOR_FLAGS := --cc --exe --build --timing -O2 --x-assign unique --x-initial
 CXX_FLAGS := -O2 -std=c++17 -I$(ROOT)/model/include -I$(HERE)
 
 CASES := short full r2 r6 r8 resets c4 admit move readd d1 accept secded clocks epochs held heldhold split owed \
-  batchreset latecancel clockoff
+  batchreset latecancel clockoff resend
 
 .PHONY: build ci $(CASES) planted fourstate release clean
 

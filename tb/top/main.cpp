@@ -214,6 +214,7 @@ class Runner {
   void clock_off(double ppm);
   void cut_batch(bool in_flight, int cut, const std::vector<Request>& commands);
   void late_cancel(int service, double mbps, double past_n0);
+  void core_resend(int first, int count, double mbps, double delay_ns);
   void backlogs(bool burst);
   bool pin_reset(double hold_us, long double& outage_from);
   void start_plan(const ServicePlan& p, Request& r);
@@ -1446,6 +1447,150 @@ void Runner::cut_batch(bool in_flight, int first_add, const std::vector<Request>
   std::printf("note: %d of %d services agree in every table after the board reset %s\n", agree, total, mode);
 }
 
+// A CORE RESET ACROSS A BATCH
+// A batch of adds is committed, and SOFT_RESET bit 1 is written a set time
+// after the commit write has ended and cleared 20 us later. When the core
+// took the entry in flight and its acknowledge was lost to the reset, the
+// processor sends that entry again once the core is up and admits the whole
+// batch. The core then holds the resent command like the first, so every add
+// is in force on both sides from n0, which the streams, both tables and the
+// descriptors show.
+void Runner::core_resend(int first, int count, double mbps, double delay_ns) {
+  Tracker& t = *b_.tracker;
+  std::vector<int> list;
+  for (int k = 0; k < count; ++k) list.push_back(first + k);
+  for (int service : list) b_.framer.set_cid(service, 0x100u + uint32_t(service));
+  cid_table(list);
+
+  std::vector<Request> pending;
+  for (const Request& p : admitted_) {
+    int64_t n0 = p.n0 >= 0 ? p.n0 : ((p.commit_last >> 9) + 2) << 9;
+    if (frame_now() < n0 + 4) {
+      pending.push_back(p);
+      continue;
+    }
+    if (p.op == 0) active_.insert(p.service), fnom_in_use_[p.service] = p.fnom;
+    if (p.op == 2) fnom_in_use_[p.service] = p.fnom;
+    if (p.op == 1) active_.erase(p.service);
+  }
+  admitted_ = pending;
+
+  bool ready = b_.run_while([&] { return !((b_.read(reg::kCmdStatus) >> 17) & 1); }, 2000 * kFrame);
+  checks_.ok("resend", ready, "command port not ready within 2000 frames");
+  std::vector<Request> commands;
+  std::vector<int> expected;
+  for (int service : list) {
+    ServicePlan p;
+    p.service = service;
+    p.mbps = mbps;
+    p.seed = 0x5E000u + uint32_t(service);
+    p.fnom = fnom_of(mbps);
+    p.profile = fgotn::default_profile(p.fnom);
+    Request r;
+    start_plan(p, r);
+    b_.write(reg::kCmdFnom, r.fnom);
+    b_.write(reg::kCmdPush, (uint32_t(r.profile & 7) << 12) | uint32_t(service));
+    int result = admission(r, pending);
+    if (result == reg::kResultAdmit) pending.push_back(r);
+    expected.push_back(result);
+    commands.push_back(r);
+  }
+
+  // Core takes of each service of the batch, counted from the commit
+  std::map<int, int> takes;
+  b_.on_command = [&](int side, int op, int service) {
+    if (side == 0 && op == 0 && service >= first && service < first + count) ++takes[service];
+  };
+
+  b_.run_while([&] { return (frame_now() & 511) < 16 || (frame_now() & 511) > 180; }, 600 * kFrame);
+  int64_t commit = frame_now();
+  std::vector<size_t> ids;
+  for (const Request& r : commands) {
+    Request trace = r;
+    trace.commit_first = commit;
+    trace.commit_last = commit + 8;
+    ids.push_back(t.request(trace));
+  }
+  int status = b_.write(reg::kCmdControl, 1);
+  uint64_t commit_end = b_.now;
+  int64_t position = frame_now() & 511;
+  checks_.ok("resend", status == kStatusOk && position >= 4 && position <= 200,
+             strf("commit of %d adds ends with status %d at frame position %lld, 4 to 200 expected", count, status,
+                  (long long)position));
+
+  // Core reset, held 20 us from its write
+  b_.run_until(commit_end + uint64_t(delay_ns * 1000));
+  uint64_t written = b_.now;
+  int taken_before = 0;
+  for (const auto& [service, n] : takes) taken_before += n;
+  status = b_.write(reg::kSoftReset, 1u << 1);
+  bool asserted = b_.run_while([&] { return !((b_.domain_reset() >> 1) & 1); }, 20 * kFrame);
+  b_.run_until(written + 20000000);
+  int cleared = b_.write(reg::kSoftReset, 0);
+  bool released = b_.run_while([&] { return (b_.domain_reset() >> 1) & 1; }, 20 * kFrame);
+  checks_.ok("resend", status == kStatusOk && cleared == kStatusOk && asserted && released,
+             strf("core reset write status %d, clear status %d, reset %s and %s", status, cleared,
+                  asserted ? "asserted" : "not asserted", released ? "released" : "not released"));
+  std::printf("note: core reset written %.3f us after the commit write ended in frame %lld (position %lld), "
+              "asserted %.3f us after the write, %d core takes before the write\n", double(written - commit_end) * 1e-6,
+              (long long)commit, (long long)(commit & 511), double(b_.reset_start_ps[1] - written) * 1e-6,
+              taken_before);
+
+  bool done = b_.run_while([&] { return (b_.read(reg::kCmdStatus) >> 16) & 1; }, 600 * kFrame);
+  b_.on_command = nullptr;
+  uint32_t status_word = b_.read(reg::kStatus);
+  uint32_t tally = b_.read(reg::kCmdCount);
+  std::array<uint32_t, 4> sums{};
+  for (int code : expected) ++sums[std::min(code, 3)];
+  uint32_t want = sums[1] | (sums[2] << 10) | (sums[3] << 20);
+  std::printf("note: batch ended in frame %lld, CMD_COUNT 0x%08X, STATUS 0x%08X\n", (long long)frame_now(), tally,
+              status_word);
+  checks_.ok("resend", done && tally == want && !((status_word >> reg::kStatusSplit) & 1),
+             strf("batch %s, CMD_COUNT 0x%08X and STATUS 0x%08X after the core reset; CMD_COUNT 0x%08X and STATUS bit "
+                  "14 clear expected", done ? "ended" : "still busy", tally, status_word, want));
+
+  // The case is only meaningful when the core took an entry twice
+  std::vector<int> twice;
+  for (const auto& [service, n] : takes)
+    if (n >= 2) twice.push_back(service);
+  std::string resent;
+  for (int service : twice) resent += strf(" %d", service);
+  std::printf("note: services the core took twice:%s\n", twice.empty() ? " none" : resent.c_str());
+  checks_.ok("resend", !twice.empty(),
+             strf("core reset %.3f us after the commit: no entry reached the core twice, so no acknowledge was "
+                  "lost", double(written - commit_end) * 1e-6));
+
+  std::vector<int> codes;
+  for (int k = 0; k < count; ++k)
+    codes.push_back(int((b_.read(uint16_t(reg::kResult + k / 8)) >> (4 * (k % 8))) & 15));
+  int wrong = 0;
+  for (size_t j = 0; j < commands.size(); ++j) {
+    const Request& r = commands[j];
+    if (codes[j] != expected[j] && ++wrong <= 4)
+      checks_.fail("resend", strf("add of service %d reads result %d, %d expected", r.service, codes[j],
+                                  expected[j]));
+    else if (codes[j] == expected[j])
+      checks_.pass("resend");
+    if (codes[j] != reg::kResultAdmit) {
+      t.withdraw(ids[j]);
+      continue;
+    }
+    running_.insert(r.service);
+    Request kept = r;
+    kept.commit_first = commit;
+    kept.commit_last = commit + 8;
+    admitted_.push_back(kept);
+  }
+
+  // Every table a multiframe after n0
+  int64_t n0 = ((commit >> 9) + 2) << 9;
+  b_.run_while([&] { return frame_now() < n0 + 512 + 16; }, 3000 * kFrame);
+  int agree = 0;
+  for (size_t j = 0; j < commands.size(); ++j)
+    agree += tables_agree(commands[j].service, codes[j] == reg::kResultAdmit);
+  std::printf("note: %d of %d services of the batch agree in every table after the core reset\n", agree, count);
+}
+
 // A CANCEL TAKEN AFTER n0
 // As in the owed case, the loop is reset 20 ns after it took the add and
 // held past position 500, so the processor reports result 4 and owes the
@@ -1682,6 +1827,9 @@ void Runner::step(const Step& s) {
       batch_commands.push_back(r);
     }
     cut_batch(w[1] == "flight", first_add, batch_commands);
+  } else if (kind == "resend") {
+    // resend FIRST COUNT MBPS DELAY_NS
+    core_resend(int(arg(1)), int(arg(2)), arg(3), arg(4));
   } else if (kind == "latecancel") {
     // latecancel SERVICE MBPS FRAMES_PAST_N0
     late_cancel(int(arg(1)), arg(2), arg(3));
