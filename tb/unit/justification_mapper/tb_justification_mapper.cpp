@@ -269,6 +269,20 @@ class Bench {
     if (seen) back_post(i, kind, ts, frame);
     else late_posts_.push_back({i, kind, ts, frame});
   }
+  // A command captured during the sweep. The reference takes it before the
+  // sweep when the visit of its service has not yet read the command, and
+  // after the sweep otherwise.
+  void capture_in_sweep(const Command& c, bool seen) {
+    auto* d = dut_.get();
+    d->cmd_c_valid = 1;
+    d->cmd_c_op = uint8_t(c.op);
+    d->cmd_c_service = uint16_t(c.service);
+    d->cmd_c_fnom = c.fnom;
+    d->cmd_c_frame = c.n0;
+    if (seen) core_command(c);
+    else late_commands_.push_back(c);
+    loop_cmd_queue_.push_back(c);
+  }
   long early_reads = 0;
   int watch_service = -1;
   uint32_t watch_from = 0, watch_to = 0;
@@ -366,6 +380,7 @@ class Bench {
   bool grant_next_ = false;
   int held_over_left_ = 0;
   std::vector<PostReq> late_posts_;
+  std::vector<Command> late_commands_;
 
   // ring windows of the last two sweeps, for the read window check
   struct WindowRead { int cycle; int i; int word; };
@@ -544,6 +559,8 @@ class Bench {
         note_windows(m_cur_);
         for (const PostReq& p : late_posts_) back_post(p.i, p.kind, p.ts, p.frame);
         late_posts_.clear();
+        for (const Command& c : late_commands_) core_command(c);
+        late_commands_.clear();
       }
       drive_core(first_after);
     }
@@ -1127,7 +1144,8 @@ class Bench {
       // descriptor of frame n
       bool announce = false;
       uint32_t bnext = b.base;
-      if (b.cmd_pend) {
+      // the cancel of an add, a delete of an idle service, changes nothing
+      if (b.cmd_pend && !(b.cmd.op == kDelete && st == kIdle)) {
         int16_t ahead = int16_t(uint16_t(b.cmd.n0 - n));
         if (ahead >= 1 && ahead <= 512) {
           announce = true;
@@ -1761,6 +1779,50 @@ int run_resets() {
   };
   b.run_until(uint16_t(b.first_frame + 110));
   b.expect("reset_recovery", first_cycle_posts == 1, "first-cycle post not made");
+  b.finish();
+  return 0;
+}
+
+// An add sent to the core again after a core reset and a re-rate sent twice
+// are applied at n0 like a single copy. An add cancelled while it is pending
+// is not announced from its cancel on. Deletes captured in the sweep of
+// frame n0 - 1, each at another cycle around the visit that applies an add
+// of its service, are applied a visit later, unless that visit has not yet
+// read the command (P0 of index i in cycle i + 3).
+int run_resend() {
+  Bench b("resend", 151);
+  std::mt19937 rng(37);
+  b.first_frame = 1000;
+  configure_services(b, 20, 3, 6, uint16_t(1008), rng);
+  b.core_reset_at(uint16_t(1016), 70, 9);
+  b.on_core = [](Bench& x, uint16_t m, int c) {
+    if (c != 150) return;
+    if (m == 1012) {
+      x.cfg[40].fnom = (4u << 28) + 777;
+      x.cfg[40].seed = 0x7777;
+      x.ts_[40].st = kAcquiring;
+    }
+    if (m == 1012 || m == 1020) x.queue_command({kAdd, 40, (4u << 28) + 777, 1030});
+    if (m == 1013 || m == 1014) x.queue_command({kRerate, 5, (7u << 28) + 99, 1030});
+    if (m == 1012) x.queue_command({kAdd, 122, (5u << 28) + 55, 1030});
+    if (m == 1015) x.queue_command({kDelete, 122, 0, 1030});   // descriptor sent in frame 1018
+    if (m == 1031)
+      for (int k = 0; k < 9; k++) x.queue_command({kAdd, 60 + k, (3u << 28) + uint32_t(k), 1040});
+  };
+  static int captured;
+  captured = 0;
+  b.on_cycle = [](Bench& x, uint16_t m, int c) {
+    if (m != 1039) return;
+    for (int k = 0; k < 9; k++) {
+      int i = 60 + k;
+      if (c == i + 1 + k) {
+        x.capture_in_sweep({kDelete, i, 0, 1040}, k == 0);
+        captured++;
+      }
+    }
+  };
+  b.run_until(uint16_t(1060));
+  b.expect("resend_captures", captured == 9, "%d of 9 deletes captured in the sweep", captured);
   b.finish();
   return 0;
 }
@@ -2413,7 +2475,7 @@ int main(int argc, char** argv) {
     {"early_tick_next", run_early_tick_next, true}, {"queue_peak", run_queue_peak, true},
     {"hold_after_finish", run_hold_after_finish, true}, {"fetch_limit", run_fetch_limit, true},
     {"fetch_backlog", run_fetch_backlog, true}, {"tick_skew", run_tick_skew, true},
-    {"grant_edges", run_grant_edges, true}, {"post_v0", run_post_v0, true},
+    {"grant_edges", run_grant_edges, true}, {"post_v0", run_post_v0, true}, {"resend", run_resend, true},
     {"tick_skew_past", run_tick_skew_past, false}, {"grant_edges_past", run_grant_edges_past, false},
   };
   for (auto& t : tests) {
