@@ -892,10 +892,10 @@ below is written by exactly one unit.
      - 24 x 128
      - command input, sweep stage P0
      - 1 DP16KD
-   * - sequence rows
-     - command sequence bits, rows of eight
+   * - done rows
+     - done bits of the position table, rows of eight
      - 8 x 16
-     - command input, command input
+     - sweep commit, command input and sweep commit
      - distributed
    * - count table
      - per frame parity: generation, frame, code, count, valid, overrun

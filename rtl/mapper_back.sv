@@ -126,14 +126,16 @@ module mapper_back
   /* verilator lint_on PROCASSINIT */
 
   // SERVICE COMMANDS
-  // The command table and the two sequence bits are configuration and are not
-  // cleared by a core reset. A command is pending while the bits differ.
-  // The block RAM word carries a copy of the sequence bit for the sweep, so
-  // that the distributed copy needs only the read at the command's service.
-  // That copy holds the bits in rows of eight.
+  // The command table and the done bits are configuration and are not
+  // cleared by a core reset. A command is pending while its sequence bit
+  // differs from the done bit of its position word. The capture sets the
+  // sequence bit to the inverse of the done bit, so a command sent again
+  // after a core reset stays pending, as the first copy was. The done bits
+  // are kept once more in rows of eight, written with the position word,
+  // for the read at the captured service.
   logic [23:0] cmd_mem  [N];      // {sequence, op, B, n0}
-  logic [7:0]  seq_rows [16];
-  logic [7:0]  seq_row;
+  logic [7:0]  done_rows [16];
+  logic [7:0]  done_row;
   logic [6:0]  cmd_q;             // {op, B} of the command
   logic        cmd_seq_q;
 
@@ -142,18 +144,28 @@ module mapper_back
   assign cmd_here = cmd_valid && !rst && cmd_op != CMD_SHARE && cmd_service[8:7] == GROUP_ID;
   assign cmd_slot = cmd_service[6:0];
 
-  initial begin
-    for (int s = 0; s < N; s++) cmd_mem[s] = '0;
-    for (int r = 0; r < 16; r++) seq_rows[r] = '0;
-  end
-
-  assign seq_row = seq_rows[cmd_slot[6:3]];
+  // The capture has no reset, so a command taken just before a core reset
+  // still reaches the table, as the acknowledge may already be on its way.
+  logic        cmd_in;
+  logic [6:0]  cmd_in_slot;
+  logic [22:0] cmd_in_data;       // {op, B, n0}
 
   always_ff @(posedge clk) begin
-    if (cmd_here) begin
-      cmd_mem[cmd_slot]       <= {!seq_row[cmd_slot[2:0]], cmd_op, base_of(cmd_fnom), cmd_frame};
-      seq_rows[cmd_slot[6:3]] <= seq_row ^ (8'd1 << cmd_slot[2:0]);
-    end
+    cmd_in      <= cmd_here;
+    cmd_in_slot <= cmd_slot;
+    cmd_in_data <= {cmd_op, base_of(cmd_fnom), cmd_frame};
+  end
+
+  initial begin
+    for (int s = 0; s < N; s++) cmd_mem[s] = '0;
+    for (int r = 0; r < 16; r++) done_rows[r] = '0;
+    cmd_in = 1'b0;
+  end
+
+  assign done_row = done_rows[cmd_in_slot[6:3]];
+
+  always_ff @(posedge clk) begin
+    if (cmd_in) cmd_mem[cmd_in_slot] <= {!done_row[cmd_in_slot[2:0]], cmd_in_data};
   end
 
   // COUNT TABLE
@@ -845,8 +857,10 @@ module mapper_back
   assign v1_count_keep = count_of(v1_st0, v1_b_stored, v1_entry_ok, count_q[8:2]);
   assign {v1_code, v1_count} = v1_cmd_due ? v1_count_cmd : v1_count_keep;
 
-  // announced while 1 <= n0 - n <= 512
-  assign v1_announce = v1_cmd_pend && cmd_near_q;
+  // Announced while 1 <= n0 - n <= 512. A delete of an idle service can only
+  // be the cancel of an add, which takes the add's place and changes nothing,
+  // so it is not announced.
+  assign v1_announce = v1_cmd_pend && cmd_near_q && !(cmd_op_q == CMD_DELETE && v1_st_stored == ST_IDLE);
   assign v1_b_next   = v1_announce ? ((cmd_op_q == CMD_DELETE) ? 5'd0 : cmd_b_q) : v1_b;
 
   // A re-centering release still pending in either slot: the container may
@@ -882,7 +896,8 @@ module mapper_back
   logic [1:0]  v2_reads_new;
   logic        v2_ack_new;
   logic        v2_pend_left;
-  logic        v2_done_new;
+  logic        v2_done;
+  logic        v2_cmd_due;
   logic [1:0]  v2_turn;           // R/8 & 3 as stored, the slot of window word 0
   logic        v2_recenter_pend;
   logic [3:0]  v2_gen;
@@ -924,7 +939,8 @@ module mapper_back
     v2_reads_new   <= v1_reads_new;
     v2_ack_new     <= v1_ack_new;
     v2_pend_left   <= v1_pend_left;
-    v2_done_new    <= v1_cmd_due ? cmd_seq_q : v1_done;
+    v2_done        <= v1_done;
+    v2_cmd_due     <= v1_cmd_due;
     v2_turn        <= v1_r_stored[4:3];
     v2_recenter_pend <= v1_recenter_pend;
     v2_gen           <= v1_gen;
@@ -1066,7 +1082,8 @@ module mapper_back
   logic [1:0]  v3_reads_new;
   logic        v3_ack_new;
   logic        v3_pend_left;
-  logic        v3_done_new;
+  logic        v3_done;
+  logic        v3_cmd_due;
   logic [8:0]  v3_lo;
   logic [8:0]  v3_hi;
 
@@ -1111,7 +1128,8 @@ module mapper_back
     v3_reads_new <= v2_reads_new;
     v3_ack_new   <= v2_ack_new;
     v3_pend_left <= v2_pend_left;
-    v3_done_new  <= v2_done_new;
+    v3_done      <= v2_done;
+    v3_cmd_due   <= v2_cmd_due;
     // A release after lost containers (TS above W) starts their gap at the
     // former W; it never applies to a fresh page, whose W is 0.
     if (v2_recenter) begin
@@ -1301,7 +1319,8 @@ module mapper_back
   logic [1:0]  v4_reads_new;
   logic        v4_ack_new;
   logic        v4_pend_left;
-  logic        v4_done_new;
+  logic        v4_done;
+  logic        v4_cmd_due;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -1350,7 +1369,25 @@ module mapper_back
     v4_reads_new   <= v3_reads_new;
     v4_ack_new     <= v3_ack_new;
     v4_pend_left   <= v3_pend_left;
-    v4_done_new    <= v3_done_new;
+    v4_done        <= v3_done;
+    v4_cmd_due     <= v3_cmd_due;
+  end
+
+  // COMMAND TOUCH
+  // A visit is touched by a capture of its service from the cycle of its
+  // command read up to its commit, which writes the done bit. A touched visit
+  // keeps the done bit, so the captured command stays pending for the next
+  // visit even when this one applied the command it read. The capture of the
+  // commit cycle is compared a cycle ahead, on the port.
+  logic v0_touch, va_touch, v1_touch, v2_touch, v3_touch, v4_touch;
+
+  always_ff @(posedge clk) begin
+    v0_touch <= cmd_in && cmd_in_slot == p0_index;
+    va_touch <= v0_touch || (cmd_in && cmd_in_slot == v0_index);
+    v1_touch <= va_touch || (cmd_in && cmd_in_slot == va_index);
+    v2_touch <= v1_touch || (cmd_in && cmd_in_slot == v1_index);
+    v3_touch <= v2_touch || (cmd_in && cmd_in_slot == v2_index);
+    v4_touch <= v3_touch || (cmd_in && cmd_in_slot == v3_index) || (cmd_here && cmd_slot == v3_index);
   end
 
   // STAGE 4: commit
@@ -1452,16 +1489,23 @@ module mapper_back
 
   assign v4_desc = {3'd0, v4_announce, v4_st, v4_b_next, v4_b};
 
+  logic v4_flip;                  // the command is done
+  assign v4_flip = v4_cmd_due && !v4_touch;
+
   // The write is gated with the hold as well. Before the first edge of the
   // hold v4_valid has no defined value, and a commit taken at that edge
   // would leave a random state and B, which a fresh service keeps as its
   // configuration.
   always_ff @(posedge clk) begin
     if (v4_valid && !rst) begin
-      pos_mem[v4_index]   <= {v4_gen, v4_done_new, v4_lo_new, v4_hi_new, v4_st, v4_b, v4_dist, v4_rn};
+      pos_mem[v4_index]   <= {v4_gen, v4_done ^ v4_flip, v4_lo_new, v4_hi_new, v4_st, v4_b, v4_dist, v4_rn};
       rpos_mem[v4_index]  <= v4_rn;
       sweep_mem[v4_index] <= {v4_ack_new, v4_reads_new};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (v4_valid && !rst && v4_flip) done_rows[v4_index[6:3]] <= done_rows[v4_index[6:3]] ^ (8'd1 << v4_index[2:0]);
   end
 
   always_ff @(posedge clk) begin
