@@ -331,7 +331,7 @@ module mapper_fetch
   logic [2:0]  two_consumed;
   logic [2:0]  two_held;
 
-  logic        req_full;
+  logic        req_full;           // stage two's own copy, see READ REQUESTS
   logic        req_empty;
   logic [21:0] req_head;           // {good, generation, index, word}
   logic        req_push;
@@ -760,7 +760,6 @@ module mapper_fetch
   logic        req_take;
 
   assign req_empty = (req_count == 2'd0);
-  assign req_full  = (req_count == 2'd3);
   assign req_head  = req_entry[0];
   assign req_pop   = str_gnt && !req_empty;
   assign req_take  = req_push && !req_full;
@@ -776,6 +775,16 @@ module mapper_fetch
   always_ff @(posedge clk or posedge rst) begin
     if (rst) req_count <= 2'd0;
     else     req_count <= req_count + 2'(req_take) - 2'(req_pop);
+  end
+
+  // Stage two reads a full flag of its own, never the count. The count also
+  // drives str_req and str_more, and synthesis took it as one flop for both,
+  // which the placer put beside the store's arbiter, 2.2 ns from the take
+  // of group 2. keep holds this copy apart.
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) req_full <= 1'b0;
+    else     req_full <= !req_pop && (req_full || (req_count == 2'd2 && req_push));
   end
 
   // The count takes rst, so the queue is empty in reset, and the request
