@@ -236,7 +236,7 @@ module mapper_fetch
   // The sweep counts tell stage one whether an entry's service was committed
   // after its queuing, and the tick counts give the backlog.
   logic       sweep_turn;
-  logic [7:0] commit_upto;        // services committed in the current sweep
+  logic [7:0] commit_upto;        // services committed in the current sweep, as of the next cycle
   logic [2:0] queue_push;         // {re-read, normal, urgent}
   logic [2:0] queue_pop;
   logic [1:0] queue_turned;       // {normal, urgent}: the head was queued before the last sweep turn
@@ -247,9 +247,11 @@ module mapper_fetch
   assign queue_push = {retry_push && !retry_full, normal_push && !normal_full, cm_push_urgent && !urgent_full};
   assign queue_pop  = {retry_pop, normal_pop, urgent_pop};
 
+  // Counted from cmr, a cycle ahead of the commit in cmy, so that the retire
+  // of a popped entry is compared in the cycle of its pop.
   always_ff @(posedge clk or posedge rst) begin
     if (rst)            commit_upto <= 8'd0;
-    else if (cmy_valid) commit_upto <= {1'b0, cmy_index} + 8'd1;
+    else if (cmr_valid) commit_upto <= {1'b0, cmr_index} + 8'd1;
   end
 
   // A count is loaded from the count ahead of it at its event and then
@@ -338,8 +340,7 @@ module mapper_fetch
   logic [21:0] req_data;
 
   logic        two_hit;            // two_index meets the commit in cmr or cmy
-  logic        one_hit;            // the same for the entry kept in place 0
-  logic [2:0]  one_live;
+  logic [2:0]  one_hit;            // the same for each place, except an entry popped in the last cycle
   logic [1:0]  two_slot;
   logic [1:0]  two_offset;
   logic        two_jumping;        // flags of the state in stage two
@@ -465,6 +466,7 @@ module mapper_fetch
   logic        read_next;          // the read serves place 1
   logic [2:0]  one_issued;
   logic        one_bypass;         // stage two writes the count of place 0
+  logic        one_same;           // two_index equals the index in place 0
   logic [2:0]  take_held;
   logic [2:0]  take_held_bypass;
   logic [2:0]  held_next;
@@ -474,13 +476,16 @@ module mapper_fetch
   logic        one_pop;
   logic [12:0] one_pick;
 
-  // An entry that is new in its place is compared live. The take waits for
-  // head_ready, which is set only for an entry that stayed in place 0 or
-  // moved up from place 1, so it uses the hit registered a cycle earlier.
-  for (genvar k = 0; k < 3; k++) begin : g_drop
-    assign one_live[k] = (cmr_valid && (cmr_index == one_entry[k][11:5])) ||
-                         (cmy_valid && (cmy_index == one_entry[k][11:5]));
-  end
+  // Only an entry popped in the last cycle is compared live, from its own
+  // copy of the index. Every other entry was in stage one a cycle earlier and
+  // carries the hit registered then, so the keeps and the moves of the
+  // places wait for one compare and not for one per place.
+  logic [6:0]  pop_index;          // index of the entry in the place of pop_place
+  logic        pop_live;
+  logic        pop_drop;
+
+  assign pop_live = (cmr_valid && (cmr_index == pop_index)) ||
+                    (cmy_valid && (cmy_index == pop_index));
 
   // RETIRE
   // The skip of a queued entry counts from the window of its own commit. If
@@ -493,28 +498,36 @@ module mapper_fetch
   logic [2:0] pop_place;          // the place loaded with the popped entry
   logic       pop_turned;         // popped entry queued before the sweep turn
   logic       pop_turned_twice;   // before the turn before it
-  logic [2:0] one_retire;
+  logic       pop_skips;          // popped entry has words to skip
+  logic       pop_below;          // its service is committed in the current sweep
+  logic       pop_retire;
 
   function automatic logic skips(input logic retry, input logic [4:0] code);
     return !retry && (code[4] ? (code[3] || !code[2] || code[1:0] != 2'd0) : code[3:2] != 2'd0);
   endfunction
 
+  // The skip and the sweep position are compared in the cycle of the pop,
+  // so that no carry chain lies in front of the keeps. Each queue head is
+  // compared before the pick, which keeps the pick out of the compare.
+  // Re-read entries skip nothing.
   always_ff @(posedge clk) begin
+    pop_index        <= one_pick[11:5];
+    pop_skips        <= urgent_pop ? skips(1'b0, urgent_word[4:0]) : normal_pop && skips(1'b0, normal_word[4:0]);
+    pop_below        <= urgent_pop ? {1'b0, urgent_word[11:5]} < commit_upto : {1'b0, normal_word[11:5]} < commit_upto;
     pop_turned       <= sweep_turn || (urgent_pop ? queue_turned[0] : normal_pop && queue_turned[1]);
     pop_turned_twice <= urgent_pop ? queue_turned_twice[0] || (sweep_turn && queue_turned[0]) :
                         normal_pop && (queue_turned_twice[1] || (sweep_turn && queue_turned[1]));
   end
 
-  for (genvar k = 0; k < 3; k++) begin : g_retire
-    assign one_retire[k] = pop_place[k] && skips(one_entry[k][12], one_entry[k][4:0]) &&
-                           (pop_turned_twice || (pop_turned && {1'b0, one_entry[k][11:5]} < commit_upto));
+  assign pop_retire = pop_skips && (pop_turned_twice || (pop_turned && pop_below));
+  assign pop_drop   = pop_live || pop_retire;
+
+  // pop_place is set only with one_valid, and never with head_ready
+  for (genvar k = 0; k < 3; k++) begin : g_drop
+    assign one_drop[k] = one_valid[k] && (pop_place[k] ? pop_drop : one_hit[k]);
   end
 
-  assign one_drop[0] = one_valid[0] && (head_ready ? one_hit : one_live[0] || one_retire[0]);
-  assign one_drop[1] = one_valid[1] && (one_live[1] || one_retire[1]);
-  assign one_drop[2] = one_valid[2] && (one_live[2] || one_retire[2]);
-
-  assign one_take   = one_valid[0] && !one_hit && two_done && head_ready;
+  assign one_take   = one_valid[0] && !one_hit[0] && two_done && head_ready;
   assign one_keep   = {one_valid[2] && !one_drop[2], one_valid[1] && !one_drop[1],
                        one_valid[0] && !one_drop[0] && !one_take};
   assign one_refill = !(&one_valid);
@@ -611,7 +624,7 @@ module mapper_fetch
   logic [3:0] step_flags;
   logic [3:0] clear_flags;
 
-  assign one_bypass = two_writes && two_index == one_entry[0][11:5];
+  assign one_bypass = two_writes && one_same;
   assign one_issued = one_bypass ? two_issued_next : head_issued;
 
   // An entry is taken only after a cycle in place 0 or in place 1, so its
@@ -730,8 +743,9 @@ module mapper_fetch
 
   // COMMIT HITS
   // A commit in cm or cmr now is in cmr or cmy next cycle, so the compares
-  // for the entries in places 0 and 1 and for stage two are made a cycle
-  // early. This keeps them out of the take, which loads stage two.
+  // for the entries of stage one and for stage two are made a cycle early
+  // and follow the entries as they move. This keeps them out of the keeps
+  // and the take, which load both stages.
   function automatic logic commit_hit(input logic [6:0] index);
     return (cm_valid && cm_index == index) || (cmr_valid && cmr_index == index);
   endfunction
@@ -739,12 +753,23 @@ module mapper_fetch
   logic hit_first;
   assign hit_first = commit_hit(one_entry[0][11:5]);
 
-  // Neither flag needs a reset. one_hit is read only under head_ready, and
-  // two_hit is loaded by the take that sets two_valid. An entry that moves
-  // up from place 1 takes the compare of that place.
+  // No flag needs a reset. one_hit of a place is read only while the place
+  // holds an entry that was in stage one a cycle earlier, and two_hit is
+  // loaded by the take that sets two_valid.
   always_ff @(posedge clk) begin
-    one_hit <= (read_next && !one_keep[0]) ? commit_hit(one_entry[1][11:5]) : hit_first;
-    two_hit <= one_take ? hit_first : commit_hit(two_index);
+    one_hit[0] <= one_keep[0] ? hit_first :
+                  one_keep[1] ? commit_hit(one_entry[1][11:5]) : commit_hit(one_entry[2][11:5]);
+    one_hit[1] <= (one_keep[0] && one_keep[1]) ? commit_hit(one_entry[1][11:5]) : commit_hit(one_entry[2][11:5]);
+    one_hit[2] <= commit_hit(one_entry[2][11:5]);
+    two_hit    <= one_take ? hit_first : commit_hit(two_index);
+  end
+
+  // The bypass of the issue count matters only for an entry under
+  // head_ready, which stayed in place 0 or moved up from place 1. The index
+  // compare for it is made a cycle early for both cases.
+  always_ff @(posedge clk) begin
+    one_same <= one_keep[0] ? two_index == one_entry[0][11:5] :
+                one_take    ? one_entry[0][11:5] == one_entry[1][11:5] : two_index == one_entry[1][11:5];
   end
 
   // READ REQUESTS
