@@ -648,9 +648,11 @@ was ``lock_state == LOCKED``, and synthesis recodes that state machine
 to the tool. It is now a flop of its own, set and cleared with every
 transition into and out of LOCKED, and a simulation check in
 ``rx_frame_align`` compares it with the decode in every rx cycle. The
-``sources`` target of ``tb/unit/cdc`` synthesizes the unit as the flow does
-and again with FSM extraction off, and requires every ``sync_bits`` to
-sample a flop. On base the second run fails at ``u_lock_sync`` (a LUT4),
+``sources`` target of ``tb/unit/cdc`` synthesizes the unit, and the reset
+wiring of ``clock_reset`` and ``host_interface``, as the flow does and again
+with FSM extraction off. It requires every ``sync_bits`` to sample a flop,
+and the request of every ``reset_sync`` and ``reset_leaf`` to be a flop, a
+port, a constant or an OR of those. On base the second run fails at ``u_lock_sync`` (a LUT4),
 while the first passes because the one-hot code happens to give a flop.
 
 **A tx reset could catch the frame toggle in its setup window.** The toggle
