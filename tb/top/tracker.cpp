@@ -334,6 +334,16 @@ void Tracker::acc(int group, int index, uint32_t ts, int action, int32_t fill, u
   const CoreEdge& seen = core_edges_[(trace_edge - 4) & 7];
   bool held = !seen.locked || seen.tick_count == 255;
 
+  // Once the cycle count stops at 255, the trace of edge newest + 1 carries
+  // the same frame and cycle as edge newest, so either edge can be the one
+  // traced. Where the two give a different held condition, both decisions
+  // are legal and the one the RTL took is checked.
+  if (trace_edge == newest && cycle_of(at) == 255) {
+    const CoreEdge& later = core_edges_[(newest - 3) & 7];
+    bool held_later = !later.locked || later.tick_count == 255;
+    if (held_later != held) held = action == kHeldDrop;
+  }
+
   // Containers decided with the tick stopped within 255 edges of the first
   // trace after a core hold, for the coverage of a case
   if (hold_end_unseen_) {
