@@ -23,7 +23,8 @@ module tb_top (
   output logic [1:0] pll_lock,
   output logic [3:0] domain_req,     // not in the netlist, held at zero
   output logic [3:0] bridge_start,   // not in the netlist, held at zero
-  output logic [3:0] bridge_done     // not in the netlist, held at zero
+  output logic [3:0] bridge_done,    // not in the netlist, held at zero
+  output logic [3:0] soft_rst        // not in the netlist, held at zero
 );
 
   import "DPI-C" function void tb_pins(input int tx_map, input int tx_invert,
@@ -66,6 +67,7 @@ module tb_top (
   assign domain_req   = 4'd0;
   assign bridge_start = 4'd0;
   assign bridge_done  = 4'd0;
+  assign soft_rst     = 4'd0;
 
   initial tb_pins(int'(pin_map_pkg::LANE_MAP), int'(pin_map_pkg::LANE_INVERT),
                   int'(pin_map_pkg::RX_BOARD_LANE), int'(pin_map_pkg::RX_BOARD_INVERT));

@@ -76,10 +76,12 @@ What is built and passes:
   re-add, store bit errors, commands under traffic and late waits are in
   `runs/stats-cases.md`.
 - The model's unit tests, written from the specification, pass
-  26954 of 26954 (`make -C tests/model test` on 0b776eb), with the tests of
-  a command held by one side alone.
+  26959 of 26959 (`make -C tests/model test` on 16907a7), with the tests of
+  a command held by one side alone and of the services held at an rx reset
+  (`runs/f3-holdover.md`).
 - Every RTL unit at full size with its own self-checking testbench. The
-  mapper's passes 297 of 297 on 0b776eb, with the tests of the frame after
+  mapper's passes 312 of 312 on 16907a7 (`runs/f1-mapper.md`), with the
+  test of a command resent after a core reset (resend) and the tests of the frame after
   an early tick (early_tick_next), the packer queue's worst case of 63
   waiting words and a start while it drains with every service fed
   (queue_peak), a hold after the finish (`runs/area-pack.md`), the largest
@@ -89,32 +91,39 @@ What is built and passes:
   backlog, the loop tick against the core tick, the store grant at the edge
   of each read margin and the post and V0 collision (fetch_backlog,
   tick_skew, grant_edges, post_v0, `runs/mapper-margins.md`). The host
-  bench passes 378 of 378 with the batch cut by a ctrl reset
-  (`runs/ctrl-reset-batch.md`), the counters bench checks reads through an
+  bench passes 393 of 393 with the batch cut by a ctrl reset
+  (`runs/ctrl-reset-batch.md`) and the refused push with commit and
+  SETPOINT over a ctrl reset (`runs/f4-host.md`), the counters bench checks reads through an
   unbroken run of events (`runs/unit-release-checks.md`), and the crossing
   benches of `tb/unit/cdc` cover the clock pause, the lock level and the
   frame advance (`runs/crossings-release.md`). The receive side's skew
   measurement has a unit test of 4,000 random snapshots against a
-  reference (`runs/area-rx.md`).
-- Every top-level case through the pins against the model passes on
-  0b776eb, the release candidate (`make -C tb/top build`, then
-  `build/tb-top/obj/tb_top +verilator+rand+reset+2 --case <name>`), as the
-  19 older ones did on a9fa66a and the commits named in
-  `runs/timing-fixes-6433e4b.md` and `runs/tb-top-cases.md`:
+  reference (`runs/area-rx.md`), and the lvds benches pass 4,513 checks
+  with the frame lane in window at -100, 0 and +100 ppm through power-up,
+  rx resets and realigns (`runs/f5-rxframe.md`) and every frame whole
+  across a tx reset written at ten points of a frame (`runs/f2-txreset.md`).
+- Every top-level case through the pins against the model passes on the
+  release build of 16907a7 (`make release`, `runs/release-1.0.md`, run 3),
+  except one acceptance check of held, which the testbench placed one core
+  edge early where a stopped cycle count makes the trace ambiguous; on
+  44dbb04 the testbench takes either edge there and held passes 30 of 30
+  (`make -C tb/top held`). short passes in CI. Classes per case:
 
   | Case | Classes | Case | Classes |
   |---|---|---|---|
-  | short | 27 of 27 | c4 | 28 of 28 |
+  | short | 27 of 27 (CI) | c4 | 28 of 28 |
   | admit | 26 of 26 | r2 | 26 of 26 |
   | move | 27 of 27 | r6 | 25 of 25 |
   | readd | 25 of 25 | r8 | 26 of 26 |
-  | d1 | 25 of 25 | held | 29 of 29 |
-  | accept | 28 of 28 | heldhold | 30 of 30 |
+  | d1 | 25 of 25 | held | 29 of 30 (30 of 30 on 44dbb04) |
+  | accept | 28 of 28 | heldhold | 31 of 31 |
   | secded | 25 of 25 | split | 24 of 24 |
   | clocks | 28 of 28 | owed | 24 of 24 |
   | epochs | 25 of 25 | full | 27 of 27 |
-  | resets | 31 of 31 | batchreset | 28 of 28 |
+  | resets | 32 of 32 | batchreset | 28 of 28 |
   | latecancel | 25 of 25 | clockoff | 27 of 27 |
+  | acquiring | 28 of 28 | txwhole | 20 of 20 |
+  | resend | 27 of 27 | | |
 
   full carries 512 services at 4.0000 Gb/s and reads no fetch backlog,
   and r2 reads the backlogs of 480 services that start in one frame. admit
@@ -125,22 +134,22 @@ What is built and passes:
   reset past the resend deadline, owed resets ctrl while a cancel is still
   owed to the loop, batchreset pulses the board reset in the middle of a
   batch under traffic, latecancel has the loop take its cancel after n0,
-  and clockoff runs the ingress clock 2% off for whole monitor windows
-  (`runs/tb-top-cases.md`, `runs/tb-top-release.md`). `make -C tb/top
-  planted` caught 44 of 44 plants on ba1d1e5 and on 6433e4b, and 43 of 44
-  in the release build of a4ed8f3, where the bound plant was missed because
-  the pause check ends a stopped-clock access at once; 73ef89f moves its
-  limit, and `make -C tb/top planted` was not run again after it.
+  clockoff runs the ingress clock 2% off for whole monitor windows,
+  acquiring holds an acquiring service through an rx reset, txwhole writes
+  SOFT_RESET bit 3 within a frame and rejects a cut frame, and resend makes
+  the processor send an entry again after a core reset lost its
+  acknowledge. The counter check at the end of a case also reads lvds_rx
+  0x00 and 0x0B and requires the frame lane found and no frame-lane error. `make -C tb/top planted` caught 45 of 45 plants in the same
+  release build.
 - First-cycle accesses after a lone reset of rx, core, loop, tx and ctrl
   pass, every planted late release is caught, and after an rx reset every
   ingress pair takes the marker of the first frame (`make -C
   tb/first_cycle`, `runs/tb-first-cycle.md`; run again on 3394473, f3125b1
-  and in the release build of a4ed8f3, `runs/release-1.0.md`).
+  and in the release builds of a4ed8f3 and 16907a7, `runs/release-1.0.md`).
 - Line coverage of the RTL over the top-level cases and unit testbenches is
-  96.8% (4,078 of 4,212 lines) on 3227dde and again on f3125b1, against
-  the bar of 90% (`make -C tb/coverage`, `runs/coverage.md`). It was not
-  rerun on the release RTL: the release build's coverage stage was stopped
-  to free the machine (`runs/release-1.0.md`).
+  96.6% (4,298 of 4,450 lines) in the release build of 16907a7, against
+  the bar of 90% (`make -C tb/coverage`, `runs/release-1.0.md`, run 3;
+  96.8% on 3227dde, `runs/coverage.md`).
 - The synthesized netlist runs the smoke case and equals the RTL on every
   egress edge and QSPI edge (`make -C tb/netlist`, `runs/netlist-smoke.md`,
   3227dde; `runs/timing-fixes-6433e4b.md`, 6433e4b and f3125b1); the
@@ -171,6 +180,12 @@ Unit timing out of context (target x 1.33):
 
 | Unit | Clock, target | Fmax | Record |
 |---|---|---|---|
+| mapper, fetch stage one from its own queue-full flag (16907a7) | core, 133 MHz | 152.04 and 144.45 MHz | `runs/fetch-stage-one.md` |
+| mapper, done rows of the mapper back | loop 107, core 133 MHz | 126.89, 150.65 MHz (seed 1) | `runs/f1-mapper.md` |
+| timestamper, holdover of acquiring services | core, 133 MHz | 150.83 to 165.76 MHz (four seeds) | `runs/f3-holdover.md` |
+| host interface, registered ctrl reset request | ctrl, 67 MHz | 82.77 and 84.21 MHz | `runs/f4-host.md` |
+| rx_frame_align, frame lane window and registered counter enables (09f6890) | rx, 200 MHz | 230.89 and 226.14 MHz | `runs/release-1.0.md` (run 3) |
+| egress framer, tx reset at a frame boundary | tx_sclk 200, core 133 MHz | 167.03 to 213.22 (below 200 on three of four seeds, the FIFO read), 144.68 to 156.23 MHz | `runs/f2-txreset.md` |
 | loop engine, due table of n0[15:9], K x e in 36 bits | loop, 107 MHz | 136.6 and 131.4 MHz (two seeds) | `runs/area-due.md` |
 | loop engine, event FIFO selecting among registered pointers (6433e4b) | loop 107, core 133 MHz | 136.39 and 143.14, 193.69 and 215.80 MHz | `runs/timing-fixes-6433e4b.md` |
 | store pool, registered read grant | core, 133 MHz | 146.95 and 149.70 MHz (two seeds) | `runs/ooc-grant.md` |
@@ -188,17 +203,18 @@ Unit timing out of context (target x 1.33):
 
 What is not met:
 
-- Release 1.0 is not signed off (`runs/release-1.0.md`). On 0b776eb (RTL of
-  300aad7), the release candidate, the committed seed 6 meets rx_sclk
-  (172.35 MHz), tx_sclk (168.35), loop_clk (96.08), ctrl_clk (82.93) and
-  ref_clk with no hold violation, and misses core_clk by 0.006 ns (99.94
-  MHz) on the fetch's stage-one take (known issue 2); seed 1 misses
-  core_clk and rx_sclk and seeds 4 and 5 did not finish routing. The release build of
-  a4ed8f3 ran its sim and model lanes and was stopped once its committed
-  seed was known to miss; its coverage and netlist smoke stages did not
-  finish, and no bitstream of the candidate was packed.
-- Area. On a4ed8f3 the die packs at 68,788 of 83,640 LUT positions
-  (82.2%) and 183 of 208 DP16KD, against 70% and 176 (`make synth pack`,
+- Release 1.0 is not signed off (`runs/release-1.0.md`, run 3). The
+  release build of 16907a7 closed every clock with no hold violation on seed
+  5 (core_clk 111.25 MHz, +1.011 ns; rx_sclk 197.12, tx_sclk 178.64,
+  loop_clk 94.10, ctrl_clk 80.30), the routed crossing check passed on
+  that seed and its bitstream packed, but the committed seed 6 and sweep
+  seeds 1 and 4 had not finished routing after 3,000 to 4,100 s of
+  router1 (known issue 2). Its held case failed one acceptance check
+  through a testbench fault, fixed in 44dbb04 (known issue 36), and its
+  netlist smoke stage failed to build on a wrapper port, fixed in the
+  commit after it; neither fix was put through a whole release run.
+- Area. On 16907a7 the die packs at 69,169 of 83,640 LUT positions
+  (82.7%) and 183 of 208 DP16KD, against 70% and 176 (`make release`,
   known issue 1). Each mapper takes 16 DP16KD and about 10,200 LUT
   positions against its budget of 8 and 5,000. `doc/spec.rst` (Mapper
   structure, Cost against the budget) derives the memories, the parts that
@@ -229,20 +245,17 @@ What is not met:
    positions for each DP16KD. The two-bank ring that would reach 14 DP16KD
    cannot send what the model sends (review row M15). Review rows M1, M2,
    M3, M9 and M15 of `doc/design_review.rst` stay open.
-2. Closure of the release candidate. On 300aad7 the committed seed 6
-   misses core_clk by 0.006 ns: the fetch's stage-one take of group 2 starts
-   at a flop that synthesis shares with the store's read grant, placed
-   beside the store with a 2.2 ns route to the fetch, and runs through nine
-   LUT levels (`two_hit`, `one_take`, `one_hit`, `one_keep`) to
-   `up_fields`. The same chain missed by 0.099 ns on a4ed8f3, whose other
-   miss, the counter read issue in front of the counter RAM address
-   (-0.329 ns), 300aad7 removed (`runs/release-1.0.md`). This release's
-   re-time of the stage-two flag loop (F12) and the tx fixes (F10, F11) left
-   no failing path of those classes on either seed 6. Of the sweep seeds of
-   300aad7, seed 1 misses core_clk by 0.677 ns on the same chain and
-   rx_sclk by 0.279 ns on a path not yet examined, and seeds 4 and 5 had not
-   finished routing after 2,700 s and count as misses. About two thirds of
-   every failing path is routing at 82% of the LUT positions.
+2. Closure of the release candidate. On 16907a7 seed 5 meets every clock
+   with no hold violation (core_clk 111.25 MHz), while seeds 6 (the
+   committed seed), 1 and 4 were still in router1 after 4,140, 3,636 and
+   3,050 s with 60,000 to 85,000 arcs of overuse left, more than seed 6 of
+   300aad7 had at 1,400 s (`runs/release-1.0.md`, run 3). So neither the
+   committed seed nor two sweep seeds are shown to meet. The paths that
+   failed on 300aad7 are cut: the fetch's stage-one take now starts at its
+   own queue-full flag, 8 LUT levels instead of 13 in the device netlist
+   (`runs/fetch-stage-one.md`), and the rx counter enables are registers.
+   The die is at 82.7% of its LUT positions, and about two thirds of every
+   failing path seen so far was routing.
 3. Closed by design review rows F1 and F2. A fetch queue entry with words
    to skip that waits through a later commit of its service is retired
    unread; the queues count their entries queued before the last two sweep
@@ -325,16 +338,15 @@ What is not met:
     tx clocks come from the PLLs of the bench and are still only forced in
     the clocks case.
 14. The three crossing weaknesses of `doc/crossings.rst` are fixed (F7 to
-    F9). `make crossings` checks every bound against the routed SDF, and it
-    fails on every netlist routed so far: on a9fa66a the rx reset
-    assertions (6.78 to 7.66 ns against 6.67) and IRQ_N to its pad (8.91
-    against 8 ns); on seed 6 of a4ed8f3 the tx reset assertion from the ref
-    domain (7.61 ns); on seed 6 of 300aad7 the rx reset assertions and the
-    core side's flush of the ingress FIFO (6.82 to 7.08 ns) and the QSPI pin
-    skew (3.29 against 3.0 ns) (`runs/release-1.0.md`). nextpnr does not
-    constrain these paths, so the placement decides them; the requests and
-    pin synchronizers need placing beside their loads, or the bounds a
-    derivation that allows more.
+    F9). `make crossings` checks every bound against the routed SDF. The
+    bounds of the reset requests, the bridge resets, the ingress FIFO
+    flush, the QSPI pins and IRQ_N are derived from their needs in
+    `doc/crossings.rst` (Derived bounds, `runs/crossings-bounds.md`), and
+    with them the check passes on seeds 6 and 1 of 300aad7 and on seed 5
+    of 16907a7 (0 of 1,111 inputs failed). Under the former bound of one
+    period, seed 5 of 16907a7 would fail on the tx reset request from ref
+    (8.11 ns). nextpnr does not constrain these paths, so the placement
+    decides them.
 15. The area cuts of the earlier fit were checked by lock-step comparison
     against the former RTL on random traffic. Those harnesses were build
     products and are not in the repository, and they are simulation, not a
@@ -408,3 +420,56 @@ What is not met:
     `u_host.u_commands.result_we`, and the late-cancel timing of the
     command follower (the frame at which each side applies a late cancel)
     comes from reading the RTL.
+28. A cancel of a held re-rate or delete is applied by the mapper back like
+    a pending re-rate and announced with B_next equal to B_cur; before F16
+    the sequence toggle removed it. No case covers it, and the testbench
+    would reject it. Read from the timestamper's code and not simulated, a
+    cancel captured in the two cycles in which the walk applies the held
+    command appears to be lost.
+29. The case resend relies on the command processor's entry timing: the
+    acknowledge is lost only for a core reset 170 to 190 ns after the commit
+    write, and the case fails on its own check if no entry was taken twice.
+    A core reset written 0 ns after a commit in frame 2097, on the RTL
+    before F16, also gave an egress frame that the RTL sent valid and the
+    model not valid, which looks like a store-clear end frame one off between
+    the RTL and the testbench; resend does not reach it.
+30. The statistics driver (`model/stats`) puts only active services into
+    holdover at an ingress outage and posts no rx reset, so its outage runs
+    do not follow F18. After a core reset the loop engine's state register
+    reads active while the timestamper reads acquiring.
+31. A data pair can still take a false first match after an rx reset,
+    because the reset history counts as the idle byte of either polarity;
+    the three-frame confirmation rejects it at the cost of a frame, and it no
+    longer shows in 0x0B. Should the frame lane's window be taken again while
+    locked, that frame could count one error; no case reaches it.
+32. After a board reset or a loss of PLL A lock, the frame in flight on the
+    egress lanes is cut where it stands, and its markers and header CRC
+    still check at a far-end receiver (`doc/spec.rst`, Reset frames). The
+    tx reset request from `soft_due`, a tx flop, reaches the tx leaves on
+    routes inside one domain that the crossing check does not read.
+33. `host_irq_n` is an AND-OR of 16 flops, not a flop: a write that clears
+    an enable in the cycle in which its status bit sets can pull the pin low
+    for a few ns. A ctrl reset from the pin or PLL A in the cycle of a
+    SETPOINT or SHARE write can leave a mix of old and new bits, and a core
+    reset gives the core's setpoint copy its default for a few cycles after
+    the hold. SOFT_RESET bits 0 to 3 are cleared by a ctrl reset, which
+    releases a domain that the host held in reset, as specified.
+34. The crossing check: core and loop reset requests keep one period
+    without an analysis of their loads; the skew rows use maximum delays
+    only; 180 paths of the committed seed of 300aad7 are held only by pair
+    rows, mostly bridge registers that nextpnr names after other nets; the
+    log mode (without `--sdf`) still holds the worst path of each pair to
+    its pair row. A core reset during an rx clock pause, before rx itself
+    is reset, re-reads old ingress FIFO words. The wrapper
+    `tb/unit/cdc/host_resets.sv` copies the top-level reset wiring.
+35. `tb/unit/lvds` and `tb/unit/justification_mapper` have no `ooc` target,
+    so `make ooc` fails on them; their scripts (`tb/unit/lvds/ooc/run_ooc.sh`,
+    `tb/unit/justification_mapper/ooc.sh`) are run directly. The new logic of
+    F16 to F22 has no row in the planted-fault table.
+36. Once the timestamper's cycle count stops at 255, the trace of a
+    container carries the same frame and cycle on consecutive core edges,
+    so the testbench cannot place the held condition of its decision to the
+    edge. Where the two candidate edges disagree, which happens only for a
+    container decided at the 254th or 255th cycle after the last tick, it
+    takes the RTL's decision (44dbb04, after held failed one of 49,915
+    acceptance checks in the release build of 16907a7).

@@ -1,11 +1,115 @@
 # Release 1.0 build
 
-Release 1.0 is not signed off. The first `make release` ran on a4ed8f3
-from a clean clone with an empty build folder and an empty HOME; its sim
-and model lanes passed except one case, and its committed seed missed
-core_clk by 0.29 ns. The fix of that path (300aad7) and the testbench
-fixes after it were routed on four seeds but not yet put through a second
-`make release`.
+Release 1.0 is not signed off. The third `make release`, on 16907a7 from a
+clean clone, closed every clock with no hold violation on seed 5, passed the
+routed crossing check on that seed and packed its bitstream, but the
+committed seed 6 and sweep seeds 1 and 4 had not finished routing when this
+record was written. The first run (a4ed8f3) and the seeds of 300aad7 (run
+2) are kept below.
+
+## Run 3: 16907a7
+
+16907a7 carries the mends of design review rows F16 to F22, the derived
+crossing bounds, the fetch's stage-one path from its own queue-full flag and
+the rx counter enables from registers (09f6890). Command, from a fresh
+clone, with four seeds side by side and the sim and model lanes on the same
+15-core machine:
+
+```
+env -i PATH=/usr/local/bin:/usr/bin:/bin:/usr/local/sbin:/usr/sbin:/sbin HOME=/nonexistent make release
+```
+
+| Stage | Lane | Result | Wall time s |
+|---|---|---|---:|
+| synth | flow | passed | 601 |
+| seeds | flow | seed 5 routed and met every clock; 6, 1 and 4 still in router1 after 3,000 to 4,100 s | |
+| bit, crossings, placement | flow | waiting on the committed seed; run by hand on seed 5, see below | |
+| top-cases | sim | FAILED: held, 1 of 49,915 acceptance checks; every other case and 45 of 45 plants passed, four-state run passed | 3,381 |
+| first-cycle | sim | passed | 129 |
+| coverage | sim | passed, 96.6% of lines (4,298 of 4,450) | 3,122 |
+| netlist-smoke | sim | fails to build on 16907a7: `tb/netlist/tb_top.sv` lacks the output `soft_rst` that the shared harness now reads | |
+| model-full | model | passed | 992 |
+
+Netlist SHA-256
+`2d7462f5f8c55e866acababf4e8c1eddff4965cd39bb086ca0de769f7d4eb4da`.
+
+### Seed 5
+
+Placement 838 s, router1 2,236 s, configuration SHA-256
+`ab3afae719ce6be7655bc5bed1b26d4f8035ad85929eee7b033c8c1d579304d3`
+(placement picture `runs/pnr-16907a7.png`):
+
+```
+Resource          Used  Available     %
+LUT4             69169      83640  82.7
+TRELLIS_COMB     72746      83640  87.0
+TRELLIS_FF       48147      83640  57.6
+DP16KD             183        208  88.0
+MULT18X18D          16        156  10.3
+
+Clock                    Target MHz  Fmax MHz  Slack ns  Result
+rx_sclk                      150.01    197.12     1.593  pass
+tx_sclk                      150.01    178.64     1.068  pass
+loop_clk                      80.00     94.10     1.873  pass
+ctrl_clk                      50.00     80.30     7.547  pass
+ref_clk                       25.00    129.22    32.261  pass
+core_clk                     100.00    111.25     1.011  pass
+
+Hold: no violations
+```
+
+`ecppack --compress` packed its configuration (1,865,633 bytes, SHA-256
+`bbcad59b75b17a0719a5dc2b1f55e20605ca92d6cce91b9c59e0ac586ba72154`,
+not committed). The routed crossing check, with the recipe of `make
+crossings` on this seed's SDF:
+
+```
+1111 cross-domain flop inputs in 26 pairs, 91 crossing rows and 26 pair rows in the document, 0 failed
+```
+
+The largest figures against the bounds derived in `doc/crossings.rst`
+(Derived bounds): the tx reset request from ref 8.11 ns against 13.33, and
+from ctrl to rx 6.33 ns against 13.33. Both would have failed the former
+bound of one period.
+
+### Committed seed and sweep
+
+| Seed | Placement | Router1 | Result |
+|---|---:|---:|---|
+| 6 (committed) | 790 s | more than 4,140 s, 74,906 arcs of overuse left | not finished |
+| 1 | 791 s | more than 3,636 s, 60,992 left, one router step of 799 s | not finished |
+| 4 | 947 s | more than 3,050 s, 84,312 left | not finished |
+| 5 | 838 s | 2,236 s | every clock met |
+
+The run was shared with the sim lane and the CI run, so the router times
+are longer than on a quiet machine, but seeds 6, 1 and 4 had more overuse
+left at 3,000 s than seed 6 of 300aad7 had at 1,400 s. The die grew by 302
+LUT4 (F16 to F22 and the fetch flags), to 82.7%. Seeds that do not finish
+within `PNR_TIMEOUT` (2 h) count as misses.
+
+### Held acceptance check
+
+held failed one acceptance check: a container decided 254 cycles after the
+last tick, which the RTL dropped as held and the testbench expected to be
+accepted. Once the timestamper's cycle count stops at 255, consecutive core
+edges trace the same frame and cycle, and the testbench placed the decision
+one edge early. 44dbb04 takes the RTL's decision where the two candidate
+edges disagree; held then passes 30 of 30 and the plant held is still
+caught (`make -C tb/top held`, and the case plant with `--plant held`).
+
+### Netlist smoke
+
+The harness that tb/top and tb/netlist share reads the new output
+`soft_rst` of the top-level wrapper, which the netlist wrapper did not have.
+The commit after 44dbb04 adds it, held at zero.
+
+### Unit timing of this run's RTL
+
+rx_frame_align with the frame lane's window and registered counter enables
+(09f6890), out of context at 200 MHz (`tb/unit/lvds/ooc/run_ooc.sh`,
+`UNITS=rx SEEDS="1 2"`): 230.89 and 226.14 MHz. Seed 1 of 300aad7 had
+missed rx_sclk by 0.278 ns on the bad-frame enable of the lvds_rx counters,
+a route of 6.01 ns from a lane's marker flag to 192 counter flops.
 
 ## Run 1: a4ed8f3
 
@@ -233,6 +337,10 @@ The counters with registered queue flags, out of context at 133 MHz
 
 ## Not done
 
-- A second `make release` on the commit that closes, and its crossing
-  check and bitstream.
-- The sweep of the release RTL with the fix of the fetch's stage-one path.
+- Routing of the committed seed 6 and of sweep seeds 1 and 4 of 16907a7 to
+  the end, so the sign-off bar (the committed seed and two of the three
+  others) is not shown.
+- `make bit`, `make crossings` and `make placement` on the committed seed;
+  they were run by hand on seed 5 only.
+- The netlist smoke run on the release RTL with the fixed netlist wrapper,
+  and the held case in a complete release run.
