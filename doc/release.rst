@@ -70,6 +70,13 @@ batch leaves the entry in flight cancelled on both sides: its result reads
 4, STATUS bit 16 is set, and STATUS bit 15 reads 1 until the cancel has
 reached both sides.
 
+SOFT_RESET bit 3 takes effect at the next frame start on the egress lanes.
+That frame is sent as zeros and tx enters reset 16 tx cycles later, so the
+far end sees only whole frames. A board reset or a loss of PLL A lock still
+cuts the frame in flight. SETPOINT keeps its value through a ctrl reset,
+like the shares and CMD_RESULT, and a CMD_PUSH with bit 31 is taken or
+refused whole.
+
 Resources and timing
 --------------------
 
@@ -111,6 +118,9 @@ host team meets:
 - The area targets of the plan are not met (README known issue 1).
 - Closure margins and the routed crossing bounds of the release build
   (known issues 2, 14 and 24).
+- ``host_irq_n`` is an AND-OR of flops and can pull low for a few ns when
+  an enable is cleared in the cycle in which its status bit sets (known
+  issue 33).
 - After an rx reset the lane aligner assumes one zero word from the
   IDDRX2F output register (known issue 7).
 - The line framer's waits are assumed to stay within 40 slots at full
