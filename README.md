@@ -208,8 +208,8 @@ What is not met:
   5 (core_clk 111.25 MHz, +1.011 ns; rx_sclk 197.12, tx_sclk 178.64,
   loop_clk 94.10, ctrl_clk 80.30), the routed crossing check passed on
   that seed and its bitstream packed, but the committed seed 6 and sweep
-  seeds 1 and 4 had not finished routing after 3,000 to 4,100 s of
-  router1 (known issue 2). Its held case failed one acceptance check
+  seeds 1 and 4 were stopped unrouted at the 2 h limit and count as misses
+  (known issue 2). Its held case failed one acceptance check
   through a testbench fault, fixed in 44dbb04 (known issue 36), and its
   netlist smoke stage failed to build on a wrapper port, fixed in the
   commit after it; neither fix was put through a whole release run.
@@ -247,10 +247,12 @@ What is not met:
    M3, M9 and M15 of `doc/design_review.rst` stay open.
 2. Closure of the release candidate. On 16907a7 seed 5 meets every clock
    with no hold violation (core_clk 111.25 MHz), while seeds 6 (the
-   committed seed), 1 and 4 were still in router1 after 4,140, 3,636 and
-   3,050 s with 60,000 to 85,000 arcs of overuse left, more than seed 6 of
-   300aad7 had at 1,400 s (`runs/release-1.0.md`, run 3). So neither the
-   committed seed nor two sweep seeds are shown to meet. The paths that
+   committed seed), 1 and 4 were stopped at the 2 h limit with 61,000 to
+   79,000 arcs of overuse left after 4,100 to 4,800 s of router1, more than
+   seed 6 of 300aad7 had at 1,400 s (`runs/release-1.0.md`, run 3). So the
+   committed seed misses, as do two of the three sweep seeds. After a
+   stopped committed seed, `make bit` and `make placement` start its place
+   and route again. The paths that
    failed on 300aad7 are cut: the fetch's stage-one take now starts at its
    own queue-full flag, 8 LUT levels instead of 13 in the device netlist
    (`runs/fetch-stage-one.md`), and the rx counter enables are registers.

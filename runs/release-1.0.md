@@ -3,8 +3,9 @@
 Release 1.0 is not signed off. The third `make release`, on 16907a7 from a
 clean clone, closed every clock with no hold violation on seed 5, passed the
 routed crossing check on that seed and packed its bitstream, but the
-committed seed 6 and sweep seeds 1 and 4 had not finished routing when this
-record was written. The first run (a4ed8f3) and the seeds of 300aad7 (run
+committed seed 6 and sweep seeds 1 and 4 were still routing when the 2 h
+limit of each nextpnr run (`PNR_TIMEOUT`) stopped them, so they count as
+misses. The first run (a4ed8f3) and the seeds of 300aad7 (run
 2) are kept below.
 
 ## Run 3: 16907a7
@@ -22,12 +23,12 @@ env -i PATH=/usr/local/bin:/usr/bin:/bin:/usr/local/sbin:/usr/sbin:/sbin HOME=/n
 | Stage | Lane | Result | Wall time s |
 |---|---|---|---:|
 | synth | flow | passed | 601 |
-| seeds | flow | seed 5 routed and met every clock; 6, 1 and 4 still in router1 after 3,000 to 4,100 s | |
-| bit, crossings, placement | flow | waiting on the committed seed; run by hand on seed 5, see below | |
+| seeds | flow | FAILED: seed 5 routed and met every clock; 6, 1 and 4 stopped at the 2 h limit | 7,201 |
+| bit, crossings, placement | flow | FAILED: `make bit` and `make placement` started seed 6 again and were stopped; run by hand on seed 5, see below | |
 | top-cases | sim | FAILED: held, 1 of 49,915 acceptance checks; every other case and 45 of 45 plants passed, four-state run passed | 3,381 |
 | first-cycle | sim | passed | 129 |
 | coverage | sim | passed, 96.6% of lines (4,298 of 4,450) | 3,122 |
-| netlist-smoke | sim | fails to build on 16907a7: `tb/netlist/tb_top.sv` lacks the output `soft_rst` that the shared harness now reads | |
+| netlist-smoke | sim | FAILED to build: `tb/netlist/tb_top.sv` lacks the output `soft_rst` that the shared harness now reads | 308 |
 | model-full | model | passed | 992 |
 
 Netlist SHA-256
@@ -76,16 +77,19 @@ bound of one period.
 
 | Seed | Placement | Router1 | Result |
 |---|---:|---:|---|
-| 6 (committed) | 790 s | more than 4,140 s, 74,906 arcs of overuse left | not finished |
-| 1 | 791 s | more than 3,636 s, 60,992 left, one router step of 799 s | not finished |
-| 4 | 947 s | more than 3,050 s, 84,312 left | not finished |
+| 6 (committed) | 790 s | stopped; 74,906 arcs of overuse left at 4,140 s | miss |
+| 1 | 791 s | stopped; 61,364 left at 4,299 s, after router steps of 799 and 662 s | miss |
+| 4 | 947 s | stopped; 79,178 left at 4,843 s | miss |
 | 5 | 838 s | 2,236 s | every clock met |
 
 The run was shared with the sim lane and the CI run, so the router times
 are longer than on a quiet machine, but seeds 6, 1 and 4 had more overuse
 left at 3,000 s than seed 6 of 300aad7 had at 1,400 s. The die grew by 302
-LUT4 (F16 to F22 and the fetch flags), to 82.7%. Seeds that do not finish
-within `PNR_TIMEOUT` (2 h) count as misses.
+LUT4 (F16 to F22 and the fetch flags), to 82.7%. After the seeds stage
+failed, `make bit` and `make placement` each started place and route of
+seed 6 again, because its timing report was missing; both were stopped.
+The record of `make release` (`build/flow/release/record.md`) lists 4
+stages passed and 6 failed.
 
 ### Held acceptance check
 
@@ -337,9 +341,9 @@ The counters with registered queue flags, out of context at 133 MHz
 
 ## Not done
 
-- Routing of the committed seed 6 and of sweep seeds 1 and 4 of 16907a7 to
-  the end, so the sign-off bar (the committed seed and two of the three
-  others) is not shown.
+- Routing of the committed seed 6 and of sweep seeds 1 and 4 of 16907a7
+  within the 2 h limit, so the sign-off bar (the committed seed and two of
+  the three others) is not met.
 - `make bit`, `make crossings` and `make placement` on the committed seed;
   they were run by hand on seed 5 only.
 - The netlist smoke run on the release RTL with the fixed netlist wrapper,
