@@ -747,5 +747,6 @@ exists and has passed at the commit given in the README.
      - minor
      - The documents state three cycles, and the crossing bounds were
        derived again.
-     - ``make crossings`` on the routed netlist of the release.
-     - see ``runs/release-1.0.md``
+     - The routed crossing check of the release build.
+     - passed on seed 5 of 16907a7; the committed seed did not route
+       (``runs/release-1.0.md``)
