@@ -154,8 +154,9 @@ What is built and passes:
   egress edge and QSPI edge (`make -C tb/netlist`, `runs/netlist-smoke.md`,
   3227dde; `runs/timing-fixes-6433e4b.md`, 6433e4b and f3125b1); the
   netlist model's block RAM INITVAL layout is checked word by word, in CI
-  (`runs/unit-release-checks.md`). The smoke run was not repeated on the
-  release RTL.
+  (`runs/unit-release-checks.md`). On the netlist of the release build of
+  16907a7 the smoke run passed with the netlist wrapper of a848b40
+  (`runs/release-1.0.md`, run 3).
 - Four-state run under Icarus after reset (`runs/fourstate.md`, in CI).
 - Planted faults: the CI table (`tests/mutants/table.csv`) fails on any
   surviving fault not argued equivalent or listed as a miss; M074 is the one
@@ -211,8 +212,9 @@ What is not met:
   seeds 1 and 4 were stopped unrouted at the 2 h limit and count as misses
   (known issue 2). Its held case failed one acceptance check
   through a testbench fault, fixed in 44dbb04 (known issue 36), and its
-  netlist smoke stage failed to build on a wrapper port, fixed in the
-  commit after it; neither fix was put through a whole release run.
+  netlist smoke stage failed to build on a wrapper port, fixed in a848b40.
+  held and the smoke run then passed on their own, not in a whole release
+  run.
 - Area. On 16907a7 the die packs at 69,169 of 83,640 LUT positions
   (82.7%) and 183 of 208 DP16KD, against 70% and 176 (`make release`,
   known issue 1). Each mapper takes 16 DP16KD and about 10,200 LUT

@@ -105,7 +105,19 @@ caught (`make -C tb/top held`, and the case plant with `--plant held`).
 
 The harness that tb/top and tb/netlist share reads the new output
 `soft_rst` of the top-level wrapper, which the netlist wrapper did not have.
-The commit after 44dbb04 adds it, held at zero.
+The commit after 44dbb04 adds it, held at zero. With that wrapper, `make -C
+tb/netlist smoke` on the netlist of this run (same SHA-256) passed:
+
+```
+egress: the two runs agree on every edge from 6.2 frames on
+qspi: 39200 sck edges equal, 33946 of them driven by the target
+compare_pins: passed
+netlist smoke smoke: passed
+```
+
+As in `runs/netlist-smoke.md`, `descriptors` (2 of 4,809), `commands` (4
+of 14) and `arrivals` (4 of 4) fail on the netlist for want of the internal
+traces and are not taken.
 
 ### Unit timing of this run's RTL
 
@@ -346,5 +358,5 @@ The counters with registered queue flags, out of context at 133 MHz
   the three others) is not met.
 - `make bit`, `make crossings` and `make placement` on the committed seed;
   they were run by hand on seed 5 only.
-- The netlist smoke run on the release RTL with the fixed netlist wrapper,
-  and the held case in a complete release run.
+- The held case and the netlist smoke run in a complete release run (each
+  passed on its own, after its fix).
