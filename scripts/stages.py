@@ -12,7 +12,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 STAGES = "syn/stages.txt"
-STAGE_TIMEOUT = 1800
+STAGE_TIMEOUT = 3600
 PENDING = "syn/stages_pending.txt"
 MISSES = "syn/stages_misses.txt"
 LOGS = "build/stages"
