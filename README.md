@@ -479,7 +479,7 @@ What is not met:
     acceptance checks in the release build of 16907a7).
 37. The planted faults of the CI table take about half an hour, most of it
     in the host bench, which the refused push with commit and the ctrl
-    reset during a full batch made longer, and in the mapper bench. Two local
-    CI runs beside a release build hit the former stage limit of 1,800 s in
+    reset during a full batch made longer, and in the mapper bench. A local
+    CI run beside a release build hit the former stage limit of 1,800 s in
     that stage, so a stage now ends after 3,600 s and the table runs nine
     rows side by side. CI no longer finishes in twenty minutes.
