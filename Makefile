@@ -9,17 +9,21 @@ LPF    := constraints/converter.lpf
 
 # SEEDS
 # SEED is the committed seed of the product. The sweep runs three more beside it.
-# On a9fa66a seed 6 meets every clock (core_clk 105.83 MHz) after 1,302 s of
-# router1; seeds 1 and 4 meet every clock too, and seed 5 misses tx_sclk
-# (runs/pnr-d9fc4bf.md, round 8).
-SEED  := 6
-SEEDS := $(SEED) 1 4 5
+# Seed 6 was committed from the sweep of a9fa66a (runs/pnr-d9fc4bf.md, round 8).
+# On 16907a7, whose RTL is still that of the product, seed 5 met every clock
+# (core_clk 111.25 MHz) after 2,236 s of router1, and seeds 6, 1 and 4 were
+# stopped unrouted at 2 h on a machine that also ran the simulation lane and
+# a CI run (runs/release-1.0.md, run 3), so seed 5 is committed and 6 joins
+# the sweep.
+SEED  := 5
+SEEDS := $(SEED) 6 1 4
 
 # The sign-off bar: the committed seed and two of the three others meet every
 # clock. A seed still routing after PNR_TIMEOUT seconds is stopped and counts
-# as a miss.
+# as a miss. Router1 of the sweep seeds of 16907a7 took more than 4,000 s on
+# a loaded machine, so a run may take 3 h, within the 4 h of a release stage.
 SEEDS_NEED  := 2
-PNR_TIMEOUT := 7200
+PNR_TIMEOUT := 10800
 
 # At 80% of the LUT positions both placers finish. The static placer used
 # less wire, and its seeds routed in 2,082 to 2,929 s of router1 against

@@ -66,8 +66,9 @@ Targets
        ``timing.txt`` into ``build/flow/pnr/seed<N>/``
    * - ``seeds``
      - ``SEEDS`` (the committed seed and three others) side by side, then a
-       summary that passes when the committed seed and at least one other
-       meet every clock
+       summary that passes when the committed seed and two of the three
+       others meet every clock; a run still routing after ``PNR_TIMEOUT``
+       seconds (3 h) is stopped and counts as a miss
    * - ``pnr-diag``
      - the ``pnr`` command with ``--timing-allow-fail`` into
        ``build/flow/pnr/diag/``, a diagnostic run that writes its netlist when
@@ -85,10 +86,12 @@ Targets
    * - ``ooc``
      - the ``ooc`` target of every ``tb/unit/*/Makefile``
    * - ``release``
-     - ``seeds``, ``ooc``, ``bit``, ``placement``, the ``release``
-       targets of ``model/`` and ``tb/top/``, and ``release-verify`` (line
+     - the stages of ``syn/release_stages.txt`` in three lanes side by
+       side: ``synth``, ``seeds``, ``bit``, ``crossings`` and ``placement``;
+       the ``release`` target of ``tb/top/``, ``tb/first_cycle/``, line
        coverage of ``tb/coverage/`` and the netlist smoke test of
-       ``tb/netlist/``)
+       ``tb/netlist/``; and the ``release`` target of ``model/``. Then
+       ``scripts/release_record.py`` writes ``build/flow/release/record.md``
    * - ``io-trial``
      - the pinout trial of ``syn/io_trial/`` (``runs/io-trial.md``)
    * - ``clean``
