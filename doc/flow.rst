@@ -41,7 +41,7 @@ Targets
    * - Target
      - Does
    * - ``test``
-     - every stage of ``syn/stages.txt``, in three lanes side by side, with a
+     - every stage of ``syn/stages.txt``, in four lanes side by side, with a
        time per stage
    * - ``lint``
      - Verilator ``--lint-only -Wall``, Icarus ``-g2012`` and ``read_slang``
@@ -207,24 +207,28 @@ in their order, so packing follows synthesis. A stage writes its output to
 runs when all its inputs exist. A stage with a missing input fails unless
 ``syn/stages_pending.txt`` names it, and then it prints a NOT BUILT YET line on
 every run. A pending stage whose inputs have appeared runs anyway. A stage
-that runs longer than 30 minutes is stopped with all its processes and
+that runs longer than 60 minutes is stopped with all its processes and
 fails. The
 ``unit/*`` line expands to every folder under ``tb/unit/``, so a testbench is
 picked up as soon as its folder exists and fails until it has a Makefile.
 
 The checks lane holds the pins check, shared lint, whole-design lint, model
-build, model unit tests, short model statistics, unit testbenches and the
-top-level testbench. The flow lane holds synthesis and packing, and the faults
-lane the planted faults.
+build, model unit tests, short model statistics and the unit testbenches. The
+sims lane holds the short top-level testbench, the first-cycle bench, the
+four-state run and the netlist INITVAL check. The flow lane holds synthesis
+and packing, and the faults lane the planted faults.
 
 Planted faults
 --------------
 
 ``scripts/mutants.py`` plants each row of ``tests/mutants/table.csv`` in a
 copy of the tree under ``build/mutants/<id>/`` and runs the stage named in
-its check column there. A row passes only when that stage fails. Before the
-rows, each named stage is run once on an unmutated copy, and a stage that
-fails there leaves its rows unjudged and the run failed.
+its check column there. A row passes only when that stage fails. Each named
+stage first runs once on an unmutated copy. Its rows wait until it has
+passed there, and a stage that fails there leaves its rows unjudged and the
+run failed. The baselines and rows share the workers (nine in CI); the
+baselines go first, and a free worker takes the waiting row whose stage's
+baseline took longest, so the slowest rows do not start last.
 
 - A row names its line by content, with whitespace matched loosely. When the
   text occurs on no line or on more than one, the run fails and the row must

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import heapq
 import random
 import re
 import shutil
 import sys
+import threading
 import time
-from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -427,6 +428,70 @@ def run_check(root, dest, stage, log):
     return code, time.monotonic() - begin
 
 
+def schedule(root, work, baseline, stage_list, checks, rows, workers):
+    """Runs the baseline of every check and then its rows on one set of
+    workers. The baselines go first. A check's rows become ready when its
+    baseline passes, and a free worker takes the ready row whose check's
+    baseline took longest, so that the slowest rows do not start last."""
+    lock = threading.Condition()
+    queue = []  # (priority, order, kind, item)
+    order = 0
+    for name in checks:
+        queue.append((float("-inf"), order, "baseline", name))
+        order += 1
+    heapq.heapify(queue)
+    waiting = {name: [r for r in rows if r["check"] == name] for name in checks}
+    baselines = {}
+    results = {}
+    running = 0
+
+    def work_on(kind, item):
+        if kind == "baseline":
+            return run_check(root, baseline, stage_list[item],
+                             work / f"baseline-{item.replace('/', '_')}.log")
+        dest = work / item["id"]
+        copy_tree(root, dest)
+        apply(dest, item)
+        return run_check(root, dest, stage_list[item["check"]], dest / "check.log")
+
+    def worker():
+        nonlocal running, order
+        while True:
+            with lock:
+                while not queue and running:
+                    lock.wait()
+                if not queue:
+                    lock.notify_all()
+                    return
+                _, _, kind, item = heapq.heappop(queue)
+                running += 1
+            try:
+                outcome = work_on(kind, item)
+            except Exception as error:  # judged like a time-out, never a pass
+                print(f"mutants: {kind} {item if kind == 'baseline' else item['id']} crashed: {error}",
+                      file=sys.stderr)
+                outcome = (None, 0.0)
+            with lock:
+                running -= 1
+                if kind == "baseline":
+                    baselines[item] = outcome
+                    if outcome[0] == 0:
+                        for row in waiting[item]:
+                            heapq.heappush(queue, (-outcome[1], order, "row", row))
+                            order += 1
+                else:
+                    results[item["id"]] = outcome
+                lock.notify_all()
+
+    threads = [threading.Thread(target=worker) for _ in range(workers)]
+    for thread in threads:
+        thread.start()
+    for thread in threads:
+        thread.join()
+    judged = [(row, *results[row["id"]]) for row in rows if row["id"] in results]
+    return baselines, judged
+
+
 def run(root, only, workers=WORKERS):
     rows = load_table(root)
     if only:
@@ -463,32 +528,16 @@ def run(root, only, workers=WORKERS):
     failures = []
     baseline = work / "baseline"
     copy_tree(root, baseline)
-    # The checks build into folders of their own, so the baselines share one
-    # copy and run side by side.
-    def base(name):
-        return name, run_check(root, baseline, stage_list[name], work / f"baseline-{name.replace('/', '_')}.log")
+    baselines, results = schedule(root, work, baseline, stage_list, checks, ready, workers)
 
-    with ThreadPoolExecutor(max_workers=workers) as pool:
-        baselines = list(pool.map(base, checks))
-
-    for name, (code, spent) in baselines:
+    for name in checks:
+        code, spent = baselines[name]
         print(f"mutants: baseline {name}: {'passes' if code == 0 else 'FAILS'} ({spent:.1f} s)")
         if code != 0:
             failures.append(f"check {name} fails on the unmutated tree, so its rows cannot be judged")
-            unjudged = [r for r in ready if r["check"] == name]
-            for row in unjudged:
-                print(f"mutants: {row['id']} ({row['file']}) not judged, its check fails without the fault")
-            ready = [r for r in ready if r["check"] != name]
-
-    def one(row):
-        dest = work / row["id"]
-        copy_tree(root, dest)
-        apply(dest, row)
-        code, spent = run_check(root, dest, stage_list[row["check"]], dest / "check.log")
-        return row, code, spent
-
-    with ThreadPoolExecutor(max_workers=workers) as pool:
-        results = list(pool.map(one, ready))
+            for row in ready:
+                if row["check"] == name:
+                    print(f"mutants: {row['id']} ({row['file']}) not judged, its check fails without the fault")
 
     print()
     print(f"{'Id':<6}{'Operator':<24}{'Check':<18}{'Result':<10}{'Time s':>7}  File")

@@ -9,7 +9,9 @@ files=$(cat tb/unit/host/files.txt)
 
 case "${1:-verilator}" in
   verilator)
+    # -O1 builds in about half the time of the default -Os and runs as fast.
     verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
+      -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
       --top-module tb_host -Mdir "$build/obj" -o tb_host $files > "$build/build.log" 2>&1 \
       || { tail -20 "$build/build.log"; echo "0 passed, 1 failed"; exit 1; }
     "$build/obj/tb_host" ${TB_ARGS:-} | tee "$build/run.log" || true

@@ -1425,6 +1425,14 @@ module tb_host;
   // +split_only runs the power-up and the cancel cases alone
   bit split_only = 1'b0;
 
+  // SEQUENCE
+  // Each part of the sequence is a process of its own, started by the one
+  // before it through an event, so that Verilator compiles the tasks that a
+  // part calls into a function of that part rather than into one function
+  // for the whole bench, which took most of the build time. Every part waits
+  // on its event from time 0, long before the event is triggered.
+  event part_1, part_2, part_3, part_4, part_5, part_6, part_7, part_end;
+
   initial begin
     split_only = $test$plusargs("split_only");
     $timeformat(-9, 0, " ns", 0);
@@ -1433,30 +1441,62 @@ module tb_host;
     wait (!ctrl_rst && !core_rst && !loop_rst && !tx_rst);
     $display("domains out of reset at %0t", $realtime);
     test_power_up();
-    if (split_only) next_multiframes(2);
-    else begin
-      wait (!rx_rst);
-      $display("rx out of reset at %0t", $realtime);
-      #90000;
-      $display("%0t: test_clocks", $realtime);
-      test_clocks();
-      $display("%0t: test_clock_limit", $realtime);
-      test_clock_limit();
-      $display("%0t: test_remote", $realtime);
-      test_remote();
-      $display("%0t: test_counters", $realtime);
-      test_counters();
-      $display("%0t: test_commands_basic", $realtime);
-      test_commands_basic();
-      $display("%0t: test_admission_limit", $realtime);
-      test_admission_limit();
-      $display("%0t: test_480_adds", $realtime);
-      test_480_adds();
-      $display("%0t: test_queue_full", $realtime);
-      test_queue_full();
-      $display("%0t: test_delivery_reset", $realtime);
-      test_delivery_reset();
-    end
+    if (split_only) -> part_4; else -> part_1;
+    @(part_end);
+    check(turnaround_checked > 100 && turnaround_errors == 0,
+          $sformatf("%0d of %0d read and write turnarounds not all 0", turnaround_errors, turnaround_checked));
+    check(msg_in_reset == 0, "no command message in reset");
+    check(rx_requests_in_reset + core_requests_in_reset + loop_requests_in_reset
+          + tx_requests_in_reset == 0, "no register request in reset");
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    @(part_1);
+    wait (!rx_rst);
+    $display("rx out of reset at %0t", $realtime);
+    #90000;
+    $display("%0t: test_clocks", $realtime);
+    test_clocks();
+    $display("%0t: test_clock_limit", $realtime);
+    test_clock_limit();
+    $display("%0t: test_remote", $realtime);
+    test_remote();
+    $display("%0t: test_counters", $realtime);
+    test_counters();
+    -> part_2;
+  end
+
+  initial begin
+    @(part_2);
+    $display("%0t: test_commands_basic", $realtime);
+    test_commands_basic();
+    $display("%0t: test_admission_limit", $realtime);
+    test_admission_limit();
+    $display("%0t: test_480_adds", $realtime);
+    test_480_adds();
+    -> part_3;
+  end
+
+  initial begin
+    @(part_3);
+    $display("%0t: test_queue_full", $realtime);
+    test_queue_full();
+    $display("%0t: test_delivery_reset", $realtime);
+    test_delivery_reset();
+    -> part_5;
+  end
+
+  // split_only starts here, after two multiframes
+  initial begin
+    @(part_4);
+    next_multiframes(2);
+    -> part_5;
+  end
+
+  initial begin
+    @(part_5);
     $display("%0t: test_split_cancel", $realtime);
     test_split_cancel();
     $display("%0t: owed cancel over a ctrl reset", $realtime);
@@ -1465,12 +1505,16 @@ module tb_host;
     $display("%0t: batch cut by a ctrl reset", $realtime);
     cut_case(1, 9'd121, "ctrl reset one cycle after the push");
     cut_case(-1, 9'd507, "ctrl reset before the shadow write lands");
-    if (!split_only) begin
-      next_multiframes(1);
-      run_one(CMD_ADD, 9'd250, 3'd0, 32'h1000_0000, RES_ADMIT, "add 250 before ctrl reset");
-      for (int d = 0; d < 4; d++) begin
-        $display("%0t: test_reset_mid_access %0d", $realtime, d);
-        test_reset_mid_access(d);
+    if (split_only) -> part_end; else -> part_6;
+  end
+
+  initial begin
+    @(part_6);
+    next_multiframes(1);
+    run_one(CMD_ADD, 9'd250, 3'd0, 32'h1000_0000, RES_ADMIT, "add 250 before ctrl reset");
+    for (int d = 0; d < 4; d++) begin
+      $display("%0t: test_reset_mid_access %0d", $realtime, d);
+      test_reset_mid_access(d);
     end
     for (int d = 0; d < 4; d++) begin
       $display("%0t: test_reset_release_sweep %0d", $realtime, d);
@@ -1481,6 +1525,11 @@ module tb_host;
       $display("%0t: test_soft_reset %0d", $realtime, d);
       test_soft_reset(d);
     end
+    -> part_7;
+  end
+
+  initial begin
+    @(part_7);
     $display("%0t: test_stopped_clock", $realtime);
     test_stopped_clock();
     $display("%0t: test_ctrl_reset", $realtime);
@@ -1489,14 +1538,7 @@ module tb_host;
       $display("%0t: test_ctrl_release %0d", $realtime, offset);
       test_ctrl_release(offset);
     end
-    end
-    check(turnaround_checked > 100 && turnaround_errors == 0,
-          $sformatf("%0d of %0d read and write turnarounds not all 0", turnaround_errors, turnaround_checked));
-    check(msg_in_reset == 0, "no command message in reset");
-    check(rx_requests_in_reset + core_requests_in_reset + loop_requests_in_reset
-          + tx_requests_in_reset == 0, "no register request in reset");
-    $display("%0d passed, %0d failed", passed, failed);
-    $finish;
+    -> part_end;
   end
 
   initial begin

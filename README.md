@@ -33,12 +33,13 @@ make test
 ```
 
 `.ci/run` installs what is missing and runs this command with an empty HOME.
-It runs three lanes side by side. The checks lane runs the pin check, lint of
+It runs four lanes side by side. The checks lane runs the pin check, lint of
 the shared primitives and of the whole design (Verilator, Icarus, Yosys
 read_slang), the model build, the model's unit tests, the short statistics
-run, every unit testbench under `tb/unit/` and the short top-level
-testbench. The flow lane runs synthesis of the whole design and packing for
-the device, and the faults lane the planted faults of
+run and every unit testbench under `tb/unit/`. The sims lane runs the short
+top-level testbench, the first-cycle bench, the four-state run and the
+netlist INITVAL check. The flow lane runs synthesis of the whole design and
+packing for the device, and the faults lane the planted faults of
 `tests/mutants/table.csv`. A stage listed in `syn/stages_misses.txt` still
 runs and is reported as a miss, and a planted fault with the status `miss`
 in the table is reported on every run with its reason.
