@@ -478,9 +478,9 @@ What is not met:
     container decided at the 254th or 255th cycle after the last tick, it
     takes the RTL's decision (44dbb04, after held failed one of 49,915
     acceptance checks in the release build of 16907a7).
-37. The planted faults of the CI table take about half an hour, most of it
-    in the host bench, which the refused push with commit and the ctrl
-    reset during a full batch made longer, and in the mapper bench. A local
-    CI run beside a release build hit the former stage limit of 1,800 s in
-    that stage, so a stage now ends after 3,600 s and the table runs nine
-    rows side by side. CI no longer finishes in twenty minutes.
+37. Closed. CI took 1,766 s on 1fa638c, most of it in the host bench's
+    build and in planted-fault rows that started last. The host bench now
+    runs its sequence in parts and builds at -O1 (438.6 s to 303.6 s), the
+    planted faults share workers with the baselines and start the slowest
+    rows first, and the simulations have a lane of their own; `.ci/run`
+    took 1,139 s beside a release build (`runs/ci-time.md`).
