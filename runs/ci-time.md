@@ -39,7 +39,8 @@ the checks lane, whose stages ran one after the other for about 1,680 s.
 
 ## Figures
 
-Host bench alone, on 508603b with a release build running beside it
+Host bench alone, on 508603b with the changes of the table not yet committed,
+with a release build running beside it
 (build and run of one Verilator command each, `-j 2`):
 
 | Bench | Build s | Run s | Result |
