@@ -14,7 +14,8 @@ sets asynchronously.
 The list below is of the RTL in this tree, with the reset leaves near their
 loads. Instance paths are relative to ``converter_top``. The routed check at
 the end reads the SDF of a routed netlist and holds each crossing to its own
-bound. Its last run was on the committed seed of the RTL of 300aad7.
+bound. Its last run was on the committed seed 5 of 508603b in its release
+build, with 0 of 1,111 inputs failed (``runs/release-1.0.md``, run 4).
 
 Primitives
 ----------

@@ -748,5 +748,5 @@ exists and has passed at the commit given in the README.
      - The documents state three cycles, and the crossing bounds were
        derived again.
      - The routed crossing check of the release build.
-     - passed on seed 5 of 16907a7; the committed seed did not route
-       (``runs/release-1.0.md``)
+     - passed on the committed seed 5 of 508603b in its release build
+       (``runs/release-1.0.md``, run 4)

@@ -139,7 +139,8 @@ def cases(record):
     record.add("## Top-level cases")
     record.add()
     folder = ROOT / "build" / "tb-top"
-    listed = (ROOT / "tb" / "top" / "Makefile").read_text()
+    # the release line goes on over backslash continuations
+    listed = re.sub(r"\\\n", " ", (ROOT / "tb" / "top" / "Makefile").read_text())
     match = re.search(r"^release:(.+)$", listed, re.MULTILINE)
     if match is None:
         record.fault("release target of tb/top not found")

@@ -1,12 +1,111 @@
 # Release 1.0 build
 
-Release 1.0 is not signed off. The third `make release`, on 16907a7 from a
-clean clone, closed every clock with no hold violation on seed 5, passed the
-routed crossing check on that seed and packed its bitstream, but the
-committed seed 6 and sweep seeds 1 and 4 were still routing when the 2 h
-limit of each nextpnr run (`PNR_TIMEOUT`) stopped them, so they count as
-misses. The first run (a4ed8f3) and the seeds of 300aad7 (run
-2) are kept below.
+Release 1.0 is not signed off. The fourth `make release`, on 508603b from a
+clean clone, passed every stage but the sweep: the committed seed 5 met
+every clock with no hold violation, the routed crossing check passed on it,
+its bitstream packed, and every top-level case, plant, the four-state run,
+the first-cycle bench, line coverage, the netlist smoke run and the model's
+full-size runs passed. Sweep seeds 6, 1 and 4 were still routing when the
+3 h limit of each nextpnr run (`PNR_TIMEOUT`) stopped them, so they count as
+misses and the bar of two of three is not met. Runs 1 to 3 are kept below.
+
+## Run 4: 508603b
+
+The RTL of 508603b is that of 16907a7 (run 3), and its netlist has the same
+SHA-256. Against run 3 the committed seed is 5, seed 6 joins the sweep, and a
+nextpnr run may take 3 h instead of 2 h (see the Makefile, SEEDS). The
+testbench fixes of 44dbb04 (held) and a848b40 (netlist wrapper) are in.
+Command, from a fresh clone, with the four seeds, the sim lane and the model
+lane side by side on the 15-core machine, and a CI run of the next commits
+beside it from 03:05 to 03:24:
+
+```
+env -i PATH=/usr/local/bin:/usr/bin:/bin:/usr/local/sbin:/usr/sbin:/sbin HOME=/nonexistent make release
+```
+
+| Stage | Lane | Result | Wall time s |
+|---|---|---|---:|
+| synth | flow | passed | 508 |
+| seeds | flow | FAILED: seed 5 met every clock; 6, 1 and 4 stopped at the 3 h limit | 10,801 |
+| bit | flow | passed | 4 |
+| crossings | flow | passed, 0 of 1,111 inputs failed | 111 |
+| placement | flow | passed | 7 |
+| top-cases | sim | passed: 24 of 24 cases, 44 of 44 plants, four-state run | 2,613 |
+| first-cycle | sim | passed, every planted late release caught | 133 |
+| coverage | sim | passed, 96.6% of lines (4,298 of 4,450) | 3,551 |
+| netlist-smoke | sim | passed | 2,620 |
+| model-full | model | passed | 691 |
+
+The whole run took 11,432 s (190 min). Hashes: netlist
+`2d7462f5f8c55e866acababf4e8c1eddff4965cd39bb086ca0de769f7d4eb4da`,
+configuration of seed 5
+`ab3afae719ce6be7655bc5bed1b26d4f8035ad85929eee7b033c8c1d579304d3` and
+bitstream `bbcad59b75b17a0719a5dc2b1f55e20605ca92d6cce91b9c59e0ac586ba72154`,
+each the same as in run 3, so the placement picture of run 3
+(`runs/pnr-16907a7.png`) is that of this run.
+
+### Committed seed 5
+
+Placement 790 s, router1 3,295 s (2,236 s in run 3 on a machine less
+loaded):
+
+```
+Resource          Used  Available     %
+LUT4             69169      83640  82.7
+TRELLIS_COMB     72746      83640  87.0
+TRELLIS_FF       48147      83640  57.6
+DP16KD             183        208  88.0
+MULT18X18D          16        156  10.3
+
+Clock                    Target MHz  Fmax MHz  Slack ns  Result
+rx_sclk                      150.01    197.12     1.593  pass
+tx_sclk                      150.01    178.64     1.068  pass
+loop_clk                      80.00     94.10     1.873  pass
+ctrl_clk                      50.00     80.30     7.547  pass
+ref_clk                       25.00    129.22    32.261  pass
+core_clk                     100.00    111.25     1.011  pass
+
+Hold: no violations
+```
+
+`make crossings`:
+
+```
+1111 cross-domain flop inputs in 26 pairs, 91 crossing rows and 26 pair rows in the document, 0 failed
+```
+
+### Sweep
+
+From the router1 progress lines of each log (arcs still overused, router
+time):
+
+| Seed | Placement | Wire length after placement | Router1 | Last progress line |
+|---|---:|---:|---|---|
+| 5 (committed) | 790 s | 555,666 | 3,295 s | routed |
+| 6 | 737 s | 620,272 | stopped | 9,362 arcs at 9,536 s |
+| 1 | 766 s | 579,466 | stopped | 61,201 arcs at 9,202 s |
+| 4 | 894 s | 665,379 | stopped | 54,931 arcs at 8,866 s |
+
+Seed 6 came down from 80,608 arcs at 5,051 s to 9,362 at 9,536 s and may
+have finished within a few hundred seconds more; seed 5 took its last
+11,058 arcs in 174 s. Seeds 1 and 4 had stalled: seed 1 stayed near 61,000
+arcs from 4,617 s on (the 61,364 at which run 3 stopped it), and one
+1,000-arc step of seed 4 took 2,147 s. Such steps, of 100 to 2,147 s against
+2 to 10 s for most, appear on every seed and take most of the router time
+of 1 and 4. The sweep summary (`scripts/seeds.py`):
+
+```
+seeds: 0 of 3 other seeds meet timing, 2 needed
+```
+
+### Record script
+
+`scripts/release_record.py` read the case list of `tb/top/Makefile`'s
+release target only up to its first line break, so the record of this run
+listed 18 cases and a case `\` with no result, which failed the record. The
+fix after 508603b joins the continued lines; run again on this run's build
+folder, the record lists all 24 cases with no failed class and fails only on
+the seeds stage and the sweep.
 
 ## Run 3: 16907a7
 
@@ -25,7 +124,7 @@ env -i PATH=/usr/local/bin:/usr/bin:/bin:/usr/local/sbin:/usr/sbin:/sbin HOME=/n
 | synth | flow | passed | 601 |
 | seeds | flow | FAILED: seed 5 routed and met every clock; 6, 1 and 4 stopped at the 2 h limit | 7,201 |
 | bit, crossings, placement | flow | FAILED: `make bit` and `make placement` started seed 6 again and were stopped; run by hand on seed 5, see below | |
-| top-cases | sim | FAILED: held, 1 of 49,915 acceptance checks; every other case and 45 of 45 plants passed, four-state run passed | 3,381 |
+| top-cases | sim | FAILED: held, 1 of 49,915 acceptance checks; every other case and 44 of 44 plants passed (recorded at first as 45 of 45; the release target lists 44), four-state run passed | 3,381 |
 | first-cycle | sim | passed | 129 |
 | coverage | sim | passed, 96.6% of lines (4,298 of 4,450) | 3,122 |
 | netlist-smoke | sim | FAILED to build: `tb/netlist/tb_top.sv` lacks the output `soft_rst` that the shared harness now reads | 308 |
@@ -353,10 +452,8 @@ The counters with registered queue flags, out of context at 133 MHz
 
 ## Not done
 
-- Routing of the committed seed 6 and of sweep seeds 1 and 4 of 16907a7
-  within the 2 h limit, so the sign-off bar (the committed seed and two of
-  the three others) is not met.
-- `make bit`, `make crossings` and `make placement` on the committed seed;
-  they were run by hand on seed 5 only.
-- The held case and the netlist smoke run in a complete release run (each
-  passed on its own, after its fix).
+- Routing of sweep seeds 6, 1 and 4 of the release netlist within the 3 h
+  limit (run 4), so the sign-off bar (the committed seed and two of the
+  three others) is not met. Of this netlist only seed 5 has routed, in runs
+  3 and 4.
+- Seed 6 past 3 h, to see whether it finishes and meets every clock.
