@@ -252,7 +252,9 @@ What is not met:
    82.7% of its LUT positions (87.0% of TRELLIS_COMB): the static placer's
    wire length differs by up to 20% between seeds (555,666 for seed 5,
    665,379 for seed 4), and on every seed some 1,000-arc steps of router1
-   take 100 to 2,147 s against a few seconds for most. Seed 5 was
+   take 100 to 2,147 s against a few seconds for most. Router2 on the same
+   three placements went down to 20,403, 10,956 and 29,383 overused wires
+   and then up again (`runs/router2-508603b.md`). Seed 5 was
    committed in 508603b because it is the one seed that routed and met
    every clock on this netlist (runs 3 and 4); the committed seed before,
    6, was chosen on a9fa66a. After a stopped committed seed, `make bit` and
