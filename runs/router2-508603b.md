@@ -37,14 +37,13 @@ the ones router1 failed on. Overused wires after each router2 iteration:
 | seed 4 | 104,792 | 49,737 | 33,647 | **29,383** | 31,191 | 32,257 | 37,895 | | | | |
 
 The minimum of each seed is in bold. An iteration took about 2 to 3
-minutes. The order of the seeds is the order of router1's progress at the
-end of the release build only in part: seed 1, which router1 left stalled
-near 61,000 arcs, came lowest under router2, and seed 6, which router1
-nearly finished, came second.
+minutes. Seed 1, which router1 left stalled near 61,000 arcs, came lowest
+under router2, and seed 6, which router1 had brought down to 9,362 arcs,
+came second.
 
 ## What it decides
 
-Router2 is no way to route this netlist: it goes up again from 11,000 to
-29,000 overused wires. The router is not what limits these seeds; the
-fill (82.7% of LUT positions, 87.0% of TRELLIS_COMB) is. The flow keeps
-router1.
+Router2 does not route these placements: after its minimum the overuse
+rises on every seed. Neither router routes them, which points at the fill
+(82.7% of LUT positions, 87.0% of TRELLIS_COMB) rather than at the choice
+of router. The flow keeps router1.
