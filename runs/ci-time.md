@@ -85,3 +85,6 @@ The faults lane: "83 run, 80 caught", M021 and M022 surviving as marked
 equivalent and M074 as the listed miss, the same verdicts as on e26efba.
 Host rows took 300 to 539 s each and the longest baseline was top-tb (479
 s). CI took 19 minutes on a loaded machine, against 29 minutes for 1fa638c.
+
+On 7be765b, whose CI files are those of these changes, the same command on
+the machine with nothing else running passed all 20 stages in 947 s.
