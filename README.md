@@ -487,5 +487,5 @@ What is not met:
     runs its sequence in parts and builds at -O1 (438.6 s to 303.6 s), the
     planted faults share workers with the baselines and start the slowest
     rows first, and the simulations have a lane of their own; `.ci/run`
-    took 1,139 s beside a release build and 947 s on an idle machine
+    took 1,139 s beside a release build and 946 s on an idle machine
     (`runs/ci-time.md`).

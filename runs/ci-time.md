@@ -87,4 +87,4 @@ Host rows took 300 to 539 s each and the longest baseline was top-tb (479
 s). CI took 19 minutes on a loaded machine, against 29 minutes for 1fa638c.
 
 On 7be765b, whose CI files are those of these changes, the same command on
-the machine with nothing else running passed all 20 stages in 947 s.
+the machine with nothing else running passed all 20 stages in 946 s (make test).
