@@ -126,14 +126,26 @@ module egress_framer #(
   assign share_command = cmd_c_valid && (cmd_c_op == CMD_SHARE) && !core_rst;
   assign late_command  = share_command && ($signed(cmd_c_frame - core_frame) <= 16'sd0);
 
+  // A share command for the share in force changes nothing, which is what
+  // the cancel of a share is, so it leaves no change pending.
+  logic [GROUPS-1:0] share_apply;
+  logic [7:0]        share_after [GROUPS];
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      share_apply[g] = core_tick && pending[g] && ($signed(core_frame - pending_frame[g]) >= 16'sd0);
+      share_after[g] = share_apply[g] ? pending_share[g] : share[g];
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     for (int g = 0; g < GROUPS; g++) begin
-      if (core_tick && pending[g] && ($signed(core_frame - pending_frame[g]) >= 16'sd0)) begin
+      if (share_apply[g]) begin
         share[g]   <= pending_share[g];
         pending[g] <= 1'b0;
       end
       if (share_command && cmd_c_service[1:0] == 2'(g)) begin
-        pending[g]       <= 1'b1;
+        pending[g]       <= cmd_c_fnom[7:0] != share_after[g];
         pending_share[g] <= cmd_c_fnom[7:0];
         pending_frame[g] <= cmd_c_frame;
       end

@@ -23,14 +23,31 @@ module frame_timer #(
 
   import fgotn_pkg::*;
 
-  localparam int START_DELAY = 16;       // tx_sclk cycles from a tx reset release to the first start
+  localparam int START_DELAY = 16;       // tx_sclk cycles from a tx reset release to the first start, at the earliest
 
   // TX FRAME CYCLE
+  // After a tx reset the counter waits at FRAME_TX - START_DELAY until a
+  // frame has passed since the last advance, so ticks are never closer than
+  // a frame. A reset released soon after a tick would otherwise start the
+  // next frame while the loop engines still scan for the last one. The
+  // count since the advance has no reset, so it runs on through the reset.
   logic [8:0] cycle;
+  logic [8:0] since_advance;
   logic       advance;
+  logic       too_soon;
+
+  initial since_advance = '1;
+
+  always_ff @(posedge tx_sclk) begin
+    if (advance)                   since_advance <= 9'd0;
+    else if (since_advance != '1)  since_advance <= since_advance + 9'd1;
+  end
+
+  assign too_soon = (cycle == 9'(FRAME_TX - START_DELAY)) && (since_advance < 9'(FRAME_TX - START_DELAY));
 
   always_ff @(posedge tx_sclk or posedge tx_rst) begin
     if (tx_rst)                           cycle <= 9'(FRAME_TX - START_DELAY);
+    else if (too_soon)                    cycle <= cycle;
     else if (cycle == 9'(FRAME_TX - 1))   cycle <= 9'd0;
     else                                  cycle <= cycle + 9'd1;
   end
@@ -74,7 +91,7 @@ module frame_timer #(
   // CORE COPY
   // The number is sampled a cycle after the toggle is seen, by which time it
   // has been stable for at least one core cycle. Starts are at least
-  // START_DELAY tx cycles apart, even across a tx reset.
+  // FRAME_TX tx cycles apart, even across a tx reset.
   logic core_toggle;
   logic core_seen;
   logic core_step;

@@ -548,7 +548,7 @@ module mapper_back
       if (cmd_valid && cmd_op == CMD_SHARE && cmd_service[1:0] == GROUP_ID) begin
         share_next  <= cmd_fnom[7:0];
         share_frame <= cmd_frame;
-        share_pend  <= 1'b1;
+        share_pend  <= cmd_fnom[7:0] != share_cur;
       end else if (core_tick && !sweep_busy && share_due) begin
         share_cur  <= share_next;
         share_pend <= 1'b0;
@@ -857,10 +857,14 @@ module mapper_back
   assign v1_count_keep = count_of(v1_st0, v1_b_stored, v1_entry_ok, count_q[8:2]);
   assign {v1_code, v1_count} = v1_cmd_due ? v1_count_cmd : v1_count_keep;
 
-  // Announced while 1 <= n0 - n <= 512. A delete of an idle service can only
-  // be the cancel of an add, which takes the add's place and changes nothing,
-  // so it is not announced.
-  assign v1_announce = v1_cmd_pend && cmd_near_q && !(cmd_op_q == CMD_DELETE && v1_st_stored == ST_IDLE);
+  // Announced while 1 <= n0 - n <= 512, and only when it changes B or the
+  // state. A delete of an idle service is the cancel of an add, and a re-rate
+  // to the B in force can be the cancel of a delete or a re-rate, which takes
+  // that command's place, so neither is announced.
+  logic v1_no_change;
+  assign v1_no_change = (cmd_op_q == CMD_DELETE && v1_st_stored == ST_IDLE) ||
+                        (cmd_op_q == CMD_RERATE && cmd_b_q == v1_b_stored);
+  assign v1_announce  = v1_cmd_pend && cmd_near_q && !v1_no_change;
   assign v1_b_next   = v1_announce ? ((cmd_op_q == CMD_DELETE) ? 5'd0 : cmd_b_q) : v1_b;
 
   // A re-centering release still pending in either slot: the container may

@@ -46,15 +46,18 @@ module tx_lane_serializer #(
   end
 
   // SOFTWARE RESET AT A FRAME BOUNDARY
-  // SOFT_RESET bit 3 is taken only on txw_start. The frame that starts then
+  // SOFT_RESET bit 3 is kept in stop_held until a txw_start takes it, so a
+  // level shorter than a frame still resets tx. The frame that starts then
   // is replaced by the idle level, and the request goes on to the tx reset
   // 16 cycles later. The last word of the frame before has left the
   // gearboxes after 4 of them, and the rest is margin for the request's
   // routes to the pin leaves. A frame is therefore sent whole or not at all.
   // Once a frame has been blanked the reset follows even if the bit has been
-  // cleared, so no frame is lost without a reset. The request flop and its
+  // cleared, so no frame is lost without a reset. The request flops and the
   // synchronizer take no tx reset, because they hold that reset.
   logic       stop_seen;
+  logic       stop_held;
+  logic       stop_request;
   logic       quiet;
   logic       quiet_start;
   logic [4:0] quiet_count;
@@ -62,7 +65,12 @@ module tx_lane_serializer #(
 
   sync_bits #(.WIDTH(1)) u_soft_sync (.clk(tx_sclk), .rst(1'b0), .in(soft_rst_tx), .out(stop_seen));
 
-  assign quiet_start = txw_start && stop_seen;
+  initial stop_held = 1'b0;
+
+  always_ff @(posedge tx_sclk) stop_held <= stop_seen || (stop_held && !quiet_start && !soft_due);
+
+  assign stop_request = stop_seen || stop_held;
+  assign quiet_start  = txw_start && stop_request;
 
   always_ff @(posedge tx_sclk or posedge tx_rst) begin
     if (tx_rst) begin
@@ -78,7 +86,7 @@ module tx_lane_serializer #(
   // request passes at once.
   initial soft_due = 1'b0;
 
-  always_ff @(posedge tx_sclk) soft_due <= quiet_count[4] || (stop_seen && (soft_due || !running));
+  always_ff @(posedge tx_sclk) soft_due <= quiet_count[4] || (stop_request && (soft_due || !running));
 
   assign tx_soft_rst = soft_due;
 

@@ -1161,8 +1161,10 @@ module tb_egress;
       after_tx_reset("pulse across a frame start", last_before, held, 1, bad_before, lane_before);
 
       // A second write 50 ns and 150 ns after a release, before the first
-      // frame has reached the lanes. It passes at once. At 150 ns the first
-      // frame has had its tick, so it is the second frame not sent.
+      // frame has reached the lanes. It passes at once. The first reset is
+      // held for over a frame, so the first tick comes 16 cycles after the
+      // release. At 150 ns that frame has had its tick, so it is the second
+      // frame not sent.
       for (int k = 0; k < 2; k++) begin
         @(posedge core_tick);
         #600;
@@ -1171,7 +1173,7 @@ module tb_egress;
         soft_rst_tx = 1'b1;
         written = $realtime;
         await_tx_reset(written, asserted, last_before, held);
-        #1000;
+        #2200;
         soft_rst_tx = 1'b0;
         wait (!tx_rst);
         #(k == 0 ? 50.0 : 150.0);
