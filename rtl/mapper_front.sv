@@ -495,12 +495,14 @@ module mapper_front
   end
 
   // share commands, applied from the frame they name
+  // A share command for the share in force, such as the cancel of a share,
+  // leaves no change pending.
   always_ff @(posedge clk) begin
     if (!rst) begin
       if (cmd_valid && cmd_op == CMD_SHARE && cmd_service[1:0] == GROUP_ID) begin
         share_next  <= cmd_fnom[7:0];
         share_frame <= cmd_frame;
-        share_pend  <= 1'b1;
+        share_pend  <= cmd_fnom[7:0] != share_cur;
       end else if (p_valid && p_share_due) begin
         share_cur  <= share_next;
         share_pend <= 1'b0;
