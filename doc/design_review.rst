@@ -14,7 +14,7 @@ were found when the changed specification was reviewed, rows M20 and
 M21 are the early tick that the specification had left open, and row M22
 is a fetch rate fault found by a unit test at the largest admissible load.
 Rows F1 to F15 are faults of the release 1.0 candidate found by reasoning
-about the known issues and by the routed runs. Rows F16 to F23 are faults
+about the known issues and by the routed runs. Rows F16 to F26 are faults
 of that candidate seen through the pins of the whole design, or in its RTL
 and documents. The table keeps each fault, its fix and the
 test or run that covers it. The status column says whether that test or run
@@ -750,3 +750,35 @@ exists and has passed at the commit given in the README.
      - The routed crossing check of the release build.
      - passed on the committed seed 5 of 508603b in its release build
        (``runs/release-1.0.md``, run 4)
+   * - F24
+     - The cancel of a delete or a re-rate, a re-rate to the B in force, is
+       held by the mapper back as a pending command of its own and announced
+       with B_next equal to B_cur. The cancel of a share is announced the
+       same way.
+     - minor
+     - A re-rate to the B in force is not announced, as the delete of an
+       idle service already was, and a share command for the share in force
+       leaves no change pending in the mapper back and the framer.
+     - Top-level case cancelnote; mapper unit test and egress bench.
+     - pending
+   * - F25
+     - A SOFT_RESET bit 3 request cleared before the next frame start on
+       the lanes resets nothing, because the level is taken only at that
+       start.
+     - serious
+     - The request is kept in a tx flop until a frame start takes it or the
+       reset passes at once.
+     - Egress bench, short request; top-level case txshort, twenty short
+       requests across a frame.
+     - pending
+   * - F26
+     - A tx reset released soon after a tick starts the next frame 16 cycles
+       later, less than a frame after the last tick, while the loop engines
+       still scan for that tick, so the counts of the frames after it reach
+       the mapper late or in part.
+     - serious
+     - After a tx reset the frame timer waits until a frame has passed since
+       the last tick before it counts on.
+     - Frame timer bench; top-level case txshort, codes and payload of
+       every frame after each reset.
+     - pending

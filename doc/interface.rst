@@ -653,7 +653,8 @@ reset has ended.
 SOFT_RESET bits 0 to 3 hold their domain in reset until they are cleared.
 The tx reset of bit 3 starts at the next frame start on the lanes, up to one
 frame after the write, so that no frame is cut (``doc/spec.rst``, Reset
-frames).
+frames). A bit 3 request that is cleared before that frame start is kept
+and still resets tx.
 The setpoint reaches the core domain as a level that is taken when two
 successive samples agree.
 

@@ -313,7 +313,7 @@ A multiframe is 512 frames and starts when ``n & 511`` is 0.
    * - 11 to 10
      - state: 0 idle, 1 active, 2 holdover, 3 acquiring
    * - 12
-     - change pending at the next multiframe boundary
+     - change of B or state pending at the next multiframe boundary
    * - 14 to 13
      - zero
    * - 15
@@ -333,11 +333,17 @@ A multiframe is 512 frames and starts when ``n & 511`` is 0.
      - checksum, the sum modulo 128 of B_cur of the group's 128 services in
        force for this frame
    * - 15
-     - change pending; the next share is then in bits 7 to 0 and the share in
-       force is the one last announced without the flag
+     - change of share pending; the next share is then in bits 7 to 0 and the
+       share in force is the one last announced without the flag
 
 A change decided during multiframe M is announced with the pending flag for
 all of multiframe M+1 and takes effect at the first frame of multiframe M+2.
+A command that changes nothing in the header is not announced. That is a
+re-rate to the B in force, a delete of an idle service and a share command
+for the share in force. A cancel sent while the cancelled command is still
+pending is always one of these, so the descriptor and the share channel read
+as if that command had never been sent. A later cancel takes effect at once
+and is not announced either.
 A receiver that missed a descriptor through a header CRC error sees it within
 four frames, because the group's checksum no longer matches its own table.
 
@@ -1714,10 +1720,16 @@ it from two events, the frame ``nb`` of its begin and ``ne`` of its end.
      - Frames nb to ne-1 are not sent. A reset from SOFT_RESET bit 3 waits
        for the start of a frame on the lanes. That frame is nb, its tick is
        the last before the reset, and the lanes carry zeros in its place, so
-       frame nb-1 is sent whole and no frame is cut. The reset asserts 16
+       frame nb-1 is sent whole and no frame is cut. The request is kept
+       until that frame start, so a bit cleared before it still resets tx.
+       The reset asserts 16
        tx_sclk cycles into frame nb, at most one frame and 20 tx_sclk cycles
        after the bit is set, or at once when no frame has started on the
-       lanes since the last tx reset. A loss of PLL A lock, and the board reset, reset
+       lanes since the last tx reset. The first tick after a tx reset comes
+       16 tx_sclk cycles after its release, but never less than a frame
+       (300 tx_sclk cycles) after the tick before the reset. A short reset
+       therefore leaves ne on the frame grid of nb, and the loop engines
+       always have a whole frame for their scan. A loss of PLL A lock, and the board reset, reset
        tx at once, so the frame in flight is cut where it stands and the
        lanes carry zeros for the rest of it. The frame tick stops, so 255 core
        cycles after the last tick the timestamper puts every active service
