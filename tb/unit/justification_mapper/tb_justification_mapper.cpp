@@ -1144,8 +1144,11 @@ class Bench {
       // descriptor of frame n
       bool announce = false;
       uint32_t bnext = b.base;
-      // the cancel of an add, a delete of an idle service, changes nothing
-      if (b.cmd_pend && !(b.cmd.op == kDelete && st == kIdle)) {
+      // A command that changes neither B nor the state is not announced. The
+      // cancel of a pending add, delete or re-rate is always one of these.
+      bool no_change = (b.cmd.op == kDelete && st == kIdle) ||
+                       (b.cmd.op == kRerate && base_of(b.cmd.fnom) == b.base);
+      if (b.cmd_pend && !no_change) {
         int16_t ahead = int16_t(uint16_t(b.cmd.n0 - n));
         if (ahead >= 1 && ahead <= 512) {
           announce = true;
@@ -1827,6 +1830,134 @@ int run_resend() {
   return 0;
 }
 
+// Commands that change nothing in the header are not announced: the cancel
+// of a pending delete or re-rate (a re-rate to the F_nom in force with the
+// same n0), a re-rate to the B in force, and a share command for the share
+// in force. A plain delete and a plain re-rate stay announced. Every
+// service is checked in each frame that carries its descriptor, from the
+// first one after its last command up to n0 and after it.
+int run_cancel_quiet() {
+  Bench b("cancel_quiet", 163);
+  std::mt19937 rng(41);
+  b.first_frame = 1000;
+  configure_services(b, 30, 1, 12, uint16_t(1008), rng);
+
+  // services under test
+  // Base counts from configure_services: service i runs at B = 1 + i % 12.
+  enum Kind { kCancelDelete, kCancelRerate, kSameB, kDeleteOnly, kRerateOnly };
+  struct Case { int service; Kind kind; uint32_t other_fnom; };
+  static const Case cases[] = {
+    {12, kCancelDelete, 0},               // B = 1
+    {13, kCancelRerate, 7u << 28},        // B = 2, re-rate to 7
+    {14, kSameB, 0},                      // B = 3, F_nom moved inside B
+    {15, kDeleteOnly, 0},                 // B = 4
+    {16, kRerateOnly, 9u << 28},          // B = 5, re-rate to 9
+    {17, kCancelRerate, 1u << 28},        // B = 6, re-rate to 1
+    {24, kCancelDelete, 0},               // B = 1
+  };
+  constexpr uint16_t kN0 = 1536;
+  constexpr uint16_t kCommand = 1030;
+  constexpr uint16_t kCancel = 1031;
+  constexpr int kCases = int(sizeof cases / sizeof cases[0]);
+
+  static uint32_t b_force[kCases];
+  static int seen_before[kCases], seen_after[kCases];
+  for (int k = 0; k < kCases; k++) {
+    b_force[k] = base_of(b.cfg[cases[k].service].fnom);
+    seen_before[k] = seen_after[k] = 0;
+  }
+
+  // commands and share register reads
+  // The share in force is the default of 33 words.
+  static uint32_t share_reg[4];
+  static bool share_read[4];
+  for (int k = 0; k < 4; k++) share_read[k] = false;
+  b.on_core = [](Bench& x, uint16_t m, int c) {
+    if (c != 150) return;
+    if (m == kCommand) {
+      for (const Case& t : cases) {
+        uint32_t fnom = x.cfg[t.service].fnom;
+        if (t.kind == kCancelDelete || t.kind == kDeleteOnly) x.queue_command({kDelete, t.service, 0, kN0});
+        if (t.kind == kCancelRerate || t.kind == kRerateOnly) x.queue_command({kRerate, t.service, t.other_fnom, kN0});
+        if (t.kind == kSameB) x.queue_command({kRerate, t.service, fnom + 4096u, kN0});
+      }
+      x.queue_command({kShare, 0, 33, kN0});
+    }
+    if (m == kCancel)
+      for (const Case& t : cases)
+        if (t.kind == kCancelDelete || t.kind == kCancelRerate)
+          x.queue_command({kRerate, t.service, x.cfg[t.service].fnom, kN0});
+    if (m == 1040) x.queue_command({kShare, 0, 40, kN0});
+    if (m == 1046) x.queue_command({kShare, 0, 33, kN0});
+
+    // reads of 0x002 after the share in force, the change, its cancel and n0
+    const uint16_t reads[4] = {1034, 1044, 1050, 1600};
+    for (int k = 0; k < 4; k++) {
+      if (m == reads[k]) x.read_core_register(0x002);
+      if (m == uint16_t(reads[k] + 1) && x.reg_c_seen[0x002]) {
+        share_reg[k] = x.last_reg_c[0x002];
+        share_read[k] = true;
+      }
+    }
+  };
+
+  // descriptor checks
+  b.on_cycle = [](Bench& x, uint16_t m, int c) {
+    if (c != 20) return;
+    int i = m & (kServices - 1);
+    for (int k = 0; k < kCases; k++) {
+      const Case& t = cases[k];
+      if (t.service != i) continue;
+      bool cancelled = t.kind == kCancelDelete || t.kind == kCancelRerate;
+      uint16_t last = cancelled ? kCancel : kCommand;
+      if (int16_t(uint16_t(m - last)) < 3) continue;
+      uint32_t desc = x.dut()->desc_data;
+      uint32_t pend = (desc >> 12) & 1, st = (desc >> 10) & 3, bnext = (desc >> 5) & 31, bcur = desc & 31;
+      uint32_t bf = b_force[k];
+      uint32_t bnew = t.kind == kRerateOnly ? base_of(t.other_fnom) : t.kind == kDeleteOnly ? 0 : bf;
+      bool before = int16_t(uint16_t(kN0 - m)) >= 1;
+      bool ok;
+      const char* rule;
+      if (before && (t.kind == kDeleteOnly || t.kind == kRerateOnly)) {
+        ok = pend == 1 && st != kIdle && bcur == bf && bnext == bnew;
+        rule = "announced";
+      } else if (before) {
+        ok = pend == 0 && st != kIdle && bcur == bf && bnext == bf;
+        rule = "not announced";
+      } else if (t.kind == kDeleteOnly) {
+        ok = desc == 0;
+        rule = "idle from n0";
+      } else {
+        ok = pend == 0 && st != kIdle && bcur == bnew && bnext == bnew;
+        rule = "in force from n0";
+      }
+      (before ? seen_before : seen_after)[k]++;
+      x.expect(before ? "quiet_before_n0" : "quiet_after_n0", ok,
+               "frame %u service %d desc %04x (change pending %u, state %u, B_next %u, B_cur %u), %s with B %u",
+               unsigned(m), i, desc, pend, st, bnext, bcur, rule, bnew);
+    }
+  };
+
+  b.run_until(uint16_t(1700));
+
+  // Every service is seen at frames i + 128k: four times before n0 and
+  // twice after it.
+  for (int k = 0; k < kCases; k++)
+    b.expect("quiet_frames", seen_before[k] == 4 && seen_after[k] == 2,
+             "service %d: %d descriptors before n0 and %d after, 4 and 2 expected", cases[k].service,
+             seen_before[k], seen_after[k]);
+
+  // 0x002 is {share_pend, share_next, share_cur} in bits 16, 15 to 8 and 7 to 0.
+  const uint32_t want_reg[4] = {0x00002121u, 0x00012821u, 0x00002121u, 0x00002121u};
+  const char* what[4] = {"share command for the share in force", "share change to 40 words",
+                         "share change followed by its cancel", "after n0"};
+  for (int k = 0; k < 4; k++)
+    b.expect("quiet_share", share_read[k] && share_reg[k] == want_reg[k], "%s: 0x002 reads %05x, %05x expected",
+             what[k], share_read[k] ? share_reg[k] : 0xFFFFFu, want_reg[k]);
+  b.finish();
+  return 0;
+}
+
 // Group 0 at its largest share, with services 68 to 127 running
 void load_full_share(Bench& b) {
   b.queue_command({kShare, 0, 132, uint16_t(b.first_frame + 6)});
@@ -2476,6 +2607,7 @@ int main(int argc, char** argv) {
     {"hold_after_finish", run_hold_after_finish, true}, {"fetch_limit", run_fetch_limit, true},
     {"fetch_backlog", run_fetch_backlog, true}, {"tick_skew", run_tick_skew, true},
     {"grant_edges", run_grant_edges, true}, {"post_v0", run_post_v0, true}, {"resend", run_resend, true},
+    {"cancel_quiet", run_cancel_quiet, true},
     {"tick_skew_past", run_tick_skew_past, false}, {"grant_edges_past", run_grant_edges_past, false},
   };
   for (auto& t : tests) {

@@ -338,11 +338,19 @@ module tb_egress;
     end
   end
 
+  // A command for the share in force leaves no change pending. That share
+  // is the one after the tick of the frame in which the command was posted.
   task automatic model_step(input logic [15:0] n);
+    int group;
     while (cmd_group.size() > 0 && $signed(n - cmd_from[0]) >= 0) begin
-      model_pending[cmd_group[0]] = 1'b1;
-      model_next[cmd_group[0]] = cmd_words[0];
-      model_n0[cmd_group[0]] = cmd_n0[0];
+      group = cmd_group[0];
+      if (model_pending[group] && $signed(cmd_from[0] - 16'd1 - model_n0[group]) >= 0) begin
+        model_share[group] = model_next[group];
+        model_pending[group] = 1'b0;
+      end
+      model_pending[group] = cmd_words[0] != model_share[group];
+      model_next[group] = cmd_words[0];
+      model_n0[group] = cmd_n0[0];
       void'(cmd_group.pop_front());
       void'(cmd_words.pop_front());
       void'(cmd_n0.pop_front());
@@ -600,6 +608,38 @@ module tb_egress;
       end
     end
   end
+
+  // SHARE CHANNEL LOG
+  // Share channel of every built frame with a good CRC, by frame number.
+  logic [15:0] channel_log [int];
+
+  always @(frames_total) begin
+    if (words[1][63:48] == crc16(words[1][47:0]) && !words[1][31])
+      channel_log[int'(words[1][15:0])] = words[1][47:32];
+  end
+
+  // Counts the frames of a group from first to last whose share channel is
+  // not {pending, share}. A frame missing from the log counts as wrong.
+  function automatic int channel_misses(input int group, input logic [15:0] first, input logic [15:0] last,
+                                        input bit pending, input int share, output int seen);
+    int misses;
+    misses = 0;
+    seen = 0;
+    for (logic [15:0] n = first; n != last + 16'd1; n++) begin
+      if (int'(n[1:0]) != group) continue;
+      seen++;
+      if (!channel_log.exists(int'(n))) begin
+        misses++;
+        $display("receiver: frame %0d of group %0d not logged", n, group);
+      end else if (channel_log[int'(n)][15] != pending || channel_log[int'(n)][7:0] != 8'(share)) begin
+        misses++;
+        if (misses < 4)
+          $display("receiver: frame %0d share channel %h, pending %0d and %0d words expected", n,
+                   channel_log[int'(n)], pending, share);
+      end
+    end
+    return misses;
+  endfunction
 
   // REGISTER PORTS
   // Inputs change at the falling edge; the acknowledge must come within
@@ -925,6 +965,53 @@ module tb_egress;
                     worst_start_write, 32 * 6.667));
     check(least_read_slack >= 10,
           $sformatf("mapper regions are read out %0d core cycles before the next tick", least_read_slack));
+
+    // Share commands that change nothing. Group 0 is sent the share in
+    // force, and group 2 a change to 25 words and then its cancel, which
+    // carries the share in force and the same n0. From the command that
+    // changes nothing on, neither group announces a change, and at n0 both
+    // keep their share. Group 3's change to 30 words stays announced.
+    begin : quiet_shares
+      logic [15:0] same_frame;
+      logic [15:0] change_frame;
+      logic [15:0] cancel_frame;
+      int          seen [4];
+      int          misses [4];
+
+      post_command(2'd3, 0, SHARE_DEFAULT, 300);
+      same_frame = core_frame;
+      post_command(2'd3, 2, 25, 300);
+      change_frame = core_frame;
+      wait_core_frame(int'(change_frame) + 12);
+      post_command(2'd3, 2, SHARE_DEFAULT, 300);
+      cancel_frame = core_frame;
+      core_read(FR_PENDING, value);
+      check(value == 32'h8, $sformatf("after a share command for the share in force and a cancel only group 3 is pending (0x%01h)",
+                                      value));
+      wait_core_frame(310);
+      wait_frames(3);
+
+      misses[0] = channel_misses(0, same_frame + 16'd2, 16'd309, 1'b0, SHARE_DEFAULT, seen[0]);
+      misses[1] = channel_misses(2, change_frame + 16'd2, cancel_frame - 16'd1, 1'b1, 25, seen[1]);
+      misses[2] = channel_misses(2, cancel_frame + 16'd2, 16'd309, 1'b0, SHARE_DEFAULT, seen[2]);
+      misses[3] = channel_misses(3, same_frame + 16'd2, 16'd309, 1'b1, 30, seen[3]);
+      check(misses[0] == 0 && seen[0] >= 20,
+            $sformatf("share in force sent again: group 0 channel without the pending flag and with 33 words in frames %0d to 309 (%0d of %0d wrong)",
+                      same_frame + 16'd2, misses[0], seen[0]));
+      check(misses[1] == 0 && seen[1] >= 2,
+            $sformatf("group 2 change to 25 words announced before its cancel in frames %0d to %0d (%0d of %0d wrong)",
+                      change_frame + 16'd2, cancel_frame - 16'd1, misses[1], seen[1]));
+      check(misses[2] == 0 && seen[2] >= 20,
+            $sformatf("share change cancelled with the same n0: group 2 channel without the pending flag and with 33 words in frames %0d to 309 (%0d of %0d wrong)",
+                      cancel_frame + 16'd2, misses[2], seen[2]));
+      check(misses[3] == 0 && seen[3] >= 20,
+            $sformatf("group 3 change to 30 words still announced in frames %0d to 309 (%0d of %0d wrong)",
+                      same_frame + 16'd2, misses[3], seen[3]));
+      core_read(FR_SHARES, value);
+      check(value == {8'd33, 8'd33, 8'd20, 8'd33}, $sformatf("shares in force after frame 300 unchanged: 0x%08h", value));
+      check(frames_bad == 0, $sformatf("frames across the quiet share commands parse against the model (%0d bad)",
+                                       frames_bad));
+    end
 
     // Starve the FIFO by stopping the core clock for 4 us.
     core_read(FR_UNDER, count_before);
