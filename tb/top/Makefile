@@ -29,7 +29,7 @@ VERILATOR_FLAGS := --cc --exe --build --timing -O2 --x-assign unique --x-initial
 CXX_FLAGS := -O2 -std=c++17 -I$(ROOT)/model/include -I$(HERE)
 
 CASES := short full r2 r6 r8 resets c4 admit move readd d1 accept secded clocks epochs held heldhold split owed \
-  batchreset latecancel clockoff acquiring txwhole resend
+  batchreset latecancel clockoff acquiring txwhole resend txshort
 
 .PHONY: build ci $(CASES) planted fourstate release clean
 
@@ -112,7 +112,7 @@ fourstate: $(RTL) $(PRIMITIVES) $(HERE)/tb_fourstate.sv
 
 # RELEASE
 release: full r2 r6 r8 resets c4 admit move readd d1 accept secded clocks epochs held heldhold split owed \
-  batchreset latecancel clockoff acquiring txwhole resend planted fourstate
+  batchreset latecancel clockoff acquiring txwhole resend txshort planted fourstate
 
 clean:
 	rm -rf $(BUILD)

@@ -158,9 +158,12 @@ void Bench::run_until(uint64_t end) {
       }
       // A tx reset from the reset pin or a loss of PLL A lock cuts the frame
       // on the lanes, which is then not a frame. One from SOFT_RESET bit 3
-      // must cut none, so the receiver judges those frames itself.
+      // must cut none, so the receiver judges those frames itself. A request
+      // cleared before the frame start that takes it still resets tx, up to
+      // about a frame after the clear.
       if ((resets >> 3) & 1 & ~(last_reset_ >> 3)) {
-        tx_soft_reset = ((top_->soft_rst >> 3) & 1) && top_->host_reset_n && (top_->pll_lock & 1);
+        bool requested = ((top_->soft_rst >> 3) & 1) || now - soft_end_ps[3] < kFrame + kFrame / 10;
+        tx_soft_reset = requested && top_->host_reset_n && (top_->pll_lock & 1);
         if (!tx_soft_reset) receiver.cut();
       }
       if (!((resets >> 3) & 1)) tx_soft_reset = false;
@@ -176,8 +179,10 @@ void Bench::run_until(uint64_t end) {
       if (tracker) tracker->resets(resets);
     }
     int soft = top_->soft_rst;
-    for (int d = 0; d < 4; ++d)
+    for (int d = 0; d < 4; ++d) {
       if (!((last_soft_ >> d) & 1) && ((soft >> d) & 1)) soft_start_ps[d] = now;
+      if (((last_soft_ >> d) & 1) && !((soft >> d) & 1)) soft_end_ps[d] = now;
+    }
     last_soft_ = soft;
     int starts = top_->bridge_start, dones = top_->bridge_done;
     for (int d = 0; d < 4; ++d) {
@@ -230,14 +235,33 @@ uint32_t Bench::read(uint16_t address, int* status) {
 
 int Bench::write(uint16_t address, uint32_t data) { return access(true, address, data).status; }
 
+void Bench::short_write(uint16_t address, uint32_t data) {
+  Access a;
+  a.write = true;
+  a.address = address;
+  a.wdata = data;
+  a.ends_early = true;
+  run_while([&] { return qspi.busy(); }, 200000000);
+  qspi.start(&a, now);
+  run_while([&] { return !a.done; }, 200000000);
+}
+
 // EGRESS
 void Bench::egress(int data, int frame) {
   if ((top_->domain_rst >> 3) & 1) {
     ++tx_bits_in_reset;
     if (data) ++tx_ones_in_reset;
   }
+  // The frame lane is high for word 0 alone, so its window reads 0x00FF00
+  // (0xFF00FF inverted) eight bits after the marker, wherever the receiver stands.
+  frame_lane_ = ((frame_lane_ << 1) | uint32_t(frame & 1)) & 0xFFFFFF;
+  if (frame_lane_ == 0x00FF00 || frame_lane_ == 0xFF00FF) {
+    frame_marks.push_back(now);
+    if (frame_marks.size() > 256) frame_marks.pop_front();
+  }
   receiver.bit(uint8_t(data), uint8_t(frame), tx_soft_reset);
   while (!receiver.frames.empty()) {
+    receiver.frames.front().end_ps = now;
     if (tracker) tracker->egress(receiver.frames.front());
     receiver.frames.pop_front();
   }

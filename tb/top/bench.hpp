@@ -57,6 +57,7 @@ class Bench {
   Access access(bool write, uint16_t address, uint32_t data, uint64_t limit_ps = 200000000);
   uint32_t read(uint16_t address, int* status = nullptr);
   int write(uint16_t address, uint32_t data);
+  void short_write(uint16_t address, uint32_t data);   // CS_N rises after the last data nibble
   QspiHost qspi;
   uint64_t contention = 0;
 
@@ -89,8 +90,10 @@ class Bench {
   std::array<uint64_t, 5> reset_start_ps{};    // last assertion of each domain reset
   std::array<uint64_t, 5> reset_end_ps{};      // last release of each domain reset
   std::array<uint64_t, 4> soft_start_ps{};     // last rise of SOFT_RESET bits 0 to 3
+  std::array<uint64_t, 4> soft_end_ps{};       // last fall of the same bits
   bool tx_soft_reset = false;                  // the tx reset in progress came from SOFT_RESET bit 3 alone
   std::deque<std::pair<uint64_t, int>> core_ticks;   // time and frame of the recent core frame ticks
+  std::deque<uint64_t> frame_marks;            // recent ends of the frame lane's word 0 marker at the pins
   std::array<uint64_t, 4> request_ps{};        // last register request into rx, core, loop, tx
   std::array<uint64_t, 4> bridge_start_ps{};   // ctrl side of the last access of each bridge
   std::array<uint64_t, 4> bridge_done_ps{};
@@ -127,6 +130,7 @@ class Bench {
   HostPins pins_;
   int last_reset_ = 0x1F;
   int last_soft_ = 0;
+  uint32_t frame_lane_ = 0;
   int last_request_ = 0;
   int last_start_ = 0;
   int last_done_ = 0;

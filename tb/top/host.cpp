@@ -52,8 +52,9 @@ void QspiHost::event(uint64_t now_ps, uint8_t io_in, HostPins& pins) {
       if (offset >= 2) read_word_ = (read_word_ << 4) | (io_in & 15);
       pins.sck = 1;
       phase_ = rise_ == last_rise() ? 3 : 1;
+      if (access_->ends_early && rise_ == request_nibbles() - 1) phase_ = 6;
+      next_ps_ = now_ps + (phase_ == 6 ? early_ps : half_ps);
       ++rise_;
-      next_ps_ = now_ps + half_ps;
       return;
     }
     case 3:
@@ -68,7 +69,17 @@ void QspiHost::event(uint64_t now_ps, uint8_t io_in, HostPins& pins) {
       phase_ = 5;
       next_ps_ = now_ps + gap_ps;
       return;
+    case 6:
+      // A transaction cut after its request. SCK stays high until the gap
+      // ends, as in mode 3, so CS_N rises no sooner after the last edge
+      // than the protocol allows.
+      pins.cs_n = 1;
+      pins.io_oe = 0;
+      phase_ = 5;
+      next_ps_ = now_ps + gap_ps;
+      return;
     default:
+      pins.sck = 0;
       access_->rdata = access_->write ? 0 : read_word_;
       access_->end_ps = now_ps;
       access_->done = true;

@@ -17,6 +17,7 @@ struct Access {
   bool done = false;
   uint64_t start_ps = 0;
   uint64_t end_ps = 0;
+  bool ends_early = false;   // CS_N rises after the last request nibble, so no status is read
 };
 
 struct HostPins {
@@ -37,6 +38,7 @@ class QspiHost {
 
   uint64_t half_ps = 50000;        // 10 MHz SCK
   uint64_t gap_ps = 200000;        // CS_N high between transactions
+  uint64_t early_ps = 60000;       // last request rise to CS_N high, for a transaction that ends early
   int turnaround = 64;             // SCK cycles between request and status
 
   bool busy() const { return access_ != nullptr; }
@@ -53,7 +55,7 @@ class QspiHost {
 
   Access* access_ = nullptr;
   uint64_t next_ps_ = 0;
-  int phase_ = 0;                  // 0 select, 1 fall, 2 rise, 3 last fall, 4 deselect, 5 gap end
+  int phase_ = 0;                  // 0 select, 1 fall, 2 rise, 3 last fall, 4 deselect, 5 gap end, 6 early deselect
   int rise_ = 0;
   uint32_t read_word_ = 0;
   bool mark_seen_ = false;

@@ -210,6 +210,7 @@ class Runner {
   void read_states(int s, int& core, int& loop, uint32_t& freq, int32_t& integral);
   void core_then_tx(double hold);
   void tx_reset_at(double offset_ns, double hold_us);
+  void short_tx_resets(int count, double first_ns, double step_ns);
   void rx_read_while_stopped();
   void counters(bool every);
   void inject(int first, int second);
@@ -914,6 +915,133 @@ void Runner::tx_reset_at(double offset_ns, double hold_us) {
                   resumed));
   std::printf("note: frame %d %s, frames %lld to %d not sent\n", in_flight,
               whole ? "was sent whole" : "was not sent", (long long)last_before + 1, resumed - 1);
+}
+
+// SHORT SOFT TX RESETS
+// Each request sets SOFT_RESET bit 3 with a write that ends after its last
+// data nibble and clears it with a second such write right after, so the
+// bit is set for about 1.6 us, less than a frame. The first write starts a
+// given time after a frame has ended at the pins, and the requests step
+// that time through the frame. Every request must reset tx. The first frame
+// to start on the lanes after the bit rose (nb) is the only one not sent,
+// the frame lane marks frame ne at least two frames after frame nb - 1 and
+// every other frame one frame after the one before, and the tracker
+// compares the frames from ne on with the model.
+void Runner::short_tx_resets(int count, double first_ns, double step_ns) {
+  const std::string name = "txshort";
+  const double slack_ns = 5.0;   // three bit periods at the pins
+  Tracker& t = *b_.tracker;
+
+  for (const ServicePlan& p : c_.services)
+    checks_.ok(name, t.decoder.base[p.service] > 0,
+               strf("service %d has B %d before the first request, it must be in force", p.service,
+                    t.decoder.base[p.service]));
+
+  int reset_count = 0, compared_count = 0;
+  for (int k = 0; k < count && !b_.timed_out(); ++k) {
+    double offset_ns = first_ns + k * step_ns;
+    b_.run_frames(8);
+
+    // Start offset_ns after the end of the next frame at the pins
+    uint64_t received = t.received_count;
+    bool ended = b_.run_while([&] { return t.received_count == received; }, 4 * kFrame);
+    if (!ended || t.recent.empty()) {
+      checks_.fail(name, strf("request %d: no egress frame received within two frames", k));
+      continue;
+    }
+    EgressFrame last = t.recent.back();
+    uint64_t from = t.received_count - 1;
+    int64_t compared_before = t.compared_frames();
+    size_t receiver_faults = b_.receiver.faults.size();
+    b_.run_until(last.end_ps + uint64_t(offset_ns * 1000.0));
+    uint64_t start = b_.now;
+    b_.short_write(reg::kSoftReset, 1u << 3);
+    b_.short_write(reg::kSoftReset, 0);
+    uint64_t set_ps = b_.soft_start_ps[3], clear_ps = b_.soft_end_ps[3];
+    bool pulse = set_ps >= start && clear_ps > set_ps;
+    double set_ns = pulse ? double(clear_ps - set_ps) / 1000.0 : 0.0;
+    checks_.ok(name, pulse && set_ns > 1000.0 && set_ns < 1900.0,
+               strf("request %d: SOFT_RESET bit 3 %s for %.0f ns, 1000 to 1900 ns expected", k,
+                    pulse ? "set" : "not set and cleared", set_ns));
+    b_.run_frames(16);
+    bool reset = b_.reset_start_ps[3] > start && b_.reset_end_ps[3] > b_.reset_start_ps[3];
+
+    // Frame numbers received from the frame before the request on
+    std::vector<EgressFrame> frames = t.received_since(from);
+    std::vector<int64_t> missing;
+    size_t gap_at = 0;
+    bool ordered = true;
+    for (size_t i = 1; i < frames.size(); ++i) {
+      if (frames[i].n <= frames[i - 1].n) ordered = false;
+      if (frames[i].n != frames[i - 1].n + 1 && !gap_at) gap_at = i;
+      for (int64_t n = frames[i - 1].n + 1; n < frames[i].n && missing.size() < 8; ++n) missing.push_back(n);
+    }
+    std::string unsent = missing.empty() ? std::string("none")
+                         : strf("%lld to %lld", (long long)missing.front(), (long long)missing.back());
+    checks_.ok(name, ordered && frames.size() > 10 && missing.size() == 1,
+               strf("request %d, %.0f ns after frame %lld ended: frames %lld to %lld received, %s not sent, "
+                    "exactly one expected", k, offset_ns, (long long)last.n, (long long)frames.front().n,
+                    (long long)frames.back().n, unsent.c_str()));
+
+    // Frame starts at the pins from the frame before the request on
+    std::vector<double> intervals;
+    uint64_t previous = 0;
+    for (uint64_t mark : b_.frame_marks) {
+      if (mark + kFrame + kFrame / 2 < last.end_ps) continue;
+      if (previous) intervals.push_back(double(mark - previous) / 1000.0);
+      previous = mark;
+    }
+    int long_gaps = 0, short_gaps = 0;
+    double long_ns = 0.0;
+    for (double interval : intervals) {
+      if (interval > 2000.0 + slack_ns) ++long_gaps, long_ns = std::max(long_ns, interval);
+      if (interval < 2000.0 - slack_ns) ++short_gaps;
+    }
+    checks_.ok(name, intervals.size() > 10 && long_gaps == 1 && short_gaps == 0 && long_ns >= 4000.0 - slack_ns,
+               strf("request %d: frame starts at the pins %s, one gap of at least 4000 ns and 2000 ns otherwise "
+                    "expected", k, long_gaps == 1 ? strf("leave %.0f ns around the reset", long_ns).c_str()
+                                                   : strf("show %d gaps above 2000 ns", long_gaps).c_str()));
+    if (short_gaps)
+      checks_.fail(name, strf("request %d: %d frame starts at the pins less than 2000 ns after the one before", k,
+                              short_gaps));
+    std::printf("note: request %d, %.0f ns after frame %lld ended: bit 3 set for %.0f ns, tx reset %s, frames not "
+                "sent %s, frame starts at the pins %d gaps above 2000 ns (longest %.0f ns) and %d below\n", k,
+                offset_ns, (long long)last.n, set_ns, reset ? "seen" : "not seen", unsent.c_str(), long_gaps, long_ns,
+                short_gaps);
+    if (reset) {
+      ++reset_count;
+      std::printf("note: %zu receiver faults during the tx reset are expected and not counted\n",
+                  b_.receiver.faults.size() - receiver_faults);
+      b_.receiver.faults.resize(receiver_faults);
+    }
+    if (!gap_at) continue;
+
+    // Frame nb is the first to start on the lanes after the bit rose, where frame nb - 1 ends
+    const EgressFrame& before = frames[gap_at - 1];
+    const EgressFrame& after = frames[gap_at];
+    double taken_ns = (double(before.end_ps) - double(set_ps)) / 1000.0;
+    checks_.ok(name, taken_ns > 0.0 && taken_ns < 2300.0,
+               strf("request %d: frame %lld, not sent, started on the lanes %.0f ns after the bit rose, the first "
+                    "frame start after it expected", k, (long long)missing.front(), taken_ns));
+    std::printf("note: request %d: frame %lld started on the lanes %.0f ns after the bit rose and %.0f ns after the tx "
+                "reset asserted, frame %lld received next\n", k, (long long)missing.front(), taken_ns,
+                (double(before.end_ps) - double(b_.reset_start_ps[3])) / 1000.0, (long long)after.n);
+
+    // The tracker compared the frames after the gap
+    bool compared = t.compare_on() && t.compared_frames() > compared_before && t.last_compared() >= after.n + 8;
+    checks_.ok(name, compared,
+               strf("request %d: egress frames from %lld on were not compared with the model (last compared %lld)",
+                    k, (long long)after.n, (long long)t.last_compared()));
+    if (compared) ++compared_count;
+  }
+
+  int status = 0;
+  uint32_t value = b_.read(reg::kSoftReset, &status);
+  checks_.ok(name, status == kStatusOk && value == 0,
+             strf("SOFT_RESET reads 0x%X with status %d after the short requests, 0 expected", value, status));
+  checks_.ok(name, compared_count > 0, "no egress frame after a short tx reset was compared with the model");
+  std::printf("note: %d short requests, %d tx resets seen, %d compared with the model after the reset\n", count,
+              reset_count, compared_count);
 }
 
 // COUNTERS
@@ -1964,6 +2092,10 @@ void Runner::step(const Step& s) {
     // txreset NS_AFTER_TICK HOLD_US
     if (w.size() != 3) bad_line(c_, s.line, "txreset needs the time after a core tick and the hold");
     tx_reset_at(arg(1), arg(2));
+  } else if (kind == "txshort") {
+    // txshort COUNT FIRST_NS STEP_NS, after the end of a frame at the pins
+    if (w.size() != 4) bad_line(c_, s.line, "txshort needs the count, the first offset and the step");
+    short_tx_resets(int(arg(1)), arg(2), arg(3));
   } else if (kind == "rxread") {
     rx_read_while_stopped();
   } else if (kind == "counters") {

@@ -18,6 +18,7 @@ struct EgressFrame {
   uint16_t descriptor = 0;
   uint16_t share_channel = 0;
   std::array<uint8_t, kEgressBytes> bytes{};
+  uint64_t end_ps = 0;         // last bit at the pins, set by the bench
 };
 
 // Sub-slot records of one frame, rebuilt from the JC block and the segments

@@ -123,6 +123,7 @@ class Tracker {
   int64_t model_frame() const { return model_next_ - 1; }
   int64_t compared_frames() const { return compared_; }
   int64_t first_compared() const { return first_compared_; }
+  int64_t last_compared() const { return last_compared_; }
   bool rx_locked() const { return rx_locked_; }
   int64_t lock_losses() const { return lock_losses_; }
   const fgotn::Converter& model() const { return model_; }

@@ -92,6 +92,21 @@ module tb_frame_timer;
   always @(posedge core_clk) if (core_tick && core_frame != tx_frame) core_errors++;
   always @(posedge loop_clk) if (loop_tick && loop_frame != tx_frame) loop_errors++;
 
+  // Core tick spacing, one core cycle less than a frame for the crossing
+  localparam int CORE_FRAME = 200;
+  int core_cycles = 0;
+  int last_core_tick = -1000;
+  int core_short_gaps = 0;
+  bit core_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    core_cycles++;
+    if (core_tick) begin
+      if (core_armed && core_cycles - last_core_tick < CORE_FRAME - 1) core_short_gaps++;
+      last_core_tick = core_cycles;
+    end
+  end
+
   // A tx reset whose assertion lands offset ns before the tx edge that
   // follows cycle at_cycle.
   task automatic reset_at(input int at_cycle, input realtime offset, input int hold);
@@ -130,6 +145,50 @@ module tb_frame_timer;
     for (int k = 0; k < 20; k++) begin
       reset_at(k * 15, 0.2 + 0.3 * k, 2 + k % 5);
       repeat (FRAME_TX + 40) @(posedge tx_sclk);
+    end
+
+    // Resets asserted 16 and 100 cycles after a start and held for less
+    // than a frame. An early release keeps the frame grid, a late one gives
+    // the first start 16 cycles after it (18 in the count of first_delay).
+    begin : short_resets
+      int holds [8];
+      int into, hold, release_at, start_before, gap, expected;
+      int closer, off_grid, late_errors;
+
+      holds = '{1, 40, 120, 150, 230, 290, 450, 900};
+      closer = 0;
+      off_grid = 0;
+      late_errors = 0;
+      core_armed = 1'b1;
+      for (int k = 0; k < 16; k++) begin
+        into = k < 8 ? 16 : 100;
+        hold = holds[k % 8];
+        start_before = last_start;
+        wait (last_start != start_before);
+        start_before = last_start;
+        repeat (into) @(posedge tx_sclk);
+        #0.7 tx_rst = 1'b1;
+        repeat (hold) @(posedge tx_sclk);
+        #1.0 tx_rst = 1'b0;
+        release_at = release_cycle;
+        wait (last_start != start_before);
+        gap = last_start - start_before;
+        expected = release_at + 18 - start_before > FRAME_TX ? release_at + 18 - start_before : FRAME_TX;
+        if (gap < FRAME_TX) closer++;
+        if (expected == FRAME_TX && gap != FRAME_TX) off_grid++;
+        if (expected != FRAME_TX && gap != expected) late_errors++;
+        $display("reset %0d cycles into a frame, held %0d cycles: next start %0d cycles after the last, %0d expected",
+                 into, hold, gap, expected);
+        repeat (FRAME_TX + 40) @(posedge tx_sclk);
+      end
+      core_armed = 1'b0;
+      check($sformatf("starts at least %0d tx cycles apart across short resets (%0d closer)", FRAME_TX, closer),
+            closer == 0);
+      check($sformatf("a start after an early release keeps the frame grid (%0d off it)", off_grid), off_grid == 0);
+      check($sformatf("a start after a late release comes 16 cycles after it (%0d not)", late_errors),
+            late_errors == 0);
+      check($sformatf("core ticks at least %0d core cycles apart across short resets (%0d closer)", CORE_FRAME - 1,
+                      core_short_gaps), core_short_gaps == 0);
     end
 
     check($sformatf("toggle enable still %0.1f ns before a tx edge (%0d edges)", SETUP, setup_hits),

@@ -802,6 +802,23 @@ module tb_egress;
 
   always @(posedge loop_clk) if (tx_rst && loop_tick) ticks_in_reset++;
 
+  // Cycles from the txw_start that takes a soft reset request to the rise of tx_soft_rst
+  int txw_starts = 0;
+  int tx_cycle = 0;
+  int take_cycle = 0;
+  int request_delay = -1;
+  logic request_last = 1'b0;
+
+  always @(posedge tx_sclk) begin
+    tx_cycle++;
+    if (txw_start) begin
+      txw_starts++;
+      take_cycle = tx_cycle;
+    end
+    if (tx_soft_rst && !request_last) request_delay = tx_cycle - take_cycle;
+    request_last = tx_soft_rst;
+  end
+
   // MARGINS
   // Time from a frame start to the write of its word 0 into the tx FIFO,
   // and core cycles from the framer's last mapper read of a frame to the
@@ -1117,6 +1134,8 @@ module tb_egress;
       int          lane_before;
       int          sent_whole;
       int          not_sent;
+      int          pulse_delay;
+      int          starts_at_write;
 
       sent_whole = 0;
       not_sent = 0;
@@ -1157,6 +1176,7 @@ module tb_egress;
       #35;
       soft_rst_tx = 1'b0;
       await_tx_reset(written, asserted, last_before, held);
+      pulse_delay = request_delay;
       check(asserted, "a 35 ns pulse of SOFT_RESET bit 3 across a frame start resets tx");
       after_tx_reset("pulse across a frame start", last_before, held, 1, bad_before, lane_before);
 
@@ -1186,6 +1206,31 @@ module tb_egress;
         after_tx_reset($sformatf("second soft reset %0d ns after a release", k == 0 ? 50 : 150),
                        last_before, held_second, k + 1, bad_before, lane_before);
       end
+
+      // A level of 1600 ns from 100 ns after a frame start, cleared before
+      // the next one. That start must still take it, so its frame is
+      // blanked and the request rises as late into it as for the pulse.
+      @(posedge txw_start);
+      #100;
+      in_flight = tx_frame;
+      bad_before = frames_bad;
+      lane_before = frame_lane_errors;
+      starts_at_write = txw_starts;
+      request_delay = -1;
+      soft_rst_tx = 1'b1;
+      written = $realtime;
+      #1600;
+      soft_rst_tx = 1'b0;
+      check(txw_starts == starts_at_write, "a 1600 ns level of SOFT_RESET bit 3 ends before the next txw_start");
+      await_tx_reset(written, asserted, last_before, held);
+      check(asserted, "a 1600 ns level of SOFT_RESET bit 3 cleared before the next frame start resets tx");
+      check(request_delay == pulse_delay && pulse_delay >= 16 && pulse_delay <= 18,
+            $sformatf("tx_soft_rst rises %0d cycles after the txw_start that takes the 1600 ns level, %0d for the pulse",
+                      request_delay, pulse_delay));
+      after_tx_reset("1600 ns level cleared before a frame start", last_before, held, 1, bad_before, lane_before);
+      check(last_before == in_flight,
+            $sformatf("1600 ns level: frame %0d, in flight at the write, sent whole and the next one blanked (last frame %0d)",
+                      in_flight, last_before));
     end
 
     check(tx_jumps == 0 && core_jumps == 0 && loop_jumps == 0,
