@@ -1176,6 +1176,7 @@ module tb_egress;
       #35;
       soft_rst_tx = 1'b0;
       await_tx_reset(written, asserted, last_before, held);
+      repeat (2) @(negedge tx_sclk);
       pulse_delay = request_delay;
       check(asserted, "a 35 ns pulse of SOFT_RESET bit 3 across a frame start resets tx");
       after_tx_reset("pulse across a frame start", last_before, held, 1, bad_before, lane_before);
@@ -1225,6 +1226,9 @@ module tb_egress;
       soft_rst_tx = 1'b0;
       check(txw_starts == starts_at_write, "a 1600 ns level of SOFT_RESET bit 3 ends before the next txw_start");
       await_tx_reset(written, asserted, last_before, held);
+      // The monitor samples the request at the edge after the one that raised
+      // it, so the delay is read a cycle later.
+      repeat (2) @(negedge tx_sclk);
       check(asserted, "a 1600 ns level of SOFT_RESET bit 3 cleared before the next frame start resets tx");
       check(request_delay == pulse_delay && pulse_delay >= 16 && pulse_delay <= 18,
             $sformatf("tx_soft_rst rises %0d cycles after the txw_start that takes the 1600 ns level, %0d for the pulse",
