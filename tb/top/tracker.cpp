@@ -1547,11 +1547,14 @@ void Tracker::check_header(int64_t n, const EgressFrame& f) {
   checks_.ok("descriptors", (state == 0) == (model_.state_core(s) == State::Idle),
              strf("frame %lld descriptor of service %d: state %d, model state %d", (long long)n, s, state,
                   int(model_.state_core(s))));
+  // A cancel, and a re-rate to the B in force, change nothing that the
+  // descriptor carries and are not announced
   const Request* announced = nullptr;
   for (auto it = in_force_.upper_bound(n); it != in_force_.end() && it->first - 512 <= n; ++it)
     for (const Request& r : it->second)
       if (r.op != 3 && r.service == s) announced = &r;
   if (announced && announced->restores) announced = nullptr;
+  if (announced && announced->op == 2 && fgotn::base_count(announced->fnom) == model_.base_core(s)) announced = nullptr;
   if (announced) {
     int next = announced->op == 1 ? 0 : int(fgotn::base_count(announced->fnom));
     checks_.ok("descriptors", pending && b_next == next,
@@ -1576,6 +1579,7 @@ void Tracker::check_header(int64_t n, const EgressFrame& f) {
     for (const Request& r : it->second)
       if (r.op == 3 && r.service == g) share = &r;
   if (share && share->restores) share = nullptr;
+  if (share && share->fnom == model_.share(g)) share = nullptr;
   if (share)
     checks_.ok("shares", share_pending && words == int(share->fnom),
                strf("frame %lld share channel of group %d: pending %d words %d, change to %u is due at frame %lld",
@@ -1584,6 +1588,9 @@ void Tracker::check_header(int64_t n, const EgressFrame& f) {
     checks_.ok("shares", !share_pending && words == int(model_.share(g)),
                strf("frame %lld share channel of group %d: pending %d words %d, model share %u", (long long)n, g,
                     share_pending, words, model_.share(g)));
+
+  compared_headers[n] = {f.descriptor, f.share_channel};
+  compared_headers.erase(compared_headers.begin(), compared_headers.lower_bound(n - 2048));
 }
 
 // END OF RUN

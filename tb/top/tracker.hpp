@@ -85,6 +85,11 @@ class Tracker {
   std::array<int, 512> first_action{};    // -1 until seen after the mark
   std::deque<EgressFrame> recent;         // last received frames, also while suspended
   std::array<int, 512> descriptor_state{};   // state field of each service's last valid descriptor, -1 before one
+  struct Header {
+    uint16_t descriptor = 0;
+    uint16_t share_channel = 0;
+  };
+  std::map<int64_t, Header> compared_headers;   // headers that check_header compared, the last 2048 frames
   uint64_t received_count = 0;            // frames received so far; recent ends with the newest
   // Frames received after the count was "since", oldest first
   std::vector<EgressFrame> received_since(uint64_t since) const {
