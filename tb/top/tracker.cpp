@@ -775,27 +775,32 @@ void Tracker::command(int side, int op, int service, uint32_t fnom, int profile,
 
   // A command that the port reported as not admitted still goes to the
   // model when it reaches the core, so one wrong status does not spoil the
-  // streams of the rest of the run.
-  Request* r = nullptr;
-  for (Request& q : requests_) {
-    if (q.traced || q.op != op) continue;
-    if (op == 3 ? (service & 3) == q.service : service == q.service) {
-      r = &q;
-      break;
+  // streams of the rest of the run. A request refused in an earlier batch
+  // stays untraced, so it is matched only after a cancel has been ruled out.
+  auto requested = [&](bool withdrawn) -> Request* {
+    for (Request& q : requests_) {
+      if (q.traced || q.op != op || q.withdrawn != withdrawn) continue;
+      if (op == 3 ? (service & 3) == q.service : service == q.service) return &q;
     }
-  }
-  // A command sent again after a reset of one side arrives twice with the same n0
+    return nullptr;
+  };
+  Request* r = requested(false);
+  // A command sent again after a reset of one side arrives twice with the same
+  // n0. The cancel of a re-rate or a share has the op of the command and the
+  // F_nom or share in force.
   if (!r)
     for (Request& q : requests_)
-      if (q.traced && q.op == op && q.n0 == n0 && (op == 3 ? (service & 3) == q.service : service == q.service)) {
+      if (q.traced && q.op == op && q.n0 == n0 && (op == 3 ? (service & 3) == q.service : service == q.service) &&
+          (op == 1 || fnom == q.fnom)) {
         checks_.pass("commands");
         std::printf("note: command op %d service %d for frame %lld arrived again\n", op, service, (long long)n0);
         return;
       }
+  if (!r && cancel(op, service, fnom, profile, n0)) return;
+  if (!r) r = requested(true);
   if (r && r->withdrawn)
     checks_.fail("commands", strf("command op %d service %d reached the core although the port did not admit it",
                                   op, service));
-  if (!r && cancel(op, service, fnom, profile, n0)) return;
   if (!r) {
     checks_.fail("commands", strf("command op %d service %d from frame %lld was never requested", op, service,
                                   (long long)n0));
@@ -927,8 +932,14 @@ bool Tracker::cancel(int op, int service, uint32_t fnom, int profile, int64_t n0
   bool ahead = q->n0 > core_now_ + 1;
   int64_t multiframe = (core_now_ >> 9) << 9;
   bool frame_ok = n0 == n0_of || (!ahead && (n0 == multiframe || n0 == multiframe - 512 || n0 == multiframe + 512));
+  // The arrival mirror applies commands at acceptances, so without traffic
+  // its profile lags the commands in force
+  int profile_in_force = mirror_[target].profile;
+  if (op != 3)
+    for (const PendingCommand& p : mirror_commands_[target])
+      if (p.n0 <= core_now_ && p.op != 1) profile_in_force = p.profile;
   bool fields = true;
-  if (op == 2) fields = fnom == model_.nominal(target) && profile == mirror_[target].profile;
+  if (op == 2) fields = fnom == model_.nominal(target) && profile == profile_in_force;
   if (op == 3) fields = fnom == model_.share(target);
   std::printf("note: command op %d service %d for frame %lld cancelled by op %d for frame %lld\n", q->op, q->service,
               (long long)q->n0, op, (long long)n0);
@@ -939,7 +950,7 @@ bool Tracker::cancel(int op, int service, uint32_t fnom, int profile, int64_t n0
   checks_.ok("commands", frame_ok && fields,
              strf("cancel op %d service %d F_nom 0x%08X profile %d for frame %lld of the command op %d for frame "
                   "%lld, which restores F_nom 0x%08X profile %d (share %u)", op, service, fnom, profile,
-                  (long long)n0, q->op, (long long)q->n0, model_.nominal(target), mirror_[target].profile,
+                  (long long)n0, q->op, (long long)q->n0, model_.nominal(target), profile_in_force,
                   model_.share(target & 3)));
   q->cancelled = true;
 
@@ -985,7 +996,11 @@ void Tracker::match_sides() {
     core_side_.pop_front();
     int service = c.op == 3 ? int(l.service & 3) : l.service;
     bool late_cancel = c.restores && (l.late || c.late);
-    if (c.cancelled && (l.op != c.op || service != c.service || (l.n0 != c.n0 && !late_cancel))) continue;
+    // A cancelled command that the loop never took, where the cancel of a
+    // re-rate or a share differs only in its F_nom or share
+    if (c.cancelled && (l.op != c.op || service != c.service || (c.op >= 2 && l.fnom != c.fnom) ||
+                        (l.n0 != c.n0 && !late_cancel)))
+      continue;
     loop_side_.pop_front();
 
     // A command that only the loop took, before its cancel of a cut batch
