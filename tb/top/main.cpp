@@ -221,6 +221,7 @@ class Runner {
   void cut_batch(bool in_flight, int cut, const std::vector<Request>& commands);
   void late_cancel(int service, double mbps, double past_n0);
   void core_resend(int first, int count, double mbps, double delay_ns);
+  void loop_cancel(const std::string& mode, double value, const std::vector<Request>& commands);
   void backlogs(bool burst);
   bool pin_reset(double hold_us, long double& outage_from);
   void start_plan(const ServicePlan& p, Request& r);
@@ -1842,6 +1843,212 @@ void Runner::late_cancel(int service, double mbps, double past_n0) {
   tables_agree(service, false);
 }
 
+// A BATCH ENTRY CANCELLED BY A LOOP RESET
+// A batch is committed early in multiframe M, and the loop goes into reset
+// while an entry is in flight: by a write of SOFT_RESET bit 2 a set time after
+// the commit write ended (write), 20 ns after the loop took a given entry
+// (loop), or as the core takes it (core). The loop stays in reset past the
+// resend deadline at position 500 of M and is released at about position 509,
+// so the entry in flight is cancelled on both sides and the later entries are
+// refused. A cancel changes nothing at n0, so multiframe M+1 must not
+// announce it.
+void Runner::loop_cancel(const std::string& mode, double value, const std::vector<Request>& commands) {
+  Tracker& t = *b_.tracker;
+
+  // Commands admitted earlier are in force by now, or still pending
+  std::vector<Request> pending;
+  for (const Request& p : admitted_) {
+    int64_t n0 = p.n0 >= 0 ? p.n0 : ((p.commit_last >> 9) + 2) << 9;
+    if (frame_now() < n0 + 4) {
+      pending.push_back(p);
+      continue;
+    }
+    if (p.op == 0) active_.insert(p.service), fnom_in_use_[p.service] = p.fnom;
+    if (p.op == 2) fnom_in_use_[p.service] = p.fnom;
+    if (p.op == 1) active_.erase(p.service);
+    if (p.op == 3) share_[p.service & 3] = int(p.fnom);
+  }
+  admitted_ = pending;
+
+  bool ready = b_.run_while([&] { return !((b_.read(reg::kCmdStatus) >> 17) & 1); }, 2000 * kFrame);
+  checks_.ok("cancelnote", ready, "command port not ready within 2000 frames");
+  std::vector<int> expected;
+  for (const Request& r : commands) {
+    b_.write(reg::kCmdFnom, r.fnom);
+    b_.write(reg::kCmdPush, (uint32_t(r.op) << 16) | (uint32_t(r.profile & 7) << 12) | uint32_t(r.service & 511));
+    int result = admission(r, pending);
+    if (result == reg::kResultAdmit) pending.push_back(r);
+    expected.push_back(result);
+  }
+
+  // Takes of each entry by core and loop, and the loop reset
+  int target = mode == "write" ? -1 : int(value);
+  int trigger = mode == "loop" ? 1 : 0;
+  std::vector<uint64_t> core_took(commands.size(), 0), loop_took(commands.size(), 0);
+  bool forced = false;
+  b_.on_command = [&](int side, int op, int service) {
+    for (size_t j = 0; j < commands.size(); ++j) {
+      const Request& r = commands[j];
+      if (r.op != op || r.service != (op == 3 ? (service & 3) : service)) continue;
+      uint64_t& took = side == 0 ? core_took[j] : loop_took[j];
+      if (!took) took = b_.now;
+      if (int(j) == target && side == trigger && !forced) {
+        forced = true;
+        b_.at(b_.now + (trigger == 1 ? 20000 : 0), [&] { b_.set_loop_request(true); });
+      }
+    }
+  };
+
+  b_.run_while([&] { return (frame_now() & 511) < 8 || (frame_now() & 511) > 90; }, 600 * kFrame);
+  int64_t commit = frame_now();
+  int64_t multiframe = commit & ~int64_t(511);
+  std::vector<size_t> ids;
+  for (const Request& r : commands) {
+    Request trace = r;
+    trace.commit_first = commit;
+    trace.commit_last = commit + 8;
+    ids.push_back(t.request(trace));
+  }
+  int status = b_.write(reg::kCmdControl, 1);
+  uint64_t commit_end = b_.now;
+  checks_.ok("cancelnote", status == kStatusOk, strf("commit of the batch ends with status %d", status));
+  if (mode == "write") {
+    b_.run_until(commit_end + uint64_t(value * 1000));
+    b_.write(reg::kSoftReset, 1u << 2);
+  }
+  bool asserted = b_.run_while([&] { return !((b_.domain_reset() >> 2) & 1); }, 20 * kFrame);
+  b_.on_command = nullptr;
+  if (mode != "write") {
+    b_.write(reg::kSoftReset, 1u << 2);
+    b_.set_loop_request(false);
+  }
+  uint64_t reset_ps = b_.reset_start_ps[2];
+
+  // Held past the resend deadline, read, then released
+  b_.run_while([&] { return frame_now() < multiframe + 501; }, 600 * kFrame);
+  uint32_t status_word = b_.read(reg::kStatus);
+  b_.write(reg::kSoftReset, 0);
+  bool released = b_.run_while([&] { return (b_.domain_reset() >> 2) & 1; }, 20 * kFrame);
+  int64_t release_frame = frame_now();
+  uint32_t command_status = b_.read(reg::kCmdStatus);
+  bool owed_cleared = b_.run_while([&] { return (b_.read(reg::kStatus) >> reg::kStatusOwed) & 1; }, 200 * kFrame);
+  checks_.ok("cancelnote", asserted && released && owed_cleared && !((command_status >> 16) & 1),
+             strf("loop reset %s, %s; batch %s; STATUS bit 15 %s 200 frames after the release",
+                  asserted ? "asserted" : "not asserted", released ? "released" : "not released",
+                  (command_status >> 16) & 1 ? "still busy" : "done", owed_cleared ? "clear" : "still set"));
+
+  // Results: as the admission rule gives before the entry in flight, 4 from it on
+  std::vector<int> codes;
+  for (size_t k = 0; k < commands.size(); ++k)
+    codes.push_back(int((b_.read(uint16_t(reg::kResult + k / 8)) >> (4 * (k % 8))) & 15));
+  int cancelled = -1;
+  for (size_t j = 0; j < commands.size() && cancelled < 0; ++j)
+    if (codes[j] == reg::kResultReset) cancelled = int(j);
+  int wrong = 0;
+  for (size_t j = 0; j < commands.size(); ++j) {
+    int want = cancelled >= 0 && int(j) >= cancelled ? reg::kResultReset : expected[j];
+    if (codes[j] != want && ++wrong <= 4)
+      checks_.fail("cancelnote", strf("entry %zu (op %d service %d) reads result %d, %d expected", j, commands[j].op,
+                                      commands[j].service, codes[j], want));
+    else if (codes[j] == want)
+      checks_.pass("cancelnote");
+  }
+  std::string results;
+  for (int code : codes) results += strf("%d", code);
+  std::printf("note: batch committed in frame %lld (position %lld), loop reset %.3f us after the commit write "
+              "ended, released in frame %lld (position %lld); results %s, STATUS 0x%08X\n", (long long)commit,
+              (long long)(commit & 511), (double(reset_ps) - double(commit_end)) * 1e-6, (long long)release_frame,
+              (long long)(release_frame & 511), results.c_str(), status_word);
+  bool in_flight = cancelled >= 0 && core_took[size_t(cancelled)] != 0;
+  checks_.ok("cancelnote", in_flight && ((status_word >> reg::kStatusSplit) & 1) &&
+                               ((status_word >> reg::kStatusOwed) & 1),
+             strf("loop reset over the batch: entry %d %s, STATUS 0x%08X; an entry taken by the core with result 4 "
+                  "and STATUS bits 14 and 15 expected", cancelled,
+                  cancelled < 0 ? "none with result 4" : in_flight ? "taken by the core" : "never sent",
+                  status_word));
+  if (!in_flight) return;
+  const Request& hit = commands[size_t(cancelled)];
+  // The core and the loop can take an entry in the same instant, so the
+  // core mode may leave the loop with the command or without it
+  uint64_t loop_ps = loop_took[size_t(cancelled)];
+  bool loop_holds = loop_ps != 0 && loop_ps < reset_ps;
+  std::printf("note: entry %d (op %d service %d) in flight, the core took it %.3f us before the loop reset, the loop "
+              "%s\n", cancelled, hit.op, hit.service, (double(reset_ps) - double(core_took[size_t(cancelled)])) * 1e-6,
+              loop_ps == 0 ? "never" : strf("%.3f us before", (double(reset_ps) - double(loop_ps)) * 1e-6).c_str());
+  if (target >= 0)
+    checks_.ok("cancelnote", cancelled == target && (mode != "loop" || loop_holds),
+               strf("the loop reset was placed at the %s take of entry %d, entry %d was cancelled with the loop %s it",
+                    mode == "loop" ? "loop's" : "core's", target, cancelled, loop_holds ? "holding" : "without"));
+
+  for (size_t j = 0; j < commands.size(); ++j) {
+    if (codes[j] != reg::kResultAdmit) {
+      t.withdraw(ids[j]);
+      continue;
+    }
+    if (commands[j].op == 0) running_.insert(commands[j].service);
+    if (commands[j].op == 1) running_.erase(commands[j].service);
+    Request kept = commands[j];
+    kept.commit_first = commit;
+    kept.commit_last = commit + 8;
+    admitted_.push_back(kept);
+  }
+
+  // Every header of M+1 compared, and the cancelled entry not announced in it
+  int64_t first = multiframe + 512;
+  b_.run_while([&] { return frame_now() < first + 512 + 16; }, 3000 * kFrame);
+  std::map<int64_t, Tracker::Header> headers;
+  for (auto it = t.compared_headers.lower_bound(first); it != t.compared_headers.end() && it->first < first + 512; ++it)
+    headers.insert(*it);
+  if (plant_.is("unseen") && !plant_.fired) {
+    plant_.fired = true;
+    for (int64_t n = first; n < first + 512; ++n)
+      if (hit.op == 3 ? (n & 3) == hit.service : (n & 511) == hit.service) headers.erase(n);
+  }
+  checks_.ok("cancelnote", headers.size() == 512,
+             strf("%zu of the 512 headers of frames %lld to %lld were compared", headers.size(), (long long)first,
+                  (long long)(first + 511)));
+  int shown = 0;
+  for (int64_t n = first; n < first + 512; ++n) {
+    if (hit.op == 3 ? (n & 3) != hit.service : (n & 511) != hit.service) continue;
+    auto found = headers.find(n);
+    if (found == headers.end()) {
+      checks_.fail("cancelnote", strf("frame %lld of the cancelled op %d %s %d was not compared", (long long)n,
+                                      hit.op, hit.op == 3 ? "group" : "service", hit.service));
+      continue;
+    }
+    if (hit.op == 3) {
+      uint16_t channel = found->second.share_channel;
+      if (!shown++)
+        std::printf("note: frame %lld share channel 0x%04X of group %d, share in force %d\n", (long long)n, channel,
+                    hit.service, share_[hit.service]);
+      checks_.ok("cancelnote", !(channel >> 15) && (channel & 0xFF) == share_[hit.service],
+                 strf("frame %lld share channel 0x%04X of group %d after the cancel of a share of %u words: pending "
+                      "%d words %d, share %d in force and none pending expected", (long long)n, channel, hit.service,
+                      hit.fnom, channel >> 15, channel & 0xFF, share_[hit.service]));
+    } else {
+      uint16_t descriptor = found->second.descriptor;
+      int base = active_.count(hit.service) ? int(fgotn::base_count(fnom_in_use_.at(hit.service))) : 0;
+      int state = (descriptor >> 10) & 3;
+      std::printf("note: frame %lld descriptor 0x%04X of service %d, B %d in force\n", (long long)n, descriptor,
+                  hit.service, base);
+      checks_.ok("cancelnote", !((descriptor >> 12) & 1) && (descriptor & 31) == base &&
+                                   ((descriptor >> 5) & 31) == base && (state == 0) == !active_.count(hit.service),
+                 strf("frame %lld descriptor 0x%04X of service %d after the cancel of op %d: pending %d B_cur %d "
+                      "B_next %d state %d, B %d in force and none pending expected", (long long)n, descriptor,
+                      hit.service, hit.op, (descriptor >> 12) & 1, descriptor & 31, (descriptor >> 5) & 31, state,
+                      base));
+    }
+  }
+  if (hit.op == 3) {
+    uint32_t words = b_.read(uint16_t(reg::kShare + hit.service));
+    checks_.ok("cancelnote", (words & 0xFF) == uint32_t(share_[hit.service]) && !((words >> 16) & 1),
+               strf("SHARE %d reads 0x%08X after the cancel, %d words in force and none pending expected",
+                    hit.service, words, share_[hit.service]));
+  } else {
+    tables_agree(hit.service, active_.count(hit.service) > 0);
+  }
+}
+
 // FETCH BACKLOGS
 // Under a steady admissible load no fetch queue entry waits more than a whole
 // frame. When hundreds of services start in one frame (r2) some do, and the
@@ -2014,6 +2221,30 @@ void Runner::step(const Step& s) {
   } else if (kind == "latecancel") {
     // latecancel SERVICE MBPS FRAMES_PAST_N0
     late_cancel(int(arg(1)), arg(2), arg(3));
+  } else if (kind == "loopcancel") {
+    // loopcancel write NS|loop ENTRY|core ENTRY, then delete S, rerate S MBPS, add S MBPS or share G WORDS
+    if (w.size() < 3 || (w[1] != "write" && w[1] != "loop" && w[1] != "core"))
+      bad_line(c_, s.line, "loopcancel needs write, loop or core and its value");
+    // An add starts no source
+    std::vector<Request> batch_commands;
+    for (size_t k = 3; k < w.size();) {
+      Request r;
+      const std::string& op = w[k];
+      r.op = op == "add" ? 0 : op == "delete" ? 1 : op == "rerate" ? 2 : op == "share" ? 3 : -1;
+      if (r.op < 0) bad_line(c_, s.line, "unknown command '" + op + "'");
+      r.service = int(arg(k + 1));
+      if (r.op == 0 || r.op == 2) {
+        r.fnom = fnom_of(arg(k + 2));
+        r.profile = fgotn::default_profile(r.fnom);
+        r.seed = 0x5F000u + uint32_t(r.service);
+      }
+      if (r.op == 3) r.fnom = uint32_t(arg(k + 2));
+      k += r.op == 1 ? 2 : 3;
+      batch_commands.push_back(r);
+    }
+    if (w[1] != "write" && (arg(2) < 0 || arg(2) >= double(batch_commands.size())))
+      bad_line(c_, s.line, "the entry of the loop reset is not in the batch");
+    loop_cancel(w[1], arg(2), batch_commands);
   } else if (kind == "clockoff") {
     // clockoff PPM, the ingress clock at the pin
     clock_off(arg(1));
