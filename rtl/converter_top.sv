@@ -90,17 +90,28 @@ module converter_top
   // The store clears itself after a core reset. Until it is done the core
   // units that move traffic stay in reset, so no word written before the
   // reset can be read back as valid. The hold leaves are set by the core
-  // request and walk the release in from hold_request, which is synchronous
+  // request and walk the release in from their request, which is synchronous
   // to core, so they need no root synchronizer of their own and release
-  // three cycles after the store is ready.
-  logic store_ready;
-  logic hold_request;
-  logic delineation_hold, counters_hold, host_hold;
+  // three cycles after it.
+  //
+  // The clear starts at the release, which can fall anywhere in a frame, and
+  // its 16384 cycles end 81.92 frames later. The traffic units and the
+  // framer therefore also wait for the 82nd tick since the release, so they
+  // resume in the same core frame wherever the release fell. The host and
+  // the counters need only the clear.
+  logic       store_ready;
+  logic [6:0] clear_ticks;
+  logic       traffic_ready;
+  logic       hold_request;
+  logic       traffic_request;
+  logic       delineation_hold, counters_hold, host_hold;
 
-  assign hold_request = core_rst | ~store_ready;
+  assign traffic_ready   = store_ready && clear_ticks == 7'd82;
+  assign hold_request    = core_rst | ~store_ready;
+  assign traffic_request = core_rst | ~traffic_ready;
 
   reset_leaf #(.STAGES(3)) u_delineation_hold (
-    .clk(core_clk), .rst_in(core_rst_req), .root(hold_request), .rst_out(delineation_hold)
+    .clk(core_clk), .rst_in(core_rst_req), .root(traffic_request), .rst_out(delineation_hold)
   );
   reset_leaf #(.STAGES(3)) u_counters_hold (
     .clk(core_clk), .rst_in(core_rst_req), .root(hold_request), .rst_out(counters_hold)
@@ -144,6 +155,12 @@ module converter_top
     .core_tick_copy (core_tick_copy),
     .core_frame_copy(core_frame_copy)
   );
+
+  // ticks since the core reset, for the hold
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst)                               clear_ticks <= '0;
+    else if (core_tick && clear_ticks != 7'd82) clear_ticks <= clear_ticks + 7'd1;
+  end
 
   // REGISTER BUSES
   // One bus per domain. The unit select comes from host address bits 15..10.
@@ -368,7 +385,7 @@ module converter_top
     /* verilator lint_on VARHIDDEN */
 
     reset_leaf #(.STAGES(3)) u_core_hold (
-      .clk(core_clk), .rst_in(core_rst_req), .root(hold_request), .rst_out(core_hold)
+      .clk(core_clk), .rst_in(core_rst_req), .root(traffic_request), .rst_out(core_hold)
     );
     reset_leaf u_read_rst (
       .clk(core_clk), .rst_in(read_rst_req), .root(read_rst_root), .rst_out(read_rst)
@@ -677,7 +694,7 @@ module converter_top
     .desc_index    (desc_index),
     .desc_data     (desc_data),
     .bsum          (bsum),
-    .store_ready   (store_ready),
+    .store_ready   (traffic_ready),
     .tx_frame      (tx_frame_number),
     .cmd_c_valid   (cmd_c_valid),
     .cmd_c_op      (cmd_c_op),
