@@ -175,9 +175,14 @@ After a core reset the store pool writes its 16384 words with a pattern that
 decodes as uncorrectable. The units that move traffic stay in reset until it
 is done, through hold leaves (``u_delineation_hold``, ``u_counters_hold``,
 ``u_host_hold`` and ``g_group[g].u_core_hold``, 3 flops each). They are set
-by the core request like the other leaves and released from
-``hold_request``, the core leaf OR'ed with the store's clear flag, three
-cycles after the store is ready. The host's core bridge, command FIFO read
+by the core request like the other leaves and released three cycles after
+their root. The counters and the host take ``hold_request``, the core leaf
+OR'ed with the store's clear flag. The engine groups and the delineation take
+``traffic_request``, which also waits for the 82nd core tick since the
+release, as does the framer's frame validity. The clear starts at the
+release, which can fall anywhere in a frame, and ends 81.92 frames later, so
+without the tick the traffic would resume one frame early after a release
+in the last 16 cycles before a tick. The host's core bridge, command FIFO read
 side and setpoint copy take ``u_host_hold``, so the host sees the core as down
 until the clear ends (see the README's known issues).
 

@@ -94,7 +94,8 @@ Resets and clock control
        ``u_delineation_hold``, ``u_counters_hold``, ``u_host_hold``,
        ``g_group[g].u_core_hold``
      - ``core_rst_req``: board reset, PLL A lock, SOFT_RESET bit 1
-     - root ``reset_sync`` 2, leaf 1 (hold leaves 3 from ``hold_request``)
+     - root ``reset_sync`` 2, leaf 1 (hold leaves 3 from ``hold_request`` or
+       ``traffic_request``)
      - the request reaches the root and every leaf within one core period,
        so no two loads enter reset more than one cycle apart (see Reset
        assertion)
@@ -663,8 +664,9 @@ reset that landed just before the frame advance could leave the toggle
 metastable into its three loads (tx, core and loop). The decode is now taken
 one cycle early into ``advance``, a flop without reset, and the toggle uses
 that flop. Only ``advance`` can catch the reset, and the toggle behind it
-sees a settled level a full tx period later. The frame timing is unchanged
-(first start 18 tx cycles after the release, then every 300).
+sees a settled level a full tx period later. The first start comes 18 tx
+cycles after the release, or 300 after the last start if that is later, and
+then every 300.
 ``tb/unit/cdc/tb_frame_timer.sv`` lands tx resets 0.1 to 0.45 ns before the
 advance edge and at steps across the frame, and requires that the toggle's
 enable never moves within 0.5 ns before a tx edge. On base it moved before

@@ -14,7 +14,7 @@ were found when the changed specification was reviewed, rows M20 and
 M21 are the early tick that the specification had left open, and row M22
 is a fetch rate fault found by a unit test at the largest admissible load.
 Rows F1 to F15 are faults of the release 1.0 candidate found by reasoning
-about the known issues and by the routed runs. Rows F16 to F26 are faults
+about the known issues and by the routed runs. Rows F16 to F27 are faults
 of that candidate seen through the pins of the whole design, or in its RTL
 and documents. The table keeps each fault, its fix and the
 test or run that covers it. The status column says whether that test or run
@@ -781,4 +781,15 @@ exists and has passed at the commit given in the README.
        the last tick before it counts on.
      - Frame timer bench; top-level case txshort, codes and payload of
        every frame after each reset.
+     - pending
+   * - F27
+     - The store clear starts at the core reset release and ends 81.92
+       frames later, so a release in the last 16 cycles before a tick ends
+       the hold of the traffic units a frame early and frame ne+81 is sent
+       valid. With the frame grid kept across a short tx reset, a board
+       reset lands there.
+     - minor
+     - The traffic units and the framer's frame validity also wait for the
+       82nd core tick since the release.
+     - Top-level cases batchreset and corephase.
      - pending

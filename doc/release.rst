@@ -70,9 +70,12 @@ batch leaves the entry in flight cancelled on both sides: its result reads
 4, STATUS bit 16 is set, and STATUS bit 15 reads 1 until the cancel has
 reached both sides.
 
-SOFT_RESET bit 3 takes effect at the next frame start on the egress lanes.
-That frame is sent as zeros and tx enters reset 16 tx cycles later, so the
-far end sees only whole frames. A board reset or a loss of PLL A lock still
+SOFT_RESET bit 3 takes effect at the next frame start on the egress lanes,
+also when the bit has been cleared before it. That frame is sent as zeros
+and tx enters reset 16 tx cycles later, so the far end sees only whole
+frames, and the frame after a short reset keeps the frame grid. A cancel
+leaves the descriptor and the share channel as if the cancelled command had
+not been sent. A board reset or a loss of PLL A lock still
 cuts the frame in flight. SETPOINT keeps its value through a ctrl reset,
 like the shares and CMD_RESULT, and a CMD_PUSH with bit 31 is taken or
 refused whole.

@@ -1712,10 +1712,14 @@ it from two events, the frame ``nb`` of its begin and ``ne`` of its end.
        only in part counts as a frame without counts.
    * - core
      - Core frame nb-1 is the first without a mapper visit. The store clear
-       starts at the tick of core frame ne-1 and ends in core frame ne+80,
-       and the mapper visits again from core frame ne+81. Frames nb to ne+81
+       starts at the release of the core reset, in core frame ne-2, and
+       lasts 16,384 core cycles. The units that move traffic wait for it and
+       for the tick of core frame ne+80, so they resume in that frame
+       wherever the release fell, and the mapper visits again from core
+       frame ne+81. Frames nb to ne+81
        carry the frame-not-valid flag, and releases of core frames nb-1 to
-       ne+80 are dropped.
+       ne+80 are dropped. The host and the counters wait for the clear
+       alone.
    * - tx
      - Frames nb to ne-1 are not sent. A reset from SOFT_RESET bit 3 waits
        for the start of a frame on the lanes. That frame is nb, its tick is

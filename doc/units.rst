@@ -33,8 +33,9 @@ Leaves start in reset at configuration.
      - store pool and frame timer (``core_rst``), the core side of
        ``lvds_rx``, the framer
    * - core hold
-     - none, ``core_rst | ~store_ready`` is synchronous
-     - each engine group, the delineation, the counters, the host
+     - none, ``hold_request`` and ``traffic_request`` are synchronous
+     - each engine group and the delineation (``traffic_request``), the
+       counters and the host (``hold_request``)
    * - read reset
      - ``egress_framer``
      - the framer's read side, each mapper
@@ -48,9 +49,11 @@ Leaves start in reset at configuration.
      - ``clock_reset``
      - none, the ctrl domain is the host alone
 
-The hold leaves take ``core_rst | ~store_ready`` through three flops and are
-set by the core request, so they release three core cycles after the store
-is clear. The testbench watches the leaves that carry the names of the
+The hold leaves are set by the core request and take their root through
+three flops, so they release three core cycles after it. ``hold_request`` is
+``core_rst | ~store_ready`` and falls when the store is clear.
+``traffic_request`` also waits for the 82nd core tick since the release, and
+the framer's frame validity takes the same condition. The testbench watches the leaves that carry the names of the
 domain resets.
 
 Only control state starts from the reset: state machines, valid flags,
