@@ -29,7 +29,7 @@ VERILATOR_FLAGS := --cc --exe --build --timing -O2 --x-assign unique --x-initial
 CXX_FLAGS := -O2 -std=c++17 -I$(ROOT)/model/include -I$(HERE)
 
 CASES := short full r2 r6 r8 resets c4 admit move readd d1 accept secded clocks epochs held heldhold split owed \
-  batchreset latecancel clockoff acquiring txwhole resend txshort cancelnote
+  batchreset latecancel clockoff acquiring txwhole resend txshort cancelnote corephase
 
 .PHONY: build ci $(CASES) planted fourstate release clean
 
@@ -72,8 +72,8 @@ PLANTS := lanes:lanes crc:header byte:streams descriptor:descriptors share:share
   reset-core:reset-core:resets reset-tx:reset-tx:resets resume:streams:resets \
   oldwords:oldwords sources:sources cmdcount:admission held:counters storecount:secded \
   secded:secded:secded rules:rules:accept window:oldwords:d1 clocks:clocks:clocks quiet:quiet:admit \
-  owed:tables:owed unseen:cancelnote:cancelnote
-PLANT_CASES := plant c4 r8 resets secded accept d1 clocks admit owed cancelnote
+  owed:tables:owed unseen:cancelnote:cancelnote phase:corephase:corephase
+PLANT_CASES := plant c4 r8 resets secded accept d1 clocks admit owed cancelnote corephase
 
 planted: $(SIM)
 	cd $(ROOT) && for job in $(addprefix clean:,$(PLANT_CASES)) $(PLANTS); do \
@@ -112,7 +112,7 @@ fourstate: $(RTL) $(PRIMITIVES) $(HERE)/tb_fourstate.sv
 
 # RELEASE
 release: full r2 r6 r8 resets c4 admit move readd d1 accept secded clocks epochs held heldhold split owed \
-  batchreset latecancel clockoff acquiring txwhole resend txshort cancelnote planted fourstate
+  batchreset latecancel clockoff acquiring txwhole resend txshort cancelnote corephase planted fourstate
 
 clean:
 	rm -rf $(BUILD)

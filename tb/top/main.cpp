@@ -222,6 +222,7 @@ class Runner {
   void cut_batch(bool in_flight, int cut, const std::vector<Request>& commands);
   void late_cancel(int service, double mbps, double past_n0);
   void core_resend(int first, int count, double mbps, double delay_ns);
+  void core_phase(double hold, const std::vector<int>& cycles);
   void loop_cancel(const std::string& mode, double value, const std::vector<Request>& commands);
   void backlogs(bool burst);
   bool pin_reset(double hold_us, long double& outage_from);
@@ -1892,6 +1893,125 @@ void Runner::core_resend(int first, int count, double mbps, double delay_ns) {
   std::printf("note: %d of %d services of the batch agree in every table after the core reset\n", agree, count);
 }
 
+// CORE RESETS RELEASED ACROSS THE FRAME
+// SOFT_RESET bit 1 is set about 40 ns after a core tick, held for a few
+// frames and cleared so that the core reset releases the given number of
+// core cycles before a tick. Each write is timed by the latency of the one
+// before it, and the cycles actually reached are measured and printed. The
+// store clear starts at the release and takes 16384 cycles, so wherever the
+// release falls, frames nb to ne+81 must be flagged not valid and ne+82 must
+// be the first valid frame, with ne-1 the frame of the first tick after the
+// release. The clear alone would end a frame early after a release in the
+// first 16 cycles after a tick, so both ends of the frame are swept closely.
+void Runner::core_phase(double hold, const std::vector<int>& cycles) {
+  const std::string name = "corephase";
+  constexpr uint64_t kCorePs = 10000;
+  Tracker& t = *b_.tracker;
+
+  auto tick_after = [&](uint64_t ps) {
+    for (const auto& tick : b_.core_ticks)
+      if (tick.first > ps) return tick;
+    return std::pair<uint64_t, int>(0, -1);
+  };
+  auto next_grid = [&](uint64_t after) {
+    uint64_t last = b_.core_ticks.back().first;
+    return last + ((std::max(after, last) - last) / kFrame + 1) * kFrame;
+  };
+
+  uint64_t set_latency = 0, clear_latency = 0;
+  int planned_late = 0, planned_early = 0, late = 0, early = 0, good = 0;
+  for (int target : cycles) planned_late += target <= 16, planned_early += target >= 184;
+
+  for (size_t k = 0; k < cycles.size() && !b_.timed_out(); ++k) {
+    int target = cycles[k];
+    b_.run_frames(4);
+    if (b_.core_ticks.empty()) {
+      checks_.fail(name, strf("reset %zu: no core tick to time the write by", k));
+      return;
+    }
+
+    // Set 40 ns after a tick, so that the mapper has not yet visited frame nb-1
+    uint64_t start = next_grid(b_.now + set_latency + kFrame / 2) + 40000 - set_latency;
+    b_.run_until(start);
+    int status = b_.write(reg::kSoftReset, 1u << 1);
+    bool asserted = b_.run_while([&] { return !((b_.domain_reset() >> 1) & 1); }, 20 * kFrame);
+    if (b_.soft_start_ps[1] >= start) set_latency = b_.soft_start_ps[1] - start;
+    std::pair<uint64_t, int> before{0, -1};
+    for (const auto& tick : b_.core_ticks)
+      if (tick.first <= b_.reset_start_ps[1]) before = tick;
+    double set_cycle = (double(b_.reset_start_ps[1]) - double(before.first)) / double(kCorePs);
+    int64_t nb = t.core_now() + 1;
+    checks_.ok(name, status == kStatusOk && asserted && before.second >= 0,
+               strf("reset %zu: SOFT_RESET bit 1 write status %d, core reset %s", k, status,
+                    asserted ? "asserted" : "not asserted"));
+    if (!asserted) return;
+
+    // Clear so that the release falls target cycles before a tick
+    b_.run_frames(hold);
+    uint64_t estimate = clear_latency ? clear_latency : set_latency + 5 * kCorePs;
+    uint64_t tick = next_grid(b_.now + estimate + uint64_t(target) * kCorePs);
+    uint64_t clear_at = tick - uint64_t(target) * kCorePs - estimate;
+    if (plant_.is("phase")) plant_.fired = true, clear_at += 60 * kCorePs;
+    b_.run_until(clear_at);
+    status = b_.write(reg::kSoftReset, 0);
+    bool released = b_.run_while([&] { return (b_.domain_reset() >> 1) & 1; }, 20 * kFrame);
+    uint64_t release = b_.reset_end_ps[1];
+    if (released && release > clear_at) clear_latency = release - clear_at;
+    b_.run_while([&] { return tick_after(release).second < 0; }, 4 * kFrame);
+    std::pair<uint64_t, int> first = tick_after(release);
+    if (!released || first.second < 0) {
+      checks_.fail(name, strf("reset %zu: core reset %s, first tick after it %s", k,
+                              released ? "released" : "not released", first.second < 0 ? "not seen" : "seen"));
+      return;
+    }
+    int reached = int((first.first - release + kCorePs / 2) / kCorePs);
+    int64_t ne = t.core_now() + int16_t(uint16_t(first.second - int(t.core_now()))) + 1;
+    late += reached <= 16;
+    early += reached >= 184;
+
+    // Frames up to ne+84 received and compared, with the clear long over
+    bool seen = b_.run_while([&] {
+      return t.recent.empty() || t.recent.back().n < ne + 84 || t.last_compared() < ne + 82;
+    }, 120 * kFrame);
+    checks_.ok(name, seen && t.compare_on() && b_.now > release + 16384 * kCorePs,
+               strf("reset %zu: frames to ne+84 = %lld %s, model comparison %s, last compared %lld", k,
+                    (long long)(ne + 84), seen ? "received" : "not received", t.compare_on() ? "on" : "off",
+                    (long long)t.last_compared()));
+
+    int64_t first_valid = -1, valid_early = -1, missing = 0;
+    std::set<int64_t> received;
+    for (const EgressFrame& f : t.recent) {
+      if (f.n < nb || f.n > ne + 84 || !f.crc_ok) continue;
+      received.insert(f.n);
+      bool not_valid = (f.descriptor >> 15) & 1;
+      if (!not_valid && (first_valid < 0 || f.n < first_valid)) first_valid = f.n;
+      if (!not_valid && f.n <= ne + 81 && valid_early < 0) valid_early = f.n;
+    }
+    for (int64_t n = nb; n <= ne + 82; ++n) missing += !received.count(n);
+    bool ok = missing == 0 && valid_early < 0 && first_valid == ne + 82;
+    good += ok;
+    checks_.ok(name, ok,
+               strf("reset %zu: released %d cycles before the tick of core frame %lld, frames %lld (nb) to %lld "
+                    "(ne+81) %s, first valid frame %lld, ne+82 = %lld expected, %lld frames missing", k, reached,
+                    (long long)(ne - 1), (long long)nb, (long long)(ne + 81),
+                    valid_early >= 0 ? strf("not all flagged, %lld valid", (long long)valid_early).c_str()
+                                     : "flagged not valid",
+                    (long long)first_valid, (long long)(ne + 82), (long long)missing));
+    std::printf("note: core reset %zu asserted at cycle %.0f of frame %d (nb %lld), released %d cycles before a "
+                "tick (%d wanted, %d after the tick before), ne %lld, first valid frame %lld (ne%+lld)\n", k,
+                set_cycle, before.second, (long long)nb, reached, target, 200 - reached, (long long)ne,
+                (long long)first_valid, (long long)(first_valid - ne));
+  }
+
+  checks_.ok(name, late >= planned_late,
+             strf("%d releases fell in the last 16 cycles before a tick, %d planned", late, planned_late));
+  checks_.ok(name, early >= planned_early,
+             strf("%d releases fell in the first 16 cycles after a tick, %d planned", early, planned_early));
+  std::printf("note: %zu core resets, %d released in the last 16 cycles before a tick (%d planned), %d in the first "
+              "16 after a tick (%d planned), %d with the frames of the rule\n", cycles.size(), late, planned_late,
+              early, planned_early, good);
+}
+
 // A CANCEL TAKEN AFTER n0
 // As in the owed case, the loop is reset 20 ns after it took the add and
 // held past position 500, so the processor reports result 4 and owes the
@@ -2350,6 +2470,15 @@ void Runner::step(const Step& s) {
   } else if (kind == "resend") {
     // resend FIRST COUNT MBPS DELAY_NS
     core_resend(int(arg(1)), int(arg(2)), arg(3), arg(4));
+  } else if (kind == "corephase") {
+    // corephase HOLD_FRAMES CYCLES..., core cycles from each release to the next tick
+    if (w.size() < 3) bad_line(c_, s.line, "corephase needs the hold and at least one release point");
+    std::vector<int> cycles;
+    for (size_t k = 2; k < w.size(); ++k) {
+      cycles.push_back(int(arg(k)));
+      if (cycles.back() < 1 || cycles.back() > 200) bad_line(c_, s.line, "a release point lies within 1 to 200 cycles");
+    }
+    core_phase(arg(1), cycles);
   } else if (kind == "latecancel") {
     // latecancel SERVICE MBPS FRAMES_PAST_N0
     late_cancel(int(arg(1)), arg(2), arg(3));
