@@ -182,7 +182,7 @@ OR'ed with the store's clear flag. The engine groups and the delineation take
 release, as does the framer's frame validity. The clear starts at the
 release, which can fall anywhere in a frame, and ends 81.92 frames later, so
 without the tick the traffic would resume one frame early after a release
-in the last 16 cycles before a tick. The host's core bridge, command FIFO read
+in the first 16 cycles after a tick. The host's core bridge, command FIFO read
 side and setpoint copy take ``u_host_hold``, so the host sees the core as down
 until the clear ends (see the README's known issues).
 

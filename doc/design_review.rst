@@ -784,7 +784,7 @@ exists and has passed at the commit given in the README.
      - pending
    * - F27
      - The store clear starts at the core reset release and ends 81.92
-       frames later, so a release in the last 16 cycles before a tick ends
+       frames later, so a release in the first 16 cycles after a tick ends
        the hold of the traffic units a frame early and frame ne+81 is sent
        valid. With the frame grid kept across a short tx reset, a board
        reset lands there.
