@@ -67,7 +67,12 @@ module tx_lane_serializer #(
 
   initial stop_held = 1'b0;
 
-  always_ff @(posedge tx_sclk) stop_held <= stop_seen || (stop_held && !quiet_start && !soft_due);
+  // Written as a set and a clear, so an unknown synchronizer output at power
+  // up leaves the flop at its initial value in a four-state simulation.
+  always_ff @(posedge tx_sclk) begin
+    if (stop_seen)                    stop_held <= 1'b1;
+    else if (quiet_start || soft_due) stop_held <= 1'b0;
+  end
 
   assign stop_request = stop_seen || stop_held;
   assign quiet_start  = txw_start && stop_request;
