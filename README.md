@@ -429,19 +429,26 @@ What is not met:
     `u_host.u_commands.result_we`, and the late-cancel timing of the
     command follower (the frame at which each side applies a late cancel)
     comes from reading the RTL.
-28. A cancel of a held re-rate or delete is applied by the mapper back like
-    a pending re-rate and announced with B_next equal to B_cur; before F16
-    the sequence toggle removed it. No case covers it, and the testbench
-    would reject it. Read from the timestamper's code and not simulated, a
-    cancel captured in the two cycles in which the walk applies the held
-    command appears to be lost.
+28. A cancel is no longer announced (F24): a re-rate to the B in force, a
+    delete of an idle service and a share for the share in force change
+    nothing in the header and leave no change pending (cancelnote, mapper
+    unit test cancel_quiet, egress bench). By the same rule a re-rate that
+    keeps B and changes only F_nom or the profile is not announced either.
+    The loop engine's snapshot status bit 17 still reads a held cancel as a
+    pending command until n0. No case drives a late cancel of a re-rate or
+    a share, a cancel under traffic, or a cancelled delete or re-rate that
+    the loop never took, and the testbench takes the cancel of a re-rate for
+    a resend when the requested F_nom equals the one in force. Read from the
+    timestamper's code and not simulated, a cancel captured in the two
+    cycles in which the walk applies the held command appears to be lost.
 29. The case resend relies on the command processor's entry timing: the
     acknowledge is lost only for a core reset 170 to 190 ns after the commit
     write, and the case fails on its own check if no entry was taken twice.
     A core reset written 0 ns after a commit in frame 2097, on the RTL
     before F16, also gave an egress frame that the RTL sent valid and the
-    model not valid, which looks like a store-clear end frame one off between
-    the RTL and the testbench; resend does not reach it.
+    model not valid. That matches the early end of the core hold after a
+    release in the first 16 cycles after a tick, which F27 closes (case
+    corephase); the run itself was not repeated.
 30. The statistics driver (`model/stats`) puts only active services into
     holdover at an ingress outage and posts no rx reset, so its outage runs
     do not follow F18. After a core reset the loop engine's state register
@@ -474,7 +481,12 @@ What is not met:
 35. `tb/unit/lvds` and `tb/unit/justification_mapper` have no `ooc` target,
     so `make ooc` fails on them; their scripts (`tb/unit/lvds/ooc/run_ooc.sh`,
     `tb/unit/justification_mapper/ooc.sh`) are run directly. The new logic of
-    F16 to F22 has no row in the planted-fault table.
+    F16 to F22 has no row in the planted-fault table. F24 to F26 have rows
+    M091 to M094 (kept tx request, frame spacing, re-rate to the B in force,
+    the framer's share in force), all caught; the core hold's tick count
+    (F27) and the mapper front's share rule are checked only by top-level
+    cases and have none. `tb/unit/lvds/run.sh` builds with 8 jobs unless
+    JOBS is set.
 36. Once the timestamper's cycle count stops at 255, the trace of a
     container carries the same frame and cycle on consecutive core edges,
     so the testbench cannot place the held condition of its decision to the
@@ -489,3 +501,9 @@ What is not met:
     rows first, and the simulations have a lane of their own; `.ci/run`
     took 1,139 s beside a release build and 946 s on an idle machine
     (`runs/ci-time.md`).
+38. The tx soft reset cases: txshort prints where the reset starts in frame
+    nb but does not check it, and the delay of 16 tx cycles is checked in
+    the egress bench only. txshort runs without traffic, so holdover is not
+    reached, and requests between 1.62 us and a frame long are not driven.
+    corephase releases the core reset at even cycle counts only, with one
+    hold length.
