@@ -203,6 +203,7 @@ class Runner {
   void profiles();
   void cid_table(const std::vector<int>& services);
   void start_source(const ServicePlan& p);
+  std::vector<Request> settle_admitted();
   void batch(const std::vector<Request>& commands);
   void step(const Step& s);
   void stall(double frames);
@@ -378,11 +379,9 @@ int Runner::admission(const Request& r, const std::vector<Request>& pending) con
   return reg::kResultAdmit;
 }
 
-// One batch of commands through the command registers, then the results
-void Runner::batch(const std::vector<Request>& commands) {
-  if (commands.empty()) return;
-
-  // Commands admitted earlier are pending until their frame
+// Commands admitted earlier are in force from four frames after n0, and
+// pending until then
+std::vector<Request> Runner::settle_admitted() {
   std::vector<Request> pending;
   for (const Request& p : admitted_) {
     int64_t n0 = p.n0 >= 0 ? p.n0 : ((p.commit_last >> 9) + 2) << 9;
@@ -396,6 +395,14 @@ void Runner::batch(const std::vector<Request>& commands) {
     if (p.op == 3) share_[p.service & 3] = int(p.fnom);
   }
   admitted_ = pending;
+  return pending;
+}
+
+// One batch of commands through the command registers, then the results
+void Runner::batch(const std::vector<Request>& commands) {
+  if (commands.empty()) return;
+
+  std::vector<Request> pending = settle_admitted();
 
   std::vector<int> expected;
   for (const Request& r : commands) {
@@ -2103,20 +2110,7 @@ void Runner::late_cancel(int service, double mbps, double past_n0) {
 void Runner::loop_cancel(const std::string& mode, double value, const std::vector<Request>& commands) {
   Tracker& t = *b_.tracker;
 
-  // Commands admitted earlier are in force by now, or still pending
-  std::vector<Request> pending;
-  for (const Request& p : admitted_) {
-    int64_t n0 = p.n0 >= 0 ? p.n0 : ((p.commit_last >> 9) + 2) << 9;
-    if (frame_now() < n0 + 4) {
-      pending.push_back(p);
-      continue;
-    }
-    if (p.op == 0) active_.insert(p.service), fnom_in_use_[p.service] = p.fnom;
-    if (p.op == 2) fnom_in_use_[p.service] = p.fnom;
-    if (p.op == 1) active_.erase(p.service);
-    if (p.op == 3) share_[p.service & 3] = int(p.fnom);
-  }
-  admitted_ = pending;
+  std::vector<Request> pending = settle_admitted();
 
   bool ready = b_.run_while([&] { return !((b_.read(reg::kCmdStatus) >> 17) & 1); }, 2000 * kFrame);
   checks_.ok("cancelnote", ready, "command port not ready within 2000 frames");
