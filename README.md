@@ -81,8 +81,11 @@ What is built and passes:
   a command held by one side alone and of the services held at an rx reset
   (`runs/f3-holdover.md`).
 - Every RTL unit at full size with its own self-checking testbench. The
-  mapper's passes 312 of 312 on 16907a7 (`runs/f1-mapper.md`), with the
-  test of a command resent after a core reset (resend) and the tests of the frame after
+  mapper's passes 330 of 330 on 1cbbe33 (`make -C
+  tb/unit/justification_mapper`), with the test of commands that change
+  nothing in the header, among them the cancels of a delete and of a
+  re-rate (cancel_quiet, `runs/announce-unit.md`), the
+  test of a command resent after a core reset (resend, `runs/f1-mapper.md`) and the tests of the frame after
   an early tick (early_tick_next), the packer queue's worst case of 63
   waiting words and a start while it drains with every service fed
   (queue_peak), a hold after the finish (`runs/area-pack.md`), the largest
@@ -99,10 +102,15 @@ What is built and passes:
   benches of `tb/unit/cdc` cover the clock pause, the lock level and the
   frame advance (`runs/crossings-release.md`). The receive side's skew
   measurement has a unit test of 4,000 random snapshots against a
-  reference (`runs/area-rx.md`), and the lvds benches pass 4,513 checks
-  with the frame lane in window at -100, 0 and +100 ppm through power-up,
-  rx resets and realigns (`runs/f5-rxframe.md`) and every frame whole
-  across a tx reset written at ten points of a frame (`runs/f2-txreset.md`).
+  reference (`runs/area-rx.md`), and the lvds benches pass 4,590 checks on
+  1cbbe33 with the frame lane in window at -100, 0 and +100 ppm through power-up,
+  rx resets and realigns (`runs/f5-rxframe.md`), every frame whole
+  across a tx reset written at ten points of a frame (`runs/f2-txreset.md`),
+  a SOFT_RESET bit 3 level of 1.6 us cleared before the next frame start
+  (`runs/txreset-tests.md`) and shares for the share in force and a
+  cancelled share left unannounced (`runs/announce-unit.md`). The frame
+  timer bench keeps the frame grid after a tx reset released soon after a
+  tick and starts 16 cycles after a late release (`runs/txreset-tests.md`).
 - Every top-level case through the pins against the model passes in the
   release build of 508603b (`make release`, `runs/release-1.0.md`, run 4).
   short passes in CI. Classes per case:
