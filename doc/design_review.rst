@@ -760,7 +760,8 @@ exists and has passed at the commit given in the README.
        idle service already was, and a share command for the share in force
        leaves no change pending in the mapper back and the framer.
      - Top-level case cancelnote; mapper unit test and egress bench.
-     - pending
+     - passed on a24cfc2 (cancelnote in its release build, the unit
+       benches in CI)
    * - F25
      - A SOFT_RESET bit 3 request cleared before the next frame start on
        the lanes resets nothing, because the level is taken only at that
@@ -770,7 +771,7 @@ exists and has passed at the commit given in the README.
        reset passes at once.
      - Egress bench, short request; top-level case txshort, twenty short
        requests across a frame.
-     - pending
+     - passed on a24cfc2 (txshort in its release build, the bench in CI)
    * - F26
      - A tx reset released soon after a tick starts the next frame 16 cycles
        later, less than a frame after the last tick, while the loop engines
@@ -781,7 +782,7 @@ exists and has passed at the commit given in the README.
        the last tick before it counts on.
      - Frame timer bench; top-level case txshort, codes and payload of
        every frame after each reset.
-     - pending
+     - passed on a24cfc2 (txshort in its release build, the bench in CI)
    * - F27
      - The store clear starts at the core reset release and ends 81.92
        frames later, so a release in the first 16 cycles after a tick ends
@@ -792,4 +793,4 @@ exists and has passed at the commit given in the README.
      - The traffic units and the framer's frame validity also wait for the
        82nd core tick since the release.
      - Top-level cases batchreset and corephase.
-     - pending
+     - passed on a24cfc2 in its release build

@@ -112,7 +112,9 @@ What is built and passes:
   timer bench keeps the frame grid after a tx reset released soon after a
   tick and starts 16 cycles after a late release (`runs/txreset-tests.md`).
 - Every top-level case through the pins against the model passes in the
-  release build of 508603b (`make release`, `runs/release-1.0.md`, run 4).
+  release build of a24cfc2 (`make release`, `runs/release-1.0.md`, run 5),
+  except resets, which stopped at its wall-clock limit on the loaded machine
+  there and passed 32 of 32 when run again alone on the same build.
   short passes in CI. Classes per case:
 
   | Case | Classes | Case | Classes |
@@ -129,7 +131,8 @@ What is built and passes:
   | resets | 32 of 32 | batchreset | 28 of 28 |
   | latecancel | 25 of 25 | clockoff | 27 of 27 |
   | acquiring | 28 of 28 | txwhole | 20 of 20 |
-  | resend | 27 of 27 | | |
+  | resend | 27 of 27 | txshort | 20 of 20 |
+  | cancelnote | 20 of 20 | corephase | 26 of 26 |
 
   full carries 512 services at 4.0000 Gb/s and reads no fetch backlog,
   and r2 reads the backlogs of 480 services that start in one frame. admit
@@ -144,25 +147,28 @@ What is built and passes:
   acquiring holds an acquiring service through an rx reset, txwhole writes
   SOFT_RESET bit 3 within a frame and rejects a cut frame, and resend makes
   the processor send an entry again after a core reset lost its
-  acknowledge. The counter check at the end of a case also reads lvds_rx
-  0x00 and 0x0B and requires the frame lane found and no frame-lane error. `make -C tb/top planted` caught 44 of 44 plants in the same
+  acknowledge. txshort sends twenty SOFT_RESET bit 3 requests of 1.6 us
+  across a frame, cancelnote cancels deletes, re-rates, an add and a share
+  at a loop reset and compares the next multiframe's headers, and corephase
+  releases 35 core resets at points across the frame. The counter check at the end of a case also reads lvds_rx
+  0x00 and 0x0B and requires the frame lane found and no frame-lane error. `make -C tb/top planted` caught 46 of 46 plants in the same
   release build.
 - First-cycle accesses after a lone reset of rx, core, loop, tx and ctrl
   pass, every planted late release is caught, and after an rx reset every
   ingress pair takes the marker of the first frame (`make -C
   tb/first_cycle`, `runs/tb-first-cycle.md`; run again on 3394473, f3125b1
-  and in the release builds of a4ed8f3, 16907a7 and 508603b,
+  and in the release builds of a4ed8f3, 16907a7, 508603b and a24cfc2,
   `runs/release-1.0.md`).
 - Line coverage of the RTL over the top-level cases and unit testbenches is
-  96.6% (4,298 of 4,450 lines) in the release build of 508603b, against
-  the bar of 90% (`make -C tb/coverage`, `runs/release-1.0.md`, run 4;
+  96.6% (4,314 of 4,466 lines) in the release build of a24cfc2, against
+  the bar of 90% (`make -C tb/coverage`, `runs/release-1.0.md`, run 5;
   96.8% on 3227dde, `runs/coverage.md`).
 - The synthesized netlist runs the smoke case and equals the RTL on every
   egress edge and QSPI edge (`make -C tb/netlist`, `runs/netlist-smoke.md`,
   3227dde; `runs/timing-fixes-6433e4b.md`, 6433e4b and f3125b1); the
   netlist model's block RAM INITVAL layout is checked word by word, in CI
   (`runs/unit-release-checks.md`). The smoke run passed on the netlist of
-  the release build of 508603b (`runs/release-1.0.md`, run 4).
+  the release build of a24cfc2 (`runs/release-1.0.md`, run 5).
 - Four-state run under Icarus after reset (`runs/fourstate.md`, in CI).
 - Planted faults: the CI table (`tests/mutants/table.csv`) fails on any
   surviving fault not argued equivalent or listed as a miss; M074 is the one
@@ -210,16 +216,18 @@ Unit timing out of context (target x 1.33):
 
 What is not met:
 
-- Release 1.0 is not signed off (`runs/release-1.0.md`, run 4). The
-  release build of 508603b from a clean clone passed every stage but the
-  sweep: the committed seed 5 meets every clock with no hold violation
-  (core_clk 111.25 MHz, +1.011 ns; rx_sclk 197.12, tx_sclk 178.64,
-  loop_clk 94.10, ctrl_clk 80.30, ref_clk 129.22), the routed crossing
-  check passes on it (0 of 1,111 inputs failed) and its bitstream packs,
-  but sweep seeds 6, 1 and 4 were stopped unrouted at the 3 h limit, so
-  the bar of two of three others is not met (known issue 2).
-- Area. On 16907a7 and 508603b (the same netlist) the die packs at 69,169
-  of 83,640 LUT positions (82.7%) and 183 of 208 DP16KD, against 70% and 176 (`make release`,
+- Release 1.0 is not signed off (`runs/release-1.0.md`, run 5). The
+  release build of a24cfc2, the RTL of this release, did not route its
+  committed seed 5 within the 3 h limit (21,417 arcs of overuse left), so
+  it has no bitstream and no routed crossing check of the committed seed.
+  Seed 1 routed with every clock met but tx_sclk (145.73 MHz, -0.196 ns;
+  core_clk 105.09 MHz, +0.484 ns), and the crossing check passes on it (0
+  of 1,111 inputs failed); seeds 6 and 4 were stopped unrouted (known
+  issue 2). The last routed and packed image is that of 508603b (run 4),
+  which lacks the mends of F24 to F27.
+- Area. On a24cfc2 the die packs at 69,427 of 83,640 LUT positions
+  (83.0%) and 183 of 208 DP16KD, against 70% and 176 (`make release`, run 5;
+  69,169 on 508603b,
   known issue 1). Each mapper takes 16 DP16KD and about 10,200 LUT
   positions against its budget of 8 and 5,000. `doc/spec.rst` (Mapper
   structure, Cost against the budget) derives the memories, the parts that
@@ -250,28 +258,33 @@ What is not met:
    positions for each DP16KD. The two-bank ring that would reach 14 DP16KD
    cannot send what the model sends (review row M15). Review rows M1, M2,
    M3, M9 and M15 of `doc/design_review.rst` stay open.
-2. Closure of the release candidate. Four release builds have missed the
+2. Closure of the release candidate. Five release builds have missed the
    sign-off bar of the committed seed and two of three others
    (`runs/release-1.0.md`). The best is run 4 on 508603b: the committed
    seed 5 meets every clock with no hold violation (core_clk 111.25 MHz),
-   and sweep seeds 6, 1 and 4 were stopped unrouted at the 3 h limit, seed
-   6 with 9,362 arcs of overuse left after 9,536 s of router1, seeds 1 and
-   4 stalled near 61,000 and 55,000. What limits it is router1 on a die at
-   82.7% of its LUT positions (87.0% of TRELLIS_COMB): the static placer's
-   wire length differs by up to 20% between seeds (555,666 for seed 5,
-   665,379 for seed 4), and on every seed some 1,000-arc steps of router1
-   take 100 to 2,147 s against a few seconds for most. Router2 on the same
-   three placements went down to 20,403, 10,956 and 29,383 overused wires
-   and then up again (`runs/router2-508603b.md`). Seed 5 was
-   committed in 508603b because it is the one seed that routed and met
-   every clock on this netlist (runs 3 and 4); the committed seed before,
-   6, was chosen on a9fa66a. After a stopped committed seed, `make bit` and
-   `make placement` start its place and route again. The paths that failed
-   on 300aad7 are cut: the fetch's stage-one take now starts at its own
-   queue-full flag, 8 LUT levels instead of 13 in the device netlist
-   (`runs/fetch-stage-one.md`), and the rx counter enables are registers.
-   About two thirds of every failing path seen so far was routing, and the
-   area of known issue 1 is what the die would need to give back.
+   and sweep seeds 6, 1 and 4 were stopped unrouted at the 3 h limit. Run 5
+   on a24cfc2, the RTL of this release with the mends of F24 to F27 and
+   258 more LUT positions, routed only seed 1, which misses tx_sclk by
+   0.196 ns on a 3.06 ns net of the frame pacer across the die; the
+   committed seed 5 placed to a wire length of 628,301 (555,666 in run 4)
+   and was stopped with 21,417 arcs of overuse, seeds 6 and 4 stalled near
+   187,000 and 246,000. What limits it is router1 on a die at 83.0% of its
+   LUT positions (87.3% of TRELLIS_COMB): the static placer's wire length
+   differs by up to 20% between seeds and netlists, and on every seed some
+   1,000-arc steps of router1 take 100 to 2,147 s against a few seconds
+   for most. Router2 on the three unrouted placements of run 4 went down to
+   20,403, 10,956 and 29,383 overused wires and then up again
+   (`runs/router2-508603b.md`). Seed 5 was committed in 508603b because it
+   is the one seed that routed and met every clock on that netlist (runs 3
+   and 4); no seed has yet met every clock on the netlist of a24cfc2.
+   After a stopped committed seed, `make bit` and `make placement` start
+   its place and route again and write over its log; in run 5 both were
+   stopped by hand. The paths that failed on 300aad7 are cut: the fetch's
+   stage-one take now starts at its own queue-full flag, 8 LUT levels
+   instead of 13 in the device netlist (`runs/fetch-stage-one.md`), and the
+   rx counter enables are registers. About two thirds of every failing path
+   seen so far was routing, and the area of known issue 1 is what the die
+   would need to give back.
 3. Closed by design review rows F1 and F2. A fetch queue entry with words
    to skip that waits through a later commit of its service is retired
    unread; the queues count their entries queued before the last two sweep
@@ -360,7 +373,8 @@ What is not met:
     `doc/crossings.rst` (Derived bounds, `runs/crossings-bounds.md`), and
     with them the check passes on seeds 6 and 1 of 300aad7 and on seed 5
     of 16907a7, the committed seed of 508603b, in runs 3 and 4 of
-    `runs/release-1.0.md` (0 of 1,111 inputs failed). Under the former bound of one
+    `runs/release-1.0.md`, and on seed 1 of a24cfc2 after run 5, whose
+    committed seed did not route (0 of 1,111 inputs failed). Under the former bound of one
     period, seed 5 of 16907a7 would fail on the tx reset request from ref
     (8.11 ns). nextpnr does not constrain these paths, so the placement
     decides them.

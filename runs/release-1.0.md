@@ -1,13 +1,128 @@
 # Release 1.0 build
 
-Release 1.0 is not signed off. The fourth `make release`, on 508603b from a
-clean clone, passed every stage but the sweep: the committed seed 5 met
-every clock with no hold violation, the routed crossing check passed on it,
-its bitstream packed, and every top-level case, plant, the four-state run,
+Release 1.0 is not signed off. The fifth `make release`, on a24cfc2 from a
+clean clone, carries the mends of the cancel announcement, the short tx soft
+request, the frame spacing after a tx reset and the core hold. Its committed
+seed 5 was stopped unrouted at the 3 h limit, so no bitstream was packed and
+the routed crossing check of the committed seed did not run. Of the sweep,
+seed 1 routed with tx_sclk 0.196 ns short and seeds 6 and 4 were stopped
+unrouted. Every top-level case but one, every plant, the four-state run,
 the first-cycle bench, line coverage, the netlist smoke run and the model's
-full-size runs passed. Sweep seeds 6, 1 and 4 were still routing when the
-3 h limit of each nextpnr run (`PNR_TIMEOUT`) stopped them, so they count as
-misses and the bar of two of three is not met. Runs 1 to 3 are kept below.
+full-size runs passed; the case resets stopped at its wall-clock limit on
+the loaded machine and passed when run again alone. Runs 1 to 4 are kept
+below.
+
+## Run 5: a24cfc2
+
+Against run 4 the RTL has these mends, each with its tests (design review
+F24 to F27):
+
+- A re-rate to the B in force and a share for the share in force are not
+  announced, so a cancel reads as if its command had not been sent
+  (`mapper_back`, `mapper_front`, `egress_framer`; `runs/cancel-tests.md`,
+  `runs/announce-unit.md`).
+- SOFT_RESET bit 3 is kept until a frame start takes it, and after a tx reset
+  the frame timer keeps ticks a frame apart (`tx_lane_serializer`,
+  `frame_timer`; `runs/txreset-tests.md`).
+- The traffic units and the framer's frame validity wait for the 82nd core
+  tick since a core reset as well as for the store clear (`converter_top`;
+  `runs/corephase.md`).
+
+The flow, constraints and seeds are those of run 4. Command, from a fresh
+clone at 11:05, with the four seeds, the sim lane and the model lane side by
+side on the 15-core machine; a CI run of 1cbbe33 ran beside it from 11:06
+to 11:31:
+
+```
+make release
+```
+
+| Stage | Lane | Result | Wall time s |
+|---|---|---|---:|
+| synth | flow | passed | 800 |
+| seeds | flow | FAILED: seed 5 stopped at the 3 h limit, seed 1 misses tx_sclk, 6 and 4 stopped | 10,802 |
+| bit | flow | FAILED: stopped, it restarts the committed seed's place and route | 2 |
+| crossings | flow | FAILED: no routed netlist of seed 5 | 0 |
+| placement | flow | FAILED: stopped, as bit | 5 |
+| top-cases | sim | FAILED: 26 of 27 cases, resets at its wall-clock limit; 46 of 46 plants; four-state run passed | 4,380 |
+| first-cycle | sim | passed, every planted late release caught | 119 |
+| coverage | sim | passed, 96.6% of lines (4,314 of 4,466) | 3,519 |
+| netlist-smoke | sim | passed | 3,040 |
+| model-full | model | passed | 2,014 |
+
+The whole run took 11,609 s (194 min). Netlist SHA-256
+`04929a04f941ccee779313287f6acea0ba6968a2f4759409f2281b093b502373`, with
+69,427 LUT positions (43,577 LUT4, 5,539 CCU2C, 2,462 DPR16X4), 48,164 FF,
+183 DP16KD and 16 MULT18X18D, 258 LUT positions more than run 4.
+
+When the seeds stage stopped seed 5, `make bit` and `make placement`
+started its place and route again (README known issue 2). Both were stopped
+by hand about 5 s later, and the restart had by then written over the
+seed-5 log of the seeds stage. The seed-5 figures below were read from that
+log during the run.
+
+### Sweep
+
+From the router1 progress lines (arcs still overused, router time):
+
+| Seed | Wire length after placement | Router1 | Last progress line |
+|---|---:|---|---|
+| 5 (committed) | 628,301 | stopped | 21,417 arcs at 8,554 s |
+| 6 | 584,513 | stopped | 187,329 arcs at 7,899 s |
+| 1 | 573,420 | 5,878 s | routed |
+| 4 | 609,215 | stopped | 246,426 arcs at 6,256 s |
+
+Seed 5 sat between 190,000 and 193,000 arcs from 884 s to 2,048 s of
+router1, with one 1,000-arc step of 622 s, and came down to 21,417 by the
+limit. Seeds 6 and 4 stalled near 187,000 and 246,000 arcs from about
+2,000 s on, with steps of up to 1,718 s. In run 4 seed 5 placed to a wire
+length of 555,666 and routed in 3,295 s.
+
+Seed 1 (`scripts/report.py` on its log):
+
+```
+Resource          Used  Available     %
+LUT4             69427      83640  83.0
+TRELLIS_COMB     73008      83640  87.3
+TRELLIS_FF       48164      83640  57.6
+DP16KD             183        208  88.0
+
+Clock                    Target MHz  Fmax MHz  Slack ns  Result
+rx_sclk                      150.01    177.27     1.025  pass
+tx_sclk                      150.01    145.73    -0.196  FAIL
+loop_clk                      80.00    102.99     2.790  pass
+ctrl_clk                      50.00     81.04     7.660  pass
+ref_clk                       25.00    138.27    32.768  pass
+core_clk                     100.00    105.09     0.484  pass
+
+Hold: no violations
+```
+
+The tx_sclk path of seed 1 runs from the pacer's position counter to the
+reset input of `u_framer.u_pacer.pos_kind`, 1.40 ns of logic and 5.46 ns of
+routing, 3.06 ns of it in one net from (124,38) to (75,62). It is not logic
+of this release's mends. `make crossings SEED=1`, run after the release on
+the same build folder, passes:
+
+```
+1111 cross-domain flop inputs in 26 pairs, 91 crossing rows and 26 pair rows in the document, 0 failed
+```
+
+`runs/pnr-a24cfc2.png` is the placement of seed 1, the one routed
+placement of this netlist.
+
+### Case resets
+
+resets stopped at its wall-clock limit of 470 s at frame 4,279 of 5,973,
+in the middle of its tx reset, so its tx checks failed as well (`FAIL
+time: case resets stopped at its wall-clock limit of 470 s, frame 4279`).
+Cases run in the same period took 2 to 5 times their time of run 4 (r2
+1,371 s against 271 s, admit 341 s against 72 s), while the CI run beside
+the release and the placement of four seeds loaded the machine. The six
+runs of resets for its plants in the same stage passed their clean checks
+in 143 to 171 s, and `make -C tb/top resets` on the same build after the
+seeds had finished passed 32 of 32 in 116 s. The stage result stands as
+failed.
 
 ## Run 4: 508603b
 
