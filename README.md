@@ -193,6 +193,8 @@ Unit timing out of context (target x 1.33):
 
 | Unit | Clock, target | Fmax | Record |
 |---|---|---|---|
+| mapper, announcement of commands that change nothing (a987bd5) | loop 107, core 133 MHz | 123.03 and 124.39, 138.35 and 148.79 MHz | `runs/ooc-mends.md` |
+| egress side, kept tx request and frame spacing (a987bd5) | tx_sclk 200, core 133 MHz | 209.82 and 211.82, 156.91 and 156.23 MHz | `runs/ooc-mends.md` |
 | mapper, fetch stage one from its own queue-full flag (16907a7) | core, 133 MHz | 152.04 and 144.45 MHz | `runs/fetch-stage-one.md` |
 | mapper, done rows of the mapper back | loop 107, core 133 MHz | 126.89, 150.65 MHz (seed 1) | `runs/f1-mapper.md` |
 | timestamper, holdover of acquiring services | core, 133 MHz | 150.83 to 165.76 MHz (four seeds) | `runs/f3-holdover.md` |
