@@ -56,9 +56,10 @@ The whole run took 11,609 s (194 min). Netlist SHA-256
 183 DP16KD and 16 MULT18X18D, 258 LUT positions more than run 4.
 
 When the seeds stage stopped seed 5, `make bit` and `make placement`
-started its place and route again (README known issue 2). Both were stopped
-by hand about 5 s later, and the restart had by then written over the
-seed-5 log of the seeds stage. The seed-5 figures below were read from that
+started its place and route again (README known issue 2). Their make
+processes were stopped by hand, so both stages failed within 5 s, but the
+two nextpnr runs below them went on until 14:44 and were stopped then. The
+restart wrote over the seed-5 log of the seeds stage. The seed-5 figures below were read from that
 log during the run.
 
 ### Sweep
