@@ -90,13 +90,29 @@ module tx_frame_pacer #(
 
   // The slot position and its decode are read only while running, and the
   // first word_start rewrites them.
+  //
+  // pos_kind is the kind of the slot at position, decoded from three flags
+  // that describe position and are formed with it, so the flop of pos_kind
+  // has one LUT in front of it wherever the placer puts it. Each flag
+  // compares the position before the step: the next position is 0 only
+  // after 511, at most 2 after 511, 0 and 1, and below ZERO_FROM after 511
+  // and below ZERO_FROM - 1. word_start sets the next position to 1.
+  localparam logic [8:0] ZERO_FROM = 9'(2 * PAYLOAD_FIRST_WORD - 1);
+
+  logic pos_zero;     // position == 0
+  logic pos_low;      // position <= 2
+  logic pos_jc;       // position < ZERO_FROM
+
   always_ff @(posedge tx_clk) begin
     position  <= word_start ? 9'd1 : position + 9'd1;
     pos_first <= word_start ? 1'b0 : position[0];
-    if (word_start || position == 9'd0)                 pos_kind <= W_MARKER;
-    else if (position <= 9'd2)                          pos_kind <= W_HEADER;
-    else if (position < 9'(2 * PAYLOAD_FIRST_WORD - 1)) pos_kind <= W_JC;
-    else                                                pos_kind <= W_ZERO;
+    pos_zero  <= !word_start && position == 9'd511;
+    pos_low   <= word_start || position == 9'd511 || position <= 9'd1;
+    pos_jc    <= word_start || position == 9'd511 || position < ZERO_FROM - 9'd1;
+    if (word_start || pos_zero) pos_kind <= W_MARKER;
+    else if (pos_low)           pos_kind <= W_HEADER;
+    else if (pos_jc)            pos_kind <= W_JC;
+    else                        pos_kind <= W_ZERO;
   end
 
   always_ff @(posedge tx_clk or posedge tx_rst) begin
@@ -206,6 +222,23 @@ module tx_frame_pacer #(
   always_ff @(posedge tx_clk) begin
     if (check_armed && word_start && head_valid && head_for_next != (head_tag == next_frame[1:0]))
       $error("tx_frame_pacer: frame tag flag of the head out of date on word_start");
+  end
+
+  // The position flags equal the compares they stand for once a word_start
+  // has set the position after the reset.
+  logic pos_known;
+
+  initial pos_known = 1'b0;
+
+  always_ff @(posedge tx_clk or posedge tx_rst) begin
+    if (tx_rst)          pos_known <= 1'b0;
+    else if (word_start) pos_known <= 1'b1;
+  end
+
+  always_ff @(posedge tx_clk) begin
+    if (check_armed && pos_known &&
+        (pos_zero != (position == 9'd0) || pos_low != (position <= 9'd2) || pos_jc != (position < ZERO_FROM)))
+      $error("tx_frame_pacer: position flags differ from the position");
   end
 `endif
 
