@@ -72,7 +72,8 @@ define need_tools
 @for tool in $(1); do command -v $$tool >/dev/null || { echo "$$tool not found" >&2; exit 1; }; done
 endef
 
-.PHONY: test lint lint-shared model synth pack pnr pnr-diag paths crossings seeds bit placement ooc release FORCE \
+.PHONY: test lint lint-shared model synth pack pnr pnr-diag paths crossings seeds bit placement placements ooc \
+        release FORCE \
         io-trial clean
 
 test:
@@ -151,19 +152,29 @@ pack:
 # unplaced port ends the run with an error.
 pnr: pnr-seed-$(SEED)
 
-pnr-seed-%: $(BUILD)/pnr/seed%/timing.txt
-	@cat $<
+# A seed's run ends in seed<N>/status, which holds nextpnr's exit status, or
+# 1 when report.py finds a clock missed or a section missing. The status file
+# is kept whatever it says, so a seed that failed or was stopped at
+# PNR_TIMEOUT is not placed and routed again by a later pnr, bit, crossings
+# or placement on the same netlist and constraints, whose result would be the
+# same. Delete the seed's folder to run it again.
+.PRECIOUS: $(BUILD)/pnr/seed%/status
 
-$(BUILD)/pnr/seed%/timing.txt: $(SYNTH_JSON) $(STAMPS)/lpf.sha
+pnr-seed-%: $(BUILD)/pnr/seed%/status
+	@cat $(BUILD)/pnr/seed$*/timing.txt
+	@status=$$(cat $<); [ "$$status" = 0 ] || { echo "seed $*: place and route ended with status $$status" >&2; exit 1; }
+
+$(BUILD)/pnr/seed%/status: $(SYNTH_JSON) $(STAMPS)/lpf.sha
 	$(call need_tools,nextpnr-ecp5)
 	mkdir -p $(@D)
-	rm -f $(@D)/routed.json $(@D)/converter.config
+	rm -f $(@D)/routed.json $(@D)/converter.config $(@D)/timing.txt
 	status=0; \
 	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) $(PLACER) --json $(SYNTH_JSON) --lpf $(LPF) $(FLOORPLAN) --seed $* \
 	  --write $(@D)/routed.json --textcfg $(@D)/converter.config \
 	  --report $(@D)/report.json -q -l $(@D)/nextpnr.log || status=$$?; \
-	python3 scripts/report.py $(@D)/nextpnr.log $(addprefix --clock ,$(CLOCKS)) > $@ || status=1; \
-	[ $$status -eq 0 ] || cat $@; exit $$status
+	python3 scripts/report.py $(@D)/nextpnr.log $(addprefix --clock ,$(CLOCKS)) > $(@D)/timing.txt || \
+	  { [ $$status -ne 0 ] || status=1; }; \
+	echo $$status > $@.new; mv $@.new $@
 
 seeds: $(SYNTH_JSON)
 	mkdir -p $(BUILD)
@@ -171,10 +182,38 @@ seeds: $(SYNTH_JSON)
 	python3 scripts/seeds.py $(SEED) $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/nextpnr.log) \
 	  $(addprefix --clock ,$(CLOCKS)) --need $(SEEDS_NEED) | tee $(BUILD)/seeds.txt
 
-bit: $(BUILD)/pnr/seed$(SEED)/timing.txt
+bit: pnr-seed-$(SEED)
 	$(call need_tools,ecppack)
 	mkdir -p $(BUILD)/bit
 	ecppack --compress $(BUILD)/pnr/seed$(SEED)/converter.config $(BUILD)/bit/converter.bit
+
+# PLACEMENT SWEEP
+# Placement only, with the options of pnr, for the choice of the committed
+# seed. On the netlists of 508603b and a24cfc2 the two seeds that placed to
+# a wire length of 573,420 or less routed within 3 h and the six that placed
+# to 579,466 or more did not (runs/closure-seed.md), so the seed with the
+# least wire is the one to commit. The placement of a seed is the one that
+# pnr routes. The estimates before routing are printed but are no sign-off,
+# hence the allow-fail option.
+PLACE_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
+PLACE_JOBS  ?= 12
+PLACE := $(BUILD)/place
+
+.PRECIOUS: $(PLACE)/seed%/nextpnr.log
+
+placements: $(SYNTH_JSON) $(STAMPS)/lpf.sha
+	mkdir -p $(PLACE)
+	status=0; $(MAKE) -k -j$(PLACE_JOBS) $(addprefix $(PLACE)/seed,$(addsuffix /nextpnr.log,$(PLACE_SEEDS))) \
+	  > $(PLACE)/make.log 2>&1 || status=$$?; \
+	python3 scripts/placements.py $(foreach seed,$(PLACE_SEEDS),$(PLACE)/seed$(seed)/nextpnr.log) \
+	  $(addprefix --clock ,$(CLOCKS)) | tee $(PLACE)/placements.txt || status=1; exit $$status
+
+$(PLACE)/seed%/nextpnr.log: $(SYNTH_JSON) $(STAMPS)/lpf.sha
+	$(call need_tools,nextpnr-ecp5)
+	mkdir -p $(@D)
+	nextpnr-ecp5 $(DEVICE) $(PLACER) --json $(SYNTH_JSON) --lpf $(LPF) $(FLOORPLAN) --seed $* --no-route \
+	  --timing-allow-fail -q -l $@.new
+	mv $@.new $@
 
 # DIAGNOSTIC PLACE AND ROUTE
 # The netlist, seed and options of pnr with --timing-allow-fail, so that a run
