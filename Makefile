@@ -189,10 +189,11 @@ bit: pnr-seed-$(SEED)
 
 # PLACEMENT SWEEP
 # Placement only, with the options of pnr, for the choice of the committed
-# seed. On the netlists of 508603b and a24cfc2 the two seeds that placed to
-# a wire length of 573,420 or less routed within 3 h and the six that placed
-# to 579,466 or more did not (runs/closure-seed.md), so the seed with the
-# least wire is the one to commit. The placement of a seed is the one that
+# seed. On the netlists of 508603b and a24cfc2, the one seed of four that
+# routed within 3 h was each time the one with the least wire after
+# placement (555,666 and 573,420); the six others placed to 579,466 to
+# 665,379 (runs/closure-seed.md). So the seed with the least wire is the one
+# to commit. The placement of a seed is the one that
 # pnr routes. The estimates before routing are printed but are no sign-off,
 # hence the allow-fail option.
 PLACE_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12

@@ -62,13 +62,25 @@ Targets
      - place and route on the committed ``SEED`` with the static placer and
        router1, and with the pre-place script of ``FLOORPLAN`` when it is
        given, writing the routed JSON,
-       the Trellis configuration, the JSON report, the log and
-       ``timing.txt`` into ``build/flow/pnr/seed<N>/``
+       the Trellis configuration, the JSON report, the log,
+       ``timing.txt`` and ``status`` into ``build/flow/pnr/seed<N>/``;
+       ``status`` holds nextpnr's exit status, or 1 when a clock is missed
+       or a report section is missing, and is kept whatever it holds, so a
+       failed or stopped seed is not placed and routed again on the same
+       netlist and constraints until its folder is deleted
    * - ``seeds``
      - ``SEEDS`` (the committed seed and three others) side by side, then a
        summary that passes when the committed seed and two of the three
        others meet every clock; a run still routing after ``PNR_TIMEOUT``
        seconds (3 h) is stopped and counts as a miss
+   * - ``placements``
+     - placement only, with the options of ``pnr``, of every seed in
+       ``PLACE_SEEDS`` (1 to 12), ``PLACE_JOBS`` side by side, into
+       ``build/flow/place/seed<N>/``, then a table of the wire length after
+       placement and the estimated rate of each clock, least wire first, from
+       ``scripts/placements.py``, which fails on a log without a finished
+       placement or an estimate. The committed seed is the one with the least
+       wire (``runs/closure-seed.md``)
    * - ``pnr-diag``
      - the ``pnr`` command with ``--timing-allow-fail`` into
        ``build/flow/pnr/diag/``, a diagnostic run that writes its netlist when
@@ -81,8 +93,9 @@ Targets
        ``scripts/sdf_paths.py``, in ``paths_<clock>.txt`` of the seed's
        folder
    * - ``bit``, ``placement``
-     - ecppack of the committed seed, and the placement picture of that
-       seed, which nextpnr writes also when a clock fails
+     - ecppack of the committed seed when its ``status`` is 0, and the
+       placement picture of that seed, which nextpnr writes also when a clock
+       fails; neither places or routes a seed whose ``status`` is kept
    * - ``ooc``
      - the ``ooc`` target of every ``tb/unit/*/Makefile``
    * - ``release``
