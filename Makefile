@@ -9,21 +9,21 @@ LPF    := constraints/converter.lpf
 
 # SEEDS
 # SEED is the committed seed of the product. The sweep runs three more beside it.
-# Seed 6 was committed from the sweep of a9fa66a (runs/pnr-d9fc4bf.md, round 8).
-# On 16907a7, whose RTL is still that of the product, seed 5 met every clock
-# (core_clk 111.25 MHz) after 2,236 s of router1, and seeds 6, 1 and 4 were
-# stopped unrouted at 2 h on a machine that also ran the simulation lane and
-# a CI run (runs/release-1.0.md, run 3), so seed 5 is committed and 6 joins
-# the sweep.
-SEED  := 5
+# The committed seed is the one of 24 seeds whose placement of 465be93's
+# netlist has the least wire (make placements, runs/closure-seed.md). The
+# sweep keeps seeds 6, 1 and 4 of the earlier releases.
+SEED  := 24
 SEEDS := $(SEED) 6 1 4
 
 # The sign-off bar: the committed seed and two of the three others meet every
-# clock. A seed still routing after PNR_TIMEOUT seconds is stopped and counts
-# as a miss. Router1 of the sweep seeds of 16907a7 took more than 4,000 s on
-# a loaded machine, so a run may take 3 h, within the 4 h of a release stage.
+# clock. A seed still placing or routing after PNR_TIMEOUT seconds is stopped
+# and counts as a miss. At the 3 h limit of release runs 4 and 5, seed 6 of
+# 508603b and seed 5 of a24cfc2 were stopped with 9,362 and 21,417 arcs of
+# overuse left and falling, and seed 1 of a24cfc2 had come down from 21,189
+# arcs to none in 1,326 s (runs/release-1.0.md). So a run may take 3.5 h,
+# within the 4 h of a release stage.
 SEEDS_NEED  := 2
-PNR_TIMEOUT := 10800
+PNR_TIMEOUT := 12600
 
 # At 80% of the LUT positions both placers finish. The static placer used
 # less wire, and its seeds routed in 2,082 to 2,929 s of router1 against
