@@ -9,9 +9,10 @@ LPF    := constraints/converter.lpf
 
 # SEEDS
 # SEED is the committed seed of the product. The sweep runs three more beside it.
-# The committed seed is the one of 24 seeds whose placement of 465be93's
-# netlist has the least wire (make placements, runs/closure-seed.md). The
-# sweep keeps seeds 6, 1 and 4 of the earlier releases.
+# The committed seed is the one whose placement of 465be93's netlist has the
+# least wire of the 21 seeds of 1 to 24 that finished placing (make
+# placements, runs/closure-seed.md). The sweep keeps seeds 6, 1 and 4 of the
+# earlier releases.
 SEED  := 24
 SEEDS := $(SEED) 6 1 4
 
