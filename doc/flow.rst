@@ -72,7 +72,7 @@ Targets
      - ``SEEDS`` (the committed seed and three others) side by side, then a
        summary that passes when the committed seed and two of the three
        others meet every clock; a run still routing after ``PNR_TIMEOUT``
-       seconds (3 h) is stopped and counts as a miss
+       seconds (3.5 h) is stopped and counts as a miss
    * - ``placements``
      - placement only, with the options of ``pnr``, of every seed in
        ``PLACE_SEEDS`` (1 to 12), ``PLACE_JOBS`` side by side, into
