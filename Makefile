@@ -9,12 +9,14 @@ LPF    := constraints/converter.lpf
 
 # SEEDS
 # SEED is the committed seed of the product. The sweep runs three more beside it.
-# The committed seed is the one whose placement of 465be93's netlist has the
-# least wire of the 21 seeds of 1 to 24 that finished placing (make
-# placements, runs/closure-seed.md). The sweep keeps seeds 6, 1 and 4 of the
-# earlier releases.
-SEED  := 24
-SEEDS := $(SEED) 6 1 4
+# On 465be93's netlist, the RTL of this release, seed 4 met every clock with
+# no hold violation (core_clk 107.79 MHz) after 4,067 s of router1 in release
+# run 6, and seed 24, committed for that run as the seed with the least wire
+# after placement, was stopped at 3.5 h with 39,841 arcs of overuse left
+# (runs/release-1.0.md, run 6). So seed 4 is committed and 24 joins the sweep
+# with 6 and 1.
+SEED  := 4
+SEEDS := $(SEED) 24 6 1
 
 # The sign-off bar: the committed seed and two of the three others meet every
 # clock. A seed still placing or routing after PNR_TIMEOUT seconds is stopped
@@ -189,12 +191,13 @@ bit: pnr-seed-$(SEED)
 	ecppack --compress $(BUILD)/pnr/seed$(SEED)/converter.config $(BUILD)/bit/converter.bit
 
 # PLACEMENT SWEEP
-# Placement only, with the options of pnr, for the choice of the committed
-# seed. On the netlists of 508603b and a24cfc2, the one seed of four that
-# routed within 3 h was each time the one with the least wire after
-# placement (555,666 and 573,420); the six others placed to 579,466 to
-# 665,379 (runs/closure-seed.md). So the seed with the least wire is the one
-# to commit. The placement of a seed is the one that
+# Placement only, with the options of pnr, for a view of the wire length of
+# many seeds before any is routed. On the netlists of 508603b and a24cfc2,
+# the one seed of four that routed within 3 h was each time the one with the
+# least wire after placement. On 465be93 that rule failed: seed 24, the least
+# of 21 placements (580,673), stalled near 39,800 arcs, and seed 4, the
+# fifth (596,487), routed in 4,067 s (runs/closure-seed.md). The table is a
+# diagnostic, not a choice of seed. The placement of a seed is the one that
 # pnr routes. The estimates before routing are printed but are no sign-off,
 # hence the allow-fail option.
 PLACE_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12

@@ -14,10 +14,9 @@ sets asynchronously.
 The list below is of the RTL in this tree, with the reset leaves near their
 loads. Instance paths are relative to ``converter_top``. The routed check at
 the end reads the SDF of a routed netlist and holds each crossing to its own
-bound. Its last run was on seed 1 of a24cfc2 after its release build, whose
-committed seed did not route, with 0 of 1,111 inputs failed
-(``runs/release-1.0.md``, run 5). The last run on a committed seed was on
-seed 5 of 508603b (run 4).
+bound. Its last run was on the committed seed 4 of the release RTL
+(465be93's netlist, release run 6 of ``runs/release-1.0.md``), with 0 of
+1,111 inputs failed.
 
 Primitives
 ----------

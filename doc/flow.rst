@@ -79,8 +79,9 @@ Targets
        ``build/flow/place/seed<N>/``, then a table of the wire length after
        placement and the estimated rate of each clock, least wire first, from
        ``scripts/placements.py``, which fails on a log without a finished
-       placement or an estimate. The committed seed is the one with the least
-       wire (``runs/closure-seed.md``)
+       placement or an estimate. A diagnostic: on the release RTL the seed
+       with the least wire did not route within 3.5 h and the fifth did
+       (``runs/closure-seed.md``)
    * - ``pnr-diag``
      - the ``pnr`` command with ``--timing-allow-fail`` into
        ``build/flow/pnr/diag/``, a diagnostic run that writes its netlist when

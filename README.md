@@ -112,10 +112,8 @@ What is built and passes:
   timer bench keeps the frame grid after a tx reset released soon after a
   tick and starts 16 cycles after a late release (`runs/txreset-tests.md`).
 - Every top-level case through the pins against the model passes in the
-  release build of a24cfc2 (`make release`, `runs/release-1.0.md`, run 5),
-  except resets, which stopped at its wall-clock limit on the loaded machine
-  there and passed 32 of 32 when run again alone on the same build.
-  short passes in CI. Classes per case:
+  release build of 66ed062 (`make release`, `runs/release-1.0.md`, run 6),
+  27 of 27; short passes in CI. Classes per case:
 
   | Case | Classes | Case | Classes |
   |---|---|---|---|
@@ -157,18 +155,19 @@ What is built and passes:
   pass, every planted late release is caught, and after an rx reset every
   ingress pair takes the marker of the first frame (`make -C
   tb/first_cycle`, `runs/tb-first-cycle.md`; run again on 3394473, f3125b1
-  and in the release builds of a4ed8f3, 16907a7, 508603b and a24cfc2,
-  `runs/release-1.0.md`).
+  and in the release builds of a4ed8f3, 16907a7, 508603b, a24cfc2 and
+  66ed062, `runs/release-1.0.md`).
 - Line coverage of the RTL over the top-level cases and unit testbenches is
-  96.6% (4,314 of 4,466 lines) in the release build of a24cfc2, against
-  the bar of 90% (`make -C tb/coverage`, `runs/release-1.0.md`, run 5;
+  96.6% (4,323 of 4,475 lines) in the release build of 66ed062, against
+  the bar of 90% (`make -C tb/coverage`, `runs/release-1.0.md`, run 6;
   96.8% on 3227dde, `runs/coverage.md`).
 - The synthesized netlist runs the smoke case and equals the RTL on every
   egress edge and QSPI edge (`make -C tb/netlist`, `runs/netlist-smoke.md`,
   3227dde; `runs/timing-fixes-6433e4b.md`, 6433e4b and f3125b1); the
   netlist model's block RAM INITVAL layout is checked word by word, in CI
   (`runs/unit-release-checks.md`). The smoke run passed on the netlist of
-  the release build of a24cfc2 (`runs/release-1.0.md`, run 5).
+  the release build of 66ed062 when run again alone after its stage had
+  failed on a full disk (`runs/release-1.0.md`, run 6).
 - Four-state run under Icarus after reset (`runs/fourstate.md`, in CI).
 - Planted faults: the CI table (`tests/mutants/table.csv`) fails on any
   surviving fault not argued equivalent or listed as a miss; M074 is the one
@@ -193,6 +192,7 @@ Unit timing out of context (target x 1.33):
 
 | Unit | Clock, target | Fmax | Record |
 |---|---|---|---|
+| egress side, frame pacer's slot kind from position flags (94952f0) | tx_sclk 200, core 133 MHz | 202.96 and 189.68 (seed 2 below 200 on the FIFO read, not the pacer), 165.70 and 150.74 MHz | `runs/closure-seed.md` |
 | mapper, announcement of commands that change nothing (a987bd5) | loop 107, core 133 MHz | 123.03 and 124.39, 138.35 and 148.79 MHz | `runs/ooc-mends.md` |
 | egress side, kept tx request and frame spacing (a987bd5) | tx_sclk 200, core 133 MHz | 209.82 and 211.82, 156.91 and 156.23 MHz | `runs/ooc-mends.md` |
 | mapper, fetch stage one from its own queue-full flag (16907a7) | core, 133 MHz | 152.04 and 144.45 MHz | `runs/fetch-stage-one.md` |

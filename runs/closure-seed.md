@@ -99,7 +99,7 @@ legalisation of 73,645 cells ran for 68, 68 and 40 minutes without an end
 and the three runs were stopped. The SA refinement times are those of a
 machine that ran 12 to 21 placements and a CI run at once.
 
-Seed 24 has the least wire and is committed (66ed062). The sweep keeps
+Seed 24 has the least wire and was committed for release run 6 (66ed062). The sweep keeps
 seeds 6, 1 and 4 of the earlier releases; they are not chosen by this
 table. No seed of this netlist comes near the 555,666 of seed 5 of
 508603b; the least is 7,253 above seed 1 of a24cfc2, the one seed of
@@ -149,3 +149,37 @@ at the read side into `rd_addr_next` and the FIFO memory), not the pacer.
 Seed 2 misses the unit target on that path, as three of four seeds did on
 the FIFO read in `runs/f2-txreset.md`; a987bd5 gave 209.82 and 211.82 MHz
 on the same seeds.
+
+## Outcome in release run 6
+
+Release run 6 (`make release` on 66ed062, `runs/release-1.0.md`) routed
+the netlist of 465be93 on seeds 24, 6, 1 and 4, with the routes of seeds 21
+and 22 beside it in another clone (`make -k -j2 pnr-seed-21 pnr-seed-22
+PNR_TIMEOUT=12600`):
+
+| Seed | Wire length | Router1 | Result |
+|---:|---:|---|---|
+| 24 | 580,673 | SEED24_ROUTER | SEED24_RESULT |
+| 1 | 584,862 | SEED1_ROUTER | SEED1_RESULT |
+| 21 | 585,113 | routed in 4,370 s | tx_sclk 127.40 MHz, missed |
+| 22 | 596,336 | 55,178 arcs at 4,923 s, then its run ended on the full disk | no result |
+| 4 | 596,487 | routed in 4,067 s | every clock met, no hold violation |
+| 6 | 600,602 | routed | core_clk 96.02 MHz, missed |
+
+The seed with the least wire is not the one that routed: the wire length
+after placement does not rank the seeds of this netlist, so the rule of
+the earlier netlists was not a rule. Seed 24 sat between 39,300 and 39,900
+arcs from 3,100 s of router1 on, in 1,000-arc steps of 933, 1,353 and
+937 s. Seed 4 is committed in its place, as the one seed of this netlist
+that meets every clock (Makefile, SEEDS).
+
+The disk of the machine filled between 19:53 and 20:09, while the runs
+were routing, with the build folders of earlier work and of a CI run.
+nextpnr stops writing its log after a failed write, so the logs of seeds 6
+and 1 end at 19:58 and 19:59 and hold no final report; seed 22's run ended
+and seed 21 wrote an empty report. The figures of seeds 6 and 21 above are
+those of their `report.json` and their last log lines. The log of seed 4
+was complete at 19:47, before the disk filled. Read again from its routed
+netlist (`nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json
+routed.json --lpf constraints/converter.lpf --no-pack --no-place
+--no-route`), seed 4 gives the same six clock rates as its own log.
