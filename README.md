@@ -182,11 +182,12 @@ What is built and passes:
   fail on a lowered bound, a missing crossing and an unparsed line
   (`runs/crossings-release.md`).
 
-- Closure of the last released RTL. On a9fa66a the committed seed 6 meets
-  every clock with no hold violation (core_clk 105.83 MHz, rx_sclk 168.07,
-  tx_sclk 170.44, loop_clk 92.15, ctrl_clk 84.25, ref_clk 170.44) and
-  `ecppack` packs its bitstream; seeds 1 and 4 meet every clock too (round 8
-  of `runs/pnr-d9fc4bf.md`).
+- Closure of the release RTL. On the netlist of 465be93 the committed
+  seed 4 meets every clock with no hold violation (core_clk 107.79 MHz,
+  +0.723 ns; rx_sclk 199.56, tx_sclk 160.69, loop_clk 95.73, ctrl_clk
+  78.16, ref_clk 129.55), `make crossings` passes on it (0 of 1,111 inputs
+  failed) and `ecppack` packs its bitstream (`runs/release-1.0.md`, run 6,
+  flow stages on 6903aca). The sweep bar is not met (known issue 2).
 
 Unit timing out of context (target x 1.33):
 
@@ -218,18 +219,14 @@ Unit timing out of context (target x 1.33):
 
 What is not met:
 
-- Release 1.0 is not signed off (`runs/release-1.0.md`, run 5). The
-  release build of a24cfc2, the RTL of this release, did not route its
-  committed seed 5 within the 3 h limit (21,417 arcs of overuse left), so
-  it has no bitstream and no routed crossing check of the committed seed.
-  Seed 1 routed with every clock met but tx_sclk (145.73 MHz, -0.196 ns;
-  core_clk 105.09 MHz, +0.484 ns), and the crossing check passes on it (0
-  of 1,111 inputs failed); seeds 6 and 4 were stopped unrouted (known
-  issue 2). The last routed and packed image is that of 508603b (run 4),
-  which lacks the mends of F24 to F27.
-- Area. On a24cfc2 the die packs at 69,427 of 83,640 LUT positions
-  (83.0%) and 183 of 208 DP16KD, against 70% and 176 (`make release`, run 5;
-  69,169 on 508603b,
+- Release 1.0 is not signed off (`runs/release-1.0.md`, run 6). The
+  committed seed closes, but the sweep bar of two of three other seeds is
+  not met: on the release netlist seeds 24 and 1 were stopped unrouted at
+  3.5 h and seed 6 routed with core_clk at 96.02 MHz (known issue 2). The
+  release build's netlist smoke stage failed on a full disk and passed when
+  run again alone.
+- Area. On 66ed062 the die packs at 69,474 of 83,640 LUT positions
+  (83.1%) and 183 of 208 DP16KD, against 70% and 176 (`make release`, run 6;
   known issue 1). Each mapper takes 16 DP16KD and about 10,200 LUT
   positions against its budget of 8 and 5,000. `doc/spec.rst` (Mapper
   structure, Cost against the budget) derives the memories, the parts that
@@ -260,33 +257,31 @@ What is not met:
    positions for each DP16KD. The two-bank ring that would reach 14 DP16KD
    cannot send what the model sends (review row M15). Review rows M1, M2,
    M3, M9 and M15 of `doc/design_review.rst` stay open.
-2. Closure of the release candidate. Five release builds have missed the
-   sign-off bar of the committed seed and two of three others
-   (`runs/release-1.0.md`). The best is run 4 on 508603b: the committed
-   seed 5 meets every clock with no hold violation (core_clk 111.25 MHz),
-   and sweep seeds 6, 1 and 4 were stopped unrouted at the 3 h limit. Run 5
-   on a24cfc2, the RTL of this release with the mends of F24 to F27 and
-   258 more LUT positions, routed only seed 1, which misses tx_sclk by
-   0.196 ns on a 3.06 ns net of the frame pacer across the die; the
-   committed seed 5 placed to a wire length of 628,301 (555,666 in run 4)
-   and was stopped with 21,417 arcs of overuse, seeds 6 and 4 stalled near
-   187,000 and 246,000. What limits it is router1 on a die at 83.0% of its
-   LUT positions (87.3% of TRELLIS_COMB): the static placer's wire length
-   differs by up to 20% between seeds and netlists, and on every seed some
-   1,000-arc steps of router1 take 100 to 2,147 s against a few seconds
-   for most. Router2 on the three unrouted placements of run 4 went down to
-   20,403, 10,956 and 29,383 overused wires and then up again
-   (`runs/router2-508603b.md`). Seed 5 was committed in 508603b because it
-   is the one seed that routed and met every clock on that netlist (runs 3
-   and 4); no seed has yet met every clock on the netlist of a24cfc2.
-   After a stopped committed seed, `make bit` and `make placement` start
-   its place and route again and write over its log; in run 5 both were
-   stopped by hand. The paths that failed on 300aad7 are cut: the fetch's
-   stage-one take now starts at its own queue-full flag, 8 LUT levels
-   instead of 13 in the device netlist (`runs/fetch-stage-one.md`), and the
-   rx counter enables are registers. About two thirds of every failing path
-   seen so far was routing, and the area of known issue 1 is what the die
-   would need to give back.
+2. Closure of the release candidate. The sign-off bar asks the committed
+   seed and two of three other seeds to meet every clock. On the release
+   netlist (465be93, release run 6 on 66ed062 and its flow stages on
+   6903aca) the committed seed 4 meets every clock with no hold violation
+   (core_clk 107.79 MHz after 4,067 s of router1), its crossing check
+   passes and its bitstream packs; of the sweep, seed 24 was stopped at
+   3.5 h with 39,841 arcs of overuse, seed 1 at 3.5 h (its log ends at
+   41,911 arcs, cut by a full disk), and seed 6 routed with core_clk at
+   96.02 MHz. Six release builds have missed the two-of-three bar. Seed 4
+   was committed after run 6 because it is the one seed of this netlist
+   that met every clock; seed 24, committed for run 6 as the seed with the
+   least wire after placement of 21 placed seeds, stalled, so the wire
+   length does not pick a seed that routes (`runs/closure-seed.md`). What
+   limits it is router1 on a die at 83.1% of its LUT positions (87.4% of
+   TRELLIS_COMB): seeds of one netlist route in about 4,000 s or stall for
+   hours, with 1,000-arc steps of router1 of up to 2,024 s against a few
+   seconds for most, and the static placer's strict legalisation did not
+   finish on 3 of 24 seeds. Router2 on the three unrouted placements of
+   run 4 went down to 20,403, 10,956 and 29,383 overused wires and then up
+   again (`runs/router2-508603b.md`). About two thirds of every failing
+   path seen so far was routing, and the area of known issue 1 is what the
+   die would need to give back. The paths that failed on 300aad7 are cut
+   (`runs/fetch-stage-one.md`), and the frame pacer's slot kind, on which
+   seed 1 of a24cfc2 missed tx_sclk, now has one LUT before its flop
+   (`runs/closure-seed.md`).
 3. Closed by design review rows F1 and F2. A fetch queue entry with words
    to skip that waits through a later commit of its service is retired
    unread; the queues count their entries queued before the last two sweep
@@ -531,3 +526,12 @@ What is not met:
     reached, and requests between 1.62 us and a frame long are not driven.
     corephase releases the core reset at even cycle counts only, with one
     hold length.
+39. The release flow has no check of free disk space. In release run 6 the
+    disk filled while four seeds routed; nextpnr stops writing its log after
+    a failed write and runs on, so the seeds whose logs were cut read as
+    failed, and the netlist smoke stage failed on its build. The stage
+    driver of `make release` is not detached from the shell that starts it,
+    and stopping that shell left the flow stages after seeds unstarted
+    (`runs/release-1.0.md`, run 6). The placement-only table of `make
+    placements` did not predict which seed routes on the release netlist
+    (`runs/closure-seed.md`).

@@ -159,8 +159,8 @@ PNR_TIMEOUT=12600`):
 
 | Seed | Wire length | Router1 | Result |
 |---:|---:|---|---|
-| 24 | 580,673 | SEED24_ROUTER | SEED24_RESULT |
-| 1 | 584,862 | SEED1_ROUTER | SEED1_RESULT |
+| 24 | 580,673 | stopped at 3.5 h, 39,841 arcs at 8,429 s | no routed netlist |
+| 1 | 584,862 | stopped at 3.5 h, 41,911 arcs at 4,681 s in its log | no routed netlist |
 | 21 | 585,113 | routed in 4,370 s | tx_sclk 127.40 MHz, missed |
 | 22 | 596,336 | 55,178 arcs at 4,923 s, then its run ended on the full disk | no result |
 | 4 | 596,487 | routed in 4,067 s | every clock met, no hold violation |
@@ -169,16 +169,17 @@ PNR_TIMEOUT=12600`):
 The seed with the least wire is not the one that routed: the wire length
 after placement does not rank the seeds of this netlist, so the rule of
 the earlier netlists was not a rule. Seed 24 sat between 39,300 and 39,900
-arcs from 3,100 s of router1 on, in 1,000-arc steps of 933, 1,353 and
-937 s. Seed 4 is committed in its place, as the one seed of this netlist
+arcs from 3,100 s of router1 on, in 1,000-arc steps of 933, 1,353, 2,024
+and 937 s. Seed 4 is committed in its place, as the one seed of this netlist
 that meets every clock (Makefile, SEEDS).
 
 The disk of the machine filled between 19:53 and 20:09, while the runs
 were routing, with the build folders of earlier work and of a CI run.
 nextpnr stops writing its log after a failed write, so the logs of seeds 6
-and 1 end at 19:58 and 19:59 and hold no final report; seed 22's run ended
-and seed 21 wrote an empty report. The figures of seeds 6 and 21 above are
-those of their `report.json` and their last log lines. The log of seed 4
+and 1 end at 19:58 and 19:59 and hold no final report, and seed 22's run
+ended. Seed 6's figure above is that of its `report.json`, written when it
+ended at 20:46; seed 21's log holds its final timing, and its `report.json`
+and routed netlist were cut. The log of seed 4
 was complete at 19:47, before the disk filled. Read again from its routed
 netlist (`nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json
 routed.json --lpf constraints/converter.lpf --no-pack --no-place

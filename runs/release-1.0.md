@@ -1,16 +1,126 @@
 # Release 1.0 build
 
-Release 1.0 is not signed off. The fifth `make release`, on a24cfc2 from a
-clean clone, carries the mends of the cancel announcement, the short tx soft
-request, the frame spacing after a tx reset and the core hold. Its committed
-seed 5 was stopped unrouted at the 3 h limit, so no bitstream was packed and
-the routed crossing check of the committed seed did not run. Of the sweep,
-seed 1 routed with tx_sclk 0.196 ns short and seeds 6 and 4 were stopped
-unrouted. Every top-level case but one, every plant, the four-state run,
-the first-cycle bench, line coverage, the netlist smoke run and the model's
-full-size runs passed; the case resets stopped at its wall-clock limit on
-the loaded machine and passed when run again alone. Runs 1 to 4 are kept
-below.
+Release 1.0 is not signed off. On the RTL of this release (the netlist of
+465be93, the mends of F24 to F27 and the pacer decode of
+`runs/closure-seed.md`), the committed seed 4 meets every clock with no
+hold violation, its routed crossing check passes and its bitstream packs
+(run 6). The sweep bar of two of three other seeds is not met: seeds 24 and
+1 were stopped unrouted at 3.5 h and seed 6 misses core_clk. Every
+top-level case, every plant, the four-state run, the first-cycle bench,
+line coverage, the netlist smoke run and the model's full-size runs pass.
+Runs 1 to 5 are kept below.
+
+## Run 6: 66ed062, flow stages of seed 4 on 6903aca
+
+Against run 5 the RTL has one change: the frame pacer's slot kind is
+decoded from three position flags formed with the position, with the same
+value in every cycle. The flow committed seed 24, the least wire after
+placement of 21 placed seeds, gives a seed 3.5 h, and keeps a seed's
+status, so that a failed committed seed is not placed and routed again
+(`runs/closure-seed.md`). Command, from a clean clone at 18:04, with the
+four seeds, the sim lane and the model lane side by side on the 15-core
+machine; the routes of seeds 21 and 22 ran in another clone from 18:10,
+and a CI run of 0b0edc0 from 20:16 to 20:42:
+
+```
+make release
+```
+
+The run did not end as one command. The disk filled between 19:53 and
+20:09 with the build folders of earlier work and of a CI run, which were
+then deleted; the netlist smoke stage failed on it at 19:51. Near 20:00 the
+stage driver (`scripts/stages.py`) was stopped with the shell that had
+started it, so it wrote no stage table and no record. The stage commands
+run in sessions of their own and went on: the seeds stage ended at 21:45.
+bit, crossings and placement never started under that driver. The stages
+that ended, from their logs in `build/flow/release/logs/`:
+
+| Stage | Lane | Result | Wall time s |
+|---|---|---|---:|
+| synth | flow | passed | 672 |
+| seeds | flow | FAILED: committed seed 24 stopped at 3.5 h; seed 4 passes; 6 misses core_clk; 1 stopped | 12,601 |
+| top-cases | sim | passed: 27 of 27 cases, 46 of 46 plants, four-state run passed | 2,986 |
+| first-cycle | sim | passed, every planted late release caught | 116 |
+| coverage | sim | passed, 96.6% of lines (4,323 of 4,475) | 3,257 |
+| netlist-smoke | sim | FAILED: no space left on the disk for the Verilator build | 120 |
+| model-full | model | passed | 837 |
+
+`make -C tb/netlist smoke`, run again alone on the same build from 20:11,
+passed in 3,885 s ("compare_pins: passed", "netlist smoke smoke: passed").
+
+Netlist SHA-256
+`63377717ec7f42d7c5338040a6dfbf96f7a51208c887c2fb9c87f90cab182c73`, the
+same as that of the placement sweep of 465be93, with 69,474 LUT positions
+(83.1%; 73,063 TRELLIS_COMB, 87.4%), 48,167 FF, 183 DP16KD and 16
+MULT18X18D, 47 LUT positions more than run 5.
+
+### Seeds
+
+| Seed | Wire length after placement | Router1 | Result |
+|---|---:|---|---|
+| 24 (committed for run 6) | 580,673 | stopped at 3.5 h, 39,841 arcs at 8,429 s | no routed netlist |
+| 6 | 600,602 | routed | core_clk 96.02 MHz, missed |
+| 1 | 584,862 | stopped at 3.5 h, 41,911 arcs at 4,681 s in its log | no routed netlist |
+| 4 | 596,487 | 4,067 s | every clock met, no hold violation |
+
+Seed 24 sat between 39,300 and 39,900 arcs from 3,100 s of router1 on, in
+1,000-arc steps of 933, 1,353, 2,024 and 937 s. The logs of seeds 6 and 1
+end at 19:58 and 19:59, where their writes failed on the full disk; seed
+6's figure is that of its `report.json`, written when it ended at 20:46.
+The log of seed 4 was complete at 19:47, before the disk filled, and its
+routed netlist, read again by nextpnr with `--no-pack --no-place
+--no-route`, gives the same six clock rates.
+
+### Flow stages of the committed seed 4
+
+Seed 4 is committed in 6903aca, as the one seed of this netlist that met
+every clock. On 6903aca, in the same clone and build folder, whose
+netlist and constraints are those of run 6 by their content stamps, the
+flow stages after synthesis ran from the stage list of
+`syn/release_stages.txt`, and the record script after them:
+
+```
+grep -E "^(seeds|bit|crossings|placement) " syn/release_stages.txt > flow_stages.txt
+python3 scripts/stages.py run --stages flow_stages.txt --pending none --misses none \
+  --logs build/flow/release/logs-seed4 --timeout 14400 --summary build/flow/release/stages-seed4.tsv
+python3 scripts/release_record.py --build build/flow --seed 4 --seeds "4 24 6 1"
+```
+
+| Stage | Result | Wall time s |
+|---|---|---:|
+| seeds | FAILED: seed 4 passes, 0 of 3 others, 2 needed; no seed placed or routed again | 1 |
+| bit | passed | 5 |
+| crossings | passed, 0 of 1,111 inputs failed | 164 |
+| placement | passed | 8 |
+
+Seed 4 (`scripts/report.py` on its log):
+
+```
+Resource          Used  Available     %
+LUT4             69474      83640  83.1
+TRELLIS_COMB     73063      83640  87.4
+TRELLIS_FF       48167      83640  57.6
+DP16KD             183        208  88.0
+MULT18X18D          16        156  10.3
+I/O                 29        365   7.9
+PLL                  2          4  50.0
+
+Clock                    Target MHz  Fmax MHz  Slack ns  Result
+rx_sclk                      150.01    199.56     1.655  pass
+tx_sclk                      150.01    160.69     0.443  pass
+loop_clk                      80.00     95.73     2.054  pass
+ctrl_clk                      50.00     78.16     7.206  pass
+ref_clk                       25.00    129.55    32.281  pass
+core_clk                     100.00    107.79     0.723  pass
+
+Hold: no violations (nextpnr prints the count only when it is not zero)
+```
+
+Hashes from the record script: routed configuration of seed 4
+`1f154e6ca8867187e996d360697edc914cfb16d51609872c5539e03a281aba38`,
+bitstream `a55a92fb8ab8662d2e1b62365520ddc122969dbe724b9b2053e9e9a7df43259f`.
+The record script failed on the missing stage table of the driver, as it
+should. `runs/pnr-465be93.png` is the placement of seed 4.
 
 ## Run 5: a24cfc2
 
