@@ -45,8 +45,9 @@ router1 from 21,189 arcs to none.
    position in every cycle after the first word start.
 2. `make placements` places a list of seeds without routing, with the
    options of `pnr`, and `scripts/placements.py` tables the wire length and
-   the estimated clock rates, least wire first. The committed seed is the
-   seed with the least wire.
+   the estimated clock rates, least wire first. The seed with the least
+   wire was committed for release run 6; after that run the table is a
+   diagnostic only (Outcome, below).
 3. `PNR_TIMEOUT` is 3.5 h instead of 3 h, within the 4 h of a release
    stage, for the seeds that were still coming down at 3 h.
 4. A seed's place and route ends in a `status` file that is kept whatever
